@@ -85,24 +85,29 @@ Connectivity
 
 Seam-edge runs
   A run of head c < 3 is a right-edge run when ``end >= min(s_c(n),
-  s_c(n-1)) - 3``, and a run of head c > 0 is a left-edge run when ``start <=
-  max(s_(c-1)(n), s_(c-1)(n-1)) + 2``. The positions come from the L entries,
+  s_c(n-1)) - 4``, and a run of head c > 0 is a left-edge run when ``start <=
+  max(s_(c-1)(n), s_(c-1)(n-1)) + 3``. The positions come from the L entries,
   and the first line stands in for the line before it. A run that touches
   both edges is reported on both sides.
 
 Seam slots
-  Runs are taken in column order. The first seam-edge run of a fragment that
-  is not a seam fragment takes the lowest free slot of 64. A slot freed on
+  Slots are given out once every run of the line has been connected. The
+  seam-edge runs are then visited in column order, each with the root of its
+  fragment. A root that is neither a seam fragment nor marked takes the
+  lowest free slot of 64 and gets a ``NewSeam``. A slot freed on
   line n, by a close or by absorption into another seam fragment, can be
-  taken again from line n + 3. A fragment that finds no slot is marked, sets
+  taken again from line n + 3. A root that finds no slot is marked, sets
   ``merge_overflow`` in its sums, counts in ``SLOT_OVERFLOWS`` and never asks
-  again. Only runs of seam fragments are sent as edge runs.
+  again. Edge runs are sent only for seam roots, and they name the root.
 
 Unions
-  When a seam fragment and an interior fragment meet, the seam fragment
-  survives, and the interior sums travel to the merger in the next flush
-  without a UNION event. A UNION event is sent only when both fragments are
-  seam fragments, and the absorbed one's slot is freed.
+  Unions are made while the runs are connected, before any slot of the line
+  is given out, so a fragment that gets its slot at the end of line n is
+  interior in the unions of line n. When a seam fragment and an interior
+  fragment meet, the seam fragment survives, and the interior sums travel to
+  the merger in the next flush without a UNION event. A UNION event is sent
+  only when both fragments are seam fragments, and the absorbed one's slot is
+  freed. The mark of a fragment without a slot passes to the survivor.
 
 Sums and flags
   A run adds its length, columns, line, isum, csum and its head bit. Every
@@ -117,7 +122,8 @@ Interior fragments
 Flushes
   Every seam fragment that owns a run of line n is flushed at the end of line
   n, and its sums are emptied. The first flush carries everything the
-  fragment gathered while it was interior.
+  fragment gathered while it was interior. The emptied sums of a marked seam
+  fragment keep ``merge_overflow``, so every flush of it carries the flag.
 
 Merger
 ------
@@ -143,9 +149,9 @@ x_max and last line, and ORs heads and flags. Every record sent while line n
 is handled has close line n, which the directed tests check, so the close-line
 order of the specification, section Blob merger, holds.
 
-A fragment's blob entry is kept for one line after it closes or is absorbed.
-The edge runs of line n can name a fragment that a later run of the same line
-absorbed, and the contacts of line n + 1 still read them.
+A fragment's blob entry is kept for one line after it closes or is absorbed,
+as the specification asks. The contacts of line n + 1 still read the edge runs
+of line n.
 
 Statistics
 ----------
@@ -241,6 +247,13 @@ Case                                    Expected outcome
                                         lines
 ``slot_exhaustion``                     70 seam fragments open at once: 6 records with
                                         ``merge_overflow``, and a head 0 pixel left unmerged
+``seam_slots_full_union``               All 64 slots of head 2 held while fragments at its
+                                        left edge join a seam fragment within the line, a
+                                        freed slot taken by a later edge run, two refusals:
+                                        71 records, two with ``merge_overflow``
+``seam_overflow_across_cut``            A streak across seam 1-2 that absorbs a refused
+                                        fragment: both of its records carry
+                                        ``merge_overflow``, the one after the cut too
 ``contacts_between_lines``              Contacts of n with n - 1 both ways, a near miss, and a
                                         same-line contact
 ``union_and_close_same_line``           A labeler union on the line where both partners close:
@@ -249,7 +262,6 @@ Case                                    Expected outcome
 ``four_heads``                          A bar across the frame and a staircase over three seams
 ``blank_head``                          Head 2 blank for two lines under a streak across seam 1-2:
                                         one record
-``seam_two_fast_step``                  Known miss, see below
 ======================================  ===========================================================
 
 Reference check
@@ -271,16 +283,3 @@ interface page, section Stream datagrams and Control datagrams. Thumbnail
 rows follow their header as raw bytes, ``width`` bytes a row, padded with
 zeros to a whole entry, and carry no type byte. ``unpack`` refuses a wrong
 magic, version, type, count or length with ``ValueError``.
-
-Known miss
-----------
-
-The seam-edge margins (3 columns on the right, 2 on the left) cover a seam
-that moves by up to two columns between lines. Seam c sits at ``X_(c+1) +
-128``, so it moves by the sum of the steps of offsets 0 to c, and seam 2 moves
-three columns when all three offsets step the same way on one line. A
-diagonal contact across seam 2 on that line can then be missed, and the model,
-which follows the specification, sends two records where the reference finds
-one. ``seam_two_fast_step`` shows it and is marked as an expected failure.
-Margins of 4 and 3 columns, or stepping one offset at a time, would close the
-gap.

@@ -173,23 +173,34 @@ Seam-edge runs
 
 Seam fragments
   A fragment becomes a seam fragment on the first line on which one of its
-  runs is a seam-edge run. It takes one of the labeler's 64 seam slots when
-  that run is processed, after the run has been joined to the runs of the
-  line before that it touches. If no slot is free, the fragment stays an
-  interior fragment for the rest of its life, never asks for a slot again,
-  and carries ``merge_overflow``, which also survives a cut. A seam fragment
-  stays one for the rest of its life. The slot of a seam fragment that
-  closes, or that is absorbed into another seam fragment, on line n is free
-  again from line n + 3. Runs are taken in column order, so the outcome of
-  slot allocation within a line is fixed. Seam-edge runs are reported to the
-  merger only for fragments that hold a slot when the run is processed.
+  runs is a seam-edge run. The seam positions arrive with the end-of-line
+  entry, so seam slots are given out at the end of the line, after all of its
+  unions. The seam-edge runs of the line are then taken in column order, and
+  each is judged by the fragment that it belongs to after those unions. At the
+  first such run of a fragment that is neither a seam fragment nor refused,
+  the fragment takes one of the labeler's 64 seam slots and is reported with
+  NEW_SEAM. If no slot is free, the fragment is refused. A refused fragment
+  stays an interior fragment for the rest of its life, never asks for a slot
+  again, and carries ``merge_overflow``, which also survives a cut. A seam
+  fragment stays one for the rest of its life. The slot of a seam fragment
+  that closes, or that is absorbed into another seam fragment, on line n is
+  free again from line n + 3. Note that a fragment that reaches the seam on
+  line n and is joined to a seam fragment on the same line takes no slot of
+  its own, even when it reaches the seam ahead of the run that joins them.
+  Every seam-edge run of a seam fragment is reported to the merger (EDGE_RUN)
+  under the fragment that it belongs to at the end of the line. The seam-edge
+  runs of interior fragments are not reported.
 
 Unions
   When a run connects to two or more fragments, they are united into one,
-  which is a seam fragment if any of them was one. When a seam fragment and
-  an interior fragment unite, the seam fragment survives, and the interior
-  sums reach the merger with its next FLUSH. When two seam fragments unite,
-  a UNION event names both, and the absorbed one's slot is freed as above.
+  which is a seam fragment if any of them was one. A fragment that takes its
+  slot at the end of line n is still an interior fragment in the unions of
+  line n. When a seam fragment and an interior fragment unite, the seam
+  fragment survives, and the interior sums reach the merger with its next
+  FLUSH. The survivor of a union with a refused fragment carries
+  ``merge_overflow``, and if it is interior, it is refused too. When two seam
+  fragments unite, a UNION event names both, and the absorbed one's slot is
+  freed as above.
 
 Sums
   Every fragment keeps its area, x_min, x_max, first line, last line, intensity
@@ -207,7 +218,9 @@ Interior fragments
 Seam fragments are never cut by the labeler. Their sums are handed to the
 merger at the end of every line on which they changed (FLUSH), and the
 labeler's copy is then emptied. A seam fragment's first FLUSH carries all that
-it had gathered as an interior fragment.
+it had gathered as an interior fragment. Every FLUSH of a seam fragment that
+has absorbed a refused fragment carries ``merge_overflow``, so the flag comes
+back to its blob after the merger cuts it.
 
 Labels are 11 bits wide, and the label table holds 2,048 labels. The budgets
 page shows that no more than 1,600 can be in use, so the table never runs

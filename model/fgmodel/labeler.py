@@ -274,23 +274,28 @@ class Labeler:
             fragment.sums.add_run(run, line, self.head)
             if end.overflow:
                 fragment.sums.run_overflow = True
+            current.append((run, fragment))
 
-            # take a seam slot at the first edge run
+        # Take seam slots only after the line's unions, in column order of the edge runs, as the
+        # labeler learns the seam positions from the end-of-line entry.
+        for run, fragment in current:
             sides = self.edge_sides(run, seams, previous_seams)
-            if sides and not fragment.seam and not fragment.no_slot:
+            if not sides:
+                continue
+            root = fragment.root()
+            if not root.seam and not root.no_slot:
                 slot = self.take_slot(line)
                 if slot is None:
-                    fragment.no_slot = True
-                    fragment.sums.merge_overflow = True
+                    root.no_slot = True
+                    root.sums.merge_overflow = True
                     self.slot_overflows += 1
                 else:
-                    fragment.seam = True
-                    fragment.slot = slot
-                    result.new_seams.append(NewSeam(fragment))
-            if fragment.seam:
+                    root.seam = True
+                    root.slot = slot
+                    result.new_seams.append(NewSeam(root))
+            if root.seam:
                 for side in sides:
-                    result.edge_runs.append(EdgeRun(fragment, side, run.pol, run.start, run.end))
-            current.append((run, fragment))
+                    result.edge_runs.append(EdgeRun(root, side, run.pol, run.start, run.end))
 
         live = {}
         for _, fragment in current:
@@ -314,7 +319,7 @@ class Labeler:
         for fragment in live:
             if fragment.seam:
                 result.flushes.append(Flush(fragment, fragment.sums))
-                fragment.sums = Sums(pol=fragment.sums.pol)
+                fragment.sums = Sums(pol=fragment.sums.pol, merge_overflow=fragment.no_slot)
             elif fragment.sums.first_line <= line - (BLOB_LINES - 1):
                 result.records.append(RecordEvent(fragment.sums.record(line, clipped=True)))
                 fragment.sums = fragment.sums.after_cut()

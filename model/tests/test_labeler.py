@@ -195,6 +195,38 @@ def test_fragment_without_slot_never_retries():
     assert len(found) == 1 and found[0].merge_overflow and found[0].line_count == 5
 
 
+def test_slots_are_taken_after_the_line_unions():
+    labeler = Labeler(1, slots=2)
+    results = feed(labeler, [
+        [(0, S0, S0 + 20)],                                      # S takes a slot
+        [(0, S0 + 12, S0 + 20)],
+        [(0, S0 + 5, S0 + 8), (0, S0 + 12, S0 + 20)],            # A is interior
+        # A reaches the left edge and a later run joins it to S, B reaches the right edge
+        [(0, S0, S0 + 6), (0, S0 + 8, S0 + 20), (0, S1 - 2, S1 - 1)],
+        [],
+    ])
+    seam = results[0].new_seams[0].fragment
+    line = results[3]
+    assert not line.unions
+    assert [(event.fragment, event.side, event.start) for event in line.edge_runs] == [
+        (seam, LEFT_SIDE, S0), (line.new_seams[0].fragment, RIGHT_SIDE, S1 - 2)]
+    assert len(line.new_seams) == 1
+    assert labeler.slot_overflows == 0
+    assert len(results[4].closes) == 2 and not records(results)
+
+
+def test_flushes_carry_merge_overflow_after_a_refused_union():
+    labeler = Labeler(1, slots=1)
+    results = feed(labeler, [
+        [(0, S0, S0 + 1), (0, S0 + 3, S0 + 4)],      # the second fragment finds no slot
+        [(0, S0, S0 + 4)],                           # and joins the seam fragment
+        [(0, S0, S0 + 1)],
+        [],
+    ])
+    assert labeler.slot_overflows == 1
+    assert [result.flushes[0].sums.merge_overflow for result in results[1:3]] == [True, True]
+
+
 def test_union_of_seam_and_interior_keeps_seam():
     labeler = Labeler(1)
     results = feed(labeler, [[(0, S0 + 1, S0 + 1), (0, S0 + 10, S0 + 10)],
