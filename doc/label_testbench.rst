@@ -163,13 +163,13 @@ that run but not judged.
 Case                   WORST_LINE_CYCLES   Line ends       First run    PEAK_LABELS
                                            apart, unpaced  to line end
 =====================  ==================  ==============  ===========  ===========
-worst_line_unions      1,605               1,609           1,901        513
-worst_line_closes      1,604               2,408           3,473        2,048
+worst_line_unions      1,605               1,609           1,911        513
+worst_line_closes      1,604               2,420           3,483        2,048
 =====================  ==================  ==============  ===========  ===========
 
 With 2,048 closes in one line, the merger writes 2,048 records at one a
 clock after the labelers have delivered the line, followed by its 256-clock
-scan, so that line ends about 3,470 clocks after its first run.
+scan, so that line ends about 3,480 clocks after its first run.
 
 What is not checked
 -------------------

@@ -93,6 +93,13 @@ the touched previous run's label and says whether the current run ends with
 it. A line of n runs against m previous runs takes at most n + m matcher
 steps and at most n + m tokens.
 
+A token carries the 4-bit slot of its run rather than the run word. The
+matcher writes every run FIFO word into a 16-entry LUT RAM as it takes it, and
+R reads the word by slot while it holds the token. At most ten runs sit
+between the matcher's input queue and R (two input words, four queued tokens,
+one in I and three in Q), and C reads nothing of the word, so a slot is never
+written again while a token still names it.
+
 The resolver takes one token a clock through six stages.
 
 =======  =============================================================================
@@ -100,9 +107,10 @@ Stage    Work
 =======  =============================================================================
 I        Reads the label table entry of the touched label
 Q        Three-entry queue. Each entry is patched with the label table write of every
-         clock, and the head is compared with the current root and with the label in R
+         clock, and each entry is compared with the current root and the label in R
 R        Resolves the label to its root and decides: load, union, new fragment or
          nothing. Keeps the current root (label, accumulator, seam and refused bits)
+         and reads the run word by slot
 X        Reads the accumulator of the root that is loaded or absorbed
 M        Takes the accumulator word, with the evictions of the last two clocks forwarded
 C        Adds the word and the run into the accumulator of the current root, and lists
@@ -118,12 +126,18 @@ event is queued for the end of line.
 
 Label table writes are made one clock after R decides them. An entry that
 waits in I or Q is patched with the write of each clock. R does not compare
-labels at all: Q compares its head label and parent with the current root and
-with the label in R, and R combines these match bits with what its own last
-decision did (root changed, root absorbed, other root absorbed, root written
-back). A label that is not a root and whose parent is not the current root is
-followed through the table, three clocks per step. The current root is kept
-from run to run, so this costs a few steps a line.
+labels at all. Q compares the label and parent of each of its words with the
+current root and with the label in R, and when a token enters R its match
+bits are combined with the decision that R takes in the same clock (root
+changed, root absorbed, other root absorbed, root written back). R therefore
+receives one bit that says whether the token's label or its parent is the
+current root, and one that says whether the refused bit of the table entry
+may be older than the root's own. A label that is not a root and whose parent
+is not the current root is followed through the table, four clocks per step,
+because the table word is registered before it is compared. No table write
+can be in flight during a step, since R decides nothing while it follows a
+label. The current root is kept from run to run, so this costs a few steps a
+line.
 
 Side effects of R (run buffer write, first and last runs, absorbed and seam
 label queues, free accumulators) and the list writes of C are made one clock
@@ -193,9 +207,23 @@ Seam labels                256 x 14          LUT RAM       Waiting three lines
 Seam unions                64 x 22           LUT RAM       UNION events of the line
 Flush list                 64 x 11           LUT RAM       Seam roots of the line
 First and last runs        2 x 32 x 40       LUT RAM       Seam-edge classification
+Run words                  16 x 77           LUT RAM       Runs between matcher and R
 =========================  ================  ============  =============================
 
 One labeler uses 18 EBR.
+
+Every block RAM of the label domain is a ``label_ram``. A read of the address
+that is written in the same clock returns an unknown word, as DP16KD does
+across its two ports, so synthesis builds no bypass around the RAM. The
+design never uses such a word. The label table word that I receives is
+patched with the write of the clock in which it was read, and M forwards the
+accumulators evicted in the two clocks before it. The run buffer and the root
+lists are read in one bank and written in the other, the cut list is written
+in the sweep and read in the cut walk, the walks read and write different
+roots, and the FIFO heads are fetched only from written entries. In
+the merger every table is read and written in different states, and the map
+and held-event words read in the clock of a write are never used. If you add a
+user, you must keep to one of these rules or patch the word yourself.
 
 Label recycling
 ~~~~~~~~~~~~~~~
@@ -220,20 +248,24 @@ drain. For N = M = R = 512 this is 1,024 + 512 + 60, about 1,600 clocks of the
 counts the clocks from the first entry of a line to its LINE_END, leaving out
 clocks in which the labeler waits for runs or for the merger.
 
-========================================================  ======  ======
-Case (head 1 alone, records matched to the model)         Clocks  Budget
-========================================================  ======  ======
-512 runs, each bridging two of 512 isolated runs above    1,593   2,500
-512 isolated runs under 512 isolated runs that all close  1,594   2,500
-The same with alternating polarity                        1,596   2,500
-========================================================  ======  ======
+The unit testbench (``bash tests/units/label/run.sh``) runs two worst lines
+on all four heads, with the records matched to the model.
 
-The first case makes 511 unions from 1,023 touches, the second closes 512
-fragments and sends 512 records.
+==================================================  =================  ==========  ======
+Case                                                WORST_LINE_CYCLES  Line ends   Budget
+                                                                       apart
+==================================================  =================  ==========  ======
+512 runs, each bridging two of 512 isolated runs    1,605              1,609       2,500
+above (``worst_line_unions``)
+512 isolated runs under 512 isolated runs that all  1,604              2,420       2,500
+close (``worst_line_closes``)
+==================================================  =================  ==========  ======
 
-With all four heads on the same worst line, each labeler still takes under
-1,610 clocks of its own. The merger passes at most one record a clock, so
-2,048 records of one line and its scan keep it busy for about 2,410 clocks.
+The first case makes 511 unions from 1,023 touches on each head, the second
+closes 512 fragments and sends 512 records on each head. Line ends apart is
+the spacing of the merger's line ends when the lines are fed as fast as they
+are read. The merger passes at most one record a clock, so the 2,048 records
+of the closes case and its scan keep it busy for about 2,420 clocks.
 
 Line lag
 ~~~~~~~~
@@ -249,14 +281,17 @@ Merger
 ------
 
 The merger collects the events of line n from the four labelers in any order,
-one a clock, straight from their output registers. NEW_SEAM gives the fragment a node of its head (64 per head) and
-a blob of its own. EDGE_RUN events are stored per seam side with their node.
+one a clock, straight from their output registers. NEW_SEAM gives the
+fragment a node of its head (64 per head) and a blob of its own. The node and
+blob numbers are taken from the free lists and counters in the clock in which
+the event is picked, so that only registers address the tables when they are
+written. EDGE_RUN events are stored per seam side with their node.
 FLUSH adds the sums into the fragment's blob. UNION and CLOSE events are held
 per head. RECORD events go straight into the record FIFO, one a clock, which is
 allowed because every record of line n has close line n and the line-end
-entry of line n - 1 has already been written. Once all four LINE_END events are in, the
-merger forms the contacts of each seam for lines (n, n), (n, n - 1) and
-(n - 1, n), applies the held unions, then the held closes, and then scans all
+entry of line n - 1 has already been written. Once all four LINE_END events
+are in, the merger forms the contacts of each seam for lines (n, n),
+(n, n - 1) and (n - 1, n), applies the held unions, then the held closes, and then scans all
 256 node and blob numbers in one pass: it points every node straight at its
 root, retires the nodes that closed or were absorbed, frees the absorbed blob
 numbers and cuts the blobs that reached 4,096 lines. Last it writes the
@@ -301,10 +336,14 @@ Free nodes and blobs       4 x 64 x 6,       LUT RAM       Returned numbers, fre
 =========================  ================  ============  =============================
 
 The map is never cleared: a map word is trusted only when the node it names
-is valid and holds the same label. The work per line is one clock per event,
+is valid and holds the same label. A lookup takes four clocks, because the
+map word is registered before it addresses the node tables. The held unions
+and closes of each head are counted in a register that follows the head
+number one clock late, so the merger spends one clock on each change of
+head. The work per line is one clock per event,
 a few clocks per contact pair and union, and the 258-clock scan, so it does
 not grow with the number of runs. A line that closes 512 interior fragments
-on every head passes 2,048 records and takes the merger about 2,410 clocks,
+on every head passes 2,048 records and takes the merger about 2,420 clocks,
 which is within the line time.
 
 Registers
@@ -326,20 +365,7 @@ Offset  Name                Function
 Choices
 -------
 
-The hardware follows the specification except where the order of the run
-FIFO entries forces a choice.
-
-* Seam slots are taken at the end of the line, in column order of the edge
-  runs, by the roots that the runs have at the end of the line. The
-  specification takes a slot when the run is processed. The two agree
-  whenever a slot is free. When slots run out, fragments that united later
-  on the same line can hold one slot here where they hold two in the
-  specification, and a refused fragment's edge runs are reported once a seam
-  fragment has absorbed it. Exact agreement needs the seam positions before
-  the runs, in a start-of-line entry.
-* EDGE_RUN and NEW_SEAM name the root at the end of the line, so a UNION is
-  reported only between fragments that were both seam fragments before the
-  line.
-* A refused fragment never asks for a slot again, and its refused mark stays
-  across a cut, so every record of it carries ``merge_overflow``.
-* Columns outside the span that a head can own alias in the run buffer.
+The hardware follows the specification, which gives out seam slots at the end
+of the line because the seam positions arrive only in the end-of-line entry.
+The one detail left to the hardware is that columns outside the span that a
+head can own alias in the run buffer.

@@ -69,7 +69,8 @@ module blob_labeler
   assign line_low = line_index[11:0];
 
   // Event output register. A new event is taken only once the merger has the last one, so the
-  // full flag is a register and the merger's ready never reaches the walks.
+  // full flag is a register and the merger's ready never reaches the walks. The word loads in
+  // every clock in which the register is empty, so only the valid flag waits for the push.
   logic event_push, event_full;
   fragment_event_t event_next;
 
@@ -80,10 +81,10 @@ module blob_labeler
       event_valid <= 1'b0;
     end else if (event_push) begin
       event_valid <= 1'b1;
-      event_data <= event_next;
     end else if (event_ready) begin
       event_valid <= 1'b0;
     end
+    if (!event_full) event_data <= event_next;
   end
 
   // Matcher
@@ -93,6 +94,8 @@ module blob_labeler
   stored_run_t buffer_data;
   logic token_valid, token_pop;
   token_t token;
+  logic [3:0] word_slot;
+  logic [76:0] run_word;
 
   // Start line n + 3 only once the merger has finished line n + 1
   always_ff @(posedge clock) begin
@@ -108,7 +111,8 @@ module blob_labeler
     .line_allowed, .line_started, .starved,
     .previous_dark, .previous_bright, .previous_bank(!parity),
     .buffer_read, .buffer_address, .buffer_data,
-    .token_valid, .token, .token_pop
+    .token_valid, .token, .token_pop,
+    .word_slot, .word_data(run_word)
   );
 
   // Run buffer, two lines of 512 runs
@@ -116,10 +120,10 @@ module blob_labeler
   logic [9:0] runs_address;
   stored_run_t runs_data;
 
-  ram_sdp #(.WIDTH($bits(stored_run_t)), .DEPTH(1024)) runs_memory (
-    .write_clock(clock), .write_enable(runs_write), .write_address(runs_address),
+  label_ram #(.WIDTH($bits(stored_run_t)), .DEPTH(1024)) runs_memory (
+    .clock, .write_enable(runs_write), .write_address(runs_address),
     .write_data(runs_data),
-    .read_clock(clock), .read_enable(buffer_read), .read_address(buffer_address),
+    .read_enable(buffer_read), .read_address(buffer_address),
     .read_data(buffer_data)
   );
 
@@ -128,10 +132,10 @@ module blob_labeler
   logic [LABEL_BITS-1:0] label_read_address, label_write_address;
   label_entry_t label_read_data, label_write_data;
 
-  ram_sdp #(.WIDTH($bits(label_entry_t)), .DEPTH(LABELS)) label_memory (
-    .write_clock(clock), .write_enable(label_write), .write_address(label_write_address),
+  label_ram #(.WIDTH($bits(label_entry_t)), .DEPTH(LABELS)) label_memory (
+    .clock, .write_enable(label_write), .write_address(label_write_address),
     .write_data(label_write_data),
-    .read_clock(clock), .read_enable(label_read), .read_address(label_read_address),
+    .read_enable(label_read), .read_address(label_read_address),
     .read_data(label_read_data)
   );
 
@@ -140,10 +144,10 @@ module blob_labeler
   logic [ACCUMULATOR_BITS-1:0] accumulator_read_address, accumulator_write_address;
   accumulator_t accumulator_read_data, accumulator_write_data;
 
-  ram_sdp #(.WIDTH($bits(accumulator_t)), .DEPTH(ACCUMULATORS)) accumulator_memory (
-    .write_clock(clock), .write_enable(accumulator_write),
+  label_ram #(.WIDTH($bits(accumulator_t)), .DEPTH(ACCUMULATORS)) accumulator_memory (
+    .clock, .write_enable(accumulator_write),
     .write_address(accumulator_write_address), .write_data(accumulator_write_data),
-    .read_clock(clock), .read_enable(accumulator_read), .read_address(accumulator_read_address),
+    .read_enable(accumulator_read), .read_address(accumulator_read_address),
     .read_data(accumulator_read_data)
   );
 
@@ -152,10 +156,10 @@ module blob_labeler
   logic [9:0] list_write_address, list_read_address;
   logic [LABEL_BITS-1:0] list_write_data, list_read_data;
 
-  ram_sdp #(.WIDTH(LABEL_BITS), .DEPTH(1024)) list_memory (
-    .write_clock(clock), .write_enable(list_write), .write_address(list_write_address),
+  label_ram #(.WIDTH(LABEL_BITS), .DEPTH(1024)) list_memory (
+    .clock, .write_enable(list_write), .write_address(list_write_address),
     .write_data(list_write_data),
-    .read_clock(clock), .read_enable(list_read), .read_address(list_read_address),
+    .read_enable(list_read), .read_address(list_read_address),
     .read_data(list_read_data)
   );
 
@@ -164,10 +168,10 @@ module blob_labeler
   logic [8:0] cut_write_address, cut_read_address;
   logic [LABEL_BITS-1:0] cut_write_data, cut_read_data;
 
-  ram_sdp #(.WIDTH(LABEL_BITS), .DEPTH(512)) cut_memory (
-    .write_clock(clock), .write_enable(cut_write), .write_address(cut_write_address),
+  label_ram #(.WIDTH(LABEL_BITS), .DEPTH(512)) cut_memory (
+    .clock, .write_enable(cut_write), .write_address(cut_write_address),
     .write_data(cut_write_data),
-    .read_clock(clock), .read_enable(cut_read), .read_address(cut_read_address),
+    .read_enable(cut_read), .read_address(cut_read_address),
     .read_data(cut_read_data)
   );
 
@@ -331,11 +335,12 @@ module blob_labeler
     logic link_resolver;
   } matches_t;
 
-  matches_t head_matches, hop_matches, r_matches;
+  matches_t head_matches;
 
   logic r_valid;
   logic [1:0] r_hop;
   logic r_touch, r_finish, r_line_end;
+  logic [3:0] r_slot;
   logic [76:0] r_word;
   logic [LABEL_BITS-1:0] r_address;
   label_entry_t r_entry;
@@ -345,9 +350,9 @@ module blob_labeler
   logic [ACCUMULATOR_BITS-1:0] k_index;
   logic run_started;
 
-  // What the resolver did in the clock before
-  logic moved_to_resolver, moved_to_new, absorbed_resolver, absorbed_current, wrote_back;
-  logic previous_refused;
+  // Whether the resolver's label or its parent is the current root, and whether a root written
+  // back just before may carry an older refused bit, both settled as the token enters R
+  logic r_current, r_refused_late, head_current, head_refused_late;
 
   logic x_valid, m_valid, c_valid;
   accumulator_op_t x_op, m_op, c_op;
@@ -362,22 +367,10 @@ module blob_labeler
   logic [ACCUMULATOR_BITS-1:0] evicted_index;
   accumulator_t evicted_value;
 
-  logic r_complete, union_taken, hop_start, sweep_done;
+  logic r_complete, union_taken, hop_start, sweep_done, r_ready, rooms_ok, spares_ok;
   logic free_index_push_resolver, seam_push_resolver;
   logic [ACCUMULATOR_BITS-1:0] free_index_resolver_data;
   logic [LABEL_BITS+2:0] seam_resolver_data;
-
-  function automatic matches_t match(input logic [LABEL_BITS-1:0] address, input logic root,
-                                     input logic [LABEL_BITS-1:0] link, input logic current_valid,
-                                     input logic [LABEL_BITS-1:0] current,
-                                     input logic [LABEL_BITS-1:0] resolver);
-    matches_t result;
-    result.address_current = current_valid && address == current;
-    result.link_current = current_valid && !root && link == current;
-    result.address_resolver = address == resolver;
-    result.link_resolver = !root && link == resolver;
-    return result;
-  endfunction
 
   // Issue a read while the queue has room for it, a hop of the resolver goes first
   assign issue = phase == PHASE_SWEEP && token_valid && r_hop != 2'd1
@@ -389,8 +382,34 @@ module blob_labeler
   assign queue_head = queue_word[queue_read];
   assign head_entry = patch(queue_head.entry, queue_head.token.label, pending_write,
                             pending_address, pending_data);
-  assign head_matches = match(queue_head.token.label, head_entry.root, head_entry.link, k_valid,
-                              k_label, r_address);
+
+  // The resolver reads its run word by slot, so only the slot waits in R
+  assign word_slot = r_slot;
+  assign r_word = run_word;
+
+  // Compare every queue word before the head is selected, with the pending write's link compared
+  // once for all, so the label compares run beside the patch
+  matches_t [2:0] word_matches;
+  logic pending_link_current, pending_link_resolver;
+
+  assign pending_link_current = !pending_data.root && pending_data.link == k_label;
+  assign pending_link_resolver = !pending_data.root && pending_data.link == r_address;
+
+  for (genvar i = 0; i < 3; i++) begin : queue_match
+    logic hit;
+
+    assign hit = pending_write && pending_address == queue_word[i].token.label;
+    assign word_matches[i].address_current = k_valid && queue_word[i].token.label == k_label;
+    assign word_matches[i].address_resolver = queue_word[i].token.label == r_address;
+    assign word_matches[i].link_current
+      = k_valid && (hit ? pending_link_current
+                        : !queue_word[i].entry.root && queue_word[i].entry.link == k_label);
+    assign word_matches[i].link_resolver
+      = hit ? pending_link_resolver
+            : !queue_word[i].entry.root && queue_word[i].entry.link == r_address;
+  end
+
+  assign head_matches = word_matches[queue_read];
   assign take = queue_count != 0 && (!r_valid || r_complete);
 
   always_ff @(posedge clock) begin
@@ -405,16 +424,20 @@ module blob_labeler
       i_valid <= issue;
       if (issue) i_token <= token;
       for (int i = 0; i < 3; i++)
-        queue_word[i].entry <= patch(queue_word[i].entry, queue_word[i].token.label,
-                                     pending_write, pending_address, pending_data);
+        queue_word[i] <= {queue_word[i].token,
+                          patch(queue_word[i].entry, queue_word[i].token.label,
+                                pending_write, pending_address, pending_data)};
       if (i_valid) begin
-        queue_word[queue_write] <= '{token: i_token, entry: arrived};
+        queue_word[queue_write] <= {i_token, arrived};
         queue_write <= queue_write == 2'd2 ? 2'd0 : queue_write + 1'b1;
       end
       if (take) queue_read <= queue_read == 2'd2 ? 2'd0 : queue_read + 1'b1;
       queue_count <= queue_count - {1'b0, take} + {1'b0, i_valid};
     end
   end
+
+  assign rooms_ok = absorbed_room && seam_room && union_room;
+  assign spares_ok = spare_label_count != 0 && spare_index_count != 0;
 
   // Resolve stage decisions
   logic r_label_write;
@@ -448,14 +471,11 @@ module blob_labeler
     logic [ACCUMULATOR_BITS-1:0] touched_index;
     logic touched_seam, touched_refused;
 
-    r_complete = 1'b0;
     union_taken = 1'b0;
-    hop_start = 1'b0;
-    sweep_done = 1'b0;
     allocate = 1'b0;
     r_label_write = 1'b0;
     r_label_write_address = k_label;
-    r_label_write_data = '{root: 1'b1, seam: k_seam, refused: k_refused, link: {1'b0, k_index}};
+    r_label_write_data = root_entry(k_seam, k_refused, k_index);
     op_valid = 1'b0;
     op_read = 1'b0;
     op = '0;
@@ -476,23 +496,12 @@ module blob_labeler
     union_data_next = '0;
     runs_write_next = 1'b0;
 
-    // The label or its parent is the current root, taking the last decision into account
-    if (moved_to_new) begin
-      is_current = 1'b0;
-    end else if (moved_to_resolver) begin
-      is_current = r_matches.address_resolver || r_matches.link_resolver
-                   || (absorbed_current && (r_matches.address_current || r_matches.link_current));
-    end else begin
-      is_current = r_matches.address_current || r_matches.link_current
-                   || (absorbed_resolver && (r_matches.address_resolver || r_matches.link_resolver));
-    end
+    is_current = r_current;
     resolved = r_entry.root || is_current;
 
-    // A root written back in the clock before may carry an older refused bit
     touched_index = r_entry.link[ACCUMULATOR_BITS-1:0];
     touched_seam = r_entry.seam;
-    touched_refused = r_entry.refused
-                      || (wrote_back && r_matches.address_current && previous_refused);
+    touched_refused = r_entry.refused || r_refused_late;
     if (is_current) begin
       touched_index = k_index;
       touched_seam = k_seam;
@@ -504,17 +513,14 @@ module blob_labeler
     keep_current = k_seam || !touched_seam;
     do_create = r_finish && !r_touch && !run_started;
 
-    if (r_valid && r_hop == 2'd0 && phase == PHASE_SWEEP) begin
-      if (r_line_end) begin
-        r_complete = 1'b1;
-        sweep_done = 1'b1;
-      end else if (r_touch && !resolved) begin
-        hop_start = 1'b1;
-      end else begin
-        r_complete = (!do_create || (spare_label_count != 0 && spare_index_count != 0))
-                     && (!do_union || (absorbed_room && seam_room && union_room));
-      end
-    end
+    // Decide in one level of terms, as the next token's take hangs on it
+    r_ready = r_valid && r_hop == 2'd0 && phase == PHASE_SWEEP;
+    sweep_done = r_ready && r_line_end;
+    hop_start = r_ready && !r_line_end && r_touch && !resolved;
+    r_complete = r_ready
+                 && (r_line_end
+                     || (r_touch ? is_current || (r_entry.root && (!run_started || rooms_ok))
+                                 : !r_finish || run_started || spares_ok));
 
     if (r_complete && !r_line_end) begin
       op.pol = r_pol;
@@ -548,7 +554,7 @@ module blob_labeler
         free_index_push_sweep = 1'b1;
         if (keep_current) begin
           r_label_write_address = r_address;
-          r_label_write_data = '{root: 1'b0, seam: 1'b0, refused: 1'b0, link: k_label};
+          r_label_write_data = child_entry(k_label);
           k_refused_next = k_refused | touched_refused;
           free_index_sweep_data = touched_index;
           if (touched_seam) begin
@@ -562,7 +568,7 @@ module blob_labeler
           end
         end else begin
           r_label_write_address = k_label;
-          r_label_write_data = '{root: 1'b0, seam: 1'b0, refused: 1'b0, link: r_address};
+          r_label_write_data = child_entry(r_address);
           k_label_next = r_address;
           k_index_next = touched_index;
           k_seam_next = 1'b1;
@@ -598,15 +604,43 @@ module blob_labeler
     end
   end
 
+  // Match the entering token against the root that the decision of this clock leaves current
+  always_comb begin
+    logic to_resolver, to_new, absorbed_resolver, absorbed_current;
+    to_resolver = r_complete && (do_load || (do_union && !keep_current));
+    to_new = r_complete && do_create;
+    absorbed_resolver = r_complete && do_union && keep_current;
+    absorbed_current = r_complete && do_union && !keep_current;
+    if (to_new) begin
+      head_current = 1'b0;
+    end else if (to_resolver) begin
+      head_current = head_matches.address_resolver || head_matches.link_resolver
+                     || (absorbed_current
+                         && (head_matches.address_current || head_matches.link_current));
+    end else begin
+      head_current = head_matches.address_current || head_matches.link_current
+                     || (absorbed_resolver
+                         && (head_matches.address_resolver || head_matches.link_resolver));
+    end
+    head_refused_late = r_complete && (do_load || do_create) && k_valid && k_dirty
+                        && head_matches.address_current && k_refused;
+  end
+
   // Resolver registers and the side effects of its decisions, one clock later
   logic [9:0] run_slot;
   assign run_slot = {parity, r_pol ? 9'(9'd511 - bright_count[8:0]) : dark_count[8:0]};
 
+  // A hop is taken only by an undecided resolver, so no table write is in flight while it reads.
+  // The word is registered before it is compared, to keep the block RAM output off the compare.
   label_entry_t hop_entry;
-  assign hop_entry = patch(patch(label_read_data, r_address, performed_write, performed_address,
-                                 performed_data),
-                           r_address, pending_write, pending_address, pending_data);
-  assign hop_matches = match(r_address, hop_entry.root, hop_entry.link, k_valid, k_label, r_address);
+  logic hop_current;
+
+  assign hop_current = k_valid
+                       && (r_address == k_label || (!hop_entry.root && hop_entry.link == k_label));
+
+  always_ff @(posedge clock) begin
+    if (r_hop == 2'd2) hop_entry <= label_read_data;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -624,49 +658,29 @@ module blob_labeler
       runs_write <= 1'b0;
       candidate_write <= 1'b0;
       free_index_push_resolver <= 1'b0;
-      moved_to_resolver <= 1'b0;
-      moved_to_new <= 1'b0;
-      absorbed_resolver <= 1'b0;
-      absorbed_current <= 1'b0;
-      wrote_back <= 1'b0;
     end else begin
+      // Step the hop count on its own, as no token is taken while it runs
+      if (r_hop != 2'd0) r_hop <= r_hop + 1'b1;
+      else if (hop_start) r_hop <= 2'd1;
+
       if (take) begin
         r_valid <= 1'b1;
         r_touch <= queue_head.token.touch;
         r_finish <= queue_head.token.finish;
         r_line_end <= queue_head.token.line_end;
-        r_word <= queue_head.token.entry[76:0];
+        r_slot <= queue_head.token.slot;
         r_address <= queue_head.token.label;
         r_entry <= head_entry;
-        r_matches <= head_matches;
-        r_hop <= '0;
+        r_current <= head_current;
+        r_refused_late <= head_refused_late;
       end else if (r_complete) begin
         r_valid <= 1'b0;
       end else if (hop_start) begin
-        r_hop <= 2'd1;
         r_address <= r_entry.link;
-      end else if (r_hop == 2'd1) begin
-        r_hop <= 2'd2;
-      end else if (r_hop == 2'd2) begin
-        r_hop <= 2'd0;
+      end else if (r_hop == 2'd3) begin
         r_entry <= hop_entry;
-        r_matches <= hop_matches;
-      end
-
-      // Tell the entering token what the decision before it did, and keep that while it waits
-      if (take) begin
-        moved_to_resolver <= r_complete && (do_load || (do_union && !keep_current));
-        moved_to_new <= r_complete && do_create;
-        absorbed_resolver <= r_complete && do_union && keep_current;
-        absorbed_current <= r_complete && do_union && !keep_current;
-        wrote_back <= r_complete && (do_load || do_create) && k_valid && k_dirty;
-        previous_refused <= k_refused;
-      end else if (r_hop == 2'd2) begin
-        moved_to_resolver <= 1'b0;
-        moved_to_new <= 1'b0;
-        absorbed_resolver <= 1'b0;
-        absorbed_current <= 1'b0;
-        wrote_back <= 1'b0;
+        r_current <= hop_current;
+        r_refused_late <= 1'b0;
       end
 
       if (r_complete && !r_line_end) begin
@@ -706,10 +720,10 @@ module blob_labeler
       free_index_resolver_data <= free_index_sweep_data;
       runs_write <= runs_write_next;
       runs_address <= run_slot;
-      runs_data <= '{start: 12'(r_start - BASE), finish: 12'(r_end - BASE), label: k_label_next};
+      runs_data <= {12'(r_start - BASE), 12'(r_end - BASE), k_label_next};
       candidate_write <= runs_write_next;
       candidate_index <= run_index;
-      candidate_data <= '{pol: r_pol, start: r_start, finish: r_end, label: k_label_next};
+      candidate_data <= {r_pol, r_start, r_end, k_label_next};
     end
   end
 
@@ -881,6 +895,7 @@ module blob_labeler
   logic edge_follow;
   label_entry_t edge_entry;
   logic [COLUMN_BITS:0] threshold_left, threshold_right;
+  logic [9:0] last_kept;
   logic [COLUMN_BITS-1:0] left_now, left_before, right_now, right_before;
   logic edge_label_write;
   label_entry_t edge_label_write_data;
@@ -891,8 +906,18 @@ module blob_labeler
   assign right_now = line_seam_right;
   assign left_before = previous_valid ? previous_seam_left : line_seam_left;
   assign right_before = previous_valid ? previous_seam_right : line_seam_right;
-  assign threshold_left = (left_now > left_before ? {1'b0, left_now} : {1'b0, left_before}) + 15'd3;
-  assign threshold_right = right_now < right_before ? {1'b0, right_now} : {1'b0, right_before};
+
+  // Settle the edge limits and the first of the last runs in registers, as the seam positions
+  // and the run count are fixed well before the edge pass. The right limit takes the 4 columns
+  // off, saturating, so the compare needs no adder.
+  always_ff @(posedge clock) begin
+    logic [COLUMN_BITS:0] nearest_right;
+    nearest_right = right_now < right_before ? {1'b0, right_now} : {1'b0, right_before};
+    threshold_left <= (left_now > left_before ? {1'b0, left_now} : {1'b0, left_before}) + 15'd3;
+    threshold_right <= nearest_right < 15'd4 ? 15'd0 : nearest_right - 15'd4;
+    last_kept <= run_index > 10'(EDGE_KEEP) ? run_index - 10'(EDGE_KEEP) : 10'd0;
+  end
+
   assign edge_address = edge_follow ? edge_label : edge_candidate.label;
   assign first_candidate = first_runs[edge_index[4:0]];
   assign last_candidate = last_runs[edge_index[4:0]];
@@ -932,15 +957,14 @@ module blob_labeler
                 && {1'b0, first_candidate.start} <= threshold_left) begin
               edge_candidate <= first_candidate;
               edge_left <= 1'b1;
-              edge_right <= HEAD < 3 && {1'b0, first_candidate.finish} + 15'd4 >= threshold_right;
+              edge_right <= HEAD < 3 && {1'b0, first_candidate.finish} >= threshold_right;
               edge_state <= EDGE_READ;
             end else begin
               edge_right_scan <= 1'b1;
-              if (run_index > 10'(EDGE_KEEP) && edge_index < run_index - 10'(EDGE_KEEP))
-                edge_index <= run_index - 10'(EDGE_KEEP);
+              if (edge_index < last_kept) edge_index <= last_kept;
             end
           end else if (edge_index < run_index && HEAD < 3) begin
-            if ({1'b0, last_candidate.finish} + 15'd4 >= threshold_right) begin
+            if ({1'b0, last_candidate.finish} >= threshold_right) begin
               edge_candidate <= last_candidate;
               edge_left <= 1'b0;
               edge_right <= 1'b1;
@@ -996,8 +1020,8 @@ module blob_labeler
   // Walks over the line's lists: closes, cuts and flushes
 
   logic walk_phase;
-  logic [9:0] walk_index, walk_count;
-  logic walk_advance;
+  logic [9:0] walk_index;
+  logic walk_more, walk_advance;
   logic s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
   logic [LABEL_BITS-1:0] s1_flush_label, s1_label, s2_label, s3_label, s4_label, s5_label, s6_label;
   logic s4_act, s5_act, s6_act;
@@ -1011,51 +1035,70 @@ module blob_labeler
   logic free_index_push_walk, free_label_push_walk, seam_push_walk_late;
 
   assign walk_phase = phase == PHASE_CLOSE || phase == PHASE_CUT || phase == PHASE_FLUSH;
-  assign walk_count = phase == PHASE_CLOSE ? previous_list_count
-                    : phase == PHASE_CUT ? cut_count : 10'(flush_count);
   assign walk_advance = !(s6_valid && event_full);
   assign walk_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid
-                      && walk_index == walk_count && !walk_write_label && !walk_write_accumulator
+                      && !walk_more && !walk_write_label && !walk_write_accumulator
                       && !free_label_push_walk && !free_index_push_walk && !seam_push_walk_late;
   assign s1_label = phase == PHASE_CLOSE ? list_read_data
                   : phase == PHASE_CUT ? cut_read_data : s1_flush_label;
-  assign list_read = walk_phase && walk_advance && walk_index != walk_count;
+  assign list_read = walk_phase && walk_advance && walk_more;
   assign list_read_address = {!parity, walk_index[8:0]};
   assign cut_read = list_read;
   assign cut_read_address = walk_index[8:0];
 
+  // Walk position. The flag tells whether entries are left, so no count compare reaches the
+  // stage enables, and the last index of the walk is loaded with it. Each walk's count is
+  // settled before its phase starts.
+  logic [9:0] walk_final, walk_next_count;
+
+  assign walk_next_count = phase == PHASE_CLOSE ? cut_count
+                         : walk_phase ? 10'(flush_count) : previous_list_count;
+
+  always_ff @(posedge clock) begin
+    if (reset || !walk_phase || walk_empty) begin
+      walk_index <= '0;
+      walk_more <= walk_next_count != 10'd0;
+      walk_final <= walk_next_count - 1'b1;
+    end else if (walk_advance && walk_more) begin
+      walk_index <= walk_index + 1'b1;
+      walk_more <= walk_index != walk_final;
+    end
+  end
+
+  // Move the walk stages
   always_ff @(posedge clock) begin
     if (reset || !walk_phase) begin
-      walk_index <= '0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
-    end else if (walk_empty) begin
-      walk_index <= '0;
     end else if (walk_advance) begin
-      // Every block RAM output is registered before it addresses the next table
-      if (walk_index != walk_count) walk_index <= walk_index + 1'b1;
-      s1_valid <= walk_index != walk_count;
-      s1_flush_label <= flush_list[walk_index[5:0]];
+      s1_valid <= walk_more;
       s2_valid <= s1_valid;
-      s2_label <= s1_label;
       s3_valid <= s2_valid;
-      s3_label <= s2_label;
       s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+    end
+  end
+
+  // Every block RAM output is registered before it addresses the next table
+  always_ff @(posedge clock) begin
+    if (walk_advance) begin
+      s1_flush_label <= flush_list[walk_index[5:0]];
+      s2_label <= s1_label;
+      s3_label <= s2_label;
       s4_label <= s3_label;
       s4_entry <= label_read_data;
       s4_act <= label_read_data.root
                 && (phase == PHASE_CLOSE
                     || (phase == PHASE_CUT && !label_read_data.seam)
                     || (phase == PHASE_FLUSH && label_read_data.seam));
-      s5_valid <= s4_valid;
       s5_label <= s4_label;
       s5_entry <= s4_entry;
       s5_act <= s4_act;
-      s6_valid <= s5_valid;
       s6_label <= s5_label;
       s6_entry <= s5_entry;
       s6_act <= s5_act;
@@ -1095,7 +1138,8 @@ module blob_labeler
     emptied.run_overflow = 1'b0;
 
     walk_distance = phase == PHASE_CUT ? 12'd4095 : line_low - s6_accumulator.first;
-    overflow_hit = previous_overflow && s6_accumulator.area != 0 && walk_distance != 0;
+    overflow_hit = previous_overflow && s6_accumulator.area != 0
+                   && s6_accumulator.first != line_low;
 
     walk_sums.area = 26'(s6_accumulator.area);
     walk_sums.x_min = s6_accumulator.x_min;
@@ -1111,9 +1155,18 @@ module blob_labeler
                              | (phase == PHASE_CLOSE ? overflow_hit : line_overflow);
     walk_sums.merge_overflow = s6_entry.refused;
 
+    // The event word and the written accumulator follow from the phase alone, and the
+    // decisions below only say whether they are used
     walk_event_data.label = s6_label;
     walk_event_data.sums = walk_sums;
     walk_event_data.line = line_number;
+    case (phase)
+      PHASE_CLOSE: walk_event_data.kind = event_type_t'(s6_entry.seam ? EVENT_CLOSE : EVENT_RECORD);
+      PHASE_CUT: walk_event_data.kind = EVENT_RECORD;
+      default: walk_event_data.kind = EVENT_FLUSH;
+    endcase
+    if (phase == PHASE_CLOSE) walk_accumulator.run_overflow = 1'b1;
+    else walk_accumulator = emptied;
 
     if (walk_phase && walk_advance && s6_valid && s6_act && s6_entry.root) begin
       case (phase)
@@ -1124,32 +1177,25 @@ module blob_labeler
             walk_free_index = 1'b1;
             if (s6_entry.seam) begin
               walk_event = 1'b1;
-              walk_event_data.kind = EVENT_CLOSE;
               seam_push_walk = 1'b1;
             end else begin
               walk_event = s6_accumulator.area != 0;
-              walk_event_data.kind = EVENT_RECORD;
               walk_free_label = 1'b1;
             end
           end else if (overflow_hit) begin
             walk_accumulator_write = 1'b1;
-            walk_accumulator.run_overflow = 1'b1;
           end
         end
         PHASE_CUT: begin
-          if (s6_accumulator.area != 0 && s6_accumulator.first == line_low + 12'd1) begin
+          if (s6_accumulator.area != 0 && s6_accumulator.first == next_low) begin
             walk_event = 1'b1;
-            walk_event_data.kind = EVENT_RECORD;
             walk_accumulator_write = 1'b1;
-            walk_accumulator = emptied;
           end
         end
         default: begin
           if (s6_accumulator.area != 0) begin
             walk_event = 1'b1;
-            walk_event_data.kind = EVENT_FLUSH;
             walk_accumulator_write = 1'b1;
-            walk_accumulator = emptied;
           end
         end
       endcase
@@ -1211,7 +1257,7 @@ module blob_labeler
       PHASE_EVICT: begin
         label_write = k_valid && k_dirty;
         label_write_address = k_label;
-        label_write_data = '{root: 1'b1, seam: k_seam, refused: k_refused, link: {1'b0, k_index}};
+        label_write_data = root_entry(k_seam, k_refused, k_index);
         accumulator_write = a_valid;
       end
       PHASE_EDGE: begin
@@ -1233,7 +1279,7 @@ module blob_labeler
     if (walk_write_label) begin
       label_write = 1'b1;
       label_write_address = walk_write_label_address;
-      label_write_data = '{root: 1'b0, seam: 1'b0, refused: 1'b0, link: walk_write_label_address};
+      label_write_data = child_entry(walk_write_label_address);
     end
     if (walk_write_accumulator) begin
       accumulator_write = 1'b1;

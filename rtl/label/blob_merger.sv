@@ -25,6 +25,7 @@ module blob_merger
     STATE_PICK,
     STATE_NEW,
     STATE_MAP_WAIT,
+    STATE_MAP_HOLD,
     STATE_MAP_LATCH,
     STATE_MAP_CHECK,
     STATE_FLUSH_READ,
@@ -38,6 +39,7 @@ module blob_merger
     STATE_CONTACT_B,
     STATE_CONTACT_CHECK,
     STATE_CONTACT_NODE,
+    STATE_DEFER_SETTLE,
     STATE_UNION_NEXT,
     STATE_UNION_LABELS,
     STATE_UNION_DONE,
@@ -86,10 +88,10 @@ module blob_merger
   logic [12:0] map_write_address, map_read_address;
   logic [5:0] map_write_data, map_read_data;
 
-  ram_sdp #(.WIDTH(6), .DEPTH(HEADS * LABELS)) map_memory (
-    .write_clock(clock), .write_enable(map_write), .write_address(map_write_address),
+  label_ram #(.WIDTH(6), .DEPTH(HEADS * LABELS)) map_memory (
+    .clock, .write_enable(map_write), .write_address(map_write_address),
     .write_data(map_write_data),
-    .read_clock(clock), .read_enable(1'b1), .read_address(map_read_address),
+    .read_enable(1'b1), .read_address(map_read_address),
     .read_data(map_read_data)
   );
 
@@ -152,10 +154,10 @@ module blob_merger
   logic [NODE_BITS-1:0] sums_write_address, sums_read_address;
   fragment_sums_t sums_write_data, sums_read_data;
 
-  ram_sdp #(.WIDTH($bits(fragment_sums_t)), .DEPTH(NODES)) sums_memory (
-    .write_clock(clock), .write_enable(sums_write), .write_address(sums_write_address),
+  label_ram #(.WIDTH($bits(fragment_sums_t)), .DEPTH(NODES)) sums_memory (
+    .clock, .write_enable(sums_write), .write_address(sums_write_address),
     .write_data(sums_write_data),
-    .read_clock(clock), .read_enable(sums_read), .read_address(sums_read_address),
+    .read_enable(sums_read), .read_address(sums_read_address),
     .read_data(sums_read_data)
   );
 
@@ -181,10 +183,10 @@ module blob_merger
   edge_run_t edge_write_data, edge_read_data;
   logic [1:0][5:0][5:0] edge_count;
 
-  ram_sdp #(.WIDTH($bits(edge_run_t)), .DEPTH(512)) edge_memory (
-    .write_clock(clock), .write_enable(edge_write), .write_address(edge_write_address),
+  label_ram #(.WIDTH($bits(edge_run_t)), .DEPTH(512)) edge_memory (
+    .clock, .write_enable(edge_write), .write_address(edge_write_address),
     .write_data(edge_write_data),
-    .read_clock(clock), .read_enable(edge_read), .read_address(edge_read_address),
+    .read_enable(edge_read), .read_address(edge_read_address),
     .read_data(edge_read_data)
   );
 
@@ -194,10 +196,10 @@ module blob_merger
   logic [2*LABEL_BITS-1:0] defer_write_data, defer_read_data;
   logic [1:0][HEADS-1:0][6:0] defer_count;
 
-  ram_sdp #(.WIDTH(2 * LABEL_BITS), .DEPTH(512)) defer_memory (
-    .write_clock(clock), .write_enable(defer_write), .write_address(defer_write_address),
+  label_ram #(.WIDTH(2 * LABEL_BITS), .DEPTH(512)) defer_memory (
+    .clock, .write_enable(defer_write), .write_address(defer_write_address),
     .write_data(defer_write_data),
-    .read_clock(clock), .read_enable(1'b1), .read_address(defer_read_address),
+    .read_enable(1'b1), .read_address(defer_read_address),
     .read_data(defer_read_data)
   );
 
@@ -240,10 +242,18 @@ module blob_merger
   logic [5:0] index_a, index_b;
   edge_run_t run_a, run_b;
   logic [1:0] defer_head;
-  logic [6:0] defer_index;
+  logic [6:0] defer_index, defer_limit;
+  logic defer_closing;
   logic [LABEL_BITS-1:0] other_label;
 
+  // Held events of the head being applied, a clock behind its head number, which
+  // STATE_DEFER_SETTLE waits out
+  always_ff @(posedge clock) begin
+    defer_limit <= defer_closing ? defer_count[1][defer_head] : defer_count[0][defer_head];
+  end
+
   // Node named by the latched map word, checked a clock later
+  logic [5:0] map_word;
   logic [NODE_BITS-1:0] mapped_node, mapped_blob;
   logic mapped_valid;
 
@@ -251,6 +261,7 @@ module blob_merger
   logic bank_a, bank_b;
   logic [2:0] list_a, list_b;
   logic [5:0] count_a, count_b;
+  logic [5:0][5:0] lists_a, lists_b;
   logic touching;
 
   always_comb begin
@@ -258,8 +269,10 @@ module blob_merger
     bank_b = pairing == 2'd1 ? !bank : bank;
     list_a = {seam, 1'b0};
     list_b = {seam, 1'b1};
-    count_a = edge_count[bank_a][list_a];
-    count_b = edge_count[bank_b][list_b];
+    lists_a = edge_count[bank_a];
+    lists_b = edge_count[bank_b];
+    count_a = lists_a[list_a];
+    count_b = lists_b[list_b];
     touching = run_a.pol == run_b.pol
                && {1'b0, run_b.start} <= {1'b0, run_a.finish} + 15'd1
                && {1'b0, run_a.start} <= {1'b0, run_b.finish} + 15'd1;
@@ -340,21 +353,49 @@ module blob_merger
   // Edge list of an edge run event
   logic [2:0] event_list;
   logic [5:0] event_list_count;
+  logic [5:0][5:0] edge_count_bank, edge_count_next;
 
   assign event_list = current.side ? {current_head, 1'b0} : 3'({current_head, 1'b0} - 3'd1);
-  assign event_list_count = edge_count[bank][event_list];
+  assign edge_count_bank = edge_count[bank];
+  assign event_list_count = edge_count_bank[event_list];
+
+  // Held unions or closes of the event's head
+  logic [HEADS-1:0][6:0] defer_count_kind, defer_count_next;
+  logic [6:0] defer_held;
+
+  assign defer_count_kind = defer_count[current.kind == EVENT_CLOSE];
+  assign defer_held = defer_count_kind[current_head];
+
+  // Count a whole bank at a time
+  always_comb begin
+    edge_count_next = edge_count_bank;
+    edge_count_next[event_list] = event_list_count + 1'b1;
+    defer_count_next = defer_count_kind;
+    defer_count_next[current_head] = defer_held + 1'b1;
+  end
 
   // Node and blob number for a new seam fragment, fresh ones first
   logic [NODE_BITS-1:0] new_node, new_blob;
   logic [5:0] new_local;
   logic new_possible, node_from_list;
+  logic [6:0] pick_fresh;
+  logic pick_from_list;
+  logic [5:0] pick_local;
 
-  assign node_from_list = node_fresh[current_head][6];
-  assign new_local = node_from_list ? node_free_head[current_head] : node_fresh[current_head][5:0];
-  assign new_node = {current_head, new_local};
-  assign new_blob = !fresh_blob[8] ? fresh_blob[7:0] : blob_free_head;
-  assign new_possible = (!node_from_list || node_free_valid[current_head])
-                        && (!fresh_blob[8] || blob_free_valid);
+  // Take the numbers while the event is picked, from the picked head. Nothing pushes or pops a
+  // free list between the pick and STATE_NEW, so the registered numbers are still current.
+  assign pick_fresh = node_fresh[pick_head];
+  assign pick_from_list = pick_fresh[6];
+  assign pick_local = pick_from_list ? node_free_head[pick_head] : pick_fresh[5:0];
+
+  always_ff @(posedge clock) begin
+    node_from_list <= pick_from_list;
+    new_local <= pick_local;
+    new_node <= {pick_head, pick_local};
+    new_blob <= !fresh_blob[8] ? fresh_blob[7:0] : blob_free_head;
+    new_possible <= (!pick_from_list || node_free_valid[pick_head])
+                    && (!fresh_blob[8] || blob_free_valid);
+  end
 
   always_comb begin
     node_free_pop = '0;
@@ -370,14 +411,14 @@ module blob_merger
   always_comb begin
     flags_write = 1'b0;
     flags_write_address = new_node;
-    flags_write_data = '{valid: 1'b1, retire: 1'b0};
+    flags_write_data = 2'b10;
     node_label_write = state == STATE_NEW && new_possible;
     node_blob_write = state == STATE_NEW && new_possible;
     node_blob_write_address = new_node;
     node_blob_write_data = new_blob;
     link_write = 1'b0;
     link_write_address = new_blob;
-    link_write_data = '{parent: new_blob, rank: '0, count: 9'd1};
+    link_write_data = {new_blob, 3'd0, 9'd1};
     state_write = 1'b0;
     state_write_address = work_blob;
     state_write_data = '0;
@@ -399,25 +440,24 @@ module blob_merger
       STATE_MAP_CHECK: begin
         flags_write = lookup == LOOKUP_CLOSE && mapped_valid;
         flags_write_address = mapped_node;
-        flags_write_data = '{valid: 1'b1, retire: 1'b1};
+        flags_write_data = 2'b11;
       end
       STATE_FLUSH_WRITE: begin
         state_write = 1'b1;
-        state_write_data = '{dead: 1'b0, filled: joined.area != 0, first: joined.first_line[11:0]};
+        state_write_data = {1'b0, joined.area != 0, joined.first_line[11:0]};
       end
       STATE_UNION_DONE: begin
         flags_write = 1'b1;
         flags_write_address = node_x;
-        flags_write_data = '{valid: 1'b1, retire: 1'b1};
+        flags_write_data = 2'b11;
         link_write = 1'b1;
         link_write_address = join_root;
-        link_write_data = '{parent: root_word.parent, rank: root_word.rank,
-                            count: root_word.count - 1'b1};
+        link_write_data = {root_word.parent, root_word.rank, 9'(root_word.count - 1'b1)};
       end
       STATE_CLOSE_FIND: begin
         link_write = find_step && link_root;
         link_write_address = find_x;
-        link_write_data = '{parent: find_x, rank: link_held.rank, count: link_held.count - 1'b1};
+        link_write_data = {find_x, link_held.rank, 9'(link_held.count - 1'b1)};
       end
       STATE_CLOSE_EMIT: state_write = 1'b1;
       STATE_SCAN: begin
@@ -434,7 +474,7 @@ module blob_merger
       end
       STATE_CUT_EMIT: begin
         state_write = 1'b1;
-        state_write_data = '{dead: 1'b0, filled: 1'b0, first: emptied.first_line[11:0]};
+        state_write_data = {2'b00, emptied.first_line[11:0]};
       end
       STATE_JOIN_LINK: begin
         link_write = 1'b1;
@@ -442,7 +482,7 @@ module blob_merger
         link_write_data = child_word;
         state_write = 1'b1;
         state_write_address = join_child;
-        state_write_data = '{dead: 1'b1, filled: 1'b0, first: '0};
+        state_write_data = {2'b10, 12'd0};
       end
       STATE_JOIN_READ_CHILD: begin
         link_write = 1'b1;
@@ -452,7 +492,7 @@ module blob_merger
       STATE_JOIN_WRITE: begin
         state_write = 1'b1;
         state_write_address = join_root;
-        state_write_data = '{dead: 1'b0, filled: joined.area != 0, first: joined.first_line[11:0]};
+        state_write_data = {1'b0, joined.area != 0, joined.first_line[11:0]};
       end
       default: ;
     endcase
@@ -485,17 +525,14 @@ module blob_merger
     map_write_data = new_local;
 
     defer_read_address = {state == STATE_CLOSE_NEXT, defer_head, defer_index[5:0]};
-    defer_write = state == STATE_DEFER
-                  && defer_count[current.kind == EVENT_CLOSE][current_head] != 7'd64;
-    defer_write_address = {current.kind == EVENT_CLOSE, current_head,
-                           defer_count[current.kind == EVENT_CLOSE][current_head][5:0]};
+    defer_write = state == STATE_DEFER && defer_held != 7'd64;
+    defer_write_address = {current.kind == EVENT_CLOSE, current_head, defer_held[5:0]};
     defer_write_data = {current.label, current.other};
 
     edge_write = state == STATE_MAP_CHECK && lookup == LOOKUP_EDGE && mapped_valid
                  && event_list_count != 6'(EDGE_LIST);
     edge_write_address = {bank, event_list, event_list_count[4:0]};
-    edge_write_data = '{pol: current.pol, start: current.start, finish: current.finish,
-                        node: mapped_node[5:0]};
+    edge_write_data = {current.pol, current.start, current.finish, mapped_node[5:0]};
     edge_read = state == STATE_CONTACT_NEXT || state == STATE_CONTACT_B_READ;
     edge_read_address = state == STATE_CONTACT_NEXT ? {bank_a, list_a, index_a[4:0]}
                                                     : {bank_b, list_b, index_b[4:0]};
@@ -560,6 +597,7 @@ module blob_merger
       fresh_blob <= '0;
       edge_count <= '0;
       defer_count <= '0;
+      defer_closing <= 1'b0;
       find_step <= 1'b0;
       finished_lines <= '0;
       finished_line <= '0;
@@ -583,9 +621,14 @@ module blob_merger
             pairing <= '0;
             index_a <= '0;
           end else if (pick_any && picked.kind != EVENT_RECORD) begin
-            current <= '{kind: picked.kind, label: picked.label, other: picked.other,
-                         side: picked.side, pol: picked.pol, start: picked.start,
-                         finish: picked.finish, sums: picked.sums};
+            current.kind <= picked.kind;
+            current.label <= picked.label;
+            current.other <= picked.other;
+            current.side <= picked.side;
+            current.pol <= picked.pol;
+            current.start <= picked.start;
+            current.finish <= picked.finish;
+            current.sums <= picked.sums;
             current_head <= pick_head;
             case (picked.kind)
               EVENT_NEW_SEAM: state <= STATE_NEW;
@@ -615,9 +658,14 @@ module blob_merger
           state <= STATE_PICK;
         end
 
-        // Map lookups: the word arrives, is latched, and is checked the clock after
+        // Map lookups: the word is registered, names the node, and the node is checked next
         STATE_MAP_WAIT: begin
-          node_address <= {current_head, map_read_data};
+          map_word <= map_read_data;
+          state <= STATE_MAP_HOLD;
+        end
+
+        STATE_MAP_HOLD: begin
+          node_address <= {current_head, map_word};
           state <= STATE_MAP_LATCH;
         end
 
@@ -633,10 +681,10 @@ module blob_merger
           work_blob <= mapped_blob;
           case (lookup)
             LOOKUP_EDGE: begin
-              if (edge_write) edge_count[bank][event_list] <= event_list_count + 1'b1;
+              if (edge_write) edge_count[bank] <= edge_count_next;
               state <= STATE_PICK;
             end
-            LOOKUP_FLUSH: state <= mapped_valid ? STATE_FLUSH_READ : STATE_PICK;
+            LOOKUP_FLUSH: state <= state_t'(mapped_valid ? STATE_FLUSH_READ : STATE_PICK);
             LOOKUP_ABSORBED: begin
               node_x <= mapped_node;
               current.label <= other_label;
@@ -687,8 +735,7 @@ module blob_merger
 
         STATE_DEFER: begin
           if (defer_write)
-            defer_count[current.kind == EVENT_CLOSE][current_head]
-              <= defer_count[current.kind == EVENT_CLOSE][current_head] + 1'b1;
+            defer_count[current.kind == EVENT_CLOSE] <= defer_count_next;
           state <= STATE_PICK;
         end
 
@@ -705,7 +752,8 @@ module blob_merger
               if (seam != 2'd2) begin
                 seam <= seam + 1'b1;
               end else begin
-                state <= STATE_UNION_NEXT;
+                state <= STATE_DEFER_SETTLE;
+                defer_closing <= 1'b0;
                 defer_head <= '0;
                 defer_index <= '0;
               end
@@ -752,16 +800,20 @@ module blob_merger
         end
 
         // Labeler unions: join the blobs, the absorbed fragment retires
+        STATE_DEFER_SETTLE: state <= state_t'(defer_closing ? STATE_CLOSE_NEXT : STATE_UNION_NEXT);
+
         STATE_UNION_NEXT: begin
-          if (defer_index < defer_count[0][defer_head]) begin
+          if (defer_index != defer_limit) begin
             state <= STATE_UNION_LABELS;
-          end else if (defer_head != 2'd3) begin
-            defer_head <= defer_head + 1'b1;
-            defer_index <= '0;
           end else begin
-            defer_head <= '0;
+            if (defer_head != 2'd3) begin
+              defer_head <= defer_head + 1'b1;
+            end else begin
+              defer_head <= '0;
+              defer_closing <= 1'b1;
+            end
             defer_index <= '0;
-            state <= STATE_CLOSE_NEXT;
+            state <= STATE_DEFER_SETTLE;
           end
         end
 
@@ -780,11 +832,12 @@ module blob_merger
 
         // Closes: a blob with no open fragment left is emitted
         STATE_CLOSE_NEXT: begin
-          if (defer_index < defer_count[1][defer_head]) begin
+          if (defer_index != defer_limit) begin
             state <= STATE_CLOSE_LABEL;
           end else if (defer_head != 2'd3) begin
             defer_head <= defer_head + 1'b1;
             defer_index <= '0;
+            state <= STATE_DEFER_SETTLE;
           end else begin
             scan_index <= '0;
             node_address <= '0;
@@ -884,7 +937,7 @@ module blob_merger
           end else if (!link_root) begin
             find_x <= link_held.parent;
           end else begin
-            state <= scan_due ? STATE_CUT_READ : STATE_SCAN;
+            state <= state_t'(scan_due ? STATE_CUT_READ : STATE_SCAN);
           end
         end
 
@@ -966,9 +1019,8 @@ module blob_merger
           end
           join_root <= root;
           join_child <= child;
-          root_word <= '{parent: root, rank: top_rank + 3'(rank_a == rank_b),
-                         count: top_count + low_count};
-          child_word <= '{parent: root, rank: low_rank, count: low_count};
+          root_word <= {root, 3'(top_rank + 3'(rank_a == rank_b)), 9'(top_count + low_count)};
+          child_word <= {root, low_rank, low_count};
           state <= STATE_JOIN_LINK;
         end
 

@@ -56,12 +56,11 @@ module label_fifo #(
     assign fetch = (write_pointer != read_next) && (!head_valid || read_enable);
     assign read_valid = head_valid;
 
-    ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
-      .write_clock(clock),
+    label_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+      .clock,
       .write_enable(write_enable && !full),
       .write_address(write_pointer[ADDRESS_BITS-1:0]),
       .write_data(write_data),
-      .read_clock(clock),
       .read_enable(fetch),
       .read_address(read_next[ADDRESS_BITS-1:0]),
       .read_data(read_data)

@@ -35,6 +35,25 @@ package label_pkg;
     logic [LABEL_BITS-1:0] link;
   } label_entry_t;
 
+  function automatic label_entry_t root_entry(input logic seam, input logic refused,
+                                              input logic [ACCUMULATOR_BITS-1:0] index);
+    label_entry_t entry;
+    entry.root = 1'b1;
+    entry.seam = seam;
+    entry.refused = refused;
+    entry.link = {1'b0, index};
+    return entry;
+  endfunction
+
+  function automatic label_entry_t child_entry(input logic [LABEL_BITS-1:0] parent);
+    label_entry_t entry;
+    entry.root = 1'b0;
+    entry.seam = 1'b0;
+    entry.refused = 1'b0;
+    entry.link = parent;
+    return entry;
+  endfunction
+
   // Run of the line before, columns counted from the head's lowest owned column
   typedef struct packed {
     logic [11:0] start;
@@ -47,13 +66,13 @@ package label_pkg;
     return head == 0 ? '0 : COLUMN_BITS'(3840 * head + 128 - 16 * head);
   endfunction
 
-  // Matcher to resolver token, carrying the raw run FIFO entry
+  // Matcher to resolver token, naming the slot of its run word
   typedef struct packed {
     logic touch;
     logic finish;
     logic line_end;
     logic [LABEL_BITS-1:0] label;
-    logic [77:0] entry;
+    logic [3:0] slot;
   } token_t;
 
   // Accumulator operation passed from the resolver to the combine stage

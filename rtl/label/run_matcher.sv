@@ -26,16 +26,38 @@ module run_matcher
 
   output logic token_valid,
   output token_t token,
-  input  logic token_pop
+  input  logic token_pop,
+
+  input  logic [3:0] word_slot,
+  output logic [76:0] word_data
 );
 
   localparam int QUEUE = 4;
 
   localparam logic [COLUMN_BITS-1:0] BASE = column_base(HEAD);
 
-  // Input queue of two run FIFO words, with the columns counted from the head's base
+  // Run words by slot. Tokens carry the slot only, and the resolver reads the word while it
+  // holds the token. At most ten runs are between the input queue and the resolver, so a slot
+  // is never written again while a token still names it.
+  (* ram_style = "distributed" *) logic [76:0] run_words [16];
+  logic [3:0] write_slot;
+
+  always_ff @(posedge clock) begin
+    if (run_read) run_words[write_slot] <= run_data[76:0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) write_slot <= '0;
+    else if (run_read) write_slot <= write_slot + 1'b1;
+  end
+
+  assign word_data = run_words[word_slot];
+
+  // Input queue of two runs, with the columns counted from the head's base
   typedef struct packed {
-    logic [77:0] word;
+    logic kind;
+    logic pol;
+    logic [3:0] slot;
     logic [12:0] left_edge;
     logic [12:0] finish;
     logic [12:0] right_edge;
@@ -48,8 +70,8 @@ module run_matcher
   logic [12:0] run_left, run_finish, run_right;
 
   assign run_read = run_valid && input_count < 2'd2 && !reset;
-  assign run_kind = input_word[0].word[77];
-  assign run_pol = input_word[0].word[76];
+  assign run_kind = input_word[0].kind;
+  assign run_pol = input_word[0].pol;
   assign run_left = input_word[0].left_edge;
   assign run_finish = input_word[0].finish;
   assign run_right = input_word[0].right_edge;
@@ -62,10 +84,10 @@ module run_matcher
       // Keep the column left of the run and the one right of it, so a step needs no adder
       if (run_read)
         input_word[input_count - {1'b0, input_pop}]
-          <= '{word: run_data,
-               left_edge: run_data[75:62] > BASE ? 13'(run_data[75:62] - BASE - 1'b1) : '0,
-               finish: 13'(run_data[61:48] - BASE),
-               right_edge: 13'(run_data[61:48] - BASE + 1'b1)};
+          <= {run_data[77], run_data[76], write_slot,
+              run_data[75:62] > BASE ? 13'(run_data[75:62] - BASE - 1'b1) : 13'd0,
+              13'(run_data[61:48] - BASE),
+              13'(run_data[61:48] - BASE + 1'b1)};
       input_count <= input_count + {1'b0, run_read} - {1'b0, input_pop};
     end
   end
@@ -85,7 +107,9 @@ module run_matcher
     end else begin
       if (token_pop && token_valid)
         for (int i = 0; i < QUEUE - 1; i++) token_word[i] <= token_word[i + 1];
-      if (token_push)
+
+      // Write the first free word in every clock with room, so the step decision only counts
+      if (token_count != 3'(QUEUE) || (token_pop && token_valid))
         token_word[token_count - {2'b0, token_pop && token_valid}] <= token_next;
       token_count <= token_count + {2'b0, token_push} - {2'b0, token_pop && token_valid};
     end
@@ -96,6 +120,8 @@ module run_matcher
   logic [9:0] run_count;
   logic [1:0][9:0] previous_count;
   logic [1:0][9:0] issued;
+  logic [1:0] issue_done;
+  logic run_limit;
   logic [1:0] in_flight;
   logic [1:0][2:0] queue_count;
   stored_run_t [1:0][QUEUE-1:0] queue;
@@ -110,7 +136,7 @@ module run_matcher
   // Prefetch the previous line, dark runs upward from 0 and bright runs downward from 511
   always_comb begin
     for (int p = 0; p < 2; p++)
-      can_issue[p] = active && issued[p] != previous_count[p]
+      can_issue[p] = active && !issue_done[p]
                      && ({1'b0, queue_count[p]} + {3'b0, in_flight[p]}) < 4'(QUEUE);
     if (can_issue[run_pol] && input_count != 0) begin
       issue = 1'b1;
@@ -131,36 +157,54 @@ module run_matcher
       in_flight <= '0;
       queue_count <= '0;
       issued <= '0;
+      issue_done <= '1;
       previous_count <= '0;
       run_count <= '0;
+      run_limit <= 1'b0;
     end else begin
       if (line_started) begin
         active <= 1'b1;
         issued <= '0;
+        issue_done <= {previous_bright == 10'd0, previous_dark == 10'd0};
         previous_count <= {previous_bright, previous_dark};
         run_count <= '0;
+        run_limit <= 1'b0;
         queue_count <= '0;
         in_flight <= '0;
       end else begin
         if (token_push && token_next.line_end) active <= 1'b0;
-        if (input_pop && !run_kind && run_count != 10'(RUNS_PER_LINE)) run_count <= run_count + 1'b1;
+        if (input_pop && !run_kind && !run_limit) begin
+          run_count <= run_count + 1'b1;
+          run_limit <= run_count == 10'(RUNS_PER_LINE - 1);
+        end
 
+        // Keep the last-run compares in flags, off the step decision
         in_flight <= '0;
-        if (issue) begin
-          in_flight[issue_pol] <= 1'b1;
-          issued[issue_pol] <= issued[issue_pol] + 1'b1;
+        for (int p = 0; p < 2; p++) begin
+          if (issue && issue_pol == 1'(p)) begin
+            in_flight[p] <= 1'b1;
+            issued[p] <= issued[p] + 1'b1;
+            issue_done[p] <= 10'(issued[p] + 1'b1) == previous_count[p];
+          end
         end
 
-        for (int p = 0; p < 2; p++) begin
-          logic arrive;
-          logic [2:0] base;
-          arrive = in_flight[p];
-          base = queue_count[p] - {2'b0, queue_pop[p]};
-          if (queue_pop[p])
-            for (int i = 0; i < QUEUE - 1; i++) queue[p][i] <= queue[p][i + 1];
-          if (arrive) queue[p][base[1:0]] <= buffer_data;
-          queue_count[p] <= base + {2'b0, arrive};
-        end
+        for (int p = 0; p < 2; p++)
+          queue_count[p] <= queue_count[p] - {2'b0, queue_pop[p]} + {2'b0, in_flight[p]};
+      end
+    end
+  end
+
+  // Shift each polarity's queue, the read arriving behind the words that stay
+  for (genvar p = 0; p < 2; p++) begin : previous_queue
+    logic [1:0] base;
+
+    assign base = 2'(queue_count[p] - {2'b0, queue_pop[p]});
+
+    always_ff @(posedge clock) begin
+      if (!reset && !line_started) begin
+        if (queue_pop[p])
+          for (int i = 0; i < QUEUE - 1; i++) queue[p][i] <= queue[p][i + 1];
+        if (in_flight[p]) queue[p][base] <= buffer_data;
       end
     end
   end
@@ -177,47 +221,43 @@ module run_matcher
     end
   end
 
+  // Step decisions, written out so that only one gate follows the compares
+  logic step_open, run_step;
+  logic [1:0] head_ready, exhausted, head_pop;
+  logic p_exhausted, p_ready, p_passed, p_beyond, p_reaches;
+
+  assign step_open = active && input_count != 0 && token_count < 3'(QUEUE);
+  assign run_step = step_open && !run_kind && !run_limit;
+
   always_comb begin
-    logic p;
-    logic exhausted;
-
-    input_pop = 1'b0;
-    queue_pop = '0;
-    token_push = 1'b0;
-    token_next = '0;
-    token_next.entry = input_word[0].word;
-    token_next.label = queue[run_pol][0].label;
-
-    p = run_pol;
-    exhausted = issued[p] == previous_count[p] && queue_count[p] == 0 && !in_flight[p];
-
-    if (active && input_count != 0 && token_count < 3'(QUEUE)) begin
-      if (run_kind) begin
-        token_next.line_end = 1'b1;
-        token_push = 1'b1;
-        input_pop = 1'b1;
-      end else if (run_count == 10'(RUNS_PER_LINE)) begin
-        input_pop = 1'b1;
-      end else if (exhausted) begin
-        token_next.finish = 1'b1;
-        token_push = 1'b1;
-        input_pop = 1'b1;
-      end else if (queue_count[p] != 0) begin
-        if (passed[p]) begin
-          queue_pop[p] = 1'b1;
-        end else if (beyond[p]) begin
-          token_next.finish = 1'b1;
-          token_push = 1'b1;
-          input_pop = 1'b1;
-        end else begin
-          token_next.touch = 1'b1;
-          token_next.finish = reaches[p];
-          token_push = 1'b1;
-          queue_pop[p] = covered[p];
-          input_pop = reaches[p];
-        end
-      end
+    for (int q = 0; q < 2; q++) begin
+      head_ready[q] = queue_count[q] != 0;
+      exhausted[q] = issue_done[q] && queue_count[q] == 0 && !in_flight[q];
+      head_pop[q] = run_step && run_pol == 1'(q) && head_ready[q]
+                    && (passed[q] || (!beyond[q] && covered[q]));
     end
+  end
+
+  assign p_exhausted = exhausted[run_pol];
+  assign p_ready = head_ready[run_pol];
+  assign p_passed = passed[run_pol];
+  assign p_beyond = beyond[run_pol];
+  assign p_reaches = reaches[run_pol];
+
+  assign queue_pop = head_pop;
+  assign input_pop = step_open
+                     && (run_kind || run_limit || p_exhausted
+                         || (p_ready && !p_passed && (p_beyond || p_reaches)));
+  assign token_push = step_open
+                      && (run_kind || (!run_limit && (p_exhausted || (p_ready && !p_passed))));
+
+  always_comb begin
+    token_next = '0;
+    token_next.slot = input_word[0].slot;
+    token_next.label = queue[run_pol][0].label;
+    token_next.line_end = run_kind;
+    token_next.touch = !run_kind && !p_exhausted && !p_beyond;
+    token_next.finish = !run_kind && (p_exhausted || p_beyond || p_reaches);
   end
 
 endmodule

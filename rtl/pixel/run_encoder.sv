@@ -242,14 +242,9 @@ module run_encoder
     end
 
     if (committing && !queue_full) begin
-      queue[queue_write[$clog2(QUEUE_DEPTH)-1:0]] <= '{
-        line: end_line,
-        blank: line_lost,
-        overflow: line_overflow && !line_lost,
-        seam_left: end_seam_left,
-        seam_right: end_seam_right,
-        count: line_lost ? '0 : write_pointer - committed_pointer
-      };
+      queue[queue_write[$clog2(QUEUE_DEPTH)-1:0]]
+        <= {end_line, line_lost, line_overflow && !line_lost, end_seam_left, end_seam_right,
+            line_lost ? POINTER_BITS'(0) : POINTER_BITS'(write_pointer - committed_pointer)};
     end
   end
 

@@ -85,5 +85,5 @@ the known issues say what limits it.
 4. **Relock on a marginal tap.** If a head keeps sending lines while its receiver retrains, the receiver can lock on a tap with less than a quarter bit of margin (236 ps in one link testbench run). The interface asks a returning head for two line times of training words, which avoids it.
 5. **Line number crossing.** The line number crosses to the memory domain in Gray code. A pixel domain reset makes it jump, and it can be sampled wrong for one memory clock then.
 6. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice.
-7. **Label worst-line check.** The first version of the label testbench failed a line whose first run to line end took more than 2,500 clocks. The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check now judges those three figures (1,605, 2,408 and 3,473 clocks for the worst close line).
+7. **Label worst-line check.** The first version of the label testbench failed a line whose first run to line end took more than 2,500 clocks. The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check now judges those three figures (1,604, 2,420 and 3,483 clocks for the worst close line).
 8. **Resource estimates.** The budgets page lists the measured LUT, EBR and multiplier use of every unit against the requirements' estimates.

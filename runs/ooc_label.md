@@ -1,97 +1,126 @@
 # Out-of-context timing of the label domain
 
-The label domain (four blob labelers, the blob merger and the label register block) did not fit the
-device with the rest of the design: the whole design packed to TRELLIS_COMB 83,709 of 83,640. The
-domain was about twice the requirements' estimate of 12,000 LUTs for the labelers and 5,000 for the
-merger. It was reworked to shrink it, and both units still meet the 75 MHz label clock out of
-context. Neither reaches the 100 MHz target.
+The label clock is 75 MHz, and each label unit must reach 100 MHz out of context so that the full
+device can take back a third. Before this run the labeler reached 83.7 MHz and the merger 88.1 MHz.
+Both units now pass 100 MHz with the default seed and with seed 2, and one labeler takes 999 fewer
+TRELLIS_COMB after packing. The worst-line figures of the label testbench did not change.
 
 ## Commands
 
 ```
-yosys -p "read_slang rtl/common/fg_pkg.sv rtl/label/label_pkg.sv rtl/common/ram_sdp.sv
+yosys -p "read_slang rtl/common/fg_pkg.sv rtl/label/label_pkg.sv rtl/label/label_ram.sv
           rtl/label/label_fifo.sv rtl/label/run_matcher.sv rtl/label/blob_labeler.sv
           rtl/label/blob_merger.sv rtl/label/label_registers.sv rtl/label/label_domain.sv
-          --top blob_merger; synth_ecp5 -nowidelut -top blob_merger -json blob_merger.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json blob_merger.json --out-of-context
-             --freq 100 --placer static --report blob_merger_report.json
+          --top blob_labeler; synth_ecp5 -nowidelut -top blob_labeler -json blob_labeler.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json blob_labeler.json --out-of-context
+             --freq 100 --placer static --report blob_labeler_report.json
 ```
 
-The labeler runs use the same files with `--top blob_labeler` (HEAD 0). The whole design was
-synthesized with `scripts/synth.sh` and packed with `scripts/pack_only.sh`.
+The merger runs use the same files with `--top blob_merger`. Each unit was also placed and routed
+once more with `--seed 2`. Cell counts are from `stat` after synthesis, TRELLIS_COMB from the
+nextpnr utilisation after packing.
 
 ## Cause and fix
 
-Most of the merger was logic around its 256-entry tables. The node valid and retire flags and the
-blob live, dead and filled flags were flip-flop vectors written at up to seven addresses each, and
-every write needed its own decoder on all 256 bits. They are now two LUT RAMs (node flags, and blob
-state with the first line) with one write port each, written with whole words. LUT RAM has no reset,
-so the merger clears both tables in the first 256 clocks after a reset. The merger also had a
-two-word inbox per labeler for 295-bit events. It now takes events straight from the labelers'
-output registers, and the two `join_sums` adders were merged into one.
+Yosys emulates the old-data read of `ram_sdp` across the two ports of a DP16KD with a register
+and a multiplexer on every output bit. That cost one LUT level on every block RAM output and
+about 320 LUT4 and 570 FF in each labeler. The label domain now uses its own `label_ram`, which
+returns an unknown word when one address is read and written in the same clock. No user needs
+that word. The label table word is patched with the write of its read clock, M forwards recent
+evictions, and no other table is read and written at one address in one clock. The labeler design
+page lists the rules.
 
-The scan took three clocks a number, which left too little of the line for 2,048 records. It is now
-a three-stage pipeline at one number a clock that leaves the pipeline only for a find or a cut, so
-the merger finishes a line of 2,048 records in about 2,410 clocks instead of 2,890.
+Tokens carried the whole 78-bit run word through the matcher's four tokens, I and the three
+queue words. The matcher now writes each run word into a 16-entry LUT RAM and a token carries its
+4-bit slot. R reads the word by slot. At most ten runs are in flight behind R, so a slot is never
+reused early. This removed 777 LUT4 and 696 FF for 20 DPR16X4.
 
-In each labeler the two-word event queue (two 295-bit words and the shift multiplexer in front of
-them) became one output register that takes an event only when it is empty. Its full flag is a
-register, so the merger's ready signal never reaches the walks. Walks that emit an event
-for every root now run at one root every two clocks, which `WORST_LINE_CYCLES` leaves out.
+The labeler's critical path started at the label table's block RAM (5.05 ns clock to output) and
+ran through the hop patch into the resolver's match bits. The remaining long paths were the step
+decision of the matcher into the enables of its queues, the resolver's decision into the enables
+of the next token, and the walk and event logic. The fixes:
 
-Three faults were fixed on the way: `run_read` is gated with `reset`, `record_write` is gated with
-`reset`, and the merger no longer waits for the record FIFO. A record that meets `record_full` is
-dropped and counted, and the count goes out in the `blob` bits of the next line-end entry.
+* The hop word is registered before it is compared, so a hop step takes four clocks. No table
+  write can be in flight during a hop, so the patches were removed there.
+* Q compares every queue word with the current root and the label in R, and the decision of R is
+  folded into one bit when the next token is taken. R's completion is written as one level of
+  terms.
+* The matcher keeps the last-issue and run-limit compares in flags, writes its step decision as
+  plain equations, and writes every free token word in each clock, so the decision only counts.
+* The walk keeps a flag and its last index instead of comparing counts, its stages load on
+  `walk_advance` alone, and the event register loads whenever it is empty. The event kind and
+  the written accumulator follow from the phase, not from the decision.
+* The seam-edge limits and the index of the first of the last 32 runs are registered, with the
+  4 columns taken off the right limit.
+
+The merger's critical path ran from the blob free list through the new blob number into the write
+enables of the blob LUT RAMs. The node and blob numbers of a new seam fragment are now registered
+while its event is picked. The map word is registered before it addresses the node tables, which
+adds one clock to a lookup, and the held-event count of the current head is a register, which
+adds one clock per head change.
+
+```
+Info: Max frequency for clock 'clock': 105.79 MHz (PASS at 100.00 MHz)     blob_labeler
+Info:   clk-to-q  0.46  0.46 Source r_address_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  9.45 Source r_current_TRELLIS_FF_Q.DI
+Info: 2.54 ns logic, 6.91 ns routing
+Info: Max frequency for clock 'clock': 105.99 MHz (PASS at 100.00 MHz)     blob_merger
+Info:   clk-to-q  0.46  0.46 Source state_TRELLIS_FF_Q.Q
+Info:      setup  0.33  9.44 Source blob_link.0.66$DPRAM_COMB3.WRE
+Info: 2.45 ns logic, 6.98 ns routing
+```
 
 ## Result
 
-Cell counts are from `stat` after `synth_ecp5 -nowidelut`; Fmax is after routing. Logic cells are
-LUT4 + 2 x CCU2C + DPR16X4.
-
-| Unit | Fmax before | Fmax after | LUT4 | CCU2C | DPR16X4 | FF | EBR | Logic cells |
+| Unit | Fmax | Fmax, seed 2 | LUT4 | CCU2C | DPR16X4 | FF | EBR | TRELLIS_COMB |
 |---|---|---|---|---|---|---|---|---|
-| blob_labeler (one), before | 87.48 MHz | | 5,671 | 497 | 120 | 4,697 | 18 | 6,785 |
-| blob_labeler (one), after | | 81.14 MHz | 4,873 | 488 | 120 | 4,382 | 18 | 5,969 |
-| blob_merger, before | 83.19 MHz | | 12,811 | 399 | 272 | 5,246 | 11 | 13,881 |
-| blob_merger, after | | 86.81 MHz | 4,070 | 296 | 304 | 1,465 | 11 | 4,966 |
-| Domain (four labelers and merger), before | | | | | | | 83 | 41,021 |
-| Domain (four labelers and merger), after | | | | | | | 83 | 28,842 |
+| blob_labeler (one), before | 83.68 MHz | | 4,869 | 488 | 120 | 4,382 | 18 | 6,857 |
+| blob_labeler (one), after | 105.79 MHz | 109.61 MHz | 3,720 | 498 | 140 | 3,080 | 18 | 5,858 |
+| blob_merger, before | 88.08 MHz | | 4,152 | 297 | 304 | 1,465 | 11 | 6,768 |
+| blob_merger, after | 105.99 MHz | 103.46 MHz | 4,102 | 289 | 304 | 1,430 | 11 | 6,694 |
 
-The domain loses 12,179 logic cells and uses no more block RAM. The packed design has 9,813 fewer
-TRELLIS_COMB, which leaves 9,744 free. After packing out of context, the
-labeler takes 6,861 TRELLIS_COMB and the merger 6,684.
+Four labelers and the merger take 4,070 fewer TRELLIS_COMB after packing (34,196 to 30,126).
+The whole design was synthesized with `scripts/synth.sh` and packed with `scripts/pack_only.sh`
+twice from one copy of the other units, once with the label files of the last commit and once
+with the new ones.
 
 | Whole design, packed | Before | After |
 |---|---|---|
-| TRELLIS_COMB (of 83,640) | 83,709 | 73,896 |
-| DP16KD (of 208) | 192 | 192 |
+| LUT4 after synthesis | 46,678 | 42,409 |
+| TRELLIS_COMB (of 83,640) | 74,476 (89.0%) | 70,759 (84.6%) |
+| TRELLIS_FF (of 83,640) | 59,585 | 54,346 |
+| DP16KD (of 208) | 195 | 195 |
 
-```
-Info: Max frequency for clock 'clock': 81.14 MHz (FAIL at 100.00 MHz)
-Info:   clk-to-q  5.05  5.05 Source label_memory.memory.0.0.DOB1
-Info:      setup  0.00 12.32 Source r_matches_TRELLIS_FF_Q_3.DI
-Info: 6.50 ns logic, 5.82 ns routing
-Info: Max frequency for clock 'clock': 86.81 MHz (FAIL at 100.00 MHz)
-Info:      setup  0.33 11.52 Source blob_link.0.71$DPRAM_COMB3.WRE
-Info: 2.66 ns logic, 8.86 ns routing
-```
-
-The labeler's worst path now starts at the label table's block RAM output (5.05 ns) and runs through
-the hop patch into the resolver's match bits. The merger's runs from the blob free list head into the
-write enable of the blob link LUT RAM and is mostly routing.
+| Worst line (`bash tests/units/label/run.sh`) | Before | After | Budget |
+|---|---|---|---|
+| `worst_line_unions`, WORST_LINE_CYCLES | 1,605 | 1,605 | 2,500 |
+| `worst_line_closes`, WORST_LINE_CYCLES | 1,604 | 1,604 | 2,500 |
+| `worst_line_closes`, line ends apart, unpaced | 2,408 | 2,420 | 2,500 |
 
 ## Where more can be saved
 
-* Tokens carry the whole 78-bit run word through the matcher's four-word queue, the issue stage,
-  the three-word resolver queue and the resolver. A 16-entry LUT RAM of run words with a 4-bit slot
-  in each token would remove about 400 LUTs a labeler.
-* The merger still picks events through a 4:1 multiplexer of 295 bits and holds a 270-bit copy of
-  the event. Handling the event in place, from the labeler's register, would save the copy.
-* The labeler's accumulator forwarding (two 140-bit compares and multiplexers in the M stage) could
-  give way to a stall of a few clocks when a read meets a recent eviction.
+The merger picks events through a 4:1 multiplexer of the 295-bit `fragment_event_t`. With the
+pick fixed to head 0 the merger synthesizes to 3,250 LUT4 instead of 4,102, so the multiplexer
+costs about 850 LUT4. It was not cut, because the interface page fixes the event format. A
+narrower event (heads from the head number, the last line from the close line, the first line as
+a 12-bit age, an edge run in x_min and x_max) would take about 90 bits off the multiplexer and
+the four output registers.
+
+The merger's node and blob tables take 304 DPR16X4. In block RAM they would need the lookups
+rearranged for the block RAM's registered read, and the packed design leaves only 13 EBR free.
+
+## Earlier rework
+
+The run before this one shrank the domain so that the whole design fitted the device. The merger's
+node and blob flags moved from flip-flop vectors into LUT RAM, the event queues of the labelers
+and the merger's inboxes gave way to one output register per labeler, and the merger's scan
+became a pipeline at one number a clock. The domain went from 41,021 to 28,842 logic cells
+(LUT4 + 2 x CCU2C + DPR16X4), and the packed whole design from 83,709 to 73,896 TRELLIS_COMB of
+83,640. The labeler then reached 81.14 MHz and the merger 86.81 MHz. The same run gated
+`run_read` and `record_write` with `reset` and made the merger drop and count records that meet
+`record_full` instead of waiting.
 
 ## Not checked
 
-The whole label domain was not placed and routed out of context after the change; only the two units
-were. No run met 100 MHz. Hold was not looked at. The cross-domain ports are timed only in the full
-design.
+The whole label domain was not placed and routed out of context, only the two units, and only
+with two seeds. Hold was not looked at. The cross-domain ports are timed only in the full design.
