@@ -24,17 +24,19 @@ a good frame.
 
 Four bytes are held back in a delay line, so the FCS never enters the FIFO.
 The FIFO entry is 10 bits: an end flag, a good flag and a byte. At the end of
-every frame one end marker is written. Its good flag is set only if the CRC
+every frame one end marker is written, a clock after the last byte, from
+checks registered while the frame ended. Its good flag is set only if the CRC
 residue is right, RX_ER was never asserted and the frame holds 64 to 1,522
 bytes. A frame that lost a byte because the FIFO was full (for example while
 the memory domain was in reset) is marked bad. When the FIFO is full at the
 end of a frame, the marker is owed and written before any byte of the next
 frame, so two frames are never joined.
 
-The memory side reads one entry every clock and never stalls. It tracks the
-byte position, latches each header field on its last byte and sums the IPv4
-header and the UDP datagram with its pseudo-header as it goes. Nothing is
-acted on until the good end marker. Four clocks after the marker the frame is
+The memory side reads one entry every clock into a register and never
+stalls. It tracks the byte position, latches each header field on its last
+byte and sums the IPv4 header and the UDP datagram with its pseudo-header as
+it goes. The addresses are compared 16 or 32 bits at a time as their bytes
+arrive. Nothing is acted on until the good end marker. Four clocks after the marker the frame is
 judged, and a clock later it is committed. The next frame changes no field
 that the judgement uses before its sixth byte.
 
@@ -119,9 +121,11 @@ the kept response is discarded at the same time.
 Register bus
 ------------
 
-The register master takes one operation from the control protocol, waits a
-clock for the router to decode the address, then waits for the target to be
-ready and sends the request. It completes with the target's status, or with
+The register master takes one operation from the control protocol, waits two
+clocks for the router to decode the address, then waits for the target to be
+ready and sends the request. The router decodes in two registered steps, the
+address ranges and then the target, and passes the request pulse on a clock
+later from a register per target. It completes with the target's status, or with
 status 3 when 64 memory clocks have passed since the operation started. A
 response that arrives after a time-out is ignored, because the master only
 listens in the state that follows its own request.
@@ -140,8 +144,9 @@ Unlisted or unaligned            none          Status 2 from the router, no acce
 ===============================  ============  ====================================
 
 The memory domain registers answer two clocks after the request, and the
-router adds one clock. An unlisted address inside a block completes with
-status 2.
+router adds two clocks. They decode the address in two registered steps
+while the master waits, so the decode is complete when the request pulse
+arrives. An unlisted address inside a block completes with status 2.
 
 Each bridge crosses into its destination with a four-phase handshake. On the
 memory side the request fields are held in a register, and the request level
@@ -171,13 +176,13 @@ Register block does not answer         The destination answers status 3 after 24
                                        clocks.
 =====================================  ====================================================
 
-A label access whose block answers in 8 label clocks takes 31 memory clocks
+A label access whose block answers in 8 label clocks takes 33 memory clocks
 from the master's start to its done, so the slowest allowed answer (16 label
-clocks) takes about 44, inside the master's 64. A label block that never
-answers completes with status 3 from its bridge after 56 memory clocks, so
+clocks) takes about 46, inside the master's 64. A label block that never
+answers completes with status 3 from its bridge after 58 memory clocks, so
 the bridge's own time-out comes first. A time-out means that the outcome is
 unknown, because a write may still have been done. A memory domain register
-access takes 7 clocks.
+access takes 9 clocks.
 
 Record stream
 -------------
@@ -192,16 +197,18 @@ record takes 5 clocks and placing one 9, so the stream drops up to 833 late
 records in a line time at 30,000 lines per second.
 
 Every record read from the FIFO takes the next blob number, the dropped ones
-too, so a host sees a gap in the numbers where records were dropped. With the
-stream disabled (``STREAM_CONTROL`` bit 0 clear) records are read, numbered
-and discarded without being counted.
+too, so a host sees a gap in the numbers where records were dropped. The blob
+number and the drop counters are updated a clock after the read, while the
+head register still holds the entry. With the stream disabled
+(``STREAM_CONTROL`` bit 0 clear) records are read, numbered and discarded
+without being counted.
 
 Two datagram buffers of 64 entry places share a 1,024 x 32-bit block RAM. One
 is being filled while the other waits for, or is on, the wire. The filling
 buffer is handed over when it holds 45 entries, or at a line-end entry when
-it holds at least one record. The hand-over waits until the other buffer has
-been sent, and meanwhile the records behind it stay in the record FIFO, where
-late ones are still dropped. The datagram's sequence and ``records_dropped``
+it holds at least one record. A hand-over is made a clock after it is found
+due. It waits until the other buffer has been sent, and meanwhile the records
+behind it stay in the record FIFO, where late ones are still dropped. The datagram's sequence and ``records_dropped``
 are fixed at the hand-over, and ``RECORDS_SENT`` counts the records handed
 over. The labelers are never stalled, because a record waits only in the
 record FIFO and is dropped there once it is late.
@@ -218,14 +225,61 @@ part-filled datagram sent at each line end. A burst is held by the record
 FIFO and sent over the following 7 line times, so up to about 860 records of
 one line can go out, provided the record FIFO holds them.
 
-Thumbnail entries are not built yet. The thumbnail port never accepts a byte
-and ``THUMBNAILS_DROPPED`` reads 0.
+Thumbnail groups
+~~~~~~~~~~~~~~~~
+
+The thumbnail port takes the cutter's groups into a staging ring of 512
+words of 32 bits, four bytes to a word. The size of every whole group, in
+entries, goes into a table of 16 places. ``thumbnail_ready`` comes from a
+register. It is low in reset, and low while the ring has fewer than 12 free
+words or the table has a single free place. The fill is counted in registers
+three clocks behind the port, and the margin gives the bytes taken in that
+time their room.
+
+A datagram holds either records or thumbnail groups, never both. Groups are
+copied from the ring into the filling buffer, one word a clock, only while
+that buffer holds no record, no record waits at the head of the record FIFO,
+and ``STREAM_CONTROL`` bits 0 and 1 are both set. Whole groups are copied in
+the order in which they arrived, as long as each fits in the 45 entries. The
+datagram is handed over once no waiting group fits and the other buffer has
+been sent, so groups gather in one datagram while the link is busy and leave
+at once while it is idle. A group's place in the ring is freed when its
+datagram is handed over.
+
+A record that reaches the head of the FIFO stops the copy. The groups already
+copied stay in the ring, the filling buffer is emptied, and the record is
+placed a few clocks later. A record therefore waits behind at most one
+datagram on the wire, which may be a full thumbnail datagram of 1,522 clocks.
+That is the term for the other buffer in the bound above, so the record
+latency holds at any thumbnail load. During a burst of records no thumbnail
+datagram is handed over. The groups wait in the ring and then in the cutter,
+whose reason 2 drop applies once a window is 256 lines late.
+
+=========================  ===================================================================
+``STREAM_CONTROL``         Thumbnail port
+=========================  ===================================================================
+Bits 0 and 1 set           Groups are taken, copied and sent as described above
+Bit 1 clear                Groups are taken until the ring is full and then held at the port.
+                           None is copied, and they are sent after bit 1 is set again
+Bit 0 clear                A group that starts is taken and thrown away, and so are the groups
+                           waiting in the ring
+=========================  ===================================================================
+
+``RECORDS_SENT`` counts only record entries, while ``STREAM_SEQUENCE`` counts
+every datagram. ``THUMBNAILS_DROPPED`` reads the cutter's
+``thumbnails_dropped`` count as it is, so it counts the dropped entries that
+the cutter made, including any that the stream threw away. The cutter's
+groups must be whole entries, at most 45 of them, as the history memory
+design states. A longer group would never fit and would stop the port.
 
 Transmit path
 -------------
 
 The transmit arbiter starts a frame only when the MAC is idle, and then picks
-an ARP reply first, a control answer second and a stream datagram last. A
+an ARP reply first, a control answer second and a stream datagram last. The
+addresses and the length of the picked source are loaded a clock after the
+pick, and the total length is folded into the first step of the checksum, so
+the frame starts as many clocks after the pick as before. A
 frame is never interrupted. The IPv4 header has no options, the DF flag set,
 a TTL of 64, an identification that counts IPv4 frames, and a header checksum
 computed in five clocks before the frame starts. The UDP checksum is 0.
@@ -276,10 +330,10 @@ phy_reset_n                out    1                     Low for ``PHY_RESET_CLOC
 record_data                in     ``record_entry_t``    Record FIFO word, valid with ``record_valid``
 record_valid               in     1                     Record FIFO not empty
 record_read                out    1                     Takes the word, registered
-thumbnail_valid            in     1                     Not used yet
-thumbnail_data             in     8                     Not used yet
-thumbnail_last             in     1                     Not used yet
-thumbnail_ready            out    1                     Always 0
+thumbnail_valid            in     1                     A group byte is offered
+thumbnail_data             in     8                     The byte
+thumbnail_last             in     1                     Last byte of a group
+thumbnail_ready            out    1                     The byte is taken, from a register
 line_now_gray              in     32                    Gray-coded line number, pixel domain
 domain_reset_request       out    6                     ``DOMAIN_RESET`` bits, bit 4 always 0
 domain_in_reset            in     6                     Asynchronous, ``DOMAIN_STATUS`` order
@@ -288,6 +342,7 @@ reset_event                in     1                     Memory-domain pulse when
 sdram_status               in     2                     ``SDRAM_STATUS``
 history_line               in     32                    ``HISTORY_LINE``
 write_overruns             in     32                    ``WRITE_OVERRUNS``
+thumbnails_dropped         in     32                    ``THUMBNAILS_DROPPED``
 thumb_width                out    9                     ``THUMB_WIDTH``
 thumb_height               out    9                     ``THUMB_HEIGHT``
 thumbnails_enable          out    1                     ``STREAM_CONTROL`` bit 1
@@ -312,15 +367,26 @@ Request slots        2 x 1,024 bytes             1 DP16KD        A COMMAND of 64
                                                                  and one request can wait while one runs
 Kept response        1,024 bytes                 1 DP16KD        792 bytes of operations at most
 Datagram buffers     2 x 64 entries of 32 bytes  2 DP16KD        45 entries are used in each
+Thumbnail staging    512 words of 32 bits        1 DP16KD        A group of 45 entries (360 words) waits
+                                                                 whole while the next one starts
+Group sizes          16 entries of 6 bits        LUT RAM         Up to 15 groups wait. Many small dropped
+                                                                 entries fill it before the ring, and the
+                                                                 port then waits for a hand-over
 Transmit header      42 bytes                    Flip-flops      Loaded once per frame
 ===================  ==========================  ==============  ==========================================
+
+The block RAMs of the host are written as ``host_ram``, which marks its
+array ``no_rw_check``. No buffer of the host reads a word in the clock that
+writes it, so Yosys can leave out the collision logic that it puts behind a
+``ram_sdp`` output. That logic took 52 LUTs and 75 flip-flops for a 512 x 32
+buffer and put a LUT between the block RAM output and its register.
 
 Resets
 ------
 
 Every memory domain block restarts on ``memory_reset``. The request slots,
-the kept response, the stream buffers and both FIFO read sides are empty on
-release, ``STREAM_SEQUENCE`` and the blob numbers count from 0 again, and the
+the kept response, the stream buffers, the thumbnail staging ring and both
+FIFO read sides are empty on release, ``STREAM_SEQUENCE`` and the blob numbers count from 0 again, and the
 registers take their reset values. S is kept and advances.
 
 A reset of phy_rx empties the receive frame FIFO, and the memory side drops

@@ -4,11 +4,13 @@ Host interface testbench
 The host interface testbench runs ``host_domain`` on its own under
 Verilator, with the ECP5 models of IDDRX1F and ODDRX1F on the RGMII pins.
 Everything around the unit is modelled in ``tb_host_domain.sv``: the PHY, the
-four destination register blocks, the record FIFO, the line number and the
-domain resets. A Python host, ``host.py``, writes the frames and the scripts
-of each run beforehand and checks the captured traffic afterwards against the
-interface page. It packs and parses every datagram with the reference
-model's ``datagram`` module.
+four destination register blocks, the record FIFO, the thumbnail cutter's
+output, the line number and the domain resets. A Python host, ``host.py``,
+writes the frames and the scripts of each run beforehand and checks the
+captured traffic afterwards against the interface page. It packs and parses
+the control datagrams, records and stream headers with the reference model's
+``datagram`` module, and builds the thumbnail entries itself from the layouts
+of the interface page.
 
 Running it
 ----------
@@ -21,15 +23,21 @@ Run the testbench from the top of the repository:
 
 ``tests/units/run.sh`` runs it with the other unit testbenches. The runner
 writes the scenarios while Verilator builds the testbench, starts
-the three runs in parallel and checks each one. Every run prints a line per
+the four runs in parallel and checks each one. Every run prints a line per
 case and ends with ``N passed, N failed``. The runner then plants a fault in
 the captured traffic for each check, as described below, adds everything up
 and ends with its own tally. The whole run takes under a minute from a
 clean build folder, about 20 s of it the build. ``--long`` adds the ``wrap`` run, which
 takes about 2 minutes more. Build products and logs go to
-``build/units/host``, one folder per run with the simulator log
-(``sim.log``), the captured events (``events.txt``) and the check report
-(``check.log``).
+``build/units/host``, or to the folder in ``HOST_BUILD`` if you set it, one
+folder per run with the simulator log (``sim.log``), the captured events
+(``events.txt``) and the check report (``check.log``).
+
+The testbench is built with ``THUMBNAILS_DROPPED_PORT`` defined, which
+connects the cutter's count to the ``thumbnails_dropped`` input of
+``host_domain``. If that build fails, the runner builds the testbench again
+without the port into ``obj_base`` for the other runs, and every case and
+planted fault of the ``thumbnails`` run counts as a failure.
 
 You can also run one step by hand:
 
@@ -67,6 +75,14 @@ Domain resets        Each reset is asserted at once and released after two clock
 Record FIFO          512 entries, written at one entry per label clock from the record script
                      (the writer waits while the FIFO is full) and read with ``record_read``. A
                      memory or label reset empties it.
+Thumbnail source     Offers the groups of the thumbnail script on ``thumbnail_valid``,
+                     ``thumbnail_data`` and ``thumbnail_last``, a byte a clock at most with 0 to
+                     ``gap`` idle clocks between bytes, and holds a byte until ``thumbnail_ready``
+                     takes it. Groups follow each other without a gap. ``thumbnails_dropped``
+                     counts the dropped entries whose first byte has been offered. A memory reset
+                     drops the group in progress and the queue and clears the count. An armed
+                     group is offered on the clock edge where the memory reset ends, so the
+                     first clock out of reset sees it.
 Line number          Counts every 3,333 pixel clocks from the run's first line, Gray coded, and
                      runs on through every reset.
 Fixed inputs         ``pll_locked`` 1101, ``sdram_status`` 10, ``history_line`` 0x0013_5799,
@@ -83,52 +99,74 @@ except where a case needs requests in flight together.
 Runs and cases
 --------------
 
-=======  =================================  ==========================================================
-Run      Case                               What it does
-=======  =================================  ==========================================================
-control  ``arp_reply``                      ARP requests from two hosts, for another address and with
-                                            operation 2 (no reply)
-control  ``open``                           OPEN with an arbitrary session and sequence, and an OPEN
-                                            sent twice, which ends the first session
-control  ``global_registers``               Every global and memory register read, read-only ones
-                                            written, reserved bits and bit 4 of DOMAIN_RESET
-control  ``destination_registers``          Every listed register of the four destinations read, then
-                                            writes and reads back in each domain and mixed
-control  ``unlisted_addresses``             15 unlisted, misaligned or out-of-block addresses
-control  ``operation_count``                COMMANDs of 0 and 64 operations
-control  ``repeat_resends_kept``            (S, E-1) repeated from the same port, another port and
-                                            another host with other contents
-control  ``refused``                        Six wrong pairs, a repeat that still gets the kept
-                                            response, then (S, 65,535) and the old session after an
-                                            OPEN
-control  ``malformed_dropped``              21 datagrams to drop: magic, version, type, length, count,
-                                            OPEN with operations, IP and UDP checksums, FCS, RX_ER,
-                                            fragment, IP options, UDP length, truncated, port, IP
-                                            address and MAC address. A UDP checksum of 0 is accepted
-control  ``two_hosts``                      Two OPENs back to back, the first host refused
-control  ``murphi_*``                       The counterexamples of the host protocol check, below
-control  ``destination_timeout``            A muted pixel block (status 3), then a normal access
-control  ``address_change``                 New DEVICE_IP and MAC_LOW, ARP and datagrams to the old
-                                            and new addresses
-resets   ``reset_advances_session_memory``  Memory reset between two groups of records
-resets   ``in_reset_status_<domain>``       Reads and writes while the domain is held in reset,
-                                            DOMAIN_STATUS, a read back after the release
-resets   ``first_after_release_<domain>``   24 reads of the domain with the release swept across one
-                                            access in 42 steps of 8.1 ns
-resets   ``reset_mid_command_<domain>``     The domain reset 3 us into a COMMAND of 64 operations,
-                                            with host 2's COMMAND waiting behind it (REFUSED)
-resets   ``overlapping_resets``             label enters reset while pixel is held
-resets   ``reset_advances_session_*``       A reset of each domain from the script (phy_rx with a
-                                            datagram sent during it) and through DOMAIN_RESET
-stream   ``stream_lines``                   18 lines of 0 to 91 records, clipped ones among them, one
-                                            record already late, across the wrap of the line number
-stream   ``stream_disable``                 STREAM_CONTROL bit 0 cleared for three lines of records
-stream   ``stream_destination``             HOST_PORT moved for three lines
-stream   ``burst_2048``                     2,048 records closing on one line while 24 COMMANDs of 16
-                                            reads are answered
-stream   ``stream_counters``                RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE read
-wrap     ``murphi_sequence_wraps``          The session driven to sequence 65,535 (``--long``)
-=======  =================================  ==========================================================
+==========  =================================  ==========================================================
+Run         Case                               What it does
+==========  =================================  ==========================================================
+control     ``arp_reply``                      ARP requests from two hosts, for another address and with
+                                               operation 2 (no reply)
+control     ``open``                           OPEN with an arbitrary session and sequence, and an OPEN
+                                               sent twice, which ends the first session
+control     ``global_registers``               Every global and memory register read, read-only ones
+                                               written, reserved bits and bit 4 of DOMAIN_RESET
+control     ``destination_registers``          Every listed register of the four destinations read, then
+                                               writes and reads back in each domain and mixed
+control     ``unlisted_addresses``             15 unlisted, misaligned or out-of-block addresses
+control     ``operation_count``                COMMANDs of 0 and 64 operations
+control     ``repeat_resends_kept``            (S, E-1) repeated from the same port, another port and
+                                               another host with other contents
+control     ``refused``                        Six wrong pairs, a repeat that still gets the kept
+                                               response, then (S, 65,535) and the old session after an
+                                               OPEN
+control     ``malformed_dropped``              21 datagrams to drop: magic, version, type, length, count,
+                                               OPEN with operations, IP and UDP checksums, FCS, RX_ER,
+                                               fragment, IP options, UDP length, truncated, port, IP
+                                               address and MAC address. A UDP checksum of 0 is accepted
+control     ``two_hosts``                      Two OPENs back to back, the first host refused
+control     ``murphi_*``                       The counterexamples of the host protocol check, below
+control     ``destination_timeout``            A muted pixel block (status 3), then a normal access
+control     ``address_change``                 New DEVICE_IP and MAC_LOW, ARP and datagrams to the old
+                                               and new addresses
+resets      ``reset_advances_session_memory``  Memory reset between two groups of records
+resets      ``in_reset_status_<domain>``       Reads and writes while the domain is held in reset,
+                                               DOMAIN_STATUS, a read back after the release
+resets      ``first_after_release_<domain>``   24 reads of the domain with the release swept across one
+                                               access in 42 steps of 8.1 ns
+resets      ``reset_mid_command_<domain>``     The domain reset 3 us into a COMMAND of 64 operations,
+                                               with host 2's COMMAND waiting behind it (REFUSED)
+resets      ``overlapping_resets``             label enters reset while pixel is held
+resets      ``reset_advances_session_*``       A reset of each domain from the script (phy_rx with a
+                                               datagram sent during it) and through DOMAIN_RESET
+stream      ``stream_lines``                   18 lines of 0 to 91 records, clipped ones among them, one
+                                               record already late, across the wrap of the line number
+stream      ``stream_disable``                 STREAM_CONTROL bit 0 cleared for three lines of records
+stream      ``stream_destination``             HOST_PORT moved for three lines
+stream      ``burst_2048``                     2,048 records closing on one line while 24 COMMANDs of 16
+                                               reads are answered
+stream      ``stream_counters``                RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE read
+thumbnails  ``thumbnail_sizes``                STREAM_CONTROL set to 3, then thumbnails of 8 x 1, 64 x 64,
+                                               256 x 256, 8 x 256, 24 x 100, 136 x 3, 256 x 1, 248 x 9,
+                                               128 x 32, 16 x 88 and 32 x 20 (split into groups of 1, 7 and
+                                               12 rows) with three dropped entries, beside 3 records a line
+thumbnails  ``records_first_load``             22 thumbnails of 64 x 64 queued while 40 records a line close
+                                               for 12 lines, with four records already late, one of them
+                                               alone on its line
+thumbnails  ``records_first_burst``            600 records closing on one line behind the same queue
+thumbnails  ``records_first_slow_group``       One group of 1,440 bytes offered over about seven lines
+                                               while 8 records a line close
+thumbnails  ``thumbnails_disable``             STREAM_CONTROL bit 1 cleared for four lines while 10 groups
+                                               are offered and 5 records a line close
+thumbnails  ``stream_off_thumbnails``          STREAM_CONTROL set to 2 for three lines with 6 groups offered
+thumbnails  ``thumbnail_count``                12 slow dropped entries, THUMBNAILS_DROPPED read 8 times and
+                                               written
+thumbnails  ``reset_mid_thumbnail``            Memory reset 20 us into a 256 x 256 thumbnail offered slowly,
+                                               a 64 x 16 group and a record offered in the first clock after
+                                               the reset, then the session opened and bit 1 set again
+thumbnails  ``reset_held_groups``              Memory reset while the unit holds groups taken with bit 1
+                                               clear, then bit 1 set and one more group
+thumbnails  ``thumbnail_counters``             The record counters, THUMBNAILS_DROPPED and STREAM_CONTROL
+                                               read
+wrap        ``murphi_sequence_wraps``          The session driven to sequence 65,535 (``--long``)
+==========  =================================  ==========================================================
 
 The four counterexamples of the host protocol check are replayed with real
 datagrams. The model's sequence number 1 stands for 65,535.
@@ -159,7 +197,7 @@ Checks
 Check               Pass condition
 ==================  ==========================================================================================
 wire                Preamble of seven 0x55 and 0xD5, good FCS, 64 to 1,518 bytes, at least 12 idle bytes
-                    between frames, no TX_ER
+                    between frames, no TX_ER. A frame cut short by a memory reset is left out of every check
 headers             Ethernet, IPv4 and UDP fields of every answer and datagram: addresses and ports of the
                     request or of HOST_IP and HOST_PORT, device MAC and IP as set at the time, no fragment,
                     header checksum, lengths, UDP checksum good or 0. Stream datagrams go to host 1's MAC
@@ -185,21 +223,53 @@ stream_headers      Magic, type, version, length, at most 45 entries, reserved b
 stream_records      Every record is one written to the FIFO, byte for byte with its blob number, which
                     counts every record read since the last memory reset. Records are in order, none is
                     sent twice, and none is sent while the stream is off
-stream_flush        A datagram holds no line end between its records, ends at 45 entries or at the next
-                    line end, and leaves within 20 us of becoming complete
+stream_flush        A datagram holds no line end between its records, ends at 45 entries, at the next line
+                    end or next to a thumbnail group, and leaves within 20 us of becoming complete
 latency             Every sent record is on the wire by the line ``close + 7``, and every dropped one was
                     read on that line or later
-dropped             The running sum of ``records_dropped`` lies between the drops read before the
-                    datagram's last entry and those read before the next datagram's first record, and
-                    RECORDS_DROPPED, RECORDS_SENT and STREAM_SEQUENCE agree with the traffic
+dropped             The running sum of ``records_dropped`` over every datagram, thumbnail ones included,
+                    lies at each datagram with records between the drops read before its last record and
+                    those read before the next datagram's first record, and RECORDS_DROPPED, RECORDS_SENT
+                    and STREAM_SEQUENCE agree with the traffic
 drain               No FIFO entry waits more than 2,500 memory clocks for its read (one full datagram, an
                     ARP reply and a 64-operation answer on the wire), and every entry is read or emptied
                     by a reset
 phy                 ``phy_reset_n`` rises once and never falls, MDC half period 200 ns
 outputs             ``thumb_width``, ``thumb_height``, ``thumbnails_enable`` and ``domain_reset_request``
                     end at the values written
+thumbnail_entries   A dropped entry has type 0x02, its reason in byte 1, its blob number in bytes 4 to 7 and
+                    zeros elsewhere. A thumbnail header has type 0x03 and the blob number, first line, x0,
+                    width, height, first row and rows as fed, and zeros in bytes 1 to 3 and 22 to 31. Its
+                    rows follow in the same datagram, width bytes each, then zeros to a whole entry. No
+                    entry of another type appears outside a group
+thumbnail_groups    Every group taken whole is sent exactly once, whole, unless a memory reset followed it
+                    or it was taken while the stream was off. Every group offered is taken within 10 line
+                    times, not counting time with thumbnails or the stream off, and none is left at the end
+records_first       No record follows a thumbnail entry in a datagram, and no record read from the FIFO
+                    before a group was taken leaves after that group
+thumbnail_latency   In the ``records_first`` cases every record that was not already late when read is
+                    sent, on the wire by the line ``close + 7``, and a thumbnail group was waiting on the
+                    port or in the unit when it was read
+thumbnails_off      From the answer that clears STREAM_CONTROL bit 1, or from the end of a memory reset, to
+                    the request that sets it: no group taken in that span is sent, ``thumbnails_enable``
+                    stays low, and every record read that was not already late is sent
+thumbnail_count     Every THUMBNAILS_DROPPED read lies between the dropped entries on the wire before the
+                    request and those offered on the port before the answer, both counted from the last
+                    memory reset
+thumbnail_reset     ``thumbnail_ready`` is low from the second clock of a memory reset on, no group cut by
+                    the reset or taken before it is sent after it, and the group offered in the first clock
+                    after the reset is taken and sent once
 tb                  No testbench error, and the run finished
 ==================  ==========================================================================================
+
+The interface page leaves some points open, and the thumbnail checks read it
+as follows. A group (a thumbnail header with its rows, or one dropped entry)
+is never split between datagrams, and row entries carry no type byte, so
+type 0x04 never appears as a byte. With STREAM_CONTROL bit 1 clear the unit
+may take groups from the port but must not send them until the bit is set
+again. Groups taken while bit 0 is clear may be discarded, as records are,
+and groups held at a memory reset are lost. Both go uncounted. THUMBNAILS_DROPPED is the count on the ``thumbnails_dropped``
+input, which the cutter clears at a memory reset.
 
 To show that every check can fail, the runner runs the checker again on each
 run's capture with one planted fault: a bad FCS, a bad IP
@@ -207,8 +277,12 @@ header checksum, a wrong ARP sender address, a lost block access, a
 testbench error, a wrong output, a short MDC half period, a slow answer in
 reset, a block access before a release, a wrong stream sequence, a changed
 record, a lost line end, a record eight lines late, a wrong drop count, a
-long FIFO wait, and in every case with control answers a changed answer
-type. Each must be reported as a failure of its check.
+long FIFO wait, a changed x0 in a thumbnail header, a thumbnail datagram sent
+twice, a group taken after a record that it overtook, a loaded record eight
+lines late, a group sent while thumbnails are off, a THUMBNAILS_DROPPED read
+1,000 too high, the group offered after the reset never taken, and in every
+case with control answers a changed answer type. Each must be reported as a
+failure of its check.
 
 Results
 -------
@@ -218,8 +292,8 @@ The figures below are from a run of the default cases.
 ==============================================  =============================================================
 Figure                                          Result
 ==============================================  =============================================================
-Cases                                           53 passed, 0 failed, 4 more with ``--long``
-Planted faults                                  59 caught of 59
+Cases                                           66 passed, 0 failed, 4 more with ``--long``
+Planted faults                                  73 caught of 73
 Access to a domain in reset                     Answered 0 to 1 clock sooner than a read of ID
 First access after a release                    Reaches its block 70 to 80 ns after the block's reset ends
 Release steps                                   The first access that completes moves from access 2 to 3
@@ -229,6 +303,18 @@ Burst of 2,048 records                          681 sent, 1,373 dropped late (wi
 Longest FIFO wait for a read                    1,530 memory clocks
 Smallest gap between frames                     22 idle bytes
 Sequence wrap run                               65,544 frames in 84 ms of simulation, about 2 minutes
+Thumbnail groups                                234 fed, 181 taken whole and 172 of them sent once, 53 cut
+                                                by a reset, 3 lost to a reset, 6 discarded with the stream off
+Records under thumbnail load                    1,128 sent, the latest on the wire by ``close + 6``, and the
+                                                4 late ones dropped
+Records and thumbnails in one datagram          Never, and a drop is reported in the next datagram even when
+                                                it holds only thumbnails
+Groups taken with bit 1 clear                   Up to three 64 x 8 groups, sent once the bit is set
+First clock after a memory reset                The group is taken 2 clocks after the reset ends, with bit 1
+                                                still clear, and sent after the bit is set. The record is read
+                                                5 clocks after the reset ends
+THUMBNAILS_DROPPED                              Reads 0 after each memory reset and follows the dropped
+                                                entries offered
 ==============================================  =============================================================
 
 What is not checked
@@ -246,8 +332,16 @@ What is not checked
   The level that the host design page describes is not driven.
 * Only the ``sequence_wraps`` run drives the session to sequence 65,535, and
   it runs only with ``--long``.
-* The thumbnail port, MDIO and PHY register access are not exercised, and
-  thumbnail entries are never sent.
+* MDIO and PHY register access are not exercised.
+* A dropped entry is never offered while bit 1 is clear, because the
+  interface page does not say whether bit 1 holds those back too.
+* The thumbnail header's bytes 1 to 3 and 22 to 31 are checked to be zero,
+  as fed, although the interface page does not list them.
+* The order of groups on the wire is only noted, because the interface page
+  does not give it.
+* The testbench drives ``thumbnails_dropped`` itself, so the count of
+  THUMBNAILS_DROPPED is tested only for its wiring and its reset. Whether
+  the cutter counts every dropped entry is for the memory domain's tests.
 * The PHY models have no setup or hold, no clock jitter and no skew between
   the RGMII pins, so the I/O timing of the interface is not tested.
 * The receive FIFO is never filled by back-to-back frames at the largest

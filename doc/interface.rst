@@ -174,6 +174,14 @@ Record FIFO (label to memory)
   line end, which the host adds to ``records_dropped`` and to the blob
   number, so those drops show as a gap after the line's records.
 
+Thumbnail stream (memory domain to host interface)
+  ``thumbnail_valid``, ``thumbnail_data`` (8 bits), ``thumbnail_last`` and
+  ``thumbnail_ready``. A byte moves in a clock with both ``valid`` and
+  ``ready`` set, byte 0 of an entry first. The bytes come in groups, each a
+  thumbnail header with its rows or one thumbnail-dropped entry, 32 to 1,440
+  bytes and a whole number of entries, and ``last`` marks the last byte of a
+  group. The host interface places each group whole in one datagram.
+
 Blob record
 -----------
 
@@ -310,15 +318,25 @@ Type   Entry                   Layout
                                2 link full, 3 queue full), the rest zero
 0x03   Thumbnail header        Bytes 4 to 7 blob number, 8 to 11 first line, 12 and 13 x0,
                                14 and 15 width, 16 and 17 height, 18 and 19 first row in
-                               this datagram, 20 and 21 rows in this datagram
-0x04   Thumbnail rows          Follows a thumbnail header, width bytes per row, padded with
-                               zeros to a whole entry
+                               this datagram, 20 and 21 rows in this datagram, the rest zero
 =====  ======================  =============================================================
 
+A thumbnail header is followed by its rows, which are raw pixel bytes with no
+type byte. The rows are packed back to back, width bytes each, and the group
+of header and rows is padded with zeros to a whole entry. A group never spans
+two datagrams, so it holds at most 44 row entries, and a thumbnail taller than
+that is sent as several groups whose headers give the first row and the row
+count. A thumbnail-dropped entry is a group of its own. Groups leave in the
+order in which the memory domain cut them, and the host reads the entry type
+only at the start of a group.
+
 A datagram carries at most 45 entries (1,440 bytes of entries, 1,456 bytes of
-UDP payload). Records are
+UDP payload). Records and thumbnails never share a datagram. Records are
 sent ahead of thumbnails, and a datagram with records is sent at the end of
-every line even when it is not full. A record that has not been placed in a
+every line even when it is not full. Thumbnail groups are packed, in the
+order cut, into datagrams of their own while no record waits. Such a
+datagram is handed over once no waiting group fits in it and the datagram
+before it has been sent. A record that has not been placed in a
 datagram when the current line reaches its close line plus 7 is dropped and
 counted in ``records_dropped`` of the next datagram and in the register
 ``RECORDS_DROPPED``.
@@ -347,13 +365,17 @@ Offset   Name                  Acc   Reset        Function
 0x018    RECORDS_SENT          RO    0
 0x01C    RECORDS_DROPPED       RO    0            Late records dropped
 0x020    STREAM_SEQUENCE       RO    0            Next stream datagram number
-0x024    THUMBNAILS_DROPPED    RO    0
+0x024    THUMBNAILS_DROPPED    RO    0            Thumbnail-dropped entries made since the
+                                                  last memory reset
 0x030    MAC_HIGH              RW    0x0000_0250  MAC address bits 47:32
 0x034    MAC_LOW               RW    0xC2A4_4701  MAC address bits 31:0
 0x038    DEVICE_IP             RW    0xC0A8_0164  192.168.1.100
 0x03C    HOST_IP               RW    0xC0A8_0101  Stream destination
 0x040    HOST_PORT             RW    0x0000_4648  Stream destination port
-0x044    STREAM_CONTROL        RW    1            0 stream enable, 1 thumbnails enable
+0x044    STREAM_CONTROL        RW    1            0 stream enable, 1 thumbnails enable.
+                                                  With bit 0 clear, records and thumbnail
+                                                  groups are taken and discarded. With bit 1
+                                                  clear, groups are held and sent once it is set
 =======  ====================  ====  ===========  ==================================================
 
 Head registers (base 0x0001_0000 + 0x1000 h, head h = 0 to 3)

@@ -49,6 +49,7 @@ module control_protocol (
     CONTROL_OPERATION_ISSUE,
     CONTROL_OPERATION_WAIT,
     CONTROL_OPERATION_WRITE,
+    CONTROL_OPERATION_NEXT,
     CONTROL_FINISH,
     CONTROL_SEND
   } control_state_t;
@@ -111,12 +112,17 @@ module control_protocol (
     field_sequence = header[79:64];
     field_count = header[95:80];
     field_nonce = header[191:128];
-    expected_length = 16'(CONTROL_HEADER_BYTES) + (field_count << 3) + (field_count << 2);
-    header_ok = field_magic == MAGIC && field_version == PROTOCOL_VERSION;
     is_open = header_ok && field_type == TYPE_OPEN && field_count == 0
               && request_length == 10'(CONTROL_HEADER_BYTES);
     is_command = header_ok && field_type == TYPE_COMMAND && field_count <= 16'(MAX_OPERATIONS)
                  && {6'd0, request_length} == expected_length;
+  end
+
+  // Check the magic, the version and the length a clock ahead. The header
+  // is complete a clock before the check state.
+  always_ff @(posedge clock) begin
+    header_ok <= field_magic == MAGIC && field_version == PROTOCOL_VERSION;
+    expected_length <= 16'(CONTROL_HEADER_BYTES) + (field_count << 3) + (field_count << 2);
   end
 
   // Operations
@@ -128,6 +134,16 @@ module control_protocol (
   logic [9:0] write_address;
   logic [3:0] write_remaining;
   logic response_write;
+
+  // Decide the step after an operation from registers, which settle while
+  // the operation runs
+  logic last_operation;
+  logic [9:0] next_operation_base;
+
+  always_ff @(posedge clock) begin
+    last_operation <= operations_left == 7'd1;
+    next_operation_base <= operation_base + 10'(OPERATION_BYTES);
+  end
 
   assign opcode = operation[7:0];
   assign response_write = state == CONTROL_OPERATION_WRITE && write_remaining != 0;
@@ -189,7 +205,9 @@ module control_protocol (
       if (capture && state == CONTROL_OPERATION_READ) operation <= {fetched_byte, operation[95:8]};
 
       case (state)
-        CONTROL_IDLE:
+        // The header fetch address is set while idle, away from the start
+        CONTROL_IDLE: begin
+          fetch_start_address <= '0;
           if (event_pending) begin
             // Apply a domain reset between requests
             session_advance <= 1'b1;
@@ -201,9 +219,9 @@ module control_protocol (
             response_ip <= request_ip;
             response_port <= request_port;
             fetch_start <= 1'b1;
-            fetch_start_address <= '0;
             state <= CONTROL_HEADER;
           end
+        end
 
         CONTROL_HEADER:
           if (!fetch_busy) state <= CONTROL_CHECK;
@@ -222,6 +240,7 @@ module control_protocol (
         CONTROL_DECIDE: begin
           operations_left <= field_count[6:0];
           operation_base <= 10'(CONTROL_HEADER_BYTES);
+          fetch_start_address <= 10'(CONTROL_HEADER_BYTES);
           answer_count <= '0;
           answer_extra <= '0;
           if (open_request) begin
@@ -237,7 +256,6 @@ module control_protocol (
           end else if (command_request && session_match && sequence_match) begin
             state <= no_operations ? CONTROL_FINISH : CONTROL_OPERATION_READ;
             fetch_start <= !no_operations;
-            fetch_start_address <= 10'(CONTROL_HEADER_BYTES);
           end else if (command_request && session_match && repeat_match) begin
             // Send the kept response again without executing
             answer_type <= TYPE_RESPONSE;
@@ -279,15 +297,17 @@ module control_protocol (
           end
 
         CONTROL_OPERATION_WRITE:
-          if (write_remaining != 0) begin
-            write_remaining <= write_remaining - 1'b1;
-          end else if (operations_left == 7'd1) begin
+          if (write_remaining != 0) write_remaining <= write_remaining - 1'b1;
+          else state <= CONTROL_OPERATION_NEXT;
+
+        CONTROL_OPERATION_NEXT:
+          if (last_operation) begin
             state <= CONTROL_FINISH;
           end else begin
             operations_left <= operations_left - 1'b1;
-            operation_base <= operation_base + 10'(OPERATION_BYTES);
+            operation_base <= next_operation_base;
             fetch_start <= 1'b1;
-            fetch_start_address <= operation_base + 10'(OPERATION_BYTES);
+            fetch_start_address <= next_operation_base;
             state <= CONTROL_OPERATION_READ;
           end
 
@@ -353,13 +373,11 @@ module control_protocol (
 
   assign response_byte = in_header_late ? header_byte_late : stored_byte_late;
 
-  ram_sdp #(.WIDTH(8), .DEPTH(1024)) response_buffer (
-    .write_clock(clock),
+  host_ram #(.WIDTH(8), .DEPTH(1024)) response_buffer (
+    .clock(clock),
     .write_enable(response_write),
     .write_address(write_address),
     .write_data(response_word[7:0]),
-    .read_clock(clock),
-    .read_enable(1'b1),
     .read_address(stored_address),
     .read_data(stored_byte)
   );

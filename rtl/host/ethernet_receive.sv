@@ -41,18 +41,28 @@ module ethernet_receive #(
   logic parser_reset;
   assign parser_reset = reset || receive_reset;
 
-  // Take every entry as it comes
+  // Take every entry as it comes, through a register
+  logic [9:0] entry;
+  logic entry_valid;
+
   assign frame_read = 1'b1;
+
+  always_ff @(posedge clock) begin
+    entry <= frame_entry;
+    if (parser_reset) entry_valid <= 1'b0;
+    else entry_valid <= frame_valid;
+  end
 
   logic [7:0] entry_byte;
   logic take_byte, take_marker;
-  assign entry_byte = frame_entry[7:0];
-  assign take_byte = frame_valid && !frame_entry[9];
-  assign take_marker = frame_valid && frame_entry[9];
+  assign entry_byte = entry[7:0];
+  assign take_byte = entry_valid && !entry[9];
+  assign take_marker = entry_valid && entry[9];
 
   logic [10:0] position;
-  logic [55:0] recent;
-  logic [63:0] window;
+  logic [41:0] at_byte;
+  logic [39:0] recent;
+  logic [47:0] window;
   assign window = {recent, entry_byte};
 
   // Fields and checks, latched on the last byte of each field
@@ -67,7 +77,7 @@ module ethernet_receive #(
   logic [31:0] source_ip;
   logic [15:0] source_port;
   logic port_is_control;
-  logic [15:0] udp_length;
+  logic [15:0] udp_length, udp_expected;
   logic udp_checksum_present;
   logic [16:0] udp_end;
   logic [16:0] ip_end;
@@ -78,9 +88,25 @@ module ethernet_receive #(
   logic [16:0] ip_sum, udp_sum;
   logic [15:0] word_value;
   logic in_ip_header, in_udp;
+
+  // Where the byte being taken lies, worked out a byte ahead: past the 42
+  // header bytes, before the end of the UDP datagram, inside a request slot
+  logic past_header, before_udp_end, within_slot;
+
+  always_ff @(posedge clock) begin
+    if (parser_reset || take_marker) begin
+      past_header <= 1'b0;
+      before_udp_end <= 1'b0;
+      within_slot <= 1'b1;
+    end else if (take_byte) begin
+      if (at_byte[41]) past_header <= 1'b1;
+      before_udp_end <= {6'd0, position} + 17'd1 < udp_end;
+      within_slot <= {1'b0, position} + 12'd1 < 12'(42 + SLOT_BYTES);
+    end
+  end
   assign word_value = position[0] ? {8'h00, entry_byte} : {entry_byte, 8'h00};
   assign in_ip_header = position >= 11'd14 && position < 11'd34;
-  assign in_udp = position >= 11'd26 && (position < 11'd42 || {6'd0, position} < udp_end);
+  assign in_udp = position >= 11'd26 && (!past_header || before_udp_end);
 
   // Request slots
   logic [1:0] slot_full;
@@ -90,12 +116,11 @@ module ethernet_receive #(
   logic [31:0] slot_ip [2];
   logic [15:0] slot_port [2];
 
-  logic [10:0] payload_offset;
+  logic [SLOT_BITS-1:0] payload_offset;
   logic payload_byte, payload_write;
-  assign payload_offset = position - 11'd42;
-  assign payload_byte = take_byte && position >= 11'd42 && {6'd0, position} < udp_end;
-  assign payload_write = payload_byte && !slot_full[write_slot]
-                         && payload_offset < 11'(SLOT_BYTES);
+  assign payload_offset = SLOT_BITS'(position - 11'd42);
+  assign payload_byte = take_byte && past_header && before_udp_end;
+  assign payload_write = payload_byte && !slot_full[write_slot] && within_slot;
 
   always_ff @(posedge clock) begin
     if (parser_reset) begin
@@ -112,50 +137,84 @@ module ethernet_receive #(
       udp_end <= '0;
     end else if (take_byte) begin
       if (position != '1) position <= position + 1'b1;
-      recent <= window[55:0];
+      recent <= window[39:0];
 
       // Sum the IP header, the UDP pseudo-header and datagram
       if (in_ip_header) ip_sum <= {1'b0, ip_sum[15:0]} + {16'd0, ip_sum[16]} + {1'b0, word_value};
       if (in_udp) udp_sum <= {1'b0, udp_sum[15:0]} + {16'd0, udp_sum[16]} + {1'b0, word_value};
       if (payload_byte && !payload_write) payload_lost <= 1'b1;
+      if (at_byte[40]) udp_end <= 17'd34 + {1'b0, udp_length};
+    end
+  end
 
-      case (position)
-        11'd5: begin
-          destination_ours <= window[47:0] == device_mac;
-          destination_broadcast <= window[47:0] == '1;
-        end
-        11'd11: source_mac <= window[47:0];
-        11'd13: begin
-          is_arp <= window[15:0] == 16'h0806;
-          is_ipv4 <= window[15:0] == 16'h0800;
-        end
-        11'd14: ip_header_ok <= entry_byte == 8'h45;
-        11'd17: total_length <= window[15:0];
-        11'd18: ip_end <= {1'b0, total_length} + 17'd14;
-        11'd21: begin
-          arp_header_ok <= window == 64'h0001_0800_0604_0001;
-          ip_unfragmented <= window[13:0] == '0;
-        end
-        11'd23: ip_is_udp <= entry_byte == 8'd17;
-        11'd27: arp_sender_mac <= window[47:0];
-        11'd29: source_ip <= window[31:0];
-        11'd31: arp_sender_ip <= window[31:0];
-        11'd33: ip_target_ours <= window[31:0] == device_ip;
-        11'd35: source_port <= window[15:0];
-        11'd37: port_is_control <= window[15:0] == host_pkg::CONTROL_PORT;
-        11'd39: udp_length <= window[15:0];
-        11'd40: begin
-          udp_end <= 17'd34 + {1'b0, udp_length};
-          total_ok <= total_length >= 16'd28;
-          udp_matches <= udp_length == total_length - 16'd20;
-          udp_fits <= udp_length >= 16'd8 && udp_length < 16'(SLOT_BYTES + 8);
-        end
-        11'd41: begin
-          arp_target_ours <= window[31:0] == device_ip;
-          udp_checksum_present <= window[15:0] != '0;
-        end
-        default: ;
-      endcase
+  // Mark the position of the byte being taken, one flag for each of bytes
+  // 0 to 41, so the field latches need no wide compare
+  always_ff @(posedge clock) begin
+    if (parser_reset || take_marker) at_byte <= 42'd1;
+    else if (take_byte) at_byte <= {at_byte[40:0], 1'b0};
+  end
+
+  // Latch each field on its last byte. The fields need no reset, because
+  // nothing reads them before the end marker of a frame that wrote them.
+  // Wide compares are made 16 or 32 bits at a time as the bytes arrive.
+  logic mac_high_ours, mac_middle_ours, mac_high_ones, mac_middle_ones;
+  logic arp_header_high, ip_high_ours, arp_target_high;
+
+  always_ff @(posedge clock) begin
+    if (take_byte) begin
+      if (at_byte[1]) begin
+        mac_high_ours <= window[15:0] == device_mac[47:32];
+        mac_high_ones <= window[15:0] == '1;
+      end
+      if (at_byte[3]) begin
+        mac_middle_ours <= window[15:0] == device_mac[31:16];
+        mac_middle_ones <= window[15:0] == '1;
+      end
+      if (at_byte[5]) begin
+        destination_ours <= mac_high_ours && mac_middle_ours && window[15:0] == device_mac[15:0];
+        destination_broadcast <= mac_high_ones && mac_middle_ones && window[15:0] == '1;
+      end
+      if (at_byte[11]) source_mac <= window[47:0];
+      if (at_byte[13]) begin
+        is_arp <= window[15:0] == 16'h0806;
+        is_ipv4 <= window[15:0] == 16'h0800;
+      end
+      if (at_byte[14]) ip_header_ok <= entry_byte == 8'h45;
+      if (at_byte[17]) begin
+        total_length <= window[15:0];
+        arp_header_high <= window[31:0] == 32'h0001_0800;
+      end
+      if (at_byte[18]) begin
+        ip_end <= {1'b0, total_length} + 17'd14;
+        udp_expected <= total_length - 16'd20;
+      end
+      if (at_byte[21]) begin
+        arp_header_ok <= arp_header_high && window[31:0] == 32'h0604_0001;
+        ip_unfragmented <= window[13:0] == '0;
+      end
+      if (at_byte[23]) ip_is_udp <= entry_byte == 8'd17;
+      if (at_byte[27]) arp_sender_mac <= window[47:0];
+      if (at_byte[29]) source_ip <= window[31:0];
+      if (at_byte[31]) begin
+        arp_sender_ip <= window[31:0];
+        ip_high_ours <= window[15:0] == device_ip[31:16];
+      end
+      if (at_byte[33]) ip_target_ours <= ip_high_ours && window[15:0] == device_ip[15:0];
+      if (at_byte[35]) source_port <= window[15:0];
+      if (at_byte[37]) port_is_control <= window[15:0] == host_pkg::CONTROL_PORT;
+      if (at_byte[39]) begin
+        udp_length <= window[15:0];
+        arp_target_high <= window[15:0] == device_ip[31:16];
+      end
+      if (at_byte[40]) begin
+        total_ok <= total_length >= 16'd28;
+        udp_matches <= udp_length == udp_expected;
+        udp_fits <= udp_length >= 16'd8 && udp_length < 16'(SLOT_BYTES + 8);
+      end
+      if (at_byte[41]) begin
+        arp_target_ours <= arp_target_high && window[15:0] == device_ip[15:0];
+        udp_checksum_present <= window[15:0] != '0;
+      end
     end
   end
 
@@ -180,7 +239,7 @@ module ethernet_receive #(
 
     // Snapshot the frame
     if (take_marker) begin
-      frame_good <= frame_entry[8];
+      frame_good <= entry[8];
       frame_length <= position;
       ip_total <= ip_sum;
       udp_total <= udp_sum;
@@ -205,6 +264,14 @@ module ethernet_receive #(
     end
   end
 
+  // Compare the senders with HOST_IP ahead of the verdict
+  logic arp_sender_is_host, source_is_host;
+
+  always_ff @(posedge clock) begin
+    arp_sender_is_host <= arp_sender_ip == host_ip;
+    source_is_host <= source_ip == host_ip;
+  end
+
   // Accept ARP requests for our address and control datagrams to our port
   always_comb begin
     udp_checksum_ok = !udp_checksum_present || udp_total == 17'h0FFFF;
@@ -213,9 +280,9 @@ module ethernet_receive #(
     udp_accept = frame_good && is_ipv4 && destination_ours && ip_header_ok && ip_checksum_ok
                  && ip_unfragmented && ip_is_udp && ip_target_ours && port_is_control
                  && lengths_ok && udp_checksum_ok && !payload_lost;
-    learn_host = frame_good && ((is_arp && arp_header_ok && arp_sender_ip == host_ip)
+    learn_host = frame_good && ((is_arp && arp_header_ok && arp_sender_is_host)
                  || (is_ipv4 && destination_ours && ip_header_ok && ip_checksum_ok
-                     && source_ip == host_ip));
+                     && source_is_host));
   end
 
   // Commit
@@ -276,13 +343,11 @@ module ethernet_receive #(
   assign request_port = slot_port[serve_slot];
 
   // Request buffer, one slot per datagram
-  ram_sdp #(.WIDTH(8), .DEPTH(2 * SLOT_BYTES)) request_buffer (
-    .write_clock(clock),
+  host_ram #(.WIDTH(8), .DEPTH(2 * SLOT_BYTES)) request_buffer (
+    .clock(clock),
     .write_enable(payload_write),
     .write_address({write_slot, payload_offset[SLOT_BITS-1:0]}),
     .write_data(entry_byte),
-    .read_clock(clock),
-    .read_enable(1'b1),
     .read_address({serve_slot, request_address}),
     .read_data(request_byte)
   );

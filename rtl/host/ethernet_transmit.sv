@@ -66,7 +66,13 @@ module ethernet_transmit (
   logic [15:0] identification;
   logic [15:0] checksum;
   logic [19:0] sum_a, sum_b;
-  logic [2:0] prepare_step;
+  logic [5:0] prepare_step;
+
+  // Fixed header words, the total length less the payload and the
+  // identification, summed ahead of the checksum
+  logic [19:0] identification_sum;
+
+  always_ff @(posedge clock) identification_sum <= 20'hC511 + 20'd28 + {4'd0, identification};
 
   // Header bytes of both frame kinds
   logic [7:0] ip_header [HEADER_BYTES];
@@ -158,63 +164,68 @@ module ethernet_transmit (
       stream_sent <= 1'b0;
 
       case (state)
-        // Pick ARP, then control, then stream
-        TRANSMIT_IDLE:
+        // Pick ARP, then control, then stream. The counters of the next
+        // frame are cleared while idle, away from the start of the frame.
+        TRANSMIT_IDLE: begin
+          prepare_step <= 6'd1;
+          position <= '0;
+          last_position <= 1'b0;
+          fetch_address <= 11'(-HEADER_BYTES);
           if (transmit_idle && (arp_pending || response_pending || stream_pending)) begin
-            prepare_step <= '0;
             state <= TRANSMIT_PREPARE;
-            if (arp_pending) begin
-              source <= SOURCE_ARP;
-              target_mac <= arp_mac;
-              target_ip <= arp_ip;
-              payload_length <= '0;
-            end else if (response_pending) begin
-              source <= SOURCE_CONTROL;
-              target_mac <= response_mac;
-              target_ip <= response_ip;
-              source_port <= CONTROL_PORT;
-              target_port <= response_port;
-              payload_length <= {1'b0, response_length};
-            end else begin
-              source <= SOURCE_STREAM;
-              target_mac <= host_mac_known ? host_mac : '1;
-              target_ip <= host_ip;
-              source_port <= STREAM_PORT;
-              target_port <= host_port;
-              payload_length <= stream_length;
-            end
+            if (arp_pending) source <= SOURCE_ARP;
+            else if (response_pending) source <= SOURCE_CONTROL;
+            else source <= SOURCE_STREAM;
           end
+        end
 
-        // Lengths, then the IPv4 header checksum
+        // Addresses a clock after the pick, then the lengths and the IPv4
+        // header checksum, with the total length folded into the first sum
         TRANSMIT_PREPARE: begin
-          prepare_step <= prepare_step + 1'b1;
-          case (prepare_step)
-            3'd0: begin
-              total_length <= 16'd28 + {5'd0, payload_length};
-              udp_length <= 16'd8 + {5'd0, payload_length};
-              payload_end <= 11'(HEADER_BYTES) + payload_length;
-              final_position <= source == SOURCE_ARP ? 11'(MIN_FRAME_BYTES - 1)
-                                                     : 11'(HEADER_BYTES - 1) + payload_length;
-            end
-            3'd1: begin
-              sum_a <= 20'hC511 + {4'd0, total_length} + {4'd0, identification};
-              sum_b <= {4'd0, device_ip[31:16]} + {4'd0, device_ip[15:0]}
-                       + {4'd0, target_ip[31:16]} + {4'd0, target_ip[15:0]};
-            end
-            3'd2: sum_a <= sum_a + sum_b;
-            3'd3: sum_a <= {4'd0, sum_a[15:0]} + {16'd0, sum_a[19:16]};
-            3'd4: checksum <= ~(sum_a[15:0] + {15'd0, sum_a[16]});
-            default: begin
-              for (int index = 0; index < HEADER_BYTES; index++)
-                header_shift[index] <= source == SOURCE_ARP ? arp_frame[index] : ip_header[index];
-              position <= '0;
-              remaining <= final_position;
-              last_position <= 1'b0;
-              fetch_address <= 11'(-HEADER_BYTES);
-              active_position <= 1'b1;
-              state <= TRANSMIT_SEND;
-            end
-          endcase
+          prepare_step <= {prepare_step[4:0], 1'b0};
+          if (prepare_step[0]) begin
+            case (source)
+              SOURCE_ARP: begin
+                target_mac <= arp_mac;
+                target_ip <= arp_ip;
+                payload_length <= '0;
+              end
+              SOURCE_CONTROL: begin
+                target_mac <= response_mac;
+                target_ip <= response_ip;
+                source_port <= CONTROL_PORT;
+                target_port <= response_port;
+                payload_length <= {1'b0, response_length};
+              end
+              default: begin
+                target_mac <= host_mac_known ? host_mac : '1;
+                target_ip <= host_ip;
+                source_port <= STREAM_PORT;
+                target_port <= host_port;
+                payload_length <= stream_length;
+              end
+            endcase
+          end
+          if (prepare_step[1]) begin
+            total_length <= 16'd28 + {5'd0, payload_length};
+            udp_length <= 16'd8 + {5'd0, payload_length};
+            payload_end <= 11'(HEADER_BYTES) + payload_length;
+            final_position <= source == SOURCE_ARP ? 11'(MIN_FRAME_BYTES - 1)
+                                                   : 11'(HEADER_BYTES - 1) + payload_length;
+            sum_a <= identification_sum + {9'd0, payload_length};
+            sum_b <= {4'd0, device_ip[31:16]} + {4'd0, device_ip[15:0]}
+                     + {4'd0, target_ip[31:16]} + {4'd0, target_ip[15:0]};
+          end
+          if (prepare_step[2]) sum_a <= sum_a + sum_b;
+          if (prepare_step[3]) sum_a <= {4'd0, sum_a[15:0]} + {16'd0, sum_a[19:16]};
+          if (prepare_step[4]) checksum <= ~(sum_a[15:0] + {15'd0, sum_a[16]});
+          if (prepare_step[5]) begin
+            for (int index = 0; index < HEADER_BYTES; index++)
+              header_shift[index] <= source == SOURCE_ARP ? arp_frame[index] : ip_header[index];
+            remaining <= final_position;
+            active_position <= 1'b1;
+            state <= TRANSMIT_SEND;
+          end
         end
 
         TRANSMIT_SEND: begin

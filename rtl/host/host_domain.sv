@@ -27,7 +27,7 @@ module host_domain #(
   input  logic record_valid,
   output logic record_read,
 
-  // Thumbnail bytes, not used yet
+  // Thumbnail groups from the cutter
   input  logic thumbnail_valid,
   input  logic [7:0] thumbnail_data,
   input  logic thumbnail_last,
@@ -44,6 +44,7 @@ module host_domain #(
   input  logic [1:0] sdram_status,
   input  logic [31:0] history_line,
   input  logic [31:0] write_overruns,
+  input  logic [31:0] thumbnails_dropped,
   output logic [8:0] thumb_width,
   output logic [8:0] thumb_height,
   output logic thumbnails_enable,
@@ -124,6 +125,7 @@ module host_domain #(
     .sdram_status(sdram_status),
     .history_line(history_line),
     .write_overruns(write_overruns),
+    .thumbnails_dropped(thumbnails_dropped),
     .domain_reset_request(domain_reset_request),
     .device_mac(device_mac),
     .device_ip(device_ip),
@@ -308,6 +310,7 @@ module host_domain #(
     .record_read(record_read),
     .line_now(line_now),
     .stream_enable(stream_enable),
+    .thumbnails_enable(thumbnails_enable),
     .records_sent(records_sent),
     .records_dropped(records_dropped),
     .stream_sequence(stream_sequence),

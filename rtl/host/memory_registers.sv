@@ -18,6 +18,7 @@ module memory_registers (
   input  logic [1:0] sdram_status,
   input  logic [31:0] history_line,
   input  logic [31:0] write_overruns,
+  input  logic [31:0] thumbnails_dropped,
 
   // Settings
   output logic [5:0] domain_reset_request,
@@ -60,14 +61,19 @@ module memory_registers (
     REGISTER_COUNT
   } register_number_t;
 
-  // Decode the address into a one-hot select, a clock ahead of the access
-  logic [REGISTER_COUNT-1:0] decoded, selected;
+  // Decode the address into a one-hot select in two registered steps. The
+  // address is held for more than two clocks before the request pulse.
+  logic [REGISTER_COUNT-1:0] decoded, decoded_late, selected;
   logic global_block, memory_block;
   logic [11:0] offset;
 
-  assign global_block = request.address[31:12] == 20'h00000;
-  assign memory_block = request.address[31:12] == 20'h00030;
   assign offset = request.address[11:0];
+
+  always_ff @(posedge clock) begin
+    global_block <= request.address[31:12] == 20'h00000;
+    memory_block <= request.address[31:12] == 20'h00030;
+    decoded_late <= decoded;
+  end
 
   always_comb begin
     decoded = '0;
@@ -118,7 +124,7 @@ module memory_registers (
     values[REGISTER_RECORDS_SENT] = records_sent;
     values[REGISTER_RECORDS_DROPPED] = records_dropped;
     values[REGISTER_STREAM_SEQUENCE] = stream_sequence;
-    values[REGISTER_THUMBNAILS_DROPPED] = '0;
+    values[REGISTER_THUMBNAILS_DROPPED] = thumbnails_dropped;
     values[REGISTER_MAC_HIGH] = {16'd0, device_mac[47:32]};
     values[REGISTER_MAC_LOW] = device_mac[31:0];
     values[REGISTER_DEVICE_IP] = device_ip;
@@ -159,7 +165,7 @@ module memory_registers (
     end else begin
       pending <= request.valid;
       if (request.valid) begin
-        selected <= decoded;
+        selected <= decoded_late;
         pending_write <= request.write;
         pending_data <= request.data;
       end

@@ -11,6 +11,7 @@ module record_stream (
 
   input  logic [31:0] line_now,
   input  logic stream_enable,
+  input  logic thumbnails_enable,
 
   // Counters
   output logic [31:0] records_sent,
@@ -24,7 +25,7 @@ module record_stream (
   output logic [7:0] stream_byte,
   input  logic stream_sent,
 
-  // Thumbnail entries, not used yet
+  // Thumbnail groups from the cutter
   input  logic thumbnail_valid,
   input  logic [7:0] thumbnail_data,
   input  logic thumbnail_last,
@@ -33,12 +34,9 @@ module record_stream (
 
   import host_pkg::*;
 
-  // Thumbnail entries are not sent yet, so the port never accepts
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic thumbnail_unused;
-  assign thumbnail_unused = thumbnail_valid ^ thumbnail_last ^ ^thumbnail_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign thumbnail_ready = 1'b0;
+  localparam int STAGE_WORDS = 512;
+  localparam int STAGE_ROOM = STAGE_WORDS - 12;
+  localparam int GROUP_SLOTS = 16;
 
   // Judge the head entry in three clocks: a copy away from the FIFO's block
   // RAM, the close line plus 7, then the compare
@@ -67,9 +65,94 @@ module record_stream (
   assign line_end_line = head.line;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Datagram buffers: one filling, one queued for the wire
+  // Thumbnail intake. Whole groups are gathered into a staging ring, four
+  // bytes to a word, and their sizes in entries into a small table. A group
+  // that starts while the stream is off is taken and thrown away.
+  logic in_group, discarding, keep_byte, room;
+  logic [1:0] byte_lane;
+  logic [4:0] entry_byte;
+  logic [5:0] group_entries;
+  logic [23:0] gathered;
+  logic [9:0] write_pointer, commit_pointer, free_pointer, copy_pointer;
+  logic [4:0] commit_index, free_index, copy_index;
+  logic [5:0] group_size [GROUP_SLOTS];
+  logic stage_write;
+  logic [31:0] stage_data, staged_word;
+
+  // The ready flag is registered, and the margin of the ring covers the
+  // bytes that it can let through while the fill is counted
+  logic ready_late;
+  logic [9:0] stage_used;
+  logic [4:0] groups_used;
+
+  assign thumbnail_ready = ready_late && !reset;
+  assign keep_byte = in_group ? !discarding : stream_enable;
+  assign stage_write = thumbnail_valid && thumbnail_ready && keep_byte && byte_lane == 2'd3;
+  assign stage_data = {thumbnail_data, gathered};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      in_group <= 1'b0;
+      discarding <= 1'b0;
+      byte_lane <= '0;
+      entry_byte <= '0;
+      group_entries <= '0;
+      write_pointer <= '0;
+      commit_pointer <= '0;
+      commit_index <= '0;
+      room <= 1'b0;
+      ready_late <= 1'b0;
+      stage_used <= '0;
+      groups_used <= '0;
+    end else begin
+      ready_late <= room || (in_group ? discarding : !stream_enable);
+
+      // Hold the port while the ring or the size table is nearly full, in
+      // two steps, the fill and then the limits
+      stage_used <= write_pointer - free_pointer;
+      groups_used <= commit_index - free_index;
+      room <= stage_used < 10'(STAGE_ROOM) && groups_used < 5'(GROUP_SLOTS - 1);
+
+      if (thumbnail_valid && thumbnail_ready) begin
+        in_group <= !thumbnail_last;
+        discarding <= !keep_byte;
+        if (keep_byte) begin
+          gathered <= stage_data[31:8];
+          byte_lane <= byte_lane + 1'b1;
+          entry_byte <= entry_byte + 1'b1;
+          if (entry_byte == 5'd31) group_entries <= group_entries + 1'b1;
+          if (byte_lane == 2'd3) write_pointer <= write_pointer + 1'b1;
+        end
+
+        // Close the group at its last byte
+        if (thumbnail_last) begin
+          byte_lane <= '0;
+          entry_byte <= '0;
+          group_entries <= '0;
+          if (keep_byte) begin
+            group_size[commit_index[3:0]] <= group_entries + 6'(entry_byte == 5'd31);
+            commit_index <= commit_index + 1'b1;
+            commit_pointer <= write_pointer + 10'(byte_lane == 2'd3);
+          end
+        end
+      end
+    end
+  end
+
+  host_ram #(.WIDTH(32), .DEPTH(STAGE_WORDS)) staging (
+    .clock(clock),
+    .write_enable(stage_write),
+    .write_address(write_pointer[8:0]),
+    .write_data(stage_data),
+    .read_address(copy_pointer[8:0]),
+    .read_data(staged_word)
+  );
+
+  // Datagram buffers: one filling, one queued for the wire. The filling
+  // buffer holds either records or thumbnail groups, never both.
   logic build_buffer;
-  logic [5:0] build_count;
+  logic [5:0] build_count, record_count;
+  logic records_held, thumbnails_held, buffer_full;
   logic queued;
   logic [5:0] queued_entries;
   logic [31:0] queued_sequence;
@@ -87,11 +170,58 @@ module record_stream (
 
   assign writing = write_remaining != 0;
 
-  logic need_flush, flush, is_line_end;
-  assign is_line_end = head.line_end;
-  assign need_flush = build_count == 6'(MAX_ENTRIES)
-                      || (head_ready && is_line_end && build_count != 0);
-  assign flush = !writing && need_flush && !queued;
+  // Group copy from the staging ring into the filling buffer, two clocks
+  // from the ring address to the buffer write. The size of the next group
+  // and its fit are registered, so a start waits two clocks after any
+  // change of the copy index or the entry count.
+  logic [31:0] copy_word;
+  logic copy_active, copy_read, copy_write, copy_busy;
+  logic [1:0] copy_settle;
+  logic [8:0] copy_remaining, copy_destination, read_destination, write_destination;
+  logic [5:0] copy_entries, next_entries;
+  logic group_waiting, group_fits, group_fills;
+  logic thumbnails_on, record_waiting, copy_start, copy_abort, copy_done;
+
+  assign copy_busy = copy_active || copy_read || copy_write;
+  assign copy_done = copy_active && copy_remaining == 9'd1;
+
+  // See a record at the head a clock early, from the judging count, so that
+  // the copy gives way without a long path. A wrong guess only stops a copy.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      record_waiting <= 1'b0;
+      thumbnails_on <= 1'b0;
+    end else begin
+      record_waiting <= record_valid && !record_read && head_age >= 2'd2 && !head.line_end
+                        && stream_enable;
+      thumbnails_on <= stream_enable && thumbnails_enable;
+    end
+  end
+
+  // A group is seen two clocks after its commit, once its size has passed
+  // through both registers
+  logic [4:0] commit_index_late;
+
+  always_ff @(posedge clock) begin
+    commit_index_late <= commit_index;
+    next_entries <= group_size[copy_index[3:0]];
+    group_waiting <= copy_index != commit_index_late;
+    group_fits <= 7'(build_count) + 7'(next_entries) <= 7'(MAX_ENTRIES);
+    group_fills <= build_count + next_entries == 6'(MAX_ENTRIES);
+  end
+
+  // Give way to a record or to the stream being turned off
+  logic flush_due, handing_over;
+
+  assign copy_abort = (thumbnails_held || copy_active) && (record_waiting || !thumbnails_on) && !handing_over;
+  assign copy_start = copy_settle == 0 && !copy_active && !handing_over && thumbnails_on && !records_held
+                      && !record_waiting && group_waiting && group_fits;
+
+  // Hand a buffer over a clock after it is found due
+  assign flush_due = !writing && !copy_busy && !queued && !handing_over
+                     && (records_held ? buffer_full || (head_ready && head.line_end)
+                                      : thumbnails_held && thumbnails_on && !record_waiting
+                                        && copy_settle == 0 && !(group_waiting && group_fits));
 
   fg_pkg::blob_record_t numbered;
 
@@ -102,70 +232,148 @@ module record_stream (
 
   always_ff @(posedge clock) begin
     if (!writing) write_record <= numbered;
+    copy_word <= staged_word;
+    read_destination <= copy_destination;
+    write_destination <= read_destination;
+  end
+
+  // Count a read entry a clock after it is taken, while the head still shows it
+  logic read_dropped;
+  logic [31:0] read_number_step, read_drop_step;
+
+  assign read_number_step = head.line_end ? head.record.blob : 32'd1;
+  assign read_drop_step = head.line_end ? head.record.blob : {31'd0, read_dropped};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      blob_number <= '0;
+      records_dropped <= '0;
+      pending_dropped <= '0;
+    end else begin
+      if (record_read) begin
+        blob_number <= blob_number + read_number_step;
+        records_dropped <= records_dropped + read_drop_step;
+      end
+      pending_dropped <= (handing_over ? '0 : pending_dropped) + (record_read ? read_drop_step : '0);
+    end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       build_buffer <= 1'b0;
       build_count <= '0;
+      record_count <= '0;
+      records_held <= 1'b0;
+      thumbnails_held <= 1'b0;
+      buffer_full <= 1'b0;
       queued <= 1'b0;
-      pending_dropped <= '0;
-      blob_number <= '0;
       records_sent <= '0;
-      records_dropped <= '0;
       stream_sequence <= '0;
       write_remaining <= '0;
       record_read <= 1'b0;
+      read_dropped <= 1'b0;
+      handing_over <= 1'b0;
+      copy_active <= 1'b0;
+      copy_read <= 1'b0;
+      copy_write <= 1'b0;
+      copy_settle <= 2'd2;
+      free_pointer <= '0;
+      copy_pointer <= '0;
+      free_index <= '0;
+      copy_index <= '0;
     end else begin
       record_read <= 1'b0;
+      read_dropped <= 1'b0;
+      handing_over <= flush_due;
       if (stream_sent) queued <= 1'b0;
+      copy_read <= copy_active;
+      copy_write <= copy_read;
+      if (copy_settle != 0) copy_settle <= copy_settle - 1'b1;
+
+      // Copy the staged groups that fit, one word a clock
+      if (copy_abort) begin
+        copy_active <= 1'b0;
+        copy_settle <= 2'd2;
+        build_count <= '0;
+        thumbnails_held <= 1'b0;
+        buffer_full <= 1'b0;
+        copy_pointer <= free_pointer;
+        copy_index <= free_index;
+      end else if (copy_start) begin
+        copy_entries <= next_entries;
+        copy_remaining <= {next_entries, 3'd0};
+        copy_destination <= {build_count, 3'd0};
+        buffer_full <= group_fills;
+        if (next_entries != 0) begin
+          copy_active <= 1'b1;
+        end else begin
+          copy_index <= copy_index + 1'b1;
+          copy_settle <= 2'd2;
+        end
+      end else if (copy_active) begin
+        copy_pointer <= copy_pointer + 1'b1;
+        copy_destination <= copy_destination + 1'b1;
+        copy_remaining <= copy_remaining - 1'b1;
+        if (copy_done) begin
+          copy_active <= 1'b0;
+          copy_settle <= 2'd2;
+          copy_index <= copy_index + 1'b1;
+          build_count <= build_count + copy_entries;
+          thumbnails_held <= 1'b1;
+        end
+      end else if (!stream_enable && !thumbnails_held && !copy_busy && !handing_over) begin
+        // Throw away the staged groups while the stream is off
+        free_pointer <= commit_pointer;
+        copy_pointer <= commit_pointer;
+        free_index <= commit_index;
+        copy_index <= commit_index;
+        copy_settle <= 2'd2;
+      end
 
       if (writing) begin
         write_remaining <= write_remaining - 1'b1;
         write_word <= write_word + 1'b1;
-      end else if (flush) begin
+      end
+
+      if (handing_over) begin
         // Hand the filled buffer to the transmit side
         queued <= 1'b1;
         queued_entries <= build_count;
         stream_length <= 11'(STREAM_HEADER_BYTES) + 11'(build_count) * 11'(ENTRY_BYTES);
         queued_sequence <= stream_sequence;
         queued_dropped <= pending_dropped;
-        pending_dropped <= '0;
         stream_sequence <= stream_sequence + 1'b1;
-        records_sent <= records_sent + {26'd0, build_count};
+        records_sent <= records_sent + {26'd0, record_count};
         build_buffer <= !build_buffer;
         build_count <= '0;
-        if (head_ready && is_line_end) begin
-          // Records that the merger could not queue count for the next datagram
-          record_read <= 1'b1;
-          pending_dropped <= head.record.blob;
-          records_dropped <= records_dropped + head.record.blob;
-          blob_number <= blob_number + head.record.blob;
-        end
-      end else if (head_ready && !record_read) begin
-        if (is_line_end) begin
-          if (build_count == 0) begin
-            record_read <= 1'b1;
-            pending_dropped <= pending_dropped + head.record.blob;
-            records_dropped <= records_dropped + head.record.blob;
-            blob_number <= blob_number + head.record.blob;
-          end
+        record_count <= '0;
+        records_held <= 1'b0;
+        thumbnails_held <= 1'b0;
+        buffer_full <= 1'b0;
+        copy_settle <= 2'd2;
+        free_pointer <= copy_pointer;
+        free_index <= copy_index;
+
+        // Records that the merger could not queue count for the next datagram
+        if (head_ready && head.line_end) record_read <= 1'b1;
+      end else if (head_ready && !record_read && !writing) begin
+        if (head.line_end) begin
+          if (!records_held) record_read <= 1'b1;
         end else if (!stream_enable) begin
           record_read <= 1'b1;
-          blob_number <= blob_number + 1'b1;
         end else if (late) begin
           // Drop a record that can no longer make its deadline
           record_read <= 1'b1;
-          blob_number <= blob_number + 1'b1;
-          pending_dropped <= pending_dropped + 1'b1;
-          records_dropped <= records_dropped + 1'b1;
-        end else if (build_count != 6'(MAX_ENTRIES)) begin
+          read_dropped <= 1'b1;
+        end else if (!buffer_full && !copy_busy && !thumbnails_held) begin
           record_read <= 1'b1;
-          blob_number <= blob_number + 1'b1;
           write_entry <= build_count;
           write_word <= '0;
           write_remaining <= 4'd8;
           build_count <= build_count + 1'b1;
+          record_count <= record_count + 1'b1;
+          records_held <= 1'b1;
+          buffer_full <= build_count == 6'(MAX_ENTRIES - 1);
         end
       end
     end
@@ -184,14 +392,21 @@ module record_stream (
                    PROTOCOL_VERSION, TYPE_STREAM, MAGIC};
   assign stream_pending = queued;
 
+  // Records and group copies never write in the same clock
+  logic buffer_write;
+  logic [9:0] buffer_address;
+  logic [31:0] buffer_data;
 
-  ram_sdp #(.WIDTH(32), .DEPTH(1024)) datagram_buffer (
-    .write_clock(clock),
-    .write_enable(writing),
-    .write_address({build_buffer, write_entry, write_word}),
-    .write_data(write_record[32 * write_word +: 32]),
-    .read_clock(clock),
-    .read_enable(1'b1),
+  assign buffer_write = writing || copy_write;
+  assign buffer_address = copy_write ? {build_buffer, write_destination}
+                                      : {build_buffer, write_entry, write_word};
+  assign buffer_data = copy_write ? copy_word : write_record[32 * write_word +: 32];
+
+  host_ram #(.WIDTH(32), .DEPTH(1024)) datagram_buffer (
+    .clock(clock),
+    .write_enable(buffer_write),
+    .write_address(buffer_address),
+    .write_data(buffer_data),
     .read_address({!build_buffer, entry_offset[10:2]}),
     .read_data(stored_word)
   );

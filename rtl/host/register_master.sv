@@ -57,8 +57,8 @@ module register_master #(
             state <= MASTER_DECODE;
           end
 
-        // Give the router a clock to decode the new address
-        MASTER_DECODE: state <= MASTER_WAIT_READY;
+        // Give the router two clocks to decode the new address
+        MASTER_DECODE: if (timer[0]) state <= MASTER_WAIT_READY;
 
         // A response seen here belongs to an earlier operation that timed out
         MASTER_WAIT_READY:

@@ -31,19 +31,33 @@ module register_router (
 
   assign offset = request.address[11:0];
 
-  // Decode the domain, registered. The master waits a clock after it
-  // changes the address.
+  // Decode the domain in two registered steps: the address ranges, then the
+  // target. The master waits two clocks after it changes the address.
+  logic aligned, memory_block, head_block, pixel_block, right_side;
+  logic link_offset, pixel_offset, label_offset;
+
+  always_ff @(posedge clock) begin
+    aligned <= request.address[1:0] == 2'b00;
+    memory_block <= request.address[31:12] == 20'h00000 || request.address[31:12] == 20'h00030;
+    head_block <= request.address[31:14] == 18'h00004;
+    pixel_block <= request.address[31:13] == 19'h00010;
+    right_side <= request.address[13];
+    link_offset <= offset <= 12'h00B;
+    pixel_offset <= offset <= 12'h03F;
+    label_offset <= offset <= 12'h04F;
+  end
+
   always_comb begin
     decoded = TARGET_NONE;
-    if (request.address[1:0] != 2'b00) begin
+    if (!aligned) begin
       decoded = TARGET_NONE;
-    end else if (request.address[31:12] == 20'h00000 || request.address[31:12] == 20'h00030) begin
+    end else if (memory_block) begin
       decoded = TARGET_MEMORY;
-    end else if (request.address[31:14] == 18'h00004) begin
-      if (offset <= 12'h00B) decoded = request.address[13] ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT;
-      else if (offset <= 12'h03F) decoded = TARGET_PIXEL;
-      else if (offset <= 12'h04F) decoded = TARGET_LABEL;
-    end else if (request.address[31:13] == 19'h00010) begin
+    end else if (head_block) begin
+      if (link_offset) decoded = right_side ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT;
+      else if (pixel_offset) decoded = TARGET_PIXEL;
+      else if (label_offset) decoded = TARGET_LABEL;
+    end else if (pixel_block) begin
       decoded = TARGET_PIXEL;
     end
   end
@@ -53,13 +67,28 @@ module register_router (
     else target <= decoded;
   end
 
-  // Fan out the request pulse
+  // Fan out the request pulse a clock later, from a register per target.
+  // The fields are held by the master for the whole operation.
+  logic memory_valid;
+  logic [3:0] bridge_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      memory_valid <= 1'b0;
+      bridge_valid <= '0;
+    end else begin
+      memory_valid <= request.valid && target == TARGET_MEMORY;
+      for (int index = 0; index < 4; index++)
+        bridge_valid[index] <= request.valid && target == 3'(index);
+    end
+  end
+
   always_comb begin
     memory_request = request;
-    memory_request.valid = request.valid && target == TARGET_MEMORY;
+    memory_request.valid = memory_valid;
     for (int index = 0; index < 4; index++) begin
       bridge_request[index] = request;
-      bridge_request[index].valid = request.valid && target == 3'(index);
+      bridge_request[index].valid = bridge_valid[index];
     end
   end
 

@@ -63,8 +63,18 @@ module rgmii_receive #(
   logic data_byte, frame_end, frame_good;
   assign data_byte = state == RECEIVE_DATA && rx_valid;
   assign frame_end = state == RECEIVE_DATA && !rx_valid;
-  assign frame_good = crc == CRC_RESIDUE && !frame_error && !frame_damaged
-                      && byte_count >= 11'd64 && byte_count <= 11'(MAX_FRAME_BYTES);
+
+  // Judge the frame a clock after its end, from checks registered while
+  // the CRC and the count are still those of the frame
+  logic frame_ended, residue_ok, length_ok, errors_clear;
+
+  always_ff @(posedge phy_rx_clock) begin
+    residue_ok <= crc == CRC_RESIDUE;
+    length_ok <= byte_count >= 11'd64 && byte_count <= 11'(MAX_FRAME_BYTES);
+    errors_clear <= !frame_error && !frame_damaged;
+  end
+
+  assign frame_good = residue_ok && length_ok && errors_clear;
 
   // FIFO write side. The FIFO itself ignores a write while full, so the
   // write enable does not wait for the full flag.
@@ -86,7 +96,9 @@ module rgmii_receive #(
       frame_damaged <= 1'b0;
       marker_owed <= 1'b0;
       marker_good <= 1'b0;
+      frame_ended <= 1'b0;
     end else begin
+      frame_ended <= frame_end;
       case (state)
         RECEIVE_IDLE:
           if (rx_valid) begin
@@ -119,7 +131,7 @@ module rgmii_receive #(
 
       // Owe an end marker for every frame that wrote bytes
       if (write_marker) marker_owed <= 1'b0;
-      if (frame_end && (!marker_owed || write_marker)) begin
+      if (frame_ended && (!marker_owed || write_marker)) begin
         marker_owed <= 1'b1;
         marker_good <= frame_good;
       end

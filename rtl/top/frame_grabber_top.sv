@@ -299,12 +299,11 @@ module frame_grabber_top
   // History, SDRAM and thumbnails. The cutter follows the record FIFO's read
   // side, where the record stream numbers every record it takes.
   logic [1:0] sdram_status;
-  logic [31:0] history_line, write_overruns;
+  logic [31:0] history_line, write_overruns, thumbnails_dropped;
   logic [8:0] thumb_width, thumb_height;
   logic thumbnails_enable, thumbnail_valid, thumbnail_last, thumbnail_ready;
   logic [7:0] thumbnail_data;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   memory_domain memory (
     .pixel_clock(pixel_clock),
     .pixel_reset(pixel_reset),
@@ -322,7 +321,7 @@ module frame_grabber_top
     .sdram_status(sdram_status),
     .history_line(history_line),
     .write_overruns(write_overruns),
-    .thumbnails_dropped(),
+    .thumbnails_dropped(thumbnails_dropped),
     .thumbnail_valid(thumbnail_valid),
     .thumbnail_data(thumbnail_data),
     .thumbnail_last(thumbnail_last),
@@ -337,7 +336,6 @@ module frame_grabber_top
     .sdram_we_n(sdram_we_n),
     .sdram_cke(sdram_cke)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Memory domain and Ethernet
   /* verilator lint_off PINCONNECTEMPTY */
@@ -369,6 +367,7 @@ module frame_grabber_top
     .sdram_status(sdram_status),
     .history_line(history_line),
     .write_overruns(write_overruns),
+    .thumbnails_dropped(thumbnails_dropped),
     .thumb_width(thumb_width),
     .thumb_height(thumb_height),
     .thumbnails_enable(thumbnails_enable),

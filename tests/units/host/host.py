@@ -2,6 +2,7 @@
 # Host interface testbench, host side
 
 import argparse
+import bisect
 import pickle
 import random
 import struct
@@ -25,6 +26,9 @@ WAIT_LIMIT_CLOCKS = 2500
 FLUSH_LIMIT_PS = 20_000_000
 GAP_BYTES = 12
 LATE_LINES = 7
+LINE_BYTE_TIMES = 4167
+LINE_PS = 33_330_000
+PORT_WAIT_LINES = 10
 
 # Device reset values and the testbench's fixed inputs
 DEVICE_MAC = 0x0250_C2A4_4701
@@ -52,7 +56,7 @@ MEMORY_REGISTERS = {
     0x0000_0018: ("RECORDS_SENT", None, None),
     0x0000_001C: ("RECORDS_DROPPED", None, None),
     0x0000_0020: ("STREAM_SEQUENCE", None, None),
-    0x0000_0024: ("THUMBNAILS_DROPPED", None, 0),
+    0x0000_0024: ("THUMBNAILS_DROPPED", None, None),
     0x0000_0030: ("MAC_HIGH", 0xFFFF, DEVICE_MAC >> 32),
     0x0000_0034: ("MAC_LOW", 0xFFFF_FFFF, DEVICE_MAC & 0xFFFF_FFFF),
     0x0000_0038: ("DEVICE_IP", 0xFFFF_FFFF, DEVICE_IP),
@@ -177,6 +181,55 @@ def arp_frame(host, target_ip, operation=1, destination=BROADCAST):
     return ethernet(destination, host.mac, 0x0806, payload)
 
 
+# Thumbnail entries as the interface page lays them out
+ENTRY_BYTES = 32
+GROUP_ROW_BYTES = 1408
+ENTRY_DROPPED = 0x02
+ENTRY_HEADER = 0x03
+HEADER_FIELDS = (("type", 0, 1), ("blob number", 4, 4), ("first line", 8, 4), ("x0", 12, 2), ("width", 14, 2),
+                 ("height", 16, 2), ("first row", 18, 2), ("rows", 20, 2), ("bytes 1 to 3", 1, 3),
+                 ("bytes 22 to 31", 22, 10))
+DROPPED_FIELDS = (("type", 0, 1), ("reason", 1, 1), ("blob number", 4, 4), ("bytes 2 and 3", 2, 2),
+                  ("bytes 8 to 31", 8, 24))
+
+
+def dropped_entry(blob, reason):
+    entry = bytearray(ENTRY_BYTES)
+    entry[0] = ENTRY_DROPPED
+    entry[1] = reason
+    entry[4:8] = blob.to_bytes(4, "little")
+    return bytes(entry)
+
+
+def header_entry(blob, first_line, x0, width, height, first_row, rows):
+    entry = bytearray(ENTRY_BYTES)
+    entry[0] = ENTRY_HEADER
+    entry[4:8] = blob.to_bytes(4, "little")
+    entry[8:12] = first_line.to_bytes(4, "little")
+    for offset, value in ((12, x0), (14, width), (16, height), (18, first_row), (20, rows)):
+        entry[offset:offset + 2] = value.to_bytes(2, "little")
+    return bytes(entry)
+
+
+def group_key(data):
+    """Blob number and first row that name a group on the wire"""
+    blob = int.from_bytes(data[4:8], "little")
+    if data[0] == ENTRY_HEADER:
+        return ("rows", blob, int.from_bytes(data[18:20], "little"))
+    return ("dropped", blob)
+
+
+@dataclass
+class FedGroup:
+    """One group of thumbnail entries offered on the thumbnail port"""
+    number: int
+    data: bytes
+    key: tuple
+    armed: bool = False
+    width: int = 0
+    rows: int = 0
+
+
 # Expectations
 @dataclass
 class Expected:
@@ -273,6 +326,9 @@ class Run:
         self.record_number = 0
         self.session_after = False
         self.final_outputs = None
+        self.groups = []
+        self.thumbnail_script = []
+        self.thumbnail_bytes = bytearray()
 
     # Script steps
     def begin(self, case):
@@ -428,7 +484,7 @@ class Run:
             value = device.session
         elif name == "DOMAIN_STATUS":
             value = PLL_LOCKED | sum(1 << (8 + domain) for domain in device.in_reset())
-        elif name in ("LINE_NOW", "RECORDS_SENT", "RECORDS_DROPPED", "STREAM_SEQUENCE"):
+        elif name in ("LINE_NOW", "RECORDS_SENT", "RECORDS_DROPPED", "STREAM_SEQUENCE", "THUMBNAILS_DROPPED"):
             value = name
         elif mask is not None:
             value = device.registers[address]
@@ -461,6 +517,12 @@ class Run:
                                                  struct.unpack("<8I", record.pack(blob=0))[::-1]))
         self.entries.append(("record", record))
 
+    def push_armed_record(self, record):
+        """A record that the FIFO shows in the first clock after the next memory reset"""
+        self.records.append("armed_record " + " ".join(f"{word:08x}" for word in
+                                                       struct.unpack("<8I", record.pack(blob=0))[::-1]))
+        self.entries.append(("record", record))
+
     def line_end(self, line):
         self.records.append(f"line_end {line & 0xFFFF_FFFF:x}")
         self.entries.append(("line_end", line & 0xFFFF_FFFF))
@@ -480,6 +542,49 @@ class Run:
                       area=draw.randint(1, (1 << 26) - 1), intensity_sum=(self.record_number << 8) | 0x5A,
                       contrast_sum=draw.getrandbits(38))
 
+    # Thumbnail port
+    def queue_group(self, data, gap=0, armed=False, width=0, rows=0):
+        number = len(self.groups)
+        dropped = int(data[0] == ENTRY_DROPPED)
+        self.thumbnail_script.append(f"{'armed' if armed else 'group'} {number} {len(self.thumbnail_bytes)} "
+                                     f"{len(data)} {dropped} {gap}")
+        self.thumbnail_bytes += data
+        self.groups.append(FedGroup(number, bytes(data), group_key(data), armed, width, rows))
+
+    def thumbnail(self, blob, width, height, first_line=None, x0=None, gap=0, split=None, armed=False):
+        """Queue a thumbnail as groups of a header and its rows, each group whole in one datagram"""
+        draw = self.random
+        first_line = draw.getrandbits(32) if first_line is None else first_line
+        x0 = 8 * draw.randint(0, (15664 - width) // 8) if x0 is None else x0
+        rows = [bytes(draw.getrandbits(8) for _ in range(width)) for _ in range(height)]
+        sizes = list(split or [])
+        first = 0
+        while first < height:
+            count = min(sizes.pop(0) if sizes else GROUP_ROW_BYTES // width, height - first)
+            data = b"".join(rows[first:first + count])
+            data += bytes(-len(data) % ENTRY_BYTES)
+            self.queue_group(header_entry(blob, first_line, x0, width, height, first, count) + data, gap=gap,
+                             armed=armed, width=width, rows=count)
+            first += count
+
+    def thumbnail_dropped(self, blob, reason, gap=0):
+        self.queue_group(dropped_entry(blob, reason), gap=gap)
+
+    def thumbnails_wait_line(self, line):
+        self.thumbnail_script.append(f"wait_line {line & 0xFFFF_FFFF:x}")
+
+    def thumbnails_wait(self, nanoseconds):
+        self.thumbnail_script.append(f"wait {nanoseconds}")
+
+    def thumbnails_drain(self, timeout_ns=2_000_000):
+        self.thumbnail_script.append(f"drain {timeout_ns}")
+
+    def wire_lines(self, first_group, records=0):
+        """Line times that the groups from first_group on and some records take on the link, one datagram
+        a group"""
+        byte_times = sum(90 + len(group.data) for group in self.groups[first_group:]) + 32 * records
+        return -(-byte_times // LINE_BYTE_TIMES)
+
     # Files for the testbench
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
@@ -490,6 +595,13 @@ class Run:
                 file.write(" ".join(chunk[index:index + 2] for index in range(0, len(chunk), 2)) + "\n")
         (folder / "network.txt").write_text("\n".join(self.network) + "\n")
         (folder / "records.txt").write_text("\n".join(self.records) + "\n")
+        if self.groups:
+            with open(folder / "thumbnails.hex", "w") as file:
+                data = self.thumbnail_bytes.hex()
+                for start in range(0, len(data), 64):
+                    chunk = data[start:start + 64]
+                    file.write(" ".join(chunk[index:index + 2] for index in range(0, len(chunk), 2)) + "\n")
+            (folder / "thumbnails.txt").write_text("\n".join(self.thumbnail_script) + "\n")
         with open(folder / "registers.txt", "w") as file:
             for address, (domain, value) in sorted(DESTINATION_REGISTERS.items()):
                 file.write(f"{domain} {address:08x} {value:08x}\n")
@@ -501,7 +613,8 @@ class Run:
                               self.device.registers[ADDRESS["STREAM_CONTROL"]] >> 1 & 1,
                               self.device.registers[ADDRESS["DOMAIN_RESET"]])
         state = {key: value for key, value in self.__dict__.items()
-                 if key not in ("frames", "network", "records", "random", "device")}
+                 if key not in ("frames", "network", "records", "random", "device", "thumbnail_script",
+                                "thumbnail_bytes")}
         with open(folder / "expected.pickle", "wb") as file:
             pickle.dump(state, file)
 
@@ -873,7 +986,7 @@ def scenario_resets(run):
         run.command(HOST_1, [read(register), read(ADDRESS["DOMAIN_STATUS"]), read(ADDRESS["SESSION"])])
 
 
-def feed_lines(run, first, last, plan, pause_ns=2000):
+def feed_lines(run, first, last, plan, pause_ns=2000, armed=None):
     """Write the records that close on each line early in the next line, then its line end"""
     for line in range(first, last + 1):
         run.records_wait_line(line + 1)
@@ -881,6 +994,8 @@ def feed_lines(run, first, last, plan, pause_ns=2000):
         for record in plan.get(line, []):
             run.push_record(record)
         run.line_end(line)
+        if armed and line in armed:
+            run.push_armed_record(armed[line])
 
 
 def scenario_stream(run):
@@ -942,6 +1057,167 @@ def scenario_stream(run):
                          read(ADDRESS["STREAM_SEQUENCE"]), read(ADDRESS["THUMBNAILS_DROPPED"])])
 
 
+def scenario_thumbnails(run):
+    start = run.start_line
+    plan = defaultdict(list)
+    control = ADDRESS["STREAM_CONTROL"]
+    counter = ADDRESS["THUMBNAILS_DROPPED"]
+
+    run.begin("thumbnail_sizes")
+    run.arp(HOST_1)
+    run.open(HOST_1)
+    run.command(HOST_1, [read(control), read(counter), write(control, 3), read(control)])
+
+    # Queue every shape, the largest first, with dropped entries between them
+    sizes = start + 2
+    run.thumbnails_wait_line(sizes)
+    run.thumbnail(0xFFFF_FFFF, 256, 256, first_line=0xFFFF_FFFF, x0=15664 - 256)
+    run.thumbnail_dropped(0, 1, gap=2)
+    run.thumbnail(0x0000_1001, 8, 1, first_line=0, x0=15664 - 8, gap=1)
+    run.thumbnail(0x0000_1002, 64, 64, gap=3)
+    run.thumbnail_dropped(0x8000_0001, 2)
+    run.thumbnail(0x0000_1003, 8, 256, x0=0)
+    run.thumbnail(0x0000_1004, 24, 100, gap=1)
+    run.thumbnail(0x0000_1005, 136, 3, gap=2)
+    run.thumbnail_dropped(0xFFFF_FFFE, 3, gap=1)
+    run.thumbnail(0x0000_1006, 256, 1)
+    run.thumbnail(0x0000_1007, 248, 9, gap=1)
+    run.thumbnail(0x0000_1008, 128, 32)
+    run.thumbnail(0x0000_1009, 16, 88, gap=2)
+    run.thumbnail(0x0000_100A, 32, 20, split=[1, 7, 12])
+    run.thumbnails_drain()
+    for line in range(sizes, sizes + 20):
+        plan[line] = [run.make_record(line) for _ in range(3)]
+
+    # Fill the link with thumbnails while records arrive at 40 a line, then in a burst of 600
+    load = sizes + run.wire_lines(0) + 8
+    first_load_group = len(run.groups)
+    run.thumbnails_wait_line(load)
+    for number in range(22):
+        run.thumbnail(0x0000_2000 + number, 64, 64, gap=number % 2)
+    for line in range(load, load + 12):
+        plan[line] = [run.make_record(line) for _ in range(40)]
+        if line % 4 == 1:
+            plan[line].insert(20, run.make_record(line - 9))
+    plan[load + 12] = [run.make_record(load + 3)]
+    burst = load + 13
+    plan[burst] = [run.make_record(burst, clipped=index % 50 == 7) for index in range(600)]
+    run.thumbnails_drain()
+    run.wait_line(load)
+    run.begin("records_first_load")
+    run.wait_line(burst + 1)
+    run.begin("records_first_burst")
+
+    # Records while one full group trickles in over seven lines
+    slow = load + max(run.wire_lines(first_load_group, 480 + 600), 20) + 6
+    run.thumbnails_wait_line(slow)
+    run.thumbnail(0x0000_2800, 16, 88, gap=40)
+    run.thumbnails_drain()
+    for line in range(slow, slow + 6):
+        plan[line] = [run.make_record(line) for _ in range(8)]
+    run.wait_line(slow)
+    run.begin("records_first_slow_group")
+
+    # Thumbnails off for four lines while groups are offered and records go on
+    off = slow + 11
+    run.wait_line(off)
+    run.begin("thumbnails_disable")
+    run.command(HOST_1, [write(control, 1), read(control)])
+    run.thumbnails_wait_line(off + 1)
+    for number in range(10):
+        run.thumbnail(0x0000_3000 + number, 64, 8, gap=number % 3)
+    for line in range(off, off + 5):
+        plan[line] = [run.make_record(line) for _ in range(5)]
+    run.wait_line(off + 4)
+    run.command(HOST_1, [write(control, 3), read(control)])
+    run.thumbnails_drain()
+
+    # Stream off with thumbnails on
+    quiet = off + 8
+    run.wait_line(quiet)
+    run.begin("stream_off_thumbnails")
+    run.command(HOST_1, [write(control, 2)], tag="disable")
+    run.thumbnails_wait_line(quiet + 1)
+    for number in range(6):
+        run.thumbnail(0x0000_4000 + number, 128, 8, gap=number % 2)
+    for line in range(quiet, quiet + 3):
+        plan[line] = [run.make_record(line) for _ in range(4)]
+    run.wait_line(quiet + 3)
+    run.command(HOST_1, [write(control, 3)], tag="enable")
+    run.thumbnails_drain()
+
+    # Read the counter while slow dropped entries come in, and try to write it
+    count = quiet + 6
+    run.wait_line(count)
+    run.begin("thumbnail_count")
+    run.thumbnails_wait_line(count)
+    for number in range(12):
+        run.thumbnail_dropped(0x0000_5000 + number, 1 + number % 3, gap=24)
+        if number % 4 == 1:
+            run.thumbnail(0x0000_5100 + number, 32, 4)
+    run.thumbnails_drain()
+    for _ in range(8):
+        run.command(HOST_1, [read(counter)])
+        run.wait(3000)
+    run.command(HOST_1, [write(counter, 0x1234), read(counter)])
+
+    # Reset the memory domain in the middle of a slow group, and offer a group and a record in the first
+    # clock after
+    reset = count + 4
+    run.wait_line(reset)
+    run.begin("reset_mid_thumbnail")
+    run.thumbnails_wait_line(reset)
+    run.thumbnail(0x0000_6000, 256, 256, gap=7)
+    run.thumbnail(0x0000_6001, 64, 16, armed=True)
+    run.thumbnails_wait(3000)
+    run.thumbnail_dropped(0x0000_6002, 2)
+    run.thumbnail(0x0000_6003, 64, 64, gap=1)
+    run.thumbnails_drain()
+    run.wait(20000)
+    run.hold(MEMORY)
+    run.wait(1000)
+    run.release(MEMORY)
+    run.wait(3000)
+    run.arp(HOST_1)
+    run.open(HOST_1)
+    run.command(HOST_1, [read(control), read(counter), read(ADDRESS["STREAM_SEQUENCE"])])
+    run.wait(10000)
+    run.command(HOST_1, [read(counter), write(control, 3), read(control)])
+    for line in range(reset + 2, reset + 5):
+        plan[line] = [run.make_record(line) for _ in range(6)]
+    run.wait_line(reset + 6)
+    run.command(HOST_1, [read(counter)])
+
+    # Let the unit take groups with thumbnails off, then reset it while it holds them
+    held = reset + 8
+    run.wait_line(held)
+    run.begin("reset_held_groups")
+    run.command(HOST_1, [write(control, 1)])
+    run.thumbnails_wait_line(held + 1)
+    for number in range(4):
+        run.thumbnail(0x0000_7000 + number, 64, 8)
+    run.thumbnails_drain()
+    run.wait_line(held + 2)
+    run.hold(MEMORY)
+    run.wait(1000)
+    run.release(MEMORY)
+    run.wait(3000)
+    run.arp(HOST_1)
+    run.open(HOST_1)
+    run.command(HOST_1, [write(control, 3), read(control), read(counter)])
+    run.thumbnails_wait_line(held + 3)
+    run.thumbnail(0x0000_7100, 64, 8)
+    run.thumbnails_drain()
+
+    # Read every counter once the link is quiet
+    last = held + 6
+    run.wait_line(last)
+    run.begin("thumbnail_counters")
+    run.command(HOST_1, [read(ADDRESS["RECORDS_SENT"]), read(ADDRESS["RECORDS_DROPPED"]),
+                         read(ADDRESS["STREAM_SEQUENCE"]), read(counter), read(control)])
+    feed_lines(run, start, last, plan, armed={reset - 1: run.make_record(reset, line_count=3)})
+
+
 def scenario_wrap(run, count=65536):
     device = run.device
     run.begin("murphi_sequence_wraps")
@@ -979,6 +1255,9 @@ def build(name, wrap_count):
     elif name == "stream":
         run = Run(name, start_line=0xFFFF_FFF8, drain_ns=100000, limit_ns=2e7)
         scenario_stream(run)
+    elif name == "thumbnails":
+        run = Run(name, start_line=0x0100_0000, drain_ns=150000, limit_ns=3e7, seed=5)
+        scenario_thumbnails(run)
     elif name == "wrap":
         run = Run(name, start_line=5, limit_ns=1e9)
         scenario_wrap(run, wrap_count)
@@ -1017,6 +1296,9 @@ class Log:
     outputs: list = field(default_factory=list)
     phy_reset: list = field(default_factory=list)
     timeouts: list = field(default_factory=list)
+    offers: dict = field(default_factory=dict)
+    takes: dict = field(default_factory=dict)
+    aborts: dict = field(default_factory=dict)
     summary: dict = field(default_factory=dict)
 
 
@@ -1056,6 +1338,12 @@ def read_log(path):
             log.phy_reset.append((int(words[1]), int(words[2])))
         elif kind == "timeout":
             log.timeouts.append(int(words[1]))
+        elif kind == "thumb_offer":
+            log.offers[int(words[1])] = int(words[2])
+        elif kind == "thumb_take":
+            log.takes[int(words[1])] = (int(words[2]), int(words[3]), int(words[4]))
+        elif kind == "thumb_abort":
+            log.aborts[int(words[1])] = (int(words[2]), int(words[3]))
         elif kind == "summary":
             log.summary[words[1]] = [int(word) for word in words[2:]]
         else:
@@ -1104,8 +1392,19 @@ class Checker:
         self.notes = []
         self.figures = {}
         self.sweep_steps = {}
+        self.thumbnail_reads = []
+        self.groups = self.expected.get("groups", [])
         for frame in self.log.frames:
             frame.fields = parse_frame(frame)
+
+        # A frame that a memory reset cuts short is left out, as the PHY would drop it
+        resets = [time for domain, level, time in self.log.resets if domain == MEMORY and level == 1]
+        self.cut_frames = [frame for frame in self.log.frames
+                           if any(frame.start <= time <= frame.end for time in resets)]
+        self.log.frames = [frame for frame in self.log.frames if frame not in self.cut_frames]
+        for frame in self.cut_frames:
+            self.notes.append(f"frame of {len(frame.data)} bytes at {frame.start / 1e6:.3f} us cut by a memory "
+                              "reset, left out")
         self.break_input()
 
     def fail(self, case, check, message):
@@ -1191,7 +1490,22 @@ class Checker:
             log.outputs.append((last[0] + 1, last[1] + 8) + last[2:])
         elif broken == "phy":
             log.summary["mdc"][1] -= 1000
-        else:
+        elif broken == "thumbnail_entries":
+            frame = next(frame for frame in streams if len(frame.fields["payload"]) > 16
+                         and frame.fields["payload"][16] == ENTRY_HEADER)
+            rewrite(frame, 42 + 16 + 12, 0x08)
+        elif broken == "thumbnail_groups":
+            # Send a datagram that opens with a thumbnail group a second time
+            frame = next(frame for frame in streams if len(frame.fields["payload"]) > 16
+                         and frame.fields["payload"][16] in (ENTRY_HEADER, ENTRY_DROPPED))
+            copy = Frame(log.frames[-1].end + 1_000_000, log.frames[-1].end + 13_000_000, frame.start_line,
+                         frame.end_line, frame.data, len(log.frames))
+            copy.fields = parse_frame(copy)
+            log.frames.append(copy)
+        elif broken == "thumbnail_reset":
+            armed = next(group.number for group in self.groups if group.armed)
+            log.takes.pop(armed, None)
+        elif broken not in ("records_first", "thumbnail_latency", "thumbnails_off", "thumbnail_count"):
             raise SystemExit(f"unknown planted fault {broken}")
 
     def answer_index(self, item_number):
@@ -1418,7 +1732,10 @@ class Checker:
                 elif want.opcode == dg.WRITE and operation.status == dg.STATUS_TIMEOUT:
                     values[want.domain][want.address] = want.data
             elif want.domain == MEMORY and want.opcode == dg.READ and operation.status == dg.STATUS_DONE:
-                problems += self.check_memory_read(where, want, operation.data, request_time, frame)
+                if want.value == "THUMBNAILS_DROPPED":
+                    self.thumbnail_reads.append((item.case, operation.data, request_time[0], frame.start))
+                else:
+                    problems += self.check_memory_read(where, want, operation.data, request_time, frame)
             elif want.domain is None and operation.status == dg.STATUS_NO_REGISTER:
                 self.executed.append(dict(case=item.case, domain=None, write=want.opcode == dg.WRITE,
                                           address=want.address, data=want.data, status=operation.status,
@@ -1568,7 +1885,7 @@ class Checker:
         for frame in self.streams:
             if epoch <= frame.start < time and frame.datagram is not None:
                 datagrams += 1
-                sent += len(frame.datagram.entries)
+                sent += len(frame.indices)
         for _, pop_time in self.drop_times:
             if epoch <= pop_time < time:
                 dropped += 1
@@ -1594,11 +1911,41 @@ class Checker:
             if payload[14:16] != bytes(2):
                 self.fail(self.case_at(frame.start), "stream_headers", "reserved header bytes not zero")
         self.sent_in = {}
+        self.wire_groups = []
         for frame in self.streams:
+            frame.indices = []
+            frame.record_entries = []
+            frame.record_positions = []
+            frame.groups = []
             if frame.datagram is None:
                 continue
-            frame.indices = []
-            for entry in frame.datagram.entries:
+            received = frame.datagram.entries
+            position = 0
+            while position < len(received):
+                entry = received[position]
+                if entry[0] == ENTRY_DROPPED:
+                    frame.groups.append((position, entry))
+                    position += 1
+                    continue
+                if entry[0] == ENTRY_HEADER:
+                    count = -(-int.from_bytes(entry[14:16], "little") * int.from_bytes(entry[20:22], "little")
+                              // ENTRY_BYTES)
+                    if position + count >= len(received):
+                        self.fail(self.case_at(frame.start), "thumbnail_groups",
+                                  f"datagram {frame.datagram.sequence}: the rows of a thumbnail header at entry "
+                                  f"{position} run past the end of the datagram")
+                    frame.groups.append((position, b"".join(received[position:position + 1 + count])))
+                    position += 1 + count
+                    continue
+                if entry[0] != dg.ENTRY_RECORD:
+                    self.fail(self.case_at(frame.start), "thumbnail_entries",
+                              f"datagram {frame.datagram.sequence}: entry {position} of type 0x{entry[0]:02x} outside "
+                              "a thumbnail group")
+                    position += 1
+                    continue
+                frame.record_entries.append(entry)
+                frame.record_positions.append(position)
+                position += 1
                 try:
                     record = Record.unpack(entry)
                 except ValueError as problem:
@@ -1611,6 +1958,8 @@ class Checker:
                     if index in self.sent_in:
                         self.fail(self.case_at(frame.start), "stream_records", f"record {index} sent twice")
                     self.sent_in[index] = frame
+            for position, data in frame.groups:
+                self.wire_groups.append((frame, position, data))
 
         # Stream off between the answer that disables it and the request that enables it
         windows = []
@@ -1681,7 +2030,7 @@ class Checker:
             if max(start for start in epochs if start <= frame.start) != epoch:
                 epoch = max(start for start in epochs if start <= frame.start)
                 previous = -1
-            for entry, index in zip(frame.datagram.entries, frame.indices):
+            for entry, index in zip(frame.record_entries, frame.indices):
                 if index is None:
                     self.fail(case, "stream_records", "a record that was never written")
                     continue
@@ -1712,7 +2061,7 @@ class Checker:
                        if entries[pops[position][0]][0] == "line_end"]
             if between:
                 self.fail(case, "stream_flush", f"datagram {frame.datagram.sequence} holds records across a line end")
-            if len(frame.indices) < dg.STREAM_ENTRIES:
+            if len(frame.indices) < dg.STREAM_ENTRIES and not self.beside_groups(frame):
                 trigger = None
                 for position in range(positions[-1] + 1, len(pops)):
                     index = pops[position][0]
@@ -1768,9 +2117,15 @@ class Checker:
             end = epochs[number + 1] if number + 1 < len(epochs) else 1 << 62
             frames = [frame for frame in self.streams if start <= frame.start < end and frame.datagram is not None
                       and frame.indices and None not in frame.indices]
+
+            # Datagrams of thumbnails alone carry drops too, which count from the next record datagram on
+            others = [frame for frame in self.streams if start <= frame.start < end and frame.datagram is not None
+                      and not frame.indices]
             total = 0
             for position, frame in enumerate(frames):
                 total += frame.datagram.records_dropped
+                total += sum(other.datagram.records_dropped for other in others
+                             if (frames[position - 1].start if position else -1) < other.start < frame.start)
                 last = pop_position[frame.indices[-1]]
                 following = pop_position[frames[position + 1].indices[0]] if position + 1 < len(frames) else 1 << 62
                 low = sum(1 for drop in drop_positions if start <= pops[drop][1] < end and drop < last)
@@ -1801,6 +2156,13 @@ class Checker:
             self.fail(self.case_at(longest[1]), "drain", f"record_valid stayed high for {longest[0]} clocks "
                                                          "without a read")
 
+    def beside_groups(self, frame):
+        """A datagram with records may end early when a thumbnail group goes with it or in the next one"""
+        if frame.groups:
+            return True
+        later = [other for other in self.streams if other.start > frame.start and other.datagram is not None]
+        return bool(later) and bool(later[0].groups)
+
     def stream_port(self, frame):
         """HOST_PORT in force when the datagram left, None while it was changing"""
         items = [item for item in self.expected["items"] if isinstance(item, Answer)]
@@ -1826,6 +2188,313 @@ class Checker:
         epoch = max(start for start in self.stream_epochs() if start <= frame.start)
         return not any(epoch <= time < frame.start for time in known)
 
+    # Thumbnail entries
+    def match_groups(self):
+        """Fed group behind every group on the wire, by its bytes or else by its blob number and first row"""
+        by_key = {group.key: group for group in self.groups}
+        by_data = {group.data: group for group in self.groups}
+        thumbnail_blobs = {group.key[1] for group in self.groups if group.key[0] == "rows"}
+        self.sent_groups = defaultdict(list)
+        self.unmatched = []
+        self.host_drops = []
+        self.stream_order = {id(frame): number for number, frame in enumerate(self.streams)}
+        for frame, position, data in self.wire_groups:
+            group = by_data.get(data) or by_key.get(group_key(data))
+            if group is not None:
+                self.sent_groups[group.number].append((frame, position, data))
+            elif data[0] == ENTRY_DROPPED and group_key(data)[1] in thumbnail_blobs and data[1] in (1, 2, 3) \
+                    and data[2:4] == bytes(2) and data[8:] == bytes(24):
+                self.host_drops.append((frame, position, data))
+            else:
+                self.unmatched.append((frame, position, data))
+
+    def entry_differences(self, group, data):
+        problems = []
+        fields = DROPPED_FIELDS if group.data[0] == ENTRY_DROPPED else HEADER_FIELDS
+        for name, offset, size in fields:
+            if data[offset:offset + size] != group.data[offset:offset + size]:
+                problems.append(f"{name} 0x{data[offset:offset + size][::-1].hex()}, "
+                                f"expected 0x{group.data[offset:offset + size][::-1].hex()}")
+        if len(data) != len(group.data):
+            problems.append(f"{len(data) // ENTRY_BYTES} entries, expected {len(group.data) // ENTRY_BYTES}")
+        if group.data[0] == ENTRY_HEADER:
+            size = group.width * group.rows
+            rows, fed = data[ENTRY_BYTES:ENTRY_BYTES + size], group.data[ENTRY_BYTES:ENTRY_BYTES + size]
+            if rows != fed:
+                place = next((index for index, (one, two) in enumerate(zip(rows, fed)) if one != two), len(rows))
+                problems.append(f"row byte {place} (row {place // group.width}, column {place % group.width}) "
+                                f"differs")
+            if any(data[ENTRY_BYTES + size:]):
+                problems.append("padding after the rows is not zero")
+        return problems
+
+    def check_thumbnail_entries(self):
+        self.match_groups()
+        for number, sends in self.sent_groups.items():
+            group = self.groups[number]
+            for frame, position, data in sends:
+                for problem in self.entry_differences(group, data):
+                    self.fail(self.case_at(frame.start), "thumbnail_entries",
+                              f"datagram {frame.datagram.sequence} entry {position}, group {number}: {problem}")
+        for frame, position, data in self.unmatched:
+            self.fail(self.case_at(frame.start), "thumbnail_entries",
+                      f"datagram {frame.datagram.sequence} entry {position}: no group was fed with type "
+                      f"0x{data[0]:02x} and key {group_key(data)}")
+
+    def check_thumbnail_groups(self):
+        log = self.log
+        resets = [time for domain, level, time in log.resets if domain == MEMORY and level == 1]
+        lost = discarded = 0
+        paused = self.thumbnail_windows() + self.disabled_windows
+        for group in self.groups:
+            number = group.number
+            sends = self.sent_groups.get(number, [])
+            offer, take = log.offers.get(number), log.takes.get(number)
+
+            # A group waits on the port for the groups and records ahead of it, never for ten line times
+            if offer is not None:
+                end = take[1] if take else log.aborts[number][1] if number in log.aborts else \
+                    log.summary.get("end", [offer])[0]
+                waited = end - offer - sum(max(0, min(end, stop) - max(offer, begin)) for begin, stop in paused)
+                if waited > PORT_WAIT_LINES * LINE_PS:
+                    self.fail(self.case_at(offer), "thumbnail_groups",
+                              f"group {number} {group.key} waited {waited / 1e6:.1f} us on the port")
+            if len(sends) > 1:
+                self.fail(self.case_at(sends[1][0].start), "thumbnail_groups",
+                          f"group {number} {group.key} sent {len(sends)} times")
+            if number in log.aborts:
+                continue
+            if offer is None:
+                self.fail("tb", "thumbnail_groups", f"group {number} {group.key} was never offered")
+            elif take is None:
+                self.fail(self.case_at(offer), "thumbnail_groups",
+                          f"group {number} {group.key} offered at {offer / 1e6:.3f} us was never taken")
+            elif not sends:
+                if any(start - FLUSH_LIMIT_PS <= take[0] and take[1] <= end for start, end in self.disabled_windows):
+                    discarded += 1
+                elif any(0 <= time - take[1] <= PORT_WAIT_LINES * LINE_PS for time in resets):
+                    lost += 1
+                else:
+                    self.fail(self.case_at(take[1]), "thumbnail_groups",
+                              f"group {number} {group.key} taken at {take[1] / 1e6:.3f} us was never sent")
+        for frame, position, data in self.host_drops:
+            self.notes.append(f"dropped entry for blob {group_key(data)[1]} reason {data[1]} made by the host")
+        left = log.summary.get("thumbnails", [0, 0, 0, 0])
+        if self.groups and left[3]:
+            self.fail("tb", "thumbnail_groups", f"{left[3]} groups still waiting on the port at the end")
+
+        # Order is not given by the interface page, so it is only noted
+        taken = sorted((take[0], number) for number, take in log.takes.items() if self.sent_groups.get(number))
+        order = [number for _, number in taken]
+        wire = sorted(order, key=lambda number: (self.stream_order[id(self.sent_groups[number][0][0])],
+                                                 self.sent_groups[number][0][1]))
+        if order != wire:
+            self.notes.append("thumbnail groups left in another order than they were taken")
+        self.figures["thumbnail_groups"] = (len(self.groups), len(log.takes), len(self.sent_groups), len(log.aborts),
+                                            lost, discarded)
+
+    def check_records_first(self):
+        log = self.log
+        entries = self.expected["entries"]
+        for frame in self.streams:
+            if frame.groups and frame.record_positions and max(frame.record_positions) > frame.groups[0][0]:
+                self.fail(self.case_at(frame.start), "records_first",
+                          f"datagram {frame.datagram.sequence}: a record at entry {max(frame.record_positions)} "
+                          f"follows the thumbnail entry at {frame.groups[0][0]}")
+
+        # A record read before a group was taken must not leave after that group
+        def place(frame, position):
+            return self.stream_order[id(frame)], position
+
+        sent = [(time, place(self.sent_in[index], self.sent_in[index].record_positions[
+                    self.sent_in[index].indices.index(index)]), index)
+                for index, time, _ in log.pops if entries[index][0] == "record" and index in self.sent_in]
+        sent.sort()
+        firsts = {number: place(*sends[0][:2]) for number, sends in self.sent_groups.items()}
+        takes = {number: take[0] for number, take in log.takes.items()}
+        if self.broken == "records_first" and sent and firsts:
+            number = min(firsts, key=firsts.get)
+            later = next((item for item in sent if item[1] > firsts[number]), None)
+            if later is not None:
+                takes[number] = later[0] + 1
+        latest = []
+        for _, where, index in sent:
+            latest.append(max(latest[-1], (where, index)) if latest else (where, index))
+        times = [time for time, _, _ in sent]
+        bound = 0
+        for number, where in firsts.items():
+            if number not in takes:
+                continue
+            count = bisect.bisect_left(times, takes[number])
+            bound += count > 0
+            if count and latest[count - 1][0] > where:
+                index = latest[count - 1][1]
+                self.fail(self.case_at(takes[number]), "records_first",
+                          f"record {index} read before group {number} was taken left after it")
+        self.figures["records_first"] = (sum(1 for frame in self.streams if frame.groups and frame.indices), bound)
+
+    def check_thumbnail_latency(self):
+        log = self.log
+        entries = self.expected["entries"]
+        cases = [case for case in self.expected["cases"] if case.startswith("records_first")]
+        if not cases:
+            return
+        waiting = sorted((log.offers[number], sends[0][0].start) for number, sends in self.sent_groups.items()
+                         if number in log.offers)
+        ages = []
+        broken = self.broken == "thumbnail_latency"
+        for index, time, line in log.pops:
+            case = self.case_at(time)
+            if entries[index][0] != "record" or case not in cases:
+                continue
+            close = entries[index][1].close_line & 0xFFFF_FFFF
+            frame = self.sent_in.get(index)
+            if frame is None and signed32(line - close) >= LATE_LINES:
+                continue
+            if frame is None:
+                self.fail(case, "thumbnail_latency", f"record {index} closed on line {close} and read on line {line} "
+                                                     "was not sent")
+                continue
+            end_line = frame.end_line + (8 if broken else 0)
+            ages.append(signed32(end_line - close))
+            if ages[-1] > LATE_LINES:
+                self.fail(case, "thumbnail_latency", f"record {index} closed on line {close} left on line {end_line}")
+            broken = False
+            if not any(offer <= time < start for offer, start in waiting):
+                self.fail(case, "thumbnail_latency", f"no thumbnail group was waiting when record {index} was read, "
+                                                     "so the link was not loaded")
+        if ages:
+            self.figures["load_ages"] = (len(ages), max(ages))
+
+    def thumbnail_windows(self):
+        """Spans in which STREAM_CONTROL bit 1 is clear: from a memory reset or the answer that clears it, to the
+        request that sets it"""
+        items = [item for item in self.expected["items"] if isinstance(item, Answer)]
+        events = [(time, 0) for domain, level, time in self.log.resets if domain == MEMORY and level == 0]
+        for number, item in enumerate(items):
+            if item.kind != "response" or item.resend_of is not None:
+                continue
+            for operation in item.operations:
+                if operation.opcode == dg.WRITE and operation.address == ADDRESS["STREAM_CONTROL"]:
+                    frame = self.answer_frames[number]
+                    if operation.data >> 1 & 1:
+                        events.append((self.log.sent[item.request][0], 1))
+                    else:
+                        events.append((frame.end if frame is not None else self.log.sent[item.request][1], 0))
+        windows = []
+        start = None
+        for time, level in sorted(events):
+            if level == 0 and start is None:
+                start = time
+            elif level == 1 and start is not None:
+                windows.append((start, time))
+                start = None
+        if start is not None:
+            windows.append((start, 1 << 62))
+        return windows
+
+    def check_thumbnails_off(self):
+        log = self.log
+        windows = self.thumbnail_windows()
+        starts = {}
+        if self.broken == "thumbnails_off":
+            for begin, end in windows:
+                after = next(((frame, number) for number, sends in sorted(self.sent_groups.items())
+                              for frame, _, _ in sends[:1] if frame.start >= end and number in log.takes
+                              and log.takes[number][0] >= begin), None)
+                if after is not None and end < 1 << 62:
+                    starts[id(after[0])] = (begin + end) // 2
+                    break
+        for begin, end in windows:
+            for number, sends in self.sent_groups.items():
+                for frame, _, _ in sends:
+                    start = starts.get(id(frame), frame.start)
+                    take = log.takes.get(number)
+                    if begin <= start < end and (take is None or take[0] >= begin):
+                        self.fail(self.case_at(start), "thumbnails_off",
+                                  f"group {number} taken at {take[0] / 1e6 if take else 0:.3f} us was sent at "
+                                  f"{start / 1e6:.3f} us with thumbnails off since {begin / 1e6:.3f} us")
+
+            # The output to the cutter follows the register
+            if not self.groups:
+                continue
+            before = [entry for entry in log.outputs if entry[0] <= begin]
+            inside = [entry for entry in log.outputs if begin < entry[0] < end]
+            if (before and before[-1][3]) or any(entry[3] for entry in inside):
+                self.fail(self.case_at(begin), "thumbnails_off", f"thumbnails_enable set between "
+                                                                 f"{begin / 1e6:.3f} and {end / 1e6:.3f} us")
+
+        # Records go on while thumbnails are off
+        entries = self.expected["entries"]
+        for index, time, line in log.pops:
+            if entries[index][0] != "record" or index in self.sent_in:
+                continue
+            if any(begin <= time < end for begin, end in windows) \
+                    and not any(start <= time <= end for start, end in self.disabled_windows) \
+                    and signed32(line - (entries[index][1].close_line & 0xFFFF_FFFF)) < LATE_LINES:
+                self.fail(self.case_at(time), "thumbnails_off", f"record {index} read at {time / 1e6:.3f} us with "
+                                                                "thumbnails off was not sent")
+
+    def check_thumbnail_count(self):
+        log = self.log
+        epochs = self.stream_epochs()
+        wire = [(frame.start, frame.end) for frame, _, data in self.wire_groups if data[0] == ENTRY_DROPPED]
+        host = [frame.start for frame, _, _ in self.host_drops]
+        offered = [log.offers[group.number] for group in self.groups
+                   if group.data[0] == ENTRY_DROPPED and group.number in log.offers]
+        reads = list(self.thumbnail_reads)
+        if self.broken == "thumbnail_count" and reads:
+            case, value, sent, answered = reads[-1]
+            reads[-1] = (case, value + 1000, sent, answered)
+        for case, value, sent, answered in reads:
+            epoch = max(start for start in epochs if start <= answered)
+            low = sum(1 for start, end in wire if epoch <= start and end < sent)
+            high = sum(1 for time in offered if epoch <= time < answered) \
+                + sum(1 for time in host if epoch <= time < answered)
+            self.figures.setdefault("thumbnail_reads", []).append(value)
+            if not low <= value <= high:
+                self.fail(case, "thumbnail_count", f"THUMBNAILS_DROPPED read {value} at {answered / 1e6:.3f} us, "
+                                                   f"expected {low} to {high}")
+
+    def check_thumbnail_reset(self):
+        log = self.log
+        for check, time, message in log.errors:
+            if check == "thumbnail_reset":
+                self.fail(self.case_at(time), "thumbnail_reset", message)
+        releases = [time for domain, level, time in log.resets if domain == MEMORY and level == 0]
+        for group in self.groups:
+            if not group.armed:
+                continue
+            offer = log.offers.get(group.number)
+            case = self.case_at(offer if offer is not None else 0)
+            if offer not in releases:
+                self.fail(case, "thumbnail_reset", f"group {group.number} was not offered on the clock where a "
+                                                   "memory reset ends")
+                continue
+            take = log.takes.get(group.number)
+            if take is None:
+                self.fail(case, "thumbnail_reset", f"group {group.number} offered in the first clock after the reset "
+                                                   "was never taken")
+                continue
+            self.figures["release_to_take"] = (take[0] - offer) // CLOCK_PS
+            if len(self.sent_groups.get(group.number, [])) != 1:
+                self.fail(case, "thumbnail_reset", f"group {group.number} offered in the first clock after the reset "
+                                                   f"was sent {len(self.sent_groups.get(group.number, []))} times")
+        for number, (taken, time) in log.aborts.items():
+            if self.sent_groups.get(number):
+                self.fail(self.case_at(time), "thumbnail_reset", f"group {number} cut by a memory reset after "
+                                                                 f"{taken} bytes was sent")
+
+        # A reset empties the unit, so nothing taken before it leaves after it
+        resets = [time for domain, level, time in log.resets if domain == MEMORY and level == 1]
+        for number, sends in self.sent_groups.items():
+            take = log.takes.get(number)
+            for frame, _, _ in sends:
+                if take is not None and any(take[1] < time < frame.start for time in resets):
+                    self.fail(self.case_at(frame.start), "thumbnail_reset",
+                              f"group {number} taken at {take[1] / 1e6:.3f} us was sent after a memory reset at "
+                              f"{frame.start / 1e6:.3f} us")
+
     # Pins that the host interface drives besides RGMII
     def check_phy(self):
         rises = [time for level, time in self.log.phy_reset if level == 1]
@@ -1849,7 +2518,7 @@ class Checker:
 
     def check_tb(self):
         for check, time, message in self.log.errors:
-            if check not in ("wire", "destinations"):
+            if check not in ("wire", "destinations", "thumbnail_reset"):
                 self.fail(self.case_at(time), "tb", message)
         if "end" not in self.log.summary:
             self.fail("tb", "tb", "the simulation did not finish")
@@ -1863,6 +2532,13 @@ class Checker:
         self.check_reset_timing()
         self.check_release()
         self.check_stream()
+        self.check_thumbnail_entries()
+        self.check_thumbnail_groups()
+        self.check_records_first()
+        self.check_thumbnail_latency()
+        self.check_thumbnails_off()
+        self.check_thumbnail_count()
+        self.check_thumbnail_reset()
         self.check_phy()
         self.check_outputs()
         self.check_tb()
@@ -1901,6 +2577,22 @@ def report(checker, name):
               "with the stream off")
     if checker.figures.get("latest_line_after_close") is not None:
         print(f"[{name}] latest record on the wire: close line + {checker.figures['latest_line_after_close']}")
+    if checker.groups:
+        fed, taken, sent, aborted, lost, discarded = checker.figures["thumbnail_groups"]
+        print(f"[{name}] thumbnail groups: {fed} fed, {taken} taken whole, {sent} sent, {aborted} cut by a reset, "
+              f"{lost} lost to a reset, {discarded} discarded with the stream off")
+    if "records_first" in checker.figures and checker.groups:
+        mixed, bound = checker.figures["records_first"]
+        print(f"[{name}] datagrams with records and thumbnails: {mixed}, groups sent after a record was read: "
+              f"{bound}")
+    if "load_ages" in checker.figures:
+        count, worst = checker.figures["load_ages"]
+        print(f"[{name}] records read under thumbnail load: {count}, latest on the wire at close line + {worst}")
+    if "release_to_take" in checker.figures:
+        print(f"[{name}] group offered in the first clock after the memory reset taken "
+              f"{checker.figures['release_to_take']} clocks later")
+    if checker.figures.get("thumbnail_reads"):
+        print(f"[{name}] THUMBNAILS_DROPPED read as " + " ".join(map(str, checker.figures["thumbnail_reads"])))
     if checker.log.summary.get("longest_wait"):
         print(f"[{name}] longest wait of a record FIFO entry for its read: "
               f"{checker.log.summary['longest_wait'][0]} memory clocks")
@@ -1915,6 +2607,7 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--wrap-count", type=int, default=65536)
     parser.add_argument("--break", dest="broken")
+    parser.add_argument("--all", action="store_true", help="with cases: every case that the check reports")
     arguments = parser.parse_args()
     if arguments.action == "write":
         run = build(arguments.run, arguments.wrap_count)
@@ -1926,8 +2619,8 @@ def main():
         with open(arguments.folder / "expected.pickle", "rb") as file:
             state = pickle.load(file)
         answered = {item.case for item in state["items"] if isinstance(item, Answer) and item.kind != "arp"}
-        for case in state["cases"]:
-            if case in answered:
+        for case in state["cases"] + (["phy", "outputs", "tb"] if arguments.all else []):
+            if case in answered or arguments.all:
                 print(case)
         return 0
     checker = Checker(arguments.folder, arguments.broken)

@@ -228,8 +228,9 @@ module tb_host_domain;
   // Record FIFO, written in the label clock and read in the memory clock
   record_entry_t record_queue [$];
   int record_index [$];
-  record_entry_t record_data;
+  record_entry_t record_data, armed_entry;
   logic record_valid, record_read;
+  bit armed_pending;
   int records_pushed, records_popped, records_lost;
   int wait_clocks, longest_wait;
   longint longest_wait_end;
@@ -243,6 +244,17 @@ module tb_host_domain;
       record_index.delete();
       record_valid <= 1'b0;
       wait_clocks = 0;
+
+      // Show an armed entry from the edge where the reset ends
+      if (armed_pending && memory_release.stages == 2'b10) begin
+        record_queue.push_back(armed_entry);
+        record_index.push_back(records_pushed);
+        $fwrite(log_file, "push %0d %0t %0d %0d\n", records_pushed, $time, armed_entry.line_end, line_now);
+        records_pushed++;
+        record_valid <= 1'b1;
+        record_data <= armed_entry;
+        armed_pending = 1'b0;
+      end
     end else begin
       if (record_valid && record_read) begin
         $fwrite(log_file, "pop %0d %0t %0d\n", record_index[0], $time, line_now);
@@ -286,6 +298,102 @@ module tb_host_domain;
     records_pushed++;
   endtask
 
+  // Thumbnail source in the memory clock, offering the groups of the thumbnail script as the cutter does
+  localparam int THUMBNAIL_MEMORY = 1 << 22;
+
+  typedef struct {
+    int number;
+    int offset;
+    int length;
+    bit dropped;
+    int gap;
+    bit at_release;
+  } thumbnail_group_t;
+
+  logic [7:0] thumbnail_bytes [THUMBNAIL_MEMORY];
+  thumbnail_group_t group_queue [$];
+  thumbnail_group_t group;
+  logic thumbnail_valid = 1'b0, thumbnail_last = 1'b0, thumbnail_ready;
+  logic [7:0] thumbnail_data = '0;
+  logic [31:0] thumbnails_dropped = '0;
+  logic group_active = 1'b0;
+  logic memory_reset_before = 1'b1;
+  int group_byte, idle_clocks;
+  longint first_taken;
+  int groups_offered, groups_taken, groups_aborted;
+
+  task automatic offer_byte();
+    thumbnail_valid <= 1'b1;
+    thumbnail_data <= thumbnail_bytes[group.offset + group_byte];
+    thumbnail_last <= group_byte == group.length - 1;
+  endtask
+
+  task automatic start_group();
+    group = group_queue[0];
+    group_active = 1'b1;
+    group_byte = 0;
+    idle_clocks = 0;
+    groups_offered++;
+    $fwrite(log_file, "thumb_offer %0d %0t\n", group.number, $time);
+  endtask
+
+  always @(posedge memory_clock) begin
+    memory_reset_before <= memory_reset;
+    if (memory_reset && memory_reset_before && thumbnail_ready)
+      $fwrite(log_file, "error thumbnail_reset %0t thumbnail_ready high in reset\n", $time);
+
+    if (memory_reset) begin
+      // Drop the group in progress and the queue, as a memory reset empties the cutter
+      if (group_active) begin
+        $fwrite(log_file, "thumb_abort %0d %0d %0t\n", group.number, group_byte, $time);
+        void'(group_queue.pop_front());
+        groups_aborted++;
+      end
+      while (group_queue.size() != 0 && !group_queue[0].at_release) begin
+        $fwrite(log_file, "thumb_abort %0d 0 %0t\n", group_queue[0].number, $time);
+        void'(group_queue.pop_front());
+        groups_aborted++;
+      end
+      group_active = 1'b0;
+      thumbnail_valid <= 1'b0;
+      thumbnails_dropped <= '0;
+
+      // Offer an armed group on the edge where the reset ends, so that the first clock out of reset sees it
+      if (memory_release.stages == 2'b10 && group_queue.size() != 0) begin
+        start_group();
+        if (group.dropped) thumbnails_dropped <= 32'd1;
+        offer_byte();
+      end
+    end else begin
+      if (thumbnail_valid && thumbnail_ready) begin
+        if (group_byte == 0) first_taken = $time;
+        group_byte++;
+        if (group_byte == group.length) begin
+          $fwrite(log_file, "thumb_take %0d %0t %0t %0d\n", group.number, first_taken, $time, line_now);
+          void'(group_queue.pop_front());
+          group_active = 1'b0;
+          groups_taken++;
+        end else begin
+          idle_clocks = group.gap == 0 ? 0 : $urandom_range(group.gap);
+        end
+      end
+
+      // Hold the byte until it is taken, otherwise offer the next one after the group's gap
+      if (!(thumbnail_valid && !thumbnail_ready)) begin
+        if (!group_active && group_queue.size() != 0) begin
+          start_group();
+          if (group.dropped) thumbnails_dropped <= thumbnails_dropped + 1'b1;
+        end
+        if (group_active && idle_clocks == 0) begin
+          offer_byte();
+        end else begin
+          thumbnail_valid <= 1'b0;
+          if (idle_clocks > 0) idle_clocks--;
+        end
+      end
+    end
+  end
+
   // Device under test
   logic rgmii_rx_control = 1'b0;
   logic [3:0] rgmii_rx_data = '0;
@@ -293,7 +401,6 @@ module tb_host_domain;
   logic [3:0] rgmii_tx_data;
   logic phy_mdc, phy_reset_n;
   wire phy_mdio;
-  logic thumbnail_ready;
   logic [8:0] thumb_width, thumb_height;
   logic thumbnails_enable;
   register_request_t destination_request [4];
@@ -320,9 +427,9 @@ module tb_host_domain;
     .record_data(record_data),
     .record_valid(record_valid),
     .record_read(record_read),
-    .thumbnail_valid(1'b0),
-    .thumbnail_data(8'd0),
-    .thumbnail_last(1'b0),
+    .thumbnail_valid(thumbnail_valid),
+    .thumbnail_data(thumbnail_data),
+    .thumbnail_last(thumbnail_last),
     .thumbnail_ready(thumbnail_ready),
     .line_now_gray(line_now_gray),
     .domain_reset_request(domain_reset_request),
@@ -332,6 +439,9 @@ module tb_host_domain;
     .sdram_status(SDRAM_STATUS),
     .history_line(HISTORY_LINE),
     .write_overruns(WRITE_OVERRUNS),
+`ifdef THUMBNAILS_DROPPED_PORT
+    .thumbnails_dropped(thumbnails_dropped),
+`endif
     .thumb_width(thumb_width),
     .thumb_height(thumb_height),
     .thumbnails_enable(thumbnails_enable),
@@ -540,7 +650,7 @@ module tb_host_domain;
     network_done = 1'b1;
   end
 
-  // Record script: entries pushed at chosen lines
+  // Record script: entries pushed at chosen lines, one armed for the end of a memory reset
   initial begin
     string command;
     int file;
@@ -561,6 +671,15 @@ module tb_host_domain;
           entry = '0;
           entry.record = {words[7], words[6], words[5], words[4], words[3], words[2], words[1], words[0]};
           push_entry(entry);
+        end
+        "armed_record": begin
+          void'($fscanf(file, "%h %h %h %h %h %h %h %h", words[7], words[6], words[5], words[4],
+                        words[3], words[2], words[1], words[0]));
+          armed_entry = '0;
+          armed_entry.record = {words[7], words[6], words[5], words[4], words[3], words[2], words[1], words[0]};
+          wait (memory_reset);
+          armed_pending = 1'b1;
+          wait (!armed_pending);
         end
         "line_end": begin
           void'($fscanf(file, "%h", line));
@@ -583,11 +702,59 @@ module tb_host_domain;
     records_done = 1'b1;
   end
 
-  // Finish once both scripts are done and the link is quiet
+  // Thumbnail script: groups queued at chosen lines, one armed for the end of a memory reset
+  bit thumbnails_done;
+
+  initial begin
+    string command;
+    int file;
+    logic [31:0] line;
+    real delay;
+    thumbnail_group_t item;
+
+    file = $fopen({folder, "/thumbnails.txt"}, "r");
+    if (file == 0) begin
+      thumbnails_done = 1'b1;
+    end else begin
+      $readmemh({folder, "/thumbnails.hex"}, thumbnail_bytes);
+      #(4000000.0);
+      while ($fscanf(file, "%s", command) == 1) begin
+        case (command)
+          "group", "armed": begin
+            void'($fscanf(file, "%d %d %d %d %d", item.number, item.offset, item.length, item.dropped, item.gap));
+            item.at_release = command == "armed";
+            if (item.at_release) wait (memory_reset);
+            group_queue.push_back(item);
+          end
+          "drain": begin
+            void'($fscanf(file, "%f", delay));
+            fork
+              wait (group_queue.size() == 0);
+              #(delay * 1000.0);
+            join_any
+            disable fork;
+          end
+          "wait_line": begin
+            void'($fscanf(file, "%h", line));
+            while ($signed(line_now - line) < 0) @(posedge pixel_clock);
+          end
+          "wait": begin
+            void'($fscanf(file, "%f", delay));
+            #(delay * 1000.0);
+          end
+          default: $fatal(1, "unknown thumbnail command %s", command);
+        endcase
+      end
+      $fclose(file);
+      thumbnails_done = 1'b1;
+    end
+  end
+
+  // Finish once every script is done and the link is quiet
   initial begin
     #(1000.0);
-    while (!(network_done && records_done) && $realtime < limit_ns * 1000.0) #(100000.0);
-    if (!(network_done && records_done)) begin
+    while (!(network_done && records_done && thumbnails_done) && $realtime < limit_ns * 1000.0) #(100000.0);
+    if (!(network_done && records_done && thumbnails_done)) begin
       $fwrite(log_file, "error tb %0t run limit of %0.0f ns reached\n", $time, limit_ns);
       $display("[tb] ERROR: run limit reached");
     end else begin
@@ -597,6 +764,8 @@ module tb_host_domain;
     $fwrite(log_file, "summary longest_wait %0d %0t\n", longest_wait, longest_wait_end);
     $fwrite(log_file, "summary mdc %0d %0d %0d\n", mdc_edges, mdc_half_min, mdc_half_max);
     $fwrite(log_file, "summary frames %0d %0d %0d %0d\n", frames_sent, answers, streams, transmit_errors);
+    $fwrite(log_file, "summary thumbnails %0d %0d %0d %0d\n", groups_offered, groups_taken, groups_aborted,
+            group_queue.size());
     $fwrite(log_file, "summary end %0t\n", $time);
     $fclose(log_file);
     $display("[tb] %0.1f us: done, %0d frames sent, %0d answers, %0d stream datagrams",

@@ -2,9 +2,10 @@
 
 `host_domain` was placed and routed out of context with the memory and phy_rx clocks at 167 MHz,
 which is 125 MHz times 4/3. The bridge destination sides were held to 4/3 of their own clocks:
-pixel 133 MHz, link_left and link_right 107 MHz, label 100 MHz. Neither 167 MHz target is met.
-The memory clock reaches 144 to 150 MHz and the phy_rx clock 148 to 166 MHz over three seeds. Both
-have margin over the 125 MHz that they run at, but not the third that the full device takes back.
+pixel 133 MHz, link_left and link_right 107 MHz, label 100 MHz. With the thumbnail stream built in,
+the memory clock reaches 160.4 to 165.5 MHz over three seeds and the phy_rx clock 201.5 to 215.5 MHz.
+The phy_rx target is met. The memory clock target is missed by 1.5 to 6.6 MHz, and the paths that
+remain on two of the three seeds are a block RAM output going straight into a flip-flop.
 
 ## What was timed
 
@@ -29,81 +30,111 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json host_domain_ooc.json --ou
 
 `clocks.py` holds one `ctx.addClock` line per clock: memory_clock and phy_rx_clock 167,
 pixel_clock 133, link_left_clock and link_right_clock 107, label_clock 100. Seeds 1, 2 and 3 were
-run for the final netlist.
+run for the starting netlist and for the final one.
 
 ## Cause and fix
 
-The first version reached 96 MHz in the memory clock and 109 MHz in phy_rx. Its worst path went
-from the transmit byte position through the payload address arithmetic into the header byte
-multiplexer of the control protocol. Every source now answers two clocks after a registered
-address, and the transmit header is loaded into a shift register at the start of the frame.
-
-The DP16KD has a clock-to-output time of 5.05 ns without its output register, and Yosys does not
-infer that register. Every block RAM output now goes straight into a flip-flop: the kept response,
-the datagram buffers, the request slots and the record FIFO head. Before the change the stream
-buffer fed the frame byte multiplexer directly.
+The starting netlist, before the thumbnail stream, reached 133 to 137 MHz in the memory clock. Two
+kinds of path limited it. The receive parser latched its header fields with an enable made from
+the receive FIFO's valid flag, the entry's end flag and an 11-bit compare of the byte position,
+and fanned that enable out to 48 flip-flops. The record stream decided the fate of the head entry
+and updated its 32-bit counters in the same clock.
 
 ```
-Info:   clk-to-q  5.05  5.05 Source stream.datagram_buffer.memory.0.0.DOB7
-Info:      setup  0.12  9.49 Source transmit_stack.frame_data_TRELLIS_FF_Q_7.DI
+Info:   clk-to-q  0.46  0.46 Source receive_mac.frame_fifo.read_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.50 Source receive_stack.arp_sender_mac_TRELLIS_FF_Q_15.CE
+Info:   clk-to-q  0.46  0.46 Source stream.head_age_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.35 Source stream.blob_number_TRELLIS_FF_Q_5.CE
 ```
 
-Most of the remaining work took long compares and decodes out of single clocks: the address
-decode of the router and of the memory registers (now a registered one-hot select), the length
-checks and accept decision of the receive side, the session and sequence compares of the control
-protocol, and the frame length and last-byte logic of the transmit arbiter. The receive frame FIFO
-was cut from 64 to 16 entries, which shortens its Gray pointer logic.
+The first version of the thumbnail copy fell to 89 to 95 MHz, because the size of the next group
+was read from LUT RAM, added to the entry count, compared with 45 and then decided the copy, the
+hand-over and the counters in one clock (10.68 ns). The record stream now registers the size and
+fit of the next group and waits two clocks after any change before it starts a copy, hands a
+buffer over a clock after it is found due, keeps the full, held and writing states in flip-flops,
+counts each read entry a clock after the read, and sees a record at the head a clock before its
+judging ends.
 
-The phy_rx path that is left runs inside `async_fifo`. Its write side decodes the synchronised
-read pointer from Gray code, subtracts and compares in the same clock, and the full flag gates the
-LUT RAM write enable.
+The other fixes split or registered what was left, one path at a time:
+
+* The receive parser takes the FIFO output through a register, marks bytes 0 to 41 with a one-hot
+  shift register and latches its fields without a reset. It compares the MAC and IP addresses 16
+  or 32 bits at a time as their bytes arrive, works out a byte ahead whether the next byte is
+  payload and fits its slot, and computes the expected UDP length and the comparisons with
+  `HOST_IP` ahead of the verdict.
+* The router decodes the address in two registered steps and passes the request pulse on from a
+  register per target. The memory registers decode in two registered steps. The master waits two
+  clocks for the decode and the router adds a register, so a register access takes two clocks
+  more than before.
+* The control protocol registers the header check, the expected length, the last-operation flag and
+  the next operation's address, decides the next operation in a state of its own, and sets the
+  constant fetch addresses without a condition in the idle and decide states.
+* The transmit arbiter loads the picked source's addresses a clock after the pick, steps through
+  the frame preparation with a one-hot register, clears the byte counters while idle, and sums the
+  fixed header words with the identification ahead of the checksum, so a frame starts as soon as
+  before.
+* The thumbnail port counts the fill of the staging ring one clock before it compares it with the
+  limit.
+* The RGMII receiver writes the end marker a clock after the frame, from registered checks of
+  the CRC, the length and the errors. This phy_rx path had come down to 162 MHz on one seed of an
+  intermediate netlist.
+
+Every `ram_sdp` in the host brought collision logic from Yosys, because its read port reads old data
+on a collision: a LUT behind each output bit and a flip-flop copy, 52 LUTs and 75 flip-flops for a
+512 x 32 buffer. No host buffer reads a word in the clock that writes it, so the host's block RAMs
+are now `host_ram`, which marks its array `no_rw_check`. That removed the LUT between each block RAM
+and its register. Between the first thumbnail version and the final netlist the LUT4 count fell
+from 4,171 to 3,859, below that of the starting netlist.
+
+What remains on seeds 1 and 2 is the DP16KD clock-to-output time of 5.05 ns, which applies without
+the output register, plus 1.0 to 1.2 ns of routing into the flip-flop that takes the word. Yosys
+does not infer the DP16KD output register, so inferred block RAMs keep this floor at 160 to 166 MHz,
+wherever the placer puts that flip-flop. Seed 3 ends in the sum of the two IP addresses for the
+header checksum at 6.21 ns, which is as long.
 
 ```
-Info:   clk-to-q  0.46  0.46 Source receive_mac.frame_fifo.read_gray_sync.second_TRELLIS_FF_Q_3.Q
-Info:      setup  0.33  6.64 Source receive_mac.frame_fifo.storage.memory.0.0$DPRAM_COMB3.WRE
+Info:   clk-to-q  5.05  5.05 Source stream.staging.memory.0.0.DOB9
+Info:    routing  1.19  6.24 Net stream.staged_word[27]
+Info:      setup  0.00  6.24 Source stream.copy_word_TRELLIS_FF_Q_22.M
 ```
 
-The memory clock paths that are left are control decisions with a wide fan-out, and routing takes
-most of them, for example the transmit arbiter's source choice.
-
-```
-Info:   clk-to-q  0.46  0.46 Source receive_stack.arp_pending_TRELLIS_FF_Q.Q
-Info:      setup  0.36  6.69 Source transmit_stack.payload_length_TRELLIS_FF_Q_6.LSR
-Info: 1.86 ns logic, 4.83 ns routing
-```
+Paths of about 6.2 to 7.0 ns move from block to block with small changes of the netlist. A change
+that only reordered two lines of the record stream moved the three seeds from 162 MHz to 142, 161
+and 152 MHz, so each figure below holds for its netlist only.
 
 ## Results
 
-| Run | Change | memory_clock | phy_rx_clock |
-|---|---|---|---|
-| 1 | First version, FIFO of 64 entries | 96.13 MHz | 109.21 MHz |
-| 2 | Registered transmit fetch, header shift register | 102.72 MHz | 116.33 MHz |
-| 3 | Block RAM outputs registered, FIFO of 16 entries | 104.66 MHz | 145.50 MHz |
-| 4 | Registered decodes, compares and accept logic | 144.55 MHz | 167.22 MHz |
-| 5, seed 1 | Final netlist | 149.57 MHz | 150.49 MHz |
-| 5, seed 2 | Final netlist | 144.22 MHz | 147.86 MHz |
-| 5, seed 3 | Final netlist | 144.47 MHz | 165.92 MHz |
+| Netlist | Seed | memory_clock | phy_rx_clock | pixel | label | link_left | link_right |
+|---|---|---|---|---|---|---|---|
+| Starting, no thumbnails | 1 | 133.28 MHz | 193.80 MHz | 278.71 | 242.25 | 231.91 | 279.56 |
+| Starting, no thumbnails | 2 | 137.21 MHz | 177.43 MHz | 265.82 | 249.38 | 254.78 | 215.15 |
+| Starting, no thumbnails | 3 | 135.98 MHz | 186.36 MHz | 294.46 | 231.11 | 202.14 | 214.96 |
+| First thumbnail copy | 1 | 93.64 MHz | 187.27 MHz | 297.89 | 254.45 | 265.11 | 259.88 |
+| Final | 1 | 160.38 MHz | 215.47 MHz | 231.05 | 246.00 | 236.41 | 242.72 |
+| Final | 2 | 165.48 MHz | 201.49 MHz | 184.88 | 266.24 | 245.64 | 224.52 |
+| Final | 3 | 161.00 MHz | 209.21 MHz | 241.66 | 239.06 | 267.17 | 244.38 |
 
-Runs 1 to 4 used one seed each. In the final runs the destination sides reached 216 to 294 MHz
-against their targets of 100 to 133 MHz.
+The destination clocks are in MHz, against targets of 100 to 133 MHz. The starting netlist is the
+tree as found. The previous version of this record gave 144 to 150 MHz in the memory clock and 148
+to 166 MHz in phy_rx for an earlier state of the tree.
 
-| Resource | Use |
-|---|---|
-| LUT4 (Yosys) | 3,820 |
-| CCU2C | 488 |
-| TRELLIS_COMB (nextpnr) | 5,246 |
-| TRELLIS_FF | 5,530 |
-| TRELLIS_DPR16X4 | 27 |
-| DP16KD | 4 |
-| MULT18X18D | 0 |
+| Resource | Starting | Final |
+|---|---|---|
+| LUT4 (Yosys) | 3,874 | 3,859 |
+| CCU2C | 542 | 578 |
+| TRELLIS_COMB (nextpnr) | 5,424 | 5,561 |
+| TRELLIS_FF | 5,572 | 5,887 |
+| TRELLIS_DPR16X4 | 27 | 29 |
+| DP16KD | 4 | 5 |
+| MULT18X18D | 0 | 0 |
 
-The 5,246 logic cells are more than the requirements' estimate of 4,000 LUTs for the Ethernet,
-the register bus, the encoder and the trigger together. About 800 flip-flops are the bridges'
-synchronisers, because each bridge passes its 65 request bits and 34 answer bits through
-`sync_bits`.
+The thumbnail stream adds the staging ring (one DP16KD), its group table (two DPR16X4) and the
+copy. The rest of the growth is the registers added for timing, among them the parser's 42 byte
+marks.
 
 ## Not checked
 
-* The 167 MHz target is missed in both clocks on every seed.
+* The 167 MHz target of the memory clock is missed on every seed, by the block RAM floor above.
 * The IDDRX1F and ODDRX1F cells and the RGMII pin timing, as described above.
 * Hold was not reported out of context.
+* The whole design was synthesized with these changes but not placed and routed again.
