@@ -38,12 +38,20 @@ Settings
 
 nextpnr is called with ``--85k --package CABGA554 --speed 7`` and the LPF of the pin plan. The LPF
 constrains the four 40 MHz references and the 125 MHz RGMII receive clock, and nextpnr derives every
-PLL and CLKDIVF output from them. The static placer is used because it finished sooner and with less
-wire than the default placer on a 45,000-LUT netlist of this design. ``--report`` with
-``--detailed-timing-report`` writes the JSON report that the checks read.
+PLL and CLKDIVF output from them. ``--report`` with ``--detailed-timing-report`` writes the JSON
+report that the checks read.
 
-No floorplan is applied. With 94% of the LUT sites in use there is no room for a region for each
-side of the die.
+The placer, the router and their thread count are read from ``constraints/pnr_options``, one
+argument a line, so every run of the flow uses the same settings. You can point the variable
+``PNR_OPTIONS`` at another file for a trial run. The committed options select the HeAP placer and
+router2. The static placer finished sooner and with less wire on a 45,000-LUT netlist of this
+design, but on the full design at 88% of the LUT sites its strict legalisation did not end within an
+hour, and router1 did not converge at 94%. HeAP spent 2,761 of its 3,011 seconds in strict
+legalisation in the third full run. The likely cause is that nextpnr places a flip-flop only in a
+tile whose other flip-flops share its clock and LSR net, and the netlist has about 500 LSR nets.
+
+No floorplan is applied. With 88% of the LUT sites in use there is little room for a region for
+each side of the die.
 
 The flow never passes ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Without them nextpnr
 ends with an error when a clock misses its frequency or a hold check fails, but it still writes the

@@ -146,7 +146,9 @@ Unlisted or unaligned            none          Status 2 from the router, no acce
 The memory domain registers answer two clocks after the request, and the
 router adds two clocks. They decode the address in two registered steps
 while the master waits, so the decode is complete when the request pulse
-arrives. An unlisted address inside a block completes with status 2.
+arrives. The address must therefore be held from two clocks before the pulse,
+which the register master does and a testbench of the memory registers must
+do too. An unlisted address inside a block completes with status 2.
 
 Each bridge crosses into its destination with a four-phase handshake. On the
 memory side the request fields are held in a register, and the request level

@@ -5,18 +5,24 @@ set -uo pipefail
 netlist=$1
 out=$2
 seed=$3
+shift 3
 root=$(cd "$(dirname "$0")/.." && pwd)
+# Placer and router options: the committed file, then any given after the seed
+options_file=${PNR_OPTIONS:-$root/constraints/pnr_options}
+[ -f "$options_file" ] || { echo "pnr: $options_file is missing"; exit 1; }
+mapfile -t options < <(grep -v '^[[:space:]]*\(#\|$\)' "$options_file")
+options+=("$@")
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/frame_grabber.config" "$out/frame_grabber.bit" "$out/placed.svg"
 
 # Record the tool, the hold check depends on its analyser
 nextpnr-ecp5 --version 2>&1 | tail -n 1 > "$out/nextpnr.version"
-echo "pnr: $(cat "$out/nextpnr.version"), seed $seed, $netlist into $out"
+echo "pnr: $(cat "$out/nextpnr.version"), seed $seed, options ${options[*]}, $netlist into $out"
 
 # Place and route, showing the phases only
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf "$root/constraints/frame_grabber.lpf" --json "$netlist" \
-  --placer static --seed "$seed" \
+  "${options[@]}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/frame_grabber.config" --placed-svg "$out/placed.svg" \
   --log "$out/nextpnr.log" 2>&1 \
