@@ -29,7 +29,7 @@ Output                                Contents
 ``report.json``                       Fmax of each clock and the worst path of each clock pair
 ``frame_grabber.config``              Routed design in Trellis text form
 ``frame_grabber.bit``                 Bitstream from ecppack
-``placed.svg``, ``placement.png``     Placement as drawn by nextpnr, and an 800 pixel copy
+``placement.csv``, ``placement.png``  Tile of every placed cell, and a map of the units
 ``summary.md`` (sweep only)           One row a seed with the Fmax of every clock and the hold result
 ====================================  ============================================================
 
@@ -126,7 +126,9 @@ is not seen. That structure is kept by the RTL, where every crossing is an ``asy
 Placement picture
 -----------------
 
-``scripts/placement_picture.py SVG PNG`` keeps the used bels of the SVG that nextpnr writes with
-``--placed-svg`` and renders them 800 pixels wide with ``rsvg-convert``. The picture must stay under
-100 KiB. The converter comes from the Debian package librsvg2-bin, which you install with
-``apt-get install librsvg2-bin``.
+nextpnr runs ``scripts/placement_dump.py`` after placement, which writes the tile of every placed
+cell to ``placement.csv``. ``scripts/placement_map.py CSV PNG`` then draws every used tile in the
+colour of the unit with the most cells in it, with the cell count of each unit in the legend. Cells
+that nextpnr renamed while packing, such as carry cells, are drawn grey. The picture is 762 pixels
+wide and must stay under 100 KiB. The converter comes from the Debian package librsvg2-bin, which you
+install with ``apt-get install librsvg2-bin``.

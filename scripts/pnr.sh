@@ -13,18 +13,18 @@ options_file=${PNR_OPTIONS:-$root/constraints/pnr_options}
 mapfile -t options < <(grep -v '^[[:space:]]*\(#\|$\)' "$options_file")
 options+=("$@")
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/frame_grabber.config" "$out/frame_grabber.bit" "$out/placed.svg"
+rm -f "$out/report.json" "$out/frame_grabber.config" "$out/frame_grabber.bit" "$out/placement.csv"
 
 # Record the tool, the hold check depends on its analyser
 nextpnr-ecp5 --version 2>&1 | tail -n 1 > "$out/nextpnr.version"
 echo "pnr: $(cat "$out/nextpnr.version"), seed $seed, options ${options[*]}, $netlist into $out"
 
 # Place and route, showing the phases only
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf "$root/constraints/frame_grabber.lpf" --json "$netlist" \
   "${options[@]}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/frame_grabber.config" --placed-svg "$out/placed.svg" \
+  --textcfg "$out/frame_grabber.config" --pre-route "$root/scripts/placement_dump.py" \
   --log "$out/nextpnr.log" 2>&1 \
   | grep --line-buffered -E "^(Info: (Packing|Running|Routing|Placed|Program)|ERROR)" \
   | sed -u 's/^/pnr: /'
@@ -46,7 +46,7 @@ python3 "$root/scripts/cdc_check.py" "$out/report.json" "$out/nextpnr.log" | sed
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
 # Draw the placement
-python3 "$root/scripts/placement_picture.py" "$out/placed.svg" "$out/placement.png" | sed 's/^/pnr: /'
+python3 "$root/scripts/placement_map.py" "$out/placement.csv" "$out/placement.png" | sed 's/^/pnr: /'
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
 # Pack the bitstream
