@@ -48,7 +48,8 @@ router2. The static placer finished sooner and with less wire on a 45,000-LUT ne
 design, but on the full design at 88% of the LUT sites its strict legalisation did not end within an
 hour, and router1 did not converge at 94%. HeAP spent 2,761 of its 3,011 seconds in strict
 legalisation in the third full run. The likely cause is that nextpnr places a flip-flop only in a
-tile whose other flip-flops share its clock and LSR net, and the netlist has about 500 LSR nets.
+tile whose other flip-flops share its clock and LSR net (as read in an older version of its source),
+and the netlist has about 500 LSR nets.
 
 No floorplan is applied. With 88% of the LUT sites in use there is little room for a region for
 each side of the die.
