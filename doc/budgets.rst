@@ -17,7 +17,7 @@ Domain       Clock      Clocks per line  Used by one line                       
 ===========  =========  ===============  ==================================================  =====
 link         80 MHz     2,667            2,049 words (header and 2,048 pixel words)          77%
 pixel        100 MHz    3,333            2,048 valid clocks, 8 rest clocks, 4 to start       62%
-label        75 MHz     2,500            1,600 for the worst labeler line (measured)         64%
+label        75 MHz     2,500            1,589 for the worst labeler line (measured)         64%
 memory       125 MHz    4,167            3,007 of SDRAM bus time (derived below)             72%
 ===========  =========  ===============  ==================================================  =====
 
@@ -42,7 +42,7 @@ Phase                  Clocks                              Worst line
 Sweep                  R(n) + R(n-1) + 1 tokens, one a     1,025
                        clock
 Pipeline drain, evict  fixed                               about 8
-Seam edges             32 first and 32 last runs scanned,  about 104
+Seam edges             16 first and 16 last runs scanned,  about 88
                        5 clocks for each of at most 4
                        seam-edge runs a side
 Unions                 union queue, at most 64             64
@@ -51,7 +51,7 @@ Cut walk               roots at the 4,096-line limit       0 on a full
                                                            line
 Flush walk             seam slots, at most 64              64
 Line end               fixed                               2
-Bound                                                      1,783
+Bound                                                      1,767
 Capacity                                                   2,500
 =====================  ==================================  ==============
 
@@ -67,13 +67,13 @@ isolated closes. The bound still leaves 29% of the line.
      - Line ends apart, unpaced
      - First run to line end
    * - ``worst_line_unions``
-     - 1,600
-     - 1,601
-     - 1,885
+     - 1,589
+     - 1,591
+     - 1,895
    * - ``worst_line_closes``
-     - 1,600
-     - 2,358
-     - 3,428
+     - 1,588
+     - 2,406
+     - 3,456
 
 Replace these figures with the ones that the test prints whenever the
 labeler or merger changes. The labeler figure must stay at or below 2,500.
@@ -137,7 +137,7 @@ Run FIFO
   1,024 entries of 78 bits, five EBR per head. The run encoder stages a whole
   line and writes it only after the line has ended, at one entry a pixel
   clock, so a line arrives as one burst of at most 513 entries (512 runs and
-  the line end). The labeler clears a worst line in 1,600 label clocks
+  the line end). The labeler clears a worst line in about 1,600 label clocks
   (21.3 us), well before the next burst 33.3 us later, so the peak stays at
   one line. The case of the design review (512 runs at the end of line k - 1
   and 512 at the start of line k, peak 708 at 4.9 label clocks a run) assumed
@@ -417,7 +417,7 @@ Free labels                    head         2,048 x 11       2           8
 Free accumulators              head         1,024 x 10       1           4
 Absorbed queue                 head         1,024 x 14       1           4
 Merger label map               merger       8,192 x 6        3           3
-Merger blob sums               merger       256 x 202        6           6
+Merger blob sums               merger       256 x 149        5           5
 Merger blob first lines        merger       256 x 12         1           1
 Merger free blobs              merger       256 x 8          1           1
 Merger edge runs               merger       512 x 35         1           1

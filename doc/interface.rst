@@ -142,27 +142,53 @@ Run FIFO entry (pixel to label, 78 bits, one FIFO per head, 1,024 entries)
   head 3, ``seam_right`` is the frame width.
 
 Fragment events (label domain, one stream per labeler to the merger)
-  The event type and fields are the ``fragment_event_t`` structure of the
-  package ``fg_pkg``. The types are:
+  An event is the 187-bit ``fragment_event_t`` structure of the package
+  ``fg_pkg``. The kinds share one layout, and each kind uses only some of
+  its fields. A field that a kind does not use carries no meaning.
+
+  =======  ==============  ====================================================
+  Bits     Field           Meaning
+  =======  ==============  ====================================================
+  186:184  kind            Event kind, see below
+  183:173  label           Label of the fragment
+  172:141  line            Line number n of the event. UNION: bits 151:141
+                           (line bits 10:0) carry the surviving label
+  140:117  area            Pixels
+  116:103  x_min           Leftmost stitched column. EDGE_RUN: first column of
+                           the run
+  102:89   x_max           Rightmost stitched column. EDGE_RUN: last column of
+                           the run
+  88:77    age             First line of the fragment counted back from line n,
+                           0 to 4,095
+  76:41    isum            Sum of corrected pixel values
+  40:5     csum            Sum of contrasts
+  4        pol             0 dark, 1 bright
+  3        side            EDGE_RUN: 0 left seam, 1 right seam
+  2        clipped         RECORD: cut at the 4,096-line limit
+  1        run_overflow    Record flag
+  0        merge_overflow  Record flag
+  =======  ==============  ====================================================
 
   =========  ====  ====================================================
-  Type       Code  Fields used
+  Kind       Code  Fields used
   =========  ====  ====================================================
   NEW_SEAM   1     label
-  EDGE_RUN   2     label, side (0 left seam, 1 right seam), pol, start,
-                   end (stitched columns)
-  UNION      3     label (absorbed), other (surviving)
-  FLUSH      4     label, sums
+  EDGE_RUN   2     label, x_min, x_max, pol, side
+  UNION      3     label (absorbed), surviving label in line bits 10:0
+  FLUSH      4     label, line, sums
   CLOSE      5     label
-  RECORD     6     sums of a closed or cut interior fragment
-  LINE_END   7     line, blank
+  RECORD     6     line, sums, clipped
+  LINE_END   7     line
   =========  ====  ====================================================
 
-  The sums (``fragment_sums_t``) are area (26 bits), x_min and x_max (14),
-  first and last line (32), isum and csum (38), pol, heads (4) and the
-  three record flags. Every event of line k comes before the LINE_END of
-  line k, in this order: NEW_SEAM and EDGE_RUN in run order, UNION in the
-  order made, then FLUSH, CLOSE and RECORD in any order.
+  The sums are area, x_min, x_max, age, isum, csum, pol, run_overflow and
+  merge_overflow. The first line of a FLUSH or RECORD is ``line - age``. The
+  last line of a FLUSH is ``line``, and that of a RECORD is ``line - 1``, or
+  ``line`` when ``clipped`` is set, so a cut record has an age of 4,095. The
+  heads of a FLUSH or RECORD are those of the labeler that sends it. Every event of
+  line k comes before the LINE_END of line k, in this order: NEW_SEAM and
+  EDGE_RUN in run order, UNION in the order made, then FLUSH, CLOSE and
+  RECORD in any order.
 
 Record FIFO (label to memory)
   256-bit record entries in the blob record layout below without the blob

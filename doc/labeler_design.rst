@@ -125,9 +125,12 @@ survives. When two seam fragments meet, the current one survives and a UNION
 event is queued for the end of line.
 
 Label table writes are made one clock after R decides them. An entry that
-waits in I or Q is patched with the write of each clock. R does not compare
-labels at all. Q compares the label and parent of each of its words with the
-current root and with the label in R, and when a token enters R its match
+waits in I or Q is patched with the write of each clock. Whether that write
+names a queue word is settled a clock earlier, because the write can only
+name the current root or the label in R, and Q compares every word with both
+anyway. R does not compare labels at all. Q compares the label and parent of
+each of its words with the current root and with the label in R, and when a
+token enters R its match
 bits are combined with the decision that R takes in the same clock (root
 changed, root absorbed, other root absorbed, root written back). R therefore
 receives one bit that says whether the token's label or its parent is the
@@ -152,7 +155,7 @@ When the end-of-line entry reaches R, the pipeline drains, the current root
 and its accumulator are written back, and the following steps run in order.
 
 1. Seam edges. The seam positions of the line arrive only in its end-of-line
-   entry, so the runs are classified here. The first and last 32 runs of the
+   entry, so the runs are classified here. The first and last 16 runs of the
    line are kept in LUT RAM. Left-edge runs are a prefix of the line and
    right-edge runs a suffix, so one pass over these runs in column order
    finds them all. For each edge run the root of its stored label is found,
@@ -185,8 +188,9 @@ Tables
 
 First lines are kept as the labeler's own line index modulo 4,096, which is
 enough because interior fragments are cut at 4,096 lines and seam fragments
-are emptied every line. Last lines follow from the walk that reports them.
-Only roots need accumulators, and at most 512 roots of the line before and 512
+are emptied every line. Last lines follow from the walk that reports them,
+so an event carries the line number once and the first line as an age
+counted back from it. Only roots need accumulators, and at most 512 roots of the line before and 512
 new roots exist at once, so 1,024 accumulators serve the 2,048 labels. The
 previous line's runs are stored with columns counted from the lowest column
 that the head can own with every offset at -16 (0, 3,952, 7,776 and 11,600),
@@ -203,10 +207,10 @@ Cut list                   512 x 11          1 EBR         Interior roots to cut
 Free labels                2,048 x 11        2 EBR         Returned labels
 Free accumulators          1,024 x 10        1 EBR         Returned accumulators
 Absorbed labels            1,024 x 14        1 EBR         Waiting two lines
-Seam labels                256 x 14          LUT RAM       Waiting three lines
+Seam labels                64 x 14           LUT RAM       Waiting three lines
 Seam unions                64 x 22           LUT RAM       UNION events of the line
 Flush list                 64 x 11           LUT RAM       Seam roots of the line
-First and last runs        2 x 32 x 40       LUT RAM       Seam-edge classification
+First and last runs        2 x 16 x 40       LUT RAM       Seam-edge classification
 Run words                  16 x 77           LUT RAM       Runs between matcher and R
 =========================  ================  ============  =============================
 
@@ -237,6 +241,12 @@ started. A labeler starts line n + 3 only after the merger has finished line
 n + 1, so the merger has forgotten the label by then. The queues are emptied
 one label every other clock outside the walks.
 
+The seam-label queue holds 64 labels, because a seam label keeps its slot
+until it leaves the queue. The union queue holds 64 unions, and one line
+makes at most 63, since every seam union absorbs one of at most 64 seam
+fragments. Neither queue can fill, so the resolver waits only for room in the
+absorbed-label queue.
+
 Worst line
 ~~~~~~~~~~
 
@@ -255,9 +265,9 @@ on all four heads, with the records matched to the model.
 Case                                                WORST_LINE_CYCLES  Line ends   Budget
                                                                        apart
 ==================================================  =================  ==========  ======
-512 runs, each bridging two of 512 isolated runs    1,605              1,609       2,500
+512 runs, each bridging two of 512 isolated runs    1,589              1,591       2,500
 above (``worst_line_unions``)
-512 isolated runs under 512 isolated runs that all  1,604              2,420       2,500
+512 isolated runs under 512 isolated runs that all  1,588              2,406       2,500
 close (``worst_line_closes``)
 ==================================================  =================  ==========  ======
 
@@ -265,7 +275,7 @@ The first case makes 511 unions from 1,023 touches on each head, the second
 closes 512 fragments and sends 512 records on each head. Line ends apart is
 the spacing of the merger's line ends when the lines are fed as fast as they
 are read. The merger passes at most one record a clock, so the 2,048 records
-of the closes case and its scan keep it busy for about 2,420 clocks.
+of the closes case and its scan keep it busy for about 2,410 clocks.
 
 Line lag
 ~~~~~~~~
@@ -289,7 +299,9 @@ written. EDGE_RUN events are stored per seam side with their node.
 FLUSH adds the sums into the fragment's blob. UNION and CLOSE events are held
 per head. RECORD events go straight into the record FIFO, one a clock, which is
 allowed because every record of line n has close line n and the line-end
-entry of line n - 1 has already been written. Once all four LINE_END events
+entry of line n - 1 has already been written. Such a record takes its first
+line from the event's line and age, and its heads from the labeler's number.
+Once all four LINE_END events
 are in, the merger forms the contacts of each seam for lines (n, n),
 (n, n - 1) and (n - 1, n), applies the held unions, then the held closes, and then scans all
 256 node and blob numbers in one pass: it points every node straight at its
@@ -312,38 +324,55 @@ count reaches zero. Parent, rank and count share one LUT RAM word that is read
 at a single register-held address, so a find takes two clocks a step and ends
 with the root's word in hand.
 
+A blob keeps its first line modulo 4,096 and no last line. Every fragment of
+a blob has its last FLUSH on or before the line before the one on which the
+blob closes, and the fragment that closes last had its FLUSH on that line, so
+the last line of a closed blob is the line before its close, and that of a
+cut blob is the line of the cut. No open blob is older than 4,095 lines, so a
+union takes the first line that lies further back from the current line, and
+a record gets its first line by counting the age back from the current line.
+
 Every node and blob table is a LUT RAM with one write port and one read port
 at a register-held address, and every write carries a whole word. The node
 flags (valid, retire) and the blob state (dead, filled, first line) are
 therefore written in full wherever they change. A blob that closes or is
 freed has its state cleared, so the scan never acts on an old number. LUT RAM
 has no reset, so the merger spends its first 256 clocks after a reset
-clearing the node flags and blob states.
+clearing the node flags and blob states. Blob links and states are written a
+clock after the state that decides the write, to keep the state decode off
+the write enables of their LUT RAM. This is safe because no state uses a
+blob's link or state in the clock after the one that wrote it.
 
 =========================  ================  ============  =============================
 Table                      Words x bits      Storage       Use
 =========================  ================  ============  =============================
 Label to node map          8,192 x 6         3 EBR         Node of each head's label
-Blob sums                  256 x 202         6 EBR         Sums of each blob
+Blob sums                  256 x 149         5 EBR         Sums of each blob
 Seam-edge runs             512 x 35          1 EBR         Two lines of six lists
 Held unions and closes     512 x 22          1 EBR         Per head and line
 Node flags                 256 x 2           LUT RAM       Valid, retire
-Node label and blob        256 x 19          LUT RAM       Checks the map, finds the blob
+Node blob                  256 x 8           LUT RAM       Blob of each node
 Blob link                  256 x 20          LUT RAM       Parent, rank, open fragments
 Blob state                 256 x 14          LUT RAM       Dead, filled, first line
 Free nodes and blobs       4 x 64 x 6,       LUT RAM       Returned numbers, fresh ones
                            256 x 8                         are counted out first
 =========================  ================  ============  =============================
 
-The map is never cleared: a map word is trusted only when the node it names
-is valid and holds the same label. A lookup takes four clocks, because the
+The map is never cleared, and a node does not keep its label. A labeler sends
+events only for seam fragments, and only after the NEW_SEAM that wrote the
+label's map word. That NEW_SEAM always finds a free node and blob number,
+because the merger retires a fragment's node on the line on which the
+fragment closes or is absorbed, while the labeler gives the seam slot out
+again three lines later. Every valid node of a head therefore holds a seam
+slot of its labeler, and there are 64 of each. A map word is still used
+only when the node it names is valid. A lookup takes four clocks, because the
 map word is registered before it addresses the node tables. The held unions
 and closes of each head are counted in a register that follows the head
 number one clock late, so the merger spends one clock on each change of
 head. The work per line is one clock per event,
 a few clocks per contact pair and union, and the 258-clock scan, so it does
 not grow with the number of runs. A line that closes 512 interior fragments
-on every head passes 2,048 records and takes the merger about 2,420 clocks,
+on every head passes 2,048 records and takes the merger about 2,410 clocks,
 which is within the line time.
 
 Registers
@@ -367,5 +396,10 @@ Choices
 
 The hardware follows the specification, which gives out seam slots at the end
 of the line because the seam positions arrive only in the end-of-line entry.
-The one detail left to the hardware is that columns outside the span that a
-head can own alias in the run buffer.
+Two details are left to the hardware. Columns outside the span that a head
+can own alias in the run buffer. Only the first and last 16 runs of a line are
+classified as seam-edge runs, which holds every edge run while the seams move
+by at most three columns a line. A pixel domain reset alone sets the applied
+offsets back to 0, so a seam can jump by up to 48 columns between two lines,
+and an edge zone that then holds more than 16 runs loses the runs beyond
+them.

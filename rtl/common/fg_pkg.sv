@@ -67,45 +67,35 @@ package fg_pkg;
     logic [13:0] zero;
   } line_end_entry_t;
 
-  // Fragment and blob sums
-  typedef struct packed {
-    logic [25:0] area;
-    logic [COLUMN_BITS-1:0] x_min;
-    logic [COLUMN_BITS-1:0] x_max;
-    logic [31:0] first_line;
-    logic [31:0] last_line;
-    logic [37:0] isum;
-    logic [37:0] csum;
-    logic pol;
-    logic [3:0] heads;
-    logic clipped;
-    logic run_overflow;
-    logic merge_overflow;
-  } fragment_sums_t;
-
-  typedef enum logic [3:0] {
-    EVENT_NONE = 4'd0,
-    EVENT_NEW_SEAM = 4'd1,
-    EVENT_EDGE_RUN = 4'd2,
-    EVENT_UNION = 4'd3,
-    EVENT_FLUSH = 4'd4,
-    EVENT_CLOSE = 4'd5,
-    EVENT_RECORD = 4'd6,
-    EVENT_LINE_END = 4'd7
+  // Fragment event kinds
+  typedef enum logic [2:0] {
+    EVENT_NONE = 3'd0,
+    EVENT_NEW_SEAM = 3'd1,
+    EVENT_EDGE_RUN = 3'd2,
+    EVENT_UNION = 3'd3,
+    EVENT_FLUSH = 3'd4,
+    EVENT_CLOSE = 3'd5,
+    EVENT_RECORD = 3'd6,
+    EVENT_LINE_END = 3'd7
   } event_type_t;
 
-  // Labeler to merger event
+  // Labeler to merger event. The kinds share fields: an edge run has its columns in x_min and
+  // x_max, and a union has its surviving label in the low bits of line.
   typedef struct packed {
     event_type_t kind;
     logic [LABEL_BITS-1:0] label;
-    logic [LABEL_BITS-1:0] other;
-    logic side;
-    logic pol;
-    logic [COLUMN_BITS-1:0] start;
-    logic [COLUMN_BITS-1:0] finish;
     logic [31:0] line;
-    logic blank;
-    fragment_sums_t sums;
+    logic [23:0] area;
+    logic [COLUMN_BITS-1:0] x_min;
+    logic [COLUMN_BITS-1:0] x_max;
+    logic [11:0] age;
+    logic [35:0] isum;
+    logic [35:0] csum;
+    logic pol;
+    logic side;
+    logic clipped;
+    logic run_overflow;
+    logic merge_overflow;
   } fragment_event_t;
 
   // Blob record, 256 bits, sent byte 0 first

@@ -46,16 +46,14 @@ module blob_labeler
     EDGE_EMIT
   } edge_state_t;
 
-  localparam logic [3:0] HEAD_BIT = 4'(1 << HEAD);
-
   phase_t phase;
 
   // Line state
-  logic [15:0] line_index;
+  logic [11:0] line_index;
   logic parity;
   logic [11:0] line_low;
   logic [31:0] line_number;
-  logic line_blank, line_overflow;
+  logic line_overflow;
   logic [COLUMN_BITS-1:0] line_seam_left, line_seam_right;
   logic previous_valid;
   logic previous_overflow;
@@ -66,7 +64,7 @@ module blob_labeler
   logic [6:0] slots_used;
 
   assign parity = line_index[0];
-  assign line_low = line_index[11:0];
+  assign line_low = line_index;
 
   // Event output register. A new event is taken only once the merger has the last one, so the
   // full flag is a register and the merger's ready never reaches the walks. The word loads in
@@ -195,8 +193,9 @@ module blob_labeler
 
   always_ff @(posedge clock) begin
     if (candidate_write) begin
-      if (candidate_index < 10'(EDGE_KEEP)) first_runs[candidate_index[4:0]] <= candidate_data;
-      last_runs[candidate_index[4:0]] <= candidate_data;
+      if (candidate_index < 10'(EDGE_KEEP))
+        first_runs[candidate_index[EDGE_BITS-1:0]] <= candidate_data;
+      last_runs[candidate_index[EDGE_BITS-1:0]] <= candidate_data;
     end
   end
 
@@ -208,10 +207,12 @@ module blob_labeler
   logic free_index_push, free_index_pop, free_index_valid;
   logic [ACCUMULATOR_BITS-1:0] free_index_push_data, free_index_head;
 
-  // Both free lists hold every label and accumulator, so they are never full
+  // Both free lists hold every label and accumulator, so they are never full. The seam queue
+  // holds only labels whose seam slots are still taken, and the union queue the unions of one
+  // line, at most 63, so neither can overflow and the resolver never waits for them.
   /* verilator lint_off UNUSEDSIGNAL */
   logic free_label_full, free_index_full, free_label_room, free_index_room;
-  logic absorbed_full, seam_full, union_full;
+  logic absorbed_full, seam_full, union_full, seam_room, union_room;
   /* verilator lint_on UNUSEDSIGNAL */
 
   label_fifo #(.WIDTH(LABEL_BITS), .DEPTH(LABELS)) free_labels (
@@ -231,7 +232,7 @@ module blob_labeler
   // Labels waiting to be freed, tagged with the line they left on
   logic absorbed_push, absorbed_pop, absorbed_valid, absorbed_room;
   logic [LABEL_BITS+2:0] absorbed_push_data, absorbed_head;
-  logic seam_push, seam_pop, seam_valid, seam_room;
+  logic seam_push, seam_pop, seam_valid;
   logic [LABEL_BITS+2:0] seam_push_data, seam_head;
 
   label_fifo #(.WIDTH(LABEL_BITS + 3), .DEPTH(1024)) absorbed_queue (
@@ -241,14 +242,14 @@ module blob_labeler
     .read_enable(absorbed_pop), .read_data(absorbed_head), .read_valid(absorbed_valid)
   );
 
-  label_fifo #(.WIDTH(LABEL_BITS + 3), .DISTRIBUTED(1'b1), .DEPTH(256)) seam_queue (
+  label_fifo #(.WIDTH(LABEL_BITS + 3), .DISTRIBUTED(1'b1), .DEPTH(SEAM_SLOTS)) seam_queue (
     .clock, .reset,
     .write_enable(seam_push), .write_data(seam_push_data), .full(seam_full), .room(seam_room),
     .read_enable(seam_pop), .read_data(seam_head), .read_valid(seam_valid)
   );
 
   // Unions of two seam fragments, reported after the edge runs
-  logic union_push, union_pop, union_valid, union_room;
+  logic union_push, union_pop, union_valid;
   logic [2*LABEL_BITS-1:0] union_push_data, union_head;
 
   label_fifo #(.WIDTH(2 * LABEL_BITS), .DISTRIBUTED(1'b1), .DEPTH(64)) union_queue (
@@ -325,6 +326,8 @@ module blob_labeler
   queued_t queue_head;
   logic [1:0] queue_count, queue_read, queue_write;
   logic issue, take;
+  logic [2:0] word_hit;
+  logic r_label_write, write_resolver;
   label_entry_t arrived, head_entry;
 
   // Match bits of a label and its parent against the current root and the resolver's label
@@ -367,7 +370,7 @@ module blob_labeler
   logic [ACCUMULATOR_BITS-1:0] evicted_index;
   accumulator_t evicted_value;
 
-  logic r_complete, union_taken, hop_start, sweep_done, r_ready, rooms_ok, spares_ok;
+  logic r_complete, union_taken, hop_start, sweep_done, r_ready, spares_ok;
   logic free_index_push_resolver, seam_push_resolver;
   logic [ACCUMULATOR_BITS-1:0] free_index_resolver_data;
   logic [LABEL_BITS+2:0] seam_resolver_data;
@@ -380,8 +383,7 @@ module blob_labeler
                                performed_data),
                          i_token.label, pending_write, pending_address, pending_data);
   assign queue_head = queue_word[queue_read];
-  assign head_entry = patch(queue_head.entry, queue_head.token.label, pending_write,
-                            pending_address, pending_data);
+  assign head_entry = word_hit[queue_read] ? pending_data : queue_head.entry;
 
   // The resolver reads its run word by slot, so only the slot waits in R
   assign word_slot = r_slot;
@@ -396,20 +398,40 @@ module blob_labeler
   assign pending_link_resolver = !pending_data.root && pending_data.link == r_address;
 
   for (genvar i = 0; i < 3; i++) begin : queue_match
-    logic hit;
-
-    assign hit = pending_write && pending_address == queue_word[i].token.label;
     assign word_matches[i].address_current = k_valid && queue_word[i].token.label == k_label;
     assign word_matches[i].address_resolver = queue_word[i].token.label == r_address;
     assign word_matches[i].link_current
-      = k_valid && (hit ? pending_link_current
-                        : !queue_word[i].entry.root && queue_word[i].entry.link == k_label);
+      = k_valid && (word_hit[i] ? pending_link_current
+                                : !queue_word[i].entry.root && queue_word[i].entry.link == k_label);
     assign word_matches[i].link_resolver
-      = hit ? pending_link_resolver
-            : !queue_word[i].entry.root && queue_word[i].entry.link == r_address;
+      = word_hit[i] ? pending_link_resolver
+                    : !queue_word[i].entry.root && queue_word[i].entry.link == r_address;
   end
 
   assign head_matches = word_matches[queue_read];
+
+  // Compare each queue word's label with the pending write a clock ahead, against both labels
+  // that the write can name, to keep the label compare off the paths into R
+  logic arriving_current, arriving_resolver;
+
+  assign arriving_current = i_token.label == k_label;
+  assign arriving_resolver = i_token.label == r_address;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      word_hit <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (i_valid && queue_write == 2'(i))
+          word_hit[i] <= r_label_write && (write_resolver ? arriving_resolver : arriving_current);
+        else
+          word_hit[i] <= r_label_write
+                         && (write_resolver ? queue_word[i].token.label == r_address
+                                            : queue_word[i].token.label == k_label);
+      end
+    end
+  end
+
   assign take = queue_count != 0 && (!r_valid || r_complete);
 
   always_ff @(posedge clock) begin
@@ -425,8 +447,7 @@ module blob_labeler
       if (issue) i_token <= token;
       for (int i = 0; i < 3; i++)
         queue_word[i] <= {queue_word[i].token,
-                          patch(queue_word[i].entry, queue_word[i].token.label,
-                                pending_write, pending_address, pending_data)};
+                          word_hit[i] ? pending_data : queue_word[i].entry};
       if (i_valid) begin
         queue_word[queue_write] <= {i_token, arrived};
         queue_write <= queue_write == 2'd2 ? 2'd0 : queue_write + 1'b1;
@@ -436,11 +457,9 @@ module blob_labeler
     end
   end
 
-  assign rooms_ok = absorbed_room && seam_room && union_room;
   assign spares_ok = spare_label_count != 0 && spare_index_count != 0;
 
   // Resolve stage decisions
-  logic r_label_write;
   logic [LABEL_BITS-1:0] r_label_write_address;
   label_entry_t r_label_write_data;
   logic op_valid, op_read;
@@ -512,6 +531,7 @@ module blob_labeler
     do_union = r_touch && run_started && !is_current;
     keep_current = k_seam || !touched_seam;
     do_create = r_finish && !r_touch && !run_started;
+    write_resolver = do_union && keep_current;
 
     // Decide in one level of terms, as the next token's take hangs on it
     r_ready = r_valid && r_hop == 2'd0 && phase == PHASE_SWEEP;
@@ -519,7 +539,7 @@ module blob_labeler
     hop_start = r_ready && !r_line_end && r_touch && !resolved;
     r_complete = r_ready
                  && (r_line_end
-                     || (r_touch ? is_current || (r_entry.root && (!run_started || rooms_ok))
+                     || (r_touch ? is_current || (r_entry.root && (!run_started || absorbed_room))
                                  : !r_finish || run_started || spares_ok));
 
     if (r_complete && !r_line_end) begin
@@ -798,15 +818,16 @@ module blob_labeler
       identity_cut = base.cut_mark;
     end
 
+    // Compare the three boxes pairwise side by side, so one carry chain lies on the path
     combined.area = base.area + other.area + run_area;
-    combined.x_min = base.x_min < other.x_min ? base.x_min : other.x_min;
-    if (run_min < combined.x_min) combined.x_min = run_min;
-    combined.x_max = base.x_max > other.x_max ? base.x_max : other.x_max;
-    if (run_max > combined.x_max) combined.x_max = run_max;
+    if (run_min < base.x_min && run_min < other.x_min) combined.x_min = run_min;
+    else combined.x_min = base.x_min < other.x_min ? base.x_min : other.x_min;
+    if (run_max > base.x_max && run_max > other.x_max) combined.x_max = run_max;
+    else combined.x_max = base.x_max > other.x_max ? base.x_max : other.x_max;
 
     // Judge emptiness and age on the inputs, not on the sums, to keep the adders off the path
-    data_live = c_data.area != 0;
-    value_live = a_value.area != 0;
+    data_live = !is_empty(c_data.x_min);
+    value_live = !is_empty(a_value.x_min);
     base_live = c_op.load ? data_live : !c_op.create && value_live;
     other_live = c_op.merge && data_live;
     base_due = c_op.load ? data_live && c_data.first == next_low
@@ -919,8 +940,8 @@ module blob_labeler
   end
 
   assign edge_address = edge_follow ? edge_label : edge_candidate.label;
-  assign first_candidate = first_runs[edge_index[4:0]];
-  assign last_candidate = last_runs[edge_index[4:0]];
+  assign first_candidate = first_runs[edge_index[EDGE_BITS-1:0]];
+  assign last_candidate = last_runs[edge_index[EDGE_BITS-1:0]];
 
   always_comb begin
     edge_label_write = 1'b0;
@@ -1113,8 +1134,9 @@ module blob_labeler
   accumulator_t walk_accumulator;
   logic walk_free_label, walk_free_index, walk_closes, seam_push_walk;
   logic [11:0] walk_distance;
-  logic overflow_hit;
-  fragment_sums_t walk_sums;
+  logic overflow_hit, walk_live;
+
+  assign walk_live = !is_empty(s6_accumulator.x_min);
 
   always_comb begin
     accumulator_t emptied;
@@ -1138,33 +1160,28 @@ module blob_labeler
     emptied.run_overflow = 1'b0;
 
     walk_distance = phase == PHASE_CUT ? 12'd4095 : line_low - s6_accumulator.first;
-    overflow_hit = previous_overflow && s6_accumulator.area != 0
-                   && s6_accumulator.first != line_low;
-
-    walk_sums.area = 26'(s6_accumulator.area);
-    walk_sums.x_min = s6_accumulator.x_min;
-    walk_sums.x_max = s6_accumulator.x_max;
-    walk_sums.first_line = line_number - 32'(walk_distance);
-    walk_sums.last_line = phase == PHASE_CLOSE ? line_number - 32'd1 : line_number;
-    walk_sums.isum = 38'(s6_accumulator.isum);
-    walk_sums.csum = 38'(s6_accumulator.csum);
-    walk_sums.pol = s6_accumulator.pol;
-    walk_sums.heads = HEAD_BIT;
-    walk_sums.clipped = phase == PHASE_CUT;
-    walk_sums.run_overflow = s6_accumulator.run_overflow
-                             | (phase == PHASE_CLOSE ? overflow_hit : line_overflow);
-    walk_sums.merge_overflow = s6_entry.refused;
+    overflow_hit = previous_overflow && walk_live && s6_accumulator.first != line_low;
 
     // The event word and the written accumulator follow from the phase alone, and the
     // decisions below only say whether they are used
-    walk_event_data.label = s6_label;
-    walk_event_data.sums = walk_sums;
-    walk_event_data.line = line_number;
     case (phase)
       PHASE_CLOSE: walk_event_data.kind = event_type_t'(s6_entry.seam ? EVENT_CLOSE : EVENT_RECORD);
       PHASE_CUT: walk_event_data.kind = EVENT_RECORD;
       default: walk_event_data.kind = EVENT_FLUSH;
     endcase
+    walk_event_data.label = s6_label;
+    walk_event_data.line = line_number;
+    walk_event_data.area = s6_accumulator.area;
+    walk_event_data.x_min = s6_accumulator.x_min;
+    walk_event_data.x_max = s6_accumulator.x_max;
+    walk_event_data.age = walk_distance;
+    walk_event_data.isum = s6_accumulator.isum;
+    walk_event_data.csum = s6_accumulator.csum;
+    walk_event_data.pol = s6_accumulator.pol;
+    walk_event_data.clipped = phase == PHASE_CUT;
+    walk_event_data.run_overflow = s6_accumulator.run_overflow
+                                   | (phase == PHASE_CLOSE ? overflow_hit : line_overflow);
+    walk_event_data.merge_overflow = s6_entry.refused;
     if (phase == PHASE_CLOSE) walk_accumulator.run_overflow = 1'b1;
     else walk_accumulator = emptied;
 
@@ -1179,7 +1196,7 @@ module blob_labeler
               walk_event = 1'b1;
               seam_push_walk = 1'b1;
             end else begin
-              walk_event = s6_accumulator.area != 0;
+              walk_event = walk_live;
               walk_free_label = 1'b1;
             end
           end else if (overflow_hit) begin
@@ -1187,13 +1204,13 @@ module blob_labeler
           end
         end
         PHASE_CUT: begin
-          if (s6_accumulator.area != 0 && s6_accumulator.first == next_low) begin
+          if (walk_live && s6_accumulator.first == next_low) begin
             walk_event = 1'b1;
             walk_accumulator_write = 1'b1;
           end
         end
         default: begin
-          if (s6_accumulator.area != 0) begin
+          if (walk_live) begin
             walk_event = 1'b1;
             walk_accumulator_write = 1'b1;
           end
@@ -1291,48 +1308,34 @@ module blob_labeler
   // ---------------------------------------------------------------------------
   // Event source
 
+  // Start every kind from the walk's word, since the others use only a few of its fields
   always_comb begin
     event_push = 1'b0;
-    event_next = '0;
+    event_next = walk_event_data;
     union_pop = 1'b0;
     case (phase)
       PHASE_EDGE: begin
+        event_next.kind = event_type_t'(edge_new ? EVENT_NEW_SEAM : EVENT_EDGE_RUN);
         event_next.label = edge_label;
         event_next.pol = edge_candidate.pol;
-        event_next.start = edge_candidate.start;
-        event_next.finish = edge_candidate.finish;
-        if (edge_state == EDGE_EMIT && !event_full) begin
-          if (edge_new) begin
-            event_push = 1'b1;
-            event_next.kind = EVENT_NEW_SEAM;
-          end else if (edge_left) begin
-            event_push = 1'b1;
-            event_next.kind = EVENT_EDGE_RUN;
-            event_next.side = 1'b0;
-          end else if (edge_right) begin
-            event_push = 1'b1;
-            event_next.kind = EVENT_EDGE_RUN;
-            event_next.side = 1'b1;
-          end
-        end
+        event_next.x_min = edge_candidate.start;
+        event_next.x_max = edge_candidate.finish;
+        event_next.side = !edge_left;
+        event_push = edge_state == EDGE_EMIT && !event_full
+                     && (edge_new || edge_left || edge_right);
       end
       PHASE_UNIONS: begin
         event_next.kind = EVENT_UNION;
         event_next.label = union_head[2*LABEL_BITS-1:LABEL_BITS];
-        event_next.other = union_head[LABEL_BITS-1:0];
+        event_next.line[LABEL_BITS-1:0] = union_head[LABEL_BITS-1:0];
         if (union_valid && !event_full) begin
           event_push = 1'b1;
           union_pop = 1'b1;
         end
       end
-      PHASE_CLOSE, PHASE_CUT, PHASE_FLUSH: begin
-        event_push = walk_event;
-        event_next = walk_event_data;
-      end
+      PHASE_CLOSE, PHASE_CUT, PHASE_FLUSH: event_push = walk_event;
       PHASE_LINE_END: begin
         event_next.kind = EVENT_LINE_END;
-        event_next.line = line_number;
-        event_next.blank = line_blank;
         event_push = !event_full;
       end
       default: ;
@@ -1377,8 +1380,10 @@ module blob_labeler
 
   logic [31:0] line_cycles;
   logic [10:0] live_count, line_released, released_before, released_earlier;
-  logic [12:0] line_in_use;
+  logic [12:0] line_in_use, peak_in_use;
   logic line_count_ready;
+
+  assign peak_labels = 32'(peak_in_use);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1402,7 +1407,7 @@ module blob_labeler
       released_earlier <= '0;
       line_count_ready <= 1'b0;
       line_cycles <= '0;
-      peak_labels <= '0;
+      peak_in_use <= '0;
       worst_line_cycles <= '0;
       slot_overflows <= '0;
     end else begin
@@ -1424,7 +1429,6 @@ module blob_labeler
       // Take the end-of-line entry apart as the interface lays it out
       if (sweep_done) begin
         line_number <= r_word[75:44];
-        line_blank <= r_word[43];
         line_overflow <= r_word[42];
         line_seam_left <= r_word[41:28];
         line_seam_right <= r_word[27:14];
@@ -1447,7 +1451,7 @@ module blob_labeler
       line_released <= line_released + {10'b0, union_taken}
                        + {10'b0, walk_closes};
       line_count_ready <= phase == PHASE_FINISH;
-      if (line_count_ready && 32'(line_in_use) > peak_labels) peak_labels <= 32'(line_in_use);
+      if (line_count_ready && line_in_use > peak_in_use) peak_in_use <= line_in_use;
 
       // Count the line's own clocks, leaving out waits for runs and for the merger
       if (line_started) line_cycles <= 32'd1;

@@ -83,7 +83,9 @@ module blob_merger
   logic [11:0] cut_first;
   logic bank;
 
-  // Label to node map, checked against the node's own label so it never needs clearing
+  // Label to node map, never cleared. Every event that looks a label up comes after the
+  // NEW_SEAM that wrote its word, and a NEW_SEAM always finds a node, because a labeler gives a
+  // seam slot out again only three lines after the merger has retired the slot's last node.
   logic map_write;
   logic [12:0] map_write_address, map_read_address;
   logic [5:0] map_write_data, map_read_data;
@@ -102,9 +104,8 @@ module blob_merger
   } node_flags_t;
 
   (* ram_style = "distributed" *) node_flags_t node_flags [NODES];
-  (* ram_style = "distributed" *) logic [LABEL_BITS-1:0] node_label [NODES];
   (* ram_style = "distributed" *) logic [NODE_BITS-1:0] node_blob [NODES];
-  logic flags_write, node_label_write, node_blob_write;
+  logic flags_write, node_blob_write;
   logic [NODE_BITS-1:0] flags_write_address, node_blob_write_address;
   node_flags_t flags_write_data;
   logic [NODE_BITS-1:0] node_blob_write_data;
@@ -152,9 +153,9 @@ module blob_merger
 
   logic sums_write, sums_read;
   logic [NODE_BITS-1:0] sums_write_address, sums_read_address;
-  fragment_sums_t sums_write_data, sums_read_data;
+  blob_sums_t sums_write_data, sums_read_data;
 
-  label_ram #(.WIDTH($bits(fragment_sums_t)), .DEPTH(NODES)) sums_memory (
+  label_ram #(.WIDTH($bits(blob_sums_t)), .DEPTH(NODES)) sums_memory (
     .clock, .write_enable(sums_write), .write_address(sums_write_address),
     .write_data(sums_write_data),
     .read_enable(sums_read), .read_address(sums_read_address),
@@ -210,10 +211,7 @@ module blob_merger
 
   assign event_ready = inbox_take;
 
-  // The blank mark of LINE_END is not needed here
-  /* verilator lint_off UNUSEDSIGNAL */
   fragment_event_t picked;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Pick the lowest head with an event of the current line
   always_comb begin
@@ -231,7 +229,7 @@ module blob_merger
   // Working registers
   held_event_t current;
   logic [1:0] current_head;
-  fragment_sums_t held_sums;
+  blob_sums_t held_sums;
   logic [8:0] scan_index;
   logic [NODE_BITS-1:0] find_x, start_b, join_a, join_root, join_child, node_x, work_blob;
   blob_link_t link_word, root_word, child_word;
@@ -281,12 +279,10 @@ module blob_merger
   // One read port on each table, each at an address held in a register
   node_flags_t node_flags_word;
   blob_state_t state_word;
-  logic [LABEL_BITS-1:0] node_label_word;
 
   assign link_word = blob_link[find_x];
   assign node_word = node_blob[node_address];
   assign node_flags_word = node_flags[node_address];
-  assign node_label_word = node_label[node_address];
   assign state_word = blob_state[node_address];
 
   // Scan pipeline, three stages
@@ -311,30 +307,31 @@ module blob_merger
   // line-end entry always goes into the entry left free and carries the line's drop count.
   logic record_emit, line_end_emit;
   logic [15:0] drop_count;
-  fragment_sums_t record_sums;
+  logic from_event;
+  logic [11:0] blob_age;
+  logic [31:0] record_line;
 
   assign line_end_emit = state == STATE_LINE_END;
   assign record_write = !reset && (line_end_emit || (record_emit && !record_full));
 
+  // Take the record of an interior fragment straight from the picked event, and that of a blob
+  // from its sums, counting the lines back from the current one
   always_comb begin
+    from_event = state == STATE_PICK;
+    blob_age = line[11:0] - held_sums.first;
     record_emit = 1'b0;
-    record_sums = held_sums;
     case (state)
-      STATE_PICK: begin
-        record_sums = picked.sums;
-        record_emit = pick_any && picked.kind == EVENT_RECORD;
-      end
-      STATE_CLOSE_EMIT: record_emit = held_sums.area != 0;
-      STATE_CUT_EMIT: begin
-        record_sums.last_line = line;
-        record_sums.clipped = 1'b1;
-        record_emit = 1'b1;
-      end
+      STATE_PICK: record_emit = pick_any && picked.kind == EVENT_RECORD;
+      STATE_CLOSE_EMIT: record_emit = !is_empty(held_sums.x_min);
+      STATE_CUT_EMIT: record_emit = 1'b1;
       default: ;
     endcase
+    record_line = from_event ? picked.line : line;
     record_data = '0;
-    record_data.line = state == STATE_PICK ? picked.line : line;
-    record_data.record = make_record(record_sums);
+    record_data.line = record_line;
+    record_data.record = make_record(from_event ? event_sums(picked, int'(pick_head)) : held_sums,
+                                     record_line, from_event ? picked.age : blob_age,
+                                     from_event ? picked.clipped : state == STATE_CUT_EMIT);
     if (line_end_emit) begin
       record_data.line_end = 1'b1;
       record_data.record = '0;
@@ -406,13 +403,12 @@ module blob_merger
   end
 
   // Table writes, one port each
-  fragment_sums_t joined, emptied;
+  blob_sums_t joined, emptied;
 
   always_comb begin
     flags_write = 1'b0;
     flags_write_address = new_node;
     flags_write_data = 2'b10;
-    node_label_write = state == STATE_NEW && new_possible;
     node_blob_write = state == STATE_NEW && new_possible;
     node_blob_write_address = new_node;
     node_blob_write_data = new_blob;
@@ -444,7 +440,7 @@ module blob_merger
       end
       STATE_FLUSH_WRITE: begin
         state_write = 1'b1;
-        state_write_data = {1'b0, joined.area != 0, joined.first_line[11:0]};
+        state_write_data = {1'b0, !is_empty(joined.x_min), joined.first};
       end
       STATE_UNION_DONE: begin
         flags_write = 1'b1;
@@ -474,7 +470,7 @@ module blob_merger
       end
       STATE_CUT_EMIT: begin
         state_write = 1'b1;
-        state_write_data = {2'b00, emptied.first_line[11:0]};
+        state_write_data = {2'b00, emptied.first};
       end
       STATE_JOIN_LINK: begin
         link_write = 1'b1;
@@ -492,25 +488,41 @@ module blob_merger
       STATE_JOIN_WRITE: begin
         state_write = 1'b1;
         state_write_address = join_root;
-        state_write_data = {1'b0, joined.area != 0, joined.first_line[11:0]};
+        state_write_data = {1'b0, !is_empty(joined.x_min), joined.first};
       end
       default: ;
     endcase
   end
 
+  // Write the blob links and states a clock after the decision, to keep the state decode off
+  // the LUT RAM write enables. No state uses a blob's link or state in the clock after the one
+  // that wrote it.
+  logic link_late_write, state_late_write;
+  logic [NODE_BITS-1:0] link_late_address, state_late_address;
+  blob_link_t link_late_data;
+  blob_state_t state_late_data;
+
+  always_ff @(posedge clock) begin
+    link_late_write <= link_write;
+    link_late_address <= link_write_address;
+    link_late_data <= link_write_data;
+    state_late_write <= state_write;
+    state_late_address <= state_write_address;
+    state_late_data <= state_write_data;
+  end
+
   always_ff @(posedge clock) begin
     if (flags_write) node_flags[flags_write_address] <= flags_write_data;
-    if (node_label_write) node_label[new_node] <= current.label;
     if (node_blob_write) node_blob[node_blob_write_address] <= node_blob_write_data;
-    if (link_write) blob_link[link_write_address] <= link_write_data;
-    if (state_write) blob_state[state_write_address] <= state_write_data;
+    if (link_late_write) blob_link[link_late_address] <= link_late_data;
+    if (state_late_write) blob_state[state_late_address] <= state_late_data;
   end
 
   // Memory ports
 
   always_comb begin
     emptied = empty_sums();
-    emptied.first_line = line + 32'd1;
+    emptied.first = cut_first;
     emptied.pol = held_sums.pol;
 
     map_read_address = {pick_head, picked.label};
@@ -532,7 +544,7 @@ module blob_merger
     edge_write = state == STATE_MAP_CHECK && lookup == LOOKUP_EDGE && mapped_valid
                  && event_list_count != 6'(EDGE_LIST);
     edge_write_address = {bank, event_list, event_list_count[4:0]};
-    edge_write_data = {current.pol, current.start, current.finish, mapped_node[5:0]};
+    edge_write_data = {current.sums.pol, current.sums.x_min, current.sums.x_max, mapped_node[5:0]};
     edge_read = state == STATE_CONTACT_NEXT || state == STATE_CONTACT_B_READ;
     edge_read_address = state == STATE_CONTACT_NEXT ? {bank_a, list_a, index_a[4:0]}
                                                     : {bank_b, list_b, index_b[4:0]};
@@ -613,23 +625,23 @@ module blob_merger
           if (&node_address) state <= STATE_PICK;
         end
 
-        // Collect the line's events from every labeler
+        // Collect the line's events from every labeler. The picked event is loaded in every
+        // clock of the state, whatever its kind, to keep the decoded kind off the enables of
+        // the wide event register, and only the states that it leads to read it.
         STATE_PICK: begin
+          current.kind <= picked.kind;
+          current.label <= picked.label;
+          current.other <= picked.line[LABEL_BITS-1:0];
+          current.side <= picked.side;
+          current.line_low <= picked.line[11:0];
+          current.sums <= event_sums(picked, int'(pick_head));
+          current_head <= pick_head;
           if (&line_done) begin
             state <= STATE_CONTACT_NEXT;
             seam <= '0;
             pairing <= '0;
             index_a <= '0;
           end else if (pick_any && picked.kind != EVENT_RECORD) begin
-            current.kind <= picked.kind;
-            current.label <= picked.label;
-            current.other <= picked.other;
-            current.side <= picked.side;
-            current.pol <= picked.pol;
-            current.start <= picked.start;
-            current.finish <= picked.finish;
-            current.sums <= picked.sums;
-            current_head <= pick_head;
             case (picked.kind)
               EVENT_NEW_SEAM: state <= STATE_NEW;
               EVENT_EDGE_RUN: begin
@@ -672,7 +684,7 @@ module blob_merger
         STATE_MAP_LATCH: begin
           mapped_node <= node_address;
           mapped_blob <= node_word;
-          mapped_valid <= node_flags_word.valid && node_label_word == current.label;
+          mapped_valid <= node_flags_word.valid;
           node_address <= node_x;
           state <= STATE_MAP_CHECK;
         end
@@ -727,7 +739,7 @@ module blob_merger
         end
 
         STATE_FLUSH_JOIN: begin
-          joined <= join_sums(held_sums, current.sums);
+          joined <= join_sums(held_sums, current.sums, current.line_low);
           state <= STATE_FLUSH_WRITE;
         end
 
@@ -741,7 +753,7 @@ module blob_merger
 
         // Contacts across each seam for lines (n, n), (n, n - 1) and (n - 1, n)
         STATE_CONTACT_NEXT: begin
-          if (index_a < count_a) begin
+          if (index_a != count_a) begin
             state <= STATE_CONTACT_A;
           end else begin
             index_a <= '0;
@@ -768,7 +780,7 @@ module blob_merger
         end
 
         STATE_CONTACT_B_READ: begin
-          if (index_b < count_b) begin
+          if (index_b != count_b) begin
             state <= STATE_CONTACT_B;
           end else begin
             index_a <= index_a + 1'b1;
@@ -1031,6 +1043,7 @@ module blob_merger
         STATE_JOIN_READ_CHILD: begin
           // The event's own sums are no longer needed here, so the child's take their place
           current.sums <= sums_read_data;
+          current.line_low <= line[11:0];
           state <= STATE_JOIN_READ_ROOT;
         end
 
@@ -1040,7 +1053,7 @@ module blob_merger
         end
 
         STATE_JOIN_SUM: begin
-          joined <= join_sums(held_sums, current.sums);
+          joined <= join_sums(held_sums, current.sums, current.line_low);
           state <= STATE_JOIN_WRITE;
         end
 

@@ -6,7 +6,10 @@ package label_pkg;
 
   localparam int ACCUMULATORS = 1024;
   localparam int ACCUMULATOR_BITS = 10;
-  localparam int EDGE_KEEP = 32;
+  // A seam moves by at most three columns a line, so at most seven runs of a line lie in either
+  // seam-edge zone, and one LUT RAM of 16 words keeps them.
+  localparam int EDGE_KEEP = 16;
+  localparam int EDGE_BITS = $clog2(EDGE_KEEP);
   localparam int FLUSH_SLOTS = 64;
   localparam int NODES_PER_HEAD = 64;
   localparam int NODES = HEADS * NODES_PER_HEAD;
@@ -53,6 +56,14 @@ package label_pkg;
     entry.link = parent;
     return entry;
   endfunction
+
+  // Empty sums have x_min all ones. Stitched columns end at 15,663, so x_min bits 13:9 decide
+  // whether sums are empty in place of a compare of the whole area.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_empty(input logic [COLUMN_BITS-1:0] x_min);
+    return &x_min[COLUMN_BITS-1:9];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Run of the line before, columns counted from the head's lowest owned column
   typedef struct packed {
@@ -108,57 +119,94 @@ package label_pkg;
     logic [5:0] node;
   } edge_run_t;
 
+  // Blob sums kept by the merger, first line modulo 4,096 of the line number. The last line
+  // is not kept, because a blob closes on the line after its last FLUSH.
+  typedef struct packed {
+    logic [25:0] area;
+    logic [COLUMN_BITS-1:0] x_min;
+    logic [COLUMN_BITS-1:0] x_max;
+    logic [11:0] first;
+    logic [37:0] isum;
+    logic [37:0] csum;
+    logic pol;
+    logic [3:0] heads;
+    logic run_overflow;
+    logic merge_overflow;
+  } blob_sums_t;
+
   // Event held by the merger while it is handled
   typedef struct packed {
     event_type_t kind;
     logic [LABEL_BITS-1:0] label;
     logic [LABEL_BITS-1:0] other;
     logic side;
-    logic pol;
-    logic [COLUMN_BITS-1:0] start;
-    logic [COLUMN_BITS-1:0] finish;
-    fragment_sums_t sums;
+    logic [11:0] line_low;
+    blob_sums_t sums;
   } held_event_t;
 
-  function automatic fragment_sums_t empty_sums();
-    fragment_sums_t sums;
+  function automatic blob_sums_t empty_sums();
+    blob_sums_t sums;
     sums = '0;
     sums.x_min = '1;
     return sums;
   endfunction
 
-  // Union of two sets of sums
-  function automatic fragment_sums_t join_sums(input fragment_sums_t a, input fragment_sums_t b);
-    fragment_sums_t sums;
+  // Sums of an event of the given head. This and make_record read only some fields of their
+  // arguments.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic blob_sums_t event_sums(input fragment_event_t event_word, input int head);
+    blob_sums_t sums;
+    sums.area = 26'(event_word.area);
+    sums.x_min = event_word.x_min;
+    sums.x_max = event_word.x_max;
+    sums.first = event_word.line[11:0] - event_word.age;
+    sums.isum = 38'(event_word.isum);
+    sums.csum = 38'(event_word.csum);
+    sums.pol = event_word.pol;
+    sums.heads = 4'(1 << head);
+    sums.run_overflow = event_word.run_overflow;
+    sums.merge_overflow = event_word.merge_overflow;
+    return sums;
+  endfunction
+
+  // Union of two sets of sums. Both first lines lie within 4,096 lines before the reference
+  // line, so the older one is the one further back from it.
+  function automatic blob_sums_t join_sums(input blob_sums_t a, input blob_sums_t b,
+                                           input logic [11:0] reference);
+    blob_sums_t sums;
+    logic [11:0] age_a, age_b;
+    age_a = reference - a.first;
+    age_b = reference - b.first;
     sums.area = a.area + b.area;
     sums.x_min = (a.x_min < b.x_min) ? a.x_min : b.x_min;
     sums.x_max = (a.x_max > b.x_max) ? a.x_max : b.x_max;
-    if (a.area == 0) sums.first_line = b.first_line;
-    else if (b.area == 0) sums.first_line = a.first_line;
-    else sums.first_line = (a.first_line < b.first_line) ? a.first_line : b.first_line;
-    sums.last_line = (a.last_line > b.last_line) ? a.last_line : b.last_line;
+    if (is_empty(a.x_min)) sums.first = b.first;
+    else if (is_empty(b.x_min)) sums.first = a.first;
+    else sums.first = (age_a >= age_b) ? a.first : b.first;
     sums.isum = a.isum + b.isum;
     sums.csum = a.csum + b.csum;
     sums.pol = a.pol | b.pol;
     sums.heads = a.heads | b.heads;
-    sums.clipped = a.clipped | b.clipped;
     sums.run_overflow = a.run_overflow | b.run_overflow;
     sums.merge_overflow = a.merge_overflow | b.merge_overflow;
     return sums;
   endfunction
 
-  function automatic blob_record_t make_record(input fragment_sums_t sums);
+  // Record of a blob or fragment that closes or is cut on the given line. A closed one ends
+  // the line before, and a cut one on the line itself.
+  function automatic blob_record_t make_record(input blob_sums_t sums, input logic [31:0] line,
+                                               input logic [11:0] age, input logic clipped);
     blob_record_t record;
     record = '0;
     record.kind = RECORD_KIND;
     record.version = RECORD_VERSION;
     record.heads = sums.heads;
     record.polarity = sums.pol;
-    record.clipped = sums.clipped;
+    record.clipped = clipped;
     record.run_overflow = sums.run_overflow;
     record.merge_overflow = sums.merge_overflow;
-    record.first_line = sums.first_line;
-    record.line_count = 13'(sums.last_line - sums.first_line) + 13'd1;
+    record.first_line = line - 32'(age);
+    record.line_count = 13'(age) + 13'(clipped);
     record.x_min = sums.x_min;
     record.x_max = sums.x_max;
     record.area = sums.area;
@@ -166,5 +214,6 @@ package label_pkg;
     record.contrast_sum = sums.csum;
     return record;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
