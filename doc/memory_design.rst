@@ -120,10 +120,12 @@ precharged between them:
 Writes come first. A read is taken only while the writer has no backlog, and
 writes become urgent when a head holds 64 words, while the writer fills the
 end of a row, or when a word has waited 255 clocks. They stay urgent until
-every head holds 8 words or fewer. A read segment waits while writes are
-urgent, and an urgent write waits at most for one read segment (38 clocks at
-32 words) and one refresh. A row is never open longer than two refresh
-intervals, which keeps tRAS far below its maximum.
+every head holds 8 words or fewer. The writer compares the levels of the
+history FIFOs a clock before it sets or clears the urgency, so the urgency
+follows a level two clocks after it crosses a limit. A read segment waits
+while writes are urgent, and an urgent write waits at most for one read
+segment (38 clocks at 32 words) and one refresh. A row is never open longer
+than two refresh intervals, which keeps tRAS far below its maximum.
 
 The timing figures are assumed for a -6 or -7 speed 256 Mbit part at
 125 MHz and rounded up to whole clocks. They are parameters, which you set
@@ -194,11 +196,13 @@ and numbers the records from 0 after a memory reset exactly as the record
 stream does, so a thumbnail carries the blob number of its record, late
 records included. It places the window as the specification says, with
 ``THUMB_WIDTH`` and ``THUMB_HEIGHT`` taken when the record arrives, and puts
-it into a queue of 128 items. Requests that find the queue full are dropped
-with reason 3. Consecutive ones are kept as one run, which enters the queue
-as a single item once there is room, and every blob of the run gets its
-dropped entry. While ``STREAM_CONTROL`` bit 1 is clear, records ask for
-nothing.
+it into a queue of 128 items. The placement takes two clocks and the queue
+three more. The record stream takes a record at most every five clocks, and
+records taken fewer than four clocks apart can lose their windows. Requests
+that find the queue full are dropped with reason 3. Consecutive ones are kept
+as one run, which enters the queue as a single item once there is room, and
+every blob of the run gets its dropped entry. While ``STREAM_CONTROL`` bit 1
+is clear, records ask for nothing.
 
 The window at the head of the queue is judged against the ring:
 
@@ -215,6 +219,10 @@ Last row written more than ``LINK_WAIT_LINES``   Dropped, reason 2
 (256) lines ago
 Otherwise                                        Cut
 ===============================================  =========================
+
+The cutter judges a window on the ring as it stood two clocks earlier. A
+window whose judgement falls in the clock after a line is completed waits one
+more clock, so that it is always judged with that line in the ring.
 
 The margin keeps the rows of a window from being overwritten while it is cut.
 The model drops a window only when its first row is already overwritten, so

@@ -92,18 +92,19 @@ module history_writer
   kind_t kind_store [HEADS][2];
   logic [HEADS-1:0] held_head, held_tail;
   logic [71:0] held [HEADS];
-  kind_t held_kind [HEADS];
+  kind_t front_kind [HEADS];
   logic [1:0] held_count [HEADS];
   logic [HEADS-1:0] consume;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_front
     assign held[h] = held_store[h][held_head[h]];
-    assign held_kind[h] = kind_store[h][held_head[h]];
   end
 
   for (genvar h = 0; h < HEADS; h++) begin : g_pair
     logic take, paired_ready;
     logic [1:0] held_count_next;
+    logic [2:0] in_flight;
+    kind_t kind_arriving, kind_consumed, kind_kept;
     logic [35:0] high_half;
     logic [71:0] paired;
     kind_t paired_kind;
@@ -113,6 +114,17 @@ module history_writer
     // ahead of the FIFO's own pointer arithmetic.
     assign held_count_next = held_count[h] + 2'(paired_ready) - 2'(consume[h]);
     assign take = half_valid[h] && half_read[h];
+
+    // Keep the kind of the next front word in a register, so that the step
+    // logic of the head starts from a flip-flop. Both outcomes of the
+    // consume decision are formed ahead of it.
+    assign kind_arriving = paired_ready ? paired_kind : NOTHING;
+    assign kind_consumed = held_count[h] >= 2'd2 ? kind_store[h][!held_head[h]] : kind_arriving;
+    assign kind_kept = held_count[h] != 0 ? kind_store[h][held_head[h]] : kind_arriving;
+
+    // Count the words held and on their way before the consume decision,
+    // which then only picks between two limits
+    assign in_flight = 3'(held_count[h]) + 3'(paired_ready) + 3'(take && low_held[h]);
     assign paired = {high_half[35:32], low_half[h][35:32], high_half[31:0], low_half[h][31:0]};
 
     always_comb begin
@@ -137,6 +149,7 @@ module history_writer
         low_held[h] <= 1'b0;
         paired_ready <= 1'b0;
         held_count[h] <= '0;
+        front_kind[h] <= NOTHING;
         held_head[h] <= 1'b0;
         held_tail[h] <= 1'b0;
         half_read[h] <= 1'b0;
@@ -146,7 +159,9 @@ module history_writer
         if (take) low_held[h] <= !low_held[h];
         paired_ready <= take && low_held[h];
         held_count[h] <= held_count_next;
-        half_read[h] <= 3'(held_count_next) + 3'(take && low_held[h]) < 3'd2;
+
+        front_kind[h] <= consume[h] ? kind_consumed : kind_kept;
+        half_read[h] <= in_flight < 3'd2 || (consume[h] && in_flight == 3'd2);
       end
     end
   end
@@ -162,31 +177,37 @@ module history_writer
   logic [HEADS-1:0] started, blank;
 
   // Fill state
-  logic [2:0] fill_index;
+  logic [5:0] fill_step;
   logic fill_setup, fill_tail, fill_first, fill_complete;
   logic [10:0] fill_word, fill_last;
+  logic fill_at_last, fill_at_metadata;
   logic [7:0] fill_first_mask, fill_last_mask, fill_mask;
   logic [63:0] metadata;
   logic [7:0] offset [SEAMS];
   logic [HEADS-1:0] blank_marks;
-  logic [13:0] range_first, range_last;
+  logic [13:0] range_first;
+  logic [10:0] range_last_word;
+  logic [2:0] range_end;
   logic range_used;
 
   // Queue two writes for the controller, all to the row of the line
-  logic [82:0] out_queue [2];
+  logic [82:0] out_first, out_second;
   logic [1:0] out_count;
+  logic out_head, out_tail;
   logic out_space, out_push, out_pop;
   logic [82:0] out_word;
 
   assign out_space = out_count != 2'd2;
   assign out_pop = write_valid && write_ready;
   assign write_row = line[11:0];
-  assign {write_address, write_mask, write_data} = out_queue[0];
+  assign {write_address, write_mask, write_data} = out_head ? out_second : out_first;
 
+  // Keep the queue as a ring of two registers, so that the controller's
+  // ready only moves a pointer and never steers the 83-bit words. Two named
+  // registers keep Yosys from making it a LUT RAM.
   always_ff @(posedge clock) begin
-    if (out_push && (out_count == 2'd0 || (out_count == 2'd1 && out_pop))) out_queue[0] <= out_word;
-    else if (out_pop) out_queue[0] <= out_queue[1];
-    if (out_push) out_queue[1] <= out_word;
+    if (out_push && !out_tail) out_first <= out_word;
+    if (out_push && out_tail) out_second <= out_word;
   end
 
   // Offer a write from a flip-flop, because the controller decides on it in
@@ -198,16 +219,20 @@ module history_writer
   always_ff @(posedge clock) begin
     if (reset) begin
       out_count <= '0;
+      out_head <= 1'b0;
+      out_tail <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       out_count <= out_count_next;
+      if (out_push) out_tail <= !out_tail;
+      if (out_pop) out_head <= !out_head;
       write_valid <= out_count_next != 0;
     end
   end
 
   // Each head steps through its own words into a one-word slot. A data word
   // of an active head waits for the slot, which the queue takes in turn.
-  logic [HEADS-1:0] slot_valid, slot_taken, line_match;
+  logic [HEADS-1:0] slot_valid, slot_taken, slot_load, slot_valid_next, line_match;
   logic [82:0] slot [HEADS];
   logic [10:0] word_address [HEADS];
   logic [15:0] end_dropped [HEADS];
@@ -216,13 +241,16 @@ module history_writer
     kind_t kind;
     logic start_seen;
 
-    assign kind = held_count[h] != 0 ? held_kind[h] : NOTHING;
+    assign kind = front_kind[h];
 
     // Compare a waiting line start with the line a clock after it is seen
     always_ff @(posedge clock) begin
       line_match[h] <= held[h][31:0] == line;
       start_seen <= phase == COLLECT && head_state[h] == WAITING && kind == START && !start_seen;
     end
+
+    assign slot_load[h] = phase == COLLECT && head_state[h] == ACTIVE && kind == DATA && !slot_valid[h];
+    assign slot_valid_next[h] = !reset && (slot_load[h] || (slot_valid[h] && !slot_taken[h]));
 
     always_comb begin
       consume[h] = 1'b0;
@@ -242,7 +270,7 @@ module history_writer
         started[h] <= 1'b0;
         blank[h] <= 1'b0;
       end else begin
-        if (slot_taken[h]) slot_valid[h] <= 1'b0;
+        slot_valid[h] <= slot_valid_next[h];
 
         if (phase == COLLECT) begin
           case (head_state[h])
@@ -259,8 +287,7 @@ module history_writer
             end
 
             ACTIVE: begin
-              if (kind == DATA && !slot_valid[h]) begin
-                slot_valid[h] <= 1'b1;
+              if (slot_load[h]) begin
                 slot[h] <= {word_address[h], held[h]};
                 word_address[h] <= word_address[h] + 1'b1;
               end
@@ -280,24 +307,37 @@ module history_writer
   end
 
   // Take the slots in turn into a register in front of the queue. The
-  // turn is kept as a mask of the heads at and after the next one, and the
-  // word is selected with and-or terms.
-  logic [HEADS-1:0] grant;
-  logic [2*HEADS-1:0] turn_mask;
+  // turn is kept as a mask of the heads from the next one up to head 3,
+  // searched ahead of all heads. The grant is a register formed from the
+  // next slots and turn, so that the 83-bit select starts from a
+  // flip-flop, and the word is selected with and-or terms.
+  logic [HEADS-1:0] grant, grant_next, turn_mask, turn_mask_next;
   logic any_slot, pick, picked_valid;
   logic [82:0] picked, granted;
 
   always_comb begin
-    logic [2*HEADS-1:0] doubled;
-    doubled = {slot_valid, slot_valid} & turn_mask;
-    grant = '0;
-    for (int index = 2 * HEADS - 1; index >= 0; index--)
-      if (doubled[index]) grant = 4'b0001 << (index % HEADS);
     any_slot = slot_valid != 0;
     pick = any_slot && (!picked_valid || out_space);
     slot_taken = pick ? grant : '0;
     granted = '0;
     for (int h = 0; h < HEADS; h++) granted = granted | (slot[h] & {83{grant[h]}});
+
+    turn_mask_next = turn_mask;
+    if (reset) turn_mask_next = '1;
+    else if (pick) turn_mask_next = {1'b1, grant[3] | grant[0] | grant[1], grant[3] | grant[0], grant[3]};
+  end
+
+  always_comb begin
+    logic [2*HEADS-1:0] doubled;
+    doubled = {slot_valid_next, slot_valid_next & turn_mask_next};
+    grant_next = '0;
+    for (int index = 2 * HEADS - 1; index >= 0; index--)
+      if (doubled[index]) grant_next = 4'b0001 << (index % HEADS);
+  end
+
+  always_ff @(posedge clock) begin
+    turn_mask <= turn_mask_next;
+    grant <= grant_next;
   end
 
   always_ff @(posedge clock) begin
@@ -312,26 +352,38 @@ module history_writer
   assign offset[0] = 8'(seam_left[1] - 14'(HEAD_PITCH + OWN_MARGIN));
   assign offset[1] = 8'(seam_left[2] - seam_left[1] - 14'(HEAD_PITCH));
   assign offset[2] = 8'(seam_left[3] - seam_left[2] - 14'(HEAD_PITCH));
-  assign fill_mask = (fill_first ? fill_first_mask : 8'hFF) & (fill_word == fill_last ? fill_last_mask : 8'hFF);
-  assign fill_complete = fill_setup && fill_index == 3'd5;
+  assign fill_mask = (fill_first ? fill_first_mask : 8'hFF) & (fill_at_last ? fill_last_mask : 8'hFF);
+  assign fill_complete = fill_setup && fill_step[5];
 
   always_ff @(posedge clock) begin
     metadata <= {4'd0, blank_marks, offset[2], offset[1], offset[0], line};
   end
 
-  // Range of the fill step being set up
+  // Flag a tail that starts at the metadata word, from the span of head 3,
+  // which is settled before the fill
+  logic [13:0] tail_first;
+  logic tail_at_metadata;
+
+  assign tail_first = started[3] ? seam_right[3] : 14'(FRAME_MAX);
+
+  always_ff @(posedge clock) begin
+    tail_at_metadata <= tail_first[13:3] == METADATA_WORD;
+  end
+
+  // Range of the fill step being set up. The steps are one-hot, heads 0 to
+  // 3, the tail, then the end of the fill.
+  logic [13:0] range_right;
+
   always_comb begin
-    range_used = 1'b0;
-    range_first = '0;
-    range_last = 14'h3FFF;
-    if (fill_index < 3'd4) begin
-      range_used = blank[fill_index[1:0]] && started[fill_index[1:0]];
-      range_first = seam_left[fill_index[1:0]];
-      range_last = seam_right[fill_index[1:0]] - 1'b1;
-    end else if (fill_index == 3'd4) begin
-      range_used = 1'b1;
-      range_first = started[3] ? seam_right[3] : 14'(FRAME_MAX);
+    range_used = fill_step[4] || (fill_step[3:0] & blank & started) != 0;
+    range_first = fill_step[4] ? tail_first : '0;
+    range_right = '0;
+    for (int h = 0; h < HEADS; h++) begin
+      range_first = range_first | (seam_left[h] & {14{fill_step[h]}});
+      range_right = range_right | (seam_right[h] & {14{fill_step[h]}});
     end
+    range_last_word = fill_step[4] ? 11'h7FF : 11'((range_right - 1'b1) >> 3);
+    range_end = range_right[2:0];
   end
 
   // Steer the picked word or the fill word into the queue
@@ -340,34 +392,39 @@ module history_writer
     out_word = picked;
     if (phase == FILL && !fill_setup && out_space) begin
       out_push = 1'b1;
-      out_word = {fill_word, fill_mask, fill_tail && fill_word == METADATA_WORD ? metadata : 64'd0};
+      out_word = {fill_word, fill_mask, fill_tail && fill_at_metadata ? metadata : 64'd0};
     end
   end
 
   // Wait counter for writes held back by reads
   logic [7:0] waited;
+
+  always_ff @(posedge clock) begin
+    if (reset) waited <= '0;
+    else if (!write_valid || write_ready) waited <= '0;
+    else if (waited != 8'(WAIT_LIMIT)) waited <= waited + 1'b1;
+  end
+
+  // Compare the FIFO levels a clock ahead of the urgent flag. The level is
+  // a subtraction inside the FIFO, so the flag follows it one clock later
+  // than a direct compare would.
+  logic [HEADS-1:0] level_high, level_low;
   logic urgent_set, urgent_clear;
 
-  always_comb begin
-    urgent_set = phase == FILL || waited == 8'(WAIT_LIMIT);
-    urgent_clear = phase != FILL;
+  always_ff @(posedge clock) begin
     for (int h = 0; h < HEADS; h++) begin
-      if (read_level[h] >= LEVEL_BITS'(2 * URGENT_WORDS)) urgent_set = 1'b1;
-      if (read_level[h] > LEVEL_BITS'(2 * SETTLED_WORDS)) urgent_clear = 1'b0;
+      level_high[h] <= read_level[h] >= LEVEL_BITS'(2 * URGENT_WORDS);
+      level_low[h] <= read_level[h] <= LEVEL_BITS'(2 * SETTLED_WORDS);
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      waited <= '0;
-      write_urgent <= 1'b0;
-    end else begin
-      if (!write_valid || write_ready) waited <= '0;
-      else if (waited != 8'(WAIT_LIMIT)) waited <= waited + 1'b1;
+  assign urgent_set = phase == FILL || waited == 8'(WAIT_LIMIT) || level_high != 0;
+  assign urgent_clear = phase != FILL && level_low == '1;
 
-      if (urgent_set) write_urgent <= 1'b1;
-      else if (urgent_clear) write_urgent <= 1'b0;
-    end
+  always_ff @(posedge clock) begin
+    if (reset) write_urgent <= 1'b0;
+    else if (urgent_set) write_urgent <= 1'b1;
+    else if (urgent_clear) write_urgent <= 1'b0;
   end
 
   // Open a line with the first head that starts one, a clock after it is
@@ -378,13 +435,20 @@ module history_writer
   logic [31:0] start_line;
   logic all_done;
   logic [31:0] history_next;
+  logic line_follows;
+
+  // Compare the line with the one after the last ahead of its completion.
+  // Neither changes between the start of a line and its completion.
+  always_ff @(posedge clock) begin
+    line_follows <= line == history_next;
+  end
 
   always_ff @(posedge clock) begin
     for (int h = 0; h < HEADS; h++)
-      start_front[h] <= held_count[h] != 0 && held_kind[h] == START && phase == LINE_IDLE;
+      start_front[h] <= front_kind[h] == START && phase == LINE_IDLE;
     start_line <= held[0][31:0];
     for (int h = HEADS - 1; h >= 0; h--)
-      if (held_count[h] != 0 && held_kind[h] == START) start_line <= held[h][31:0];
+      if (front_kind[h] == START) start_line <= held[h][31:0];
   end
 
   always_comb begin
@@ -393,22 +457,23 @@ module history_writer
       if (head_state[h] != DONE) all_done = 1'b0;
   end
 
+  // Add the four drop counts in 18 bits before the 32-bit total
+  logic [17:0] dropped_sum;
+
+  assign dropped_sum = 18'(17'(end_dropped[0]) + 17'(end_dropped[1]))
+                       + 18'(17'(end_dropped[2]) + 17'(end_dropped[3]));
+
   always_ff @(posedge clock) begin
     line_done <= 1'b0;
 
     if (reset) begin
       phase <= LINE_IDLE;
-      turn_mask <= 8'hFF;
       history_valid <= 1'b0;
       history_line <= '0;
       history_first <= '0;
       write_overruns <= '0;
     end else begin
-      if (pick) begin
-        turn_mask <= ~({grant[HEADS-2:0], grant[HEADS-1], grant[HEADS-2:0], grant[HEADS-1]} - 8'd1);
-      end
-      write_overruns <= write_overruns + 32'(end_dropped[0]) + 32'(end_dropped[1])
-                        + 32'(end_dropped[2]) + 32'(end_dropped[3]);
+      write_overruns <= write_overruns + 32'(dropped_sum);
 
       case (phase)
         LINE_IDLE: if (start_front != 0 && out_count == 0) begin
@@ -418,7 +483,7 @@ module history_writer
 
         COLLECT: if (all_done) begin
           phase <= FILL;
-          fill_index <= '0;
+          fill_step <= 6'b000001;
           fill_setup <= 1'b1;
         end
 
@@ -430,25 +495,32 @@ module history_writer
               history_line <= line;
               history_valid <= 1'b1;
               history_next <= line + 1'b1;
-              if (!history_valid || line != history_next) history_first <= line;
+              if (!history_valid || !line_follows) history_first <= line;
               phase <= LINE_IDLE;
             end else if (range_used) begin
               fill_setup <= 1'b0;
-              fill_tail <= fill_index == 3'd4;
+              fill_tail <= fill_step[4];
               fill_first <= 1'b1;
               fill_word <= range_first[13:3];
-              fill_last <= range_last[13:3];
+              fill_last <= range_last_word;
+              fill_at_metadata <= fill_step[4] && tail_at_metadata;
+
+              // A head owns at least 3,824 columns and the tail holds the
+              // metadata, so no range ends in its first word
+              fill_at_last <= 1'b0;
               fill_first_mask <= 8'hFF << range_first[2:0];
-              fill_last_mask <= 8'hFF >> (3'd7 - range_last[2:0]);
+              fill_last_mask <= range_end == 3'd0 ? 8'hFF : 8'hFF >> (4'd8 - 4'(range_end));
             end else begin
-              fill_index <= fill_index + 1'b1;
+              fill_step <= fill_step << 1;
             end
           end else if (out_space) begin
             fill_first <= 1'b0;
             fill_word <= fill_word + 1'b1;
-            if (fill_word == fill_last) begin
+            fill_at_last <= fill_word + 1'b1 == fill_last;
+            fill_at_metadata <= fill_word + 1'b1 == METADATA_WORD;
+            if (fill_at_last) begin
               fill_setup <= 1'b1;
-              fill_index <= fill_index + 1'b1;
+              fill_step <= fill_step << 1;
             end
           end
         end

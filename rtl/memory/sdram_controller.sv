@@ -96,11 +96,13 @@ module sdram_controller #(
   state_t state;
   logic [POWER_BITS-1:0] power_count;
   logic [4:0] wait_count;
+  logic wait_done;
   logic [3:0] init_count;
   logic [1:0] open_bank;
   logic [11:0] open_row;
   logic [3:0] since_activate;
   logic [2:0] since_write;
+  logic activate_aged, write_aged;
 
   // Refresh credit, one every 7.8 us
   logic [REFRESH_BITS-1:0] refresh_timer;
@@ -141,15 +143,15 @@ module sdram_controller #(
                        || (write_valid && !row_same)
                        || (!write_valid && (refresh_due || (read_waiting && !write_urgent)));
 
-  assign write_ready = state == WRITE && wait_count == 0 && write_valid && !leave_write;
+  assign write_ready = state == WRITE && wait_done && write_valid && !leave_write;
 
   always_comb begin
     read_ready = 1'b0;
-    if (state == IDLE && wait_count == 0 && !refresh_due && read_valid && read_waiting)
+    if (state == IDLE && wait_done && !refresh_due && read_valid && read_waiting)
       read_ready = !(write_valid && write_urgent);
   end
 
-  assign refresh_taken = state == IDLE && wait_count == 0 && refresh_due;
+  assign refresh_taken = state == IDLE && wait_done && refresh_due;
 
 
   // Command for the I/O registers
@@ -169,12 +171,21 @@ module sdram_controller #(
     read_pipe <= {read_pipe[PIPE_LENGTH-2:0], 1'b0};
     if (since_activate != 4'hF) since_activate <= since_activate + 1'b1;
     if (since_write != 3'h7) since_write <= since_write + 1'b1;
+
+    // Flag a clock ahead that a bank may be precharged
+    activate_aged <= 5'(since_activate) + 5'd1 >= 5'(ACTIVE_MINIMUM - 1);
+    write_aged <= 4'(since_write) + 4'd1 >= 4'(T_WR - 1);
     if (wait_count != 0) wait_count <= wait_count - 1'b1;
+
+    // Flag the end of a wait a clock ahead, so that the handshakes never
+    // decode the counter
+    wait_done <= wait_count <= 5'd1;
 
     if (reset) begin
       state <= POWER_UP;
       power_count <= '0;
       wait_count <= '0;
+      wait_done <= 1'b1;
       init_count <= '0;
       initialised <= 1'b0;
       command <= COMMAND_INHIBIT;
@@ -182,7 +193,9 @@ module sdram_controller #(
       drive <= 1'b0;
       read_pipe <= '0;
       since_activate <= '0;
+      activate_aged <= ACTIVE_MINIMUM <= 1;
       since_write <= '0;
+      write_aged <= T_WR <= 1;
     end else begin
       clock_enable <= 1'b1;
 
@@ -198,30 +211,34 @@ module sdram_controller #(
           command <= COMMAND_PRECHARGE;
           address <= 12'h400;
           wait_count <= 5'(T_RP - 1);
+          wait_done <= T_RP == 1;
           state <= INIT_REFRESH;
         end
 
-        INIT_REFRESH: if (wait_count == 0) begin
+        INIT_REFRESH: if (wait_done) begin
           command <= COMMAND_REFRESH;
           wait_count <= 5'(T_RFC - 1);
+          wait_done <= T_RFC == 1;
           init_count <= init_count + 1'b1;
           if (init_count == 4'(INIT_REFRESHES - 1)) state <= INIT_MODE;
         end
 
-        INIT_MODE: if (wait_count == 0) begin
+        INIT_MODE: if (wait_done) begin
           command <= COMMAND_MODE;
           address <= MODE_WORD;
           bank <= '0;
           wait_count <= 5'(T_MRD - 1);
+          wait_done <= T_MRD == 1;
           initialised <= 1'b1;
           state <= IDLE;
         end
 
         // Every bank is precharged here
-        IDLE: if (wait_count == 0) begin
+        IDLE: if (wait_done) begin
           if (refresh_due) begin
             command <= COMMAND_REFRESH;
             wait_count <= 5'(T_RFC - 1);
+            wait_done <= T_RFC == 1;
           end else if (write_valid && (write_urgent || !read_waiting)) begin
             command <= COMMAND_ACTIVE;
             address <= write_row;
@@ -229,7 +246,9 @@ module sdram_controller #(
             open_row <= write_row;
             open_bank <= 2'd1;
             since_activate <= '0;
+            activate_aged <= ACTIVE_MINIMUM <= 1;
             wait_count <= 5'(T_RRD - 1);
+            wait_done <= T_RRD == 1;
             state <= OPEN;
           end else if (read_valid && read_waiting) begin
             command <= COMMAND_ACTIVE;
@@ -238,7 +257,9 @@ module sdram_controller #(
             column <= read_column;
             read_left <= read_count;
             since_activate <= '0;
+            activate_aged <= ACTIVE_MINIMUM <= 1;
             wait_count <= 5'(T_RCD - 2);
+            wait_done <= T_RCD == 2;
             state <= READ_WAIT;
           end
         end
@@ -246,22 +267,25 @@ module sdram_controller #(
         // Open the row in banks 1 to 3. The bus is driven from the last
         // activate on, well after any read word has left it, so the enable
         // can come from a fabric flip-flop.
-        OPEN: if (wait_count == 0) begin
+        OPEN: if (wait_done) begin
           command <= COMMAND_ACTIVE;
           address <= open_row;
           bank <= open_bank;
           since_activate <= '0;
+          activate_aged <= ACTIVE_MINIMUM <= 1;
           open_bank <= open_bank + 1'b1;
           if (open_bank == 2'd3) begin
             drive <= 1'b1;
             wait_count <= 5'(T_RCD - 1);
+            wait_done <= T_RCD == 1;
             state <= WRITE;
           end else begin
             wait_count <= 5'(T_RRD - 1);
+            wait_done <= T_RRD == 1;
           end
         end
 
-        WRITE: if (wait_count == 0) begin
+        WRITE: if (wait_done) begin
           if (leave_write) begin
             state <= CLOSE;
           end else if (write_valid) begin
@@ -271,19 +295,21 @@ module sdram_controller #(
             byte_mask <= ~write_mask;
             write_word <= write_data;
             since_write <= '0;
+            write_aged <= T_WR <= 1;
           end
         end
 
         // Precharge every bank after write recovery
-        CLOSE: if (since_write >= 3'(T_WR - 1) && since_activate >= 4'(ACTIVE_MINIMUM - 1)) begin
+        CLOSE: if (write_aged && activate_aged) begin
           command <= COMMAND_PRECHARGE;
           address <= 12'h400;
           drive <= 1'b0;
           wait_count <= 5'(T_RP - 1);
+          wait_done <= T_RP == 1;
           state <= IDLE;
         end
 
-        READ_WAIT: if (wait_count == 0) state <= READ;
+        READ_WAIT: if (wait_done) state <= READ;
 
         READ: begin
           command <= COMMAND_READ;
@@ -294,10 +320,11 @@ module sdram_controller #(
           if (read_left == 6'd1) state <= READ_CLOSE;
         end
 
-        READ_CLOSE: if (since_activate >= 4'(ACTIVE_MINIMUM - 1)) begin
+        READ_CLOSE: if (activate_aged) begin
           command <= COMMAND_PRECHARGE;
           address <= 12'h000;
           wait_count <= 5'(T_RP - 1);
+          wait_done <= T_RP == 1;
           state <= IDLE;
         end
 

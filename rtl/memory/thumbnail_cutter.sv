@@ -97,9 +97,14 @@ module thumbnail_cutter
   // Take the record, place its window in two more clocks and hold it for
   // the queue. Records come at least five clocks apart, and the queue takes
   // a window within three clocks, so every stage is free when it is needed.
+  // A window is compared with the next blob of the drop run as it is
+  // placed. When the run moves on in that clock, its next blob is the last
+  // window's blob plus one, and the window follows it when no record or
+  // dropped record came between the two.
   logic queue_busy;
   logic centred_valid, window_valid;
-  logic [31:0] centred_blob, window_blob;
+  logic [31:0] centred_blob, window_blob, run_next;
+  logic intake_follows, centred_follows, window_follows, gap_open, run_moves;
   logic [14:0] centre_sum;
   logic [31:0] centre_line;
   logic [4:0] centred_width, window_width;
@@ -122,12 +127,14 @@ module thumbnail_cutter
     centre_sum <= 15'(intake_x_min) + 15'(intake_x_max);
     centre_line <= intake_first_line + 32'(13'(intake_line_count - 13'd1) >> 1);
     centred_blob <= intake_blob;
+    centred_follows <= intake_follows;
     centred_width <= intake_width;
     centred_height <= intake_height;
 
     // Corner of the window, clamped to the frame and the first line
     if (centred_valid) begin
       window_blob <= centred_blob;
+      window_follows <= run_moves ? centred_follows : centred_blob == run_next;
       window_width <= centred_width;
       window_height <= centred_height;
       if (left_word < 0) window_x_word <= '0;
@@ -138,6 +145,7 @@ module thumbnail_cutter
 
     if (reset) begin
       blob_count <= '0;
+      gap_open <= 1'b1;
       intake_valid <= 1'b0;
       centred_valid <= 1'b0;
       window_valid <= 1'b0;
@@ -145,8 +153,11 @@ module thumbnail_cutter
       intake_valid <= 1'b0;
       // Line ends carry the records that the merger dropped, which keep numbers
       if (record_taken && record.line_end) blob_count <= blob_count + record.record.blob;
+      if (record_taken && record.line_end && record.record.blob != 0) gap_open <= 1'b1;
       if (record_taken && !record.line_end) begin
         blob_count <= blob_count + 1'b1;
+        intake_follows <= !gap_open;
+        gap_open <= !thumbnails_enable;
         intake_valid <= thumbnails_enable;
         intake_blob <= blob_count;
         intake_x_min <= record.record.x_min;
@@ -169,7 +180,7 @@ module thumbnail_cutter
   logic [7:0] write_slot, read_slot;
   logic [1:0] write_step;
   logic run_pending, writing_run;
-  logic [31:0] run_first, run_count, run_next;
+  logic [31:0] run_first, run_count;
   logic queue_full, queue_write;
   logic [8:0] queue_write_address, queue_read_address;
   logic [35:0] queue_write_data, queue_read_data, queue_word;
@@ -203,6 +214,10 @@ module thumbnail_cutter
     endcase
   end
 
+  // The drop run moves on in this clock
+  assign run_moves = !reset && write_step == 0 && window_valid && (run_pending || queue_full)
+                     && (!run_pending || window_follows);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       write_slot <= '0;
@@ -221,7 +236,7 @@ module thumbnail_cutter
             run_first <= window_blob;
             run_next <= window_blob + 1'b1;
             run_count <= 32'd1;
-          end else if (window_blob == run_next) begin
+          end else if (window_follows) begin
             run_next <= run_next + 1'b1;
             run_count <= run_count + 1'b1;
           end
@@ -264,21 +279,29 @@ module thumbnail_cutter
   logic [4:0] item_width;
   logic [7:0] item_height;
   logic [31:0] item_blob, item_y0, item_count;
+  logic count_last;
   logic [5:0] width_words;
+  logic [8:0] item_rows;
 
-  assign width_words = 6'(item_width) + 6'd1;
-
-  // Where the window stands against the ring, a clock behind the item
-  logic [31:0] last_row;
+  // Where the window stands against the ring. The differences are taken
+  // in one clock and compared in the next, so the flags lag the ring by two
+  // clocks. A decision right after a line end therefore waits a clock.
+  logic [31:0] last_row, rows_late, rows_age;
+  logic first_later, ring_valid, line_done_before;
   logic rows_pending, before_first, too_old, link_late, row_wait_over;
   logic [10:0] lines_waited;
 
   always_ff @(posedge clock) begin
-    last_row <= item_y0 + 32'(item_height);
-    rows_pending <= !history_valid || $signed(last_row - history_line) > 0;
-    before_first <= history_valid && $signed(item_y0 - history_first) < 0;
-    too_old <= history_line - item_y0 > 32'(RING_LINES - 1 - OVERWRITE_MARGIN);
-    link_late <= history_line - last_row > 32'(LINK_WAIT_LINES);
+    rows_late <= history_line - last_row;
+    rows_age <= history_line - item_y0;
+    first_later <= $signed(item_y0 - history_first) < 0;
+    ring_valid <= history_valid;
+    line_done_before <= line_done;
+
+    rows_pending <= !ring_valid || (rows_late[31] && rows_late[30:0] != 0);
+    before_first <= ring_valid && first_later;
+    too_old <= rows_age > 32'(RING_LINES - 1 - OVERWRITE_MARGIN);
+    link_late <= rows_late > 32'(LINK_WAIT_LINES);
     row_wait_over <= lines_waited > 11'(ROW_WAIT_LINES);
   end
 
@@ -291,11 +314,13 @@ module thumbnail_cutter
   logic [7:0] drop_reason;
   logic [31:0] drop_blob;
   logic [4:0] entry_byte;
+  logic entry_last;
   logic [7:0] group_first, group_rows;
-  logic [10:0] group_bytes;
+  logic [4:0] group_bytes;
   logic [7:0] row_byte, rows_to_go, row_last_byte;
-  logic last_byte;
+  logic row_end, final_row, group_end, last_byte;
   logic [2:0] byte_lane;
+  logic lane_end;
 
   // Output byte register
   logic out_free, out_load;
@@ -357,15 +382,13 @@ module thumbnail_cutter
   logic [255:0] header_entry, dropped_entry;
 
   assign header_entry = {80'd0, 8'd0, group_rows, 8'd0, group_first,
-                         7'd0, 9'(item_height) + 9'd1, 7'd0, width_words, 3'd0,
+                         7'd0, item_rows, 7'd0, width_words, 3'd0,
                          2'd0, item_x_word, 3'd0, item_y0, item_blob, 24'd0, ENTRY_HEADER};
   assign dropped_entry = {192'd0, drop_blob, 16'd0, drop_reason, ENTRY_DROPPED};
 
   // Issue the row reads of the window being cut, a segment per bank
-  logic issuing, issue_second, buffer_room;
-  logic [9:0] reserved_next;
+  logic issuing, issue_second, issue_final, buffer_room;
   logic [7:0] issue_row;
-  logic [9:0] reserved;
   logic [9:0] first_room;
   logic [5:0] first_count, second_count;
   logic split;
@@ -384,22 +407,27 @@ module thumbnail_cutter
   assign read_valid = issuing && buffer_room;
 
   // Keep room for two whole segments, so that the room flag can lag the
-  // count by a clock
-  assign reserved_next = reserved + (read_valid && read_ready ? 10'(read_count) : 10'd0) - 10'(word_used);
+  // count by a clock. Words asked for and words used are counted apart,
+  // so that the read handshake and the byte output each drive only their
+  // own adder.
+  logic [9:0] words_asked, words_used;
 
   logic start_cut;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       issuing <= 1'b0;
-      reserved <= '0;
+      words_asked <= '0;
+      words_used <= '0;
       buffer_room <= 1'b0;
     end else begin
-      reserved <= reserved_next;
-      buffer_room <= reserved <= 10'(BUFFER_WORDS - 64);
+      if (read_valid && read_ready) words_asked <= words_asked + 10'(read_count);
+      if (word_used) words_used <= words_used + 1'b1;
+      buffer_room <= words_asked - words_used <= 10'(BUFFER_WORDS - 64);
       if (start_cut) begin
         issuing <= 1'b1;
         issue_row <= '0;
+        issue_final <= item_height == 8'd0;
         issue_second <= 1'b0;
       end else if (read_valid && read_ready) begin
         if (!issue_second && split) begin
@@ -407,7 +435,8 @@ module thumbnail_cutter
         end else begin
           issue_second <= 1'b0;
           issue_row <= issue_row + 1'b1;
-          if (issue_row == item_height) issuing <= 1'b0;
+          issue_final <= issue_row + 1'b1 == item_height;
+          if (issue_final) issuing <= 1'b0;
         end
       end
     end
@@ -425,7 +454,7 @@ module thumbnail_cutter
     fetched <= cut_state == FETCH && fetch_step == 2'd3;
   end
   assign queue_read_address = {read_slot[6:0], fetch_step};
-  assign last_byte = row_byte == row_last_byte && rows_to_go == 0;
+  assign last_byte = row_end && final_row;
 
   // Size the next group while the current one is sent, which takes more
   // than 32 clocks
@@ -435,7 +464,7 @@ module thumbnail_cutter
     rows_per_group <= ROWS_PER_GROUP[item_width];
     row_last_byte <= 8'({width_words, 3'd0} - 9'd1);
     rows_done <= 9'(group_first) + 9'(group_rows);
-    rows_left <= 8'(9'(item_height) + 9'd1 - rows_done);
+    rows_left <= 8'(item_rows - rows_done);
     next_group_rows <= rows_left > rows_per_group ? rows_per_group : rows_left;
   end
 
@@ -448,7 +477,7 @@ module thumbnail_cutter
       DROP: begin
         out_load = 1'b1;
         out_byte = dropped_entry[8 * entry_byte +: 8];
-        out_end = entry_byte == 5'd31;
+        out_end = entry_last;
       end
       HEADER: begin
         out_load = 1'b1;
@@ -457,12 +486,12 @@ module thumbnail_cutter
       ROWS: begin
         out_load = buffer_word_valid;
         out_byte = buffer_word[8 * byte_lane +: 8];
-        out_end = last_byte && group_bytes[4:0] == 5'd31;
-        word_used = out_free && buffer_word_valid && byte_lane == 3'd7;
+        out_end = last_byte && group_end;
+        word_used = out_free && buffer_word_valid && lane_end;
       end
       PAD: begin
         out_load = 1'b1;
-        out_end = group_bytes[4:0] == 5'd31;
+        out_end = group_end;
       end
       default: ;
     endcase
@@ -488,11 +517,15 @@ module thumbnail_cutter
               item_x_word <= queue_word[23:13];
               item_width <= queue_word[12:8];
               item_height <= queue_word[7:0];
+              width_words <= 6'(queue_word[12:8]) + 6'd1;
+              item_rows <= 9'(queue_word[7:0]) + 9'd1;
             end
             2'd3: item_blob <= queue_word[31:0];
             2'd0: if (fetched) begin
               item_y0 <= queue_word[31:0];
+              last_row <= queue_word[31:0] + 32'(item_height);
               item_count <= queue_word[31:0];
+              count_last <= queue_word[31:0] == 32'd1;
               read_slot <= read_slot + 1'b1;
               settle <= 2'd2;
               lines_waited <= '0;
@@ -508,7 +541,10 @@ module thumbnail_cutter
           drop_blob <= item_blob;
           drop_reason <= REASON_QUEUE;
           entry_byte <= '0;
+          entry_last <= 1'b0;
           cut_state <= DROP;
+        end else if (line_done_before) begin
+          // Wait for the flags of the new line
         end else if (rows_pending && !before_first) begin
           if (line_done) begin
             lines_waited <= lines_waited + 1'b1;
@@ -518,28 +554,33 @@ module thumbnail_cutter
             drop_blob <= item_blob;
             drop_reason <= REASON_OVERWRITTEN;
             entry_byte <= '0;
+            entry_last <= 1'b0;
             cut_state <= DROP;
           end
         end else if (before_first || too_old || link_late) begin
           drop_blob <= item_blob;
           drop_reason <= link_late && !before_first && !too_old ? REASON_LINK : REASON_OVERWRITTEN;
           entry_byte <= '0;
+          entry_last <= 1'b0;
           cut_state <= DROP;
         end else begin
           start_cut <= 1'b1;
           group_first <= '0;
-          group_rows <= 9'(item_height) + 9'd1 > 9'(rows_per_group) ? rows_per_group : item_height + 1'b1;
+          group_rows <= item_rows > 9'(rows_per_group) ? rows_per_group : 8'(item_rows);
           entry_byte <= '0;
+          entry_last <= 1'b0;
           cut_state <= HEADER;
         end
 
         // One dropped entry, or one per blob of a run
         DROP: if (out_free) begin
           entry_byte <= entry_byte + 1'b1;
+          entry_last <= entry_byte == 5'd30;
           if (entry_byte == 5'd0) thumbnails_dropped <= thumbnails_dropped + 1'b1;
-          if (entry_byte == 5'd31) begin
-            if (item_run && item_count != 32'd1) begin
+          if (entry_last) begin
+            if (item_run && !count_last) begin
               item_count <= item_count - 1'b1;
+              count_last <= item_count == 32'd2;
               drop_blob <= drop_blob + 1'b1;
             end else begin
               cut_state <= FETCH;
@@ -549,26 +590,39 @@ module thumbnail_cutter
 
         HEADER: if (out_free) begin
           entry_byte <= entry_byte + 1'b1;
-          if (entry_byte == 5'd31) begin
+          entry_last <= entry_byte == 5'd30;
+          if (entry_last) begin
             group_bytes <= '0;
+            group_end <= 1'b0;
             row_byte <= '0;
             rows_to_go <= group_rows - 1'b1;
+            row_end <= 1'b0;
+            final_row <= group_rows == 8'd1;
             byte_lane <= '0;
+            lane_end <= 1'b0;
             cut_state <= ROWS;
           end
         end
 
         ROWS: if (out_free && buffer_word_valid) begin
           byte_lane <= byte_lane + 1'b1;
+          lane_end <= byte_lane == 3'd6;
           group_bytes <= group_bytes + 1'b1;
+          group_end <= group_bytes == 5'd30;
           row_byte <= row_byte + 1'b1;
-          if (row_byte == row_last_byte) begin
+          row_end <= row_byte + 1'b1 == row_last_byte;
+          // A row has at least eight bytes, so a new row never ends on its
+          // first byte
+          if (row_end) begin
             row_byte <= '0;
+            row_end <= 1'b0;
             rows_to_go <= rows_to_go - 1'b1;
+            final_row <= rows_to_go == 8'd1;
           end
-          if (last_byte) cut_state <= group_bytes[4:0] == 5'd31 ? HEADER : PAD;
-          if (last_byte && group_bytes[4:0] == 5'd31) begin
+          if (last_byte) cut_state <= group_end ? HEADER : PAD;
+          if (last_byte && group_end) begin
             entry_byte <= '0;
+            entry_last <= 1'b0;
             group_first <= group_first + group_rows;
             group_rows <= next_group_rows;
             if (rows_left == 0) cut_state <= FETCH;
@@ -577,8 +631,10 @@ module thumbnail_cutter
 
         PAD: if (out_free) begin
           group_bytes <= group_bytes + 1'b1;
-          if (group_bytes[4:0] == 5'd31) begin
+          group_end <= group_bytes == 5'd30;
+          if (group_end) begin
             entry_byte <= '0;
+            entry_last <= 1'b0;
             group_first <= group_first + group_rows;
             group_rows <= next_group_rows;
             cut_state <= rows_left == 0 ? FETCH : HEADER;

@@ -15,12 +15,18 @@ module sdram_model #(
   parameter real T_AC = 5.4,
   parameter real T_OH = 2.7,
   parameter int T_MRD_CLOCKS = 2,
+  parameter real T_RAS_MAX = 120_000.0,
+
+  // Shortest clock period at CAS latency 2 and 3
+  parameter real T_CK_CL2 = 10.0,
+  parameter real T_CK_CL3 = 7.0,
 
   // Power-up wait, refreshes needed before the mode register is loaded,
-  // and the longest gap between two refreshes (eight postponed at 7.8 us)
+  // the refresh interval and the refreshes that may be postponed
   parameter real POWER_UP = 100_000.0,
   parameter int INIT_REFRESHES = 2,
-  parameter real REFRESH_GAP = 9 * 7812.5,
+  parameter real T_REFI = 7812.5,
+  parameter int POSTPONED_REFRESHES = 8,
 
   parameter string NAME = "sdram"
 ) (
@@ -58,11 +64,47 @@ module sdram_model #(
     memory[(bank_index * ROWS + row) * COLUMNS + column] = value;
   endfunction
 
+  // Timing in use. Plusargs such as +sdram_t_rcd=30 override a figure for
+  // every device, so that a testbench can show that each check fires.
+  real t_rcd, t_rp, t_ras, t_rc, t_rrd, t_wr, t_rfc, t_ras_max, t_ck_cl2, t_ck_cl3;
+  real t_refi, power_up;
+  int init_refreshes, forced_cas_latency;
+
+  initial begin
+    t_rcd = T_RCD;
+    t_rp = T_RP;
+    t_ras = T_RAS;
+    t_rc = T_RC;
+    t_rrd = T_RRD;
+    t_wr = T_WR;
+    t_rfc = T_RFC;
+    t_ras_max = T_RAS_MAX;
+    t_ck_cl2 = T_CK_CL2;
+    t_ck_cl3 = T_CK_CL3;
+    t_refi = T_REFI;
+    power_up = POWER_UP;
+    init_refreshes = INIT_REFRESHES;
+    forced_cas_latency = 0;
+    void'($value$plusargs("sdram_t_rcd=%f", t_rcd));
+    void'($value$plusargs("sdram_t_rp=%f", t_rp));
+    void'($value$plusargs("sdram_t_ras=%f", t_ras));
+    void'($value$plusargs("sdram_t_rc=%f", t_rc));
+    void'($value$plusargs("sdram_t_rrd=%f", t_rrd));
+    void'($value$plusargs("sdram_t_wr=%f", t_wr));
+    void'($value$plusargs("sdram_t_rfc=%f", t_rfc));
+    void'($value$plusargs("sdram_t_ck_cl3=%f", t_ck_cl3));
+    void'($value$plusargs("sdram_t_refi=%f", t_refi));
+    void'($value$plusargs("sdram_power_up=%f", power_up));
+    void'($value$plusargs("sdram_init_refreshes=%d", init_refreshes));
+    void'($value$plusargs("sdram_cas_latency=%d", forced_cas_latency));
+  end
+
   // Device state
   int burst_length;
   int cas_latency;
-  bit full_page, single_writes, mode_loaded, refreshing_started;
+  bit full_page, single_writes, mode_loaded, refreshing_started, init_precharged;
   int refresh_count;
+  real refreshes_owed, owed_since, last_edge, period;
   bit active [BANKS];
   int open_row [BANKS];
   real activated_at [BANKS];
@@ -89,6 +131,7 @@ module sdram_model #(
   // Output drive
   logic [31:0] dq_out;
   logic [3:0] dq_lane;
+  bit driving;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign dq[8 * lane +: 8] = dq_lane[lane] ? dq_out[8 * lane +: 8] : 8'bz;
@@ -106,6 +149,8 @@ module sdram_model #(
       written_at[index] = -1.0e9;
     end
     any_activated_at = -1.0e9;
+    last_edge = -1.0e9;
+    period = 1.0e9;
     mode_clock = -100;
     refreshed_at = -1.0e9;
     for (int slot = 0; slot < 8; slot++) read_pipe[slot].valid = 1'b0;
@@ -141,14 +186,14 @@ module sdram_model #(
   localparam logic [3:0] COMMAND_MODE = 4'b0000;
 
   task automatic check_common(input real now);
-    if (now - refreshed_at < T_RFC) fail("command inside tRFC of a refresh");
+    if (now - refreshed_at < t_rfc) fail("command inside tRFC of a refresh");
     if (clocks - mode_clock < longint'(T_MRD_CLOCKS)) fail("command inside tMRD of a mode register load");
   endtask
 
   task automatic precharge_bank(input int bank_index, input real now);
     if (active[bank_index]) begin
-      if (now - activated_at[bank_index] < T_RAS) fail($sformatf("precharge of bank %0d inside tRAS", bank_index));
-      if (now - written_at[bank_index] < T_WR) fail($sformatf("precharge of bank %0d inside tWR", bank_index));
+      if (now - activated_at[bank_index] < t_ras) fail($sformatf("precharge of bank %0d inside tRAS", bank_index));
+      if (now - written_at[bank_index] < t_wr) fail($sformatf("precharge of bank %0d inside tWR", bank_index));
       active[bank_index] = 1'b0;
       precharged_at[bank_index] = now;
     end
@@ -165,6 +210,8 @@ module sdram_model #(
 
     now = $realtime;
     clocks++;
+    period = now - last_edge;
+    last_edge = now;
     if (!powered && cke) begin
       powered = 1'b1;
       powered_at = now;
@@ -177,16 +224,16 @@ module sdram_model #(
 
     // Decode the command
     if (cke && !cs_n && command != COMMAND_NOP) begin
-      if (!powered || now - powered_at < POWER_UP) fail("command before the power-up wait has passed");
+      if (!powered || now - powered_at < power_up) fail("command before the power-up wait has passed");
       check_common(now);
 
       case (command)
         COMMAND_ACTIVE: begin
           if (!mode_loaded) fail("activate before the mode register is loaded");
           if (active[bank]) fail($sformatf("activate of bank %0d, which is open", bank));
-          if (now - precharged_at[bank] < T_RP) fail($sformatf("activate of bank %0d inside tRP", bank));
-          if (now - activated_at[bank] < T_RC) fail($sformatf("activate of bank %0d inside tRC", bank));
-          if (now - any_activated_at < T_RRD) fail("activate inside tRRD");
+          if (now - precharged_at[bank] < t_rp) fail($sformatf("activate of bank %0d inside tRP", bank));
+          if (now - activated_at[bank] < t_rc) fail($sformatf("activate of bank %0d inside tRC", bank));
+          if (now - any_activated_at < t_rrd) fail("activate inside tRRD");
           if (int'(address) >= ROWS) fail("row out of range");
           active[bank] = 1'b1;
           open_row[bank] = int'(address);
@@ -196,7 +243,9 @@ module sdram_model #(
 
         COMMAND_READ, COMMAND_WRITE: begin
           if (!active[bank]) fail($sformatf("read or write of bank %0d, which is closed", bank));
-          if (now - activated_at[bank] < T_RCD) fail($sformatf("read or write of bank %0d inside tRCD", bank));
+          if (now - activated_at[bank] < t_rcd) fail($sformatf("read or write of bank %0d inside tRCD", bank));
+          if (command == COMMAND_READ && period < (cas_latency == 2 ? t_ck_cl2 : t_ck_cl3))
+            fail($sformatf("read at CAS latency %0d with a %0.1f ns clock", cas_latency, period));
           if (address[10]) fail("auto precharge is not modelled");
           if (int'(address[8:0]) >= COLUMNS) fail("column out of range");
           burst_bank = int'(bank);
@@ -217,6 +266,7 @@ module sdram_model #(
         end
 
         COMMAND_PRECHARGE: begin
+          if (address[10]) init_precharged = 1'b1;
           if (address[10]) begin
             for (int index = 0; index < BANKS; index++) precharge_bank(index, now);
           end else begin
@@ -225,21 +275,23 @@ module sdram_model #(
         end
 
         COMMAND_REFRESH: begin
+          if (!init_precharged) fail("refresh before the banks were precharged after power-up");
           for (int index = 0; index < BANKS; index++) begin
             if (active[index]) fail($sformatf("refresh with bank %0d open", index));
-            if (now - precharged_at[index] < T_RP) fail("refresh inside tRP");
+            if (now - precharged_at[index] < t_rp) fail("refresh inside tRP");
           end
-          if (refreshing_started && now - refreshed_at > REFRESH_GAP) fail("refreshes too far apart");
           refreshed_at = now;
           refresh_count++;
+          if (refreshes_owed > -real'(POSTPONED_REFRESHES)) refreshes_owed -= 1.0;
         end
 
         COMMAND_MODE: begin
           for (int index = 0; index < BANKS; index++) begin
             if (active[index]) fail("mode register load with a bank open");
-            if (now - precharged_at[index] < T_RP) fail("mode register load inside tRP");
+            if (now - precharged_at[index] < t_rp) fail("mode register load inside tRP");
           end
-          if (refresh_count < INIT_REFRESHES) fail("mode register load before the initial refreshes");
+          if (!init_precharged) fail("mode register load before the banks were precharged after power-up");
+          if (refresh_count < init_refreshes) fail("mode register load before the initial refreshes");
           if (bank != 2'b00 || address[11:10] != 2'b00 || address[8:7] != 2'b00) fail("reserved mode bits set");
           if (address[3]) fail("interleaved bursts are not modelled");
           case (address[2:0])
@@ -253,20 +305,42 @@ module sdram_model #(
           full_page = address[2:0] == 3'b111;
           if (address[6:4] != 3'd2 && address[6:4] != 3'd3) fail("CAS latency other than 2 or 3");
           else cas_latency = int'(address[6:4]);
+          if (forced_cas_latency != 0) cas_latency = forced_cas_latency;
+          if (period < (cas_latency == 2 ? t_ck_cl2 : t_ck_cl3))
+            fail($sformatf("CAS latency %0d with a %0.1f ns clock", cas_latency, period));
           single_writes = address[9];
           mode_loaded = 1'b1;
           mode_clock = clocks;
-          refreshing_started = 1'b1;
+          if (!refreshing_started) begin
+            refreshing_started = 1'b1;
+            refreshes_owed = 0.0;
+            owed_since = now;
+          end
         end
 
         default: ;
       endcase
     end
 
-    // Refreshes must keep coming once the device is running
-    if (refreshing_started && now - refreshed_at > REFRESH_GAP + 100.0) begin
-      fail("no refresh within the refresh gap");
-      refreshed_at = now;
+    // Owe one refresh every tREFI once the device runs, and allow only the
+    // postponed ones to be outstanding
+    if (refreshing_started) begin
+      while (now - owed_since >= t_refi) begin
+        owed_since += t_refi;
+        refreshes_owed += 1.0;
+      end
+      if (refreshes_owed > real'(POSTPONED_REFRESHES)) begin
+        fail($sformatf("more than %0d refreshes owed", POSTPONED_REFRESHES));
+        refreshes_owed = 0.0;
+      end
+    end
+
+    // Rows must not stay open past tRAS max
+    for (int index = 0; index < BANKS; index++) begin
+      if (active[index] && now - activated_at[index] > t_ras_max) begin
+        fail($sformatf("bank %0d open longer than tRAS max", index));
+        activated_at[index] = now;
+      end
     end
 
     // Move the burst on by one word
@@ -292,15 +366,19 @@ module sdram_model #(
     // Drive a word that is due, masked by DQM two clocks back. The old word
     // holds for tOH and the new one is valid tAC after the edge. The values
     // are taken now, because a delayed assignment may read its right-hand
-    // side late in some simulators.
-    begin
+    // side late in some simulators. Between tOH and tAC the inverse of the
+    // new word is shown, because a two-state simulator has no X to show and
+    // a capture in that window must still give a wrong word. Only a clock
+    // that starts or ends a word needs the delayed process.
+    if (due.valid || driving) begin
       automatic bit drive_word = due.valid;
       automatic logic [31:0] value = due.valid ? memory[due.location] : 32'd0;
       automatic logic [3:0] lanes = ~dqm_delay[1];
+      driving = due.valid;
       fork
         begin
           #(T_OH);
-          dq_out = 'x;
+          dq_out = ~value;
           dq_lane = drive_word ? lanes : 4'b0000;
           if (drive_word) begin
             #(T_AC - T_OH);

@@ -10,10 +10,15 @@ passed=0
 failed=0
 status=0
 
-for unit in label pixel link host; do
+for unit in label pixel link host memory; do
   runner=$root/tests/units/$unit/run.sh
-  [ -f "$runner" ] || continue
   echo "[units] $unit"
+  if [ ! -f "$runner" ]; then
+    echo "[units] $runner is missing, counted as one failure"
+    failed=$((failed + 1))
+    status=1
+    continue
+  fi
 
   # Show the runner's progress and keep its tally
   bash "$runner" "$@" 2>&1 | tee "$log_folder/$unit.log"
