@@ -211,4 +211,4 @@ as a black box with the three register parameters used here, because
 ``read_slang`` does not see the parameters of the cells that Yosys loads with
 ``read_verilog -lib +/ecp5/cells_bb.v``. You must read that library before
 ``read_slang``, as the synthesis script does. A simulation of the synthesized
-netlist needs a MULT18X18D model with registered inputs and output.
+netlist uses the registered MULT18X18D model of ``sim/ecp5``.

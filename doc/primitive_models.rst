@@ -1,10 +1,13 @@
 ECP5 primitive models
 =====================
 
-The models in ``sim/ecp5`` stand in for the ECP5 clock and I/O primitives when you
-simulate the top level. Each model has the module name, port list, port order,
-parameter names and parameter defaults of the black box that Yosys uses for
-``synth_ecp5``, so the same RTL instantiation is synthesized against the Yosys cell
+The models in ``sim/ecp5`` stand in for the ECP5 primitives when you simulate the
+top level or the synthesized netlist. They cover the clock and I/O primitives that
+the RTL instantiates, and the block RAM (DP16KD) and multiplier (MULT18X18D) that
+``synth_ecp5`` maps memories and products to. Each model has the module name, port
+list, port order, parameter names and parameter defaults of the black box that Yosys
+uses for ``synth_ecp5`` (``cells_bb.v``, and for DP16KD the empty module in
+``cells_sim.v``), so the same instantiation is synthesized against the Yosys cell
 and simulated against the model. ``tests/prims/check_interface.py`` compares the two
 on every run.
 
@@ -50,6 +53,11 @@ IDDR71B                        7:1 deserializer, DDR capture on ECLK, word on SC
 DELAYF                         128-tap input delay, MOVE, DIRECTION, LOADN, CFLAG
 DELAYG                         Fixed input delay of DEL_VALUE taps
 ODDRX1F, IDDRX1F               x1 DDR output and input registers
+DP16KD                         18 Kbit block RAM at x1 to x36, byte enables, write
+                               modes, NOREG and OUTREG, CE, OCE, RST, CSDECODE,
+                               INITVAL
+MULT18X18D                     Signed and unsigned 18 x 18 product with input,
+                               pipeline and output registers
 USRMCLK, GSR, SGSR, PUR        Empty stubs with the right ports and parameters
 =============================  =====================================================
 
@@ -130,6 +138,88 @@ D1 from the following falling edge, so D0 = 1 and D1 = 0 forward SCLK in phase.
 IDDRX1F samples D on the rising edge (Q0) and on the falling edge (Q1) and presents
 both on the next rising edge, so Q0 holds the earlier bit. RST clears both.
 
+Block RAM
+~~~~~~~~~
+
+The DP16KD model follows the ECP5 and ECP5-5G Memory Usage Guide (TN1264), sections
+on the sysMEM EBR and the DP16KD primitive. The memory is 2,048 bytes of nine bits,
+and each port sees it at its own DATA_WIDTH:
+
+==========  ======  ===================  ==========================  =====================
+DATA_WIDTH  Words   Word address         Byte enables                Data pins
+==========  ======  ===================  ==========================  =====================
+1           16,384  AD13 to AD0          none                        DI0, DO0
+2           8,192   AD13 to AD1          none                        DI1 to DI0
+4           4,096   AD13 to AD2          none                        DI3 to DI0
+9           2,048   AD13 to AD3          none                        DI8 to DI0
+18          1,024   AD13 to AD4          AD1 (DI17 to DI9), AD0      DI17 to DI0
+                                         (DI8 to DI0)
+36          512     ADA13 to ADA5        ADA3 to ADA0, one a byte    DIB and DIA written,
+                    (write), ADB13 to                                DOB and DOA read
+                    ADB5 (read)
+==========  ======  ===================  ==========================  =====================
+
+Address bits below the word address that are not byte enables are ignored. The
+x18 word w holds bytes 2w (bits 8 to 0) and 2w + 1, and the x36 word holds four
+consecutive bytes with DIA8 to DIA0 in the lowest. x36 is pseudo dual-port only, the
+way Yosys maps a PDPW16KD. Both widths are then 36, port A writes {DIB, DIA} and
+port B reads {DOB, DOA}.
+
+A port acts on the rising edge of its clock (the falling edge with CLKAMUX or
+CLKBMUX "INV") when CE is high and CS2 to CS0 equal its CSDECODE. With WE high it
+writes the enabled bytes, and with WE low it reads. During a write the port's own
+output follows WRITEMODE:
+
+==================  ========================================================
+WRITEMODE           Output during a write
+==================  ========================================================
+NORMAL              Unchanged
+WRITETHROUGH        The word as written, with bytes not enabled as they were
+READBEFOREWRITE     The word before the write
+==================  ========================================================
+
+With REGMODE "NOREG" the output changes on the edge that reads, one clock after
+the address. "OUTREG" adds a register that loads on every edge with OCE high, which
+gives two clocks. RST clears the output and the register. With RESETMODE "SYNC" it
+acts on the clock edge, and with "ASYNC" at once and for as long as it is high. RST
+never changes the contents and never blocks a write. A port with CE low or a chip
+select that does not match keeps its output.
+
+A read on one port of an address that the other port writes on the same edge returns
+the old contents, because the model writes with nonblocking assignments. Yosys treats
+this case as undefined and adds its own bypass logic around the RAM, so a
+synthesized netlist does not depend on it.
+
+INITVAL_00 to INITVAL_3F hold sixteen x18 words each in 20-bit slots. Slot i of
+INITVAL_nn (bits 20i + 17 to 20i) is word 16 nn + i, and the two upper bits of each
+slot are ignored.
+
+Multiplier
+~~~~~~~~~~
+
+The MULT18X18D model follows the ECP5 and ECP5-5G sysDSP Usage Guide (TN1267). P is
+the 36-bit product of A and B. SIGNEDA high makes A two's complement and SIGNEDA low
+makes it unsigned, and SIGNEDB does the same for B, so a mixed product is also
+exact. SIGNEDP is SIGNEDA or SIGNEDB. Five registers can be placed in the path:
+
+=========  ====================  ============================================
+Register   Holds                 Parameters
+=========  ====================  ============================================
+Input A    A and SIGNEDA         REG_INPUTA_CLK, REG_INPUTA_CE, REG_INPUTA_RST
+Input B    B and SIGNEDB         REG_INPUTB_CLK, REG_INPUTB_CE, REG_INPUTB_RST
+Input C    C                     REG_INPUTC_CLK, REG_INPUTC_CE, REG_INPUTC_RST
+Pipeline   Product and SIGNEDP   REG_PIPELINE_CLK, _CE, _RST
+Output     Product and SIGNEDP   REG_OUTPUT_CLK, _CE, _RST
+=========  ====================  ============================================
+
+A register whose CLK is "NONE" is bypassed. Otherwise it loads on the rising edge of
+the selected CLK0 to CLK3 while the selected CE0 to CE3 is high, and the selected
+RST0 to RST3 clears it, on the clock edge with RESETMODE "SYNC" and at once with
+"ASYNC". The latency is the number of registers in the path, so the correlators'
+multipliers, with input and output registers on CLK0, give the product two clocks
+after the operands. ROA, ROB, SROA and SROB show A and B after their input
+registers, and ROC shows C after its own.
+
 Assumptions
 -----------
 
@@ -147,6 +237,13 @@ PLL unlock                        1% period step, or 1.5 periods without an edge
 ECLKSYNCB STOP latency            Two falling ECLKI edges
 IDDR71B, IDDRX1F latency          One SCLK period from capture to Q
 Output duty                       50% for every divider, odd ones included
+DP16KD x1, x2 and x4 layout       The eight low bits of each byte, the lowest
+                                  address in the lowest bits
+DP16KD same-edge collision        A read on the other port returns old data
+DP16KD chip select                A port that is not selected holds its output
+DP16KD RST with OUTREG            Clears the output latch and the register
+DP16KD unused DO pins             Low below x18
+MULT18X18D sign controls          Registered with their operand
 ================================  ==============================================
 
 Not modelled
@@ -164,6 +261,17 @@ Not modelled
 * GSR and PUR, which only keep their ports. The models start with every register
   at 0.
 * ODDR71B and OSHX2A.
+* For DP16KD, GSR and the release timing of ASYNC_RESET_RELEASE (the release acts
+  at once), two ports writing the same bits on one edge (the later assignment
+  wins), and INIT_DATA "DYNAMIC". Mixed widths below x9, x36 with any other width,
+  a write through port B at x36 and the pin inversion parameters (the ``*MUX``
+  parameters other than CLKAMUX and CLKBMUX) stop the simulation with a "mode not
+  modelled" message.
+* For MULT18X18D, the shift cascade. SOURCEA or SOURCEB high stops the simulation,
+  and so do MULT_BYPASS, HIGHSPEED_CLK, CAS_MATCH_REG and SOURCEB_MODE away from
+  their defaults. CLK0_DIV to CLK3_DIV are accepted and have no effect.
+* ALU54B, MULT9X9D and PDPW16KD. Yosys maps a pseudo dual-port memory to DP16KD at
+  x36, so PDPW16KD does not appear in its netlists.
 
 Differential buffers
 --------------------
@@ -187,7 +295,8 @@ fails.
 Test                Checks
 ==================  ===========================================================
 check_interface     Ports, order, directions, parameters and defaults of every
-                    model against the Yosys ECP5 black boxes
+                    model against the Yosys ECP5 black boxes of ``cells_bb.v``
+                    and ``cells_sim.v``
 tb_ehxplll          Every output within 0.1% of f_vco / DIV, CPHASE and FPHASE,
                     lock time, lock kept through a 0.2% drift with the outputs
                     following, unlock on a 5% step, on a stopped reference, on RST
@@ -204,4 +313,17 @@ tb_iddr71b          560 Mb/s lane with 300 ps edge jitter through DELAYF into
                     ALIGNWD the transmitted words in order
 tb_ddrx1            ODDRX1F to IDDRX1F loopback of random pairs, D0 to Q0 order,
                     forwarded clock phase
+tb_dp16kd           4,000 random cycles each on eight configurations (x1, x2, x4,
+                    x9 and x18 in the three write modes, x36, OUTREG with random
+                    OCE, byte enables, writes on both ports) against a word-level
+                    reference, with a third of the reads on the address being
+                    written. Directed INITVAL layout at x18 and x9, CSDECODE on
+                    both ports, CE, synchronous and asynchronous RST, and a port
+                    on the falling edge
+tb_mult18x18d       144 corner and 2,000 random products in all four sign
+                    combinations, unregistered, with input and output registers
+                    (two clocks) and with every register (three clocks). CE and
+                    asynchronous RST of the pipeline register, and input
+                    registers on a second, slower clock with CE and synchronous
+                    RST
 ==================  ===========================================================

@@ -50,7 +50,9 @@ def main():
 
     root = pathlib.Path(__file__).resolve().parents[2]
     data = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    # DP16KD is an empty black box in cells_sim.v, the others are in cells_bb.v
     reference = parse_modules(pathlib.Path(data, "ecp5", "cells_bb.v").read_text())
+    reference.update(parse_modules(pathlib.Path(data, "ecp5", "cells_sim.v").read_text()))
     files = [pathlib.Path(name) for name in arguments.models] or sorted(root.glob("sim/ecp5/*.sv"))
     if not files:
         print("check_interface: no models found")

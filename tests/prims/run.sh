@@ -18,7 +18,7 @@ done
 build=$root/build/prims/$simulator-$mode
 mkdir -p "$build"
 models=("$root"/sim/ecp5/*.sv)
-tests=(tb_ehxplll tb_eclksyncb tb_clkdivf tb_delayf tb_iddr71b tb_ddrx1)
+tests=(tb_ehxplll tb_eclksyncb tb_clkdivf tb_delayf tb_iddr71b tb_ddrx1 tb_dp16kd tb_mult18x18d)
 defines=()
 if [ "$mode" = mutate ]; then
   defines=(-DBREAK)
