@@ -249,23 +249,110 @@ Coverage
 
 Four-state run
   ``run.sh xcheck`` compiles the RTL, the primitive models and the testbench
-  with Icarus Verilog and samples every output and the top-level state of
-  every domain (resets, lock, FIFO flags, register handshakes, ``line_now``)
-  every 100 ns from 60 us, after every reset has been released. An unknown or
-  floating value fails, and so does a design that Icarus cannot compile. Note
-  that Icarus Verilog 13 rejects assignment patterns with member names
-  (``'{start: a, finish: b}``), and the runner then lists the lines it refused.
+  with Icarus Verilog 13 (``iverilog -g2012``) and plays the start of the
+  short run in four-state logic. The host sends only its first three requests
+  (ARP, OPEN and the reads of every reset value), and the heads send training
+  words until they lock. The last domain reset is released at 9.0 us, and
+  from 10 us on the testbench samples the groups below every 100 ns. The run
+  ends 5 us after the host's last answer, at 89 us, which takes 80 to 90 s of
+  wall time.
+
+  ===================  ==============================================================
+  Group                Signals
+  ===================  ==============================================================
+  Head pins            ``head_reference``, ``head_trigger``, ``head_serial_out``
+  SDRAM                Command, address, bank, DQM, CKE and clocks, and DQ when driven
+  Host pins            RGMII transmit, MDC, MDIO, ``phy_reset_n``
+  Other pins           Strobes, I2C, LEDs, flash and UART
+  Resets               Every domain reset, ``domain_in_reset``, ``domain_reset_request``
+  Clock status         ``pll_locked``, ``reset_event``
+  Links                Lock, training, loss, and the link FIFO handshakes
+  FIFOs                Run and record FIFO handshakes and flags
+  Line                 ``line_now``
+  Register bus         ``valid`` of every request and response between the domains
+  ===================  ==============================================================
+
+  An unknown or floating value in any group fails the run, and so do a host
+  script that does not finish and a design that Icarus cannot compile. The log
+  shows the first three unknown samples of each group and a count per group::
+
+    [xcheck] 10000000 ps: line_now is 00000000000000000000000000000000xxxxxxxx...
+    [xcheck] line_now unknown in 790 of 790 samples
+    [xcheck] FAIL: 790 unknown or floating values in 790 samples
+
+  These lines come from a copy of ``line_aligner.sv`` without the reset of
+  ``line_now``, which is how the check was seen to fail. When Icarus refuses a
+  construct or stops on one of its internal assertions, the runner prints each
+  place as ``[top] refused <file>:<line>: <kind>: <source line>``. Its notes on
+  constant selects in ``always_comb`` only widen a sensitivity list and are not
+  counted. Icarus Verilog 13 rejects the constructs of the following table,
+  which the RTL and the testbench must avoid.
+
+  ========================================================  ==================================================
+  Refused construct                                         Form that Icarus accepts
+  ========================================================  ==================================================
+  Assignment pattern with member names                      Positional pattern or one field at a time
+  Member of an unpacked array element (``stage[3].valid``)  Copy the element to a struct variable, or change
+                                                            it in a function that returns it
+  Select after a variable index (``taps[head][3]``)         Select the row into a variable first, or pass the
+                                                            row to a function
+  Variable index into a struct member (``s.distance[h]``)   Copy the member to a packed array
+  Enum-typed ternary assigned to an enum variable           ``if`` and ``else``
+  ``localparam string`` set from a ternary                  Untyped ``localparam``
+  Unpacked array returned by a function, as a parameter     Flat vector read with ``+:``
+  Unpacked array or ``ref`` argument of a subroutine        Packed array, return value, or the module variable
+                                                            read in place
+  ``wait`` on a queue's ``size()`` in an automatic task     Poll the queue on a clock edge
+  ========================================================  ==================================================
+
+  At present Icarus refuses lines of the memory and host RTL, so the run stops
+  before it simulates. With those lines rewritten in a copy of the RTL, the
+  run finds one fault. The SDRAM address and bank pins are unknown from the
+  release of the memory reset until the first precharge and mode commands,
+  which come after the 200 us power-up wait, because ``sdram_controller`` does
+  not reset their registers. With these two registers reset, the run passes.
+
+  ===============================================  =========================================
+  Tree                                             Result
+  ===============================================  =========================================
+  As it is                                         Refused lines in the memory and host RTL
+  Refused lines rewritten                          ``sdram_command`` unknown in 790 of 790
+                                                   samples
+  Address and bank also reset                      PASS, 0 unknown values in 790 samples
+  ===============================================  =========================================
 
 Netlist smoke test
-  ``run.sh netlist`` writes ``build/synth/frame_grabber.json`` back to Verilog
-  with Yosys and simulates it with the Yosys ECP5 library ``cells_sim.v``
-  from the Yosys installation, the primitive models of ``sim/ecp5``, and a
-  combinational ``MULT18X18D`` in ``tb_top.sv``, which neither library models.
+  ``run.sh netlist`` simulates the synthesized netlist in place of the RTL.
+  It reads ``build/synth/frame_grabber.json``, or the file that
+  ``TOP_NETLIST`` names, hides its internal names and writes it back to
+  Verilog with Yosys. The logic cells (LUT4, CCU2C, TRELLIS_FF,
+  TRELLIS_DPR16X4) are simulated with ``cells_sim.v`` and ``simcells.v`` of
+  the Yosys installation, and every other primitive, DP16KD and MULT18X18D
+  included, with the models of ``sim/ecp5``. The runner copies
+  ``cells_sim.v`` into the build folder without its empty DP16KD. Verilator
+  is called with ``--x-assign 0``, so the undefined INITVAL bits of the LUT
+  RAMs read as zero, and with ``-fno-dfg``, which shortens the conversion of
+  the netlist by about a fifth.
+
   The heads deliver the first 24 lines of the short case, and the run checks
-  the records that close in them, every control answer, the stream numbering,
-  ``RECORDS_SENT`` and ``LINE_NOW``. The model's other counters cover all 48
-  lines and are not compared. The C++ build of the netlist takes most of an
-  hour.
+  the records that close in them, every control answer, the stream
+  numbering, ``RECORDS_SENT`` and ``LINE_NOW``. The model's other counters
+  cover all 48 lines and are not compared. Because the names are hidden, you
+  can follow a failing netlist run only at the pins. To look inside, remove
+  ``rename -hide`` from the runner, which about doubles the size of the C++.
+
+  The netlist of 115,000 cells (192 DP16KD, 49 MULT18X18D) takes the
+  following wall times on a 15-core host that other jobs share:
+
+  ==============================  ============
+  Step                            Wall time
+  ==============================  ============
+  Yosys and the model run         0.5 min
+  Verilator conversion            6 to 6.5 min
+  C++ build                       5.5 to 8 min
+  Simulation to 1.58 ms           4.5 to 5.5 min
+  Total                           17 to 21 min
+  ==============================  ============
 
 Options
 -------

@@ -113,6 +113,10 @@ def run(table, build, only):
         if only and row["id"] not in only:
             continue
         if row["status"] == "equivalent":
+            with open(row["file"]) as handle:
+                hits = sum(row["anchor"] in line for line in handle)
+            if hits != 1:
+                sys.exit(f"mutants: {row['id']}: anchor found {hits} times in {row['file']}")
             print(f"mutants: {row['id']} is listed as equivalent and not run")
             continue
         if row["status"] != "active":

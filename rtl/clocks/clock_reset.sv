@@ -80,7 +80,9 @@ module clock_reset (
     localparam int CLKOS_DIV = side == LEFT ? PLL_LL_CLKOS_DIV : PLL_LR_CLKOS_DIV;
     localparam int CLKOS_CPHASE = side == LEFT ? PLL_LL_CLKOS_CPHASE : PLL_LR_CLKOS_CPHASE;
     localparam int CLKOS_FPHASE = side == LEFT ? PLL_LL_CLKOS_FPHASE : PLL_LR_CLKOS_FPHASE;
-    localparam string FEEDBACK_PATH = side == LEFT ? PLL_LL_FEEDBACK_PATH : PLL_LR_FEEDBACK_PATH;
+
+    // Leave the type off, Icarus cannot cast a string-typed condition
+    localparam FEEDBACK_PATH = side == LEFT ? PLL_LL_FEEDBACK_PATH : PLL_LR_FEEDBACK_PATH;
 
     /* verilator lint_off PINCONNECTEMPTY */
     EHXPLLL #(

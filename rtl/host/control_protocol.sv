@@ -254,7 +254,8 @@ module control_protocol (
             request_done <= 1'b1;
             state <= CONTROL_SEND;
           end else if (command_request && session_match && sequence_match) begin
-            state <= no_operations ? CONTROL_FINISH : CONTROL_OPERATION_READ;
+            if (no_operations) state <= CONTROL_FINISH;
+            else state <= CONTROL_OPERATION_READ;
             fetch_start <= !no_operations;
           end else if (command_request && session_match && repeat_match) begin
             // Send the kept response again without executing

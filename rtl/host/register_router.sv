@@ -83,13 +83,18 @@ module register_router (
     end
   end
 
+  // Icarus cannot write a member of an array element, so each copy is made whole
+  function automatic fg_pkg::register_request_t with_valid(input fg_pkg::register_request_t word,
+                                                           input logic valid);
+    fg_pkg::register_request_t result;
+    result = word;
+    result.valid = valid;
+    return result;
+  endfunction
+
   always_comb begin
-    memory_request = request;
-    memory_request.valid = memory_valid;
-    for (int index = 0; index < 4; index++) begin
-      bridge_request[index] = request;
-      bridge_request[index].valid = bridge_valid[index];
-    end
+    memory_request = with_valid(request, memory_valid);
+    for (int index = 0; index < 4; index++) bridge_request[index] = with_valid(request, bridge_valid[index]);
   end
 
   // Answer an unmapped address here

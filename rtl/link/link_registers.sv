@@ -30,6 +30,7 @@ module link_registers #(
   // Decode the head and register
   logic head_match;
   logic head;
+  logic [3:0][6:0] head_taps;
   logic [31:0] read_data;
   logic listed;
 
@@ -46,6 +47,7 @@ module link_registers #(
     end
 
     listed = head_match;
+    head_taps = data_taps[head];
     read_data = '0;
     case (request.address[11:0])
       LINK_STATUS:
@@ -54,8 +56,7 @@ module link_registers #(
       LINK_RETRAINS:
         read_data = retrains[head];
       LANE_DELAY:
-        read_data = {1'b0, data_taps[head][3], 1'b0, data_taps[head][2],
-                     1'b0, data_taps[head][1], 1'b0, data_taps[head][0]};
+        read_data = {1'b0, head_taps[3], 1'b0, head_taps[2], 1'b0, head_taps[1], 1'b0, head_taps[0]};
       default:
         listed = 1'b0;
     endcase

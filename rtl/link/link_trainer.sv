@@ -68,11 +68,16 @@ module link_trainer (
     reference[CLOCK_LANE] = CLOCK_PATTERN;
   end
 
-  always_comb begin
+  function automatic logic [6:0] match_slips(input logic [13:0] lane_window, input logic [6:0] slice);
+    logic [6:0] result;
+    for (int position = 0; position < 7; position++)
+      result[position] = lane_window[position +: 7] == slice;
+    return result;
+  endfunction
+
+  always_comb
     for (int lane = 0; lane < LANES; lane++)
-      for (int position = 0; position < 7; position++)
-        hit[lane][position] = window[lane][position +: 7] == reference[lane];
-  end
+      hit[lane] = match_slips(window[lane], reference[lane]);
 
   // Encode a one-hot slip, the slices are unique under rotation
   function automatic logic [2:0] encode(input logic [6:0] onehot);
@@ -283,7 +288,8 @@ module link_trainer (
             move_high <= 1'b0;
           end else if (all_placed) begin
             search_run <= '0;
-            state <= (phase == PHASE_SEARCH) ? SEARCH : SETTLE;
+            if (phase == PHASE_SEARCH) state <= SEARCH;
+            else state <= SETTLE;
           end else begin
             for (int lane = 0; lane < LANES; lane++)
               if (tap[lane] != target[lane]) begin
@@ -298,7 +304,8 @@ module link_trainer (
           pass <= '1;
           if (timer == 12'(SETTLE_WORDS - 1)) begin
             timer <= '0;
-            state <= (phase == PHASE_SWEEP) ? SAMPLE : VERIFY;
+            if (phase == PHASE_SWEEP) state <= SAMPLE;
+            else state <= VERIFY;
           end
         end
 

@@ -90,16 +90,30 @@ module flat_field
     coef_odd <= read_odd;
   end
 
-  // Carry the word along the pipeline
+  // Carry the word along the pipeline. Icarus cannot select a member of an
+  // array element, so the valid flag is cleared through a function and the
+  // stages that are read are copied out whole, of which some fields go unused.
   pixel_word_t stage [1:7];
+  /* verilator lint_off UNUSEDSIGNAL */
+  pixel_word_t offset_stage, gain_stage;
+  /* verilator lint_on UNUSEDSIGNAL */
+  pixel_word_t last_stage;
+
+  function automatic pixel_word_t unless_reset(input pixel_word_t word, input logic clear);
+    pixel_word_t result;
+    result = word;
+    if (clear) result.valid = 1'b0;
+    return result;
+  endfunction
 
   always_ff @(posedge clock) begin
-    stage[1] <= raw;
-    for (int s = 2; s <= 7; s++) stage[s] <= stage[s-1];
-    if (reset) begin
-      for (int s = 1; s <= 7; s++) stage[s].valid <= 1'b0;
-    end
+    stage[1] <= unless_reset(raw, reset);
+    for (int s = 2; s <= 7; s++) stage[s] <= unless_reset(stage[s-1], reset);
   end
+
+  assign offset_stage = stage[3];
+  assign gain_stage = stage[5];
+  assign last_stage = stage[7];
 
   // Subtract the offset
   logic [11:0] net_even, net_odd;
@@ -110,8 +124,8 @@ module flat_field
   assign offset_odd = coef_odd[29:18];
 
   always_ff @(posedge clock) begin
-    net_even <= stage[3].pixel_even > offset_even ? stage[3].pixel_even - offset_even : '0;
-    net_odd <= stage[3].pixel_odd > offset_odd ? stage[3].pixel_odd - offset_odd : '0;
+    net_even <= offset_stage.pixel_even > offset_even ? offset_stage.pixel_even - offset_even : '0;
+    net_odd <= offset_stage.pixel_odd > offset_odd ? offset_stage.pixel_odd - offset_odd : '0;
     gain_even <= coef_even[17:0];
     gain_odd <= coef_odd[17:0];
   end
@@ -137,7 +151,7 @@ module flat_field
   always_ff @(posedge clock) begin
     flat_even <= round_flat(product_even);
     flat_odd <= round_flat(product_odd);
-    if (stage[5].valid && stage[5].start) line_gain <= seam_gain;
+    if (gain_stage.valid && gain_stage.start) line_gain <= seam_gain;
     if (reset) line_gain <= 18'h04000;
   end
 
@@ -157,9 +171,9 @@ module flat_field
   endfunction
 
   always_ff @(posedge clock) begin
-    corrected <= stage[7];
-    corrected.pixel_even <= stage[7].blank ? '0 : round_pixel(scaled_even);
-    corrected.pixel_odd <= stage[7].blank ? '0 : round_pixel(scaled_odd);
+    corrected <= last_stage;
+    corrected.pixel_even <= last_stage.blank ? '0 : round_pixel(scaled_even);
+    corrected.pixel_odd <= last_stage.blank ? '0 : round_pixel(scaled_odd);
     if (reset) corrected.valid <= 1'b0;
   end
 

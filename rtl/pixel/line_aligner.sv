@@ -134,10 +134,21 @@ module line_aligner
   logic [31:0] candidate_line;
   logic candidate_any, candidate_ready;
 
+  // Copy the indexed fields out of the snapshots, as Icarus cannot index a
+  // member of a struct with a variable
+  logic [HEADS-1:0] lowest_here;
+  logic [HEADS-1:0][14:0] waiting_distance, lowest_distance;
+
+  always_comb
+    for (int h = 0; h < HEADS; h++) waiting_distance[h] = header_distance[h];
+
+  assign lowest_here = lowest_snapshot.here;
+  assign lowest_distance = lowest_snapshot.distance;
+
   always_ff @(posedge clock) begin
     pair_snapshot.here <= header_here;
     pair_snapshot.ready <= header_here | ~link_locked;
-    for (int h = 0; h < HEADS; h++) pair_snapshot.distance[h] <= header_distance[h];
+    pair_snapshot.distance <= waiting_distance;
     for (int p = 0; p < 2; p++) begin
       pair_here[p] <= header_here[2*p] || header_here[2*p+1];
       if (!header_here[2*p]) pair_low[p] <= header_distance[2*p+1];
@@ -153,7 +164,7 @@ module line_aligner
     else lowest <= pair_low[0];
 
     for (int h = 0; h < HEADS; h++)
-      candidate[h] <= lowest_snapshot.here[h] && lowest_snapshot.distance[h] == lowest;
+      candidate[h] <= lowest_here[h] && lowest_distance[h] == lowest;
     candidate_line <= next_line + {17'd0, lowest};
     candidate_any <= |lowest_snapshot.here;
     candidate_ready <= &lowest_snapshot.ready;
@@ -311,17 +322,21 @@ module line_aligner
   // same value, so that synthesis does not share one copy between pipelines
   // that are placed on opposite sides of the device
   for (genvar h = 0; h < HEADS; h++) begin : g_output
+    pixel_word_t word;
+
     (* keep *) always_ff @(posedge clock) begin
-      pixels[h].valid <= advance && (deliver[h] || !started);
-      pixels[h].start <= !started;
-      pixels[h].finish <= last_word || !deliver[h];
-      pixels[h].blank <= !deliver[h] || (last_word && lost[h]);
-      pixels[h].first <= !started && first_line[h];
-      pixels[h].line <= line_number;
-      pixels[h].pixel_odd <= active[h] ? front[h][23:12] : '0;
-      pixels[h].pixel_even <= active[h] ? front[h][11:0] : '0;
-      if (reset) pixels[h].valid <= 1'b0;
+      word.valid <= advance && (deliver[h] || !started);
+      word.start <= !started;
+      word.finish <= last_word || !deliver[h];
+      word.blank <= !deliver[h] || (last_word && lost[h]);
+      word.first <= !started && first_line[h];
+      word.line <= line_number;
+      word.pixel_odd <= active[h] ? front[h][23:12] : '0;
+      word.pixel_even <= active[h] ? front[h][11:0] : '0;
+      if (reset) word.valid <= 1'b0;
     end
+
+    assign pixels[h] = word;
   end
 
 endmodule

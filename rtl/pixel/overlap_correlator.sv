@@ -569,7 +569,8 @@ module overlap_correlator
           pass <= '0;
           pass_base <= '0;
           step <= '0;
-          state <= held_now ? CLOSE : STREAM;
+          if (held_now) state <= CLOSE;
+          else state <= STREAM;
         end
 
         STREAM: begin
@@ -597,7 +598,8 @@ module overlap_correlator
             step <= '0;
             pass <= pass + 1'b1;
             pass_base <= pass_base + 6'(LANES);
-            state <= pass == 2'(PASSES - 1) ? CLOSE : STREAM;
+            if (pass == 2'(PASSES - 1)) state <= CLOSE;
+            else state <= STREAM;
           end
         end
 
@@ -608,7 +610,8 @@ module overlap_correlator
             window_open <= 1'b0;
             report_blank <= window_hold;
             visit <= '0;
-            state <= window_hold ? IDLE : PEAK;
+            if (window_hold) state <= IDLE;
+            else state <= PEAK;
           end
         end
 

@@ -139,6 +139,8 @@ module pixel_domain
 
   // Correct and detect per head
   for (genvar h = 0; h < HEADS; h++) begin : g_head
+    pixel_word_t corrected;
+
     flat_field flat (
       .clock,
       .reset,
@@ -147,12 +149,14 @@ module pixel_domain
       .coef_write(coef_write[h]),
       .coef_index(coef_pixel),
       .coef_data,
-      .corrected(history[h])
+      .corrected
     );
+
+    assign history[h] = corrected;
 
     // Hold the line's place beside the corrected stream
     always_ff @(posedge clock) begin
-      if (history[h].valid && history[h].start) begin
+      if (corrected.valid && corrected.start) begin
         history_x_start[h] <= x_start[h];
         history_seam_left[h] <= seam_left[h];
         history_seam_right[h] <= seam_right[h];
@@ -162,7 +166,7 @@ module pixel_domain
     defect_detector detector (
       .clock,
       .reset,
-      .pixels(history[h]),
+      .pixels(corrected),
       .dark_threshold(dark_threshold[h]),
       .bright_threshold(bright_threshold[h]),
       .rate_normal(rate_normal[h]),

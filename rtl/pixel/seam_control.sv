@@ -87,9 +87,15 @@ module seam_control
     end
   end
 
-  // Seam gains, stepped from the seam on the far side of the reference head
+  // Seam gains, stepped from the seam on the far side of the reference head.
+  // The steps are packed first because Icarus takes no unpacked array into a function.
+  logic [SEAMS-1:0][17:0] gain_steps;
+
+  always_comb
+    for (int c = 0; c < SEAMS; c++) gain_steps[c] = gain_step[c];
+
   function automatic logic [17:0] step_for(input logic [1:0] head, input logic [1:0] reference,
-                                           input logic [17:0] steps [SEAMS]);
+                                           input logic [SEAMS-1:0][17:0] steps);
     if (head > reference) return steps[head - 1'b1];
     if (head < reference) return steps[head];
     return '0;
@@ -104,7 +110,7 @@ module seam_control
     logic signed [18:0] lowered;
 
     always_ff @(posedge clock) begin
-      step <= step_for(2'(h), reference_head, gain_step);
+      step <= step_for(2'(h), reference_head, gain_steps);
       raised <= 19'(gain_setting[h]) + 19'(step);
       lowered <= $signed({1'b0, gain_setting[h]}) - $signed({1'b0, step});
       raised_gain <= raised > 19'(GAIN_HIGH) ? GAIN_HIGH

@@ -114,7 +114,9 @@ module rgmii_host (
     end
     crc = ~crc;
     for (int index = 0; index < 4; index++) wire_bytes.push_back(crc[8 * index +: 8]);
-    wait (wire_bytes.size() == 0);
+    // Poll the queue on the rising edge after each byte is taken, because Icarus
+    // cannot wait on the size of a queue from an automatic task
+    while (wire_bytes.size() != 0) @(posedge rx_clock);
     @(negedge rx_clock);
     repeat (12) @(negedge rx_clock);
   endtask
@@ -189,16 +191,20 @@ module rgmii_host (
     -> frame_received;
   endtask
 
-  function automatic bit is_reply(input bit [7:0] sent [], input bit [7:0] got [], input int length);
-    if (length < 42) return 1'b0;
+  // Check the last received frame against a request. It reads last_frame in
+  // place because Icarus cannot pass a fixed-size array to a function.
+  function automatic bit is_reply(input bit [7:0] sent []);
+    if (last_length < 42) return 1'b0;
     if ({sent[12], sent[13]} == 16'h0806)
-      return {got[12], got[13]} == 16'h0806 && {got[20], got[21]} == 16'h0002;
-    return {got[12], got[13]} == 16'h0800 && got[23] == 8'd17
-           && {got[34], got[35]} == 16'(CONTROL_PORT) && {got[36], got[37]} == {sent[34], sent[35]};
+      return {last_frame[12], last_frame[13]} == 16'h0806 && {last_frame[20], last_frame[21]} == 16'h0002;
+    return {last_frame[12], last_frame[13]} == 16'h0800 && last_frame[23] == 8'd17
+           && {last_frame[34], last_frame[35]} == 16'(CONTROL_PORT)
+           && {last_frame[36], last_frame[37]} == {sent[34], sent[35]};
   endfunction
 
-  // Fill in the UDP checksum over the pseudo-header, header and payload
-  task automatic udp_checksum(ref bit [7:0] frame [], input int length);
+  // Sum the pseudo-header, header and payload with the checksum field at zero.
+  // The frame is passed by value, as Icarus takes no reference ports.
+  function automatic bit [15:0] udp_checksum(input bit [7:0] frame []);
     bit [31:0] sum;
     int udp_length;
     udp_length = int'({frame[38], frame[39]});
@@ -211,9 +217,8 @@ module rgmii_host (
     while (sum >> 16 != 0) sum = (sum & 32'hFFFF) + (sum >> 16);
     sum = ~sum & 32'hFFFF;
     if (sum == 0) sum = 32'hFFFF;
-    frame[40] = sum[15:8];
-    frame[41] = sum[7:0];
-  endtask
+    return sum[15:0];
+  endfunction
 
   // Play the script
   bit [31:0] session;
@@ -268,7 +273,12 @@ module rgmii_host (
           use_session = (flags & FLAG_OLD_SESSION) != 0 ? old_session : session;
           for (int index = 0; index < 4; index++) frame[46 + index] = use_session[8 * index +: 8];
         end
-        if ({frame[12], frame[13]} == 16'h0800) udp_checksum(frame, length);
+        if ({frame[12], frame[13]} == 16'h0800) begin
+          bit [15:0] checksum;
+          checksum = udp_checksum(frame);
+          frame[40] = checksum[15:8];
+          frame[41] = checksum[7:0];
+        end
         if ((flags & FLAG_OPEN) != 0)
           for (int index = 0; index < 8; index++) open_nonce[8 * index +: 8] = frame[58 + index];
 
@@ -285,7 +295,7 @@ module rgmii_host (
             begin
               forever begin
                 @frame_received;
-                if (is_reply(frame, last_frame, last_length)) begin
+                if (is_reply(frame)) begin
                   answered = 1'b1;
                   break;
                 end

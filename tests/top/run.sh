@@ -158,28 +158,37 @@ EOF
     ;;
 
   xcheck)
-    echo "[top] building with Icarus Verilog"
     prepare --case "${TOP_CASE:-$root/tests/cases/webs/ci_short.json}" --mode short || exit 1
-    printf 'pause 100000\nend\n' > "$build/frames.txt"
+
+    # Keep the first three requests of the short run (ARP, OPEN and the reset values)
+    awk '/^frame / && ++requests > 3 {exit} {print} END {print "end"}' "$build/frames.txt" > "$build/frames.head"
+    mv "$build/frames.head" "$build/frames.txt"
+
+    # List every line that Icarus refuses or crashes on. Its notes on constant
+    # selects in always_comb only widen a sensitivity list and are not refusals.
+    echo "[top] building with Icarus Verilog"
     if ! iverilog -g2012 -s tb_top -o "$build/sim.vvp" -I"$rtl_dir/clocks" \
          "${sources[@]}" "${extra[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
-      grep -E "syntax error|sorry" "$build/build.log" | cut -d: -f1,2 | sort -u | while read -r place; do
-        file=${place%:*}
-        line=${place##*:}
-        echo "[top] refused $(basename "$file"):$line: $(sed -n "${line}p" "$file" | sed 's/^ *//' | cut -c1-80)"
-      done
+      grep -E "^[^:]+:[0-9]+: (error|sorry|syntax error|assert)" "$build/build.log" | grep -v "constant selects" |
+        sort -t: -k1,1 -k2,2n -u | while IFS=: read -r file line kind _; do
+          echo "[top] refused ${file#"$root"/}:$line:$kind: $(sed -n "${line}p" "$file" | sed 's/^ *//' | cut -c1-72)"
+        done
       echo "[top] Icarus could not compile the design, see $build/build.log"
       echo "0 passed, 1 failed"
       exit 1
     fi
-    run_simulation vvp -n "$build/sim.vvp" +xcheck_us=60 +timeout_us=120 +progress_us=20 +drain_us=0
-    if grep -q "^\[xcheck\] PASS" "$build/simulation.log"; then
-      echo "1 passed, 0 failed"
-      verdict 0
-    else
-      echo "0 passed, 1 failed"
-      verdict 1
-    fi
+
+    # Start vvp from a launcher, as run_simulation puts the options after the program
+    printf '#!/bin/sh\nexec vvp -n "%s" "$@"\n' "$build/sim.vvp" > "$build/sim"
+    chmod +x "$build/sim"
+    run_simulation "$build/sim" +xcheck_us=10 +timeout_us=150 +progress_us=20 +drain_us=5
+    simulation=$?
+    failed=0
+    [ $simulation -eq 0 ] || { echo "[top] simulation ended with status $simulation"; failed=1; }
+    grep -q "^\[tb\] done" "$build/simulation.log" || { echo "[top] the host script did not finish"; failed=1; }
+    grep -q "^\[xcheck\] PASS" "$build/simulation.log" || failed=1
+    if [ $failed -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi
+    verdict $failed
     ;;
 
   netlist)
@@ -189,14 +198,32 @@ EOF
       echo "0 passed, 1 failed"
       exit 1
     fi
+    # Hide the internal names, which no check reads, to halve the Verilog and shorten the build
     echo "[top] writing $netlist back to Verilog"
-    yosys -q -p "read_json $netlist; write_verilog -noattr $build/frame_grabber_netlist.v" ||
+    yosys -q -p "read_json $netlist; rename -hide; write_verilog -noattr $build/frame_grabber_netlist.v" ||
       { echo "0 passed, 1 failed"; exit 1; }
+
+    # Take the Yosys cell library without its empty DP16KD, which sim/ecp5 models
     library=$(yosys-config --datdir)/ecp5
+    python3 - "$library/cells_sim.v" "$build/cells_sim.v" <<'EOF' || { echo "0 passed, 1 failed"; exit 1; }
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"\(\*\s*blackbox\s*\*\)\s*module\s+DP16KD\b.*?\bendmodule", "", text, flags=re.S)
+if count != 1:
+    sys.exit(f"[top] expected one DP16KD black box in {sys.argv[1]}, found {count}")
+open(sys.argv[2], "w").write(text)
+print(f"[top] cell library from {sys.argv[1]}, DP16KD and MULT18X18D from sim/ecp5")
+EOF
+
     prepare --case "${TOP_CASE:-$root/tests/cases/webs/ci_short.json}" --mode smoke --play-lines 24 || exit 1
     sources=("$build/frame_grabber_netlist.v")
-    extra=("$library/cells_sim.v" "$(yosys-config --datdir)/simcells.v")
-    verilator_build "$build/obj" -DNETLIST -I"$library" -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+    extra=("$build/cells_sim.v" "$(yosys-config --datdir)/simcells.v")
+
+    # Read the undefined INITVAL bits of the LUT RAMs as zero, and skip the DFG
+    # optimizer, which takes a fifth of the conversion time on the netlist
+    verilator_build "$build/obj" -DNETLIST -I"$library" -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign 0 -fno-dfg \
       --output-split 20000 --output-split-cfuncs 2000 ||
       { echo "0 passed, 1 failed"; exit 1; }
     run_simulation "$build/obj/sim" +timeout_us=3000 +phy_ppm=100

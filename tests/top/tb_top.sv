@@ -271,23 +271,30 @@ module tb_top;
   end
 
   always @(posedge dut.pixel_clock)
-    if (pixel_file != 0 && dut.pixel.history[pixel_head].valid) begin
+    if (pixel_file != 0) begin
       fg_pkg::pixel_word_t word;
       word = dut.pixel.history[pixel_head];
-      if (word.start) pixel_text = $sformatf("%0d %0d", word.line, word.blank);
-      if (!word.blank) pixel_text = {pixel_text, $sformatf(" %03x %03x", word.pixel_even, word.pixel_odd)};
-      if (word.finish) $fdisplay(pixel_file, "%s", pixel_text);
+      if (word.valid) begin
+        if (word.start) pixel_text = $sformatf("%0d %0d", word.line, word.blank);
+        if (!word.blank) pixel_text = {pixel_text, $sformatf(" %03x %03x", word.pixel_even, word.pixel_odd)};
+        if (word.finish) $fdisplay(pixel_file, "%s", pixel_text);
+      end
     end
 
 `endif
 
   // Four-state check of the outputs and the reachable state once the resets are released
+  localparam int GROUPS = 15;
   int unknowns;
   int samples;
+  int group_unknowns [GROUPS];
+  string group_names [GROUPS];
 
-  task automatic known(input string name, input logic [63:0] value);
+  task automatic known(input int group, input string name, input logic [63:0] value);
+    group_names[group] = name;
     if ($isunknown(value)) begin
-      if (unknowns < 40) $display("[xcheck] %0.0f ps: %s is %b", $realtime, name, value);
+      if (group_unknowns[group] < 3) $display("[xcheck] %0.0f ps: %s is %b", $realtime, name, value);
+      group_unknowns[group] = group_unknowns[group] + 1;
       unknowns = unknowns + 1;
     end
   endtask
@@ -298,38 +305,43 @@ module tb_top;
       #(check_us * 1.0e6);
       $display("[xcheck] checking outputs and top-level state from %0.0f us", check_us);
       forever begin
-        samples = samples + 1;
-        known("head_reference", {head_reference_p, head_reference_n});
-        known("head_trigger", {head_trigger_p, head_trigger_n});
-        known("head_serial_out", {head_serial_out_p, head_serial_out_n});
-        known("sdram_command", {sdram_dqm, sdram_address, sdram_bank, sdram_cs_n, sdram_ras_n, sdram_cas_n,
-                                sdram_we_n, sdram_cke, sdram_clock});
-        known("rgmii_tx", {rgmii_tx_clock, rgmii_tx_control, rgmii_tx_data});
-        known("phy", {phy_mdc, phy_mdio, phy_reset_n});
-        known("bank4", {strobe_out, i2c_scl, i2c_sda, status_led});
-        known("bank8", {flash_cs_n, flash_mosi, uart_tx});
-        if (sdram_dq !== 'z && $isunknown(sdram_dq)) known("sdram_dq", sdram_dq);
+        known(0, "head_reference", {head_reference_p, head_reference_n});
+        known(1, "head_trigger", {head_trigger_p, head_trigger_n});
+        known(2, "head_serial_out", {head_serial_out_p, head_serial_out_n});
+        known(3, "sdram_command", {sdram_dqm, sdram_address, sdram_bank, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                                   sdram_we_n, sdram_cke, sdram_clock});
+        known(4, "rgmii_tx", {rgmii_tx_clock, rgmii_tx_control, rgmii_tx_data});
+        known(5, "phy", {phy_mdc, phy_mdio, phy_reset_n});
+        known(6, "bank4", {strobe_out, i2c_scl, i2c_sda, status_led});
+        known(7, "bank8", {flash_cs_n, flash_mosi, uart_tx});
+        if (sdram_dq !== 'z && $isunknown(sdram_dq)) known(8, "sdram_dq", sdram_dq);
 `ifndef NETLIST
-        known("domain_resets", {dut.link_reset, dut.pixel_reset, dut.label_reset, dut.memory_reset,
-                                dut.phy_rx_reset, dut.domain_in_reset, dut.domain_reset_request});
-        known("clock_status", {dut.pll_locked, dut.reset_event});
-        known("link_state", {dut.link_locked, dut.link_training, dut.link_lost, dut.link_valid, dut.link_read});
-        known("fifo_state", {dut.run_write, dut.run_full, dut.run_valid, dut.run_read, dut.record_write,
-                             dut.record_full, dut.record_valid, dut.record_read});
-        known("line_now", {32'd0, dut.line_now});
-        known("register_valid", {dut.pixel_request.valid, dut.pixel_response.valid, dut.label_request.valid,
-                                 dut.label_response.valid, dut.link_request[0].valid, dut.link_request[1].valid,
-                                 dut.link_response[0].valid, dut.link_response[1].valid});
+        known(9, "domain_resets", {dut.link_reset, dut.pixel_reset, dut.label_reset, dut.memory_reset,
+                                   dut.phy_rx_reset, dut.domain_in_reset, dut.domain_reset_request});
+        known(10, "clock_status", {dut.pll_locked, dut.reset_event});
+        known(11, "link_state", {dut.link_locked, dut.link_training, dut.link_lost, dut.link_valid, dut.link_read});
+        known(12, "fifo_state", {dut.run_write, dut.run_full, dut.run_valid, dut.run_read, dut.record_write,
+                                 dut.record_full, dut.record_valid, dut.record_read});
+        known(13, "line_now", {32'd0, dut.line_now});
+        known(14, "register_valid", {dut.pixel_request.valid, dut.pixel_response.valid, dut.label_request.valid,
+                                     dut.label_response.valid, dut.link_request[0].valid, dut.link_request[1].valid,
+                                     dut.link_response[0].valid, dut.link_response[1].valid});
 `endif
+        samples = samples + 1;
         #(100_000.0);
       end
     end
   end
 
+  // Report every group with an unknown sample, then the verdict
   final
-    if (samples > 0)
+    if (samples > 0) begin
+      for (int group = 0; group < GROUPS; group++)
+        if (group_unknowns[group] != 0)
+          $display("[xcheck] %s unknown in %0d of %0d samples", group_names[group], group_unknowns[group], samples);
       $display("[xcheck] %s: %0d unknown or floating values in %0d samples", unknowns == 0 ? "PASS" : "FAIL",
                unknowns, samples);
+    end
 
   // Figures of the run for the checker
   task automatic write_summary();
@@ -381,53 +393,3 @@ module tb_top;
   end
 
 endmodule
-
-`ifdef NETLIST
-// Multiplier for the netlist, which the cell library leaves as a black box.
-// Only the combinational form that synth_ecp5 uses is modelled.
-module MULT18X18D (
-  input
-  A0, A1, A2, A3, A4, A5, A6, A7, A8, A9, A10, A11, A12, A13, A14, A15, A16, A17, B0, B1, B2, B3,
-  B4, B5, B6, B7, B8, B9, B10, B11, B12, B13, B14, B15, B16, B17, C0, C1, C2, C3, C4, C5, C6, C7,
-  C8, C9, C10, C11, C12, C13, C14, C15, C16, C17, SIGNEDA, SIGNEDB, SOURCEA, SOURCEB, CLK0, CLK1,
-  CLK2, CLK3, CE0, CE1, CE2, CE3, RST0, RST1, RST2, RST3, SRIA0, SRIA1, SRIA2, SRIA3, SRIA4, SRIA5,
-  SRIA6, SRIA7, SRIA8, SRIA9, SRIA10, SRIA11, SRIA12, SRIA13, SRIA14, SRIA15, SRIA16, SRIA17,
-  SRIB0, SRIB1, SRIB2, SRIB3, SRIB4, SRIB5, SRIB6, SRIB7, SRIB8, SRIB9, SRIB10, SRIB11, SRIB12,
-  SRIB13, SRIB14, SRIB15, SRIB16, SRIB17,
-  output
-  SROA0, SROA1, SROA2, SROA3, SROA4, SROA5, SROA6, SROA7, SROA8, SROA9, SROA10, SROA11, SROA12,
-  SROA13, SROA14, SROA15, SROA16, SROA17, SROB0, SROB1, SROB2, SROB3, SROB4, SROB5, SROB6, SROB7,
-  SROB8, SROB9, SROB10, SROB11, SROB12, SROB13, SROB14, SROB15, SROB16, SROB17, ROA0, ROA1, ROA2,
-  ROA3, ROA4, ROA5, ROA6, ROA7, ROA8, ROA9, ROA10, ROA11, ROA12, ROA13, ROA14, ROA15, ROA16, ROA17,
-  ROB0, ROB1, ROB2, ROB3, ROB4, ROB5, ROB6, ROB7, ROB8, ROB9, ROB10, ROB11, ROB12, ROB13, ROB14,
-  ROB15, ROB16, ROB17, ROC0, ROC1, ROC2, ROC3, ROC4, ROC5, ROC6, ROC7, ROC8, ROC9, ROC10, ROC11,
-  ROC12, ROC13, ROC14, ROC15, ROC16, ROC17, P0, P1, P2, P3, P4, P5, P6, P7, P8, P9, P10, P11, P12,
-  P13, P14, P15, P16, P17, P18, P19, P20, P21, P22, P23, P24, P25, P26, P27, P28, P29, P30, P31,
-  P32, P33, P34, P35, SIGNEDP
-);
-  parameter REG_INPUTA_CLK = "NONE";
-  parameter REG_INPUTB_CLK = "NONE";
-  parameter REG_INPUTC_CLK = "NONE";
-  parameter REG_PIPELINE_CLK = "NONE";
-  parameter REG_OUTPUT_CLK = "NONE";
-
-  initial
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE"
-        || REG_OUTPUT_CLK != "NONE")
-      $fatal(1, "%m: registered multiplier modes are not modelled");
-
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-  wire [35:0] a_wide = SIGNEDA ? {{18{a[17]}}, a} : {18'd0, a};
-  wire [35:0] b_wide = SIGNEDB ? {{18{b[17]}}, b} : {18'd0, b};
-  wire [35:0] product = a_wide * b_wide;
-
-  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
-  assign SIGNEDP = SIGNEDA | SIGNEDB;
-  assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a;
-  assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b;
-  assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;
-  assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b;
-  assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = '0;
-endmodule
-`endif
