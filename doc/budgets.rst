@@ -363,34 +363,34 @@ and the CABGA554 package bonds out 259 user I/O. nextpnr reports 365
 TRELLIS_IO sites because it counts every PIO of the die, including those that
 this package does not bond out, so 259 is the limit.
 
-The measured figures come from Yosys 0.69 with ``synth_ecp5 -nowidelut``.
-The whole design was synthesized with ``scripts/synth.sh``, and each unit
-also out of context from the same sources. The link figures are run 3 of the
-out-of-context record of one link side, doubled. LUT counts give LUT4 plus
-two for each CCU2C carry cell. Distributed RAM (TRELLIS_DPR16X4) is listed
-apart, because it takes the LUTs of its slices.
+The measured figures come from Yosys 0.69 with ``synth_ecp5 -nowidelut`` on
+the whole design of commit ab84e67, synthesized with ``scripts/synth.sh``,
+with the cells of each unit counted by their hierarchical names. LUT counts
+give LUT4 plus two for each CCU2C carry cell. Distributed RAM
+(TRELLIS_DPR16X4) is listed apart, because it takes the LUTs of its slices.
 
 =====================================  ========================  =============================  ==================
 Unit                                   Requirements (LUT, EBR,   Measured (LUT, EBR, mult)      LUT RAM (DPR16X4)
                                        mult)
 =====================================  ========================  =============================  ==================
-Link receivers (4)                     3,600, 4, 0               5,322, 4, 0                    0
-Pixel domain: aligner, flat field,     14,000, 56, 24            11,368, 60, 16                 0
+Link receivers (4)                     3,600, 4, 0               5,399, 4, 0                    0
+Pixel domain: aligner, flat field,     14,000, 56, 24            11,485, 60, 16                 0
 detectors, registers, encoder and
 trigger
-Overlap correlators (3), not in the    7,500, 12, 48             7,782, 9, 33                   0
-top yet
-Run FIFOs and record FIFO              in the rows above         582, 27, 0                     0
-Blob labelers (4)                      12,000, 40, 16            27,060, 72, 0                  480
-Blob merger                            5,000, 12, 4              12,413, 13, 0                  512
-Host interface                         4,000, 10, 0              4,802, 4, 0                    27
-Stitcher and history writer            2,500, 8, 0               not built                      
-SDRAM controller, thumbnail cutter     4,500, 12, 0              not built                      
-Total                                  53,100, 154, 92           61,060, 180, 16                1,059
+Overlap correlators (3)                7,500, 12, 48             7,451, 9, 33                   0
+Run FIFOs and record FIFO              in the rows above         1,503, 27, 0                   0
+Blob labelers (4)                      12,000, 40, 16            17,962, 72, 0                  348
+Blob merger and label registers        5,000, 12, 4              3,304, 10, 0                   256
+Host interface                         4,000, 10, 0              5,060, 5, 0                    29
+Stitcher and history writer            2,500, 8, 0               3,531, 4, 0                    0
+SDRAM controller, thumbnail cutter     4,500, 12, 0              2,060, 3, 0                    0
+Clocks and top level                   not listed                57, 0, 0                       0
+Total                                  53,100, 154, 92           57,812, 194, 49                633
 =====================================  ========================  =============================  ==================
 
-The whole design holds everything except the correlators, the stitcher, the
-SDRAM controller and the thumbnail cutter.
+nextpnr packs this netlist into 66,642 TRELLIS_COMB of 83,640 (80%). The
+LUT total above and four sites for each DPR16X4 make 60,344. Where nextpnr's
+other 6,300 sites go has not been analysed.
 
 EBR by memory
 ~~~~~~~~~~~~~
@@ -426,8 +426,13 @@ Record FIFO                    design       512 x 228        7           7
 Datagram buffer                design       1,024 x 32       2           2
 Control response buffer        design       1,024 x 8        1           1
 Control request buffer         design       2,048 x 8        1           1
-Total                                                                    180
+Total                                                                    179
 =============================  ===========  ===============  ==========  =====
+
+The table lists the memories of the main path. The measured netlist of
+commit ab84e67 uses 194 DP16KD: the correlators (9), the memory domain (7) and
+the host's thumbnail staging ring (1) come on top of the table, and the
+merger measures 10 blocks against the 12 listed.
 
 The labelers take 72 EBR against an estimate of 40. The accumulator word
 alone is 140 bits (area, bounding columns, first line, two 36-bit sums and
