@@ -49,6 +49,17 @@ dropped words are counted and the count rides in the next line end that is
 written, so ``WRITE_OVERRUNS`` also counts the words dropped while the memory
 domain was in reset, once it is out of reset.
 
+After a reset of either domain the FIFO keeps its write side full for about
+seven pixel clocks, until the pointers have crossed. A FIFO that reports
+full at a level below 508 halves is taken as held off rather than short of
+room, and a line start that finds it so waits for up to 12 pixel clocks,
+with the words and line end of its line queued behind it. A line that starts
+in the first pixel clock after a reset is therefore written whole. If the
+FIFO is still held off after 12 clocks, or a second word of the line arrives
+while the first still waits, the start and the whole line are dropped as
+above. This happens during a memory domain reset, which holds the FIFO off
+for as long as it lasts.
+
 History writer
 --------------
 
@@ -157,7 +168,10 @@ phase. The tristate enable of ``sdram_dq`` comes from a fabric flip-flop,
 because nextpnr places an inverter in front of the tristate input of an
 inferred buffer and then cannot pack the enable. The bus is therefore driven
 from the last activate of a write row, three clocks before the first WRITE,
-until the precharge, and never while read data is due.
+until the precharge, and never while read data is due. While a write row is
+open, the address, bank, byte mask and data registers follow the writer's
+offer in every clock, and only the command depends on the handshake. The
+devices ignore them between commands, so the pins may change there.
 
 Bandwidth
 ~~~~~~~~~
@@ -195,14 +209,24 @@ thumbnail. The cutter watches the FIFO's read side, skips line end entries,
 and numbers the records from 0 after a memory reset exactly as the record
 stream does, so a thumbnail carries the blob number of its record, late
 records included. It places the window as the specification says, with
-``THUMB_WIDTH`` and ``THUMB_HEIGHT`` taken when the record arrives, and puts
-it into a queue of 128 items. The placement takes two clocks and the queue
-three more. The record stream takes a record at most every five clocks, and
-records taken fewer than four clocks apart can lose their windows. Requests
-that find the queue full are dropped with reason 3. Consecutive ones are kept
-as one run, which enters the queue as a single item once there is room, and
-every blob of the run gets its dropped entry. While ``STREAM_CONTROL`` bit 1
-is clear, records ask for nothing.
+``THUMB_WIDTH`` and ``THUMB_HEIGHT`` taken when the record arrives, and
+writes it into a queue of 128 items in the third clock after the record is
+taken. An item is 108 bits wide and is written in one clock, so the cutter
+keeps up with a record in every clock, although the record stream takes one
+at most every five. While ``STREAM_CONTROL`` bit 1 is clear, records ask for
+nothing.
+
+Windows may fill 112 items of the queue. A request that finds no room for its
+window is dropped with reason 3, and so is every request that arrives while
+such drops wait. Drops with consecutive blob numbers are gathered into one
+run, which enters the queue as a single item once there is room for a window,
+and every blob of the run gets its own dropped entry. A request whose blob
+number does not follow the run (because the merger dropped records between
+them, or thumbnails were off for a while) closes the run into one of the 16
+items kept for runs and starts a new run. When all 128 items are in use, the
+run is stretched over the gap instead. The host then gets reason 3 entries
+for the blob numbers in the gap too, which had no record or asked for no
+thumbnail, so no request is ever lost without an entry.
 
 The window at the head of the queue is judged against the ring:
 
@@ -215,8 +239,9 @@ of being overwritten
 Last row not yet written                         Waits
 Last row not written after ``ROW_WAIT_LINES``    Dropped, reason 1
 (1,024) more lines
-Last row written more than ``LINK_WAIT_LINES``   Dropped, reason 2
-(256) lines ago
+Waited more than ``LINK_WAIT_LINES`` (256)       Dropped, reason 2
+lines since its last row was written and more
+than 256 lines since its record arrived
 Otherwise                                        Cut
 ===============================================  =========================
 
@@ -228,8 +253,13 @@ The margin keeps the rows of a window from being overwritten while it is cut.
 The model drops a window only when its first row is already overwritten, so
 the two differ only for windows between 4,032 and 4,095 lines old, which no
 record produces. A window waits in the queue while the link is busy, and the
-reason 2 drop gives up on one that the link could not take within 256 lines.
-``THUMBNAILS_DROPPED`` counts every dropped entry sent.
+reason 2 drop gives up on one that the link could not take within 256 lines
+of becoming due, which is the later of its last row and its record. Each
+item carries the count of completed lines (16 bits) at the time it was
+queued for that purpose. The window of a long blob is centred on the blob,
+so its last row can be far older than its record, and it is cut as long as
+its rows are in the ring. ``THUMBNAILS_DROPPED`` counts every dropped entry
+sent.
 
 A cut window is read row by row, in one segment per bank that the row
 touches, into a read buffer of 512 words, as far ahead as the buffer allows.
@@ -346,11 +376,10 @@ Memories
 Memory                          Words x bits               Cell         EBR
 ==============================  =========================  ===========  ===
 History FIFO, per head          512 x 36 (256 words)       DP16KD       4
-Thumbnail queue                 512 x 36 (128 windows of   DP16KD       1
-                                three words)
+Thumbnail queue                 128 x 108                  DP16KD       3
 Thumbnail read buffer           512 x 64                   DP16KD       2
 Writer slots and queues         flip-flops                 --           0
-Total                                                                   7
+Total                                                                   9
 ==============================  =========================  ===========  ===
 
 The history FIFO holds 256 words, half of a head's line. Its fill stays far

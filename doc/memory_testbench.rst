@@ -261,25 +261,24 @@ last line, and the last byte of a 32 x 16 window 560 clocks after
 (``ci_short``). A window that waits for its last line holds up the windows
 behind it, so latencies of a line time or more are normal under load.
 
-Four checks fail on the RTL and stay in as listed misses:
+The first version of the RTL failed four checks, which were kept as listed
+misses until the RTL was fixed, and every check now passes:
 
 * ``long_blob``, thumbnails. The window of a blob longer than about 2 x 256
-  lines is dropped with reason 2 (link full) as soon as its record arrives,
-  although the link is idle and the window is in the ring. The cutter drops
-  a window whose last row was written more than 256 lines ago, which a long
-  blob's window always is.
-* ``queue_full``, thumbnails. Of the 22 requests that find the queue full,
-  15 get a dropped entry with reason 3, and the last 7 (blobs 179 to 185) get
-  neither a thumbnail nor a dropped entry.
-* ``records_close``, thumbnails. Of 40 records taken two clocks apart, 13 get
-  neither a thumbnail nor a dropped entry, and their blob numbers are
-  skipped. Three clocks apart 3 of 40 are lost, and from four clocks apart on
-  none is.
-* ``reset_pixel_first_clock``, history. A line whose start word arrives in
-  one of the first six pixel clocks after a pixel reset ends is dropped whole
-  (1,952 words counted in ``WRITE_OVERRUNS``), and its row keeps the old
-  line. From the seventh clock on the line is written. The history FIFO
-  holds its write side off for a few clocks after a reset.
+  lines was dropped with reason 2 (link full) as soon as its record arrived,
+  although the link was idle and the window was in the ring.
+* ``queue_full``, thumbnails. Requests that found the queue full outside the
+  pending drop run got neither a thumbnail nor a dropped entry.
+* ``records_close``, thumbnails. Records taken fewer than four clocks apart
+  lost their thumbnails without an entry.
+* ``reset_pixel_first_clock``, history. A line whose start word arrived in
+  one of the first six pixel clocks after a pixel reset ended was dropped
+  whole, because the history FIFO holds its write side off for a few clocks
+  after a reset.
+
+The memory design page gives the fixes. A line that starts in the first
+pixel clock after a memory reset is not sent, because the testbench waits a
+line period after the release first.
 
 What is not checked
 -------------------

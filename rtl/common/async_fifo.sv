@@ -28,8 +28,9 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] read_gray_at_write, write_gray_at_read;
   logic [ADDRESS_BITS:0] read_pointer_at_write, write_pointer_at_read;
   logic read_reset_at_write, write_reset_at_read;
-  logic [ADDRESS_BITS:0] read_next;
-  logic fetch;
+  logic [ADDRESS_BITS:0] read_pointer_next, read_gray_next;
+  logic [ADDRESS_BITS-1:0] read_next;
+  logic consume, fetch;
 
   function automatic logic [ADDRESS_BITS:0] to_gray(input logic [ADDRESS_BITS:0] value);
     return value ^ (value >> 1);
@@ -106,25 +107,33 @@ module async_fifo #(
     .write_data(write_data),
     .read_clock(read_clock),
     .read_enable(fetch),
-    .read_address(read_next[ADDRESS_BITS-1:0]),
+    .read_address(read_next),
     .read_data(read_data)
   );
 
-  // Read side with a one-word output register
+  // Read side with a one-word output register. The pointer after the head
+  // word is kept in its own register, so that the read enable only picks
+  // between two compares and two addresses and no adder lies on its path.
+  assign consume = read_valid && read_enable;
   assign read_level = write_pointer_at_read - read_pointer;
-  assign read_next = read_pointer + {{ADDRESS_BITS{1'b0}}, read_valid && read_enable};
-  assign fetch = !read_blocked && (write_pointer_at_read != read_next)
-                 && (!read_valid || read_enable);
+  assign read_next = consume ? read_pointer_next[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0];
+  assign fetch = !read_blocked && (!read_valid || read_enable)
+                 && (consume ? write_pointer_at_read != read_pointer_next
+                             : write_pointer_at_read != read_pointer);
 
   always_ff @(posedge read_clock) begin
     if (read_reset || write_reset_at_read) begin
       read_pointer <= '0;
       read_gray <= '0;
+      read_pointer_next <= (ADDRESS_BITS + 1)'(1);
+      read_gray_next <= (ADDRESS_BITS + 1)'(1);
       read_valid <= 1'b0;
     end else begin
-      if (read_valid && read_enable) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray <= to_gray(read_pointer + 1'b1);
+      if (consume) begin
+        read_pointer <= read_pointer_next;
+        read_gray <= read_gray_next;
+        read_pointer_next <= read_pointer_next + 1'b1;
+        read_gray_next <= to_gray(read_pointer_next + 1'b1);
       end
       if (fetch) read_valid <= 1'b1;
       else if (read_enable) read_valid <= 1'b0;

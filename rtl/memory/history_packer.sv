@@ -145,27 +145,63 @@ module history_packer
   // dropped after one of its words is, because words carry no address.
   typedef enum logic [1:0] {SEND_DATA, SEND_START, SEND_END} source_t;
 
+  // Clocks that a line start waits while the FIFO is held off after a
+  // reset of either side, which covers the FIFO's own hold of five clocks,
+  // its reset synchroniser and the room register
+  localparam logic [3:0] START_WAIT = 4'd12;
+
   source_t source;
-  logic busy, room, keep;
+  logic busy, room, held_off, keep, decide, start_holds;
   logic line_dropped, line_broken;
-  logic [15:0] dropped;
+  logic [15:0] dropped, dropped_one, dropped_two;
   logic [35:0] low_half, high_half;
   logic any_pending;
   source_t next_source;
+  logic data_ahead, end_ahead, start_spoiled;
+  logic [1:0] words_lost;
+  logic [3:0] start_wait;
+  logic start_may_wait;
+  logic data_arrives, start_arrives, end_arrives, data_overflows;
 
   // Take the room a clock late. The four places kept free cover the halves
-  // that are decided or written meanwhile.
+  // that are decided or written meanwhile. A FIFO that reports full at a low
+  // level is held off by a reset, not short of room.
   always_ff @(posedge clock) begin
     room <= !fifo_full && fifo_level < LEVEL_BITS'(FIFO_DEPTH - 4);
+    held_off <= fifo_full && fifo_level < LEVEL_BITS'(FIFO_DEPTH - 4);
   end
   assign any_pending = data_pending || start_pending || end_pending;
+  assign data_arrives = shift && closes && completed_mask != 0;
+  assign start_arrives = word.valid && word.start;
+  assign end_arrives = shift && shift_last;
 
+  // Keep a line start ahead of the words and end of its own line, and let
+  // it wait while the FIFO is held off, so that a line that starts right
+  // after a reset is still written
   always_comb begin
-    if (data_pending) next_source = SEND_DATA;
-    else if (end_pending) next_source = SEND_END;
-    else next_source = SEND_START;
-    keep = room && (next_source != SEND_DATA || (!line_dropped && !line_broken));
+    if (start_pending) begin
+      if (data_ahead) next_source = SEND_DATA;
+      else if (end_ahead) next_source = SEND_END;
+      else next_source = SEND_START;
+    end else begin
+      if (data_pending) next_source = SEND_DATA;
+      else if (end_pending) next_source = SEND_END;
+      else next_source = SEND_START;
+    end
+    start_holds = next_source == SEND_START && !room && held_off && start_may_wait && !start_spoiled;
+    decide = !busy && any_pending && !start_holds;
+    case (next_source)
+      SEND_DATA: keep = room && !line_dropped && !line_broken;
+      SEND_START: keep = room && !start_spoiled;
+      default: keep = room;
+    endcase
   end
+
+  // A second word behind a waiting start finds the first one still there
+  assign data_overflows = data_arrives && data_pending && !(decide && next_source == SEND_DATA);
+  assign words_lost = 2'(decide && next_source == SEND_DATA && !keep) + 2'(data_overflows);
+  assign dropped_one = dropped == 16'hFFFF ? dropped : dropped + 16'd1;
+  assign dropped_two = dropped >= 16'hFFFE ? 16'hFFFF : dropped + 16'd2;
 
   always_comb begin
     case (busy ? source : next_source)
@@ -187,7 +223,7 @@ module history_packer
   // Write the FIFO from registers. The room flag allows for the halves in
   // flight.
   always_ff @(posedge clock) begin
-    fifo_write <= !reset && (busy || (any_pending && keep));
+    fifo_write <= !reset && (busy || (decide && keep));
     fifo_data <= busy ? high_half : low_half;
   end
 
@@ -200,34 +236,59 @@ module history_packer
       line_dropped <= 1'b0;
       line_broken <= 1'b0;
       dropped <= '0;
+      data_ahead <= 1'b0;
+      end_ahead <= 1'b0;
+      start_spoiled <= 1'b0;
+      start_wait <= '0;
+      start_may_wait <= 1'b0;
     end else begin
       busy <= 1'b0;
-      if (!busy && any_pending) begin
+      if (start_wait != 0) start_wait <= start_wait - 1'b1;
+      if (start_wait == 4'd1) start_may_wait <= 1'b0;
+
+      if (decide) begin
         source <= next_source;
         busy <= keep;
         case (next_source)
           SEND_DATA: begin
             data_pending <= 1'b0;
-            if (!keep) begin
-              line_broken <= 1'b1;
-              if (dropped != 16'hFFFF) dropped <= dropped + 1'b1;
-            end
+            data_ahead <= 1'b0;
+            if (!keep) line_broken <= 1'b1;
           end
           SEND_START: begin
             start_pending <= 1'b0;
+            start_spoiled <= 1'b0;
             line_dropped <= !keep;
             line_broken <= 1'b0;
           end
           default: begin
             end_pending <= 1'b0;
-            if (keep) dropped <= '0;
+            end_ahead <= 1'b0;
           end
         endcase
       end
 
-      if (shift && closes && completed_mask != 0) data_pending <= 1'b1;
-      if (word.valid && word.start) start_pending <= 1'b1;
-      if (shift && shift_last) end_pending <= 1'b1;
+      // Count the dropped words until a line end carries them. Both sums are
+      // formed from the register, so the decision only selects one.
+      if (decide && next_source == SEND_END && keep) dropped <= 16'(words_lost);
+      else if (words_lost == 2'd1) dropped <= dropped_one;
+      else if (words_lost == 2'd2) dropped <= dropped_two;
+
+      // Drop the waiting start, and so its whole line, when a word overflows
+      if (data_overflows) begin
+        start_spoiled <= start_pending && !(decide && next_source == SEND_START);
+        line_broken <= 1'b1;
+      end
+
+      if (data_arrives) data_pending <= 1'b1;
+      if (end_arrives) end_pending <= 1'b1;
+      if (start_arrives) begin
+        start_pending <= 1'b1;
+        start_wait <= START_WAIT;
+        start_may_wait <= 1'b1;
+        data_ahead <= data_pending && !(decide && next_source == SEND_DATA);
+        end_ahead <= end_pending && !(decide && next_source == SEND_END);
+      end
     end
   end
 

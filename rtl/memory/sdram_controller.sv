@@ -285,17 +285,22 @@ module sdram_controller #(
           end
         end
 
-        WRITE: if (wait_done) begin
-          if (leave_write) begin
-            state <= CLOSE;
-          end else if (write_valid) begin
-            command <= COMMAND_WRITE;
-            address <= {3'b000, write_address[8:0]};
-            bank <= write_address[10:9];
-            byte_mask <= ~write_mask;
-            write_word <= write_data;
-            since_write <= '0;
-            write_aged <= T_WR <= 1;
+        // Load the address, mask and word in every clock of the state and let
+        // the handshake decide only the command, because the devices ignore
+        // them without a WRITE and no read data is due
+        WRITE: begin
+          address <= {3'b000, write_address[8:0]};
+          bank <= write_address[10:9];
+          byte_mask <= ~write_mask;
+          write_word <= write_data;
+          if (wait_done) begin
+            if (leave_write) begin
+              state <= CLOSE;
+            end else if (write_valid) begin
+              command <= COMMAND_WRITE;
+              since_write <= '0;
+              write_aged <= T_WR <= 1;
+            end
           end
         end
 

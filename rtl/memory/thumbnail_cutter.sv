@@ -50,6 +50,7 @@ module thumbnail_cutter
 );
 
   localparam int QUEUE_ITEMS = 128;
+  localparam int RUN_ITEMS = 16;
   localparam int BUFFER_WORDS = 512;
   localparam int RING_LINES = BLOB_LINES;
   localparam logic [10:0] LAST_WORD = 11'(FRAME_MAX / 8);
@@ -94,14 +95,11 @@ module thumbnail_cutter
     else height_setting = 8'(thumb_height - 1'b1);
   end
 
-  // Take the record, place its window in two more clocks and hold it for
-  // the queue. Records come at least five clocks apart, and the queue takes
-  // a window within three clocks, so every stage is free when it is needed.
-  // A window is compared with the next blob of the drop run as it is
-  // placed. When the run moves on in that clock, its next blob is the last
-  // window's blob plus one, and the window follows it when no record or
-  // dropped record came between the two.
-  logic queue_busy;
+  // Take the record and place its window in two more clocks, one record a
+  // clock at most. A window is compared with the next blob of the drop run
+  // as it is placed. When the run moves on in that clock, its next blob is
+  // the last window's blob plus one, and the window follows it when no
+  // record or dropped record came between the two.
   logic centred_valid, window_valid;
   logic [31:0] centred_blob, window_blob, run_next;
   logic intake_follows, centred_follows, window_follows, gap_open, run_moves;
@@ -168,98 +166,77 @@ module thumbnail_cutter
         intake_height <= height_setting;
       end
       centred_valid <= intake_valid;
-      if (centred_valid) window_valid <= 1'b1;
-      else if (!queue_busy) window_valid <= 1'b0;
+      window_valid <= centred_valid;
     end
   end
 
-  // Queue of windows and drop runs, three 36-bit words per item in one
-  // block RAM. Requests that find the queue full, or arrive while a run of
-  // such drops waits, join the run. It enters the queue as one item as
-  // soon as there is room.
+  // Queue of windows and drop runs, one 108-bit item a clock. Requests that
+  // find no room for a window, or arrive while a run of such drops waits,
+  // join the run, which enters the queue once there is room. A request that
+  // does not follow the run closes it into one of the slots kept for runs
+  // and starts the next. With those slots used up too, the run is stretched
+  // over the gap, and the blobs in the gap get dropped entries as well.
   logic [7:0] write_slot, read_slot;
-  logic [1:0] write_step;
-  logic run_pending, writing_run;
-  logic [31:0] run_first, run_count;
-  logic queue_full, queue_write;
-  logic [8:0] queue_write_address, queue_read_address;
-  logic [35:0] queue_write_data, queue_read_data, queue_word;
-  logic fetched;
+  logic run_pending, window_room, run_room;
+  logic [31:0] run_first, run_last;
+  logic queue_write;
+  logic [6:0] queue_read_address;
+  logic [107:0] queue_write_data, queue_read_data, queue_word;
   logic queue_read;
+  logic [15:0] lines_seen;
 
-  // The queue counts as full one item early, so that its flag can be a
-  // register
+  // Take the room flags one item early, so that they can be registers
   always_ff @(posedge clock) begin
-    queue_full <= write_slot - read_slot >= 8'(QUEUE_ITEMS - 1);
+    window_room <= write_slot - read_slot < 8'(QUEUE_ITEMS - RUN_ITEMS - 1);
+    run_room <= write_slot - read_slot < 8'(QUEUE_ITEMS - 1);
   end
 
-  assign queue_busy = write_step != 0;
-  assign queue_write = write_step != 0;
-  assign queue_write_address = {write_slot[6:0], write_step - 2'd1};
-
-  // The item is copied when its write starts, so the next window can be
-  // placed while it is written
-  logic [10:0] store_x_word;
-  logic [4:0] store_width;
-  logic [7:0] store_height;
-  logic [31:0] store_blob, store_y0;
-
-  always_comb begin
-    case (write_step)
-      2'd1: queue_write_data = writing_run
-                               ? {1'b1, 35'd0}
-                               : {1'b0, 11'd0, store_x_word, store_width, store_height};
-      2'd2: queue_write_data = {4'd0, writing_run ? run_first : store_blob};
-      default: queue_write_data = {4'd0, writing_run ? run_count : store_y0};
-    endcase
+  // Stamp each window with the line count, so that its wait for the link
+  // can be told from its age
+  always_ff @(posedge clock) begin
+    if (reset) lines_seen <= '0;
+    else if (line_done) lines_seen <= lines_seen + 1'b1;
   end
 
   // The drop run moves on in this clock
-  assign run_moves = !reset && write_step == 0 && window_valid && (run_pending || queue_full)
-                     && (!run_pending || window_follows);
+  assign run_moves = !reset && window_valid && (run_pending || !window_room);
+
+  always_comb begin
+    queue_write = 1'b0;
+    queue_write_data = {1'b0, lines_seen, window_x_word, window_width, window_height, 3'd0,
+                        window_y0, window_blob};
+    if (run_moves) begin
+      queue_write = run_pending && !window_follows && run_room;
+      queue_write_data = {1'b1, 43'd0, run_last, run_first};
+    end else if (window_valid) begin
+      queue_write = 1'b1;
+    end else if (run_pending && window_room) begin
+      queue_write = 1'b1;
+      queue_write_data = {1'b1, 43'd0, run_last, run_first};
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       write_slot <= '0;
-      write_step <= '0;
       run_pending <= 1'b0;
-      writing_run <= 1'b0;
     end else begin
-      if (write_step != 0) begin
-        write_step <= write_step == 2'd3 ? 2'd0 : write_step + 1'b1;
-        if (write_step == 2'd3) write_slot <= write_slot + 1'b1;
-        if (write_step == 2'd3 && writing_run) run_pending <= 1'b0;
-      end else if (window_valid) begin
-        if (run_pending || queue_full) begin
-          if (!run_pending) begin
-            run_pending <= 1'b1;
-            run_first <= window_blob;
-            run_next <= window_blob + 1'b1;
-            run_count <= 32'd1;
-          end else if (window_follows) begin
-            run_next <= run_next + 1'b1;
-            run_count <= run_count + 1'b1;
-          end
-        end else begin
-          writing_run <= 1'b0;
-          write_step <= 2'd1;
-          store_x_word <= window_x_word;
-          store_width <= window_width;
-          store_height <= window_height;
-          store_blob <= window_blob;
-          store_y0 <= window_y0;
-        end
-      end else if (run_pending && !queue_full) begin
-        writing_run <= 1'b1;
-        write_step <= 2'd1;
+      if (queue_write) write_slot <= write_slot + 1'b1;
+      if (run_moves) begin
+        run_pending <= 1'b1;
+        if (!run_pending || (!window_follows && run_room)) run_first <= window_blob;
+        run_last <= window_blob;
+        run_next <= window_blob + 1'b1;
+      end else if (!window_valid && run_pending && window_room) begin
+        run_pending <= 1'b0;
       end
     end
   end
 
-  ram_sdp #(.WIDTH(36), .DEPTH(4 * QUEUE_ITEMS)) queue (
+  ram_sdp #(.WIDTH(108), .DEPTH(QUEUE_ITEMS)) queue (
     .write_clock(clock),
     .write_enable(queue_write),
-    .write_address(queue_write_address),
+    .write_address(write_slot[6:0]),
     .write_data(queue_write_data),
     .read_clock(clock),
     .read_enable(queue_read),
@@ -270,7 +247,7 @@ module thumbnail_cutter
   // Parts of the record and of the settings that no window needs
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{record.line, thumb_width[2:0], centre_sum[0], half_height[0], queue_word[34:32]};
+  assign unused_bits = ^{record.line, thumb_width[2:0], centre_sum[0], half_height[0], queue_word[66:64]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Item at the head of the queue
@@ -279,6 +256,7 @@ module thumbnail_cutter
   logic [4:0] item_width;
   logic [7:0] item_height;
   logic [31:0] item_blob, item_y0, item_count;
+  logic [15:0] item_stamp;
   logic count_last;
   logic [5:0] width_words;
   logic [8:0] item_rows;
@@ -287,6 +265,7 @@ module thumbnail_cutter
   // in one clock and compared in the next, so the flags lag the ring by two
   // clocks. A decision right after a line end therefore waits a clock.
   logic [31:0] last_row, rows_late, rows_age;
+  logic [15:0] stamp_age;
   logic first_later, ring_valid, line_done_before;
   logic rows_pending, before_first, too_old, link_late, row_wait_over;
   logic [10:0] lines_waited;
@@ -294,6 +273,7 @@ module thumbnail_cutter
   always_ff @(posedge clock) begin
     rows_late <= history_line - last_row;
     rows_age <= history_line - item_y0;
+    stamp_age <= lines_seen - item_stamp;
     first_later <= $signed(item_y0 - history_first) < 0;
     ring_valid <= history_valid;
     line_done_before <= line_done;
@@ -301,7 +281,7 @@ module thumbnail_cutter
     rows_pending <= !ring_valid || (rows_late[31] && rows_late[30:0] != 0);
     before_first <= ring_valid && first_later;
     too_old <= rows_age > 32'(RING_LINES - 1 - OVERWRITE_MARGIN);
-    link_late <= rows_late > 32'(LINK_WAIT_LINES);
+    link_late <= rows_late > 32'(LINK_WAIT_LINES) && stamp_age > 16'(LINK_WAIT_LINES);
     row_wait_over <= lines_waited > 11'(ROW_WAIT_LINES);
   end
 
@@ -446,14 +426,13 @@ module thumbnail_cutter
   logic [7:0] rows_left;
   logic [8:0] rows_done;
 
-  // Copy each word of the head item out of the block RAM before use
-  assign queue_read = cut_state == FETCH && !fetched && fetch_step != 2'd3 && write_slot != read_slot;
+  // Copy the head item out of the block RAM before use
+  assign queue_read = cut_state == FETCH && fetch_step == 2'd0 && write_slot != read_slot;
+  assign queue_read_address = read_slot[6:0];
 
   always_ff @(posedge clock) begin
     queue_word <= queue_read_data;
-    fetched <= cut_state == FETCH && fetch_step == 2'd3;
   end
-  assign queue_read_address = {read_slot[6:0], fetch_step};
   assign last_byte = row_end && final_row;
 
   // Size the next group while the current one is sent, which takes more
@@ -508,31 +487,28 @@ module thumbnail_cutter
       lines_waited <= '0;
     end else begin
       case (cut_state)
-        // Read the three words of the head item
+        // Read the head item
         FETCH: begin
-          if (!fetched && (fetch_step != 0 || write_slot != read_slot)) fetch_step <= fetch_step + 1'b1;
-          case (fetch_step)
-            2'd2: begin
-              item_run <= queue_word[35];
-              item_x_word <= queue_word[23:13];
-              item_width <= queue_word[12:8];
-              item_height <= queue_word[7:0];
-              width_words <= 6'(queue_word[12:8]) + 6'd1;
-              item_rows <= 9'(queue_word[7:0]) + 9'd1;
-            end
-            2'd3: item_blob <= queue_word[31:0];
-            2'd0: if (fetched) begin
-              item_y0 <= queue_word[31:0];
-              last_row <= queue_word[31:0] + 32'(item_height);
-              item_count <= queue_word[31:0];
-              count_last <= queue_word[31:0] == 32'd1;
-              read_slot <= read_slot + 1'b1;
-              settle <= 2'd2;
-              lines_waited <= '0;
-              cut_state <= DECIDE;
-            end
-            default: ;
-          endcase
+          if (fetch_step != 0 || write_slot != read_slot) fetch_step <= fetch_step + 1'b1;
+          if (fetch_step == 2'd2) begin
+            fetch_step <= '0;
+            item_run <= queue_word[107];
+            item_stamp <= queue_word[106:91];
+            item_x_word <= queue_word[90:80];
+            item_width <= queue_word[79:75];
+            item_height <= queue_word[74:67];
+            width_words <= 6'(queue_word[79:75]) + 6'd1;
+            item_rows <= 9'(queue_word[74:67]) + 9'd1;
+            item_y0 <= queue_word[63:32];
+            last_row <= queue_word[63:32] + 32'(queue_word[74:67]);
+            item_blob <= queue_word[31:0];
+            item_count <= queue_word[63:32] - queue_word[31:0];
+            count_last <= queue_word[63:32] == queue_word[31:0];
+            read_slot <= read_slot + 1'b1;
+            settle <= 2'd2;
+            lines_waited <= '0;
+            cut_state <= DECIDE;
+          end
         end
 
         DECIDE: if (settle != 0) begin
@@ -580,7 +556,7 @@ module thumbnail_cutter
           if (entry_last) begin
             if (item_run && !count_last) begin
               item_count <= item_count - 1'b1;
-              count_last <= item_count == 32'd2;
+              count_last <= item_count == 32'd1;
               drop_blob <= drop_blob + 1'b1;
             end else begin
               cut_state <= FETCH;

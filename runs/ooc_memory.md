@@ -3,10 +3,10 @@
 `memory_domain` (stitcher and history writer, SDRAM controller, thumbnail cutter) was placed and
 routed out of context with the memory clock at 167 MHz (125 MHz times 4/3) and the pixel clock of
 the packers at 133 MHz. The memory clock does not meet its target. The RTL as committed reached
-121 to 133 MHz over eight seeds (median 129 MHz), and the present RTL reaches 123 to 138 MHz
-(median 134 MHz) in the same number of packed logic cells. The pixel clock meets 133 MHz on every
-seed of the present RTL. The worst paths that are left run through the shared `async_fifo` and the
-block RAM inside it, so the memory clock still has little margin over 125 MHz in the full device.
+121 to 133 MHz over eight seeds (median 129 MHz), the second pass 123 to 138 MHz (median 134 MHz),
+and the present RTL reaches 132 to 144 MHz (median 142 MHz). The pixel clock meets 133 MHz on seven
+of the eight seeds of the present RTL and reaches 130.3 MHz on the eighth, where the worst path is
+the Gray decode on the write side of a history FIFO.
 
 ## What was timed
 
@@ -19,19 +19,22 @@ side of the SDRAM interface is covered by the I/O timing budgets page, not by th
 ## Commands
 
 ```
-yosys -p "read_slang rtl/common/fg_pkg.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv
-                     rtl/common/sync_bits.sv rtl/memory/history_packer.sv rtl/memory/history_writer.sv
-                     rtl/memory/thumbnail_cutter.sv rtl/memory/sdram_controller.sv
-                     rtl/memory/memory_domain.sv --top memory_domain;
-          synth_ecp5 -nowidelut -top memory_domain;
-          setattr -unset syn_useioff t:TRELLIS_FF; setattr -set keep 1 t:TRELLIS_FF;
-          delete t:$_TBUF_; opt_clean; stat; write_json memory_domain.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json memory_domain.json --out-of-context
+yosys -p "read_slang rtl/common/fg_pkg.sv rtl/common/async_fifo.sv rtl/common/ram_sdp.sv \
+            rtl/common/sync_bits.sv rtl/memory/history_packer.sv rtl/memory/history_writer.sv \
+            rtl/memory/thumbnail_cutter.sv rtl/memory/sdram_controller.sv \
+            rtl/memory/memory_domain.sv --top memory_domain; \
+          synth_ecp5 -nowidelut -top memory_domain; \
+          setattr -unset syn_useioff t:TRELLIS_FF; setattr -set keep 1 t:TRELLIS_FF; \
+          delete t:\$_TBUF_; opt_clean; stat; write_json memory_domain.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json memory_domain.json --out-of-context \
              --freq 167 --placer static --seed N --pre-pack clocks.py --report memory_domain_report.json
 ```
 
-`clocks.py` holds `ctx.addClock("clock", 167)` and `ctx.addClock("pixel_clock", 133)`. Seeds 1 to
-8 were run side by side, one core each, on the committed RTL and on the present RTL. Cell counts
+Yosys ends a command at a line break inside the script, so the lines of the `-p` string must be
+joined, as the backslashes do.
+
+`clocks.py` holds `ctx.addClock("clock", 167)` and `ctx.addClock("pixel_clock", 133)`. Each
+version was run on the seeds given in the results table, side by side, one core each. Cell counts
 are from `stat`, TRELLIS_COMB from the nextpnr utilisation after packing.
 
 ## First pass
@@ -85,20 +88,65 @@ The fixes keep the behaviour at the ports clock for clock, except where noted:
 The counter of drop entries in `write_overruns` adds in 18 bits, and the cutter's group byte count
 is 5 bits.
 
-## Results
+The last two steps of the second pass gained no speed. They made the drop-run compare exact again,
+because the compare of the step before lost a dropped entry when the run moved on in the clock in
+which the next window was placed. The writer's queue of two words was first inferred as 21
+DPR16X4, which cost more packed cells than it saved, and is now two registers.
 
-Seed 6 of the present RTL, and the other kinds of worst path over the eight seeds:
+## Third pass
+
+The read side of `async_fifo` now keeps `read_pointer + 1` and its Gray code in registers. The read
+enable only selects between two registered compares with the write pointer and between two block
+RAM addresses, so no adder lies between the enable and the DP16KD. The FIFO is unchanged at its
+ports clock for clock (see the behaviour check). With this change alone, no seed ends in the FIFO's
+read side, and the memory clock reaches 127 to 140 MHz.
+
+The four listed misses of the memory testbench were then fixed in `history_packer` and
+`thumbnail_cutter`, which cost speed on both clocks in the first attempt (113 to 138 MHz memory,
+127 to 133 MHz pixel). The packer's new line start wait had put the decision of the next entry in
+front of a 17-bit adder of the dropped word count. The packer now forms the count plus one and plus
+two from the register and the decision only selects one of them. In the controller, the handshake
+of a write had to steer the address, bank, byte mask and data registers (86 flip-flops) as well as
+the command:
 
 ```
-ERROR: Max frequency for clock       'clock': 138.01 MHz (FAIL at 167.00 MHz)
-Info:   clk-to-q  0.46  0.46 Source writer.g_cross[3].fifo.read_enable_TRELLIS_FF_Q.Q
-Info:      setup  0.30  7.25 Source writer.g_cross[3].fifo.storage.memory.0.0.CEB
-Info: 2.44 ns logic, 4.81 ns routing
+seed 8: controller.refresh_urgent -> leave_write -> write taken -> byte_mask   8.82 ns
+seed 1: writer.write_valid -> leave_write -> write taken -> byte_mask          8.46 ns
+```
 
-seeds 6, 7, 8: writer read enable -> async_fifo read_next, fetch -> DP16KD CEB   7.25-7.46 ns
-seeds 3, 4:    writer.slot_valid -> slot taken, next slots -> writer.grant LSR   7.59-7.76 ns
-seeds 1, 2:    writer.write_valid -> controller write handshake -> byte_mask LSR 7.47-8.14 ns
-seed 5:        writer.write_urgent -> controller IDLE decision -> wait_count     7.41 ns
+These registers are now loaded in every clock of the WRITE state, and the handshake decides only
+the command. The devices ignore address, mask and data without a WRITE command, and no read data is
+due in that state, so only the pins between commands change.
+
+The thumbnail queue is now 128 items of 108 bits in three DP16KD, written in one clock, which adds
+two EBR to the domain. Its output register path (DP16KD clock-to-output 5.05 ns) is the worst path
+of one seed.
+
+Two more steps were tried on all eight seeds and taken out again, because neither gained speed:
+
+* The writer's round-robin grant searched both outcomes of the pick and let the pick select one.
+  The memory clock reached 124.5 to 142.8 MHz and the pixel clock failed on three seeds.
+* The packer added the words dropped in a clock one clock later, away from the decision. The
+  memory clock reached 130.5 to 144.8 MHz (median 139.7 MHz) and the pixel clock 129.5 to
+  154.9 MHz, within the spread of the present RTL, at 56 fewer CCU2C.
+
+## Results
+
+Seed 3, the slowest of the present RTL, and the kinds of worst path over the eight seeds:
+
+```
+ERROR: Max frequency for clock 'pixel_clock': 130.31 MHz (FAIL at 133.01 MHz)
+ERROR: Max frequency for clock       'clock': 131.98 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source writer.held_head_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.58 Source writer.line_match_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 5.87 ns routing
+
+seeds 1, 2, 4, 8: writer.out_count, head_state -> slot taken -> writer.grant     7.00-7.15 ns
+seed 3:           writer.held_head -> writer.line_match                          7.58 ns
+seeds 5, 6:       history FIFO DP16KD -> writer.low_half                         6.92-7.03 ns
+seed 7:           cutter.queue DP16KD -> cutter.queue_word                       7.06 ns
+pixel, seed 3:    fifo.read_gray_sync -> Gray decode -> read_pointer_at_write    7.67 ns
+pixel, others:    packer.start_pending, data_ahead -> next entry -> dropped      6.74-7.40 ns
 ```
 
 | Version | Seeds | Memory clock (MHz) | Pixel clock (MHz) | LUT4 | CCU2C | FF | TRELLIS_COMB | EBR |
@@ -110,46 +158,60 @@ seed 5:        writer.write_urgent -> controller IDLE decision -> wait_count    
 | Ring flags in two clocks, drop run compared when placed | 1-4 | 134.6-139.7 | 150.9-172.2 | 3,863 | 849 | 5,515 | 6,187 | 7 |
 | Turn mask, words in flight, entry flags | 1-4 | 135.4-142.7 | 145.0-167.8 | 3,867 | 848 | 5,526 | 6,189 | 7 |
 | Fill flags and one-hot steps, exact drop-run compare | 1-8 | 125.3-137.8 | 147.4-175.9 | 3,884 | 848 | 5,535 | 6,206 | 7 |
-| Present | 1-8 | 122.9-138.0 | 138.1-169.8 | 3,945 | 841 | 5,704 | 6,129 | 7 |
+| Second pass, final | 1-8 | 122.9-138.0 | 138.1-169.8 | 3,945 | 841 | 5,704 | 6,129 | 7 |
+| FIFO read pointer plus one registered | 1-8 | 127.4-139.9 | 144.0-169.8 | 4,052 | 833 | 5,780 | 6,210 | 7 |
+| Listed misses fixed, first attempt | 1-8 | 113.4-137.8 | 126.5-132.9 | 4,208 | 845 | 5,983 | 6,402 | 9 |
+| Present: dropped count selected, write registers loaded in WRITE | 1-8 | 132.0-144.5 | 130.3-148.5 | 4,263 | 901 | 5,987 | 6,601 | 9 |
 
-The last two steps gained no speed. They made the drop-run compare exact again, because the
-compare of the previous step lost a dropped entry when the run moved on in the clock in which the
-next window was placed, which records taken four clocks apart can cause. The writer's queue of
-two words was first inferred as 21 DPR16X4, which cost more packed cells than it saved, and is now
-two registers. The present RTL has 19 more LUT4, 14 fewer CCU2C and 126 more flip-flops than the
-committed one, and one TRELLIS_COMB fewer.
+Per seed, the present RTL reaches 142.2, 140.1, 132.0, 139.9, 144.5, 142.3, 141.6 and 142.8 MHz on
+the memory clock (seeds 1 to 8), against 127.4, 128.0, 136.6, 134.2, 139.9, 130.9, 134.8 and 131.9
+MHz with the FIFO change alone. The earlier steps were gained with no change at the ports except
+where noted. The last two rows change the behaviour on purpose, as the design page states: a line
+start waits while its FIFO is held off after a reset, records may come in every clock, drop runs
+with gaps use their own queue items, and the reason 2 drop counts the wait from the later of the
+last row and the record.
 
 ## Behaviour check
 
-The present RTL was compared with the committed RTL in a testbench that drives both versions with
-the same random stimulus: the four head streams with blank, lost, skipped and renumbered lines and
-moving seams, records with close, old and future windows, bursts that fill the queue, stalls of
-`thumbnail_ready`, setting changes and resets of both domains. Each version drives two x32 device
+The RTL of the second pass was compared with the committed RTL in a testbench that drives both
+versions with the same random stimulus: the four head streams with blank, lost, skipped and
+renumbered lines and moving seams, records with close, old and future windows, bursts that fill
+the queue, stalls of `thumbnail_ready`, setting changes and resets of both domains. Each version drives two x32 device
 models, which check the SDRAM timing. The check compares the writes to each SDRAM address in
 order, the reads, every thumbnail byte and the register outputs. Sixteen runs of 3,000,000 memory
 clocks, with four kinds of stimulus, found no difference. Every step that is meant to be exact
 was also compared clock for clock with the step before it. A fault planted in the byte lane flag
-was found at once, and so was the inexact drop-run compare, by the stimulus that fills the queue. The top-level
-short run passes with the present RTL.
+was found at once, and so was the inexact drop-run compare, by the stimulus that fills the queue.
+The third pass changes the behaviour and was checked with the memory testbench instead (153
+checks with no listed miss, and 185 in its long set), with the other unit testbenches and with
+the top-level short run. A testbench of the cutter alone, not kept in the repository, took 3,000
+records 1 to 5 clocks apart with line-end gaps and thumbnails switched off at times, against a
+queue kept full by windows that wait for their rows. Every request got exactly one header or
+dropped entry, in six runs. The committed cutter lost 1,051 and 147 requests in two of them.
+
+The new `async_fifo` was compared with the previous one in a Verilator testbench that runs both
+side by side with random read and write enables, write and read clocks of 8 to 13 ns with jitter,
+and random resets of either side. It compares `write_full`, `write_level`, `read_valid`,
+`read_level` and the read word before every clock edge. Twelve runs (depths 16 and 512, six clock
+pairs, 400,000 read clocks each) found no difference, and two planted faults (the wrong pointer in
+the fetch compare, the wrong next Gray code) gave differences in every run. The unit testbenches
+of link, label, host and pixel pass with the new FIFO.
 
 ## What is left
 
-The memory clock is short of 167 MHz by about a fifth. Three of the eight seeds end in
-`async_fifo`, which is shared and was not changed here, and its block RAM limits the others next:
+The memory clock is short of 167 MHz by about a seventh. The worst paths that are left are spread
+over the writer's slot grant and line compare, with 5 to 6 ns of routing each, and the block RAM
+outputs:
 
-* The read side of each history FIFO adds the read enable to its pointer, compares the sum with
-  the write pointer and enables the block RAM in the same clock. The writer already drives the
-  read enable from a flip-flop. Keeping `read_pointer + 1` in a register and choosing between two
-  registered compares would take the adder off this path.
-* The DP16KD of each history FIFO has a clock-to-output time of 4.85 to 5.05 ns, and its word
-  goes straight into the writer's half registers (7.0 to 7.4 ns on some seeds of the earlier
-  steps). The output register of the block RAM would remove it at one more clock of FIFO latency.
-* On the pixel clock, the Gray decode of the read pointer in `async_fifo` failed 133 MHz on one
-  seed of the committed RTL (128.0 MHz).
-
-The other worst paths (the writer's slot grant, the controller's write handshake and the
-cutter's 32-to-1 header byte select at 7.1 ns) are spread over the writer, the controller and the
-cutter with 5 to 6.5 ns of routing each, and each fix so far moved the worst path to the next one
-of about the same length.
+* The DP16KD of each history FIFO, and of the thumbnail queue, has a clock-to-output time of 4.85
+  to 5.05 ns, and its word goes straight into a fabric register (6.9 to 7.1 ns). The output
+  register of the block RAM would remove this at one more clock of read latency, which the shared
+  FIFO does not have.
+* On the pixel clock, the Gray decode of the read pointer on the write side of `async_fifo` fails
+  133 MHz on one seed (130.3 MHz). The decode could move ahead of its register in the same way as
+  the read side, which was not changed here.
+* The packer's choice of the next entry now feeds the dropped word count and the FIFO data (6.7 to
+  7.7 ns over the runs above), about 1 ns longer than before the line start wait, so the pixel
+  clock is close to 133 MHz on some seeds.
 
 Hold was not examined, and the SDRAM pad timing was not run.
