@@ -8,10 +8,10 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs lint model-tests prims pins units top-short synth pack mutants model full flow-tools pnr seeds clean
+.PHONY: test docs lint model-tests prims pins units top-short xcheck synth pack mutants model full flow-tools pnr seeds netlist coverage clean
 
 # Continuous integration
-test: docs lint model-tests prims pins units top-short synth pack mutants
+test: docs lint model-tests prims pins units top-short xcheck synth pack mutants
 	@echo "test: every CI stage passed"
 
 docs:
@@ -34,6 +34,9 @@ units:
 
 top-short:
 	bash tests/top/run.sh short
+
+xcheck:
+	bash tests/top/run.sh xcheck
 
 synth: $(BUILD)/synth/frame_grabber.json
 
@@ -61,7 +64,13 @@ pnr: $(BUILD)/synth/frame_grabber.json flow-tools
 seeds: $(BUILD)/synth/frame_grabber.json flow-tools
 	bash scripts/seeds.sh $(BUILD)/synth/frame_grabber.json $(BUILD)/seeds
 
-full: test model pnr seeds
+netlist: $(BUILD)/synth/frame_grabber.json
+	TOP_NETLIST=$(BUILD)/synth/frame_grabber.json bash tests/top/run.sh netlist
+
+coverage:
+	bash tests/top/run.sh coverage
+
+full: test model coverage netlist pnr seeds
 	bash tests/top/run.sh long
 	@echo "full: every release stage passed"
 

@@ -51,8 +51,13 @@ legalisation in the third full run. The likely cause is that nextpnr places a fl
 tile whose other flip-flops share its clock and LSR net (as read in an older version of its source),
 and the netlist has about 500 LSR nets.
 
-No floorplan is applied. With 88% of the LUT sites in use there is little room for a region for
-each side of the die.
+``constraints/floorplan.py`` is a floorplan that nextpnr runs before placement with
+``--pre-place``. It makes a region of each half of the die and keeps each side's link receivers,
+pixel heads, run FIFOs, labelers and outer correlator in the half next to their LVDS bank, and it
+fails when a half gets no cells, which happens when the hierarchy names change. The middle
+correlator, the merger, the memory domain and the host are left free. The committed options do not
+apply it yet, because no run with it has routed so far. You apply it for a trial with an options
+file that adds ``--pre-place`` and the script's path.
 
 The flow never passes ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Without them nextpnr
 ends with an error when a clock misses its frequency or a hold check fails, but it still writes the

@@ -33,10 +33,11 @@ Command                                                                         
                                                                                               second pass disturbed, at the bit level
 ``tests/top/run.sh long``                                                                     Release run of a full case, ``make full``. Coefficients are
                                                                                               written straight into the RAMs
-``tests/top/run.sh coverage`` The short run built with ``--coverage-line``, line coverage of
-                                                                                              every RTL file and in total, against the 90% target
-``tests/top/run.sh xcheck``                                                                   Four-state run in Icarus Verilog, no unknown output after reset
-``tests/top/run.sh netlist``                                                                  Smoke test of the synthesized netlist
+``tests/top/run.sh coverage``                                                                 ``make coverage``. The short run built with ``--coverage-line``,
+                                                                                              line coverage of every RTL file and in total, against 90%
+``tests/top/run.sh xcheck``                                                                   CI run, ``make xcheck``. Four-state run in Icarus Verilog, no
+                                                                                              unknown output after reset
+``tests/top/run.sh netlist``                                                                  ``make netlist``. Smoke test of the synthesized netlist
 ============================================================================================  ==================================================================
 
 The short run takes about four minutes of wall time, of which about a minute is
@@ -305,21 +306,12 @@ Four-state run
   ``wait`` on a queue's ``size()`` in an automatic task     Poll the queue on a clock edge
   ========================================================  ==================================================
 
-  At present Icarus refuses lines of the memory and host RTL, so the run stops
-  before it simulates. With those lines rewritten in a copy of the RTL, the
-  run finds one fault. The SDRAM address and bank pins are unknown from the
-  release of the memory reset until the first precharge and mode commands,
-  which come after the 200 us power-up wait, because ``sdram_controller`` does
-  not reset their registers. With these two registers reset, the run passes.
-
-  ===============================================  =========================================
-  Tree                                             Result
-  ===============================================  =========================================
-  As it is                                         Refused lines in the memory and host RTL
-  Refused lines rewritten                          ``sdram_command`` unknown in 790 of 790
-                                                   samples
-  Address and bank also reset                      PASS, 0 unknown values in 790 samples
-  ===============================================  =========================================
+  The first runs stopped on refused lines of the memory and host RTL. Once
+  those were rewritten, the run found one fault: the SDRAM address and bank
+  pins were unknown from the release of the memory reset until the first
+  precharge and mode commands, which come after the 200 us power-up wait,
+  because ``sdram_controller`` did not reset their registers. It resets them
+  now, and the run passes with no unknown value in 790 samples.
 
 Netlist smoke test
   ``run.sh netlist`` simulates the synthesized netlist in place of the RTL.

@@ -118,9 +118,14 @@ module history_writer
     // Keep the kind of the next front word in a register, so that the step
     // logic of the head starts from a flip-flop. Both outcomes of the
     // consume decision are formed ahead of it.
-    assign kind_arriving = paired_ready ? paired_kind : NOTHING;
-    assign kind_consumed = held_count[h] >= 2'd2 ? kind_store[h][!held_head[h]] : kind_arriving;
-    assign kind_kept = held_count[h] != 0 ? kind_store[h][held_head[h]] : kind_arriving;
+    always_comb begin
+      if (paired_ready) kind_arriving = paired_kind;
+      else kind_arriving = NOTHING;
+      if (held_count[h] >= 2'd2) kind_consumed = kind_store[h][!held_head[h]];
+      else kind_consumed = kind_arriving;
+      if (held_count[h] != 0) kind_kept = kind_store[h][held_head[h]];
+      else kind_kept = kind_arriving;
+    end
 
     // Count the words held and on their way before the consume decision,
     // which then only picks between two limits
@@ -160,7 +165,8 @@ module history_writer
         paired_ready <= take && low_held[h];
         held_count[h] <= held_count_next;
 
-        front_kind[h] <= consume[h] ? kind_consumed : kind_kept;
+        if (consume[h]) front_kind[h] <= kind_consumed;
+        else front_kind[h] <= kind_kept;
         half_read[h] <= in_flight < 3'd2 || (consume[h] && in_flight == 3'd2);
       end
     end

@@ -189,6 +189,8 @@ module sdram_controller #(
       init_count <= '0;
       initialised <= 1'b0;
       command <= COMMAND_INHIBIT;
+      address <= '0;
+      bank <= '0;
       clock_enable <= 1'b0;
       drive <= 1'b0;
       read_pipe <= '0;

@@ -61,16 +61,15 @@ module thumbnail_cutter
   localparam logic [7:0] REASON_QUEUE = 8'd3;
 
   // Rows of a width that fit in one entry group beside its header (44
-  // entries, 1,408 bytes), by width in words less one
-  typedef logic [7:0] row_table_t [32];
-
-  function automatic row_table_t make_row_table();
-    row_table_t table_value;
-    for (int words = 1; words <= 32; words++) table_value[words - 1] = 8'(176 / words);
+  // entries, 1,408 bytes), by width in words less one. The table is one
+  // packed vector because Icarus cannot return an unpacked array.
+  function automatic logic [255:0] make_row_table();
+    logic [255:0] table_value;
+    for (int words = 1; words <= 32; words++) table_value[8 * (words - 1) +: 8] = 8'(176 / words);
     return table_value;
   endfunction
 
-  localparam row_table_t ROWS_PER_GROUP = make_row_table();
+  localparam logic [255:0] ROWS_PER_GROUP = make_row_table();
 
   // Number every record the way the record stream does
   logic [31:0] blob_count;
@@ -440,7 +439,7 @@ module thumbnail_cutter
   logic [7:0] rows_per_group, next_group_rows;
 
   always_ff @(posedge clock) begin
-    rows_per_group <= ROWS_PER_GROUP[item_width];
+    rows_per_group <= ROWS_PER_GROUP[8 * item_width +: 8];
     row_last_byte <= 8'({width_words, 3'd0} - 9'd1);
     rows_done <= 9'(group_first) + 9'(group_rows);
     rows_left <= 8'(item_rows - rows_done);
@@ -595,7 +594,8 @@ module thumbnail_cutter
             rows_to_go <= rows_to_go - 1'b1;
             final_row <= rows_to_go == 8'd1;
           end
-          if (last_byte) cut_state <= group_end ? HEADER : PAD;
+          if (last_byte && group_end) cut_state <= HEADER;
+          else if (last_byte) cut_state <= PAD;
           if (last_byte && group_end) begin
             entry_byte <= '0;
             entry_last <= 1'b0;
@@ -613,7 +613,8 @@ module thumbnail_cutter
             entry_last <= 1'b0;
             group_first <= group_first + group_rows;
             group_rows <= next_group_rows;
-            cut_state <= rows_left == 0 ? FETCH : HEADER;
+            if (rows_left == 0) cut_state <= FETCH;
+            else cut_state <= HEADER;
           end
         end
 
