@@ -16,11 +16,13 @@ the unit design pages.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, unit testbenches, the short top-level run, whole-design synthesis, pack for the device, planted faults | about 22 minutes |
+| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, pack for the device, planted faults | about 23 minutes |
 | `make model` | Murphi model check of the host control protocol (needs the `rumur` package) | about 3 minutes |
-| `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement picture | 30 to 60 minutes |
-| `make seeds` | Place and route on four seeds side by side | about an hour |
-| `make full` | Everything of a release from a clean checkout: `test`, `model`, `seeds` and the long top-level run | several hours |
+| `make coverage` | Line coverage of the RTL by the short top-level run, against 90% | about 5 minutes |
+| `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 20 minutes |
+| `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement map | an hour or more, see the known issues |
+| `make seeds` | Place and route on four seeds side by side | as `make pnr` |
+| `make full` | Everything of a release from a clean checkout: `test`, `model`, `coverage`, `netlist`, `seeds` and the long top-level run | several hours |
 
 `.ci/run` installs what the tests import and calls `make test`. The reference
 model runs on its own as
@@ -42,48 +44,52 @@ Build products go to `build/`, which is never committed.
 
 ## Status
 
-The figures below come from commit `ab86b1a` (its RTL is that of `c69ac81`) and the runs named with them.
-Every target of the requirements stands as written; where one is not met,
-the known issues say what limits it.
+The figures below come from the commit and the runs named with them; `make test` ran from a clean clone of 69eb8b8 in 23 minutes. Every
+target of the requirements stands as written; where one is not met, the known
+issues say what limits it.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | Reference model on a full-width web of 11,400 lines holding every case | Pd 1.0, 33,398 records, 82 s | `runs/model_full_web.md` |
-| Model tests | 214 passed | `make model-tests` |
+| Model tests | 223 passed | `make model-tests` at 69eb8b8 |
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
-| Pin plan against the Trellis database, 202 ports with pin and I/O standard | 14 checks, including 13 broken copies that must fail | `make pins` |
-| Primitive models | 7 tests, each also seen to fail | `make prims` |
-| Unit testbenches against the model and the interface page | label 90, pixel 25, link 65, host 112 checks, 0 failed | `make units` |
-| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,605 clocks | `tests/units/label/run.sh` |
-| Top-level run, real top at the bit level, 104 full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets and a +100 ppm PHY clock | 14 records matched the model record for record, the 5 of the lines around the label reset left out on both sides; 2,362 checks | `make top-short` |
-| Slowest record after the start of its close line | 1.01 line times (limit 8) | `make top-short` |
-| Whole-design synthesis and pack | TRELLIS_COMB 73,851 of 83,640 (88%), DP16KD 192 of 208, MULT18X18D 49 of 156, 166 I/O | `make synth pack` |
-| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` |
-| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz | `runs/ooc_*.md` |
+| Pin plan against the Trellis database, 202 ports with pin and I/O standard | 14 checks, including 13 broken copies that must fail | `make pins` at 69eb8b8 |
+| Primitive models, DP16KD and MULT18X18D included | 9 tests, each also seen to fail | `make prims` at 69eb8b8 |
+| Unit testbenches against the model and the interface page | label 94, pixel 25, link 65, host 139, memory 153 checks, 0 failed, no listed miss | `make units` at 69eb8b8 |
+| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks | `tests/units/label/run.sh` at 69eb8b8 |
+| Top-level run, real top at the bit level, 104 full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets and a +100 ppm PHY clock | 14 records matched the model record for record, the 5 of the lines around the label reset left out on both sides; 2,362 checks | `make top-short` at 69eb8b8 |
+| Slowest record after the start of its close line | 1.02 line times (limit 8) | `make top-short` at 69eb8b8 |
+| Line coverage of the RTL by the top-level run | 90.8% of 4,784 lines (target 90%) | `tests/top/run.sh coverage` at 1c3630b |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state in 790 samples | `make xcheck` at 69eb8b8 |
+| Smoke test on the synthesized netlist, with the project's DP16KD and MULT18X18D models | 2,052 checks passed, 3 records matched the model | `tests/top/run.sh netlist` on the netlist of ab84e67 |
+| Whole-design synthesis and pack | TRELLIS_COMB 67,057 of 83,640 (80%), TRELLIS_FF 54,487, DP16KD 196 of 208, MULT18X18D 49 of 156, 166 I/O | `make synth pack` at 69eb8b8 |
+| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 69eb8b8 |
+| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114 to 116 MHz, merger 103 to 112 MHz, host receive clock 201 to 215 MHz | `runs/ooc_*.md` |
 
 ### Open
 
 | Item | State |
 |---|---|
+| Full place and route | Five runs placed the design; none has routed. The best, with the floorplan, stalled at 14,883 overused wires (`runs/pnr_fifth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
-| Thumbnails to the host | The cutter is built and smoke-tested outside the repository's tests; the host interface does not yet take its stream |
-| History writer and SDRAM controller | Built and smoke-tested against the model outside the repository's tests; no committed unit testbench and no SDRAM model in the top-level run |
-| Four-state Icarus run | Fails: Icarus 13 does not compile the assignment patterns of the label RTL and the run encoder |
-| Smoke test on the synthesized netlist | Fails: the netlist answers ARP but no control request; Yosys's DP16KD simulation model is empty and no MULT18X18D model exists in `sim/ecp5` |
-| Line coverage | 91.0% of lines, measured on an earlier revision of the RTL; not rerun on this commit |
+| Out-of-context timing of the 125 MHz memory clock | Host 160 to 166 MHz and memory domain 132 to 145 MHz against 167 MHz (`runs/ooc_host.md`, `runs/ooc_memory.md`) |
+| Thumbnails end to end | The host sends the cutter's groups, and the memory and host unit testbenches check their bytes. The top-level run has no SDRAM model, so thumbnails are not compared with the model there |
 | Long top-level run of the full web | Not run (about 3 to 4 hours) |
 | Second moments | A later release; their cost is derived in the budgets page |
 | Setup UART to the heads, I2C, flash and debug UART | Not built; the pins are driven idle |
 
 ## Known issues
 
-1. **Timing.** No place and route of this design has finished yet. The first full run, on the design before the label domain was shrunk, filled 94% of the LUT sites, missed every fabric clock after placement (pixel 51, label 38, memory 85 MHz at best) and did not route on four seeds (`runs/pnr_first.md`). A second run on this design (88% of the LUT sites) did not finish placement: the static placer's legalisation ran for over an hour on two seeds (`runs/pnr_second.md`). The label domain is the slowest clock: out of context the labeler reaches 81 MHz and the merger 87 MHz, short of the 100 MHz aim. The host's memory clock reaches 144 to 150 MHz and the memory domain 117 to 126 MHz against 167 MHz. No floorplan is applied yet.
-2. **Logic size.** The design uses about 88% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The label domain is about 1.7 times its estimate and carry chains take about 17,500 sites. Nothing was padded or cut to match the estimate.
-3. **Seam slot allocation.** The labeler RTL takes seam slots at the end of a line, after the line's unions, because the seam positions arrive with the end-of-line entry. The specification and the model take them as each run is processed. The records differ only when all 64 slots of a labeler are in use and seam fragments merge within the line; no test has produced that case.
-4. **Relock on a marginal tap.** If a head keeps sending lines while its receiver retrains, the receiver can lock on a tap with less than a quarter bit of margin (236 ps in one link testbench run). The interface asks a returning head for two line times of training words, which avoids it.
-5. **Line number crossing.** The line number crosses to the memory domain in Gray code. A pixel domain reset makes it jump, and it can be sampled wrong for one memory clock then.
-6. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice.
-7. **Label worst-line check.** The first version of the label testbench failed a line whose first run to line end took more than 2,500 clocks. The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check now judges those three figures (1,604, 2,420 and 3,483 clocks for the worst close line).
-8. **Resource estimates.** The budgets page lists the measured LUT, EBR and multiplier use of every unit against the requirements' estimates.
+1. **Place and route.** No full place and route has routed yet. HeAP places the whole design in 26 to 42 minutes (the static placer's strict legalisation did not end), but router2 stalls: at about 25,000 overused wires without a floorplan on netlists at 84% and 80% of the LUT sites (`runs/pnr_fourth.md`), and at 14,883 with each side's head pipelines held on their half of the die (`runs/pnr_fifth.md`). The overuse is spread over the general wires of the whole die. Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design, and the floorplan is not yet in the committed options. Three well-founded attempts have missed: the static placer with router1 (`runs/pnr_first.md`, `runs/pnr_second.md`), HeAP with router2 after two cuts of the label domain (`runs/pnr_third.md`, `runs/pnr_fourth.md`), and the floorplan (`runs/pnr_fifth.md`). What limits it is the wiring demand of the design at 80% fill.
+2. **Timing.** After placement the pixel and label clocks reach 57 to 62 MHz and the memory clock 45 to 49 MHz (`runs/pnr_fourth.md`, `runs/pnr_fifth.md`), against 100, 75 and 125 MHz. These are nextpnr's estimates before routing, and the critical paths behind them are not known. Out of context every unit but the memory domain and the host's memory clock reaches a third above its clock. The memory domain is limited by its writer's grant and line compare, block RAM outputs that feed registers directly, and routing between its blocks, and its pixel-clock side reaches 130 to 149 MHz, short of 133 MHz on one seed of eight (`runs/ooc_memory.md`).
+3. **Logic size.** The design uses about 80% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The four labelers are still about 1.5 times their estimate and carry chains take about 17,000 sites. Nothing was padded or cut to match the estimate.
+4. **Thumbnail drops beyond the specification.** When all 128 places of the cutter's queue are in use, a drop run is stretched over a gap in the blob numbers, so the host can get reason 3 entries for blob numbers that had no record or asked for no thumbnail. No request is lost without an entry.
+5. **Thumbnails held or thrown away.** Groups taken while STREAM_CONTROL bit 0 is clear, and groups in the host's staging ring at a memory reset, are lost without a dropped entry, so THUMBNAILS_DROPPED does not count them.
+6. **Seam jump after a pixel reset.** The labeler keeps the first and last 16 runs of a line for the seam edges, which covers seams that move at most 3 columns a line. A pixel domain reset alone can move a seam by up to 48 columns, and runs past the 16th are then missed. No test covers it.
+7. **Relock on a marginal tap.** If a head keeps sending lines while its receiver retrains, the receiver can lock on a tap with less than a quarter bit of margin (236 ps in one link testbench run). The interface asks a returning head for two line times of training words, which avoids it.
+8. **Line number crossing.** The line number crosses to the memory domain in Gray code. A pixel domain reset makes it jump, and it can be sampled wrong for one memory clock then.
+9. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
+10. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
+11. **Resource estimates.** The budgets page lists the measured LUT, EBR and multiplier use of every unit of the ab84e67 netlist against the requirements' estimates.
