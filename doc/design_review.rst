@@ -74,10 +74,9 @@ Findings on the plan
      - The frame is 15,568 to 15,664 columns wide, the metadata starts at
        column 15,664, and columns past the frame are written as zeros.
      - ``webs/offsets_plus16``, ``webs/offsets_minus16`` and
-       ``test_history.py`` in the model. The history writer's rows at both
-       extremes were compared byte for byte with the model only in runs
-       outside the repository's tests, so the RTL side is not yet under a
-       committed test.
+       ``test_history.py`` in the model; the memory unit testbench compares
+       the history writer's rows at both extremes byte for byte with the
+       model (runs ``offsets_plus16`` and ``offsets_minus16``).
    * - 7
      - A lamp step or a darker roll makes every pixel a defect. A masked
        background never moves and one endless blob forms.
@@ -196,9 +195,11 @@ Cases from the second reading
      - major
      - The flag is gone from the record. A thumbnail-dropped entry with the
        blob number is sent when the drop happens.
-     - Interface page, stream entry 0x02. The thumbnail cutter makes the
-       entry, but the host interface does not yet take the thumbnail stream,
-       so it is not tested end to end.
+     - Interface page, stream entry 0x02. The memory unit testbench checks
+       the entry from the cutter (``queue_full``, ``records_close``,
+       ``long_blob``), and the host unit testbench checks that it reaches a
+       datagram. The top-level run has no SDRAM model, so the path is not
+       tested end to end.
 
 Findings while building
 -----------------------
