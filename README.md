@@ -61,7 +61,7 @@ issues say what limits it.
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks | `tests/units/label/run.sh` at 69eb8b8 |
 | Top-level run, real top at the bit level, 104 full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets and a +100 ppm PHY clock | 14 records matched the model record for record, the 5 of the lines around the label reset left out on both sides; 2,362 checks | `make top-short` at 69eb8b8 |
 | Slowest record after the start of its close line | 1.02 line times (limit 8) | `make top-short` at 69eb8b8 |
-| Line coverage of the RTL by the top-level run | 90.8% of 4,784 lines (target 90%) | `tests/top/run.sh coverage` at 1c3630b |
+| Line coverage of the RTL by the top-level run | 91.1% of 4,818 lines (target 90%) | `make coverage` at 69eb8b8 |
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state in 790 samples | `make xcheck` at 69eb8b8 |
 | Smoke test on the synthesized netlist, with the project's DP16KD and MULT18X18D models | 2,052 checks passed, 3 records matched the model | `tests/top/run.sh netlist` on the netlist of ab84e67 |
 | Whole-design synthesis and pack | TRELLIS_COMB 67,057 of 83,640 (80%), TRELLIS_FF 54,487, DP16KD 196 of 208, MULT18X18D 49 of 156, 166 I/O | `make synth pack` at 69eb8b8 |

@@ -16,6 +16,10 @@ PNR_OPTIONS=<options> bash scripts/pnr.sh <ab84e67 netlist, no -nowidelut> build
 PNR_OPTIONS=<options> bash scripts/pnr.sh <ab84e67 netlist> build/pnr6/fp_b80_s1 1 --placer-heap-beta 0.8
 ```
 
+The run with `--placer-heap-beta 0.8` gave the same post-placement Fmax and the same overuse at
+each of its twelve router2 iterations as the floorplanned run without it, so that option had no
+effect here, and the run was stopped.
+
 ## Results
 
 | Figure | No floorplan (fourth run) | Floorplan | Floorplan, wide LUTs |
