@@ -19,7 +19,7 @@ the unit design pages.
 | `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, pack for the device, planted faults | about 23 minutes |
 | `make model` | Murphi model check of the host control protocol (needs the `rumur` package) | about 3 minutes |
 | `make coverage` | Line coverage of the RTL by the short top-level run, against 90% | about 5 minutes |
-| `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 20 minutes |
+| `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 15 minutes |
 | `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement map | an hour or more, see the known issues |
 | `make seeds` | Place and route on four seeds side by side | as `make pnr` |
 | `make full` | Everything of a release from a clean checkout: `test`, `model`, `coverage`, `netlist`, `seeds` and the long top-level run | several hours |
@@ -63,7 +63,7 @@ issues say what limits it.
 | Slowest record after the start of its close line | 1.02 line times (limit 8) | `make top-short` at 69eb8b8 |
 | Line coverage of the RTL by the top-level run | 91.1% of 4,818 lines (target 90%) | `make coverage` at 69eb8b8 |
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state in 790 samples | `make xcheck` at 69eb8b8 |
-| Smoke test on the synthesized netlist, with the project's DP16KD and MULT18X18D models | 2,052 checks passed, 3 records matched the model | `tests/top/run.sh netlist` on the netlist of ab84e67 |
+| Smoke test on the synthesized netlist, with the project's DP16KD and MULT18X18D models | 2,052 checks passed, 3 records matched the model, 13 minutes | `make netlist` at 69eb8b8 |
 | Whole-design synthesis and pack | TRELLIS_COMB 67,057 of 83,640 (80%), TRELLIS_FF 54,487, DP16KD 196 of 208, MULT18X18D 49 of 156, 166 I/O | `make synth pack` at 69eb8b8 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 69eb8b8 |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114 to 116 MHz, merger 103 to 112 MHz, host receive clock 201 to 215 MHz | `runs/ooc_*.md` |

@@ -41,7 +41,9 @@ next to banks 0 and 7, and the host across the right side below bank 2.
 Shorter nets between each head's units freed enough wire to halve the stall point, which confirms
 that the overuse comes from wiring demand across the whole die. The fabric clocks are still at
 about half their frequency after placement, and without a routed report the critical paths are not
-known. A placement with `--no-route --report` writes no timing section, so the next step writes the
-placed design with `--write` and routes it on its own, which also lets router1 and router2 be tried
-on one placement. The wide-LUT netlist takes 2,500 more logic cells and more wire, so `-nowidelut`
+known. A placement with `--no-route --report` writes no timing section. The floorplanned placement
+of seed 1 was therefore written with `--write` and routed on its own with router1
+(`--no-pack --no-place`), which lets both routers be tried on one placement. After ten minutes
+router1 still had 275,139 of its 293,153 arcs to route in its first pass, and its result was not
+in when this record was written. The wide-LUT netlist takes 2,500 more logic cells and more wire, so `-nowidelut`
 stays.
