@@ -24,7 +24,8 @@ PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed
   --lpf "$root/constraints/frame_grabber.lpf" --json "$netlist" \
   "${options[@]}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/frame_grabber.config" --pre-route "$root/scripts/placement_dump.py" \
+  --textcfg "$out/frame_grabber.config" --pre-place "$root/constraints/floorplan.py" \
+  --pre-route "$root/scripts/placement_dump.py" \
   --log "$out/nextpnr.log" 2>&1 \
   | grep --line-buffered -E "^(Info: (Packing|Running|Routing|Placed|Program)|ERROR)" \
   | sed -u 's/^/pnr: /'

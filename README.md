@@ -82,7 +82,7 @@ issues say what limits it.
 
 ## Known issues
 
-1. **Place and route.** No full place and route has routed yet. HeAP places the whole design in 26 to 42 minutes (the static placer's strict legalisation did not end), but router2 stalls: at about 25,000 overused wires without a floorplan on netlists at 84% and 80% of the LUT sites (`runs/pnr_fourth.md`), and at 14,883 with each side's head pipelines held on their half of the die (`runs/pnr_fifth.md`). The overuse is spread over the general wires of the whole die. Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design, and the floorplan is not yet in the committed options. Three well-founded attempts have missed: the static placer with router1 (`runs/pnr_first.md`, `runs/pnr_second.md`), HeAP with router2 after two cuts of the label domain (`runs/pnr_third.md`, `runs/pnr_fourth.md`), and the floorplan (`runs/pnr_fifth.md`). What limits it is the wiring demand of the design at 80% fill.
+1. **Place and route.** No full place and route has routed yet. HeAP places the whole design in 26 to 42 minutes (the static placer's strict legalisation did not end), but router2 stalls: at about 25,000 overused wires without a floorplan on netlists at 84% and 80% of the LUT sites (`runs/pnr_fourth.md`), and at 14,883 with each side's head pipelines held on their half of the die (`runs/pnr_fifth.md`). The overuse is spread over the general wires of the whole die. Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design. The flow now applies the floorplan on every run. Three well-founded attempts have missed: the static placer with router1 (`runs/pnr_first.md`, `runs/pnr_second.md`), HeAP with router2 after two cuts of the label domain (`runs/pnr_third.md`, `runs/pnr_fourth.md`), and the floorplan (`runs/pnr_fifth.md`). What limits it is the wiring demand of the design at 80% fill.
 2. **Timing.** After placement the pixel and label clocks reach 57 to 62 MHz and the memory clock 45 to 49 MHz (`runs/pnr_fourth.md`, `runs/pnr_fifth.md`), against 100, 75 and 125 MHz. These are nextpnr's estimates before routing, and the critical paths behind them are not known. Out of context every unit but the memory domain and the host's memory clock reaches a third above its clock. The memory domain is limited by its writer's grant and line compare, block RAM outputs that feed registers directly, and routing between its blocks, and its pixel-clock side reaches 130 to 149 MHz, short of 133 MHz on one seed of eight (`runs/ooc_memory.md`).
 3. **Logic size.** The design uses about 80% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The four labelers are still about 1.5 times their estimate and carry chains take about 17,000 sites. Nothing was padded or cut to match the estimate.
 4. **Thumbnail drops beyond the specification.** When all 128 places of the cutter's queue are in use, a drop run is stretched over a gap in the blob numbers, so the host can get reason 3 entries for blob numbers that had no record or asked for no thumbnail. No request is lost without an entry.
