@@ -145,7 +145,8 @@ mid-traffic and make a register access in the first cycle after the reset is rel
      - Link FIFOs of heads 0 and 1 show not-ready, so received words are dropped. The receivers keep
        their lock.
      - As link_left, for heads 2 and 3.
-     - Every pixel register returns to its reset value, and no line triggers go out to the heads.
+     - Every pixel register but OFFSET_TARGET and OFFSET_APPLIED returns to its reset value, and no
+       line triggers go out to the heads.
      - Run FIFOs show empty and are flushed.
      - History FIFOs show empty and are flushed. Register accesses to pixel return an error. The
        session counter advances.

@@ -141,6 +141,11 @@ c + 1 or to its right    c             SA(s*) > SB + tol    SA(s*) < SB - tol
 The correlator only asks for the step. The seam control applies ``GAIN_STEP``
 of the seam and limits the gain to 8,192 to 32,767.
 
+A pixel domain reset clears the sums and the window count and drops a result
+that has not yet been applied. The seam control keeps the applied offsets and
+targets through the reset, so the first accepted window after it moves the
+offsets on from where they were, not from 0.
+
 Results
 -------
 

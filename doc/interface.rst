@@ -455,6 +455,11 @@ Offset   Name                  Acc   Reset       Function
 0x028    WINDOWS_HELD          RO    0
 =======  ====================  ====  ==========  ==================================================
 
+OFFSET_TARGET and OFFSET_APPLIED take their reset value of 0 at
+configuration only. A pixel domain reset leaves both as they are, so the seams
+do not move when you reset the pixel domain, and a target written before the
+reset is still approached one column a line after it.
+
 Other pixel domain registers (base 0x0002_1000)
 
 =======  ====================  ====  ==========  ==================================================

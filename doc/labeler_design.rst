@@ -399,7 +399,7 @@ of the line because the seam positions arrive only in the end-of-line entry.
 Two details are left to the hardware. Columns outside the span that a head
 can own alias in the run buffer. Only the first and last 16 runs of a line are
 classified as seam-edge runs, which holds every edge run while the seams move
-by at most three columns a line. A pixel domain reset alone sets the applied
-offsets back to 0, so a seam can jump by up to 48 columns between two lines,
-and an edge zone that then holds more than 16 runs loses the runs beyond
-them.
+by at most three columns a line. A pixel domain reset alone keeps the
+applied offsets. The line that it cuts short has still taken its step, so a
+seam can move by two steps from the last line before the reset to the first
+line after it, but that first line has no runs of its own.

@@ -81,6 +81,7 @@ plain           ``[first, last]`` line spans with no texture and no grain
 plain_web       True for a plain web on every line
 lamp_steps      ``head``, ``line`` and ``factor``, applied from that line on
 web_steps       ``line`` and ``factor`` for the whole web, for example a darker roll
+pixel_reset     Line during which the pixel domain is reset, described below
 defects         Defect entries, described below
 ==============  =========================================================================
 
@@ -92,6 +93,16 @@ Head keys are ``seam_gain``, ``dark_threshold``, ``bright_threshold``,
 ``automatic_gain``, ``window_lines``, ``min_energy``, ``margin_shift``,
 ``gain_step``, ``gain_tolerance_shift`` and ``offset_target``. Anything not
 given keeps its reset value from the interface page.
+
+With ``pixel_reset`` set to a line R, the pixel domain is reset once line R
+has started, as the pixel testbench does it. Line R is lost, but the seam step
+it took is kept. The host then writes the case's registers again, leaving out
+a target of 0 as ``registers.txt`` does, and the web is sent once more from
+line 0. The run dumps, ``seams.txt`` and ``correlator.txt`` hold both passes,
+with line R in ``seams.txt``. The head inputs, the history and the summary
+hold the second pass only. The records are made from the second pass only,
+because the specification does not say how the label domain treats the line
+numbers that start again from 0.
 
 A defect entry has a ``name``, a ``pol`` (``dark`` or ``bright``), a
 ``strength`` (0.5 dark, 0.4 bright), an optional ``group`` for the
@@ -206,10 +217,10 @@ Model conventions
 
 The model makes these choices where the specification leaves room:
 
-* After a reset the applied offsets are 0 and the backgrounds are 0. At the
-  start of a line, updates due on that line are applied first and the applied
-  offsets then move one column towards their targets, so the applied offset of
-  line 0 is already one column off zero when the target is not.
+* At the start of a case the applied offsets are 0 and the backgrounds are 0.
+  At the start of a line, updates due on that line are applied first and the
+  applied offsets then move one column towards their targets, so the applied
+  offset of line 0 is already one column off zero when the target is not.
 * A head's first non-blank line after a reset or after a blank line carries
   ``first`` and reloads its background.
 * A window that is not accepted counts in ``WINDOWS_HELD``, whether it was

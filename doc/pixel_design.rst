@@ -116,6 +116,13 @@ rest between lines keeps the previous line's last words clear of it. The
 thresholds and background rates are taken the same way at the detector input,
 so register writes during a line are used from the next line on.
 
+The applied offsets and their targets have no reset. They start from 0 at
+configuration and hold their values while ``reset`` is high, and the step of
+a line start that meets the reset is dropped. A pixel domain reset thus
+leaves the stitched geometry as it was, and the first line after it slews on
+from the offsets in use. The seam gains, pending gain steps and compare flags
+are reset as usual.
+
 RAM and multipliers
 -------------------
 

@@ -165,11 +165,12 @@ Seam-edge runs
   A run of head c on line n is a right-edge run (c < 3) when its end is at or
   beyond ``min(s_c(n), s_c(n-1)) - 4``, and a left-edge run (c > 0) when its
   start is at or before ``max(s_(c-1)(n), s_(c-1)(n-1)) + 3``. The seam
-  positions of the line before the first line after a reset are those of
-  the first line. Every applied offset moves by at most one column per line,
-  and all three can move on the same line, so seam 2 can move by three
-  columns. The margins cover that move, so every pair of runs that touches
-  across a seam includes a seam-edge run on each side.
+  positions of the line before the first line after a label domain reset are
+  those of the first line. Every applied offset moves by at most one column
+  per line, a pixel domain reset included, and all three can move on the same
+  line, so seam 2 can move by three columns. The margins cover that move, so
+  every pair of runs that touches across a seam includes a seam-edge run on
+  each side.
 
 Seam fragments
   A fragment becomes a seam fragment on the first line on which one of its
@@ -309,11 +310,22 @@ leaves the last good offset and gain in place.
 The new target and gains take effect at the start of line ``L + 2``, where L
 is the last line of the window. At the start of every line, the new target
 and gains (if any) are taken first, and then each applied offset moves one
-column towards its target. Applied offsets and targets are 0 after a pixel
-domain reset. C(s) needs 45 bits with sign at a window of 4,096 lines and is
-kept in 48 bits. SA(s) and SB are kept in 32 bits without sign. The same applied offsets are used
-by the run encoders, the labelers' seam positions and the stitcher for that
-line.
+column towards its target. C(s) needs 45 bits with sign at a window of 4,096
+lines and is kept in 48 bits. SA(s) and SB are kept in 32 bits without sign.
+The same applied offsets are used by the run encoders, the labelers' seam
+positions and the stitcher for that line.
+
+Applied offsets and targets are 0 at configuration, and a pixel domain reset
+leaves both as they are. Every applied offset therefore moves by at most one
+column from one started line to the next, across a pixel domain reset too, and
+the seams stay where the label domain's open fragments left them. The reset
+loses the line in progress and any target or gain update that was still
+pending. The sums, windows, seam gains and every other seam register return to
+their reset values. The first line after the reset is marked ``first`` on
+every head. Because the lost line took its step, an applied offset can differ
+by two columns between the last line delivered before the reset and the first
+line after it. That first line has no runs, because its background is loaded,
+so no seam-edge run is ever judged across the two steps.
 
 Stitcher and history
 --------------------

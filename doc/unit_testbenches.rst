@@ -51,6 +51,8 @@ Check                    Pass condition
 Runs of each head        Every entry of ``runs<c>.txt``, line by line, plus a line end
                          for the flush line
 Seam state               Applied offsets and seam gains of every line equal ``seams.txt``
+Seam slew                No applied offset moves by more than one column from one line
+                         to the next, a pixel domain reset included
 Correlator windows       Accepted flag and peak shift of every window, in order, equal
                          ``correlator.txt``, and LAST_PEAK bit 8 equals the accepted pulse
 Status registers         MISSED_LINES, OVERFLOW_LINES, WINDOWS_ACCEPTED and WINDOWS_HELD
@@ -84,6 +86,8 @@ run_overflow         ``run_overflow_short``    600 runs on one line, 512 on two 
 reset_midline        ``ci_short``              Pixel domain reset 1,000 clocks into line 20, a
                                                register read in the first clock after the
                                                reset, the web then run again from line 0
+reset_offsets        ``pixel_reset_offsets``   Every seam at +16, pixel domain reset 1,000 clocks
+                                               into line 24. The applied offsets stay at 16
 slow_trigger         ``head_blank_reload``     The default INTERNAL_PERIOD of 3,333 clocks
 seam_straddlers      ``seam_straddlers``       360 lines of straddling blobs
 ===================  ========================  ==================================================
@@ -92,7 +96,11 @@ In ``reset_midline`` the link FIFOs are emptied while the reset is held, the
 words that arrive during it are dropped and a loss marker goes ahead of the
 next word, as the link receiver does. The coefficients are not written again,
 so the test also shows that they survive the reset. The expected runs are
-those of lines 0 to 19 followed by the whole web.
+those of lines 0 to 19 followed by the whole web. ``ci_short`` keeps its
+offsets at 0, so ``reset_offsets`` repeats the reset on a web whose offsets
+are far from 0, and there the model describes the reset itself (``pixel_reset``
+of the case). Every test also checks that no applied offset moves by more
+than one column between two lines in the captured seam state.
 
 The other tests use a line every 2,700 clocks. ``--long`` adds
 ``burst_back_to_back``, ``head_unplugged``, ``seam_drift_steps`` and
@@ -103,9 +111,10 @@ To show that every check can fail, the runner also starts the testbench with
 parity, lockstep, link FIFO depth, first access, register status and
 LAST_PEAK). Each of these runs must report errors. It also gives
 ``compare.py`` a capture made from the model's own files, which must pass,
-and seven broken copies of it (a run value, a lost line end, a seam gain, a
-window flag, a register, a testbench error and an unfinished run), which
-must each fail.
+and eight broken copies of it (a run value, a lost line end, a seam gain, a
+window flag, a register, a testbench error, an unfinished run and a seam that
+jumps by two columns), which must each fail. The seam jump must be reported by
+the slew check itself.
 
 Link receiver
 -------------

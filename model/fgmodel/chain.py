@@ -136,6 +136,7 @@ class PixelResult:
     final_offsets: tuple
     final_gains: tuple
     history: object = None
+    after_reset: int = 0
 
 
 class Dumps:
@@ -150,11 +151,17 @@ class Dumps:
         self.seams = open(out / "seams.txt", "w")
         self.correlator = open(out / "correlator.txt", "w")
 
-    def line(self, line, raw, present, ys, head_lines, offsets, gains):
+    def inputs(self, raw, present):
         self.present.write(" ".join(str(int(flag)) for flag in present) + "\n")
-        self.seams.write(f"{line} {' '.join(map(str, offsets))} {' '.join(map(str, gains))}\n")
         for head in range(HEADS):
             self.raw[head].write(raw[head].astype("<u2").tobytes())
+
+    def seam_state(self, line, offsets, gains):
+        self.seams.write(f"{line} {' '.join(map(str, offsets))} {' '.join(map(str, gains))}\n")
+
+    def line(self, line, ys, head_lines, offsets, gains):
+        self.seam_state(line, offsets, gains)
+        for head in range(HEADS):
             end = head_lines[head].end
             dump = self.runs[head]
             for run in head_lines[head].runs:
@@ -173,56 +180,83 @@ class Dumps:
             handle.close()
 
 
-def run_pixels(web, settings, coefficients, dumps=None, history=None, progress=None):
-    """Run every line through the aligner, flat field, detector, correlators and stitcher"""
+def run_pixels(web, settings, coefficients, dumps=None, history=None, progress=None, reset_line=None):
+    """Run every line through the aligner, flat field, detector, correlators and stitcher.
+
+    With reset_line, the pixel domain is reset once that line has started, the
+    host writes the case's registers again, and the web is sent once more from
+    line 0. The lines delivered before the reset stay in the result.
+    """
+    if reset_line is not None and not 0 <= reset_line < web.lines:
+        raise ValueError(f"the pixel domain reset must fall in lines 0 to {web.lines - 1}")
     offsets_field = [split_coefficients(coefficients[head]) for head in range(HEADS)]
-    detectors = [Detector() for _ in range(HEADS)]
-    aligner = LineAligner()
     seams = SeamControl(settings.seams, settings.targets, settings.seam_gains,
                         settings.reference_head)
-    overflow_lines = [0] * HEADS
     lines, windows = [], []
+    after_reset = 0
     started = time.monotonic()
 
-    for line, raw, present in web.rows():
-        blank, first = aligner.start(line, present)
-        offsets, gains = seams.start_line(line)
-        geo = geometry(offsets)
+    for stop in ([reset_line] if reset_line is not None else []) + [None]:
+        detectors = [Detector() for _ in range(HEADS)]
+        aligner = LineAligner()
+        overflow_lines = [0] * HEADS
 
-        # correct, classify and encode each head
-        ys, head_lines = [], []
-        for head in range(HEADS):
-            end = dict(line=line, blank=blank[head], seam_left=geo.seam_left(head),
-                       seam_right=geo.seam_right(head))
-            if blank[head]:
-                ys.append(None)
-                head_lines.append(HeadLine(LineEnd(overflow=False, **end)))
-                continue
-            offset, gain = offsets_field[head]
-            y = flat_field(raw[head], offset, gain, gains[head])
-            code, contrast = detectors[head].classify(y, first[head], settings.thresholds[head])
-            runs, overflow = encode_runs(code, y, contrast, geo, head)
-            overflow_lines[head] += overflow
-            ys.append(y)
-            head_lines.append(HeadLine(LineEnd(overflow=overflow, **end), runs))
-        lines.append(head_lines)
+        for line, raw, present in web.rows():
+            blank, first = aligner.start(line, present)
+            offsets, gains = seams.start_line(line)
+            geo = geometry(offsets)
 
-        # correlate the overlaps and write the history row
-        seams.add_line(ys)
-        if history is not None:
-            history.write(line, stitch_row(line, ys, geo))
-        if dumps is not None:
-            dumps.line(line, raw, present, ys, head_lines, offsets, gains)
-        for window in seams.end_line(line):
-            windows.append(window)
+            # lose the line in the reset, its seam step stays
+            if line == stop:
+                if dumps is not None:
+                    dumps.seam_state(line, offsets, gains)
+                break
+            if stop is None and dumps is not None:
+                dumps.inputs(raw, present)
+
+            # correct, classify and encode each head
+            ys, head_lines = [], []
+            for head in range(HEADS):
+                end = dict(line=line, blank=blank[head], seam_left=geo.seam_left(head),
+                           seam_right=geo.seam_right(head))
+                if blank[head]:
+                    ys.append(None)
+                    head_lines.append(HeadLine(LineEnd(overflow=False, **end)))
+                    continue
+                offset, gain = offsets_field[head]
+                y = flat_field(raw[head], offset, gain, gains[head])
+                code, contrast = detectors[head].classify(y, first[head], settings.thresholds[head])
+                runs, overflow = encode_runs(code, y, contrast, geo, head)
+                overflow_lines[head] += overflow
+                ys.append(y)
+                head_lines.append(HeadLine(LineEnd(overflow=overflow, **end), runs))
+            lines.append(head_lines)
+
+            # correlate the overlaps and write the history row, which the pass after a reset overwrites
+            seams.add_line(ys)
+            if history is not None and stop is None:
+                history.write(line, stitch_row(line, ys, geo))
             if dumps is not None:
-                dumps.window(window)
+                dumps.line(line, ys, head_lines, offsets, gains)
+            for window in seams.end_line(line):
+                windows.append(window)
+                if dumps is not None:
+                    dumps.window(window)
 
-        if progress and (line + 1) % 1000 == 0:
-            progress(f"line {line + 1} of {web.lines}, {time.monotonic() - started:.1f} s")
+            if progress and (line + 1) % 1000 == 0:
+                progress(f"line {line + 1} of {web.lines}, {time.monotonic() - started:.1f} s")
+
+        # reset the domain and write the case's registers again, a target of 0 is not written
+        if stop is not None:
+            if progress:
+                progress(f"pixel domain reset in line {stop}, offsets kept at {seams.applied}")
+            seams.reset()
+            seams.configure(settings.seams, [target or None for target in settings.targets],
+                            settings.seam_gains, settings.reference_head)
+            after_reset = len(lines)
 
     return PixelResult(lines, windows, aligner.missed, overflow_lines, seams.accepted,
-                       seams.held, tuple(seams.applied), tuple(seams.gains))
+                       seams.held, tuple(seams.applied), tuple(seams.gains), after_reset=after_reset)
 
 
 def record_key(record):
@@ -255,7 +289,8 @@ def run_case(case_path, out, pixels=None, progress=print):
     dumps = Dumps(out, pixels)
     history = History(out / "history.u8")
     try:
-        result = run_pixels(web, settings, coefficients, dumps, history, progress)
+        result = run_pixels(web, settings, coefficients, dumps, history, progress,
+                            reset_line=case.get("pixel_reset"))
     finally:
         dumps.close()
         history.close()
@@ -270,7 +305,9 @@ def run_case(case_path, out, pixels=None, progress=print):
 
     # label, merge and cut thumbnails
     label_and_merge = load_labeler()
-    records = sorted(label_and_merge(result.lines), key=record_key)
+    if result.after_reset:
+        progress(f"records from the {len(result.lines) - result.after_reset} lines after the reset only")
+    records = sorted(label_and_merge(result.lines[result.after_reset:]), key=record_key)
     with open(out / "records.txt", "w") as handle:
         handle.write("".join(record.text() + "\n" for record in records))
     progress(f"{len(records)} records")

@@ -13,6 +13,7 @@ TAPS = np.arange(17, 240)
 OVERLAP = 256
 GAIN_MIN = 8192
 GAIN_MAX = 32767
+GAIN_UNITY = 0x4000
 UPDATE_DELAY = 2
 
 # head-pixel index of A(3840 + j + s) for every shift and tap
@@ -116,15 +117,29 @@ class SeamControl:
     """Offset targets, applied offsets and seam gains of the four heads"""
 
     def __init__(self, seam_settings, targets, gains, reference_head):
-        self.settings = list(seam_settings)
-        self.targets = [int(value) for value in targets]
+        self.targets = [0] * SEAMS
         self.applied = [0] * SEAMS
-        self.gains = [int(value) for value in gains]
-        self.reference = reference_head
+        self.reset()
+        self.configure(seam_settings, targets, gains, reference_head)
+
+    def reset(self):
+        """Pixel domain reset. The targets and applied offsets keep their values."""
+        self.settings = [SeamSettings()] * SEAMS
+        self.gains = [GAIN_UNITY] * HEADS
+        self.reference = 1
         self.correlators = [Correlator() for _ in range(SEAMS)]
         self.pending = {}
         self.accepted = [0] * SEAMS
         self.held = [0] * SEAMS
+
+    def configure(self, seam_settings, targets, gains, reference_head):
+        """Register writes of the host. A target of None is not written."""
+        self.settings = list(seam_settings)
+        for seam, value in enumerate(targets):
+            if value is not None:
+                self.targets[seam] = int(value)
+        self.gains = [int(value) for value in gains]
+        self.reference = reference_head
 
     def start_line(self, line):
         """Apply updates due on this line, then slew each offset by one column"""

@@ -10,7 +10,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from fgmodel.chain import LabelerMissing, Settings, load_labeler, run_case, run_pixels  # noqa: E402
+from fgmodel.chain import Dumps, LabelerMissing, Settings, load_labeler, run_case, run_pixels  # noqa: E402
 from fgmodel.pixel import UNITY_COEFFICIENT  # noqa: E402
 from fgmodel.web import Web, load_case  # noqa: E402
 
@@ -63,6 +63,28 @@ def test_seam_positions_in_line_ends():
     assert [(end.seam_left, end.seam_right) for end in ends[0]] == [
         (0, 3969), (3969, 7810), (7810, 11651), (11651, 15619)]
     assert ends[3][3].seam_right == 15616 + 3 * 2
+
+
+@pytest.mark.parametrize("reset_line", [3, 20, 25])
+def test_pixel_reset_keeps_seams_continuous(tmp_path, reset_line):
+    settings = Settings.from_case({"seams": {"offset_target": 16}})
+    dumps = Dumps(tmp_path, pixels=False)
+    try:
+        result = run_pixels(FlatWeb([1000] * 30), settings, unity(), dumps, reset_line=reset_line)
+    finally:
+        dumps.close()
+    assert result.after_reset == reset_line and len(result.lines) == reset_line + 30
+
+    # every applied offset moves by at most one column from one started line to the next
+    rows = [[int(value) for value in row.split()] for row in (tmp_path / "seams.txt").read_text().splitlines()]
+    assert [row[0] for row in rows] == list(range(reset_line + 1)) + list(range(30))
+    for before, after in zip(rows, rows[1:]):
+        assert all(abs(b - a) <= 1 for a, b in zip(before[1:4], after[1:4])), (before, after)
+    assert result.final_offsets == (16, 16, 16)
+
+    # the first line after the reset reloads the background, so it has no runs
+    assert [line[0].end.line for line in result.lines[reset_line - 1:reset_line + 1]] == [reset_line - 1, 0]
+    assert not any(head.runs for head in result.lines[reset_line])
 
 
 def test_register_writes():

@@ -204,3 +204,17 @@ def test_manual_offset_leaves_target():
         seams.add_line([left, right, left, right])
         seams.end_line(line)
     assert offsets == (1, 1, 1)
+
+
+def test_reset_keeps_offsets_and_targets():
+    seams = control(targets=(16, -16, 16), gains=(20000,) * 4)
+    for line in range(20):
+        seams.start_line(line)
+    seams.reset()
+    assert seams.targets == [16, -16, 16] and seams.gains == [16384] * 4
+    assert seams.correlators[0].right_sum == 0 and not seams.pending
+
+    # a target the host does not write again stays as it was
+    seams.configure([SeamSettings()] * 3, (None, 3, None), (16384,) * 4, 1)
+    applied = [seams.start_line(line)[0] for line in range(4)]
+    assert applied == [(16, -15, 16), (16, -14, 16), (16, -13, 16), (16, -12, 16)]

@@ -74,17 +74,29 @@ module seam_control
     // Compare ahead, so that the line start only steps. The flags trail a step
     // by one clock, and line starts are thousands of clocks apart.
     always_ff @(posedge clock) begin
-      offset_target[c] <= target_next;
-      offset_applied[c] <= applied_next;
       below <= offset_applied[c] < target_next;
       above <= offset_applied[c] > target_next;
       if (reset) begin
-        offset_target[c] <= '0;
-        offset_applied[c] <= '0;
         below <= 1'b0;
         above <= 1'b0;
       end
     end
+
+    // Hold the offsets through a domain reset, so that no seam jumps under the
+    // labelers' open fragments. They start from 0 at configuration only.
+    /* verilator lint_off PROCASSINIT */
+    logic signed [5:0] target_kept = '0;
+    logic signed [5:0] applied_kept = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clock)
+      if (!reset) begin
+        target_kept <= target_next;
+        applied_kept <= applied_next;
+      end
+
+    assign offset_target[c] = target_kept;
+    assign offset_applied[c] = applied_kept;
   end
 
   // Seam gains, stepped from the seam on the far side of the reference head.

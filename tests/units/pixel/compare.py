@@ -110,6 +110,19 @@ def compare_seams(capture, model, lines, restart, report):
     return flush
 
 
+def check_slew(capture, report):
+    """Applied offsets of consecutive started lines, a pixel domain reset included"""
+    rows = read_lines(capture / "seams.txt")
+    differences = []
+    for before, after in zip(rows, rows[1:]):
+        for seam in range(SEAMS):
+            step = int(after[1 + seam]) - int(before[1 + seam])
+            if abs(step) > 1:
+                differences.append(f"seam {seam} moved {step:+d} columns from line {before[0]} "
+                                   f"to line {after[0]}")
+    report.section("seam slew", differences, f"{max(len(rows) - 1, 0)} line changes")
+
+
 def compare_windows(capture, model, restart, report):
     expected = [[] for _ in range(SEAMS)]
     for row in read_lines(model / "correlator.txt"):
@@ -183,6 +196,7 @@ def check(args):
     try:
         compare_runs(capture, model, lines, args.restart, report)
         flush = compare_seams(capture, model, lines, args.restart, report)
+        check_slew(capture, report)
         compare_windows(capture, model, args.restart, report)
         compare_registers(capture, model, lines, flush, report)
     except (OSError, ValueError, IndexError) as problem:

@@ -34,7 +34,7 @@ simulator=$build/obj/sim
 
 # Run the model on every web
 webs=(ci_short plain_web_hold_short offset_target_slew head_blank_reload head_lost_midline
-      run_overflow_short seam_straddlers)
+      run_overflow_short seam_straddlers pixel_reset_offsets)
 if [ $long -eq 1 ]; then
   webs+=(burst_back_to_back head_unplugged seam_drift_steps plain_web_hold)
 fi
@@ -83,6 +83,7 @@ run_test head_blank head_blank_reload ""
 run_test head_lost_midline head_lost_midline "+loss_head=1 +loss_line=14 +loss_word=700 +loss_lines=3"
 run_test run_overflow run_overflow_short ""
 run_test reset_midline ci_short "+reset_line=20 +reset_word=1000" --restart 20
+run_test reset_offsets pixel_reset_offsets "+reset_line=24 +reset_word=1000"
 run_test slow_trigger head_blank_reload "+period=3333"
 run_test seam_straddlers seam_straddlers ""
 if [ $long -eq 1 ]; then
@@ -125,7 +126,7 @@ wait
 # Show that the checker passes a correct capture and fails each broken one
 python3 "$here/compare.py" fake "$build/webs/ci_short" "$build/checker/correct" > /dev/null
 checks=(checker_correct checker_run_value checker_lost_line checker_seam_gain checker_window
-        checker_register checker_testbench_error checker_unfinished)
+        checker_register checker_testbench_error checker_unfinished checker_seam_jump)
 for name in "${checks[@]}"; do
   [ "$name" = checker_correct ] && continue
   cp -r "$build/checker/correct" "$build/checker/$name"
@@ -138,6 +139,7 @@ sed -i 's/^MISSED_LINES 3 1$/MISSED_LINES 3 2/' "$build/checker/checker_register
 echo "errors 1" > "$build/checker/checker_testbench_error/status.txt"
 echo "done" >> "$build/checker/checker_testbench_error/status.txt"
 echo "errors 0" > "$build/checker/checker_unfinished/status.txt"
+sed -i '6s/^\([0-9]*\) \([-0-9]*\) /\1 2 /' "$build/checker/checker_seam_jump/seams.txt"
 for name in "${checks[@]}"; do
   folder=$build/checker/$name
   [ "$name" = checker_correct ] && folder=$build/checker/correct
@@ -149,6 +151,11 @@ for name in "${checks[@]}"; do
   else
     verdict=FAIL
     grep -q "^FAIL $name\$" "$build/checker/$name.compare" && verdict=PASS
+  fi
+
+  # Make sure the slew check itself saw the jump, not only the model comparison
+  if [ "$name" = checker_seam_jump ] && ! grep -q "^  seam slew: 2 difference" "$build/checker/$name.compare"; then
+    verdict=FAIL
   fi
   echo "$verdict" > "$build/checker/$name.verdict"
   if [ $verdict = PASS ]; then

@@ -87,7 +87,7 @@ issues say what limits it.
 3. **Logic size.** The design uses about 80% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The four labelers are still about 1.5 times their estimate and carry chains take about 17,000 sites. Nothing was padded or cut to match the estimate.
 4. **Thumbnail drops beyond the specification.** When all 128 places of the cutter's queue are in use, a drop run is stretched over a gap in the blob numbers, so the host can get reason 3 entries for blob numbers that had no record or asked for no thumbnail. No request is lost without an entry.
 5. **Thumbnails held or thrown away.** Groups taken while STREAM_CONTROL bit 0 is clear, and groups in the host's staging ring at a memory reset, are lost without a dropped entry, so THUMBNAILS_DROPPED does not count them.
-6. **Seam jump after a pixel reset.** The labeler keeps the first and last 16 runs of a line for the seam edges, which covers seams that move at most 3 columns a line. A pixel domain reset alone can move a seam by up to 48 columns, and runs past the 16th are then missed. No test covers it.
+6. **Label domain across a pixel reset.** A pixel domain reset alone keeps the applied seam offsets, so no seam jumps under the labelers (the pixel testbench's `reset_offsets` run shows it). The label domain still sees the line numbers start again from 0 under its open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are being written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, the model makes records from the lines after it only, and no top-level run resets the pixel domain yet.
 7. **Relock on a marginal tap.** If a head keeps sending lines while its receiver retrains, the receiver can lock on a tap with less than a quarter bit of margin (236 ps in one link testbench run). The interface asks a returning head for two line times of training words, which avoids it.
 8. **Line number crossing.** The line number crosses to the memory domain in Gray code. A pixel domain reset makes it jump, and it can be sampled wrong for one memory clock then.
 9. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
