@@ -260,19 +260,31 @@ whose reason 2 drop applies once a window is 256 lines late.
 =========================  ===================================================================
 ``STREAM_CONTROL``         Thumbnail port
 =========================  ===================================================================
-Bits 0 and 1 set           Groups are taken, copied and sent as described above
-Bit 1 clear                Groups are taken until the ring is full and then held at the port.
-                           None is copied, and they are sent after bit 1 is set again
-Bit 0 clear                A group that starts is taken and thrown away, and so are the groups
-                           waiting in the ring
+Bits 0 and 1 set           Groups are taken, copied and sent as described above, and
+                           ``thumbnails_enable`` is high
+Bit 0 or bit 1 clear       Groups are taken until the ring is full and then held at the port.
+                           None is copied, and they are sent once both bits are set again.
+                           ``thumbnails_enable`` is low, so records ask for no thumbnail
 =========================  ===================================================================
 
-``RECORDS_SENT`` counts only record entries, while ``STREAM_SEQUENCE`` counts
-every datagram. ``THUMBNAILS_DROPPED`` reads the cutter's
-``thumbnails_dropped`` count as it is, so it counts the dropped entries that
-the cutter made, including any that the stream threw away. The cutter's
-groups must be whole entries, at most 45 of them, as the history memory
-design states. A longer group would never fit and would stop the port.
+No group is ever thrown away, so a thumbnail is lost only in the cutter or
+at a memory reset. ``RECORDS_SENT`` counts only record entries, while
+``STREAM_SEQUENCE`` counts every datagram. The cutter's groups must be whole
+entries, at most 45 of them, as the history memory design states. A longer
+group would never fit and would stop the port.
+
+``THUMBNAILS_DROPPED`` is the cutter's ``thumbnails_dropped`` count plus the
+thumbnails that the unit held at memory resets, summed in a register. As each
+group is taken, its header tells whether it is the last group of its
+thumbnail, where the first row and the rows of the group add up to the
+height. That flag is kept beside the group's size, summed for the groups
+copied into the filling buffer and passed to the queued datagram at its
+hand-over. The unit counts the thumbnails whose last group it has taken and
+not yet sent, up by one as such a group is taken and down by the queued
+datagram's count when that datagram has been passed to the MAC. A reset adds
+this count to a total that has no reset. The cutter counts a thumbnail as
+settled in the clock where the unit takes its last byte, so a thumbnail is
+counted once, on one side or the other.
 
 Transmit path
 -------------
@@ -344,10 +356,10 @@ reset_event                in     1                     Memory-domain pulse when
 sdram_status               in     2                     ``SDRAM_STATUS``
 history_line               in     32                    ``HISTORY_LINE``
 write_overruns             in     32                    ``WRITE_OVERRUNS``
-thumbnails_dropped         in     32                    ``THUMBNAILS_DROPPED``
+thumbnails_dropped         in     32                    The cutter's count of lost requests
 thumb_width                out    9                     ``THUMB_WIDTH``
 thumb_height               out    9                     ``THUMB_HEIGHT``
-thumbnails_enable          out    1                     ``STREAM_CONTROL`` bit 1
+thumbnails_enable          out    1                     ``STREAM_CONTROL`` bits 0 and 1 both set
 link_left_clock, _reset    in     1, 1                  Destination clock and synchronous reset
 link_left_request          out    request structure     link_left domain
 link_left_response         in     response structure    link_left domain
@@ -371,7 +383,7 @@ Kept response        1,024 bytes                 1 DP16KD        792 bytes of op
 Datagram buffers     2 x 64 entries of 32 bytes  2 DP16KD        45 entries are used in each
 Thumbnail staging    512 words of 32 bits        1 DP16KD        A group of 45 entries (360 words) waits
                                                                  whole while the next one starts
-Group sizes          16 entries of 6 bits        LUT RAM         Up to 15 groups wait. Many small dropped
+Group sizes          16 entries of 7 bits        LUT RAM         Up to 15 groups wait. Many small dropped
                                                                  entries fill it before the ring, and the
                                                                  port then waits for a hand-over
 Transmit header      42 bytes                    Flip-flops      Loaded once per frame
@@ -389,7 +401,8 @@ Resets
 Every memory domain block restarts on ``memory_reset``. The request slots,
 the kept response, the stream buffers, the thumbnail staging ring and both
 FIFO read sides are empty on release, ``STREAM_SEQUENCE`` and the blob numbers count from 0 again, and the
-registers take their reset values. S is kept and advances.
+registers take their reset values. S is kept and advances, and so is
+``THUMBNAILS_DROPPED``, which grows by the thumbnails that were lost.
 
 A reset of phy_rx empties the receive frame FIFO, and the memory side drops
 the frame it was parsing. A frame that was cut by either reset is marked bad

@@ -80,7 +80,9 @@ Thumbnail source     Offers the groups of the thumbnail script on ``thumbnail_va
                      ``gap`` idle clocks between bytes, and holds a byte until ``thumbnail_ready``
                      takes it. Groups follow each other without a gap. ``thumbnails_dropped``
                      counts the dropped entries whose first byte has been offered. A memory reset
-                     drops the group in progress and the queue and clears the count. An armed
+                     drops the group in progress and the queue, and, as the cutter does, adds
+                     the dropped entries not yet started and the thumbnails whose last group
+                     was not taken. The count is never cleared. An armed
                      group is offered on the clock edge where the memory reset ends, so the
                      first clock out of reset sees it.
 Line number          Counts every 3,333 pixel clocks from the run's first line, Gray coded, and
@@ -155,7 +157,8 @@ thumbnails  ``records_first_slow_group``       One group of 1,440 bytes offered 
                                                while 8 records a line close
 thumbnails  ``thumbnails_disable``             STREAM_CONTROL bit 1 cleared for four lines while 10 groups
                                                are offered and 5 records a line close
-thumbnails  ``stream_off_thumbnails``          STREAM_CONTROL set to 2 for three lines with 6 groups offered
+thumbnails  ``stream_off_thumbnails``          STREAM_CONTROL set to 2 for three lines with 6 groups offered,
+                                               which must be held and sent once it is 3 again
 thumbnails  ``thumbnail_count``                12 slow dropped entries, THUMBNAILS_DROPPED read 8 times and
                                                written
 thumbnails  ``reset_mid_thumbnail``            Memory reset 20 us into a 256 x 256 thumbnail offered slowly,
@@ -242,9 +245,10 @@ thumbnail_entries   A dropped entry has type 0x02, its reason in byte 1, its blo
                     width, height, first row and rows as fed, and zeros in bytes 1 to 3 and 22 to 31. Its
                     rows follow in the same datagram, width bytes each, then zeros to a whole entry. No
                     entry of another type appears outside a group
-thumbnail_groups    Every group taken whole is sent exactly once, whole, unless a memory reset followed it
-                    or it was taken while the stream was off. Every group offered is taken within 10 line
-                    times, not counting time with thumbnails or the stream off, and none is left at the end
+thumbnail_groups    Every group taken whole is sent exactly once, whole, unless a memory reset followed it.
+                    A group taken while the stream was off and never sent fails. Every group offered is
+                    taken within 10 line times, not counting time with thumbnails or the stream off, and
+                    none is left at the end
 records_first       No record follows a thumbnail entry in a datagram, and no record read from the FIFO
                     before a group was taken leaves after that group
 thumbnail_latency   In the ``records_first`` cases every record that was not already late when read is
@@ -253,9 +257,10 @@ thumbnail_latency   In the ``records_first`` cases every record that was not alr
 thumbnails_off      From the answer that clears STREAM_CONTROL bit 1, or from the end of a memory reset, to
                     the request that sets it: no group taken in that span is sent, ``thumbnails_enable``
                     stays low, and every record read that was not already late is sent
-thumbnail_count     Every THUMBNAILS_DROPPED read lies between the dropped entries on the wire before the
-                    request and those offered on the port before the answer, both counted from the last
-                    memory reset
+thumbnail_count     Every THUMBNAILS_DROPPED read lies between its expected value at the request and at the
+                    answer. That value is the source's ``thumbnails_dropped`` plus, for each memory reset
+                    before it, the last groups of thumbnails that were taken after the reset before and
+                    had not started on the wire
 thumbnail_reset     ``thumbnail_ready`` is low from the second clock of a memory reset on, no group cut by
                     the reset or taken before it is sent after it, and the group offered in the first clock
                     after the reset is taken and sent once
@@ -267,9 +272,10 @@ as follows. A group (a thumbnail header with its rows, or one dropped entry)
 is never split between datagrams, and row entries carry no type byte, so
 type 0x04 never appears as a byte. With STREAM_CONTROL bit 1 clear the unit
 may take groups from the port but must not send them until the bit is set
-again. Groups taken while bit 0 is clear may be discarded, as records are,
-and groups held at a memory reset are lost. Both go uncounted. THUMBNAILS_DROPPED is the count on the ``thumbnails_dropped``
-input, which the cutter clears at a memory reset.
+again, and the same holds for bit 0. Groups held at a memory reset are lost
+and counted. A thumbnail counts as sent once its last group has started on
+the wire, although the unit settles it only when the datagram has been
+passed whole to the MAC, so a reset within that frame is not told apart.
 
 To show that every check can fail, the runner runs the checker again on each
 run's capture with one planted fault: a bad FCS, a bad IP
@@ -287,7 +293,7 @@ failure of its check.
 Results
 -------
 
-The figures below are from a run of the default cases.
+The figures below are from a run of the default cases with ``bash tests/units/host/run.sh``.
 
 ==============================================  =============================================================
 Figure                                          Result
@@ -303,18 +309,18 @@ Burst of 2,048 records                          681 sent, 1,373 dropped late (wi
 Longest FIFO wait for a read                    1,530 memory clocks
 Smallest gap between frames                     22 idle bytes
 Sequence wrap run                               65,544 frames in 84 ms of simulation, about 2 minutes
-Thumbnail groups                                234 fed, 181 taken whole and 172 of them sent once, 53 cut
-                                                by a reset, 3 lost to a reset, 6 discarded with the stream off
+Thumbnail groups                                234 fed, 181 taken whole and 178 of them sent once, 53 cut
+                                                by a reset and 3 lost to a reset
 Records under thumbnail load                    1,128 sent, the latest on the wire by ``close + 6``, and the
                                                 4 late ones dropped
 Records and thumbnails in one datagram          Never, and a drop is reported in the next datagram even when
                                                 it holds only thumbnails
 Groups taken with bit 1 clear                   Up to three 64 x 8 groups, sent once the bit is set
-First clock after a memory reset                The group is taken 2 clocks after the reset ends, with bit 1
+First clock after a memory reset                The group is taken 3 clocks after the reset ends, with bit 1
                                                 still clear, and sent after the bit is set. The record is read
                                                 5 clocks after the reset ends
-THUMBNAILS_DROPPED                              Reads 0 after each memory reset and follows the dropped
-                                                entries offered
+THUMBNAILS_DROPPED                              Follows the source's count, and grows by 0 and 3 thumbnails
+                                                that the unit held at the two memory resets
 ==============================================  =============================================================
 
 What is not checked

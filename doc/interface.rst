@@ -367,6 +367,34 @@ datagram when the current line reaches its close line plus 7 is dropped and
 counted in ``records_dropped`` of the next datagram and in the register
 ``RECORDS_DROPPED``.
 
+Lost thumbnails
+---------------
+
+A record asks for a thumbnail when it is read while ``STREAM_CONTROL`` bits
+0 and 1 are both set. Every thumbnail that is asked for either reaches you
+whole or is counted once in ``THUMBNAILS_DROPPED``. A lost thumbnail is
+normally reported by one thumbnail-dropped entry that carries its own blob
+number and the reason, and no entry names a blob that did not ask for a
+thumbnail. In two cases the thumbnail is only counted and no entry is sent:
+
+* Queue full. While all 128 places of the cutter's queue are in use, a
+  request that does not follow the blob numbers of the waiting reason 3
+  drops gets no entry. This goes on until a place is free.
+* Memory reset. A thumbnail whose last group has not been passed whole to
+  the MAC when the memory domain enters reset is counted at the reset. You
+  see the reset as a new session and a stream sequence that starts again at
+  0. Groups of such a thumbnail that left before the reset stay incomplete.
+
+Thumbnails lost without an entry are therefore the growth of
+``THUMBNAILS_DROPPED`` less the dropped entries that you received. Note that
+a dropped entry that was made but lost in a memory reset is in the count too.
+
+While ``STREAM_CONTROL`` bit 0 or bit 1 is clear, the thumbnail groups that
+were asked for earlier are held, and they are sent once both bits are set.
+A window that waited too long by then is dropped with an entry of reason 1
+or 2. Records read with bit 0 clear are thrown away and ask for no
+thumbnail, so the stream never loses a thumbnail silently while it is off.
+
 Register map
 ------------
 
@@ -391,17 +419,19 @@ Offset   Name                  Acc   Reset        Function
 0x018    RECORDS_SENT          RO    0
 0x01C    RECORDS_DROPPED       RO    0            Late records dropped
 0x020    STREAM_SEQUENCE       RO    0            Next stream datagram number
-0x024    THUMBNAILS_DROPPED    RO    0            Thumbnail-dropped entries made since the
-                                                  last memory reset
+0x024    THUMBNAILS_DROPPED    RO    0            Thumbnails asked for that will not arrive
+                                                  whole, as in Lost thumbnails. Cleared only
+                                                  at configuration, never by a reset
 0x030    MAC_HIGH              RW    0x0000_0250  MAC address bits 47:32
 0x034    MAC_LOW               RW    0xC2A4_4701  MAC address bits 31:0
 0x038    DEVICE_IP             RW    0xC0A8_0164  192.168.1.100
 0x03C    HOST_IP               RW    0xC0A8_0101  Stream destination
 0x040    HOST_PORT             RW    0x0000_4648  Stream destination port
 0x044    STREAM_CONTROL        RW    1            0 stream enable, 1 thumbnails enable.
-                                                  With bit 0 clear, records and thumbnail
-                                                  groups are taken and discarded. With bit 1
-                                                  clear, groups are held and sent once it is set
+                                                  With bit 0 clear, records are taken and
+                                                  discarded. With either bit clear, records
+                                                  ask for no thumbnail, and thumbnail groups
+                                                  are held and sent once both are set
 =======  ====================  ====  ===========  ==================================================
 
 Head registers (base 0x0001_0000 + 0x1000 h, head h = 0 to 3)

@@ -213,8 +213,9 @@ records included. It places the window as the specification says, with
 writes it into a queue of 128 items in the third clock after the record is
 taken. An item is 108 bits wide and is written in one clock, so the cutter
 keeps up with a record in every clock, although the record stream takes one
-at most every five. While ``STREAM_CONTROL`` bit 1 is clear, records ask for
-nothing.
+at most every five. While ``thumbnails_enable`` is low, records ask for
+nothing. The host interface sets it only while ``STREAM_CONTROL`` bits 0 and
+1 are both set.
 
 Windows may fill 112 items of the queue. A request that finds no room for its
 window is dropped with reason 3, and so is every request that arrives while
@@ -224,9 +225,10 @@ and every blob of the run gets its own dropped entry. A request whose blob
 number does not follow the run (because the merger dropped records between
 them, or thumbnails were off for a while) closes the run into one of the 16
 items kept for runs and starts a new run. When all 128 items are in use, the
-run is stretched over the gap instead. The host then gets reason 3 entries
-for the blob numbers in the gap too, which had no record or asked for no
-thumbnail, so no request is ever lost without an entry.
+run cannot be closed. The request is then lost and only counted, and so is
+every later one that does not follow the run, until an item is free. A run
+therefore never spans a gap, and no entry names a blob that asked for no
+thumbnail.
 
 The window at the head of the queue is judged against the ring:
 
@@ -258,8 +260,15 @@ of becoming due, which is the later of its last row and its record. Each
 item carries the count of completed lines (16 bits) at the time it was
 queued for that purpose. The window of a long blob is centred on the blob,
 so its last row can be far older than its record, and it is cut as long as
-its rows are in the ring. ``THUMBNAILS_DROPPED`` counts every dropped entry
-sent.
+its rows are in the ring.
+
+The ``thumbnails_dropped`` count goes up by one as each dropped entry starts
+and for each request lost for want of an item. The cutter also keeps the
+number of open requests, those taken and not yet settled. A request is
+settled by its dropped entry, by its loss, or when the host interface takes
+the last byte of the last group of its window. At a reset the open requests
+are added to the count, which has no reset of its own. It therefore counts
+every request that will not leave the cutter whole, since configuration.
 
 A cut window is read row by row, in one segment per bank that the row
 touches, into a read buffer of 512 words, as far ahead as the buffer allows.
@@ -302,13 +311,14 @@ SDRAM_STATUS        Bit 0 once the initialisation is done, bit 1 while a history
                     been completed within the last 2^20 memory clocks (8.4 ms)
 HISTORY_LINE        Number of the last completed line
 WRITE_OVERRUNS      Sum of the words dropped in the packers
-THUMBNAILS_DROPPED  ``thumbnails_dropped`` output
+THUMBNAILS_DROPPED  ``thumbnails_dropped`` output, plus the thumbnails that the host
+                    interface held at each memory reset
 ==================  ======================================================================
 
 A memory domain reset empties the history FIFOs, the queue and the read
 buffer, restarts the SDRAM initialisation and the blob numbering, and
 forgets the ring, so windows of lines from before the reset are dropped with
-reason 1. The packers drop their words while the memory domain is in reset. A
+reason 1. The requests that were open are counted in ``thumbnails_dropped``. The packers drop their words while the memory domain is in reset. A
 pixel domain reset empties the history FIFOs too. The line whose words were
 lost is completed with what was written, and the line numbers then start
 again from 0, which starts a new ring.
@@ -329,11 +339,11 @@ record_taken                in   1                     The record stream takes t
 record                      in   ``record_entry_t``    Record FIFO head entry
 thumb_width                 in   9                     ``THUMB_WIDTH``
 thumb_height                in   9                     ``THUMB_HEIGHT``
-thumbnails_enable           in   1                     ``STREAM_CONTROL`` bit 1
+thumbnails_enable           in   1                     Records ask for thumbnails
 sdram_status                out  2                     ``SDRAM_STATUS``
 history_line                out  32                    ``HISTORY_LINE``
 write_overruns              out  32                    ``WRITE_OVERRUNS``
-thumbnails_dropped          out  32                    ``THUMBNAILS_DROPPED``
+thumbnails_dropped          out  32                    Requests lost in the cutter
 thumbnail_*                 --   --                    Thumbnail stream above
 sdram_*                     --   --                    SDRAM pins of the interface page
 ==========================  ===  ====================  ====================================================

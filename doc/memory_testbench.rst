@@ -141,15 +141,18 @@ thumbnails     The thumbnail stream equals, group by group and in blob order, th
                entries made from the model's windows (``fgmodel.thumbnails.cut``) on the
                expected ring: a header and the packed rows for a cut window, a dropped
                entry with reason 1 for a window whose first row was overwritten or lies
-               before the ring's first line
+               before the ring's first line. Every group names a blob that asked for a
+               thumbnail, and no blob gets two. ``THUMBNAILS_DROPPED`` at the end equals
+               the dropped entries taken, plus the requests lost without an entry, plus
+               at each memory reset the requests that had neither a dropped entry nor
+               the last group of their window taken
 order          No READ of a row while a line of that row is being written, and the READs
                at the pins are the windows' words in queue order, each window's first
                READ after its last line completed
 protocol       No error from either device model
 registers      Reset values and access results of the register map, and at the end
                ``SDRAM_STATUS`` 3, ``HISTORY_LINE`` the last line and
-               ``THUMBNAILS_DROPPED`` the dropped entries sent since the last memory
-               reset
+               ``THUMBNAILS_DROPPED`` equal to the cutter's ``thumbnails_dropped``
 reset          No ``thumbnail_valid`` and no ACTIVE, READ or WRITE at the pins from the
                second and third clock of a memory reset on. An ID read in the first clock
                after the reset answers with status 0, and the settings read back at
@@ -195,6 +198,10 @@ Run                            Stimulus
 ``reset_pixel_first_clock``    The same with line 0 in the first pixel clock after the reset
 ``queue_full``                 150 records 32 clocks apart whose windows wait for lines to come,
                                so the queue fills. A reason 3 drop is allowed and needed
+``queue_gaps``                 400 records 32 clocks apart as in ``queue_full``, with a line end
+                               after 60 % of them, half carrying merger drops, so the blob
+                               numbers have gaps. Once all 128 items are in use, a request that
+                               does not follow the run is allowed to get no entry
 ``records_close``              40 records two clocks apart with windows ready to cut
 ``link_full``                  ``thumbnail_ready`` low for 290 lines. A reason 2 drop is allowed
                                and needed
@@ -220,6 +227,7 @@ break_thumbnail         thumbnails     One expected thumbnail pixel flipped
 break_thumbnail_header  thumbnails     The expected x0 of one header moved by 8
 break_dropped           thumbnails     A dropped entry expected not to come
 break_order             order          Every line taken as completed 2,000 clocks later
+break_lost              thumbnails     One more request of ``queue_gaps`` expected to be lost
 break_t_rcd and others  protocol       The device models with tRCD 30, tRP 30, tRAS 70, tRC 90,
                                        tWR 40, tRRD 20 or tRFC 80 ns, a refresh every 6 us,
                                        9 initial refreshes, 5 us of power-up wait, or 9 ns as
@@ -275,6 +283,18 @@ misses until the RTL was fixed, and every check now passes:
   one of the first six pixel clocks after a pixel reset ended was dropped
   whole, because the history FIFO holds its write side off for a few clocks
   after a reset.
+
+Two later checks failed on the RTL before the fix that they came with, and
+pass now:
+
+* ``queue_gaps``, thumbnails. With every queue item in use, the cutter
+  stretched a drop run over a gap in the blob numbers, and reason 3 entries
+  named blobs 294, 296 and others that had asked for no thumbnail. The cutter
+  now loses such a request and counts it: 58 dropped entries and 230
+  requests lost without an entry out of 400, and ``THUMBNAILS_DROPPED`` 288.
+* The count after a memory reset. The cutter cleared its count at a reset.
+  It now adds the requests still open, 2 in ``reset_memory_midline`` and 6
+  in ``reset_memory_line_end``.
 
 The memory design page gives the fixes. A line that starts in the first
 pixel clock after a memory reset is not sent, because the testbench waits a

@@ -361,9 +361,12 @@ The thumbnail is rows y0 to ``y0 + THUMB_HEIGHT - 1`` and columns x0 to
 written, so a thumbnail whose rows go past the last line of a run is never
 cut. It is dropped if row y0 has already been overwritten at that time, if
 the link has no room, or if the thumbnail queue is full. Each drop is sent as
-a thumbnail-dropped entry, behind any waiting records, so the host learns of
-every thumbnail that will not come. The record itself is never held back for
-its thumbnail.
+a thumbnail-dropped entry with the blob number of its own record, behind any
+waiting records. A thumbnail that cannot get an entry, because the queue has
+no place left even for a run of drops or because the memory domain is reset,
+is counted without one. Every lost thumbnail is counted exactly once, and the
+Interface page, section Lost thumbnails, says what the host sees. The record
+itself is never held back for its thumbnail.
 
 Record stream and latency
 -------------------------

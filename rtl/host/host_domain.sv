@@ -105,8 +105,8 @@ module host_domain #(
   logic [47:0] device_mac, host_mac;
   logic [31:0] device_ip, host_ip, session;
   logic [15:0] host_port;
-  logic stream_enable, host_mac_known;
-  logic [31:0] records_sent, records_dropped, stream_sequence;
+  logic stream_enable, thumbnails_setting, host_mac_known;
+  logic [31:0] records_sent, records_dropped, stream_sequence, thumbnails_lost;
   fg_pkg::register_request_t memory_request;
   fg_pkg::register_response_t memory_response;
 
@@ -125,14 +125,14 @@ module host_domain #(
     .sdram_status(sdram_status),
     .history_line(history_line),
     .write_overruns(write_overruns),
-    .thumbnails_dropped(thumbnails_dropped),
+    .thumbnails_dropped(thumbnails_lost),
     .domain_reset_request(domain_reset_request),
     .device_mac(device_mac),
     .device_ip(device_ip),
     .host_ip(host_ip),
     .host_port(host_port),
     .stream_enable(stream_enable),
-    .thumbnails_enable(thumbnails_enable),
+    .thumbnails_enable(thumbnails_setting),
     .thumb_width(thumb_width),
     .thumb_height(thumb_height)
   );
@@ -310,7 +310,7 @@ module host_domain #(
     .record_read(record_read),
     .line_now(line_now),
     .stream_enable(stream_enable),
-    .thumbnails_enable(thumbnails_enable),
+    .thumbnails_enable(thumbnails_setting),
     .records_sent(records_sent),
     .records_dropped(records_dropped),
     .stream_sequence(stream_sequence),
@@ -322,8 +322,13 @@ module host_domain #(
     .thumbnail_valid(thumbnail_valid),
     .thumbnail_data(thumbnail_data),
     .thumbnail_last(thumbnail_last),
-    .thumbnail_ready(thumbnail_ready)
+    .thumbnail_ready(thumbnail_ready),
+    .cutter_dropped(thumbnails_dropped),
+    .thumbnails_dropped(thumbnails_lost)
   );
+
+  // Records read with the stream off are thrown away and ask for no thumbnail
+  assign thumbnails_enable = stream_enable && thumbnails_setting;
 
   // Transmit path
   logic transmit_idle, transmit_valid, transmit_last;

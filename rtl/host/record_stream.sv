@@ -29,7 +29,11 @@ module record_stream (
   input  logic thumbnail_valid,
   input  logic [7:0] thumbnail_data,
   input  logic thumbnail_last,
-  output logic thumbnail_ready
+  output logic thumbnail_ready,
+
+  // Thumbnails lost in the cutter, and in all
+  input  logic [31:0] cutter_dropped,
+  output logic [31:0] thumbnails_dropped
 );
 
   import host_pkg::*;
@@ -37,6 +41,7 @@ module record_stream (
   localparam int STAGE_WORDS = 512;
   localparam int STAGE_ROOM = STAGE_WORDS - 12;
   localparam int GROUP_SLOTS = 16;
+  localparam logic [7:0] ENTRY_HEADER = 8'h03;
 
   // Judge the head entry in three clocks: a copy away from the FIFO's block
   // RAM, the close line plus 7, then the compare
@@ -66,18 +71,24 @@ module record_stream (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Thumbnail intake. Whole groups are gathered into a staging ring, four
-  // bytes to a word, and their sizes in entries into a small table. A group
-  // that starts while the stream is off is taken and thrown away.
-  logic in_group, discarding, keep_byte, room;
+  // bytes to a word, and their sizes in entries into a small table. Groups
+  // are held there while the stream or the thumbnails are off.
+  logic room;
   logic [1:0] byte_lane;
   logic [4:0] entry_byte;
   logic [5:0] group_entries;
   logic [23:0] gathered;
-  logic [9:0] write_pointer, commit_pointer, free_pointer, copy_pointer;
+  logic [9:0] write_pointer, free_pointer, copy_pointer;
   logic [4:0] commit_index, free_index, copy_index;
   logic [5:0] group_size [GROUP_SLOTS];
+  logic group_final [GROUP_SLOTS];
   logic stage_write;
   logic [31:0] stage_data, staged_word;
+
+  // Find the last group of a thumbnail in its header, where the first row
+  // and the rows of the group add up to the height
+  logic header_group, final_commit;
+  logic [8:0] rows_short;
 
   // The ready flag is registered, and the margin of the ring covers the
   // bytes that it can let through while the fill is counted
@@ -86,26 +97,32 @@ module record_stream (
   logic [4:0] groups_used;
 
   assign thumbnail_ready = ready_late && !reset;
-  assign keep_byte = in_group ? !discarding : stream_enable;
-  assign stage_write = thumbnail_valid && thumbnail_ready && keep_byte && byte_lane == 2'd3;
+  assign stage_write = thumbnail_valid && thumbnail_ready && byte_lane == 2'd3;
   assign stage_data = {thumbnail_data, gathered};
+  assign final_commit = thumbnail_valid && thumbnail_ready && thumbnail_last && header_group && rows_short == 0;
+
+  always_ff @(posedge clock) begin
+    if (thumbnail_valid && thumbnail_ready && group_entries == 0) begin
+      if (entry_byte == 5'd0) header_group <= thumbnail_data == ENTRY_HEADER;
+      if (entry_byte == 5'd16) rows_short <= {1'b0, thumbnail_data};
+      if (entry_byte == 5'd17) rows_short[8] <= thumbnail_data[0];
+      if (entry_byte == 5'd18 || entry_byte == 5'd20) rows_short <= rows_short - 9'(thumbnail_data);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      in_group <= 1'b0;
-      discarding <= 1'b0;
       byte_lane <= '0;
       entry_byte <= '0;
       group_entries <= '0;
       write_pointer <= '0;
-      commit_pointer <= '0;
       commit_index <= '0;
       room <= 1'b0;
       ready_late <= 1'b0;
       stage_used <= '0;
       groups_used <= '0;
     end else begin
-      ready_late <= room || (in_group ? discarding : !stream_enable);
+      ready_late <= room;
 
       // Hold the port while the ring or the size table is nearly full, in
       // two steps, the fill and then the limits
@@ -114,26 +131,20 @@ module record_stream (
       room <= stage_used < 10'(STAGE_ROOM) && groups_used < 5'(GROUP_SLOTS - 1);
 
       if (thumbnail_valid && thumbnail_ready) begin
-        in_group <= !thumbnail_last;
-        discarding <= !keep_byte;
-        if (keep_byte) begin
-          gathered <= stage_data[31:8];
-          byte_lane <= byte_lane + 1'b1;
-          entry_byte <= entry_byte + 1'b1;
-          if (entry_byte == 5'd31) group_entries <= group_entries + 1'b1;
-          if (byte_lane == 2'd3) write_pointer <= write_pointer + 1'b1;
-        end
+        gathered <= stage_data[31:8];
+        byte_lane <= byte_lane + 1'b1;
+        entry_byte <= entry_byte + 1'b1;
+        if (entry_byte == 5'd31) group_entries <= group_entries + 1'b1;
+        if (byte_lane == 2'd3) write_pointer <= write_pointer + 1'b1;
 
         // Close the group at its last byte
         if (thumbnail_last) begin
           byte_lane <= '0;
           entry_byte <= '0;
           group_entries <= '0;
-          if (keep_byte) begin
-            group_size[commit_index[3:0]] <= group_entries + 6'(entry_byte == 5'd31);
-            commit_index <= commit_index + 1'b1;
-            commit_pointer <= write_pointer + 10'(byte_lane == 2'd3);
-          end
+          group_size[commit_index[3:0]] <= group_entries + 6'(entry_byte == 5'd31);
+          group_final[commit_index[3:0]] <= final_commit;
+          commit_index <= commit_index + 1'b1;
         end
       end
     end
@@ -160,6 +171,10 @@ module record_stream (
   logic [31:0] pending_dropped;
   logic [31:0] blob_number;
 
+  // Thumbnails whose last group has been taken and not yet sent, in the
+  // filling buffer and in the queued one
+  logic [5:0] build_finals, queued_finals, thumbnails_staged;
+
   // Record write, one 32-bit word per clock. The record register follows
   // the head until a write starts.
   logic [3:0] write_remaining;
@@ -179,6 +194,7 @@ module record_stream (
   logic [1:0] copy_settle;
   logic [8:0] copy_remaining, copy_destination, read_destination, write_destination;
   logic [5:0] copy_entries, next_entries;
+  logic copy_final, next_final;
   logic group_waiting, group_fits, group_fills;
   logic thumbnails_on, record_waiting, copy_start, copy_abort, copy_done;
 
@@ -205,6 +221,7 @@ module record_stream (
   always_ff @(posedge clock) begin
     commit_index_late <= commit_index;
     next_entries <= group_size[copy_index[3:0]];
+    next_final <= group_final[copy_index[3:0]];
     group_waiting <= copy_index != commit_index_late;
     group_fits <= 7'(build_count) + 7'(next_entries) <= 7'(MAX_ENTRIES);
     group_fills <= build_count + next_entries == 6'(MAX_ENTRIES);
@@ -281,6 +298,8 @@ module record_stream (
       copy_pointer <= '0;
       free_index <= '0;
       copy_index <= '0;
+      build_finals <= '0;
+      queued_finals <= '0;
     end else begin
       record_read <= 1'b0;
       read_dropped <= 1'b0;
@@ -295,12 +314,14 @@ module record_stream (
         copy_active <= 1'b0;
         copy_settle <= 2'd2;
         build_count <= '0;
+        build_finals <= '0;
         thumbnails_held <= 1'b0;
         buffer_full <= 1'b0;
         copy_pointer <= free_pointer;
         copy_index <= free_index;
       end else if (copy_start) begin
         copy_entries <= next_entries;
+        copy_final <= next_final;
         copy_remaining <= {next_entries, 3'd0};
         copy_destination <= {build_count, 3'd0};
         buffer_full <= group_fills;
@@ -319,15 +340,9 @@ module record_stream (
           copy_settle <= 2'd2;
           copy_index <= copy_index + 1'b1;
           build_count <= build_count + copy_entries;
+          build_finals <= build_finals + 6'(copy_final);
           thumbnails_held <= 1'b1;
         end
-      end else if (!stream_enable && !thumbnails_held && !copy_busy && !handing_over) begin
-        // Throw away the staged groups while the stream is off
-        free_pointer <= commit_pointer;
-        copy_pointer <= commit_pointer;
-        free_index <= commit_index;
-        copy_index <= commit_index;
-        copy_settle <= 2'd2;
       end
 
       if (writing) begin
@@ -342,10 +357,12 @@ module record_stream (
         stream_length <= 11'(STREAM_HEADER_BYTES) + 11'(build_count) * 11'(ENTRY_BYTES);
         queued_sequence <= stream_sequence;
         queued_dropped <= pending_dropped;
+        queued_finals <= build_finals;
         stream_sequence <= stream_sequence + 1'b1;
         records_sent <= records_sent + {26'd0, record_count};
         build_buffer <= !build_buffer;
         build_count <= '0;
+        build_finals <= '0;
         record_count <= '0;
         records_held <= 1'b0;
         thumbnails_held <= 1'b0;
@@ -377,6 +394,24 @@ module record_stream (
         end
       end
     end
+  end
+
+  // Count the thumbnails that a reset finds in the ring or the buffers. The
+  // count has no reset, so that it keeps them, and it is added to the
+  // cutter's own count. At most 16 groups wait in the ring and 22 whole
+  // thumbnails in the queued datagram, so six bits hold the staged ones.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] reset_losses = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_losses <= reset_losses + 32'(thumbnails_staged);
+      thumbnails_staged <= '0;
+    end else begin
+      thumbnails_staged <= thumbnails_staged + 6'(final_commit) - (stream_sent ? queued_finals : 6'd0);
+    end
+    thumbnails_dropped <= cutter_dropped + reset_losses;
   end
 
   // Datagram storage, 64 entry places per buffer

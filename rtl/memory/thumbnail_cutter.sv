@@ -96,12 +96,13 @@ module thumbnail_cutter
 
   // Take the record and place its window in two more clocks, one record a
   // clock at most. A window is compared with the next blob of the drop run
-  // as it is placed. When the run moves on in that clock, its next blob is
-  // the last window's blob plus one, and the window follows it when no
-  // record or dropped record came between the two.
+  // as it is placed. When the run takes a window in that clock, its next
+  // blob is that window's blob plus one, and the following window follows
+  // it when no record or dropped record came between the two.
   logic centred_valid, window_valid;
   logic [31:0] centred_blob, window_blob, run_next;
-  logic intake_follows, centred_follows, window_follows, gap_open, run_moves;
+  logic intake_follows, centred_follows, window_follows, gap_open, run_moves, run_takes;
+  logic request_taken;
   logic [14:0] centre_sum;
   logic [31:0] centre_line;
   logic [4:0] centred_width, window_width;
@@ -131,7 +132,7 @@ module thumbnail_cutter
     // Corner of the window, clamped to the frame and the first line
     if (centred_valid) begin
       window_blob <= centred_blob;
-      window_follows <= run_moves ? centred_follows : centred_blob == run_next;
+      window_follows <= run_takes ? centred_follows : centred_blob == run_next;
       window_width <= centred_width;
       window_height <= centred_height;
       if (left_word < 0) window_x_word <= '0;
@@ -169,14 +170,16 @@ module thumbnail_cutter
     end
   end
 
+  assign request_taken = !reset && record_taken && !record.line_end && thumbnails_enable;
+
   // Queue of windows and drop runs, one 108-bit item a clock. Requests that
   // find no room for a window, or arrive while a run of such drops waits,
   // join the run, which enters the queue once there is room. A request that
   // does not follow the run closes it into one of the slots kept for runs
-  // and starts the next. With those slots used up too, the run is stretched
-  // over the gap, and the blobs in the gap get dropped entries as well.
+  // and starts the next. With those slots used up too, the request is lost
+  // and only counted, because an entry for it would have nowhere to wait.
   logic [7:0] write_slot, read_slot;
-  logic run_pending, window_room, run_room;
+  logic run_pending, window_room, run_room, request_lost;
   logic [31:0] run_first, run_last;
   logic queue_write;
   logic [6:0] queue_read_address;
@@ -199,6 +202,8 @@ module thumbnail_cutter
 
   // The drop run moves on in this clock
   assign run_moves = !reset && window_valid && (run_pending || !window_room);
+  assign request_lost = run_moves && run_pending && !window_follows && !run_room;
+  assign run_takes = run_moves && !request_lost;
 
   always_comb begin
     queue_write = 1'b0;
@@ -221,9 +226,9 @@ module thumbnail_cutter
       run_pending <= 1'b0;
     end else begin
       if (queue_write) write_slot <= write_slot + 1'b1;
-      if (run_moves) begin
+      if (run_takes) begin
         run_pending <= 1'b1;
-        if (!run_pending || (!window_follows && run_room)) run_first <= window_blob;
+        if (!run_pending || !window_follows) run_first <= window_blob;
         run_last <= window_blob;
         run_next <= window_blob + 1'b1;
       end else if (!window_valid && run_pending && window_room) begin
@@ -301,10 +306,11 @@ module thumbnail_cutter
   logic [2:0] byte_lane;
   logic lane_end;
 
-  // Output byte register
+  // Output byte register. The last byte of a window's last group is marked,
+  // so that the window is settled when the host takes that byte.
   logic out_free, out_load;
   logic [7:0] out_byte;
-  logic out_end;
+  logic out_end, out_final, thumbnail_final;
 
   assign out_free = !thumbnail_valid || thumbnail_ready;
 
@@ -315,6 +321,7 @@ module thumbnail_cutter
       thumbnail_valid <= out_load;
       thumbnail_data <= out_byte;
       thumbnail_last <= out_end;
+      thumbnail_final <= out_final;
     end
   end
 
@@ -450,6 +457,7 @@ module thumbnail_cutter
     out_load = 1'b0;
     out_byte = '0;
     out_end = 1'b0;
+    out_final = 1'b0;
     word_used = 1'b0;
     case (cut_state)
       DROP: begin
@@ -465,11 +473,13 @@ module thumbnail_cutter
         out_load = buffer_word_valid;
         out_byte = buffer_word[8 * byte_lane +: 8];
         out_end = last_byte && group_end;
+        out_final = out_end && rows_left == 0;
         word_used = out_free && buffer_word_valid && lane_end;
       end
       PAD: begin
         out_load = 1'b1;
         out_end = group_end;
+        out_final = group_end && rows_left == 0;
       end
       default: ;
     endcase
@@ -482,7 +492,6 @@ module thumbnail_cutter
       cut_state <= FETCH;
       fetch_step <= '0;
       read_slot <= '0;
-      thumbnails_dropped <= '0;
       lines_waited <= '0;
     end else begin
       case (cut_state)
@@ -551,7 +560,6 @@ module thumbnail_cutter
         DROP: if (out_free) begin
           entry_byte <= entry_byte + 1'b1;
           entry_last <= entry_byte == 5'd30;
-          if (entry_byte == 5'd0) thumbnails_dropped <= thumbnails_dropped + 1'b1;
           if (entry_last) begin
             if (item_run && !count_last) begin
               item_count <= item_count - 1'b1;
@@ -622,5 +630,30 @@ module thumbnail_cutter
       endcase
     end
   end
+
+  // Count every request that will not reach the host whole: each dropped
+  // entry as it starts, each request lost for want of an item, and at a
+  // reset every request still open. The count has no reset, so that the
+  // requests lost to a reset are kept.
+  logic [31:0] requests_open;
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] lost_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic entry_counted, thumbnail_settled;
+  logic [1:0] lost_step;
+  logic [2:0] open_step;
+
+  assign entry_counted = cut_state == DROP && out_free && entry_byte == 5'd0;
+  assign thumbnail_settled = thumbnail_valid && thumbnail_ready && thumbnail_last && thumbnail_final;
+  assign lost_step = 2'(entry_counted) + 2'(request_lost);
+  assign open_step = 3'(request_taken) - 3'(lost_step) - 3'(thumbnail_settled);
+
+  always_ff @(posedge clock) begin
+    lost_count <= lost_count + (reset ? requests_open : 32'(lost_step));
+    if (reset) requests_open <= '0;
+    else requests_open <= requests_open + {{29{open_step[2]}}, open_step};
+  end
+
+  assign thumbnails_dropped = lost_count;
 
 endmodule

@@ -228,6 +228,7 @@ class FedGroup:
     armed: bool = False
     width: int = 0
     rows: int = 0
+    last: bool = False
 
 
 # Expectations
@@ -546,10 +547,12 @@ class Run:
     def queue_group(self, data, gap=0, armed=False, width=0, rows=0):
         number = len(self.groups)
         dropped = int(data[0] == ENTRY_DROPPED)
+        last = int(data[0] == ENTRY_HEADER and int.from_bytes(data[18:20], "little") + rows
+                   == int.from_bytes(data[16:18], "little"))
         self.thumbnail_script.append(f"{'armed' if armed else 'group'} {number} {len(self.thumbnail_bytes)} "
-                                     f"{len(data)} {dropped} {gap}")
+                                     f"{len(data)} {dropped} {last} {gap}")
         self.thumbnail_bytes += data
-        self.groups.append(FedGroup(number, bytes(data), group_key(data), armed, width, rows))
+        self.groups.append(FedGroup(number, bytes(data), group_key(data), armed, width, rows, bool(last)))
 
     def thumbnail(self, blob, width, height, first_line=None, x0=None, gap=0, split=None, armed=False):
         """Queue a thumbnail as groups of a header and its rows, each group whole in one datagram"""
@@ -610,7 +613,7 @@ class Run:
             f"+drain_ns={self.drain_ns} +limit_ns={self.limit_ns} +ppm={self.ppm}\n")
         self.final_outputs = (self.device.registers[ADDRESS["THUMB_WIDTH"]],
                               self.device.registers[ADDRESS["THUMB_HEIGHT"]],
-                              self.device.registers[ADDRESS["STREAM_CONTROL"]] >> 1 & 1,
+                              int(self.device.registers[ADDRESS["STREAM_CONTROL"]] & 3 == 3),
                               self.device.registers[ADDRESS["DOMAIN_RESET"]])
         state = {key: value for key, value in self.__dict__.items()
                  if key not in ("frames", "network", "records", "random", "device", "thumbnail_script",
@@ -1299,6 +1302,7 @@ class Log:
     offers: dict = field(default_factory=dict)
     takes: dict = field(default_factory=dict)
     aborts: dict = field(default_factory=dict)
+    thumb_counts: list = field(default_factory=list)
     summary: dict = field(default_factory=dict)
 
 
@@ -1344,6 +1348,8 @@ def read_log(path):
             log.takes[int(words[1])] = (int(words[2]), int(words[3]), int(words[4]))
         elif kind == "thumb_abort":
             log.aborts[int(words[1])] = (int(words[2]), int(words[3]))
+        elif kind == "thumb_count":
+            log.thumb_counts.append((int(words[2]), int(words[1])))
         elif kind == "summary":
             log.summary[words[1]] = [int(word) for word in words[2:]]
         else:
@@ -2272,6 +2278,9 @@ class Checker:
             elif not sends:
                 if any(start - FLUSH_LIMIT_PS <= take[0] and take[1] <= end for start, end in self.disabled_windows):
                     discarded += 1
+                    self.fail(self.case_at(take[1]), "thumbnail_groups",
+                              f"group {number} {group.key} taken at {take[1] / 1e6:.3f} us with the stream off was "
+                              "thrown away, not held")
                 elif any(0 <= time - take[1] <= PORT_WAIT_LINES * LINE_PS for time in resets):
                     lost += 1
                 else:
@@ -2436,25 +2445,34 @@ class Checker:
                                                                 "thumbnails off was not sent")
 
     def check_thumbnail_count(self):
+        """THUMBNAILS_DROPPED is the cutter's count plus, for every memory reset, the thumbnails whose last group
+        the unit had taken and not yet sent"""
         log = self.log
-        epochs = self.stream_epochs()
-        wire = [(frame.start, frame.end) for frame, _, data in self.wire_groups if data[0] == ENTRY_DROPPED]
-        host = [frame.start for frame, _, _ in self.host_drops]
-        offered = [log.offers[group.number] for group in self.groups
-                   if group.data[0] == ENTRY_DROPPED and group.number in log.offers]
+        resets = sorted(time for domain, level, time in log.resets if domain == MEMORY and level == 1)
+        sent_at = {number: min(frame.start for frame, _, _ in sends) for number, sends in self.sent_groups.items()}
+        losses = []
+        for index, reset in enumerate(resets):
+            before = resets[index - 1] if index else -1
+            losses.append((reset, sum(1 for group in self.groups if group.last and group.number in log.takes
+                                      and before < log.takes[group.number][1] < reset
+                                      and not sent_at.get(group.number, reset) < reset)))
+        counts = sorted(log.thumb_counts)
+
+        def expected_at(time):
+            cutter = ([value for moment, value in counts if moment <= time] or [0])[-1]
+            return cutter + sum(count for moment, count in losses if moment <= time)
+
         reads = list(self.thumbnail_reads)
         if self.broken == "thumbnail_count" and reads:
             case, value, sent, answered = reads[-1]
             reads[-1] = (case, value + 1000, sent, answered)
         for case, value, sent, answered in reads:
-            epoch = max(start for start in epochs if start <= answered)
-            low = sum(1 for start, end in wire if epoch <= start and end < sent)
-            high = sum(1 for time in offered if epoch <= time < answered) \
-                + sum(1 for time in host if epoch <= time < answered)
+            low, high = expected_at(sent), expected_at(answered)
             self.figures.setdefault("thumbnail_reads", []).append(value)
             if not low <= value <= high:
                 self.fail(case, "thumbnail_count", f"THUMBNAILS_DROPPED read {value} at {answered / 1e6:.3f} us, "
                                                    f"expected {low} to {high}")
+        self.figures["reset_losses"] = [count for _, count in losses]
 
     def check_thumbnail_reset(self):
         log = self.log
@@ -2593,6 +2611,9 @@ def report(checker, name):
               f"{checker.figures['release_to_take']} clocks later")
     if checker.figures.get("thumbnail_reads"):
         print(f"[{name}] THUMBNAILS_DROPPED read as " + " ".join(map(str, checker.figures["thumbnail_reads"])))
+    if checker.figures.get("reset_losses"):
+        print(f"[{name}] thumbnails the unit held at each memory reset: "
+              + " ".join(map(str, checker.figures["reset_losses"])))
     if checker.log.summary.get("longest_wait"):
         print(f"[{name}] longest wait of a record FIFO entry for its read: "
               f"{checker.log.summary['longest_wait'][0]} memory clocks")

@@ -306,6 +306,7 @@ module tb_host_domain;
     int offset;
     int length;
     bit dropped;
+    bit last;
     int gap;
     bit at_release;
   } thumbnail_group_t;
@@ -343,27 +344,32 @@ module tb_host_domain;
       $fwrite(log_file, "error thumbnail_reset %0t thumbnail_ready high in reset\n", $time);
 
     if (memory_reset) begin
-      // Drop the group in progress and the queue, as a memory reset empties the cutter
+      // Drop the group in progress and the queue, as a memory reset empties the cutter. Like the cutter,
+      // count every thumbnail whose last group was not taken, and every dropped entry not yet started.
+      int lost;
+      lost = 0;
       if (group_active) begin
         $fwrite(log_file, "thumb_abort %0d %0d %0t\n", group.number, group_byte, $time);
         void'(group_queue.pop_front());
         groups_aborted++;
+        lost += group.last;
       end
       while (group_queue.size() != 0 && !group_queue[0].at_release) begin
         $fwrite(log_file, "thumb_abort %0d 0 %0t\n", group_queue[0].number, $time);
+        lost += group_queue[0].last || group_queue[0].dropped;
         void'(group_queue.pop_front());
         groups_aborted++;
       end
       group_active = 1'b0;
       thumbnail_valid <= 1'b0;
-      thumbnails_dropped <= '0;
 
       // Offer an armed group on the edge where the reset ends, so that the first clock out of reset sees it
       if (memory_release.stages == 2'b10 && group_queue.size() != 0) begin
         start_group();
-        if (group.dropped) thumbnails_dropped <= 32'd1;
+        lost += group.dropped;
         offer_byte();
       end
+      thumbnails_dropped <= thumbnails_dropped + 32'(lost);
     end else begin
       if (thumbnail_valid && thumbnail_ready) begin
         if (group_byte == 0) first_taken = $time;
@@ -473,6 +479,9 @@ module tb_host_domain;
       .response(destination_response[domain])
     );
   end
+
+  // Log the cutter's count as it changes
+  always @(thumbnails_dropped) $fwrite(log_file, "thumb_count %0d %0t\n", thumbnails_dropped, $time);
 
   // Log the settings that leave the block
   always @(thumb_width or thumb_height or thumbnails_enable or domain_reset_request)
@@ -721,7 +730,8 @@ module tb_host_domain;
       while ($fscanf(file, "%s", command) == 1) begin
         case (command)
           "group", "armed": begin
-            void'($fscanf(file, "%d %d %d %d %d", item.number, item.offset, item.length, item.dropped, item.gap));
+            void'($fscanf(file, "%d %d %d %d %d %d", item.number, item.offset, item.length, item.dropped, item.last,
+                          item.gap));
             item.at_release = command == "armed";
             if (item.at_release) wait (memory_reset);
             group_queue.push_back(item);

@@ -151,7 +151,7 @@ def prepare(arguments):
             handle.write(f"{row} {delay} {record_entry(record):073x}\n")
 
             # Add line-end entries, whose drop counts the cutter adds to the numbers
-            if generator.random() < 0.3:
+            if generator.random() < arguments.line_ends:
                 drops = generator.choice((0, 0, 1, 3))
                 handle.write(f"{row} {arguments.spacing - 1} "
                              f"{record_entry(None, True, schedule[row][0], drops):073x}\n")
@@ -258,7 +258,7 @@ def read_groups(folder):
         if fields[0] == "G":
             groups.append((int(fields[1]), int(fields[2]), bytes(int(value, 16) for value in fields[3:])))
         elif fields[0] == "X":
-            truncated.append((int(fields[1]), int(fields[2])))
+            truncated.append((int(fields[1]), int(fields[2]), int(fields[3], 16) if len(fields) > 3 else 0))
     return groups, truncated
 
 
@@ -468,6 +468,23 @@ def check(arguments):
                 item["thumbnail"].state = "pending"
                 break
 
+    # Check that every entry names a blob that asked for a thumbnail, and at most once
+    def epoch_of(cycle):
+        return sum(1 for moment in reset_cycles if moment <= cycle)
+
+    asked_blobs = [{blob for _, _, blob, asked in taken_records if asked} for taken_records in epochs]
+    named = set()
+    for first_cycle, _, got in groups:
+        epoch = epoch_of(first_cycle)
+        blob = int.from_bytes(got[4:8], "little")
+        if epoch >= len(asked_blobs) or blob not in asked_blobs[epoch]:
+            problems.append(f"group of type 0x{got[0]:02x} at cycle {first_cycle} names blob {blob}, which asked "
+                            "for no thumbnail")
+        elif got[0] == 0x02 or int.from_bytes(got[18:20], "little") == 0:
+            if (epoch, blob) in named:
+                problems.append(f"blob {blob} has a second dropped entry or thumbnail at cycle {first_cycle}")
+            named.add((epoch, blob))
+
     # Walk the stream in order, epoch by epoch
     received = list(groups)
     position = 0
@@ -475,12 +492,21 @@ def check(arguments):
     cut_windows = []
     states = {"cut": 0, "dropped": 0, "pending": 0}
     queue_drops = 0
+    lost_only = 0
     for item in expected:
         thumbnail = item["thumbnail"]
         states[thumbnail.state] += 1
         if thumbnail.state == "pending":
             continue
         wanted = expected_groups(item["blob"], thumbnail)
+
+        # With every item of the queue in use a request is lost and only
+        # counted, so nothing names its blob
+        if arguments.queue_full and item["final"] and queue_drops:
+            got = received[position][2] if position < len(received) else None
+            if got is None or int.from_bytes(got[4:8], "little") != item["blob"]:
+                lost_only += 1
+                continue
 
         # A request that found the queue full is dropped with reason 3, and
         # one that the link could not take in time with reason 2
@@ -522,6 +548,37 @@ def check(arguments):
                         f"blob {int.from_bytes(got[4:8], 'little')}")
     if truncated and not reset_cycles:
         problems.append(f"{len(truncated)} groups cut short")
+
+    # Check THUMBNAILS_DROPPED: every dropped entry, every request lost
+    # without one, and at each reset every request that had not settled
+    count_events = [values for kind, values in events if kind == "C"]
+    entries_of = [0] * len(epochs)
+    settled_of = [0] * len(epochs)
+    for first_cycle, _, got in groups:
+        epoch = min(epoch_of(first_cycle), len(epochs) - 1)
+        if got[0] == 0x02:
+            entries_of[epoch] += 1
+            settled_of[epoch] += 1
+        elif int.from_bytes(got[18:20], "little") + int.from_bytes(got[20:22], "little") \
+                == int.from_bytes(got[16:18], "little"):
+            settled_of[epoch] += 1
+    for first_cycle, _, kind in truncated:
+        if kind == 0x02:
+            epoch = min(epoch_of(first_cycle), len(epochs) - 1)
+            entries_of[epoch] += 1
+            settled_of[epoch] += 1
+    reset_lost = sum(sum(1 for item in epochs[epoch] if item[3]) - settled_of[epoch]
+                     for epoch in range(len(epochs) - 1))
+    if broken == "lost":
+        lost_only += 1
+    wanted_count = sum(entries_of) + reset_lost + lost_only
+    if not count_events:
+        problems.append("THUMBNAILS_DROPPED was not logged")
+    elif count_events[-1][1] != wanted_count:
+        problems.append(f"THUMBNAILS_DROPPED {count_events[-1][1]}, expected {wanted_count}: {sum(entries_of)} "
+                        f"dropped entries, {reset_lost} requests lost to resets, {lost_only} lost without an entry")
+    notes.append(f"THUMBNAILS_DROPPED {count_events[-1][1] if count_events else '?'}: {sum(entries_of)} dropped "
+                 f"entries, {reset_lost} requests lost to resets, {lost_only} lost without an entry")
     if arguments.queue_full and queue_drops == 0:
         problems.append("no request found the queue full")
     if arguments.link_full and queue_drops == 0:
@@ -680,6 +737,8 @@ def main():
     make.add_argument("--clipped", type=int, help="row at which a clipped 4,096-line record is taken")
     make.add_argument("--lost", action="append", help="head:line:word, a head lost within the line")
     make.add_argument("--untouched", type=int, action="append", help="a row that must keep its fill")
+    make.add_argument("--line-ends", type=float, default=0.3,
+                      help="chance of a line end after a record, half of them with dropped records")
     make.add_argument("--thumb", type=int, nargs=2, default=(64, 64))
     make.add_argument("--dump-limit", type=int, default=4200)
     make.add_argument("--seed", type=int, default=1)

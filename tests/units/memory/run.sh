@@ -141,6 +141,9 @@ add_run reset_pixel_first_clock history "" "+thumb_width=32 +thumb_height=8 +pix
 # More requests than the queue holds, records two clocks apart, and a link that takes nothing
 prepare queue_full ci_short --lines 40 --burst 5 150 --spacing 32 --lag -20 -10 --thumb 8 8 --seed 13
 add_run queue_full $all --queue-full "+thumb_width=8 +thumb_height=8"
+prepare queue_gaps ci_short --lines 40 --burst 5 400 --spacing 32 --lag -20 -10 --line-ends 0.6 --thumb 8 8 \
+  --seed 18
+add_run queue_gaps $all --queue-full "+thumb_width=8 +thumb_height=8"
 prepare records_close ci_short --lines 40 --burst 24 40 --spacing 2 --lag 10 14 --thumb 8 8 --seed 14
 add_run records_close $all "" "+thumb_width=8 +thumb_height=8"
 prepare link_full offsets_plus16 --sources 0:24 --lines 330 --period 2150 --density full --draw 1 \
@@ -217,6 +220,7 @@ check_broken break_thumbnail ci_short thumbnails --break thumbnail
 check_broken break_thumbnail_header offsets_plus16 thumbnails --break thumbnail_header
 check_broken break_dropped offset_slew_wrap thumbnails --break dropped
 check_broken break_order offset_slew_wrap order --break order
+check_broken break_lost queue_gaps thumbnails --queue-full --break lost
 for name in t_rcd t_rp t_ras t_rc t_wr t_rrd t_rfc refresh init power_up cas_clock; do
   check_broken break_$name break_$name protocol
 done

@@ -578,12 +578,11 @@ module tb_memory_domain;
 
   always @(posedge clock) begin
     if (reset) begin
-      dropped_entries = 0;
       if (reset_clocks >= 1 && thumbnail_valid)
         error("reset", $sformatf("thumbnail_valid high at cycle %0d, %0d clocks into a memory reset",
                                  cycle, reset_clocks));
       if (group.size() != 0) begin
-        $fwrite(thumbnail_handle, "X %0d %0d\n", group_first, group.size());
+        $fwrite(thumbnail_handle, "X %0d %0d %02h\n", group_first, group.size(), group[0]);
         group.delete();
       end
     end else if (thumbnail_valid && thumbnail_ready) begin
@@ -795,10 +794,10 @@ module tb_memory_domain;
     // Read the status registers
     expect_register("registers", "SDRAM_STATUS", SDRAM_STATUS, STATUS_DONE, 32'd3);
     expect_register("registers", "HISTORY_LINE", HISTORY_LINE, STATUS_DONE, row_number[row_number.size() - 1]);
-    expect_register("registers", "THUMBNAILS_DROPPED", THUMBNAILS_DROPPED, STATUS_DONE, dropped_entries);
-    if (dropped_entries != thumbnails_dropped)
-      error("registers", $sformatf("thumbnails_dropped output %0d, %0d dropped entries sent", thumbnails_dropped,
-                                   dropped_entries));
+    // Log the count for the checker, which knows the requests lost without an entry
+    expect_register("registers", "THUMBNAILS_DROPPED", THUMBNAILS_DROPPED, STATUS_DONE, thumbnails_dropped);
+    $fwrite(events, "C %0d %0d %0d\n", cycle, thumbnails_dropped, dropped_entries);
+    $display("[tb] THUMBNAILS_DROPPED %0d, %0d dropped entries taken", thumbnails_dropped, dropped_entries);
     if (overruns_seen) begin
       next_clock();
       access(1'b0, WRITE_OVERRUNS, 32'd0, status_seen, value_seen, answered_seen);
