@@ -8,10 +8,10 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs lint model-tests prims pins units top-short xcheck synth pack mutants model full flow-tools pnr seeds netlist coverage clean
+.PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants model full flow-tools pnr seeds netlist coverage clean
 
 # Continuous integration
-test: docs lint model-tests prims pins units top-short xcheck synth pack mutants
+test: docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants
 	@echo "test: every CI stage passed"
 
 docs:
@@ -29,6 +29,9 @@ prims:
 pins:
 	$(PYTHON) tests/pins/test_pinplan.py
 
+carry-map:
+	$(PYTHON) tests/synth/check_carry_map.py
+
 units:
 	bash tests/units/run.sh
 
@@ -40,8 +43,8 @@ xcheck:
 
 synth: $(BUILD)/synth/frame_grabber.json
 
-$(BUILD)/synth/frame_grabber.json: $(RTL_FILES) scripts/synth.sh
-	$(STAGE) synth --inputs $(RTL_FILES) scripts/synth.sh --outputs $@ -- \
+$(BUILD)/synth/frame_grabber.json: $(RTL_FILES) scripts/synth.sh scripts/carry_map.v scripts/carry_ends.py
+	$(STAGE) synth --inputs $(RTL_FILES) scripts/synth.sh scripts/carry_map.v scripts/carry_ends.py --outputs $@ -- \
 	  bash scripts/synth.sh $(BUILD)/synth $(RTL_FILES)
 
 pack: $(BUILD)/synth/frame_grabber.json

@@ -33,6 +33,27 @@ Output                                Contents
 ``summary.md`` (sweep only)           One row a seed with the Fmax of every clock and the hold result
 ====================================  ============================================================
 
+Carry chains
+------------
+
+``scripts/synth.sh`` maps every adder and comparator wider than four bits with the project's own
+carry map, ``scripts/carry_map.v``, instead of the stock one. nextpnr adds a feed-in cell to every
+chain whose first carry input has a net, a constant included, and a feed-out cell to every chain
+whose last carry output has one. On the netlist of commit 182edbb that was 2,490 cells of 4,980
+logic sites for 1,239 chains, and every chain paid for both. The project's map makes the carry in
+with the first half cell of the chain, from the ALU's carry input, and rebuilds each carry out in
+one LUT from its sum bit and its two operand bits, so no chain reads a carry output from the
+fabric. ``scripts/carry_ends.py`` then leaves the first carry input and the last carry output of
+every chain unconnected. It stops with an error on a chain whose first half reads its carry
+input, because such a chain would then take whatever carry arrives from the next slice. The whole
+design packs into 63,645 TRELLIS_COMB instead of 67,057 (the sources of commit 182edbb, synthesized
+with the stock map and with the project's map).
+
+``make carry-map`` (part of ``make test``) synthesizes every kind of ALU that the design uses at
+odd and even widths, proves the result equal to its source with the chain ends left free, and
+checks that nextpnr adds no feed cell. A copy of the map that rebuilds the carry from the wrong sum
+bit must fail the proof.
+
 Settings
 --------
 

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Disconnect the ends of the carry chains in a synthesized netlist"""
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: carry_ends.py NETLIST_IN NETLIST_OUT")
+    design = json.load(open(sys.argv[1]))
+    top = [module for module in design["modules"].values()
+           if int(module.get("attributes", {}).get("top", "0"), 2)]
+    if len(top) != 1:
+        sys.exit("carry_ends: expected one top module, found %d" % len(top))
+    cells = top[0]["cells"]
+
+    # Count the readers of every net bit
+    readers = {}
+    for cell in cells.values():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) != "output":
+                for bit in bits:
+                    readers[bit] = readers.get(bit, 0) + 1
+    for port in top[0]["ports"].values():
+        if port["direction"] != "input":
+            for bit in port["bits"]:
+                readers[bit] = readers.get(bit, 0) + 1
+
+    # Free the carry in of chain heads and the unread carry out of chain tails
+    heads = tails = 0
+    for name, cell in cells.items():
+        if cell["type"] != "CCU2C":
+            continue
+        if "port_directions" not in cell:
+            sys.exit("carry_ends: %s has no port directions" % name)
+        carry_in = cell["connections"].get("CIN", ["x"])[0]
+        if carry_in in ("0", "1"):
+            if cell["parameters"].get("INIT0", "")[-16:] != "0000000000001010":
+                sys.exit("carry_ends: %s has a constant carry in that its first half reads" % name)
+            cell["connections"]["CIN"] = ["x"]
+            heads += 1
+        carry_out = cell["connections"].get("COUT", ["x"])[0]
+        if not isinstance(carry_out, str) and readers.get(carry_out, 0) == 0:
+            cell["connections"]["COUT"] = ["x"]
+            tails += 1
+
+    json.dump(design, open(sys.argv[2], "w"))
+    print("carry_ends: %d chain heads and %d chain tails disconnected" % (heads, tails))
+
+
+if __name__ == "__main__":
+    main()
