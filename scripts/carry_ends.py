@@ -4,6 +4,19 @@ import json
 import sys
 
 
+def reads_carry_in(cell):
+    # The first half passes its carry in wherever its LUT4 can be 1
+    if cell["parameters"].get("INJECT1_0", "YES") != "NO":
+        return True
+    table = int(cell["parameters"]["INIT0"], 2)
+    choices = []
+    for pin in ("A0", "B0", "C0", "D0"):
+        bit = cell["connections"].get(pin, ["x"])[0]
+        choices.append([int(bit)] if bit in ("0", "1") else [0, 1])
+    return any(table >> (a + 2 * b + 4 * c + 8 * d) & 1
+               for a in choices[0] for b in choices[1] for c in choices[2] for d in choices[3])
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: carry_ends.py NETLIST_IN NETLIST_OUT")
@@ -36,7 +49,7 @@ def main():
             sys.exit("carry_ends: %s has no port directions" % name)
         carry_in = cell["connections"].get("CIN", ["x"])[0]
         if carry_in in ("0", "1"):
-            if cell["parameters"].get("INIT0", "")[-16:] != "0000000000001010":
+            if reads_carry_in(cell):
                 sys.exit("carry_ends: %s has a constant carry in that its first half reads" % name)
             cell["connections"]["CIN"] = ["x"]
             heads += 1

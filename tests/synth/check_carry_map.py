@@ -121,6 +121,25 @@ sat -verify -prove-asserts miter
     return proven and feeds == 0
 
 
+def head_reading_carry_refused(folder):
+    # Tie A0, C0 and D0 of one chain head to a signal, so that its LUT4 can pass the carry in
+    design = json.load(open(os.path.join(folder, "mapped.json")))
+    module = design["modules"]["arithmetic"]
+    signal = module["ports"]["carry"]["bits"][0]
+    heads = [cell for cell in module["cells"].values()
+             if cell["type"] == "CCU2C" and cell["connections"].get("CIN", [None])[0] in ("0", "1")]
+    if not heads:
+        sys.exit("carry map: no chain head with a constant carry in")
+    for pin in ("A0", "C0", "D0"):
+        heads[0]["connections"][pin] = [signal]
+    reading = os.path.join(folder, "reading_head.json")
+    json.dump(design, open(reading, "w"))
+    result = subprocess.run(["python3", CARRY_ENDS, reading, os.path.join(folder, "reading_ends.json")],
+                            capture_output=True, text=True)
+    print("carry map (head reading its carry in): " + (result.stdout + result.stderr).strip())
+    return result.returncode != 0
+
+
 def main():
     with tempfile.TemporaryDirectory() as folder:
         good = check(folder, CARRY_MAP, "project map")
@@ -134,11 +153,14 @@ def main():
         open(broken, "w").write(text.replace(wrong, "sum[bit_index] ^ a_bits", 1))
         caught = not check(folder, broken, "broken carry")
 
+        refused = head_reading_carry_refused(folder)
+
     print("carry map: broken copy %s" % ("caught" if caught else "NOT caught"))
-    if not (good and caught):
+    print("carry map: chain head that reads its carry in %s" % ("refused" if refused else "NOT refused"))
+    if not (good and caught and refused):
         print("0 passed, 1 failed")
         sys.exit(1)
-    print("2 passed, 0 failed")
+    print("3 passed, 0 failed")
 
 
 if __name__ == "__main__":
