@@ -87,11 +87,13 @@ to 3) differ from each other and from every rotation of themselves. A word
 with valid and training both set, or header set without valid, is a word
 error, and so is a parity error.
 
-A head that has lost its link, or that is plugged in, sends only training
-words for at least two line times before it answers a trigger, because a
-receiver needs about 1,800 clean training words to lock and a line leaves only
-about 600 idle words between lines. A pixel word with a parity error is passed
-on as it is, and only the loss rule of the specification acts on it.
+A head that has lost its link, or that is plugged in, may send lines at
+once. The receiver then trains on the training words in the line gaps and
+locks with the same margin as on clean training words, but it takes up to 8
+line times instead of about 2,000 link clocks. A head should therefore send
+only training words for two line times before it answers a trigger, so that
+its lines are not lost while it trains. A pixel word with a parity error is
+passed on as it is, and only the loss rule of the specification acts on it.
 
 The trigger pair idles low. A trigger frame is a start bit (high), the 16-bit
 line tag least significant bit first, an even parity bit over the tag, and a

@@ -44,6 +44,14 @@ Drift after training                      200        assumed, +-100 ps over temp
 Margin                                    386        +-193 ps about the sampling point
 ========================================  =========  ===================================================
 
+The trainer locks only when the run of passing sweep points of every lane
+has at least 6 points and every lane reads whole training words 10 taps
+(250 ps) either side of its sampling point. The points are 100 ps apart, so
+an open eye of 600 ps or more always holds 6 of them, and 10 taps either side
+of their middle stay within the outer two. The budgeted eye of 686 ps is
+therefore accepted with 86 ps to spare. An eye below 500 ps never holds 6
+points, and such a head keeps retraining instead of locking without margin.
+
 The trainer does not track drift. A lane that drifts out of its eye makes
 word errors, the head is declared lost at 16 errors in 256 words, and it
 retrains by itself. The drift allowance sets how far the lanes may move before
@@ -55,7 +63,7 @@ Delay range
 A DELAYF has 128 taps of about 25 ps (*assumed*, ECP5 family data sheet,
 input delay), and the sweep visits taps 0 to 124 in steps of 4, which spans
 3,100 ps or 1.74 UI. The trainer keeps the longest run of passing points, so
-it needs one whole eye inside the sweep. The eye that begins first in the
+it needs one whole eye of at least 6 points inside the sweep. The eye that begins first in the
 sweep begins within one UI, so it ends no later than 1 UI + 686 ps =
 2,472 ps. That leaves 628 ps of the sweep unused, so the sweep still covers
 a whole eye if the taps are as short as 20 ps.

@@ -13,10 +13,12 @@ Lane path
 ---------
 
 Every lane, the clock lane included, passes through its own DELAYF and
-IDDR71B. The DELAYF is loaded to tap 0 by LOADN and stepped up one tap per
-MOVE pulse, with DIRECTION held low. The IDDR71B is reset only by the side's
-start-up sequence and its ALIGNWD is tied low. Its seven outputs are
-registered in the link clock and put in wire order, first bit in bit 6.
+IDDR71B. The DELAYF is loaded to tap 0 by LOADN and stepped one tap per MOVE
+pulse, up with DIRECTION low and down with DIRECTION high. The trainer drives
+one DIRECTION for all five lanes and moves down only in the last step before
+lock. The IDDR71B is reset only by the side's start-up sequence and its
+ALIGNWD is tied low. Its seven outputs are registered in the link clock and
+put in wire order, first bit in bit 6.
 
 The lane keeps its last two slices as a 14-bit window, newest bit in bit 0.
 The slip s (0 to 6) selects window bits s+6 to s, so a larger slip picks
@@ -44,21 +46,31 @@ domain reset and again after every loss.
    cannot stall the search.
 #. Delay sweep. All five DELAYFs are loaded to tap 0 and stepped together in
    steps of 4 taps over 32 points (taps 0 to 124). At each point the trainer
-   waits 4 words and then samples 32 words. A slip passes at that point if
-   it matched the lane's training slice in all 32 samples. The lane slices
-   differ from every rotation of themselves, so at most one slip can pass.
-   For each lane the trainer keeps the longest run of consecutive passing
-   points with the same slip.
-#. Centering. A lane with no passing point sends the head back to step 1.
-   Otherwise every DELAYF is loaded to 0 and moved to the middle of its
-   longest run, 4 × start + 2 × (length − 1). The clock lane is centred on
-   its own pattern in the same way, and its slip at the centre becomes the
-   clock lane slip.
-#. Lock. After 4 settling words the head locks on the 64th consecutive word
-   that equals the training word while the clock lane reads ``1100011``. A
-   line word (valid set, no word error) only restarts the count, so a line
-   in progress does not abort training. Any other word, or 4,095 clocks
-   without lock, sends the head back to step 1.
+   takes a window of 36 words, ignores the first 4, and keeps the slips that
+   match in all of the other 32. It also counts the samples in which some
+   data lane matches its training slice at any slip. The window is judged
+   when all 32 samples match in this way, or when it and the window before
+   it at the same point both match in at least 16. Any other window is taken
+   again, and a point that has not been judged after 3,072 clocks fails. The
+   lane slices differ from every rotation of themselves, so at most one slip
+   can pass. For each lane the trainer keeps the longest run of consecutive
+   passing points with the same slip.
+#. Margin. A lane whose longest run has fewer than 6 points sends the head
+   back to step 1. Otherwise every DELAYF is loaded to 0 and moved to 10
+   taps below the middle of its run, 4 × start + 2 × (length − 6). After 4
+   settling words the head must read 64 consecutive training words there,
+   and again after every DELAYF has moved up 20 taps. The clock lane is
+   placed by its own run in the same way, and its slip becomes the clock
+   lane slip.
+#. Lock. Every DELAYF moves down 10 taps to the middle of its run,
+   4 × start + 2 × (length − 1). After 4 settling words the head locks on the
+   64th consecutive training word.
+
+In steps 3 and 4 a training word is a word equal to the training word while
+the clock lane reads ``1100011``. A line word (valid set, no word error) only
+restarts the count, so a line in progress does not abort training. Any other
+word, or 4,095 clocks without the 64th training word, sends the head back to
+step 1.
 
 The trainer counts taps itself, so the DELAYF flag output is not used.
 
@@ -82,31 +94,99 @@ the delay that its own DELAYF adds, is thereby placed in the same word as
 the clock boundary. The trainer holds the result as a 64-entry table indexed
 by c and r.
 
+Line words during training
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A head that returns in the middle of a web sends its lines at once. At
+30,000 lines per second only 618 of the 2,667 words of a line time are
+training words, and the sweep takes 1,464 clocks, so it always meets a line.
+A point judged on line words fails, which cuts a lane's run short at the
+start or end of a line. If the middle of such a cut run is taken, the lane
+can sample close to a bit edge while its words still read correctly.
+
+A random line word matches a given lane's training slice at one of its slips
+in about 5% of words, so about 20% of line words match on some data lane. A
+window inside a line therefore matches in far fewer than 16 of its 32
+samples and is taken again, and the point waits for the next line gap. A
+window that holds the start or the end of a line is taken again once.
+
+Pixels can also copy the training word on lanes 0 to 2 (pixels ``0xC96`` and
+``0x5A3`` do exactly that). Windows inside such a line are then judged and
+can cut lane 3's run short. Steps 3 and 4 cover this case, because they
+count only whole training words, and no line word is one, since valid is set
+in every line word and clear in the training word. A lane with a run of at least
+6 points has its two check taps inside that run. The lock then keeps the
+specified margin of 10 taps but need not sit in the middle of the eye.
+
 Timing
 ~~~~~~
 
 The figures are in link clocks (12.5 ns) for clean training words.
 
-==============================  ======================  ==================
-Step                            Time                    Total
-==============================  ======================  ==================
-Clock lane search               16 matches, 64 at most  about 20
-Delay sweep                     1 + 37 + 31 × 46        1,464
-Centering                       2 + 2 per tap, 249 max  at most 253
-Settling and lock               4 + 64                  68
-First attempt                                           at most 1,807
-==============================  ======================  ==================
+==============================  ========================  ==================
+Step                            Time                      Total
+==============================  ========================  ==================
+Clock lane search               16 matches, 64 at most    about 20
+Delay sweep                     1 + 37 + 31 × 46          1,464
+First check tap                 2 + 2 per tap + 1, ≤ 104  at most 211
+Check at 10 taps below          4 + 4 + 64                72
+Check at 10 taps above          41 + 72                   113
+Lock at the middle              21 + 72                   93
+First attempt                                             at most 1,973
+==============================  ========================  ==================
 
-In simulation with the primitive models, lock came 1,655 to 1,768 link
-clocks after reset release, or after clean training words returned from a
-loss. That was over 160 runs with a random phase and lane-to-clock skews of
-up to 4.2 ns (2.4 bits).
+The link testbench at 8c24301 (``bash tests/units/link/run.sh``) gave these
+lock times with the primitive models. The first training and the retraining
+rows come from 56 to 76 runs with a random phase and lane-to-clock skews of
+up to 4.2 ns (2.4 bits). The returning head stops until it is lost and comes
+back in the middle of a line at 30,000 lines per second.
+
+========================================  ====================  ===============
+Case                                      Lock, link clocks     Least margin
+========================================  ====================  ===============
+First training from reset release         1,881 to 1,989        753 ps
+Retraining after a loss, training words   1,752 to 1,955        754 ps
+Returning head, random pixels (16 runs)   8,671 to 9,514        602 ps
+Returning head, pixels copying training   3,943 to 4,293        264 ps
+words (4 runs)
+========================================  ====================  ===============
+
+The margin is the distance from the edge clock's sampling instant to the
+nearest bit edge of a data lane, and a perfectly centred lane has 893 ps.
+With random pixels a returning head locks within 3.6 line times, against
+the specification's limit of 8.
+
 If training words return while an attempt is already under way, that attempt
 can fail once. The head then locks within two attempts and three search
-steps, about 4,000 clocks, against the specification's limit of 5,000. An
+steps, about 4,400 clocks, against the specification's limit of 5,000. An
 attempt that ends on the 4,095-clock lock limit takes longer. That needs an
 alignment that reads the training word as a clean line word, which a sweep
 over training words does not choose.
+
+On silicon a sweep point on a bit edge reads some training words wrongly on
+the lanes that sit on that edge. If all four data lanes sit on an edge
+together and fewer than half the words of a window match on any of them, the
+point waits 3,072 clocks and then fails. The testbench has no jitter and
+does not show how often that happens, so the lock time with clean training
+words on silicon can exceed the figures above.
+
+Resources
+~~~~~~~~~
+
+The table gives one ``link_receiver`` synthesised on its own by Yosys
+(``read_slang --top link_receiver`` on the package, the ECP5 declarations,
+the FIFO and the link files, then ``synth_ecp5 -nowidelut -top
+link_receiver``). The margin checks and the line test of the sweep cost 14
+LUT4, 3 CCU2C and 9 flip-flops a head.
+
+============  ==========================  ==========================
+Cell          182edbb, before the checks  8c24301
+============  ==========================  ==========================
+LUT4          977                         991
+CCU2C         165                         168
+TRELLIS_FF    825                         834
+DP16KD        1                           1
+============  ==========================  ==========================
 
 Lock, loss and retraining
 -------------------------
@@ -177,7 +257,7 @@ clock and, on CLKOS, the clock of both SDRAM pins through ODDRX1F. The
 frequencies are in the clock plan.
 
 Read_slang does not see the parameters of the cells that Yosys loads as a
-library. ``rtl/link/ecp5_blackboxes.sv`` declares the parameters of
+library. ``rtl/common/ecp5_blackboxes.sv`` declares the parameters of
 EHXPLLL, CLKDIVF and DELAYF for synthesis only, and lint and simulation use
 the models in ``sim/ecp5``. Tools other than read_slang need
 ``-Irtl/clocks`` to find the PLL settings.

@@ -42,17 +42,29 @@ Training proceeds per head in this order:
    and the tap passes if every sample at the lane's slip equals the lane's
    slice of the training word. The data lane's slip is searched only within
    3 bits either side of the clock lane's slip, wrapping into the previous or
-   next slice with a one-word delay. The tap is set to the middle of the
-   longest run of passing taps.
-3. The head is locked once 64 consecutive words are training words with
-   good parity and the clock lane pattern.
+   next slice with a one-word delay. A tap is judged only on samples that
+   look like training words, by the rule in Link receiver and top level,
+   Training, and it is sampled again while the head sends a line. Every lane needs a run of at
+   least 6 passing taps, and its tap is set to the middle of its longest run.
+3. Every lane must then read 64 consecutive training words 10 taps below its
+   middle tap and 64 more 10 taps above it. A word that is neither a training
+   word nor a line word without error sends the head back to step 1.
+4. The head is locked once 64 consecutive words at the middle taps are
+   training words with good parity and the clock lane pattern.
+
+Line words during steps 3 and 4 restart the count of training words and are
+not errors. The head therefore locks only with at least 10 taps (250 ps at
+the nominal tap) of margin on every lane either side of its sampling point,
+whatever mix of training words and line words the head sends.
 
 A locked head is lost when the clock lane pattern fails in 4 consecutive
 link clocks, or when 16 word errors occur within 256 words. A lost head is
 retrained from step 1 without any register access, and it must lock within
-5,000 link clocks of clean training words. A head's training never stops or
-resets the side's ECLKSYNCB or CLKDIVF, so the other head of the side keeps
-its lock.
+5,000 link clocks of clean training words. A head that sends lines at 30,000
+a second while it trains, with the training words only in the line gaps,
+must lock within 8 line times (21,336 link clocks). A head's training never
+stops or resets the side's ECLKSYNCB or CLKDIVF, so the other head of the
+side keeps its lock.
 
 Words of a locked head are written into the head's link FIFO (512 words,
 link to pixel domain). Training words are not written. A line that is cut

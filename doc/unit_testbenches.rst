@@ -159,6 +159,13 @@ Every run goes through the same sequence:
    marker. When training words return, the head must lock within 5,000
    link clocks, and a last line is received exactly.
 
+The returning-head runs (``+returning=<words>``) run steps 1 and 2 only and
+then stop the head until it is lost. The head comes back with the last
+``<words>`` pixel words of a line and then sends whole lines at 30,000 lines
+per second (2,667 words a line time, 618 of them training words). It must
+lock within 8 line times, and a line sent after the traffic must be received
+exactly.
+
 At each step LINK_STATUS (locked, training, lost, the slip and the word
 errors), LINK_RETRAINS (1 to 5 after each lock) and LANE_DELAY (equal to the
 trainer's taps) are read. The word errors must be 16 after the line that
@@ -167,15 +174,23 @@ after the stop. The slip and the taps are compared with the trainer's
 outputs in the clock in which the register samples them, because they can
 move during training. After each lock the testbench works out where
 the edge clock samples every data lane through its chosen tap and requires
-at least a quarter of a bit to the nearest bit edge. An unlisted address
+at least a quarter of a bit to the nearest bit edge. With
+``+training_pixels`` every pixel word of the returning head copies the
+training word on lanes 0 to 2, and the lock there must keep the
+specification's margin of 10 taps (250 ps). An unlisted address
 must answer with status 2, and a write to LINK_STATUS must have no effect.
 
 The runs sweep the head phase over the 7 bit positions at 4 sub-bit phases
 (7 with ``--long``), with every lane, the clock lane included, skewed at
 random within half a bit. Further runs put data lane 3 one whole bit late or
 lane 0 one whole bit early, with the other lanes within a quarter of a bit,
-which is where lanes aligned on their own would lock a word apart. The
-runner prints the range of lock times of each kind. Nine more runs with
+which is where lanes aligned on their own would lock a word apart. Fourteen
+returning-head runs cover the 7 bit positions at a random phase, with the
+head coming back 1,150 or 1,350 words before a line gap, and two more have
+a data lane a whole bit late or early. Four runs with pixels that copy
+the training word use the phases and gap positions that gave the least
+margin without the margin checks. The runner prints the range of lock times
+and the least margin of each kind. Nine more runs with
 ``+break=<check>`` must each fail. Seven of them make a check expect a wrong
 value (lock time, words, marker, register, margin, prefix and retrains).
 ``clock_run`` breaks the clock lane for 4 clocks where the head must stay
@@ -202,9 +217,10 @@ What is not checked
 * A broken clock lane pattern is always the inverted pattern, and a word
   error is always a parity error. Errors from the valid, training and header
   bits are not sent.
-* After every loss the head sends only training words once the cut line has
-  ended. A head that keeps sending lines while the receiver retrains is not
-  covered, and the eye margin of a lock found that way is not checked.
+* The returning head is only checked at 30,000 lines per second with random
+  pixels or with pixels that copy the training word. Other pixel patterns
+  that match a training slice on some lanes, and slower line rates, are not
+  run.
 * The link receiver is not run together with the pixel domain here, so the
   loss marker is checked on each side against the link design's format
   only.

@@ -12,6 +12,7 @@ module lane_receiver #(
 
   input  logic delay_load,
   input  logic delay_move,
+  input  logic delay_down,
 
   input  logic [2:0] slip,
   input  logic word_delay,
@@ -28,7 +29,7 @@ module lane_receiver #(
   // Delay and deserialise, the trainer counts taps itself so CFLAG is not used
   /* verilator lint_off PINCONNECTEMPTY */
   DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) lane_delay (
-    .A(pad), .LOADN(!delay_load), .MOVE(delay_move), .DIRECTION(1'b0),
+    .A(pad), .LOADN(!delay_load), .MOVE(delay_move), .DIRECTION(delay_down),
     .Z(delayed), .CFLAG()
   );
   /* verilator lint_on PINCONNECTEMPTY */

@@ -33,6 +33,7 @@ module link_receiver #(
 
   logic [4:0] pads;
   logic [4:0] delay_load, delay_move;
+  logic delay_down;
   logic [4:0][2:0] slip;
   logic [4:0] word_delay;
   logic [4:0][13:0] window;
@@ -52,6 +53,7 @@ module link_receiver #(
       .pad(pads[lane]),
       .delay_load(delay_load[lane]),
       .delay_move(delay_move[lane]),
+      .delay_down(delay_down),
       .slip(slip[lane]),
       .word_delay(word_delay[lane]),
       .window(window[lane]),
@@ -80,6 +82,7 @@ module link_receiver #(
     .clock_good(clock_good),
     .delay_load(delay_load),
     .delay_move(delay_move),
+    .delay_down(delay_down),
     .slip(slip),
     .word_delay(word_delay),
     .locked(locked),

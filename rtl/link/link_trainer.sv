@@ -15,6 +15,7 @@ module link_trainer (
   // Lane controls
   output logic [4:0] delay_load,
   output logic [4:0] delay_move,
+  output logic delay_down,
   output logic [4:0][2:0] slip,
   output logic [4:0] word_delay,
 
@@ -41,6 +42,9 @@ module link_trainer (
   localparam int SAMPLE_WORDS = 32;
   localparam int LOCK_WORDS = 64;
   localparam int VERIFY_LIMIT = 4095;
+  localparam int POINT_LIMIT = 3072;
+  localparam int SHORTEST_RUN = 6;
+  localparam int MARGIN_TAPS = 10;
   localparam int CLOCK_FAILURE_LIMIT = 4;
   localparam int ERROR_COUNT = 16;
   localparam int ERROR_SPAN = 256;
@@ -50,8 +54,8 @@ module link_trainer (
     SEARCH, LOAD, MOVE, SETTLE, SAMPLE, EVALUATE, CHOOSE, VERIFY, LOCK
   } state_t;
 
-  typedef enum logic [1:0] {
-    PHASE_SEARCH, PHASE_SWEEP, PHASE_CENTER
+  typedef enum logic [2:0] {
+    PHASE_SEARCH, PHASE_SWEEP, PHASE_EARLY, PHASE_LATE, PHASE_CENTER
   } phase_t;
 
   state_t state;
@@ -79,6 +83,20 @@ module link_trainer (
     for (int lane = 0; lane < LANES; lane++)
       hit[lane] = match_slips(window[lane], reference[lane]);
 
+  // Judge a sweep window only when every sample, or half the samples of this
+  // window and of the one before, matched a training slice on some data
+  // lane. Line words seldom match, so a window that holds them is taken again
+  // instead of failing a point inside the eye.
+  logic training_seen;
+  logic [5:0] qualified;
+  logic mixed_before;
+  logic window_mixed, window_clean, point_expired;
+
+  assign training_seen = |hit[3:0];
+  assign window_mixed = qualified >= 6'(SAMPLE_WORDS / 2);
+  assign window_clean = qualified == 6'(SAMPLE_WORDS) || (window_mixed && mixed_before);
+  assign point_expired = timer >= 12'(POINT_LIMIT);
+
   // Encode a one-hot slip, the slices are unique under rotation
   function automatic logic [2:0] encode(input logic [6:0] onehot);
     logic [2:0] result;
@@ -105,6 +123,20 @@ module link_trainer (
 
   assign all_placed = tap == target;
 
+  // Relative move targets
+  logic [6:0] step;
+  logic [LANES-1:0][6:0] stepped;
+
+  always_comb begin
+    case (phase)
+      PHASE_SWEEP: step = 7'(TAP_STEP);
+      PHASE_EARLY: step = 7'(2 * MARGIN_TAPS);
+      default: step = 7'(128 - MARGIN_TAPS);
+    endcase
+    for (int lane = 0; lane < LANES; lane++)
+      stepped[lane] = tap[lane] + step;
+  end
+
   always_comb
     for (int lane = 0; lane < 4; lane++)
       data_taps[lane] = tap[lane];
@@ -125,7 +157,7 @@ module link_trainer (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      tap_passed[lane] = pass[lane] != '0;
+      tap_passed[lane] = window_clean && pass[lane] != '0;
       tap_slip[lane] = encode(pass[lane]);
       run_extends[lane] = run_active[lane] && tap_slip[lane] == run_slip[lane];
       next_start[lane] = run_extends[lane] ? run_start[lane] : tap_index;
@@ -135,13 +167,13 @@ module link_trainer (
 
   // Alignment chosen from the sweep
   logic [LANES-1:0] lane_found;
-  logic [LANES-1:0][6:0] center;
+  logic [LANES-1:0][6:0] early;
   logic [2:0] chosen_clock;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_found[lane] = best_length[lane] != 0;
-      center[lane] = 7'({best_start[lane], 2'b00}) + 7'({best_length[lane] - 6'd1, 1'b0});
+      lane_found[lane] = best_length[lane] >= 6'(SHORTEST_RUN);
+      early[lane] = 7'({best_start[lane], 2'b00}) + 7'({best_length[lane] - 6'(SHORTEST_RUN), 1'b0});
     end
   end
 
@@ -196,10 +228,13 @@ module link_trainer (
       load_mask <= '0;
       delay_load <= '0;
       delay_move <= '0;
+      delay_down <= 1'b0;
       slip <= '0;
       word_delay <= '0;
       tap_index <= '0;
       pass <= '0;
+      qualified <= '0;
+      mixed_before <= 1'b0;
       run_active <= '0;
       run_start <= '0;
       run_length <= '0;
@@ -262,16 +297,17 @@ module link_trainer (
               target[lane] <= '0;
             end
           timer <= '0;
+          good_words <= '0;
           case (phase)
             PHASE_SWEEP: begin
               tap_index <= '0;
               run_active <= '0;
               best_length <= '0;
               run_length <= '0;
-              state <= SETTLE;
+              state <= SAMPLE;
             end
-            PHASE_CENTER: begin
-              target <= center;
+            PHASE_EARLY: begin
+              target <= early;
               state <= MOVE;
             end
             default: begin
@@ -284,62 +320,79 @@ module link_trainer (
         // Step the delay lines one tap per two clocks until each is on its target
         MOVE: begin
           timer <= '0;
+          good_words <= '0;
           if (move_high) begin
             move_high <= 1'b0;
           end else if (all_placed) begin
             search_run <= '0;
-            if (phase == PHASE_SEARCH) state <= SEARCH;
-            else state <= SETTLE;
+            delay_down <= 1'b0;
+            case (phase)
+              PHASE_SEARCH: state <= SEARCH;
+              PHASE_SWEEP: state <= SAMPLE;
+              default: state <= SETTLE;
+            endcase
           end else begin
             for (int lane = 0; lane < LANES; lane++)
               if (tap[lane] != target[lane]) begin
                 delay_move[lane] <= 1'b1;
-                tap[lane] <= tap[lane] + 1'b1;
+                tap[lane] <= tap[lane] + {{6{delay_down}}, 1'b1};
               end
             move_high <= 1'b1;
           end
         end
 
         SETTLE: begin
-          pass <= '1;
           if (timer == 12'(SETTLE_WORDS - 1)) begin
             timer <= '0;
-            if (phase == PHASE_SWEEP) state <= SAMPLE;
-            else state <= VERIFY;
+            state <= VERIFY;
           end
         end
 
-        // Keep the slips that match in every sample
+        // Keep the slips that match in every sample after the settling words
         SAMPLE: begin
-          for (int lane = 0; lane < LANES; lane++)
-            pass[lane] <= pass[lane] & hit[lane];
-          if (timer == 12'(SAMPLE_WORDS - 1))
+          good_words <= good_words + 1'b1;
+          if (good_words < 6'(SETTLE_WORDS)) begin
+            pass <= '1;
+            qualified <= '0;
+          end else begin
+            for (int lane = 0; lane < LANES; lane++)
+              pass[lane] <= pass[lane] & hit[lane];
+            qualified <= qualified + 6'(training_seen);
+          end
+          if (good_words == 6'(SETTLE_WORDS + SAMPLE_WORDS - 1))
             state <= EVALUATE;
         end
 
-        // Extend or restart each lane's run of passing taps
+        // Sample a point again while it sees a line, then extend or restart
+        // each lane's run of passing taps
         EVALUATE: begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            run_active[lane] <= tap_passed[lane];
-            if (tap_passed[lane]) begin
-              run_start[lane] <= next_start[lane];
-              run_length[lane] <= next_length[lane];
-              run_slip[lane] <= tap_slip[lane];
-              if (next_length[lane] > best_length[lane]) begin
-                best_start[lane] <= next_start[lane];
-                best_length[lane] <= next_length[lane];
-                best_slip[lane] <= tap_slip[lane];
+          good_words <= '0;
+          if (!window_clean && !point_expired) begin
+            mixed_before <= window_mixed;
+            state <= SAMPLE;
+          end else begin
+            mixed_before <= 1'b0;
+            for (int lane = 0; lane < LANES; lane++) begin
+              run_active[lane] <= tap_passed[lane];
+              if (tap_passed[lane]) begin
+                run_start[lane] <= next_start[lane];
+                run_length[lane] <= next_length[lane];
+                run_slip[lane] <= tap_slip[lane];
+                if (next_length[lane] > best_length[lane]) begin
+                  best_start[lane] <= next_start[lane];
+                  best_length[lane] <= next_length[lane];
+                  best_slip[lane] <= tap_slip[lane];
+                end
               end
             end
-          end
 
-          if (tap_index == 5'(TAP_POINTS - 1)) begin
-            state <= CHOOSE;
-          end else begin
-            tap_index <= tap_index + 1'b1;
-            for (int lane = 0; lane < LANES; lane++)
-              target[lane] <= tap[lane] + 7'(TAP_STEP);
-            state <= MOVE;
+            if (tap_index == 5'(TAP_POINTS - 1)) begin
+              state <= CHOOSE;
+            end else begin
+              tap_index <= tap_index + 1'b1;
+              target <= stepped;
+              state <= MOVE;
+            end
           end
         end
 
@@ -353,7 +406,7 @@ module link_trainer (
               slip[lane] <= best_slip[lane];
               word_delay[lane] <= WORD_DELAY[{chosen_clock, best_slip[lane]}];
             end
-            phase <= PHASE_CENTER;
+            phase <= PHASE_EARLY;
             load_mask <= '1;
             state <= LOAD;
           end else begin
@@ -364,10 +417,17 @@ module link_trainer (
           end
         end
 
-        // Lock on a run of clean training words
+        // Read clean training words MARGIN_TAPS early and late, then lock at
+        // the centre. Only whole training words count here, so line words
+        // cannot pass a tap without margin.
         VERIFY: begin
           if (timer < 12'(SETTLE_WORDS)) begin
             good_words <= '0;
+          end else if (word_good && good_words == 6'(LOCK_WORDS - 1) && phase != PHASE_CENTER) begin
+            target <= stepped;
+            delay_down <= phase == PHASE_LATE;
+            phase <= phase == PHASE_EARLY ? PHASE_LATE : PHASE_CENTER;
+            state <= MOVE;
           end else if (word_good && good_words == 6'(LOCK_WORDS - 1)) begin
             locked <= 1'b1;
             training <= 1'b0;

@@ -36,7 +36,9 @@ fi
 simulator=$build/obj/sim
 
 # Draw the runs: every bit position at several sub-bit phases with lane skews
-# within half a bit, then one data lane a whole bit early or late
+# within half a bit, then one data lane a whole bit early or late, then a head
+# that returns in the middle of a line at the full line rate, some with
+# pixels that copy the training word
 fractions="0.1 0.35 0.6 0.85"
 [ $long -eq 1 ] && fractions="0.05 0.2 0.35 0.5 0.65 0.8 0.95"
 python3 - "$fractions" > "$build/runs.txt" <<'EOF'
@@ -57,8 +59,19 @@ for position in range(7):
         early = [-round(bit)] + quarter[1:]
         print(f"late_lane3_{position}_{int(fraction * 100):02d} {phase} {' '.join(map(str, late))}")
         print(f"early_lane0_{position}_{int(fraction * 100):02d} {phase} {' '.join(map(str, early))}")
+for position in range(7):
+    phase = round((position + draw.uniform(0, 1)) * bit)
+    for words in (1150, 1350):
+        skews = [round(draw.uniform(-0.5, 0.5) * bit) for _ in range(5)]
+        print(f"return_{position}_{words} {phase} {' '.join(map(str, skews))} +returning={words}")
+for words in (600, 1250):
+    skews = [0, 0, 0, round(bit), 0] if words == 600 else [-round(bit), 0, 0, 0, 0]
+    print(f"return_skewed_{words} 900 {' '.join(map(str, skews))} +returning={words}")
+for phase, words in ((900, 1250), (900, 1350), (1200, 1000), (1800, 1250)):
+    print(f"return_training_pixels_{phase}_{words} {phase} 0 120 0 -200 90 +returning={words} +training_pixels")
 EOF
-echo "[link] $(wc -l < "$build/runs.txt") runs of lock, lines, clock lane failures, word errors, stopped head and retraining"
+echo "[link] $(grep -vc '^return' "$build/runs.txt") runs of lock, lines, clock lane failures, word errors, stopped head and retraining"
+echo "[link] $(grep -c '^return' "$build/runs.txt") runs of a head returning mid-line"
 
 # Run one case in the background: name, plusargs, and "broken" for a run that must fail
 names=()
@@ -88,8 +101,8 @@ run_case() {
   ) &
 }
 
-while read -r name phase s0 s1 s2 s3 s4; do
-  run_case "$name" "+full +phase=$phase +skew0=$s0 +skew1=$s1 +skew2=$s2 +skew3=$s3 +skew4=$s4"
+while read -r name phase s0 s1 s2 s3 s4 returning; do
+  run_case "$name" "${returning:-+full} +phase=$phase +skew0=$s0 +skew1=$s1 +skew2=$s2 +skew3=$s3 +skew4=$s4"
 done < "$build/runs.txt"
 
 # Show that each check fails on a wrong expectation
@@ -112,9 +125,12 @@ for name in "${names[@]}"; do
   fi
 done
 for kind in "first training" "retraining after the clock lane loss" "retraining after the error window" \
-            "retraining after the error burst" "retraining after the stop"; do
+            "retraining after the error burst" "retraining after the stop" "returning head" \
+            "returning head, training pixels"; do
   grep -h "\] $kind: locked after" "$build"/runs/[!b]*.log | sed 's/.*locked after \([0-9]*\) link clocks.*/\1/' \
     | sort -n | awk -v kind="$kind" '{ v[NR] = $1 } END { if (NR) printf "[link] %s: lock after %d to %d link clocks in %d runs\n", kind, v[1], v[NR], NR }'
+  grep -h "\] $kind: smallest margin" "$build"/runs/[!b]*.log | sed 's/.*smallest margin \([0-9]*\) ps.*/\1/' \
+    | sort -n | head -1 | awk -v kind="$kind" '{ printf "[link] %s: smallest data lane margin %d ps\n", kind, $1 }'
 done
 
 echo "$passed passed, $failed failed"

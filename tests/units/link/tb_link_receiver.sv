@@ -8,6 +8,7 @@ module tb_link_receiver;
   localparam real REFERENCE_HALF = 12500.0;
   localparam real BIT_TIME = 25000.0 / 14.0;
   localparam real TAP_TIME = 25.0;
+  localparam int MARGIN_TAPS = 10;
   localparam int LOCK_LIMIT = 5000;
   localparam int GAP_WORDS = 64;
   localparam int BURST_START = 100;
@@ -18,10 +19,15 @@ module tb_link_receiver;
   localparam int ERROR_SPAN = 256;
   localparam int ERROR_SPACING = 17;
   localparam int SHORT_LINE = 512;
+  localparam int LINE_PERIOD = 2667;
+  localparam int RETURN_LINES = 16;
+  localparam int RETURN_LIMIT = 8 * LINE_PERIOD;
 
   // Settings from the command line
   int phase, lane_skew [5];
   int pixel_words, line_count;
+  int return_words;
+  bit training_pixels;
   bit full;
   string broken_check = "";
   int errors;
@@ -155,12 +161,16 @@ module tb_link_receiver;
     return entry;
   endfunction
 
-  task automatic queue_line(input int words);
+  task automatic queue_pixels(input int words);
+    for (int w = 0; w < words; w++)
+      script.push_back('{1'b0, with_parity({1'b1, 3'b000, training_pixels ? TRAINING_WORD[23:0] : 24'($urandom)})});
+  endtask
+
+  task automatic queue_line(input int words, input int gap = GAP_WORDS);
     line_start = script.size();
     script.push_back('{1'b0, with_parity({1'b1, 1'b1, 2'b00, 8'h5A, 16'(lines_queued)})});
-    for (int w = 0; w < words; w++)
-      script.push_back('{1'b0, with_parity({1'b1, 3'b000, 24'($urandom)})});
-    repeat (GAP_WORDS) script.push_back('{1'b0, TRAINING_WORD});
+    queue_pixels(words);
+    repeat (gap) script.push_back('{1'b0, TRAINING_WORD});
     lines_queued++;
   endtask
 
@@ -210,11 +220,10 @@ module tb_link_receiver;
 
   always @(posedge link_clock) link_cycle <= link_cycle + 1;
 
-  task automatic wait_lock(input string what, input longint started);
-    longint limit;
-    limit = broken_check == "lock_time" ? 100 : LOCK_LIMIT;
-    while (!locked && link_cycle - started < 3 * LOCK_LIMIT) @(posedge link_clock);
-    if (!locked) error($sformatf("%s: no lock within %0d link clocks", what, 3 * LOCK_LIMIT));
+  task automatic wait_lock(input string what, input longint started, input longint limit = LOCK_LIMIT);
+    if (broken_check == "lock_time") limit = 100;
+    while (!locked && link_cycle - started < 3 * limit) @(posedge link_clock);
+    if (!locked) error($sformatf("%s: no lock within %0d link clocks", what, 3 * limit));
     else if (link_cycle - started > limit)
       error($sformatf("%s: lock after %0d link clocks, the limit is %0d", what, link_cycle - started, limit));
     $display("[tb] %s: locked after %0d link clocks, clock slip %0d, taps %0d %0d %0d %0d", what,
@@ -346,18 +355,63 @@ module tb_link_receiver;
 
   always @(posedge edge_clock) sample_phase = $realtime - BIT_TIME * $floor($realtime / BIT_TIME);
 
-  task automatic check_eyes(input string what);
-    real transition, distance, margin, least;
-    least = broken_check == "margin" ? BIT_TIME : 0.25 * BIT_TIME;
+  task automatic check_eyes(input string what, input real least = 0.25 * BIT_TIME);
+    real transition, distance, margin, smallest;
+    if (broken_check == "margin") least = BIT_TIME;
+    smallest = BIT_TIME;
     for (int lane = 0; lane < 4; lane++) begin
       transition = real'(phase + lane_skew[lane]) + 2.0 * BIT_TIME + TAP_TIME * real'(data_taps[lane]);
       distance = sample_phase - transition;
       distance = distance - BIT_TIME * $floor(distance / BIT_TIME);
       margin = distance < BIT_TIME - distance ? distance : BIT_TIME - distance;
+      if (margin < smallest) smallest = margin;
       if (margin < least)
         error($sformatf("%s: lane %0d samples %0.0f ps from a bit edge at tap %0d", what, lane, margin,
                         data_taps[lane]));
     end
+    $display("[tb] %s: smallest margin %0.0f ps", what, smallest);
+  endtask
+
+  // Stop the head, then bring it back in the middle of a line at the full
+  // line rate, so that training words come only in the line gaps
+  task automatic return_mid_line();
+    longint started;
+    int mark;
+    string what;
+
+    // Stop the head until it is lost
+    training_pixels = $test$plusargs("training_pixels");
+    what = training_pixels ? "returning head, training pixels" : "returning head";
+    $display("[tb] %s after %0d line words, %0d training words a line", what, return_words,
+             LINE_PERIOD - 1 - pixel_words);
+    head_stopped = 1'b1;
+    script.delete();
+    repeat (300) @(posedge link_clock);
+    if (locked || !lost) error({what, ": the stopped head was not lost"});
+
+    // Resume with the rest of a line and then whole lines
+    queue_pixels(return_words);
+    repeat (LINE_PERIOD - 1 - pixel_words) script.push_back('{1'b0, TRAINING_WORD});
+    repeat (RETURN_LINES) queue_line(pixel_words, LINE_PERIOD - 1 - pixel_words);
+    @(posedge reference);
+    started = link_cycle;
+    head_stopped = 1'b0;
+    wait_lock(what, started, RETURN_LIMIT);
+
+    // Line words that look like training words on some lanes can cut a lane's
+    // run short, so then only the margin that the trainer proves is checked
+    if (training_pixels) check_eyes(what, MARGIN_TAPS * TAP_TIME);
+    else check_eyes(what);
+
+    // Check a clean line once the returning traffic has gone
+    wait (script.size() == 0);
+    repeat (64) @(posedge link_clock);
+    training_pixels = 1'b0;
+    received.delete();
+    mark = sent.size();
+    queue_line(pixel_words);
+    drain();
+    check_words("line after the return", mark);
   endtask
 
   // Run the link
@@ -372,6 +426,7 @@ module tb_link_receiver;
       if (!$value$plusargs($sformatf("skew%0d=%%d", lane), lane_skew[lane])) lane_skew[lane] = 0;
     if (!$value$plusargs("pixels=%d", pixel_words)) pixel_words = HEAD_WORDS;
     if (!$value$plusargs("lines=%d", line_count)) line_count = 2;
+    if (!$value$plusargs("returning=%d", return_words)) return_words = -1;
     full = $test$plusargs("full");
     void'($value$plusargs("break=%s", broken_check));
     $display("[tb] phase %0d ps, lane skews %0d %0d %0d %0d ps, clock lane %0d ps", phase, lane_skew[0],
@@ -486,6 +541,8 @@ module tb_link_receiver;
       check_words("line after the stop", mark);
     end
 
+    if (return_words >= 0) return_mid_line();
+
     $display("[tb] %0d words sent, %0d errors", sent.size(), errors);
     $display("%s", errors == 0 ? "PASS" : "FAIL");
     $finish;
@@ -493,7 +550,7 @@ module tb_link_receiver;
 
   // Give up on a hung run
   initial begin
-    #($test$plusargs("full") ? 4000000000.0 : 1000000000.0);
+    #($test$plusargs("full") || $test$plusargs("returning") ? 4000000000.0 : 1000000000.0);
     error("time-out");
     $display("FAIL");
     $finish;

@@ -57,7 +57,7 @@ issues say what limits it.
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
 | Pin plan against the Trellis database, 202 ports with pin and I/O standard | 14 checks, including 13 broken copies that must fail | `make pins` at 69eb8b8 |
 | Primitive models, DP16KD and MULT18X18D included | 9 tests, each also seen to fail | `make prims` at 69eb8b8 |
-| Unit testbenches against the model and the interface page | label 94, pixel 25, link 65, host 139, memory 153 checks, 0 failed, no listed miss | `make units` at 69eb8b8 |
+| Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162 checks, 0 failed, no listed miss | `make units` at 69eb8b8 |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks | `tests/units/label/run.sh` at 69eb8b8 |
 | Top-level run, real top at the bit level, 104 full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets and a +100 ppm PHY clock | 14 records matched the model record for record, the 5 of the lines around the label reset left out on both sides; 2,362 checks | `make top-short` at 69eb8b8 |
 | Slowest record after the start of its close line | 1.02 line times (limit 8) | `make top-short` at 69eb8b8 |
@@ -88,7 +88,7 @@ issues say what limits it.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`). The cutter and the host are simulated together only in the top-level run, which has no SDRAM model yet.
 5. **Thumbnail counter across resets.** THUMBNAILS_DROPPED is now kept through a memory domain reset and starts from 0 only at configuration, through the flip-flops' initial values, as SESSION does. No netlist run has checked those initial values.
 6. **Label domain across a pixel reset.** A pixel domain reset alone keeps the applied seam offsets, so no seam jumps under the labelers (the pixel testbench's `reset_offsets` run shows it). The label domain still sees the line numbers start again from 0 under its open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are being written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, the model makes records from the lines after it only, and no top-level run resets the pixel domain yet.
-7. **Relock on a marginal tap.** If a head keeps sending lines while its receiver retrains, the receiver can lock on a tap with less than a quarter bit of margin (236 ps in one link testbench run). The interface asks a returning head for two line times of training words, which avoids it.
+7. **Link training on silicon.** A receiver now locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (link testbench, 20 returning-head runs, least margin 264 ps with pixels that copy the training word and 602 ps otherwise). The step down to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's primitive model does. The testbench has no jitter, so how long a sweep point waits on a lane that sits on a bit edge in silicon is not known, and the 8-line-time lock limit rests on the simulated runs.
 8. **Line number crossing.** The line number crosses to the memory domain in Gray code. A pixel domain reset makes it jump, and it can be sampled wrong for one memory clock then.
 9. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
 10. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
