@@ -16,6 +16,7 @@ test: docs lint model-tests prims pins carry-map units top-short xcheck synth pa
 
 docs:
 	$(PYTHON) scripts/check_docs.py
+	$(PYTHON) tests/cdc/test_cdc_check.py
 
 lint:
 	$(PYTHON) scripts/lint.py $(SIM_MODELS) $(RTL_FILES)

@@ -67,31 +67,194 @@ domains is timed as synchronous.
 Clock domain crossings
 ----------------------
 
-Every crossing uses one of the mechanisms below. A Gray-coded pointer or a held bus must reach its
-destination within one period of the destination clock in the routed design. nextpnr ignores
-false-path constraints, so this bound is checked by a project script on the routed netlist.
+Every crossing uses one of the mechanisms in the table. A crossing path must end at the first stage
+of a synchronizer, which is the ``first`` register of a ``sync_bits`` cell, or at the asynchronous
+set of either stage of a ``reset_sync``. Its routed delay must be at most one period of the faster
+of its two clocks (8.0 ns for every crossing that touches memory or phy_rx). That bound keeps the
+bits of a Gray pointer within one source cycle of each other, and it keeps a held bus settled before
+the toggle or level that qualifies it, which is launched at least one source clock after the bus.
+nextpnr ignores false-path constraints, so ``scripts/cdc_check.py`` checks each crossing on the
+routed report.
 
-=====================  ============  =====================================  ==================================================
-From                   To            Mechanism                              Synchronizer
-=====================  ============  =====================================  ==================================================
-link_left, link_right  pixel         Link FIFO per head (512 words, 1 EBR)  Gray pointers through two flip-flops each way.
-                                                                            Lock and loss status through two flip-flops.
-pixel                  label         Run FIFO per head (1,024 runs)         Gray pointers through two flip-flops each way
-pixel                  memory        History FIFO per head section          Gray pointers through two flip-flops each way
-label                  memory        Record FIFO, thumbnail request FIFO    Gray pointers through two flip-flops each way
-phy_rx                 memory        Receive frame FIFO                     Gray pointers through two flip-flops each way
-memory                 every domain  Register bus bridge                    Four-phase request and acknowledge levels
-                                                                            through two flip-flops. Address and data are
-                                                                            held stable from before the request rises
-                                                                            until the acknowledge is seen.
-pins                   pixel         Encoder and trigger inputs             Two flip-flops, then a glitch filter
-PLL lock               every domain  Domain reset                           Asynchronous assertion, release through two
-                                                                            flip-flops in the destination domain
-head_reference         link          Side start-up sequence                 The sequence that releases ECLKSYNCB, CLKDIVF
-                                                                            and the IDDR71Bs runs on the 40 MHz side clock
-                                                                            and releases the link reset through a reset
-                                                                            synchroniser in the link domain
-=====================  ============  =====================================  ==================================================
+==============================  =====================  ============  ==========================================
+Crossing                        From                   To            Synchronizer
+==============================  =====================  ============  ==========================================
+Link FIFO per head              link_left, link_right  pixel         Gray pointers and the far reset through
+                                                                     two flip-flops each way (512 words, 1 EBR)
+Link lock status                link_left, link_right  pixel         One independent bit per head through two
+                                                                     flip-flops
+Run FIFO per head               pixel                  label         Gray pointers and the far reset through
+                                                                     two flip-flops each way (1,024 runs)
+History FIFO per head section   pixel                  memory        Gray pointers and the far reset through
+                                                                     two flip-flops each way
+Line number                     pixel                  memory        Toggle handshake (``sync_value``), value
+                                                                     held stable until acknowledged
+Record FIFO                     label                  memory        Gray pointers and the far reset through
+                                                                     two flip-flops each way. The dropped-record
+                                                                     count rides in each line-end entry.
+Receive frame FIFO              phy_rx                 memory        Gray pointers and the far reset through
+                                                                     two flip-flops each way
+Register bus bridge             memory                 link_left,    Four-phase request and acknowledge levels
+                                                       link_right,   through two flip-flops. Address, data and
+                                                       pixel, label  answer held stable while a level is up.
+Domain reset status             every domain           memory        One independent bit per domain through two
+                                                                     flip-flops
+Encoder and trigger inputs      pins                   pixel         Two flip-flops, then a glitch filter
+PLL lock status                 pins                   memory        One independent bit per PLL through two
+                                                                     flip-flops
+Domain reset                    PLL lock, memory       every domain  Asynchronous assertion, release through two
+                                                                     flip-flops in the destination domain
+Side start-up sequence          head_reference         link          ``link_sync`` in the link domain releases
+                                                                     the link reset after the sequence that
+                                                                     starts ECLKSYNCB, CLKDIVF and the IDDR71Bs
+==============================  =====================  ============  ==========================================
+
+Line number
+~~~~~~~~~~~
+
+The pixel domain's line number (``line_now``) is read in the memory domain, where ``LINE_NOW`` and
+the late-record test of the record stream use it. It does not step by one. A pixel reset clears it,
+and the line aligner moves it past every line that no head delivered, so a Gray code would change
+in several bits at once and could be sampled as a line that never existed. It therefore crosses in
+``sync_value``, a toggle handshake. The pixel side loads the Gray code of the line number into a
+holding register, toggles its request a clock later and changes nothing until the memory side has
+acknowledged. The memory side takes the held value through two flip-flops when it sees the toggle,
+so it only ever samples a value that has been stable for at least one pixel clock. A new line
+number waits for the transfer in progress and then its own, so the copy trails the pixel domain by
+at most about 6 pixel and 8 memory clocks (under 130 ns).
+
+The copy leaves the crossing block in the memory clock, still in Gray code because the host decodes
+it. The host's own two flip-flops on it are then a delay within one domain. Note that the host
+clears them and its decoded ``line_now`` in a memory reset, so its copy reads 0 for three memory
+clocks after the reset ends. Neither user sees that, because a register access takes 9 clocks and
+the record FIFO shows empty for five clocks after a memory reset.
+
+The handshake registers take their initial values at configuration and are never reset. A reset on
+either side therefore cannot change the held value or a toggle while the other side samples them.
+
+* A pixel reset makes the pixel side send zero, which is the line number of a pixel domain in reset.
+  The next transfer after release carries the new line, so the memory side sees the old line, then
+  zero, then the new lines, and never a mixture.
+* A memory reset does not stop the handshake. The copy keeps following the pixel domain, so it is
+  right in the first memory clock after the reset ends. No memory logic in reset reads it, so no
+  port takes a transfer while the logic behind it is in reset.
+* With both in reset, both rules hold at once.
+
+A Gray pointer that is held off during a reset and brought back in step afterwards was the other
+choice. It needs a reset handshake of its own and still fails on a jump without a reset, so the
+handshake was chosen.
+
+Other multi-bit values
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every other value that crosses through ``sync_bits`` is safe for one of the reasons below.
+
+=================================  ===============================================================
+Value                              Why a sample cannot be wrong
+=================================  ===============================================================
+FIFO Gray pointers                 They step by one per clock. A reset returns a pointer to zero,
+                                   and the far side decodes the pointer a clock after its reset
+                                   flag has crossed (see FIFO resets)
+Lock, PLL and domain reset status  Each bit has its own meaning and is used alone
+Encoder and trigger inputs         Four separate pins, each filtered on its own
+Register bridge address and data   Held from a clock before the request level rises until the
+                                   acknowledge is seen, and through the clock of a memory reset in
+                                   which the level falls
+Register bridge answer             Held from a clock before the acknowledge level rises until the
+                                   request falls, and through the clock of a destination reset in
+                                   which the acknowledge falls
+Dropped-record count               Carried in the record FIFO's line-end entry, not synchronized
+MISSED_LINES and other counters    Read through the register bridge, so they cross as its answer
+=================================  ===============================================================
+
+Register bridge resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge used to clear its held request in a memory reset, in the same clock as the request level
+falls. A level that rose a clock earlier could then be seen by the destination with its fields in
+flight, and the destination executed an access that was never sent. The held answer had the same
+fault at a destination reset, where the memory side could take a garbled answer with status 0. Each
+held bus is now cleared in reset only while its own level is low, so it stays put for the clock in
+which the level falls.
+
+FIFO resets
+~~~~~~~~~~~
+
+An ``async_fifo`` whose write side is reset clears its Gray pointer at the first write clock of the
+reset, so the read side can sample a mixed pointer. The reset flag was raised no later than that
+clock and crosses in its own synchronizer, within the routed bound. The mixed pointer is decoded
+into a register a clock after it leaves its synchronizer, and by then the flag has blocked the read
+side, even when the flag's first stage resolves a clock late. The same holds for a read reset seen
+by the write side. Note that the margin shrinks to the flip-flop's resolution window when the
+destination is the faster clock and the flag's delay reaches the full bound, because the bound is
+then one destination period. Routed delays of a few nanoseconds keep it wide.
+
+Checking the crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/pnr.sh`` runs nextpnr with ``--detailed-timing-report`` and then ``scripts/cdc_check.py
+REPORT LOG``. The check reads every net of the report whose driver and load are in different
+domains. Each such load must be a synchronizer stage of the table, named by its cell, and its routed
+net delay must be within the bound. The check fails on a crossing that ends anywhere else, on a
+crossing of the report that no row of its table takes, on a row that the report does not contain,
+and on a clock that the plan does not name. It also checks the longest path of each pair of clocks
+against the same bound, and against the ``Max delay`` lines that the log prints after routing.
+Paths from a register to an output pad, and from an input pad to a register of any clock but
+pixel, are timed by the I/O budgets and only counted. A report without its detailed section, or a
+log without the timing after routing, fails.
+
+nextpnr names the second stage of a ``reset_sync`` after a net that its output drives (for example
+``clocks.pixel_reset``), so the check accepts an asynchronous set in the clock and reset block under
+such a name. The read data of a FIFO's storage is not a crossing in the report, because nextpnr
+does not time a RAM from its write clock to its read port.
+
+The per-net delay is the routing from the launching cell to the synchronizer. Every crossing in the
+RTL goes from a register straight to its synchronizer, so that delay plus one clock-to-output time
+is the whole path. A crossing through logic is seen at its last net. It fails if that net ends at a
+register that is not a synchronizer, and otherwise the longest path of its pair of clocks, which
+is checked against the same bound, bounds it too.
+
+The script keeps its own copy of the table, with the cell names. Its self-test, run by ``make
+docs`` in about four seconds, checks that both tables name the same crossings, passes a hand-made
+report excerpt (``tests/cases/cdc/``) and fails eleven broken copies of it, each with its own
+message.
+
+The crossing block and the register bridge have unit testbenches (``tests/units/crossing/run.sh``).
+They are built with ``SYNC_SKEW`` and ``SYNC_WINDOW`` defined. Each input bit of every synchronizer
+then arrives after its own delay of up to 6 ns, bit 0 the slowest, so a multi-bit change sampled in
+flight shows as a mixed value and a single-bit level is the last to arrive. A bit that changed within
+0.5 ns of a clock edge resolves to either value at random. The memory clock runs at 7,919 ps against
+the pixel clock's 10,000 ps.
+
+The crossing testbench runs each reset case 40 times mid-traffic at random phases. Every memory
+clock it checks that the line number it receives was held by the pixel side within the last 250 ns.
+It also checks that the run and record FIFOs show not-ready while their far side is in reset (three
+clocks allowed for the reset to cross), are not ready in their own reset and the first clock after
+it, and deliver their words in order.
+
+=====================================  ==============================  ==============================
+Case (40 trials each)                  Gray crossing of 182edbb        Handshake
+=====================================  ==============================  ==============================
+Pixel reset alone                      24 wrong samples                0
+Memory reset alone                     0                               0
+Pixel and memory reset together        22 wrong samples                0
+Label reset alone                      0                               0
+Pixel and label reset together         30 wrong samples                0
+Line number jump of 1,000, no reset    89 wrong samples                0
+=====================================  ==============================  ==============================
+
+The bridge testbench makes 40 plain accesses to a pixel-clocked destination, then 160 with a
+destination reset half a clock after the acknowledge rises, and 160 with a memory reset half a clock
+after the request rises. It checks every answer against the destination's and every request that
+reaches the destination against those sent.
+
+===============================================  ==========================  =====================
+Case                                             Bridge of 182edbb           Held through reset
+===============================================  ==========================  =====================
+Plain accesses (40)                              0 wrong                     0 wrong
+Destination reset after the acknowledge (160)    51 wrong answers            0
+Memory reset after the request (160)             101 requests never sent     0
+===============================================  ==========================  =====================
 
 Resets
 ------

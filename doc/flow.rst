@@ -129,26 +129,9 @@ checked. A two-flop synchronizer does not depend on it.
 Crossing check
 --------------
 
-``scripts/cdc_check.py REPORT [LOG]`` lists every path between two clocks in the report. Each must
-end at the first stage of a synchronizer, which is a ``first`` register of a ``sync_bits`` cell or
-the asynchronous set of a ``reset_sync`` stage, and the launch and capture domains must be a pair of
-the clock plan. The routed delay of the path, from the clock of the launching register to the setup
-of the first stage, must be at most one period of the capture clock. That bound keeps every bit of a
-Gray-coded pointer or a held bus within one capture cycle of the others. The start-up sequence of
-each side, from head_reference into the link reset, is accepted as the one pair that the crossing
-table of the clock plan does not list. Paths from a register to an output pad,
-and from an input pad to a register of any clock but pixel, are listed without a bound because the
-I/O timing budgets cover them. Input pads into the pixel clock are the encoder and trigger inputs,
-which must end at a synchronizer like any other crossing.
-
-The check also reads the ``Max delay`` lines of the log and fails if the log names a clock pair that
-the report lacks, or gives it a different delay.
-
-nextpnr reports only the longest path of each pair of launch and capture clocks. The delay bound
-therefore holds for every path of that pair, because every other path is shorter. The endpoint
-check covers only that longest path, so a shorter path of the same pair that bypasses a synchronizer
-is not seen. That structure is kept by the RTL, where every crossing is an ``async_fifo`` or a
-``sync_bits`` cell, and it is reviewed there.
+``scripts/cdc_check.py REPORT [LOG]`` checks every crossing of the routed report against the crossing
+table of the Clock and reset plan, as that page describes under Checking the crossings. It needs the
+``detailed_net_timings`` section that ``--detailed-timing-report`` adds, and it fails without it.
 
 Placement picture
 -----------------

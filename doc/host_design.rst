@@ -348,7 +348,7 @@ thumbnail_valid            in     1                     A group byte is offered
 thumbnail_data             in     8                     The byte
 thumbnail_last             in     1                     Last byte of a group
 thumbnail_ready            out    1                     The byte is taken, from a register
-line_now_gray              in     32                    Gray-coded line number, pixel domain
+line_now_gray              in     32                    Gray-coded line number, memory domain
 domain_reset_request       out    6                     ``DOMAIN_RESET`` bits, bit 4 always 0
 domain_in_reset            in     6                     Asynchronous, ``DOMAIN_STATUS`` order
 pll_locked                 in     4                     Asynchronous, LL, LR, UL, UR

@@ -70,8 +70,11 @@ module register_bridge #(
     if (memory_reset) begin
       state <= BRIDGE_IDLE;
       request_level <= 1'b0;
-      held_request <= '0;
       response <= '0;
+
+      // Keep the fields for the clock in which the level falls, because the
+      // far side may still take the level as raised
+      if (!request_level) held_request <= '0;
     end else begin
       response.valid <= 1'b0;
 
@@ -135,9 +138,11 @@ module register_bridge #(
       far_state <= FAR_IDLE;
       armed <= 1'b0;
       acknowledge_level <= 1'b0;
-      held_answer <= '0;
       destination_request <= '0;
       far_timer <= '0;
+
+      // Keep the answer for the clock in which the acknowledge falls
+      if (!acknowledge_level) held_answer <= '0;
     end else begin
       destination_request.valid <= 1'b0;
       if (!request_seen) armed <= 1'b1;

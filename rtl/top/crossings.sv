@@ -26,7 +26,7 @@ module crossings
   output record_entry_t record_read_data,
   output logic record_valid,
 
-  // Line number, pixel to memory
+  // Line number, pixel to memory, the output in the memory clock
   input  logic [31:0] line_now,
   output logic [31:0] line_now_gray
 );
@@ -109,11 +109,18 @@ module crossings
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Register the line number in Gray code, it steps by one per line so one
-  // bit changes at a time where the memory domain samples it
-  always_ff @(posedge pixel_clock) begin
-    if (pixel_reset) line_now_gray <= '0;
-    else line_now_gray <= line_now ^ (line_now >> 1);
-  end
+  // Carry the line number to the memory domain by handshake. It jumps after
+  // a pixel reset or a run of missed lines, so a Gray pointer is not enough.
+  // The copy stays in Gray code because the host decodes it.
+  logic [31:0] line_gray;
+  assign line_gray = line_now ^ (line_now >> 1);
+
+  sync_value #(.WIDTH(32)) line_transfer (
+    .source_clock(pixel_clock),
+    .source_reset(pixel_reset),
+    .value(line_gray),
+    .destination_clock(memory_clock),
+    .copy(line_now_gray)
+  );
 
 endmodule

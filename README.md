@@ -89,7 +89,7 @@ issues say what limits it.
 5. **Thumbnail counter across resets.** THUMBNAILS_DROPPED is now kept through a memory domain reset and starts from 0 only at configuration, through the flip-flops' initial values, as SESSION does. No netlist run has checked those initial values.
 6. **Label domain across a pixel reset.** A pixel domain reset alone keeps the applied seam offsets, so no seam jumps under the labelers (the pixel testbench's `reset_offsets` run shows it). The label domain still sees the line numbers start again from 0 under its open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are being written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, the model makes records from the lines after it only, and no top-level run resets the pixel domain yet.
 7. **Link training on silicon.** A receiver now locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (link testbench, 20 returning-head runs, least margin 264 ps with pixels that copy the training word and 602 ps otherwise). The step down to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's primitive model does. The testbench has no jitter, so how long a sweep point waits on a lane that sits on a bit edge in silicon is not known, and the 8-line-time lock limit rests on the simulated runs.
-8. **Line number crossing.** The line number crosses to the memory domain in Gray code. A pixel domain reset makes it jump, and it can be sampled wrong for one memory clock then.
+8. **Crossing check on routed delays.** The line number now crosses in a toggle handshake that no reset touches, and the register bridge keeps its held request and answer through a reset (crossing testbench, 0 wrong samples where the Gray crossing gave 22 to 89 a case). `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 9. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
 10. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
 11. **Resource estimates.** The budgets page lists the measured LUT, EBR and multiplier use of every unit of the ab84e67 netlist against the requirements' estimates.
