@@ -392,6 +392,35 @@ nextpnr packs this netlist into 66,642 TRELLIS_COMB of 83,640 (80%). The
 LUT total above and four sites for each DPR16X4 make 60,344. Where nextpnr's
 other 6,300 sites go has not been analysed.
 
+Board slow interfaces
+~~~~~~~~~~~~~~~~~~~~~
+
+The setup UARTs, the flash master and the I2C master were added after the
+table above. Their figures come from Yosys 0.69 with ``synth_ecp5
+-nowidelut`` and each module as the top (``read_slang --top``), on the RTL of
+commit de47635. The row of the register block was measured with the three
+engines as empty black boxes. LUT counts are LUT4 plus two for each CCU2C.
+
+==========================================  =====  ======  ===  ========
+Block                                       LUT4   CCU2C   LUT  DPR16X4
+==========================================  =====  ======  ===  ========
+Setup UART, one head (two 16-byte FIFOs)    67     12      91   4
+Setup UARTs, four heads                     268    48      364  16
+Flash SPI master                            29     4       37   0
+I2C master                                  65     11      87   0
+Register decode, read multiplexer, tick     138    4       146  0
+``board_registers`` as a whole              510    67      644  16
+==========================================  =====  ======  ===  ========
+
+The block has 391 flip-flops, of which 65 belong to each head's UART. A
+FIFO holds its bytes in two DPR16X4 cells and spends 13 LUT4 and 6 CCU2C on
+its pointers and flags. The whole design grows by 576 LUT4, 59 CCU2C, 16
+DPR16X4 and 393 flip-flops (``make synth`` at commit 6d35dd1 against
+182edbb), which is 0.8% of the device's LUTs. After packing
+(``make pack``), TRELLIS_COMB goes from 67,057 to 67,933 of 83,640 (81.2%)
+and TRELLIS_FF from 54,487 to 54,880, and the I/O count falls from 166 to 164
+with the debug UART gone.
+
 EBR by memory
 ~~~~~~~~~~~~~
 

@@ -109,6 +109,12 @@ Side start-up sequence          head_reference         link          ``link_sync
                                                                      starts ECLKSYNCB, CLKDIVF and the IDDR71Bs
 ==============================  =====================  ============  ==========================================
 
+The slow inputs of the memory domain are pins rather than crossings, and the I/O timing page
+budgets them. The head serial-in pairs and the I2C SCL and SDA pins pass two flip-flops, and the
+UART samples eight ticks after a start edge and the I2C master a quarter period after it sees SCL
+high. Flash MISO has no synchronizer, because the flash answers the clock that the memory domain
+makes and MISO is taken half a flash clock period after that clock rises.
+
 Line number
 ~~~~~~~~~~~
 

@@ -140,6 +140,7 @@ Address                          Target        Notes
 0x0001_h000 + 0x040 to 0x04F     label
 0x0002_0000 to 0x0002_1FFF       pixel
 0x0003_0000 to 0x0003_0FFF       memory        Memory domain registers
+0x0004_0000 to 0x0004_0FFF       board         Setup UARTs, flash and I2C, memory domain
 Unlisted or unaligned            none          Status 2 from the router, no access
 ===============================  ============  ====================================
 
@@ -149,6 +150,11 @@ while the master waits, so the decode is complete when the request pulse
 arrives. The address must therefore be held from two clocks before the pulse,
 which the register master does and a testbench of the memory registers must
 do too. An unlisted address inside a block completes with status 2.
+
+The board registers sit in the top level next to their pins, and the host
+domain passes their request and response through. They decode the offset in
+one registered step and answer a clock after the request, so the router and
+the board block together answer within four clocks of the pulse.
 
 Each bridge crosses into its destination with a four-phase handshake. On the
 memory side the request fields are held in a register, and the request level

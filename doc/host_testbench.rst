@@ -5,7 +5,8 @@ The host interface testbench runs ``host_domain`` on its own under
 Verilator, with the ECP5 models of IDDRX1F and ODDRX1F on the RGMII pins.
 Everything around the unit is modelled in ``tb_host_domain.sv``: the PHY, the
 four destination register blocks, the record FIFO, the thumbnail cutter's
-output, the line number and the domain resets. A Python host, ``host.py``,
+output, the line number and the domain resets. The real ``board_registers``
+answers the board block, with its serial-in, I2C and MISO pins held high. A Python host, ``host.py``,
 writes the frames and the scripts of each run beforehand and checks the
 captured traffic afterwards against the interface page. It packs and parses
 the control datagrams, records and stream headers with the reference model's
@@ -109,10 +110,12 @@ control     ``arp_reply``                      ARP requests from two hosts, for 
 control     ``open``                           OPEN with an arbitrary session and sequence, and an OPEN
                                                sent twice, which ends the first session
 control     ``global_registers``               Every global and memory register read, read-only ones
-                                               written, reserved bits and bit 4 of DOMAIN_RESET
+                                               written, reserved bits and bit 4 of DOMAIN_RESET. The board
+                                               block's SETUP_STATUS of heads 0 and 3, SETUP_DIVISOR,
+                                               FLASH_CONTROL and I2C_CONTROL count as memory registers
 control     ``destination_registers``          Every listed register of the four destinations read, then
                                                writes and reads back in each domain and mixed
-control     ``unlisted_addresses``             15 unlisted, misaligned or out-of-block addresses
+control     ``unlisted_addresses``             16 unlisted, misaligned or out-of-block addresses
 control     ``operation_count``                COMMANDs of 0 and 64 operations
 control     ``repeat_resends_kept``            (S, E-1) repeated from the same port, another port and
                                                another host with other contents

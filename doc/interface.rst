@@ -53,11 +53,10 @@ trigger_in                 in     1      External line trigger, rising edge
 strobe_out                 out    2      Lamp strobes, one pulse per line
 i2c_scl, i2c_sda           inout  1      Board I2C, open drain
 status_led                 out    4      Link lock of heads 0 to 3
-flash_cs_n                 out    1      Configuration flash
+flash_cs_n                 out    1      Configuration flash, clock on the configuration
+                                         clock pin through USRMCLK
 flash_mosi                 out    1
 flash_miso                 in     1
-uart_tx                    out    1      Debug UART, 115,200 baud
-uart_rx                    in     1      Debug UART
 =========================  =====  =====  ==================================================
 
 Head link
@@ -100,8 +99,12 @@ line tag least significant bit first, an even parity bit over the tag, and a
 stop bit (low), with a bit time of 10 pixel clocks (100 ns). A head starts
 the line that the tag names at its next word boundary after the stop bit.
 
-The setup UART pairs run at 115,200 baud, 8N1, and are passed through from
-the debug UART bridge registers.
+The setup link of each head is a UART, 8N1, least significant bit first, at
+115,200 baud. The serial-out pair idles high. The grabber passes bytes
+between the head and the SETUP registers unchanged, so the setup commands are
+those of the head. A head must accept 114,890 baud, the rate of the default
+SETUP_DIVISOR, and its bytes are received correctly when its rate is within
+3% of the grabber's.
 
 Internal streams
 ----------------
@@ -523,6 +526,70 @@ Offset   Name                  Acc   Reset       Function
 0x010    WRITE_OVERRUNS        RO    0           History words dropped for want of bandwidth
 =======  ====================  ====  ==========  ==================================================
 
+Board registers (base 0x0004_0000, memory domain)
+
+=============  ====================  ====  ==========  ==============================================
+Offset         Name                  Acc   Reset       Function
+=============  ====================  ====  ==========  ==============================================
+0x000 + 0x10h  SETUP_DATA            RW    --          Write: 7:0 byte queued for head h. Read: takes
+                                                       the oldest byte received from head h, 7:0 the
+                                                       byte, 8 set when a byte was taken
+0x004 + 0x10h  SETUP_STATUS          RO    0x22        Setup link status of head h, see below
+0x040          SETUP_DIVISOR         RW    67          7:0 memory clocks per sixteenth of a bit, less
+                                                       one, for all four heads
+0x080          FLASH_CONTROL         RW    0x0300      0 chip select asserted (``flash_cs_n`` low),
+                                                       15:8 memory clocks per half period of the flash
+                                                       clock, less one
+0x084          FLASH_DATA            RW    0           Write: 7:0 byte to send, starts a transfer.
+                                                       Read: 7:0 byte received by the last transfer,
+                                                       8 busy, 9 write dropped
+0x0C0          I2C_CONTROL           RW    311         9:0 memory clocks per quarter of an SCL period,
+                                                       less one
+0x0C4          I2C_COMMAND           RW    0           Write: 10:8 command, 7:0 byte to write. Read:
+                                                       7:0 byte received by the last read, 8 busy,
+                                                       9 no acknowledge to the last write, 10 command
+                                                       dropped, 11 bus owned (from a start to a stop)
+=============  ====================  ====  ==========  ==============================================
+
+=====  ==================  =======================================================
+Bit    SETUP_STATUS        Meaning
+=====  ==================  =======================================================
+0      transmit_full       The transmit FIFO holds 16 bytes
+1      receive_empty       The receive FIFO is empty
+2      framing_error       A byte arrived with a low stop bit and was dropped
+3      overrun             A byte arrived while the receive FIFO was full and was
+                           dropped
+4      transmit_overflow   A byte was written while the transmit FIFO was full
+                           and was dropped
+5      transmit_idle       The transmit FIFO is empty and the line is idle
+=====  ==================  =======================================================
+
+Bits 2 to 4 of SETUP_STATUS, bit 9 of FLASH_DATA and bit 10 of I2C_COMMAND
+are sticky. An event sets them, and the read that returns them clears them.
+A repeated control request gets the kept response, so a flag is never lost
+to a retry.
+
+====  ============================================================================
+Code  I2C command
+====  ============================================================================
+0     Release. Stops the command in progress and releases SCL and SDA
+1     Start, or a repeated start when the bus is owned. Leaves SCL and SDA low
+2     Stop. Leaves the bus released
+3     Write bits 7:0, most significant bit first, and read the acknowledge
+4     Read a byte and acknowledge it
+5     Read a byte and send no acknowledge, for the last byte of a read
+6, 7  No effect
+====  ============================================================================
+
+The divisors set the rates of the three interfaces. A setup UART bit lasts 16 (SETUP_DIVISOR + 1) memory clocks. The
+flash clock runs in SPI mode 0, with a period of 2 (half period + 1) memory
+clocks, which is 15.6 MHz by default. A flash command is a sequence of byte
+transfers between a write of FLASH_CONTROL with bit 0 set and one with bit 0
+clear. An SCL period lasts at least 4 (I2C_CONTROL + 1) memory clocks, which
+is 100 kHz by default, and longer while a slave stretches the clock.
+I2C_CONTROL must be at least 15, and 83 or more keeps the low time of fast
+mode (400 kHz).
+
 Meeting requests
 ----------------
 
@@ -545,4 +612,24 @@ Thumbnail read of a line being written        A thumbnail is cut only once its l
                                               so the order of the two accesses never matters
 History write and thumbnail read on one bank  Writes win. A read burst waits at most one write burst
 Record and thumbnail for one datagram         Records first, thumbnails after
+SETUP_DATA written while the transmit FIFO    The byte is dropped and SETUP_STATUS bit 4 is set. The bus never
+is full                                       waits
+Byte received while the receive FIFO is full  The byte is dropped and SETUP_STATUS bit 3 is set
+SETUP_DATA read while the receive FIFO is     Returns bit 8 clear and takes nothing
+empty
+Sticky flag set in the clock of the read      The read returns the old value and the flag stays set for the
+that clears it                                next read
+SETUP_DIVISOR written during a byte           The new rate applies from the next tick, to every head, so bytes
+                                              in flight are corrupted. Change it while every transmitter is
+                                              idle and no head is sending
+FLASH_DATA written while busy                 The byte is dropped and FLASH_DATA bit 9 is set. The bus never
+                                              waits
+FLASH_CONTROL written while busy              Takes effect at once. The transfer goes on, so a chip select
+                                              released mid-byte cuts the flash command. Wait for busy to clear
+I2C_COMMAND written while busy                The command is dropped and bit 10 is set, except a release, which
+                                              stops the command in progress at once
+Memory domain reset                           Both FIFOs of every head are emptied and every flag cleared. The
+                                              serial-out pairs idle high, ``flash_cs_n`` goes high and SCL and
+                                              SDA are released. A write or erase that the flash has started
+                                              goes on inside the flash
 ============================================  =============================================================

@@ -2,7 +2,8 @@ I/O timing budgets
 ==================
 
 Three external interfaces have timing that nextpnr cannot close on its own:
-the head links, the SDRAM and the RGMII port. nextpnr times the fabric side of
+the head links, the SDRAM and the RGMII port. The configuration flash closes
+by a wide margin and is given last. nextpnr times the fabric side of
 every I/O register, but it knows nothing of the parts on the board, the cables
 or the PCB. The budgets below add those parts to the FPGA's own figures.
 
@@ -248,6 +249,45 @@ the transmit data would change on the sampling edge, and the receive data
 would arrive edge-aligned against a 1.2 ns requirement. The PHY setting is
 therefore part of bring-up, and the link must not be enabled before it has
 been written.
+
+Configuration flash
+-------------------
+
+The flash clock leaves through USRMCLK on the configuration clock pin, and
+MISO is registered in the memory clock that lowers the flash clock. A bit
+the flash sends after one falling edge is therefore taken one whole flash
+clock period T later, when the next falling edge is launched. The flash
+clock period is 2 (h + 1) memory clocks, where h is FLASH_CONTROL bits 15:8.
+
+==========================================  ===========  ==========================================
+Item                                        ns           Source
+==========================================  ===========  ==========================================
+Memory clock to the configuration clock     10.0         assumed, ECP5 family data sheet, USRMCLK
+pin through USRMCLK                                      path with its routing
+Flash clock low to output valid (tCLQV)     7.0          assumed, SPI NOR flash data sheet
+Board, both ways                            1.0          assumed, traces under 80 mm
+MISO pin to register, with setup            3.5          assumed, ECP5 family data sheet, LVCMOS33
+                                                         input without an input register
+Needed                                      21.5
+T at the default h = 3                      64.0         2 x 4 x 8 ns
+Setup slack                                 42.5         64.0 - 21.5
+T at h = 1                                  32.0         slack 10.5
+==========================================  ===========  ==========================================
+
+The sample is taken in the same memory clock that launches the falling edge,
+so the hold slack is the sum of the minimum clock path and the flash's output
+hold, both above zero. h = 0 (62.5 MHz) leaves no setup slack and is for
+simulation only, so you must use h of 1 or more on the board. The flash
+deselect time (50 ns, *assumed*, SPI NOR flash data sheet) needs at least one
+other register access between the write that clears FLASH_CONTROL bit 0 and
+the write that sets it again, because one register access takes at least six
+memory clocks (48 ns).
+
+The setup UARTs and I2C are asynchronous to the memory clock and slow. The
+UART receiver tolerates a rate error of 3% (board testbench,
+``uart_receive_tolerance``), and the I2C master times the SCL high phase only
+from the moment SCL is seen high, so a slow rise through the pull-up shortens
+no phase.
 
 What is not checked
 -------------------

@@ -334,12 +334,9 @@ SDRAM controller               CKE low, CS_n, RAS_n, CAS_n and WE_n high, DQM hi
 Stitcher, thumbnails           Pixel history outputs open, no thumbnail bytes to the host,
                                SDRAM status 0
 Overlap correlators            Correlator inputs of the pixel domain held idle
-Head setup UART                ``head_serial_out`` idle high, ``head_serial_in`` not read
-I2C                            Both lines released
-Flash, debug UART              ``flash_cs_n`` high, ``uart_tx`` idle high
 =============================  ==========================================================
 
 Read_slang turns a plain ``'z`` into an undefined value, which synthesis
 then drives onto the pin. A released inout is therefore written as a
-tristate with its enable held low (``sdram_dq_enable``, ``i2c_scl_low``,
+tristate with an enable (``sdram_dq_enable``, ``i2c_scl_low``,
 ``i2c_sda_low``).

@@ -58,7 +58,11 @@ DP16KD                         18 Kbit block RAM at x1 to x36, byte enables, wri
                                INITVAL
 MULT18X18D                     Signed and unsigned 18 x 18 product with input,
                                pipeline and output registers
-USRMCLK, GSR, SGSR, PUR        Empty stubs with the right ports and parameters
+USRMCLK                        Drives the net ``MCLK``, which stands for the
+                               configuration clock pin, from USRMCLKI, and
+                               releases it while USRMCLKTS is high. A testbench
+                               reads the net by its hierarchical name
+GSR, SGSR, PUR                 Empty stubs with the right ports and parameters
 =============================  =====================================================
 
 PLL

@@ -409,6 +409,55 @@ is suppressed and counted. Every accepted trigger increments the line number,
 sends a trigger frame with the new line's tag to all four heads at once, and
 pulses both strobes for ``STROBE_WIDTH`` pixel clocks.
 
+Slow interfaces
+---------------
+
+The head setup links, the board I2C bus and the configuration flash are
+served by small engines in the memory domain behind the board registers, and
+the host reaches them over the control port. Each engine moves one byte per
+register access, and none of them makes the register bus wait, so a request
+that meets a full FIFO or a busy engine is dropped and flagged as the
+interface page states.
+
+Each head has a setup UART with a transmit FIFO and a receive FIFO of 16
+bytes each. One prescaler of SETUP_DIVISOR + 1 memory clocks makes the
+sixteenth-bit tick of all four heads. A transmitter starts a frame only on a
+bit boundary of that tick, so a byte waits up to one bit before it leaves,
+and a frame that follows another gets a second stop bit. The receiver
+synchronises the serial-in pair with two flip-flops, takes a low level at a
+tick as a start bit, and samples each bit eight ticks later, in its middle. A
+start bit that is high again at its middle is ignored. A frame whose stop bit
+is low is dropped and sets the framing flag. A head that is unplugged leaves
+its serial-in pair undriven, and the bytes and flags that its receiver
+collects then carry no meaning.
+
+The flash master shifts one byte per write of FLASH_DATA, most significant
+bit first, in SPI mode 0. The flash clock leaves on the configuration clock
+pin through USRMCLK, and the configuration port stays disabled
+(MASTER_SPI_PORT=DISABLE). MISO is sampled in the memory clock that lowers
+the flash clock, which leaves nearly a whole flash clock period for the
+flash's output delay and the board. The chip select follows FLASH_CONTROL
+bit 0 alone, so the host frames each flash command.
+
+The I2C master runs each command as a sequence of quarter periods of SCL. A
+data bit is four quarters: SCL low, SDA set, SCL released, SCL high. SDA
+changes only a quarter after SCL has fallen, so a data change is never taken
+as a start or a stop. A quarter in which SCL is released counts only from the
+moment SCL is seen high, which honours clock stretching by a slave. SDA is
+sampled at the end of that quarter. A byte ends with SCL held low, so the bus
+stays owned between commands. A start, a repeated start and a stop hold each
+level for two quarters, which meets the set-up and hold times of standard
+mode at the default divisor. The master does not detect a loss of
+arbitration, because it is the only master on the board, and it has no
+time-out on a stretched clock. A slave that holds SCL low keeps the command
+busy until the host writes a release.
+
+A memory domain reset stops every engine at once, empties the FIFOs, clears
+the flags and settings, and leaves the serial-out pairs high, the chip select
+high and both I2C lines released. A frame or flash byte in flight is cut, and
+the host must treat a head or the flash as being in an unknown state after
+a reset and set it up again.
+
 Clock domains and resets
 ------------------------
 
@@ -421,7 +470,8 @@ pixel          100 MHz    Line aligner, flat field, detector, correlators,
                           stitcher input, encoder and trigger
 label          75 MHz     Labelers, merger
 memory         125 MHz    SDRAM, history writer, thumbnails, Ethernet transmit,
-                          control protocol, register bus master
+                          control protocol, register bus master, setup UARTs,
+                          flash and I2C masters
 phy_rx         125 MHz    RGMII receive
 =============  =========  =====================================================
 

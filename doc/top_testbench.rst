@@ -383,4 +383,5 @@ What is not checked
   distance in clocks.
 * Jitter on the lanes, and lane timing off the quarter-bit grid in the short
   run.
-* The setup UART, I2C, the configuration flash and the debug UART.
+* The setup UARTs, I2C and the configuration flash, which the board testbench
+  covers at the pins of ``board_registers``.

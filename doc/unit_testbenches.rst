@@ -14,10 +14,10 @@ Run every unit testbench from the top of the repository with:
 
    tests/units/run.sh
 
-The runner calls ``run.sh`` of the label, pixel, link, host and memory units
-in turn, shows their progress and ends with ``N passed, N failed``. It exits
-non-zero when any test fails or a unit's runner is missing. The label, host
-and memory testbenches are described on pages of their own. A check that
+The runner calls ``run.sh`` of the label, pixel, link, host, memory and ports
+units in turn, shows their progress and ends with ``N passed, N failed``. It exits
+non-zero when any test fails or a unit's runner is missing. The label, host,
+memory and board testbenches are described on pages of their own. A check that
 fails on a known RTL fault is kept in the memory testbench as a listed miss
 (``tests/units/memory/listed_misses.txt``). It is reported on every run and
 left out of the tally, and a listed check that passes counts as a failure. You can run one unit alone with ``tests/units/pixel/run.sh``

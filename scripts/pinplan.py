@@ -38,7 +38,6 @@ PORTS = [
     ('strobe_out', 'out', 2), ('i2c_scl', 'inout', 1), ('i2c_sda', 'inout', 1),
     ('status_led', 'out', 4),
     ('flash_cs_n', 'out', 1), ('flash_mosi', 'out', 1), ('flash_miso', 'in', 1),
-    ('uart_tx', 'out', 1), ('uart_rx', 'in', 1),
 ]
 BUSES = {name for name, _, width in PORTS if width > 1 or name.startswith('head_')}
 
@@ -82,7 +81,7 @@ BANK_USE = {
     4: 'Encoder, trigger, strobes, I2C, status LEDs',
     6: 'Heads 0 and 1, PLL LL reference',
     7: 'SDRAM device A bytes 0 to 2',
-    8: 'Configuration flash, debug UART',
+    8: 'Configuration flash',
 }
 
 Site = namedtuple('Site', 'bank row col pio function dqs')
@@ -298,7 +297,7 @@ def lpf_text(rows):
         ('SDRAM', lambda r: r.port.startswith('sdram_')),
         ('RGMII and PHY management', lambda r: r.port.startswith(('rgmii_', 'phy_'))),
         ('Encoder, trigger, strobes, I2C and LEDs', lambda r: r.bank == 4),
-        ('Configuration flash and UART', lambda r: r.bank == 8),
+        ('Configuration flash', lambda r: r.bank == 8),
     ]
     written = set()
     for title, select in groups:
@@ -374,9 +373,13 @@ def rst_text(rows, sites):
               'from A3, the complement of the PLL UL input.\n\n')
     out.write('The flash uses the SPI configuration pins of bank 8: CSSPIN (AA2) for flash_cs_n, '
               'D0/MOSI (AE2) for flash_mosi and D1/MISO (AD2) for flash_miso. The flash clock is the '
-              'dedicated configuration clock pin, reached through USRMCLK, so it is not a port. The '
-              'UART uses D7 (AA1) and D6 (AB1), which only parallel configuration needs. The LPF sets '
-              'MASTER_SPI_PORT=DISABLE because USRMCLK does not work with the master SPI port enabled.\n\n')
+              'dedicated configuration clock pin, reached through USRMCLK, so it is not a port. The LPF '
+              'sets MASTER_SPI_PORT=DISABLE because USRMCLK does not work with the master SPI port '
+              'enabled.\n\n')
+    out.write('The board has no debug UART. Every status of the design can be read on the register bus '
+              'over the control port, and a UART driven from those registers could not help while that '
+              'port is down, so its two pins would only add logic. D7 (AA1) and D6 (AB1) are left '
+              'unused.\n\n')
     out.write('Synthesis and place and route\n-----------------------------\n\n')
     out.write('The standard of the head pairs is written LVDS, the IO_TYPE name that nextpnr knows. '
               'nextpnr 0.11 aborts on LVDS25. nextpnr also cannot place a second port on the '

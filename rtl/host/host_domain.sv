@@ -49,6 +49,10 @@ module host_domain #(
   output logic [8:0] thumb_height,
   output logic thumbnails_enable,
 
+  // Board slow interfaces
+  output fg_pkg::register_request_t board_request,
+  input  fg_pkg::register_response_t board_response,
+
   // Register bridges
   input  logic link_left_clock,
   input  logic link_left_reset,
@@ -262,6 +266,8 @@ module host_domain #(
     .target_ready(target_ready),
     .memory_request(memory_request),
     .memory_response(memory_response),
+    .board_request(board_request),
+    .board_response(board_response),
     .bridge_request(bridge_request),
     .bridge_response(bridge_response),
     .bridge_ready(bridge_ready)

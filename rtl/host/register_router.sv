@@ -13,6 +13,10 @@ module register_router (
   output fg_pkg::register_request_t memory_request,
   input  fg_pkg::register_response_t memory_response,
 
+  // Board slow interfaces, memory domain
+  output fg_pkg::register_request_t board_request,
+  input  fg_pkg::register_response_t board_response,
+
   // Bridges: 0 link_left, 1 link_right, 2 pixel, 3 label
   output fg_pkg::register_request_t bridge_request [4],
   input  fg_pkg::register_response_t bridge_response [4],
@@ -25,6 +29,7 @@ module register_router (
   localparam logic [2:0] TARGET_LABEL = 3'd3;
   localparam logic [2:0] TARGET_MEMORY = 3'd4;
   localparam logic [2:0] TARGET_NONE = 3'd5;
+  localparam logic [2:0] TARGET_BOARD = 3'd6;
 
   logic [2:0] decoded, target;
   logic [11:0] offset;
@@ -33,12 +38,13 @@ module register_router (
 
   // Decode the domain in two registered steps: the address ranges, then the
   // target. The master waits two clocks after it changes the address.
-  logic aligned, memory_block, head_block, pixel_block, right_side;
+  logic aligned, memory_block, board_block, head_block, pixel_block, right_side;
   logic link_offset, pixel_offset, label_offset;
 
   always_ff @(posedge clock) begin
     aligned <= request.address[1:0] == 2'b00;
     memory_block <= request.address[31:12] == 20'h00000 || request.address[31:12] == 20'h00030;
+    board_block <= request.address[31:12] == 20'h00040;
     head_block <= request.address[31:14] == 18'h00004;
     pixel_block <= request.address[31:13] == 19'h00010;
     right_side <= request.address[13];
@@ -53,6 +59,8 @@ module register_router (
       decoded = TARGET_NONE;
     end else if (memory_block) begin
       decoded = TARGET_MEMORY;
+    end else if (board_block) begin
+      decoded = TARGET_BOARD;
     end else if (head_block) begin
       if (link_offset) decoded = right_side ? TARGET_LINK_RIGHT : TARGET_LINK_LEFT;
       else if (pixel_offset) decoded = TARGET_PIXEL;
@@ -69,15 +77,17 @@ module register_router (
 
   // Fan out the request pulse a clock later, from a register per target.
   // The fields are held by the master for the whole operation.
-  logic memory_valid;
+  logic memory_valid, board_valid;
   logic [3:0] bridge_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       memory_valid <= 1'b0;
+      board_valid <= 1'b0;
       bridge_valid <= '0;
     end else begin
       memory_valid <= request.valid && target == TARGET_MEMORY;
+      board_valid <= request.valid && target == TARGET_BOARD;
       for (int index = 0; index < 4; index++)
         bridge_valid[index] <= request.valid && target == 3'(index);
     end
@@ -94,6 +104,7 @@ module register_router (
 
   always_comb begin
     memory_request = with_valid(request, memory_valid);
+    board_request = with_valid(request, board_valid);
     for (int index = 0; index < 4; index++) bridge_request[index] = with_valid(request, bridge_valid[index]);
   end
 
@@ -113,6 +124,7 @@ module register_router (
     target_ready = 1'b1;
     case (target)
       TARGET_MEMORY: selected = memory_response;
+      TARGET_BOARD: selected = board_response;
       TARGET_NONE: begin
         selected.valid = none_answer;
         selected.status = fg_pkg::STATUS_NO_REGISTER;

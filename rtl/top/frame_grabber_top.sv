@@ -57,12 +57,10 @@ module frame_grabber_top
   inout  wire  i2c_sda,
   output logic [3:0] status_led,
 
-  // Configuration flash and debug UART
+  // Configuration flash
   output logic flash_cs_n,
   output logic flash_mosi,
-  input  logic flash_miso,
-  output logic uart_tx,
-  input  logic uart_rx
+  input  logic flash_miso
 );
 
   // Clocks and resets
@@ -338,6 +336,9 @@ module frame_grabber_top
   );
 
   // Memory domain and Ethernet
+  register_request_t board_request;
+  register_response_t board_response;
+
   /* verilator lint_off PINCONNECTEMPTY */
   host_domain host (
     .memory_clock(memory_clock),
@@ -371,6 +372,8 @@ module frame_grabber_top
     .thumb_width(thumb_width),
     .thumb_height(thumb_height),
     .thumbnails_enable(thumbnails_enable),
+    .board_request(board_request),
+    .board_response(board_response),
     .link_left_clock(link_clock[0]),
     .link_left_reset(link_reset[0]),
     .link_left_request(link_request[0]),
@@ -390,20 +393,29 @@ module frame_grabber_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // I2C is idle. A plain 'z assignment becomes an undefined driver in
-  // read_slang, so the pins are written as tristates with their enables
-  // held low.
+  // Head setup links, I2C and flash
   logic i2c_scl_low, i2c_sda_low;
 
-  // Idle the setup UART, I2C, flash and debug UART
-  assign head_serial_out_p = '1;
-  assign i2c_scl_low = 1'b0;
-  assign i2c_sda_low = 1'b0;
+  board_registers board (
+    .clock(memory_clock),
+    .reset(memory_reset),
+    .request(board_request),
+    .response(board_response),
+    .serial_out(head_serial_out_p),
+    .serial_in(head_serial_in_p),
+    .i2c_scl_low(i2c_scl_low),
+    .i2c_sda_low(i2c_sda_low),
+    .i2c_scl(i2c_scl),
+    .i2c_sda(i2c_sda),
+    .flash_cs_n(flash_cs_n),
+    .flash_mosi(flash_mosi),
+    .flash_miso(flash_miso)
+  );
+
+  // Read_slang turns a plain 'z into an undefined driver, so the open-drain
+  // pins are tristates with an enable
   assign i2c_scl = i2c_scl_low ? 1'b0 : 1'bz;
   assign i2c_sda = i2c_sda_low ? 1'b0 : 1'bz;
-  assign flash_cs_n = 1'b1;
-  assign flash_mosi = 1'b0;
-  assign uart_tx = 1'b1;
 
   // The LVDS pads make the complement pins in hardware and synthesis deletes
   // these ports, so drive them for the simulation models only
@@ -416,8 +428,7 @@ module frame_grabber_top
   // Inputs that no unit reads yet, and the complements that the pads handle
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{head_data_n, head_clock_n, head_serial_in_p, head_serial_in_n,
-                           phy_interrupt_n, flash_miso, uart_rx};
+  assign unused_inputs = ^{head_data_n, head_clock_n, head_serial_in_n, phy_interrupt_n};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -54,7 +54,7 @@ def voltage_mix(rows):
 
 
 def duplicate_pin(rows):
-    find(rows, 'uart_rx')['pin'] = find(rows, 'uart_tx')['pin']
+    find(rows, 'flash_miso')['pin'] = find(rows, 'flash_mosi')['pin']
 
 
 def wrong_complement(rows):

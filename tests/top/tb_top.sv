@@ -33,8 +33,6 @@ module tb_top;
   wire [3:0] status_led;
   wire flash_cs_n, flash_mosi;
   logic flash_miso;
-  wire uart_tx;
-  logic uart_rx;
 
   frame_grabber_top dut (.*);
 
@@ -50,7 +48,6 @@ module tb_top;
   assign head_serial_in_n = '0;
   assign phy_interrupt_n = 1'b1;
   assign flash_miso = 1'b0;
-  assign uart_rx = 1'b1;
   assign trigger_in = 1'b0;
 
   // Options
@@ -313,7 +310,7 @@ module tb_top;
         known(4, "rgmii_tx", {rgmii_tx_clock, rgmii_tx_control, rgmii_tx_data});
         known(5, "phy", {phy_mdc, phy_mdio, phy_reset_n});
         known(6, "bank4", {strobe_out, i2c_scl, i2c_sda, status_led});
-        known(7, "bank8", {flash_cs_n, flash_mosi, uart_tx});
+        known(7, "bank8", {flash_cs_n, flash_mosi});
         if (sdram_dq !== 'z && $isunknown(sdram_dq)) known(8, "sdram_dq", sdram_dq);
 `ifndef NETLIST
         known(9, "domain_resets", {dut.link_reset, dut.pixel_reset, dut.label_reset, dut.memory_reset,

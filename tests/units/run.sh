@@ -10,7 +10,7 @@ passed=0
 failed=0
 status=0
 
-for unit in label pixel link host memory crossing; do
+for unit in label pixel link host memory crossing ports; do
   runner=$root/tests/units/$unit/run.sh
   echo "[units] $unit"
   if [ ! -f "$runner" ]; then

@@ -413,6 +413,8 @@ module tb_host_domain;
   register_response_t destination_response [4];
   logic [3:0] destination_clock, destination_reset;
   logic [3:0] muted = '0;
+  register_request_t board_request;
+  register_response_t board_response;
 
   assign destination_clock = {label_clock, pixel_clock, link_clock};
   assign destination_reset = {label_reset, pixel_reset, link_reset};
@@ -451,6 +453,8 @@ module tb_host_domain;
     .thumb_width(thumb_width),
     .thumb_height(thumb_height),
     .thumbnails_enable(thumbnails_enable),
+    .board_request(board_request),
+    .board_response(board_response),
     .link_left_clock(link_clock[0]),
     .link_left_reset(link_reset[0]),
     .link_left_request(destination_request[0]),
@@ -468,6 +472,25 @@ module tb_host_domain;
     .label_request(destination_request[3]),
     .label_response(destination_response[3])
   );
+
+  // Board registers with idle lines at their pins
+  /* verilator lint_off PINCONNECTEMPTY */
+  board_registers board (
+    .clock(memory_clock),
+    .reset(memory_reset),
+    .request(board_request),
+    .response(board_response),
+    .serial_out(),
+    .serial_in(4'hF),
+    .i2c_scl_low(),
+    .i2c_sda_low(),
+    .i2c_scl(1'b1),
+    .i2c_sda(1'b1),
+    .flash_cs_n(),
+    .flash_mosi(),
+    .flash_miso(1'b1)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   for (genvar domain = 0; domain < 4; domain++) begin : blocks
     tb_register_block #(.DOMAIN(domain)) block (

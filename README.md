@@ -78,7 +78,7 @@ issues say what limits it.
 | Thumbnails end to end | The host sends the cutter's groups, and the memory and host unit testbenches check their bytes. The top-level run has no SDRAM model, so thumbnails are not compared with the model there |
 | Long top-level run of the full web | Not run (about 3 to 4 hours) |
 | Second moments | A later release; their cost is derived in the budgets page |
-| Setup UART to the heads, I2C, flash and debug UART | Not built; the pins are driven idle |
+| Setup UARTs, I2C and flash at the top level | Built and checked by the board testbench at the pins of `board_registers` (`tests/units/ports/run.sh`: 22 checks, 6 planted faults caught). The host testbench reads and writes the block's status, divisor and control registers over the control port with idle pins. The top-level run holds the serial-in pairs idle and has no flash or I2C model |
 
 ## Known issues
 
