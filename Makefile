@@ -10,8 +10,14 @@ export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants model full flow-tools pnr seeds netlist coverage clean
 
-# Continuous integration
-test: docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants
+# Continuous integration. The stages share no build folder, generated file or
+# Verilator object folder, so they run side by side, the longest first. A "+"
+# joins stages that must run in turn.
+CI_JOBS ?= 3
+CI_STAGES := synth+pack units top-short mutants prims xcheck model-tests carry-map lint docs pins
+
+test:
+	MAKE="$(MAKE)" $(PYTHON) scripts/run_stages.py --jobs $(CI_JOBS) --logs $(BUILD)/ci $(CI_STAGES)
 	@echo "test: every CI stage passed"
 
 docs:

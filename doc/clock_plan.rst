@@ -267,10 +267,24 @@ Resets
 
 Each domain has its own synchronous reset. It is asserted asynchronously and released through a
 synchronizer in that domain. A reset comes from power-on, from the domain's PLL losing lock, or from
-the domain's own bit in the reset register. PLL LL resets link_left and PLL LR resets link_right.
+the domain's own bit in the reset register (``DOMAIN_RESET``). The power-on reset holds every domain
+for 1,024 memory clocks after configuration. The register bits are registered in the memory domain
+before they reach a reset, so no decode glitch can reset a domain.
+
+==========  ===================================================================================
+Domain      Held in reset while
+==========  ===================================================================================
+link_left   PLL LL is unlocked, the left start-up sequence has not finished, power-on, bit 0
+link_right  PLL LR is unlocked, the right start-up sequence has not finished, power-on, bit 1
+pixel       PLL UL is unlocked, power-on, bit 2
+label       PLL UL is unlocked, power-on, bit 3
+memory      PLL UR is unlocked, power-on
+phy_rx      Power-on, bit 5
+==========  ===================================================================================
+
 PLL UL feeds both pixel and label, so losing its lock resets both together, which is the union of
-their two rows below. PLL UR resets memory. The phy_rx domain has no PLL and is reset only by
-power-on and its register bit. The edge clocks carry no logic and have no reset.
+their two rows below. The memory domain has no register bit, because the register bus runs in it.
+The phy_rx domain has no PLL. The edge clocks carry no logic and have no reset.
 
 Three rules govern what a reset of one domain alone does to the others:
 

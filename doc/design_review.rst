@@ -1,16 +1,27 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work by reading
-it only, by working concrete cases through it. A second reading of the plan
-added six cases, and the reference model and the unit testbenches found five
-more while the design was built. Each row gives the failing case, its
-severity, the fix, and the test or run that covers it. Test cases are named by
-their file under ``tests/cases/``, model tests by their file under
-``model/tests/``.
+The plan was reviewed against the requirements before any design work, by
+reading only and working concrete cases through it. The plan's first review
+gave twelve findings, a second reading of the plan added six cases, and the
+reference model and the unit testbenches found seven more while the design
+was built. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Rows that are still open
+are listed last.
 
-Findings on the plan
---------------------
+In the test column a name in code type is a test that the documentation check
+(``make docs``) finds in the repository. ``labeler/...``, ``webs/...`` and
+``host_protocol/...`` are cases under ``tests/cases/``, ``test_*.py`` are the
+model tests under ``model/tests/``, a bare name is a case or scenario of the
+named testbench, and ``runs/...`` is a run record. The web cases run through
+the reference model in the full-web run (``runs/model_full_web.md``), which is
+outside CI, while ``make model-tests`` only loads them. The labeler cases run
+through the model in ``test_merger.py::test_directed_case`` and on the RTL in
+the label unit testbench (``tests/units/label/run.sh``). Every other named
+test runs in ``make test`` unless its row says that it runs outside CI.
+
+Findings of the plan's first review
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -20,112 +31,138 @@ Findings on the plan
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
-     - A U-shaped blob has one arm on seam 0-1 and one on seam 1-2, joined
-       inside head 1. The merger never hears of the join and emits two records
-       or waits for ever.
+     - A U-shaped blob has one arm on seam 0-1 and one on seam 1-2, and line
+       140 joins them inside head 1. The merger never hears of the join, so
+       it waits for ever or emits records of 4,800 and 320 pixels instead of
+       one of 5,120.
      - critical
      - The labeler reports every union of two seam fragments to the merger
        ahead of the line's closes.
-     - ``labeler/u_shape_two_seams``, ``webs/seam_u_shape`` and
-       ``webs/ci_short`` in the model tests; the label unit testbench runs the
-       labeler case on the RTL.
+     - ``labeler/u_shape_two_seams`` in the model and the label unit
+       testbench, and ``webs/seam_u_shape``.
    * - 2
-     - A seam fragment closes while its blob stays open, its label is reused
-       by an unrelated seam defect, and the merger joins the two.
+     - A seam fragment closes at line 120 while its blob stays open to line
+       300. Its label is reused at line 160 by an unrelated seam defect, and
+       the merger joins the two.
      - critical
      - The merger keeps its own blob entries and drops a fragment's entry one
        line after its close. A seam label is reused only from the third line
        after its close, and a labeler waits for the merger to finish the line
        before.
-     - ``labeler/label_reuse_seam``, ``webs/seam_label_reuse``; label unit
-       testbench.
+     - ``labeler/label_reuse_seam`` in the model and the label unit
+       testbench, ``webs/seam_label_reuse``.
    * - 3
-     - A diagonal scratch crosses seam 1-2 while one head's line holds 512
-       runs. One labeler closes its fragment before the other reports the
-       contact, and two records of area 2 leave.
+     - A diagonal scratch crosses seam 1-2 (head 1 at line 200, head 2 at
+       line 201) while head 2's line holds 512 runs. Labeler 1 closes its
+       fragment before labeler 2 reports the contact, and two records of area
+       2 leave instead of one of area 4.
      - critical
      - The merger works line by line after all four labelers: contacts of
        lines n and n-1, then unions, then closes.
-     - ``labeler/diagonal_scratch_busy_line``, ``webs/seam_diagonal_full_line``;
-       label unit testbench.
+     - ``labeler/diagonal_scratch_busy_line`` in the model and the label unit
+       testbench, ``webs/seam_diagonal_full_line``.
    * - 4
-     - The seam moves by one column between two lines and a diagonal contact
-       across it is missed because neither run counts as seam-touching.
+     - The seam moves from s to s-1 between two lines. Head 0's run ends at
+       s-2 and head 1's next run starts at s-1, so they touch diagonally, but
+       head 0's fragment closes as interior and two records leave.
      - critical
      - A run is a seam-edge run when it lies within three columns of the seam
-       position on its line or the line before (see own finding A).
+       position on its line or the line before (see finding A).
      - ``labeler/seam_step_diagonal``, ``labeler/seam_two_fast_step``,
-       ``webs/seam_drift_steps``; random masks against the flood fill in
-       ``test_reference.py``.
+       ``webs/seam_drift_steps``, random masks against the flood fill in
+       ``test_reference.py``, and the random webs of
+       ``tests/units/label/run.sh``.
    * - 5
-     - A streak longer than the ring absorbs specks every few lines. Absorbed
-       labels are held until it ends and the label table fills.
+     - A streak longer than 4,096 lines absorbs 100 specks every three lines.
+       Absorbed labels are held until the streak closes, so a table of about
+       512 labels is full after 18 lines.
      - critical
      - Absorbed labels are freed two lines after the union, and blobs are cut
        into clipped records at 4,096 lines.
-     - ``labeler/long_streak_absorbed_specks`` (peak labels reported),
-       ``webs/long_straddling_streak``; label unit testbench with ``--long``.
+     - ``labeler/long_streak_absorbed_specks`` in the model (peak labels
+       reported), ``webs/long_straddling_streak``. The RTL runs the case only
+       with ``tests/units/label/run.sh --long``, which is outside CI.
    * - 6
-     - With every offset at +16 the last pixel lands in the line metadata. At
-       -16 stale pixels show in thumbnails.
+     - With all three offsets at +16 head 3's last pixel lands on column
+       15,663, inside the line metadata. At -16 the line ends at 15,567 and
+       stale pixels of line L-4096 show in thumbnails.
      - major
      - The frame is 15,568 to 15,664 columns wide, the metadata starts at
        column 15,664, and columns past the frame are written as zeros.
-     - ``webs/offsets_plus16``, ``webs/offsets_minus16`` and
-       ``test_history.py`` in the model; the memory unit testbench compares
-       the history writer's rows at both extremes byte for byte with the
-       model (runs ``offsets_plus16`` and ``offsets_minus16``).
+     - ``webs/offsets_plus16``, ``webs/offsets_minus16``,
+       ``test_pixel.py::test_geometry_at_plus16``,
+       ``test_pixel.py::test_geometry_at_minus16``, ``test_history.py``, and
+       the memory unit testbench (``tests/units/memory/run.sh``), which
+       compares the history rows at both extremes byte for byte with the
+       model. The top-level run has no SDRAM model (row O6).
    * - 7
-     - A lamp step or a darker roll makes every pixel a defect. A masked
-       background never moves and one endless blob forms.
+     - A 7.5% lamp step or a darker roll makes every pixel a defect. A fully
+       masked background never moves, one endless blob forms and no record
+       is sent.
      - major
      - Defect pixels pull the background at a slower rate, always by at least
        one step, and blobs are cut at 4,096 lines.
-     - ``webs/brightness_step`` (records resume, measured in the model run
-       record), ``test_pixel.py`` background step tests; pixel unit testbench.
+     - ``webs/brightness_step`` (records resume, see the full-web run),
+       ``test_pixel.py::test_classify_and_pull`` and
+       ``test_pixel.py::test_background_moves_at_least_one_step``.
    * - 8
-     - A speckle burst closes 2,048 blobs in one line and the later records
-       leave up to 17 lines after their close.
+     - A speckle burst closes 2,048 blobs in one line. At about 120 records a
+       line on the wire, record 781 and later leave 9 to 17 lines after
+       their close.
      - major
      - Records carry their close line, a datagram leaves at every line end,
        and a record still waiting seven lines after its close is dropped and
        counted. The budgets page states the burst limit.
-     - ``webs/burst_2048_closes`` in the model; the host unit testbench's
-       burst of 2,048 records in one line (sent records within close line
-       plus 7, the rest counted); see also finding F.
+     - ``webs/burst_2048_closes`` in the model, and ``burst_2048`` of the host
+       unit testbench (``tests/units/host/run.sh``), in which every sent
+       record is within its close line plus 7 and the rest are counted. See
+       also finding F.
    * - 9
-     - Two 512-run lines back to back, bunched at the end and the start, peak
-       at 708 runs in a 512-entry run FIFO.
+     - Line n-1 holds 512 runs in its last 1,024 pixels and line n 512 in its
+       first 1,024. At 4.9 label clocks a run the run FIFO peaks at 708
+       entries, over a 512-entry FIFO.
      - major
      - The run FIFO holds 1,024 runs.
-     - ``labeler/back_to_back_full_lines``, ``webs/burst_back_to_back``; label
-       unit testbench worst-line figures; pixel unit testbench ``--long``.
+     - ``labeler/back_to_back_full_lines``, the worst-line runs
+       ``worst_line_unions`` and ``worst_line_closes`` of the label unit
+       testbench, and ``webs/burst_back_to_back``, which the pixel unit
+       testbench runs only with ``tests/units/pixel/run.sh --long``, outside
+       CI.
    * - 10
-     - A pixel and label reset restores default settings but the host keeps
-       its session, and a delayed duplicate request runs after a memory reset.
+     - PLL UL loses lock and the pixel and label domains return to default
+       thresholds and gains, but the host keeps its session and never learns.
+       A delayed duplicate of request 0 runs after a memory reset.
      - major
-     - A session number reset only at power-on advances on every domain
-       reset, and every request carries it.
-     - Murphi model ``model/murphi/host_protocol.m`` and its variant
-       ``reset_keeps_session``; host unit testbench; domain resets in the
-       top-level testbench.
+     - A session number that is reset only at power-on advances on every
+       domain reset, and every request carries it.
+     - ``model/murphi/host_protocol.m`` with ``make model`` (outside CI,
+       ``runs/model_check.md``), its counterexample
+       ``host_protocol/reset_keeps_session.json`` replayed by the host unit
+       testbench, ``reset_advances_session_memory`` and
+       ``overlapping_resets`` of that testbench, and the label, link and
+       phy_rx resets of ``make top-short``. The pixel and memory resets at
+       the top level are row O5.
    * - 11
-     - Separate command buses need 112 SDRAM pins, and device B with the
-       Ethernet needs one pin more than banks 1 and 2 have.
+     - Separate command and address buses need 112 SDRAM pins, and device B
+       with the Ethernet needs 73 pins of the 72 in banks 1 and 2.
      - major
      - One command and address bus for both devices (93 pins), and the
        Ethernet alone in bank 2.
-     - ``tests/pins/test_pinplan.py`` against the Trellis database, and the
-       pin feasibility run.
+     - ``tests/pins/test_pinplan.py`` against the Trellis database, and
+       ``runs/pin_feasibility.md``.
    * - 12
-     - Second moments with 32-bit line numbers widen each label word by about
-       150 percent and need 68 more EBR, more than the device has.
+     - Second moments with 32-bit line numbers widen each label word by
+       about 344 bits (150%) and need about 68 more EBR, 222 of the device's
+       208.
      - major
-     - Moments are taken about each blob's first run with blobs cut at 4,096
-       lines, and the budgets page derives their cost now.
-     - The second-moment section of the budgets page.
+     - Moments are taken about each blob's first run with blobs cut at
+       4,096 lines, the labeler forms the per-run terms, and the budgets page
+       derives their cost now.
+     - No test can show it before the later release. The budgets page derives
+       the widths, EBR and LUTs in its second-moment section, and place and
+       route of the later release will check them.
 
 Cases from the second reading
 -----------------------------
@@ -138,7 +175,7 @@ Cases from the second reading
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - S1
      - A scratch along seam 0-1 collects a one-pixel speck every second line
        for 4,000 lines. Each speck's label is held until the whole blob ends,
@@ -147,8 +184,8 @@ Cases from the second reading
      - Seam fragments hand their sums to the merger's blob entry every line,
        and a closed seam fragment's label is free from the third line after
        its close, whatever its blob does.
-     - ``labeler/seam_scratch_specks`` (slots and labels in use stay bounded);
-       label unit testbench.
+     - ``labeler/seam_scratch_specks`` (slots and labels in use stay bounded)
+       in the model and the label unit testbench.
    * - S2
      - On a plain web or with a head unplugged every correlation sum is noise
        or zero, and the correlator jumps the offset by many columns.
@@ -156,9 +193,11 @@ Cases from the second reading
      - A window updates the offset and gain only if both heads were live for
        all its lines and the peak passes the energy and margin tests. The
        applied offset moves one column per line.
-     - ``webs/plain_web_hold``, ``webs/plain_web_hold_short``,
-       ``webs/head_unplugged``, ``test_correlator.py``; pixel unit testbench
-       ``correlator_hold``.
+     - ``test_correlator.py::test_plain_web_is_not_accepted``,
+       ``webs/plain_web_hold_short`` in
+       ``correlator_hold`` of the pixel unit testbench, and
+       ``webs/plain_web_hold`` and ``webs/head_unplugged``, which the pixel
+       unit testbench runs only with ``tests/units/pixel/run.sh --long``.
    * - S3
      - Lanes aligned one by one on a constant training word lock one word
        apart, so every word mixes two words and retraining repeats it.
@@ -166,10 +205,9 @@ Cases from the second reading
      - The clock lane fixes the word boundary, and each data lane is placed
        within three bits of it, with a one-word delay where that crosses a
        slice boundary.
-     - Link unit testbench: every bit position, sub-bit phases, and a lane a
-       whole bit late or early. In a smoke run outside the repository's tests,
-       forcing the word delay off made 4 of 20 wide-skew runs lock a word
-       apart, and those runs failed.
+     - The sweep of the link unit testbench (``tests/units/link/run.sh``):
+       every bit position, sub-bit phases, and a lane a whole bit late or
+       early.
    * - S4
      - A streak straddling a seam is cut at 4,096 lines on both sides, but the
        merger's contact between the old and new fragments joins them again, so
@@ -177,7 +215,8 @@ Cases from the second reading
      - critical
      - The merger cuts whole seam blobs itself. Seam fragments are never cut
        by the labeler, so the two sides can never be cut on different lines.
-     - ``labeler/seam_streak_cuts``, ``labeler/seam_streak_cuts_staggered``,
+     - ``labeler/seam_streak_cuts`` and ``labeler/seam_streak_cuts_staggered``
+       in the model and the label unit testbench,
        ``webs/long_straddling_streak``.
    * - S5
      - After a host restart a standby host opens a session, which returns the
@@ -186,20 +225,19 @@ Cases from the second reading
      - major
      - Every OPEN advances the session and discards the kept response, and the
        host's nonce is echoed.
-     - Murphi variant ``open_keeps_session`` finds the counterexample, kept as
-       ``host_protocol/open_keeps_session.json``; the host unit testbench
-       replays it.
+     - The Murphi variant finds the counterexample, kept as
+       ``host_protocol/open_keeps_session.json``, and
+       ``murphi_open_keeps_session`` of the host unit testbench replays it.
    * - S6
      - A record goes out with its thumbnail flag clear, and the thumbnail is
        dropped later, so the host waits for a thumbnail that never comes.
      - major
      - The flag is gone from the record. A thumbnail-dropped entry with the
        blob number is sent when the drop happens.
-     - Interface page, stream entry 0x02. The memory unit testbench checks
-       the entry from the cutter (``queue_full``, ``records_close``,
-       ``long_blob``), and the host unit testbench checks that it reaches a
-       datagram. The top-level run has no SDRAM model, so the path is not
-       tested end to end.
+     - ``queue_full``, ``records_close`` and ``long_blob`` of the memory unit
+       testbench check the entry from the cutter, and ``thumbnail_count`` of
+       the host unit testbench checks that it reaches a datagram. The path
+       end to end is row O6.
 
 Findings while building
 -----------------------
@@ -212,22 +250,23 @@ Findings while building
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - A
      - All three applied offsets step on one line, so seam 2 moves by three
        columns, and the first seam-edge margins (three and two columns) miss a
        diagonal contact.
      - critical
      - The margins are four columns on the right edge and three on the left.
-     - ``labeler/seam_two_fast_step`` and 1,500 random webs with three-column
-       moves against the flood fill.
+     - ``labeler/seam_two_fast_step`` and the random webs of
+       ``test_reference.py`` with three-column moves against the flood fill.
    * - B
      - The background's floor shift never rises for a difference below
-       ``2^rate``, so a faint bright defect is never absorbed and never ends.
+       2 to the power of the rate, so a faint bright defect is never absorbed
+       and never ends.
      - major
      - A positive difference always moves the background by at least one
        step.
-     - ``test_pixel.py::test_background_moves_at_least_one_step``; the pixel
+     - ``test_pixel.py::test_background_moves_at_least_one_step``. The pixel
        unit testbench caught the RTL without it.
    * - C
      - A head blank on line 0 never loads its background, and a head that
@@ -235,23 +274,26 @@ Findings while building
      - major
      - A head's first non-blank line after a reset or a blank line reloads its
        background.
-     - ``webs/head_blank_reload`` in the pixel unit testbench, which caught the
-       RTL without it; ``test_pixel.py``.
+     - ``head_blank`` of the pixel unit testbench on ``webs/head_blank_reload``,
+       which caught the RTL without it, and ``test_pixel.py``.
    * - D
      - A seam fragment absorbed on line n still has a seam-edge run that the
        contacts of line n + 1 read, after the merger has forgotten it.
      - major
      - The merger keeps a fragment's entry until the end of the following
        line.
-     - ``labeler/contacts_between_lines`` and the random masks.
+     - ``labeler/contacts_between_lines`` and the random masks of
+       ``test_reference.py``.
    * - E
      - The sequence number wraps after 65,535, so a late copy of sequence 0
        can run twice in one session.
      - major
      - The expected sequence stops at 65,536 and every later COMMAND of the
        session is refused.
-     - Murphi variant ``sequence_wraps``, kept as
-       ``host_protocol/sequence_wraps.json``; host unit testbench.
+     - The Murphi variant, kept as ``host_protocol/sequence_wraps.json``, and
+       ``murphi_sequence_wraps_trace`` of the host unit testbench, which
+       replays it. The full run of 65,536 sequences, ``murphi_sequence_wraps``,
+       runs only with ``tests/units/host/run.sh --long``, outside CI.
    * - F
      - A burst of closes fills the record FIFO, the merger waits for room,
        the labelers wait for the merger and the run FIFOs overflow, so the
@@ -260,12 +302,77 @@ Findings while building
      - The merger never waits. It writes a record only while two entries are
        free and counts the others on the next line-end entry, which the host
        adds to ``records_dropped`` and to the blob number.
-     - Label unit testbench with the record FIFO held full (missing records
-       equal the counted drops); the planted copy that ignored
-       ``record_full`` was caught.
+     - The label unit testbench with the record FIFO held full on
+       ``labeler/back_to_back_full_lines``, ``labeler/slot_exhaustion`` and
+       ``labeler/diagonal_scratch_busy_line``, where the missing records must
+       equal the counted drops, and ``checker_drop_miscounted``, which shows
+       that the comparison fails on a wrong count.
    * - G
      - A line of exactly 512 single runs loses its last run, because the
        staging RAM's room flag kept one of its 512 entries spare.
      - minor
      - The room flag counts the write of the same clock.
-     - Pixel unit testbench ``run_overflow`` (``webs/run_overflow_short``).
+     - ``run_overflow`` of the pixel unit testbench on
+       ``webs/run_overflow_short``.
+
+Open findings
+-------------
+
+These rows are open. Each states the case as the Known issues section of the
+README does, and a row is closed when its fix and its test land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - The line number crosses to the memory domain in Gray code. A pixel
+       domain reset makes it jump, and it can be sampled wrong for one memory
+       clock then. The dropped-count crossing is open with it.
+     - major
+     - Open.
+     - Open. No test covers it.
+   * - O2
+     - The labeler keeps the first and last 16 runs of a line for the seam
+       edges, which covers seams that move at most 3 columns a line. A pixel
+       domain reset alone can move a seam by up to 48 columns, and runs past
+       the 16th are then missed.
+     - major
+     - Open.
+     - Open. No test covers it.
+   * - O3
+     - If a head keeps sending lines while its receiver retrains, the
+       receiver can lock on a tap with less than a quarter bit of margin
+       (236 ps in one link testbench run).
+     - major
+     - Open. The interface asks a returning head for two line times of
+       training words, which avoids it.
+     - Open.
+   * - O4
+     - Groups taken while ``STREAM_CONTROL`` bit 0 is clear, and groups in the
+       host's staging ring at a memory reset, are lost without a dropped
+       entry, so ``THUMBNAILS_DROPPED`` does not count them.
+     - minor
+     - Open.
+     - Open. The host unit testbench counts these groups as lost or
+       discarded in ``stream_off_thumbnails`` and ``reset_held_groups``.
+   * - O5
+     - The top-level run resets the label, link_left, link_right and phy_rx
+       domains in mid-traffic. The pixel and memory domain resets, and an
+       access in the very first clock after a release, are not run at the top
+       level.
+     - major
+     - Open.
+     - Open. Finding 10 needs these resets.
+   * - O6
+     - The top-level run has no SDRAM model, so thumbnails are not compared
+       with the model there. The memory and host unit testbenches check their
+       bytes on each side of the thumbnail stream.
+     - major
+     - Open.
+     - Open. Findings 6 and S6 need thumbnails end to end.

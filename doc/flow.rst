@@ -72,13 +72,11 @@ legalisation in the third full run. The likely cause is that nextpnr places a fl
 tile whose other flip-flops share its clock and LSR net (as read in an older version of its source),
 and the netlist has about 500 LSR nets.
 
-``constraints/floorplan.py`` is a floorplan that nextpnr runs before placement with
-``--pre-place``. It makes a region of each half of the die and keeps each side's link receivers,
-pixel heads, run FIFOs, labelers and outer correlator in the half next to their LVDS bank, and it
-fails when a half gets no cells, which happens when the hierarchy names change. The middle
-correlator, the merger, the memory domain and the host are left free. ``scripts/pnr.sh`` applies
-it on every run, because it cut the router's overuse by two fifths, although no run with it has
-routed so far.
+``constraints/floorplan.py`` is the floorplan, which nextpnr runs before placement with
+``--pre-place``. It holds each side's head pipelines in the half of the die next to their LVDS
+bank, and the Floorplan page gives its regions and the reasons for them. ``scripts/pnr.sh``
+applies it on every run, because it cut the router's overuse by two fifths, although no run with
+it has routed so far.
 
 The flow never passes ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Without them nextpnr
 ends with an error when a clock misses its frequency or a hold check fails, but it still writes the

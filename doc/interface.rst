@@ -593,25 +593,65 @@ mode (400 kHz).
 Meeting requests
 ----------------
 
+Requests that meet on one register, one buffer or one memory have the
+outcomes below. Where a row says that the order is free, a testbench must
+accept either order.
+
 ============================================  =============================================================
 Case                                          Outcome
 ============================================  =============================================================
+Write and read of one address in one          The operations run one at a time in datagram order, and each
+COMMAND, or in successive COMMANDs            completes before the next starts. A read returns the value of
+                                              every earlier write. The thresholds and SEAM_GAIN read back the
+                                              written value at once, although the datapath takes it only at
+                                              the next line start. A correlator step made after the write
+                                              changes what SEAM_GAIN reads. DETECT_CONTROL reads 0
 Coefficient write during a line               The coefficient is stored between two pixel pairs. Pixels of
                                               that index read after the store use it. Which pixel of the
                                               current line first sees it is free
 SEAM_GAIN or thresholds written in a line     Latched at the next line start, never mid-line
 OFFSET_TARGET written by the host while the   The later write wins. The correlator writes only at a window
 correlator updates it                         end, in the cycle after the window is evaluated
+SEAM_GAIN written by the host while the       The later write wins, and a host write in the same clock as a
+correlator steps it                           correlator step wins over the step
 Register access to a domain in reset          Completes with status 1, no effect, within 64 memory clocks
+Write that meets the start of a reset of its  Status 0 means that the write was done before the reset.
+domain                                        Status 1 means that it may or may not have been done. Either
+                                              way the domain's registers hold their reset values afterwards.
+                                              Only the coefficient RAM, which a reset leaves as it is, can
+                                              keep such a write, so you write the coefficient again after
+                                              any status other than 0
+Access that times out (status 3)              The outcome is unknown, and a write may have been done. You
+                                              read the register back
+Write to DOMAIN_RESET followed by accesses    The later accesses to that domain complete with status 1
+to that domain in the same COMMAND
+Domain reset during a COMMAND                 The COMMAND runs to its end and its RESPONSE carries the old
+                                              session. The session advances before the next request is
+                                              taken and the kept response is discarded, so a repeat of that
+                                              COMMAND is refused with the new session. A memory domain reset
+                                              drops a COMMAND that has not been answered
 Register access in the first cycle after a    Completes normally, because the bridge accepts requests only
 domain reset ends                             once the domain's reset synchroniser has released
 Repeated or stale control request             As in the control datagram table
 Two hosts sending at once                     Requests are served in arrival order. The last OPEN owns the
                                               session
+Control datagram while both request slots     Dropped without an answer. The host sends it again on its
+are full                                      time-out
+ARP reply, control answer and stream          A frame is never interrupted. When the MAC is idle, an ARP
+datagram ready at once                        reply goes first, a control answer second and a stream
+                                              datagram last
+Record and thumbnail group for one datagram   A datagram holds records or groups, never both. A record that
+                                              reaches the head of the record FIFO stops the copy of groups,
+                                              and the groups already copied stay in the staging ring and are
+                                              sent later. A record waits for at most one datagram on the wire
 Thumbnail read of a line being written        A thumbnail is cut only once its last line has been written,
                                               so the order of the two accesses never matters
-History write and thumbnail read on one bank  Writes win. A read burst waits at most one write burst
-Record and thumbnail for one datagram         Records first, thumbnails after
+History write and thumbnail read              The SDRAM serves one kind of access at a time. A read segment
+                                              is taken only while the history writer has no backlog, and an
+                                              urgent write waits at most for one read segment of up to 32
+                                              words (38 memory clocks) and one refresh
+Refresh due during writes or reads            The refresh goes out once all banks are precharged. A row is
+                                              never open for longer than two refresh intervals
 SETUP_DATA written while the transmit FIFO    The byte is dropped and SETUP_STATUS bit 4 is set. The bus never
 is full                                       waits
 Byte received while the receive FIFO is full  The byte is dropped and SETUP_STATUS bit 3 is set
@@ -633,3 +673,39 @@ Memory domain reset                           Both FIFOs of every head are empti
                                               SDA are released. A write or erase that the flash has started
                                               goes on inside the flash
 ============================================  =============================================================
+
+Full FIFOs and buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The thumbnail cutter and the record stream wait for room. Every other writer
+drops data when its FIFO is full, and the table gives where the loss is
+counted or marked.
+
+============================  ===================================================================
+FIFO or buffer                When it is full
+============================  ===================================================================
+Link FIFO (512 words)         The word is dropped and a loss marker is written ahead of the next
+                              word, so the line aligner closes the broken line
+Run staging RAM and line end  Runs, or the whole line, are dropped rather than stall the pixel
+queue                         stream
+Run FIFO (1,024 runs)         A run is dropped and its line is marked run overflow
+                              (``OVERFLOW_LINES``). A line end waits for room, so the labeler
+                              never loses line framing
+History FIFO                  A word is written only with room for both halves. A dropped word
+                              drops the rest of its line too, and the words are counted in
+                              ``WRITE_OVERRUNS``
+Record FIFO (512 entries)     The merger writes a record only while two entries are free. Other
+                              records are dropped and counted on the next line-end entry, which
+                              adds them to ``RECORDS_DROPPED`` and leaves a gap in the blob
+                              numbers
+Datagram buffers (two)        The filling buffer waits for the other to be sent, and the records
+                              behind it wait in the record FIFO, where late ones are dropped
+Thumbnail request queue       The request gets a thumbnail-dropped entry with reason 3
+(128 items)
+Thumbnail staging ring (512   ``thumbnail_ready`` is low and the cutter holds its group. A window
+words, 16 groups)             that the link cannot take within 256 lines of becoming due is
+                              dropped with reason 2
+Receive frame FIFO            The frame that loses a byte is marked bad and dropped. Its end
+                              marker is written before the next frame, so two frames are never
+                              joined
+============================  ===================================================================

@@ -200,10 +200,10 @@ RGMII
 
 The RGMII port moves four bits on each edge of a 125 MHz clock, so each bit
 is valid for 4 ns. Both directions rely on the delays inside the PHY (RGMII-ID
-mode), which is an *assumed* PHY setting that the PHY's strap pins or
-management registers must select after ``phy_reset_n`` is released. The
-limits come from the RGMII specification, version 2.0, and are assumed to be
-the ones that the chosen PHY meets.
+mode), which is an *assumed* PHY setting. The design leaves ``phy_mdio``
+released and never writes a PHY register, so the PHY's strap pins must select
+this mode. The limits come from the RGMII specification, version 2.0, and are
+assumed to be the ones that the chosen PHY meets.
 
 Transmit
 ~~~~~~~~
@@ -234,8 +234,9 @@ enters on PCLKT2_0 and the data through IDDRX1F.
 ==========================================  ===========  ==========================================
 Item                                        ns           Source
 ==========================================  ===========  ==========================================
-Data valid before the clock (TsetupR)       1.0          RGMII specification 2.0, internal delay
-Data valid after the clock (TholdR)         1.0          same
+Data valid before the clock (TsetupR)       1.0          assumed, RGMII specification 2.0, internal
+                                                         delay
+Data valid after the clock (TholdR)         1.0          assumed, same
 Board mismatch, clock to data               +-0.05       assumed, traces matched within 8 mm
 IDDRX1F setup, pin referenced               0.6          assumed, ECP5 family data sheet, generic
                                                          DDRX1 input with the clock on a PCLK pin
@@ -244,11 +245,41 @@ Setup slack                                 0.35         1.0 - 0.05 - 0.6
 Hold slack                                  0.35         1.0 - 0.05 - 0.6
 ==========================================  ===========  ==========================================
 
-If the PHY's internal delays are left off, neither direction has a window:
-the transmit data would change on the sampling edge, and the receive data
-would arrive edge-aligned against a 1.2 ns requirement. The PHY setting is
-therefore part of bring-up, and the link must not be enabled before it has
-been written.
+If the PHY's internal delays are left off, neither direction has a window.
+The transmit data would change on the sampling edge, and the receive data
+would arrive edge-aligned against a 1.2 ns requirement. The strap setting is
+therefore part of the board design, and you check it at bring-up before the
+link is used.
+
+Encoder, trigger and PHY management
+-----------------------------------
+
+The encoder inputs and ``trigger_in`` are asynchronous. Each passes two
+flip-flops in the pixel domain and a filter that lets a new level through
+only after it has held for ``FILTER_LENGTH`` pixel clocks (8 at reset, 80 ns).
+From that rule the limits at the pins follow:
+
+==========================================  ======================  ==========================
+Limit                                       At ``FILTER_LENGTH`` 8  Rule
+==========================================  ======================  ==========================
+Shortest level of A, B, Z or trigger_in     90 ns                   (``FILTER_LENGTH`` + 1)
+                                                                    pixel clocks
+Shortest time from an edge of A to an edge  20 ns                   2 pixel clocks, so that
+of B                                                                both never change together
+Highest encoder count rate                  22 million counts/s     two counts per shortest
+                                                                    level
+Count rate needed at 30,000 lines a second  120,000 counts/s        ``TRIGGER_DIVIDER`` 4
+==========================================  ======================  ==========================
+
+A glitch shorter than ``FILTER_LENGTH`` pixel clocks is removed. The rise and
+fall times and the noise of the encoder cable are *assumed* to be short
+against 80 ns, and you raise ``FILTER_LENGTH`` if they are not.
+
+``phy_mdc`` runs at 2.5 MHz (a 400 ns period) from a counter of the memory
+clock, and ``phy_mdio`` is released, so the management interface has no
+timing to budget in this release. The strobes, the status LEDs and
+``phy_reset_n`` are driven from fabric registers, and nothing on the board
+samples them against a clock, so they need no budget either.
 
 Configuration flash
 -------------------
