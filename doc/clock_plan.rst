@@ -64,6 +64,18 @@ ALIGNWD input of CLKDIVF is tied low, and word alignment is done per lane in fab
 Pixel and label come from one VCO but are treated as unrelated clocks. No path between any two
 domains is timed as synchronous.
 
+Global networks
+~~~~~~~~~~~~~~~
+
+Nine clocks use the device's primary (global) clock networks. Only networks 0 to 7 reach the clock
+inputs of block RAMs and multipliers, and nextpnr hands out networks first to the clocks that it
+buffers itself. A ninth clock that needs one of networks 0 to 7 then gets none, and nextpnr leaves
+it unrouted without an error. The pixel clock was that clock in every earlier full run. The four
+clocks that drive only fabric and I/O registers (the two slow side clocks, the SDRAM clock phase and
+the PHY receive clock) are therefore buffered by a DCCA in the RTL, so that nextpnr serves them
+after the pixel, label, memory and two link clocks. ``scripts/global_check.py`` reads the log of
+every place and route and fails when a promoted clock has no global network.
+
 Clock domain crossings
 ----------------------
 

@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reading only and working concrete cases through it. The plan's first review
-gave twelve findings, a second reading of the plan added six cases, and the
+gave twelve findings, a second reading of the plan added six cases, the
 reference model and the unit testbenches found seven more while the design
-was built. Each row gives the failing case, its severity, the fix or the
+was built, and the closure work added the rows C1 to C8. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Rows that are still open
 are listed last.
 
@@ -315,6 +315,96 @@ Findings while building
      - ``run_overflow`` of the pixel unit testbench on
        ``webs/run_overflow_short``.
 
+Findings of the closure work
+----------------------------
+
+These rows come from the faults that the README listed while the design was
+closed, and from the review of the changes made because the full design did
+not route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The line number crosses to the memory domain in Gray code. A pixel
+       domain reset or a skip of missed lines makes it jump, and a memory
+       clock can sample a wrong value (22 to 89 wrong samples a case with
+       skewed synchronizer bits).
+     - major
+     - The line number crosses in a toggle handshake that no reset touches.
+       The dropped-record count rides in the record FIFO's line-end entry
+       and needs no synchronizer. The clock plan lists 13 crossings.
+     - ``tests/units/crossing/run.sh`` (0 wrong samples), and
+       ``tests/cdc/test_cdc_check.py`` for the crossing check.
+   * - C2
+     - The register bridge cleared its held request or answer in the clock
+       that a reset began while the level was still high, so the far side
+       could take garbled fields (101 requests and 51 answers in 160 trials).
+     - major
+     - Each held word is cleared in reset only while its own level is low.
+     - ``tests/units/crossing/run.sh``
+   * - C3
+     - A pixel domain reset returned the applied seam offsets to 0, so a seam
+       could jump by up to 45 columns under the labelers' open fragments,
+       past the 16 edge runs that the labeler keeps.
+     - major
+     - The applied offsets and targets keep their values through a pixel
+       domain reset and start from 0 only at configuration.
+     - ``reset_offsets`` in the pixel unit testbench, with the seam slew check
+       over every capture.
+   * - C4
+     - A head that returns while sending lines cut the receiver's eye sweep at
+       the line edges, and the receiver could lock with 62 ps of margin.
+     - major
+     - The sweep judges a point on training words only, needs six passing
+       points and reads 64 training words ten taps either side of the centre
+       before it locks.
+     - The 20 returning-head runs of ``tests/units/link/run.sh +returning``
+   * - C5
+     - Thumbnails taken with the stream off or held at a memory reset were
+       lost without an entry or a count, and a full cutter queue stretched a
+       drop run over blob numbers that asked for no thumbnail.
+     - minor
+     - Every lost thumbnail is counted in ``THUMBNAILS_DROPPED``, which a
+       memory reset no longer clears, and no entry names a blob that lost no
+       thumbnail.
+     - ``queue_gaps`` in the memory unit testbench, and
+       ``stream_off_thumbnails`` in the host unit testbench
+   * - C6
+     - The first floorplan revision put the memory domain in columns 0 to 80,
+       77% of them in the left half, against the rule that the SDRAM
+       controller sits between the camera sides.
+     - major
+     - The memory region is centred on the middle of the die, and the flow
+       checks that the merger's and the SDRAM controller's centroids lie in
+       the middle third.
+     - ``scripts/floorplan_check.py``, run by ``scripts/pnr.sh`` after every
+       placement (it fails on the fifth run's placement).
+   * - C7
+     - The floorplan revision claimed that its memory region keeps all 93
+       SDRAM pins close, but 30 of their I/O registers lie outside it (bank 1
+       at columns 83 to 116 and bank 7 at column 0), and a capture path from
+       one of them took 2.51 ns against 0.99 ns.
+     - minor
+     - The floorplan page states which SDRAM pins lie outside the region. The
+       routed runs report the worst memory-clock path at the I/O registers.
+     - No test. A routed run of the whole design must show the paths; none
+       has routed yet.
+   * - C8
+     - ``carry_ends.py`` freed a chain head's constant carry input whenever
+       its first-half function was 0x000A, even where the head's other inputs
+       let that half pass the carry in.
+     - minor
+     - The script evaluates the first half over every value of its signal
+       inputs and stops unless the half never passes the carry in.
+     - ``tests/synth/check_carry_map.py`` (``make carry-map``)
+
 Open findings
 -------------
 
@@ -330,37 +420,6 @@ README does, and a row is closed when its fix and its test land.
      - Severity
      - Fix
      - Test or run
-   * - O1
-     - The line number crosses to the memory domain in Gray code. A pixel
-       domain reset makes it jump, and it can be sampled wrong for one memory
-       clock then. The dropped-count crossing is open with it.
-     - major
-     - Open.
-     - Open. No test covers it.
-   * - O2
-     - The labeler keeps the first and last 16 runs of a line for the seam
-       edges, which covers seams that move at most 3 columns a line. A pixel
-       domain reset alone can move a seam by up to 48 columns, and runs past
-       the 16th are then missed.
-     - major
-     - Open.
-     - Open. No test covers it.
-   * - O3
-     - If a head keeps sending lines while its receiver retrains, the
-       receiver can lock on a tap with less than a quarter bit of margin
-       (236 ps in one link testbench run).
-     - major
-     - Open. The interface asks a returning head for two line times of
-       training words, which avoids it.
-     - Open.
-   * - O4
-     - Groups taken while ``STREAM_CONTROL`` bit 0 is clear, and groups in the
-       host's staging ring at a memory reset, are lost without a dropped
-       entry, so ``THUMBNAILS_DROPPED`` does not count them.
-     - minor
-     - Open.
-     - Open. The host unit testbench counts these groups as lost or
-       discarded in ``stream_off_thumbnails`` and ``reset_held_groups``.
    * - O5
      - The top-level run resets the label, link_left, link_right and phy_rx
        domains in mid-traffic. The pixel and memory domain resets, and an

@@ -131,6 +131,18 @@ Crossing check
 table of the Clock and reset plan, as that page describes under Checking the crossings. It needs the
 ``detailed_net_timings`` section that ``--detailed-timing-report`` adds, and it fails without it.
 
+Global network and floorplan checks
+-----------------------------------
+
+``scripts/global_check.py LOG`` fails when nextpnr promoted a clock to a global network but did not
+route it on one, because nextpnr then leaves the clock unrouted and still reports success (see
+Global networks in the Clock and reset plan). It fails on the logs of every full run before the
+fix, where the pixel clock had no network. ``scripts/floorplan_check.py CSV`` reads the placement
+and fails when the centroid of heads 0 and 1 is not on the left half, that of heads 2 and 3 not on
+the right half, or that of the merger or the SDRAM controller not in the middle third of the
+columns (42 to 84). It fails on the placement of the fifth run, where the merger sat at column 106
+and the controller at column 23.
+
 Placement picture
 -----------------
 

@@ -62,6 +62,8 @@ USRMCLK                        Drives the net ``MCLK``, which stands for the
                                configuration clock pin, from USRMCLKI, and
                                releases it while USRMCLKTS is high. A testbench
                                reads the net by its hierarchical name
+DCCA                           Primary clock buffer, CLKO follows CLKI while CE
+                               is high
 GSR, SGSR, PUR                 Empty stubs with the right ports and parameters
 =============================  =====================================================
 

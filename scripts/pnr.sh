@@ -33,6 +33,11 @@ nextpnr_status=${PIPESTATUS[0]}
 echo "pnr: nextpnr exit code $nextpnr_status"
 failed=$nextpnr_status
 
+# Check that every clock reached a global network, which nextpnr does not
+echo "pnr: global networks"
+python3 "$root/scripts/global_check.py" "$out/nextpnr.log" | sed 's/^/pnr:   /'
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
 # Check utilisation, every clock and every crossing
 echo "pnr: utilisation"
 python3 "$root/scripts/utilisation.py" "$out/nextpnr.log" | sed 's/^/pnr:   /'
@@ -48,6 +53,11 @@ python3 "$root/scripts/cdc_check.py" "$out/report.json" "$out/nextpnr.log" | sed
 
 # Draw the placement
 python3 "$root/scripts/placement_map.py" "$out/placement.csv" "$out/placement.png" | sed 's/^/pnr: /'
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
+# Check the units against the floorplan
+echo "pnr: floorplan check"
+python3 "$root/scripts/floorplan_check.py" "$out/placement.csv" | sed 's/^/pnr:   /'
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
 # Pack the bitstream

@@ -43,9 +43,9 @@ module clock_reset (
   logic [1:0] side_reference;
   logic [1:0] side_fast;
   logic [1:0] side_locked;
-  logic [1:0] side_slow;
+  logic [1:0] side_slow, side_slow_pll;
   logic upper_left_locked, upper_right_locked;
-  logic sdram_phase_clock;
+  logic sdram_phase_clock, sdram_phase_pll;
 
   assign side_reference = {reference_right, reference_left};
 
@@ -110,10 +110,16 @@ module clock_reset (
       .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
       .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
       .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-      .CLKOP(side_fast[side]), .CLKOS(side_slow[side]), .CLKOS2(), .CLKOS3(),
+      .CLKOP(side_fast[side]), .CLKOS(side_slow_pll[side]), .CLKOS2(), .CLKOS3(),
       .LOCK(side_locked[side]), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Buffer the slow side clock in the netlist. nextpnr gives global
+    // networks first to the clocks that it buffers itself, and only
+    // networks 0 to 7 reach block RAM and multiplier clocks, so clocks
+    // that drive fabric only are buffered here to come last.
+    DCCA side_slow_buffer (.CLKI(side_slow_pll[side]), .CE(1'b1), .CLKO(side_slow[side]));
 
     // Start the gearing in step after lock. The edge clock is stopped while
     // the divider and the IDDR71B leave reset, so every lane of the side
@@ -218,10 +224,13 @@ module clock_reset (
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(memory_clock), .CLKOS(sdram_phase_clock), .CLKOS2(), .CLKOS3(),
+    .CLKOP(memory_clock), .CLKOS(sdram_phase_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(upper_right_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Buffer the SDRAM clock phase in the netlist, as the slow side clocks
+  DCCA sdram_phase_buffer (.CLKI(sdram_phase_pll), .CE(1'b1), .CLKO(sdram_phase_clock));
 
   for (genvar device = 0; device < 2; device++) begin : g_sdram_clock
     ODDRX1F forward (

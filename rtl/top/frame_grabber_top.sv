@@ -71,12 +71,18 @@ module frame_grabber_top
   logic [3:0] pll_locked;
   logic reset_event;
 
+  // Buffer the PHY receive clock in the netlist, as the clock block does
+  // with its fabric-only clocks, so that nextpnr serves it last
+  logic phy_rx_clock;
+
+  DCCA phy_rx_buffer (.CLKI(rgmii_rx_clock), .CE(1'b1), .CLKO(phy_rx_clock));
+
   clock_reset clocks (
     .reference_left(reference_left),
     .reference_right(reference_right),
     .reference_upper_left(reference_upper_left),
     .reference_upper_right(reference_upper_right),
-    .phy_rx_clock(rgmii_rx_clock),
+    .phy_rx_clock(phy_rx_clock),
     .edge_clock(edge_clock),
     .link_clock(link_clock),
     .link_reset(link_reset),
@@ -343,7 +349,7 @@ module frame_grabber_top
   host_domain host (
     .memory_clock(memory_clock),
     .memory_reset(memory_reset),
-    .phy_rx_clock(rgmii_rx_clock),
+    .phy_rx_clock(phy_rx_clock),
     .phy_rx_reset(phy_rx_reset),
     .rgmii_rx_control(rgmii_rx_control),
     .rgmii_rx_data(rgmii_rx_data),
