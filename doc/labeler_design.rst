@@ -95,10 +95,11 @@ steps and at most n + m tokens.
 
 A token carries the 4-bit slot of its run rather than the run word. The
 matcher writes every run FIFO word into a 16-entry LUT RAM as it takes it, and
-R reads the word by slot while it holds the token. At most ten runs sit
-between the matcher's input queue and R (two input words, four queued tokens,
+R reads the word by slot while it holds the token. At most eight runs sit
+between the matcher's input queue and R (two input words, two queued tokens,
 one in I and three in Q), and C reads nothing of the word, so a slot is never
-written again while a token still names it.
+written again while a token still names it. R passes the run's columns and
+sums on to C in the operation word.
 
 The resolver takes one token a clock through six stages.
 
@@ -112,8 +113,8 @@ R        Resolves the label to its root and decides: load, union, new fragment o
          nothing. Keeps the current root (label, accumulator, seam and refused bits)
          and reads the run word by slot
 X        Reads the accumulator of the root that is loaded or absorbed
-M        Takes the accumulator word, with the evictions of the last two clocks forwarded
-C        Adds the word and the run into the accumulator of the current root, and lists
+M        Registers the accumulator word
+C        Adds the word or the run into the accumulator of the current root, and lists
          the root for the end of line
 =======  =============================================================================
 
@@ -123,6 +124,21 @@ of one fragment therefore cost no table access, and a union costs one
 accumulator read. When a seam fragment meets an interior one the seam fragment
 survives. When two seam fragments meet, the current one survives and a UNION
 event is queued for the end of line.
+
+A run is added to the accumulator by its first token, which loads a root,
+starts a new fragment or touches the current root, and never unites two roots.
+C therefore adds two words at most, the accumulator and either the run or the
+word of the united root. The token that finishes the run lists the root for
+the end of line and checks it for the cut.
+
+An accumulator that is written back reaches the table three clocks after the
+decision that evicts it, and a load or union reads the accumulator table in
+the clock after its own decision. A touching token whose root was evicted by
+one of the two decisions just before it therefore waits in R for two clocks
+or one, so that its read comes after the write, and M forwards nothing. Q
+marks each word whose label is the root that the decision of the clock
+evicts, in the same way as it settles the match bits. A token waits only when
+its run touches a fragment that the line left one or two tokens before.
 
 Label table writes are made one clock after R decides them. An entry that
 waits in I or Q is patched with the write of each clock. Whether that write
@@ -174,7 +190,10 @@ and its accumulator are written back, and the following steps run in order.
 6. LINE_END is sent.
 
 The walks are pipelined at one root a clock, with every block RAM output
-registered before it addresses the next table. Events leave through a
+registered before it addresses the next table. C is idle in the walks and
+forms the word that a walk writes back: a close keeps the word and sets its
+run limit mark, and a cut or flush empties the sums and keeps the first line,
+polarity and marks. Events leave through a
 single output register, which takes a new event only once the merger has
 taken the one before. A walk that emits an event for every root therefore
 runs at one root every two clocks, and those waits are not counted in
@@ -220,8 +239,9 @@ Every block RAM of the label domain is a ``label_ram``. A read of the address
 that is written in the same clock returns an unknown word, as DP16KD does
 across its two ports, so synthesis builds no bypass around the RAM. The
 design never uses such a word. The label table word that I receives is
-patched with the write of the clock in which it was read, and M forwards the
-accumulators evicted in the two clocks before it. The run buffer and the root
+patched with the write of the clock in which it was read, and R holds a token
+whose accumulator was evicted in the two clocks before it until the write has
+been made. The run buffer and the root
 lists are read in one bank and written in the other, the cut list is written
 in the sweep and read in the cut walk, the walks read and write different
 roots, and the FIFO heads are fetched only from written entries. In
@@ -245,7 +265,9 @@ The seam-label queue holds 64 labels, because a seam label keeps its slot
 until it leaves the queue. The union queue holds 64 unions, and one line
 makes at most 63, since every seam union absorbs one of at most 64 seam
 fragments. Neither queue can fill, so the resolver waits only for room in the
-absorbed-label queue.
+absorbed-label queue. The free lists hold every label and accumulator, and the
+absorbed labels are written only while there is room, so none of these five
+queues checks a write against a full queue.
 
 Worst line
 ~~~~~~~~~~

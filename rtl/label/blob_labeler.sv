@@ -215,14 +215,14 @@ module blob_labeler
   logic absorbed_full, seam_full, union_full, seam_room, union_room;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  label_fifo #(.WIDTH(LABEL_BITS), .DEPTH(LABELS)) free_labels (
+  label_fifo #(.WIDTH(LABEL_BITS), .DEPTH(LABELS), .BOUNDED(1'b1)) free_labels (
     .clock, .reset,
     .write_enable(free_label_push), .write_data(free_label_push_data), .full(free_label_full),
     .room(free_label_room),
     .read_enable(free_label_pop), .read_data(free_label_head), .read_valid(free_label_valid)
   );
 
-  label_fifo #(.WIDTH(ACCUMULATOR_BITS), .DEPTH(ACCUMULATORS)) free_indexes (
+  label_fifo #(.WIDTH(ACCUMULATOR_BITS), .DEPTH(ACCUMULATORS), .BOUNDED(1'b1)) free_indexes (
     .clock, .reset,
     .write_enable(free_index_push), .write_data(free_index_push_data), .full(free_index_full),
     .room(free_index_room),
@@ -235,14 +235,15 @@ module blob_labeler
   logic seam_push, seam_pop, seam_valid;
   logic [LABEL_BITS+2:0] seam_push_data, seam_head;
 
-  label_fifo #(.WIDTH(LABEL_BITS + 3), .DEPTH(1024)) absorbed_queue (
+  label_fifo #(.WIDTH(LABEL_BITS + 3), .DEPTH(1024), .BOUNDED(1'b1)) absorbed_queue (
     .clock, .reset,
     .write_enable(absorbed_push), .write_data(absorbed_push_data), .full(absorbed_full),
     .room(absorbed_room),
     .read_enable(absorbed_pop), .read_data(absorbed_head), .read_valid(absorbed_valid)
   );
 
-  label_fifo #(.WIDTH(LABEL_BITS + 3), .DISTRIBUTED(1'b1), .DEPTH(SEAM_SLOTS)) seam_queue (
+  label_fifo #(.WIDTH(LABEL_BITS + 3), .DISTRIBUTED(1'b1), .DEPTH(SEAM_SLOTS),
+               .BOUNDED(1'b1)) seam_queue (
     .clock, .reset,
     .write_enable(seam_push), .write_data(seam_push_data), .full(seam_full), .room(seam_room),
     .read_enable(seam_pop), .read_data(seam_head), .read_valid(seam_valid)
@@ -252,7 +253,8 @@ module blob_labeler
   logic union_push, union_pop, union_valid;
   logic [2*LABEL_BITS-1:0] union_push_data, union_head;
 
-  label_fifo #(.WIDTH(2 * LABEL_BITS), .DISTRIBUTED(1'b1), .DEPTH(64)) union_queue (
+  label_fifo #(.WIDTH(2 * LABEL_BITS), .DISTRIBUTED(1'b1), .DEPTH(64), .BOUNDED(1'b1))
+    union_queue (
     .clock, .reset,
     .write_enable(union_push), .write_data(union_push_data), .full(union_full),
     .room(union_room),
@@ -357,20 +359,24 @@ module blob_labeler
   // back just before may carry an older refused bit, both settled as the token enters R
   logic r_current, r_refused_late, head_current, head_refused_late;
 
+  // Clocks that the resolver holds a token whose root was written back just before, so that
+  // the token's accumulator read comes after the write
+  logic [1:0] r_wait, head_wait;
+  logic [2:0] word_evicted;
+  logic evicting;
+
   logic x_valid, m_valid, c_valid;
   accumulator_op_t x_op, m_op, c_op;
   logic x_read;
-  logic [ACCUMULATOR_BITS-1:0] x_read_index, m_read_index;
+  logic [ACCUMULATOR_BITS-1:0] x_read_index;
   accumulator_t c_data;
 
   logic a_valid;
   logic [ACCUMULATOR_BITS-1:0] a_index;
   accumulator_t a_value;
-  logic evicted;
-  logic [ACCUMULATOR_BITS-1:0] evicted_index;
-  accumulator_t evicted_value;
 
   logic r_complete, union_taken, hop_start, sweep_done, r_ready, spares_ok;
+  logic walk_phase, walk_advance;
   logic free_index_push_resolver, seam_push_resolver;
   logic [ACCUMULATOR_BITS-1:0] free_index_resolver_data;
   logic [LABEL_BITS+2:0] seam_resolver_data;
@@ -420,14 +426,18 @@ module blob_labeler
   always_ff @(posedge clock) begin
     if (reset) begin
       word_hit <= '0;
+      word_evicted <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        if (i_valid && queue_write == 2'(i))
+        if (i_valid && queue_write == 2'(i)) begin
           word_hit[i] <= r_label_write && (write_resolver ? arriving_resolver : arriving_current);
-        else
+          word_evicted[i] <= evicting && arriving_current;
+        end else begin
           word_hit[i] <= r_label_write
                          && (write_resolver ? queue_word[i].token.label == r_address
                                             : queue_word[i].token.label == k_label);
+          word_evicted[i] <= evicting && word_matches[i].address_current;
+        end
       end
     end
   end
@@ -534,7 +544,7 @@ module blob_labeler
     write_resolver = do_union && keep_current;
 
     // Decide in one level of terms, as the next token's take hangs on it
-    r_ready = r_valid && r_hop == 2'd0 && phase == PHASE_SWEEP;
+    r_ready = r_valid && r_hop == 2'd0 && r_wait == 2'd0 && phase == PHASE_SWEEP;
     sweep_done = r_ready && r_line_end;
     hop_start = r_ready && !r_line_end && r_touch && !resolved;
     r_complete = r_ready
@@ -542,12 +552,13 @@ module blob_labeler
                      || (r_touch ? is_current || (r_entry.root && (!run_started || absorbed_room))
                                  : !r_finish || run_started || spares_ok));
 
+    op.pol = r_pol;
+    op.start = r_start;
+    op.finish_column = r_end;
+    op.isum = r_isum;
+    op.csum = r_csum;
+
     if (r_complete && !r_line_end) begin
-      op.pol = r_pol;
-      op.start = r_start;
-      op.finish_column = r_end;
-      op.isum = r_isum;
-      op.csum = r_csum;
       op.new_index = k_index;
 
       if (do_load) begin
@@ -618,9 +629,11 @@ module blob_labeler
         runs_write_next = 1'b1;
       end
 
+      // Add the run with its first token, which never unites, so no stage adds three words
+      op.add_run = !run_started;
       op.label = k_label_next;
       op.seam = k_seam_next;
-      op_valid = op.load || op.merge || op.create || op.finish;
+      op_valid = op.load || op.merge || op.create || op.finish || op.add_run;
     end
   end
 
@@ -644,6 +657,14 @@ module blob_labeler
     end
     head_refused_late = r_complete && (do_load || do_create) && k_valid && k_dirty
                         && head_matches.address_current && k_refused;
+
+    // The accumulator written back by a decision reaches the table three clocks later, and
+    // the read of a token decided in the next two clocks would miss it. Only a touch reads.
+    evicting = r_complete && (do_load || do_create) && k_valid;
+    if (!queue_head.token.touch) head_wait = 2'd0;
+    else if (evicting && head_matches.address_current) head_wait = 2'd2;
+    else if (word_evicted[queue_read]) head_wait = 2'd1;
+    else head_wait = 2'd0;
   end
 
   // Resolver registers and the side effects of its decisions, one clock later
@@ -666,6 +687,7 @@ module blob_labeler
     if (reset) begin
       r_valid <= 1'b0;
       r_hop <= '0;
+      r_wait <= '0;
       run_started <= 1'b0;
       k_valid <= 1'b0;
       k_dirty <= 1'b0;
@@ -682,6 +704,9 @@ module blob_labeler
       // Step the hop count on its own, as no token is taken while it runs
       if (r_hop != 2'd0) r_hop <= r_hop + 1'b1;
       else if (hop_start) r_hop <= 2'd1;
+
+      if (take) r_wait <= head_wait;
+      else if (r_wait != 2'd0) r_wait <= r_wait - 1'b1;
 
       if (take) begin
         r_valid <= 1'b1;
@@ -747,17 +772,13 @@ module blob_labeler
     end
   end
 
-  // Memory stage: forward the evictions the read missed
-  accumulator_t m_data;
+  // Memory stage
   logic c_evict;
 
   assign c_evict = c_valid && (c_op.load || c_op.create) && a_valid;
 
-  always_comb begin
-    m_data = accumulator_read_data;
-    if (evicted && evicted_index == m_read_index) m_data = evicted_value;
-    if (c_evict && a_index == m_read_index) m_data = a_value;
-  end
+  logic [COLUMN_BITS-1:0] c_span;
+  logic c_identity, c_mark;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -768,16 +789,28 @@ module blob_labeler
       c_valid <= m_valid;
     end
     m_op <= x_op;
-    m_read_index <= x_read_index;
     c_op <= m_op;
-    c_data <= m_data;
+    c_identity <= m_op.load;
+    c_span <= m_op.finish_column - m_op.start;
+
+    // In the walks the combine stage forms the word that a walk writes back. A close keeps the
+    // word and marks it, a cut or flush empties the sums and keeps first line and marks.
+    c_mark <= phase == PHASE_CLOSE;
+    if (walk_phase) begin
+      c_op.load <= phase == PHASE_CLOSE;
+      c_op.create <= phase != PHASE_CLOSE;
+      c_identity <= 1'b1;
+    end
+
+    // Hold the walk's word while the walk waits, so c_data is the word of the last stage
+    if (!walk_phase || walk_advance) c_data <= accumulator_read_data;
   end
 
   // Combine stage
   accumulator_t empty_accumulator, base, other, combined;
-  logic [23:0] run_area;
-  logic [COLUMN_BITS-1:0] run_min, run_max;
-  logic [35:0] run_isum, run_csum;
+  logic [23:0] addend_area;
+  logic [COLUMN_BITS-1:0] addend_min, addend_max;
+  logic [35:0] addend_isum, addend_csum;
   logic identity_seen, identity_cut;
   logic [11:0] base_distance, other_distance;
   logic list_push, cut_push, due, absorbed_listed;
@@ -791,26 +824,25 @@ module blob_labeler
     empty_accumulator = '0;
     empty_accumulator.x_min = '1;
 
+    // The first line and marks follow c_identity, which is the load flag in the sweep
     base = c_op.load ? c_data : (c_op.create ? empty_accumulator : a_value);
+    {base.first, base.seen, base.cut_mark, base.pol}
+      = c_identity ? {c_data.first, c_data.seen, c_data.cut_mark, c_data.pol}
+                   : c_op.create ? '0 : {a_value.first, a_value.seen, a_value.cut_mark, a_value.pol};
     other = c_op.merge ? c_data : empty_accumulator;
-    run_area = '0;
-    run_min = '1;
-    run_max = '0;
-    run_isum = '0;
-    run_csum = '0;
-    if (c_op.finish) begin
-      run_area = 24'(c_op.finish_column - c_op.start) + 24'd1;
-      run_min = c_op.start;
-      run_max = c_op.finish_column;
-      run_isum = 36'(c_op.isum);
-      run_csum = 36'(c_op.csum);
-    end
+
+    // A merge never adds the run, so the run takes the place of the other word
+    addend_area = c_op.add_run ? 24'(c_span) : other.area;
+    addend_min = c_op.add_run ? c_op.start : other.x_min;
+    addend_max = c_op.add_run ? c_op.finish_column : other.x_max;
+    addend_isum = c_op.add_run ? 36'(c_op.isum) : other.isum;
+    addend_csum = c_op.add_run ? 36'(c_op.csum) : other.csum;
 
     // The survivor's own marks follow it through a merge
     if (c_op.merge && c_op.keep_touched) begin
       identity_seen = other.seen;
       identity_cut = other.cut_mark;
-    end else if (c_op.create) begin
+    end else if (c_op.create && !c_identity) begin
       identity_seen = !parity;
       identity_cut = 1'b0;
     end else begin
@@ -818,12 +850,10 @@ module blob_labeler
       identity_cut = base.cut_mark;
     end
 
-    // Compare the three boxes pairwise side by side, so one carry chain lies on the path
-    combined.area = base.area + other.area + run_area;
-    if (run_min < base.x_min && run_min < other.x_min) combined.x_min = run_min;
-    else combined.x_min = base.x_min < other.x_min ? base.x_min : other.x_min;
-    if (run_max > base.x_max && run_max > other.x_max) combined.x_max = run_max;
-    else combined.x_max = base.x_max > other.x_max ? base.x_max : other.x_max;
+    // The run's area is its span plus one, taken as the carry in
+    combined.area = base.area + addend_area + 24'(c_op.add_run);
+    combined.x_min = base.x_min < addend_min ? base.x_min : addend_min;
+    combined.x_max = base.x_max > addend_max ? base.x_max : addend_max;
 
     // Judge emptiness and age on the inputs, not on the sums, to keep the adders off the path
     data_live = !is_empty(c_data.x_min);
@@ -834,18 +864,19 @@ module blob_labeler
                          : !c_op.create && value_live && a_value.first == next_low;
     other_due = c_op.merge && data_live && c_data.first == next_low;
 
-    // Older first line of the two, counted back from the current line
-    base_distance = line_low - base.first;
-    other_distance = line_low - other.first;
-    if (!base_live && !other_live) combined.first = c_op.finish ? line_low : base.first;
+    // Older first line of the two, counted back from the current line. Only a merge has two
+    // live words, and it combines a_value with c_data.
+    base_distance = line_low - a_value.first;
+    other_distance = line_low - c_data.first;
+    if (!base_live && !other_live) combined.first = c_op.add_run ? line_low : base.first;
     else if (!base_live) combined.first = other.first;
     else if (!other_live) combined.first = base.first;
-    else combined.first = base_distance >= other_distance ? base.first : other.first;
+    else combined.first = base_distance >= other_distance ? a_value.first : c_data.first;
 
-    combined.isum = base.isum + other.isum + run_isum;
-    combined.csum = base.csum + other.csum + run_csum;
-    combined.run_overflow = base.run_overflow | other.run_overflow;
-    combined.pol = c_op.finish ? c_op.pol : base.pol | other.pol;
+    combined.isum = base.isum + addend_isum;
+    combined.csum = base.csum + addend_csum;
+    combined.run_overflow = base.run_overflow | other.run_overflow | c_mark;
+    combined.pol = c_op.add_run ? c_op.pol : base.pol | other.pol;
     combined.seen = identity_seen;
     combined.cut_mark = identity_cut;
 
@@ -871,18 +902,14 @@ module blob_labeler
   always_ff @(posedge clock) begin
     if (reset) begin
       a_valid <= 1'b0;
-      evicted <= 1'b0;
     end else begin
-      evicted <= c_evict;
       if (c_valid) begin
         a_valid <= 1'b1;
-        a_value <= combined;
         a_index <= c_op.new_index;
       end
+      if (c_valid || walk_phase) a_value <= combined;
       if (phase == PHASE_EVICT) a_valid <= 1'b0;
     end
-    evicted_index <= a_index;
-    evicted_value <= a_value;
   end
 
   // Write the lists one clock after the combine
@@ -1040,19 +1067,16 @@ module blob_labeler
   // ---------------------------------------------------------------------------
   // Walks over the line's lists: closes, cuts and flushes
 
-  logic walk_phase;
   logic [9:0] walk_index;
-  logic walk_more, walk_advance;
+  logic walk_more;
   logic s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
   logic [LABEL_BITS-1:0] s1_flush_label, s1_label, s2_label, s3_label, s4_label, s5_label, s6_label;
   logic s4_act, s5_act, s6_act;
   label_entry_t s4_entry, s5_entry, s6_entry;
-  accumulator_t s6_accumulator;
   logic walk_empty;
   logic walk_write_label, walk_write_accumulator;
   logic [LABEL_BITS-1:0] walk_write_label_address;
   logic [ACCUMULATOR_BITS-1:0] walk_write_index;
-  accumulator_t walk_write_value;
   logic free_index_push_walk, free_label_push_walk, seam_push_walk_late;
 
   assign walk_phase = phase == PHASE_CLOSE || phase == PHASE_CUT || phase == PHASE_FLUSH;
@@ -1123,7 +1147,6 @@ module blob_labeler
       s6_label <= s5_label;
       s6_entry <= s5_entry;
       s6_act <= s5_act;
-      s6_accumulator <= accumulator_read_data;
     end
   end
 
@@ -1131,36 +1154,26 @@ module blob_labeler
   logic walk_event;
   fragment_event_t walk_event_data;
   logic walk_label_write, walk_accumulator_write;
-  accumulator_t walk_accumulator;
   logic walk_free_label, walk_free_index, walk_closes, seam_push_walk;
   logic [11:0] walk_distance;
   logic overflow_hit, walk_live;
 
-  assign walk_live = !is_empty(s6_accumulator.x_min);
+  assign walk_live = !is_empty(c_data.x_min);
 
   always_comb begin
-    accumulator_t emptied;
-
     walk_event = 1'b0;
     walk_event_data = '0;
     walk_label_write = 1'b0;
     walk_accumulator_write = 1'b0;
-    walk_accumulator = s6_accumulator;
     walk_free_label = 1'b0;
     walk_free_index = 1'b0;
     walk_closes = 1'b0;
     seam_push_walk = 1'b0;
 
-    emptied = s6_accumulator;
-    emptied.area = '0;
-    emptied.x_min = '1;
-    emptied.x_max = '0;
-    emptied.isum = '0;
-    emptied.csum = '0;
-    emptied.run_overflow = 1'b0;
-
-    walk_distance = phase == PHASE_CUT ? 12'd4095 : line_low - s6_accumulator.first;
-    overflow_hit = previous_overflow && walk_live && s6_accumulator.first != line_low;
+    // A root is cut only when its first line is the one after the current line modulo 4,096,
+    // so its age comes out as 4,095 without a multiplexer
+    walk_distance = line_low - c_data.first;
+    overflow_hit = previous_overflow && walk_live && c_data.first != line_low;
 
     // The event word and the written accumulator follow from the phase alone, and the
     // decisions below only say whether they are used
@@ -1171,24 +1184,22 @@ module blob_labeler
     endcase
     walk_event_data.label = s6_label;
     walk_event_data.line = line_number;
-    walk_event_data.area = s6_accumulator.area;
-    walk_event_data.x_min = s6_accumulator.x_min;
-    walk_event_data.x_max = s6_accumulator.x_max;
+    walk_event_data.area = c_data.area;
+    walk_event_data.x_min = c_data.x_min;
+    walk_event_data.x_max = c_data.x_max;
     walk_event_data.age = walk_distance;
-    walk_event_data.isum = s6_accumulator.isum;
-    walk_event_data.csum = s6_accumulator.csum;
-    walk_event_data.pol = s6_accumulator.pol;
+    walk_event_data.isum = c_data.isum;
+    walk_event_data.csum = c_data.csum;
+    walk_event_data.pol = c_data.pol;
     walk_event_data.clipped = phase == PHASE_CUT;
-    walk_event_data.run_overflow = s6_accumulator.run_overflow
+    walk_event_data.run_overflow = c_data.run_overflow
                                    | (phase == PHASE_CLOSE ? overflow_hit : line_overflow);
     walk_event_data.merge_overflow = s6_entry.refused;
-    if (phase == PHASE_CLOSE) walk_accumulator.run_overflow = 1'b1;
-    else walk_accumulator = emptied;
 
     if (walk_phase && walk_advance && s6_valid && s6_act && s6_entry.root) begin
       case (phase)
         PHASE_CLOSE: begin
-          if (s6_accumulator.seen != parity) begin
+          if (c_data.seen != parity) begin
             walk_closes = 1'b1;
             walk_label_write = 1'b1;
             walk_free_index = 1'b1;
@@ -1204,7 +1215,7 @@ module blob_labeler
           end
         end
         PHASE_CUT: begin
-          if (walk_live && s6_accumulator.first == next_low) begin
+          if (walk_live && c_data.first == next_low) begin
             walk_event = 1'b1;
             walk_accumulator_write = 1'b1;
           end
@@ -1240,7 +1251,6 @@ module blob_labeler
     end
     walk_write_label_address <= s6_label;
     walk_write_index <= s6_entry.link[ACCUMULATOR_BITS-1:0];
-    walk_write_value <= walk_accumulator;
   end
 
   assign seam_push = seam_push_resolver || seam_push_walk_late;
@@ -1301,7 +1311,6 @@ module blob_labeler
     if (walk_write_accumulator) begin
       accumulator_write = 1'b1;
       accumulator_write_address = walk_write_index;
-      accumulator_write_data = walk_write_value;
     end
   end
 
@@ -1379,6 +1388,7 @@ module blob_labeler
   // Line sequencing
 
   logic [31:0] line_cycles;
+  logic line_longer, worst_valid;
   logic [10:0] live_count, line_released, released_before, released_earlier;
   logic [12:0] line_in_use, peak_in_use;
   logic line_count_ready;
@@ -1407,6 +1417,8 @@ module blob_labeler
       released_earlier <= '0;
       line_count_ready <= 1'b0;
       line_cycles <= '0;
+      line_longer <= 1'b0;
+      worst_valid <= 1'b0;
       peak_in_use <= '0;
       worst_line_cycles <= '0;
       slot_overflows <= '0;
@@ -1453,11 +1465,17 @@ module blob_labeler
       line_count_ready <= phase == PHASE_FINISH;
       if (line_count_ready && line_in_use > peak_in_use) peak_in_use <= line_in_use;
 
-      // Count the line's own clocks, leaving out waits for runs and for the merger
-      if (line_started) line_cycles <= 32'd1;
-      else if (phase != PHASE_IDLE && !(phase == PHASE_SWEEP && starved)
-               && !(phase > PHASE_EVICT && event_full))
+      // Count the line's own clocks, leaving out waits for runs and for the merger. The count
+      // starts at 1 and steps by 1, so it passes the worst line exactly when it steps on from
+      // an equal value, and an equality test replaces the magnitude compare.
+      if (line_started) begin
+        line_cycles <= 32'd1;
+        line_longer <= !worst_valid;
+      end else if (phase != PHASE_IDLE && !(phase == PHASE_SWEEP && starved)
+                   && !(phase > PHASE_EVICT && event_full)) begin
         line_cycles <= line_cycles + 1'b1;
+        if (line_cycles == worst_line_cycles) line_longer <= 1'b1;
+      end
 
       if (phase == PHASE_FINISH) begin
         line_in_use <= 13'(live_count) + 13'(line_released) + 13'(released_before)
@@ -1466,7 +1484,8 @@ module blob_labeler
         line_released <= '0;
         released_before <= line_released;
         released_earlier <= released_before;
-        if (line_cycles > worst_line_cycles) worst_line_cycles <= line_cycles;
+        if (line_longer) worst_line_cycles <= line_cycles;
+        worst_valid <= 1'b1;
         line_index <= line_index + 1'b1;
         previous_valid <= 1'b1;
         previous_overflow <= line_overflow;

@@ -4,6 +4,7 @@ module label_fifo #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 512,
   parameter bit DISTRIBUTED = 1'b0,
+  parameter bit BOUNDED = 1'b0,
   parameter int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic clock,
@@ -19,7 +20,12 @@ module label_fifo #(
 
   logic [ADDRESS_BITS:0] write_pointer, read_pointer;
 
-  assign full = (write_pointer - read_pointer) == (ADDRESS_BITS + 1)'(DEPTH);
+  // A caller that can never overfill the queue sets BOUNDED, and writes are then not gated
+  logic write_take;
+
+  assign full = write_pointer[ADDRESS_BITS] != read_pointer[ADDRESS_BITS]
+                && write_pointer[ADDRESS_BITS-1:0] == read_pointer[ADDRESS_BITS-1:0];
+  assign write_take = BOUNDED ? write_enable : write_enable && !full;
 
   // Room for four more words, so a caller may look at it a clock late and push a clock late
   always_ff @(posedge clock) begin
@@ -29,7 +35,7 @@ module label_fifo #(
 
   always_ff @(posedge clock) begin
     if (reset) write_pointer <= '0;
-    else if (write_enable && !full) write_pointer <= write_pointer + 1'b1;
+    else if (write_take) write_pointer <= write_pointer + 1'b1;
   end
 
   // Short queues sit in LUT RAM and show their head word straight from it. Long ones read
@@ -38,7 +44,7 @@ module label_fifo #(
     (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge clock) begin
-      if (write_enable && !full) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+      if (write_take) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
     end
 
     assign read_data = memory[read_pointer[ADDRESS_BITS-1:0]];
@@ -58,7 +64,7 @@ module label_fifo #(
 
     label_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
       .clock,
-      .write_enable(write_enable && !full),
+      .write_enable(write_take),
       .write_address(write_pointer[ADDRESS_BITS-1:0]),
       .write_data(write_data),
       .read_enable(fetch),
@@ -71,7 +77,7 @@ module label_fifo #(
         read_pointer <= '0;
         head_valid <= 1'b0;
       end else begin
-        if (head_valid && read_enable) read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_next;
         if (fetch) head_valid <= 1'b1;
         else if (read_enable) head_valid <= 1'b0;
       end

@@ -92,6 +92,7 @@ package label_pkg;
     logic merge;
     logic create;
     logic finish;
+    logic add_run;
     logic keep_touched;
     logic [ACCUMULATOR_BITS-1:0] new_index;
     logic [LABEL_BITS-1:0] label;

@@ -32,7 +32,8 @@ module run_matcher
   output logic [76:0] word_data
 );
 
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 3;
+  localparam int TOKENS = 2;
 
   localparam logic [COLUMN_BITS-1:0] BASE = column_base(HEAD);
 
@@ -76,24 +77,30 @@ module run_matcher
   assign run_finish = input_word[0].finish;
   assign run_right = input_word[0].right_edge;
 
+  // Keep the column left of the run and the one right of it, so a step needs no adder
+  input_t input_next;
+  logic input_low;
+
+  assign input_next = {run_data[77], run_data[76], write_slot,
+                       run_data[75:62] > BASE ? 13'(run_data[75:62] - BASE - 1'b1) : 13'd0,
+                       13'(run_data[61:48] - BASE),
+                       13'(run_data[61:48] - BASE + 1'b1)};
+  assign input_low = input_count == 2'd0 || (input_count == 2'd1 && input_pop);
+
+  // Load or shift each word under its own enable, so a bit needs one multiplexer
   always_ff @(posedge clock) begin
-    if (reset) begin
-      input_count <= '0;
-    end else begin
-      if (input_pop) input_word[0] <= input_word[1];
-      // Keep the column left of the run and the one right of it, so a step needs no adder
-      if (run_read)
-        input_word[input_count - {1'b0, input_pop}]
-          <= {run_data[77], run_data[76], write_slot,
-              run_data[75:62] > BASE ? 13'(run_data[75:62] - BASE - 1'b1) : 13'd0,
-              13'(run_data[61:48] - BASE),
-              13'(run_data[61:48] - BASE + 1'b1)};
-      input_count <= input_count + {1'b0, run_read} - {1'b0, input_pop};
-    end
+    if (run_read && input_low) input_word[0] <= input_next;
+    else if (input_pop) input_word[0] <= input_word[1];
+    if (run_read && !input_low) input_word[1] <= input_next;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) input_count <= '0;
+    else input_count <= input_count + {1'b0, run_read} - {1'b0, input_pop};
   end
 
   // Token queue
-  token_t [QUEUE-1:0] token_word;
+  token_t [TOKENS-1:0] token_word;
   logic [2:0] token_count;
   logic token_push;
   token_t token_next;
@@ -101,18 +108,23 @@ module run_matcher
   assign token_valid = token_count != 0;
   assign token = token_word[0];
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      token_count <= '0;
-    end else begin
-      if (token_pop && token_valid)
-        for (int i = 0; i < QUEUE - 1; i++) token_word[i] <= token_word[i + 1];
+  logic token_shift;
+  logic [2:0] token_free;
 
-      // Write the first free word in every clock with room, so the step decision only counts
-      if (token_count != 3'(QUEUE) || (token_pop && token_valid))
-        token_word[token_count - {2'b0, token_pop && token_valid}] <= token_next;
-      token_count <= token_count + {2'b0, token_push} - {2'b0, token_pop && token_valid};
+  assign token_shift = token_pop && token_valid;
+  assign token_free = token_count - {2'b0, token_shift};
+
+  // Write the first free word in every clock, so the step decision only counts
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < TOKENS; i++) begin
+      if (token_free == 3'(i)) token_word[i] <= token_next;
+      else if (token_shift && i < TOKENS - 1) token_word[i] <= token_word[(i + 1) % TOKENS];
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) token_count <= '0;
+    else token_count <= token_count + {2'b0, token_push} - {2'b0, token_shift};
   end
 
   // Line state
@@ -200,11 +212,11 @@ module run_matcher
 
     assign base = 2'(queue_count[p] - {2'b0, queue_pop[p]});
 
+    // Words past the count are never looked at, so neither reset nor a new line holds them
     always_ff @(posedge clock) begin
-      if (!reset && !line_started) begin
-        if (queue_pop[p])
-          for (int i = 0; i < QUEUE - 1; i++) queue[p][i] <= queue[p][i + 1];
-        if (in_flight[p]) queue[p][base] <= buffer_data;
+      for (int i = 0; i < QUEUE; i++) begin
+        if (in_flight[p] && base == 2'(i)) queue[p][i] <= buffer_data;
+        else if (queue_pop[p] && i < QUEUE - 1) queue[p][i] <= queue[p][(i + 1) % QUEUE];
       end
     end
   end
@@ -226,7 +238,7 @@ module run_matcher
   logic [1:0] head_ready, exhausted, head_pop;
   logic p_exhausted, p_ready, p_passed, p_beyond, p_reaches;
 
-  assign step_open = active && input_count != 0 && token_count < 3'(QUEUE);
+  assign step_open = active && input_count != 0 && token_count < 3'(TOKENS);
   assign run_step = step_open && !run_kind && !run_limit;
 
   always_comb begin
