@@ -4,27 +4,33 @@ Top-level testbench
 The top-level testbench runs ``frame_grabber_top`` as it is placed on the
 board: its pins, its four PLLs and its I/O cells, under Verilator 5 with the
 ECP5 primitive models of ``sim/ecp5``. Four head models send synthetic webs
-from the reference model over the 7:1 links at 560 Mb/s a pair, a PHY and
-host model controls the device over RGMII, and every datagram that leaves the
-device is captured and checked against the model after the run.
+from the reference model over the 7:1 links at 560 Mb/s a pair, two SDRAM
+device models hold the history, a PHY and host model controls the device over
+RGMII, and every datagram that leaves the device is captured and checked
+against the model after the run.
 
-================================  ============================================================
-File                              Contents
-================================  ============================================================
-``tests/top/tb_top.sv``           40 MHz oscillator, heads, PHY and host, encoder, trigger
-                                  monitor, debug dumps, four-state check
-``tests/top/head_model.sv``       One line-scan head: trigger decoder and link transmitter
-``tests/top/rgmii_host.sv``       RGMII PHY with the host's request script and the capture
-``tests/top/host_script.py``      Case, model run, head words, host requests, and the checks
-``tests/top/run.sh``              Runner for every mode below
-================================  ============================================================
+==============================================  ================================================================
+File                                            Contents
+==============================================  ================================================================
+``tests/top/tb_top.sv``                         40 MHz oscillator, heads, SDRAM devices, PHY and host, encoder,
+                                                trigger monitor, debug dumps, four-state check
+``tests/top/head_model.sv``                     One line-scan head: trigger decoder and link transmitter
+``tests/top/rgmii_host.sv``                     RGMII PHY with the host's request script and the capture
+``tests/top/fifo_monitor.sv``                   Peak and reset checks, bound into every ``async_fifo``
+``tests/models/sdram_model.sv``                 One x32 SDRAM device, shared with the memory testbench
+``tests/top/host_script.py``                    Case, model run, head words, host requests, and the checks
+``tests/top/run.sh``                            Runner for every mode below
+``tests/top/listed_misses.txt``                 Checks that are known to fail, per mode
+``tests/cases/webs/pixel_reset_plus16.json``    Web of the resets run, seams at +16
+==============================================  ================================================================
 
 Running the testbench
 ---------------------
 
 You run every mode from the top of the checkout. Build products and logs go
-to ``build/top/<mode>``. Each run prints its progress and ends with a line
-``N passed, N failed``, and it exits non-zero on any failure.
+to ``build/top/<mode>``, or to the folder in ``TOP_BUILD``. Each run prints
+its progress and ends with a line ``N passed, N failed``, and it exits
+non-zero on any failure.
 
 ============================================================================================  ==================================================================
 Command                                                                                       Run
@@ -32,7 +38,9 @@ Command                                                                         
 ``tests/top/run.sh short``                                                                    CI run, ``make top-short``. The short case twice over, the
                                                                                               second pass disturbed, at the bit level
 ``tests/top/run.sh long``                                                                     Release run of a full case, ``make full``. Coefficients are
-                                                                                              written straight into the RAMs
+                                                                                              written straight into the RAMs, triggers come from the encoder
+``tests/top/run.sh resets``                                                                   Memory and pixel domain resets alone, mid-traffic, with the
+                                                                                              seams at +16. Outside CI
 ``tests/top/run.sh coverage``                                                                 ``make coverage``. The short run built with ``--coverage-line``,
                                                                                               line coverage of every RTL file and in total, against 90%
 ``tests/top/run.sh xcheck``                                                                   CI run, ``make xcheck``. Four-state run in Icarus Verilog, no
@@ -43,6 +51,10 @@ Command                                                                         
 The short run takes about four minutes of wall time, of which about a minute is
 the Verilator build. Verilator is called with ``-O3``, the C++ is compiled
 with ``-O2`` and ``-j`` over every core, and the model runs on one thread.
+The SDRAM devices add about a quarter to the simulation: on a host with a
+load of about 20, the short run took 250 s with them and 218 s without them,
+of which the simulation was 189 s and 154 s. At loads of 25 to 48 it took
+6 to 7 minutes.
 
 Normal operation
 ----------------
@@ -143,6 +155,20 @@ assumption (two training lines after an outage). The device needs about
 1,700 link clocks of clean training words to lock, more than the 617 idle
 words between two lines at 30,000 lines a second.
 
+SDRAM devices
+-------------
+
+Two instances of ``tests/models/sdram_model.sv`` sit at the SDRAM pins as
+devices A (``sdram_dq[31:0]``) and B (``sdram_dq[63:32]``), with the shared
+command and address bus and one clock pin each. Every timing and protocol
+rule of the model is on, with the figures of the Memory domain testbench
+page and the device's own power-up wait of 100 us. The clock reaches each
+device 3.5 ns after the CLKOS edge of PLL UR (3.0 ns clock to pad and 0.5 ns
+of flight), so it lags the memory clock by 7.5 ns in all, and the 0.5 ns
+flight of the read data is added to tAC and tOH. Commands and write data have
+no delay at the pins. The model's error count goes into the summary, and any
+error fails the run.
+
 PHY and host
 ------------
 
@@ -195,7 +221,9 @@ Check                               Rule
 ==================================  ================================================================
 Records                             Every record of every datagram against the model's
                                     ``records.txt``, as a multiset per close line, with every field
-                                    but the blob number
+                                    but the blob number. Records that the device reports as dropped
+                                    late may be missing, and then their number must equal the count
+                                    reported in the datagrams and in ``RECORDS_DROPPED``
 Blob numbers                        Count up from 0 in order of arrival, gaps only for records
                                     reported dropped
 Stream datagrams                    Version, type, length, entries, sequence from 0 without gaps
@@ -218,6 +246,17 @@ Counters                            ``RECORDS_SENT``, ``RECORDS_DROPPED`` (0), `
 Word errors                         8 injected, 8 counted
 Links                               Every head locked before the trigger and at the end
 Frames                              FCS, IP checksum and lengths of every frame from the device
+Thumbnails                          Every thumbnail group against the window of its record, cut
+                                    by ``fgmodel.thumbnails`` from the model's history, byte for
+                                    byte, with the header fields and the row order. A window whose
+                                    last row was never played must not come, and one that the model
+                                    finds overwritten must come as a reason 1 drop. Other drops fail
+                                    the short run. Groups for a blob without a record fail
+SDRAM                               No timing or protocol error from either device model
+Crossing FIFOs                      No transfer accepted at a port from the third clock of the far
+                                    side's reset on, and nothing held at a release (see below)
+Seams                               No seam moves by more than one column between two line ends of
+                                    its head
 Latency                             Every record on the wire before the trigger of its close line
                                     plus 8
 Heads                               Every head sent exactly the lines that the model has from it,
@@ -230,15 +269,110 @@ The testbench also prints, for each reset, how many clocks of the domain
 passed between its reset release and the first register request that reached
 it.
 
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+``fifo_monitor.sv`` is bound into every ``async_fifo`` of the design: the
+link FIFOs, the run FIFOs, the history FIFOs, the record FIFO and the receive
+frame FIFO. The near side of a FIFO learns of the far side's reset through a
+two-flop synchroniser, so a transfer in the first two clocks of the far reset
+is allowed. From the third clock on, a write taken on the write side while the
+read side is in reset, or a read given on the read side while the write side
+is in reset, fails the run. In the first clock after either side's release,
+the write side must hold no entry and the read side must be empty. With
+``+fifo_report`` every monitor also prints its peak level against its depth.
+
+Seams
+~~~~~
+
+Every line end entry that a run FIFO takes carries the head's first and last
+owned stitched column. The testbench writes them to ``seams.txt``, and the
+checker takes seam c as the last column of head c. That column also moves
+with every seam to its left, so the checker takes off the step of seam c - 1
+before it compares the step with one column. A pixel reset moves every
+applied offset to 0 at once, which this check must catch while the
+specification's rule for it is open.
+
+Listed misses
+~~~~~~~~~~~~~
+
+``tests/top/listed_misses.txt`` names, per mode, the checks that are known to
+fail, each with its reason. The checker prints a listed check that fails as
+``LISTED MISS`` and does not count it, and it fails the run when a listed
+check passes or is never made, so the list stays true.
+
 Other modes
 -----------
 
 Long run
-  ``run.sh long`` plays ``tests/cases/webs/full_web.json`` (11,400 lines) or
-  the case in ``TOP_CASE``, cut to ``TOP_LINES`` lines if set, with the full
-  coefficients written through the RAMs and without the disturbances of the
-  short run. Its outages are played by the heads. At 25 to 35 us of simulated
-  time a second, the full case takes three to four hours.
+  ``run.sh long`` plays the first ``TOP_LINES`` lines (5,000 by default) of
+  ``tests/cases/webs/full_web.json`` (11,400 lines), or of the case in
+  ``TOP_CASE``, at the bit level, with the full coefficients written through
+  the RAMs and without the disturbances of the short run. The model runs the
+  whole case. The outages of the case are played by the heads. Triggers come
+  from the encoder, which turns from 600 us on at one count every 8,333.333
+  ns, four counts a line (``TRIGGER_DIVIDER`` 4), so lines come at 30,000 a
+  second. ``THUMB_WIDTH`` and ``THUMB_HEIGHT`` stay at 64, so the thumbnail
+  stream is held at the link's limit, and thumbnails dropped with reason 2 or 3
+  are allowed. The run prints the line rate, the pixel rate of each head, the
+  SDRAM write and read rates, the thumbnail bytes on the wire, the slowest
+  record, the label line figures and the peak of every crossing FIFO against
+  its depth. It fails on a line rate more than 30 lines a second off, SDRAM
+  writes below 468 MB/s, a label line over its budget or a FIFO at its depth.
+  Thumbnails still queued when the run ends, behind the last one that
+  arrived, are counted and not failed.
+
+  A label line is within its budget when the time from its first run read to
+  its line end record is at most 2,500 label clocks. That time is a latency,
+  so a line over it is judged by its work instead: the labelers' largest
+  ``WORST_LINE_CYCLES`` plus the worst merger line, timed from the last
+  labeler's line end event to the line end record, must be at most 2,500.
+  The two worsts may come from different lines, so the sum is a bound on the
+  spacing of line ends. ``TOP_THREADS`` sets Verilator's threads and
+  ``TOP_TIMEOUT`` the wall-time limit in seconds (3,600 by default). At 25 to
+  35 us of simulated time a second, 5,000 lines take one and a half to two
+  hours. On a host whose load is one to four times its cores, the run made
+  13 to 45 lines a minute (7 to 25 us a second) on one thread, and two
+  threads halved that, so keep ``TOP_THREADS`` at 1 on a shared host. The
+  runs made so far are recorded in ``runs/long_run.md``.
+
+Resets
+  ``run.sh resets`` plays ``tests/cases/webs/pixel_reset_plus16.json`` (72
+  lines) with the seams at +16 from line 16 on. The testbench stops PLL UR's
+  reference for 1 us, 10 us into line 8, so the memory domain is reset alone,
+  because it has no bit in ``DOMAIN_RESET``. The SDRAM devices then start
+  again from power-up with their array overwritten, as the controller does.
+  The host waits two lines, sends a request with the old session, which must
+  be refused, opens a new session and writes the memory registers again.
+  Records that close from 8 lines before to 1 line after the reset line are
+  left out on both sides, because the record FIFO and the datagram buffers
+  drop them. Stream datagrams and blob numbers must start again from 0, frames
+  cut by the stopped transmit clock are counted apart, a thumbnail of a record
+  sent in the 8 lines before the reset may be missing, and a window that starts
+  up to 8 lines after the reset line may be dropped with reason 1.
+
+  A pixel reset follows in line 48, made as the short run's domain resets are.
+  The host then writes the pixel registers again and starts the trigger. Line
+  numbers start again at 0, and the heads follow them with
+  ``+heads_follow_restart`` and send the web again from its first line.
+  Records that meet line 46 or later, and every record sent after the reset,
+  are left out, as are ``LINE_NOW`` and the model's counters, and each head
+  must have sent at least the lines up to the reset. The seam check sees each
+  seam step by 15 columns in the first line after the reset, which is a listed
+  miss. The run takes three to six minutes of wall time on a loaded host and
+  ends with 2,172 checks passed and 5 listed misses (commit bb0c07d).
+
+  =============================================  ==============================================================
+  Listed miss                                    Cause
+  =============================================  ==============================================================
+  ``seam_jump``                                  A pixel reset sets every applied offset to 0 at once, so the
+                                                 seams at +16 step by 15 columns (16 back, then 1 forward) in
+                                                 one line. The specification allows one column
+  ``fifo:memory.writer.g_cross[h].fifo``, h = 0  The memory side of each history FIFO gives one word in the
+  to 3                                           third memory clock of the pixel reset. ``read_valid`` is
+                                                 cleared a clock after the synchronised reset flag rises,
+                                                 while the write side of a FIFO stops in the second clock
+  =============================================  ==============================================================
 
 Coverage
   ``run.sh coverage`` builds the short run with ``--coverage-line``, runs it,
@@ -360,6 +494,11 @@ Option                                                                         E
 ``+head<h>_timing=<nine numbers>`` Head timing, see Heads
 ``+heads_on_us=<us>``                                                          Keep the heads unpowered until then
 ``+encoder_counts=<n>``                                                        Encoder steps forward, then a quarter of them back
+``+encoder_period_ns=<ns>``, ``+encoder_start_us=<us>``                        Time per encoder step (400) and start of the turning (30)
+``+memory_reset_line=<n>``                                                     Stop PLL UR's reference for 1 us, 10 us into line n
+``+fifo_report``                                                               Print the peak of every crossing FIFO
+``+seam_log=<file>``                                                           Write the seams of every line end
+``+heads_follow_restart``                                                      A tag far below the last line starts the web again
 ``+backdoor_coefficients=<pre>``                                               Write ``<pre><h>.hex`` into the coefficient RAMs (long runs)
 ``+dump_runs=<prefix>``                                                        Write every run FIFO entry in the model's ``runs<h>.txt`` form
 ``+dump_pixels=<file>``                                                        Write the corrected pixels of ``+dump_pixel_head`` per line
@@ -369,18 +508,29 @@ Option                                                                         E
 ``TOP_OPTIONS``                                                                Extra options for the simulation, ahead of the runner's own
 ``TOP_PREPARE_OPTIONS``                                                        Extra options for ``host_script.py prepare`` (``--pixels``)
 ``TOP_RTL_DIR``, ``TOP_EXTRA_FILES`` Another RTL tree, and extra source files
+``TOP_BUILD``, ``TOP_THREADS``, ``TOP_TIMEOUT``                                Build folder, Verilator threads, wall-time limit in seconds
 =============================================================================  ==============================================================
 
 What is not checked
 -------------------
 
-* Thumbnails and the SDRAM. The SDRAM pins are only checked for known levels.
+* The SDRAM output timing at the pins, which the devices see without delay,
+  and the SDRAM in the four-state run, which leaves the devices out.
 * The PHY's own 10 ms reset (``phy_reset_n``). The PHY model answers at once.
-* Encoder and external trigger sources. The encoder is turned but no trigger
-  comes from it, and ``ENCODER_POSITION`` is not compared.
+* The external trigger source, and ``ENCODER_POSITION``. Only the long run
+  takes its triggers from the encoder.
 * A register access in the very first clock after a reset ends. The bridge
   cannot be reached that early from the pins, so the run reports the real
-  distance in clocks.
+  distance in clocks. At the FIFO ports the first clock after each release is
+  checked for an empty FIFO, but the testbench makes no transfer of its own
+  there.
+* Records after a pixel reset, and seam fragments cut by it, because the line
+  numbers start again and the model has no rule for them yet.
+* The reset rule at handshakes that are not an ``async_fifo``, such as the
+  register bridge and the thumbnail stream. Only the register statuses and
+  the records and thumbnails around each reset show them.
+* The link_left, link_right, label and phy_rx resets run in the short run,
+  and the memory and pixel resets only in the resets mode, outside CI.
 * Jitter on the lanes, and lane timing off the quarter-bit grid in the short
   run.
 * The setup UARTs, I2C and the configuration flash, which the board testbench

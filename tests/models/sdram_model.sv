@@ -115,6 +115,9 @@ module sdram_model #(
   bit powered;
   int errors;
 
+  // Bytes moved at the pins, for rate figures
+  longint bytes_written, bytes_read;
+
   // Bursts in flight
   bit read_burst, write_burst;
   int burst_bank, burst_row, burst_column, burst_left;
@@ -351,8 +354,10 @@ module sdram_model #(
         read_pipe[cas_latency - 1].location = location_of(burst_bank, burst_row, column);
       end else begin
         for (int lane = 0; lane < 4; lane++)
-          if (!dqm[lane])
+          if (!dqm[lane]) begin
             memory[location_of(burst_bank, burst_row, column)][8 * lane +: 8] = dq[8 * lane +: 8];
+            bytes_written++;
+          end
         written_at[burst_bank] = now;
       end
       burst_column = next_column(column);
@@ -375,6 +380,7 @@ module sdram_model #(
       automatic logic [31:0] value = due.valid ? memory[due.location] : 32'd0;
       automatic logic [3:0] lanes = ~dqm_delay[1];
       driving = due.valid;
+      if (drive_word) for (int lane = 0; lane < 4; lane++) bytes_read += longint'(lanes[lane]);
       fork
         begin
           #(T_OH);
@@ -390,6 +396,20 @@ module sdram_model #(
     dqm_delay[1] = dqm_delay[0];
     dqm_delay[0] = dqm;
   end
+
+  // Start again from power-up, as after the controller's own restart. The
+  // array is overwritten with a pattern, because the refreshes stopped.
+  task automatic restart();
+    powered = 1'b0;
+    mode_loaded = 1'b0;
+    init_precharged = 1'b0;
+    refreshing_started = 1'b0;
+    refresh_count = 0;
+    read_burst = 1'b0;
+    write_burst = 1'b0;
+    for (int index = 0; index < BANKS; index++) active[index] = 1'b0;
+    for (int index = 0; index < DEPTH; index++) memory[index] = 32'hDEAD_0000 ^ index;
+  endtask
 
   final begin
     if (errors != 0) $display("%s: %0d timing or protocol errors", NAME, errors);

@@ -160,9 +160,16 @@ module head_model #(
   // Extend a tag to the web line that follows the last one
   int line_base;
 
+  // With +heads_follow_restart a tag far below the last line starts the web
+  // again, as the device's line numbers do after a pixel reset
+  bit follow_restart;
+
+  initial follow_restart = $test$plusargs("heads_follow_restart");
+
   function automatic int extend_tag(input int tag);
     int line;
     line = (line_base & ~32'hFFFF) | tag;
+    if (follow_restart && line + 16 < line_base) return tag;
     if (line < line_base) line = line + 65536;
     return line;
   endfunction

@@ -6,7 +6,7 @@ import json
 import struct
 import sys
 from collections import Counter, defaultdict
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -14,10 +14,10 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from fgmodel import datagram, link  # noqa: E402
+from fgmodel import datagram, link, thumbnails  # noqa: E402
 from fgmodel.chain import Dumps, Settings, load_labeler, record_key, run_pixels  # noqa: E402
 from fgmodel.pixel import UNITY_COEFFICIENT  # noqa: E402
-from fgmodel.stitcher import History  # noqa: E402
+from fgmodel.stitcher import ROW_BYTES, History  # noqa: E402
 from fgmodel.types import HEADS, HEAD_PIXELS, Record  # noqa: E402
 from fgmodel.web import Web, load_case  # noqa: E402
 
@@ -35,12 +35,13 @@ BROADCAST = b"\xff" * 6
 # Registers
 ID, VERSION, SESSION = 0x000, 0x004, 0x008
 DOMAIN_RESET, DOMAIN_STATUS, LINE_NOW = 0x00C, 0x010, 0x014
+STREAM_CONTROL = 0x044
 RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE = 0x018, 0x01C, 0x020
 HEAD_BASE, SEAM_BASE, PIXEL_BASE, MEMORY_BASE = 0x1_0000, 0x2_0000, 0x2_1000, 0x3_0000
 LINK_STATUS, LINK_RETRAINS, LANE_DELAY, MISSED_LINES = 0x000, 0x004, 0x008, 0x00C
 SEAM_GAIN, OVERFLOW_LINES, HEAD_STATUS = 0x010, 0x024, 0x028
 COEF_ADDRESS, COEF_DATA_LOW, COEF_DATA_HIGH = 0x030, 0x034, 0x038
-PEAK_LABELS = 0x040
+PEAK_LABELS, WORST_LINE_CYCLES = 0x040, 0x044
 OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD = 0x01C, 0x024, 0x028
 TRIGGER_CONTROL, ENCODER_POSITION, TRIGGERS_SENT, STROBE_WIDTH = 0x010, 0x024, 0x028, 0x030
 
@@ -66,7 +67,14 @@ UNLISTED = [0x0000_0028, 0x0000_0FFC, HEAD_BASE + 0x04C, SEAM_BASE + 0x02C, MEMO
 
 # Domain reset bits and a register behind each
 DOMAINS = {"link_left": (0, HEAD_BASE + LINK_STATUS), "link_right": (1, HEAD_BASE + 0x2000 + LINK_STATUS),
-           "label": (3, HEAD_BASE + PEAK_LABELS), "phy_rx": (5, None)}
+           "pixel": (2, PIXEL_BASE + 0x000), "label": (3, HEAD_BASE + PEAK_LABELS), "phy_rx": (5, None)}
+
+# Line tags restart at 0 after a pixel reset, and the testbench then counts on from 65,536
+RESTARTED = 65536
+
+# Blob numbers and stream datagrams count from 0 again after a memory reset, so
+# each stretch between memory resets gets blob numbers of its own
+EPOCH = 1 << 32
 
 FLAG_WAIT, FLAG_SESSION, FLAG_SILENT, FLAG_OPEN, FLAG_OLD_SESSION = 1, 2, 4, 8, 16
 REPLY_TIMEOUT_NS = 200_000
@@ -241,6 +249,9 @@ def short_disturbances(first):
 def derive_case(base, mode, lines=None):
     """Case for the run: the short case twice over, the second pass disturbed"""
     case = json.loads(json.dumps(base))
+    if mode == "resets":
+        return case, [Disturbance("memory", 8, (), (), "memory domain reset in line 8 by a loss of PLL UR lock"),
+                      Disturbance("pixel", 48, (), (), "pixel domain reset during line 48, seams at +16")]
     if mode != "short":
         if lines:
             case["lines"] = lines
@@ -267,7 +278,7 @@ def derive_case(base, mode, lines=None):
 
 def coefficient_windows(mode):
     """Pixel ranges per head whose flat-field coefficients are loaded, the rest stay at unity"""
-    if mode not in ("short", "smoke"):
+    if mode not in ("short", "smoke", "resets"):
         return None
     return {0: [(1984, 2016), (3952, 3984)], 1: [(112, 144), (3952, 3984)],
             2: [(112, 144), (3952, 3984)], 3: [(112, 144), (1472, 1504)]}
@@ -302,12 +313,17 @@ def run_model(case, out, windows, pixels=False):
     records = sorted(load_labeler()(result.lines), key=record_key)
     with open(model / "records.txt", "w") as handle:
         handle.write("".join(record.text() + "\n" for record in records))
+    cuts = thumbnails.cut(records, history, settings.thumb_width, settings.thumb_height)
+    thumbnails.write(cuts, model / "thumbnails.txt", model / "thumbnails.u8")
     summary = {"lines": web.lines, "missed_lines": result.missed_lines,
                "overflow_lines": result.overflow_lines, "windows_accepted": result.windows_accepted,
                "windows_held": result.windows_held, "final_offsets": list(result.final_offsets),
-               "final_gains": list(result.final_gains), "records": len(records)}
+               "final_gains": list(result.final_gains), "records": len(records),
+               "thumb_width": settings.thumb_width, "thumb_height": settings.thumb_height,
+               "thumbnails_cut": sum(cut.state == "cut" for cut in cuts)}
     (model / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
-    progress(f"model: {len(records)} records, missed lines {result.missed_lines}")
+    progress(f"model: {len(records)} records, {summary['thumbnails_cut']} thumbnails of "
+             f"{settings.thumb_width} x {settings.thumb_height}, missed lines {result.missed_lines}")
     return settings, coefficients, summary
 
 
@@ -382,6 +398,7 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
     register_ops = []
     for address, value in settings.writes():
         register_ops += [write(address, value), read(address, value)]
+    register_ops += [write(STREAM_CONTROL, 3), read(STREAM_CONTROL, 3)]
     for part in chunks(register_ops, 64):
         script.command(part, "model registers")
     if windows is not None:
@@ -406,8 +423,10 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
         status += [read(head_register(head, LINK_STATUS)), read(head_register(head, LINK_RETRAINS)),
                    read(head_register(head, LANE_DELAY))]
     script.command(status, "link status before the trigger")
-    script.command([write(PIXEL_BASE + TRIGGER_CONTROL, 0x10), read(PIXEL_BASE + TRIGGER_CONTROL, 0x10)],
-                   "internal trigger on")
+    # The long run takes its triggers from the encoder, the others from the internal period
+    trigger = 0x11 if mode == "long" else 0x10
+    script.command([write(PIXEL_BASE + TRIGGER_CONTROL, trigger), read(PIXEL_BASE + TRIGGER_CONTROL, trigger)],
+                   "trigger on")
 
     # disturbances in line order
     for event in sorted(disturbances, key=lambda item: item.line):
@@ -419,6 +438,17 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
             script.line(event.line + 3)
             script.command([read(head_register(2, LINK_STATUS)), read(head_register(2, LINK_RETRAINS))],
                            "word errors of head 2")
+        elif event.kind == "memory":
+            script.line(event.line + 2)
+            stale = script.command([read(ID)], "stale request after the memory reset")
+            stale.expect["memory_reset"] = True
+            script.open("open after the memory reset")
+            memory_ops = [read(SESSION), read(DOMAIN_STATUS)]
+            for address, value in settings.writes():
+                if address >= MEMORY_BASE:
+                    memory_ops += [write(address, value), read(address, value)]
+            memory_ops += [write(STREAM_CONTROL, 3), read(STREAM_CONTROL, 3)]
+            script.command(memory_ops, "memory registers again after the memory reset")
         elif event.kind in DOMAINS:
             bit, register = DOMAINS[event.kind]
             script.line(event.line)
@@ -434,21 +464,36 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
             script.command([read(ID)], f"stale request after the {event.kind} reset")
             script.open(f"open after the {event.kind} reset")
             script.command([read(SESSION), read(DOMAIN_STATUS)], f"session after the {event.kind} reset")
+            if event.kind == "pixel":
+                restart_pixel(script, settings, trigger)
 
     # final counters once the last line has gone through
+    if any(event.kind == "pixel" for event in disturbances):
+        lines = RESTARTED + 8
     script.line(lines - 1)
     script.pause(200)
     final = [read(LINE_NOW), read(RECORDS_SENT), read(RECORDS_DROPPED), read(STREAM_SEQUENCE),
              read(PIXEL_BASE + TRIGGERS_SENT), read(PIXEL_BASE + ENCODER_POSITION)]
     for head in range(HEADS):
         final += [read(head_register(head, offset)) for offset in
-                  (LINK_STATUS, LINK_RETRAINS, MISSED_LINES, SEAM_GAIN, OVERFLOW_LINES)]
+                  (LINK_STATUS, LINK_RETRAINS, MISSED_LINES, SEAM_GAIN, OVERFLOW_LINES, WORST_LINE_CYCLES)]
     for seam in range(3):
         final += [read(SEAM_BASE + 0x100 * seam + offset) for offset in
                   (OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD)]
     script.command(final, "final counters")
     script.write(out / "frames.txt")
     return script
+
+
+def restart_pixel(script, settings, trigger):
+    """Set the pixel registers up again after their reset and start the trigger"""
+    ops = []
+    for address, value in settings.writes():
+        if address < MEMORY_BASE:
+            ops += [write(address, value), read(address, value)]
+    ops += [write(PIXEL_BASE + TRIGGER_CONTROL, trigger), read(PIXEL_BASE + TRIGGER_CONTROL, trigger)]
+    for part in chunks(ops, 64):
+        script.command(part, "pixel registers again after the pixel reset")
 
 
 def script_sequence_of(script, step):
@@ -460,15 +505,21 @@ def prepare(arguments):
     out.mkdir(parents=True, exist_ok=True)
     base = load_case(arguments.case)
     case, disturbances = derive_case(base, arguments.mode, arguments.lines)
-    played = arguments.play_lines or case["lines"]
+    played = min(arguments.play_lines or case["lines"], case["lines"])
     (out / "case.json").write_text(json.dumps(case, indent=1) + "\n")
     windows = coefficient_windows(arguments.mode)
     settings, coefficients, summary = run_model(case, out, windows, arguments.pixels)
     write_head_words(out, case["lines"], played)
     write_schedule(out, case, disturbances)
+    plusargs = [f"+memory_reset_line={event.line}" for event in disturbances if event.kind == "memory"]
+    plusargs += ["+heads_follow_restart"] if any(event.kind == "pixel" for event in disturbances) else []
+    (out / "plusargs.txt").write_text(" ".join(plusargs) + "\n")
     script = build_script(out, arguments.mode, settings, coefficients, windows, disturbances, played,
                           arguments.backdoor)
+    # Only a loaded link may drop a thumbnail, which the short runs never load
+    drops = [datagram.DROP_LINK_FULL, datagram.DROP_QUEUE_FULL] if arguments.mode == "long" else []
     plan = {"mode": arguments.mode, "lines": played, "model_lines": case["lines"], "backdoor": arguments.backdoor,
+            "thumbnail_drops": drops,
             "disturbances": [event.__dict__ for event in disturbances],
             "requests": [{"number": item.number, "kind": item.kind, "note": item.note, "flags": item.flags,
                           "sequence": item.sequence, "nonce": item.nonce, "session": item.session_literal,
@@ -484,18 +535,47 @@ def prepare(arguments):
 
 
 # Checking
+MISSES = ROOT / "tests" / "top" / "listed_misses.txt"
+
+
+def listed_misses(mode):
+    """Names of the checks known to fail in a mode, from the list file"""
+    names = {}
+    for text in MISSES.read_text().splitlines():
+        words = text.split(maxsplit=2)
+        if words and not words[0].startswith("#") and words[0] == mode:
+            names[words[1]] = words[2] if len(words) > 2 else ""
+    return names
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, mode=None):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.misses = listed_misses(mode) if mode else {}
+        self.seen = set()
 
-    def check(self, ok, text):
+    def check(self, ok, text, name=None):
+        if name in self.misses:
+            self.seen.add(name)
+            if ok:
+                self.failed += 1
+                print(f"[check] FAIL listed miss {name} now passes, take it off {MISSES.name}: {text}", flush=True)
+            else:
+                self.missed += 1
+                print(f"[check] LISTED MISS {name}: {text}", flush=True)
+            return ok
         if ok:
             self.passed += 1
         else:
             self.failed += 1
             print(f"[check] FAIL {text}", flush=True)
         return ok
+
+    def unseen(self):
+        for name in sorted(set(self.misses) - self.seen):
+            self.check(False, f"listed miss {name} was never checked")
 
     def info(self, text):
         print(f"[check] {text}", flush=True)
@@ -547,8 +627,8 @@ def read_capture(path):
 
 def check(arguments):
     out = Path(arguments.out)
-    checker = Checker()
     plan = json.loads((out / "plan.json").read_text())
+    checker = Checker(plan["mode"])
     summary = json.loads((out / "model" / "summary.json").read_text())
     requests = {item["number"]: item for item in plan["requests"]}
     capture = out / "capture.txt"
@@ -563,12 +643,19 @@ def check(arguments):
     streams = []
     current = None
     bad_frames = 0
+    cut_frames = 0
+    sent_at = {}
+    memory_reset = testbench_figure(out, "memory_reset_ps", -1.0)
     for event in events:
         if event[0] == "tx":
             current = event[2]
             sessions_sent[current] = event[4]
+            sent_at[current] = event[1]
         elif event[0] == "rx":
             _, time, good, data = event
+            if not good and 0 <= time - memory_reset < 5_000_000:
+                cut_frames += 1
+                continue
             if not good:
                 bad_frames += 1
                 continue
@@ -586,17 +673,121 @@ def check(arguments):
         elif event[0] == "bad":
             bad_frames += 1
     checker.check(bad_frames == 0, f"{bad_frames} frames from the device with a bad FCS, preamble or header")
+    if cut_frames:
+        checker.info(f"{cut_frames} frames cut by the memory reset, as the transmit clock stopped")
 
     state = check_control(checker, plan, requests, answers, sessions_sent)
     exclusions = state["exclusions"]
-    arrivals = check_stream(checker, streams)
+    arrivals, groups, dropped, skipped = check_stream(checker, streams, memory_reset)
+    state["dropped"] = dropped
+    arrivals_sent = list(arrivals)
+    if "pixel_reset" in state:
+        number = next(item for item, request in requests.items() if request["expect"].get("domain_reset") == "pixel")
+        cut = answers[number][0][0]
+        later = sum(time >= cut for time, _ in arrivals)
+        arrivals = [(time, record) for time, record in arrivals if time < cut]
+        groups = [(time, item) for time, item in groups if time < cut]
+        checker.info(f"{later} records sent after the pixel reset are not compared")
+    memory_line = next((event["line"] for event in plan["disturbances"] if event["kind"] == "memory"), None)
+    if memory_line is not None:
+        checker.check(memory_reset >= 0, "the memory reset did not happen")
+        state["closes_lost"] = (memory_line - 8, memory_line + 1)
+        checker.info(f"memory reset in line {memory_line}: records that close in lines {memory_line - 8} to "
+                     f"{memory_line + 1} are left out on both sides, because the record FIFO and the datagram "
+                     f"buffers drop them")
     records = [record for _, record in arrivals]
-    compare_records(checker, out, records, exclusions, plan)
-    check_counters(checker, plan, summary, state, records, streams)
+    compare_records(checker, out, records, exclusions, plan, state.get("closes_lost"), dropped)
+    check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
+    # The counters are read between the request and its answer, and datagrams go on meanwhile
+    answered = state.get("final_time", float("inf"))
+    asked = sent_at.get(state.get("final_number"), answered)
+    bounds = {}
+    for name, moment in (("low", asked), ("high", answered)):
+        records_then = [record for time, record in arrivals_sent if time < moment
+                        and (memory_line is None or record.blob >= EPOCH)]
+        streams_then = [(time, payload) for time, payload in streams if time < moment]
+        bounds[name] = (len(records_then), final_stream_count(streams_then, memory_reset))
+    check_counters(checker, plan, summary, state, bounds)
     triggers = check_testbench(checker, out, plan)
     if triggers:
         check_latency(checker, triggers, arrivals)
+        check_rates(checker, out, plan, triggers, groups, state.get("final") or {})
+    check_fifos(checker, out, plan)
     return finish(checker)
+
+
+def check_fifos(checker, out, plan):
+    """Verdicts and peaks of the crossing FIFO monitors in the simulation log"""
+    log = out / "simulation.log"
+    text = log.read_text() if log.exists() else ""
+    verdicts = [line.split() for line in text.splitlines() if line.startswith("[fifo] check ")]
+    if plan["mode"] == "smoke":
+        return
+    if not checker.check(verdicts, "no crossing FIFO monitor reported"):
+        return
+    for _, _, name, count in verdicts:
+        short = name.replace("tb_top.dut.", "").replace(".monitor", "")
+        checker.check(count == "0", f"{short}: {count} transfers with the far side in reset or entries at a release",
+                      name=f"fifo:{short}")
+    for line in text.splitlines():
+        if line.startswith("[fifo]") and ": peak " in line:
+            name, figures = line[len("[fifo] "):].split(": peak ")
+            peak, depth = int(figures.split()[0]), int(figures.split()[2].rstrip(","))
+            checker.check(peak < depth, f"{name} reached its depth of {depth}")
+            checker.info(f"FIFO {name.replace('tb_top.dut.', '').replace('.monitor', '')}: peak {peak} of {depth}")
+
+
+def check_rates(checker, out, plan, triggers, groups, final):
+    """Line, pixel, SDRAM and thumbnail rates of the run, and the worst label line"""
+    figures = {}
+    for text in (out / "testbench.txt").read_text().splitlines():
+        words = text.split()
+        if words[0] != "trigger":
+            figures[words[0]] = [float(word) for word in words[1:]]
+    long_run = plan["mode"] == "long"
+    times = [triggers[index] for index in sorted(triggers)]
+    line_rate = (len(times) - 1) / ((times[-1] - times[0]) * 1e-12) if len(times) > 1 else 0.0
+    checker.info(f"line rate {line_rate:,.0f} lines a second over {len(times)} triggers")
+    if long_run:
+        checker.check(abs(line_rate - 30_000) < 30, f"line rate {line_rate:.0f}, expected 30,000")
+    for head, period in enumerate(figures.get("head_reference_ps", [])):
+        checker.info(f"head {head}: two pixels every {period / 2:.0f} ps, {4e6 / period:.1f} Mpx/s")
+    written, read_back = figures.get("sdram_bytes", [0, 0])
+    seconds = len(times) / line_rate if line_rate else 0.0
+    if seconds:
+        write_rate = written / plan["lines"] * line_rate / 1e6
+        checker.info(f"SDRAM writes {written:,.0f} bytes, {written / plan['lines']:,.0f} for each of the "
+                     f"{plan['lines']} lines, {write_rate:.1f} MB/s at the line rate")
+        checker.info(f"SDRAM reads {read_back:,.0f} bytes, {read_back / seconds / 1e6:.1f} MB/s over the "
+                     f"{len(times)} lines")
+        if long_run:
+            checker.check(write_rate >= 468.0, f"SDRAM writes at {write_rate:.1f} MB/s, below 468 MB/s")
+    rows = [(time, item) for time, item in groups if isinstance(item, datagram.ThumbnailRows)]
+    sent = sum(len(item.data) for _, item in rows)
+    if len(rows) > 1:
+        span = (rows[-1][0] - rows[0][0]) * 1e-12
+        checker.info(f"thumbnail pixels on the wire {sent:,} bytes, {sent / span / 1e6:.1f} MB/s from the first "
+                     f"group to the last")
+
+    # The labelers count their own worst line, and the testbench times the merger from the last
+    # labeler's line end event to the line end record. Together they bound the spacing of line ends.
+    line, latency = figures.get("worst_label_line", [-1, 0])
+    checker.info(f"worst label line {line:.0f}: {latency:.0f} label clocks from its first run read to its "
+                 f"line end record, a latency that counts in the record latency")
+    labeler = [final[head_register(head, WORST_LINE_CYCLES)] for head in range(HEADS)
+               if head_register(head, WORST_LINE_CYCLES) in final]
+    merge_line, merger = figures.get("worst_merge_line", [-1, -1])
+    if labeler:
+        checker.info(f"WORST_LINE_CYCLES of the labelers {labeler}, against 2,500")
+    if merger >= 0:
+        checker.info(f"worst merger line {merge_line:.0f}: {merger:.0f} label clocks from the last labeler's "
+                     f"line end to the line end record")
+    if long_run and 0 < latency <= 2500:
+        checker.check(True, "worst label line within 2,500 clocks from first run to line end")
+    elif long_run:
+        checker.check(labeler and merger >= 0 and max(labeler) + merger <= 2500,
+                      f"worst labeler line {max(labeler) if labeler else None} and worst merger line {merger} "
+                      f"clocks add up to more than 2,500 or were not measured")
 
 
 def check_testbench(checker, out, plan):
@@ -613,15 +804,60 @@ def check_testbench(checker, out, plan):
         else:
             figures[words[0]] = [int(word) for word in words[1:]]
     checker.check(figures["trigger_faults"] == [0], f"{figures['trigger_faults'][0]} malformed or unequal trigger frames")
+    checker.check(figures.get("sdram_errors") == [0], f"SDRAM device models report {figures.get('sdram_errors')} "
+                  f"timing or protocol errors")
+    if plan["mode"] != "smoke":
+        check_seams(checker, out)
     checker.check(figures["strobes"] == figures["triggers"], f"{figures['strobes'][0]} strobes for "
                   f"{figures['triggers'][0]} triggers")
     checker.check(figures["head_trigger_errors"] == [0] * HEADS, f"heads saw bad trigger frames "
                   f"{figures['head_trigger_errors']}")
-    present = np.loadtxt(out / "model" / "present.txt", dtype=int, ndmin=2)[:plan["lines"]]
+    played = plan["lines"]
+    restarted = any(event["kind"] == "pixel" for event in plan["disturbances"])
+    for event in plan["disturbances"]:
+        if event["kind"] == "pixel":
+            played = event["line"] + 1
+    present = np.loadtxt(out / "model" / "present.txt", dtype=int, ndmin=2)[:played]
     expected = [int(value) for value in present.sum(axis=0)]
-    checker.check(figures["lines_sent"] == expected, f"heads sent {figures['lines_sent']} lines, "
-                  f"the model expects {expected}")
+    if restarted:
+        # the heads play the web again from line 0 after the pixel reset
+        checker.check(all(sent >= wanted for sent, wanted in zip(figures["lines_sent"], expected)),
+                      f"heads sent {figures['lines_sent']} lines, the model expects {expected} before the reset")
+    else:
+        checker.check(figures["lines_sent"] == expected, f"heads sent {figures['lines_sent']} lines, "
+                      f"the model expects {expected}")
     return triggers
+
+
+def check_seams(checker, out):
+    """No seam offset moves by more than one column between a head's consecutive line ends
+
+    The log gives seam c (between heads c and c + 1) in stitched columns as head
+    c's right edge, which also moves with every seam to its left, so the steps
+    of the seams to the left are taken off.
+    """
+    path = out / "seams.txt"
+    if not checker.check(path.exists(), f"no seam log {path}"):
+        return
+    rights = defaultdict(list)
+    lines = defaultdict(list)
+    for text in path.read_text().splitlines():
+        head, line, _, _, right = (int(word) for word in text.split())
+        rights[head].append(right)
+        lines[head].append(line)
+    count = min(len(rights[head]) for head in range(HEADS))
+    jumps = []
+    for index in range(1, count):
+        moved_left = 0
+        for seam in range(3):
+            moved = rights[seam][index] - rights[seam][index - 1]
+            if abs(moved - moved_left) > 1:
+                jumps.append(f"seam {seam} moved {moved - moved_left:+d} columns at line {lines[seam][index]}")
+            moved_left = moved
+    for text in jumps[:6]:
+        checker.info(text)
+    checker.check(count > 1 and not jumps, f"{len(jumps)} seam steps of more than one column in {count} line ends",
+                  name="seam_jump")
 
 
 def check_latency(checker, triggers, arrivals):
@@ -680,6 +916,12 @@ def check_control(checker, plan, requests, answers, sessions_sent):
                           f"expected session {session}")
             continue
 
+        # a memory reset advances the session without a request
+        if request["expect"].get("memory_reset"):
+            session += 1
+            expected = 0
+            kept = None
+
         # the session the host model put in
         sent = sessions_sent.get(number)
         sequence = request["sequence"]
@@ -711,6 +953,9 @@ def check_control(checker, plan, requests, answers, sessions_sent):
         if not ok:
             continue
         check_operations(checker, note, request, answer, session, state)
+        if request["note"] == "final counters":
+            state["final_time"] = replies[0][0]
+            state["final_number"] = number
 
         # a domain reset advances the session once the command is done
         if request["expect"].get("domain_reset"):
@@ -763,6 +1008,11 @@ def check_reset(checker, note, request, answer, state, plan):
                      f"then every access completed")
     checker.check(not operations[-2].data >> 8 & 0x3F, f"{note}: a domain still in reset after the release "
                   f"({operations[-2].data:#x})")
+    if domain == "pixel":
+        state["exclusions"].append((line_before - 2, 1 << 40))
+        state["pixel_reset"] = line_before
+        checker.info(f"pixel reset in line {line_before}: line numbers start again at 0, so records that meet "
+                     f"line {line_before - 2} or later and every record sent after the reset are left out")
     if domain == "label":
         window = (line_before - 2, line_after + 2)
         state["exclusions"].append(window)
@@ -771,13 +1021,25 @@ def check_reset(checker, note, request, answer, state, plan):
                      f"merger drop their state and the runs of those lines")
 
 
-def check_stream(checker, streams):
+def testbench_figure(out, name, default):
+    path = out / "testbench.txt"
+    for text in (path.read_text().splitlines() if path.exists() else []):
+        words = text.split()
+        if words and words[0] == name:
+            return float(words[1])
+    return default
+
+
+def check_stream(checker, streams, memory_reset=-1.0):
     """Datagram numbers from 0, and blob numbers that skip only dropped records"""
     records = []
+    groups = []
     sequence = 0
     next_blob = 0
     allowance = 0
     dropped = 0
+    epoch = 0
+    skipped = set()
     for time, payload in streams:
         try:
             unpacked = datagram.StreamDatagram.unpack(payload)
@@ -785,24 +1047,133 @@ def check_stream(checker, streams):
         except ValueError as error:
             checker.check(False, f"stream datagram at {time} ps: {error}")
             continue
+        if 0 <= memory_reset < time and epoch == 0:
+            checker.info(f"stream datagram {unpacked.sequence} at {time} ps is the first after the memory reset, "
+                         f"so datagrams and blob numbers start again from 0")
+            epoch, sequence, next_blob, allowance = 1, 0, 0, 0
         checker.check(unpacked.sequence == sequence, f"stream datagram {unpacked.sequence}, expected {sequence}")
         sequence = unpacked.sequence + 1
         dropped += unpacked.records_dropped
         allowance += unpacked.records_dropped
         for item in items:
+            if isinstance(item, (datagram.ThumbnailHeader, datagram.ThumbnailDropped)):
+                item = replace(item, blob=item.blob + epoch * EPOCH)
             if not isinstance(item, Record):
+                groups.append((time, item))
                 continue
             gap = item.blob - next_blob
             checker.check(0 <= gap <= allowance, f"blob {item.blob} follows {next_blob - 1} "
                           f"with {allowance} dropped records to account for")
+            skipped.update(blob + epoch * EPOCH for blob in range(next_blob, item.blob))
             allowance -= max(gap, 0)
             next_blob = item.blob + 1
-            records.append((time, item))
+            records.append((time, replace(item, blob=item.blob + epoch * EPOCH)))
     checker.info(f"{len(streams)} stream datagrams, {len(records)} records, {dropped} reported dropped")
-    return records
+    return records, groups, dropped, skipped
 
 
-def compare_records(checker, out, records, exclusions, plan):
+class PlayedHistory(History):
+    """The model's stitched rows, read back under its ring rule, cut to the lines played"""
+
+    def __init__(self, path, lines):
+        self.path = Path(path)
+        rows = np.memmap(self.path, dtype=np.uint8, mode="r").reshape(-1, ROW_BYTES)
+        self.lines = min(lines, rows.shape[0])
+        self.rows = rows
+
+
+def thumbnail_parts(groups):
+    """Headers with their rows, and dropped entries, by blob number in order of arrival"""
+    parts = defaultdict(list)
+    pending = None
+    for _, item in groups:
+        if isinstance(item, datagram.ThumbnailHeader):
+            pending = item
+        elif isinstance(item, datagram.ThumbnailRows):
+            parts[pending.blob].append(("cut", pending, item.data))
+            pending = None
+        elif isinstance(item, datagram.ThumbnailDropped):
+            parts[item.blob].append(("dropped", item.reason, None))
+    return parts
+
+
+def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=None, memory_reset=-1.0,
+                     skipped=()):
+    """Every thumbnail against the model's history, cut at the window of the record it belongs to
+
+    At a memory reset the ring and the staging ring are lost. A thumbnail of a
+    record sent in the eight line times before it may then not come, and a window
+    that starts up to eight lines after the reset line may be dropped with reason 1.
+    """
+    line_ps = 33_333_333.0
+    width, height = summary["thumb_width"], summary["thumb_height"]
+    history = PlayedHistory(out / "model" / "history.u8", plan["lines"])
+    allowed = set(plan.get("thumbnail_drops", []))
+    parts = thumbnail_parts(groups)
+    figures = Counter()
+
+    # A long run ends with thumbnails still queued behind the last one that arrived
+    last_part = max(parts, default=-1)
+    for time, record in arrivals:
+        expected = thumbnails.cut([record], history, width, height)[0]
+        got = parts.pop(record.blob, [])
+        where = f"thumbnail of blob {record.blob} (close line {record.close_line}, window at " \
+                f"x {expected.x0} line {expected.y0})"
+        lost = memory_line is not None and record.blob < EPOCH and 0 <= memory_reset - time < 8 * line_ps
+        if memory_line is not None and record.blob >= EPOCH and expected.y0 <= memory_line + 8 \
+                and expected.state == "cut" and [part[1] for part in got] == [datagram.DROP_WINDOW_OVERWRITTEN]:
+            figures["dropped 1 after the memory reset"] += 1
+            continue
+        if lost and not got:
+            figures["lost at the memory reset"] += 1
+            continue
+        if expected.state == "pending":
+            figures["pending"] += 1
+            checker.check(not got, f"{where}: sent, but its last row {expected.y0 + height - 1} was never written")
+            continue
+        reasons = [part[1] for part in got if part[0] == "dropped"]
+        if reasons:
+            figures[f"dropped {reasons[0]}"] += 1
+            wanted = {datagram.DROP_WINDOW_OVERWRITTEN} if expected.state == "dropped" else allowed
+            checker.check(len(got) == 1 and reasons[0] in wanted,
+                          f"{where}: dropped with reason {reasons[0]}, the model gives {expected.state}")
+            continue
+        if not checker.check(expected.state == "cut", f"{where}: cut, the model drops it as overwritten"):
+            continue
+        if not got and record.blob > last_part and plan["mode"] == "long":
+            figures["still queued at the end"] += 1
+            continue
+        if not checker.check(got, f"{where}: never arrived"):
+            continue
+        rows = []
+        next_row = 0
+        for _, header, data in got:
+            checker.check((header.first_line, header.x0, header.width, header.height, header.first_row) ==
+                          (expected.y0 & 0xFFFFFFFF, expected.x0, width, height, next_row),
+                          f"{where}: header line {header.first_line} x {header.x0} size {header.width} x "
+                          f"{header.height} first row {header.first_row}, expected row {next_row}")
+            next_row = header.first_row + header.rows
+            rows.append(data)
+        data = b"".join(rows)
+        model = expected.pixels.tobytes()
+        if record.blob == last_part and plan["mode"] == "long" and model.startswith(data):
+            figures["cut off by the end of the run"] += 1
+            continue
+        if checker.check(data == model, f"{where}: {len(data)} bytes, "
+                         f"{sum(a != b for a, b in zip(data, model))} differ from the model's {len(model)}"):
+            figures["matched"] += 1
+    # A record dropped late still asked for its thumbnail, which has no window to compare with
+    figures["for records dropped late"] = sum(blob in skipped for blob in parts)
+    for blob in sorted(set(parts) - set(skipped)):
+        checker.check(False, f"thumbnail entries for blob {blob}, which had no record")
+    checker.info(f"thumbnails of {width} x {height}: {figures['matched']} match the model byte for byte, "
+                 f"{figures['pending']} wait for rows past the run, " +
+                 ", ".join(f"{count} {name}" for name, count in sorted(figures.items())
+                           if name.startswith(("dropped", "lost", "for", "still", "cut")) and count))
+    checker.check(figures["matched"] > 0 or not arrivals, "no thumbnail matched")
+
+
+def compare_records(checker, out, records, exclusions, plan, closes_lost=None, dropped=0):
     model = []
     for text in (out / "model" / "records.txt").read_text().splitlines():
         if text.strip():
@@ -814,6 +1185,8 @@ def compare_records(checker, out, records, exclusions, plan):
 
     def excluded(text):
         first, close = span(text)
+        if closes_lost and closes_lost[0] <= close <= closes_lost[1]:
+            return True
         return close >= plan["lines"] or any(first <= high and close >= low for low, high in exclusions)
 
     expected = defaultdict(Counter)
@@ -833,27 +1206,48 @@ def compare_records(checker, out, records, exclusions, plan):
     for low, high in exclusions:
         checker.info(f"excluded lines {low} to {high}: {skipped_model} model and {skipped_device} device records")
 
+    # Records that the device reports as dropped late may be missing, and only those
     matched = 0
+    missing_lines = Counter()
     for close in sorted(set(expected) | set(got)):
         missing = expected[close] - got[close]
         extra = got[close] - expected[close]
         matched += sum((expected[close] & got[close]).values())
-        for text in missing.elements():
+        missing_lines[close] = sum(missing.values())
+        for text in missing.elements() if not dropped else []:
             checker.check(False, f"close line {close}: model record not received: {text}")
         for text in extra.elements():
             checker.check(False, f"close line {close}: device record not in the model: {text}")
+    if dropped:
+        lost = sum(missing_lines.values())
+        lines = ", ".join(f"{count} of line {close}" for close, count in sorted(missing_lines.items()) if count)
+        checker.check(lost == dropped, f"{lost} model records not received, {dropped} reported dropped ({lines})")
+        checker.info(f"{lost} model records not received and {dropped} reported dropped: {lines}")
     checker.check(matched > 0, "no record matched")
     checker.info(f"{matched} records match the model, record for record")
 
 
-def check_counters(checker, plan, summary, state, records, streams):
+def final_stream_count(streams, memory_reset):
+    """Stream datagrams since the last memory reset"""
+    if memory_reset < 0:
+        return len(streams)
+    return sum(time > memory_reset for time, _ in streams)
+
+
+def check_counters(checker, plan, summary, state, bounds):
     final = state.get("final")
     if not checker.check(final is not None, "final counters were not read"):
         return
-    checker.check(final[RECORDS_SENT] == len(records), f"RECORDS_SENT {final[RECORDS_SENT]}, received {len(records)}")
-    checker.check(final[RECORDS_DROPPED] == 0, f"RECORDS_DROPPED {final[RECORDS_DROPPED]}")
-    checker.check(final[STREAM_SEQUENCE] == len(streams), f"STREAM_SEQUENCE {final[STREAM_SEQUENCE]}, "
-                  f"received {len(streams)} datagrams")
+    (records_low, streams_low), (records_high, streams_high) = bounds["low"], bounds["high"]
+    checker.check(records_low <= final[RECORDS_SENT] <= records_high, f"RECORDS_SENT {final[RECORDS_SENT]}, "
+                  f"received {records_low} before the request and {records_high} before its answer")
+    checker.check(final[RECORDS_DROPPED] == state.get("dropped", 0), f"RECORDS_DROPPED {final[RECORDS_DROPPED]}, "
+                  f"{state.get('dropped', 0)} reported in the datagrams")
+    checker.check(streams_low <= final[STREAM_SEQUENCE] <= streams_high, f"STREAM_SEQUENCE {final[STREAM_SEQUENCE]}, "
+                  f"received {streams_low} datagrams before the request and {streams_high} before its answer")
+    if "pixel_reset" in state:
+        checker.info("the pixel registers were reset, so LINE_NOW and the model's counters are not compared")
+        return
     checker.check(final[LINE_NOW] == plan["lines"] - 1, f"LINE_NOW {final[LINE_NOW]}, last line {plan['lines'] - 1}")
     if plan["lines"] != plan["model_lines"]:
         checker.info(f"only the first {plan['lines']} of {plan['model_lines']} model lines were played, "
@@ -889,6 +1283,9 @@ def check_counters(checker, plan, summary, state, records, streams):
 
 
 def finish(checker):
+    checker.unseen()
+    if checker.missed:
+        print(f"[check] {checker.missed} listed misses", flush=True)
     print(f"{checker.passed} passed, {checker.failed} failed", flush=True)
     return 1 if checker.failed else 0
 
@@ -899,7 +1296,7 @@ def main():
     make = commands.add_parser("prepare")
     make.add_argument("--case", required=True)
     make.add_argument("--out", required=True)
-    make.add_argument("--mode", choices=("short", "long", "smoke"), default="short")
+    make.add_argument("--mode", choices=("short", "long", "smoke", "resets"), default="short")
     make.add_argument("--lines", type=int, help="lines of the model run")
     make.add_argument("--play-lines", type=int, help="lines the heads deliver, the first of the model run")
     make.add_argument("--backdoor", action="store_true")

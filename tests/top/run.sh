@@ -8,11 +8,11 @@ mode=${1:-short}
 export PYTHONPATH=$root/model
 
 case $mode in
-  short|long|xcheck|netlist|coverage) ;;
-  *) echo "usage: $0 short|long|xcheck|netlist|coverage"; exit 2 ;;
+  short|long|resets|xcheck|netlist|coverage) ;;
+  *) echo "usage: $0 short|long|resets|xcheck|netlist|coverage"; exit 2 ;;
 esac
 
-build=$root/build/top/$mode
+build=${TOP_BUILD:-$root/build/top/$mode}
 mkdir -p "$build"
 started=$(date +%s)
 
@@ -29,7 +29,8 @@ done
 # shellcheck disable=SC2206
 extra=(${TOP_EXTRA_FILES:-})
 models=("$root"/sim/ecp5/*.sv)
-bench=("$here/head_model.sv" "$here/rgmii_host.sv" "$here/tb_top.sv")
+bench=("$root/tests/models/sdram_model.sv" "$here/head_model.sv" "$here/rgmii_host.sv" "$here/tb_top.sv")
+monitor=$here/fifo_monitor.sv
 
 # Head timing on a quarter-bit grid: whole-bit word phases per head, lane
 # skews of 0, 1/4 and 1/2 bit, and one common phase wander
@@ -44,7 +45,7 @@ verilator_build() {
   local directory=$1
   shift
   echo "[top] building with Verilator in $directory"
-  verilator --binary --timing -O3 -j "$(nproc)" --threads 1 --timescale 1ps/1fs \
+  verilator --binary --timing -O3 -j "$(nproc)" --threads "${TOP_THREADS:-1}" --timescale 1ps/1fs \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -I"$rtl_dir/clocks" --top-module tb_top -Mdir "$directory" -o sim \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" "$@" \
@@ -69,6 +70,7 @@ run_simulation() {
   # shellcheck disable=SC2206
   local options=(${TOP_OPTIONS:-} +web_prefix="$build/head" +head_schedule="$build/schedule.txt"
                  +frames="$build/frames.txt" +capture="$build/capture.txt" +summary="$build/testbench.txt"
+                 +seam_log="$build/seams.txt"
                  "${timing[@]}" "$@")
   echo "[top] options: ${options[*]}"
   timeout "${TOP_TIMEOUT:-3600}" "$binary" "${options[@]}" 2>&1 | tee "$build/simulation.log" |
@@ -86,7 +88,7 @@ verdict() {
 case $mode in
   short)
     prepare --case "${TOP_CASE:-$root/tests/cases/webs/ci_short.json}" --mode short || exit 1
-    verilator_build "$build/obj" || { echo "0 passed, 1 failed"; exit 1; }
+    verilator_build "$build/obj" "$monitor" || { echo "0 passed, 1 failed"; exit 1; }
     run_simulation "$build/obj/sim" +timeout_us=12000 +encoder_counts=400 +phy_ppm=100
     simulation=$?
     python3 "$here/host_script.py" check --out "$build"
@@ -96,22 +98,35 @@ case $mode in
     ;;
 
   long)
+    # Triggers come from the encoder, four counts a line at 30,000 lines a second
     case_file=${TOP_CASE:-$root/tests/cases/webs/full_web.json}
-    line_option=()
-    [ -n "${TOP_LINES:-}" ] && line_option=(--play-lines "$TOP_LINES")
-    prepare --case "$case_file" --mode long --backdoor "${line_option[@]}" || exit 1
-    verilator_build "$build/obj" +define+BACKDOOR_COEFFICIENTS || { echo "0 passed, 1 failed"; exit 1; }
+    lines=${TOP_LINES:-5000}
+    prepare --case "$case_file" --mode long --backdoor --play-lines "$lines" || exit 1
+    verilator_build "$build/obj" +define+BACKDOOR_COEFFICIENTS "$monitor" || { echo "0 passed, 1 failed"; exit 1; }
     run_simulation "$build/obj/sim" +backdoor_coefficients="$build/model/coefficients" \
-      +timeout_us=1000000 +progress_us=5000 +phy_ppm=100
+      +timeout_us=$(( lines * 34 + 3000 )) +progress_us=5000 +phy_ppm=100 +fifo_report \
+      +encoder_counts=$(( 4 * lines + 2 )) +encoder_period_ns=8333.333 +encoder_start_us=600
     simulation=$?
     python3 "$here/host_script.py" check --out "$build"
     checked=$?
     verdict $((simulation + checked))
     ;;
 
+  resets)
+    prepare --case "${TOP_CASE:-$root/tests/cases/webs/pixel_reset_plus16.json}" --mode resets || exit 1
+    verilator_build "$build/obj" "$monitor" || { echo "0 passed, 1 failed"; exit 1; }
+    # shellcheck disable=SC2046
+    run_simulation "$build/obj/sim" +timeout_us=8000 +phy_ppm=100 $(cat "$build/plusargs.txt")
+    simulation=$?
+    python3 "$here/host_script.py" check --out "$build"
+    checked=$?
+    [ $simulation -eq 0 ] || echo "[top] simulation ended with status $simulation"
+    verdict $((simulation + checked))
+    ;;
+
   coverage)
     prepare --case "${TOP_CASE:-$root/tests/cases/webs/ci_short.json}" --mode short || exit 1
-    verilator_build "$build/obj" --coverage-line || { echo "0 passed, 1 failed"; exit 1; }
+    verilator_build "$build/obj" --coverage-line "$monitor" || { echo "0 passed, 1 failed"; exit 1; }
     rm -f "$build/coverage.dat"
     run_simulation "$build/obj/sim" +timeout_us=12000 +encoder_counts=400 +verilator+coverage+file+"$build/coverage.dat"
     python3 "$here/host_script.py" check --out "$build" > "$build/check.log"
@@ -166,8 +181,10 @@ EOF
 
     # List every line that Icarus refuses or crashes on. Its notes on constant
     # selects in always_comb only widen a sensitivity list and are not refusals.
-    echo "[top] building with Icarus Verilog"
-    if ! iverilog -g2012 -s tb_top -o "$build/sim.vvp" -I"$rtl_dir/clocks" \
+    # Leave the SDRAM devices out, whose 64 MiB array Icarus would hold in four states
+    echo "[top] building with Icarus Verilog, without the SDRAM devices"
+    bench=("${bench[@]:1}")
+    if ! iverilog -g2012 -s tb_top -o "$build/sim.vvp" -I"$rtl_dir/clocks" -DNO_SDRAM_DEVICES \
          "${sources[@]}" "${extra[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
       grep -E "^[^:]+:[0-9]+: (error|sorry|syntax error|assert)" "$build/build.log" | grep -v "constant selects" |
         sort -t: -k1,1 -k2,2n -u | while IFS=: read -r file line kind _; do

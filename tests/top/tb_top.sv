@@ -56,6 +56,8 @@ module tb_top;
   real progress_us;
   real drain_us;
   int encoder_counts;
+  real encoder_period_ns;
+  real encoder_start_us;
 
   initial begin
     if (!$value$plusargs("oscillator_ppm=%f", oscillator_ppm)) oscillator_ppm = 0.0;
@@ -63,6 +65,8 @@ module tb_top;
     if (!$value$plusargs("progress_us=%f", progress_us)) progress_us = 250.0;
     if (!$value$plusargs("drain_us=%f", drain_us)) drain_us = 50.0;
     if (!$value$plusargs("encoder_counts=%d", encoder_counts)) encoder_counts = 0;
+    if (!$value$plusargs("encoder_period_ns=%f", encoder_period_ns)) encoder_period_ns = 400.0;
+    if (!$value$plusargs("encoder_start_us=%f", encoder_start_us)) encoder_start_us = 30.0;
   end
 
   // 40 MHz oscillator through a four-output fanout buffer. The left and right
@@ -78,7 +82,8 @@ module tb_top;
   assign #(0.0) reference_left = oscillator;
   assign #(0.0) reference_right = oscillator;
   assign #(60.0) reference_upper_left = oscillator;
-  assign #(85.0) reference_upper_right = oscillator;
+  bit upper_right_stopped;
+  assign #(85.0) reference_upper_right = oscillator && !upper_right_stopped;
 
   // Heads, timing set per head by +head<h>_timing
   head_model #(.HEAD(0)) head0 (
@@ -131,6 +136,24 @@ module tb_top;
 
   always @(posedge strobe_out[0]) strobes = strobes + 1;
 
+  // Reset the memory domain by stopping PLL UR's reference for 1 us, 10 us
+  // into line +memory_reset_line, because it has no bit in DOMAIN_RESET
+  real memory_reset_ps;
+
+  initial begin
+    int line;
+    memory_reset_ps = -1.0;
+    if ($value$plusargs("memory_reset_line=%d", line)) begin
+      wait (line_tag >= line);
+      #(10_000_000.0);
+      memory_reset_ps = $realtime;
+      $display("[tb] %0.0f ps: PLL UR reference stopped in line %0d for a memory reset", $realtime, line_tag);
+      upper_right_stopped = 1'b1;
+      #(1_000_000.0);
+      upper_right_stopped = 1'b0;
+    end
+  end
+
   // RGMII PHY and host
   bit host_done;
   int frames_sent, replies, datagrams, records, resends;
@@ -141,17 +164,54 @@ module tb_top;
     .line_tag(line_tag), .done(host_done), .frames_sent(frames_sent), .replies(replies),
     .datagrams(datagrams), .records(records), .resends(resends));
 
+  // SDRAM devices. Each clock reaches its device 3.5 ns after the memory
+  // clock's CLKOS edge (3.0 ns clock to pad and 0.5 ns flight), and the
+  // 0.5 ns flight of the read data is added to tAC and tOH.
+`ifndef NO_SDRAM_DEVICES
+  logic [1:0] device_clock;
+  assign #(3500.0) device_clock = sdram_clock;
+
+  sdram_model #(.T_AC(5.9), .T_OH(3.0), .NAME("device_a")) device_a (
+    .clock(device_clock[0]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .bank(sdram_bank), .address(sdram_address),
+    .dqm(sdram_dqm[3:0]), .dq(sdram_dq[31:0]));
+
+  sdram_model #(.T_AC(5.9), .T_OH(3.0), .NAME("device_b")) device_b (
+    .clock(device_clock[1]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .bank(sdram_bank), .address(sdram_address),
+    .dqm(sdram_dqm[7:4]), .dq(sdram_dq[63:32]));
+
+  function automatic int sdram_errors();
+    return device_a.errors + device_b.errors;
+  endfunction
+
+`ifndef NETLIST
+  // Start the devices again when a memory reset ends, as the controller
+  // does. The last command before the clock stopped still reaches them.
+  always @(negedge dut.memory_reset)
+    if ($realtime > 20_000_000.0) begin
+      device_a.restart();
+      device_b.restart();
+      $display("[tb] %0.0f ps: memory reset ended, SDRAM devices start again from power-up", $realtime);
+    end
+`endif
+`else
+  function automatic int sdram_errors();
+    return -1;
+  endfunction
+`endif
+
   // Quadrature encoder: forward, then part of the way back, then still
   initial begin
     encoder_a = 1'b0;
     encoder_b = 1'b0;
     encoder_z = 1'b0;
     if (encoder_counts > 0) begin
-      #(30_000_000.0);
+      #(encoder_start_us * 1.0e6);
       for (int count = 0; count < encoder_counts + encoder_counts / 4; count++) begin
         bit backward;
         backward = count >= encoder_counts;
-        #(400_000.0);
+        #(encoder_period_ns * 1000.0);
         case ({encoder_a, encoder_b, backward})
           3'b000: encoder_a = 1'b1;
           3'b100: encoder_b = 1'b1;
@@ -205,6 +265,77 @@ module tb_top;
 `endif
 
 `ifndef NETLIST
+  // Time each line in the label domain from its first run read to its line
+  // end record. A few lines are in flight at once, so 64 places are plenty.
+  localparam real LABEL_PS = 1.0e6 / 75.0;
+  real line_first_read [64];
+  bit line_open [64];
+  longint worst_line_clocks;
+  longint worst_line;
+
+  // Time the merger's part of each line, from the last labeler's line end
+  // event to the line end record
+  real labelers_done [64];
+  longint worst_merge_clocks;
+  longint worst_merge_line;
+
+  always @(posedge dut.label_clock) begin
+    if (dut.label_reset)
+      for (int place = 0; place < 64; place++) line_open[place] = 1'b0;
+    if (dut.record_write && dut.record_write_data.line_end) begin
+      int place;
+      place = int'(dut.record_write_data.line[5:0]);
+      if (line_open[place]) begin
+        longint clocks;
+        clocks = longint'(($realtime - labelers_done[place]) / LABEL_PS + 0.5);
+        if (clocks > worst_merge_clocks) begin
+          worst_merge_clocks = clocks;
+          worst_merge_line = longint'(dut.record_write_data.line);
+        end
+        clocks = longint'(($realtime - line_first_read[place]) / LABEL_PS + 0.5) + 1;
+        if (clocks > worst_line_clocks) begin
+          worst_line_clocks = clocks;
+          worst_line = longint'(dut.record_write_data.line);
+        end
+        line_open[place] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar head = 0; head < 4; head++) begin : g_line_start
+    fg_pkg::fragment_event_t event_data;
+    assign event_data = dut.label.event_data[head];
+
+    always @(posedge dut.label_clock)
+      if (dut.label.event_valid[head] && dut.label.event_ready[head] && event_data.kind == fg_pkg::EVENT_LINE_END)
+        labelers_done[int'(event_data.line[5:0])] = $realtime;
+
+    always @(posedge dut.label_clock)
+      if (dut.run_read[head] && dut.run_valid[head] && dut.run_read_data[head][77]) begin
+        int place;
+        place = int'(dut.run_read_data[head][49:44]);
+        if (!line_open[place]) begin
+          line_open[place] = 1'b1;
+          line_first_read[place] = $realtime;
+        end
+      end
+  end
+
+  // Log every line end's seams for the seam check
+  int seam_file;
+
+  initial begin
+    string path;
+    if ($value$plusargs("seam_log=%s", path)) seam_file = $fopen(path, "w");
+  end
+
+  for (genvar head = 0; head < 4; head++) begin : g_seam
+    always @(posedge dut.pixel_clock)
+      if (seam_file != 0 && dut.run_write[head] && !dut.run_full[head] && dut.run_write_data[head][77])
+        $fdisplay(seam_file, "%0d %0d %0d %0d %0d", head, dut.run_write_data[head][75:44],
+                  dut.run_write_data[head][43], dut.run_write_data[head][41:28], dut.run_write_data[head][27:14]);
+  end
+
   // Measure the gap between each domain's reset release and its first register request
   wire [3:0] probe_clock = {dut.label_clock, dut.pixel_clock, dut.link_clock[1], dut.link_clock[0]};
   wire [3:0] probe_reset = {dut.label_reset, dut.pixel_reset, dut.link_reset[1], dut.link_reset[0]};
@@ -355,6 +486,19 @@ module tb_top;
               head2.trigger_errors, head3.trigger_errors);
     $fdisplay(file, "errors_injected %0d %0d %0d %0d", head0.errors_injected, head1.errors_injected,
               head2.errors_injected, head3.errors_injected);
+    $fdisplay(file, "sdram_errors %0d", sdram_errors());
+`ifndef NO_SDRAM_DEVICES
+    $fdisplay(file, "sdram_bytes %0d %0d", device_a.bytes_written + device_b.bytes_written,
+              device_a.bytes_read + device_b.bytes_read);
+`endif
+`ifndef NETLIST
+    $fdisplay(file, "worst_label_line %0d %0d", worst_line, worst_line_clocks);
+    $fdisplay(file, "worst_merge_line %0d %0d", worst_merge_line, worst_merge_clocks);
+`endif
+    $fdisplay(file, "head_reference_ps %0.0f %0.0f %0.0f %0.0f", head0.reference_period, head1.reference_period,
+              head2.reference_period, head3.reference_period);
+    $fdisplay(file, "end_ps %0.0f", $realtime);
+    $fdisplay(file, "memory_reset_ps %0.0f", memory_reset_ps);
     foreach (trigger_times[index]) $fdisplay(file, "trigger %0d %0.0f", index, trigger_times[index]);
     $fclose(file);
   endtask

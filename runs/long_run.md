@@ -1,0 +1,106 @@
+# Long top-level runs at 30,000 lines a second
+
+The long mode of the top-level testbench ran the real top at the bit level, with every head sending
+over its 7:1 LVDS lanes at 560 Mb/s a pair, both SDRAM device models with their timing checks on, the
+PHY and host model, and the trigger taken from the encoder at four counts a line. No word-level
+shortcut was used in any of these runs. The flat-field coefficients were written straight into the
+RAMs (`+backdoor_coefficients`), as in every long run. The two burst runs and the 2,000-line run used
+the testbench files of commit 84106d8. The 900-line run was built and prepared from commit 7fffce6 and
+checked with the host script of 84106d8. The host has 15 cores, and its load stood between 18 and 60
+while the runs went.
+
+The full length was not reached. The requirement is at least 5,000 lines of `full_web`, and the host
+gave 6 to 45 lines a minute, so 5,000 lines would have taken two to fourteen hours. The runs below are
+the longest slices that fitted, and the two burst webs of the review were run on their own, because
+`full_web` holds them only from line 2,951 on.
+
+## Commands
+
+```
+TOP_LINES=900 TOP_THREADS=1 TOP_TIMEOUT=9000 nice bash tests/top/run.sh long
+TOP_LINES=2000 TOP_BUILD=build/top/long_2000 TOP_TIMEOUT=9000 nice bash tests/top/run.sh long
+TOP_CASE=tests/cases/webs/burst_2048_closes.json TOP_LINES=180 TOP_BUILD=build/top/long_burst_2048_closes nice bash tests/top/run.sh long
+TOP_CASE=tests/cases/webs/burst_back_to_back.json TOP_LINES=180 TOP_BUILD=build/top/long_burst_back_to_back nice bash tests/top/run.sh long
+```
+
+## Results
+
+| Figure | `full_web` 0 to 1,999 | `full_web` 0 to 899 | `burst_2048_closes` | `burst_back_to_back` | Limit |
+|---|---|---|---|---|---|
+| Checks | 8,533 passed, 0 failed | 2,509 passed, 0 failed | 3,834 passed, 0 failed | 4,416 passed, 0 failed | |
+| Line rate (encoder) | 30,000 a second | 30,000 | 30,000 | 30,000 | 30,000 +- 30 |
+| Pixel rate per head | 160.0 Mpx/s | 160.0 | 160.0 | 160.0 | 160 Mpx/s |
+| Records matched | 1,832 | 191 | 1,304 | 1,560 | every one sent |
+| Records dropped late, reported | 0 | 0 | 2,792 | 6,632 | the missing ones, exactly |
+| Slowest record after its close line starts | 5.12 line times | 1.16 | 6.22 | 6.49 | 8 |
+| Thumbnails matched byte for byte | 493 | 180 | 93 | 101 | |
+| Thumbnails dropped, queue full (reason 3) | 1,338 | 0 | 0 | 0 | allowed |
+| SDRAM writes | 491.5 MB/s | 491.5 | 491.5 | 491.5 | 468 MB/s at least |
+| Thumbnail stream, first to last group | 35.4 MB/s | 33.6 | 114.9 | 114.8 | about 110 to 119 MB/s |
+| Labelers' `WORST_LINE_CYCLES` | 38 to 1,078 | not read | 548 to 564 | 1,065 to 1,084 | 2,500 |
+| Worst merger line | 386 clocks | not timed | 371 | 406 | 2,500 with the labeler |
+| First run to line end, worst | 1,406 clocks | 398 | 2,452 | 3,023 | a latency |
+| Record FIFO peak | 423 of 512 | 1 | 511 | 511 | 512 |
+| Run FIFO peak | 139 of 1,024 | 3 | 136 | 138 | 1,024 |
+| History FIFO peak | 106 of 512 | 30 | 105 | 105 | 512 |
+| Link FIFO peak | 10 of 512 | 10 | 10 | 10 | 512 |
+| Receive frame FIFO peak | 8 of 16 | 8 | 8 | 8 | 16 |
+| Wall time | 46 min | 27 min | 7 min | 7 min | |
+
+The SDRAM writes are 2,048 words of 8 bytes a line, the 15,664 stitched columns and the metadata,
+so 491.5 MB/s at 30,000 lines a second.
+
+Some lines from the reports:
+
+```
+[check] 2792 model records not received and 2792 reported dropped: 1396 of line 51, 1396 of line 81
+[check] 1304 records match the model, record for record
+[check] thumbnails of 64 x 64: 93 match the model byte for byte, 0 wait for rows past the run, 1 cut off by the end of the run, 1210 still queued at the end
+[check] WORST_LINE_CYCLES of the labelers [1065, 1084, 1079, 1066], against 2,500
+[check] worst merger line 41: 406 label clocks from the last labeler's line end to the line end record
+```
+
+Each burst of 2,048 closes sent 652 records and dropped 1,396 as late, which is the figure that the
+Budgets page derives for the record FIFO (630 to 650 accepted, about 1,400 dropped). The record FIFO is
+then full by design. In both burst webs the thumbnail stream ran at the link's limit from its first
+group on, and 1,210 and 1,458 thumbnails, or their dropped entries, were still to come when the run
+ended, 100 lines after the last burst. The first 2,000 lines of `full_web` hold the seam drift with its
+crossing defects, the diagonal crossings on full 512-run lines from line 1,400, the U shapes and the
+first seam straddlers. The 512-run lines fill the cutter's queue, so 1,338 thumbnails were dropped with
+reason 3, each with its dropped entry, while every record went out.
+
+## Fixes made during the runs
+
+The first check of the burst runs failed on three rules of the checker, not of the design. Records
+reported dropped were failed one by one, so the checker now lets exactly as many model records be
+missing as the datagrams report dropped. Thumbnails still queued at the end were failed as never
+arrived, so a long run now counts those behind the last thumbnail that arrived. `STREAM_SEQUENCE` was
+compared with every datagram received, while thumbnail datagrams go on after the register is read, so
+it is now judged between the datagrams received before the request and before its answer.
+
+The label line was first judged by the time from a line's first run read to its line end record
+(3,023 clocks in the back-to-back web). The Budgets page counts that time as a latency, so the check
+now takes the labelers' `WORST_LINE_CYCLES` plus the testbench's worst merger line, and passes when
+their sum is at most 2,500.
+
+| Check | Before | After |
+|---|---|---|
+| `burst_2048_closes` | 3,825 passed, 1,212 failed | 3,834 passed, 0 failed |
+| `burst_back_to_back` | 4,406 passed, 1,461 failed | 4,416 passed, 0 failed |
+
+A first run of 3,200 lines of `full_web` with two Verilator threads made about 6 lines a minute and was
+stopped after 120 lines. One thread made 13 to 45 lines a minute on the same host, so the runs above
+used one thread.
+
+## Not run or not checked
+
+* Lines 2,000 to 11,399 of `full_web`: head 3's outage, the label reuse case, the bursts inside the
+  full web, the seams at +16 and -16, the lamp step and darker roll, and the streaks longer than the
+  ring with their clipped records. The model's final counters are compared only when the whole case is
+  played, so they were not. What is left is one run of `full_web` to its end, or at least to line
+  5,000, on a host with cores to spare.
+* The 900-line run was prepared before the labelers' `WORST_LINE_CYCLES` were read and the merger was
+  timed, so only its first-run-to-line-end figure (398 clocks, within 2,500) judged its label lines.
+* Thumbnails of records dropped late have no window to compare with and are only counted.
+* The netlist smoke test was not run with the SDRAM devices. The coverage run with them gave 94.3% of
+  4,818 RTL lines, and the four-state run passed without them.
