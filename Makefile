@@ -8,7 +8,7 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants model full flow-tools pnr seeds netlist coverage clean
+.PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants model resets long full flow-tools pnr seeds netlist coverage clean
 
 # Continuous integration. The stages share no build folder, generated file or
 # Verilator object folder, so they run side by side, the longest first. A "+"
@@ -80,8 +80,17 @@ netlist: $(BUILD)/synth/frame_grabber.json
 coverage:
 	bash tests/top/run.sh coverage
 
-full: test model coverage netlist pnr seeds
+resets:
+	bash tests/top/run.sh resets
+
+long:
 	bash tests/top/run.sh long
+	TOP_CASE=tests/cases/webs/burst_2048_closes.json TOP_LINES=180 TOP_BUILD=$(BUILD)/top/long_burst_2048_closes \
+	  bash tests/top/run.sh long
+	TOP_CASE=tests/cases/webs/burst_back_to_back.json TOP_LINES=180 TOP_BUILD=$(BUILD)/top/long_burst_back_to_back \
+	  bash tests/top/run.sh long
+
+full: test model coverage netlist resets long seeds
 	@echo "full: every release stage passed"
 
 clean:

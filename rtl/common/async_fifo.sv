@@ -30,7 +30,7 @@ module async_fifo #(
   logic read_reset_at_write, write_reset_at_read;
   logic [ADDRESS_BITS:0] read_pointer_next, read_gray_next;
   logic [ADDRESS_BITS-1:0] read_next;
-  logic consume, fetch;
+  logic consume, fetch, head_valid;
 
   function automatic logic [ADDRESS_BITS:0] to_gray(input logic [ADDRESS_BITS:0] value);
     return value ^ (value >> 1);
@@ -115,9 +115,13 @@ module async_fifo #(
   // word is kept in its own register, so that the read enable only picks
   // between two compares and two addresses and no adder lies on its path.
   assign consume = read_valid && read_enable;
+
+  // Show empty from the clock in which the far reset arrives, not a clock
+  // after it, so that no word is taken while the write side is in reset
+  assign read_valid = head_valid && !write_reset_at_read;
   assign read_level = write_pointer_at_read - read_pointer;
   assign read_next = consume ? read_pointer_next[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0];
-  assign fetch = !read_blocked && (!read_valid || read_enable)
+  assign fetch = !read_blocked && (!head_valid || read_enable)
                  && (consume ? write_pointer_at_read != read_pointer_next
                              : write_pointer_at_read != read_pointer);
 
@@ -127,7 +131,7 @@ module async_fifo #(
       read_gray <= '0;
       read_pointer_next <= (ADDRESS_BITS + 1)'(1);
       read_gray_next <= (ADDRESS_BITS + 1)'(1);
-      read_valid <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
       if (consume) begin
         read_pointer <= read_pointer_next;
@@ -135,8 +139,8 @@ module async_fifo #(
         read_pointer_next <= read_pointer_next + 1'b1;
         read_gray_next <= to_gray(read_pointer_next + 1'b1);
       end
-      if (fetch) read_valid <= 1'b1;
-      else if (read_enable) read_valid <= 1'b0;
+      if (fetch) head_valid <= 1'b1;
+      else if (read_enable) head_valid <= 1'b0;
     end
   end
 
