@@ -363,40 +363,52 @@ and the CABGA554 package bonds out 259 user I/O. nextpnr reports 365
 TRELLIS_IO sites because it counts every PIO of the die, including those that
 this package does not bond out, so 259 is the limit.
 
-The measured figures come from Yosys 0.69 with ``synth_ecp5 -nowidelut`` on
-the whole design of commit ab84e67, synthesized with ``scripts/synth.sh``,
-with the cells of each unit counted by their hierarchical names. LUT counts
-give LUT4 plus two for each CCU2C carry cell. Distributed RAM
-(TRELLIS_DPR16X4) is listed apart, because it takes the LUTs of its slices.
+The measured figures are the logic cells that nextpnr packs for each unit,
+from ``make synth`` (Yosys 0.69, ``synth_ecp5 -nowidelut``, the project's
+carry map) and a pack of the RTL of commit 829a4ea, with each cell counted by
+its hierarchical name. TRELLIS_COMB is the logic site count that the device
+limits: logic LUTs, carry cells (two sites each) and LUT RAM (four sites for
+each DPR16X4 and two for its write port). A cell at the boundary of two units
+can carry the name of the one it drives, so the split is close but not exact.
 
-=====================================  ========================  =============================  ==================
-Unit                                   Requirements (LUT, EBR,   Measured (LUT, EBR, mult)      LUT RAM (DPR16X4)
-                                       mult)
-=====================================  ========================  =============================  ==================
-Link receivers (4)                     3,600, 4, 0               5,399, 4, 0                    0
-Pixel domain: aligner, flat field,     14,000, 56, 24            11,485, 60, 16                 0
-detectors, registers, encoder and
-trigger
-Overlap correlators (3)                7,500, 12, 48             7,451, 9, 33                   0
-Run FIFOs and record FIFO              in the rows above         1,503, 27, 0                   0
-Blob labelers (4)                      12,000, 40, 16            17,962, 72, 0                  348
-Blob merger and label registers        5,000, 12, 4              3,304, 10, 0                   256
-Host interface                         4,000, 10, 0              5,060, 5, 0                    29
-Stitcher and history writer            2,500, 8, 0               3,531, 4, 0                    0
-SDRAM controller, thumbnail cutter     4,500, 12, 0              2,060, 3, 0                    0
-Clocks and top level                   not listed                57, 0, 0                       0
-Total                                  53,100, 154, 92           57,812, 194, 49                633
-=====================================  ========================  =============================  ==================
+=====================================  ========================  =========================================
+Unit                                   Requirements (LUT, EBR,   Measured (TRELLIS_COMB, of it carry and
+                                       mult)                     LUT RAM; FF; EBR; mult)
+=====================================  ========================  =========================================
+Link receivers (4)                     3,600, 4, 0               5,566 (1,544, 0); 3,328; 4; 0
+Pixel domain: aligner, flat field,     14,000, 56, 24            11,878 (4,254, 0); 13,113; 60; 16
+detectors, registers, seams, encoder
+and trigger
+Overlap correlators (3)                7,500, 12, 48             7,726 (4,530, 0); 12,564; 9; 33
+Run FIFOs, record FIFO, crossings      in the rows above         1,663 (310, 0); 811; 27; 0
+Blob labelers (4)                      12,000, 40, 16            15,336 (3,618, 2,088); 9,860; 72; 0
+Blob merger and label registers        5,000, 12, 4              4,750 (448, 1,536); 1,306; 10; 0
+Host interface                         4,000, 10, 0              5,309 (1,332, 180); 5,533; 5; 0
+Board registers (UARTs, flash, I2C)    not listed                741 (146, 96); 391; 0; 0
+Stitcher and history writer            2,500, 8, 0               3,772 (952, 0); 4,078; 4; 0
+SDRAM controller, thumbnail cutter     4,500, 12, 0              2,348 (1,022, 0); 1,817; 5; 0
+Clocks and top level                   not listed                380 (28, 0); 129; 0; 0
+Total                                  53,100, 154, 92           59,469 (18,184, 3,900); 52,930; 196; 49
+=====================================  ========================  =========================================
 
-nextpnr packs this netlist into 66,642 TRELLIS_COMB of 83,640 (80%). The
-LUT total above and four sites for each DPR16X4 make 60,344. Where nextpnr's
-other 6,300 sites go has not been analysed.
+The design fills 71% of the LUT sites, 63% of the flip-flops, 94% of the EBR
+and 31% of the multipliers, and uses 164 of the 259 I/O. Three changes brought
+the logic sites down from 67,057 (80%, commit 69eb8b8). The project's carry
+map removed the feed-in and feed-out cells that nextpnr added to every carry
+chain (3,412 sites, Place and route flow, Carry chains). The labelers were cut
+by a quarter without changing a record (5,285 sites,
+``runs/ooc_label_second.md``). The board's slow interfaces, the link
+trainer's margin check and the thumbnail accounting added about 1,100. Carry
+cells still take 31% of the logic sites, because the design holds about
+1,260 adders and comparators of five bits or more. The labelers are 1.3 times
+and the link receivers 1.5 times their estimates. Nothing was padded or cut to
+match an estimate.
 
 Board slow interfaces
 ~~~~~~~~~~~~~~~~~~~~~
 
-The setup UARTs, the flash master and the I2C master were added after the
-table above. Their figures come from Yosys 0.69 with ``synth_ecp5
+The setup UARTs, the flash master and the I2C master were measured on their
+own when they were added. Their figures come from Yosys 0.69 with ``synth_ecp5
 -nowidelut`` and each module as the top (``read_slang --top``), on the RTL of
 commit de47635. The row of the register block was measured with the three
 engines as empty black boxes. LUT counts are LUT4 plus two for each CCU2C.
@@ -471,35 +483,6 @@ absorbed queue add 4 more, and the run buffer and label table 4. The merger
 difference) are close to their estimates. The run FIFOs (20) were not in
 any estimate row.
 
-Missing units
-~~~~~~~~~~~~~
-
-=================================  ======  ======  =====  ==============================================
-Unit                               LUT     EBR     Mult   Derivation
-=================================  ======  ======  =====  ==============================================
-Overlap correlators                7,782   9       33     Measured out of context
-History FIFOs                      300     0       0      4 x 64 x 64 bits in LUT RAM, or 8 EBR
-Thumbnail request FIFO             100     3       0      512 x 78 bits (blob number, x0, y0)
-Thumbnail row buffer               100     2       0      64 rows of 64 bytes, one thumbnail
-SDRAM controller, cutter, writer   7,000   0       0      Requirements' estimates
-Total                              15,282  14      33
-=================================  ======  ======  =====  ==============================================
-
-==========  ======  ==================================  ======
-Resource    Device  Projected total                     Share
-==========  ======  ==================================  ======
-LUT4        83,640  76,342                              91%
-EBR         208     194, or 202 with EBR history FIFOs  93-97%
-MULT18X18D  156     49                                  31%
-PLL         4       4                                   100%
-User I/O    259     202                                 78%
-==========  ======  ==================================  ======
-
-LUTs and EBR both end above 90%, which leaves little room for placement and
-for the second moments below. The labelers and the merger are 2.3 times
-their LUT estimate and 1.6 times their EBR estimate, so they are the place to
-look first.
-
 Second moments
 --------------
 
@@ -550,18 +533,29 @@ and a few hundred for the run terms. A record grows to 64 bytes, so a
 datagram carries 22 records and the sustained rate falls to about 60 records
 a line.
 
+The labelers and the merger of commit 829a4ea hold 20,086 logic sites and 82
+EBR, so the tenth that the requirements allow them is about 2,000 sites and 8
+EBR.
+
 =====================  ==================  ===================  ==================
 Resource               Labelers and        With moments         Allowed (a tenth)
                        merger now
 =====================  ==================  ===================  ==================
-EBR                    85                  139 (+64%)           93
-LUT                    39,473              44,873 (+14%)        43,420
+EBR                    82                  136 (+66%)           90
+Logic sites            20,086              25,500 (+27%)        22,100
 MULT18X18D             0                   36                   0 (2 against the
                                                                 estimate of 20)
 =====================  ==================  ===================  ==================
 
-The device total with the moments would be about 254 to 262 EBR against 208,
-81,700 LUTs (98%) and 85 multipliers (54%). EBR is the tightest limit by
-far. Exact moments need 60 more EBR, and the labelers and merger alone grow
-by 54, more than six times the tenth that the requirements allow them, and the device is full
-before they are added.
+With the moments the device would hold about 256 EBR against 208, 64,900
+logic sites (78%) and 85 multipliers (54%). EBR is the tightest limit by far:
+the accumulator word alone grows from 140 to 352 bits, and 1,024 of them a
+head take 20 blocks instead of 8. The labeler cuts of the closure work took
+logic, not block RAM, so they leave this limit where it was. Giving a root an
+accumulator only once its fragment spans two lines would bound the
+accumulators near 512 a head, but a one-line fragment's sums must then be kept
+elsewhere until the next line's close walk, which costs about the same
+storage. The moments do not fit the requirements' tenth on this device
+without a cheaper form of the sums (for example sums of fewer bits, kept
+exact only to the precision that orientation and elongation need), and the
+specification must settle that before the later release.
