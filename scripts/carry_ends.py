@@ -17,15 +17,39 @@ def reads_carry_in(cell):
                for a in choices[0] for b in choices[1] for c in choices[2] for d in choices[3])
 
 
+def give_nets(design, top):
+    # Give every free chain end a net of its own, for simulators that refuse a constant on an output
+    names = top["netnames"]
+    next_bit = 1 + max(bit for net in names.values() for bit in net["bits"] if isinstance(bit, int))
+    given = 0
+    for cell in top["cells"].values():
+        for port in ("CIN", "COUT"):
+            if cell["type"] == "CCU2C" and cell["connections"].get(port) == ["x"]:
+                cell["connections"][port] = [next_bit]
+                names["$carry_end$%d" % next_bit] = {"hide_name": 1, "bits": [next_bit], "attributes": {}}
+                next_bit += 1
+                given += 1
+    return given
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: carry_ends.py NETLIST_IN NETLIST_OUT")
-    design = json.load(open(sys.argv[1]))
+    arguments = sys.argv[1:]
+    simulation = arguments[:1] == ["--simulation"]
+    if simulation:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        sys.exit("usage: carry_ends.py [--simulation] NETLIST_IN NETLIST_OUT")
+    design = json.load(open(arguments[0]))
     top = [module for module in design["modules"].values()
            if int(module.get("attributes", {}).get("top", "0"), 2)]
     if len(top) != 1:
         sys.exit("carry_ends: expected one top module, found %d" % len(top))
     cells = top[0]["cells"]
+    if simulation:
+        given = give_nets(design, top[0])
+        json.dump(design, open(arguments[1], "w"))
+        print("carry_ends: %d free chain ends given nets of their own" % given)
+        return
 
     # Count the readers of every net bit
     readers = {}
@@ -58,7 +82,7 @@ def main():
             cell["connections"]["COUT"] = ["x"]
             tails += 1
 
-    json.dump(design, open(sys.argv[2], "w"))
+    json.dump(design, open(arguments[1], "w"))
     print("carry_ends: %d chain heads and %d chain tails disconnected" % (heads, tails))
 
 

@@ -426,7 +426,8 @@ module link_trainer (
           end else if (word_good && good_words == 6'(LOCK_WORDS - 1) && phase != PHASE_CENTER) begin
             target <= stepped;
             delay_down <= phase == PHASE_LATE;
-            phase <= phase == PHASE_EARLY ? PHASE_LATE : PHASE_CENTER;
+            if (phase == PHASE_EARLY) phase <= PHASE_LATE;
+            else phase <= PHASE_CENTER;
             state <= MOVE;
           end else if (word_good && good_words == 6'(LOCK_WORDS - 1)) begin
             locked <= 1'b1;

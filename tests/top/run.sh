@@ -217,7 +217,10 @@ EOF
     fi
     # Hide the internal names, which no check reads, to halve the Verilog and shorten the build
     echo "[top] writing $netlist back to Verilog"
-    yosys -q -p "read_json $netlist; rename -hide; write_verilog -noattr $build/frame_grabber_netlist.v" ||
+    python3 "$root/scripts/carry_ends.py" --simulation "$netlist" "$build/frame_grabber_netlist.json" |
+      sed 's/^/[top] /'
+    [ "${PIPESTATUS[0]}" -eq 0 ] || { echo "0 passed, 1 failed"; exit 1; }
+    yosys -q -p "read_json $build/frame_grabber_netlist.json; rename -hide; write_verilog -noattr $build/frame_grabber_netlist.v" ||
       { echo "0 passed, 1 failed"; exit 1; }
 
     # Take the Yosys cell library without its empty DP16KD, which sim/ecp5 models
