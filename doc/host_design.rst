@@ -395,11 +395,14 @@ Group sizes          16 entries of 7 bits        LUT RAM         Up to 15 groups
 Transmit header      42 bytes                    Flip-flops      Loaded once per frame
 ===================  ==========================  ==============  ==========================================
 
-The block RAMs of the host are written as ``host_ram``, which marks its
-array ``no_rw_check``. No buffer of the host reads a word in the clock that
-writes it, so Yosys can leave out the collision logic that it puts behind a
-``ram_sdp`` output. That logic took 52 LUTs and 75 flip-flops for a 512 x 32
-buffer and put a LUT between the block RAM output and its register.
+No buffer of the host reads a word in the clock that writes it, so none
+needs the collision logic that Yosys puts behind a ``ram_sdp`` output. That
+logic took 52 LUTs and 75 flip-flops for a 512 x 32 buffer and put a LUT
+between the block RAM output and its register. Every host buffer in block
+RAM is a ``ram_sdp_registered`` instance, read through the DP16KD output
+register. That register replaces the fabric register that took each word, so
+a read still takes two clocks, and the word leaves the RAM 0.8 ns after the
+clock instead of 5 ns.
 
 Resets
 ------

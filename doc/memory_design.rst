@@ -32,6 +32,9 @@ Every line of a head is framed by a line start, which carries the line number
 and the span, and a line end, which carries the blank mark of the line's last
 word. The history FIFO is an ``async_fifo`` of 512 entries of 36 bits per
 head, and each word or mark is written as two halves, the low half first.
+The FIFO is read through the block RAM output register, so a half that
+arrives at an empty FIFO reaches the writer one memory clock later than it
+would without the register.
 
 ==========  =============  ================================================================
 Entry       Mask (8 bits)  Data (64 bits)
@@ -262,13 +265,14 @@ queued for that purpose. The window of a long blob is centred on the blob,
 so its last row can be far older than its record, and it is cut as long as
 its rows are in the ring.
 
-The ``thumbnails_dropped`` count goes up by one as each dropped entry starts
-and for each request lost for want of an item. The cutter also keeps the
-number of open requests, those taken and not yet settled. A request is
-settled by its dropped entry, by its loss, or when the host interface takes
-the last byte of the last group of its window. At a reset the open requests
-are added to the count, which has no reset of its own. It therefore counts
-every request that will not leave the cutter whole, since configuration.
+The ``thumbnails_dropped`` count goes up by one a clock after each dropped
+entry starts and after each request lost for want of an item. The cutter
+also keeps the number of open requests, those taken and not yet settled. A
+request is settled by its dropped entry, by its loss, or when the host
+interface takes the last byte of the last group of its window. In the clock
+after a reset starts, the open requests are added to the count, which has no
+reset of its own. It therefore counts every request that will not leave the
+cutter whole, since configuration.
 
 A cut window is read row by row, in one segment per bank that the row
 touches, into a read buffer of 512 words, as far ahead as the buffer allows.
@@ -391,6 +395,14 @@ Thumbnail read buffer           512 x 64                   DP16KD       2
 Writer slots and queues         flip-flops                 --           0
 Total                                                                   9
 ==============================  =========================  ===========  ===
+
+Every block RAM of the domain is read through its output register
+(``ram_sdp_registered``). Without the register a DP16KD word appears about
+5 ns after the clock, which leaves too little of the memory clock period for
+the logic behind it. In the thumbnail queue and read buffer the register
+takes the place of the fabric register that used to follow the RAM, so their
+timing is unchanged. No RAM of the domain reads a word in the clock that
+writes it, so no collision logic is built.
 
 The history FIFO holds 256 words, half of a head's line. Its fill stays far
 below that, because the writer takes a head back to 8 words once it holds 64,

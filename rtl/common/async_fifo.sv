@@ -3,7 +3,10 @@
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 512,
-  parameter int ADDRESS_BITS = $clog2(DEPTH)
+  parameter int ADDRESS_BITS = $clog2(DEPTH),
+  // Read through the block RAM output register, at one more clock from
+  // an empty FIFO to read_valid
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic write_clock,
   input  logic write_reset,
@@ -28,19 +31,18 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] read_gray_at_write, write_gray_at_read;
   logic [ADDRESS_BITS:0] read_pointer_at_write, write_pointer_at_read;
   logic read_reset_at_write, write_reset_at_read;
-  logic [ADDRESS_BITS:0] read_pointer_next, read_gray_next;
-  logic [ADDRESS_BITS-1:0] read_next;
-  logic consume, fetch, head_valid;
+  logic head_valid;
 
   function automatic logic [ADDRESS_BITS:0] to_gray(input logic [ADDRESS_BITS:0] value);
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit from the bits above it, so that synthesis builds a
+  // tree for every bit and not one chain through all of them
   function automatic logic [ADDRESS_BITS:0] from_gray(input logic [ADDRESS_BITS:0] value);
     logic [ADDRESS_BITS:0] result;
-    result[ADDRESS_BITS] = value[ADDRESS_BITS];
-    for (int bit_index = ADDRESS_BITS - 1; bit_index >= 0; bit_index--)
-      result[bit_index] = result[bit_index + 1] ^ value[bit_index];
+    for (int bit_index = 0; bit_index <= ADDRESS_BITS; bit_index++)
+      result[bit_index] = ^(value >> bit_index);
     return result;
   endfunction
 
@@ -100,47 +102,88 @@ module async_fifo #(
     end
   end
 
-  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
-    .write_clock(write_clock),
-    .write_enable(write_enable && !write_full && !write_reset),
-    .write_address(write_pointer[ADDRESS_BITS-1:0]),
-    .write_data(write_data),
-    .read_clock(read_clock),
-    .read_enable(fetch),
-    .read_address(read_next),
-    .read_data(read_data)
-  );
+  // Write the storage, and read it on the read side below
+  logic storage_write;
 
-  // Read side with a one-word output register. The pointer after the head
-  // word is kept in its own register, so that the read enable only picks
-  // between two compares and two addresses and no adder lies on its path.
-  assign consume = read_valid && read_enable;
+  assign storage_write = write_enable && !write_full && !write_reset;
 
-  // Show empty from the clock in which the far reset arrives, not a clock
-  // after it, so that no word is taken while the write side is in reset
-  assign read_valid = head_valid && !write_reset_at_read;
+  // Read side. It shows empty from the clock in which the far reset
+  // arrives, not a clock after it, so that no word is taken while the write
+  // side is in reset.
   assign read_level = write_pointer_at_read - read_pointer;
-  assign read_next = consume ? read_pointer_next[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0];
-  assign fetch = !read_blocked && (!head_valid || read_enable)
-                 && (consume ? write_pointer_at_read != read_pointer_next
-                             : write_pointer_at_read != read_pointer);
+  assign read_valid = head_valid && !write_reset_at_read;
 
-  always_ff @(posedge read_clock) begin
-    if (read_reset || write_reset_at_read) begin
-      read_pointer <= '0;
-      read_gray <= '0;
-      read_pointer_next <= (ADDRESS_BITS + 1)'(1);
-      read_gray_next <= (ADDRESS_BITS + 1)'(1);
-      head_valid <= 1'b0;
-    end else begin
-      if (consume) begin
-        read_pointer <= read_pointer_next;
-        read_gray <= read_gray_next;
-        read_pointer_next <= read_pointer_next + 1'b1;
-        read_gray_next <= to_gray(read_pointer_next + 1'b1);
+  if (OUTPUT_REGISTER) begin : g_registered
+    // The head word sits in the block RAM output register and the word
+    // behind it in the RAM's latch. The fetch pointer runs up to two words
+    // ahead of the head, and the RAM reads straight from its register.
+    logic [ADDRESS_BITS:0] fetch_pointer;
+    logic ahead_valid, move, fetch;
+
+    assign move = ahead_valid && (!head_valid || read_enable);
+    assign fetch = !read_blocked && (!ahead_valid || move) && write_pointer_at_read != fetch_pointer;
+
+    ram_sdp_registered #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+      .write_clock, .write_enable(storage_write), .write_address(write_pointer[ADDRESS_BITS-1:0]), .write_data,
+      .read_clock, .read_enable(fetch), .output_enable(move), .read_address(fetch_pointer[ADDRESS_BITS-1:0]),
+      .read_data
+    );
+
+    always_ff @(posedge read_clock) begin
+      if (read_reset || write_reset_at_read) begin
+        read_pointer <= '0;
+        read_gray <= '0;
+        fetch_pointer <= '0;
+        ahead_valid <= 1'b0;
+        head_valid <= 1'b0;
+      end else begin
+        if (read_valid && read_enable) begin
+          read_pointer <= read_pointer + 1'b1;
+          read_gray <= to_gray(read_pointer + 1'b1);
+        end
+        if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
+        if (fetch) ahead_valid <= 1'b1;
+        else if (move) ahead_valid <= 1'b0;
+        if (move) head_valid <= 1'b1;
+        else if (read_enable) head_valid <= 1'b0;
       end
-      if (fetch) head_valid <= 1'b1;
-      else if (read_enable) head_valid <= 1'b0;
+    end
+  end else begin : g_direct
+    // One-word output register. The pointer after the head word is kept
+    // in its own register, so that the read enable only picks between two
+    // compares and two addresses and no adder lies on its path.
+    logic [ADDRESS_BITS:0] read_pointer_next, read_gray_next;
+    logic [ADDRESS_BITS-1:0] read_next;
+    logic consume, fetch;
+
+    ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+      .write_clock, .write_enable(storage_write), .write_address(write_pointer[ADDRESS_BITS-1:0]), .write_data,
+      .read_clock, .read_enable(fetch), .read_address(read_next), .read_data
+    );
+
+    assign consume = read_valid && read_enable;
+    assign read_next = consume ? read_pointer_next[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0];
+    assign fetch = !read_blocked && (!head_valid || read_enable)
+                   && (consume ? write_pointer_at_read != read_pointer_next
+                               : write_pointer_at_read != read_pointer);
+
+    always_ff @(posedge read_clock) begin
+      if (read_reset || write_reset_at_read) begin
+        read_pointer <= '0;
+        read_gray <= '0;
+        read_pointer_next <= (ADDRESS_BITS + 1)'(1);
+        read_gray_next <= (ADDRESS_BITS + 1)'(1);
+        head_valid <= 1'b0;
+      end else begin
+        if (consume) begin
+          read_pointer <= read_pointer_next;
+          read_gray <= read_gray_next;
+          read_pointer_next <= read_pointer_next + 1'b1;
+          read_gray_next <= to_gray(read_pointer_next + 1'b1);
+        end
+        if (fetch) head_valid <= 1'b1;
+        else if (read_enable) head_valid <= 1'b0;
+      end
     end
   end
 

@@ -87,7 +87,6 @@ module control_protocol (
   logic [9:0] fetch_address, fetch_start_address;
   logic [4:0] fetch_remaining;
   logic fetch_start, fetched, capture, fetch_busy;
-  logic [7:0] fetched_byte;
   logic [191:0] header;
   logic [95:0] operation;
 
@@ -193,7 +192,6 @@ module control_protocol (
       // Read bytes with two clocks of latency, started a clock after the request
       fetched <= fetch_remaining != 0;
       capture <= fetched;
-      fetched_byte <= request_byte;
       if (fetch_start) begin
         fetch_address <= fetch_start_address;
         fetch_remaining <= state == CONTROL_HEADER ? 5'(CONTROL_HEADER_BYTES) : 5'(OPERATION_BYTES);
@@ -201,8 +199,8 @@ module control_protocol (
         fetch_address <= fetch_address + 1'b1;
         fetch_remaining <= fetch_remaining - 1'b1;
       end
-      if (capture && state == CONTROL_HEADER) header <= {fetched_byte, header[191:8]};
-      if (capture && state == CONTROL_OPERATION_READ) operation <= {fetched_byte, operation[95:8]};
+      if (capture && state == CONTROL_HEADER) header <= {request_byte, header[191:8]};
+      if (capture && state == CONTROL_OPERATION_READ) operation <= {request_byte, operation[95:8]};
 
       case (state)
         // The header fetch address is set while idle, away from the start
@@ -342,15 +340,14 @@ module control_protocol (
   end
 
   // Answer bytes for the transmit side, two clocks after the address. The
-  // block RAM output goes straight into a flip-flop because its clock to
-  // output time takes most of the period.
+  // stored bytes come through the block RAM output register.
   logic [191:0] answer_header;
   logic [7:0] answer_bytes [CONTROL_HEADER_BYTES];
   logic [7:0] group_bytes [CONTROL_HEADER_BYTES / 4];
   logic [2:0] group;
   logic [7:0] header_byte_late;
   logic in_header, in_header_late;
-  logic [7:0] stored_byte, stored_byte_late;
+  logic [7:0] stored_byte_late;
   logic [9:0] stored_address;
 
   assign answer_header = {answer_extra, 32'd0, 9'd0, answer_count, answer_sequence,
@@ -369,18 +366,20 @@ module control_protocol (
     group <= response_address[4:2];
     in_header_late <= in_header;
     header_byte_late <= group_bytes[group < 3'd6 ? group : 3'd0];
-    stored_byte_late <= stored_byte;
   end
 
   assign response_byte = in_header_late ? header_byte_late : stored_byte_late;
 
-  host_ram #(.WIDTH(8), .DEPTH(1024)) response_buffer (
-    .clock(clock),
+  ram_sdp_registered #(.WIDTH(8), .DEPTH(1024)) response_buffer (
+    .write_clock(clock),
     .write_enable(response_write),
     .write_address(write_address),
     .write_data(response_word[7:0]),
+    .read_clock(clock),
+    .read_enable(1'b1),
+    .output_enable(1'b1),
     .read_address(stored_address),
-    .read_data(stored_byte)
+    .read_data(stored_byte_late)
   );
 
 endmodule

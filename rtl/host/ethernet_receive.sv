@@ -342,12 +342,16 @@ module ethernet_receive #(
   assign request_ip = slot_ip[serve_slot];
   assign request_port = slot_port[serve_slot];
 
-  // Request buffer, one slot per datagram
-  host_ram #(.WIDTH(8), .DEPTH(2 * SLOT_BYTES)) request_buffer (
-    .clock(clock),
+  // Request buffer, one slot per datagram, read two clocks after the
+  // address through the block RAM output register
+  ram_sdp_registered #(.WIDTH(8), .DEPTH(2 * SLOT_BYTES)) request_buffer (
+    .write_clock(clock),
     .write_enable(payload_write),
     .write_address({write_slot, payload_offset[SLOT_BITS-1:0]}),
     .write_data(entry_byte),
+    .read_clock(clock),
+    .read_enable(1'b1),
+    .output_enable(1'b1),
     .read_address({serve_slot, request_address}),
     .read_data(request_byte)
   );

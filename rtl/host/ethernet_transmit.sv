@@ -58,6 +58,7 @@ module ethernet_transmit (
   // Frame fields, latched per frame
   logic [47:0] target_mac;
   logic [31:0] target_ip;
+  logic [16:0] target_sum;
   logic [15:0] source_port, target_port;
   logic [10:0] payload_length;
   logic [10:0] payload_end;
@@ -180,7 +181,8 @@ module ethernet_transmit (
         end
 
         // Addresses a clock after the pick, then the lengths and the IPv4
-        // header checksum, with the total length folded into the first sum
+        // header checksum, with the total length folded into the first sum.
+        // The halves of the target address are added as it is loaded.
         TRANSMIT_PREPARE: begin
           prepare_step <= {prepare_step[4:0], 1'b0};
           if (prepare_step[0]) begin
@@ -188,11 +190,13 @@ module ethernet_transmit (
               SOURCE_ARP: begin
                 target_mac <= arp_mac;
                 target_ip <= arp_ip;
+                target_sum <= {1'b0, arp_ip[31:16]} + {1'b0, arp_ip[15:0]};
                 payload_length <= '0;
               end
               SOURCE_CONTROL: begin
                 target_mac <= response_mac;
                 target_ip <= response_ip;
+                target_sum <= {1'b0, response_ip[31:16]} + {1'b0, response_ip[15:0]};
                 source_port <= CONTROL_PORT;
                 target_port <= response_port;
                 payload_length <= {1'b0, response_length};
@@ -200,6 +204,7 @@ module ethernet_transmit (
               default: begin
                 target_mac <= host_mac_known ? host_mac : '1;
                 target_ip <= host_ip;
+                target_sum <= {1'b0, host_ip[31:16]} + {1'b0, host_ip[15:0]};
                 source_port <= STREAM_PORT;
                 target_port <= host_port;
                 payload_length <= stream_length;
@@ -213,8 +218,7 @@ module ethernet_transmit (
             final_position <= source == SOURCE_ARP ? 11'(MIN_FRAME_BYTES - 1)
                                                    : 11'(HEADER_BYTES - 1) + payload_length;
             sum_a <= identification_sum + {9'd0, payload_length};
-            sum_b <= {4'd0, device_ip[31:16]} + {4'd0, device_ip[15:0]}
-                     + {4'd0, target_ip[31:16]} + {4'd0, target_ip[15:0]};
+            sum_b <= {4'd0, device_ip[31:16]} + {4'd0, device_ip[15:0]} + {3'd0, target_sum};
           end
           if (prepare_step[2]) sum_a <= sum_a + sum_b;
           if (prepare_step[3]) sum_a <= {4'd0, sum_a[15:0]} + {16'd0, sum_a[19:16]};

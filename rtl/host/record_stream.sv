@@ -76,14 +76,14 @@ module record_stream (
   logic room;
   logic [1:0] byte_lane;
   logic [4:0] entry_byte;
-  logic [5:0] group_entries;
+  logic [5:0] group_entries, entries_after;
   logic [23:0] gathered;
   logic [9:0] write_pointer, free_pointer, copy_pointer;
   logic [4:0] commit_index, free_index, copy_index;
   logic [5:0] group_size [GROUP_SLOTS];
   logic group_final [GROUP_SLOTS];
   logic stage_write;
-  logic [31:0] stage_data, staged_word;
+  logic [31:0] stage_data, copy_word;
 
   // Find the last group of a thumbnail in its header, where the first row
   // and the rows of the group add up to the height
@@ -115,6 +115,7 @@ module record_stream (
       byte_lane <= '0;
       entry_byte <= '0;
       group_entries <= '0;
+      entries_after <= 6'd1;
       write_pointer <= '0;
       commit_index <= '0;
       room <= 1'b0;
@@ -134,15 +135,20 @@ module record_stream (
         gathered <= stage_data[31:8];
         byte_lane <= byte_lane + 1'b1;
         entry_byte <= entry_byte + 1'b1;
-        if (entry_byte == 5'd31) group_entries <= group_entries + 1'b1;
+        if (entry_byte == 5'd31) begin
+          group_entries <= entries_after;
+          entries_after <= entries_after + 1'b1;
+        end
         if (byte_lane == 2'd3) write_pointer <= write_pointer + 1'b1;
 
-        // Close the group at its last byte
+        // Close the group at its last byte. The count plus one is kept in
+        // a register, so that no adder feeds the size table.
         if (thumbnail_last) begin
           byte_lane <= '0;
           entry_byte <= '0;
           group_entries <= '0;
-          group_size[commit_index[3:0]] <= group_entries + 6'(entry_byte == 5'd31);
+          entries_after <= 6'd1;
+          group_size[commit_index[3:0]] <= entry_byte == 5'd31 ? entries_after : group_entries;
           group_final[commit_index[3:0]] <= final_commit;
           commit_index <= commit_index + 1'b1;
         end
@@ -150,13 +156,16 @@ module record_stream (
     end
   end
 
-  host_ram #(.WIDTH(32), .DEPTH(STAGE_WORDS)) staging (
-    .clock(clock),
+  ram_sdp_registered #(.WIDTH(32), .DEPTH(STAGE_WORDS)) staging (
+    .write_clock(clock),
     .write_enable(stage_write),
     .write_address(write_pointer[8:0]),
     .write_data(stage_data),
+    .read_clock(clock),
+    .read_enable(1'b1),
+    .output_enable(1'b1),
     .read_address(copy_pointer[8:0]),
-    .read_data(staged_word)
+    .read_data(copy_word)
   );
 
   // Datagram buffers: one filling, one queued for the wire. The filling
@@ -189,7 +198,6 @@ module record_stream (
   // from the ring address to the buffer write. The size of the next group
   // and its fit are registered, so a start waits two clocks after any
   // change of the copy index or the entry count.
-  logic [31:0] copy_word;
   logic copy_active, copy_read, copy_write, copy_busy;
   logic [1:0] copy_settle;
   logic [8:0] copy_remaining, copy_destination, read_destination, write_destination;
@@ -249,7 +257,6 @@ module record_stream (
 
   always_ff @(posedge clock) begin
     if (!writing) write_record <= numbered;
-    copy_word <= staged_word;
     read_destination <= copy_destination;
     write_destination <= read_destination;
   end
@@ -404,18 +411,27 @@ module record_stream (
   logic [31:0] reset_losses = '0;
   /* verilator lint_on PROCASSINIT */
 
+  // Count the staged thumbnails a clock late, away from the commit
+  // decision. The staged ones move into the count in the clock after a
+  // reset starts, once the last commit before it has been counted.
+  logic commit_late, flush;
+  logic [5:0] sent_late;
+
   always_ff @(posedge clock) begin
-    if (reset) begin
+    commit_late <= !reset && final_commit;
+    sent_late <= (!reset && stream_sent) ? queued_finals : 6'd0;
+    flush <= reset;
+    if (flush) begin
       reset_losses <= reset_losses + 32'(thumbnails_staged);
       thumbnails_staged <= '0;
     end else begin
-      thumbnails_staged <= thumbnails_staged + 6'(final_commit) - (stream_sent ? queued_finals : 6'd0);
+      thumbnails_staged <= thumbnails_staged + 6'(commit_late) - sent_late;
     end
     thumbnails_dropped <= cutter_dropped + reset_losses;
   end
 
   // Datagram storage, 64 entry places per buffer
-  logic [31:0] stored_word, stored_word_late;
+  logic [31:0] stored_word_late;
   logic [10:0] entry_offset;
   logic [127:0] header;
   logic [7:0] header_byte, header_byte_late;
@@ -437,13 +453,16 @@ module record_stream (
                                       : {build_buffer, write_entry, write_word};
   assign buffer_data = copy_write ? copy_word : write_record[32 * write_word +: 32];
 
-  host_ram #(.WIDTH(32), .DEPTH(1024)) datagram_buffer (
-    .clock(clock),
+  ram_sdp_registered #(.WIDTH(32), .DEPTH(1024)) datagram_buffer (
+    .write_clock(clock),
     .write_enable(buffer_write),
     .write_address(buffer_address),
     .write_data(buffer_data),
+    .read_clock(clock),
+    .read_enable(1'b1),
+    .output_enable(1'b1),
     .read_address({!build_buffer, entry_offset[10:2]}),
-    .read_data(stored_word)
+    .read_data(stored_word_late)
   );
 
   always_ff @(posedge clock) begin
@@ -453,7 +472,6 @@ module record_stream (
     in_header_late <= in_header;
     header_byte_late <= header_byte;
     lane_late <= lane;
-    stored_word_late <= stored_word;
   end
 
   assign stream_byte = in_header_late ? header_byte_late : stored_word_late[8 * lane_late +: 8];

@@ -66,7 +66,7 @@ module history_writer
       .fifo_level(write_level[h])
     );
 
-    async_fifo #(.WIDTH(36), .DEPTH(FIFO_DEPTH)) fifo (
+    async_fifo #(.WIDTH(36), .DEPTH(FIFO_DEPTH), .OUTPUT_REGISTER(1'b1)) fifo (
       .write_clock(pixel_clock),
       .write_reset(pixel_reset),
       .write_enable(half_write[h]),
@@ -93,6 +93,7 @@ module history_writer
   logic [HEADS-1:0] held_head, held_tail;
   logic [71:0] held [HEADS];
   kind_t front_kind [HEADS];
+  logic [HEADS-1:0] front_data, front_finish;
   logic [1:0] held_count [HEADS];
   logic [HEADS-1:0] consume;
 
@@ -109,9 +110,8 @@ module history_writer
     logic [71:0] paired;
     kind_t paired_kind;
 
-    // Register both halves before decoding them, because the block RAM's
-    // output arrives late in the clock. The read enable is registered too,
-    // ahead of the FIFO's own pointer arithmetic.
+    // Register both halves before decoding them. The read enable is
+    // registered too, ahead of the FIFO's own pointer arithmetic.
     assign held_count_next = held_count[h] + 2'(paired_ready) - 2'(consume[h]);
     assign take = half_valid[h] && half_read[h];
 
@@ -155,6 +155,8 @@ module history_writer
         paired_ready <= 1'b0;
         held_count[h] <= '0;
         front_kind[h] <= NOTHING;
+        front_data[h] <= 1'b0;
+        front_finish[h] <= 1'b0;
         held_head[h] <= 1'b0;
         held_tail[h] <= 1'b0;
         half_read[h] <= 1'b0;
@@ -167,6 +169,8 @@ module history_writer
 
         if (consume[h]) front_kind[h] <= kind_consumed;
         else front_kind[h] <= kind_kept;
+        front_data[h] <= (consume[h] ? kind_consumed : kind_kept) == DATA;
+        front_finish[h] <= (consume[h] ? kind_consumed : kind_kept) == FINISH;
         half_read[h] <= in_flight < 3'd2 || (consume[h] && in_flight == 3'd2);
       end
     end
@@ -181,6 +185,7 @@ module history_writer
   logic [31:0] line;
   logic [13:0] seam_left [HEADS], seam_right [HEADS];
   logic [HEADS-1:0] started, blank;
+  logic line_closed;
 
   // Fill state
   logic [5:0] fill_step;
@@ -239,39 +244,51 @@ module history_writer
   // Each head steps through its own words into a one-word slot. A data word
   // of an active head waits for the slot, which the queue takes in turn.
   logic [HEADS-1:0] slot_valid, slot_taken, slot_load, slot_valid_next, line_match;
+  logic [HEADS-1:0] head_active, head_done, slot_request;
   logic [82:0] slot [HEADS];
   logic [10:0] word_address [HEADS];
   logic [15:0] end_dropped [HEADS];
 
   for (genvar h = 0; h < HEADS; h++) begin : g_step
     kind_t kind;
-    logic start_seen;
+    logic start_seen, front_late;
+    logic [1:0] stored_match;
 
     assign kind = front_kind[h];
 
-    // Compare a waiting line start with the line a clock after it is seen
+    // Compare a waiting line start with the line a clock after it is seen.
+    // Both held words are compared and the front one is picked after the
+    // compare, so that the compare starts from the word registers.
     always_ff @(posedge clock) begin
-      line_match[h] <= held[h][31:0] == line;
+      for (int index = 0; index < 2; index++) stored_match[index] <= held_store[h][index][31:0] == line;
+      front_late <= held_head[h];
       start_seen <= phase == COLLECT && head_state[h] == WAITING && kind == START && !start_seen;
     end
 
-    assign slot_load[h] = phase == COLLECT && head_state[h] == ACTIVE && kind == DATA && !slot_valid[h];
-    assign slot_valid_next[h] = !reset && (slot_load[h] || (slot_valid[h] && !slot_taken[h]));
+    assign line_match[h] = stored_match[front_late];
 
-    always_comb begin
-      consume[h] = 1'b0;
-      if (phase == LINE_IDLE) consume[h] = kind != NOTHING && kind != START;
-      else if (phase == COLLECT) begin
-        if (head_state[h] == WAITING) consume[h] = kind == DATA || kind == FINISH || (start_seen && line_match[h]);
-        else if (head_state[h] == ACTIVE) consume[h] = kind == FINISH || (kind == DATA && !slot_valid[h]);
-      end
-    end
+    // Load the slot from flags that copy the head state and the front kind.
+    // A head is only active while a line is being collected.
+    assign slot_load[h] = head_active[h] && front_data[h] && !slot_valid[h];
+    assign slot_valid_next[h] = !reset && (slot_load[h] || (slot_valid[h] && !slot_taken[h]));
+    assign slot_request[h] = !reset && (slot_valid[h] || (head_active[h] && front_data[h]));
+
+    // Consume from the kind flags. A head waits for its start only while a
+    // line is collected, and a seen start is still at the front of a
+    // waiting head.
+    logic passing;
+
+    assign passing = phase == LINE_IDLE || (phase == COLLECT && head_state[h] == WAITING);
+    assign consume[h] = (passing && (front_data[h] || front_finish[h])) || (start_seen && line_match[h])
+                        || (head_active[h] && (front_finish[h] || slot_load[h]));
 
     always_ff @(posedge clock) begin
       end_dropped[h] <= consume[h] && kind == FINISH ? held[h][31:16] : 16'd0;
 
       if (reset) begin
         head_state[h] <= WAITING;
+        head_active[h] <= 1'b0;
+        head_done[h] <= 1'b0;
         slot_valid[h] <= 1'b0;
         started[h] <= 1'b0;
         blank[h] <= 1'b0;
@@ -283,12 +300,14 @@ module history_writer
             WAITING: if (start_seen) begin
               if (line_match[h]) begin
                 head_state[h] <= ACTIVE;
+                head_active[h] <= 1'b1;
                 started[h] <= 1'b1;
                 seam_left[h] <= held[h][45:32];
                 seam_right[h] <= held[h][59:46];
                 word_address[h] <= held[h][45:35];
               end else begin
                 head_state[h] <= DONE;
+                head_done[h] <= 1'b1;
               end
             end
 
@@ -298,13 +317,18 @@ module history_writer
                 word_address[h] <= word_address[h] + 1'b1;
               end
               if (kind == FINISH) blank[h] <= held[h][0];
-              if (kind == FINISH || kind == START) head_state[h] <= DONE;
+              if (kind == FINISH || kind == START) begin
+                head_state[h] <= DONE;
+                head_active[h] <= 1'b0;
+                head_done[h] <= 1'b1;
+              end
             end
 
             default: ;
           endcase
-        end else if (phase == FILL && fill_complete) begin
+        end else if (line_closed) begin
           head_state[h] <= WAITING;
+          head_done[h] <= 1'b0;
           started[h] <= 1'b0;
           blank[h] <= 1'b0;
         end
@@ -314,43 +338,52 @@ module history_writer
 
   // Take the slots in turn into a register in front of the queue. The
   // turn is kept as a mask of the heads from the next one up to head 3,
-  // searched ahead of all heads. The grant is a register formed from the
-  // next slots and turn, so that the 83-bit select starts from a
-  // flip-flop, and the word is selected with and-or terms.
-  logic [HEADS-1:0] grant, grant_next, turn_mask, turn_mask_next;
-  logic any_slot, pick, picked_valid;
+  // searched ahead of all heads. The grant is a register, so that the
+  // 83-bit select starts from a flip-flop. It is searched for both
+  // outcomes of the pick, from requests that do not depend on the pick. A
+  // taken slot cannot load again in the same clock, so after a pick the
+  // granted head drops out and the turn moves past it.
+  logic [HEADS-1:0] grant, grant_next, grant_picked, grant_waiting, turn_mask, turn_mask_next, turn_after;
+  logic any_slot, pick_room, pick, picked_valid, picked_valid_next;
   logic [82:0] picked, granted;
 
+  function automatic logic [HEADS-1:0] round_robin(input logic [HEADS-1:0] request, input logic [HEADS-1:0] mask);
+    logic [2*HEADS-1:0] doubled;
+    doubled = {request, request & mask};
+    round_robin = '0;
+    for (int index = 2 * HEADS - 1; index >= 0; index--)
+      if (doubled[index]) round_robin = 4'b0001 << (index % HEADS);
+  endfunction
+
   always_comb begin
-    any_slot = slot_valid != 0;
-    pick = any_slot && (!picked_valid || out_space);
+    pick = any_slot && pick_room;
     slot_taken = pick ? grant : '0;
     granted = '0;
     for (int h = 0; h < HEADS; h++) granted = granted | (slot[h] & {83{grant[h]}});
 
+    turn_after = {1'b1, grant[3] | grant[0] | grant[1], grant[3] | grant[0], grant[3]};
+    grant_picked = round_robin(slot_request & ~grant, turn_after);
+    grant_waiting = round_robin(slot_request, turn_mask);
+    grant_next = pick ? grant_picked : grant_waiting;
+
     turn_mask_next = turn_mask;
     if (reset) turn_mask_next = '1;
-    else if (pick) turn_mask_next = {1'b1, grant[3] | grant[0] | grant[1], grant[3] | grant[0], grant[3]};
+    else if (pick) turn_mask_next = turn_after;
   end
 
-  always_comb begin
-    logic [2*HEADS-1:0] doubled;
-    doubled = {slot_valid_next, slot_valid_next & turn_mask_next};
-    grant_next = '0;
-    for (int index = 2 * HEADS - 1; index >= 0; index--)
-      if (doubled[index]) grant_next = 4'b0001 << (index % HEADS);
-  end
+  // Keep the pick's conditions in registers, formed from the next state
+  assign picked_valid_next = !reset && (pick || (picked_valid && !out_space));
 
   always_ff @(posedge clock) begin
     turn_mask <= turn_mask_next;
     grant <= grant_next;
+    any_slot <= slot_valid_next != 0;
+    pick_room <= !picked_valid_next || out_count_next != 2'd2;
   end
 
   always_ff @(posedge clock) begin
     if (pick) picked <= granted;
-    if (reset) picked_valid <= 1'b0;
-    else if (pick) picked_valid <= 1'b1;
-    else if (out_space) picked_valid <= 1'b0;
+    picked_valid <= picked_valid_next;
   end
 
   // Fill ranges: blank heads, then the tail with the metadata
@@ -380,8 +413,16 @@ module history_writer
   // 3, the tail, then the end of the fill.
   logic [13:0] range_right;
 
+  // Mark the used steps from a register. The marks of the heads are
+  // settled a clock before the fill starts.
+  logic [4:0] range_marks;
+
+  always_ff @(posedge clock) begin
+    range_marks <= {1'b1, blank & started};
+  end
+
   always_comb begin
-    range_used = fill_step[4] || (fill_step[3:0] & blank & started) != 0;
+    range_used = (fill_step[4:0] & range_marks) != 0;
     range_first = fill_step[4] ? tail_first : '0;
     range_right = '0;
     for (int h = 0; h < HEADS; h++) begin
@@ -457,17 +498,20 @@ module history_writer
       if (front_kind[h] == START) start_line <= held[h][31:0];
   end
 
-  always_comb begin
-    all_done = slot_valid == 0 && !picked_valid;
-    for (int h = 0; h < HEADS; h++)
-      if (head_state[h] != DONE) all_done = 1'b0;
-  end
+  assign all_done = slot_valid == 0 && !picked_valid && head_done == '1;
 
-  // Add the four drop counts in 18 bits before the 32-bit total
-  logic [17:0] dropped_sum;
+  // Add the four drop counts in 18 bits, and into the 32-bit total a clock
+  // later
+  logic [17:0] dropped_sum, dropped_late;
 
   assign dropped_sum = 18'(17'(end_dropped[0]) + 17'(end_dropped[1]))
                        + 18'(17'(end_dropped[2]) + 17'(end_dropped[3]));
+
+  // Return the heads to waiting a clock after the fill, which is still
+  // a clock before a new line can be opened
+  always_ff @(posedge clock) begin
+    line_closed <= !reset && phase == FILL && fill_complete;
+  end
 
   always_ff @(posedge clock) begin
     line_done <= 1'b0;
@@ -478,24 +522,41 @@ module history_writer
       history_line <= '0;
       history_first <= '0;
       write_overruns <= '0;
+      dropped_late <= '0;
     end else begin
-      write_overruns <= write_overruns + 32'(dropped_sum);
+      dropped_late <= dropped_sum;
+      write_overruns <= write_overruns + 32'(dropped_late);
 
       case (phase)
-        LINE_IDLE: if (start_front != 0 && out_count == 0) begin
-          line <= start_line;
-          phase <= COLLECT;
-        end
-
-        COLLECT: if (all_done) begin
-          phase <= FILL;
+        // Set up the fill while no fill runs, so that the end of the
+        // collection only changes the phase
+        LINE_IDLE: begin
           fill_step <= 6'b000001;
           fill_setup <= 1'b1;
+          if (start_front != 0 && out_count == 0) begin
+            line <= start_line;
+            phase <= COLLECT;
+          end
         end
+
+        COLLECT: if (all_done) phase <= FILL;
 
         // Zero the owned columns of blank heads, then write the tail
         FILL: begin
           if (fill_setup) begin
+            // Load the range of every step, used or not, so that only the
+            // step and the setup flag wait for the used flag. A head owns
+            // at least 3,824 columns and the tail holds the metadata, so no
+            // range ends in its first word.
+            fill_tail <= fill_step[4];
+            fill_first <= 1'b1;
+            fill_word <= range_first[13:3];
+            fill_last <= range_last_word;
+            fill_at_metadata <= fill_step[4] && tail_at_metadata;
+            fill_at_last <= 1'b0;
+            fill_first_mask <= 8'hFF << range_first[2:0];
+            fill_last_mask <= range_end == 3'd0 ? 8'hFF : 8'hFF >> (4'd8 - 4'(range_end));
+
             if (fill_complete) begin
               line_done <= 1'b1;
               history_line <= line;
@@ -505,17 +566,6 @@ module history_writer
               phase <= LINE_IDLE;
             end else if (range_used) begin
               fill_setup <= 1'b0;
-              fill_tail <= fill_step[4];
-              fill_first <= 1'b1;
-              fill_word <= range_first[13:3];
-              fill_last <= range_last_word;
-              fill_at_metadata <= fill_step[4] && tail_at_metadata;
-
-              // A head owns at least 3,824 columns and the tail holds the
-              // metadata, so no range ends in its first word
-              fill_at_last <= 1'b0;
-              fill_first_mask <= 8'hFF << range_first[2:0];
-              fill_last_mask <= range_end == 3'd0 ? 8'hFF : 8'hFF >> (4'd8 - 4'(range_end));
             end else begin
               fill_step <= fill_step << 1;
             end

@@ -110,15 +110,14 @@ module thumbnail_cutter
   logic signed [15:0] left_edge;
   logic signed [12:0] left_word;
   logic [10:0] right_limit, window_x_word;
+  logic [15:0] left_offset;
   logic [32:0] lowered;
-  logic [8:0] half_height;
+  logic [7:0] half_height;
   logic [31:0] window_y0;
 
-  assign left_edge = $signed({2'b00, centre_sum[14:1]}) - $signed(16'(centred_width) * 16'sd4 + 16'sd4);
+  assign left_edge = $signed({2'b00, centre_sum[14:1]}) - $signed(left_offset);
   assign left_word = 13'(left_edge >>> 3);
-  assign right_limit = LAST_WORD - 11'(centred_width) - 11'd1;
-  assign half_height = 9'(centred_height) + 9'd1;
-  assign lowered = {1'b0, centre_line} - 33'(half_height[8:1]);
+  assign lowered = {1'b0, centre_line} - 33'(half_height);
 
   always_ff @(posedge clock) begin
     // Centre of the box
@@ -128,6 +127,11 @@ module thumbnail_cutter
     centred_follows <= intake_follows;
     centred_width <= intake_width;
     centred_height <= intake_height;
+
+    // Offsets of the corner from the centre, and the last corner
+    left_offset <= 16'(intake_width) * 16'd4 + 16'd4;
+    right_limit <= LAST_WORD - 11'(intake_width) - 11'd1;
+    half_height <= 8'((9'(intake_height) + 9'd1) >> 1);
 
     // Corner of the window, clamped to the frame and the first line
     if (centred_valid) begin
@@ -183,7 +187,7 @@ module thumbnail_cutter
   logic [31:0] run_first, run_last;
   logic queue_write;
   logic [6:0] queue_read_address;
-  logic [107:0] queue_write_data, queue_read_data, queue_word;
+  logic [107:0] queue_write_data, queue_word;
   logic queue_read;
   logic [15:0] lines_seen;
 
@@ -237,21 +241,22 @@ module thumbnail_cutter
     end
   end
 
-  ram_sdp #(.WIDTH(108), .DEPTH(QUEUE_ITEMS)) queue (
+  ram_sdp_registered #(.WIDTH(108), .DEPTH(QUEUE_ITEMS)) queue (
     .write_clock(clock),
     .write_enable(queue_write),
     .write_address(write_slot[6:0]),
     .write_data(queue_write_data),
     .read_clock(clock),
     .read_enable(queue_read),
+    .output_enable(1'b1),
     .read_address(queue_read_address),
-    .read_data(queue_read_data)
+    .read_data(queue_word)
   );
 
   // Parts of the record and of the settings that no window needs
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{record.line, thumb_width[2:0], centre_sum[0], half_height[0], queue_word[66:64]};
+  assign unused_bits = ^{record.line, thumb_width[2:0], centre_sum[0], queue_word[66:64]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Item at the head of the queue
@@ -325,30 +330,29 @@ module thumbnail_cutter
     end
   end
 
-  // Read buffer. Its block RAM output is copied into a fabric register
-  // before the byte select, because the RAM's output arrives late.
+  // Read buffer. The block RAM output register holds the word whose bytes
+  // are sent, so no fabric register follows the RAM.
   logic [9:0] buffer_write_pointer, buffer_read_pointer;
-  logic [63:0] buffer_out, buffer_word;
+  logic [63:0] buffer_word;
   logic buffer_out_valid, buffer_word_valid, buffer_fetch, buffer_move, word_used;
 
   assign buffer_move = buffer_out_valid && (!buffer_word_valid || word_used);
   assign buffer_fetch = buffer_write_pointer != buffer_read_pointer
                         && (!buffer_out_valid || buffer_move);
 
-  ram_sdp #(.WIDTH(64), .DEPTH(BUFFER_WORDS)) buffer (
+  ram_sdp_registered #(.WIDTH(64), .DEPTH(BUFFER_WORDS)) buffer (
     .write_clock(clock),
     .write_enable(read_data_valid),
     .write_address(buffer_write_pointer[8:0]),
     .write_data(read_data),
     .read_clock(clock),
     .read_enable(buffer_fetch),
+    .output_enable(buffer_move),
     .read_address(buffer_read_pointer[8:0]),
-    .read_data(buffer_out)
+    .read_data(buffer_word)
   );
 
   always_ff @(posedge clock) begin
-    if (buffer_move) buffer_word <= buffer_out;
-
     if (reset) begin
       buffer_write_pointer <= '0;
       buffer_read_pointer <= '0;
@@ -432,13 +436,10 @@ module thumbnail_cutter
   logic [7:0] rows_left;
   logic [8:0] rows_done;
 
-  // Copy the head item out of the block RAM before use
+  // Read the head item through the block RAM output register
   assign queue_read = cut_state == FETCH && fetch_step == 2'd0 && write_slot != read_slot;
   assign queue_read_address = read_slot[6:0];
 
-  always_ff @(posedge clock) begin
-    queue_word <= queue_read_data;
-  end
   assign last_byte = row_end && final_row;
 
   // Size the next group while the current one is sent, which takes more
@@ -453,25 +454,30 @@ module thumbnail_cutter
     next_group_rows <= rows_left > rows_per_group ? rows_per_group : rows_left;
   end
 
+  // Select the row byte apart from the entry bytes, so that the block RAM
+  // word passes only the lane select and one more multiplexer
+  logic [7:0] entry_out;
+
+  assign out_byte = cut_state == ROWS ? buffer_word[8 * byte_lane +: 8] : entry_out;
+
   always_comb begin
     out_load = 1'b0;
-    out_byte = '0;
+    entry_out = '0;
     out_end = 1'b0;
     out_final = 1'b0;
     word_used = 1'b0;
     case (cut_state)
       DROP: begin
         out_load = 1'b1;
-        out_byte = dropped_entry[8 * entry_byte +: 8];
+        entry_out = dropped_entry[8 * entry_byte +: 8];
         out_end = entry_last;
       end
       HEADER: begin
         out_load = 1'b1;
-        out_byte = header_entry[8 * entry_byte +: 8];
+        entry_out = header_entry[8 * entry_byte +: 8];
       end
       ROWS: begin
         out_load = buffer_word_valid;
-        out_byte = buffer_word[8 * byte_lane +: 8];
         out_end = last_byte && group_end;
         out_final = out_end && rows_left == 0;
         word_used = out_free && buffer_word_valid && lane_end;
@@ -511,7 +517,6 @@ module thumbnail_cutter
             last_row <= queue_word[63:32] + 32'(queue_word[74:67]);
             item_blob <= queue_word[31:0];
             item_count <= queue_word[63:32] - queue_word[31:0];
-            count_last <= queue_word[63:32] == queue_word[31:0];
             read_slot <= read_slot + 1'b1;
             settle <= 2'd2;
             lines_waited <= '0;
@@ -519,8 +524,11 @@ module thumbnail_cutter
           end
         end
 
+        // Compare the ends of a run while the flags settle, away from the
+        // block RAM output
         DECIDE: if (settle != 0) begin
           settle <= settle - 1'b1;
+          count_last <= item_y0 == item_blob;
         end else if (item_run) begin
           drop_blob <= item_blob;
           drop_reason <= REASON_QUEUE;
@@ -640,18 +648,35 @@ module thumbnail_cutter
   logic [31:0] lost_count = '0;
   /* verilator lint_on PROCASSINIT */
   logic entry_counted, thumbnail_settled;
+  logic counted_late, lost_late, taken_late, settled_late, flush;
   logic [1:0] lost_step;
   logic [2:0] open_step;
 
   assign entry_counted = cut_state == DROP && out_free && entry_byte == 5'd0;
   assign thumbnail_settled = thumbnail_valid && thumbnail_ready && thumbnail_last && thumbnail_final;
-  assign lost_step = 2'(entry_counted) + 2'(request_lost);
-  assign open_step = 3'(request_taken) - 3'(lost_step) - 3'(thumbnail_settled);
+
+  // Count the events a clock late, away from the decisions that make them.
+  // The open requests are moved into the count in the clock after a reset
+  // starts, once the last events before it have been added.
+  always_ff @(posedge clock) begin
+    counted_late <= !reset && entry_counted;
+    lost_late <= !reset && request_lost;
+    taken_late <= !reset && request_taken;
+    settled_late <= !reset && thumbnail_settled;
+    flush <= reset;
+  end
+
+  assign lost_step = 2'(counted_late) + 2'(lost_late);
+  assign open_step = 3'(taken_late) - 3'(lost_step) - 3'(settled_late);
 
   always_ff @(posedge clock) begin
-    lost_count <= lost_count + (reset ? requests_open : 32'(lost_step));
-    if (reset) requests_open <= '0;
-    else requests_open <= requests_open + {{29{open_step[2]}}, open_step};
+    if (flush) begin
+      lost_count <= lost_count + requests_open;
+      requests_open <= '0;
+    end else begin
+      lost_count <= lost_count + 32'(lost_step);
+      requests_open <= requests_open + {{29{open_step[2]}}, open_step};
+    end
   end
 
   assign thumbnails_dropped = lost_count;

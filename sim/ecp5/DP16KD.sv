@@ -16,6 +16,7 @@ module DP16KD (
   timeprecision 1fs;
   /* verilator lint_off UNUSEDPARAM */
   /* verilator lint_off WIDTHEXPAND */
+  /* verilator lint_off UNUSEDSIGNAL */
 
   parameter DATA_WIDTH_A = 18;
   parameter DATA_WIDTH_B = 18;

@@ -36,7 +36,8 @@ model_job=$!
 
 echo "[memory] building the testbench with Verilator"
 sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_sync.sv"
-         "$root/rtl/common/async_fifo.sv" "$root/rtl/common/ram_sdp.sv" "$root"/rtl/memory/*.sv
+         "$root/rtl/common/async_fifo.sv" "$root/rtl/common/ram_sdp.sv" "$root/rtl/common/ram_sdp_registered.sv"
+         "$root/sim/ecp5/DP16KD.sv" "$root"/rtl/memory/*.sv
          "$root/rtl/host/memory_registers.sv" "$root/tests/models/sdram_model.sv" "$here/tb_memory_domain.sv")
 if ! verilator --binary --timing --timescale 1ns/1ps -O2 -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
      -Wno-INITIALDLY -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O2" --top-module tb_memory_domain -Mdir "$build/obj" \

@@ -66,7 +66,7 @@ issues say what limits it.
 | Smoke test on the synthesized netlist, with the project's DP16KD and MULT18X18D models | 2,052 checks passed, 3 records matched the model, 13 minutes | `make netlist` at 69eb8b8 |
 | Whole-design synthesis and pack | TRELLIS_COMB 67,057 of 83,640 (80%), TRELLIS_FF 54,487, DP16KD 196 of 208, MULT18X18D 49 of 156, 166 I/O | `make synth pack` at 69eb8b8 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 69eb8b8 |
-| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114 to 116 MHz, merger 103 to 112 MHz, host receive clock 201 to 215 MHz | `runs/ooc_*.md` |
+| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114 to 116 MHz, merger 103 to 112 MHz, host receive clock 201 to 215 MHz, host memory clock 169.6 to 180.7 MHz on four seeds | `runs/ooc_*.md` |
 
 ### Open
 
@@ -74,7 +74,7 @@ issues say what limits it.
 |---|---|
 | Full place and route | Five runs placed the design; none has routed. The best, with the floorplan, stalled at 14,883 overused wires (`runs/pnr_fifth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
-| Out-of-context timing of the 125 MHz memory clock | Host 160 to 166 MHz and memory domain 132 to 145 MHz against 167 MHz (`runs/ooc_host.md`, `runs/ooc_memory.md`) |
+| Out-of-context timing of the 125 MHz memory clock | Memory domain 153.9 to 155.9 MHz against 167 MHz on four seeds (`runs/ooc_memory.md`) |
 | Thumbnails end to end | The host sends the cutter's groups, and the memory and host unit testbenches check their bytes. The top-level run has no SDRAM model, so thumbnails are not compared with the model there |
 | Long top-level run of the full web | Not run (about 3 to 4 hours) |
 | Second moments | A later release; their cost is derived in the budgets page |
@@ -83,7 +83,7 @@ issues say what limits it.
 ## Known issues
 
 1. **Place and route.** No full place and route has routed yet. HeAP places the whole design in 26 to 42 minutes (the static placer's strict legalisation did not end), but router2 stalls: at about 25,000 overused wires without a floorplan on netlists at 84% and 80% of the LUT sites (`runs/pnr_fourth.md`), and at 14,883 with each side's head pipelines held on their half of the die (`runs/pnr_fifth.md`). The overuse is spread over the general wires of the whole die. Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design. The flow now applies the floorplan on every run. Three well-founded attempts have missed: the static placer with router1 (`runs/pnr_first.md`, `runs/pnr_second.md`), HeAP with router2 after two cuts of the label domain (`runs/pnr_third.md`, `runs/pnr_fourth.md`), and the floorplan (`runs/pnr_fifth.md`). What limits it is the wiring demand of the design at 80% fill.
-2. **Timing.** After placement the pixel and label clocks reach 57 to 62 MHz and the memory clock 45 to 49 MHz (`runs/pnr_fourth.md`, `runs/pnr_fifth.md`), against 100, 75 and 125 MHz. These are nextpnr's estimates before routing, and the critical paths behind them are not known. Out of context every unit but the memory domain and the host's memory clock reaches a third above its clock. The memory domain is limited by its writer's grant and line compare, block RAM outputs that feed registers directly, and routing between its blocks, and its pixel-clock side reaches 130 to 149 MHz, short of 133 MHz on one seed of eight (`runs/ooc_memory.md`).
+2. **Timing.** After placement the pixel and label clocks reach 57 to 62 MHz and the memory clock 45 to 49 MHz (`runs/pnr_fourth.md`, `runs/pnr_fifth.md`), against 100, 75 and 125 MHz. These are nextpnr's estimates before routing, and the critical paths behind them are not known. Out of context every unit but the memory domain reaches a third above its clock. The memory domain is limited by chains of six or seven LUTs in the cutter's entry byte select and the writer's fill setup, front word select and line compare, and its pixel-clock side reaches 140 to 155 MHz on four seeds (`runs/ooc_memory.md`).
 3. **Logic size.** The design uses about 80% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The four labelers are still about 1.5 times their estimate and carry chains take about 17,000 sites. Nothing was padded or cut to match the estimate.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`). The cutter and the host are simulated together only in the top-level run, which has no SDRAM model yet.
 5. **Thumbnail counter across resets.** THUMBNAILS_DROPPED is now kept through a memory domain reset and starts from 0 only at configuration, through the flip-flops' initial values, as SESSION does. No netlist run has checked those initial values.

@@ -138,3 +138,77 @@ marks.
 * The IDDRX1F and ODDRX1F cells and the RGMII pin timing, as described above.
 * Hold was not reported out of context.
 * The whole design was synthesized with these changes but not placed and routed again.
+
+## Block RAM output registers
+
+The host was timed again with the project's own carry map, as `scripts/synth.sh` does it, and with
+the setup UARTs, the flash SPI master and the I2C master that `host_domain` now holds. The first
+Yosys run of the commands above reads `rtl/common/ecp5_blackboxes.sv` and
+`rtl/common/ram_sdp_registered.sv` with the other files, and its single `synth_ecp5` is replaced
+by the carry map steps:
+
+```
+synth_ecp5 -nowidelut -top host_domain -run begin:map_gates;
+techmap -map +/techmap.v -map scripts/carry_map.v; opt -fast;
+synth_ecp5 -nowidelut -top host_domain -run map_ffs:;
+expose -evert t:IDDRX1F t:ODDRX1F; delete -port */*.SCLK */*.RST; opt_clean; stat;
+write_json chains.json
+python3 scripts/carry_ends.py chains.json host_domain_ooc.json
+```
+
+nextpnr ran as before with `--threads 1` on seeds 1 to 4, three at a time. With this flow the
+committed RTL reached 160.57 to 165.65 MHz in the memory clock. Every seed ended in the block RAM
+floor that the record above describes:
+
+```
+Info:   clk-to-q  5.05  5.05 Source stream.staging.memory.0.0.DOB10
+Info:      setup  0.00  6.04 Source stream.copy_word_TRELLIS_FF_Q_28.M
+```
+
+Each of the four host buffers in block RAM is now a `ram_sdp_registered`, which places the DP16KD
+with its output register on (clock-to-output 0.84 ns). The register takes the place of the fabric
+register that took each word: `copy_word` of the staging ring, `stored_word_late` of the datagram
+buffers, `stored_byte_late` of the kept response and `fetched_byte` of the request slots, which
+the control protocol only used in a clock with `capture`. Every read still takes two clocks, so
+nothing changes at the ports. `host_ram` is no longer used and was removed.
+
+With the floor gone, three logic paths came up, and each was cut without a change at the ports
+except the counter noted:
+
+* The record stream kept the size of a thumbnail group as `group_entries` plus the last entry flag,
+  through an adder into the LUT RAM of group sizes. The count plus one is now a register of its
+  own, and the flag only selects.
+* The transmit arbiter added four address halves for the IPv4 checksum in one clock. The halves of
+  the target address are now added as the address is loaded, a clock earlier.
+* The count of staged thumbnails took `final_commit` straight into its adder. It now counts a clock
+  late, and at a reset the staged count moves into the drop count in the clock after the reset
+  starts, so `THUMBNAILS_DROPPED` can settle up to two clocks later than before.
+
+| Seed | memory_clock before | memory_clock after | phy_rx_clock after | Slowest destination clock after |
+|---|---|---|---|---|
+| 1 | 160.57 MHz | 171.76 MHz | 198.29 MHz | 220.51 MHz (pixel) |
+| 2 | 160.67 MHz | 169.58 MHz | 211.19 MHz | 186.43 MHz (pixel) |
+| 3 | 165.65 MHz | 180.70 MHz | 200.76 MHz | 197.04 MHz (label) |
+| 4 | 161.24 MHz | 175.04 MHz | 206.78 MHz | 200.64 MHz (pixel) |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 (Yosys) | 3,956 | 4,022 |
+| CCU2C | 665 | 691 |
+| TRELLIS_FF | 5,980 | 5,930 |
+| TRELLIS_COMB (nextpnr) | 5,468 | 5,586 |
+| DP16KD | 5 | 5 |
+| TRELLIS_DPR16X4 | 30 | 30 |
+
+The memory clock now meets 167 MHz on all four seeds, and phy_rx and the bridge destination clocks
+keep their margin. The worst paths left are the register router's response select and the control
+protocol's state, 5.5 to 5.9 ns with three or four LUTs and 4 to 4.5 ns of routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source router.target_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.82 Source router.response_TRELLIS_FF_Q_28.DI
+Info: 1.29 ns logic, 4.53 ns routing
+```
+
+The host unit testbench passed with 139 checks after each change. Hold, the DDR cells and the
+RGMII pin timing were not checked, as before.

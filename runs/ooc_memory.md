@@ -215,3 +215,126 @@ outputs:
   clock is close to 133 MHz on some seeds.
 
 Hold was not examined, and the SDRAM pad timing was not run.
+
+## Fourth pass: block RAM output registers and flags
+
+This pass was run with the project's own carry map, as `scripts/synth.sh` does it, so its figures
+are not comparable with the tables above. The synthesis line of the commands above was changed in
+three places: `read_verilog -lib +/ecp5/cells_bb.v` comes first, `rtl/common/ecp5_blackboxes.sv`
+and `rtl/common/ram_sdp_registered.sv` are read with the other files, and the single
+`synth_ecp5` is replaced by the carry map steps:
+
+```
+synth_ecp5 -nowidelut -top memory_domain -run begin:map_gates;
+techmap -map +/techmap.v -map scripts/carry_map.v; opt -fast;
+synth_ecp5 -nowidelut -top memory_domain -run map_ffs:;
+setattr -unset syn_useioff t:TRELLIS_FF; setattr -set keep 1 t:TRELLIS_FF;
+delete t:\$_TBUF_; opt_clean; stat; write_json chains.json
+python3 scripts/carry_ends.py chains.json memory_domain.json
+```
+
+nextpnr ran as before with `--threads 1` and `--detailed-timing-report`, on seeds 1 to 4, three
+at a time. The committed RTL gave 128.0 to 139.7 MHz on the memory clock with this flow. The
+worst paths were one of each kind that the last pass left:
+
+```
+seed 1: cutter.buffer_write_pointer -> 6 LUTs -> buffer read enable -> collision flip-flop CE   7.47 ns
+seed 2: writer.fill_step -> fill_complete -> head_state LSR, 6 LUTs                             7.81 ns
+seed 3: history FIFO DP16KD DOA10 (4.85 ns) -> 2.30 ns of routing -> writer high_half           7.16 ns
+seed 4: writer.slot_valid -> out_count, pick -> slot_valid_next -> grant LSR                    7.36 ns
+```
+
+### Block RAM output registers
+
+Yosys maps every inferred RAM with `REGMODE` "NOREG". The DP16KD then has a clock-to-output time
+of 4.85 to 5.05 ns, against 0.84 ns with "OUTREG", so a word that goes straight into a flip-flop
+already needs most of the 6 ns period. `ram_sdp_registered` places the DP16KD by hand with the
+output register on. Its words appear two clocks after the address, and its `output_enable` drives
+OCE. In the thumbnail queue and the read buffer the register replaces the fabric register that
+took each word (`queue_word`, and `buffer_word` with OCE on `buffer_move`), so both are unchanged
+clock for clock. Neither reads a word in the clock that writes it, so the collision logic that
+Yosys had put behind them (218 and 139 flip-flops) went too.
+
+`async_fifo` has a new parameter `OUTPUT_REGISTER`, which only the history FIFOs set. The head
+word then waits in the output register and the next one in the RAM latch, and the RAM reads from a
+fetch pointer that runs up to two words ahead of the head. The read pointer that crosses to the
+write side still moves only when a word is taken, so the crossing is unchanged. A half that reaches
+an empty FIFO arrives one memory clock later than before. This is the one change of this pass that
+is seen at the ports, and the design page states it.
+
+At x36 the low half of a word leaves on DOA. nextpnr launches DOA from CLKB at x36 (the report's
+net timings of the history FIFO show `DOA0 posedge clock`), but takes its delay from `REGMODE_A`.
+Both ports are therefore set to "OUTREG" at x36, as a PDPW16KD would be, and both OCE pins follow
+`output_enable`. That the silicon clocks the x36 DOA register from CLKB, as nextpnr and the
+project's DP16KD model assume, matters for the history FIFO, whose CLKA is the pixel clock. It
+was not checked on hardware.
+
+### Flags and duplicated registers
+
+The other fixes keep the behaviour at the ports clock for clock, except for the two counters
+noted:
+
+* The writer keeps `head_active`, `head_done`, `front_data` and `front_finish` as copies of its
+  head states and front kinds. The slot load, the consume decision and `all_done` are formed from
+  them. A head is only active while a line is collected, which makes the phase compare redundant.
+* The round-robin grant is searched for both outcomes of the pick, from requests that do not
+  depend on the pick, and the pick selects one. `any_slot` and the room for a pick are registers
+  formed from the next state.
+* The writer compares both held words with the line and picks the front one after the compare.
+  The fill is set up while the writer is idle, every fill step loads its range whether it is used
+  or not, and the used steps come from a register. The heads return to waiting a clock after the
+  fill, still a clock before a line can open.
+* The cutter forms the window offsets and half height a stage earlier, compares the ends of a run
+  while its flags settle, and selects the row byte apart from the entry bytes.
+* `write_overruns` and the thumbnail drop count take their steps a clock late. The requests open
+  at a reset move into the drop count in the clock after the reset starts.
+* The Gray decode in `async_fifo` forms each bit from the bits above it, so Yosys builds a tree
+  for every bit. It had been one chain of ten LUTs on the write side.
+
+## Results of the fourth pass
+
+| Seed | Memory clock before | Memory clock after | Pixel clock before | Pixel clock after |
+|---|---|---|---|---|
+| 1 | 133.83 MHz | 153.92 MHz | 134.01 MHz | 151.15 MHz |
+| 2 | 128.02 MHz | 154.49 MHz | 151.19 MHz | 148.63 MHz |
+| 3 | 139.72 MHz | 155.91 MHz | 140.06 MHz | 154.87 MHz |
+| 4 | 135.92 MHz | 154.20 MHz | 139.24 MHz | 140.45 MHz |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 (Yosys) | 4,333 | 4,219 |
+| CCU2C | 977 | 1,031 |
+| TRELLIS_FF | 6,020 | 5,536 |
+| TRELLIS_COMB (nextpnr) | 6,289 | 6,283 |
+| DP16KD | 9 | 9 |
+
+The pixel clock meets 133 MHz on all four seeds. The memory clock misses 167 MHz on all four, by 11
+to 13 MHz. What limits it now is logic depth on short paths spread over the writer and the cutter,
+each at 6.4 to 6.5 ns with six or seven LUTs and no block RAM:
+
+```
+ERROR: Max frequency for clock       'clock': 153.92 MHz (FAIL at 167.00 MHz)
+seed 1: cutter.entry_byte -> header and dropped byte select (6 LUTs) -> thumbnail_data    6.50 ns
+seed 2: writer.range_marks -> fill setup (5 LUTs) -> fill_step LSR                        6.47 ns
+seed 3: writer.held_store -> front word select (5 LUTs) -> start_line                      6.41 ns
+seed 4: writer.line -> 32-bit compare as a chain of 7 LUTs -> stored_match                 6.48 ns
+```
+
+Yosys maps wide compares and multiplexers as chains of LUTs wherever its own delay model sees
+slack, so a path only shortens when a register cuts it. The next steps would be a shift register
+for the entry bytes of the cutter (about 160 flip-flops), the line compare split over two clocks,
+and the start line taken from the front word register a clock later. An intermediate netlist of
+this pass, logically the same as the final one but with some statements in another order, gave
+145.9 to 158.3 MHz, so a seed moves by up to 8 MHz from one netlist to the next.
+
+## Behaviour check of the fourth pass
+
+The memory unit testbench passed with 162 checks and no listed miss after each group of changes,
+the last on the final RTL. On the tree with the host changes of the same pass, the host (139),
+link (85), crossing (23) and board (28) testbenches passed, `make lint docs` was clean, and
+`tests/top/run.sh short` passed its 2,362 checks with the slowest record at 1.02 line times.
+`make synth pack` gave 196 DP16KD, 41,638 LUT4 and 54,750 flip-flops, and 64,804 TRELLIS_COMB
+after packing. `tests/top/run.sh xcheck` stops in Icarus at an explicit cast that it wants in
+`rtl/link/link_trainer.sv` line 429, which this pass did not touch, so the four-state run was not
+checked. No clock-for-clock comparison with the previous RTL was run in this pass. Hold was not
+examined, and the SDRAM pad timing was not run.
