@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 reading only and working concrete cases through it. The plan's first review
 gave twelve findings, a second reading of the plan added six cases, the
 reference model and the unit testbenches found seven more while the design
-was built, and the closure work added the rows C1 to C8. Each row gives the failing case, its severity, the fix or the
+was built, and the closure work added the rows C1 to C11. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Rows that are still open
 are listed last.
 
@@ -381,9 +381,9 @@ not route.
        77% of them in the left half, against the rule that the SDRAM
        controller sits between the camera sides.
      - major
-     - The memory region is centred on the middle of the die, and the flow
-       checks that the merger's and the SDRAM controller's centroids lie in
-       the middle third.
+     - The merger and the SDRAM controller are held in a band of columns 55
+       to 71 between the sides, and the flow checks that their centroids lie
+       in the middle third.
      - ``scripts/floorplan_check.py``, run by ``scripts/pnr.sh`` after every
        placement (it fails on the fifth run's placement).
    * - C7
@@ -404,6 +404,32 @@ not route.
      - The script evaluates the first half over every value of its signal
        inputs and stops unless the half never passes the carry in.
      - ``tests/synth/check_carry_map.py`` (``make carry-map``)
+   * - C9
+     - nextpnr gives block RAM and multiplier clocks one of global networks 0
+       to 7 and served its own buffers for the four fabric-only clocks first,
+       so the pixel clock got no network in every full run and was left
+       unrouted while nextpnr reported success.
+     - critical
+     - The fabric-only clocks have DCCA buffers in the RTL, which nextpnr
+       serves last, and every run checks its log for a promoted clock
+       without a network.
+     - ``scripts/global_check.py``, run by ``scripts/pnr.sh`` (it fails on
+       the sixth run's logs)
+   * - C10
+     - Routing the domain resets on global networks (a proposal of the
+       closure work) needs five more networks of 0 to 7, where none is free,
+       and nextpnr counts the hop after the DCCA as 0 ns, so the release
+       path would be neither routed nor timed.
+     - major
+     - The proposal was dropped. The resets stay on general routing.
+     - No test. Nothing of the proposal was built.
+   * - C11
+     - A floorplan of five overlapping regions stopped HeAP in its first
+       iteration for over an hour on six runs.
+     - major
+     - The regions do not overlap: left half, a band of columns 55 to 71 for
+       the merger and the controller, and right half.
+     - ``runs/pnr_seventh.md``
 
 Open findings
 -------------
