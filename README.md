@@ -16,13 +16,15 @@ the unit design pages.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, pack for the device, planted faults | about 23 minutes |
+| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, carry map proof, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, pack for the device, planted faults, three stages at a time | about 10 to 20 minutes, by machine load |
 | `make model` | Murphi model check of the host control protocol (needs the `rumur` package) | about 3 minutes |
 | `make coverage` | Line coverage of the RTL by the short top-level run, against 90% | about 5 minutes |
-| `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 15 minutes |
+| `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 17 minutes |
+| `make resets` | Top-level run that resets the memory domain alone and the pixel domain alone with every seam at +16, and watches every FIFO port | about 4 minutes |
+| `make long` | Full-length top-level runs at 30,000 lines a second: 5,000 lines of the full web and both burst webs | two hours or more |
 | `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement map | an hour or more, see the known issues |
 | `make seeds` | Place and route on four seeds side by side | as `make pnr` |
-| `make full` | Everything of a release from a clean checkout: `test`, `model`, `coverage`, `netlist`, `seeds` and the long top-level run | several hours |
+| `make full` | Everything of a release from a clean checkout: `test`, `model`, `coverage`, `netlist`, `resets`, `long` and `seeds` | several hours |
 
 `.ci/run` installs what the tests import and calls `make test`. The reference
 model runs on its own as
@@ -44,52 +46,57 @@ Build products go to `build/`, which is never committed.
 
 ## Status
 
-The figures below come from the commit and the runs named with them; `make test` ran from a clean clone of 69eb8b8 in 23 minutes. Every
-target of the requirements stands as written; where one is not met, the known
-issues say what limits it.
+Every target of the requirements stands as written; where one is not met, the known issues say what
+limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
+d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | Reference model on a full-width web of 11,400 lines holding every case | Pd 1.0, 33,398 records, 82 s | `runs/model_full_web.md` |
-| Model tests | 223 passed | `make model-tests` at 69eb8b8 |
+| Model tests | 229 passed | `make model-tests` at d028ae6 |
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
-| Pin plan against the Trellis database, 202 ports with pin and I/O standard | 14 checks, including 13 broken copies that must fail | `make pins` at 69eb8b8 |
-| Primitive models, DP16KD and MULT18X18D included | 9 tests, each also seen to fail | `make prims` at 69eb8b8 |
-| Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162 checks, 0 failed, no listed miss | `make units` at 69eb8b8 |
-| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks | `tests/units/label/run.sh` at 69eb8b8 |
-| Top-level run, real top at the bit level, 104 full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets and a +100 ppm PHY clock | 14 records matched the model record for record, the 5 of the lines around the label reset left out on both sides; 2,362 checks | `make top-short` at 69eb8b8 |
-| Slowest record after the start of its close line | 1.02 line times (limit 8) | `make top-short` at 69eb8b8 |
-| Line coverage of the RTL by the top-level run | 91.1% of 4,818 lines (target 90%) | `make coverage` at 69eb8b8 |
-| Four-state Icarus run of the real top after reset | no unknown output or top-level state in 790 samples | `make xcheck` at 69eb8b8 |
-| Smoke test on the synthesized netlist, with the project's DP16KD and MULT18X18D models | 2,052 checks passed, 3 records matched the model, 13 minutes | `make netlist` at 69eb8b8 |
-| Whole-design synthesis and pack | TRELLIS_COMB 67,057 of 83,640 (80%), TRELLIS_FF 54,487, DP16KD 196 of 208, MULT18X18D 49 of 156, 166 I/O | `make synth pack` at 69eb8b8 |
-| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 69eb8b8 |
-| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114 to 116 MHz, merger 103 to 112 MHz, host receive clock 201 to 215 MHz, host memory clock 169.6 to 180.7 MHz on four seeds | `runs/ooc_*.md` |
+| Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
+| Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
+| Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
+| Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162, crossing 23, board 28 checks; 558 passed, 0 failed, no listed miss | `make units` at d028ae6 |
+| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks, unchanged by the labeler cut | `tests/units/label/run.sh` at 6b4de93 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock and both SDRAM devices | 2,490 passed, 0 failed; 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at d028ae6 |
+| Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
+| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
+| Line coverage of the RTL by the top-level run | 93.2% of 5,086 lines (target 90%) | `make coverage` at 5a3aae7 |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset | `make xcheck` at d028ae6 |
+| Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
+| Whole-design synthesis and pack | TRELLIS_COMB 59,586 of 83,640 (71%), TRELLIS_FF 52,391, DP16KD 196 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at d028ae6 |
+| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at d028ae6 |
+| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114.4 and 113.6 MHz, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
+| Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
+| Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model, the 9,424 late records all reported dropped; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Full place and route | Five runs placed the design; none has routed. The best, with the floorplan, stalled at 14,883 overused wires (`runs/pnr_fifth.md`) |
+| Full place and route | Eight runs placed the design; none has routed. The best stalled at 13,107 overused wires (`runs/pnr_eighth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
-| Out-of-context timing of the 125 MHz memory clock | Memory domain 153.9 to 155.9 MHz against 167 MHz on four seeds (`runs/ooc_memory.md`) |
-| Thumbnails end to end | The host sends the cutter's groups, and the memory and host unit testbenches check their bytes. The top-level run has no SDRAM model, so thumbnails are not compared with the model there |
-| Long top-level run of the full web | Not run (about 3 to 4 hours) |
-| Second moments | A later release; their cost is derived in the budgets page |
-| Setup UARTs, I2C and flash at the top level | Built and checked by the board testbench at the pins of `board_registers` (`tests/units/ports/run.sh`: 22 checks, 6 planted faults caught). The host testbench reads and writes the block's status, divisor and control registers over the control port with idle pins. The top-level run holds the serial-in pairs idle and has no flash or I2C model |
+| Out-of-context timing of the memory domain | 153.9 to 155.9 MHz against 167 MHz on four seeds (`runs/ooc_memory.md`) |
+| Full-length run of 5,000 lines | 19,035 checks passed and one failed: the record FIFO reached its depth of 512 in a double burst of 2,048 closes, which the interface page allows and which lost no entry; the check stays in and the run stands as failed on it (`runs/long_run.md`). Lines 5,000 to 11,399 of the full web were not played |
+| Second moments | A later release. The budgets page derives their cost on the design of 829a4ea: they do not fit the tenth that the requirements allow |
+| Board slow interfaces at the top level | The head UARTs, flash and I2C are checked at the pins of `board_registers` (`tests/units/ports/run.sh`, 28 checks with 6 planted faults). The top-level run holds the serial-in pairs idle and has no flash or I2C model |
 
 ## Known issues
 
-1. **Place and route.** No full place and route has routed yet. HeAP places the whole design in 26 to 42 minutes (the static placer's strict legalisation did not end), but router2 stalls: at about 25,000 overused wires without a floorplan on netlists at 84% and 80% of the LUT sites (`runs/pnr_fourth.md`), and at 14,883 with each side's head pipelines held on their half of the die (`runs/pnr_fifth.md`). The overuse is spread over the general wires of the whole die. Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design. The flow now applies the floorplan on every run. Three well-founded attempts have missed: the static placer with router1 (`runs/pnr_first.md`, `runs/pnr_second.md`), HeAP with router2 after two cuts of the label domain (`runs/pnr_third.md`, `runs/pnr_fourth.md`), and the floorplan (`runs/pnr_fifth.md`). What limits it is the wiring demand of the design at 80% fill.
-2. **Timing.** After placement the pixel and label clocks reach 57 to 62 MHz and the memory clock 45 to 49 MHz (`runs/pnr_fourth.md`, `runs/pnr_fifth.md`), against 100, 75 and 125 MHz. These are nextpnr's estimates before routing, and the critical paths behind them are not known. Out of context every unit but the memory domain reaches a third above its clock. The memory domain is limited by chains of six or seven LUTs in the cutter's entry byte select and the writer's fill setup, front word select and line compare, and its pixel-clock side reaches 140 to 155 MHz on four seeds (`runs/ooc_memory.md`).
-3. **Logic size.** The design uses about 80% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The four labelers are still about 1.5 times their estimate and carry chains take about 17,000 sites. Nothing was padded or cut to match the estimate.
-4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`). The cutter and the host are simulated together only in the top-level run, which has no SDRAM model yet.
-5. **Thumbnail counter across resets.** THUMBNAILS_DROPPED is now kept through a memory domain reset and starts from 0 only at configuration, through the flip-flops' initial values, as SESSION does. No netlist run has checked those initial values.
-6. **Label domain across a pixel reset.** A pixel domain reset alone keeps the applied seam offsets, so no seam jumps under the labelers (the pixel testbench's `reset_offsets` run shows it). The label domain still sees the line numbers start again from 0 under its open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are being written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, the model makes records from the lines after it only, and no top-level run resets the pixel domain yet.
-7. **Link training on silicon.** A receiver now locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (link testbench, 20 returning-head runs, least margin 264 ps with pixels that copy the training word and 602 ps otherwise). The step down to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's primitive model does. The testbench has no jitter, so how long a sweep point waits on a lane that sits on a bit edge in silicon is not known, and the 8-line-time lock limit rests on the simulated runs.
-8. **Crossing check on routed delays.** The line number now crosses in a toggle handshake that no reset touches, and the register bridge keeps its held request and answer through a reset (crossing testbench, 0 wrong samples where the Gray crossing gave 22 to 89 a case). `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
-9. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
-10. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
-11. **Resource estimates.** The budgets page lists the measured LUT, EBR and multiplier use of every unit of the ab84e67 netlist against the requirements' estimates.
+1. **Place and route.** No full place and route has routed. Router2 stalls at 13,107 to 18,418 overused wires on the seeds of the last three runs and then climbs again, after three design-level attempts at the measured cause, each recorded: the project's carry map, which removed 2,490 feed cells from the netlist (`runs/pnr_sixth.md`, 76% of the LUT sites, best 13,182); a floorplan that holds the merger and the SDRAM controller between the camera sides (`runs/pnr_seventh.md`, best 15,290); and a labeler cut by a quarter that brought the design to 59,469 logic sites, 71% (`runs/pnr_eighth.md`, best 13,107). The fill fell from 80% to 71% without moving the stall, so the LUT fill is not what limits it. What the netlists share is 196 of the 208 block RAMs (94%), and the overuse per logic tile is a third higher beside the block RAM rows (`runs/pnr_cause.md`). Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design.
+2. **Timing.** After placement nextpnr estimates the pixel clock at 52 to 66 MHz, the label clock at 53 to 59 MHz and the memory clock at 44 to 52 MHz (`runs/pnr_sixth.md` to `runs/pnr_eighth.md`), against 100, 75 and 125 MHz, and the critical paths behind these estimates are not known until a run routes. Out of context every unit but the memory domain reaches a third above its clock. The memory domain is limited by chains of six or seven LUTs in the cutter's entry byte select and the writer's fill setup, front word select and line compare (`runs/ooc_memory.md`).
+3. **Block RAM in the 36-bit mode.** The history FIFOs and the cutter's buffers read a DP16KD at 36 bits with its output register on, and the low half of the word leaves on DOA. nextpnr and the project's DP16KD model take the read clock for that register, as Yosys's own 36-bit mapping does for the data; it has not been checked against the device's documentation or on a board.
+4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
+5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.
+6. **Records across a pixel reset.** A pixel domain reset keeps the seam offsets, so no seam jumps (pixel testbench `reset_offsets`, top-level resets run). Line numbers start again from 0 under the label domain's open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, so the top-level run leaves those records out on both sides.
+7. **First access after a reset.** The testbenches check that no FIFO port accepts a transfer while its far side is in reset and that every FIFO is empty at a release, but a register request or a FIFO transfer in the very first clock after a release cannot be made from the pins at the top level: the first access comes 25 to 33 clocks later. The board registers' unit testbench makes one in the first clock (`reset_first_access`).
+8. **Link training on silicon.** A receiver locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (20 returning-head runs, least margin 264 ps). The step to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's model does. The testbench has no jitter, so the lock time on a lane that sits on a bit edge in silicon is not known.
+9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
+10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
+11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
+12. **Logic size.** The design uses 71% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.3 times and the link receivers 1.5 times their estimates, and carry cells take 31% of the logic sites. Nothing was padded or cut to match an estimate.
+13. **Record FIFO depth in the full-length run.** The 5,000-line run fails one check: the record FIFO reached its depth of 512 in the double burst of line 3,042. The interface page lets it fill (records stop at two free entries and the line-end entry takes the entry they leave), and every line-end entry arrived, so the check may be stricter than the page. It stays in as a listed miss until the specification settles whether the record FIFO may fill (`runs/long_run.md`).

@@ -92,13 +92,56 @@ A first run of 3,200 lines of `full_web` with two Verilator threads made about 6
 stopped after 120 lines. One thread made 13 to 45 lines a minute on the same host, so the runs above
 used one thread.
 
+## Full length, 5,000 lines
+
+`full_web` was then played for its first 5,000 lines in one run, on the RTL of commit 829a4ea (the
+labelers cut by a quarter, the async FIFOs showing empty from the clock the far reset arrives) with
+the testbench of the same commit, at the bit level with no shortcut. It took 7,660 s of wall time.
+19,035 checks passed and one failed: the record FIFO reached its depth of 512 in the double burst of
+line 3,042.
+
+```
+TOP_BUILD=build/long5000/run TOP_TIMEOUT=14000 nice bash tests/top/run.sh long
+
+[check] 9424 model records not received and 9424 reported dropped: 1396 of line 2951, 1396 of line 2981, 1402 of line 3041, 1914 of line 3042, 1402 of line 3071, 1914 of line 3072
+[check] 5068 records match the model, record for record
+[check] thumbnails of 64 x 64: 948 match the model byte for byte, 2 wait for rows past the run, 1 cut off by the end of the run, 4117 dropped 3
+[check] slowest record left 6.67 line times after the start of its close line
+[check] WORST_LINE_CYCLES of the labelers [1065, 1084, 1079, 1066], against 2,500
+[check] worst merger line 3041: 406 label clocks from the last labeler's line end to the line end record
+[check] FAIL tb_top.dut.crossing.record_fifo.monitor reached its depth of 512
+19035 passed, 1 failed
+```
+
+| Figure | `full_web` 0 to 4,999 | Limit |
+|---|---|---|
+| Line rate (encoder) | 30,000 a second over 5,000 triggers | 30,000 |
+| Pixel rate per head | 160.0 Mpx/s | 160 Mpx/s |
+| Records matched | 5,068, record for record | every one sent |
+| Records dropped late, reported | 9,424, exactly the missing ones | |
+| Slowest record after its close line starts | 6.67 line times | 8 |
+| Thumbnails matched byte for byte | 948, and 4,117 dropped with reason 3 (queue full) | |
+| SDRAM writes | 491.5 MB/s | 468 MB/s at least |
+| Labelers' `WORST_LINE_CYCLES`, worst merger line | 1,084 and 406 clocks | 2,500 |
+| Record FIFO peak | 512 of 512 (failed) | 512 |
+| Run FIFO, history FIFO, link FIFO, receive FIFO peaks | 139, 106, 215 and 8 | 1,024, 512, 512 and 16 |
+
+The failing check judges every FIFO by whether it ever fills. The record FIFO is the one FIFO that
+the interface page lets fill: records stop when fewer than two entries are free, and each line-end
+entry is written into the entry that the records leave free, so a burst of 2,048 closes brings it to
+512 exactly. Every line-end entry arrived (the drop counts they carry add up to the 9,424 missing
+records), so nothing was lost that the page does not allow. The check stays as it is and the run
+stands as failed on it; whether the check should allow the record FIFO its last entry is open.
+The shell printed a syntax error after the tally, because `tests/top/run.sh` was changed on disk
+while the run went; the tally above had been printed before it.
+
 ## Not run or not checked
 
-* Lines 2,000 to 11,399 of `full_web`: head 3's outage, the label reuse case, the bursts inside the
-  full web, the seams at +16 and -16, the lamp step and darker roll, and the streaks longer than the
-  ring with their clipped records. The model's final counters are compared only when the whole case is
-  played, so they were not. What is left is one run of `full_web` to its end, or at least to line
-  5,000, on a host with cores to spare.
+* Lines 5,000 to 11,399 of `full_web`: the darker roll at line 5,600 and, from line 7,000, the
+  streaks longer than the ring with their clipped records and the streak that absorbs specks. The
+  first 5,000 lines hold head 3's outage, the label reuse case, both bursts, the seams at +16 and
+  -16, the brightness step and the lamp step. The model's final counters are compared only when the
+  whole case is played, so they were not.
 * The 900-line run was prepared before the labelers' `WORST_LINE_CYCLES` were read and the merger was
   timed, so only its first-run-to-line-end figure (398 clocks, within 2,500) judged its label lines.
 * Thumbnails of records dropped late have no window to compare with and are only counted.
