@@ -74,7 +74,7 @@ def main():
     parser = argparse.ArgumentParser(description="Summarise one iteration of router2's heat maps")
     parser.add_argument("prefix", help="the --router2-heatmap prefix")
     parser.add_argument("iteration", type=int)
-    parser.add_argument("placed", help="the placed nextpnr netlist that was routed")
+    parser.add_argument("placed", help="the placed nextpnr netlist that was routed, or its placement.csv")
     parser.add_argument("--grid", type=int, default=8, help="regions per side")
     parser.add_argument("--nets", type=int, default=15, help="rows of the net table")
     args = parser.parse_args()
@@ -82,28 +82,44 @@ def main():
     def heat_file(kind):
         return f"{args.prefix}_{kind}_{args.iteration}.csv"
 
-    netlist = netlist_stats.Netlist(args.placed)
-    chains = netlist_stats.carry_chains(netlist)
-    unit, _ = netlist_stats.attribute_cells(netlist, chains)
-
-    # Find the EBR and multiplier rows and the fill of every logic tile
+    # Find the EBR and multiplier rows and the fill of every logic tile, from
+    # the placed netlist or from the placement.csv of scripts/pnr.sh
     say("reading placement")
     ebr_rows, mult_rows = collections.Counter(), collections.Counter()
     fill = collections.Counter()
     width = height = 0
-    for name in netlist.cells:
-        where = netlist.location(name)
-        if where is None:
-            fail(f"cell {name} is not placed")
-        x, y, bel = where
-        width, height = max(width, x + 1), max(height, y + 1)
-        kind = netlist.cells[name]["type"]
-        if kind == "DP16KD":
-            ebr_rows[y] += 1
-        elif kind == "MULT18X18D":
-            mult_rows[y] += 1
-        elif SLICE_COMB.match(bel):
-            fill[(x, y)] += 1
+    netlist = None
+    if args.placed.endswith(".csv"):
+        for row in read_rows(args.placed)[1:]:
+            if len(row) != 5:
+                fail(f"{args.placed} has an unreadable row {row}")
+            kind, x, y = row[1], number(row[2], args.placed), number(row[3], args.placed)
+            width, height = max(width, x + 1), max(height, y + 1)
+            if kind == "DP16KD":
+                ebr_rows[y] += 1
+            elif kind == "MULT18X18D":
+                mult_rows[y] += 1
+            elif kind == "TRELLIS_COMB":
+                fill[(x, y)] += 1
+        # Rows and columns past the last placed cell still belong to the die
+        width, height = max(width, 127), max(height, 96)
+    else:
+        netlist = netlist_stats.Netlist(args.placed)
+        chains = netlist_stats.carry_chains(netlist)
+        unit, _ = netlist_stats.attribute_cells(netlist, chains)
+        for name in netlist.cells:
+            where = netlist.location(name)
+            if where is None:
+                fail(f"cell {name} is not placed")
+            x, y, bel = where
+            width, height = max(width, x + 1), max(height, y + 1)
+            kind = netlist.cells[name]["type"]
+            if kind == "DP16KD":
+                ebr_rows[y] += 1
+            elif kind == "MULT18X18D":
+                mult_rows[y] += 1
+            elif SLICE_COMB.match(bel):
+                fill[(x, y)] += 1
     if not ebr_rows:
         fail("no DP16KD is placed")
 
@@ -181,6 +197,10 @@ def main():
     netlist_stats.table(["COMB sites in use", "Tiles", "Overuse", "Per tile"], rows)
 
     # Attribute the overuse of each net to its driver's unit
+    if netlist is None:
+        print("The placement file names no nets, so the overuse is not attributed to units.")
+        say("done")
+        return
     say("attributing nets")
     net_rows = read_rows(heat_file("congestion_by_net"))
     by_unit = collections.Counter()

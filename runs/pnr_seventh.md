@@ -60,6 +60,38 @@ The floorplan stays committed, because it is the first that places the merger an
 controller between the sides, which the requirements ask for. Its best seed stalls within about 2,200
 overused wires of the best seed of the two halves, and below their other seed.
 
+## Heat map of the committed flow
+
+Seed 1 was placed and routed once more with `--router2-heatmap`, and it repeated the first run's
+overuse at every iteration (22,030, 18,844 and 17,231 at iterations 5 to 7), so the maps describe
+that run. `scripts/heatmap_summary.py` now also reads the `placement.csv` of `scripts/pnr.sh`.
+
+```
+bash scripts/pnr.sh build/pnr11/netlist.json build/pnr14/seed_1 1 --router2-heatmap build/pnr14/heat/heat
+python3 scripts/heatmap_summary.py build/pnr14/heat/heat 7 build/pnr14/seed_1/placement.csv
+```
+
+| Rows at iteration 7 | Count | Overuse per row | Per used logic tile |
+|---|---|---|---|
+| Block RAM rows (Y 22, 46, 70, 82) | 4 | 353 | |
+| Rows beside a block RAM row | 8 | 466 | 4.07 |
+| Rows beside a multiplier row (Y 10, 34, 58) | 6 | 426 | 3.72 |
+| Other rows | 75 | 347 | 3.19 |
+
+| Logic sites in use in a tile | 0 | 2 | 4 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|
+| Tiles | 1,529 | 665 | 720 | 844 | 870 | 4,788 |
+| Overuse per tile | 0.60 | 1.87 | 2.09 | 2.39 | 2.76 | 4.31 |
+
+The rows beside the block RAM carry 28% more overuse per used tile than other rows, but the block
+RAM rows and their neighbours hold only 15% of the overuse. The full tiles hold 59% of it, at 4.31
+per tile against 2.76 or less for every other fill, although the design fills 71% of the sites.
+Length-2 vertical wires lead (26%), then the tiles' own input wires (17%). The overuse lies in
+columns 48 to 95 and rows 12 to 71, where the middle band meets the right half. So the stall
+follows the tiles that the placer packs full more than the block RAM rows, and the next attempt
+should measure how many inputs each full tile needs against the input wires of a logic tile, and test a
+placement that leaves room in each tile.
+
 ## What failed or went unchecked
 
 No seed routed, so there is no routed timing, hold, crossing or bitstream figure. The runs were
