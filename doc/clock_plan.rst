@@ -109,13 +109,14 @@ Receive frame FIFO              phy_rx                 memory        Gray pointe
 Register bus bridge             memory                 link_left,    Four-phase request and acknowledge levels
                                                        link_right,   through two flip-flops. Address, data and
                                                        pixel, label  answer held stable while a level is up.
-Domain reset status             every domain           memory        One independent bit per domain through two
-                                                                     flip-flops
+Domain reset status             every domain           memory        One independent bit per domain, from the
+                                                                     domain's status copy, through two flip-flops
 Encoder and trigger inputs      pins                   pixel         Two flip-flops, then a glitch filter
 PLL lock status                 pins                   memory        One independent bit per PLL through two
                                                                      flip-flops
 Domain reset                    PLL lock, memory       every domain  Asynchronous assertion, release through two
-                                                                     flip-flops in the destination domain
+                                                                     flip-flops in the destination domain and
+                                                                     two levels of copies
 Side start-up sequence          head_reference         link          ``link_sync`` in the link domain releases
                                                                      the link reset after the sequence that
                                                                      starts ECLKSYNCB, CLKDIVF and the IDDR71Bs
@@ -142,10 +143,8 @@ number waits for the transfer in progress and then its own, so the copy trails t
 at most about 6 pixel and 8 memory clocks (under 130 ns).
 
 The copy leaves the crossing block in the memory clock, still in Gray code because the host decodes
-it. The host's own two flip-flops on it are then a delay within one domain. Note that the host
-clears them and its decoded ``line_now`` in a memory reset, so its copy reads 0 for three memory
-clocks after the reset ends. Neither user sees that, because a register access takes 9 clocks and
-the record FIFO shows empty for five clocks after a memory reset.
+it. The host's own two flip-flops on it are then a delay within one domain. They and the decoded
+``line_now`` have no reset, so the host's copy stays right through a memory reset.
 
 The handshake registers take their initial values at configuration and are never reset. A reset on
 either side therefore cannot change the held value or a toggle while the other side samples them.
@@ -176,11 +175,11 @@ FIFO Gray pointers                 They step by one per clock. A reset returns a
 Lock, PLL and domain reset status  Each bit has its own meaning and is used alone
 Encoder and trigger inputs         Four separate pins, each filtered on its own
 Register bridge address and data   Held from a clock before the request level rises until the
-                                   acknowledge is seen, and through the clock of a memory reset in
-                                   which the level falls
+                                   acknowledge is seen. Not reset, so a memory reset cannot change
+                                   them while the level falls
 Register bridge answer             Held from a clock before the acknowledge level rises until the
-                                   request falls, and through the clock of a destination reset in
-                                   which the acknowledge falls
+                                   request falls. Not reset, so a destination reset cannot change
+                                   it while the acknowledge falls
 Dropped-record count               Carried in the record FIFO's line-end entry, not synchronized
 MISSED_LINES and other counters    Read through the register bridge, so they cross as its answer
 =================================  ===============================================================
@@ -192,15 +191,18 @@ The bridge used to clear its held request in a memory reset, in the same clock a
 falls. A level that rose a clock earlier could then be seen by the destination with its fields in
 flight, and the destination executed an access that was never sent. The held answer had the same
 fault at a destination reset, where the memory side could take a garbled answer with status 0. Each
-held bus is now cleared in reset only while its own level is low, so it stays put for the clock in
-which the level falls.
+held bus was then cleared in reset only while its own level was low, so that it stayed put for the
+clock in which the level falls. With the reset tree the held buses, their synchronizers and the
+destination's copy of the request fields have no reset at all. They change only when a new
+request or answer is loaded, which the levels already guard.
 
 FIFO resets
 ~~~~~~~~~~~
 
 An ``async_fifo`` whose write side is reset clears its Gray pointer at the first write clock of the
 reset, so the read side can sample a mixed pointer. The reset flag was raised no later than that
-clock and crosses in its own synchronizer, within the routed bound. The mixed pointer is decoded
+clock and crosses in its own synchronizer, within the routed bound. The flag is the reset tree's
+leaf that resets the FIFO end itself, so it always rises before the pointer clears. The mixed pointer is decoded
 into a register a clock after it leaves its synchronizer, and by then the flag has blocked the read
 side, even when the flag's first stage resolves a clock late. The same holds for a read reset seen
 by the write side. Note that the margin shrinks to the flip-flop's resolution window when the
@@ -282,6 +284,14 @@ synchronizer in that domain. A reset comes from power-on, from the domain's PLL 
 the domain's own bit in the reset register (``DOMAIN_RESET``). The power-on reset holds every domain
 for 1,024 memory clocks after configuration. The register bits are registered in the memory domain
 before they reach a reset, so no decode glitch can reset a domain.
+
+The synchronizer's output is the root of the domain's reset tree. It drives a branch copy per
+floorplan region, and each branch drives the leaf copies of its units, each leaf at most 256 loads.
+A copy is set at once by its parent and released one clock after it, so every unit of a domain
+leaves reset two clocks after the root, at the same edge. A status copy at leaf depth feeds the
+domain's bit of ``DOMAIN_STATUS``. The copies are set asynchronously by a parent in their own
+clock, so their set inputs are not crossings. The Reset tree page places the copies, traces every
+crossing through a reset and lists the registers that keep a reset.
 
 ==========  ===================================================================================
 Domain      Held in reset while

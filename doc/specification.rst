@@ -483,3 +483,23 @@ far side is in reset shows not-ready (or empty) on the near side, drops what
 it held, and is empty on release. A register access to a domain in reset
 completes with status 1. A reset of any domain advances the session number.
 The clock plan gives the effect of each domain's reset on every other domain.
+
+Each domain reset reaches its logic through two levels of registered copies
+below the synchroniser, and no reset net drives more than 256 loads. A copy
+is set at once by the copy above it and released one clock after it. A
+domain therefore enters reset asynchronously, every unit by the second clock
+edge after its synchroniser's output rises, and every unit leaves reset at
+the same edge: when the synchroniser's output falls after edge n, the domain
+acts for the first time at edge n + 3. Each end of a crossing takes a copy at
+the same depth as the logic behind it, and the reset flag that it sends to
+the far side is its own copy. The bit of a domain in ``DOMAIN_STATUS`` comes
+from a copy at the same depth.
+
+Only state that must have a value after a reset is reset: valid bits,
+handshake levels, state machines, pointers, counters, accumulators and
+timers, registers with a reset value in the register map, synchronisers of
+levels, flags and Gray pointers, and output pins whose level in reset is
+specified. Every other register is undefined until its valid bit is set,
+keeps what it held before a reset, and reaches a control output only through
+its valid bit. The Reset tree page places the copies and lists the registers
+of each unit that keep a reset.

@@ -64,6 +64,7 @@ class Netlist:
         if not self.cells:
             fail(f"{path} has no cells in its top module")
         self.packed = any(c.get("type") == "TRELLIS_COMB" for c in self.cells.values())
+        self.nets = top.get("netnames", {})
 
         # Name every net bit by its shortest visible name
         self.bit_name = {}
