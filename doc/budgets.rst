@@ -57,7 +57,9 @@ Capacity                                                   2,500
 
 The bound adds every phase at its own worst. A real line cannot reach all of
 them at once, because runs that make 64 seam unions are not also 512
-isolated closes. The bound still leaves 29% of the line.
+isolated closes. The bound still leaves 29% of the line. The labeler change
+designed in the labeler design page moves the cut check into the close walk
+and removes the cut walk's row.
 
 .. list-table:: Measured worst lines (``bash tests/units/label/run.sh``)
    :header-rows: 1
@@ -105,6 +107,11 @@ roots only. During the close walk the roots are the fragments of line n - 1
 (at most 512) and the new fragments of line n (at most 512 less those that
 continue), so the 1,024 accumulators have no margin at all, and
 ``worst_line_closes`` is the case that fills them.
+
+The labeler change designed in the labeler design page gives an accumulator
+only to a root whose fragment spans two lines. Every such root has a run on
+line n - 1 during the sweep of line n, so at most 512 are held, and
+``worst_line_closes`` then holds none.
 
 FIFOs
 -----
@@ -439,41 +446,47 @@ EBR by memory
 Yosys maps a memory of W bits by D words to DP16KD in the narrowest shape
 that holds D: 512 x 36, 1,024 x 18, 2,048 x 9, 4,096 x 4 or 8,192 x 2. A
 memory of 512 words or fewer thus costs W / 36 blocks rounded up, and one of
-1,024 words W / 18.
+1,024 words W / 18. The last column applies the labeler change of the
+labeler design page, section Accumulators for fragments of two lines, which
+is designed and not yet built.
 
-=============================  ===========  ===============  ==========  =====
-Memory                         Per          Words x bits     Blocks      Total
-=============================  ===========  ===============  ==========  =====
-Link FIFO                      head         512 x 29         1           4
-Flat-field coefficients        head, lane   2,048 x 30       4           32
-Background                     head, lane   2,048 x 16       2           16
-Run staging                    head         512 x 102        3           12
-Run FIFO                       head         1,024 x 78       5           20
-Labeler run buffer             head         1,024 x 35       2           8
-Label table                    head         2,048 x 14       2           8
-Accumulators                   head         1,024 x 140      8           32
-Root list                      head         1,024 x 11       1           4
-Cut list                       head         512 x 11         1           4
-Free labels                    head         2,048 x 11       2           8
-Free accumulators              head         1,024 x 10       1           4
-Absorbed queue                 head         1,024 x 14       1           4
-Merger label map               merger       8,192 x 6        3           3
-Merger blob sums               merger       256 x 149        5           5
-Merger blob first lines        merger       256 x 12         1           1
-Merger free blobs              merger       256 x 8          1           1
-Merger edge runs               merger       512 x 35         1           1
-Merger deferred events         merger       512 x 22         1           1
-Record FIFO                    design       512 x 228        7           7
-Datagram buffer                design       1,024 x 32       2           2
-Control response buffer        design       1,024 x 8        1           1
-Control request buffer         design       2,048 x 8        1           1
-Total                                                                    179
-=============================  ===========  ===============  ==========  =====
+=============================  ===========  ===============  ======  =====  ==============  =====
+Memory                         Per          Words x bits     Blocks  Total  After the       Total
+                                                                            change          after
+=============================  ===========  ===============  ======  =====  ==============  =====
+Link FIFO                      head         512 x 29         1       4                      4
+Flat-field coefficients        head, lane   2,048 x 30       4       32                     32
+Background                     head, lane   2,048 x 16       2       16                     16
+Run staging                    head         512 x 102        3       12                     12
+Run FIFO                       head         1,024 x 78       5       20                     20
+Labeler run buffer             head         1,024 x 35       2       8                      8
+Labeler run sums               head         none             0       0      1,024 x 49: 3   12
+Label table                    head         2,048 x 14       2       8                      8
+Accumulators                   head         1,024 x 140      8       32     512 x 140: 4    16
+Root list                      head         1,024 x 11       1       4                      4
+Cut list                       head         512 x 11         1       4      removed         0
+Free labels                    head         2,048 x 11       2       8                      8
+Free accumulators              head         1,024 x 10       1       4      512 x 9: 1      4
+Absorbed queue                 head         1,024 x 14       1       4                      4
+Merger label map               merger       8,192 x 6        3       3                      3
+Merger blob sums               merger       256 x 149        5       5                      5
+Merger blob first lines        merger       256 x 12         1       1                      1
+Merger free blobs              merger       256 x 8          1       1                      1
+Merger edge runs               merger       512 x 35         1       1                      1
+Merger deferred events         merger       512 x 22         1       1                      1
+Record FIFO                    design       512 x 228        7       7                      7
+Datagram buffer                design       1,024 x 32       2       2                      2
+Control response buffer        design       1,024 x 8        1       1                      1
+Control request buffer         design       2,048 x 8        1       1                      1
+Total                                                                179                    171
+=============================  ===========  ===============  ======  =====  ==============  =====
 
 The table lists the memories of the main path. The measured netlist of
 commit ab84e67 uses 194 DP16KD: the correlators (9), the memory domain (7) and
 the host's thumbnail staging ring (1) come on top of the table, and the
-merger measures 10 blocks against the 12 listed.
+merger measures 10 blocks against the 12 listed. The pack of commit 829a4ea
+counts 196, so the change should bring the design to 188 of 208 (90%). That
+figure is derived, not measured.
 
 The labelers take 72 EBR against an estimate of 40. The accumulator word
 alone is 140 bits (area, bounding columns, first line, two 36-bit sums and
@@ -483,79 +496,113 @@ absorbed queue add 4 more, and the run buffer and label table 4. The merger
 difference) are close to their estimates. The run FIFOs (20) were not in
 any estimate row.
 
+The change takes the labelers to 64. Bounding the accumulators at 512 saves
+4 blocks a head, and the run sums that one-line fragments then need cost 3,
+so the bound alone gains one block a head. The other block comes from the cut
+list, whose work the close walk takes over. Moving other memories to LUT RAM
+does not pay at this size. A 512 x 9 free list, for example, needs 72
+TRELLIS_DPR16X4 and a 32-way read multiplexer, about 500 logic sites a head
+for one block.
+
 Second moments
 --------------
 
-A later release adds the sums of x, y, x², y² and xy to each record. They are
-taken about the blob's first run (its first column and first line), with x'
-and y' measured from there, and blobs are cut at 4,096 lines, so y' is 0 to
-4,095. An interior fragment lies within one head's owned span of at most
-3,984 columns, so its x' is -3,983 to +3,983. A blob spans the frame, so its
-x' is -15,663 to +15,663. The widths follow from filling the whole area, which
-is the largest any sum can reach.
+The specification, section Second moments, settles the form of the later
+release's five sums: exact integers, x counted in stitched columns, and v
+counted back from the record's close or last line by a fold that each
+fragment and blob takes once a line. The fold needs only adders, and because
+every sum of one line shares the same reference, unions in the labeler and
+the merger are plain additions. The record carries 228 bits more and grows to
+64 bytes, so a datagram carries 22 records and the sustained rate falls to
+about 60 records a line.
 
-====================  ====================================  ======  ======
-Sum                   Largest value, blob                   Blob    Fragment
-====================  ====================================  ======  ======
-Σx'                   4,096 x (15,663 x 15,664 / 2)         40 s    36 s
-                      = 5.02e11
-Σy'                   15,664 x (4,095 x 4,096 / 2)          37      35
-                      = 1.31e11
-Σx'²                  4,096 x Σ x² = 5.25e15                53      47
-Σy'²                  15,664 x Σ y² = 3.59e14               49      47
-Σx'y'                 (Σ x)(Σ y) = 1.03e15                  51 s    47 s
-Total bits                                                  230     212
-====================  ====================================  ======  ======
+A labeler can keep x counted from its head's column base (12 bits, as in the
+run buffer) and let the merger add the base on the way in, which keeps the
+fragment sums narrower. An interior fragment spans at most 3,984 columns
+below column 4,096 of its base and 4,096 lines.
 
-An s marks a signed sum. The fragment column applies the same sums to 3,984
-columns. Seam fragments are flushed to the merger every line, so their
-labeler copies hold one line only and fit in the same widths. The labeler
-forms each run's terms from its start, end and line with closed forms (for
-example n x' + n (n - 1) / 2 for Σx'), which needs about 8 MULT18X18D per
-labeler at one run every two clocks. The merger moves a fragment's sums to the
-blob's origin when it joins them, which needs products of the offsets with
-the area and the first sums, about 4 multipliers used over several clocks.
+====================  ====================  ======  ========
+Sum                   Largest, fragment     Bits    Record
+====================  ====================  ======  ========
+Σu (x less the base)  3.43e10               35      39
+Σu²                   9.38e13               47      53
+Σv                    3.34e10               35      37
+Σv²                   9.13e13               47      49
+Σuv                   7.03e13               46      50
+Total                                       210     228
+====================  ====================  ======  ========
 
-=====================================  ==================================  =====  ======  =====
-Change                                 Derivation                          EBR    LUT     Mult
-=====================================  ==================================  =====  ======  =====
-Accumulators, 4 labelers               1,024 x (140 + 212) bits: 20        48     4,600   32
-                                       blocks instead of 8
-Merger blob sums                       256 x (202 + 230) bits: 12 blocks   6      800     4
-                                       instead of 6
-Record FIFO                            512 x (228 + 230) bits: 13 blocks   6      0       0
+With the labeler change of the labeler design page, only roots that span two
+lines hold an accumulator. A one-line fragment's five sums are closed forms
+of its run (its v is 1, or 0 for a seam fragment after its flush), so they
+need no storage. Every run's Σu and Σu² still need products:
+
+.. code-block:: text
+
+   n = b - a + 1,  c = a + b
+   Σu  = n c / 2
+   Σu² = n (3 c² + n² - 1) / 12
+
+The requirements allow the labelers and the merger a tenth more than the
+first release. With the labeler change they hold 20,086 logic sites (measured
+at commit 829a4ea, before the change) and 74 EBR, so the tenth is about 2,000
+sites and 7 EBR. They hold no multiplier, so the tenth of that is none. The
+requirements' own estimate (16 and 4) would give 2.
+
+=====================================  ==================================  =====  ======
+Change                                 Derivation                          EBR    Sites
+=====================================  ==================================  =====  ======
+Labeler accumulators, four             512 x (140 + 210) bits: 10 blocks   24
+                                       instead of 4
+Merger blob sums                       256 x (149 + 228) bits: 11 blocks   6
+                                       instead of 5
+Labeler run terms, four                c², n² and a 12 x 27-bit product,          1,800
+                                       two 13 x 13 LUT multipliers at
+                                       about 180 sites each and their
+                                       sequencing, a run every two clocks
+Labeler sums, four                     five adders of 210 bits and their          2,520
+                                       base and addend multiplexers, 630
+                                       a labeler
+Labeler folds, four                    Σv + A, Σv² + 2Σv + A, Σuv + Σu,           720
+                                       180 a labeler
+Merger sums and fold                   five adders of 228 bits with their         650
+                                       multiplexers, and the fold of
+                                       every open blob
+Merger column base                     B A, 2 B Σu, B² A and B Σv for the         400
+                                       four bases B, on FLUSH and RECORD
+Total, labelers and merger                                                 30     6,090
+Allowed                                                                    7      2,000
+Record FIFO, outside the tenth         512 x (228 + 228) bits: 13 blocks   6
                                        instead of 7
-Total                                                                      60     5,400   36
-=====================================  ==================================  =====  ======  =====
+=====================================  ==================================  =====  ======
 
-The LUT figures allow about two LUTs a bit for each adder and its multiplexer
-and a few hundred for the run terms. A record grows to 64 bytes, so a
-datagram carries 22 records and the sustained rate falls to about 60 records
-a line.
+The logic figures are estimates that count about one site a bit for an adder
+and one for a two-way multiplexer. No moments RTL exists.
 
-The labelers and the merger of commit 829a4ea hold 20,086 logic sites and 82
-EBR, so the tenth that the requirements allow them is about 2,000 sites and 8
-EBR.
+The form does not fit. Logic is the limit: the labelers and the merger would
+grow by about 6,100 sites against 2,000, three times the tenth, and by 30
+EBR against 7. The adders and multiplexers of the five sums alone (about
+4,300 sites) exceed the tenth, before any product is formed. Forming the run
+terms in MULT18X18D (two a labeler) would save about 1,800 sites and still
+leave 4,300, with 8 multipliers against none. The device would hold 224 EBR
+against 208 (the 188 of the first release with the labeler change, 30 and
+the record FIFO's 6), about 66,000 logic sites (79%, with the labeler change's estimated 800) and
+49 multipliers.
 
-=====================  ==================  ===================  ==================
-Resource               Labelers and        With moments         Allowed (a tenth)
-                       merger now
-=====================  ==================  ===================  ==================
-EBR                    82                  136 (+66%)           90
-Logic sites            20,086              25,500 (+27%)        22,100
-MULT18X18D             0                   36                   0 (2 against the
-                                                                estimate of 20)
-=====================  ==================  ===================  ==================
+A rounded form does not change this. Kept as block floating point, about 40
+bits a root would hold the sums, which would fit the EBR share (one block a
+labeler and one for the merger). But the exact run terms must still be formed
+before they are rounded, with the same products and adders, and alignment
+shifters come on top. Rounding at each store also makes the sums depend on
+the order of the unions, which the specification leaves free, so the model
+could not be bit exact without copying the RTL's order. Counting x from the
+fragment's first run instead of the frame would keep rounded sums accurate,
+but every union of two fragments would then need the products d Σx' and d² A
+for the offset d between their origins, one a clock in the labeler's combine
+stage.
 
-With the moments the device would hold about 256 EBR against 208, 64,900
-logic sites (78%) and 85 multipliers (54%). EBR is the tightest limit by far:
-the accumulator word alone grows from 140 to 352 bits, and 1,024 of them a
-head take 20 blocks instead of 8. The labeler cuts of the closure work took
-logic, not block RAM, so they leave this limit where it was. Giving a root an
-accumulator only once its fragment spans two lines would bound the
-accumulators near 512 a head, but a one-line fragment's sums must then be kept
-elsewhere until the next line's close walk, which costs about the same
-storage. The moments do not fit the requirements' tenth on this device
-without a cheaper form of the sums (for example sums of fewer bits, kept
-exact only to the precision that orientation and elongation need), and the
-specification must settle that before the later release.
+The moments therefore cannot be added to this design within the tenth, and
+no block RAM saving changes that, because logic is the first limit. The
+release that adds them needs an allowance for the labelers and the merger of
+about three times the tenth in logic (twice with the run terms in
+MULT18X18D) and four times in EBR, and 16 EBR more than the device has.

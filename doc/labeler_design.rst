@@ -309,6 +309,126 @@ finishes a line in a few hundred clocks unless the line closes many blobs,
 so the wait lasts a fraction of a line and never fills the FIFO while the
 lines of the heads carry their usual load.
 
+Accumulators for fragments of two lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the design for the next labeler change. It frees 8 EBR and sends the
+same events and records, so the model and the testbenches stay as they are.
+
+A root gets an accumulator only once its fragment spans two lines. A fragment
+that starts on line n is a single run, because a run that touches nothing on
+line n - 1 cannot be joined to another run of line n until line n + 1. Its
+area, x_min, x_max and first line follow from that run's start, end and line,
+and its polarity and sums are kept beside the run in a new memory, the run
+sums, written at the run's slot whenever the run buffer is written. The run
+buffer word stays as it is (start, end, label), so it holds neither sums nor
+polarity.
+
+=========================  ================  ============  =============================
+Table                      Words x bits      Storage       Use
+=========================  ================  ============  =============================
+Run sums                   1,024 x 49        3 EBR         Polarity, isum, csum (24 bits
+                                                           each) of every run of this and
+                                                           the last line, by run slot
+Accumulators               512 x 140         4 EBR         Roots that span two lines
+Free accumulators          512 x 9           1 EBR         Returned accumulators
+Cut list                   removed           0             The close walk checks cuts
+=========================  ================  ============  =============================
+
+A root word of the label table keeps its width. Bit 10 of the link, which is
+0 today, marks a one-line root, and bits 9 to 0 then hold the run slot (bank
+and slot) of its run. Otherwise bits 8 to 0 hold the accumulator index. A
+one-line root is never a parent, because the decision that absorbs a root
+into a one-line root gives the survivor an accumulator first, as below.
+
+The token grows by the start and end of the previous run that it touches
+(24 bits), which the matcher holds in ``buffer_data`` when it makes the token.
+When the touched label is a one-line root, that run is the root's only run.
+The resolver treats such a root as follows.
+
+=========================================  ==============================================
+Decision on a one-line root P              Action
+=========================================  ==============================================
+Load (first touch of a run)                P is promoted: it takes a spare accumulator,
+                                           and X reads the run sums at P's slot in
+                                           place of an accumulator. C forms P's word
+                                           from the token's columns and that word. P
+                                           is dirty, so its eviction writes the new
+                                           root word
+Union, current root K survives             X reads P's run sums, C adds P's word into K.
+                                           No accumulator is freed
+Union, P survives (P is a seam root, K     P takes K's accumulator index, which is then
+interior)                                  not freed. P's own sums are empty, because a
+                                           one-line seam root was flushed on its line
+New fragment                               The current root is one-line. Its eviction
+                                           writes the label table only
+=========================================  ==============================================
+
+C forms a one-line word with area ``end - start + 1``, x_min ``start`` and
+x_max ``end`` (plus the head's column base), first line n - 1 for a run of the
+line before and n for one of this line, sums and polarity from the run sums,
+``seen`` for the run's line and no marks. A one-line root with its seam bit
+set has been flushed, so its word is empty apart from polarity and first line.
+
+The walks read the run buffer and the run sums at the root's slot in the clock
+in which they would read the accumulator, so their pipelines keep their
+length. The run buffer's read port is free outside the sweep. A one-line root
+of line n - 1 that is still one-line in the close walk of line n has no run
+on line n, so it closes: an interior one sends RECORD with its one-line word
+(age 1, ``run_overflow`` from the mark of line n - 1), and a seam one sends
+CLOSE with empty sums. Its label is freed as today, and no accumulator. The
+flush walk sends a one-line seam root's word and writes nothing back.
+
+The cut walk and its list are removed. Every root that took a run on line n
+and was not created on it was listed on line n - 1, so the close walk of line
+n reads it anyway. The close walk now checks the cut there and sends the
+clipped RECORD, and a root that is cut and carries the run limit mark of line
+n - 1 gets both in one write back. A cut record then leaves among the close
+events of the line, which the merger allows.
+
+At most 512 accumulators are taken at once. During the sweep of line n an
+accumulator belongs to a root that has a run on line n - 1, or is on its way
+back to the free list from such a root absorbed on line n, and line n - 1 has
+at most 512 runs. The close walk of line n returns those of the roots that
+close before line n + 1 starts. A promotion waits in R only while all 512 are
+taken and a freed one is still in the free list, which costs a few clocks and
+needs a line of 512 roots that all continue.
+
+The sweep, the close walk and the flush walk keep their clocks, and the cut
+walk's fill and drain (about 8 clocks) go, so the worst lines stay at about
+1,590 clocks of the 2,500. The ``worst_line_closes`` case no longer takes any
+accumulator, and ``worst_line_unions`` takes at most 512. The logic grows by
+an estimated 200 sites a labeler (the fourth input of C's base multiplexer,
+the one-line word, the token's columns) and shrinks by the cut walk. The
+change has not been built, so these figures are not measured.
+
+=============================  ==================  ==========  =========
+Memory, per labeler            Words x bits        EBR now     EBR after
+=============================  ==================  ==========  =========
+Run buffer                     1,024 x 35          2           2
+Run sums                       1,024 x 49          0           3
+Label table                    2,048 x 14          2           2
+Accumulators                   1,024 x 140,        8           4
+                               then 512 x 140
+Root lists                     1,024 x 11          1           1
+Cut list                       512 x 11            1           0
+Free labels                    2,048 x 11          2           2
+Free accumulators              1,024 x 10,         1           1
+                               then 512 x 9
+Absorbed labels                1,024 x 14          1           1
+Total                                              18          16
+=============================  ==================  ==========  =========
+
+The bound alone frees less than it seems. Halving the accumulators saves 4
+blocks a labeler, but a one-line fragment's intensity and contrast sums are
+not closed forms of its columns and must be kept for two lines of runs, which
+costs 3 blocks (1,024 x 49 at 1,024 x 18). Putting them in the run buffer
+word instead gives 1,024 x 84, 5 blocks against 2 + 3, so nothing is gained
+there. Adding the start and end to the run sums (1,024 x 72, 4 blocks) would
+spare the token its columns at one more block a labeler, so the token carries
+them. The bound with the run sums saves one block a labeler, and removing the
+cut list one more, 8 in all.
+
 Merger
 ------
 

@@ -191,6 +191,44 @@ acts on the clock edge, and with "ASYNC" at once and for as long as it is high. 
 never changes the contents and never blocks a write. A port with CE low or a chip
 select that does not match keeps its output.
 
+At x36 the whole 36-bit output, the DOA half included, is latched and registered
+on the read clock CLKB and enabled by OCEB. The model does the same: port A's
+latch and register are unused at x36, and CLKA only writes. The sources are these:
+
+* The vendor primitive for this mode, PDPW16KD, has a single read clock (CLKR) and
+  a single output enable (OCER) for all 36 bits (ECP5 and ECP5-5G Memory Usage
+  Guide, section on the pseudo dual-port RAM).
+* nextpnr-ecp5 lowers a PDPW16KD onto the DP16KD site with CLKW on CLKA, CLKR on
+  CLKB and OCER on OCEB only, and it copies REGMODE into both REGMODE_A and
+  REGMODE_B (the ECP5 packer's PDPW16KD conversion, and the nextpnr change "ecp5:
+  Copy REGMODE in PDP mode to both A and B ports"). Its timing model puts every
+  output pin of a DP16KD with DATA_WIDTH_A 36 in the CLKB domain, and OCEA in the
+  CLKA domain (ECP5 port clocking of DP16KD).
+* The Trellis database, in the bits of its EBR tiles, holds REGMODE_A and
+  REGMODE_B as one bit each, and a mode PDPW16KD with DATA_WIDTH_R 36. It says
+  nothing about the clock of either register.
+* A 512 x 36 ``ram_sdp_registered`` of commit f7ae308, with a 75 MHz write clock
+  and a 125 MHz read clock and one flip-flop on the read clock behind it, was
+  synthesized alone (``synth_ecp5``) and placed and routed with ``nextpnr-ecp5
+  --85k --package CABGA554 --speed 7 --threads 1``, its ports left unplaced. The
+  configuration sets mode PDPW16KD with both REGMODE bits at OUTREG, and the
+  timing report clocks the path from DOA3 (0.86 ns clock to output) on the read
+  clock.
+
+No source states what OCEA does at x36. PDPW16KD has no pin for it and
+nextpnr's own lowering leaves it unconnected, while ``ram_sdp_registered``
+drives it with the read side's ``output_enable``. nextpnr then times that net
+against CLKA, the write clock, so it shows up as a crossing from the read
+domain into the write domain in the routed timing, although the model gives
+OCEA no effect at x36. Silicon behaviour of both halves has not been checked on a
+board.
+
+The two tools also disagree about which output pins carry the low half of the
+word. Yosys maps an inferred 36-bit memory with DO[17:0] on DOA (its ECP5
+block RAM map), and nextpnr's PDPW16KD lowering puts DO[17:0] on DOB.
+The model and ``ram_sdp_registered`` follow Yosys, which is what every
+inferred x36 memory of the design uses.
+
 A read on one port of an address that the other port writes on the same edge returns
 the old contents, because the model writes with nonblocking assignments. Yosys treats
 this case as undefined and adds its own bypass logic around the RAM, so a

@@ -278,6 +278,56 @@ a run gives no record.
 The order of records with the same close line is free. Records of a lower
 close line always leave before those of a higher one.
 
+Second moments
+--------------
+
+A later release adds five sums to every record, from which the host finds a
+blob's orientation and elongation. They are taken over the same pixels as the
+area. A pixel at stitched column x on line y counts with x and with
+``v = R - y``, where R is the record's close line, or its last line when the
+record is clipped. So v runs from 1 to 4,096 in a closed record and from 0 to
+4,095 in a clipped one.
+
+==========  ===========  ============================  ====
+Sum         Definition   Largest value                 Bits
+==========  ===========  ============================  ====
+``sum_x``   Σ x          5.03e11                       39
+``sum_xx``  Σ x²         5.25e15                       53
+``sum_v``   Σ v          1.31e11                       37
+``sum_vv``  Σ v²         3.59e14                       49
+``sum_xv``  Σ x v        1.03e15                       50
+==========  ===========  ============================  ====
+
+The sums are exact unsigned integers, and nothing is rounded anywhere. The
+largest values fill 4,096 lines of a 15,664-column frame. You get the central
+moments as ``A sum_xx - sum_x²`` and so on, divided by A², in integer
+arithmetic of at least 80 bits.
+
+Every fragment and blob keeps the five sums with v counted from a reference
+line that moves on by one line at a time, so that sums of the same reference
+simply add. A run of line n from column a to column b adds Σx and Σx² over
+its columns, and nothing to the other three, because its own line is the
+reference. Moving the reference on by one line (a fold) replaces, with the
+values before the fold on the right:
+
+.. code-block:: text
+
+   sum_v  = sum_v + A
+   sum_vv = sum_vv + 2 sum_v + A
+   sum_xv = sum_xv + sum_x
+
+The labeler folds every interior fragment that has a run on line n once, at
+the end of line n, after the line's unions and after the cut check. A
+fragment that closes on line n, or is cut there, is sent without that fold,
+and a cut fragment goes on with all five sums at zero. Seam fragments are
+never folded in the labeler, so a FLUSH of line n has reference n. The merger
+folds every open blob once at the start of line n, before the FLUSH events of
+line n are added. Unions in the labeler and the merger add all five sums. A
+record therefore gets reference R as stated above, whatever the order of the
+unions. The budgets page, section Second moments, derives the cost of this
+form, which exceeds the tenth of the labelers and merger that the
+requirements allow.
+
 Overlap correlator
 ------------------
 

@@ -82,7 +82,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Timing closure on the full device | Not met. See the known issues |
 | Out-of-context timing of the memory domain | 153.9 to 155.9 MHz against 167 MHz on four seeds (`runs/ooc_memory.md`) |
 | Full-length run of 5,000 lines | 19,035 checks passed and one failed: the record FIFO reached its depth of 512 in a double burst of 2,048 closes, which the interface page allows and which lost no entry; the check stays in and the run stands as failed on it (`runs/long_run.md`). Lines 5,000 to 11,399 of the full web were not played |
-| Second moments | A later release. The budgets page derives their cost on the design of 829a4ea: they do not fit the tenth that the requirements allow |
+| Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost: about 6,100 logic sites and 30 EBR against the tenth of 2,000 and 7 that the requirements allow, so it does not fit, with logic as the first limit |
 | Board slow interfaces at the top level | The head UARTs, flash and I2C are checked at the pins of `board_registers` (`tests/units/ports/run.sh`, 28 checks with 6 planted faults). The top-level run holds the serial-in pairs idle and has no flash or I2C model |
 
 ## Known issues
