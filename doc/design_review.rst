@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 reading only and working concrete cases through it. The plan's first review
 gave twelve findings, a second reading of the plan added six cases, the
 reference model and the unit testbenches found seven more while the design
-was built, and the closure work added the rows C1 to C11. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Rows that are still open
-are listed last.
+was built, the closure work added the rows C1 to C11, and the review of three
+later design changes added C12 to C15. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Rows that are still open are listed last.
 
 In the test column a name in code type is a test that the documentation check
 (``make docs``) finds in the repository. ``labeler/...``, ``webs/...`` and
@@ -320,7 +321,10 @@ Findings of the closure work
 
 These rows come from the faults that the README listed while the design was
 closed, and from the review of the changes made because the full design did
-not route.
+not route. Rows C12 to C15 come from the review of the domain
+reset trees, the labeler's bound on accumulators and the form and budget of
+the second moments, before their RTL was written. A test that is still to be
+written is named in plain text.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +434,75 @@ not route.
      - The regions do not overlap: left half, a band of columns 55 to 71 for
        the merger and the controller, and right half.
      - ``runs/pnr_seventh.md``
+   * - C12
+     - The left side PLL loses lock while heads 0 and 1 are in mid-line.
+       The start-up sequence stops ECLKSYNCB and holds CLKDIVF in reset at
+       the next slow-clock edge, which can come before any link edge after
+       the link leaves rise, and a PLL whose outputs stop gives no edge at
+       all. The trainer's ``locked`` register then stays high. The line
+       aligner counts a head as starved only while its lock is low, so it
+       waits for head 0's words, which the link FIFO now holds back, and
+       delivers no line of any head until the side locks again. The reset
+       tree page says that ``locked`` falls at the link side's first edge.
+     - major
+     - The lock level that crosses to the pixel domain is cleared by the
+       receiver's leaf without a link clock edge (``locked`` and not the
+       leaf, both registers of the link domain), or the aligner counts a
+       head whose link FIFO shows its write side in reset as unlocked. The
+       Link lock status row of the reset tree page covers a stopped clock.
+     - To be written: a case of ``make resets`` that stops the left side's
+       reference in mid-line for 10 us. Heads 2 and 3 must deliver every
+       line, and heads 0 and 1 must be flagged, their lines counted as
+       missed, and both retrained.
+   * - C13
+     - An interior blob reaches its 4,096th line on line n, and head 0 hits
+       the run limit on line n but not on line n-1. The model's clipped
+       record has ``run_overflow`` set, because the fragment has a run on
+       line n. The cut walk sent the cut record with the mark of its own
+       line, but the labeler change moves the cut into the close walk and
+       names only the mark of line n-1, so the record leaves without the
+       flag. The same text writes the mark of line n-1 back with the cut.
+       The cut walk wrote back an emptied word without a run limit mark, as
+       the model keeps none after a cut, so the part after the cut would close later
+       with a ``run_overflow`` that the model does not set.
+     - major
+     - A cut in the close walk sends the stored marks with the marks of
+       lines n-1 and n, and writes back an emptied word without a run limit
+       mark, as the cut walk did. The labeler design page says so in its
+       section Accumulators for fragments of two lines.
+     - To be written: a labeler case that cuts a blob on a line at the run
+       limit, and another that cuts one on the line after a line at the
+       limit and closes it ten lines later, in the model and in
+       ``tests/units/label/run.sh``.
+   * - C14
+     - The specification's second moments fold every open blob at the start
+       of line n, before that line's FLUSH events, and the budgets page
+       counts no merger clocks for it. Done as a pass over the 256 blob
+       numbers at one a clock, the fold takes the measured closes case
+       (line ends 2,406 clocks apart) to about 2,660 clocks, over the 2,500
+       of a line, and the merger falls behind the labelers on every such
+       line.
+     - major
+     - The merger folds each open blob in the scan of line n-1, which
+       already visits every blob number once after the closes and cuts, and
+       the budgets page derives the merger's line with the fold and the
+       wider sums.
+     - ``worst_line_closes`` of ``tests/units/label/run.sh`` once the
+       moments are built, with line ends at most 2,500 clocks apart.
+   * - C15
+     - The budgets page gives the exact moments 30 EBR against a tenth of 7
+       and 6,090 logic sites against 2,000, and concludes that logic is the
+       limit and that no block RAM saving changes that. The EBR excess is
+       the larger one (4.3 times the tenth against 3.0), and only EBR breaks
+       the device (224 blocks of 208, while logic stays at 79%), so a
+       release planned on a logic allowance would still not place. The
+       tenth also takes the logic from before the labeler change and the
+       EBR from after it.
+     - minor
+     - The budgets page states both limits, EBR first, and takes the tenth
+       from one netlist, the first release with the labeler change.
+     - No test. The budget derivation is reviewed again, and the later
+       release's place and route must show the figures.
 
 Open findings
 -------------
