@@ -5,10 +5,11 @@ The plan was reviewed against the requirements before any design work, by
 reading only and working concrete cases through it. The plan's first review
 gave twelve findings, a second reading of the plan added six cases, the
 reference model and the unit testbenches found seven more while the design
-was built, the closure work added the rows C1 to C11, and the review of three
-later design changes added C12 to C15. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
-Rows that are still open are listed last.
+was built, the closure work added the rows C1 to C11, the review of three
+later design changes added C12 to C15, and the review of the records across a
+domain reset and of the correlator ring in LUT RAM added C16 to C23. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Rows that are still open are listed last.
 
 In the test column a name in code type is a test that the documentation check
 (``make docs``) finds in the repository. ``labeler/...``, ``webs/...`` and
@@ -323,8 +324,9 @@ These rows come from the faults that the README listed while the design was
 closed, and from the review of the changes made because the full design did
 not route. Rows C12 to C15 come from the review of the domain
 reset trees, the labeler's bound on accumulators and the form and budget of
-the second moments, before their RTL was written. A test that is still to be
-written is named in plain text.
+the second moments, and rows C16 to C23 from the review of the records across
+a domain reset, before their RTL was written. The correlator ring in LUT RAM
+gave no row. A test that is still to be written is named in plain text.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +505,150 @@ written is named in plain text.
        from one netlist, the first release with the labeler change.
      - No test. The budget derivation is reviewed again, and the later
        release's place and route must show the figures.
+   * - C16
+     - The host resets the pixel domain after configuration, before it
+       enables the triggers. No labeler has taken a run or a line end, so the
+       labelers drop the flush entry and no line-end entry with
+       ``reset_cut`` is written. The record stream's flag, set while the
+       pixel domain's reset status was high, is then never cleared. From
+       then on every record asks for its thumbnail with the drop mark, and
+       no record is judged late. The same happens on a second pixel reset
+       before any line follows the first flush, and on a pixel and label
+       reset together (PLL UL losing lock) when the pixel status falls after
+       the record FIFO's reset has ended.
+     - major
+     - Every flush entry that the labelers take gives exactly one line-end
+       entry with ``reset_cut`` from the merger, also when the flush makes
+       no line. The flag is set at the rise of the pixel status bit, and a
+       record FIFO reset still clears it, because a label domain reset can
+       empty the run FIFOs of their flush entries.
+     - To be written: a case of ``tests/units/host/run.sh`` that resets the
+       pixel domain with the triggers off and then needs a late record
+       dropped and a thumbnail cut, and the same after a pixel and label
+       reset together in ``make resets``.
+   * - C17
+     - In the flush of a pixel reset, labeler 3 still walks the 512 roots of
+       its line in progress on the flush line (about 1,030 clocks), while the
+       other three have ended their flush lines and the merger has finished
+       the line before. A second pixel reset comes now, and the line lag lets
+       labeler 0 take its flush entry. The labeler design lowers ``at_flush`` only when
+       a flush is dropped, so labeler 3 still shows it, with ``taken`` set
+       and a line in progress of the old numbering. Labeler 0 passes the
+       barrier at once and ends every line from 0 up to that number, which
+       the merger cannot match, and labeler 3 then waits at the barrier for
+       labelers that have left it.
+     - major
+     - Every labeler lowers ``at_flush`` in the clock after the barrier read,
+       which all four make in the same clock, so a labeler that takes the
+       next flush entry waits until all four show it again. The labeler
+       design page states when the flag falls.
+     - To be written: a case of ``tests/units/label/run.sh`` with a second
+       pixel reset while one head still walks the roots of a line of 512
+       runs on its flush line, and a model test of two flushes in a row.
+   * - C18
+     - A label domain reset spans the line ends of lines 100 to 102 while a
+       blob runs from line 50 to line 109. The run encoders drop the runs
+       and keep the line ends, so the first line end that a labeler takes is
+       that of line 100, which has no runs, and the mark of the first line
+       falls on nothing. The model, started with ``after_reset`` at line 100,
+       sends the blob as a record from line 103 with neither ``reset_cut``
+       nor ``run_overflow``, although the reset cut it. A reset longer than
+       the four-entry line end queue also drops whole lines, and the
+       specification does not say where the labelers start then.
+     - major
+     - The run encoder marks in the run FIFO entry each line whose runs it
+       dropped for the label domain reset, and drops the rest of the line in
+       which the reset ends. The labeler marks every fragment that starts on
+       the line after the last marked line. The specification and the
+       model's ``after_reset`` follow that rule and state the start after a
+       gap in the line numbers.
+     - To be written: a model test with a label reset over three line ends
+       under a blob, and the label reset of ``make resets`` with a streak
+       across it.
+   * - C19
+     - The budgets page says that the records of a flush are on the wire
+       within eight line times of the end of the reset, which leaves three
+       line times (100 us) from the end of the reset to the flush line's
+       line-end entry. It derives no such figure, and its labeler and merger
+       bounds (4,027 and 4,900 label clocks) add up to 119 us without a
+       word on how far they overlap. The specification also says that the
+       labelers are at most one line apart at the reset, which holds only
+       while the merger finishes every line within a line time. The line lag
+       allows two, and the model and the barrier take any distance.
+     - minor
+     - The budgets page derives the time from the end of the reset to the
+       flush line's line-end entry, with the merger's line still in hand at
+       the reset and the overlap of labelers and merger, and the
+       specification gives the line lag as the bound on the distance.
+     - To be written: a case of ``tests/units/label/run.sh`` that resets the
+       pixel domain while the merger works on ``worst_line_closes`` and
+       reports the clocks to the flush line's line end.
+   * - C20
+     - A blob whose first line is F - 4095 has runs on line F, the line in
+       progress at a pixel reset, and the labelers took them. Inside head 1
+       the model's record is cut with ``clipped`` and without ``reset_cut``.
+       Across seam 0-1, where head 0 took no run of line F, head 0's CLOSE
+       marks the blob before the merger cuts it on the same line, and the
+       model's record has both flags. The specification gives such a record
+       ``clipped`` instead. The part after the cut is empty in both cases, so
+       no record with the mark follows, and the host cannot tell that the
+       reset ended the blob.
+     - minor
+     - A record cut at the 4,096-line limit on a line of the flush carries
+       both ``clipped`` and ``reset_cut``, in the labeler and in the merger.
+       The specification, the labeler design page and the model say so.
+     - To be written: both blobs as model tests and as labeler cases run by
+       ``tests/units/label/run.sh``.
+   * - C21
+     - A burst of closes at line R - 40 fills the thumbnail queue with
+       windows that wait for the link, as they may for up to
+       ``LINK_WAIT_LINES`` (256) lines. A pixel reset at line R drops every
+       window that has not been read with reason 1. The model marks a window
+       ``raced`` only if it became due in the eight lines before the reset
+       and expects the others whole, so the comparison fails on windows that
+       the device dropped as the specification asks.
+     - minor
+     - The specification leaves the outcome free for every window that
+       became due within 264 lines of the reset (256 in the queue and the
+       record's eight), and the model marks those windows ``raced``.
+     - To be written: a case of ``make resets`` with a burst of closes 40
+       lines before a pixel reset, every window checked against the model.
+   * - C22
+     - A pixel reset closes 700 open specks at once. The record FIFO takes
+       about 600 records and the merger counts the rest on the flush line's
+       line-end entry, and which ones are dropped is free, because the order
+       within a close line is free. The comparison for a pixel reset still
+       needs every model record. A label reset that falls while the merger
+       writes the 2,048 records of a line leaves records that were neither
+       sent nor held in the record FIFO, but the comparison for a label reset
+       needs the unsent records to be exactly those that the FIFO held.
+     - minor
+     - For each close line the records received and the drops counted on the
+       line-end entries must add up to the model's count, and every record
+       received must be a model record. At a label reset the model's records
+       count up to the merger's last line-end entry before the reset, and
+       the records of the line that it was writing may arrive or not.
+     - To be written: a speck field open at a pixel reset, and a label reset
+       during a line of 2,048 closes, both in ``make resets``.
+   * - C23
+     - Labelers 0 and 1 are placed in the left half and 2 and 3 in the right
+       half, with the merger band (columns 55 to 71) between them. Each
+       labeler reads the other three labelers' shared registers (35 bits
+       each) and forms F, the largest of four 32-bit line numbers, in the
+       clock in which it sees all four ``at_flush``. That puts 140 nets
+       across the band where the merger and the SDRAM controller are held,
+       and a 32-bit compare behind a route across the die into the labeler's
+       state, within one 13.3 ns label clock. The values are static by then,
+       but nextpnr times every path in one clock.
+     - minor
+     - Each labeler registers the others' values and uses them two clocks
+       after it sees all four ``at_flush``. No barrier is needed at all if
+       the pixel domain numbers the entries: the flush entry carries the
+       number of the line that the reset cut off, and after a label domain
+       reset the run encoder writes the number of the next line ahead of its
+       first run.
+     - No test before the RTL. The routed runs of ``scripts/pnr.sh`` must
+       report the barrier paths with their slack.
 
 Open findings
 -------------
