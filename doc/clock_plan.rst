@@ -276,6 +276,9 @@ Destination reset after the acknowledge (160)    51 wrong answers            0
 Memory reset after the request (160)             101 requests never sent     0
 ===============================================  ==========================  =====================
 
+A third testbench makes an access at every FIFO and bridge port in the first clock after each
+domain's release, as the Crossing port testbench page describes.
+
 Resets
 ------
 

@@ -667,12 +667,31 @@ README does, and a row is closed when its fix and its test land.
      - Test or run
    * - O5
      - The top-level run resets the label, link_left, link_right and phy_rx
-       domains in mid-traffic. The pixel and memory domain resets, and an
-       access in the very first clock after a release, are not run at the top
-       level.
+       domains in mid-traffic. The pixel and memory domain resets are not run
+       at the top level in CI, and there an access in the very first clock
+       after a release is made only by the line aligner and the receive frame
+       FIFO's reader, because the other units are idle then and the register
+       master reaches a bridge 25 to 33 clocks after a release.
      - major
-     - Open.
-     - Open. Finding 10 needs these resets.
+     - Open for the top level. Every FIFO and bridge port gets its first
+       access in the first clock after each release in the crossing port
+       testbench, and the top-level FIFO monitors count the first-clock
+       accesses of the units.
+     - Open. Finding 10 needs these resets. ``tb_first_access`` of
+       ``tests/units/crossing/run.sh`` covers the ports, and ``make resets``
+       runs the pixel and memory resets outside CI.
+   * - O7
+     - A register request made in the first or second memory clock after a
+       memory reset, or in the first two or three after the destination's
+       reset ends, completes with status 1 although the destination is out of
+       reset (40 of 40 memory and 41 of 41 destination releases at each of
+       the four bridges). The bridge reads the destination as in reset until
+       its synchronizer of the destination's reset has flushed.
+     - minor
+     - Open. The register master cannot present a request that early at the
+       top level, so the system does not see the status.
+     - Open. ``memory_first`` and ``destination_first`` of
+       ``tb_first_access`` are listed misses.
    * - O6
      - The top-level run has no SDRAM model, so thumbnails are not compared
        with the model there. The memory and host unit testbenches check their

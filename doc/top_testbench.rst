@@ -279,8 +279,10 @@ two-flop synchroniser, so a transfer in the first two clocks of the far reset
 is allowed. From the third clock on, a write taken on the write side while the
 read side is in reset, or a read given on the read side while the write side
 is in reset, fails the run. In the first clock after either side's release,
-the write side must hold no entry and the read side must be empty. With
-``+fifo_report`` every monitor also prints its peak level against its depth.
+the write side must hold no entry and the read side must be empty. Every
+monitor also counts the accesses that the units make in that first clock, and
+the checker prints them. With ``+fifo_report`` every monitor also prints its
+peak level against its depth.
 
 Seams
 ~~~~~
@@ -357,22 +359,11 @@ Resets
   ``+heads_follow_restart`` and send the web again from its first line.
   Records that meet line 46 or later, and every record sent after the reset,
   are left out, as are ``LINE_NOW`` and the model's counters, and each head
-  must have sent at least the lines up to the reset. The seam check sees each
-  seam step by 15 columns in the first line after the reset, which is a listed
-  miss. The run takes three to six minutes of wall time on a loaded host and
-  ends with 2,172 checks passed and 5 listed misses (commit bb0c07d).
-
-  =============================================  ==============================================================
-  Listed miss                                    Cause
-  =============================================  ==============================================================
-  ``seam_jump``                                  A pixel reset sets every applied offset to 0 at once, so the
-                                                 seams at +16 step by 15 columns (16 back, then 1 forward) in
-                                                 one line. The specification allows one column
-  ``fifo:memory.writer.g_cross[h].fifo``, h = 0  The memory side of each history FIFO gives one word in the
-  to 3                                           third memory clock of the pixel reset. ``read_valid`` is
-                                                 cleared a clock after the synchronised reset flag rises,
-                                                 while the write side of a FIFO stops in the second clock
-  =============================================  ==============================================================
+  must have sent at least the lines up to the reset. The run takes three to
+  six minutes of wall time on a loaded host and ends with 2,177 checks passed,
+  0 failed and no listed miss (commit cbdf7cd). Earlier runs listed the seam
+  step after the pixel reset and the history FIFOs' read in the third memory
+  clock of that reset as misses, and both checks pass now.
 
 Coverage
   ``run.sh coverage`` builds the short run with ``--coverage-line``, runs it,
@@ -521,14 +512,16 @@ What is not checked
   takes its triggers from the encoder.
 * A register access in the very first clock after a reset ends. The bridge
   cannot be reached that early from the pins, so the run reports the real
-  distance in clocks. At the FIFO ports the first clock after each release is
-  checked for an empty FIFO, but the testbench makes no transfer of its own
-  there.
+  distance in clocks. At the FIFO ports only the line aligner and the receive
+  frame FIFO's reader make an access in the first clock after their release,
+  because every other unit is idle then. The crossing port testbench makes
+  the first access at every port (see the Crossing port testbench page).
 * Records after a pixel reset, and seam fragments cut by it, because the line
   numbers start again and the model has no rule for them yet.
 * The reset rule at handshakes that are not an ``async_fifo``, such as the
   register bridge and the thumbnail stream. Only the register statuses and
-  the records and thumbnails around each reset show them.
+  the records and thumbnails around each reset show them here. The crossing
+  port testbench checks the register bridges.
 * The link_left, link_right, label and phy_rx resets run in the short run,
   and the memory and pixel resets only in the resets mode, outside CI.
 * Jitter on the lanes, and lane timing off the quarter-bit grid in the short

@@ -14,13 +14,14 @@ Run every unit testbench from the top of the repository with:
 
    tests/units/run.sh
 
-The runner calls ``run.sh`` of the label, pixel, link, host, memory and ports
-units in turn, shows their progress and ends with ``N passed, N failed``. It exits
-non-zero when any test fails or a unit's runner is missing. The label, host,
-memory and board testbenches are described on pages of their own. A check that
-fails on a known RTL fault is kept in the memory testbench as a listed miss
-(``tests/units/memory/listed_misses.txt``). It is reported on every run and
-left out of the tally, and a listed check that passes counts as a failure. You can run one unit alone with ``tests/units/pixel/run.sh``
+The runner calls ``run.sh`` of the label, pixel, link, host, memory, crossing
+and ports units in turn, shows their progress and ends with ``N passed, N
+failed``. It exits non-zero when any test fails or a unit's runner is
+missing. The label, host, memory, board and crossing port testbenches are
+described on pages of their own. A check that fails on a known RTL fault is
+kept in the memory or crossing testbench as a listed miss (the unit's
+``listed_misses.txt``). It is reported on every run and left out of the
+tally, and a listed check that passes counts as a failure. You can run one unit alone with ``tests/units/pixel/run.sh``
 or ``tests/units/link/run.sh``, and ``--long`` adds longer runs. Build
 products go to ``build/units/pixel`` and ``build/units/link``. Both units
 build and run in about a minute.

@@ -24,6 +24,7 @@ module fifo_monitor #(
   int peak;
   int writes_in_reset, reads_in_reset;
   int write_releases, read_releases;
+  int first_writes, first_writes_taken, first_reads;
   int dirty_releases;
   int far_write_clocks, far_read_clocks;
   bit write_reset_before, read_reset_before;
@@ -44,6 +45,8 @@ module fifo_monitor #(
     // Check the write side empty in the first clock after its release
     if (write_reset_before && !write_reset) begin
       write_releases = write_releases + 1;
+      if (write_enable) first_writes = first_writes + 1;
+      if (write_enable && !write_full) first_writes_taken = first_writes_taken + 1;
       if (write_level != '0) begin
         dirty_releases = dirty_releases + 1;
         $display("[fifo] %0.0f ps: FAIL %m holds %0d entries at the write side's release", $realtime, write_level);
@@ -63,6 +66,7 @@ module fifo_monitor #(
     // Check the read side empty in the first clock after its release
     if (read_reset_before && !read_reset) begin
       read_releases = read_releases + 1;
+      if (read_enable) first_reads = first_reads + 1;
       if (read_valid || read_level != '0) begin
         dirty_releases = dirty_releases + 1;
         $display("[fifo] %0.0f ps: FAIL %m not empty at the read side's release", $realtime);
@@ -75,6 +79,8 @@ module fifo_monitor #(
     if (report)
       $display("[fifo] %m: peak %0d of %0d, releases %0d write %0d read", peak, DEPTH, write_releases,
                read_releases);
+    $display("[fifo] first %m %0d %0d %0d %0d %0d", write_releases, first_writes, first_writes_taken,
+             read_releases, first_reads);
     $display("[fifo] check %m %0d", writes_in_reset + reads_in_reset + dirty_releases);
   end
 

@@ -729,6 +729,14 @@ def check_fifos(checker, out, plan):
         short = name.replace("tb_top.dut.", "").replace(".monitor", "")
         checker.check(count == "0", f"{short}: {count} transfers with the far side in reset or entries at a release",
                       name=f"fifo:{short}")
+    # Count the accesses that the units made in the first clock after a release
+    for line in text.splitlines():
+        if line.startswith("[fifo] first "):
+            name, *figures = line.split()[2:]
+            writes, first_writes, taken, reads, first_reads = (int(figure) for figure in figures)
+            short = name.replace("tb_top.dut.", "").replace(".monitor", "")
+            checker.info(f"FIFO {short}: a write in the first clock after {first_writes} of {writes} write "
+                         f"releases ({taken} taken), a read after {first_reads} of {reads} read releases")
     for line in text.splitlines():
         if line.startswith("[fifo]") and ": peak " in line:
             name, figures = line[len("[fifo] "):].split(": peak ")

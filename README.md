@@ -60,11 +60,12 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162, crossing 23, board 28 checks; 558 passed, 0 failed, no listed miss | `make units` at d028ae6 |
+| Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 588 passed, 0 failed, 8 listed misses (crossing) | `make units` at cbdf7cd |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks, unchanged by the labeler cut | `tests/units/label/run.sh` at 6b4de93 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock and both SDRAM devices | 2,490 passed, 0 failed; 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at d028ae6 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock and both SDRAM devices | 2,490 passed, 0 failed; 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at cbdf7cd |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
-| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
+| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at cbdf7cd |
+| Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 26 checks passed and four planted faults caught; 8 listed misses, the bridges' first request after a release (known issue 7) | `tests/units/crossing/run.sh` at cbdf7cd |
 | Line coverage of the RTL by the top-level run | 93.2% of 5,086 lines (target 90%) | `make coverage` at 5a3aae7 |
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset | `make xcheck` at d028ae6 |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
@@ -93,7 +94,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
 5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.
 6. **Records across a pixel reset.** A pixel domain reset keeps the seam offsets, so no seam jumps (pixel testbench `reset_offsets`, top-level resets run). Line numbers start again from 0 under the label domain's open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, so the top-level run leaves those records out on both sides.
-7. **First access after a reset.** The testbenches check that no FIFO port accepts a transfer while its far side is in reset and that every FIFO is empty at a release, but a register request or a FIFO transfer in the very first clock after a release cannot be made from the pins at the top level: the first access comes 25 to 33 clocks later. The board registers' unit testbench makes one in the first clock (`reset_first_access`).
+7. **First access after a reset.** The crossing port testbench (`tb_first_access`) makes a write, a read or a register request in the first clock after every release at every FIFO and register bridge port, and every FIFO port behaves as the specification says. Each register bridge answers a request made in the first two memory clocks after a memory reset, or in the first two or three after its destination's reset ends, with status 1 although the destination is out of reset. These eight checks stay in as listed misses (design review row O7). At the top level such an access cannot be made from the pins: the register master reaches a bridge 25 to 33 clocks after a release, and only the line aligner and the receive frame FIFO's reader use their FIFO in the first clock. The board registers' unit testbench makes a register access in the first clock (`reset_first_access`).
 8. **Link training on silicon.** A receiver locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (20 returning-head runs, least margin 264 ps). The step to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's model does. The testbench has no jitter, so the lock time on a lane that sits on a bit edge in silicon is not known.
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
