@@ -111,10 +111,10 @@ early_access        The first request comes in the last clock of the reset  rese
 What is not checked
 -------------------
 
-* The engines are not driven through the control port. The host testbench
-  reaches the board block through the router, but only reads and writes its
-  status, divisor and control registers with idle pins, and the top-level
-  testbench holds the serial-in pairs idle and has no flash or I2C model.
+* The host testbench reaches the board block through the router, but only
+  reads and writes its status, divisor and control registers with idle pins.
+  The top-level testbench drives one transaction on each engine through the
+  control port, at the reset divisors (Top-level testbench, Slow interfaces).
 * Receive rates beyond 3% from the grabber's are not swept, and no noise or
   glitch is put on a serial-in pin.
 * The flash model has no write, erase or status commands, and the flash

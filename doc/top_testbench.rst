@@ -7,7 +7,9 @@ ECP5 primitive models of ``sim/ecp5``. Four head models send synthetic webs
 from the reference model over the 7:1 links at 560 Mb/s a pair, two SDRAM
 device models hold the history, a PHY and host model controls the device over
 RGMII, and every datagram that leaves the device is captured and checked
-against the model after the run.
+against the model after the run. Each head's setup port, the configuration
+flash and a temperature sensor on the board I2C bus are modelled at their
+pins as well.
 
 ==============================================  ================================================================
 File                                            Contents
@@ -18,6 +20,9 @@ File                                            Contents
 ``tests/top/rgmii_host.sv``                     RGMII PHY with the host's request script and the capture
 ``tests/top/fifo_monitor.sv``                   Peak and reset checks, bound into every ``async_fifo``
 ``tests/models/sdram_model.sv``                 One x32 SDRAM device, shared with the memory testbench
+``tests/models/setup_port_model.sv``            Setup UART of one head
+``tests/models/spi_flash_model.sv``             SPI NOR flash with the read data command
+``tests/models/i2c_sensor_model.sv``            LM75-type temperature sensor at I2C address 48h
 ``tests/top/host_script.py``                    Case, model run, head words, host requests, and the checks
 ``tests/top/run.sh``                            Runner for every mode below
 ``tests/top/listed_misses.txt``                 Checks that are known to fail, per mode
@@ -48,13 +53,18 @@ Command                                                                         
 ``tests/top/run.sh netlist``                                                                  ``make netlist``. Smoke test of the synthesized netlist
 ============================================================================================  ==================================================================
 
-The short run takes about four minutes of wall time, of which about a minute is
-the Verilator build. Verilator is called with ``-O3``, the C++ is compiled
-with ``-O2`` and ``-j`` over every core, and the model runs on one thread.
-The SDRAM devices add about a quarter to the simulation: on a host with a
-load of about 20, the short run took 250 s with them and 218 s without them,
-of which the simulation was 189 s and 154 s. At loads of 25 to 48 it took
-6 to 7 minutes.
+The short run takes five to six minutes of wall time, of which about two
+minutes are the Verilator build. Verilator is called with ``-O3``, the C++ is
+compiled with ``-O2`` and ``-j`` over every core, and the model runs on one
+thread. The SDRAM devices add about a quarter to the simulation: on a host
+with a load of about 20, the short run took 250 s with them and 218 s without
+them, of which the simulation was 189 s and 154 s. At loads of 25 to 48 it
+took 6 to 7 minutes. The slow interface models add 2% to 14% to the
+simulation. Run side by side on one host, the simulations without them
+(f7ae308) and with them took 180 s and 205 s, and in a second pair 198 s and
+203 s. ``make top-short`` with two build jobs took 323 s (build 113 s,
+simulation 208 s) at f7ae308 with a load of about 10, and 377 s (149 s,
+227 s) at 2205701 with a load of about 30.
 
 Normal operation
 ----------------
@@ -88,6 +98,8 @@ Line           Disturbance
 6              The host pauses for 150 us before its next request
 10             8 single bit errors on head 2, lane 1, in the idle training words after the line. The
                host later reads 8 word errors in ``LINK_STATUS``, and the head stays locked
+16             The host starts one transaction on every head's setup port, the flash and the
+               temperature sensor (see Slow interfaces), which ends in line 50
 52             Head 1 is unplugged for lines 52 to 54, its lanes stop. It is plugged in again
                with training words for lines 55 and 56, and it must lock again by itself
 60             Head 2, lane 2, gets a bit error in every fourth word from word 700 of the line until
@@ -263,6 +275,8 @@ Heads                               Every head sent exactly the lines that the m
                                     and decoded every trigger frame
 Trigger                             Frames well formed and equal on all four pairs, one strobe per
                                     trigger
+Slow interfaces                     Bytes, framing and clock rates at the setup, flash and I2C pins,
+                                    and the board register reads (see below)
 ==================================  ================================================================
 
 The testbench also prints, for each reset, how many clocks of the domain
@@ -294,6 +308,146 @@ with every seam to its left, so the checker takes off the step of seam c - 1
 before it compares the step with one column. A pixel reset moves every
 applied offset to 0 at once, which this check must catch while the
 specification's rule for it is open.
+
+Slow interfaces
+~~~~~~~~~~~~~~~
+
+The board registers reach the heads' setup ports, the configuration flash
+and the board I2C bus, and the testbench has a model at the pins of each. The
+flash clock has no port, so the flash model takes it from the ``MCLK`` net of
+the USRMCLK model (in the netlist run it stays low). Neither the specification
+nor the pin plan names a part on the I2C bus, so the testbench places an
+LM75-type temperature sensor at address 48h.
+
+==========================  =====================================================================
+Model                       Behaviour
+==========================  =====================================================================
+Setup port, one per head    Samples the serial-out pair in the middle of each bit at 115,200 baud
+                            and takes the bit time from the frame's last edge, which lies a
+                            whole number of bits after the start edge. It answers every byte
+                            with its complement, one bit time after the middle of the stop
+                            bit. Heads 1 and 2 send 2% fast and 2% slow, and heads 0 and 3 at
+                            115,200 baud
+Flash                       Mode 0 read data command (03h) with a 24-bit address. Every 256-byte
+                            page holds the bytes of ``flash.hex``, which ``host_script.py
+                            prepare`` writes. MISO turns over at each falling edge of the clock
+                            and is valid 8 ns later (7 ns output delay and 1 ns of board, both
+                            assumed). It counts as a mode 0 error a clock that is high at either
+                            chip select edge, a MOSI change while the clock is high, and a chip
+                            select released inside a byte
+Temperature sensor          Register pointer and two-byte registers, most significant byte first,
+                            on the wired AND of the board pull-ups. It acknowledges its address
+                            and every byte written, moves SDA 300 ns after SCL falls, never
+                            stretches the clock, and times the bus
+==========================  =====================================================================
+
+In line 16 the host starts the following requests, one after another, while
+the lines go on. The run sets every divisor to its reset value.
+
+1. It writes SETUP_DIVISOR, two bytes to each head's SETUP_DATA and reads
+   every SETUP_STATUS, all in one COMMAND.
+2. It selects the flash through FLASH_CONTROL and sends the read data command,
+   the address 5AC3FEh and four dummy bytes, one byte a COMMAND. Each COMMAND
+   first reads FLASH_DATA, which then holds the byte that the previous
+   transfer received.
+3. It writes 55h 80h to the sensor's over-temperature limit (pointer 3), and
+   after a stop and a start it sets the pointer again and reads the limit back
+   after a repeated start. Each I2C command is one COMMAND that first reads
+   I2C_COMMAND, and the host waits for the command to end: 37 quarters of an
+   SCL period for a byte and 6 for a start or a stop, with a tenth and 5 us to
+   spare.
+4. It reads SETUP_DATA three times and SETUP_STATUS once for every head.
+
+The requests take about 1.15 ms and end in line 50, well ahead of the label
+reset in line 68. The models print every frame, chip select cycle and I2C
+event as a ``[pins]`` line, which the checker reads from the simulation log.
+
+=====================  ======================================================================
+Check                  Pass condition
+=====================  ======================================================================
+setup_bytes_out        Each head hears the two bytes written to it, in order, with stop bits
+                       high
+setup_bit_time         Every frame's bit time is 16 (SETUP_DIVISOR + 1) memory clocks
+                       (8,704 ns) within 0.2%, and within 3% of 115,200 baud
+setup_second_stop      The second frame starts 11 bit times after the first, as a frame that
+                       follows another gets a second stop bit
+setup_bytes_in         SETUP_DATA returns the two complements with bit 8 set, then bit 8
+                       clear. SETUP_STATUS reads 02h after the writes and 22h at the end
+flash_command          One chip select cycle, with 03h, the address and the dummy bytes on
+                       MOSI and no mode 0 error
+flash_clock            A period of 2 (h + 1) memory clocks (64 ns at the reset value of h)
+                       with halves of h + 1, and at least 32 ns, because you must use h of
+                       1 or more on the board
+flash_data             Bits 8 and 9 of every FLASH_DATA read are clear, and the last four
+                       reads return the page's bytes from the address on
+i2c_sequence           The sensor sees ``S 90+ 03+ 55+ 80+ P S 90+ 03+ Sr 91+ 55+ 80- P``,
+                       where ``+`` is an acknowledge and ``-`` none
+i2c_timing             The standard mode figures below, and no start or stop inside a byte
+i2c_status             Bits 11:8 of I2C_COMMAND read 8h (bus owned) from each start to its
+                       stop and 0 outside, so the bus is never busy when the next command
+                       comes, every byte written is acknowledged and no command is dropped
+i2c_read_bytes         Bits 7:0 read 55h after the read with an acknowledge and 80h after the
+                       read without
+i2c_received_held      Bits 7:0 hold the byte of the last read at every read, 0 before the
+                       first
+=====================  ======================================================================
+
+The I2C figures are the minima at the sensor's pins against the standard mode
+of the I2C-bus specification. The default I2C_CONTROL of 311 gives a quarter of
+2,496 ns, and the quarter in which the master releases SCL runs from the
+moment it sees SCL high, which adds the three clocks of its synchroniser.
+The run column comes from ``make top-short`` at 2205701.
+
+======================================  ===========  ============
+Figure                                  Limit, ns    Run, ns
+======================================  ===========  ============
+SCL period (100 kHz)                    10,000       10,008
+SCL low                                 4,700        4,992
+SCL high                                4,000        5,016
+Start hold                              4,000        4,992
+Repeated start setup                    4,700        5,016
+Stop setup                              4,000        5,016
+Bus free between a stop and a start     4,700        21,720
+Data setup                              250          2,496
+Data hold, a quarter less one clock     2,488        2,496
+======================================  ===========  ============
+
+Note that the period meets 100 kHz only through the synchroniser's three
+clocks. Four quarters alone last 9,984 ns (100.16 kHz).
+
+I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen
+on the bus during the last write, and not the byte of the last read that the
+interface page gives, so ``i2c_received_held`` is a listed miss of the short
+run (``00 00 90 03 55 80 00 00 90 03 00 91 55 80 00`` where the page gives
+zeros up to the first read, then 55h and 80h). The bytes read right after
+each read command are correct.
+
+Every check but the listed miss was seen to fail once on a bad input,
+planted with the options below in two runs at 2205701, which together
+carried every fault of the table. The model faults are plusargs, which you give in ``TOP_OPTIONS``, and
+the faults of the host's requests are options of ``host_script.py prepare``,
+which you give in ``TOP_PREPARE_OPTIONS``. The plan that the checker reads
+keeps the expected values in both cases. For example:
+
+.. code-block:: sh
+
+   TOP_OPTIONS="+fault_head_answer +fault_flash_answer" \
+   TOP_PREPARE_OPTIONS="--fault setup_divisor" tests/top/run.sh short
+
+==========================  ===================================================  ======================
+Fault                       Change                                               Check that fails
+==========================  ===================================================  ======================
+``+fault_setup_listener``   Head 1's model hears head 2's serial-out pair        setup_bytes_out
+``--fault setup_divisor``   SETUP_DIVISOR 65                                     setup_bit_time
+``--fault setup_spacing``   The second bytes are written 150 us after the first  setup_second_stop
+``+fault_head_answer``      Head 2 answers with bit 4 of the complement flipped  setup_bytes_in
+``+fault_flash_mode``       The flash takes MOSI on the falling edge             flash_command
+``--fault flash_clock``     FLASH_CONTROL half period 0 (62.5 MHz)               flash_clock
+``+fault_flash_answer``     Bit 0 of the second byte read is flipped             flash_data
+``+fault_sensor_address``   The sensor answers at 49h                            i2c_sequence, i2c_status
+``--fault i2c_divisor``     I2C_CONTROL 100                                      i2c_timing
+``+fault_sensor_answer``    Bit 2 of the second byte read is flipped             i2c_read_bytes
+==========================  ===================================================  ======================
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -495,9 +649,13 @@ Option                                                                         E
 ``+dump_pixels=<file>``                                                        Write the corrected pixels of ``+dump_pixel_head`` per line
 ``+xcheck_us=<us>``                                                            Start the four-state check
 ``+summary=<file>``                                                            Write the testbench figures that the checker reads
+``+flash_image=<file>``                                                        Bytes of the flash page, one hex byte a line (the runner's
+                                                                               ``flash.hex``)
+``+fault_<name>``                                                              Plant a model fault, see Slow interfaces
 ``TOP_CASE``, ``TOP_LINES``                                                    Case file and line count of a run
 ``TOP_OPTIONS``                                                                Extra options for the simulation, ahead of the runner's own
-``TOP_PREPARE_OPTIONS``                                                        Extra options for ``host_script.py prepare`` (``--pixels``)
+``TOP_PREPARE_OPTIONS``                                                        Extra options for ``host_script.py prepare`` (``--pixels``,
+                                                                               ``--fault``)
 ``TOP_RTL_DIR``, ``TOP_EXTRA_FILES`` Another RTL tree, and extra source files
 ``TOP_BUILD``, ``TOP_THREADS``, ``TOP_TIMEOUT``                                Build folder, Verilator threads, wall-time limit in seconds
 =============================================================================  ==============================================================
@@ -526,5 +684,9 @@ What is not checked
   and the memory and pixel resets only in the resets mode, outside CI.
 * Jitter on the lanes, and lane timing off the quarter-bit grid in the short
   run.
-* The setup UARTs, I2C and the configuration flash, which the board testbench
-  covers at the pins of ``board_registers``.
+* One transaction on each slow interface at the reset divisors. Overflows,
+  sticky flags, clock stretching, a release, the flash at other clock rates
+  and a memory reset during a transfer are left to the board testbench. The
+  serial-in pair of an unplugged head stays driven high.
+* The pin timing of the flash and I2C lines on the board (USRMCLK delay, I2C
+  rise times). The flash model sees its clock and MOSI without delay.

@@ -44,6 +44,9 @@ COEF_ADDRESS, COEF_DATA_LOW, COEF_DATA_HIGH = 0x030, 0x034, 0x038
 PEAK_LABELS, WORST_LINE_CYCLES = 0x040, 0x044
 OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD = 0x01C, 0x024, 0x028
 TRIGGER_CONTROL, ENCODER_POSITION, TRIGGERS_SENT, STROBE_WIDTH = 0x010, 0x024, 0x028, 0x030
+BOARD_BASE = 0x4_0000
+SETUP_DIVISOR, FLASH_CONTROL, FLASH_DATA = BOARD_BASE + 0x040, BOARD_BASE + 0x080, BOARD_BASE + 0x084
+I2C_CONTROL, I2C_COMMAND = BOARD_BASE + 0x0C0, BOARD_BASE + 0x0C4
 
 # Reset values of the read-write registers and of the fixed ones
 RESET_VALUES = {
@@ -63,6 +66,9 @@ for _seam in range(3):
     _base = SEAM_BASE + 0x100 * _seam
     RESET_VALUES.update({_base + 0x000: 3, _base + 0x004: 256, _base + 0x008: 0x100,
                          _base + 0x00C: 3, _base + 0x010: 16, _base + 0x014: 9, _base + 0x018: 0})
+RESET_VALUES.update({SETUP_DIVISOR: 67, FLASH_CONTROL: 0x0300, FLASH_DATA: 0, I2C_CONTROL: 311, I2C_COMMAND: 0})
+for _head in range(HEADS):
+    RESET_VALUES[BOARD_BASE + 0x10 * _head + 4] = 0x22
 UNLISTED = [0x0000_0028, 0x0000_0FFC, HEAD_BASE + 0x04C, SEAM_BASE + 0x02C, MEMORY_BASE + 0x014]
 
 # Domain reset bits and a register behind each
@@ -232,6 +238,8 @@ def short_disturbances(first):
     return [
         Disturbance("gap_errors", 10, (2,), (), "8 bit errors on head 2 lane 1 in the idle words after line 10"),
         Disturbance("stall", 6, (), (), "host pauses 150 us before its next request"),
+        Disturbance("slow", SLOW_LINE, (), (), "one transaction on every head's setup port, the flash and the "
+                    "temperature sensor"),
         Disturbance("unplug", first + 4, (1,), tuple(range(first + 4, first + 9)),
                     "head 1 unplugged for lines 52 to 54, sends training words for 55 and 56"),
         Disturbance("line_errors", first + 12, (2,), tuple(range(first + 12, first + 15)),
@@ -244,6 +252,47 @@ def short_disturbances(first):
                     "link_left reset during line 86, heads 0 and 1 send training words for 87 to 89"),
         Disturbance("phy_rx", first + 46, (), (), "phy_rx reset during line 94"),
     ]
+
+
+# Slow interfaces. Each head answers a setup byte with its complement, the
+# flash array repeats one page, and the sensor is an LM75-type part at 48h.
+SLOW_LINE = 16
+SETUP_BYTES = {0: (0x53, 0xC4), 1: (0xA6, 0x19), 2: (0x3C, 0xE7), 3: (0x81, 0x7E)}
+SETUP_DIVISOR_DEFAULT = 67
+FLASH_READ, FLASH_ADDRESS, FLASH_BYTES, FLASH_HALF_PERIOD = 0x03, 0x5A_C3FE, 4, 3
+SENSOR, SENSOR_LIMIT_POINTER, SENSOR_LIMIT = 0x48, 3, (0x55, 0x80)
+I2C_QUARTER_DEFAULT = 311
+I2C_START, I2C_STOP, I2C_WRITE, I2C_READ_ACK, I2C_READ_NACK = 1, 2, 3, 4, 5
+FAULTS = ("setup_divisor", "setup_spacing", "flash_clock", "i2c_divisor")
+
+
+def setup_data(head):
+    return BOARD_BASE + 0x10 * head
+
+
+def setup_status(head):
+    return BOARD_BASE + 0x10 * head + 4
+
+
+def flash_page():
+    return [(index * 167 + 29) & 0xFF for index in range(256)]
+
+
+def sensor_steps():
+    """Write the over-temperature limit, then read it back after a repeated start"""
+    write_address, read_address = SENSOR << 1, SENSOR << 1 | 1
+    return [(I2C_START, 0), (I2C_WRITE, write_address), (I2C_WRITE, SENSOR_LIMIT_POINTER),
+            (I2C_WRITE, SENSOR_LIMIT[0]), (I2C_WRITE, SENSOR_LIMIT[1]), (I2C_STOP, 0),
+            (I2C_START, 0), (I2C_WRITE, write_address), (I2C_WRITE, SENSOR_LIMIT_POINTER),
+            (I2C_START, 0), (I2C_WRITE, read_address), (I2C_READ_ACK, 0), (I2C_READ_NACK, 0), (I2C_STOP, 0)]
+
+
+def slow_plan():
+    """What the checker expects of the slow interfaces, whatever faults the script carries"""
+    return {"setup_bytes": {str(head): list(values) for head, values in SETUP_BYTES.items()},
+            "setup_divisor": SETUP_DIVISOR_DEFAULT, "flash_address": FLASH_ADDRESS, "flash_bytes": FLASH_BYTES,
+            "flash_half_period": FLASH_HALF_PERIOD, "i2c_quarter": I2C_QUARTER_DEFAULT,
+            "sensor_steps": sensor_steps()}
 
 
 def derive_case(base, mode, lines=None):
@@ -357,7 +406,7 @@ def write_schedule(out, case, disturbances):
 
 
 # Host requests
-def build_script(out, mode, settings, coefficients, windows, disturbances, lines, backdoor):
+def build_script(out, mode, settings, coefficients, windows, disturbances, lines, backdoor, faults=()):
     script = Script()
     script.pause(40)
     script.note("power-up done")
@@ -449,6 +498,9 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
                     memory_ops += [write(address, value), read(address, value)]
             memory_ops += [write(STREAM_CONTROL, 3), read(STREAM_CONTROL, 3)]
             script.command(memory_ops, "memory registers again after the memory reset")
+        elif event.kind == "slow":
+            script.line(event.line)
+            slow_interfaces(script, faults)
         elif event.kind in DOMAINS:
             bit, register = DOMAINS[event.kind]
             script.line(event.line)
@@ -496,6 +548,60 @@ def restart_pixel(script, settings, trigger):
         script.command(part, "pixel registers again after the pixel reset")
 
 
+def slow_command(script, operations, note):
+    request = script.command(operations, note)
+    request.expect["slow"] = True
+    return request
+
+
+def i2c_pause(code, quarter):
+    """Microseconds for a command to end: nine bits of four quarters and a closing
+    quarter for a byte, six quarters for a start or a stop, with a tenth and 5 us spare"""
+    quarters = 37 if code >= I2C_WRITE else 6
+    return quarters * (quarter + 1) * 0.008 * 1.1 + 5.0
+
+
+def slow_interfaces(script, faults):
+    """Two bytes to every head's setup port, a flash read and a sensor register written and read back"""
+    divisor = 65 if "setup_divisor" in faults else SETUP_DIVISOR_DEFAULT
+    first = [write(setup_data(head), SETUP_BYTES[head][0]) for head in range(HEADS)]
+    second = [write(setup_data(head), SETUP_BYTES[head][1]) for head in range(HEADS)]
+    status = [read(setup_status(head)) for head in range(HEADS)]
+    settings = [write(SETUP_DIVISOR, divisor), read(SETUP_DIVISOR, divisor)]
+    if "setup_spacing" in faults:
+        slow_command(script, settings + first + status, "first setup byte to every head")
+        script.pause(150)
+        slow_command(script, second, "second setup byte to every head")
+    else:
+        slow_command(script, settings + first + second + status, "two setup bytes to every head")
+
+    # Read data command, three address bytes and one dummy byte for each byte read
+    control = (0 if "flash_clock" in faults else FLASH_HALF_PERIOD) << 8
+    sent = [FLASH_READ] + list(FLASH_ADDRESS.to_bytes(3, "big")) + [0] * FLASH_BYTES
+    slow_command(script, [write(FLASH_CONTROL, control | 1), read(FLASH_CONTROL, control | 1),
+                          write(FLASH_DATA, sent[0])], "flash selected, read command")
+    for value in sent[1:]:
+        slow_command(script, [read(FLASH_DATA), write(FLASH_DATA, value)], "flash byte")
+    slow_command(script, [read(FLASH_DATA), write(FLASH_CONTROL, control), read(FLASH_CONTROL, control)],
+                 "flash released")
+
+    # One I2C command a request, each after the one before has ended
+    quarter = 100 if "i2c_divisor" in faults else I2C_QUARTER_DEFAULT
+    operations = [write(I2C_CONTROL, quarter), read(I2C_CONTROL, quarter)]
+    for code, data in sensor_steps():
+        slow_command(script, operations + [read(I2C_COMMAND), write(I2C_COMMAND, code << 8 | data)],
+                     f"I2C command {code}")
+        operations = []
+        script.pause(i2c_pause(code, quarter))
+    slow_command(script, [read(I2C_COMMAND)], "I2C bus released")
+
+    # The heads' answers, then an empty receive FIFO
+    operations = []
+    for head in range(HEADS):
+        operations += [read(setup_data(head)) for _ in range(3)] + [read(setup_status(head))]
+    slow_command(script, operations, "setup answers of every head")
+
+
 def script_sequence_of(script, step):
     return (script.sequence + step) & 0xFFFF
 
@@ -511,15 +617,20 @@ def prepare(arguments):
     settings, coefficients, summary = run_model(case, out, windows, arguments.pixels)
     write_head_words(out, case["lines"], played)
     write_schedule(out, case, disturbances)
+    (out / "flash.hex").write_text("".join(f"{value:02x}\n" for value in flash_page()))
+    faults = arguments.fault or []
+    for fault in faults:
+        progress(f"fault planted in the host script: {fault}")
     plusargs = [f"+memory_reset_line={event.line}" for event in disturbances if event.kind == "memory"]
     plusargs += ["+heads_follow_restart"] if any(event.kind == "pixel" for event in disturbances) else []
     (out / "plusargs.txt").write_text(" ".join(plusargs) + "\n")
     script = build_script(out, arguments.mode, settings, coefficients, windows, disturbances, played,
-                          arguments.backdoor)
+                          arguments.backdoor, faults)
     # Only a loaded link may drop a thumbnail, which the short runs never load
     drops = [datagram.DROP_LINK_FULL, datagram.DROP_QUEUE_FULL] if arguments.mode == "long" else []
     plan = {"mode": arguments.mode, "lines": played, "model_lines": case["lines"], "backdoor": arguments.backdoor,
             "thumbnail_drops": drops,
+            "slow": slow_plan() if any(event.kind == "slow" for event in disturbances) else None,
             "disturbances": [event.__dict__ for event in disturbances],
             "requests": [{"number": item.number, "kind": item.kind, "note": item.note, "flags": item.flags,
                           "sequence": item.sequence, "nonce": item.nonce, "session": item.session_literal,
@@ -677,6 +788,7 @@ def check(arguments):
         checker.info(f"{cut_frames} frames cut by the memory reset, as the transmit clock stopped")
 
     state = check_control(checker, plan, requests, answers, sessions_sent)
+    check_slow(checker, out, plan, requests, answers)
     exclusions = state["exclusions"]
     arrivals, groups, dropped, skipped = check_stream(checker, streams, memory_reset)
     state["dropped"] = dropped
@@ -714,6 +826,179 @@ def check(arguments):
         check_rates(checker, out, plan, triggers, groups, state.get("final") or {})
     check_fifos(checker, out, plan)
     return finish(checker)
+
+
+# Standard mode of the I2C-bus specification, in ns
+I2C_STANDARD = {"period": 10_000.0, "low": 4_700.0, "high": 4_000.0, "start hold": 4_000.0,
+                "start setup": 4_700.0, "stop setup": 4_000.0, "bus free": 4_700.0, "data setup": 250.0}
+I2C_FIGURES = ("period", "low", "high", "start hold", "start setup", "stop setup", "bus free", "data setup",
+               "data hold")
+
+
+def check_slow(checker, out, plan, requests, answers):
+    """Setup ports, flash and sensor, at the pins and in the register reads"""
+    slow = plan.get("slow")
+    if not slow:
+        return
+    log = out / "simulation.log"
+    pins = [text.split()[1:] for text in (log.read_text().splitlines() if log.exists() else [])
+            if text.startswith("[pins] ")]
+    checker.info(f"slow interfaces: {len(pins)} pin records from the models")
+
+    # Register reads of the slow requests in order, None for a failed or missing one
+    reads = defaultdict(list)
+    for number in sorted(requests):
+        request = requests[number]
+        if not request["expect"].get("slow"):
+            continue
+        operations = []
+        replies = answers.get(number, [])
+        try:
+            answer = datagram.ControlDatagram.unpack(replies[0][2]) if replies and replies[0][1] == "control" else None
+        except ValueError:
+            answer = None
+        if answer is not None and answer.kind == datagram.RESPONSE:
+            operations = answer.operations
+        for index, op in enumerate(request["operations"]):
+            if op[0] == datagram.READ:
+                got = operations[index] if index < len(operations) else None
+                reads[op[1]].append(got.data if got is not None and got.status == 0 else None)
+    check_setup(checker, slow, pins, reads)
+    check_flash(checker, slow, pins, reads)
+    check_sensor(checker, slow, pins, reads)
+
+
+def hexes(values):
+    return " ".join("--" if value is None else f"{value:02x}" for value in values)
+
+
+def check_setup(checker, slow, pins, reads):
+    bit_ns = 16 * (slow["setup_divisor"] + 1) * 8.0
+    for head in range(HEADS):
+        written = slow["setup_bytes"][str(head)]
+        frames = [(float(start), int(value, 16), int(stop), float(bit) / 1000.0)
+                  for kind, number, start, value, stop, bit in (row for row in pins if row[0] == "setup_out")
+                  if int(number) == head]
+        heard = [value for _, value, _, _ in frames]
+        checker.check(heard == written and all(stop for _, _, stop, _ in frames),
+                      f"head {head}: setup bytes {hexes(heard)} at the pins with stop bits "
+                      f"{[stop for _, _, stop, _ in frames]}, written {hexes(written)}", name="setup_bytes_out")
+
+        # Bit time of 16 (SETUP_DIVISOR + 1) memory clocks, so 115,200 baud within 3%
+        bits = [bit for _, _, _, bit in frames]
+        checker.check(bits and all(abs(bit - bit_ns) <= 0.002 * bit_ns and abs(1e9 / bit / 115_200 - 1) <= 0.03
+                                   for bit in bits),
+                      f"head {head}: setup bit times {[round(bit, 1) for bit in bits]} ns, expected {bit_ns:.1f} ns",
+                      name="setup_bit_time")
+        if bits:
+            checker.info(f"head {head}: setup frames at {min(bits):.1f} to {max(bits):.1f} ns a bit, "
+                         f"{1e9 / max(bits):,.0f} baud")
+
+        # A frame that follows another gets a second stop bit, so starts are 11 bits apart
+        spacing = (frames[1][0] - frames[0][0]) / 1000.0 / bit_ns if len(frames) > 1 else 0.0
+        checker.check(abs(spacing - 11.0) <= 0.02, f"head {head}: second frame {spacing:.3f} bit times after the "
+                      f"first, expected 11", name="setup_second_stop")
+
+        # The answers in order, an empty read, and the status before and after
+        data = reads[setup_data(head)]
+        status = reads[setup_status(head)]
+        expected = [0x100 | (~value & 0xFF) for value in written]
+        got = [None if value is None else value & 0x1FF for value in data]
+        checker.check(len(got) == 3 and got[:2] == expected and got[2] is not None and not got[2] & 0x100
+                      and status == [0x02, 0x22],
+                      f"head {head}: SETUP_DATA read {hexes(got)}, expected {hexes(expected)} and bit 8 clear, "
+                      f"SETUP_STATUS {hexes(status)}, expected 02 22", name="setup_bytes_in")
+
+
+def check_flash(checker, slow, pins, reads):
+    cycles = [row[1:] for row in pins if row[0] == "flash"]
+    address = slow["flash_address"]
+    command = [FLASH_READ] + list(address.to_bytes(3, "big")) + [0] * slow["flash_bytes"]
+    if not checker.check(len(cycles) == 1, f"flash: {len(cycles)} chip select cycles, expected 1",
+                         name="flash_command"):
+        cycles = [["0", "0", "-", "-", "0", "0", "0", "0", "-1"]]
+    _, _, mosi, miso, period_low, period_high, high_low, low_low, errors = cycles[0]
+    checker.check(mosi == "".join(f"{value:02x}" for value in command) and errors == "0",
+                  f"flash: MOSI {mosi}, expected {hexes(command).replace(' ', '')}, {errors} mode 0 errors",
+                  name="flash_command")
+
+    # A period of 2 (h + 1) memory clocks with a high and a low half of h + 1,
+    # and h of 1 or more on the board
+    period = 2 * (slow["flash_half_period"] + 1) * 8.0
+    figures = [float(value) / 1000.0 for value in (period_low, period_high, high_low, low_low)]
+    checker.check(abs(figures[0] - period) <= 0.1 and abs(figures[1] - period) <= 0.1
+                  and min(figures[2:]) >= period / 2 - 0.1 and figures[0] >= 32.0,
+                  f"flash clock period {figures[0]:.1f} to {figures[1]:.1f} ns, high {figures[2]:.1f} ns, low "
+                  f"{figures[3]:.1f} ns, expected {period:.1f} ns", name="flash_clock")
+    checker.info(f"flash clock at {1e3 / max(figures[0], 1e-3):.1f} MHz, MISO {miso}")
+
+    # Each read shows the byte before, with busy and the dropped flag clear
+    data = reads[FLASH_DATA]
+    page = flash_page()
+    wanted = [page[(address + index) & 0xFF] for index in range(slow["flash_bytes"])]
+    received = [None if value is None else value & 0xFF for value in data[4:]]
+    checker.check(len(data) == len(command) and all(value is not None and not value & 0x300 for value in data)
+                  and received == wanted,
+                  f"flash: FLASH_DATA read {hexes(data)}, expected bits 8 and 9 clear and the bytes "
+                  f"{hexes(wanted)}", name="flash_data")
+
+
+def check_sensor(checker, slow, pins, reads):
+    steps = slow["sensor_steps"]
+    events = [row[2] for row in pins if row[0] == "i2c"]
+    expected = []
+    sent = iter(SENSOR_LIMIT)
+    for code, value in steps:
+        if code == I2C_START:
+            expected.append("Sr" if expected and expected[-1] != "P" else "S")
+        elif code == I2C_STOP:
+            expected.append("P")
+        elif code == I2C_WRITE:
+            expected.append(f"{value:02x}+")
+        else:
+            expected.append(f"{next(sent):02x}{'+' if code == I2C_READ_ACK else '-'}")
+    checker.check(events == expected, f"I2C at the sensor: {' '.join(events)}, expected {' '.join(expected)}",
+                  name="i2c_sequence")
+
+    # Standard mode at the default divisor, and SDA moved a quarter after SCL falls
+    rows = [row[1:] for row in pins if row[0] == "i2c_timing"]
+    quarter = (slow["i2c_quarter"] + 1) * 8.0
+    limits = dict(I2C_STANDARD, **{"data hold": quarter - 8.0})
+    if checker.check(len(rows) == 1, "I2C: no timing record from the sensor", name="i2c_timing"):
+        figures = dict(zip(I2C_FIGURES, (float(value) for value in rows[0][:-1])))
+        short = [f"{name} {figures[name]:,.1f} ns under {limit:,.1f}" for name, limit in limits.items()
+                 if not figures[name] >= limit or figures[name] > 1e12]
+        checker.check(not short and rows[0][-1] == "0", f"I2C timing: {', '.join(short) or 'within limits'}, "
+                      f"{rows[0][-1]} starts or stops inside a byte", name="i2c_timing")
+        checker.info("I2C at the sensor: " + ", ".join(f"{name} {figures[name]:,.0f} ns" for name in I2C_FIGURES))
+
+    # I2C_COMMAND before each command, and after the last
+    data = reads[I2C_COMMAND]
+    if not checker.check(len(data) == len(steps) + 1 and None not in data,
+                         f"I2C_COMMAND read {len(data)} times, expected {len(steps) + 1}", name="i2c_status"):
+        return
+    owned = False
+    received = 0
+    flags = []
+    held = []
+    for index, value in enumerate(data):
+        flags.append(value >> 8 & 0xF == (8 if owned else 0))
+        if index == len(steps):
+            held.append(value & 0xFF == received)
+            break
+        code = steps[index][0]
+        if index > 0 and steps[index - 1][0] in (I2C_READ_ACK, I2C_READ_NACK):
+            expected_byte = SENSOR_LIMIT[0] if steps[index - 1][0] == I2C_READ_ACK else SENSOR_LIMIT[1]
+            checker.check(value & 0xFF == expected_byte, f"I2C_COMMAND read {value:#05x} after a read command, "
+                          f"expected byte {expected_byte:02x}", name="i2c_read_bytes")
+            received = expected_byte
+        else:
+            held.append(value & 0xFF == received)
+        owned = code != I2C_STOP
+    checker.check(all(flags), f"I2C_COMMAND bits 11:8 {[value >> 8 & 0xF for value in data]}, expected not busy, "
+                  f"acknowledged and owned from each start to its stop", name="i2c_status")
+    checker.check(all(held), f"I2C_COMMAND bits 7:0 {hexes([value & 0xFF for value in data])}, expected the byte "
+                  f"of the last read command at every read", name="i2c_received_held")
 
 
 def check_fifos(checker, out, plan):
@@ -1309,6 +1594,8 @@ def main():
     make.add_argument("--play-lines", type=int, help="lines the heads deliver, the first of the model run")
     make.add_argument("--backdoor", action="store_true")
     make.add_argument("--pixels", action="store_true", help="also dump the model's corrected pixels")
+    make.add_argument("--fault", action="append", choices=FAULTS,
+                      help="write a slow interface register as the checker does not expect")
     verify = commands.add_parser("check")
     verify.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -29,7 +29,8 @@ done
 # shellcheck disable=SC2206
 extra=(${TOP_EXTRA_FILES:-})
 models=("$root"/sim/ecp5/*.sv)
-bench=("$root/tests/models/sdram_model.sv" "$here/head_model.sv" "$here/rgmii_host.sv" "$here/tb_top.sv")
+bench=("$root/tests/models/sdram_model.sv" "$root/tests/models/setup_port_model.sv" "$root/tests/models/spi_flash_model.sv"
+       "$root/tests/models/i2c_sensor_model.sv" "$here/head_model.sv" "$here/rgmii_host.sv" "$here/tb_top.sv")
 monitor=$here/fifo_monitor.sv
 
 # Head timing on a quarter-bit grid: whole-bit word phases per head, lane
@@ -70,11 +71,11 @@ run_simulation() {
   # shellcheck disable=SC2206
   local options=(${TOP_OPTIONS:-} +web_prefix="$build/head" +head_schedule="$build/schedule.txt"
                  +frames="$build/frames.txt" +capture="$build/capture.txt" +summary="$build/testbench.txt"
-                 +seam_log="$build/seams.txt"
+                 +seam_log="$build/seams.txt" +flash_image="$build/flash.hex"
                  "${timing[@]}" "$@")
   echo "[top] options: ${options[*]}"
   timeout "${TOP_TIMEOUT:-3600}" "$binary" "${options[@]}" 2>&1 | tee "$build/simulation.log" |
-    grep --line-buffered -E "^\[(tb|head|host|xcheck)\]|FAIL|Error|error|Assertion"
+    grep --line-buffered -E "^\[(tb|head|host|xcheck|pins)\]|FAIL|Error|error|Assertion"
   return "${PIPESTATUS[0]}"
 }
 

@@ -13,7 +13,7 @@ module tb_top;
   wire [3:0] head_reference_p, head_reference_n;
   wire [3:0] head_trigger_p, head_trigger_n;
   wire [3:0] head_serial_out_p, head_serial_out_n;
-  logic [3:0] head_serial_in_p, head_serial_in_n;
+  wire [3:0] head_serial_in_p, head_serial_in_n;
   logic reference_left, reference_right, reference_upper_left, reference_upper_right;
   wire [63:0] sdram_dq;
   wire [7:0] sdram_dqm;
@@ -32,7 +32,7 @@ module tb_top;
   wire i2c_scl, i2c_sda;
   wire [3:0] status_led;
   wire flash_cs_n, flash_mosi;
-  logic flash_miso;
+  wire flash_miso;
 
   frame_grabber_top dut (.*);
 
@@ -44,10 +44,8 @@ module tb_top;
   // Idle inputs
   assign head_data_n = ~head_data_p;
   assign head_clock_n = ~head_clock_p;
-  assign head_serial_in_p = '1;
-  assign head_serial_in_n = '0;
+  assign head_serial_in_n = ~head_serial_in_p;
   assign phy_interrupt_n = 1'b1;
-  assign flash_miso = 1'b0;
   assign trigger_in = 1'b0;
 
   // Options
@@ -101,6 +99,33 @@ module tb_top;
   head_model #(.HEAD(3)) head3 (
     .reference(head_reference_p[3]), .trigger(head_trigger_p[3]),
     .data(head_data_p[15:12]), .clock_lane(head_clock_p[3]));
+
+  // Setup ports of the heads. Heads 1 and 2 send 2% fast and 2% slow, within
+  // the 3% that the receivers must take. The listener fault makes head 1 hear
+  // head 2's pair.
+  bit listener_fault;
+
+  initial listener_fault = $test$plusargs("fault_setup_listener");
+
+  wire [3:0] setup_heard = {head_serial_out_p[3:2], listener_fault ? head_serial_out_p[2] : head_serial_out_p[1],
+                            head_serial_out_p[0]};
+
+  setup_port_model #(.HEAD(0), .RATE_OFFSET(0.0)) setup0 (.listen(setup_heard[0]), .answer(head_serial_in_p[0]));
+  setup_port_model #(.HEAD(1), .RATE_OFFSET(0.02)) setup1 (.listen(setup_heard[1]), .answer(head_serial_in_p[1]));
+  setup_port_model #(.HEAD(2), .RATE_OFFSET(-0.02)) setup2 (.listen(setup_heard[2]), .answer(head_serial_in_p[2]));
+  setup_port_model #(.HEAD(3), .RATE_OFFSET(0.0)) setup3 (.listen(setup_heard[3]), .answer(head_serial_in_p[3]));
+
+  // Configuration flash, clocked from the USRMCLK model, which has no port
+`ifndef NETLIST
+  wire flash_clock = dut.board.flash.clock_pin.MCLK;
+`else
+  wire flash_clock = 1'b0;
+`endif
+
+  spi_flash_model flash (.cs_n(flash_cs_n), .clock(flash_clock), .mosi(flash_mosi), .miso(flash_miso));
+
+  // Temperature sensor on the board I2C bus
+  i2c_sensor_model #(.ADDRESS(7'h48)) sensor (.scl(i2c_scl), .sda(i2c_sda));
 
   // Trigger monitor on head 0's pair
   int line_tag;

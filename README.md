@@ -62,11 +62,12 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
 | Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 588 passed, 0 failed, 8 listed misses (crossing) | `make units` at cbdf7cd |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks, unchanged by the labeler cut | `tests/units/label/run.sh` at 6b4de93 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock and both SDRAM devices | 2,490 passed, 0 failed; 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at cbdf7cd |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,822 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2205701 |
+| Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
-| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at cbdf7cd |
+| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
 | Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 26 checks passed and four planted faults caught; 8 listed misses, the bridges' first request after a release (known issue 7) | `tests/units/crossing/run.sh` at cbdf7cd |
-| Line coverage of the RTL by the top-level run | 93.2% of 5,086 lines (target 90%) | `make coverage` at 5a3aae7 |
+| Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset | `make xcheck` at d028ae6 |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
 | Whole-design synthesis and pack | TRELLIS_COMB 59,586 of 83,640 (71%), TRELLIS_FF 52,391, DP16KD 196 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at d028ae6 |
@@ -84,7 +85,6 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Out-of-context timing of the memory domain | 153.9 to 155.9 MHz against 167 MHz on four seeds (`runs/ooc_memory.md`) |
 | Full-length run of 5,000 lines | 19,035 checks passed and one failed: the record FIFO reached its depth of 512 in a double burst of 2,048 closes, which the interface page allows and which lost no entry; the check stays in and the run stands as failed on it (`runs/long_run.md`). Lines 5,000 to 11,399 of the full web were not played |
 | Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost: about 6,100 logic sites and 30 EBR against the tenth of 2,000 and 7 that the requirements allow, so it does not fit, with logic as the first limit |
-| Board slow interfaces at the top level | The head UARTs, flash and I2C are checked at the pins of `board_registers` (`tests/units/ports/run.sh`, 28 checks with 6 planted faults). The top-level run holds the serial-in pairs idle and has no flash or I2C model |
 
 ## Known issues
 
@@ -101,3 +101,4 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
 12. **Logic size.** The design uses 71% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.3 times and the link receivers 1.5 times their estimates, and carry cells take 31% of the logic sites. Nothing was padded or cut to match an estimate.
 13. **Record FIFO depth in the full-length run.** The 5,000-line run fails one check: the record FIFO reached its depth of 512 in the double burst of line 3,042. The interface page lets it fill (records stop at two free entries and the line-end entry takes the entry they leave), and every line-end entry arrived, so the check may be stricter than the page. It stays in as a listed miss until the specification settles whether the record FIFO may fill (`runs/long_run.md`).
+14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The short top-level run keeps `i2c_received_held` as a listed miss until the page or the I2C master is changed.
