@@ -17,7 +17,7 @@ Domain       Clock      Clocks per line  Used by one line                       
 ===========  =========  ===============  ==================================================  =====
 link         80 MHz     2,667            2,049 words (header and 2,048 pixel words)          77%
 pixel        100 MHz    3,333            2,048 valid clocks, 8 rest clocks, 4 to start       62%
-label        75 MHz     2,500            1,589 for the worst labeler line (measured)         64%
+label        75 MHz     2,500            1,588 for the worst labeler line (measured)         64%
 memory       125 MHz    4,167            3,007 of SDRAM bus time (derived below)             72%
 ===========  =========  ===============  ==================================================  =====
 
@@ -33,8 +33,9 @@ Labeler line
 
 The labeler works on a line in phases. The sweep matches the runs of line n
 against those of line n - 1 with two pointers, and each token advances at
-least one pointer. The close walk then visits every
-root of line n - 1 once. With R(n) runs on line n:
+least one pointer. The close walk then visits every root of line n - 1 once,
+and it also cuts the interior roots that reach 4,096 lines, so cuts cost no
+clocks of their own. With R(n) runs on line n:
 
 =====================  ==================================  ==============
 Phase                  Clocks                              Worst line
@@ -47,8 +48,6 @@ Seam edges             16 first and 16 last runs scanned,  about 88
                        seam-edge runs a side
 Unions                 union queue, at most 64             64
 Close walk             R(n-1) roots, one a clock           512 + 4
-Cut walk               roots at the 4,096-line limit       0 on a full
-                                                           line
 Flush walk             seam slots, at most 64              64
 Line end               fixed                               2
 Bound                                                      1,767
@@ -57,11 +56,9 @@ Capacity                                                   2,500
 
 The bound adds every phase at its own worst. A real line cannot reach all of
 them at once, because runs that make 64 seam unions are not also 512
-isolated closes. The bound still leaves 29% of the line. The labeler change
-designed in the labeler design page moves the cut check into the close walk
-and removes the cut walk's row.
+isolated closes. The bound still leaves 29% of the line.
 
-.. list-table:: Measured worst lines (``bash tests/units/label/run.sh``)
+.. list-table:: Measured worst lines (``bash tests/units/label/run.sh`` at commit 441fd80)
    :header-rows: 1
 
    * - Case
@@ -69,12 +66,12 @@ and removes the cut walk's row.
      - Line ends apart, unpaced
      - First run to line end
    * - ``worst_line_unions``
-     - 1,589
-     - 1,591
-     - 1,895
-   * - ``worst_line_closes``
      - 1,588
-     - 2,406
+     - 1,590
+     - 1,894
+   * - ``worst_line_closes``
+     - 1,585
+     - 2,405
      - 3,456
 
 Replace these figures with the ones that the test prints whenever the
@@ -102,16 +99,12 @@ Seam fragments waiting for the merger              64
 Total                                              1,599
 =================================================  =======
 
-The table holds 2,048 labels, so it never runs out. Accumulators belong to
-roots only. During the close walk the roots are the fragments of line n - 1
-(at most 512) and the new fragments of line n (at most 512 less those that
-continue), so the 1,024 accumulators have no margin at all, and
-``worst_line_closes`` is the case that fills them.
-
-The labeler change designed in the labeler design page gives an accumulator
-only to a root whose fragment spans two lines. Every such root has a run on
-line n - 1 during the sweep of line n, so at most 512 are held, and
-``worst_line_closes`` then holds none.
+The table holds 2,048 labels, so it never runs out. Accumulators belong only
+to roots whose fragments span two lines, and a fragment of one line keeps its
+sums in the run sums beside its run. Every root that holds an accumulator
+during the sweep of line n has a run on line n - 1, so at most 512 are held,
+and the 512 accumulators have no margin at all. ``worst_line_closes`` holds
+none, and the labeler case ``accumulators_full`` holds all 512.
 
 FIFOs
 -----
@@ -440,69 +433,97 @@ DPR16X4 and 393 flip-flops (``make synth`` at commit 6d35dd1 against
 and TRELLIS_FF from 54,487 to 54,880, and the I/O count falls from 166 to 164
 with the debug UART gone.
 
+Accumulator bound
+~~~~~~~~~~~~~~~~~
+
+The labeler change of the labeler design page, section Accumulators for
+fragments of two lines, was measured by whole-design synthesis and pack on
+each side (``make synth pack`` at d028ae6, whose RTL commit c250655 keeps, and
+at 441fd80). The unit rows count the cells of the Yosys netlists by unit with
+``python3 scripts/netlist_stats.py``, at the pack's site weights. The netlist
+before the change was made by ``scripts/synth.sh`` with the three labeler
+files of c250655 (``blob_labeler.sv``, ``run_matcher.sv`` and
+``label_pkg.sv``) in place of the new ones.
+
+========================================  ==================  ==================  ======
+Figure                                    Before              After               Change
+========================================  ==================  ==================  ======
+DP16KD, pack                              196                 188                 -8
+TRELLIS_COMB, pack                        59,586              60,973              +1,387
+TRELLIS_FF, pack                          52,391              53,363              +972
+Blob labelers (4): sites, FF, EBR         15,365; 9,860; 72   16,701; 10,832; 64
+Merger and label registers: sites, FF,    4,770; 1,306; 10    4,842; 1,306; 10
+EBR
+========================================  ==================  ==================  ======
+
+The block count is the one that the design page derived, 90% of the 208. The
+labelers grew by about 330 logic sites and 240 flip-flops each, against about
+200 sites estimated. The token carries the touched run's 24 column bits
+through the matcher's two token words, I, the three Q words and R, and the
+operation word carries them on to M, which with the run sums write register
+and the slot of the read makes up the flip-flops. The logic is mostly the
+word of a root of one line in M (two 14-bit column adders, the area adder and
+a 139-bit multiplexer in front of ``c_data``) and the decisions that tell
+roots of one line apart. The merger's 72 sites of difference come from a
+netlist whose merger RTL did not change.
+
 EBR by memory
 ~~~~~~~~~~~~~
 
 Yosys maps a memory of W bits by D words to DP16KD in the narrowest shape
 that holds D: 512 x 36, 1,024 x 18, 2,048 x 9, 4,096 x 4 or 8,192 x 2. A
 memory of 512 words or fewer thus costs W / 36 blocks rounded up, and one of
-1,024 words W / 18. The last column applies the labeler change of the
-labeler design page, section Accumulators for fragments of two lines, which
-is designed and not yet built.
+1,024 words W / 18.
 
-=============================  ===========  ===============  ======  =====  ==============  =====
-Memory                         Per          Words x bits     Blocks  Total  After the       Total
-                                                                            change          after
-=============================  ===========  ===============  ======  =====  ==============  =====
-Link FIFO                      head         512 x 29         1       4                      4
-Flat-field coefficients        head, lane   2,048 x 30       4       32                     32
-Background                     head, lane   2,048 x 16       2       16                     16
-Run staging                    head         512 x 102        3       12                     12
-Run FIFO                       head         1,024 x 78       5       20                     20
-Labeler run buffer             head         1,024 x 35       2       8                      8
-Labeler run sums               head         none             0       0      1,024 x 49: 3   12
-Label table                    head         2,048 x 14       2       8                      8
-Accumulators                   head         1,024 x 140      8       32     512 x 140: 4    16
-Root list                      head         1,024 x 11       1       4                      4
-Cut list                       head         512 x 11         1       4      removed         0
-Free labels                    head         2,048 x 11       2       8                      8
-Free accumulators              head         1,024 x 10       1       4      512 x 9: 1      4
-Absorbed queue                 head         1,024 x 14       1       4                      4
-Merger label map               merger       8,192 x 6        3       3                      3
-Merger blob sums               merger       256 x 149        5       5                      5
-Merger blob first lines        merger       256 x 12         1       1                      1
-Merger free blobs              merger       256 x 8          1       1                      1
-Merger edge runs               merger       512 x 35         1       1                      1
-Merger deferred events         merger       512 x 22         1       1                      1
-Record FIFO                    design       512 x 228        7       7                      7
-Datagram buffer                design       1,024 x 32       2       2                      2
-Control response buffer        design       1,024 x 8        1       1                      1
-Control request buffer         design       2,048 x 8        1       1                      1
-Total                                                                179                    171
-=============================  ===========  ===============  ======  =====  ==============  =====
+=============================  ===========  ===============  ======  =====
+Memory                         Per          Words x bits     Blocks  Total
+=============================  ===========  ===============  ======  =====
+Link FIFO                      head         512 x 29         1       4
+Flat-field coefficients        head, lane   2,048 x 30       4       32
+Background                     head, lane   2,048 x 16       2       16
+Run staging                    head         512 x 102        3       12
+Run FIFO                       head         1,024 x 78       5       20
+Labeler run buffer             head         1,024 x 35       2       8
+Labeler run sums               head         1,024 x 49       3       12
+Label table                    head         2,048 x 14       2       8
+Accumulators                   head         512 x 139        4       16
+Root list                      head         1,024 x 11       1       4
+Free labels                    head         2,048 x 11       2       8
+Free accumulators              head         512 x 9          1       4
+Absorbed queue                 head         1,024 x 14       1       4
+Merger label map               merger       8,192 x 6        3       3
+Merger blob sums               merger       256 x 149        5       5
+Merger blob first lines        merger       256 x 12         1       1
+Merger free blobs              merger       256 x 8          1       1
+Merger edge runs               merger       512 x 35         1       1
+Merger deferred events         merger       512 x 22         1       1
+Record FIFO                    design       512 x 228        7       7
+Datagram buffer                design       1,024 x 32       2       2
+Control response buffer        design       1,024 x 8        1       1
+Control request buffer         design       2,048 x 8        1       1
+Total                                                                171
+=============================  ===========  ===============  ======  =====
 
-The table lists the memories of the main path. The measured netlist of
-commit ab84e67 uses 194 DP16KD: the correlators (9), the memory domain (7) and
-the host's thumbnail staging ring (1) come on top of the table, and the
-merger measures 10 blocks against the 12 listed. The pack of commit 829a4ea
-counts 196, so the change should bring the design to 188 of 208 (90%). That
-figure is derived, not measured.
+The table lists the memories of the main path. The correlators (9), the
+memory domain (7) and the host's thumbnail staging ring (1) come on top of
+it, and the merger measures 10 blocks against the 12 listed. With an
+accumulator for every root (1,024 x 140 accumulators, a 512 x 11 cut list, a
+1,024 x 10 free list and no run sums) the labelers took 72 blocks and the
+pack of commit 829a4ea counted 196 DP16KD. The bound of the labeler design
+page, section Accumulators for fragments of two lines, takes the labelers to
+64 and the design to 188 of 208 (``make synth pack`` at commit
+441fd80).
 
-The labelers take 72 EBR against an estimate of 40. The accumulator word
-alone is 140 bits (area, bounding columns, first line, two 36-bit sums and
-flags), so 1,024 accumulators need 8 blocks per head. The free lists and the
-absorbed queue add 4 more, and the run buffer and label table 4. The merger
-(13) and the pixel path (60 against 56, the run staging being the
-difference) are close to their estimates. The run FIFOs (20) were not in
-any estimate row.
-
-The change takes the labelers to 64. Bounding the accumulators at 512 saves
-4 blocks a head, and the run sums that one-line fragments then need cost 3,
-so the bound alone gains one block a head. The other block comes from the cut
-list, whose work the close walk takes over. Moving other memories to LUT RAM
-does not pay at this size. A 512 x 9 free list, for example, needs 72
-TRELLIS_DPR16X4 and a 32-way read multiplexer, about 500 logic sites a head
-for one block.
+The labelers still take 64 EBR against an estimate of 40. The accumulator
+word alone is 139 bits (area, bounding columns, first line, two 36-bit sums
+and flags), so 512 accumulators need 4 blocks per head, and the run sums that
+fragments of one line need cost 3 more. The free lists and the absorbed queue
+add 4, and the run buffer and label table 4. The merger (13) and the pixel
+path (60 against 56, the run staging being the difference) are close to
+their estimates. The run FIFOs (20) were not in any estimate row. Moving
+other memories to LUT RAM does not pay at this size. A 512 x 9 free list, for
+example, needs 72 TRELLIS_DPR16X4 and a 32-way read multiplexer, about 500
+logic sites a head for one block.
 
 Second moments
 --------------
@@ -543,16 +564,60 @@ need no storage. Every run's Σu and Σu² still need products:
    Σu  = n c / 2
    Σu² = n (3 c² + n² - 1) / 12
 
+Merger line with the moments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger folds every blob that stays open in its end-of-line scan of line
+n - 1, as the specification, section Second moments, states. The scan already
+takes one blob number a clock after the line's closes, and it cuts the blobs
+that reach 4,096 lines, so the fold needs no pass of its own. A cut blob goes
+on with zero sums, which need no fold. For every other open root the scan
+reads the blob's sums word and writes it back folded, and the blob sums block
+RAM has a read port and a write port for that, so the scan still takes one
+number a clock. Its pipeline grows by the read, the fold adders and the
+write, about three clocks. The merger takes no event of line n while it scans
+line n - 1, so the fold never meets a FLUSH of line n.
+
+The wider sums add no clocks either. A blob's sums stay one block RAM word
+(377 bits in 11 blocks) and a record one record FIFO entry (456 bits in 13
+blocks), so the merger still adds one event and writes one record a clock.
+The worst merger line is the closes case of the label unit testbench, whose
+line ends come 2,405 clocks apart (``bash tests/units/label/run.sh`` at
+commit 441fd80).
+
+===========================================  =============  ===============
+Merger work, ``worst_line_closes``           Now, measured  With the moments
+===========================================  =============  ===============
+RECORD events, one a clock                   2,048          2,048
+Scan of the 256 node and blob numbers        258            about 261
+Contacts, unions, closes, changes of head    99             99
+and the line-end entry (the rest)
+Line ends apart                              2,405          about 2,408
+Line                                         2,500          2,500
+===========================================  =============  ===============
+
+The merger thus keeps 92 clocks of the line (4%) with the moments. A fold
+done as a pass of its own over the 256 blob numbers at the start of line n
+would add about 256 clocks and take the case to about 2,660, over the line,
+and the merger would fall further behind the labelers on every such line.
+
+Allowance
+~~~~~~~~~
+
 The requirements allow the labelers and the merger a tenth more than the
-first release. With the labeler change they hold 20,086 logic sites (measured
-at commit 829a4ea, before the change) and 74 EBR, so the tenth is about 2,000
-sites and 7 EBR. They hold no multiplier, so the tenth of that is none. The
-requirements' own estimate (16 and 4) would give 2.
+first release. Both shares are taken from one netlist, that of the first
+release with the labeler change (``make synth`` at commit 441fd80,
+counted by unit with ``python3 scripts/netlist_stats.py
+build/synth/frame_grabber.json``). There the four labelers hold 64 EBR and
+16,701 logic sites, and the merger with the label registers 10 EBR and 4,842
+sites, so the tenth is 7 EBR and about 2,150 sites. They hold no multiplier,
+so the tenth of that is none. The requirements' own estimate (16 and 4) would
+give 2.
 
 =====================================  ==================================  =====  ======
 Change                                 Derivation                          EBR    Sites
 =====================================  ==================================  =====  ======
-Labeler accumulators, four             512 x (140 + 210) bits: 10 blocks   24
+Labeler accumulators, four             512 x (139 + 210) bits: 10 blocks   24
                                        instead of 4
 Merger blob sums                       256 x (149 + 228) bits: 11 blocks   6
                                        instead of 5
@@ -571,7 +636,7 @@ Merger sums and fold                   five adders of 228 bits with their       
 Merger column base                     B A, 2 B Σu, B² A and B Σv for the         400
                                        four bases B, on FLUSH and RECORD
 Total, labelers and merger                                                 30     6,090
-Allowed                                                                    7      2,000
+Allowed                                                                    7      2,150
 Record FIFO, outside the tenth         512 x (228 + 228) bits: 13 blocks   6
                                        instead of 7
 =====================================  ==================================  =====  ======
@@ -579,30 +644,32 @@ Record FIFO, outside the tenth         512 x (228 + 228) bits: 13 blocks   6
 The logic figures are estimates that count about one site a bit for an adder
 and one for a two-way multiplexer. No moments RTL exists.
 
-The form does not fit. Logic is the limit: the labelers and the merger would
-grow by about 6,100 sites against 2,000, three times the tenth, and by 30
-EBR against 7. The adders and multiplexers of the five sums alone (about
-4,300 sites) exceed the tenth, before any product is formed. Forming the run
-terms in MULT18X18D (two a labeler) would save about 1,800 sites and still
-leave 4,300, with 8 multipliers against none. The device would hold 224 EBR
-against 208 (the 188 of the first release with the labeler change, 30 and
-the record FIFO's 6), about 66,000 logic sites (79%, with the labeler change's estimated 800) and
-49 multipliers.
+The form breaks both limits, and EBR first. The labelers and the merger
+would grow by 30 EBR against 7, more than four times the tenth, and the device would
+hold 224 EBR against 208 (the 188 of the first release, 30 and the
+record FIFO's 6), so the design would not even place. Their logic would grow
+by about 6,100 sites against 2,150, 2.8 times the tenth, which the device
+could still hold (about 67,100 sites, 80%). The adders and
+multiplexers of the five sums alone (about 4,300 sites) exceed the tenth,
+before any product is formed. Forming the run terms in MULT18X18D (two a
+labeler) would save about 1,800 sites and still leave 4,300, with 8
+multipliers against none.
 
 A rounded form does not change this. Kept as block floating point, about 40
 bits a root would hold the sums, which would fit the EBR share (one block a
 labeler and one for the merger). But the exact run terms must still be formed
 before they are rounded, with the same products and adders, and alignment
-shifters come on top. Rounding at each store also makes the sums depend on
-the order of the unions, which the specification leaves free, so the model
-could not be bit exact without copying the RTL's order. Counting x from the
-fragment's first run instead of the frame would keep rounded sums accurate,
-but every union of two fragments would then need the products d Σx' and d² A
-for the offset d between their origins, one a clock in the labeler's combine
-stage.
+shifters come on top, so the logic limit would still be broken. Rounding at
+each store also makes the sums depend on the order of the unions, which the
+specification leaves free, so the model could not be bit exact without
+copying the RTL's order. Counting x from the fragment's first run instead of
+the frame would keep rounded sums accurate, but every union of two fragments
+would then need the products d Σx' and d² A for the offset d between their
+origins, one a clock in the labeler's combine stage.
 
-The moments therefore cannot be added to this design within the tenth, and
-no block RAM saving changes that, because logic is the first limit. The
+The moments therefore cannot be added to this design within the tenth. The
 release that adds them needs an allowance for the labelers and the merger of
-about three times the tenth in logic (twice with the run terms in
-MULT18X18D) and four times in EBR, and 16 EBR more than the device has.
+about four times the tenth in EBR, which is 16 blocks more than the device
+has, and about three times the tenth in logic (twice with the run terms in
+MULT18X18D). A saving in logic alone cannot make them fit, and neither can a
+saving in EBR alone.

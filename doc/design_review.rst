@@ -472,10 +472,10 @@ gave no row. A test that is still to be written is named in plain text.
        lines n-1 and n, and writes back an emptied word without a run limit
        mark, as the cut walk did. The labeler design page says so in its
        section Accumulators for fragments of two lines.
-     - To be written: a labeler case that cuts a blob on a line at the run
-       limit, and another that cuts one on the line after a line at the
-       limit and closes it ten lines later, in the model and in
-       ``tests/units/label/run.sh``.
+     - ``labeler/cut_at_run_limit`` and ``labeler/cut_after_run_limit``, in
+       the model and in ``tests/units/label/run.sh``. Each was seen to fail
+       on the RTL with its half of the faulty design planted, and to pass on
+       the fix.
    * - C14
      - The specification's second moments fold every open blob at the start
        of line n, before that line's FLUSH events, and the budgets page

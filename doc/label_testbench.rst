@@ -163,13 +163,15 @@ that run but not judged.
 Case                   WORST_LINE_CYCLES   Line ends       First run    PEAK_LABELS
                                            apart, unpaced  to line end
 =====================  ==================  ==============  ===========  ===========
-worst_line_unions      1,605               1,609           1,911        513
-worst_line_closes      1,604               2,420           3,483        2,048
+worst_line_unions      1,588               1,590           1,894        513
+worst_line_closes      1,585               2,405           3,456        2,048
 =====================  ==================  ==============  ===========  ===========
 
-With 2,048 closes in one line, the merger writes 2,048 records at one a
-clock after the labelers have delivered the line, followed by its 256-clock
-scan, so that line ends about 3,480 clocks after its first run.
+The figures are the largest of the four heads in ``bash
+tests/units/label/run.sh`` at commit 441fd80. With 2,048 closes in one
+line, the merger writes 2,048 records at one a clock after the labelers have
+delivered the line, followed by its 256-clock scan, so that line ends about
+3,460 clocks after its first run.
 
 What is not checked
 -------------------

@@ -3,7 +3,7 @@ Labeler and merger design
 
 The label domain runs at 75 MHz and holds four blob labelers, one per head,
 and the blob merger. Each labeler reads its head's run FIFO, joins the runs of
-a line to those of the line before, and keeps one accumulator for every open
+a line to those of the line before, and keeps the sums of every open
 fragment. At the end of each line it reports seam-edge runs, unions of seam
 fragments, flushes, closes and interior records to the merger as fragment
 events. The merger waits until all four labelers have delivered the line,
@@ -93,13 +93,14 @@ the touched previous run's label and says whether the current run ends with
 it. A line of n runs against m previous runs takes at most n + m matcher
 steps and at most n + m tokens.
 
-A token carries the 4-bit slot of its run rather than the run word. The
-matcher writes every run FIFO word into a 16-entry LUT RAM as it takes it, and
-R reads the word by slot while it holds the token. At most eight runs sit
-between the matcher's input queue and R (two input words, two queued tokens,
-one in I and three in Q), and C reads nothing of the word, so a slot is never
-written again while a token still names it. R passes the run's columns and
-sums on to C in the operation word.
+A token carries the 4-bit slot of its run rather than the run word, and the
+start and end of the previous run that it touches. The matcher writes every
+run FIFO word into a 16-entry LUT RAM as it takes it, and R reads the word by
+slot while it holds the token. At most eight runs sit between the matcher's
+input queue and R (two input words, two queued tokens, one in I and three in
+Q), and C reads nothing of the word, so a slot is never written again while a
+token still names it. R passes the run's columns and sums on to C in the
+operation word, with the touched run's columns.
 
 The resolver takes one token a clock through six stages.
 
@@ -112,8 +113,9 @@ Q        Three-entry queue. Each entry is patched with the label table write of 
 R        Resolves the label to its root and decides: load, union, new fragment or
          nothing. Keeps the current root (label, accumulator, seam and refused bits)
          and reads the run word by slot
-X        Reads the accumulator of the root that is loaded or absorbed
-M        Registers the accumulator word
+X        Reads the accumulator of the root that is loaded or absorbed, or the run sums
+         of a root of one line
+M        Registers the accumulator word, or forms the word of a root of one line
 C        Adds the word or the run into the accumulator of the current root, and lists
          the root for the end of line
 =======  =============================================================================
@@ -142,27 +144,27 @@ its run touches a fragment that the line left one or two tokens before.
 
 Label table writes are made one clock after R decides them. An entry that
 waits in I or Q is patched with the write of each clock. Whether that write
-names a queue word is settled a clock earlier, because the write can only
-name the current root or the label in R, and Q compares every word with both
+names a queue word is settled a clock earlier, because the write can only name
+the current root or the label in R, and Q compares every word with both
 anyway. R does not compare labels at all. Q compares the label and parent of
 each of its words with the current root and with the label in R, and when a
-token enters R its match
-bits are combined with the decision that R takes in the same clock (root
-changed, root absorbed, other root absorbed, root written back). R therefore
-receives one bit that says whether the token's label or its parent is the
-current root, and one that says whether the refused bit of the table entry
-may be older than the root's own. A label that is not a root and whose parent
-is not the current root is followed through the table, four clocks per step,
-because the table word is registered before it is compared. No table write
-can be in flight during a step, since R decides nothing while it follows a
-label. The current root is kept from run to run, so this costs a few steps a
-line.
+token enters R its match bits are combined with the decision that R takes in
+the same clock (root changed, root absorbed, other root absorbed, root written
+back). R therefore receives one bit that says whether the token's label or its
+parent is the current root. A token that names the root written back in the
+clock in which it enters R takes that root's word from the root registers,
+because its table word may still lack the refused bit or the accumulator of a
+promotion. A label that is not a root and whose parent is not the current root
+is followed through the table, four clocks per step, because the table word is
+registered before it is compared. No table write can be in flight during a
+step, since R decides nothing while it follows a label. The current root is
+kept from run to run, so this costs a few steps a line.
 
-Side effects of R (run buffer write, first and last runs, absorbed and seam
-label queues, free accumulators) and the list writes of C are made one clock
-later from registers. New labels and accumulators come from two spare
-registers each, filled from a fresh counter after reset and from the free
-lists once the counters have run out.
+Side effects of R (run buffer and run sums write, first and last runs,
+absorbed and seam label queues, free accumulators) and the list writes of C
+are made one clock later from registers. New labels and accumulators come
+from two spare registers each, filled from a fresh counter after reset and
+from the free lists once the counters have run out.
 
 End of line
 ~~~~~~~~~~~
@@ -182,18 +184,18 @@ and its accumulator are written back, and the following steps run in order.
 3. Close walk over the roots listed on the line before. A root that has no
    run on this line closes: a seam root sends CLOSE, an interior root sends
    RECORD unless its area is zero. The run limit mark of the line before is
-   applied here to every root that spans that line.
-4. Cut walk over the interior roots whose first line reached n - 4095 while
-   they took runs on this line. Each sends a clipped RECORD and goes on empty.
-5. Flush walk over the seam roots that took runs on this line. Each sends
+   applied here to every root that spans that line. An interior root that
+   has a run on this line and whose first line is n - 4095 is cut: it sends
+   a clipped RECORD and goes on empty.
+4. Flush walk over the seam roots that took runs on this line. Each sends
    FLUSH with the line's run limit mark and is emptied.
-6. LINE_END is sent.
+5. LINE_END is sent.
 
 The walks are pipelined at one root a clock, with every block RAM output
 registered before it addresses the next table. C is idle in the walks and
-forms the word that a walk writes back: a close keeps the word and sets its
-run limit mark, and a cut or flush empties the sums and keeps the first line,
-polarity and marks. Events leave through a
+forms the word that a walk writes back: a root that goes on keeps its word
+and gets the run limit mark, and a cut or flush empties the sums and keeps
+the first line, polarity and seen bit. Events leave through a
 single output register, which takes a new event only once the merger has
 taken the one before. A walk that emits an event for every root therefore
 runs at one root every two clocks, and those waits are not counted in
@@ -207,24 +209,24 @@ Tables
 
 First lines are kept as the labeler's own line index modulo 4,096, which is
 enough because interior fragments are cut at 4,096 lines and seam fragments
-are emptied every line. Last lines follow from the walk that reports them,
-so an event carries the line number once and the first line as an age
-counted back from it. Only roots need accumulators, and at most 512 roots of the line before and 512
-new roots exist at once, so 1,024 accumulators serve the 2,048 labels. The
-previous line's runs are stored with columns counted from the lowest column
-that the head can own with every offset at -16 (0, 3,952, 7,776 and 11,600),
-which fits 12 bits.
+are emptied every line. Last lines follow from the walk that reports them, so
+an event carries the line number once and the first line as an age counted
+back from it. Only roots that span two lines need accumulators, as the section
+Accumulators for fragments of two lines explains, so 512 accumulators serve
+the 2,048 labels. The previous line's runs are stored with columns counted
+from the lowest column that the head can own with every offset at -16 (0,
+3,952, 7,776 and 11,600), which fits 12 bits.
 
 =========================  ================  ============  =============================
 Table                      Words x bits      Storage       Use
 =========================  ================  ============  =============================
 Run buffer                 1,024 x 35        2 EBR         Runs of this and the last line
+Run sums                   1,024 x 49        3 EBR         Polarity and sums of those runs
 Label table                2,048 x 14        2 EBR         Root flag, seam, refused, link
-Accumulators               1,024 x 140       8 EBR         Area, box, first line, sums
+Accumulators               512 x 139         4 EBR         Area, box, first line, sums
 Root lists                 1,024 x 11        1 EBR         Roots of this and the last line
-Cut list                   512 x 11          1 EBR         Interior roots to cut
 Free labels                2,048 x 11        2 EBR         Returned labels
-Free accumulators          1,024 x 10        1 EBR         Returned accumulators
+Free accumulators          512 x 9           1 EBR         Returned accumulators
 Absorbed labels            1,024 x 14        1 EBR         Waiting two lines
 Seam labels                64 x 14           LUT RAM       Waiting three lines
 Seam unions                64 x 22           LUT RAM       UNION events of the line
@@ -233,21 +235,21 @@ First and last runs        2 x 16 x 40       LUT RAM       Seam-edge classificat
 Run words                  16 x 77           LUT RAM       Runs between matcher and R
 =========================  ================  ============  =============================
 
-One labeler uses 18 EBR.
+One labeler uses 16 EBR.
 
 Every block RAM of the label domain is a ``label_ram``. A read of the address
 that is written in the same clock returns an unknown word, as DP16KD does
-across its two ports, so synthesis builds no bypass around the RAM. The
-design never uses such a word. The label table word that I receives is
-patched with the write of the clock in which it was read, and R holds a token
-whose accumulator was evicted in the two clocks before it until the write has
-been made. The run buffer and the root
-lists are read in one bank and written in the other, the cut list is written
-in the sweep and read in the cut walk, the walks read and write different
-roots, and the FIFO heads are fetched only from written entries. In
-the merger every table is read and written in different states, and the map
-and held-event words read in the clock of a write are never used. If you add a
-user, you must keep to one of these rules or patch the word yourself.
+across its two ports, so synthesis builds no bypass around the RAM. The design
+never uses such a word. The label table word that I receives is patched with
+the write of the clock in which it was read, and R holds a token whose
+accumulator was evicted in the two clocks before it until the write has been
+made. The run buffer, the run sums and the root lists are read in one bank and
+written in the other during the sweep and are not written in the walks, the
+walks read and write different roots, and the FIFO heads are fetched only from
+written entries. In the merger every table is read and written in different
+states, and the map and held-event words read in the clock of a write are
+never used. If you add a user, you must keep to one of these rules or patch
+the word yourself.
 
 Label recycling
 ~~~~~~~~~~~~~~~
@@ -273,23 +275,24 @@ Worst line
 ~~~~~~~~~~
 
 A line of N runs against M runs of the line before, whose roots number R,
-takes about N + M clocks for the sweep, R clocks for the close walk, the cut
-and flush walks, the seam-edge pass and about 60 clocks of pipeline fill and
+takes about N + M clocks for the sweep, R clocks for the close walk, the
+flush walk, the seam-edge pass and about 60 clocks of pipeline fill and
 drain. For N = M = R = 512 this is 1,024 + 512 + 60, about 1,600 clocks of the
 2,500 of a line at 30,000 lines a second. The WORST_LINE_CYCLES register
 counts the clocks from the first entry of a line to its LINE_END, leaving out
 clocks in which the labeler waits for runs or for the merger.
 
 The unit testbench (``bash tests/units/label/run.sh``) runs two worst lines
-on all four heads, with the records matched to the model.
+on all four heads, with the records matched to the model. The figures below
+are from that run at commit 441fd80.
 
 ==================================================  =================  ==========  ======
 Case                                                WORST_LINE_CYCLES  Line ends   Budget
                                                                        apart
 ==================================================  =================  ==========  ======
-512 runs, each bridging two of 512 isolated runs    1,589              1,591       2,500
+512 runs, each bridging two of 512 isolated runs    1,588              1,590       2,500
 above (``worst_line_unions``)
-512 isolated runs under 512 isolated runs that all  1,588              2,406       2,500
+512 isolated runs under 512 isolated runs that all  1,585              2,405       2,500
 close (``worst_line_closes``)
 ==================================================  =================  ==========  ======
 
@@ -312,122 +315,111 @@ lines of the heads carry their usual load.
 Accumulators for fragments of two lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is the design for the next labeler change. It frees 8 EBR and sends the
-same events and records, so the model and the testbenches stay as they are.
-
 A root gets an accumulator only once its fragment spans two lines. A fragment
 that starts on line n is a single run, because a run that touches nothing on
 line n - 1 cannot be joined to another run of line n until line n + 1. Its
 area, x_min, x_max and first line follow from that run's start, end and line,
-and its polarity and sums are kept beside the run in a new memory, the run
-sums, written at the run's slot whenever the run buffer is written. The run
-buffer word stays as it is (start, end, label), so it holds neither sums nor
-polarity.
+and its polarity and sums (24 bits each) are kept in the run sums, written at
+the run's slot whenever the run buffer is written. The run buffer word stays
+as it is (start, end, label). The bound frees 8 EBR a labeler against an
+accumulator for every root, and the labeler sends the same events and
+records.
 
-=========================  ================  ============  =============================
-Table                      Words x bits      Storage       Use
-=========================  ================  ============  =============================
-Run sums                   1,024 x 49        3 EBR         Polarity, isum, csum (24 bits
-                                                           each) of every run of this and
-                                                           the last line, by run slot
-Accumulators               512 x 140         4 EBR         Roots that span two lines
-Free accumulators          512 x 9           1 EBR         Returned accumulators
-Cut list                   removed           0             The close walk checks cuts
-=========================  ================  ============  =============================
-
-A root word of the label table keeps its width. Bit 10 of the link, which is
-0 today, marks a one-line root, and bits 9 to 0 then hold the run slot (bank
-and slot) of its run. Otherwise bits 8 to 0 hold the accumulator index. A
-one-line root is never a parent, because the decision that absorbs a root
-into a one-line root gives the survivor an accumulator first, as below.
-
-The token grows by the start and end of the previous run that it touches
-(24 bits), which the matcher holds in ``buffer_data`` when it makes the token.
-When the touched label is a one-line root, that run is the root's only run.
-The resolver treats such a root as follows.
+The top bit of a root's link marks a root of one line, and bits 9 to 0 then
+hold the run slot (bank and slot) of its run. Otherwise bits 8 to 0 hold the
+accumulator index. A root of one line is never a parent, because the decision
+that absorbs a root into a root of one line gives the survivor an accumulator
+first, as below. When a token touches a root of one line, the columns that
+the token carries are those of the root's only run.
 
 =========================================  ==============================================
-Decision on a one-line root P              Action
+Decision on a root of one line P           Action
 =========================================  ==============================================
 Load (first touch of a run)                P is promoted: it takes a spare accumulator,
                                            and X reads the run sums at P's slot in
-                                           place of an accumulator. C forms P's word
-                                           from the token's columns and that word. P
-                                           is dirty, so its eviction writes the new
+                                           place of an accumulator. M forms P's word
+                                           from the token's columns and the run sums.
+                                           P is dirty, so its eviction writes the new
                                            root word
-Union, current root K survives             X reads P's run sums, C adds P's word into K.
-                                           No accumulator is freed
+Union, current root K survives             X reads P's run sums, and C adds P's word
+                                           into K. No accumulator is freed
 Union, P survives (P is a seam root, K     P takes K's accumulator index, which is then
 interior)                                  not freed. P's own sums are empty, because a
-                                           one-line seam root was flushed on its line
-New fragment                               The current root is one-line. Its eviction
+                                           seam root of one line was flushed on its line
+New fragment                               The new root is of one line. Its eviction
                                            writes the label table only
 =========================================  ==============================================
 
-C forms a one-line word with area ``end - start + 1``, x_min ``start`` and
-x_max ``end`` (plus the head's column base), first line n - 1 for a run of the
-line before and n for one of this line, sums and polarity from the run sums,
-``seen`` for the run's line and no marks. A one-line root with its seam bit
-set has been flushed, so its word is empty apart from polarity and first line.
+The word of a root of one line has area ``end - start + 1``, x_min ``start``
+and x_max ``end`` (plus the head's column base), first line n - 1 for a run
+of the line before and n for one of this line, as the bank of the slot tells,
+sums and polarity from the run sums, the seen bit of the run's line and no
+marks. A seam root of one line has been flushed, so its word is empty apart
+from polarity and first line, except in the flush walk of its own line.
 
 The walks read the run buffer and the run sums at the root's slot in the clock
 in which they would read the accumulator, so their pipelines keep their
-length. The run buffer's read port is free outside the sweep. A one-line root
-of line n - 1 that is still one-line in the close walk of line n has no run
-on line n, so it closes: an interior one sends RECORD with its one-line word
+length. The run buffer's read port is free outside the sweep. A root of one
+line of line n - 1 that is still of one line in the close walk of line n has
+no run on line n, so it closes: an interior one sends RECORD with its word
 (age 1, ``run_overflow`` from the mark of line n - 1), and a seam one sends
-CLOSE with empty sums. Its label is freed as today, and no accumulator. The
-flush walk sends a one-line seam root's word and writes nothing back.
+CLOSE with empty sums. Its label is freed as usual, and no accumulator. The
+flush walk sends the word of a seam root of one line and writes nothing back.
 
-The cut walk and its list are removed. Every root that took a run on line n
-and was not created on it was listed on line n - 1, so the close walk of line
-n reads it anyway. The close walk now checks the cut there and sends the
-clipped RECORD, and a root that is cut and carries the run limit mark of line
-n - 1 gets both in one write back. A cut record then leaves among the close
-events of the line, which the merger allows.
+The cut list and its walk are gone. Every root that took a run on line n and
+was not created on it was listed on line n - 1, so the close walk of line n
+reads it anyway. The close walk checks the cut there and sends the clipped
+RECORD. The record's ``run_overflow`` is the stored mark with the marks of
+lines n - 1 and n, because the fragment has runs on both. The word is written
+back emptied and without a run limit mark, because the part after the cut
+starts on line n + 1 and the model keeps no mark across a cut. A cut record
+leaves among the close events of the line, which the merger allows. The
+labeler cases ``cut_at_run_limit`` and ``cut_after_run_limit`` cut a streak
+on a line at the run limit and on the line after one.
 
 At most 512 accumulators are taken at once. During the sweep of line n an
 accumulator belongs to a root that has a run on line n - 1, or is on its way
 back to the free list from such a root absorbed on line n, and line n - 1 has
 at most 512 runs. The close walk of line n returns those of the roots that
-close before line n + 1 starts. A promotion waits in R only while all 512 are
-taken and a freed one is still in the free list, which costs a few clocks and
-needs a line of 512 roots that all continue.
+close before line n + 1 starts. Every root of line n - 1 has a run of its own,
+so when line n starts there are at least as many free accumulators as roots
+of one line to promote, and the spare registers refill one a clock. The
+resolver still holds a promotion while no spare accumulator is ready, but the
+bound means that this never happens. The case ``accumulators_full`` takes all
+512 on heads 0 and 3 and then takes them again from the free list.
 
 The sweep, the close walk and the flush walk keep their clocks, and the cut
-walk's fill and drain (about 8 clocks) go, so the worst lines stay at about
-1,590 clocks of the 2,500. The ``worst_line_closes`` case no longer takes any
-accumulator, and ``worst_line_unions`` takes at most 512. The logic grows by
-an estimated 200 sites a labeler (the fourth input of C's base multiplexer,
-the one-line word, the token's columns) and shrinks by the cut walk. The
-change has not been built, so these figures are not measured.
-
-=============================  ==================  ==========  =========
-Memory, per labeler            Words x bits        EBR now     EBR after
-=============================  ==================  ==========  =========
-Run buffer                     1,024 x 35          2           2
-Run sums                       1,024 x 49          0           3
-Label table                    2,048 x 14          2           2
-Accumulators                   1,024 x 140,        8           4
-                               then 512 x 140
-Root lists                     1,024 x 11          1           1
-Cut list                       512 x 11            1           0
-Free labels                    2,048 x 11          2           2
-Free accumulators              1,024 x 10,         1           1
-                               then 512 x 9
-Absorbed labels                1,024 x 14          1           1
-Total                                              18          16
-=============================  ==================  ==========  =========
+walk's fill and drain go, so the worst lines take 1,588 and 1,585 clocks
+where they took 1,589 and 1,588. ``worst_line_closes`` takes no accumulator,
+and ``worst_line_unions`` takes one a head.
 
 The bound alone frees less than it seems. Halving the accumulators saves 4
-blocks a labeler, but a one-line fragment's intensity and contrast sums are
-not closed forms of its columns and must be kept for two lines of runs, which
-costs 3 blocks (1,024 x 49 at 1,024 x 18). Putting them in the run buffer
-word instead gives 1,024 x 84, 5 blocks against 2 + 3, so nothing is gained
-there. Adding the start and end to the run sums (1,024 x 72, 4 blocks) would
-spare the token its columns at one more block a labeler, so the token carries
-them. The bound with the run sums saves one block a labeler, and removing the
-cut list one more, 8 in all.
+blocks a labeler, but a fragment's intensity and contrast sums are not closed
+forms of its columns and must be kept for two lines of runs, which costs 3
+blocks (1,024 x 49 at 1,024 x 18). Putting them in the run buffer word
+instead gives 1,024 x 84, 5 blocks against 2 + 3, so nothing is gained there.
+Adding the start and end to the run sums (1,024 x 72, 4 blocks) would spare
+the token its columns at one more block a labeler, so the token carries them.
+The bound with the run sums saves one block a labeler, and removing the cut
+list one more, 8 in all.
+
+=============================  ==================  ====================  =========
+Memory, per labeler            Words x bits        EBR, accumulator for  EBR now
+                                                   every root
+=============================  ==================  ====================  =========
+Run buffer                     1,024 x 35          2                     2
+Run sums                       1,024 x 49          0                     3
+Label table                    2,048 x 14          2                     2
+Accumulators                   1,024 x 140,        8                     4
+                               now 512 x 139
+Root lists                     1,024 x 11          1                     1
+Cut list                       512 x 11, now none  1                     0
+Free labels                    2,048 x 11          2                     2
+Free accumulators              1,024 x 10,         1                     1
+                               now 512 x 9
+Absorbed labels                1,024 x 14          1                     1
+Total                                              18                    16
+=============================  ==================  ====================  =========
 
 Merger
 ------

@@ -254,6 +254,13 @@ Case                                    Expected outcome
 ``seam_overflow_across_cut``            A streak across seam 1-2 that absorbs a refused
                                         fragment: both of its records carry
                                         ``merge_overflow``, the one after the cut too
+``cut_at_run_limit``                    An interior streak cut at 4,096 lines on a line at the
+                                        run limit: the clipped record carries ``run_overflow``
+                                        and the part after the cut does not
+``cut_after_run_limit``                 The same with the run limit on the line before the cut,
+                                        and the part after the cut closing ten lines later
+``accumulators_full``                   512 streaks of three lines on heads 0 and 3, twice:
+                                        2,048 records of area 3, as the reference
 ``contacts_between_lines``              Contacts of n with n - 1 both ways, a near miss, and a
                                         same-line contact
 ``union_and_close_same_line``           A labeler union on the line where both partners close:

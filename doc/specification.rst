@@ -321,8 +321,9 @@ the end of line n, after the line's unions and after the cut check. A
 fragment that closes on line n, or is cut there, is sent without that fold,
 and a cut fragment goes on with all five sums at zero. Seam fragments are
 never folded in the labeler, so a FLUSH of line n has reference n. The merger
-folds every open blob once at the start of line n, before the FLUSH events of
-line n are added. Unions in the labeler and the merger add all five sums. A
+folds every blob that stays open once in its end-of-line scan of line n - 1,
+after that line's closes and cuts, so before the FLUSH events of line n are
+added. Unions in the labeler and the merger add all five sums. A
 record therefore gets reference R as stated above, whatever the order of the
 unions. The budgets page, section Second moments, derives the cost of this
 form, which exceeds the tenth of the labelers and merger that the

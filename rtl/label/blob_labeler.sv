@@ -32,7 +32,6 @@ module blob_labeler
     PHASE_EDGE,
     PHASE_UNIONS,
     PHASE_CLOSE,
-    PHASE_CUT,
     PHASE_FLUSH,
     PHASE_LINE_END,
     PHASE_FINISH
@@ -59,7 +58,7 @@ module blob_labeler
   logic previous_overflow;
   logic [COLUMN_BITS-1:0] previous_seam_left, previous_seam_right;
   logic [9:0] run_index, dark_count, bright_count, previous_dark, previous_bright;
-  logic [9:0] list_count, previous_list_count, cut_count;
+  logic [9:0] list_count, previous_list_count;
   logic [6:0] flush_count;
   logic [6:0] slots_used;
 
@@ -113,16 +112,33 @@ module blob_labeler
     .word_slot, .word_data(run_word)
   );
 
-  // Run buffer, two lines of 512 runs
-  logic runs_write;
-  logic [9:0] runs_address;
+  // Run buffer, two lines of 512 runs. The walks read it by the slot of a root of one line, as
+  // the matcher is idle outside the sweep.
+  logic walk_phase, walk_advance;
+  logic runs_write, runs_read, walk_slot_read;
+  logic [SLOT_BITS-1:0] runs_address, runs_read_address, walk_slot;
   stored_run_t runs_data;
+
+  assign runs_read = walk_phase ? walk_slot_read : buffer_read;
+  assign runs_read_address = walk_phase ? walk_slot : buffer_address;
 
   label_ram #(.WIDTH($bits(stored_run_t)), .DEPTH(1024)) runs_memory (
     .clock, .write_enable(runs_write), .write_address(runs_address),
     .write_data(runs_data),
-    .read_enable(buffer_read), .read_address(buffer_address),
+    .read_enable(runs_read), .read_address(runs_read_address),
     .read_data(buffer_data)
+  );
+
+  // Run sums beside the run buffer, for roots that hold no accumulator
+  logic sums_read;
+  logic [SLOT_BITS-1:0] sums_read_address;
+  run_sums_t sums_data, sums_read_data;
+
+  label_ram #(.WIDTH($bits(run_sums_t)), .DEPTH(1024)) sums_memory (
+    .clock, .write_enable(runs_write), .write_address(runs_address),
+    .write_data(sums_data),
+    .read_enable(sums_read), .read_address(sums_read_address),
+    .read_data(sums_read_data)
   );
 
   // Label table
@@ -161,18 +177,6 @@ module blob_labeler
     .read_data(list_read_data)
   );
 
-  // Interior roots that reach the line limit
-  logic cut_write, cut_read;
-  logic [8:0] cut_write_address, cut_read_address;
-  logic [LABEL_BITS-1:0] cut_write_data, cut_read_data;
-
-  label_ram #(.WIDTH(LABEL_BITS), .DEPTH(512)) cut_memory (
-    .clock, .write_enable(cut_write), .write_address(cut_write_address),
-    .write_data(cut_write_data),
-    .read_enable(cut_read), .read_address(cut_read_address),
-    .read_data(cut_read_data)
-  );
-
   // Seam roots that changed on the line
   logic [LABEL_BITS-1:0] flush_list [FLUSH_SLOTS];
   logic flush_push_sweep, flush_push_edge;
@@ -201,7 +205,7 @@ module blob_labeler
 
   // Free labels and accumulators
   logic [11:0] fresh_label;
-  logic [10:0] fresh_index;
+  logic [ACCUMULATOR_BITS:0] fresh_index;
   logic free_label_push, free_label_pop, free_label_valid;
   logic [LABEL_BITS-1:0] free_label_push_data, free_label_head;
   logic free_index_push, free_index_pop, free_index_valid;
@@ -261,16 +265,34 @@ module blob_labeler
     .read_enable(union_pop), .read_data(union_head), .read_valid(union_valid)
   );
 
-  // Two spare labels and accumulators ready for new fragments
+  // Two spare labels for new fragments and two spare accumulators for promoted roots
   logic [1:0][LABEL_BITS-1:0] spare_label;
   logic [1:0][ACCUMULATOR_BITS-1:0] spare_index;
   logic [1:0] spare_label_count, spare_index_count;
-  logic spare_label_fill, spare_index_fill, allocate;
+  logic spare_label_fill, spare_index_fill, allocate_label, allocate_index;
+  logic index_exhausted;
 
+  assign index_exhausted = fresh_index[ACCUMULATOR_BITS];
   assign spare_label_fill = spare_label_count != 2'd2 && (!fresh_label[11] || free_label_valid);
-  assign spare_index_fill = spare_index_count != 2'd2 && (!fresh_index[10] || free_index_valid);
+  assign spare_index_fill = spare_index_count != 2'd2 && (!index_exhausted || free_index_valid);
   assign free_label_pop = spare_label_fill && fresh_label[11];
-  assign free_index_pop = spare_index_fill && fresh_index[10];
+  assign free_index_pop = spare_index_fill && index_exhausted;
+
+  logic [1:0] label_base, index_base;
+
+  assign label_base = spare_label_count - {1'b0, allocate_label};
+  assign index_base = spare_index_count - {1'b0, allocate_index};
+
+  // Shift out the spare taken and fill behind it, from the fresh counter first
+  always_ff @(posedge clock) begin
+    if (allocate_label) spare_label[0] <= spare_label[1];
+    if (allocate_index) spare_index[0] <= spare_index[1];
+    if (spare_label_fill)
+      spare_label[label_base[0]] <= fresh_label[11] ? free_label_head : fresh_label[10:0];
+    if (spare_index_fill)
+      spare_index[index_base[0]] <= index_exhausted ? free_index_head
+                                                    : fresh_index[ACCUMULATOR_BITS-1:0];
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -279,21 +301,8 @@ module blob_labeler
       fresh_label <= '0;
       fresh_index <= '0;
     end else begin
-      logic [1:0] label_base, index_base;
-      label_base = spare_label_count - {1'b0, allocate};
-      index_base = spare_index_count - {1'b0, allocate};
-      if (allocate) begin
-        spare_label[0] <= spare_label[1];
-        spare_index[0] <= spare_index[1];
-      end
-      if (spare_label_fill) begin
-        spare_label[label_base[0]] <= fresh_label[11] ? free_label_head : fresh_label[10:0];
-        if (!fresh_label[11]) fresh_label <= fresh_label + 1'b1;
-      end
-      if (spare_index_fill) begin
-        spare_index[index_base[0]] <= fresh_index[10] ? free_index_head : fresh_index[9:0];
-        if (!fresh_index[10]) fresh_index <= fresh_index + 1'b1;
-      end
+      if (spare_label_fill && !fresh_label[11]) fresh_label <= fresh_label + 1'b1;
+      if (spare_index_fill && !index_exhausted) fresh_index <= fresh_index + 1'b1;
       spare_label_count <= label_base + {1'b0, spare_label_fill};
       spare_index_count <= index_base + {1'b0, spare_index_fill};
     end
@@ -346,18 +355,23 @@ module blob_labeler
   logic [1:0] r_hop;
   logic r_touch, r_finish, r_line_end;
   logic [3:0] r_slot;
+  logic [11:0] r_touched_start, r_touched_finish;
   logic [76:0] r_word;
   logic [LABEL_BITS-1:0] r_address;
   label_entry_t r_entry;
 
   logic k_valid, k_dirty, k_seam, k_refused;
-  logic [LABEL_BITS-1:0] k_label;
+  logic [LABEL_BITS-1:0] k_label, k_link;
   logic [ACCUMULATOR_BITS-1:0] k_index;
   logic run_started;
 
-  // Whether the resolver's label or its parent is the current root, and whether a root written
-  // back just before may carry an older refused bit, both settled as the token enters R
-  logic r_current, r_refused_late, head_current, head_refused_late;
+  assign k_index = k_link[ACCUMULATOR_BITS-1:0];
+
+  // Whether the resolver's label or its parent is the current root, settled as the token enters
+  // R. A token that names the root written back in the same clock takes the root's own word,
+  // because its table word can lack both the refused bit and the accumulator of a promotion.
+  logic r_current, head_current, head_late;
+  label_entry_t head_late_entry;
 
   // Clocks that the resolver holds a token whose root was written back just before, so that
   // the token's accumulator read comes after the write
@@ -366,17 +380,21 @@ module blob_labeler
   logic evicting;
 
   logic x_valid, m_valid, c_valid;
-  accumulator_op_t x_op, m_op, c_op;
+  accumulator_op_t x_op, m_op;
+
+  // The touched run's columns are used up in the memory stage
+  /* verilator lint_off UNUSEDSIGNAL */
+  accumulator_op_t c_op;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic x_read;
-  logic [ACCUMULATOR_BITS-1:0] x_read_index;
+  logic [SLOT_BITS-1:0] x_read_index;
   accumulator_t c_data;
 
-  logic a_valid;
+  logic a_valid, a_one_line;
   logic [ACCUMULATOR_BITS-1:0] a_index;
   accumulator_t a_value;
 
-  logic r_complete, union_taken, hop_start, sweep_done, r_ready, spares_ok;
-  logic walk_phase, walk_advance;
+  logic r_complete, union_taken, hop_start, sweep_done, r_ready;
   logic free_index_push_resolver, seam_push_resolver;
   logic [ACCUMULATOR_BITS-1:0] free_index_resolver_data;
   logic [LABEL_BITS+2:0] seam_resolver_data;
@@ -467,17 +485,14 @@ module blob_labeler
     end
   end
 
-  assign spares_ok = spare_label_count != 0 && spare_index_count != 0;
-
   // Resolve stage decisions
   logic [LABEL_BITS-1:0] r_label_write_address;
   label_entry_t r_label_write_data;
   logic op_valid, op_read;
   accumulator_op_t op;
-  logic [ACCUMULATOR_BITS-1:0] op_read_index;
+  logic [SLOT_BITS-1:0] op_read_index;
   logic k_valid_next, k_dirty_next, k_seam_next, k_refused_next;
-  logic [LABEL_BITS-1:0] k_label_next;
-  logic [ACCUMULATOR_BITS-1:0] k_index_next;
+  logic [LABEL_BITS-1:0] k_label_next, k_link_next;
   logic free_index_push_sweep;
   logic [ACCUMULATOR_BITS-1:0] free_index_sweep_data;
   logic absorbed_push_next, seam_push_next, union_push_next, runs_write_next;
@@ -495,16 +510,21 @@ module blob_labeler
   assign r_isum = r_word[47:24];
   assign r_csum = r_word[23:0];
 
+  // Slot of the run that the resolver finishes
+  logic [SLOT_BITS-1:0] run_slot;
+  assign run_slot = {parity, r_pol ? 9'(9'd511 - bright_count[8:0]) : dark_count[8:0]};
+
   always_comb begin
-    logic resolved, is_current;
-    logic [ACCUMULATOR_BITS-1:0] touched_index;
+    logic resolved, is_current, touched_one_line;
+    logic [LABEL_BITS-1:0] touched_link;
     logic touched_seam, touched_refused;
 
     union_taken = 1'b0;
-    allocate = 1'b0;
+    allocate_label = 1'b0;
+    allocate_index = 1'b0;
     r_label_write = 1'b0;
     r_label_write_address = k_label;
-    r_label_write_data = root_entry(k_seam, k_refused, k_index);
+    r_label_write_data = root_entry(k_seam, k_refused, k_link);
     op_valid = 1'b0;
     op_read = 1'b0;
     op = '0;
@@ -514,7 +534,7 @@ module blob_labeler
     k_seam_next = k_seam;
     k_refused_next = k_refused;
     k_label_next = k_label;
-    k_index_next = k_index;
+    k_link_next = k_link;
     free_index_push_sweep = 1'b0;
     free_index_sweep_data = '0;
     absorbed_push_next = 1'b0;
@@ -528,11 +548,14 @@ module blob_labeler
     is_current = r_current;
     resolved = r_entry.root || is_current;
 
-    touched_index = r_entry.link[ACCUMULATOR_BITS-1:0];
+    // The current root always holds an accumulator when a token touches it, because a load
+    // promotes a root of one line and a new fragment is never touched on its own line
+    touched_link = r_entry.link;
     touched_seam = r_entry.seam;
-    touched_refused = r_entry.refused || r_refused_late;
+    touched_refused = r_entry.refused;
+    touched_one_line = !is_current && r_entry.link[LABEL_BITS-1];
     if (is_current) begin
-      touched_index = k_index;
+      touched_link = k_link;
       touched_seam = k_seam;
       touched_refused = k_refused;
     end
@@ -543,51 +566,63 @@ module blob_labeler
     do_create = r_finish && !r_touch && !run_started;
     write_resolver = do_union && keep_current;
 
-    // Decide in one level of terms, as the next token's take hangs on it
+    // Decide in one level of terms, as the next token's take hangs on it. A promotion waits
+    // for a spare accumulator and a new fragment for a spare label.
     r_ready = r_valid && r_hop == 2'd0 && r_wait == 2'd0 && phase == PHASE_SWEEP;
     sweep_done = r_ready && r_line_end;
     hop_start = r_ready && !r_line_end && r_touch && !resolved;
     r_complete = r_ready
                  && (r_line_end
-                     || (r_touch ? is_current || (r_entry.root && (!run_started || absorbed_room))
-                                 : !r_finish || run_started || spares_ok));
+                     || (r_touch ? is_current
+                                   || (r_entry.root
+                                       && (run_started ? absorbed_room
+                                                       : !r_entry.link[LABEL_BITS-1]
+                                                         || spare_index_count != 2'd0))
+                                 : !r_finish || run_started || spare_label_count != 2'd0));
 
     op.pol = r_pol;
     op.start = r_start;
     op.finish_column = r_end;
     op.isum = r_isum;
     op.csum = r_csum;
+    op.touched_one_line = touched_one_line;
+    op.touched_seam = touched_seam;
+    op.touched_start = r_touched_start;
+    op.touched_finish = r_touched_finish;
 
     if (r_complete && !r_line_end) begin
       op.new_index = k_index;
 
+      // Promote a root of one line to a spare accumulator as it is loaded
       if (do_load) begin
         r_label_write = k_valid && k_dirty;
+        allocate_index = touched_one_line;
         k_valid_next = 1'b1;
-        k_dirty_next = 1'b0;
+        k_dirty_next = touched_one_line;
         k_label_next = r_address;
-        k_index_next = touched_index;
+        k_link_next = touched_one_line ? index_link(spare_index[0]) : touched_link;
         k_seam_next = touched_seam;
         k_refused_next = touched_refused;
         op.load = 1'b1;
         op_read = 1'b1;
-        op_read_index = touched_index;
-        op.new_index = touched_index;
+        op_read_index = touched_link[SLOT_BITS-1:0];
+        op.new_index = touched_one_line ? spare_index[0] : touched_link[ACCUMULATOR_BITS-1:0];
       end
 
+      // Free the absorbed root's accumulator, or hand the current one to a survivor of one line
       if (do_union) begin
         union_taken = 1'b1;
         op.merge = 1'b1;
         op_read = 1'b1;
-        op_read_index = touched_index;
+        op_read_index = touched_link[SLOT_BITS-1:0];
         r_label_write = 1'b1;
         k_dirty_next = 1'b1;
-        free_index_push_sweep = 1'b1;
+        free_index_push_sweep = !touched_one_line;
         if (keep_current) begin
           r_label_write_address = r_address;
           r_label_write_data = child_entry(k_label);
           k_refused_next = k_refused | touched_refused;
-          free_index_sweep_data = touched_index;
+          free_index_sweep_data = touched_link[ACCUMULATOR_BITS-1:0];
           if (touched_seam) begin
             seam_push_next = 1'b1;
             seam_data_next = {line_index[2:0], r_address};
@@ -601,27 +636,28 @@ module blob_labeler
           r_label_write_address = k_label;
           r_label_write_data = child_entry(r_address);
           k_label_next = r_address;
-          k_index_next = touched_index;
+          k_link_next = touched_one_line ? k_link : touched_link;
           k_seam_next = 1'b1;
           k_refused_next = k_refused | touched_refused;
           free_index_sweep_data = k_index;
           absorbed_push_next = 1'b1;
           op.keep_touched = 1'b1;
-          op.new_index = touched_index;
+          op.new_index = touched_one_line ? k_index : touched_link[ACCUMULATOR_BITS-1:0];
         end
       end
 
+      // Start a fragment of one line, which names its run slot in place of an accumulator
       if (do_create) begin
         r_label_write = k_valid && k_dirty;
-        allocate = 1'b1;
+        allocate_label = 1'b1;
         k_valid_next = 1'b1;
         k_dirty_next = 1'b1;
         k_label_next = spare_label[0];
-        k_index_next = spare_index[0];
+        k_link_next = slot_link(run_slot);
         k_seam_next = 1'b0;
         k_refused_next = 1'b0;
         op.create = 1'b1;
-        op.new_index = spare_index[0];
+        op.one_line = 1'b1;
       end
 
       if (r_finish) begin
@@ -655,21 +691,17 @@ module blob_labeler
                      || (absorbed_resolver
                          && (head_matches.address_resolver || head_matches.link_resolver));
     end
-    head_refused_late = r_complete && (do_load || do_create) && k_valid && k_dirty
-                        && head_matches.address_current && k_refused;
 
     // The accumulator written back by a decision reaches the table three clocks later, and
     // the read of a token decided in the next two clocks would miss it. Only a touch reads.
     evicting = r_complete && (do_load || do_create) && k_valid;
+    head_late = evicting && head_matches.address_current;
+    head_late_entry = root_entry(k_seam, k_refused, k_link);
     if (!queue_head.token.touch) head_wait = 2'd0;
     else if (evicting && head_matches.address_current) head_wait = 2'd2;
     else if (word_evicted[queue_read]) head_wait = 2'd1;
     else head_wait = 2'd0;
   end
-
-  // Resolver registers and the side effects of its decisions, one clock later
-  logic [9:0] run_slot;
-  assign run_slot = {parity, r_pol ? 9'(9'd511 - bright_count[8:0]) : dark_count[8:0]};
 
   // A hop is taken only by an undecided resolver, so no table write is in flight while it reads.
   // The word is registered before it is compared, to keep the block RAM output off the compare.
@@ -683,6 +715,17 @@ module blob_labeler
     if (r_hop == 2'd2) hop_entry <= label_read_data;
   end
 
+  // Hold the touched run's columns, the current root's link and the finished run's sums
+  always_ff @(posedge clock) begin
+    if (take) begin
+      r_touched_start <= queue_head.token.touched_start;
+      r_touched_finish <= queue_head.token.touched_finish;
+    end
+    if (r_complete && !r_line_end) k_link <= k_link_next;
+    sums_data <= {r_pol, r_isum, r_csum};
+  end
+
+  // Resolver registers and the side effects of its decisions, one clock later
   always_ff @(posedge clock) begin
     if (reset) begin
       r_valid <= 1'b0;
@@ -715,9 +758,8 @@ module blob_labeler
         r_line_end <= queue_head.token.line_end;
         r_slot <= queue_head.token.slot;
         r_address <= queue_head.token.label;
-        r_entry <= head_entry;
+        r_entry <= head_late ? head_late_entry : head_entry;
         r_current <= head_current;
-        r_refused_late <= head_refused_late;
       end else if (r_complete) begin
         r_valid <= 1'b0;
       end else if (hop_start) begin
@@ -725,7 +767,6 @@ module blob_labeler
       end else if (r_hop == 2'd3) begin
         r_entry <= hop_entry;
         r_current <= hop_current;
-        r_refused_late <= 1'b0;
       end
 
       if (r_complete && !r_line_end) begin
@@ -735,7 +776,6 @@ module blob_labeler
         k_seam <= k_seam_next;
         k_refused <= k_refused_next;
         k_label <= k_label_next;
-        k_index <= k_index_next;
       end
       if (phase == PHASE_EVICT) begin
         k_valid <= 1'b0;
@@ -772,10 +812,68 @@ module blob_labeler
     end
   end
 
-  // Memory stage
-  logic c_evict;
+  // Walk stages, which share the combine stage
+  logic [9:0] walk_index;
+  logic walk_more;
+  logic s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
+  logic [LABEL_BITS-1:0] s1_flush_label, s1_label, s2_label, s3_label, s4_label, s5_label, s6_label;
+  logic s4_act, s5_act, s6_act;
+  label_entry_t s4_entry, s5_entry, s6_entry;
+  logic walk_empty;
+  logic walk_write_label, walk_write_accumulator;
+  logic [LABEL_BITS-1:0] walk_write_label_address;
+  logic [ACCUMULATOR_BITS-1:0] walk_write_index;
+  logic free_index_push_walk, free_label_push_walk, seam_push_walk_late;
 
-  assign c_evict = c_valid && (c_op.load || c_op.create) && a_valid;
+  // Memory stage
+  logic c_evict, c_cut;
+  logic [SLOT_BITS-1:0] m_read_index;
+  logic [11:0] next_low;
+
+  assign c_evict = c_valid && (c_op.load || c_op.create) && a_valid && !a_one_line;
+
+  // The low line bits after the current line, for the 4,096-line cut
+  always_ff @(posedge clock) next_low <= line_low + 12'd1;
+
+  // Form the word of a root of one line from its run's columns and sums. The bank of its slot
+  // gives the line of the run. A seam root of one line was flushed on that line, so its word is
+  // empty except in the flush walk of the line itself.
+  accumulator_t one_line_word, m_word;
+  logic one_line_select, one_line_empty, one_line_bank, m_cut;
+  logic [11:0] one_line_start, one_line_finish;
+
+  always_comb begin
+    if (walk_phase) begin
+      one_line_select = s5_entry.link[LABEL_BITS-1];
+      one_line_bank = s5_entry.link[SLOT_BITS-1];
+      one_line_empty = s5_entry.seam && phase != PHASE_FLUSH;
+      one_line_start = buffer_data.start;
+      one_line_finish = buffer_data.finish;
+    end else begin
+      one_line_select = m_op.touched_one_line;
+      one_line_bank = m_read_index[SLOT_BITS-1];
+      one_line_empty = m_op.touched_seam;
+      one_line_start = m_op.touched_start;
+      one_line_finish = m_op.touched_finish;
+    end
+
+    one_line_word.area = one_line_empty ? '0 : 24'(one_line_finish - one_line_start) + 24'd1;
+    one_line_word.x_min = one_line_empty ? '1 : BASE + COLUMN_BITS'(one_line_start);
+    one_line_word.x_max = one_line_empty ? '0 : BASE + COLUMN_BITS'(one_line_finish);
+    one_line_word.first = one_line_bank == parity ? line_low : line_low - 12'd1;
+    one_line_word.isum = one_line_empty ? '0 : 36'(sums_read_data.isum);
+    one_line_word.csum = one_line_empty ? '0 : 36'(sums_read_data.csum);
+    one_line_word.run_overflow = 1'b0;
+    one_line_word.seen = one_line_bank;
+    one_line_word.pol = sums_read_data.pol;
+    m_word = one_line_select ? one_line_word : accumulator_read_data;
+
+    // Cut an interior root that has a run on this line and reaches its 4,096th line. A root
+    // of one line in the close walk has no run on this line.
+    m_cut = phase == PHASE_CLOSE && !s5_entry.seam && !one_line_select
+            && !is_empty(accumulator_read_data.x_min) && accumulator_read_data.seen == parity
+            && accumulator_read_data.first == next_low;
+  end
 
   logic [COLUMN_BITS-1:0] c_span;
   logic c_identity, c_mark;
@@ -789,21 +887,26 @@ module blob_labeler
       c_valid <= m_valid;
     end
     m_op <= x_op;
+    m_read_index <= x_read_index;
     c_op <= m_op;
     c_identity <= m_op.load;
     c_span <= m_op.finish_column - m_op.start;
 
-    // In the walks the combine stage forms the word that a walk writes back. A close keeps the
-    // word and marks it, a cut or flush empties the sums and keeps first line and marks.
-    c_mark <= phase == PHASE_CLOSE;
-    if (walk_phase) begin
-      c_op.load <= phase == PHASE_CLOSE;
-      c_op.create <= phase != PHASE_CLOSE;
-      c_identity <= 1'b1;
+    // Hold the walk's word while the walk waits, so c_data is the word of the last stage
+    if (!walk_phase || walk_advance) begin
+      c_data <= m_word;
+      c_cut <= m_cut;
+      c_mark <= phase == PHASE_CLOSE && !m_cut;
     end
 
-    // Hold the walk's word while the walk waits, so c_data is the word of the last stage
-    if (!walk_phase || walk_advance) c_data <= accumulator_read_data;
+    // In the walks the combine stage forms the word that a walk writes back. A close keeps the
+    // word and marks it, while a cut or flush empties the sums and keeps first line and seen
+    // bit. The run limit mark never survives a cut.
+    if (walk_phase) begin
+      c_op.load <= walk_advance ? phase == PHASE_CLOSE && !m_cut : c_op.load;
+      c_op.create <= walk_advance ? phase != PHASE_CLOSE || m_cut : c_op.create;
+      c_identity <= 1'b1;
+    end
   end
 
   // Combine stage
@@ -811,14 +914,10 @@ module blob_labeler
   logic [23:0] addend_area;
   logic [COLUMN_BITS-1:0] addend_min, addend_max;
   logic [35:0] addend_isum, addend_csum;
-  logic identity_seen, identity_cut;
+  logic identity_seen;
   logic [11:0] base_distance, other_distance;
-  logic list_push, cut_push, due, absorbed_listed;
-  logic data_live, value_live, base_live, other_live, base_due, other_due;
-  logic [11:0] next_low;
-
-  // The low line bits after the current line, for the 4,096-line cut
-  always_ff @(posedge clock) next_low <= line_low + 12'd1;
+  logic list_push, absorbed_listed;
+  logic data_live, value_live, base_live, other_live;
 
   always_comb begin
     empty_accumulator = '0;
@@ -826,9 +925,9 @@ module blob_labeler
 
     // The first line and marks follow c_identity, which is the load flag in the sweep
     base = c_op.load ? c_data : (c_op.create ? empty_accumulator : a_value);
-    {base.first, base.seen, base.cut_mark, base.pol}
-      = c_identity ? {c_data.first, c_data.seen, c_data.cut_mark, c_data.pol}
-                   : c_op.create ? '0 : {a_value.first, a_value.seen, a_value.cut_mark, a_value.pol};
+    {base.first, base.seen, base.pol}
+      = c_identity ? {c_data.first, c_data.seen, c_data.pol}
+                   : c_op.create ? '0 : {a_value.first, a_value.seen, a_value.pol};
     other = c_op.merge ? c_data : empty_accumulator;
 
     // A merge never adds the run, so the run takes the place of the other word
@@ -838,17 +937,10 @@ module blob_labeler
     addend_isum = c_op.add_run ? 36'(c_op.isum) : other.isum;
     addend_csum = c_op.add_run ? 36'(c_op.csum) : other.csum;
 
-    // The survivor's own marks follow it through a merge
-    if (c_op.merge && c_op.keep_touched) begin
-      identity_seen = other.seen;
-      identity_cut = other.cut_mark;
-    end else if (c_op.create && !c_identity) begin
-      identity_seen = !parity;
-      identity_cut = 1'b0;
-    end else begin
-      identity_seen = base.seen;
-      identity_cut = base.cut_mark;
-    end
+    // The survivor's own seen bit follows it through a merge
+    if (c_op.merge && c_op.keep_touched) identity_seen = other.seen;
+    else if (c_op.create && !c_identity) identity_seen = !parity;
+    else identity_seen = base.seen;
 
     // The run's area is its span plus one, taken as the carry in
     combined.area = base.area + addend_area + 24'(c_op.add_run);
@@ -860,9 +952,6 @@ module blob_labeler
     value_live = !is_empty(a_value.x_min);
     base_live = c_op.load ? data_live : !c_op.create && value_live;
     other_live = c_op.merge && data_live;
-    base_due = c_op.load ? data_live && c_data.first == next_low
-                         : !c_op.create && value_live && a_value.first == next_low;
-    other_due = c_op.merge && data_live && c_data.first == next_low;
 
     // Older first line of the two, counted back from the current line. Only a merge has two
     // live words, and it combines a_value with c_data.
@@ -878,20 +967,12 @@ module blob_labeler
     combined.run_overflow = base.run_overflow | other.run_overflow | c_mark;
     combined.pol = c_op.add_run ? c_op.pol : base.pol | other.pol;
     combined.seen = identity_seen;
-    combined.cut_mark = identity_cut;
 
-    // The cut mark means listed on this line, and only once the root has been seen on it
+    // List the root with the first run that reaches it on the line
     list_push = 1'b0;
-    cut_push = 1'b0;
-    due = base_due || other_due;
     if (c_valid && c_op.finish) begin
       list_push = identity_seen != parity;
       combined.seen = parity;
-      combined.cut_mark = identity_cut && !list_push;
-      if (due && !c_op.seam && !combined.cut_mark) begin
-        cut_push = 1'b1;
-        combined.cut_mark = 1'b1;
-      end
     end
 
     // An absorbed root that was already listed on this line leaves the live count
@@ -912,21 +993,22 @@ module blob_labeler
     end
   end
 
+  // A root of one line keeps its word in the run sums, so its word here is never written back
+  always_ff @(posedge clock) begin
+    if (c_valid) a_one_line <= c_op.one_line;
+  end
+
   // Write the lists one clock after the combine
   always_ff @(posedge clock) begin
     if (reset) begin
       list_write <= 1'b0;
-      cut_write <= 1'b0;
       flush_push_sweep <= 1'b0;
     end else begin
       list_write <= list_push;
-      cut_write <= cut_push;
       flush_push_sweep <= list_push && c_op.seam;
     end
     list_write_address <= {parity, list_count[8:0]};
     list_write_data <= c_op.label;
-    cut_write_address <= cut_count[8:0];
-    cut_write_data <= c_op.label;
     flush_sweep_slot <= flush_count[5:0];
     flush_push_sweep_label <= c_op.label;
   end
@@ -1065,39 +1147,23 @@ module blob_labeler
                      && (edge_index >= run_index || HEAD == 3);
 
   // ---------------------------------------------------------------------------
-  // Walks over the line's lists: closes, cuts and flushes
+  // Walks over the line's lists: closes with cuts, and flushes
 
-  logic [9:0] walk_index;
-  logic walk_more;
-  logic s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
-  logic [LABEL_BITS-1:0] s1_flush_label, s1_label, s2_label, s3_label, s4_label, s5_label, s6_label;
-  logic s4_act, s5_act, s6_act;
-  label_entry_t s4_entry, s5_entry, s6_entry;
-  logic walk_empty;
-  logic walk_write_label, walk_write_accumulator;
-  logic [LABEL_BITS-1:0] walk_write_label_address;
-  logic [ACCUMULATOR_BITS-1:0] walk_write_index;
-  logic free_index_push_walk, free_label_push_walk, seam_push_walk_late;
-
-  assign walk_phase = phase == PHASE_CLOSE || phase == PHASE_CUT || phase == PHASE_FLUSH;
+  assign walk_phase = phase == PHASE_CLOSE || phase == PHASE_FLUSH;
   assign walk_advance = !(s6_valid && event_full);
   assign walk_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid
                       && !walk_more && !walk_write_label && !walk_write_accumulator
                       && !free_label_push_walk && !free_index_push_walk && !seam_push_walk_late;
-  assign s1_label = phase == PHASE_CLOSE ? list_read_data
-                  : phase == PHASE_CUT ? cut_read_data : s1_flush_label;
+  assign s1_label = phase == PHASE_CLOSE ? list_read_data : s1_flush_label;
   assign list_read = walk_phase && walk_advance && walk_more;
   assign list_read_address = {!parity, walk_index[8:0]};
-  assign cut_read = list_read;
-  assign cut_read_address = walk_index[8:0];
 
   // Walk position. The flag tells whether entries are left, so no count compare reaches the
   // stage enables, and the last index of the walk is loaded with it. Each walk's count is
   // settled before its phase starts.
   logic [9:0] walk_final, walk_next_count;
 
-  assign walk_next_count = phase == PHASE_CLOSE ? cut_count
-                         : walk_phase ? 10'(flush_count) : previous_list_count;
+  assign walk_next_count = walk_phase ? 10'(flush_count) : previous_list_count;
 
   always_ff @(posedge clock) begin
     if (reset || !walk_phase || walk_empty) begin
@@ -1138,9 +1204,7 @@ module blob_labeler
       s4_label <= s3_label;
       s4_entry <= label_read_data;
       s4_act <= label_read_data.root
-                && (phase == PHASE_CLOSE
-                    || (phase == PHASE_CUT && !label_read_data.seam)
-                    || (phase == PHASE_FLUSH && label_read_data.seam));
+                && (phase == PHASE_CLOSE || (phase == PHASE_FLUSH && label_read_data.seam));
       s5_label <= s4_label;
       s5_entry <= s4_entry;
       s5_act <= s4_act;
@@ -1156,9 +1220,10 @@ module blob_labeler
   logic walk_label_write, walk_accumulator_write;
   logic walk_free_label, walk_free_index, walk_closes, seam_push_walk;
   logic [11:0] walk_distance;
-  logic overflow_hit, walk_live;
+  logic overflow_hit, walk_live, walk_one_line;
 
   assign walk_live = !is_empty(c_data.x_min);
+  assign walk_one_line = s6_entry.link[LABEL_BITS-1];
 
   always_comb begin
     walk_event = 1'b0;
@@ -1175,13 +1240,12 @@ module blob_labeler
     walk_distance = line_low - c_data.first;
     overflow_hit = previous_overflow && walk_live && c_data.first != line_low;
 
-    // The event word and the written accumulator follow from the phase alone, and the
-    // decisions below only say whether they are used
-    case (phase)
-      PHASE_CLOSE: walk_event_data.kind = event_type_t'(s6_entry.seam ? EVENT_CLOSE : EVENT_RECORD);
-      PHASE_CUT: walk_event_data.kind = EVENT_RECORD;
-      default: walk_event_data.kind = EVENT_FLUSH;
-    endcase
+    // The event word and the written accumulator follow from the phase and the cut flag, and
+    // the decisions below only say whether they are used
+    if (phase == PHASE_CLOSE)
+      walk_event_data.kind = event_type_t'(s6_entry.seam ? EVENT_CLOSE : EVENT_RECORD);
+    else
+      walk_event_data.kind = EVENT_FLUSH;
     walk_event_data.label = s6_label;
     walk_event_data.line = line_number;
     walk_event_data.area = c_data.area;
@@ -1191,9 +1255,12 @@ module blob_labeler
     walk_event_data.isum = c_data.isum;
     walk_event_data.csum = c_data.csum;
     walk_event_data.pol = c_data.pol;
-    walk_event_data.clipped = phase == PHASE_CUT;
+    walk_event_data.clipped = c_cut;
+
+    // A cut record carries the stored marks and those of the line before and of this line
     walk_event_data.run_overflow = c_data.run_overflow
-                                   | (phase == PHASE_CLOSE ? overflow_hit : line_overflow);
+                                   | (phase == PHASE_CLOSE ? overflow_hit | (c_cut & line_overflow)
+                                                           : line_overflow);
     walk_event_data.merge_overflow = s6_entry.refused;
 
     if (walk_phase && walk_advance && s6_valid && s6_act && s6_entry.root) begin
@@ -1202,7 +1269,7 @@ module blob_labeler
           if (c_data.seen != parity) begin
             walk_closes = 1'b1;
             walk_label_write = 1'b1;
-            walk_free_index = 1'b1;
+            walk_free_index = !walk_one_line;
             if (s6_entry.seam) begin
               walk_event = 1'b1;
               seam_push_walk = 1'b1;
@@ -1210,20 +1277,17 @@ module blob_labeler
               walk_event = walk_live;
               walk_free_label = 1'b1;
             end
-          end else if (overflow_hit) begin
-            walk_accumulator_write = 1'b1;
-          end
-        end
-        PHASE_CUT: begin
-          if (walk_live && c_data.first == next_low) begin
+          end else if (c_cut) begin
             walk_event = 1'b1;
+            walk_accumulator_write = 1'b1;
+          end else if (overflow_hit) begin
             walk_accumulator_write = 1'b1;
           end
         end
         default: begin
           if (walk_live) begin
             walk_event = 1'b1;
-            walk_accumulator_write = 1'b1;
+            walk_accumulator_write = !walk_one_line;
           end
         end
       endcase
@@ -1264,10 +1328,14 @@ module blob_labeler
     label_write_address = pending_address;
     label_write_data = pending_data;
     accumulator_read = 1'b0;
-    accumulator_read_address = x_read_index;
+    accumulator_read_address = x_read_index[ACCUMULATOR_BITS-1:0];
     accumulator_write = 1'b0;
     accumulator_write_address = a_index;
     accumulator_write_data = a_value;
+    sums_read = 1'b0;
+    sums_read_address = x_read_index;
+    walk_slot_read = 1'b0;
+    walk_slot = s4_entry.link[SLOT_BITS-1:0];
 
     case (phase)
       PHASE_SWEEP, PHASE_DRAIN: begin
@@ -1278,14 +1346,15 @@ module blob_labeler
           label_read = issue;
         end
         label_write = pending_write;
-        accumulator_read = x_valid && x_read;
+        accumulator_read = x_valid && x_read && !x_op.touched_one_line;
+        sums_read = x_valid && x_read && x_op.touched_one_line;
         accumulator_write = c_evict;
       end
       PHASE_EVICT: begin
         label_write = k_valid && k_dirty;
         label_write_address = k_label;
-        label_write_data = root_entry(k_seam, k_refused, k_index);
-        accumulator_write = a_valid;
+        label_write_data = root_entry(k_seam, k_refused, k_link);
+        accumulator_write = a_valid && !a_one_line;
       end
       PHASE_EDGE: begin
         label_read = edge_state == EDGE_READ;
@@ -1294,11 +1363,14 @@ module blob_labeler
         label_write_address = edge_label;
         label_write_data = edge_label_write_data;
       end
-      PHASE_CLOSE, PHASE_CUT, PHASE_FLUSH: begin
+      PHASE_CLOSE, PHASE_FLUSH: begin
         label_read = s2_valid && walk_advance;
         label_read_address = s2_label;
-        accumulator_read = s4_valid && walk_advance && s4_act;
+        accumulator_read = s4_valid && walk_advance && s4_act && !s4_entry.link[LABEL_BITS-1];
         accumulator_read_address = s4_entry.link[ACCUMULATOR_BITS-1:0];
+        walk_slot_read = s4_valid && walk_advance && s4_act && s4_entry.link[LABEL_BITS-1];
+        sums_read = walk_slot_read;
+        sums_read_address = walk_slot;
       end
       default: ;
     endcase
@@ -1342,7 +1414,7 @@ module blob_labeler
           union_pop = 1'b1;
         end
       end
-      PHASE_CLOSE, PHASE_CUT, PHASE_FLUSH: event_push = walk_event;
+      PHASE_CLOSE, PHASE_FLUSH: event_push = walk_event;
       PHASE_LINE_END: begin
         event_next.kind = EVENT_LINE_END;
         event_push = !event_full;
@@ -1408,7 +1480,6 @@ module blob_labeler
       previous_bright <= '0;
       list_count <= '0;
       previous_list_count <= '0;
-      cut_count <= '0;
       flush_count <= '0;
       slots_used <= '0;
       live_count <= '0;
@@ -1430,8 +1501,7 @@ module blob_labeler
         PHASE_EVICT: phase <= PHASE_EDGE;
         PHASE_EDGE: if (edge_done) phase <= PHASE_UNIONS;
         PHASE_UNIONS: if (!union_valid) phase <= PHASE_CLOSE;
-        PHASE_CLOSE: if (walk_empty) phase <= PHASE_CUT;
-        PHASE_CUT: if (walk_empty) phase <= PHASE_FLUSH;
+        PHASE_CLOSE: if (walk_empty) phase <= PHASE_FLUSH;
         PHASE_FLUSH: if (walk_empty) phase <= PHASE_LINE_END;
         PHASE_LINE_END: if (!event_full) phase <= PHASE_FINISH;
         PHASE_FINISH: phase <= PHASE_IDLE;
@@ -1453,7 +1523,6 @@ module blob_labeler
         else dark_count <= dark_count + 1'b1;
       end
       if (list_push) list_count <= list_count + 1'b1;
-      if (cut_push) cut_count <= cut_count + 1'b1;
       if ((list_push && c_op.seam) || flush_push_edge) flush_count <= flush_count + 1'b1;
       slots_used <= slots_used + {6'b0, slot_take} - {6'b0, release_seam};
       if (slot_refuse) slot_overflows <= slot_overflows + 1'b1;
@@ -1498,8 +1567,7 @@ module blob_labeler
         dark_count <= '0;
         bright_count <= '0;
         list_count <= '0;
-        cut_count <= '0;
-        flush_count <= '0;
+          flush_count <= '0;
       end
     end
   end

@@ -4,8 +4,9 @@ package label_pkg;
 
   import fg_pkg::*;
 
-  localparam int ACCUMULATORS = 1024;
-  localparam int ACCUMULATOR_BITS = 10;
+  localparam int ACCUMULATORS = 512;
+  localparam int ACCUMULATOR_BITS = 9;
+  localparam int SLOT_BITS = 10;
   // A seam moves by at most three columns a line, so at most seven runs of a line lie in either
   // seam-edge zone, and one LUT RAM of 16 words keeps them.
   localparam int EDGE_KEEP = 16;
@@ -26,11 +27,11 @@ package label_pkg;
     logic [35:0] csum;
     logic run_overflow;
     logic seen;
-    logic cut_mark;
     logic pol;
   } accumulator_t;
 
-  // Label table word: a root holds its accumulator index, any other label its parent
+  // Label table word. A root of one line holds its run slot with the top link bit set, any other
+  // root its accumulator index, and every other label its parent.
   typedef struct packed {
     logic root;
     logic seam;
@@ -38,13 +39,21 @@ package label_pkg;
     logic [LABEL_BITS-1:0] link;
   } label_entry_t;
 
+  function automatic logic [LABEL_BITS-1:0] index_link(input logic [ACCUMULATOR_BITS-1:0] index);
+    return LABEL_BITS'(index);
+  endfunction
+
+  function automatic logic [LABEL_BITS-1:0] slot_link(input logic [SLOT_BITS-1:0] slot);
+    return {1'b1, slot};
+  endfunction
+
   function automatic label_entry_t root_entry(input logic seam, input logic refused,
-                                              input logic [ACCUMULATOR_BITS-1:0] index);
+                                              input logic [LABEL_BITS-1:0] link);
     label_entry_t entry;
     entry.root = 1'b1;
     entry.seam = seam;
     entry.refused = refused;
-    entry.link = {1'b0, index};
+    entry.link = link;
     return entry;
   endfunction
 
@@ -77,14 +86,24 @@ package label_pkg;
     return head == 0 ? '0 : COLUMN_BITS'(3840 * head + 128 - 16 * head);
   endfunction
 
-  // Matcher to resolver token, naming the slot of its run word
+  // Matcher to resolver token, naming the slot of its run word and the columns of the touched
+  // run of the line before
   typedef struct packed {
     logic touch;
     logic finish;
     logic line_end;
     logic [LABEL_BITS-1:0] label;
     logic [3:0] slot;
+    logic [11:0] touched_start;
+    logic [11:0] touched_finish;
   } token_t;
+
+  // Polarity and sums of a stored run, kept by run slot
+  typedef struct packed {
+    logic pol;
+    logic [23:0] isum;
+    logic [23:0] csum;
+  } run_sums_t;
 
   // Accumulator operation passed from the resolver to the combine stage
   typedef struct packed {
@@ -94,6 +113,11 @@ package label_pkg;
     logic finish;
     logic add_run;
     logic keep_touched;
+    logic one_line;
+    logic touched_one_line;
+    logic touched_seam;
+    logic [11:0] touched_start;
+    logic [11:0] touched_finish;
     logic [ACCUMULATOR_BITS-1:0] new_index;
     logic [LABEL_BITS-1:0] label;
     logic seam;

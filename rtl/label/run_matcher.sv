@@ -267,6 +267,8 @@ module run_matcher
     token_next = '0;
     token_next.slot = input_word[0].slot;
     token_next.label = queue[run_pol][0].label;
+    token_next.touched_start = queue[run_pol][0].start;
+    token_next.touched_finish = queue[run_pol][0].finish;
     token_next.line_end = run_kind;
     token_next.touch = !run_kind && !p_exhausted && !p_beyond;
     token_next.finish = !run_kind && (p_exhausted || p_beyond || p_reaches);

@@ -55,13 +55,13 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Item | Figure | Run |
 |---|---|---|
 | Reference model on a full-width web of 11,400 lines holding every case | Pd 1.0, 33,398 records, 82 s | `runs/model_full_web.md` |
-| Model tests | 229 passed | `make model-tests` at d028ae6 |
+| Model tests | 232 passed | `make model-tests` at 441fd80 |
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 94, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 588 passed, 0 failed, 8 listed misses (crossing) | `make units` at cbdf7cd |
-| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,589 clocks, unchanged by the labeler cut | `tests/units/label/run.sh` at 6b4de93 |
+| Unit testbenches against the model and the interface page | label 100, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 594 passed, 0 failed, 8 listed misses (crossing), from two runs: label at 441fd80, crossing at cbdf7cd, the rest at both | `make units` |
+| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at 441fd80 |
 | Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,822 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2205701 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
@@ -70,7 +70,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset | `make xcheck` at d028ae6 |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
-| Whole-design synthesis and pack | TRELLIS_COMB 59,586 of 83,640 (71%), TRELLIS_FF 52,391, DP16KD 196 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at d028ae6 |
+| Whole-design synthesis and pack | TRELLIS_COMB 60,973 of 83,640 (73%), TRELLIS_FF 53,363, DP16KD 188 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at 441fd80 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at d028ae6 |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114.4 and 113.6 MHz, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
@@ -98,7 +98,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 8. **Link training on silicon.** A receiver locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (20 returning-head runs, least margin 264 ps). The step to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's model does. The testbench has no jitter, so the lock time on a lane that sits on a bit edge in silicon is not known.
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
-11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,588, 2,406 and 3,456 clocks for the worst close line).
-12. **Logic size.** The design uses 71% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.3 times and the link receivers 1.5 times their estimates, and carry cells take 31% of the logic sites. Nothing was padded or cut to match an estimate.
+11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,585, 2,405 and 3,456 clocks for the worst close line).
+12. **Logic size.** The design uses 73% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.5 times their estimates, and carry cells take 30% of the logic sites. Nothing was padded or cut to match an estimate.
 13. **Record FIFO depth in the full-length run.** The 5,000-line run fails one check: the record FIFO reached its depth of 512 in the double burst of line 3,042. The interface page lets it fill (records stop at two free entries and the line-end entry takes the entry they leave), and every line-end entry arrived, so the check may be stricter than the page. It stays in as a listed miss until the specification settles whether the record FIFO may fill (`runs/long_run.md`).
 14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The short top-level run keeps `i2c_received_held` as a listed miss until the page or the I2C master is changed.
