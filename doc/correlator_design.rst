@@ -51,12 +51,48 @@ behavioural multiplier with the same two clocks of latency is used.
 A lane adds its 223 products in a 33-bit sum. At the end of a pass, the lane
 sums shift down the lanes into the window sums, one a clock.
 
-The window sums C(s) are kept in a ring of 33 registers of 48 bits that turns
-every clock. The entry at the head passes through one adder, which adds the
-lane sum of that shift or, on the first line of a window, replaces the old
-value with it. The ring has no enable, so no control signal has to reach its
-1,584 flip-flops. Work on the ring waits until the wanted shift reaches the
-head, which takes at most 32 clocks.
+The window sums C(s) are kept in a ring of 33 entries of 48 bits in LUT RAM
+(``window_ring``). A head pointer steps through the 33 addresses, one a clock,
+so the ring turns by its pointer and no data moves. In each clock the entry at
+the head passes through one adder, which adds the lane sum of that shift or,
+on the first line of a window, replaces the old value with it, and is written
+back to the same address at the clock edge. The entry is read one clock early,
+at the address after the head, into a 48-bit register, so the asynchronous read
+and its bank select stay out of the adder path. That address was last written
+32 clocks before, so the write at the same edge never meets it, and every entry
+reaches the adder 33 clocks after it was written, as in a shifting ring. Work on the ring
+waits until the wanted shift reaches the head, which takes at most 32 clocks,
+and the peak search reads the same head entry.
+
+A reset restarts the pointer but leaves the sums, so after a reset the entries
+stand in another order than a shifting ring would leave them. No result depends
+on that order, because a window that began before the reset is never evaluated
+and the first line of every window replaces all 33 entries.
+
+The ring was first built from 1,584 flip-flops that shifted every clock. All
+but the 48 at its tail took their D from another flip-flop, so none of those
+could share a logic cell with a LUT. In LUT RAM the ring takes 36 DPR16X4
+cells of 16 words by 4 bits, three banks of 16 entries for each 4-bit slice,
+and a three-way read select.
+
+The cost below is that of one correlator, placed out of context.
+
+====================  ==========  ============  ============  ========
+Ring                  TRELLIS_FF  TRELLIS_COMB  TRELLIS_RAMW  DPR16X4
+====================  ==========  ============  ============  ========
+Shifting              4,188       2,787         0             0
+LUT RAM               2,658       3,105         36            36
+====================  ==========  ============  ============  ========
+
+A DPR16X4 is placed as four TRELLIS_COMB for its RAM and one TRELLIS_RAMW, a
+slice of two LUT sites, for its write port. Synthesized alone, the ring takes
+36 DPR16X4, 159 LUT4, 33 CCU2C and 66 flip-flops, which is about 440 logic
+sites per correlator in place of 1,584 flip-flops. The correlator grows by
+only about 390 LUT sites, because the adder, the replace select and the
+pointer were there before. The flip-flops that take their D from another
+flip-flop fall from 2,591 to 1,055. These figures come from the runs of
+commit e86fa0e in "Out-of-context timing of the overlap correlators", section
+"LUT RAM ring", which meet 133 MHz after routing on seeds 1, 2 and 3.
 
 SA(s) is not kept for every shift. The column totals hold the sum of each A
 column over the window, and at the end of the window SA(s*) is added up from
@@ -211,9 +247,9 @@ Synthesis
 ---------
 
 The multiplier is instantiated as MULT18X18D when ``SYNTHESIS`` is defined,
-which ``read_slang`` does. The end of ``overlap_correlator.sv`` declares it
-as a black box with the three register parameters used here, because
-``read_slang`` does not see the parameters of the cells that Yosys loads with
+which ``read_slang`` does. ``ecp5_blackboxes.sv`` declares it as a black box
+with the three register parameters used here, because ``read_slang`` does not
+see the parameters of the cells that Yosys loads with
 ``read_verilog -lib +/ecp5/cells_bb.v``. You must read that library before
 ``read_slang``, as the synthesis script does. A simulation of the synthesized
 netlist uses the registered MULT18X18D model of ``sim/ecp5``.

@@ -117,6 +117,25 @@ window flag, a register, a testbench error, an unfinished run and a seam that
 jumps by two columns), which must each fail. The seam jump must be reported by
 the slew check itself.
 
+Window ring
+-----------
+
+Before the pixel testbench is built, ``ring.sh`` runs ``window_ring`` of the
+correlators under Icarus against a shifting ring of 33 registers, the form
+that the LUT RAM ring replaced. Both are fed the same random 33-bit sums, a
+replace in one clock of eight, and resets of one clock at random and every
+20,000 clocks. The testbench compares the head pointer and the pointer two
+clocks ahead in every clock, and the head entry and its registered copy in
+every clock in which that entry has been replaced since the last reset. Older
+entries are skipped, because a reset leaves them in another order in the two
+rings, as "Overlap correlator design" explains. A run passes with no mismatch,
+more than half of its clocks compared and at least one reset.
+
+The ring is run for 60,000 clocks on seeds 1 and 2 (600,000 with ``--long``).
+Two copies with a pointer that wraps one entry early, the head pointer in one
+and the read pointer in the other, must each fail. The four results count in
+the pixel tally.
+
 Link receiver
 -------------
 

@@ -195,29 +195,22 @@ module overlap_correlator
   assign a_pixel = 9'(step) + 9'(pass_base);
   assign b_pixel = step + 8'(FIRST_TAP - LANES);
 
-  // Ring of the window sums C(s). It turns every clock, so no enable
-  // reaches its 1,584 flip-flops, and work waits for the right entry.
-  logic signed [SUM_BITS-1:0] ring [SHIFTS];
+  // Ring of the window sums C(s) in LUT RAM. Work waits for the wanted entry
+  // to reach the head.
+  logic signed [SUM_BITS-1:0] head_entry;
   logic signed [LANE_BITS-1:0] addend;
   logic [5:0] head_index, head_ahead;
   logic addend_replace;
 
-  // Count the entry at the head, and the one due two clocks later
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      head_index <= '0;
-      head_ahead <= 6'd2;
-    end else begin
-      head_index <= head_index == 6'(SHIFTS - 1) ? '0 : head_index + 1'b1;
-      head_ahead <= head_ahead == 6'(SHIFTS - 1) ? '0 : head_ahead + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    for (int index = 0; index < SHIFTS - 1; index++) ring[index] <= ring[index + 1];
-    if (addend_replace) ring[SHIFTS - 1] <= SUM_BITS'(addend);
-    else ring[SHIFTS - 1] <= ring[0] + SUM_BITS'(addend);
-  end
+  window_ring #(.ENTRIES(SHIFTS), .WIDTH(SUM_BITS), .ADDEND_BITS(LANE_BITS)) ring (
+    .clock,
+    .reset,
+    .addend,
+    .replace(addend_replace),
+    .head_entry,
+    .head_index,
+    .head_ahead
+  );
 
   // Line up A and B for the lanes. B moves two registers per lane and A
   // one, so that every register drives a single multiplier, and lane k
@@ -402,7 +395,7 @@ module overlap_correlator
   logic apart, peak_found, runner_found;
 
   always_ff @(posedge clock) begin
-    candidate <= ring[0];
+    candidate <= head_entry;
     candidate_index <= head_index;
 
     // Rank a tie by |s| and then by sign, the lower rank wins

@@ -19,6 +19,12 @@ rm -rf "$build/runs" "$build/checker"
 mkdir -p "$build/webs" "$build/runs" "$build/checker"
 jobs=$(nproc)
 
+# Check the window ring against the shifting ring
+ring_options=()
+[ $long -eq 1 ] && ring_options=(--long)
+bash "$here/ring.sh" "${ring_options[@]}" 2>&1 | tee "$build/ring.log"
+ring_tally=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/ring.log" | tail -n 1)
+
 # Build the testbench
 echo "[pixel] building the testbench with Verilator"
 sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/ram_sdp.sv"
@@ -186,6 +192,16 @@ for name in "${tb_checks[@]}" "${checks[@]}"; do
     echo "    FAIL $name"
   fi
 done
+
+if [ -z "$ring_tally" ]; then
+  failed=$((failed + 1))
+  echo "    FAIL window ring, no tally"
+else
+  passed=$((passed + $(echo "$ring_tally" | cut -d' ' -f1)))
+  ring_failed=$(echo "$ring_tally" | cut -d' ' -f3)
+  failed=$((failed + ring_failed))
+  [ "$ring_failed" -eq 0 ] || echo "    FAIL window ring, $ring_failed of its checks"
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -77,3 +77,81 @@ buffers now use `pixel_ram`, which leaves that check out.
 Hold time was not reported in these runs. The full design will place the correlators next to
 the rest of the pixel domain, which these runs leave out. Whether the seam 1-2 correlator meets
 timing in the middle of the die, as the floorplan places it, is only known from the full run.
+
+## LUT RAM ring
+
+The 33 x 48-bit ring of window sums was moved from 1,584 shifting flip-flops into LUT RAM with a
+head pointer (`window_ring`). One correlator (`overlap_correlator`, seam 0) was synthesized on its
+own and placed and routed out of context on seeds 1, 2 and 3, two runs at a time, before and after
+the change. The shifting ring is commit fdbb8ba, and the LUT RAM ring with its registered read is
+commit e86fa0e. A first form with an asynchronous read straight into the adder was run from an
+uncommitted copy.
+
+```
+yosys -p "read_verilog -lib +/ecp5/cells_bb.v;
+          read_slang --top overlap_correlator rtl/common/fg_pkg.sv rtl/common/ecp5_blackboxes.sv
+          rtl/pixel/pixel_ram.sv rtl/pixel/window_ring.sv rtl/pixel/overlap_correlator.sv;
+          synth_ecp5 -nowidelut -top overlap_correlator -json build/ooc/after/correlator.json; stat"
+nice -n 10 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/ooc/after/correlator.json
+             --out-of-context --freq 133 --placer static --threads 1 --seed N
+             --report build/ooc/after/report_seedN.json
+```
+
+The commands are those above with the correlator as the top and a seed given, where the earlier
+runs gave none. The primitive declarations now sit in `ecp5_blackboxes.sv`, which must be read as
+well, and `window_ring.sv` is left out for the shifting ring.
+
+| Ring | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | TRELLIS_COMB | TRELLIS_RAMW | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| Shifting (fdbb8ba) | 1,051 | 723 | 0 | 4,188 | 2,787 | 0 | 150.35 | 154.46 | 153.21 |
+| LUT RAM, read into the adder | 1,134 | 723 | 36 | 2,604 | 3,086 | 36 | 109.81 | 114.88 | 113.65 |
+| LUT RAM, registered read (e86fa0e) | 1,143 | 726 | 36 | 2,658 | 3,105 | 36 | 154.85 | 150.15 | 152.65 |
+
+Fmax is in MHz after routing, against 133 MHz. LUT4, CCU2C and DPR16X4 are from Yosys `stat`,
+and TRELLIS_FF, TRELLIS_COMB and TRELLIS_RAMW from the nextpnr utilisation.
+
+The first form failed on every seed. Its path ran from the head pointer through the LUT RAM
+read, the two LUTs of the three-bank select, the 48-bit adder and the replace select into the
+RAM write data:
+
+```
+Info:   clk-to-q  0.46  0.46 Source ring.head_index_TRELLIS_FF_Q_4.Q
+Info:      logic  0.21  1.69 Source ring.sums.0.0$DPRAM_COMB3.F
+Info:      logic  0.21  3.61 Source head_entry_LUT4_Z_13.F
+Info:      logic  0.35  6.92 Source addend_replace_LUT4_C_D_CCU2C_S1$CCU2_COMB1.F
+Info:      setup  0.00  9.11 Source ring.sums.0.11$DPRAM_COMB3.WD
+Info: 3.43 ns logic, 5.68 ns routing
+ERROR: Max frequency for clock 'clock': 109.81 MHz (FAIL at 133.00 MHz)
+```
+
+The ring now reads the entry after the head one clock early into a 48-bit register, from a
+third pointer that runs one entry ahead. That entry was last written 32 clocks before, so no
+bypass is needed, and the function is unchanged. The adder path starts at a register, and the
+ring is no longer the worst path on any seed. Seed 1 ends in the gain comparison and seeds 2 and 3
+in the read address of the column totals:
+
+```
+Info:   clk-to-q  0.46  0.46 Source left_high_TRELLIS_FF_Q_30.Q
+Info:      setup  0.00  6.46 Source step_less_TRELLIS_FF_Q.DI
+Info: Max frequency for clock 'clock': 154.85 MHz (PASS at 133.00 MHz)        seed 1
+Info:   clk-to-q  0.46  0.46 Source peak_index_TRELLIS_FF_Q_4.Q
+Info:      setup  0.19  6.66 Source column_totals.memory.0.0.ADB12
+Info: Max frequency for clock 'clock': 150.15 MHz (PASS at 133.00 MHz)        seed 2
+```
+
+Against the shifting ring, the correlator has 1,530 fewer flip-flops, 318 more TRELLIS_COMB and
+36 TRELLIS_RAMW, about 390 LUT sites in all. Synthesized alone, `window_ring` takes 36 DPR16X4,
+159 LUT4, 33 CCU2C and 66 flip-flops. In the Yosys netlist the flip-flops whose D comes from
+another flip-flop fall from 2,591 to 1,055.
+
+The whole design was also synthesized and packed with `make synth pack`, which uses the project's
+carry map, at commit 9030092 and at fdbb8ba. With the three new rings it packs into 47,801
+TRELLIS_FF (52,391 before), 60,595 TRELLIS_COMB (59,586) and 758 TRELLIS_RAMW (650), so the
+correlators give up 4,590 flip-flops for about 1,230 LUT sites.
+
+### Not checked
+
+Hold time is not reported by these runs. The three correlators together (`correlators`) and the
+whole design were not placed and routed with the new ring, so the effect on the full run and on
+the middle correlator is not known. The ring's own path delay is only bounded by the worst path of each run
+(6.66 ns at most), because nextpnr reports one path per clock.
