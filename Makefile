@@ -23,6 +23,7 @@ test:
 docs:
 	$(PYTHON) scripts/check_docs.py
 	$(PYTHON) tests/cdc/test_cdc_check.py
+	$(PYTHON) tests/flow/test_route_watch.py
 
 lint:
 	$(PYTHON) scripts/lint.py $(SIM_MODELS) $(RTL_FILES)

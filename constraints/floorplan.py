@@ -2,21 +2,16 @@
 
 import re
 
-# Each side's two heads keep their link receivers, pixel pipelines, run FIFOs,
-# labelers and outer correlator on their own side of the die, next to their
-# LVDS bank. The merger, the middle correlator, the record FIFO and the SDRAM
-# controller sit in a band of columns between the sides. The regions do not
-# overlap, because HeAP did not finish its first iteration in an hour with
-# overlapping ones. The memory domain's other units, the host and the pixel
-# units shared by all heads are left to the placer.
+# The merger, the middle correlator, the record FIFO and the SDRAM controller
+# sit in a band of columns between the camera sides. Every other unit is left
+# to the placer, which puts each side's heads next to their LVDS bank. Side
+# regions of 55 columns and a middle band of 17 stopped both placers' strict
+# legalisation on the netlist of f7ae308, and a band of 31 columns legalises
+# with the static placer.
 REGIONS = {
-    "left": (0, 0, 54, 95),
-    "middle": (55, 0, 71, 95),
-    "right": (72, 0, 126, 95),
+    "middle": (48, 0, 78, 95),
 }
 UNITS = [
-    ("left", re.compile(r"^(g_head\[[01]\]\.|pixel\.g_head\[[01]\]\.|label\.head\[[01]\]\.|crossing\.g_run\[[01]\]\.|seam_correlators\.g_seam\[0\]\.)")),
-    ("right", re.compile(r"^(g_head\[[23]\]\.|pixel\.g_head\[[23]\]\.|label\.head\[[23]\]\.|crossing\.g_run\[[23]\]\.|seam_correlators\.g_seam\[2\]\.)")),
     ("middle", re.compile(r"^(label\.merger\.|seam_correlators\.g_seam\[1\]\.|crossing\.record_fifo\.|memory\.controller\.)")),
 ]
 

@@ -6,7 +6,7 @@ on the left and heads 2 and 3 in bank 3 on the right, and each head's
 pipeline runs from its link receiver through its pixel path and run FIFO to
 its labeler without touching the other side. The floorplan keeps each of
 these pipelines on its own side of the die, next to its bank, so that its
-wide buses stay short, and holds the merger, the seam 1-2 correlator, the
+wide buses stay short, and it holds the merger, the seam 1-2 correlator, the
 record FIFO and the SDRAM controller in a band of columns between the sides.
 This follows the requirements' rule that each camera's pipeline sits near its
 own side while the merger and the SDRAM controller sit between them.
@@ -14,34 +14,30 @@ own side while the merger and the SDRAM controller sit between them.
 Regions
 -------
 
-``constraints/floorplan.py`` makes three rectangular regions on the tile grid
-of the device, which runs from column 0 to 126 and from row 0 (top) to 95.
-Only logic cells (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW, DP16KD and
-MULT18X18D) are constrained. Every other cell is free to go anywhere.
+``constraints/floorplan.py`` makes one rectangular region on the tile grid of
+the device, which runs from column 0 to 126 and from row 0 (top) to 95. Only
+logic cells (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW, DP16KD and MULT18X18D)
+are constrained. Every other cell is free to go anywhere.
 
 ======  ==============  ========  ===================================================
 Region  Columns, rows   Bank      Cells held
 ======  ==============  ========  ===================================================
-left    0-54, 0-95      6         Link receivers of heads 0 and 1 (``g_head[0]``,
-                                  ``g_head[1]``), their pixel pipelines
-                                  (``pixel.g_head[0..1]``), run FIFOs
-                                  (``crossing.g_run[0..1]``), labelers
-                                  (``label.head[0..1]``) and the seam 0-1 correlator
-                                  (``seam_correlators.g_seam[0]``)
-middle  55-71, 0-95     0, 1, 4   Merger (``label.merger``), seam 1-2 correlator
+middle  48-78, 0-95     0, 1, 4   Merger (``label.merger``), seam 1-2 correlator
                                   (``seam_correlators.g_seam[1]``), record FIFO
                                   (``crossing.record_fifo``) and SDRAM controller
                                   (``memory.controller``)
-right   72-126, 0-95    3         The same units as the left region, for heads 2 and
-                                  3 and the seam 2-3 correlator
 ======  ==============  ========  ===================================================
 
-The regions do not overlap. A revision with five overlapping regions (a
-middle band across both halves, a memory region at the top middle and a host
-region by bank 2) stopped HeAP in its first iteration for over an hour on
-every seed (``runs/pnr_seventh.md``). The history writer, the thumbnail
-cutter, the host and the pixel units shared by all heads (registers, seam
-control, line aligner, encoder and trigger) are left to the placer.
+The side pipelines have no region. The static placer puts each side's link
+receivers next to their LVDS bank, and the floorplan check below holds each
+side's heads on their own half. Side regions of 55 columns with a middle band
+of 17, and the band of 17 alone, stopped the strict legalisation of both
+placers on the netlist of f7ae308, and HeAP did not legalise the band of 31
+either (``runs/pnr_ninth.md``). An earlier revision with five overlapping
+regions stopped HeAP in its first iteration for over an hour on every seed
+(``runs/pnr_seventh.md``). The history writer, the thumbnail cutter, the host
+and the pixel units shared by all heads (registers, seam control, line
+aligner, encoder and trigger) are left to the placer.
 
 The SDRAM pins run along the whole top edge and down the left edge (bank 7),
 so no region can be next to all of them. Device A's data in bank 7 at column

@@ -19,6 +19,10 @@ rm -f "$out/report.json" "$out/frame_grabber.config" "$out/frame_grabber.bit" "$
 nextpnr-ecp5 --version 2>&1 | tail -n 1 > "$out/nextpnr.version"
 echo "pnr: $(cat "$out/nextpnr.version"), seed $seed, options ${options[*]}, $netlist into $out"
 
+# Stop router2 after 15 iterations without a new fewest overuse, and keep the curve
+python3 "$root/scripts/route_watch.py" "$out/nextpnr.log" "$out/overuse.csv" --patience 15 > "$out/route_watch.log" 2>&1 &
+watch_pid=$!
+
 # Place and route, showing the phases only
 PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf "$root/constraints/frame_grabber.lpf" --json "$netlist" \
@@ -31,6 +35,8 @@ PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed
   | sed -u 's/^/pnr: /'
 nextpnr_status=${PIPESTATUS[0]}
 echo "pnr: nextpnr exit code $nextpnr_status"
+wait "$watch_pid"
+sed 's/^/pnr: /' "$out/route_watch.log"
 failed=$nextpnr_status
 
 # Check that every clock reached a global network, which nextpnr does not

@@ -88,7 +88,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 
 ## Known issues
 
-1. **Place and route.** No full place and route has routed. Router2 stalls at 13,107 to 18,418 overused wires on the seeds of the last three runs and then climbs again, after three design-level attempts at the measured cause, each recorded: the project's carry map, which removed 2,490 feed cells from the netlist (`runs/pnr_sixth.md`, 76% of the LUT sites, best 13,182); a floorplan that holds the merger and the SDRAM controller between the camera sides (`runs/pnr_seventh.md`, best 15,290); and a labeler cut by a quarter that brought the design to 59,469 logic sites, 71% (`runs/pnr_eighth.md`, best 13,107). The fill fell from 80% to 71% without moving the stall, so the LUT fill is not what limits it. The heat map of the committed flow puts 59% of the overuse in the tiles that the placer packs full, at 4.31 per tile against 2.76 or less at any other fill, and 15% in and beside the four block RAM rows, which carry 28% more per used tile than other rows (`runs/pnr_seventh.md`). Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design.
+1. **Place and route.** No full place and route has routed, and the routing target is open. Three earlier changes each moved the fill or the floorplan: the project's carry map, which removed 2,490 feed cells from the netlist (`runs/pnr_sixth.md`, 76% of the LUT sites, best 13,182 overused wires); a floorplan that holds the merger and the SDRAM controller between the camera sides (`runs/pnr_seventh.md`, best 15,290); and a labeler cut by a quarter that brought the design to 59,469 logic sites, 71% (`runs/pnr_eighth.md`, best 13,107). None of them touched what the cause record (`runs/pnr_cause.md`) puts first: the domain resets routed from one register each across the die, the timing criticality of nets after placement, flip-flops that cannot pair with a LUT, and the fill of single tiles, and no run was routed to its end. They are therefore not counted as attempts at the measured cause. The heat map of the committed flow puts 59% of the overuse in the tiles that the placer packs full, at 4.31 per tile against 2.76 or less at any other fill, and 15% in and beside the four block RAM rows (`runs/pnr_seventh.md`). Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design.
 2. **Timing.** After placement nextpnr estimates the pixel clock at 52 to 66 MHz, the label clock at 53 to 59 MHz and the memory clock at 44 to 52 MHz (`runs/pnr_sixth.md` to `runs/pnr_eighth.md`), against 100, 75 and 125 MHz, and the critical paths behind these estimates are not known until a run routes. Out of context every unit but the memory domain reaches a third above its clock. The memory domain is limited by chains of six or seven LUTs in the cutter's entry byte select and the writer's fill setup, front word select and line compare (`runs/ooc_memory.md`).
 3. **Block RAM in the 36-bit mode.** The history FIFOs and the cutter's buffers read a DP16KD at 36 bits with its output register on, and the low half of the word leaves on DOA. nextpnr and the project's DP16KD model take the read clock for that register, as Yosys's own 36-bit mapping does for the data; it has not been checked against the device's documentation or on a board.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
