@@ -173,8 +173,18 @@ inferred buffer and then cannot pack the enable. The bus is therefore driven
 from the last activate of a write row, three clocks before the first WRITE,
 until the precharge, and never while read data is due. While a write row is
 open, the address, bank, byte mask and data registers follow the writer's
-offer in every clock, and only the command depends on the handshake. The
-devices ignore them between commands, so the pins may change there.
+offer in every clock, and only the command depends on the handshake. In the
+other states the address and bank registers are loaded in every clock with
+those of the next command that the state can give, in IDLE the row and bank
+of the access that would be taken. A decision then sets only the command
+and the next state. The devices ignore address, bank, mask and data without
+a command, so the pins may change between commands.
+
+A read request is taken in IDLE on the controller's own waiting flag. The
+cutter counts a taken segment a clock after the accept, and it withdraws a
+request only in the three clocks after an accept, while the controller is
+still reading. A request that has waited is therefore still offered when the
+controller is back in IDLE.
 
 Bandwidth
 ~~~~~~~~~
@@ -361,7 +371,9 @@ ports. A write is taken in a clock with ``write_valid`` and ``write_ready``.
 clocks after it changes, because the controller compares it with the open row
 through a register. A read segment is taken in a clock with ``read_valid``
 and ``read_ready``, and its words come back in order with
-``read_data_valid``, which must always be accepted.
+``read_data_valid``, which must always be accepted. The cutter keeps
+``read_valid`` up with the same segment for one clock after it is taken,
+which the controller ignores.
 
 ==================  ====  ======  =====================================================
 Port                From  Width   Function
@@ -382,6 +394,55 @@ read_count          T     6       Words, 1 to 32, within the row
 read_data_valid     C     1       A word of a segment
 read_data           C     64      The word
 ==================  ====  ======  =====================================================
+
+Register stages
+---------------
+
+The memory clock is closed out of context at 167 MHz, a third above its
+125 MHz, so that the domain keeps a margin once it is placed with the rest
+of the design. Decisions that drive many flip-flops are therefore formed
+from registers that hold their parts a clock ahead. None of these registers
+changes the timing at the ports of the domain, except on the SDRAM address
+and bank pins between commands, as the controller section says. Between the
+units, only the cutter's read request changes, because it stays up for a
+clock after it is taken.
+
+==========================  ==========  ==================================================
+Register                    Unit        Contents
+==========================  ==========  ==================================================
+Paired kind flags           Writer      Data, line start, line end of a word, decoded as
+                                        its high half arrives
+Front kind flags            Writer      The same flags of each head's front word, with both
+                                        outcomes of the consume decision formed ahead
+``line_match``              Writer      The front word's line equals the line, a clock
+                                        after a start is seen
+Head state flags            Writer      Waiting, active and done as three flags
+``front_line``              Writer      Line of each front word, and the first head with a
+                                        start, selected when a line opens
+Fill range registers        Writer      First and last masks and the last word of every
+                                        range, from the spans, and the used steps shifted
+                                        along with the step
+``fill_complete``           Writer      Set as the step moves past the tail
+``entry_rest``              Cutter      Bytes 1 to 20 of the entry being sent, loaded as
+                                        byte 0 leaves and shifted a byte at a time
+``row_lane``                Cutter      One-hot byte lane of a row byte, zero outside the
+                                        rows
+``last_byte``               Cutter      Last byte of a window and of its group, set a byte
+                                        ahead
+``buffer_empty``            Cutter      Read buffer empty, formed with the pointer after
+                                        the read pointer
+``read_taken``              Cutter      A segment was taken in the last clock
+``issue_left``              Cutter      Rows of the window still to be asked for
+``edge_limit``              Cutter      Centre at which a window's corner reaches the right
+                                        limit, so the clamp compares beside the subtraction
+``power_done``              Controller  Last clock of the power-up wait
+==========================  ==========  ==================================================
+
+Several wide compares and decisions (the line compare of a waiting start,
+the consume decision, the byte steps and window decision of the cutter and
+the fetch compare of the history FIFO) are built from small functions that
+carry the ``keep`` attribute. Yosys then cannot merge them into chains of LUTs that are longer
+than the function needs.
 
 Memories
 --------

@@ -120,8 +120,23 @@ module async_fifo #(
     logic [ADDRESS_BITS:0] fetch_pointer;
     logic ahead_valid, move, fetch;
 
+    // Compare the pointers in pairs of bits kept as nets, because abc
+    // otherwise builds the compare as a chain in front of the fetch
+    localparam int PAIRS = (ADDRESS_BITS + 2) / 2;
+
+    (* keep *) logic [PAIRS-1:0] pair_differs;
+    (* keep *) logic pointers_differ;
+    logic [2*PAIRS-1:0] written_bits, fetch_bits;
+
+    assign written_bits = (2 * PAIRS)'(write_pointer_at_read);
+    assign fetch_bits = (2 * PAIRS)'(fetch_pointer);
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair_differs
+      assign pair_differs[pair] = written_bits[2 * pair +: 2] != fetch_bits[2 * pair +: 2];
+    end
+    assign pointers_differ = pair_differs != 0;
+
     assign move = ahead_valid && (!head_valid || read_enable);
-    assign fetch = !read_blocked && (!ahead_valid || move) && write_pointer_at_read != fetch_pointer;
+    assign fetch = !read_blocked && (!ahead_valid || move) && pointers_differ;
 
     ram_sdp_registered #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
       .write_clock, .write_enable(storage_write), .write_address(write_pointer[ADDRESS_BITS-1:0]), .write_data,

@@ -84,18 +84,15 @@ module history_writer
 
   // Pair the halves into words, holding up to two words per head in a
   // ring, each with its kind decoded
-  typedef enum logic [1:0] {NOTHING, DATA, START, FINISH} kind_t;
 
   logic [35:0] low_half [HEADS];
   logic [HEADS-1:0] low_held;
   logic [71:0] held_store [HEADS][2];
-  kind_t kind_store [HEADS][2];
   logic [HEADS-1:0] held_head, held_tail;
   logic [71:0] held [HEADS];
-  kind_t front_kind [HEADS];
-  logic [HEADS-1:0] front_data, front_finish;
+  logic [HEADS-1:0] front_data, front_start, front_finish, front_passable;
   logic [1:0] held_count [HEADS];
-  logic [HEADS-1:0] consume;
+  (* keep *) logic [HEADS-1:0] consume;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_front
     assign held[h] = held_store[h][held_head[h]];
@@ -105,26 +102,48 @@ module history_writer
     logic take, paired_ready;
     logic [1:0] held_count_next;
     logic [2:0] in_flight;
-    kind_t kind_arriving, kind_consumed, kind_kept;
     logic [35:0] high_half;
     logic [71:0] paired;
-    kind_t paired_kind;
+    logic low_marked, paired_data, paired_start, paired_finish, paired_passable;
+    logic [1:0] data_store, start_store, finish_store, passable_store;
 
     // Register both halves before decoding them. The read enable is
     // registered too, ahead of the FIFO's own pointer arithmetic.
     assign held_count_next = held_count[h] + 2'(paired_ready) - 2'(consume[h]);
     assign take = half_valid[h] && half_read[h];
 
-    // Keep the kind of the next front word in a register, so that the step
-    // logic of the head starts from a flip-flop. Both outcomes of the
-    // consume decision are formed ahead of it.
+    // Keep the kind of the next front word in flags, so that the step
+    // logic of the head starts from flip-flops. Both outcomes of the
+    // consume decision are formed ahead of it from the flags of the held
+    // and arriving words, and kept as nets, because abc otherwise spreads
+    // the decision over the flags and adds levels behind it.
+    (* keep *) logic data_consumed, data_kept, start_consumed, start_kept;
+    (* keep *) logic finish_consumed, finish_kept, passable_consumed, passable_kept;
+
     always_comb begin
-      if (paired_ready) kind_arriving = paired_kind;
-      else kind_arriving = NOTHING;
-      if (held_count[h] >= 2'd2) kind_consumed = kind_store[h][!held_head[h]];
-      else kind_consumed = kind_arriving;
-      if (held_count[h] != 0) kind_kept = kind_store[h][held_head[h]];
-      else kind_kept = kind_arriving;
+      if (held_count[h][1]) begin
+        data_consumed = data_store[!held_head[h]];
+        start_consumed = start_store[!held_head[h]];
+        finish_consumed = finish_store[!held_head[h]];
+        passable_consumed = passable_store[!held_head[h]];
+      end else begin
+        data_consumed = paired_ready && paired_data;
+        start_consumed = paired_ready && paired_start;
+        finish_consumed = paired_ready && paired_finish;
+        passable_consumed = paired_ready && paired_passable;
+      end
+
+      if (held_count[h] != 0) begin
+        data_kept = data_store[held_head[h]];
+        start_kept = start_store[held_head[h]];
+        finish_kept = finish_store[held_head[h]];
+        passable_kept = passable_store[held_head[h]];
+      end else begin
+        data_kept = paired_ready && paired_data;
+        start_kept = paired_ready && paired_start;
+        finish_kept = paired_ready && paired_finish;
+        passable_kept = paired_ready && paired_passable;
+      end
     end
 
     // Count the words held and on their way before the consume decision,
@@ -132,20 +151,31 @@ module history_writer
     assign in_flight = 3'(held_count[h]) + 3'(paired_ready) + 3'(take && low_held[h]);
     assign paired = {high_half[35:32], low_half[h][35:32], high_half[31:0], low_half[h][31:0]};
 
-    always_comb begin
-      if (paired[71:64] != 0) paired_kind = DATA;
-      else if (paired[63:62] == KIND_START) paired_kind = START;
-      else if (paired[63:62] == KIND_END) paired_kind = FINISH;
-      else paired_kind = NOTHING;
-    end
+    // Decode the kind of a word as its high half arrives, with the marks
+    // of the low half taken when it arrives. A word with any mark is data.
+    logic high_marked;
+
+    assign high_marked = half_out[h][35:32] != 0;
 
     always_ff @(posedge clock) begin
-      if (take && !low_held[h]) low_half[h] <= half_out[h];
-      if (take && low_held[h]) high_half <= half_out[h];
+      if (take && !low_held[h]) begin
+        low_half[h] <= half_out[h];
+        low_marked <= high_marked;
+      end
+      if (take && low_held[h]) begin
+        high_half <= half_out[h];
+        paired_data <= high_marked || low_marked;
+        paired_start <= !high_marked && !low_marked && half_out[h][31:30] == KIND_START;
+        paired_finish <= !high_marked && !low_marked && half_out[h][31:30] == KIND_END;
+        paired_passable <= high_marked || low_marked || half_out[h][31:30] == KIND_END;
+      end
 
       if (paired_ready) begin
         held_store[h][held_tail[h]] <= paired;
-        kind_store[h][held_tail[h]] <= paired_kind;
+        data_store[held_tail[h]] <= paired_data;
+        start_store[held_tail[h]] <= paired_start;
+        finish_store[held_tail[h]] <= paired_finish;
+        passable_store[held_tail[h]] <= paired_passable;
       end
     end
 
@@ -154,9 +184,10 @@ module history_writer
         low_held[h] <= 1'b0;
         paired_ready <= 1'b0;
         held_count[h] <= '0;
-        front_kind[h] <= NOTHING;
+        front_start[h] <= 1'b0;
         front_data[h] <= 1'b0;
         front_finish[h] <= 1'b0;
+        front_passable[h] <= 1'b0;
         held_head[h] <= 1'b0;
         held_tail[h] <= 1'b0;
         half_read[h] <= 1'b0;
@@ -167,10 +198,10 @@ module history_writer
         paired_ready <= take && low_held[h];
         held_count[h] <= held_count_next;
 
-        if (consume[h]) front_kind[h] <= kind_consumed;
-        else front_kind[h] <= kind_kept;
-        front_data[h] <= (consume[h] ? kind_consumed : kind_kept) == DATA;
-        front_finish[h] <= (consume[h] ? kind_consumed : kind_kept) == FINISH;
+        front_start[h] <= consume[h] ? start_consumed : start_kept;
+        front_data[h] <= consume[h] ? data_consumed : data_kept;
+        front_finish[h] <= consume[h] ? finish_consumed : finish_kept;
+        front_passable[h] <= consume[h] ? passable_consumed : passable_kept;
         half_read[h] <= in_flight < 3'd2 || (consume[h] && in_flight == 3'd2);
       end
     end
@@ -178,10 +209,8 @@ module history_writer
 
   // Line state
   typedef enum logic [1:0] {LINE_IDLE, COLLECT, FILL} phase_t;
-  typedef enum logic [1:0] {WAITING, ACTIVE, DONE} head_state_t;
 
   phase_t phase;
-  head_state_t head_state [HEADS];
   logic [31:0] line;
   logic [13:0] seam_left [HEADS], seam_right [HEADS];
   logic [HEADS-1:0] started, blank;
@@ -196,10 +225,9 @@ module history_writer
   logic [63:0] metadata;
   logic [7:0] offset [SEAMS];
   logic [HEADS-1:0] blank_marks;
-  logic [13:0] range_first;
-  logic [10:0] range_last_word;
-  logic [2:0] range_end;
-  logic range_used;
+  logic [10:0] range_first_word, range_last_word;
+  logic [7:0] range_first_mask, range_last_mask;
+  logic range_used, step_moves;
 
   // Queue two writes for the controller, all to the row of the line
   logic [82:0] out_first, out_second;
@@ -237,56 +265,75 @@ module history_writer
       out_count <= out_count_next;
       if (out_push) out_tail <= !out_tail;
       if (out_pop) out_head <= !out_head;
-      write_valid <= out_count_next != 0;
+      write_valid <= out_count == 2'd2 || (out_count == 2'd1 && (out_push || !out_pop)) || out_push;
     end
   end
 
   // Each head steps through its own words into a one-word slot. A data word
   // of an active head waits for the slot, which the queue takes in turn.
   logic [HEADS-1:0] slot_valid, slot_taken, slot_load, slot_valid_next, line_match;
-  logic [HEADS-1:0] head_active, head_done, slot_request;
+  logic [HEADS-1:0] head_waiting, head_active, head_done, slot_request;
   logic [82:0] slot [HEADS];
   logic [10:0] word_address [HEADS];
   logic [15:0] end_dropped [HEADS];
 
   for (genvar h = 0; h < HEADS; h++) begin : g_step
-    kind_t kind;
-    logic start_seen, front_late;
-    logic [1:0] stored_match;
-
-    assign kind = front_kind[h];
+    logic start_seen;
 
     // Compare a waiting line start with the line a clock after it is seen.
     // Both held words are compared and the front one is picked after the
     // compare, so that the compare starts from the word registers.
-    always_ff @(posedge clock) begin
-      for (int index = 0; index < 2; index++) stored_match[index] <= held_store[h][index][31:0] == line;
-      front_late <= held_head[h];
-      start_seen <= phase == COLLECT && head_state[h] == WAITING && kind == START && !start_seen;
+    logic [1:0] stored_equal;
+
+    for (genvar index = 0; index < 2; index++) begin : g_compare
+      // Keep the pair and quad compares as nets, because abc otherwise
+      // builds the 32-bit compare as one chain of up to seven LUTs
+      (* keep *) logic [15:0] pair_equal;
+      (* keep *) logic [3:0] quad_equal;
+
+      for (genvar pair = 0; pair < 16; pair++) begin : g_pair_equal
+        assign pair_equal[pair] = held_store[h][index][2 * pair +: 2] == line[2 * pair +: 2];
+      end
+      for (genvar quad = 0; quad < 4; quad++) begin : g_quad_equal
+        assign quad_equal[quad] = &pair_equal[4 * quad +: 4];
+      end
+
+      assign stored_equal[index] = &quad_equal;
     end
 
-    assign line_match[h] = stored_match[front_late];
+    always_ff @(posedge clock) begin
+      line_match[h] <= stored_equal[held_head[h]];
+      start_seen <= phase == COLLECT && head_waiting[h] && front_start[h] && !start_seen;
+    end
 
-    // Load the slot from flags that copy the head state and the front kind.
-    // A head is only active while a line is being collected.
+    // Load the slot from the state flags and the front kind. A head is only
+    // active while a line is being collected.
     assign slot_load[h] = head_active[h] && front_data[h] && !slot_valid[h];
     assign slot_valid_next[h] = !reset && (slot_load[h] || (slot_valid[h] && !slot_taken[h]));
     assign slot_request[h] = !reset && (slot_valid[h] || (head_active[h] && front_data[h]));
 
-    // Consume from the kind flags. A head waits for its start only while a
-    // line is collected, and a seen start is still at the front of a
-    // waiting head.
-    logic passing;
+    // Consume from the kind and state flags. A head waits for its start
+    // only while a line is collected, and a seen start is still at the
+    // front of a waiting head. The three terms and the decision are kept
+    // as nets, so that abc maps the decision in two levels.
+    (* keep *) logic consume_passing, consume_start, consume_active;
 
-    assign passing = phase == LINE_IDLE || (phase == COLLECT && head_state[h] == WAITING);
-    assign consume[h] = (passing && (front_data[h] || front_finish[h])) || (start_seen && line_match[h])
-                        || (head_active[h] && (front_finish[h] || slot_load[h]));
+    assign consume_passing = (phase == LINE_IDLE || (phase == COLLECT && head_waiting[h])) && front_passable[h];
+    assign consume_start = start_seen && line_match[h];
+    assign consume_active = head_active[h] && (front_finish[h] || (front_data[h] && !slot_valid[h]));
+    assign consume[h] = consume_passing || consume_start || consume_active;
+
+    // Take the drop count of a line end as it is consumed. A waiting or
+    // active head consumes its line end at once, and a done one keeps it.
+    logic finish_taken;
+
+    assign finish_taken = front_finish[h] && (phase == LINE_IDLE || (phase == COLLECT && !head_done[h]));
 
     always_ff @(posedge clock) begin
-      end_dropped[h] <= consume[h] && kind == FINISH ? held[h][31:16] : 16'd0;
+      end_dropped[h] <= finish_taken ? held[h][31:16] : 16'd0;
 
       if (reset) begin
-        head_state[h] <= WAITING;
+        head_waiting[h] <= 1'b1;
         head_active[h] <= 1'b0;
         head_done[h] <= 1'b0;
         slot_valid[h] <= 1'b0;
@@ -295,39 +342,33 @@ module history_writer
       end else begin
         slot_valid[h] <= slot_valid_next[h];
 
-        if (phase == COLLECT) begin
-          case (head_state[h])
-            WAITING: if (start_seen) begin
-              if (line_match[h]) begin
-                head_state[h] <= ACTIVE;
-                head_active[h] <= 1'b1;
-                started[h] <= 1'b1;
-                seam_left[h] <= held[h][45:32];
-                seam_right[h] <= held[h][59:46];
-                word_address[h] <= held[h][45:35];
-              end else begin
-                head_state[h] <= DONE;
-                head_done[h] <= 1'b1;
-              end
-            end
+        // Open the line on a start of the same line, or stay out of it. A
+        // seen start belongs to a waiting head of the collected line.
+        if (start_seen) head_waiting[h] <= 1'b0;
+        if (start_seen && line_match[h]) begin
+          head_active[h] <= 1'b1;
+          started[h] <= 1'b1;
+          seam_left[h] <= held[h][45:32];
+          seam_right[h] <= held[h][59:46];
+          word_address[h] <= held[h][45:35];
+        end
+        if (start_seen && !line_match[h]) head_done[h] <= 1'b1;
 
-            ACTIVE: begin
-              if (slot_load[h]) begin
-                slot[h] <= {word_address[h], held[h]};
-                word_address[h] <= word_address[h] + 1'b1;
-              end
-              if (kind == FINISH) blank[h] <= held[h][0];
-              if (kind == FINISH || kind == START) begin
-                head_state[h] <= DONE;
-                head_active[h] <= 1'b0;
-                head_done[h] <= 1'b1;
-              end
-            end
+        // Step through the words of an active head up to its line end
+        if (head_active[h]) begin
+          if (slot_load[h]) begin
+            slot[h] <= {word_address[h], held[h]};
+            word_address[h] <= word_address[h] + 1'b1;
+          end
+          if (front_finish[h]) blank[h] <= held[h][0];
+          if (front_finish[h] || front_start[h]) begin
+            head_active[h] <= 1'b0;
+            head_done[h] <= 1'b1;
+          end
+        end
 
-            default: ;
-          endcase
-        end else if (line_closed) begin
-          head_state[h] <= WAITING;
+        if (line_closed) begin
+          head_waiting[h] <= 1'b1;
           head_done[h] <= 1'b0;
           started[h] <= 1'b0;
           blank[h] <= 1'b0;
@@ -374,11 +415,14 @@ module history_writer
   // Keep the pick's conditions in registers, formed from the next state
   assign picked_valid_next = !reset && (pick || (picked_valid && !out_space));
 
+  // The controller's pop arrives last, so it enters the room flag at the
+  // end. The queue holds two words only when it held two, or one and took
+  // another, and popped none.
   always_ff @(posedge clock) begin
     turn_mask <= turn_mask_next;
     grant <= grant_next;
     any_slot <= slot_valid_next != 0;
-    pick_room <= !picked_valid_next || out_count_next != 2'd2;
+    pick_room <= !picked_valid_next || out_pop || !(out_count == 2'd2 || (out_count == 2'd1 && out_push));
   end
 
   always_ff @(posedge clock) begin
@@ -392,7 +436,15 @@ module history_writer
   assign offset[1] = 8'(seam_left[2] - seam_left[1] - 14'(HEAD_PITCH));
   assign offset[2] = 8'(seam_left[3] - seam_left[2] - 14'(HEAD_PITCH));
   assign fill_mask = (fill_first ? fill_first_mask : 8'hFF) & (fill_at_last ? fill_last_mask : 8'hFF);
-  assign fill_complete = fill_setup && fill_step[5];
+  assign step_moves = fill_setup ? !fill_step[5] && !range_used : out_space && fill_at_last;
+
+  // Flag the end of the fill as the step moves past the tail, so that the
+  // completion fans out from a flip-flop. The fill always starts at step 0
+  // and the tail is always used, so the flag is set exactly when the step
+  // reaches the end with the setup flag.
+  always_ff @(posedge clock) begin
+    fill_complete <= !reset && phase == FILL && step_moves && fill_step[4];
+  end
 
   always_ff @(posedge clock) begin
     metadata <= {4'd0, blank_marks, offset[2], offset[1], offset[0], line};
@@ -409,28 +461,48 @@ module history_writer
     tail_at_metadata <= tail_first[13:3] == METADATA_WORD;
   end
 
-  // Range of the fill step being set up. The steps are one-hot, heads 0 to
-  // 3, the tail, then the end of the fill.
-  logic [13:0] range_right;
-
-  // Mark the used steps from a register. The marks of the heads are
+  // Shift the marks of the used steps along with the step, so that the
+  // used flag of the step is a flip-flop. The marks of the heads are
   // settled a clock before the fill starts.
   logic [4:0] range_marks;
 
   always_ff @(posedge clock) begin
-    range_marks <= {1'b1, blank & started};
+    if (phase != FILL) range_marks <= {1'b1, blank & started};
+    else if (step_moves) range_marks <= range_marks >> 1;
   end
 
-  always_comb begin
-    range_used = (fill_step[4:0] & range_marks) != 0;
-    range_first = fill_step[4] ? tail_first : '0;
-    range_right = '0;
+  assign range_used = range_marks[0];
+
+  // Form the masks and last word of every range from the spans, which are
+  // settled at least two clocks before the fill, so that a step only
+  // selects them
+  logic [7:0] head_first_mask [HEADS];
+  logic [7:0] head_last_mask [HEADS];
+  logic [10:0] head_last_word [HEADS];
+  logic [7:0] tail_first_mask;
+
+  always_ff @(posedge clock) begin
     for (int h = 0; h < HEADS; h++) begin
-      range_first = range_first | (seam_left[h] & {14{fill_step[h]}});
-      range_right = range_right | (seam_right[h] & {14{fill_step[h]}});
+      head_first_mask[h] <= 8'hFF << seam_left[h][2:0];
+      head_last_mask[h] <= seam_right[h][2:0] == 3'd0 ? 8'hFF : 8'hFF >> (4'd8 - 4'(seam_right[h][2:0]));
+      head_last_word[h] <= 11'((seam_right[h] - 1'b1) >> 3);
     end
-    range_last_word = fill_step[4] ? 11'h7FF : 11'((range_right - 1'b1) >> 3);
-    range_end = range_right[2:0];
+    tail_first_mask <= 8'hFF << tail_first[2:0];
+  end
+
+  // Select the range of the fill step being set up. The steps are one-hot,
+  // heads 0 to 3, the tail, then the end of the fill.
+  always_comb begin
+    range_first_word = fill_step[4] ? tail_first[13:3] : '0;
+    range_first_mask = fill_step[4] ? tail_first_mask : '0;
+    range_last_word = fill_step[4] ? 11'h7FF : '0;
+    range_last_mask = fill_step[4] ? 8'hFF : '0;
+    for (int h = 0; h < HEADS; h++) begin
+      range_first_word = range_first_word | (seam_left[h][13:3] & {11{fill_step[h]}});
+      range_first_mask = range_first_mask | (head_first_mask[h] & {8{fill_step[h]}});
+      range_last_word = range_last_word | (head_last_word[h] & {11{fill_step[h]}});
+      range_last_mask = range_last_mask | (head_last_mask[h] & {8{fill_step[h]}});
+    end
   end
 
   // Steer the picked word or the fill word into the queue
@@ -484,18 +556,35 @@ module history_writer
   logic [31:0] history_next;
   logic line_follows;
 
-  // Compare the line with the one after the last ahead of its completion.
-  // Neither changes between the start of a line and its completion.
+  // Form the line after the last and compare it with the line ahead of
+  // the completion, a byte at a time and then whole. Neither changes
+  // between the start of a line and its completion.
+  logic [3:0] follows_part;
+
   always_ff @(posedge clock) begin
-    line_follows <= line == history_next;
+    history_next <= history_line + 1'b1;
+    for (int part = 0; part < 4; part++)
+      follows_part[part] <= line[8 * part +: 8] == history_next[8 * part +: 8];
+    line_follows <= follows_part == '1;
+  end
+
+  // Keep the line number of every front word and the first head with a
+  // line start, and select the line when it opens. The line is only taken
+  // while some head shows a start.
+  logic [31:0] front_line [HEADS];
+  logic [HEADS-1:0] start_pick;
+
+  always_comb begin
+    start_line = '0;
+    for (int h = 0; h < HEADS; h++) start_line = start_line | (front_line[h] & {32{start_pick[h]}});
   end
 
   always_ff @(posedge clock) begin
-    for (int h = 0; h < HEADS; h++)
-      start_front[h] <= front_kind[h] == START && phase == LINE_IDLE;
-    start_line <= held[0][31:0];
-    for (int h = HEADS - 1; h >= 0; h--)
-      if (front_kind[h] == START) start_line <= held[h][31:0];
+    for (int h = 0; h < HEADS; h++) begin
+      start_front[h] <= front_start[h] && phase == LINE_IDLE;
+      front_line[h] <= held[h][31:0];
+    end
+    start_pick <= front_start & ~(front_start - 1'b1);
   end
 
   assign all_done = slot_valid == 0 && !picked_valid && head_done == '1;
@@ -550,35 +639,30 @@ module history_writer
             // range ends in its first word.
             fill_tail <= fill_step[4];
             fill_first <= 1'b1;
-            fill_word <= range_first[13:3];
+            fill_word <= range_first_word;
             fill_last <= range_last_word;
             fill_at_metadata <= fill_step[4] && tail_at_metadata;
             fill_at_last <= 1'b0;
-            fill_first_mask <= 8'hFF << range_first[2:0];
-            fill_last_mask <= range_end == 3'd0 ? 8'hFF : 8'hFF >> (4'd8 - 4'(range_end));
+            fill_first_mask <= range_first_mask;
+            fill_last_mask <= range_last_mask;
 
             if (fill_complete) begin
               line_done <= 1'b1;
               history_line <= line;
               history_valid <= 1'b1;
-              history_next <= line + 1'b1;
               if (!history_valid || !line_follows) history_first <= line;
               phase <= LINE_IDLE;
             end else if (range_used) begin
               fill_setup <= 1'b0;
-            end else begin
-              fill_step <= fill_step << 1;
             end
           end else if (out_space) begin
             fill_first <= 1'b0;
             fill_word <= fill_word + 1'b1;
             fill_at_last <= fill_word + 1'b1 == fill_last;
             fill_at_metadata <= fill_word + 1'b1 == METADATA_WORD;
-            if (fill_at_last) begin
-              fill_setup <= 1'b1;
-              fill_step <= fill_step << 1;
-            end
+            if (fill_at_last) fill_setup <= 1'b1;
           end
+          if (step_moves) fill_step <= fill_step << 1;
         end
 
         default: phase <= LINE_IDLE;

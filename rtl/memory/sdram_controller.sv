@@ -95,6 +95,7 @@ module sdram_controller #(
 
   state_t state;
   logic [POWER_BITS-1:0] power_count;
+  logic power_done;
   logic [4:0] wait_count;
   logic wait_done;
   logic [3:0] init_count;
@@ -143,11 +144,22 @@ module sdram_controller #(
                        || (write_valid && !row_same)
                        || (!write_valid && (refresh_due || (read_waiting && !write_urgent)));
 
-  assign write_ready = state == WRITE && wait_done && write_valid && !leave_write;
+  // Take an offered write on the refresh flag and the row compare alone,
+  // because the other reasons to leave the row apply only without an offer
+  assign write_ready = write_valid && state == WRITE && wait_done && !refresh_urgent && row_same;
 
+  // A write row is opened ahead of a waiting read only when writes are urgent
+  logic write_first;
+
+  assign write_first = write_valid && (write_urgent || !read_waiting);
+
+  // Take a waiting read from the controller's own flags. The cutter
+  // withdraws a request only within three clocks of an accept, while the
+  // controller is still reading, so in IDLE a waiting request is always
+  // still offered.
   always_comb begin
     read_ready = 1'b0;
-    if (state == IDLE && wait_done && !refresh_due && read_valid && read_waiting)
+    if (state == IDLE && wait_done && !refresh_due && read_waiting)
       read_ready = !(write_valid && write_urgent);
   end
 
@@ -184,6 +196,7 @@ module sdram_controller #(
     if (reset) begin
       state <= POWER_UP;
       power_count <= '0;
+      power_done <= POWER_UP_CLOCKS == 0;
       wait_count <= '0;
       wait_done <= 1'b1;
       init_count <= '0;
@@ -202,11 +215,16 @@ module sdram_controller #(
       clock_enable <= 1'b1;
 
       case (state)
-        // Hold the bus idle while the device powers up
+        // Hold the bus idle while the device powers up, and flag the last
+        // clock of the wait as the count reaches it
         POWER_UP: begin
           command <= COMMAND_INHIBIT;
-          if (power_count == POWER_BITS'(POWER_UP_CLOCKS)) state <= INIT_PRECHARGE;
-          else power_count <= power_count + 1'b1;
+          if (power_done) begin
+            state <= INIT_PRECHARGE;
+          end else begin
+            power_count <= power_count + 1'b1;
+            power_done <= power_count == POWER_BITS'(POWER_UP_CLOCKS - 1);
+          end
         end
 
         INIT_PRECHARGE: begin
@@ -235,55 +253,59 @@ module sdram_controller #(
           state <= IDLE;
         end
 
-        // Every bank is precharged here
-        IDLE: if (wait_done) begin
-          if (refresh_due) begin
-            command <= COMMAND_REFRESH;
-            wait_count <= 5'(T_RFC - 1);
-            wait_done <= T_RFC == 1;
-          end else if (write_valid && (write_urgent || !read_waiting)) begin
-            command <= COMMAND_ACTIVE;
-            address <= write_row;
-            bank <= 2'd0;
-            open_row <= write_row;
-            open_bank <= 2'd1;
-            since_activate <= '0;
-            activate_aged <= ACTIVE_MINIMUM <= 1;
-            wait_count <= 5'(T_RRD - 1);
-            wait_done <= T_RRD == 1;
-            state <= OPEN;
-          end else if (read_valid && read_waiting) begin
-            command <= COMMAND_ACTIVE;
-            address <= read_row;
-            bank <= read_bank;
-            column <= read_column;
-            read_left <= read_count;
-            since_activate <= '0;
-            activate_aged <= ACTIVE_MINIMUM <= 1;
-            wait_count <= 5'(T_RCD - 2);
-            wait_done <= T_RCD == 2;
-            state <= READ_WAIT;
+        // Every bank is precharged here. The row, bank and column of the
+        // access that would be taken are loaded in every clock, and the
+        // decision gives only the command and the next state.
+        IDLE: begin
+          address <= write_first ? write_row : read_row;
+          bank <= write_first ? 2'd0 : read_bank;
+          open_row <= write_row;
+          column <= read_column;
+          read_left <= read_count;
+          if (wait_done) begin
+            if (refresh_due) begin
+              command <= COMMAND_REFRESH;
+              wait_count <= 5'(T_RFC - 1);
+              wait_done <= T_RFC == 1;
+            end else if (write_first) begin
+              command <= COMMAND_ACTIVE;
+              open_bank <= 2'd1;
+              since_activate <= '0;
+              activate_aged <= ACTIVE_MINIMUM <= 1;
+              wait_count <= 5'(T_RRD - 1);
+              wait_done <= T_RRD == 1;
+              state <= OPEN;
+            end else if (read_waiting) begin
+              command <= COMMAND_ACTIVE;
+              since_activate <= '0;
+              activate_aged <= ACTIVE_MINIMUM <= 1;
+              wait_count <= 5'(T_RCD - 2);
+              wait_done <= T_RCD == 2;
+              state <= READ_WAIT;
+            end
           end
         end
 
         // Open the row in banks 1 to 3. The bus is driven from the last
         // activate on, well after any read word has left it, so the enable
         // can come from a fabric flip-flop.
-        OPEN: if (wait_done) begin
-          command <= COMMAND_ACTIVE;
+        OPEN: begin
           address <= open_row;
           bank <= open_bank;
-          since_activate <= '0;
-          activate_aged <= ACTIVE_MINIMUM <= 1;
-          open_bank <= open_bank + 1'b1;
-          if (open_bank == 2'd3) begin
-            drive <= 1'b1;
-            wait_count <= 5'(T_RCD - 1);
-            wait_done <= T_RCD == 1;
-            state <= WRITE;
-          end else begin
-            wait_count <= 5'(T_RRD - 1);
-            wait_done <= T_RRD == 1;
+          if (wait_done) begin
+            command <= COMMAND_ACTIVE;
+            since_activate <= '0;
+            activate_aged <= ACTIVE_MINIMUM <= 1;
+            open_bank <= open_bank + 1'b1;
+            if (open_bank == 2'd3) begin
+              drive <= 1'b1;
+              wait_count <= 5'(T_RCD - 1);
+              wait_done <= T_RCD == 1;
+              state <= WRITE;
+            end else begin
+              wait_count <= 5'(T_RRD - 1);
+              wait_done <= T_RRD == 1;
+            end
           end
         end
 
@@ -307,13 +329,15 @@ module sdram_controller #(
         end
 
         // Precharge every bank after write recovery
-        CLOSE: if (write_aged && activate_aged) begin
-          command <= COMMAND_PRECHARGE;
+        CLOSE: begin
           address <= 12'h400;
-          drive <= 1'b0;
-          wait_count <= 5'(T_RP - 1);
-          wait_done <= T_RP == 1;
-          state <= IDLE;
+          if (write_aged && activate_aged) begin
+            command <= COMMAND_PRECHARGE;
+            drive <= 1'b0;
+            wait_count <= 5'(T_RP - 1);
+            wait_done <= T_RP == 1;
+            state <= IDLE;
+          end
         end
 
         READ_WAIT: if (wait_done) state <= READ;
@@ -327,12 +351,14 @@ module sdram_controller #(
           if (read_left == 6'd1) state <= READ_CLOSE;
         end
 
-        READ_CLOSE: if (activate_aged) begin
-          command <= COMMAND_PRECHARGE;
+        READ_CLOSE: begin
           address <= 12'h000;
-          wait_count <= 5'(T_RP - 1);
-          wait_done <= T_RP == 1;
-          state <= IDLE;
+          if (activate_aged) begin
+            command <= COMMAND_PRECHARGE;
+            wait_count <= 5'(T_RP - 1);
+            wait_done <= T_RP == 1;
+            state <= IDLE;
+          end
         end
 
         default: state <= IDLE;

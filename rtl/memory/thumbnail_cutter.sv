@@ -107,16 +107,36 @@ module thumbnail_cutter
   logic [31:0] centre_line;
   logic [4:0] centred_width, window_width;
   logic [7:0] centred_height, window_height;
-  logic signed [15:0] left_edge;
-  logic signed [12:0] left_word;
-  logic [10:0] right_limit, window_x_word;
+  logic [10:0] left_word, right_limit, window_x_word;
   logic [15:0] left_offset;
+  logic [13:0] centre_half, edge_limit;
+  logic left_clamped, right_clamped;
   logic [32:0] lowered;
   logic [7:0] half_height;
   logic [31:0] window_y0;
 
-  assign left_edge = $signed({2'b00, centre_sum[14:1]}) - $signed(left_offset);
-  assign left_word = 13'(left_edge >>> 3);
+  // Compare the blob with the next one of the run in pairs of bits kept as
+  // nets, because abc otherwise builds the 32-bit compare as one chain
+  (* keep *) logic [15:0] run_pair_equal;
+  (* keep *) logic [3:0] run_quad_equal;
+  logic run_match;
+
+  for (genvar pair = 0; pair < 16; pair++) begin : g_run_pair
+    assign run_pair_equal[pair] = centred_blob[2 * pair +: 2] == run_next[2 * pair +: 2];
+  end
+  for (genvar quad = 0; quad < 4; quad++) begin : g_run_quad
+    assign run_quad_equal[quad] = &run_pair_equal[4 * quad +: 4];
+  end
+  assign run_match = &run_quad_equal;
+
+  // Clamp the corner by compares of the centre with both limits, made
+  // beside the subtraction and not after it. The word of the corner passes
+  // the right limit once the left edge reaches 8 (right_limit + 1), and
+  // that is where the centre reaches edge_limit.
+  assign centre_half = centre_sum[14:1];
+  assign left_word = 11'((centre_half - 14'(left_offset)) >> 3);
+  assign left_clamped = 16'(centre_half) < left_offset;
+  assign right_clamped = centre_half >= edge_limit;
   assign lowered = {1'b0, centre_line} - 33'(half_height);
 
   always_ff @(posedge clock) begin
@@ -131,17 +151,18 @@ module thumbnail_cutter
     // Offsets of the corner from the centre, and the last corner
     left_offset <= 16'(intake_width) * 16'd4 + 16'd4;
     right_limit <= LAST_WORD - 11'(intake_width) - 11'd1;
+    edge_limit <= 14'(8 * int'(LAST_WORD) + 4) - 14'(intake_width) * 14'd4;
     half_height <= 8'((9'(intake_height) + 9'd1) >> 1);
 
     // Corner of the window, clamped to the frame and the first line
     if (centred_valid) begin
       window_blob <= centred_blob;
-      window_follows <= run_takes ? centred_follows : centred_blob == run_next;
+      window_follows <= run_takes ? centred_follows : run_match;
       window_width <= centred_width;
       window_height <= centred_height;
-      if (left_word < 0) window_x_word <= '0;
-      else if (left_word > $signed({2'b00, right_limit})) window_x_word <= right_limit;
-      else window_x_word <= 11'(left_word);
+      if (left_clamped) window_x_word <= '0;
+      else if (right_clamped) window_x_word <= right_limit;
+      else window_x_word <= left_word;
       window_y0 <= lowered[32] ? 32'd0 : lowered[31:0];
     end
 
@@ -299,6 +320,7 @@ module thumbnail_cutter
 
   cut_state_t cut_state;
   logic [1:0] fetch_step;
+  // Clocks for the flags to settle, as a thermometer code
   logic [1:0] settle;
   logic [7:0] drop_reason;
   logic [31:0] drop_blob;
@@ -307,13 +329,30 @@ module thumbnail_cutter
   logic [7:0] group_first, group_rows;
   logic [4:0] group_bytes;
   logic [7:0] row_byte, rows_to_go, row_last_byte;
-  logic row_end, final_row, group_end, last_byte;
-  logic [2:0] byte_lane;
+  logic row_end, final_row, group_end, last_byte, group_last, row_closing;
+  logic [7:0] row_lane;
   logic lane_end;
+
+  // Decide on the window at the head of the queue once its flags have
+  // settled, with the outcomes kept as nets, because abc otherwise chains
+  // the decision into the next state. A window waits while its last row
+  // is to come and drops after too long a wait. Otherwise it drops when it
+  // is too old or the link too late, or is cut.
+  (* keep *) logic decide_open, decide_wait, decide_drop, decide_cut;
+
+  assign decide_open = cut_state == DECIDE && !settle[0] && !line_done_before;
+  assign decide_wait = decide_open && !item_run && rows_pending && !before_first && line_done;
+  assign decide_drop = decide_open && (item_run || (rows_pending && !before_first ? row_wait_over
+                                                                                  : before_first || too_old || link_late));
+  assign decide_cut = decide_open && !item_run && !rows_pending && !before_first && !too_old && !link_late;
 
   // Output byte register. The last byte of a window's last group is marked,
   // so that the window is settled when the host takes that byte.
-  logic out_free, out_load;
+  logic out_load;
+
+  // Keep the byte handshake and the byte steps of the states as nets,
+  // because abc otherwise chains the state decode into every enable
+  (* keep *) logic out_free, entry_step, rows_step, pad_step, header_done, group_done, drop_done, run_step;
   logic [7:0] out_byte;
   logic out_end, out_final, thumbnail_final;
 
@@ -332,13 +371,28 @@ module thumbnail_cutter
 
   // Read buffer. The block RAM output register holds the word whose bytes
   // are sent, so no fabric register follows the RAM.
-  logic [9:0] buffer_write_pointer, buffer_read_pointer;
+  logic [9:0] buffer_write_pointer;
+  logic [8:0] buffer_read_pointer;
   logic [63:0] buffer_word;
   logic buffer_out_valid, buffer_word_valid, buffer_fetch, buffer_move, word_used;
 
+  // Keep the empty flag of the buffer in a register, formed from a compare
+  // with the pointer after the read pointer, so that the fetch never
+  // compares the pointers
+  logic [9:0] buffer_read_next;
+  logic buffer_empty, buffer_single;
+
+  // Compare the pointers in pairs of bits kept as nets, so that the compare
+  // is a tree of three LUT levels
+  (* keep *) logic [4:0] buffer_pair_equal;
+
+  for (genvar pair = 0; pair < 5; pair++) begin : g_buffer_pair
+    assign buffer_pair_equal[pair] = buffer_write_pointer[2 * pair +: 2] == buffer_read_next[2 * pair +: 2];
+  end
+  assign buffer_single = buffer_pair_equal == '1;
+
   assign buffer_move = buffer_out_valid && (!buffer_word_valid || word_used);
-  assign buffer_fetch = buffer_write_pointer != buffer_read_pointer
-                        && (!buffer_out_valid || buffer_move);
+  assign buffer_fetch = !buffer_empty && (!buffer_out_valid || buffer_move);
 
   ram_sdp_registered #(.WIDTH(64), .DEPTH(BUFFER_WORDS)) buffer (
     .write_clock(clock),
@@ -348,7 +402,7 @@ module thumbnail_cutter
     .read_clock(clock),
     .read_enable(buffer_fetch),
     .output_enable(buffer_move),
-    .read_address(buffer_read_pointer[8:0]),
+    .read_address(buffer_read_pointer),
     .read_data(buffer_word)
   );
 
@@ -356,11 +410,15 @@ module thumbnail_cutter
     if (reset) begin
       buffer_write_pointer <= '0;
       buffer_read_pointer <= '0;
+      buffer_read_next <= 10'd1;
+      buffer_empty <= 1'b1;
       buffer_out_valid <= 1'b0;
       buffer_word_valid <= 1'b0;
     end else begin
       if (read_data_valid) buffer_write_pointer <= buffer_write_pointer + 1'b1;
-      if (buffer_fetch) buffer_read_pointer <= buffer_read_pointer + 1'b1;
+      if (buffer_fetch) buffer_read_pointer <= buffer_read_next[8:0];
+      if (buffer_fetch) buffer_read_next <= buffer_read_next + 1'b1;
+      buffer_empty <= !read_data_valid && (buffer_empty || (buffer_single && buffer_fetch));
       if (buffer_fetch) buffer_out_valid <= 1'b1;
       else if (buffer_move) buffer_out_valid <= 1'b0;
       if (buffer_move) buffer_word_valid <= 1'b1;
@@ -368,17 +426,28 @@ module thumbnail_cutter
     end
   end
 
-  // Entry bytes
-  logic [255:0] header_entry, dropped_entry;
+  // Step the states on the byte handshake, and flag the ends of a header
+  // and of a group
+  assign entry_step = (cut_state == DROP || cut_state == HEADER) && out_free;
+  assign rows_step = cut_state == ROWS && out_free && buffer_word_valid;
+  assign pad_step = cut_state == PAD && out_free;
+  assign header_done = cut_state == HEADER && entry_step && entry_last;
+  assign group_done = (rows_step && group_last) || (pad_step && group_end);
+  assign drop_done = cut_state == DROP && entry_step && entry_last && (!item_run || count_last);
+  assign run_step = cut_state == DROP && out_free && entry_last && item_run && !count_last;
 
-  assign header_entry = {80'd0, 8'd0, group_rows, 8'd0, group_first,
-                         7'd0, item_rows, 7'd0, width_words, 3'd0,
-                         2'd0, item_x_word, 3'd0, item_y0, item_blob, 24'd0, ENTRY_HEADER};
-  assign dropped_entry = {192'd0, drop_blob, 16'd0, drop_reason, ENTRY_DROPPED};
+  // Bytes 1 to 20 of the entries, which hold every field. Byte 0 is the
+  // type, and the bytes after 20 are zero.
+  logic [159:0] header_fields, dropped_fields;
+
+  assign header_fields = {group_rows, 8'd0, group_first,
+                          7'd0, item_rows, 7'd0, width_words, 3'd0,
+                          2'd0, item_x_word, 3'd0, item_y0, item_blob, 24'd0};
+  assign dropped_fields = {104'd0, drop_blob, 16'd0, drop_reason};
 
   // Issue the row reads of the window being cut, a segment per bank
   logic issuing, issue_second, issue_final, buffer_room;
-  logic [7:0] issue_row;
+  logic [7:0] issue_row, issue_left;
   logic [9:0] first_room;
   logic [5:0] first_count, second_count;
   logic split;
@@ -402,6 +471,16 @@ module thumbnail_cutter
   // own adder.
   logic [9:0] words_asked, words_used;
 
+  // Count an accepted segment a clock after the accept, so that the
+  // controller's handshake ends in a flip-flop. The request stays up for
+  // that clock, which the controller ignores, because it is still reading
+  // the segment for several clocks.
+  logic read_taken;
+
+  always_ff @(posedge clock) begin
+    read_taken <= !reset && read_valid && read_ready;
+  end
+
   logic start_cut;
 
   always_ff @(posedge clock) begin
@@ -411,21 +490,28 @@ module thumbnail_cutter
       words_used <= '0;
       buffer_room <= 1'b0;
     end else begin
-      if (read_valid && read_ready) words_asked <= words_asked + 10'(read_count);
+      if (read_taken) words_asked <= words_asked + 10'(read_count);
       if (word_used) words_used <= words_used + 1'b1;
       buffer_room <= words_asked - words_used <= 10'(BUFFER_WORDS - 64);
-      if (start_cut) begin
-        issuing <= 1'b1;
+      if (start_cut) issuing <= 1'b1;
+
+      // Start the row count while the item is decided, when no segment is
+      // being issued, so that the start of the cut sets only the flag. The
+      // rows left to issue are counted down apart from the row, so that the
+      // last one is found without an adder.
+      if (cut_state == DECIDE) begin
         issue_row <= '0;
+        issue_left <= item_height;
         issue_final <= item_height == 8'd0;
         issue_second <= 1'b0;
-      end else if (read_valid && read_ready) begin
+      end else if (read_taken) begin
         if (!issue_second && split) begin
           issue_second <= 1'b1;
         end else begin
           issue_second <= 1'b0;
           issue_row <= issue_row + 1'b1;
-          issue_final <= issue_row + 1'b1 == item_height;
+          issue_left <= issue_left - 1'b1;
+          issue_final <= issue_left == 8'd1;
           if (issue_final) issuing <= 1'b0;
         end
       end
@@ -440,25 +526,61 @@ module thumbnail_cutter
   assign queue_read = cut_state == FETCH && fetch_step == 2'd0 && write_slot != read_slot;
   assign queue_read_address = read_slot[6:0];
 
-  assign last_byte = row_end && final_row;
+  // Flag the last byte of the window and of its group as registers, set a
+  // byte ahead, so that the byte handshake only decodes flip-flops
+  assign row_closing = row_byte + 1'b1 == row_last_byte;
 
   // Size the next group while the current one is sent, which takes more
   // than 32 clocks
   logic [7:0] rows_per_group, next_group_rows;
 
+  logic [7:0] first_group_rows;
+
   always_ff @(posedge clock) begin
     rows_per_group <= ROWS_PER_GROUP[8 * item_width +: 8];
+    first_group_rows <= item_rows > 9'(rows_per_group) ? rows_per_group : 8'(item_rows);
     row_last_byte <= 8'({width_words, 3'd0} - 9'd1);
     rows_done <= 9'(group_first) + 9'(group_rows);
     rows_left <= 8'(item_rows - rows_done);
     next_group_rows <= rows_left > rows_per_group ? rows_per_group : rows_left;
   end
 
-  // Select the row byte apart from the entry bytes, so that the block RAM
-  // word passes only the lane select and one more multiplexer
-  logic [7:0] entry_out;
+  // Compare the ends of a run and the count of its blobs a byte at a time,
+  // a clock ahead of the flags that take them. Neither changes in the
+  // clock before its flag is set.
+  logic [3:0] ends_part, count_part;
 
-  assign out_byte = cut_state == ROWS ? buffer_word[8 * byte_lane +: 8] : entry_out;
+  always_ff @(posedge clock) begin
+    for (int part = 0; part < 4; part++) begin
+      ends_part[part] <= item_y0[8 * part +: 8] == item_blob[8 * part +: 8];
+      count_part[part] <= item_count[8 * part +: 8] == (part == 0 ? 8'd1 : 8'd0);
+    end
+  end
+
+  // Select the row byte by a one-hot lane that is zero outside the rows,
+  // and merge it with the entry byte, which is zero in the rows. The block
+  // RAM word then passes two levels of logic before the merge.
+  logic [7:0] entry_out, row_out;
+
+  always_comb begin
+    row_out = '0;
+    for (int lane = 0; lane < 8; lane++) row_out = row_out | (buffer_word[8 * lane +: 8] & {8{row_lane[lane]}});
+  end
+
+  assign out_byte = row_out | entry_out;
+
+  // Shift the entry out of a register, loaded with bytes 1 to 20 as byte 0
+  // leaves. The fields of an entry only change in the clock that starts it,
+  // so they are settled by then.
+  logic entry_first;
+  logic [159:0] entry_rest;
+
+  always_ff @(posedge clock) begin
+    if (entry_step) begin
+      if (entry_first) entry_rest <= cut_state == DROP ? dropped_fields : header_fields;
+      else entry_rest <= entry_rest >> 8;
+    end
+  end
 
   always_comb begin
     out_load = 1'b0;
@@ -469,18 +591,18 @@ module thumbnail_cutter
     case (cut_state)
       DROP: begin
         out_load = 1'b1;
-        entry_out = dropped_entry[8 * entry_byte +: 8];
+        entry_out = entry_first ? ENTRY_DROPPED : entry_rest[7:0];
         out_end = entry_last;
       end
       HEADER: begin
         out_load = 1'b1;
-        entry_out = header_entry[8 * entry_byte +: 8];
+        entry_out = entry_first ? ENTRY_HEADER : entry_rest[7:0];
       end
       ROWS: begin
         out_load = buffer_word_valid;
-        out_end = last_byte && group_end;
+        out_end = group_last;
         out_final = out_end && rows_left == 0;
-        word_used = out_free && buffer_word_valid && lane_end;
+        word_used = rows_step && lane_end;
       end
       PAD: begin
         out_load = 1'b1;
@@ -518,90 +640,68 @@ module thumbnail_cutter
             item_blob <= queue_word[31:0];
             item_count <= queue_word[63:32] - queue_word[31:0];
             read_slot <= read_slot + 1'b1;
-            settle <= 2'd2;
+            settle <= 2'b11;
             lines_waited <= '0;
             cut_state <= DECIDE;
           end
         end
 
-        // Compare the ends of a run while the flags settle, away from the
-        // block RAM output
-        DECIDE: if (settle != 0) begin
-          settle <= settle - 1'b1;
-          count_last <= item_y0 == item_blob;
-        end else if (item_run) begin
-          drop_blob <= item_blob;
-          drop_reason <= REASON_QUEUE;
+        // Load the fields of every outcome in each clock of the decision,
+        // so that the decision itself only moves the state. The ends of a
+        // run are compared while the flags settle.
+        DECIDE: begin
+          row_lane <= '0;
           entry_byte <= '0;
+          entry_first <= 1'b1;
           entry_last <= 1'b0;
-          cut_state <= DROP;
-        end else if (line_done_before) begin
-          // Wait for the flags of the new line
-        end else if (rows_pending && !before_first) begin
-          if (line_done) begin
-            lines_waited <= lines_waited + 1'b1;
-            settle <= 2'd2;
-          end
-          if (row_wait_over) begin
-            drop_blob <= item_blob;
-            drop_reason <= REASON_OVERWRITTEN;
-            entry_byte <= '0;
-            entry_last <= 1'b0;
-            cut_state <= DROP;
-          end
-        end else if (before_first || too_old || link_late) begin
-          drop_blob <= item_blob;
-          drop_reason <= link_late && !before_first && !too_old ? REASON_LINK : REASON_OVERWRITTEN;
-          entry_byte <= '0;
-          entry_last <= 1'b0;
-          cut_state <= DROP;
-        end else begin
-          start_cut <= 1'b1;
           group_first <= '0;
-          group_rows <= item_rows > 9'(rows_per_group) ? rows_per_group : 8'(item_rows);
-          entry_byte <= '0;
-          entry_last <= 1'b0;
-          cut_state <= HEADER;
+          group_rows <= first_group_rows;
+          drop_blob <= item_blob;
+          if (item_run) drop_reason <= REASON_QUEUE;
+          else if (link_late && !before_first && !too_old && !rows_pending) drop_reason <= REASON_LINK;
+          else drop_reason <= REASON_OVERWRITTEN;
+
+          if (settle[0]) begin
+            settle <= {1'b0, settle[1]};
+            count_last <= ends_part == '1;
+          end
+          if (decide_wait) begin
+            lines_waited <= lines_waited + 1'b1;
+            settle <= 2'b11;
+          end
+          if (decide_drop) cut_state <= DROP;
+          if (decide_cut) begin
+            start_cut <= 1'b1;
+            cut_state <= HEADER;
+          end
         end
 
         // One dropped entry, or one per blob of a run
-        DROP: if (out_free) begin
+        DROP: if (entry_step) begin
           entry_byte <= entry_byte + 1'b1;
+          entry_first <= entry_last;
           entry_last <= entry_byte == 5'd30;
-          if (entry_last) begin
-            if (item_run && !count_last) begin
-              item_count <= item_count - 1'b1;
-              count_last <= item_count == 32'd1;
-              drop_blob <= drop_blob + 1'b1;
-            end else begin
-              cut_state <= FETCH;
-            end
+          if (run_step) begin
+            item_count <= item_count - 1'b1;
+            count_last <= count_part == '1;
+            drop_blob <= drop_blob + 1'b1;
           end
+          if (drop_done) cut_state <= FETCH;
         end
 
-        HEADER: if (out_free) begin
+        HEADER: if (entry_step) begin
           entry_byte <= entry_byte + 1'b1;
+          entry_first <= entry_last;
           entry_last <= entry_byte == 5'd30;
-          if (entry_last) begin
-            group_bytes <= '0;
-            group_end <= 1'b0;
-            row_byte <= '0;
-            rows_to_go <= group_rows - 1'b1;
-            row_end <= 1'b0;
-            final_row <= group_rows == 8'd1;
-            byte_lane <= '0;
-            lane_end <= 1'b0;
-            cut_state <= ROWS;
-          end
         end
 
-        ROWS: if (out_free && buffer_word_valid) begin
-          byte_lane <= byte_lane + 1'b1;
-          lane_end <= byte_lane == 3'd6;
-          group_bytes <= group_bytes + 1'b1;
-          group_end <= group_bytes == 5'd30;
+        ROWS: if (rows_step) begin
+          row_lane <= last_byte ? 8'd0 : {row_lane[6:0], row_lane[7]};
+          lane_end <= row_lane[6];
           row_byte <= row_byte + 1'b1;
-          row_end <= row_byte + 1'b1 == row_last_byte;
+          row_end <= row_closing;
+          last_byte <= !row_end && final_row && row_closing;
+          group_last <= !row_end && final_row && row_closing && group_bytes == 5'd30;
           // A row has at least eight bytes, so a new row never ends on its
           // first byte
           if (row_end) begin
@@ -610,32 +710,42 @@ module thumbnail_cutter
             rows_to_go <= rows_to_go - 1'b1;
             final_row <= rows_to_go == 8'd1;
           end
-          if (last_byte && group_end) cut_state <= HEADER;
-          else if (last_byte) cut_state <= PAD;
-          if (last_byte && group_end) begin
-            entry_byte <= '0;
-            entry_last <= 1'b0;
-            group_first <= group_first + group_rows;
-            group_rows <= next_group_rows;
-            if (rows_left == 0) cut_state <= FETCH;
-          end
+          if (last_byte) cut_state <= PAD;
         end
 
-        PAD: if (out_free) begin
-          group_bytes <= group_bytes + 1'b1;
-          group_end <= group_bytes == 5'd30;
-          if (group_end) begin
-            entry_byte <= '0;
-            entry_last <= 1'b0;
-            group_first <= group_first + group_rows;
-            group_rows <= next_group_rows;
-            if (rows_left == 0) cut_state <= FETCH;
-            else cut_state <= HEADER;
-          end
-        end
+        PAD: ;
 
         default: cut_state <= FETCH;
       endcase
+
+      // Count the bytes of a group in the rows and the padding
+      if (rows_step || pad_step) begin
+        group_bytes <= group_bytes + 1'b1;
+        group_end <= group_bytes == 5'd30;
+      end
+
+      // Start the rows after a header
+      if (header_done) begin
+        group_bytes <= '0;
+        group_end <= 1'b0;
+        row_byte <= '0;
+        rows_to_go <= group_rows - 1'b1;
+        row_end <= 1'b0;
+        final_row <= group_rows == 8'd1;
+        last_byte <= 1'b0;
+        group_last <= 1'b0;
+        row_lane <= 8'd1;
+        lane_end <= 1'b0;
+        cut_state <= ROWS;
+      end
+
+      // End a group, and the window after its last group. The entry count
+      // has wrapped to byte 0 at the end of the header.
+      if (group_done) begin
+        group_first <= group_first + group_rows;
+        group_rows <= next_group_rows;
+        cut_state <= rows_left == 0 ? FETCH : HEADER;
+      end
     end
   end
 
@@ -647,27 +757,23 @@ module thumbnail_cutter
   /* verilator lint_off PROCASSINIT */
   logic [31:0] lost_count = '0;
   /* verilator lint_on PROCASSINIT */
-  logic entry_counted, thumbnail_settled;
-  logic counted_late, lost_late, taken_late, settled_late, flush;
+  logic entry_counted, thumbnail_settled, flush;
   logic [1:0] lost_step;
   logic [2:0] open_step;
 
-  assign entry_counted = cut_state == DROP && out_free && entry_byte == 5'd0;
+  assign entry_counted = cut_state == DROP && entry_step && entry_first;
   assign thumbnail_settled = thumbnail_valid && thumbnail_ready && thumbnail_last && thumbnail_final;
 
-  // Count the events a clock late, away from the decisions that make them.
-  // The open requests are moved into the count in the clock after a reset
-  // starts, once the last events before it have been added.
+  // Count the events a clock late, away from the decisions that make them,
+  // with the steps of both counts formed in registers, so that the adders
+  // start from flip-flops. The open requests are moved into the count in
+  // the clock after a reset starts, once the last events before it have
+  // been added.
   always_ff @(posedge clock) begin
-    counted_late <= !reset && entry_counted;
-    lost_late <= !reset && request_lost;
-    taken_late <= !reset && request_taken;
-    settled_late <= !reset && thumbnail_settled;
+    lost_step <= reset ? 2'd0 : 2'(entry_counted) + 2'(request_lost);
+    open_step <= reset ? 3'd0 : 3'(request_taken) - 3'(entry_counted) - 3'(request_lost) - 3'(thumbnail_settled);
     flush <= reset;
   end
-
-  assign lost_step = 2'(counted_late) + 2'(lost_late);
-  assign open_step = 3'(taken_late) - 3'(lost_step) - 3'(settled_late);
 
   always_ff @(posedge clock) begin
     if (flush) begin

@@ -72,7 +72,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
 | Whole-design synthesis and pack | TRELLIS_COMB 60,973 of 83,640 (73%), TRELLIS_FF 53,363, DP16KD 188 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at 441fd80 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at d028ae6 |
-| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114.4 and 113.6 MHz, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
+| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114.4 and 113.6 MHz, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 141.6 to 152.0 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
 | Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model, the 9,424 late records all reported dropped; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea |
 
@@ -82,14 +82,14 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 |---|---|
 | Full place and route | Eight runs placed the design; none has routed. The best stalled at 13,107 overused wires (`runs/pnr_eighth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
-| Out-of-context timing of the memory domain | 153.9 to 155.9 MHz against 167 MHz on four seeds (`runs/ooc_memory.md`) |
+| Out-of-context timing of the memory domain | 165.2 to 173.0 MHz against 167 MHz on four seeds, met on three (`runs/ooc_memory.md`) |
 | Full-length run of 5,000 lines | 19,035 checks passed and one failed: the record FIFO reached its depth of 512 in a double burst of 2,048 closes, which the interface page allows and which lost no entry; the check stays in and the run stands as failed on it (`runs/long_run.md`). Lines 5,000 to 11,399 of the full web were not played |
 | Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost: about 6,100 logic sites and 30 EBR against the tenth of 2,000 and 7 that the requirements allow, so it does not fit, with logic as the first limit |
 
 ## Known issues
 
 1. **Place and route.** No full place and route has routed, and the routing target is open. Three earlier changes each moved the fill or the floorplan: the project's carry map, which removed 2,490 feed cells from the netlist (`runs/pnr_sixth.md`, 76% of the LUT sites, best 13,182 overused wires); a floorplan that holds the merger and the SDRAM controller between the camera sides (`runs/pnr_seventh.md`, best 15,290); and a labeler cut by a quarter that brought the design to 59,469 logic sites, 71% (`runs/pnr_eighth.md`, best 13,107). None of them touched what the cause record (`runs/pnr_cause.md`) puts first: the domain resets routed from one register each across the die, the timing criticality of nets after placement, flip-flops that cannot pair with a LUT, and the fill of single tiles, and no run was routed to its end. They are therefore not counted as attempts at the measured cause. The heat map of the committed flow puts 59% of the overuse in the tiles that the placer packs full, at 4.31 per tile against 2.76 or less at any other fill, and 15% in and beside the four block RAM rows (`runs/pnr_seventh.md`). Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design.
-2. **Timing.** After placement nextpnr estimates the pixel clock at 52 to 66 MHz, the label clock at 53 to 59 MHz and the memory clock at 44 to 52 MHz (`runs/pnr_sixth.md` to `runs/pnr_eighth.md`), against 100, 75 and 125 MHz, and the critical paths behind these estimates are not known until a run routes. Out of context every unit but the memory domain reaches a third above its clock. The memory domain is limited by chains of six or seven LUTs in the cutter's entry byte select and the writer's fill setup, front word select and line compare (`runs/ooc_memory.md`).
+2. **Timing.** After placement nextpnr estimates the pixel clock at 52 to 66 MHz, the label clock at 53 to 59 MHz and the memory clock at 44 to 52 MHz (`runs/pnr_sixth.md` to `runs/pnr_eighth.md`), against 100, 75 and 125 MHz, and the critical paths behind these estimates are not known until a run routes. Out of context every unit but the memory domain reaches a third above its clock. The memory domain reaches it on seeds 2 to 4 and misses it on seed 1 by 1.8 MHz (165.2 MHz), where the cutter's byte handshake drives the fetch of its read buffer, and a netlist of the same logic moves a seed by up to 13 MHz (`runs/ooc_memory.md`).
 3. **Block RAM in the 36-bit mode.** The history FIFOs and the cutter's buffers read a DP16KD at 36 bits with its output register on, and the low half of the word leaves on DOA. nextpnr and the project's DP16KD model take the read clock for that register, as Yosys's own 36-bit mapping does for the data; it has not been checked against the device's documentation or on a board.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
 5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.

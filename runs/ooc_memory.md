@@ -338,3 +338,108 @@ after packing. `tests/top/run.sh xcheck` stops in Icarus at an explicit cast tha
 `rtl/link/link_trainer.sv` line 429, which this pass did not touch, so the four-state run was not
 checked. No clock-for-clock comparison with the previous RTL was run in this pass. Hold was not
 examined, and the SDRAM pad timing was not run.
+
+## Fifth pass: 167 MHz
+
+This pass was run on commit 5052b29 with the commands of the fourth pass,
+with the files read in this order: `cells_bb.v` with `-lib`, then `fg_pkg`, `ecp5_blackboxes`,
+`async_fifo`, `ram_sdp`, `ram_sdp_registered`, `sync_bits`, `history_packer`, `history_writer`,
+`thumbnail_cutter`, `sdram_controller` and `memory_domain`. nextpnr ran with `--threads 1` and
+`--detailed-timing-report` under `nice -n 10`, two seeds at a time. The committed RTL of the
+fourth pass (f7ae308) gave 143.02 to 149.25 MHz on seeds 1 to 4 with this command, against
+153.92 to 155.91 MHz in the fourth pass, so the netlist of that pass was not quite the one
+that this file order gives. The table below compares runs of this command only.
+
+The committed RTL failed at 12, 8, 10 and 19 groups of flip-flops on seeds 1 to 4, between
+6.0 and 7.0 ns, of the kinds that the fourth pass listed. The rough count comes from the arrival times
+in the detailed net timings of the report. The worst two:
+
+```
+seed 1: cutter.entry_byte -> 32-byte entry select (6 LUTs) -> thumbnail_data         6.99 ns
+seed 2: cutter.rows_pending -> window decision (6 LUTs) -> entry_last LSR            6.70 ns
+```
+
+Yosys maps every cone to the depth of the deepest path of the whole netlist, because abc9 takes
+that depth as its target. The pixel-clock packers keep six levels, so memory-clock cones with
+four levels of logic were mapped as chains of six. A register helps only where it cuts the
+cone, and a small function kept as a net (`keep`) is the only way to hold a cone at its own depth.
+The fixes are clock for clock, except the two noted:
+
+* The cutter sends bytes 1 to 20 of an entry from a shift register loaded as byte 0 leaves, and
+  selects the row byte with a one-hot lane. The window clamp compares the centre with both
+  limits beside the subtraction, and the window decision, the byte steps and the ends of a
+  header and a group are kept nets. The read buffer's empty flag is a register. The last byte
+  of a window and of its group, the first group's rows, the run-end compares and the rows left
+  to ask for are registers set ahead, and every field of the decision's outcomes is loaded in
+  each clock of the decision.
+* The writer decodes the kind of a word as its high half arrives, keeps the kind flags of both
+  outcomes of the consume decision as nets, and keeps the decision in two levels. The head
+  state is three flags. The line compare of a waiting start is a tree of two-bit compares kept
+  as nets, and the front word's match is one register. The start line, the fill masks and last
+  words, the used fill steps and the end of the fill come from registers, and the line after
+  the last is compared a byte at a time.
+* The controller loads address and bank in every clock from its state, so its decisions give
+  only the command, and takes a waiting read on its own flag. The SDRAM address and bank pins
+  therefore change between commands. The power-up wait ends on a flag.
+* The cutter counts a taken read segment a clock after the accept and keeps the request up for
+  that clock, which the controller ignores because it is still reading.
+* The fetch compare of `async_fifo` with the output register, used only by the history FIFOs,
+  is a tree of two-bit compares kept as nets.
+
+The SDRAM I/O registers and the ports of the domain did not appear among the failing endpoints
+of any run, so neither was given another stage. The input ports are not timed out of context,
+so the host side of the thumbnail handshake (`thumbnail_ready` into the cutter's byte steps)
+is not covered by these figures.
+
+| Seed | Memory clock before | Memory clock after | Pixel clock before | Pixel clock after |
+|---|---|---|---|---|
+| 1 | 143.02 MHz | 165.23 MHz | 144.49 MHz | 149.19 MHz |
+| 2 | 149.16 MHz | 169.18 MHz | 145.41 MHz | 151.98 MHz |
+| 3 | 148.28 MHz | 169.61 MHz | 144.61 MHz | 141.62 MHz |
+| 4 | 149.25 MHz | 173.04 MHz | 140.88 MHz | 144.13 MHz |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 (Yosys) | 4,211 | 4,101 |
+| CCU2C | 1,031 | 1,063 |
+| TRELLIS_FF | 5,536 | 5,990 |
+| TRELLIS_COMB (nextpnr) | 6,275 | 6,229 |
+| DP16KD | 9 | 9 |
+
+The memory clock meets 167 MHz on seeds 2, 3 and 4 and misses it on seed 1 by 1.8 MHz. The
+pixel clock meets 133 MHz on all four. The worst paths after the pass:
+
+```
+ERROR: Max frequency for clock       'clock': 165.23 MHz (FAIL at 167.00 MHz)
+seed 1: cutter.thumbnail_valid -> out_free, rows_step, word_used, fetch -> buffer CEB   6.05 ns
+seed 2: fifo read_pointer -> read_level subtraction -> writer.level_low                   5.91 ns
+seed 3: writer.out_count -> queue push -> out_first CE                                    5.90 ns
+seed 4: fifo write_reset_sync -> fetch -> history FIFO CEB                                5.78 ns
+```
+
+The netlist moves a seed by up to 13 MHz between versions that are the same logic. Writing the
+writer's four kind flags as one packed structure, with the same selects, gave 152.7 and
+159.3 MHz on seeds 1 and 2. With that structure, two more steps that each shortened one of the
+paths above (the buffer fetch taken from the byte handshake directly, the controller's choice
+in IDLE kept as nets) gave 146.4 to 166.0 MHz over seeds 1 to 4. All three were taken out
+again, so the writer keeps the four selects written out. The committed netlist is the one
+measured, cell for cell.
+
+## Behaviour check of the fifth pass
+
+The memory unit testbench passed its 162 checks with no listed miss on the final RTL. Its
+testbench was also built from the committed RTL of the fourth pass (f7ae308) and from the final
+RTL, and eight runs (`ci_short`, `stalled`, `records_close`, `queue_gaps`,
+`reset_memory_midline`, `offsets_plus16`, `rate_39k`, `reset_pixel`) were given the same
+inputs. Their event logs (line starts and completions, records taken, every READ at the pins,
+resets and register accesses, each with its clock), thumbnail logs (every group with the
+clocks of its first and last byte) and dumped rows were identical, so the change is clock for clock at these points. The same comparison of a
+`ci_short` run with `thumbnail_ready` stalls against one without them reported the difference
+in the thumbnail log. No SDRAM command other than READ was compared clock by clock, and the
+comparison testbench is not kept in the repository.
+
+`make lint` and `make docs` were clean, and `tests/top/run.sh short` passed its 2,490 checks,
+with the slowest record at 1.02 line times and all 19 thumbnails equal to the model's. The
+crossing testbench, which uses `async_fifo` without the output register, passed its 23 checks.
+The label, pixel, link, host and ports testbenches, the four-state run and hold were not run in
+this pass, and the SDRAM pad timing was not run.
