@@ -8,13 +8,13 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth pack mutants model resets long full flow-tools pnr seeds netlist coverage clean
+.PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth reset-loads pack mutants model resets long full flow-tools pnr seeds netlist coverage clean
 
 # Continuous integration. The stages share no build folder, generated file or
 # Verilator object folder, so they run side by side, the longest first. A "+"
 # joins stages that must run in turn.
 CI_JOBS ?= 3
-CI_STAGES := synth+pack units top-short mutants prims xcheck model-tests carry-map lint docs pins
+CI_STAGES := synth+reset-loads+pack units top-short mutants prims xcheck model-tests carry-map lint docs pins
 
 test:
 	MAKE="$(MAKE)" $(PYTHON) scripts/run_stages.py --jobs $(CI_JOBS) --logs $(BUILD)/ci $(CI_STAGES)
@@ -55,6 +55,11 @@ $(BUILD)/synth/frame_grabber.json: $(RTL_FILES) scripts/synth.sh scripts/carry_m
 	$(STAGE) synth --inputs $(RTL_FILES) scripts/synth.sh scripts/carry_map.v scripts/carry_ends.py --outputs $@ -- \
 	  bash scripts/synth.sh $(BUILD)/synth $(RTL_FILES)
 
+# Every domain reset net within 256 loads, and only leaves at depth 2 driving logic
+reset-loads: $(BUILD)/synth/frame_grabber.json
+	$(PYTHON) scripts/reset_loads.py $(BUILD)/synth/frame_grabber.json --limit 256 --depth 2 \
+	  --listed tests/reset_tree/listed_misses.txt > $(BUILD)/synth/reset_loads.txt
+
 pack: $(BUILD)/synth/frame_grabber.json
 	bash scripts/pack_only.sh $(BUILD)/synth/frame_grabber.json $(BUILD)/pack
 
@@ -83,6 +88,8 @@ coverage:
 
 resets:
 	bash tests/top/run.sh resets
+	TOP_CASE=tests/cases/webs/left_reference_stop.json TOP_BUILD=$(BUILD)/top/resets_left_reference \
+	  bash tests/top/run.sh resets
 
 long:
 	bash tests/top/run.sh long

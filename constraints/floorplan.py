@@ -8,11 +8,14 @@ import re
 # regions of 55 columns and a middle band of 17 stopped both placers' strict
 # legalisation on the netlist of f7ae308, and a band of 31 columns legalises
 # with the static placer.
+# A reset leaf goes with the unit that it serves, and the leaves of the merger
+# and the SDRAM controller are named here because they sit beside their units.
 REGIONS = {
     "middle": (48, 0, 78, 95),
 }
 UNITS = [
-    ("middle", re.compile(r"^(label\.merger\.|seam_correlators\.g_seam\[1\]\.|crossing\.record_fifo\.|memory\.controller\.)")),
+    ("middle", re.compile(r"^(label\.merger\.|label\.(merger|lists)_leaf\.|seam_correlators\.g_seam\[1\]\.|"
+                          r"crossing\.record_fifo\.|memory\.controller\.|memory\.controller_leaf\.)")),
 ]
 
 # Make the regions

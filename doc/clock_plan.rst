@@ -94,7 +94,8 @@ Crossing                        From                   To            Synchronize
 Link FIFO per head              link_left, link_right  pixel         Gray pointers and the far reset through
                                                                      two flip-flops each way (512 words, 1 EBR)
 Link lock status                link_left, link_right  pixel         One independent bit per head through two
-                                                                     flip-flops
+                                                                     flip-flops, cleared by the receiver's reset
+                                                                     leaf without a link clock edge
 Run FIFO per head               pixel                  label         Gray pointers and the far reset through
                                                                      two flip-flops each way (1,024 runs)
 History FIFO per head section   pixel                  memory        Gray pointers and the far reset through

@@ -452,10 +452,12 @@ gave no row. A test that is still to be written is named in plain text.
        leaf, both registers of the link domain), or the aligner counts a
        head whose link FIFO shows its write side in reset as unlocked. The
        Link lock status row of the reset tree page covers a stopped clock.
-     - To be written: a case of ``make resets`` that stops the left side's
-       reference in mid-line for 10 us. Heads 2 and 3 must deliver every
-       line, and heads 0 and 1 must be flagged, their lines counted as
-       missed, and both retrained.
+     - ``webs/left_reference_stop`` in ``make resets``, which stops the
+       left side's reference for 10 us in the middle of line 20. Heads 2
+       and 3 deliver every line, heads 0 and 1 are flagged, their lines
+       are counted as missed, and both train again. The run also checks
+       that the side's lock level falls within 1 ns of PLL LL's lock, which
+       fails without the leaf on the lock level.
    * - C13
      - An interior blob reaches its 4,096th line on line n, and head 0 hits
        the run limit on line n but not on line n-1. The model's clipped

@@ -9,7 +9,8 @@ group of at most 256 loads. Only leaves drive logic, so every unit of a domain s
 depth, and no reset net is longer than one unit's area or drives more than 256 pins. The limit
 and the latency are the specification's (section Clock domains and resets).
 
-Every copy is a flip-flop that its parent sets asynchronously and that loads 0 in every clock:
+Every copy is an instance of ``reset_copy``, a flip-flop that its parent sets asynchronously and
+that loads 0 in every clock:
 
 .. code-block:: systemverilog
 
@@ -19,73 +20,79 @@ Every copy is a flip-flop that its parent sets asynchronously and that loads 0 i
 
 A copy therefore follows its parent up at once and down one clock later. The units keep their
 synchronous resets, and the leaf takes the place of the old domain reset at their ``reset``
-input.
+input. A unit that needs more than one leaf takes a vector.
 
 Copies
 ------
 
-The loads after the change are estimates. They scale each unit's present pins by the share of its
-reset flip-flops that the table at the end of this page keeps. A status copy per domain, at leaf
-depth, feeds the domain's bit of ``DOMAIN_STATUS`` and the session counter.
+The branch copies and the status copies sit in ``clock_reset``. Each leaf is made in the module
+that holds the unit that it serves, inside the generate block of its head or seam where there is
+one, so that its name starts as the unit's does and the floorplan's region patterns take it with
+the unit. The merger's two leaves and the SDRAM controller's leaf sit beside their units, and the
+floorplan names them. Note that Yosys names the six leaves of the correlators' lane sums after
+their branch (``clocks.g_pixel_branch[0].branch.copy_TRELLIS_FF_LSR`` and the like), because the
+leaf's own wire loses its driver in synthesis, so the region patterns miss those six flip-flops
+and the placer puts them. A status copy per domain, at leaf depth, feeds the domain's bit of
+``DOMAIN_STATUS`` and the session counter.
+
+The pins are those of each leaf net in the synthesized netlist of commit 0c01765, from
+``make synth reset-loads``. The root drives only its branches, at most four (pixel), and a branch
+drives at most 12 copies (the memory domain's free branch).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 8 60 10
+   :widths: 10 8 8 74
 
    * - Domain
      - Branches
      - Leaves
-     - Leaves, by branch, with estimated loads
-     - Pins now
+     - Leaves, by branch, with their pins
    * - link_left
      - 1
      - 6
-     - Receiver of head 0, two leaves of 217. Receiver of head 1, two of 221. Link registers with
-       the bridge's destination side (9). Status
-     - 996
+     - Receiver of head 0, two leaves: the search state (238), and the best window, the error
+       history, the FIFO's write end and the lock level (225). Receiver of head 1, the same (240,
+       226). Link registers with the bridge's destination side (16). Status
    * - link_right
      - 1
      - 6
-     - As link_left, for heads 2 and 3
-     - 996
+     - As link_left, for heads 2 (239, 226) and 3 (239, 226)
    * - pixel
      - 4
-     - 17
-     - Left: head 0 (flat field, detector, link FIFO read end and run FIFO write end, 157), head 1
-       (166), seam 0-1 correlator (190). Right: head 2 (141), head 3 (152), seam 2-3 correlator
-       (189). Middle: seam 1-2 correlator (190). Free: pixel registers with the bridge's
-       destination side, five leaves of 203, line aligner with the lock status and the line
-       number source (197), seam control (180), encoder and trigger (115), the four history
-       packers (183), status
-     - 4,150
+     - 23
+     - Left: head 0 (flat field, detector, link FIFO read end and run FIFO write end, 197), head 1
+       (197), seam 0-1 correlator in three leaves (103, and 166 and 165 for the lane sums).
+       Right: head 2 (197), head 3 (197), seam 2-3 correlator (103, 166, 165). Middle: seam 1-2
+       correlator (103, 166, 165). Free: pixel registers in five leaves, the last with the bridge's
+       destination side (225, 225, 212, 221, 171), line aligner with the lock synchroniser and the
+       line number source (196), seam control (186), encoder and trigger (111), the four history
+       packers with their FIFO write ends (216), status
    * - label
      - 3
-     - 11
-     - Left: labeler 0 with its run FIFO read end, two leaves of 193, labeler 1, two of 191.
-       Right: labeler 2, two of 191, labeler 3, two of 196. Middle: merger with the record FIFO
-       write end (186), label registers with the bridge's destination side (8), status
-     - 3,513
+     - 12
+     - Left: labeler 0 (696) and its run FIFO read end (37), labeler 1 (718, 37). Right: labeler
+       2 (715, 37), labeler 3 (718, 37). Middle: merger with the record FIFO write end (206),
+       merger free lists and bank counters (179), label registers with the bridge's destination
+       side (16), status
    * - memory
      - 2
-     - 7
-     - Middle: SDRAM controller with the record FIFO read end (70). Free: history writer with the
-       history FIFO read ends (226), record stream (192), host registers, master, router and the
-       bridges' memory sides (192), control protocol, Ethernet stacks, receive FIFO read end,
-       thumbnail cutter and status synchronisers (129), board engines (224), status
-     - 2,360
+     - 13
+     - Middle: SDRAM controller with the record FIFO read end (106). Free: history writer with
+       the history FIFO read ends (341), thumbnail cutter (148), memory registers with the
+       status synchronisers of the clock block and the host (217), control protocol, Ethernet
+       stacks, receive FIFO read end and line number (114), register master and router (21),
+       bridges' memory sides in two leaves (24, 24), record stream in two leaves (104, and 160
+       for its counters), board engines in two leaves (98, and 224 for the setup links), status
    * - phy_rx
      - 1
      - 2
-     - RGMII receiver with the receive FIFO write end (21), status
-     - 24
+     - RGMII receiver with the receive FIFO write end (24), status
 
-That gives 12 branch copies and 49 leaves. The root drives at most four branches (pixel), and a
-branch drives at most ten leaves (the pixel domain's free branch). Each leaf serves units of one
-region. It is instantiated in the hierarchy of the largest unit that it serves, so that the
-floorplan's region patterns take it with that unit, and it reaches the others, such as FIFO ends,
-through their reset ports. Branch and status copies sit in the clock and reset block
-and are left to the placer, which puts each near its few loads. You split a unit into more leaves,
-never into a deeper tree, when its loads grow past 256.
+That gives 12 branch copies and 62 leaves. Each leaf serves units of one region, and it reaches
+units outside its own module, such as FIFO ends, through their reset ports. You split a unit into
+more leaves, never into a deeper tree, when its loads grow past 256. The labelers' leaves and the
+history writer's memory leaf are over the limit until those units are converted (see Registers
+with a reset).
 
 Keeping the copies
 ~~~~~~~~~~~~~~~~~~
@@ -108,6 +115,15 @@ loads, and the check fails:
 
    reset_loads: pixel copy g_domain[2].g_branch[1].g_leaf[1].leaf_reset drives 32 pins, over 8
    reset_loads: FAILED: 6 reset nets over 8 pins
+
+Two more variants move the loads of one pixel leaf onto its branch (``WRONG_DEPTH``) and onto the
+domain reset (``ON_ROOT``), as a unit or a crossing end wired to the wrong copy would be. The
+depth check must refuse both, and it does:
+
+.. code-block:: text
+
+   reset_tree: PASS wrong_depth, pixel g_domain[2].g_branch[0].branch_reset at depth 1 drives 8 pins that are not copies
+   reset_tree: PASS on_root, pixel pixel_reset at depth 0 drives 8 pins that are not copies
 
 Timing
 ------
@@ -180,7 +196,7 @@ those of the domain being reset, with its root falling after edge n.
      - First clock of the reset
      - Last clock of the reset
    * - Link FIFO per head
-     - Write end: receiver leaf (link). Read end: head leaf (pixel)
+     - Write end: the receiver's second leaf (link). Read end: head leaf (pixel)
      - Link reset: the write end clears its pointer at its first edge and writes nothing more.
        The pixel side reads only words written before it, and is empty two to three pixel clocks
        later. Pixel reset: the aligner and read end stop at their first edge. Words the link
@@ -189,9 +205,11 @@ those of the domain being reset, with its root falling after edge n.
        after the leaf falls at edge n + 2, so the first word is written at edge n + 8 at the
        earliest and the FIFO is empty
    * - Link lock status
-     - Link side: receiver leaf. Pixel side: aligner leaf
-     - ``locked`` falls at the link side's first edge and reaches the aligner two pixel clocks
-       later, which excludes the head
+     - Link side: the receiver's second leaf. Pixel side: aligner leaf
+     - The level that crosses is the trainer's ``locked`` gated by the receiver's leaf, so it
+       falls a few cell delays after the root rises, with or without a link clock edge. It
+       reaches the aligner two pixel clocks later, which excludes the head. A side whose PLL
+       stops its outputs therefore never holds up the other side's heads
      - ``locked`` stays low until training completes, long after the release
    * - Run FIFO per head
      - Write end: head leaf (pixel). Read end: labeler leaf (label)
@@ -213,11 +231,11 @@ those of the domain being reset, with its root falling after edge n.
      - As the link FIFO. In a memory reset the merger sees the FIFO full and drops records
      - As the link FIFO
    * - Receive frame FIFO
-     - Write end: RGMII receiver leaf (phy_rx). Read end: host link leaf (memory)
+     - Write end: RGMII receiver leaf (phy_rx). Read end: control protocol leaf (memory)
      - As the link FIFO
      - As the link FIFO
    * - Register bus bridge
-     - Memory side: register path leaf. Destination side: destination registers' leaf
+     - Memory side: bridge leaf. Destination side: destination registers' leaf
      - Destination reset: the destination side and its registers clear ``armed``, the
        acknowledge and ``valid`` at the same edge. The memory side sees
        ``destination_in_reset`` two to three clocks later and ends the access with status 1,
@@ -229,7 +247,7 @@ those of the domain being reset, with its root falling after edge n.
        out of reset for two to three clocks. Memory: the bridge waits in its arming state until
        the old acknowledge is gone
    * - Domain reset status
-     - Status copy of each domain. Memory side: register path leaf
+     - Status copy of each domain. Memory side: memory registers' leaf
      - The status copy rises with the leaves. The bit is set two to three memory clocks later,
        and its rising edge advances the session
      - The status copy falls at edge n + 2 with every leaf of its domain, so the bit never
@@ -239,7 +257,7 @@ those of the domain being reset, with its root falling after edge n.
      - Filters and decoder clear at the first edge
      - No far side, the first input is taken at edge n + 3
    * - PLL lock status
-     - Register path leaf (memory)
+     - Memory registers' leaf (memory)
      - The synchroniser shows all PLLs unlocked during a memory reset
      - Live two memory clocks after the release
    * - Domain reset
@@ -290,20 +308,48 @@ A register that loses its reset starts from its configuration value and keeps wh
 before a domain reset. It may reach a control output only through its valid bit. The four-state
 Icarus run is the check, because there the register starts unknown.
 
+In the RTL a process makes its updates first and applies its reset last, to the registers that
+keep one:
+
+.. code-block:: systemverilog
+
+   always_ff @(posedge clock) begin
+     if (load) begin
+       payload <= incoming;
+       valid <= 1'b1;
+     end else if (unload) valid <= 1'b0;
+
+     if (reset) valid <= 1'b0;
+   end
+
+A register that the process writes only among the updates then sees the reset neither on its
+clear nor on its enable. It goes on loading during a reset, which is harmless because its valid
+bit, level or state is held in reset at the same time. A unit that needs more than one leaf takes
+its reset as a vector and applies each leaf to its own group of registers (``link_trainer``,
+``pixel_registers``, ``overlap_correlator``, ``blob_merger`` and ``board_registers``).
+
+Three units are not converted yet: ``blob_labeler``, ``history_writer`` and ``thumbnail_cutter``.
+Each takes its leaf at its reset port, and its registers keep every reset term and every reset on
+an enable that they had. The labelers' leaves and the history writer's memory leaf therefore drive
+more than 256 pins and stand as listed misses of the load check (see below). Their rows in the
+table at the end of this page give the figures that their conversion is expected to reach.
+
 =================  ===========  ==============  ==========  ============  ==============
 Domain             Pins now     Pins after      Flip-flops  Flip-flops    Flip-flops
                                 (estimate)      now         keep          lose
 =================  ===========  ==============  ==========  ============  ==============
 link_left          996          884             1,354       1,180         174
 link_right         996          884             1,354       1,180         174
-pixel              4,150        2,876           7,245       4,492         2,753
+pixel              4,150        2,876           7,245       4,500         2,745
 label              3,513        1,734           6,115       2,851         3,264
-memory             2,360        1,035           4,358       1,780         2,578
+memory             2,360        1,035           4,358       1,781         2,577
 phy_rx             24           21              78          46            32
 =================  ===========  ==============  ==========  ============  ==============
 
-Pins now are those of each root net, and the flip-flops are those that a domain reset reaches
-directly or through its clear, its enable, or a LUT on its data input. The pixel registers keep
+This table is the estimate that was made from the netlist of f7ae308 before the tree was built,
+and Checking the tree below gives the measured figures. Pins now are those of each root net, and
+the flip-flops are those that a domain reset reaches directly or through its clear, its enable, or
+a LUT on its data input. The pixel registers keep
 1,046 of their 1,081, because the register map gives the thresholds, gains, periods and counters a
 reset value, and the correlators' lane sums keep 1,089. Those two are most of what the pixel
 domain keeps.
@@ -314,8 +360,36 @@ Checking the tree
 ``scripts/reset_loads.py NETLIST --limit 256 --depth 2`` lists every root and copy with its depth
 and pins, the pins of each domain by unit and the flip-flops that each domain reset reaches
 (``--registers`` adds them by file and register). It fails when a reset net drives more than the
-limit, or when a net at another depth than 2 drives anything but copies. On the synthesized
-netlist of f7ae308 it fails as it should:
+limit, or when a net at another depth than 2 drives anything but copies. ``--listed FILE`` names
+nets that are known to exceed the limit, each with its reason. Such a net is reported as a listed
+miss and does not fail the check, but a listed net that is within the limit does, so the list
+must shrink as units are converted. ``tests/reset_tree/listed_misses.txt`` lists the four
+labelers' leaves and the history writer's memory leaf. A net off depth 2 is never listed.
+
+``make reset-loads`` runs the check on ``build/synth/frame_grabber.json`` with the limit, the depth
+and the list, and writes the tables to ``build/synth/reset_loads.txt``. It is part of the CI stage
+``synth+reset-loads+pack``, between synthesis and pack, and takes about 5 s. On the netlist of
+0c01765 it passes:
+
+.. code-block:: text
+
+   reset_loads: 6 domain resets, 74 copies, 2 levels
+   reset_loads: 15248 flip-flops reached by a domain reset
+   reset_loads: label copy label.head[1].labeler_leaf.copy drives 718 pins, over 256, listed miss: ...
+   reset_loads: memory copy memory.writer_leaf.copy drives 341 pins, over 256, listed miss: ...
+   reset_loads: every reset net within 256 pins except 5 listed misses
+   reset_loads: every load at depth 2
+
+The same netlist with the line aligner's leaf loads moved onto the pixel root, which puts the
+line number source and the lock synchroniser on the root as a crossing end would be, fails:
+
+.. code-block:: text
+
+   reset_loads: pixel pixel_reset at depth 0 drives 196 pins that are not copies
+   reset_loads: FAILED: 1 reset nets with loads off depth 2
+
+On the synthesized netlist of f7ae308, before the tree, it failed with every domain reset at
+depth 0 and five of them over the limit:
 
 .. code-block:: text
 
@@ -325,21 +399,47 @@ netlist of f7ae308 it fails as it should:
    reset_loads: pixel pixel_reset at depth 0 drives 4150 pins that are not copies
    reset_loads: FAILED: 5 reset nets over 256 pins, 6 reset nets with loads off depth 2
 
-The measured figures on this page come from that run, with ``--registers``, on the synthesized
-netlist of f7ae308, and from ``tests/reset_tree/run.sh``. The table below applies the rules
-above to each register that ``--registers`` lists, and the estimates follow from it. Nothing of
-the tree has been written in RTL, synthesized, placed or routed. The estimated pins after the change assume that Yosys merges the remaining resets with local
-clears as it does now, and the real figures come from the same check on the new netlist. That
-nextpnr times the LSR paths of the copies is taken from its ECP5 timing model and has not been
-seen in a routed report. Neither check is in CI yet.
+Before and after, by domain, from ``scripts/reset_loads.py NETLIST --limit 256 --depth 2`` on
+the netlists of f7ae308 and 0c01765. The pins before are those of the root, the only reset net
+then. The pins after are those of every leaf of the domain, and the root drives only its branches.
+The flip-flops are those that the domain reset reaches through a clear, an enable or a LUT on
+their data input.
+
+=================  ===========  ===========  ===========  ============  ============
+Domain             Pins before  Leaf pins    Largest      Flip-flops    Flip-flops
+                                after        leaf after   before        after
+=================  ===========  ===========  ===========  ============  ============
+link_left          996          946          240          1,354         1,196
+link_right         996          947          239          1,354         1,197
+pixel              4,150        3,854        225          7,245         5,111
+label              3,513        3,397        718          6,115         5,230
+memory             2,360        1,582        341          4,358         2,468
+phy_rx             24           25           24           78            46
+=================  ===========  ===========  ===========  ============  ============
+
+The enables that the label reset reaches fell from 2,713 to 2,036 flip-flops, and those of the
+pixel and memory resets from 1,247 and 1,378 to 498 and 424. Most of what remains in the label
+domain is the labelers' (2,847 of the 3,397 pins), which are not converted, and most of the pixel
+domain's pins are registers that keep their reset by rule: the register map's values and counters
+and the correlators' lane sums. The total pins fell by much less than the estimate above, because
+Yosys builds a kept reset as one LSR pin a flip-flop unless a local clear shares it.
+
+The measured figures before the change come from that run on the synthesized netlist of f7ae308,
+with ``--registers``, and from ``tests/reset_tree/run.sh``. The table of registers below applies
+the rules above to each register that ``--registers`` lists there. That nextpnr times the LSR
+paths of the copies is taken from its ECP5 timing model and has not been seen in a routed report,
+and no place and route has been run with the tree.
 
 Registers by unit
 -----------------
 
 Flip-flops that a domain reset reaches in the synthesized netlist of f7ae308, by the RTL file of
 their register, with the number of flip-flops for registers of 32 or more. "Held only" registers
-are written only outside the reset branch and reach the reset through their enable. Units with no
-register that a reset reaches are left out.
+are written only outside the reset branch and reach the reset through their enable. A pulse
+written as ``step_now <= line_start && !reset`` is cleared in every clock of a reset and is not
+held, so it keeps its reset as a valid bit (seam control's ``step_now``, ``host_write`` and
+``correlator_write``, the trigger's ``trigger_sent`` and the history writer's ``picked_valid``).
+Units with no register that a reset reaches are left out.
 
 .. list-table::
    :header-rows: 1
@@ -412,9 +512,9 @@ register that a reset reaches are left out.
      - held only: intake_blob (32), intake_first_line (32), item_blob (32), item_y0 (32), last_row (32), item_stamp, intake_x_max, intake_x_min, intake_line_count, item_x_word, item_rows, intake_height, issue_row, item_height, row_byte, thumbnail_data, width_words, intake_width, item_width, byte_lane, drop_reason, settle, flush, intake_follows, issue_second, item_run, lane_end, lost_late, row_end, start_cut, thumbnail_final, thumbnail_last
    * - history_writer
      - 432
-     - 198
-     - history_first (32), history_line (32), write_overruns (32), dropped_late, front_kind, head_state, held_count, waited, blank, front_data, front_finish, head_active, head_done, held_head, held_tail, low_held, paired_ready, slot_valid, started, out_count, history_valid, out_head, out_tail, phase, write_urgent, write_valid
-     - held only: seam_left (56), seam_right (56), history_next (32), line (32), fill_last, fill_word, fill_last_mask, fill_first_mask, fill_step, read_enable, turn_mask, fill_at_last, fill_at_metadata, fill_first, fill_setup, fill_tail, line_closed, line_done, picked_valid
+     - 199
+     - history_first (32), history_line (32), write_overruns (32), dropped_late, front_kind, head_state, held_count, waited, blank, front_data, front_finish, head_active, head_done, held_head, held_tail, low_held, paired_ready, slot_valid, started, out_count, history_valid, out_head, out_tail, phase, write_urgent, write_valid, picked_valid
+     - held only: seam_left (56), seam_right (56), history_next (32), line (32), fill_last, fill_word, fill_last_mask, fill_first_mask, fill_step, read_enable, turn_mask, fill_at_last, fill_at_metadata, fill_first, fill_setup, fill_tail, line_closed, line_done
    * - record_stream
      - 393
      - 284
@@ -442,14 +542,14 @@ register that a reset reaches are left out.
      - none
    * - encoder_trigger
      - 215
-     - 196
-     - held (48), encoder_position (32), holdoff, period_count, remaining, strobe_count, tag, bits_left, bit_timer, trigger_serial, filtered, count_down, count_up, period_done, strobe
-     - frame; held only: trigger_sent
+     - 197
+     - held (48), encoder_position (32), holdoff, period_count, remaining, strobe_count, tag, bits_left, bit_timer, trigger_serial, filtered, count_down, count_up, period_done, strobe, trigger_sent
+     - frame
    * - seam_control
      - 201
-     - 194
-     - gain_setting (72), seam_gain (72), applied_kept, target_kept, down, up, above, below
-     - held only: correlator_write, host_write, step_now
+     - 201
+     - gain_setting (72), seam_gain (72), applied_kept, target_kept, down, up, above, below, step_now, host_write, correlator_write
+     - none
    * - ethernet_transmit
      - 170
      - 27

@@ -27,6 +27,8 @@ File                                            Contents
 ``tests/top/run.sh``                            Runner for every mode below
 ``tests/top/listed_misses.txt``                 Checks that are known to fail, per mode
 ``tests/cases/webs/pixel_reset_plus16.json``    Web of the resets run, seams at +16
+``tests/cases/webs/left_reference_stop.json``   Web of the resets run that stops PLL LL's reference, with its
+                                                event and the lines that heads 0 and 1 miss
 ==============================================  ================================================================
 
 Running the testbench
@@ -45,7 +47,8 @@ Command                                                                         
 ``tests/top/run.sh long``                                                                     Release run of a full case, ``make full``. Coefficients are
                                                                                               written straight into the RAMs, triggers come from the encoder
 ``tests/top/run.sh resets``                                                                   Memory and pixel domain resets alone, mid-traffic, with the
-                                                                                              seams at +16. Outside CI
+                                                                                              seams at +16. ``make resets`` also runs it on
+                                                                                              ``left_reference_stop``. Outside CI
 ``tests/top/run.sh coverage``                                                                 ``make coverage``. The short run built with ``--coverage-line``,
                                                                                               line coverage of every RTL file and in total, against 90%
 ``tests/top/run.sh xcheck``                                                                   CI run, ``make xcheck``. Four-state run in Icarus Verilog, no
@@ -257,6 +260,8 @@ Counters                            ``RECORDS_SENT``, ``RECORDS_DROPPED`` (0), `
                                     ``WINDOWS_ACCEPTED`` and ``WINDOWS_HELD``, all against the model
 Word errors                         8 injected, 8 counted
 Links                               Every head locked before the trigger and at the end
+Lock level                          In a run that stops a PLL's reference, the lock level of both
+                                    heads of that side is low 1 ns after the PLL's lock falls
 Frames                              FCS, IP checksum and lengths of every frame from the device
 Thumbnails                          Every thumbnail group against the window of its record, cut
                                     by ``fgmodel.thumbnails`` from the model's history, byte for
@@ -515,9 +520,49 @@ Resets
   are left out, as are ``LINE_NOW`` and the model's counters, and each head
   must have sent at least the lines up to the reset. The run takes three to
   six minutes of wall time on a loaded host and ends with 2,177 checks passed,
-  0 failed and no listed miss (commit cbdf7cd). Earlier runs listed the seam
+  0 failed and no listed miss (commit cbdf7cd), and as many at 0c01765, which has the reset trees. Earlier runs listed the seam
   step after the pixel reset and the history FIFOs' read in the third memory
   clock of that reset as misses, and both checks pass now.
+
+  ``make resets`` then plays ``tests/cases/webs/left_reference_stop.json`` (44
+  lines) in the same mode. The case names its own event, and the heads that
+  it disturbs miss the lines that it lists. The testbench stops PLL LL's
+  reference for 10 us, 10 us into line 20, so PLL LL loses lock and its
+  outputs stop: the left edge and link clocks and the forwarded reference of
+  heads 0 and 1. The heads go on sending at their last period. The host waits
+  for line 21, sends a request with the old session, which must be refused
+  because the loss of lock reset link_left, opens a new session and reads the
+  link status of every head. The model takes lines 20 to 23 of heads 0 and 1
+  as missed, so the run checks that heads 2 and 3 deliver every line, that
+  heads 0 and 1 are flagged and counted in ``MISSED_LINES`` exactly as the
+  model counts them, that every record matches, and that all four heads are
+  locked again at the end. The testbench also checks that the lock level of
+  heads 0 and 1 is low 1 ns after PLL LL's lock falls. A PLL that loses lock
+  stops its outputs, so the trainer's own lock register, which clears only at
+  a link clock edge, may stay high until the side locks again, and the line
+  aligner waits for those heads as long as their lock is high. At fd481ad
+  with that check the run ended with 2,186 passed and 0 failed, in 510 s of
+  wall time on one core.
+
+Reset checks seen to fail
+  Each check that came with the reset trees was seen to fail once on a wrong
+  reset:
+
+  * The stopped-reference run with the receiver's lock level taken straight
+    from the trainer, as before the fix, prints ``FAIL lock level of side 0
+    still 11 1 ns after its PLL lost lock`` and ends with 2,185 passed and 1
+    failed (fd481ad, the RTL given through ``TOP_RTL_DIR``).
+  * ``make reset-loads`` on the netlist of 0c01765 with the 196 loads of the
+    line aligner's leaf moved onto the pixel root fails with ``pixel
+    pixel_reset at depth 0 drives 196 pins that are not copies``.
+  * ``tests/reset_tree/run.sh`` synthesizes the copy probe with one leaf's
+    loads on its branch and on the domain reset, and the depth check refuses
+    both (Reset tree page, Keeping the copies).
+
+  Before the lock check was added, the same run without the fix passed with
+  2,184 checks: the aligner's wait did not overflow a link FIFO, so no
+  record, count or line differed. The lock check is what catches the fault
+  in this run.
 
 Coverage
   ``run.sh coverage`` builds the short run with ``--coverage-line``, runs it,

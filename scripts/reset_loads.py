@@ -128,6 +128,27 @@ def reset_flip_flops(netlist, reset_nets):
             for register, source, domains, path in rows]
 
 
+def read_listed(path):
+    """Reset nets known to exceed the limit: a name pattern and a reason a line"""
+    listed = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"reset_loads: FAILED: cannot read {path}: {error}")
+    for number, text in enumerate(lines, 1):
+        text = text.strip()
+        if not text or text.startswith("#"):
+            continue
+        pattern, _, reason = text.partition(",")
+        if not reason.strip():
+            sys.exit(f"reset_loads: FAILED: {path}:{number} gives no reason")
+        try:
+            listed.append((re.compile(pattern.strip()), reason.strip()))
+        except re.error as error:
+            sys.exit(f"reset_loads: FAILED: {path}:{number}: {error}")
+    return listed
+
+
 def table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     for row in [header] + rows:
@@ -144,6 +165,9 @@ def main():
                         help="fail when a reset net drives more than this many pins")
     parser.add_argument("--depth", type=int,
                         help="fail when a reset net at another depth drives anything but copies")
+    parser.add_argument("--listed", metavar="FILE",
+                        help="reset nets known to exceed the limit, each with its reason; a listed "
+                             "net within the limit fails the check")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -198,11 +222,26 @@ def main():
 
     failures = []
     if arguments.limit is not None:
-        over = [row for row in net_rows if row[4] > arguments.limit]
-        for domain, kind, name, _, pins in over:
-            say(f"{domain} {kind} {name} drives {pins} pins, over {arguments.limit}")
+        listed = read_listed(arguments.listed) if arguments.listed else []
+        matched = set()
+        over = []
+        for domain, kind, name, _, pins in (row for row in net_rows if row[4] > arguments.limit):
+            entry = next((index for index, (pattern, _) in enumerate(listed) if pattern.search(name)), None)
+            if entry is None:
+                say(f"{domain} {kind} {name} drives {pins} pins, over {arguments.limit}")
+                over.append(name)
+            else:
+                say(f"{domain} {kind} {name} drives {pins} pins, over {arguments.limit}, listed miss: "
+                    f"{listed[entry][1]}")
+                matched.add(entry)
+        for index, (pattern, reason) in enumerate(listed):
+            if index not in matched:
+                say(f"listed miss {pattern.pattern} matches no net over the limit, remove it ({reason})")
+                failures.append(f"listed miss {pattern.pattern} passed")
         if over:
             failures.append(f"{len(over)} reset nets over {arguments.limit} pins")
+        elif matched:
+            say(f"every reset net within {arguments.limit} pins except {len(matched)} listed misses")
         else:
             say(f"every reset net within {arguments.limit} pins")
     if arguments.depth is not None:

@@ -21,11 +21,19 @@ module clock_reset (
   output logic memory_reset,
   output logic phy_rx_reset,
 
+  // Branch copies of the domain resets, one a floorplan region
+  output logic [1:0] link_branch,
+  output logic [3:0] pixel_branch,
+  output logic [2:0] label_branch,
+  output logic [3:2] memory_branch,
+  output logic phy_rx_branch,
+
   // Forwarded clocks
   output logic [3:0] head_reference,
   output logic [1:0] sdram_clock,
 
-  // Reset control and status, memory domain
+  // Reset control and status, memory domain, on the register path's leaf
+  input  logic status_reset,
   input  logic [5:0] domain_reset_request,
   output logic [5:0] domain_in_reset,
   output logic [3:0] pll_locked,
@@ -252,24 +260,55 @@ module clock_reset (
   reset_sync phy_rx_sync (
     .clock(phy_rx_clock), .reset_in(power_on || request_hold[5]), .reset(phy_rx_reset));
 
-  // Status in the memory domain
+  // Branch copies. The regions are those of the floorplan, and the last
+  // branch of the pixel, memory and link domains serves the units that it
+  // leaves to the placer.
+  for (genvar side = 0; side < 2; side++) begin : g_link_branch
+    reset_copy branch (.clock(link_clock[side]), .parent(link_reset[side]), .copy(link_branch[side]));
+  end
+
+  for (genvar region = 0; region < 4; region++) begin : g_pixel_branch
+    reset_copy branch (.clock(pixel_clock), .parent(pixel_reset), .copy(pixel_branch[region]));
+  end
+
+  for (genvar region = 0; region < 3; region++) begin : g_label_branch
+    reset_copy branch (.clock(label_clock), .parent(label_reset), .copy(label_branch[region]));
+  end
+
+  for (genvar region = 2; region < 4; region++) begin : g_memory_branch
+    reset_copy branch (.clock(memory_clock), .parent(memory_reset), .copy(memory_branch[region]));
+  end
+
+  reset_copy phy_rx_copy (.clock(phy_rx_clock), .parent(phy_rx_reset), .copy(phy_rx_branch));
+
+  // Status copies at leaf depth, so that a domain shows in reset exactly
+  // while its leaves are high
   logic [5:0] in_reset_async;
   logic [5:0] in_reset_previous;
 
-  assign in_reset_async = {phy_rx_reset, memory_reset, label_reset, pixel_reset, link_reset[RIGHT],
-                           link_reset[LEFT]};
+  reset_copy link_left_status (
+    .clock(link_clock[LEFT]), .parent(link_branch[LEFT]), .copy(in_reset_async[0]));
+  reset_copy link_right_status (
+    .clock(link_clock[RIGHT]), .parent(link_branch[RIGHT]), .copy(in_reset_async[1]));
+  reset_copy pixel_status (
+    .clock(pixel_clock), .parent(pixel_branch[fg_pkg::REGION_FREE]), .copy(in_reset_async[2]));
+  reset_copy label_status (
+    .clock(label_clock), .parent(label_branch[fg_pkg::REGION_MIDDLE]), .copy(in_reset_async[3]));
+  reset_copy memory_status (
+    .clock(memory_clock), .parent(memory_branch[fg_pkg::REGION_FREE]), .copy(in_reset_async[4]));
+  reset_copy phy_rx_status (.clock(phy_rx_clock), .parent(phy_rx_branch), .copy(in_reset_async[5]));
 
   sync_bits #(.WIDTH(6), .RESET_VALUE(6'b111111)) in_reset_sync (
-    .clock(memory_clock), .reset(memory_reset), .in(in_reset_async), .out(domain_in_reset));
+    .clock(memory_clock), .reset(status_reset), .in(in_reset_async), .out(domain_in_reset));
 
   sync_bits #(.WIDTH(4)) locked_sync (
-    .clock(memory_clock), .reset(memory_reset),
+    .clock(memory_clock), .reset(status_reset),
     .in({upper_right_locked, upper_left_locked, side_locked[RIGHT], side_locked[LEFT]}),
     .out(pll_locked));
 
   // Pulse on the entry of any other domain into reset
   always_ff @(posedge memory_clock) begin
-    if (memory_reset) begin
+    if (status_reset) begin
       in_reset_previous <= 6'b111111;
       reset_event <= 1'b0;
     end else begin

@@ -6,6 +6,12 @@ package fg_pkg;
 
   // Frame geometry
   localparam int HEADS = 4;
+
+  // Floorplan regions, indexing the reset branches
+  localparam int REGION_LEFT = 0;
+  localparam int REGION_RIGHT = 1;
+  localparam int REGION_MIDDLE = 2;
+  localparam int REGION_FREE = 3;
   localparam int SEAMS = 3;
   localparam int HEAD_PIXELS = 4096;
   localparam int HEAD_WORDS = 2048;

@@ -2,7 +2,8 @@
 
 module board_registers (
   input  logic clock,
-  input  logic reset,
+  // Two leaves of the memory reset, the second for the setup links alone
+  input  logic [1:0] reset,
 
   input  fg_pkg::register_request_t request,
   output fg_pkg::register_response_t response,
@@ -72,7 +73,7 @@ module board_registers (
   logic flash_select;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset[0]) begin
       setup_divisor <= 8'd67;
       flash_half_period <= 8'd3;
       flash_select <= 1'b0;
@@ -95,7 +96,7 @@ module board_registers (
   logic sample_tick, bit_tick;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset[0]) begin
       tick_count <= '0;
       sixteenths <= '0;
       sample_tick <= 1'b0;
@@ -115,7 +116,7 @@ module board_registers (
   for (genvar head = 0; head < 4; head++) begin : g_setup
     setup_uart uart (
       .clock(clock),
-      .reset(reset),
+      .reset(reset[1]),
       .sample_tick(sample_tick),
       .bit_tick(bit_tick),
       .transmit_write(write_strobe[REGISTER_SETUP_DATA + head]),
@@ -140,7 +141,7 @@ module board_registers (
 
   spi_master flash (
     .clock(clock),
-    .reset(reset),
+    .reset(reset[0]),
     .start(write_strobe[REGISTER_FLASH_DATA]),
     .start_data(request.data[7:0]),
     .half_period(flash_half_period),
@@ -156,7 +157,7 @@ module board_registers (
 
   i2c_master i2c (
     .clock(clock),
-    .reset(reset),
+    .reset(reset[0]),
     .command_valid(write_strobe[REGISTER_I2C_COMMAND]),
     .command(request.data[10:8]),
     .command_data(request.data[7:0]),
@@ -172,7 +173,7 @@ module board_registers (
   );
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset[0]) begin
       flash_dropped <= 1'b0;
       i2c_dropped <= 1'b0;
     end else begin
@@ -207,13 +208,10 @@ module board_registers (
   // Answer a clock after the request. A write to a read-only register
   // completes with no effect.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      response <= '0;
-    end else begin
-      response.valid <= request.valid;
-      response.status <= selected != '0 ? fg_pkg::STATUS_DONE : fg_pkg::STATUS_NO_REGISTER;
-      response.data <= request.write ? '0 : read_value;
-    end
+    response.valid <= request.valid;
+    response.status <= selected != '0 ? fg_pkg::STATUS_DONE : fg_pkg::STATUS_NO_REGISTER;
+    response.data <= request.write ? '0 : read_value;
+    if (reset[0]) response.valid <= 1'b0;
   end
 
 endmodule

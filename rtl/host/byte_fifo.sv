@@ -25,12 +25,12 @@ module byte_fifo (
   end
 
   always_ff @(posedge clock) begin
+    if (write && !full) write_pointer <= write_pointer + 1'b1;
+    if (read && !empty) read_pointer <= read_pointer + 1'b1;
+
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-    end else begin
-      if (write && !full) write_pointer <= write_pointer + 1'b1;
-      if (read && !empty) read_pointer <= read_pointer + 1'b1;
     end
   end
 

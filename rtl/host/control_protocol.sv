@@ -169,6 +169,160 @@ module control_protocol (
   logic [63:0] answer_extra;
 
   always_ff @(posedge clock) begin
+    request_done <= 1'b0;
+    operation_start <= 1'b0;
+    session_advance <= 1'b0;
+    fetch_start <= 1'b0;
+    if (session_event) event_pending <= 1'b1;
+
+    // Read bytes with two clocks of latency, started a clock after the request
+    fetched <= fetch_remaining != 0;
+    capture <= fetched;
+    if (fetch_start) begin
+      fetch_address <= fetch_start_address;
+      fetch_remaining <= state == CONTROL_HEADER ? 5'(CONTROL_HEADER_BYTES) : 5'(OPERATION_BYTES);
+    end else if (fetch_remaining != 0) begin
+      fetch_address <= fetch_address + 1'b1;
+      fetch_remaining <= fetch_remaining - 1'b1;
+    end
+    if (capture && state == CONTROL_HEADER) header <= {request_byte, header[191:8]};
+    if (capture && state == CONTROL_OPERATION_READ) operation <= {request_byte, operation[95:8]};
+
+    case (state)
+      // The header fetch address is set while idle, away from the start
+      CONTROL_IDLE: begin
+        fetch_start_address <= '0;
+        if (event_pending) begin
+          // Apply a domain reset between requests
+          session_advance <= 1'b1;
+          expected <= '0;
+          kept_valid <= 1'b0;
+          event_pending <= session_event;
+        end else if (request_ready && !request_done) begin
+          response_mac <= request_mac;
+          response_ip <= request_ip;
+          response_port <= request_port;
+          fetch_start <= 1'b1;
+          state <= CONTROL_HEADER;
+        end
+      end
+
+      CONTROL_HEADER:
+        if (!fetch_busy) state <= CONTROL_CHECK;
+
+      // Register the comparisons before deciding
+      CONTROL_CHECK: begin
+        open_request <= is_open;
+        command_request <= is_command;
+        session_match <= field_session == session_number;
+        sequence_match <= {1'b0, field_sequence} == expected;
+        repeat_match <= {1'b0, field_sequence} == expected_previous && kept_valid;
+        no_operations <= field_count == 0;
+        state <= CONTROL_DECIDE;
+      end
+
+      CONTROL_DECIDE: begin
+        operations_left <= field_count[6:0];
+        operation_base <= 10'(CONTROL_HEADER_BYTES);
+        fetch_start_address <= 10'(CONTROL_HEADER_BYTES);
+        answer_count <= '0;
+        answer_extra <= '0;
+        if (open_request) begin
+          session_advance <= 1'b1;
+          expected <= '0;
+          kept_valid <= 1'b0;
+          answer_type <= TYPE_OPEN_ACK;
+          answer_session <= session_number + 1'b1;
+          answer_sequence <= '0;
+          answer_extra <= field_nonce;
+          request_done <= 1'b1;
+          state <= CONTROL_SEND;
+        end else if (command_request && session_match && sequence_match) begin
+          if (no_operations) state <= CONTROL_FINISH;
+          else state <= CONTROL_OPERATION_READ;
+          fetch_start <= !no_operations;
+        end else if (command_request && session_match && repeat_match) begin
+          // Send the kept response again without executing
+          answer_type <= TYPE_RESPONSE;
+          answer_session <= session_number;
+          answer_sequence <= kept_sequence;
+          answer_count <= kept_count;
+          request_done <= 1'b1;
+          state <= CONTROL_SEND;
+        end else if (command_request) begin
+          answer_type <= TYPE_REFUSED;
+          answer_session <= field_session;
+          answer_sequence <= field_sequence;
+          answer_extra <= {16'd0, expected[15:0], session_number};
+          request_done <= 1'b1;
+          state <= CONTROL_SEND;
+        end else begin
+          // Drop a malformed datagram silently
+          request_done <= 1'b1;
+          state <= CONTROL_IDLE;
+        end
+      end
+
+      CONTROL_OPERATION_READ:
+        if (!fetch_busy) state <= CONTROL_OPERATION_ISSUE;
+
+      CONTROL_OPERATION_ISSUE: begin
+        opcode_valid <= opcode == OPCODE_READ || opcode == OPCODE_WRITE;
+        operation_start <= opcode == OPCODE_READ || opcode == OPCODE_WRITE;
+        operation_write <= opcode == OPCODE_WRITE;
+        operation_address <= operation[63:32];
+        operation_data <= operation[95:64];
+        state <= CONTROL_OPERATION_WAIT;
+      end
+
+      CONTROL_OPERATION_WAIT:
+        if (!opcode_valid || operation_done) begin
+          write_remaining <= 4'(OPERATION_BYTES);
+          state <= CONTROL_OPERATION_WRITE;
+        end
+
+      CONTROL_OPERATION_WRITE:
+        if (write_remaining != 0) write_remaining <= write_remaining - 1'b1;
+        else state <= CONTROL_OPERATION_NEXT;
+
+      CONTROL_OPERATION_NEXT:
+        if (last_operation) begin
+          state <= CONTROL_FINISH;
+        end else begin
+          operations_left <= operations_left - 1'b1;
+          operation_base <= next_operation_base;
+          fetch_start <= 1'b1;
+          fetch_start_address <= next_operation_base;
+          state <= CONTROL_OPERATION_READ;
+        end
+
+      CONTROL_FINISH: begin
+        expected <= {1'b0, field_sequence} + 1'b1;
+        expected_previous <= {1'b0, field_sequence};
+        kept_valid <= 1'b1;
+        kept_sequence <= field_sequence;
+        kept_count <= field_count[6:0];
+        answer_type <= TYPE_RESPONSE;
+        answer_session <= session_number;
+        answer_sequence <= field_sequence;
+        answer_count <= field_count[6:0];
+        request_done <= 1'b1;
+        state <= CONTROL_SEND;
+      end
+
+      CONTROL_SEND:
+        if (!response_pending) begin
+          response_length <= 10'(CONTROL_HEADER_BYTES)
+                             + ({3'd0, answer_count} << 3) + ({3'd0, answer_count} << 2);
+          response_pending <= 1'b1;
+        end else if (response_sent) begin
+          response_pending <= 1'b0;
+          state <= CONTROL_IDLE;
+        end
+
+      default: state <= CONTROL_IDLE;
+    endcase
+
     if (reset) begin
       state <= CONTROL_IDLE;
       expected <= '0;
@@ -182,160 +336,6 @@ module control_protocol (
       operation_start <= 1'b0;
       response_pending <= 1'b0;
       session_advance <= 1'b0;
-    end else begin
-      request_done <= 1'b0;
-      operation_start <= 1'b0;
-      session_advance <= 1'b0;
-      fetch_start <= 1'b0;
-      if (session_event) event_pending <= 1'b1;
-
-      // Read bytes with two clocks of latency, started a clock after the request
-      fetched <= fetch_remaining != 0;
-      capture <= fetched;
-      if (fetch_start) begin
-        fetch_address <= fetch_start_address;
-        fetch_remaining <= state == CONTROL_HEADER ? 5'(CONTROL_HEADER_BYTES) : 5'(OPERATION_BYTES);
-      end else if (fetch_remaining != 0) begin
-        fetch_address <= fetch_address + 1'b1;
-        fetch_remaining <= fetch_remaining - 1'b1;
-      end
-      if (capture && state == CONTROL_HEADER) header <= {request_byte, header[191:8]};
-      if (capture && state == CONTROL_OPERATION_READ) operation <= {request_byte, operation[95:8]};
-
-      case (state)
-        // The header fetch address is set while idle, away from the start
-        CONTROL_IDLE: begin
-          fetch_start_address <= '0;
-          if (event_pending) begin
-            // Apply a domain reset between requests
-            session_advance <= 1'b1;
-            expected <= '0;
-            kept_valid <= 1'b0;
-            event_pending <= session_event;
-          end else if (request_ready && !request_done) begin
-            response_mac <= request_mac;
-            response_ip <= request_ip;
-            response_port <= request_port;
-            fetch_start <= 1'b1;
-            state <= CONTROL_HEADER;
-          end
-        end
-
-        CONTROL_HEADER:
-          if (!fetch_busy) state <= CONTROL_CHECK;
-
-        // Register the comparisons before deciding
-        CONTROL_CHECK: begin
-          open_request <= is_open;
-          command_request <= is_command;
-          session_match <= field_session == session_number;
-          sequence_match <= {1'b0, field_sequence} == expected;
-          repeat_match <= {1'b0, field_sequence} == expected_previous && kept_valid;
-          no_operations <= field_count == 0;
-          state <= CONTROL_DECIDE;
-        end
-
-        CONTROL_DECIDE: begin
-          operations_left <= field_count[6:0];
-          operation_base <= 10'(CONTROL_HEADER_BYTES);
-          fetch_start_address <= 10'(CONTROL_HEADER_BYTES);
-          answer_count <= '0;
-          answer_extra <= '0;
-          if (open_request) begin
-            session_advance <= 1'b1;
-            expected <= '0;
-            kept_valid <= 1'b0;
-            answer_type <= TYPE_OPEN_ACK;
-            answer_session <= session_number + 1'b1;
-            answer_sequence <= '0;
-            answer_extra <= field_nonce;
-            request_done <= 1'b1;
-            state <= CONTROL_SEND;
-          end else if (command_request && session_match && sequence_match) begin
-            if (no_operations) state <= CONTROL_FINISH;
-            else state <= CONTROL_OPERATION_READ;
-            fetch_start <= !no_operations;
-          end else if (command_request && session_match && repeat_match) begin
-            // Send the kept response again without executing
-            answer_type <= TYPE_RESPONSE;
-            answer_session <= session_number;
-            answer_sequence <= kept_sequence;
-            answer_count <= kept_count;
-            request_done <= 1'b1;
-            state <= CONTROL_SEND;
-          end else if (command_request) begin
-            answer_type <= TYPE_REFUSED;
-            answer_session <= field_session;
-            answer_sequence <= field_sequence;
-            answer_extra <= {16'd0, expected[15:0], session_number};
-            request_done <= 1'b1;
-            state <= CONTROL_SEND;
-          end else begin
-            // Drop a malformed datagram silently
-            request_done <= 1'b1;
-            state <= CONTROL_IDLE;
-          end
-        end
-
-        CONTROL_OPERATION_READ:
-          if (!fetch_busy) state <= CONTROL_OPERATION_ISSUE;
-
-        CONTROL_OPERATION_ISSUE: begin
-          opcode_valid <= opcode == OPCODE_READ || opcode == OPCODE_WRITE;
-          operation_start <= opcode == OPCODE_READ || opcode == OPCODE_WRITE;
-          operation_write <= opcode == OPCODE_WRITE;
-          operation_address <= operation[63:32];
-          operation_data <= operation[95:64];
-          state <= CONTROL_OPERATION_WAIT;
-        end
-
-        CONTROL_OPERATION_WAIT:
-          if (!opcode_valid || operation_done) begin
-            write_remaining <= 4'(OPERATION_BYTES);
-            state <= CONTROL_OPERATION_WRITE;
-          end
-
-        CONTROL_OPERATION_WRITE:
-          if (write_remaining != 0) write_remaining <= write_remaining - 1'b1;
-          else state <= CONTROL_OPERATION_NEXT;
-
-        CONTROL_OPERATION_NEXT:
-          if (last_operation) begin
-            state <= CONTROL_FINISH;
-          end else begin
-            operations_left <= operations_left - 1'b1;
-            operation_base <= next_operation_base;
-            fetch_start <= 1'b1;
-            fetch_start_address <= next_operation_base;
-            state <= CONTROL_OPERATION_READ;
-          end
-
-        CONTROL_FINISH: begin
-          expected <= {1'b0, field_sequence} + 1'b1;
-          expected_previous <= {1'b0, field_sequence};
-          kept_valid <= 1'b1;
-          kept_sequence <= field_sequence;
-          kept_count <= field_count[6:0];
-          answer_type <= TYPE_RESPONSE;
-          answer_session <= session_number;
-          answer_sequence <= field_sequence;
-          answer_count <= field_count[6:0];
-          request_done <= 1'b1;
-          state <= CONTROL_SEND;
-        end
-
-        CONTROL_SEND:
-          if (!response_pending) begin
-            response_length <= 10'(CONTROL_HEADER_BYTES)
-                               + ({3'd0, answer_count} << 3) + ({3'd0, answer_count} << 2);
-            response_pending <= 1'b1;
-          end else if (response_sent) begin
-            response_pending <= 1'b0;
-            state <= CONTROL_IDLE;
-          end
-
-        default: state <= CONTROL_IDLE;
-      endcase
     end
   end
 

@@ -290,6 +290,37 @@ module ethernet_receive #(
   logic learned;
 
   always_ff @(posedge clock) begin
+    slot_commit <= 1'b0;
+    if (arp_done) arp_pending <= 1'b0;
+    if (request_done) begin
+      slot_full[serve_slot] <= 1'b0;
+      serve_slot <= !serve_slot;
+    end
+
+    if (verdict_stage[3] && !receive_reset) begin
+      if (arp_accepted && !arp_pending) begin
+        arp_pending <= 1'b1;
+        arp_mac <= arp_sender_mac;
+        arp_ip <= arp_sender_ip;
+      end
+      if (host_learned) begin
+        learned <= 1'b1;
+        learned_ip <= host_ip;
+        host_mac <= is_arp ? arp_sender_mac : source_mac;
+      end
+      if (udp_accepted && !slot_full[write_slot]) slot_commit <= 1'b1;
+    end
+
+    // Commit a clock later, the fields are still those of this frame
+    if (slot_commit) begin
+      slot_full[write_slot] <= 1'b1;
+      slot_length[write_slot] <= 10'(udp_length - 16'd8);
+      slot_mac[write_slot] <= source_mac;
+      slot_ip[write_slot] <= source_ip;
+      slot_port[write_slot] <= source_port;
+      write_slot <= !write_slot;
+    end
+
     if (reset) begin
       arp_pending <= 1'b0;
       learned <= 1'b0;
@@ -297,37 +328,6 @@ module ethernet_receive #(
       write_slot <= 1'b0;
       serve_slot <= 1'b0;
       slot_commit <= 1'b0;
-    end else begin
-      slot_commit <= 1'b0;
-      if (arp_done) arp_pending <= 1'b0;
-      if (request_done) begin
-        slot_full[serve_slot] <= 1'b0;
-        serve_slot <= !serve_slot;
-      end
-
-      if (verdict_stage[3] && !receive_reset) begin
-        if (arp_accepted && !arp_pending) begin
-          arp_pending <= 1'b1;
-          arp_mac <= arp_sender_mac;
-          arp_ip <= arp_sender_ip;
-        end
-        if (host_learned) begin
-          learned <= 1'b1;
-          learned_ip <= host_ip;
-          host_mac <= is_arp ? arp_sender_mac : source_mac;
-        end
-        if (udp_accepted && !slot_full[write_slot]) slot_commit <= 1'b1;
-      end
-
-      // Commit a clock later, the fields are still those of this frame
-      if (slot_commit) begin
-        slot_full[write_slot] <= 1'b1;
-        slot_length[write_slot] <= 10'(udp_length - 16'd8);
-        slot_mac[write_slot] <= source_mac;
-        slot_ip[write_slot] <= source_ip;
-        slot_port[write_slot] <= source_port;
-        write_slot <= !write_slot;
-      end
     end
   end
 

@@ -148,6 +148,121 @@ module ethernet_transmit (
   end
 
   always_ff @(posedge clock) begin
+    arp_done <= 1'b0;
+    response_sent <= 1'b0;
+    stream_sent <= 1'b0;
+
+    case (state)
+      // Pick ARP, then control, then stream. The counters of the next
+      // frame are cleared while idle, away from the start of the frame.
+      TRANSMIT_IDLE: begin
+        prepare_step <= 6'd1;
+        position <= '0;
+        last_position <= 1'b0;
+        fetch_address <= 11'(-HEADER_BYTES);
+        if (transmit_idle && (arp_pending || response_pending || stream_pending)) begin
+          state <= TRANSMIT_PREPARE;
+          if (arp_pending) source <= SOURCE_ARP;
+          else if (response_pending) source <= SOURCE_CONTROL;
+          else source <= SOURCE_STREAM;
+        end
+      end
+
+      // Addresses a clock after the pick, then the lengths and the IPv4
+      // header checksum, with the total length folded into the first sum.
+      // The halves of the target address are added as it is loaded.
+      TRANSMIT_PREPARE: begin
+        prepare_step <= {prepare_step[4:0], 1'b0};
+        if (prepare_step[0]) begin
+          case (source)
+            SOURCE_ARP: begin
+              target_mac <= arp_mac;
+              target_ip <= arp_ip;
+              target_sum <= {1'b0, arp_ip[31:16]} + {1'b0, arp_ip[15:0]};
+              payload_length <= '0;
+            end
+            SOURCE_CONTROL: begin
+              target_mac <= response_mac;
+              target_ip <= response_ip;
+              target_sum <= {1'b0, response_ip[31:16]} + {1'b0, response_ip[15:0]};
+              source_port <= CONTROL_PORT;
+              target_port <= response_port;
+              payload_length <= {1'b0, response_length};
+            end
+            default: begin
+              target_mac <= host_mac_known ? host_mac : '1;
+              target_ip <= host_ip;
+              target_sum <= {1'b0, host_ip[31:16]} + {1'b0, host_ip[15:0]};
+              source_port <= STREAM_PORT;
+              target_port <= host_port;
+              payload_length <= stream_length;
+            end
+          endcase
+        end
+        if (prepare_step[1]) begin
+          total_length <= 16'd28 + {5'd0, payload_length};
+          udp_length <= 16'd8 + {5'd0, payload_length};
+          payload_end <= 11'(HEADER_BYTES) + payload_length;
+          final_position <= source == SOURCE_ARP ? 11'(MIN_FRAME_BYTES - 1)
+                                                 : 11'(HEADER_BYTES - 1) + payload_length;
+          sum_a <= identification_sum + {9'd0, payload_length};
+          sum_b <= {4'd0, device_ip[31:16]} + {4'd0, device_ip[15:0]} + {3'd0, target_sum};
+        end
+        if (prepare_step[2]) sum_a <= sum_a + sum_b;
+        if (prepare_step[3]) sum_a <= {4'd0, sum_a[15:0]} + {16'd0, sum_a[19:16]};
+        if (prepare_step[4]) checksum <= ~(sum_a[15:0] + {15'd0, sum_a[16]});
+        if (prepare_step[5]) begin
+          for (int index = 0; index < HEADER_BYTES; index++)
+            header_shift[index] <= source == SOURCE_ARP ? arp_frame[index] : ip_header[index];
+          remaining <= final_position;
+          active_position <= 1'b1;
+          state <= TRANSMIT_SEND;
+        end
+      end
+
+      TRANSMIT_SEND: begin
+        position <= position + 1'b1;
+        fetch_address <= fetch_address + 1'b1;
+        remaining <= remaining - 1'b1;
+        last_position <= remaining == 11'd1;
+        if (last_position) begin
+          active_position <= 1'b0;
+          state <= TRANSMIT_DRAIN;
+        end
+        for (int index = 0; index < HEADER_BYTES - 1; index++)
+          header_shift[index] <= header_shift[index + 1];
+      end
+
+      // Wait for the last byte to leave the pipeline
+      TRANSMIT_DRAIN:
+        if (frame_valid && frame_last) begin
+          if (source != SOURCE_ARP) identification <= identification + 1'b1;
+          arp_done <= source == SOURCE_ARP;
+          response_sent <= source == SOURCE_CONTROL;
+          stream_sent <= source == SOURCE_STREAM;
+          state <= TRANSMIT_IDLE;
+        end
+
+      default: state <= TRANSMIT_IDLE;
+    endcase
+
+    // Wait for the source, then select the byte
+    active_fetch <= active_position;
+    last_fetch <= last_position && active_position;
+    header_fetch <= position < 11'(HEADER_BYTES);
+    payload_fetch <= position < payload_end;
+    header_fetch_byte <= header_shift[0];
+    active_select <= active_fetch;
+    last_select <= last_fetch;
+    header_select <= header_fetch;
+    payload_select <= payload_fetch;
+    header_byte <= header_fetch_byte;
+
+    // Present it to the MAC
+    frame_valid <= active_select;
+    frame_last <= last_select;
+    frame_data <= header_select ? header_byte : payload_select ? source_byte : 8'h00;
+
     if (reset) begin
       state <= TRANSMIT_IDLE;
       source <= SOURCE_ARP;
@@ -159,121 +274,6 @@ module ethernet_transmit (
       arp_done <= 1'b0;
       response_sent <= 1'b0;
       stream_sent <= 1'b0;
-    end else begin
-      arp_done <= 1'b0;
-      response_sent <= 1'b0;
-      stream_sent <= 1'b0;
-
-      case (state)
-        // Pick ARP, then control, then stream. The counters of the next
-        // frame are cleared while idle, away from the start of the frame.
-        TRANSMIT_IDLE: begin
-          prepare_step <= 6'd1;
-          position <= '0;
-          last_position <= 1'b0;
-          fetch_address <= 11'(-HEADER_BYTES);
-          if (transmit_idle && (arp_pending || response_pending || stream_pending)) begin
-            state <= TRANSMIT_PREPARE;
-            if (arp_pending) source <= SOURCE_ARP;
-            else if (response_pending) source <= SOURCE_CONTROL;
-            else source <= SOURCE_STREAM;
-          end
-        end
-
-        // Addresses a clock after the pick, then the lengths and the IPv4
-        // header checksum, with the total length folded into the first sum.
-        // The halves of the target address are added as it is loaded.
-        TRANSMIT_PREPARE: begin
-          prepare_step <= {prepare_step[4:0], 1'b0};
-          if (prepare_step[0]) begin
-            case (source)
-              SOURCE_ARP: begin
-                target_mac <= arp_mac;
-                target_ip <= arp_ip;
-                target_sum <= {1'b0, arp_ip[31:16]} + {1'b0, arp_ip[15:0]};
-                payload_length <= '0;
-              end
-              SOURCE_CONTROL: begin
-                target_mac <= response_mac;
-                target_ip <= response_ip;
-                target_sum <= {1'b0, response_ip[31:16]} + {1'b0, response_ip[15:0]};
-                source_port <= CONTROL_PORT;
-                target_port <= response_port;
-                payload_length <= {1'b0, response_length};
-              end
-              default: begin
-                target_mac <= host_mac_known ? host_mac : '1;
-                target_ip <= host_ip;
-                target_sum <= {1'b0, host_ip[31:16]} + {1'b0, host_ip[15:0]};
-                source_port <= STREAM_PORT;
-                target_port <= host_port;
-                payload_length <= stream_length;
-              end
-            endcase
-          end
-          if (prepare_step[1]) begin
-            total_length <= 16'd28 + {5'd0, payload_length};
-            udp_length <= 16'd8 + {5'd0, payload_length};
-            payload_end <= 11'(HEADER_BYTES) + payload_length;
-            final_position <= source == SOURCE_ARP ? 11'(MIN_FRAME_BYTES - 1)
-                                                   : 11'(HEADER_BYTES - 1) + payload_length;
-            sum_a <= identification_sum + {9'd0, payload_length};
-            sum_b <= {4'd0, device_ip[31:16]} + {4'd0, device_ip[15:0]} + {3'd0, target_sum};
-          end
-          if (prepare_step[2]) sum_a <= sum_a + sum_b;
-          if (prepare_step[3]) sum_a <= {4'd0, sum_a[15:0]} + {16'd0, sum_a[19:16]};
-          if (prepare_step[4]) checksum <= ~(sum_a[15:0] + {15'd0, sum_a[16]});
-          if (prepare_step[5]) begin
-            for (int index = 0; index < HEADER_BYTES; index++)
-              header_shift[index] <= source == SOURCE_ARP ? arp_frame[index] : ip_header[index];
-            remaining <= final_position;
-            active_position <= 1'b1;
-            state <= TRANSMIT_SEND;
-          end
-        end
-
-        TRANSMIT_SEND: begin
-          position <= position + 1'b1;
-          fetch_address <= fetch_address + 1'b1;
-          remaining <= remaining - 1'b1;
-          last_position <= remaining == 11'd1;
-          if (last_position) begin
-            active_position <= 1'b0;
-            state <= TRANSMIT_DRAIN;
-          end
-          for (int index = 0; index < HEADER_BYTES - 1; index++)
-            header_shift[index] <= header_shift[index + 1];
-        end
-
-        // Wait for the last byte to leave the pipeline
-        TRANSMIT_DRAIN:
-          if (frame_valid && frame_last) begin
-            if (source != SOURCE_ARP) identification <= identification + 1'b1;
-            arp_done <= source == SOURCE_ARP;
-            response_sent <= source == SOURCE_CONTROL;
-            stream_sent <= source == SOURCE_STREAM;
-            state <= TRANSMIT_IDLE;
-          end
-
-        default: state <= TRANSMIT_IDLE;
-      endcase
-
-      // Wait for the source, then select the byte
-      active_fetch <= active_position;
-      last_fetch <= last_position && active_position;
-      header_fetch <= position < 11'(HEADER_BYTES);
-      payload_fetch <= position < payload_end;
-      header_fetch_byte <= header_shift[0];
-      active_select <= active_fetch;
-      last_select <= last_fetch;
-      header_select <= header_fetch;
-      payload_select <= payload_fetch;
-      header_byte <= header_fetch_byte;
-
-      // Present it to the MAC
-      frame_valid <= active_select;
-      frame_last <= last_select;
-      frame_data <= header_select ? header_byte : payload_select ? source_byte : 8'h00;
     end
   end
 

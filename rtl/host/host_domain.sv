@@ -6,9 +6,13 @@ module host_domain #(
   parameter int MDC_HALF_PERIOD = 25
 ) (
   input  logic memory_clock,
-  input  logic memory_reset,
   input  logic phy_rx_clock,
-  input  logic phy_rx_reset,
+
+  // Reset branches, and the register path's leaf for the clock block's
+  // status synchronisers
+  input  logic memory_branch,
+  input  logic phy_rx_branch,
+  output logic register_reset,
 
   // RGMII
   input  logic rgmii_rx_control,
@@ -72,6 +76,23 @@ module host_domain #(
   input  fg_pkg::register_response_t label_response
 );
 
+  // Make the leaves of the memory and receive resets
+  logic control_reset, master_reset, phy_rx_reset;
+  logic [1:0] bridge_reset, stream_reset;
+
+  reset_copy register_leaf (.clock(memory_clock), .parent(memory_branch), .copy(register_reset));
+  reset_copy control_leaf (.clock(memory_clock), .parent(memory_branch), .copy(control_reset));
+  reset_copy master_leaf (.clock(memory_clock), .parent(memory_branch), .copy(master_reset));
+  reset_copy receive_leaf (.clock(phy_rx_clock), .parent(phy_rx_branch), .copy(phy_rx_reset));
+
+  for (genvar index = 0; index < 2; index++) begin : g_bridge_leaf
+    reset_copy leaf (.clock(memory_clock), .parent(memory_branch), .copy(bridge_reset[index]));
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_stream_leaf
+    reset_copy leaf (.clock(memory_clock), .parent(memory_branch), .copy(stream_reset[index]));
+  end
+
   // Synchronise status inputs
   logic [3:0] pll_locked_seen;
   logic [5:0] domain_in_reset_seen;
@@ -80,26 +101,23 @@ module host_domain #(
   logic [31:0] line_gray_seen, line_now;
 
   sync_bits #(.WIDTH(4)) pll_sync (
-    .clock(memory_clock), .reset(memory_reset), .in(pll_locked), .out(pll_locked_seen));
+    .clock(memory_clock), .reset(register_reset), .in(pll_locked), .out(pll_locked_seen));
   sync_bits #(.WIDTH(6), .RESET_VALUE(6'h3F)) domain_sync (
-    .clock(memory_clock), .reset(memory_reset), .in(domain_in_reset), .out(domain_in_reset_seen));
+    .clock(memory_clock), .reset(register_reset), .in(domain_in_reset), .out(domain_in_reset_seen));
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) event_sync (
-    .clock(memory_clock), .reset(memory_reset), .in(reset_event), .out(reset_event_seen));
+    .clock(memory_clock), .reset(control_reset), .in(reset_event), .out(reset_event_seen));
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) receive_reset_sync (
-    .clock(memory_clock), .reset(memory_reset), .in(phy_rx_reset), .out(receive_reset));
+    .clock(memory_clock), .reset(control_reset), .in(phy_rx_reset), .out(receive_reset));
+  // The line number comes from a handshake that no reset touches, so its
+  // copy here needs none either
   sync_bits #(.WIDTH(32)) line_sync (
-    .clock(memory_clock), .reset(memory_reset), .in(line_now_gray), .out(line_gray_seen));
+    .clock(memory_clock), .reset(1'b0), .in(line_now_gray), .out(line_gray_seen));
 
   // Convert the line number from Gray code
   always_ff @(posedge memory_clock) begin
-    if (memory_reset) begin
-      line_now <= '0;
-      reset_event_before <= 1'b1;
-    end else begin
-      for (int bit_index = 0; bit_index < 32; bit_index++)
-        line_now[bit_index] <= ^(line_gray_seen >> bit_index);
-      reset_event_before <= reset_event_seen;
-    end
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      line_now[bit_index] <= ^(line_gray_seen >> bit_index);
+    reset_event_before <= control_reset || reset_event_seen;
   end
 
   logic session_event;
@@ -116,7 +134,7 @@ module host_domain #(
 
   memory_registers registers (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(register_reset),
     .request(memory_request),
     .response(memory_response),
     .session(session),
@@ -151,7 +169,7 @@ module host_domain #(
     .rgmii_rx_control(rgmii_rx_control),
     .rgmii_rx_data(rgmii_rx_data),
     .memory_clock(memory_clock),
-    .memory_reset(memory_reset),
+    .memory_reset(control_reset),
     .frame_entry(frame_entry),
     .frame_valid(frame_valid),
     .frame_read(frame_read)
@@ -169,7 +187,7 @@ module host_domain #(
 
   ethernet_receive receive_stack (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(control_reset),
     .receive_reset(receive_reset),
     .frame_entry(frame_entry),
     .frame_valid(frame_valid),
@@ -207,7 +225,7 @@ module host_domain #(
 
   control_protocol control (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(control_reset),
     .request_ready(request_ready),
     .request_length(request_length),
     .request_mac(request_mac),
@@ -241,7 +259,7 @@ module host_domain #(
 
   register_master master (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(master_reset),
     .start(operation_start),
     .write(operation_write),
     .address(operation_address),
@@ -260,7 +278,7 @@ module host_domain #(
 
   register_router router (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(master_reset),
     .request(bus_request),
     .response(bus_response),
     .target_ready(target_ready),
@@ -292,7 +310,7 @@ module host_domain #(
   for (genvar index = 0; index < 4; index++) begin : bridges
     register_bridge bridge (
       .memory_clock(memory_clock),
-      .memory_reset(memory_reset),
+      .memory_reset(bridge_reset[index / 2]),
       .request(bridge_request[index]),
       .response(bridge_response[index]),
       .ready(bridge_ready[index]),
@@ -310,7 +328,7 @@ module host_domain #(
 
   record_stream stream (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(stream_reset),
     .record_data(record_data),
     .record_valid(record_valid),
     .record_read(record_read),
@@ -342,7 +360,7 @@ module host_domain #(
 
   ethernet_transmit transmit_stack (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(control_reset),
     .device_mac(device_mac),
     .device_ip(device_ip),
     .host_mac(host_mac),
@@ -373,7 +391,7 @@ module host_domain #(
 
   rgmii_transmit transmit_mac (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(control_reset),
     .frame_valid(transmit_valid),
     .frame_data(transmit_data),
     .frame_last(transmit_last),
@@ -387,7 +405,7 @@ module host_domain #(
   logic [$clog2(MDC_HALF_PERIOD)-1:0] mdc_count;
 
   always_ff @(posedge memory_clock) begin
-    if (memory_reset) begin
+    if (control_reset) begin
       mdc_count <= '0;
       phy_mdc <= 1'b0;
     end else if (mdc_count == $bits(mdc_count)'(MDC_HALF_PERIOD - 1)) begin

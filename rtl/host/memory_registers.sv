@@ -149,10 +149,34 @@ module memory_registers (
   logic [31:0] pending_data;
 
   always_ff @(posedge clock) begin
+    pending <= request.valid;
+    if (request.valid) begin
+      selected <= decoded_late;
+      pending_write <= request.write;
+      pending_data <= request.data;
+    end
+
+    response.valid <= pending;
+    response.status <= selected != 0 ? fg_pkg::STATUS_DONE : fg_pkg::STATUS_NO_REGISTER;
+    response.data <= pending_write ? '0 : read_value;
+
+    if (pending && pending_write) begin
+      if (selected[REGISTER_DOMAIN_RESET])
+        domain_reset_request <= {pending_data[5], 1'b0, pending_data[3:0]};
+      if (selected[REGISTER_MAC_HIGH]) device_mac[47:32] <= pending_data[15:0];
+      if (selected[REGISTER_MAC_LOW]) device_mac[31:0] <= pending_data;
+      if (selected[REGISTER_DEVICE_IP]) device_ip <= pending_data;
+      if (selected[REGISTER_HOST_IP]) host_ip <= pending_data;
+      if (selected[REGISTER_HOST_PORT]) host_port <= pending_data[15:0];
+      if (selected[REGISTER_STREAM_CONTROL]) {thumbnails_enable, stream_enable} <= pending_data[1:0];
+      if (selected[REGISTER_THUMB_WIDTH]) thumb_width <= pending_data[8:0];
+      if (selected[REGISTER_THUMB_HEIGHT]) thumb_height <= pending_data[8:0];
+    end
+
     if (reset) begin
       pending <= 1'b0;
       selected <= '0;
-      response <= '0;
+      response.valid <= 1'b0;
       domain_reset_request <= '0;
       device_mac <= 48'h0250_C2A4_4701;
       device_ip <= 32'hC0A8_0164;
@@ -162,30 +186,6 @@ module memory_registers (
       thumbnails_enable <= 1'b0;
       thumb_width <= 9'd64;
       thumb_height <= 9'd64;
-    end else begin
-      pending <= request.valid;
-      if (request.valid) begin
-        selected <= decoded_late;
-        pending_write <= request.write;
-        pending_data <= request.data;
-      end
-
-      response.valid <= pending;
-      response.status <= selected != 0 ? fg_pkg::STATUS_DONE : fg_pkg::STATUS_NO_REGISTER;
-      response.data <= pending_write ? '0 : read_value;
-
-      if (pending && pending_write) begin
-        if (selected[REGISTER_DOMAIN_RESET])
-          domain_reset_request <= {pending_data[5], 1'b0, pending_data[3:0]};
-        if (selected[REGISTER_MAC_HIGH]) device_mac[47:32] <= pending_data[15:0];
-        if (selected[REGISTER_MAC_LOW]) device_mac[31:0] <= pending_data;
-        if (selected[REGISTER_DEVICE_IP]) device_ip <= pending_data;
-        if (selected[REGISTER_HOST_IP]) host_ip <= pending_data;
-        if (selected[REGISTER_HOST_PORT]) host_port <= pending_data[15:0];
-        if (selected[REGISTER_STREAM_CONTROL]) {thumbnails_enable, stream_enable} <= pending_data[1:0];
-        if (selected[REGISTER_THUMB_WIDTH]) thumb_width <= pending_data[8:0];
-        if (selected[REGISTER_THUMB_HEIGHT]) thumb_height <= pending_data[8:0];
-      end
     end
   end
 

@@ -2,7 +2,9 @@
 
 module record_stream (
   input  logic clock,
-  input  logic reset,
+  // Two leaves of the memory reset, the second for the counters that the
+  // host reads
+  input  logic [1:0] reset,
 
   // Record FIFO read side
   input  fg_pkg::record_entry_t record_data,
@@ -52,7 +54,7 @@ module record_stream (
   logic head_ready;
 
   always_ff @(posedge clock) begin
-    if (reset || record_read || !record_valid) head_age <= '0;
+    if (reset[0] || record_read || !record_valid) head_age <= '0;
     else if (head_age != 2'd3) head_age <= head_age + 1'b1;
 
     head <= record_data;
@@ -96,7 +98,7 @@ module record_stream (
   logic [9:0] stage_used;
   logic [4:0] groups_used;
 
-  assign thumbnail_ready = ready_late && !reset;
+  assign thumbnail_ready = ready_late && !reset[0];
   assign stage_write = thumbnail_valid && thumbnail_ready && byte_lane == 2'd3;
   assign stage_data = {thumbnail_data, gathered};
   assign final_commit = thumbnail_valid && thumbnail_ready && thumbnail_last && header_group && rows_short == 0;
@@ -111,7 +113,41 @@ module record_stream (
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    ready_late <= room;
+
+    // Hold the port while the ring or the size table is nearly full, in
+    // two steps, the fill and then the limits
+    stage_used <= write_pointer - free_pointer;
+    groups_used <= commit_index - free_index;
+    room <= stage_used < 10'(STAGE_ROOM) && groups_used < 5'(GROUP_SLOTS - 1);
+
+    // Gather bytes without the reset on the enable, because the staged word
+    // is written only out of reset
+    if (thumbnail_valid && ready_late) gathered <= stage_data[31:8];
+
+    if (thumbnail_valid && thumbnail_ready) begin
+      byte_lane <= byte_lane + 1'b1;
+      entry_byte <= entry_byte + 1'b1;
+      if (entry_byte == 5'd31) begin
+        group_entries <= entries_after;
+        entries_after <= entries_after + 1'b1;
+      end
+      if (byte_lane == 2'd3) write_pointer <= write_pointer + 1'b1;
+
+      // Close the group at its last byte. The count plus one is kept in
+      // a register, so that no adder feeds the size table.
+      if (thumbnail_last) begin
+        byte_lane <= '0;
+        entry_byte <= '0;
+        group_entries <= '0;
+        entries_after <= 6'd1;
+        group_size[commit_index[3:0]] <= entry_byte == 5'd31 ? entries_after : group_entries;
+        group_final[commit_index[3:0]] <= final_commit;
+        commit_index <= commit_index + 1'b1;
+      end
+    end
+
+    if (reset[0]) begin
       byte_lane <= '0;
       entry_byte <= '0;
       group_entries <= '0;
@@ -122,37 +158,6 @@ module record_stream (
       ready_late <= 1'b0;
       stage_used <= '0;
       groups_used <= '0;
-    end else begin
-      ready_late <= room;
-
-      // Hold the port while the ring or the size table is nearly full, in
-      // two steps, the fill and then the limits
-      stage_used <= write_pointer - free_pointer;
-      groups_used <= commit_index - free_index;
-      room <= stage_used < 10'(STAGE_ROOM) && groups_used < 5'(GROUP_SLOTS - 1);
-
-      if (thumbnail_valid && thumbnail_ready) begin
-        gathered <= stage_data[31:8];
-        byte_lane <= byte_lane + 1'b1;
-        entry_byte <= entry_byte + 1'b1;
-        if (entry_byte == 5'd31) begin
-          group_entries <= entries_after;
-          entries_after <= entries_after + 1'b1;
-        end
-        if (byte_lane == 2'd3) write_pointer <= write_pointer + 1'b1;
-
-        // Close the group at its last byte. The count plus one is kept in
-        // a register, so that no adder feeds the size table.
-        if (thumbnail_last) begin
-          byte_lane <= '0;
-          entry_byte <= '0;
-          group_entries <= '0;
-          entries_after <= 6'd1;
-          group_size[commit_index[3:0]] <= entry_byte == 5'd31 ? entries_after : group_entries;
-          group_final[commit_index[3:0]] <= final_commit;
-          commit_index <= commit_index + 1'b1;
-        end
-      end
     end
   end
 
@@ -212,13 +217,13 @@ module record_stream (
   // See a record at the head a clock early, from the judging count, so that
   // the copy gives way without a long path. A wrong guess only stops a copy.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    record_waiting <= record_valid && !record_read && head_age >= 2'd2 && !head.line_end
+                      && stream_enable;
+    thumbnails_on <= stream_enable && thumbnails_enable;
+
+    if (reset[0]) begin
       record_waiting <= 1'b0;
       thumbnails_on <= 1'b0;
-    end else begin
-      record_waiting <= record_valid && !record_read && head_age >= 2'd2 && !head.line_end
-                        && stream_enable;
-      thumbnails_on <= stream_enable && thumbnails_enable;
     end
   end
 
@@ -269,21 +274,114 @@ module record_stream (
   assign read_drop_step = head.line_end ? head.record.blob : {31'd0, read_dropped};
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (record_read) begin
+      blob_number <= blob_number + read_number_step;
+      records_dropped <= records_dropped + read_drop_step;
+    end
+    pending_dropped <= (handing_over ? '0 : pending_dropped) + (record_read ? read_drop_step : '0);
+
+    if (reset[1]) begin
       blob_number <= '0;
       records_dropped <= '0;
       pending_dropped <= '0;
-    end else begin
-      if (record_read) begin
-        blob_number <= blob_number + read_number_step;
-        records_dropped <= records_dropped + read_drop_step;
-      end
-      pending_dropped <= (handing_over ? '0 : pending_dropped) + (record_read ? read_drop_step : '0);
     end
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    record_read <= 1'b0;
+    read_dropped <= 1'b0;
+    handing_over <= flush_due;
+    if (stream_sent) queued <= 1'b0;
+    copy_read <= copy_active;
+    copy_write <= copy_read;
+    if (copy_settle != 0) copy_settle <= copy_settle - 1'b1;
+
+    // Copy the staged groups that fit, one word a clock
+    if (copy_abort) begin
+      copy_active <= 1'b0;
+      copy_settle <= 2'd2;
+      build_count <= '0;
+      build_finals <= '0;
+      thumbnails_held <= 1'b0;
+      buffer_full <= 1'b0;
+      copy_pointer <= free_pointer;
+      copy_index <= free_index;
+    end else if (copy_start) begin
+      copy_entries <= next_entries;
+      copy_final <= next_final;
+      copy_remaining <= {next_entries, 3'd0};
+      copy_destination <= {build_count, 3'd0};
+      buffer_full <= group_fills;
+      if (next_entries != 0) begin
+        copy_active <= 1'b1;
+      end else begin
+        copy_index <= copy_index + 1'b1;
+        copy_settle <= 2'd2;
+      end
+    end else if (copy_active) begin
+      copy_pointer <= copy_pointer + 1'b1;
+      copy_destination <= copy_destination + 1'b1;
+      copy_remaining <= copy_remaining - 1'b1;
+      if (copy_done) begin
+        copy_active <= 1'b0;
+        copy_settle <= 2'd2;
+        copy_index <= copy_index + 1'b1;
+        build_count <= build_count + copy_entries;
+        build_finals <= build_finals + 6'(copy_final);
+        thumbnails_held <= 1'b1;
+      end
+    end
+
+    if (writing) begin
+      write_remaining <= write_remaining - 1'b1;
+      write_word <= write_word + 1'b1;
+    end
+
+    if (handing_over) begin
+      // Hand the filled buffer to the transmit side
+      queued <= 1'b1;
+      queued_entries <= build_count;
+      stream_length <= 11'(STREAM_HEADER_BYTES) + 11'(build_count) * 11'(ENTRY_BYTES);
+      queued_sequence <= stream_sequence;
+      queued_dropped <= pending_dropped;
+      queued_finals <= build_finals;
+      stream_sequence <= stream_sequence + 1'b1;
+      records_sent <= records_sent + {26'd0, record_count};
+      build_buffer <= !build_buffer;
+      build_count <= '0;
+      build_finals <= '0;
+      record_count <= '0;
+      records_held <= 1'b0;
+      thumbnails_held <= 1'b0;
+      buffer_full <= 1'b0;
+      copy_settle <= 2'd2;
+      free_pointer <= copy_pointer;
+      free_index <= copy_index;
+
+      // Records that the merger could not queue count for the next datagram
+      if (head_ready && head.line_end) record_read <= 1'b1;
+    end else if (head_ready && !record_read && !writing) begin
+      if (head.line_end) begin
+        if (!records_held) record_read <= 1'b1;
+      end else if (!stream_enable) begin
+        record_read <= 1'b1;
+      end else if (late) begin
+        // Drop a record that can no longer make its deadline
+        record_read <= 1'b1;
+        read_dropped <= 1'b1;
+      end else if (!buffer_full && !copy_busy && !thumbnails_held) begin
+        record_read <= 1'b1;
+        write_entry <= build_count;
+        write_word <= '0;
+        write_remaining <= 4'd8;
+        build_count <= build_count + 1'b1;
+        record_count <= record_count + 1'b1;
+        records_held <= 1'b1;
+        buffer_full <= build_count == 6'(MAX_ENTRIES - 1);
+      end
+    end
+
+    if (reset[0]) begin
       build_buffer <= 1'b0;
       build_count <= '0;
       record_count <= '0;
@@ -291,8 +389,6 @@ module record_stream (
       thumbnails_held <= 1'b0;
       buffer_full <= 1'b0;
       queued <= 1'b0;
-      records_sent <= '0;
-      stream_sequence <= '0;
       write_remaining <= '0;
       record_read <= 1'b0;
       read_dropped <= 1'b0;
@@ -307,99 +403,10 @@ module record_stream (
       copy_index <= '0;
       build_finals <= '0;
       queued_finals <= '0;
-    end else begin
-      record_read <= 1'b0;
-      read_dropped <= 1'b0;
-      handing_over <= flush_due;
-      if (stream_sent) queued <= 1'b0;
-      copy_read <= copy_active;
-      copy_write <= copy_read;
-      if (copy_settle != 0) copy_settle <= copy_settle - 1'b1;
-
-      // Copy the staged groups that fit, one word a clock
-      if (copy_abort) begin
-        copy_active <= 1'b0;
-        copy_settle <= 2'd2;
-        build_count <= '0;
-        build_finals <= '0;
-        thumbnails_held <= 1'b0;
-        buffer_full <= 1'b0;
-        copy_pointer <= free_pointer;
-        copy_index <= free_index;
-      end else if (copy_start) begin
-        copy_entries <= next_entries;
-        copy_final <= next_final;
-        copy_remaining <= {next_entries, 3'd0};
-        copy_destination <= {build_count, 3'd0};
-        buffer_full <= group_fills;
-        if (next_entries != 0) begin
-          copy_active <= 1'b1;
-        end else begin
-          copy_index <= copy_index + 1'b1;
-          copy_settle <= 2'd2;
-        end
-      end else if (copy_active) begin
-        copy_pointer <= copy_pointer + 1'b1;
-        copy_destination <= copy_destination + 1'b1;
-        copy_remaining <= copy_remaining - 1'b1;
-        if (copy_done) begin
-          copy_active <= 1'b0;
-          copy_settle <= 2'd2;
-          copy_index <= copy_index + 1'b1;
-          build_count <= build_count + copy_entries;
-          build_finals <= build_finals + 6'(copy_final);
-          thumbnails_held <= 1'b1;
-        end
-      end
-
-      if (writing) begin
-        write_remaining <= write_remaining - 1'b1;
-        write_word <= write_word + 1'b1;
-      end
-
-      if (handing_over) begin
-        // Hand the filled buffer to the transmit side
-        queued <= 1'b1;
-        queued_entries <= build_count;
-        stream_length <= 11'(STREAM_HEADER_BYTES) + 11'(build_count) * 11'(ENTRY_BYTES);
-        queued_sequence <= stream_sequence;
-        queued_dropped <= pending_dropped;
-        queued_finals <= build_finals;
-        stream_sequence <= stream_sequence + 1'b1;
-        records_sent <= records_sent + {26'd0, record_count};
-        build_buffer <= !build_buffer;
-        build_count <= '0;
-        build_finals <= '0;
-        record_count <= '0;
-        records_held <= 1'b0;
-        thumbnails_held <= 1'b0;
-        buffer_full <= 1'b0;
-        copy_settle <= 2'd2;
-        free_pointer <= copy_pointer;
-        free_index <= copy_index;
-
-        // Records that the merger could not queue count for the next datagram
-        if (head_ready && head.line_end) record_read <= 1'b1;
-      end else if (head_ready && !record_read && !writing) begin
-        if (head.line_end) begin
-          if (!records_held) record_read <= 1'b1;
-        end else if (!stream_enable) begin
-          record_read <= 1'b1;
-        end else if (late) begin
-          // Drop a record that can no longer make its deadline
-          record_read <= 1'b1;
-          read_dropped <= 1'b1;
-        end else if (!buffer_full && !copy_busy && !thumbnails_held) begin
-          record_read <= 1'b1;
-          write_entry <= build_count;
-          write_word <= '0;
-          write_remaining <= 4'd8;
-          build_count <= build_count + 1'b1;
-          record_count <= record_count + 1'b1;
-          records_held <= 1'b1;
-          buffer_full <= build_count == 6'(MAX_ENTRIES - 1);
-        end
-      end
+    end
+    if (reset[1]) begin
+      records_sent <= '0;
+      stream_sequence <= '0;
     end
   end
 
@@ -418,9 +425,9 @@ module record_stream (
   logic [5:0] sent_late;
 
   always_ff @(posedge clock) begin
-    commit_late <= !reset && final_commit;
-    sent_late <= (!reset && stream_sent) ? queued_finals : 6'd0;
-    flush <= reset;
+    commit_late <= !reset[0] && final_commit;
+    sent_late <= (!reset[0] && stream_sent) ? queued_finals : 6'd0;
+    flush <= reset[0];
     if (flush) begin
       reset_losses <= reset_losses + 32'(thumbnails_staged);
       thumbnails_staged <= '0;

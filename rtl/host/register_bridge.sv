@@ -45,15 +45,16 @@ module register_bridge #(
   sync_bits #(.WIDTH(1)) request_sync (
     .clock(destination_clock), .reset(destination_reset),
     .in(request_level), .out(request_seen));
+  // The fields are read only under a level, so their copies have no reset
   sync_bits #(.WIDTH(65)) request_fields_sync (
-    .clock(destination_clock), .reset(destination_reset),
+    .clock(destination_clock), .reset(1'b0),
     .in(held_request), .out(request_fields));
 
   sync_bits #(.WIDTH(1)) acknowledge_sync (
     .clock(memory_clock), .reset(memory_reset),
     .in(acknowledge_level), .out(acknowledge_seen));
   sync_bits #(.WIDTH(34)) answer_sync (
-    .clock(memory_clock), .reset(memory_reset),
+    .clock(memory_clock), .reset(1'b0),
     .in(held_answer), .out(answer_fields));
   sync_bits #(.WIDTH(1)) armed_sync (
     .clock(memory_clock), .reset(memory_reset),
@@ -66,63 +67,62 @@ module register_bridge #(
   // destination is seen in reset
   bridge_state_t state;
 
+  // The held request and the answer fields have no reset. The request is
+  // loaded only in the idle state, where its level has been low since the
+  // far side dropped its acknowledge.
   always_ff @(posedge memory_clock) begin
-    if (memory_reset) begin
-      state <= BRIDGE_IDLE;
-      request_level <= 1'b0;
-      response <= '0;
+    response.valid <= 1'b0;
 
-      // Keep the fields for the clock in which the level falls, because the
-      // far side may still take the level as raised
-      if (!request_level) held_request <= '0;
-    end else begin
-      response.valid <= 1'b0;
-
-      case (state)
-        BRIDGE_IDLE:
-          if (request.valid) begin
-            held_request <= {request.write, request.address, request.data};
-            if (destination_in_reset) begin
-              response.valid <= 1'b1;
-              response.status <= fg_pkg::STATUS_IN_RESET;
-              response.data <= '0;
-            end else begin
-              state <= BRIDGE_ARM;
-            end
-          end
-
-        // Raise the request a clock after the fields settle
-        BRIDGE_ARM:
+    case (state)
+      BRIDGE_IDLE:
+        if (request.valid) begin
+          held_request <= {request.write, request.address, request.data};
           if (destination_in_reset) begin
             response.valid <= 1'b1;
             response.status <= fg_pkg::STATUS_IN_RESET;
             response.data <= '0;
-            state <= BRIDGE_IDLE;
-          end else if (armed_seen && !acknowledge_seen) begin
-            request_level <= 1'b1;
-            state <= BRIDGE_REQUEST;
+          end else begin
+            state <= BRIDGE_ARM;
           end
+        end
 
-        BRIDGE_REQUEST:
-          if (acknowledge_seen) begin
-            response.valid <= 1'b1;
-            response.status <= answer_fields[33:32];
-            response.data <= answer_fields[31:0];
-            request_level <= 1'b0;
-            state <= BRIDGE_RELEASE;
-          end else if (destination_in_reset) begin
-            response.valid <= 1'b1;
-            response.status <= fg_pkg::STATUS_IN_RESET;
-            response.data <= '0;
-            request_level <= 1'b0;
-            state <= BRIDGE_RELEASE;
-          end
+      // Raise the request a clock after the fields settle
+      BRIDGE_ARM:
+        if (destination_in_reset) begin
+          response.valid <= 1'b1;
+          response.status <= fg_pkg::STATUS_IN_RESET;
+          response.data <= '0;
+          state <= BRIDGE_IDLE;
+        end else if (armed_seen && !acknowledge_seen) begin
+          request_level <= 1'b1;
+          state <= BRIDGE_REQUEST;
+        end
 
-        BRIDGE_RELEASE:
-          if (!acknowledge_seen) state <= BRIDGE_IDLE;
+      BRIDGE_REQUEST:
+        if (acknowledge_seen) begin
+          response.valid <= 1'b1;
+          response.status <= answer_fields[33:32];
+          response.data <= answer_fields[31:0];
+          request_level <= 1'b0;
+          state <= BRIDGE_RELEASE;
+        end else if (destination_in_reset) begin
+          response.valid <= 1'b1;
+          response.status <= fg_pkg::STATUS_IN_RESET;
+          response.data <= '0;
+          request_level <= 1'b0;
+          state <= BRIDGE_RELEASE;
+        end
 
-        default: state <= BRIDGE_IDLE;
-      endcase
+      BRIDGE_RELEASE:
+        if (!acknowledge_seen) state <= BRIDGE_IDLE;
+
+      default: state <= BRIDGE_IDLE;
+    endcase
+
+    if (memory_reset) begin
+      state <= BRIDGE_IDLE;
+      request_level <= 1'b0;
+      response.valid <= 1'b0;
     end
   end
 
@@ -133,58 +133,57 @@ module register_bridge #(
   far_state_t far_state;
   logic [$clog2(DESTINATION_TIMEOUT)-1:0] far_timer;
 
+  // The held answer changes only in the waiting state, while the
+  // acknowledge is low, so it needs no reset either
   always_ff @(posedge destination_clock) begin
+    destination_request.valid <= 1'b0;
+    if (!request_seen) armed <= 1'b1;
+
+    // The fields are steady while a request is up
+    destination_request.write <= request_fields[64];
+    destination_request.address <= request_fields[63:32];
+    destination_request.data <= request_fields[31:0];
+
+    case (far_state)
+      FAR_IDLE:
+        if (armed && request_seen) begin
+          destination_request.valid <= 1'b1;
+          far_timer <= '0;
+          far_state <= FAR_WAIT;
+        end
+
+      FAR_WAIT: begin
+        far_timer <= far_timer + 1'b1;
+        if (destination_response.valid) begin
+          held_answer <= {destination_response.status, destination_response.data};
+          far_state <= FAR_HOLD;
+        end else if (far_timer == $bits(far_timer)'(DESTINATION_TIMEOUT - 1)) begin
+          held_answer <= {fg_pkg::STATUS_TIMEOUT, 32'd0};
+          far_state <= FAR_HOLD;
+        end
+      end
+
+      // Let the answer settle a clock before the acknowledge rises
+      FAR_HOLD: begin
+        acknowledge_level <= 1'b1;
+        far_state <= FAR_ACKNOWLEDGE;
+      end
+
+      FAR_ACKNOWLEDGE:
+        if (!request_seen) begin
+          acknowledge_level <= 1'b0;
+          far_state <= FAR_IDLE;
+        end
+
+      default: far_state <= FAR_IDLE;
+    endcase
+
     if (destination_reset) begin
       far_state <= FAR_IDLE;
       armed <= 1'b0;
       acknowledge_level <= 1'b0;
-      destination_request <= '0;
-      far_timer <= '0;
-
-      // Keep the answer for the clock in which the acknowledge falls
-      if (!acknowledge_level) held_answer <= '0;
-    end else begin
       destination_request.valid <= 1'b0;
-      if (!request_seen) armed <= 1'b1;
-
-      // The fields are steady while a request is up
-      destination_request.write <= request_fields[64];
-      destination_request.address <= request_fields[63:32];
-      destination_request.data <= request_fields[31:0];
-
-      case (far_state)
-        FAR_IDLE:
-          if (armed && request_seen) begin
-            destination_request.valid <= 1'b1;
-            far_timer <= '0;
-            far_state <= FAR_WAIT;
-          end
-
-        FAR_WAIT: begin
-          far_timer <= far_timer + 1'b1;
-          if (destination_response.valid) begin
-            held_answer <= {destination_response.status, destination_response.data};
-            far_state <= FAR_HOLD;
-          end else if (far_timer == $bits(far_timer)'(DESTINATION_TIMEOUT - 1)) begin
-            held_answer <= {fg_pkg::STATUS_TIMEOUT, 32'd0};
-            far_state <= FAR_HOLD;
-          end
-        end
-
-        // Let the answer settle a clock before the acknowledge rises
-        FAR_HOLD: begin
-          acknowledge_level <= 1'b1;
-          far_state <= FAR_ACKNOWLEDGE;
-        end
-
-        FAR_ACKNOWLEDGE:
-          if (!request_seen) begin
-            acknowledge_level <= 1'b0;
-            far_state <= FAR_IDLE;
-          end
-
-        default: far_state <= FAR_IDLE;
-      endcase
+      far_timer <= '0;
     end
   end
 

@@ -35,58 +35,57 @@ module register_master #(
   assign expired = timer == $bits(timer)'(TIMEOUT_CLOCKS - 1);
 
   always_ff @(posedge clock) begin
+    done <= 1'b0;
+    request.valid <= 1'b0;
+    if (state != MASTER_IDLE) timer <= timer + 1'b1;
+
+    case (state)
+      MASTER_IDLE:
+        if (start) begin
+          request.write <= write;
+          request.address <= address;
+          request.data <= data;
+          timer <= '0;
+          state <= MASTER_DECODE;
+        end
+
+      // Give the router two clocks to decode the new address
+      MASTER_DECODE: if (timer[0]) state <= MASTER_WAIT_READY;
+
+      // A response seen here belongs to an earlier operation that timed out
+      MASTER_WAIT_READY:
+        if (expired) begin
+          done <= 1'b1;
+          status <= fg_pkg::STATUS_TIMEOUT;
+          result <= '0;
+          state <= MASTER_IDLE;
+        end else if (target_ready) begin
+          request.valid <= 1'b1;
+          state <= MASTER_WAIT_RESPONSE;
+        end
+
+      MASTER_WAIT_RESPONSE:
+        if (response.valid) begin
+          done <= 1'b1;
+          status <= response.status;
+          result <= response.status == fg_pkg::STATUS_DONE ? response.data : '0;
+          state <= MASTER_IDLE;
+        end else if (expired) begin
+          done <= 1'b1;
+          status <= fg_pkg::STATUS_TIMEOUT;
+          result <= '0;
+          state <= MASTER_IDLE;
+        end
+
+      default: state <= MASTER_IDLE;
+    endcase
+
     if (reset) begin
       state <= MASTER_IDLE;
-      request <= '0;
+      request.valid <= 1'b0;
       done <= 1'b0;
       status <= fg_pkg::STATUS_DONE;
-      result <= '0;
       timer <= '0;
-    end else begin
-      done <= 1'b0;
-      request.valid <= 1'b0;
-      if (state != MASTER_IDLE) timer <= timer + 1'b1;
-
-      case (state)
-        MASTER_IDLE:
-          if (start) begin
-            request.write <= write;
-            request.address <= address;
-            request.data <= data;
-            timer <= '0;
-            state <= MASTER_DECODE;
-          end
-
-        // Give the router two clocks to decode the new address
-        MASTER_DECODE: if (timer[0]) state <= MASTER_WAIT_READY;
-
-        // A response seen here belongs to an earlier operation that timed out
-        MASTER_WAIT_READY:
-          if (expired) begin
-            done <= 1'b1;
-            status <= fg_pkg::STATUS_TIMEOUT;
-            result <= '0;
-            state <= MASTER_IDLE;
-          end else if (target_ready) begin
-            request.valid <= 1'b1;
-            state <= MASTER_WAIT_RESPONSE;
-          end
-
-        MASTER_WAIT_RESPONSE:
-          if (response.valid) begin
-            done <= 1'b1;
-            status <= response.status;
-            result <= response.status == fg_pkg::STATUS_DONE ? response.data : '0;
-            state <= MASTER_IDLE;
-          end else if (expired) begin
-            done <= 1'b1;
-            status <= fg_pkg::STATUS_TIMEOUT;
-            result <= '0;
-            state <= MASTER_IDLE;
-          end
-
-        default: state <= MASTER_IDLE;
-      endcase
     end
   end
 

@@ -81,15 +81,15 @@ module register_router (
   logic [3:0] bridge_valid;
 
   always_ff @(posedge clock) begin
+    memory_valid <= request.valid && target == TARGET_MEMORY;
+    board_valid <= request.valid && target == TARGET_BOARD;
+    for (int index = 0; index < 4; index++)
+      bridge_valid[index] <= request.valid && target == 3'(index);
+
     if (reset) begin
       memory_valid <= 1'b0;
       board_valid <= 1'b0;
       bridge_valid <= '0;
-    end else begin
-      memory_valid <= request.valid && target == TARGET_MEMORY;
-      board_valid <= request.valid && target == TARGET_BOARD;
-      for (int index = 0; index < 4; index++)
-        bridge_valid[index] <= request.valid && target == 3'(index);
     end
   end
 
@@ -137,8 +137,8 @@ module register_router (
   end
 
   always_ff @(posedge clock) begin
-    if (reset) response <= '0;
-    else response <= selected;
+    response <= selected;
+    if (reset) response.valid <= 1'b0;
   end
 
 endmodule

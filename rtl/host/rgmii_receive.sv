@@ -88,53 +88,52 @@ module rgmii_receive #(
   assign write_byte = push_byte && !marker_owed && !write_full;
 
   always_ff @(posedge phy_rx_clock) begin
+    frame_ended <= frame_end;
+    case (state)
+      RECEIVE_IDLE:
+        if (rx_valid) begin
+          if (rx_byte == 8'h55) state <= RECEIVE_PREAMBLE;
+          else if (rx_byte == 8'hD5) state <= RECEIVE_DATA;
+          else state <= RECEIVE_DISCARD;
+        end
+      RECEIVE_PREAMBLE:
+        if (!rx_valid) state <= RECEIVE_IDLE;
+        else if (rx_byte == 8'hD5) state <= RECEIVE_DATA;
+        else if (rx_byte != 8'h55) state <= RECEIVE_DISCARD;
+      RECEIVE_DATA:
+        if (!rx_valid) state <= RECEIVE_IDLE;
+      default:
+        if (!rx_valid) state <= RECEIVE_IDLE;
+    endcase
+
+    // Start each frame clean
+    if (state != RECEIVE_DATA) begin
+      crc <= '1;
+      byte_count <= '0;
+      frame_error <= 1'b0;
+      frame_damaged <= 1'b0;
+    end else if (rx_valid) begin
+      crc <= crc_next;
+      if (byte_count != '1) byte_count <= byte_count + 1'b1;
+      if (rx_error) frame_error <= 1'b1;
+      if (push_byte && !write_byte) frame_damaged <= 1'b1;
+    end
+
+    // Owe an end marker for every frame that wrote bytes
+    if (write_marker) marker_owed <= 1'b0;
+    if (frame_ended && (!marker_owed || write_marker)) begin
+      marker_owed <= 1'b1;
+      marker_good <= frame_good;
+    end
+
     if (phy_rx_reset) begin
       state <= RECEIVE_IDLE;
-      crc <= '1;
       byte_count <= '0;
       frame_error <= 1'b0;
       frame_damaged <= 1'b0;
       marker_owed <= 1'b0;
       marker_good <= 1'b0;
       frame_ended <= 1'b0;
-    end else begin
-      frame_ended <= frame_end;
-      case (state)
-        RECEIVE_IDLE:
-          if (rx_valid) begin
-            if (rx_byte == 8'h55) state <= RECEIVE_PREAMBLE;
-            else if (rx_byte == 8'hD5) state <= RECEIVE_DATA;
-            else state <= RECEIVE_DISCARD;
-          end
-        RECEIVE_PREAMBLE:
-          if (!rx_valid) state <= RECEIVE_IDLE;
-          else if (rx_byte == 8'hD5) state <= RECEIVE_DATA;
-          else if (rx_byte != 8'h55) state <= RECEIVE_DISCARD;
-        RECEIVE_DATA:
-          if (!rx_valid) state <= RECEIVE_IDLE;
-        default:
-          if (!rx_valid) state <= RECEIVE_IDLE;
-      endcase
-
-      // Start each frame clean
-      if (state != RECEIVE_DATA) begin
-        crc <= '1;
-        byte_count <= '0;
-        frame_error <= 1'b0;
-        frame_damaged <= 1'b0;
-      end else if (rx_valid) begin
-        crc <= crc_next;
-        if (byte_count != '1) byte_count <= byte_count + 1'b1;
-        if (rx_error) frame_error <= 1'b1;
-        if (push_byte && !write_byte) frame_damaged <= 1'b1;
-      end
-
-      // Owe an end marker for every frame that wrote bytes
-      if (write_marker) marker_owed <= 1'b0;
-      if (frame_ended && (!marker_owed || write_marker)) begin
-        marker_owed <= 1'b1;
-        marker_good <= frame_good;
-      end
     end
   end
 

@@ -49,55 +49,54 @@ module rgmii_transmit #(
   logic tx_enable;
 
   always_ff @(posedge clock) begin
+    case (state)
+      SEND_IDLE: begin
+        tx_enable <= frame_valid;
+        tx_byte <= frame_valid ? 8'h55 : 8'h00;
+        count <= 4'd1;
+        crc <= '1;
+        if (frame_valid) state <= SEND_PREAMBLE;
+      end
+
+      SEND_PREAMBLE: begin
+        tx_enable <= 1'b1;
+        tx_byte <= count == 4'd7 ? 8'hD5 : 8'h55;
+        count <= count + 1'b1;
+        if (count == 4'd7) state <= SEND_DATA;
+      end
+
+      SEND_DATA: begin
+        tx_enable <= 1'b1;
+        tx_byte <= delay_data[7];
+        crc <= crc_next;
+        count <= '0;
+        if (delay_last[7]) state <= SEND_FCS;
+      end
+
+      SEND_FCS: begin
+        tx_enable <= 1'b1;
+        tx_byte <= ~crc[7:0];
+        crc <= {8'h00, crc[31:8]};
+        count <= count + 1'b1;
+        if (count == 4'd3) begin
+          count <= '0;
+          state <= SEND_GAP;
+        end
+      end
+
+      default: begin
+        tx_enable <= 1'b0;
+        tx_byte <= '0;
+        count <= count + 1'b1;
+        if (count == 4'(GAP_BYTES - 1)) state <= SEND_IDLE;
+      end
+    endcase
+
     if (reset) begin
       state <= SEND_IDLE;
       count <= '0;
-      crc <= '1;
       tx_byte <= '0;
       tx_enable <= 1'b0;
-    end else begin
-      case (state)
-        SEND_IDLE: begin
-          tx_enable <= frame_valid;
-          tx_byte <= frame_valid ? 8'h55 : 8'h00;
-          count <= 4'd1;
-          crc <= '1;
-          if (frame_valid) state <= SEND_PREAMBLE;
-        end
-
-        SEND_PREAMBLE: begin
-          tx_enable <= 1'b1;
-          tx_byte <= count == 4'd7 ? 8'hD5 : 8'h55;
-          count <= count + 1'b1;
-          if (count == 4'd7) state <= SEND_DATA;
-        end
-
-        SEND_DATA: begin
-          tx_enable <= 1'b1;
-          tx_byte <= delay_data[7];
-          crc <= crc_next;
-          count <= '0;
-          if (delay_last[7]) state <= SEND_FCS;
-        end
-
-        SEND_FCS: begin
-          tx_enable <= 1'b1;
-          tx_byte <= ~crc[7:0];
-          crc <= {8'h00, crc[31:8]};
-          count <= count + 1'b1;
-          if (count == 4'd3) begin
-            count <= '0;
-            state <= SEND_GAP;
-          end
-        end
-
-        default: begin
-          tx_enable <= 1'b0;
-          tx_byte <= '0;
-          count <= count + 1'b1;
-          if (count == 4'(GAP_BYTES - 1)) state <= SEND_IDLE;
-        end
-      endcase
     end
   end
 

@@ -76,34 +76,33 @@ module setup_uart (
   logic receive_busy, receive_done, receive_stop, receive_full;
 
   always_ff @(posedge clock) begin
+    receive_done <= 1'b0;
+    if (sample_tick) begin
+      if (!receive_busy) begin
+        receive_busy <= !line;
+        receive_phase <= '0;
+        receive_bits <= '0;
+      end else begin
+        receive_phase <= receive_phase + 1'b1;
+        if (receive_phase == 4'd7) begin
+          receive_bits <= receive_bits + 1'b1;
+          if (receive_bits == 4'd0 && line) receive_busy <= 1'b0;
+          if (receive_bits != 4'd0 && receive_bits != 4'd9) receive_shift <= {line, receive_shift[7:1]};
+          if (receive_bits == 4'd9) begin
+            receive_busy <= 1'b0;
+            receive_done <= 1'b1;
+            receive_stop <= line;
+          end
+        end
+      end
+    end
+
     if (reset) begin
       receive_busy <= 1'b0;
       receive_phase <= '0;
       receive_bits <= '0;
-      receive_shift <= '0;
       receive_done <= 1'b0;
       receive_stop <= 1'b1;
-    end else begin
-      receive_done <= 1'b0;
-      if (sample_tick) begin
-        if (!receive_busy) begin
-          receive_busy <= !line;
-          receive_phase <= '0;
-          receive_bits <= '0;
-        end else begin
-          receive_phase <= receive_phase + 1'b1;
-          if (receive_phase == 4'd7) begin
-            receive_bits <= receive_bits + 1'b1;
-            if (receive_bits == 4'd0 && line) receive_busy <= 1'b0;
-            if (receive_bits != 4'd0 && receive_bits != 4'd9) receive_shift <= {line, receive_shift[7:1]};
-            if (receive_bits == 4'd9) begin
-              receive_busy <= 1'b0;
-              receive_done <= 1'b1;
-              receive_stop <= line;
-            end
-          end
-        end
-      end
     end
   end
 
@@ -125,14 +124,14 @@ module setup_uart (
 
   // Sticky flags, cleared by the status read that returns them
   always_ff @(posedge clock) begin
+    framing_error <= (framing_error && !clear_flags) || (receive_done && !receive_stop);
+    overrun <= (overrun && !clear_flags) || (receive_done && receive_stop && receive_full);
+    overflow <= (overflow && !clear_flags) || (transmit_write && transmit_full);
+
     if (reset) begin
       framing_error <= 1'b0;
       overrun <= 1'b0;
       overflow <= 1'b0;
-    end else begin
-      framing_error <= (framing_error && !clear_flags) || (receive_done && !receive_stop);
-      overrun <= (overrun && !clear_flags) || (receive_done && receive_stop && receive_full);
-      overflow <= (overflow && !clear_flags) || (transmit_write && transmit_full);
     end
   end
 

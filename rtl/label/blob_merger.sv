@@ -5,7 +5,9 @@ module blob_merger
   import label_pkg::*;
 (
   input  logic clock,
-  input  logic reset,
+  // Two leaves of the label reset. The first also serves the record FIFO's
+  // write end, the second the free lists and the counters of the banks.
+  input  logic [1:0] reset,
 
   input  logic [HEADS-1:0] event_valid,
   input  fragment_event_t [HEADS-1:0] event_data,
@@ -121,7 +123,7 @@ module blob_merger
 
   for (genvar h = 0; h < HEADS; h++) begin : node_free
     label_fifo #(.WIDTH(6), .DISTRIBUTED(1'b1), .DEPTH(NODES_PER_HEAD)) list (
-      .clock, .reset,
+      .clock, .reset(reset[1]),
       .write_enable(node_free_push[h]), .write_data(node_free_data), .full(node_free_full[h]),
       .room(node_free_room[h]),
       .read_enable(node_free_pop[h]), .read_data(node_free_head[h]),
@@ -172,7 +174,7 @@ module blob_merger
   /* verilator lint_on UNUSEDSIGNAL */
 
   label_fifo #(.WIDTH(NODE_BITS), .DISTRIBUTED(1'b1), .DEPTH(NODES)) blob_free (
-    .clock, .reset,
+    .clock, .reset(reset[1]),
     .write_enable(blob_free_push), .write_data(blob_free_push_data), .full(blob_free_full),
     .room(blob_free_room),
     .read_enable(blob_free_pop), .read_data(blob_free_head), .read_valid(blob_free_valid)
@@ -312,7 +314,7 @@ module blob_merger
   logic [31:0] record_line;
 
   assign line_end_emit = state == STATE_LINE_END;
-  assign record_write = !reset && (line_end_emit || (record_emit && !record_full));
+  assign record_write = !reset[0] && (line_end_emit || (record_emit && !record_full));
 
   // Take the record of an interior fragment straight from the picked event, and that of a blob
   // from its sums, counting the lines back from the current one
@@ -340,7 +342,7 @@ module blob_merger
   end
 
   always_ff @(posedge clock) begin
-    if (reset || line_end_emit) drop_count <= '0;
+    if (reset[1] || line_end_emit) drop_count <= '0;
     else if (record_emit && record_full && !(&drop_count)) drop_count <= drop_count + 1'b1;
   end
 
@@ -596,474 +598,472 @@ module blob_merger
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    cut_first <= line[11:0] + 12'd1;
+
+    case (state)
+
+      // Clear the node flags and blob states after a reset, because LUT RAM keeps its contents
+      STATE_CLEAR: begin
+        node_address <= node_address + 1'b1;
+        if (&node_address) state <= STATE_PICK;
+      end
+
+      // Collect the line's events from every labeler. The picked event is loaded in every
+      // clock of the state, whatever its kind, to keep the decoded kind off the enables of
+      // the wide event register, and only the states that it leads to read it.
+      STATE_PICK: begin
+        current.kind <= picked.kind;
+        current.label <= picked.label;
+        current.other <= picked.line[LABEL_BITS-1:0];
+        current.side <= picked.side;
+        current.line_low <= picked.line[11:0];
+        current.sums <= event_sums(picked, int'(pick_head));
+        current_head <= pick_head;
+        if (&line_done) begin
+          state <= STATE_CONTACT_NEXT;
+          seam <= '0;
+          pairing <= '0;
+          index_a <= '0;
+        end else if (pick_any && picked.kind != EVENT_RECORD) begin
+          case (picked.kind)
+            EVENT_NEW_SEAM: state <= STATE_NEW;
+            EVENT_EDGE_RUN: begin
+              lookup <= LOOKUP_EDGE;
+              state <= STATE_MAP_WAIT;
+            end
+            EVENT_FLUSH: begin
+              lookup <= LOOKUP_FLUSH;
+              state <= STATE_MAP_WAIT;
+            end
+            EVENT_UNION, EVENT_CLOSE: state <= STATE_DEFER;
+            EVENT_LINE_END: begin
+              line_done[pick_head] <= 1'b1;
+              line <= picked.line;
+            end
+            default: ;
+          endcase
+        end
+      end
+
+      STATE_NEW: begin
+        if (new_possible) begin
+          if (!fresh_blob[8]) fresh_blob <= fresh_blob + 1'b1;
+          if (!node_from_list) node_fresh[current_head] <= node_fresh[current_head] + 1'b1;
+        end
+        state <= STATE_PICK;
+      end
+
+      // Map lookups: the word is registered, names the node, and the node is checked next
+      STATE_MAP_WAIT: begin
+        map_word <= map_read_data;
+        state <= STATE_MAP_HOLD;
+      end
+
+      STATE_MAP_HOLD: begin
+        node_address <= {current_head, map_word};
+        state <= STATE_MAP_LATCH;
+      end
+
+      STATE_MAP_LATCH: begin
+        mapped_node <= node_address;
+        mapped_blob <= node_word;
+        mapped_valid <= node_flags_word.valid;
+        node_address <= node_x;
+        state <= STATE_MAP_CHECK;
+      end
+
+      STATE_MAP_CHECK: begin
+        work_blob <= mapped_blob;
+        case (lookup)
+          LOOKUP_EDGE: begin
+            if (edge_write) edge_count[bank] <= edge_count_next;
+            state <= STATE_PICK;
+          end
+          LOOKUP_FLUSH: state <= state_t'(mapped_valid ? STATE_FLUSH_READ : STATE_PICK);
+          LOOKUP_ABSORBED: begin
+            node_x <= mapped_node;
+            current.label <= other_label;
+            lookup <= LOOKUP_SURVIVOR;
+            if (mapped_valid) begin
+              state <= STATE_MAP_WAIT;
+            end else begin
+              defer_index <= defer_index + 1'b1;
+              state <= STATE_UNION_NEXT;
+            end
+          end
+          LOOKUP_SURVIVOR: begin
+            if (mapped_valid) begin
+              find_x <= node_word;
+              start_b <= mapped_blob;
+              state <= STATE_JOIN_FIND_A;
+              return_state <= STATE_UNION_DONE;
+            end else begin
+              defer_index <= defer_index + 1'b1;
+              state <= STATE_UNION_NEXT;
+            end
+          end
+          default: begin
+            if (mapped_valid) begin
+              find_x <= mapped_blob;
+              state <= STATE_CLOSE_FIND;
+            end else begin
+              defer_index <= defer_index + 1'b1;
+              state <= STATE_CLOSE_NEXT;
+            end
+          end
+        endcase
+      end
+
+      STATE_FLUSH_READ: state <= STATE_FLUSH_HOLD;
+
+      STATE_FLUSH_HOLD: begin
+        held_sums <= sums_read_data;
+        state <= STATE_FLUSH_JOIN;
+      end
+
+      STATE_FLUSH_JOIN: begin
+        joined <= join_sums(held_sums, current.sums, current.line_low);
+        state <= STATE_FLUSH_WRITE;
+      end
+
+      STATE_FLUSH_WRITE: state <= STATE_PICK;
+
+      STATE_DEFER: begin
+        if (defer_write)
+          defer_count[current.kind == EVENT_CLOSE] <= defer_count_next;
+        state <= STATE_PICK;
+      end
+
+      // Contacts across each seam for lines (n, n), (n, n - 1) and (n - 1, n)
+      STATE_CONTACT_NEXT: begin
+        if (index_a != count_a) begin
+          state <= STATE_CONTACT_A;
+        end else begin
+          index_a <= '0;
+          if (pairing != 2'd2) begin
+            pairing <= pairing + 1'b1;
+          end else begin
+            pairing <= '0;
+            if (seam != 2'd2) begin
+              seam <= seam + 1'b1;
+            end else begin
+              state <= STATE_DEFER_SETTLE;
+              defer_closing <= 1'b0;
+              defer_head <= '0;
+              defer_index <= '0;
+            end
+          end
+        end
+      end
+
+      STATE_CONTACT_A: begin
+        run_a <= edge_read_data;
+        index_b <= '0;
+        state <= STATE_CONTACT_B_READ;
+      end
+
+      STATE_CONTACT_B_READ: begin
+        if (index_b != count_b) begin
+          state <= STATE_CONTACT_B;
+        end else begin
+          index_a <= index_a + 1'b1;
+          state <= STATE_CONTACT_NEXT;
+        end
+      end
+
+      STATE_CONTACT_B: begin
+        run_b <= edge_read_data;
+        node_address <= {seam, run_a.node};
+        state <= STATE_CONTACT_CHECK;
+      end
+
+      STATE_CONTACT_CHECK: begin
+        index_b <= index_b + 1'b1;
+        if (touching) begin
+          find_x <= node_word;
+          node_address <= {2'(seam + 1'b1), run_b.node};
+          state <= STATE_CONTACT_NODE;
+        end else begin
+          state <= STATE_CONTACT_B_READ;
+        end
+      end
+
+      STATE_CONTACT_NODE: begin
+        start_b <= node_word;
+        state <= STATE_JOIN_FIND_A;
+        return_state <= STATE_CONTACT_B_READ;
+      end
+
+      // Labeler unions: join the blobs, the absorbed fragment retires
+      STATE_DEFER_SETTLE: state <= state_t'(defer_closing ? STATE_CLOSE_NEXT : STATE_UNION_NEXT);
+
+      STATE_UNION_NEXT: begin
+        if (defer_index != defer_limit) begin
+          state <= STATE_UNION_LABELS;
+        end else begin
+          if (defer_head != 2'd3) begin
+            defer_head <= defer_head + 1'b1;
+          end else begin
+            defer_head <= '0;
+            defer_closing <= 1'b1;
+          end
+          defer_index <= '0;
+          state <= STATE_DEFER_SETTLE;
+        end
+      end
+
+      STATE_UNION_LABELS: begin
+        other_label <= defer_read_data[LABEL_BITS-1:0];
+        current.label <= defer_read_data[2*LABEL_BITS-1:LABEL_BITS];
+        current_head <= defer_head;
+        lookup <= LOOKUP_ABSORBED;
+        state <= STATE_MAP_WAIT;
+      end
+
+      STATE_UNION_DONE: begin
+        defer_index <= defer_index + 1'b1;
+        state <= STATE_UNION_NEXT;
+      end
+
+      // Closes: a blob with no open fragment left is emitted
+      STATE_CLOSE_NEXT: begin
+        if (defer_index != defer_limit) begin
+          state <= STATE_CLOSE_LABEL;
+        end else if (defer_head != 2'd3) begin
+          defer_head <= defer_head + 1'b1;
+          defer_index <= '0;
+          state <= STATE_DEFER_SETTLE;
+        end else begin
+          scan_index <= '0;
+          node_address <= '0;
+          b_valid <= 1'b0;
+          c_valid <= 1'b0;
+          state <= STATE_SCAN;
+        end
+      end
+
+      STATE_CLOSE_LABEL: begin
+        current.label <= defer_read_data[2*LABEL_BITS-1:LABEL_BITS];
+        current_head <= defer_head;
+        lookup <= LOOKUP_CLOSE;
+        state <= STATE_MAP_WAIT;
+      end
+
+      STATE_CLOSE_FIND: begin
+        find_step <= !find_step;
+        if (!find_step) begin
+          link_root <= link_word.parent == find_x;
+          link_held <= link_word;
+        end else if (!link_root) begin
+          find_x <= link_held.parent;
+        end else begin
+          work_blob <= find_x;
+          if (link_held.count == 9'd1) begin
+            state <= STATE_CLOSE_READ;
+          end else begin
+            defer_index <= defer_index + 1'b1;
+            state <= STATE_CLOSE_NEXT;
+          end
+        end
+      end
+
+      STATE_CLOSE_READ: state <= STATE_CLOSE_EMIT_WAIT;
+
+      STATE_CLOSE_EMIT_WAIT: begin
+        held_sums <= sums_read_data;
+        state <= STATE_CLOSE_EMIT;
+      end
+
+      STATE_CLOSE_EMIT: begin
+        defer_index <= defer_index + 1'b1;
+        state <= STATE_CLOSE_NEXT;
+      end
+
+      // Flatten the nodes, retire fragments, free absorbed blobs and cut old ones, one number
+      // a clock. A node off its root or a blob due for a cut leaves the pipeline, which then
+      // restarts behind it.
+      STATE_SCAN: begin
+        b_valid <= !scan_index[8];
+        b_id <= node_address;
+        b_node <= node_flags_word.valid;
+        b_retire <= node_flags_word.retire;
+        b_dead <= state_word.dead;
+        b_due <= state_word.filled && state_word.first == cut_first;
+        find_x <= node_word;
+        if (!scan_index[8]) begin
+          scan_index <= scan_index + 1'b1;
+          node_address <= node_address + 1'b1;
+        end
+
+        c_valid <= b_valid;
+        c_id <= b_id;
+        c_node <= b_node;
+        c_retire <= b_retire;
+        c_dead <= b_dead;
+        c_due <= b_due;
+        c_root <= link_word.parent == find_x;
+        scan_parent <= link_word.parent;
+
+        if (c_slow) begin
+          b_valid <= 1'b0;
+          c_valid <= 1'b0;
+          scan_id <= c_id;
+          work_blob <= c_id;
+          scan_due <= c_cut;
+          scan_index <= {1'b0, c_id} + 1'b1;
+          node_address <= c_id + 1'b1;
+          if (c_follow) begin
+            find_x <= scan_parent;
+            find_step <= 1'b0;
+            state <= STATE_SCAN_FOLLOW;
+          end else begin
+            state <= STATE_CUT_READ;
+          end
+        end else if (scan_index[8] && !b_valid && !c_valid) begin
+          state <= STATE_LINE_END;
+        end
+      end
+
+      STATE_SCAN_FOLLOW: begin
+        find_step <= !find_step;
+        if (!find_step) begin
+          link_root <= link_word.parent == find_x;
+          link_held <= link_word;
+        end else if (!link_root) begin
+          find_x <= link_held.parent;
+        end else begin
+          state <= state_t'(scan_due ? STATE_CUT_READ : STATE_SCAN);
+        end
+      end
+
+      STATE_CUT_READ: state <= STATE_CUT_HOLD;
+
+      STATE_CUT_HOLD: begin
+        held_sums <= sums_read_data;
+        state <= STATE_CUT_EMIT;
+      end
+
+      STATE_CUT_EMIT: state <= STATE_SCAN;
+
+      STATE_LINE_END: begin
+        line_done <= '0;
+        bank <= !bank;
+        edge_count[!bank] <= '0;
+        defer_count <= '0;
+        finished_lines <= finished_lines + 1'b1;
+        finished_line <= line;
+        finished_valid <= 1'b1;
+        state <= STATE_PICK;
+      end
+
+      // Join the blobs of two nodes, by rank, finding one root after the other
+      STATE_JOIN_FIND_A: begin
+        find_step <= !find_step;
+        if (!find_step) begin
+          link_root <= link_word.parent == find_x;
+          link_held <= link_word;
+        end else if (!link_root) begin
+          find_x <= link_held.parent;
+        end else begin
+          join_a <= find_x;
+          rank_a <= link_held.rank;
+          open_a <= link_held.count;
+          find_x <= start_b;
+          state <= STATE_JOIN_FIND_B;
+        end
+      end
+
+      STATE_JOIN_FIND_B: begin
+        find_step <= !find_step;
+        if (!find_step) begin
+          link_root <= link_word.parent == find_x;
+          link_held <= link_word;
+        end else if (!link_root) begin
+          find_x <= link_held.parent;
+        end else begin
+          rank_b <= link_held.rank;
+          open_b <= link_held.count;
+          if (find_x == join_a) begin
+            join_root <= join_a;
+            root_word <= link_held;
+            state <= return_state;
+          end else begin
+            state <= STATE_JOIN_RANK;
+          end
+        end
+      end
+
+      STATE_JOIN_RANK: begin
+        logic [NODE_BITS-1:0] root, child;
+        logic [2:0] top_rank, low_rank;
+        logic [8:0] top_count, low_count;
+        if (rank_a < rank_b) begin
+          root = find_x;
+          child = join_a;
+          top_rank = rank_b;
+          top_count = open_b;
+          low_rank = rank_a;
+          low_count = open_a;
+        end else begin
+          root = join_a;
+          child = find_x;
+          top_rank = rank_a;
+          top_count = open_a;
+          low_rank = rank_b;
+          low_count = open_b;
+        end
+        join_root <= root;
+        join_child <= child;
+        root_word <= {root, 3'(top_rank + 3'(rank_a == rank_b)), 9'(top_count + low_count)};
+        child_word <= {root, low_rank, low_count};
+        state <= STATE_JOIN_LINK;
+      end
+
+      STATE_JOIN_LINK: begin
+        state <= STATE_JOIN_READ_CHILD;
+      end
+
+      STATE_JOIN_READ_CHILD: begin
+        // The event's own sums are no longer needed here, so the child's take their place
+        current.sums <= sums_read_data;
+        current.line_low <= line[11:0];
+        state <= STATE_JOIN_READ_ROOT;
+      end
+
+      STATE_JOIN_READ_ROOT: begin
+        held_sums <= sums_read_data;
+        state <= STATE_JOIN_SUM;
+      end
+
+      STATE_JOIN_SUM: begin
+        joined <= join_sums(held_sums, current.sums, current.line_low);
+        state <= STATE_JOIN_WRITE;
+      end
+
+      STATE_JOIN_WRITE: begin
+        state <= return_state;
+      end
+
+      default: state <= STATE_PICK;
+    endcase
+
+    if (reset[0]) begin
       state <= STATE_CLEAR;
       node_address <= '0;
       return_state <= STATE_PICK;
       lookup <= LOOKUP_EDGE;
       line_done <= '0;
       line <= '0;
-      cut_first <= '0;
       bank <= 1'b0;
       node_fresh <= '0;
       fresh_blob <= '0;
-      edge_count <= '0;
       defer_count <= '0;
       defer_closing <= 1'b0;
       find_step <= 1'b0;
       finished_lines <= '0;
-      finished_line <= '0;
       finished_valid <= 1'b0;
-    end else begin
-      cut_first <= line[11:0] + 12'd1;
-
-      case (state)
-
-        // Clear the node flags and blob states after a reset, because LUT RAM keeps its contents
-        STATE_CLEAR: begin
-          node_address <= node_address + 1'b1;
-          if (&node_address) state <= STATE_PICK;
-        end
-
-        // Collect the line's events from every labeler. The picked event is loaded in every
-        // clock of the state, whatever its kind, to keep the decoded kind off the enables of
-        // the wide event register, and only the states that it leads to read it.
-        STATE_PICK: begin
-          current.kind <= picked.kind;
-          current.label <= picked.label;
-          current.other <= picked.line[LABEL_BITS-1:0];
-          current.side <= picked.side;
-          current.line_low <= picked.line[11:0];
-          current.sums <= event_sums(picked, int'(pick_head));
-          current_head <= pick_head;
-          if (&line_done) begin
-            state <= STATE_CONTACT_NEXT;
-            seam <= '0;
-            pairing <= '0;
-            index_a <= '0;
-          end else if (pick_any && picked.kind != EVENT_RECORD) begin
-            case (picked.kind)
-              EVENT_NEW_SEAM: state <= STATE_NEW;
-              EVENT_EDGE_RUN: begin
-                lookup <= LOOKUP_EDGE;
-                state <= STATE_MAP_WAIT;
-              end
-              EVENT_FLUSH: begin
-                lookup <= LOOKUP_FLUSH;
-                state <= STATE_MAP_WAIT;
-              end
-              EVENT_UNION, EVENT_CLOSE: state <= STATE_DEFER;
-              EVENT_LINE_END: begin
-                line_done[pick_head] <= 1'b1;
-                line <= picked.line;
-              end
-              default: ;
-            endcase
-          end
-        end
-
-        STATE_NEW: begin
-          if (new_possible) begin
-            if (!fresh_blob[8]) fresh_blob <= fresh_blob + 1'b1;
-            if (!node_from_list) node_fresh[current_head] <= node_fresh[current_head] + 1'b1;
-          end
-          state <= STATE_PICK;
-        end
-
-        // Map lookups: the word is registered, names the node, and the node is checked next
-        STATE_MAP_WAIT: begin
-          map_word <= map_read_data;
-          state <= STATE_MAP_HOLD;
-        end
-
-        STATE_MAP_HOLD: begin
-          node_address <= {current_head, map_word};
-          state <= STATE_MAP_LATCH;
-        end
-
-        STATE_MAP_LATCH: begin
-          mapped_node <= node_address;
-          mapped_blob <= node_word;
-          mapped_valid <= node_flags_word.valid;
-          node_address <= node_x;
-          state <= STATE_MAP_CHECK;
-        end
-
-        STATE_MAP_CHECK: begin
-          work_blob <= mapped_blob;
-          case (lookup)
-            LOOKUP_EDGE: begin
-              if (edge_write) edge_count[bank] <= edge_count_next;
-              state <= STATE_PICK;
-            end
-            LOOKUP_FLUSH: state <= state_t'(mapped_valid ? STATE_FLUSH_READ : STATE_PICK);
-            LOOKUP_ABSORBED: begin
-              node_x <= mapped_node;
-              current.label <= other_label;
-              lookup <= LOOKUP_SURVIVOR;
-              if (mapped_valid) begin
-                state <= STATE_MAP_WAIT;
-              end else begin
-                defer_index <= defer_index + 1'b1;
-                state <= STATE_UNION_NEXT;
-              end
-            end
-            LOOKUP_SURVIVOR: begin
-              if (mapped_valid) begin
-                find_x <= node_word;
-                start_b <= mapped_blob;
-                state <= STATE_JOIN_FIND_A;
-                return_state <= STATE_UNION_DONE;
-              end else begin
-                defer_index <= defer_index + 1'b1;
-                state <= STATE_UNION_NEXT;
-              end
-            end
-            default: begin
-              if (mapped_valid) begin
-                find_x <= mapped_blob;
-                state <= STATE_CLOSE_FIND;
-              end else begin
-                defer_index <= defer_index + 1'b1;
-                state <= STATE_CLOSE_NEXT;
-              end
-            end
-          endcase
-        end
-
-        STATE_FLUSH_READ: state <= STATE_FLUSH_HOLD;
-
-        STATE_FLUSH_HOLD: begin
-          held_sums <= sums_read_data;
-          state <= STATE_FLUSH_JOIN;
-        end
-
-        STATE_FLUSH_JOIN: begin
-          joined <= join_sums(held_sums, current.sums, current.line_low);
-          state <= STATE_FLUSH_WRITE;
-        end
-
-        STATE_FLUSH_WRITE: state <= STATE_PICK;
-
-        STATE_DEFER: begin
-          if (defer_write)
-            defer_count[current.kind == EVENT_CLOSE] <= defer_count_next;
-          state <= STATE_PICK;
-        end
-
-        // Contacts across each seam for lines (n, n), (n, n - 1) and (n - 1, n)
-        STATE_CONTACT_NEXT: begin
-          if (index_a != count_a) begin
-            state <= STATE_CONTACT_A;
-          end else begin
-            index_a <= '0;
-            if (pairing != 2'd2) begin
-              pairing <= pairing + 1'b1;
-            end else begin
-              pairing <= '0;
-              if (seam != 2'd2) begin
-                seam <= seam + 1'b1;
-              end else begin
-                state <= STATE_DEFER_SETTLE;
-                defer_closing <= 1'b0;
-                defer_head <= '0;
-                defer_index <= '0;
-              end
-            end
-          end
-        end
-
-        STATE_CONTACT_A: begin
-          run_a <= edge_read_data;
-          index_b <= '0;
-          state <= STATE_CONTACT_B_READ;
-        end
-
-        STATE_CONTACT_B_READ: begin
-          if (index_b != count_b) begin
-            state <= STATE_CONTACT_B;
-          end else begin
-            index_a <= index_a + 1'b1;
-            state <= STATE_CONTACT_NEXT;
-          end
-        end
-
-        STATE_CONTACT_B: begin
-          run_b <= edge_read_data;
-          node_address <= {seam, run_a.node};
-          state <= STATE_CONTACT_CHECK;
-        end
-
-        STATE_CONTACT_CHECK: begin
-          index_b <= index_b + 1'b1;
-          if (touching) begin
-            find_x <= node_word;
-            node_address <= {2'(seam + 1'b1), run_b.node};
-            state <= STATE_CONTACT_NODE;
-          end else begin
-            state <= STATE_CONTACT_B_READ;
-          end
-        end
-
-        STATE_CONTACT_NODE: begin
-          start_b <= node_word;
-          state <= STATE_JOIN_FIND_A;
-          return_state <= STATE_CONTACT_B_READ;
-        end
-
-        // Labeler unions: join the blobs, the absorbed fragment retires
-        STATE_DEFER_SETTLE: state <= state_t'(defer_closing ? STATE_CLOSE_NEXT : STATE_UNION_NEXT);
-
-        STATE_UNION_NEXT: begin
-          if (defer_index != defer_limit) begin
-            state <= STATE_UNION_LABELS;
-          end else begin
-            if (defer_head != 2'd3) begin
-              defer_head <= defer_head + 1'b1;
-            end else begin
-              defer_head <= '0;
-              defer_closing <= 1'b1;
-            end
-            defer_index <= '0;
-            state <= STATE_DEFER_SETTLE;
-          end
-        end
-
-        STATE_UNION_LABELS: begin
-          other_label <= defer_read_data[LABEL_BITS-1:0];
-          current.label <= defer_read_data[2*LABEL_BITS-1:LABEL_BITS];
-          current_head <= defer_head;
-          lookup <= LOOKUP_ABSORBED;
-          state <= STATE_MAP_WAIT;
-        end
-
-        STATE_UNION_DONE: begin
-          defer_index <= defer_index + 1'b1;
-          state <= STATE_UNION_NEXT;
-        end
-
-        // Closes: a blob with no open fragment left is emitted
-        STATE_CLOSE_NEXT: begin
-          if (defer_index != defer_limit) begin
-            state <= STATE_CLOSE_LABEL;
-          end else if (defer_head != 2'd3) begin
-            defer_head <= defer_head + 1'b1;
-            defer_index <= '0;
-            state <= STATE_DEFER_SETTLE;
-          end else begin
-            scan_index <= '0;
-            node_address <= '0;
-            b_valid <= 1'b0;
-            c_valid <= 1'b0;
-            state <= STATE_SCAN;
-          end
-        end
-
-        STATE_CLOSE_LABEL: begin
-          current.label <= defer_read_data[2*LABEL_BITS-1:LABEL_BITS];
-          current_head <= defer_head;
-          lookup <= LOOKUP_CLOSE;
-          state <= STATE_MAP_WAIT;
-        end
-
-        STATE_CLOSE_FIND: begin
-          find_step <= !find_step;
-          if (!find_step) begin
-            link_root <= link_word.parent == find_x;
-            link_held <= link_word;
-          end else if (!link_root) begin
-            find_x <= link_held.parent;
-          end else begin
-            work_blob <= find_x;
-            if (link_held.count == 9'd1) begin
-              state <= STATE_CLOSE_READ;
-            end else begin
-              defer_index <= defer_index + 1'b1;
-              state <= STATE_CLOSE_NEXT;
-            end
-          end
-        end
-
-        STATE_CLOSE_READ: state <= STATE_CLOSE_EMIT_WAIT;
-
-        STATE_CLOSE_EMIT_WAIT: begin
-          held_sums <= sums_read_data;
-          state <= STATE_CLOSE_EMIT;
-        end
-
-        STATE_CLOSE_EMIT: begin
-          defer_index <= defer_index + 1'b1;
-          state <= STATE_CLOSE_NEXT;
-        end
-
-        // Flatten the nodes, retire fragments, free absorbed blobs and cut old ones, one number
-        // a clock. A node off its root or a blob due for a cut leaves the pipeline, which then
-        // restarts behind it.
-        STATE_SCAN: begin
-          b_valid <= !scan_index[8];
-          b_id <= node_address;
-          b_node <= node_flags_word.valid;
-          b_retire <= node_flags_word.retire;
-          b_dead <= state_word.dead;
-          b_due <= state_word.filled && state_word.first == cut_first;
-          find_x <= node_word;
-          if (!scan_index[8]) begin
-            scan_index <= scan_index + 1'b1;
-            node_address <= node_address + 1'b1;
-          end
-
-          c_valid <= b_valid;
-          c_id <= b_id;
-          c_node <= b_node;
-          c_retire <= b_retire;
-          c_dead <= b_dead;
-          c_due <= b_due;
-          c_root <= link_word.parent == find_x;
-          scan_parent <= link_word.parent;
-
-          if (c_slow) begin
-            b_valid <= 1'b0;
-            c_valid <= 1'b0;
-            scan_id <= c_id;
-            work_blob <= c_id;
-            scan_due <= c_cut;
-            scan_index <= {1'b0, c_id} + 1'b1;
-            node_address <= c_id + 1'b1;
-            if (c_follow) begin
-              find_x <= scan_parent;
-              find_step <= 1'b0;
-              state <= STATE_SCAN_FOLLOW;
-            end else begin
-              state <= STATE_CUT_READ;
-            end
-          end else if (scan_index[8] && !b_valid && !c_valid) begin
-            state <= STATE_LINE_END;
-          end
-        end
-
-        STATE_SCAN_FOLLOW: begin
-          find_step <= !find_step;
-          if (!find_step) begin
-            link_root <= link_word.parent == find_x;
-            link_held <= link_word;
-          end else if (!link_root) begin
-            find_x <= link_held.parent;
-          end else begin
-            state <= state_t'(scan_due ? STATE_CUT_READ : STATE_SCAN);
-          end
-        end
-
-        STATE_CUT_READ: state <= STATE_CUT_HOLD;
-
-        STATE_CUT_HOLD: begin
-          held_sums <= sums_read_data;
-          state <= STATE_CUT_EMIT;
-        end
-
-        STATE_CUT_EMIT: state <= STATE_SCAN;
-
-        STATE_LINE_END: begin
-          line_done <= '0;
-          bank <= !bank;
-          edge_count[!bank] <= '0;
-          defer_count <= '0;
-          finished_lines <= finished_lines + 1'b1;
-          finished_line <= line;
-          finished_valid <= 1'b1;
-          state <= STATE_PICK;
-        end
-
-        // Join the blobs of two nodes, by rank, finding one root after the other
-        STATE_JOIN_FIND_A: begin
-          find_step <= !find_step;
-          if (!find_step) begin
-            link_root <= link_word.parent == find_x;
-            link_held <= link_word;
-          end else if (!link_root) begin
-            find_x <= link_held.parent;
-          end else begin
-            join_a <= find_x;
-            rank_a <= link_held.rank;
-            open_a <= link_held.count;
-            find_x <= start_b;
-            state <= STATE_JOIN_FIND_B;
-          end
-        end
-
-        STATE_JOIN_FIND_B: begin
-          find_step <= !find_step;
-          if (!find_step) begin
-            link_root <= link_word.parent == find_x;
-            link_held <= link_word;
-          end else if (!link_root) begin
-            find_x <= link_held.parent;
-          end else begin
-            rank_b <= link_held.rank;
-            open_b <= link_held.count;
-            if (find_x == join_a) begin
-              join_root <= join_a;
-              root_word <= link_held;
-              state <= return_state;
-            end else begin
-              state <= STATE_JOIN_RANK;
-            end
-          end
-        end
-
-        STATE_JOIN_RANK: begin
-          logic [NODE_BITS-1:0] root, child;
-          logic [2:0] top_rank, low_rank;
-          logic [8:0] top_count, low_count;
-          if (rank_a < rank_b) begin
-            root = find_x;
-            child = join_a;
-            top_rank = rank_b;
-            top_count = open_b;
-            low_rank = rank_a;
-            low_count = open_a;
-          end else begin
-            root = join_a;
-            child = find_x;
-            top_rank = rank_a;
-            top_count = open_a;
-            low_rank = rank_b;
-            low_count = open_b;
-          end
-          join_root <= root;
-          join_child <= child;
-          root_word <= {root, 3'(top_rank + 3'(rank_a == rank_b)), 9'(top_count + low_count)};
-          child_word <= {root, low_rank, low_count};
-          state <= STATE_JOIN_LINK;
-        end
-
-        STATE_JOIN_LINK: begin
-          state <= STATE_JOIN_READ_CHILD;
-        end
-
-        STATE_JOIN_READ_CHILD: begin
-          // The event's own sums are no longer needed here, so the child's take their place
-          current.sums <= sums_read_data;
-          current.line_low <= line[11:0];
-          state <= STATE_JOIN_READ_ROOT;
-        end
-
-        STATE_JOIN_READ_ROOT: begin
-          held_sums <= sums_read_data;
-          state <= STATE_JOIN_SUM;
-        end
-
-        STATE_JOIN_SUM: begin
-          joined <= join_sums(held_sums, current.sums, current.line_low);
-          state <= STATE_JOIN_WRITE;
-        end
-
-        STATE_JOIN_WRITE: begin
-          state <= return_state;
-        end
-
-        default: state <= STATE_PICK;
-      endcase
     end
+    if (reset[1]) edge_count <= '0;
   end
 
 endmodule

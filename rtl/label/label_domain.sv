@@ -4,7 +4,13 @@ module label_domain
   import fg_pkg::*;
 (
   input  logic clock,
-  input  logic reset,
+
+  // Reset branches by floorplan region, and the leaves of the run FIFO
+  // read ends, the record FIFO write end and the register bridge
+  input  logic [2:0] branch,
+  output logic [HEADS-1:0] run_reset,
+  output logic record_reset,
+  output logic registers_reset,
 
   input  logic [HEADS-1:0][77:0] run_data,
   input  logic [HEADS-1:0] run_valid,
@@ -27,8 +33,14 @@ module label_domain
   logic [HEADS-1:0][31:0] peak_labels, worst_line_cycles, slot_overflows;
 
   for (genvar h = 0; h < HEADS; h++) begin : head
+    localparam int REGION = h < HEADS / 2 ? REGION_LEFT : REGION_RIGHT;
+    logic labeler_reset;
+
+    reset_copy labeler_leaf (.clock, .parent(branch[REGION]), .copy(labeler_reset));
+    reset_copy run_leaf (.clock, .parent(branch[REGION]), .copy(run_reset[h]));
+
     blob_labeler #(.HEAD(h)) labeler (
-      .clock, .reset,
+      .clock, .reset(labeler_reset),
       .run_data(run_data[h]), .run_valid(run_valid[h]), .run_read(run_read[h]),
       .event_valid(event_valid[h]), .event_data(event_data[h]), .event_ready(event_ready[h]),
       .merger_lines,
@@ -37,15 +49,22 @@ module label_domain
     );
   end
 
+  // The merger's first leaf also serves the record FIFO's write end
+  logic lists_reset;
+
+  reset_copy merger_leaf (.clock, .parent(branch[REGION_MIDDLE]), .copy(record_reset));
+  reset_copy lists_leaf (.clock, .parent(branch[REGION_MIDDLE]), .copy(lists_reset));
+  reset_copy registers_leaf (.clock, .parent(branch[REGION_MIDDLE]), .copy(registers_reset));
+
   blob_merger merger (
-    .clock, .reset,
+    .clock, .reset({lists_reset, record_reset}),
     .event_valid, .event_data, .event_ready,
     .record_write, .record_data, .record_full,
     .finished_lines(merger_lines), .finished_line(merged_line), .finished_valid(merged_valid)
   );
 
   label_registers registers (
-    .clock, .reset,
+    .clock, .reset(registers_reset),
     .request, .response,
     .peak_labels, .worst_line_cycles, .slot_overflows
   );

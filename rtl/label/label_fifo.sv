@@ -73,13 +73,13 @@ module label_fifo #(
     );
 
     always_ff @(posedge clock) begin
+      read_pointer <= read_next;
+      if (fetch) head_valid <= 1'b1;
+      else if (read_enable) head_valid <= 1'b0;
+
       if (reset) begin
         read_pointer <= '0;
         head_valid <= 1'b0;
-      end else begin
-        read_pointer <= read_next;
-        if (fetch) head_valid <= 1'b1;
-        else if (read_enable) head_valid <= 1'b0;
       end
     end
   end

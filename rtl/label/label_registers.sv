@@ -25,30 +25,28 @@ module label_registers
                          && request.address[15:14] == 2'd0;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      response <= '0;
-    end else begin
-      response.valid <= request.valid;
-      response.status <= STATUS_NO_REGISTER;
-      response.data <= '0;
-      if (request.valid && in_head_block) begin
-        case (request.address[11:0])
-          12'h040: begin
-            response.status <= STATUS_DONE;
-            response.data <= peak_labels[head];
-          end
-          12'h044: begin
-            response.status <= STATUS_DONE;
-            response.data <= worst_line_cycles[head];
-          end
-          12'h048: begin
-            response.status <= STATUS_DONE;
-            response.data <= slot_overflows[head];
-          end
-          default: ;
-        endcase
-      end
+    response.valid <= request.valid;
+    response.status <= STATUS_NO_REGISTER;
+    response.data <= '0;
+    if (request.valid && in_head_block) begin
+      case (request.address[11:0])
+        12'h040: begin
+          response.status <= STATUS_DONE;
+          response.data <= peak_labels[head];
+        end
+        12'h044: begin
+          response.status <= STATUS_DONE;
+          response.data <= worst_line_cycles[head];
+        end
+        12'h048: begin
+          response.status <= STATUS_DONE;
+          response.data <= slot_overflows[head];
+        end
+        default: ;
+      endcase
     end
+
+    if (reset) response.valid <= 1'b0;
   end
 
 endmodule

@@ -164,6 +164,36 @@ module run_matcher
                            issue_pol ? 9'(9'd511 - issued[1][8:0]) : issued[0][8:0]};
 
   always_ff @(posedge clock) begin
+    if (line_started) begin
+      active <= 1'b1;
+      issued <= '0;
+      issue_done <= {previous_bright == 10'd0, previous_dark == 10'd0};
+      previous_count <= {previous_bright, previous_dark};
+      run_count <= '0;
+      run_limit <= 1'b0;
+      queue_count <= '0;
+      in_flight <= '0;
+    end else begin
+      if (token_push && token_next.line_end) active <= 1'b0;
+      if (input_pop && !run_kind && !run_limit) begin
+        run_count <= run_count + 1'b1;
+        run_limit <= run_count == 10'(RUNS_PER_LINE - 1);
+      end
+
+      // Keep the last-run compares in flags, off the step decision
+      in_flight <= '0;
+      for (int p = 0; p < 2; p++) begin
+        if (issue && issue_pol == 1'(p)) begin
+          in_flight[p] <= 1'b1;
+          issued[p] <= issued[p] + 1'b1;
+          issue_done[p] <= 10'(issued[p] + 1'b1) == previous_count[p];
+        end
+      end
+
+      for (int p = 0; p < 2; p++)
+        queue_count[p] <= queue_count[p] - {2'b0, queue_pop[p]} + {2'b0, in_flight[p]};
+    end
+
     if (reset) begin
       active <= 1'b0;
       in_flight <= '0;
@@ -173,36 +203,6 @@ module run_matcher
       previous_count <= '0;
       run_count <= '0;
       run_limit <= 1'b0;
-    end else begin
-      if (line_started) begin
-        active <= 1'b1;
-        issued <= '0;
-        issue_done <= {previous_bright == 10'd0, previous_dark == 10'd0};
-        previous_count <= {previous_bright, previous_dark};
-        run_count <= '0;
-        run_limit <= 1'b0;
-        queue_count <= '0;
-        in_flight <= '0;
-      end else begin
-        if (token_push && token_next.line_end) active <= 1'b0;
-        if (input_pop && !run_kind && !run_limit) begin
-          run_count <= run_count + 1'b1;
-          run_limit <= run_count == 10'(RUNS_PER_LINE - 1);
-        end
-
-        // Keep the last-run compares in flags, off the step decision
-        in_flight <= '0;
-        for (int p = 0; p < 2; p++) begin
-          if (issue && issue_pol == 1'(p)) begin
-            in_flight[p] <= 1'b1;
-            issued[p] <= issued[p] + 1'b1;
-            issue_done[p] <= 10'(issued[p] + 1'b1) == previous_count[p];
-          end
-        end
-
-        for (int p = 0; p < 2; p++)
-          queue_count[p] <= queue_count[p] - {2'b0, queue_pop[p]} + {2'b0, in_flight[p]};
-      end
     end
   end
 

@@ -6,7 +6,10 @@ module link_receiver #(
 ) (
   input  logic edge_clock,
   input  logic clock,
-  input  logic reset,
+
+  // Two leaves of the link reset. The second also serves the FIFO's write
+  // end and the lock level.
+  input  logic [1:0] reset,
   input  logic gearbox_reset,
 
   input  logic [3:0] data_pad,
@@ -41,6 +44,7 @@ module link_receiver #(
   logic [27:0] next_word, word;
   logic word_error, training_word, clock_good;
   logic loss;
+  logic trainer_locked;
 
   assign pads = {clock_pad, data_pad};
 
@@ -85,7 +89,7 @@ module link_receiver #(
     .delay_down(delay_down),
     .slip(slip),
     .word_delay(word_delay),
-    .locked(locked),
+    .locked(trainer_locked),
     .training(training),
     .lost(lost),
     .loss(loss),
@@ -104,10 +108,10 @@ module link_receiver #(
   logic [28:0] write_data;
   logic write_full;
 
-  assign keep = locked && !(word[BIT_TRAINING] && !word[BIT_VALID]);
+  assign keep = trainer_locked && !(word[BIT_TRAINING] && !word[BIT_VALID]);
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset[1]) begin
       marker_pending <= 1'b0;
     end else if (marker_pending) begin
       if (!write_full) marker_pending <= 1'b0;
@@ -130,7 +134,7 @@ module link_receiver #(
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(29), .DEPTH(FIFO_DEPTH)) fifo (
     .write_clock(clock),
-    .write_reset(reset),
+    .write_reset(reset[1]),
     .write_enable(write_enable),
     .write_data(write_data),
     .write_full(write_full),
@@ -143,5 +147,10 @@ module link_receiver #(
     .read_level()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Drop the lock level as soon as the leaf rises. The pixel domain must
+  // see a head unlocked even when the side's link clock has stopped, and the
+  // trainer's own lock register only clears at a link clock edge.
+  assign locked = trainer_locked && !reset[1];
 
 endmodule

@@ -64,13 +64,11 @@ module link_registers #(
 
   // Answer in the next clock, writes to these read-only registers have no effect
   always_ff @(posedge clock) begin
-    if (reset) begin
-      response <= '0;
-    end else begin
-      response.valid <= request.valid;
-      response.status <= listed ? STATUS_DONE : STATUS_NO_REGISTER;
-      response.data <= (listed && !request.write) ? read_data : '0;
-    end
+    response.valid <= request.valid;
+    response.status <= listed ? STATUS_DONE : STATUS_NO_REGISTER;
+    response.data <= (listed && !request.write) ? read_data : '0;
+
+    if (reset) response.valid <= 1'b0;
   end
 
 endmodule

@@ -2,7 +2,10 @@
 
 module link_trainer (
   input  logic clock,
-  input  logic reset,
+
+  // Two leaves of the link reset, the search state and then the best
+  // window found with the error history
+  input  logic [1:0] reset,
 
   // Lane windows, lanes 0 to 3 data and lane 4 clock, and the checks of
   // the aligned word
@@ -216,7 +219,239 @@ module link_trainer (
   assign next_span = span + 12'(since_error) - 12'(gaps[ERROR_COUNT-2]);
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (state == SEARCH && !locked) training <= 1'b1;
+    delay_load <= '0;
+    delay_move <= '0;
+    loss <= 1'b0;
+    timer <= timer + 1'b1;
+
+    case (state)
+      // Find the clock lane slip
+      SEARCH: begin
+        if (search_hit && (search_run == 0 || search_position == search_slip))
+          search_run <= search_run + 1'b1;
+        else
+          search_run <= 5'(search_hit);
+        search_slip <= search_position;
+
+        if (search_hit && search_position == search_slip && search_run == 5'(SEARCH_RUN - 1)) begin
+          phase <= PHASE_SWEEP;
+          load_mask <= '1;
+          state <= LOAD;
+        end else if (timer == 12'(SEARCH_LIMIT - 1)) begin
+          // Step the clock lane off a bit edge and look again
+          search_run <= '0;
+          if (tap[CLOCK_LANE] >= 7'(128 - SEARCH_TAP_STEP)) begin
+            load_mask <= 5'b10000;
+            state <= LOAD;
+          end else begin
+            target[CLOCK_LANE] <= tap[CLOCK_LANE] + 7'(SEARCH_TAP_STEP);
+            state <= MOVE;
+          end
+        end
+      end
+
+      // Reload the delay lines to tap 0
+      LOAD: begin
+        delay_load <= load_mask;
+        for (int lane = 0; lane < LANES; lane++)
+          if (load_mask[lane]) begin
+            tap[lane] <= '0;
+            target[lane] <= '0;
+          end
+        timer <= '0;
+        good_words <= '0;
+        case (phase)
+          PHASE_SWEEP: begin
+            tap_index <= '0;
+            run_active <= '0;
+            best_length <= '0;
+            run_length <= '0;
+            state <= SAMPLE;
+          end
+          PHASE_EARLY: begin
+            target <= early;
+            state <= MOVE;
+          end
+          default: begin
+            search_run <= '0;
+            state <= SEARCH;
+          end
+        endcase
+      end
+
+      // Step the delay lines one tap per two clocks until each is on its target
+      MOVE: begin
+        timer <= '0;
+        good_words <= '0;
+        if (move_high) begin
+          move_high <= 1'b0;
+        end else if (all_placed) begin
+          search_run <= '0;
+          delay_down <= 1'b0;
+          case (phase)
+            PHASE_SEARCH: state <= SEARCH;
+            PHASE_SWEEP: state <= SAMPLE;
+            default: state <= SETTLE;
+          endcase
+        end else begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (tap[lane] != target[lane]) begin
+              delay_move[lane] <= 1'b1;
+              tap[lane] <= tap[lane] + {{6{delay_down}}, 1'b1};
+            end
+          move_high <= 1'b1;
+        end
+      end
+
+      SETTLE: begin
+        if (timer == 12'(SETTLE_WORDS - 1)) begin
+          timer <= '0;
+          state <= VERIFY;
+        end
+      end
+
+      // Keep the slips that match in every sample after the settling words
+      SAMPLE: begin
+        good_words <= good_words + 1'b1;
+        if (good_words < 6'(SETTLE_WORDS)) begin
+          pass <= '1;
+          qualified <= '0;
+        end else begin
+          for (int lane = 0; lane < LANES; lane++)
+            pass[lane] <= pass[lane] & hit[lane];
+          qualified <= qualified + 6'(training_seen);
+        end
+        if (good_words == 6'(SETTLE_WORDS + SAMPLE_WORDS - 1))
+          state <= EVALUATE;
+      end
+
+      // Sample a point again while it sees a line, then extend or restart
+      // each lane's run of passing taps
+      EVALUATE: begin
+        good_words <= '0;
+        if (!window_clean && !point_expired) begin
+          mixed_before <= window_mixed;
+          state <= SAMPLE;
+        end else begin
+          mixed_before <= 1'b0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            run_active[lane] <= tap_passed[lane];
+            if (tap_passed[lane]) begin
+              run_start[lane] <= next_start[lane];
+              run_length[lane] <= next_length[lane];
+              run_slip[lane] <= tap_slip[lane];
+              if (next_length[lane] > best_length[lane]) begin
+                best_start[lane] <= next_start[lane];
+                best_length[lane] <= next_length[lane];
+                best_slip[lane] <= tap_slip[lane];
+              end
+            end
+          end
+
+          if (tap_index == 5'(TAP_POINTS - 1)) begin
+            state <= CHOOSE;
+          end else begin
+            tap_index <= tap_index + 1'b1;
+            target <= stepped;
+            state <= MOVE;
+          end
+        end
+      end
+
+      // Center every lane and set its slip relative to the clock lane
+      CHOOSE: begin
+        if (&lane_found) begin
+          clock_slip <= chosen_clock;
+          slip[CLOCK_LANE] <= chosen_clock;
+          word_delay[CLOCK_LANE] <= 1'b0;
+          for (int lane = 0; lane < 4; lane++) begin
+            slip[lane] <= best_slip[lane];
+            word_delay[lane] <= WORD_DELAY[{chosen_clock, best_slip[lane]}];
+          end
+          phase <= PHASE_EARLY;
+          load_mask <= '1;
+          state <= LOAD;
+        end else begin
+          phase <= PHASE_SEARCH;
+          search_run <= '0;
+          timer <= '0;
+          state <= SEARCH;
+        end
+      end
+
+      // Read clean training words MARGIN_TAPS early and late, then lock at
+      // the centre. Only whole training words count here, so line words
+      // cannot pass a tap without margin.
+      VERIFY: begin
+        if (timer < 12'(SETTLE_WORDS)) begin
+          good_words <= '0;
+        end else if (word_good && good_words == 6'(LOCK_WORDS - 1) && phase != PHASE_CENTER) begin
+          target <= stepped;
+          delay_down <= phase == PHASE_LATE;
+          if (phase == PHASE_EARLY) phase <= PHASE_LATE;
+          else phase <= PHASE_CENTER;
+          state <= MOVE;
+        end else if (word_good && good_words == 6'(LOCK_WORDS - 1)) begin
+          locked <= 1'b1;
+          training <= 1'b0;
+          lost <= 1'b0;
+          retrains <= retrains + 1'b1;
+          clock_failures <= '0;
+          since_error <= 9'(ERROR_SPAN);
+          span <= 12'((ERROR_COUNT - 1) * ERROR_SPAN);
+          for (int index = 0; index < ERROR_COUNT - 1; index++)
+            gaps[index] <= 9'(ERROR_SPAN);
+          state <= LOCK;
+        end else if (word_good && timer != 12'(VERIFY_LIMIT)) begin
+          good_words <= good_words + 1'b1;
+        end else if (word_line && timer != 12'(VERIFY_LIMIT)) begin
+          good_words <= '0;
+        end else begin
+          phase <= PHASE_SEARCH;
+          timer <= '0;
+          search_run <= '0;
+          state <= SEARCH;
+        end
+      end
+
+      // Watch the clock lane and the word errors
+      LOCK: begin
+        if (clock_good)
+          clock_failures <= '0;
+        else
+          clock_failures <= clock_failures + 1'b1;
+
+        if (word_error) begin
+          since_error <= 9'd1;
+          span <= next_span;
+          gaps[0] <= since_error;
+          for (int index = 1; index < ERROR_COUNT - 1; index++)
+            gaps[index] <= gaps[index - 1];
+          if (word_errors != '1)
+            word_errors <= word_errors + 1'b1;
+        end else if (since_error != 9'(ERROR_SPAN)) begin
+          since_error <= since_error + 1'b1;
+        end
+
+        if ((!clock_good && clock_failures == 2'(CLOCK_FAILURE_LIMIT - 1))
+            || (word_error && next_span < 12'(ERROR_SPAN))) begin
+          locked <= 1'b0;
+          training <= 1'b1;
+          lost <= 1'b1;
+          loss <= 1'b1;
+          phase <= PHASE_SEARCH;
+          timer <= '0;
+          search_run <= '0;
+          state <= SEARCH;
+        end
+      end
+
+      default: state <= SEARCH;
+    endcase
+
+
+    if (reset[0]) begin
       state <= SEARCH;
       phase <= PHASE_SEARCH;
       timer <= '0;
@@ -238,6 +473,8 @@ module link_trainer (
       run_active <= '0;
       run_start <= '0;
       run_length <= '0;
+    end
+    if (reset[1]) begin
       run_slip <= '0;
       best_start <= '0;
       best_length <= '0;
@@ -255,237 +492,6 @@ module link_trainer (
         gaps[index] <= 9'(ERROR_SPAN);
       word_errors <= '0;
       retrains <= '0;
-    end else begin
-      if (state == SEARCH && !locked) training <= 1'b1;
-      delay_load <= '0;
-      delay_move <= '0;
-      loss <= 1'b0;
-      timer <= timer + 1'b1;
-
-      case (state)
-        // Find the clock lane slip
-        SEARCH: begin
-          if (search_hit && (search_run == 0 || search_position == search_slip))
-            search_run <= search_run + 1'b1;
-          else
-            search_run <= 5'(search_hit);
-          search_slip <= search_position;
-
-          if (search_hit && search_position == search_slip && search_run == 5'(SEARCH_RUN - 1)) begin
-            phase <= PHASE_SWEEP;
-            load_mask <= '1;
-            state <= LOAD;
-          end else if (timer == 12'(SEARCH_LIMIT - 1)) begin
-            // Step the clock lane off a bit edge and look again
-            search_run <= '0;
-            if (tap[CLOCK_LANE] >= 7'(128 - SEARCH_TAP_STEP)) begin
-              load_mask <= 5'b10000;
-              state <= LOAD;
-            end else begin
-              target[CLOCK_LANE] <= tap[CLOCK_LANE] + 7'(SEARCH_TAP_STEP);
-              state <= MOVE;
-            end
-          end
-        end
-
-        // Reload the delay lines to tap 0
-        LOAD: begin
-          delay_load <= load_mask;
-          for (int lane = 0; lane < LANES; lane++)
-            if (load_mask[lane]) begin
-              tap[lane] <= '0;
-              target[lane] <= '0;
-            end
-          timer <= '0;
-          good_words <= '0;
-          case (phase)
-            PHASE_SWEEP: begin
-              tap_index <= '0;
-              run_active <= '0;
-              best_length <= '0;
-              run_length <= '0;
-              state <= SAMPLE;
-            end
-            PHASE_EARLY: begin
-              target <= early;
-              state <= MOVE;
-            end
-            default: begin
-              search_run <= '0;
-              state <= SEARCH;
-            end
-          endcase
-        end
-
-        // Step the delay lines one tap per two clocks until each is on its target
-        MOVE: begin
-          timer <= '0;
-          good_words <= '0;
-          if (move_high) begin
-            move_high <= 1'b0;
-          end else if (all_placed) begin
-            search_run <= '0;
-            delay_down <= 1'b0;
-            case (phase)
-              PHASE_SEARCH: state <= SEARCH;
-              PHASE_SWEEP: state <= SAMPLE;
-              default: state <= SETTLE;
-            endcase
-          end else begin
-            for (int lane = 0; lane < LANES; lane++)
-              if (tap[lane] != target[lane]) begin
-                delay_move[lane] <= 1'b1;
-                tap[lane] <= tap[lane] + {{6{delay_down}}, 1'b1};
-              end
-            move_high <= 1'b1;
-          end
-        end
-
-        SETTLE: begin
-          if (timer == 12'(SETTLE_WORDS - 1)) begin
-            timer <= '0;
-            state <= VERIFY;
-          end
-        end
-
-        // Keep the slips that match in every sample after the settling words
-        SAMPLE: begin
-          good_words <= good_words + 1'b1;
-          if (good_words < 6'(SETTLE_WORDS)) begin
-            pass <= '1;
-            qualified <= '0;
-          end else begin
-            for (int lane = 0; lane < LANES; lane++)
-              pass[lane] <= pass[lane] & hit[lane];
-            qualified <= qualified + 6'(training_seen);
-          end
-          if (good_words == 6'(SETTLE_WORDS + SAMPLE_WORDS - 1))
-            state <= EVALUATE;
-        end
-
-        // Sample a point again while it sees a line, then extend or restart
-        // each lane's run of passing taps
-        EVALUATE: begin
-          good_words <= '0;
-          if (!window_clean && !point_expired) begin
-            mixed_before <= window_mixed;
-            state <= SAMPLE;
-          end else begin
-            mixed_before <= 1'b0;
-            for (int lane = 0; lane < LANES; lane++) begin
-              run_active[lane] <= tap_passed[lane];
-              if (tap_passed[lane]) begin
-                run_start[lane] <= next_start[lane];
-                run_length[lane] <= next_length[lane];
-                run_slip[lane] <= tap_slip[lane];
-                if (next_length[lane] > best_length[lane]) begin
-                  best_start[lane] <= next_start[lane];
-                  best_length[lane] <= next_length[lane];
-                  best_slip[lane] <= tap_slip[lane];
-                end
-              end
-            end
-
-            if (tap_index == 5'(TAP_POINTS - 1)) begin
-              state <= CHOOSE;
-            end else begin
-              tap_index <= tap_index + 1'b1;
-              target <= stepped;
-              state <= MOVE;
-            end
-          end
-        end
-
-        // Center every lane and set its slip relative to the clock lane
-        CHOOSE: begin
-          if (&lane_found) begin
-            clock_slip <= chosen_clock;
-            slip[CLOCK_LANE] <= chosen_clock;
-            word_delay[CLOCK_LANE] <= 1'b0;
-            for (int lane = 0; lane < 4; lane++) begin
-              slip[lane] <= best_slip[lane];
-              word_delay[lane] <= WORD_DELAY[{chosen_clock, best_slip[lane]}];
-            end
-            phase <= PHASE_EARLY;
-            load_mask <= '1;
-            state <= LOAD;
-          end else begin
-            phase <= PHASE_SEARCH;
-            search_run <= '0;
-            timer <= '0;
-            state <= SEARCH;
-          end
-        end
-
-        // Read clean training words MARGIN_TAPS early and late, then lock at
-        // the centre. Only whole training words count here, so line words
-        // cannot pass a tap without margin.
-        VERIFY: begin
-          if (timer < 12'(SETTLE_WORDS)) begin
-            good_words <= '0;
-          end else if (word_good && good_words == 6'(LOCK_WORDS - 1) && phase != PHASE_CENTER) begin
-            target <= stepped;
-            delay_down <= phase == PHASE_LATE;
-            if (phase == PHASE_EARLY) phase <= PHASE_LATE;
-            else phase <= PHASE_CENTER;
-            state <= MOVE;
-          end else if (word_good && good_words == 6'(LOCK_WORDS - 1)) begin
-            locked <= 1'b1;
-            training <= 1'b0;
-            lost <= 1'b0;
-            retrains <= retrains + 1'b1;
-            clock_failures <= '0;
-            since_error <= 9'(ERROR_SPAN);
-            span <= 12'((ERROR_COUNT - 1) * ERROR_SPAN);
-            for (int index = 0; index < ERROR_COUNT - 1; index++)
-              gaps[index] <= 9'(ERROR_SPAN);
-            state <= LOCK;
-          end else if (word_good && timer != 12'(VERIFY_LIMIT)) begin
-            good_words <= good_words + 1'b1;
-          end else if (word_line && timer != 12'(VERIFY_LIMIT)) begin
-            good_words <= '0;
-          end else begin
-            phase <= PHASE_SEARCH;
-            timer <= '0;
-            search_run <= '0;
-            state <= SEARCH;
-          end
-        end
-
-        // Watch the clock lane and the word errors
-        LOCK: begin
-          if (clock_good)
-            clock_failures <= '0;
-          else
-            clock_failures <= clock_failures + 1'b1;
-
-          if (word_error) begin
-            since_error <= 9'd1;
-            span <= next_span;
-            gaps[0] <= since_error;
-            for (int index = 1; index < ERROR_COUNT - 1; index++)
-              gaps[index] <= gaps[index - 1];
-            if (word_errors != '1)
-              word_errors <= word_errors + 1'b1;
-          end else if (since_error != 9'(ERROR_SPAN)) begin
-            since_error <= since_error + 1'b1;
-          end
-
-          if ((!clock_good && clock_failures == 2'(CLOCK_FAILURE_LIMIT - 1))
-              || (word_error && next_span < 12'(ERROR_SPAN))) begin
-            locked <= 1'b0;
-            training <= 1'b1;
-            lost <= 1'b1;
-            loss <= 1'b1;
-            phase <= PHASE_SEARCH;
-            timer <= '0;
-            search_run <= '0;
-            state <= SEARCH;
-          end
-        end
-
-        default: state <= SEARCH;
-      endcase
     end
   end
 

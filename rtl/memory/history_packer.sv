@@ -59,10 +59,7 @@ module history_packer
   always_ff @(posedge clock) begin
     pair_valid <= 1'b0;
     pair_last <= 1'b0;
-    if (reset) begin
-      flushing <= 1'b0;
-      carried <= '0;
-    end else if (word.valid) begin
+    if (word.valid) begin
       odd_phase <= phase;
       column <= pair_column + 14'd2;
       pair_valid <= 1'b1;
@@ -86,6 +83,12 @@ module history_packer
         flushing <= 1'b0;
         pair_last <= 1'b1;
       end
+    end
+
+    if (reset) begin
+      pair_valid <= 1'b0;
+      pair_last <= 1'b0;
+      flushing <= 1'b0;
     end
   end
 
@@ -228,6 +231,54 @@ module history_packer
   end
 
   always_ff @(posedge clock) begin
+    busy <= 1'b0;
+    if (start_wait != 0) start_wait <= start_wait - 1'b1;
+    if (start_wait == 4'd1) start_may_wait <= 1'b0;
+
+    if (decide) begin
+      source <= next_source;
+      busy <= keep;
+      case (next_source)
+        SEND_DATA: begin
+          data_pending <= 1'b0;
+          data_ahead <= 1'b0;
+          if (!keep) line_broken <= 1'b1;
+        end
+        SEND_START: begin
+          start_pending <= 1'b0;
+          start_spoiled <= 1'b0;
+          line_dropped <= !keep;
+          line_broken <= 1'b0;
+        end
+        default: begin
+          end_pending <= 1'b0;
+          end_ahead <= 1'b0;
+        end
+      endcase
+    end
+
+    // Count the dropped words until a line end carries them. Both sums are
+    // formed from the register, so the decision only selects one.
+    if (decide && next_source == SEND_END && keep) dropped <= 16'(words_lost);
+    else if (words_lost == 2'd1) dropped <= dropped_one;
+    else if (words_lost == 2'd2) dropped <= dropped_two;
+
+    // Drop the waiting start, and so its whole line, when a word overflows
+    if (data_overflows) begin
+      start_spoiled <= start_pending && !(decide && next_source == SEND_START);
+      line_broken <= 1'b1;
+    end
+
+    if (data_arrives) data_pending <= 1'b1;
+    if (end_arrives) end_pending <= 1'b1;
+    if (start_arrives) begin
+      start_pending <= 1'b1;
+      start_wait <= START_WAIT;
+      start_may_wait <= 1'b1;
+      data_ahead <= data_pending && !(decide && next_source == SEND_DATA);
+      end_ahead <= end_pending && !(decide && next_source == SEND_END);
+    end
+
     if (reset) begin
       data_pending <= 1'b0;
       start_pending <= 1'b0;
@@ -241,54 +292,6 @@ module history_packer
       start_spoiled <= 1'b0;
       start_wait <= '0;
       start_may_wait <= 1'b0;
-    end else begin
-      busy <= 1'b0;
-      if (start_wait != 0) start_wait <= start_wait - 1'b1;
-      if (start_wait == 4'd1) start_may_wait <= 1'b0;
-
-      if (decide) begin
-        source <= next_source;
-        busy <= keep;
-        case (next_source)
-          SEND_DATA: begin
-            data_pending <= 1'b0;
-            data_ahead <= 1'b0;
-            if (!keep) line_broken <= 1'b1;
-          end
-          SEND_START: begin
-            start_pending <= 1'b0;
-            start_spoiled <= 1'b0;
-            line_dropped <= !keep;
-            line_broken <= 1'b0;
-          end
-          default: begin
-            end_pending <= 1'b0;
-            end_ahead <= 1'b0;
-          end
-        endcase
-      end
-
-      // Count the dropped words until a line end carries them. Both sums are
-      // formed from the register, so the decision only selects one.
-      if (decide && next_source == SEND_END && keep) dropped <= 16'(words_lost);
-      else if (words_lost == 2'd1) dropped <= dropped_one;
-      else if (words_lost == 2'd2) dropped <= dropped_two;
-
-      // Drop the waiting start, and so its whole line, when a word overflows
-      if (data_overflows) begin
-        start_spoiled <= start_pending && !(decide && next_source == SEND_START);
-        line_broken <= 1'b1;
-      end
-
-      if (data_arrives) data_pending <= 1'b1;
-      if (end_arrives) end_pending <= 1'b1;
-      if (start_arrives) begin
-        start_pending <= 1'b1;
-        start_wait <= START_WAIT;
-        start_may_wait <= 1'b1;
-        data_ahead <= data_pending && !(decide && next_source == SEND_DATA);
-        end_ahead <= end_pending && !(decide && next_source == SEND_END);
-      end
     end
   end
 

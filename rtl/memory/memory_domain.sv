@@ -9,14 +9,18 @@ module memory_domain
 ) (
   // Corrected pixels, pixel domain
   input  logic pixel_clock,
-  input  logic pixel_reset,
+  input  logic pixel_branch,
   input  pixel_word_t history [HEADS],
   input  logic [13:0] history_x_start [HEADS],
   input  logic [13:0] history_seam_left [HEADS],
   input  logic [13:0] history_seam_right [HEADS],
 
   input  logic clock,
-  input  logic reset,
+
+  // Reset branches by floorplan region, and the controller's leaf, which
+  // also serves the record FIFO's read end
+  input  logic [3:2] branch,
+  output logic controller_reset,
 
   // Records as the record stream takes them
   input  logic record_taken,
@@ -58,15 +62,24 @@ module memory_domain
   logic line_done, history_valid;
   logic [31:0] history_first;
 
+  // Make the leaves. The writer and the cutter take theirs at their reset
+  // ports only, and their own registers keep every reset.
+  logic packer_reset, writer_reset, cutter_reset;
+
+  reset_copy packer_leaf (.clock(pixel_clock), .parent(pixel_branch), .copy(packer_reset));
+  reset_copy writer_leaf (.clock, .parent(branch[REGION_FREE]), .copy(writer_reset));
+  reset_copy cutter_leaf (.clock, .parent(branch[REGION_FREE]), .copy(cutter_reset));
+  reset_copy controller_leaf (.clock, .parent(branch[REGION_MIDDLE]), .copy(controller_reset));
+
   history_writer writer (
     .pixel_clock,
-    .pixel_reset,
+    .pixel_reset(packer_reset),
     .history,
     .history_x_start,
     .history_seam_left,
     .history_seam_right,
     .clock,
-    .reset,
+    .reset(writer_reset),
     .write_valid,
     .write_ready,
     .write_row,
@@ -91,7 +104,7 @@ module memory_domain
 
   thumbnail_cutter cutter (
     .clock,
-    .reset,
+    .reset(cutter_reset),
     .record_taken,
     .record,
     .thumb_width,
@@ -124,7 +137,7 @@ module memory_domain
     .READ_LATENCY(READ_LATENCY)
   ) controller (
     .clock,
-    .reset,
+    .reset(controller_reset),
     .write_valid,
     .write_ready,
     .write_row,
@@ -157,7 +170,7 @@ module memory_domain
   logic [20:0] quiet;
 
   always_ff @(posedge clock) begin
-    if (reset || line_done) quiet <= '0;
+    if (cutter_reset || line_done) quiet <= '0;
     else if (!quiet[20]) quiet <= quiet + 1'b1;
   end
 

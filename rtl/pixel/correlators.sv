@@ -4,7 +4,9 @@ module correlators
   import fg_pkg::*;
 (
   input  logic clock,
-  input  logic reset,
+
+  // Pixel reset branch of each seam's region
+  input  logic [SEAMS-1:0] branch,
 
   input  pixel_word_t history [HEADS],
 
@@ -28,9 +30,15 @@ module correlators
   logic [1:0] step_down [SEAMS];
 
   for (genvar c = 0; c < SEAMS; c++) begin : g_seam
+    logic [2:0] leaf_reset;
+
+    for (genvar index = 0; index < 3; index++) begin : g_leaf
+      reset_copy leaf (.clock, .parent(branch[c]), .copy(leaf_reset[index]));
+    end
+
     overlap_correlator #(.SEAM(c)) correlator (
       .clock,
-      .reset,
+      .reset(leaf_reset),
       .left(history[c]),
       .right(history[c + 1]),
       .seam_mode(seam_mode[c]),

@@ -170,21 +170,24 @@ module encoder_trigger
       tag <= '0;
       bits_left <= '0;
       bit_timer <= '0;
-      frame <= '0;
     end else if (accept) begin
       tag <= tag + 1'b1;
-      frame <= {1'b0, ^tag, tag, 1'b1};
       bits_left <= 5'(FRAME_BITS);
       bit_timer <= '0;
     end else if (busy) begin
       if (bit_timer == 4'(BIT_CLOCKS - 1)) begin
         bit_timer <= '0;
         bits_left <= bits_left - 1'b1;
-        frame <= frame >> 1;
       end else begin
         bit_timer <= bit_timer + 1'b1;
       end
     end
+  end
+
+  // Shift the frame out. It is read only while bits are left.
+  always_ff @(posedge clock) begin
+    if (accept) frame <= {1'b0, ^tag, tag, 1'b1};
+    else if (busy && bit_timer == 4'(BIT_CLOCKS - 1)) frame <= frame >> 1;
   end
 
   // Drive each head's pair from its own flip-flop, as the pairs sit in banks

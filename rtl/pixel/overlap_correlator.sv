@@ -6,7 +6,9 @@ module overlap_correlator
   parameter int SEAM = 0
 ) (
   input  logic clock,
-  input  logic reset,
+  // Three leaves of the pixel reset. The lane sums take the second and
+  // third, which keeps each leaf within its load limit.
+  input  logic [2:0] reset,
 
   // Corrected streams of head SEAM and head SEAM + 1. The line number is
   // taken from the left head only, and neither head's first flag matters here.
@@ -60,12 +62,12 @@ module overlap_correlator
   assign right_index = right.start ? '0 : right_count;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (left.valid) left_count <= left_index + 1'b1;
+    if (right.valid) right_count <= right_index + 1'b1;
+
+    if (reset[0]) begin
       left_count <= '0;
       right_count <= '0;
-    end else begin
-      if (left.valid) left_count <= left_index + 1'b1;
-      if (right.valid) right_count <= right_index + 1'b1;
     end
   end
 
@@ -75,7 +77,7 @@ module overlap_correlator
   assign write_bank = left_start ? !line_bank : line_bank;
 
   always_ff @(posedge clock) begin
-    if (reset) line_bank <= 1'b0;
+    if (reset[0]) line_bank <= 1'b0;
     else if (left_start) line_bank <= !line_bank;
   end
 
@@ -121,7 +123,7 @@ module overlap_correlator
   assign job_post = line_open && !left_start && left_done && right_done && !dividing;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset[0]) begin
       start_count <= '0;
       line_open <= 1'b0;
       dividing <= 1'b0;
@@ -166,7 +168,7 @@ module overlap_correlator
   logic job_blank, job_bank;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset[0]) begin
       job_ready <= 1'b0;
     end else if (job_post) begin
       job_ready <= 1'b1;
@@ -204,7 +206,7 @@ module overlap_correlator
 
   window_ring #(.ENTRIES(SHIFTS), .WIDTH(SUM_BITS), .ADDEND_BITS(LANE_BITS)) ring (
     .clock,
-    .reset,
+    .reset(reset[0]),
     .addend,
     .replace(addend_replace),
     .head_entry,
@@ -243,12 +245,12 @@ module overlap_correlator
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    valid_pipe <= {valid_pipe[1:0], stream_valid};
+    tap_valid <= {tap_valid[2 * LANES - 1:0], valid_pipe[2]};
+
+    if (reset[0]) begin
       valid_pipe <= '0;
       tap_valid <= '0;
-    end else begin
-      valid_pipe <= {valid_pipe[1:0], stream_valid};
-      tap_valid <= {tap_valid[2 * LANES - 1:0], valid_pipe[2]};
     end
   end
 
@@ -316,12 +318,12 @@ module overlap_correlator
 `endif
 
     always_ff @(posedge clock) begin
-      if (reset || !tap_valid[2 * k + 2]) product[k] <= '0;
+      if (!tap_valid[2 * k + 2]) product[k] <= '0;
       else product[k] <= multiplied;
     end
 
     always_ff @(posedge clock) begin
-      if (reset) lane_sum[k] <= '0;
+      if (reset[k < LANES / 2 ? 1 : 2]) lane_sum[k] <= '0;
       else if (shift_lanes) lane_sum[k] <= lane_above;
       else lane_sum[k] <= lane_sum[k] + LANE_BITS'(product[k]);
     end
@@ -365,7 +367,7 @@ module overlap_correlator
   end
 
   always_ff @(posedge clock) begin
-    if (reset) column_pipe <= '0;
+    if (reset[0]) column_pipe <= '0;
     else column_pipe <= {column_pipe[2:0],
                          state == STREAM && (pass == 2'd0 || (pass == 2'd2 && a_pixel[8:1] == 8'd127))};
   end
@@ -453,7 +455,7 @@ module overlap_correlator
   logic [31:0] a_total;
 
   always_ff @(posedge clock) begin
-    if (reset) sum_pipe <= '0;
+    if (reset[0]) sum_pipe <= '0;
     else sum_pipe <= {sum_pipe[0], state == SUM && sum_step < 8'(TAPS)};
     if (state == RUNNER) a_total <= '0;
     else if (sum_pipe[1]) a_total <= a_total + 32'(column_kept);
@@ -515,147 +517,169 @@ module overlap_correlator
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    report_blank <= 1'b0;
+    report_window <= 1'b0;
+    case (state)
+      IDLE: begin
+        if (job_ready) begin
+          work_line <= job_line;
+          work_position <= job_position;
+          work_window <= job_window;
+          work_blank <= job_blank;
+          work_bank <= job_bank;
+          work_count <= job_count;
+          state <= BASE;
+        end
+      end
+
+      BASE: begin
+        work_base <= work_line - 32'(work_position);
+        in_sequence <= work_line == last_line + 1'b1;
+        window_start <= work_position == '0;
+        evaluate <= work_position == work_window - 1'b1;
+        state <= CHECK;
+      end
+
+      CHECK: begin
+        stale <= window_open && work_base != window_base;
+        state <= BOOK;
+      end
+
+      // Close a window whose last line never came, then book this line
+      BOOK: begin
+        if (stale) report_blank <= 1'b1;
+        window_open <= 1'b1;
+        window_base <= work_base;
+        window_hold <= held_now;
+        last_line <= work_line;
+        fresh <= window_start;
+        pass <= '0;
+        pass_base <= '0;
+        step <= '0;
+        if (held_now) state <= CLOSE;
+        else state <= STREAM;
+      end
+
+      STREAM: begin
+        step <= step + 1'b1;
+        if (step == 8'(STEPS - 1)) begin
+          count <= '0;
+          state <= UNLOAD_WAIT;
+        end
+      end
+
+      // Start the unload when lane 0's shift is two clocks from the ring head
+      UNLOAD_WAIT: begin
+        if (count != 4'(DRAIN)) count <= count + 1'b1;
+        else if (head_ahead == pass_base) begin
+          count <= '0;
+          shift_lanes <= 1'b1;
+          state <= UNLOAD;
+        end
+      end
+
+      UNLOAD: begin
+        count <= count + 1'b1;
+        if (count == 4'(LANES - 1)) begin
+          shift_lanes <= 1'b0;
+          step <= '0;
+          pass <= pass + 1'b1;
+          pass_base <= pass_base + 6'(LANES);
+          if (pass == 2'(PASSES - 1)) state <= CLOSE;
+          else state <= STREAM;
+        end
+      end
+
+      CLOSE: begin
+        if (!evaluate) begin
+          state <= IDLE;
+        end else begin
+          window_open <= 1'b0;
+          report_blank <= window_hold;
+          visit <= '0;
+          if (window_hold) state <= IDLE;
+          else state <= PEAK;
+        end
+      end
+
+      PEAK: begin
+        visit <= visit + 1'b1;
+        if (visit == 7'(2 * SHIFTS - 1)) begin
+          visit <= '0;
+          state <= RUNNER;
+        end
+      end
+
+      RUNNER: begin
+        visit <= visit + 1'b1;
+        sum_step <= '0;
+        if (visit == 7'(2 * SHIFTS - 1)) state <= SUM;
+      end
+
+      SUM: begin
+        sum_step <= sum_step + 1'b1;
+        if (sum_step == 8'(TAPS + 1)) begin
+          shift_step <= '0;
+          state <= SHIFT;
+        end
+      end
+
+      SHIFT: begin
+        shift_step <= shift_step + 1'b1;
+        if (shift_step == 5'd31) state <= TEST;
+      end
+
+      TEST: state <= GAIN;
+
+      GAIN: state <= ISSUE;
+
+      // Hold the result until the next line has started, so that
+      // the seam control applies it at the start of line L + 2
+      ISSUE: begin
+        if (start_count != work_count) begin
+          report_window <= 1'b1;
+          state <= IDLE;
+        end
+      end
+
+      default: state <= IDLE;
+    endcase
+
+    if (reset[0]) begin
       state <= IDLE;
       shift_lanes <= 1'b0;
       window_open <= 1'b0;
       window_hold <= 1'b0;
       report_blank <= 1'b0;
       report_window <= 1'b0;
-    end else begin
-      report_blank <= 1'b0;
-      report_window <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (job_ready) begin
-            work_line <= job_line;
-            work_position <= job_position;
-            work_window <= job_window;
-            work_blank <= job_blank;
-            work_bank <= job_bank;
-            work_count <= job_count;
-            state <= BASE;
-          end
-        end
-
-        BASE: begin
-          work_base <= work_line - 32'(work_position);
-          in_sequence <= work_line == last_line + 1'b1;
-          window_start <= work_position == '0;
-          evaluate <= work_position == work_window - 1'b1;
-          state <= CHECK;
-        end
-
-        CHECK: begin
-          stale <= window_open && work_base != window_base;
-          state <= BOOK;
-        end
-
-        // Close a window whose last line never came, then book this line
-        BOOK: begin
-          if (stale) report_blank <= 1'b1;
-          window_open <= 1'b1;
-          window_base <= work_base;
-          window_hold <= held_now;
-          last_line <= work_line;
-          fresh <= window_start;
-          pass <= '0;
-          pass_base <= '0;
-          step <= '0;
-          if (held_now) state <= CLOSE;
-          else state <= STREAM;
-        end
-
-        STREAM: begin
-          step <= step + 1'b1;
-          if (step == 8'(STEPS - 1)) begin
-            count <= '0;
-            state <= UNLOAD_WAIT;
-          end
-        end
-
-        // Start the unload when lane 0's shift is two clocks from the ring head
-        UNLOAD_WAIT: begin
-          if (count != 4'(DRAIN)) count <= count + 1'b1;
-          else if (head_ahead == pass_base) begin
-            count <= '0;
-            shift_lanes <= 1'b1;
-            state <= UNLOAD;
-          end
-        end
-
-        UNLOAD: begin
-          count <= count + 1'b1;
-          if (count == 4'(LANES - 1)) begin
-            shift_lanes <= 1'b0;
-            step <= '0;
-            pass <= pass + 1'b1;
-            pass_base <= pass_base + 6'(LANES);
-            if (pass == 2'(PASSES - 1)) state <= CLOSE;
-            else state <= STREAM;
-          end
-        end
-
-        CLOSE: begin
-          if (!evaluate) begin
-            state <= IDLE;
-          end else begin
-            window_open <= 1'b0;
-            report_blank <= window_hold;
-            visit <= '0;
-            if (window_hold) state <= IDLE;
-            else state <= PEAK;
-          end
-        end
-
-        PEAK: begin
-          visit <= visit + 1'b1;
-          if (visit == 7'(2 * SHIFTS - 1)) begin
-            visit <= '0;
-            state <= RUNNER;
-          end
-        end
-
-        RUNNER: begin
-          visit <= visit + 1'b1;
-          sum_step <= '0;
-          if (visit == 7'(2 * SHIFTS - 1)) state <= SUM;
-        end
-
-        SUM: begin
-          sum_step <= sum_step + 1'b1;
-          if (sum_step == 8'(TAPS + 1)) begin
-            shift_step <= '0;
-            state <= SHIFT;
-          end
-        end
-
-        SHIFT: begin
-          shift_step <= shift_step + 1'b1;
-          if (shift_step == 5'd31) state <= TEST;
-        end
-
-        TEST: state <= GAIN;
-
-        GAIN: state <= ISSUE;
-
-        // Hold the result until the next line has started, so that
-        // the seam control applies it at the start of line L + 2
-        ISSUE: begin
-          if (start_count != work_count) begin
-            report_window <= 1'b1;
-            state <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
     end
   end
 
   // Drive the results for one clock
   always_ff @(posedge clock) begin
-    if (reset) begin
+    target_write <= 1'b0;
+    step_up <= '0;
+    step_down <= '0;
+    window_accepted <= 1'b0;
+    window_held <= 1'b0;
+    if (report_blank) begin
+      last_peak <= '0;
+      window_held <= 1'b1;
+    end else if (report_window) begin
+      last_peak <= {accepted, 8'(peak_shift)};
+      window_accepted <= accepted;
+      window_held <= !accepted;
+      if (accepted && seam_mode[0]) begin
+        target_write <= 1'b1;
+        target_value <= peak_shift;
+      end
+      if (accepted && seam_mode[1]) begin
+        step_up <= far_right ? {step_more, 1'b0} : {1'b0, step_more};
+        step_down <= far_right ? {step_less, 1'b0} : {1'b0, step_less};
+      end
+    end
+
+    if (reset[0]) begin
       target_write <= 1'b0;
       target_value <= '0;
       step_up <= '0;
@@ -663,28 +687,6 @@ module overlap_correlator
       last_peak <= '0;
       window_accepted <= 1'b0;
       window_held <= 1'b0;
-    end else begin
-      target_write <= 1'b0;
-      step_up <= '0;
-      step_down <= '0;
-      window_accepted <= 1'b0;
-      window_held <= 1'b0;
-      if (report_blank) begin
-        last_peak <= '0;
-        window_held <= 1'b1;
-      end else if (report_window) begin
-        last_peak <= {accepted, 8'(peak_shift)};
-        window_accepted <= accepted;
-        window_held <= !accepted;
-        if (accepted && seam_mode[0]) begin
-          target_write <= 1'b1;
-          target_value <= peak_shift;
-        end
-        if (accepted && seam_mode[1]) begin
-          step_up <= far_right ? {step_more, 1'b0} : {1'b0, step_more};
-          step_down <= far_right ? {step_less, 1'b0} : {1'b0, step_less};
-        end
-      end
     end
   end
 

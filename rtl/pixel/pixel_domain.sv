@@ -4,7 +4,17 @@ module pixel_domain
   import fg_pkg::*;
 (
   input  logic clock,
-  input  logic reset,
+
+  // Reset branches by floorplan region, and the leaves that other units'
+  // ports take: each head's FIFO ends, the line number source and the
+  // register bridge's destination side. The middle region's branch serves
+  // only the correlator there.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0] branch,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [HEADS-1:0] head_reset,
+  output logic line_reset,
+  output logic registers_reset,
 
   // Link FIFO read side
   input  logic [28:0] link_data [HEADS],
@@ -79,12 +89,27 @@ module pixel_domain
   logic [31:0] encoder_position;
   logic trigger_sent, trigger_suppressed;
 
+  // Make the leaves of the units that the floorplan leaves to the placer
+  logic aligner_reset, seams_reset, trigger_reset;
+  logic [4:0] register_leaf;
+
+  reset_copy aligner_leaf (.clock, .parent(branch[REGION_FREE]), .copy(aligner_reset));
+  reset_copy seams_leaf (.clock, .parent(branch[REGION_FREE]), .copy(seams_reset));
+  reset_copy trigger_leaf (.clock, .parent(branch[REGION_FREE]), .copy(trigger_reset));
+
+  for (genvar index = 0; index < 5; index++) begin : g_register_leaf
+    reset_copy leaf (.clock, .parent(branch[REGION_FREE]), .copy(register_leaf[index]));
+  end
+
+  assign line_reset = aligner_reset;
+  assign registers_reset = register_leaf[4];
+
   // Synchronise the lock flags
   logic [HEADS-1:0] link_locked;
 
   sync_bits #(.WIDTH(HEADS)) lock_sync (
     .clock,
-    .reset,
+    .reset(aligner_reset),
     .in(link_locked_async),
     .out(link_locked)
   );
@@ -94,7 +119,7 @@ module pixel_domain
 
   line_aligner aligner (
     .clock,
-    .reset,
+    .reset(aligner_reset),
     .link_data,
     .link_valid,
     .link_read,
@@ -114,7 +139,7 @@ module pixel_domain
 
   seam_control seams (
     .clock,
-    .reset,
+    .reset(seams_reset),
     .line_start,
     .reference_head,
     .gain_step,
@@ -141,9 +166,15 @@ module pixel_domain
   for (genvar h = 0; h < HEADS; h++) begin : g_head
     pixel_word_t corrected;
 
+    // Serve the head's pipeline and both its FIFO ends from one leaf in its
+    // own region
+    localparam int REGION = h < HEADS / 2 ? REGION_LEFT : REGION_RIGHT;
+
+    reset_copy leaf (.clock, .parent(branch[REGION]), .copy(head_reset[h]));
+
     flat_field flat (
       .clock,
-      .reset,
+      .reset(head_reset[h]),
       .raw(raw[h]),
       .seam_gain(seam_gain[h]),
       .coef_write(coef_write[h]),
@@ -165,7 +196,7 @@ module pixel_domain
 
     defect_detector detector (
       .clock,
-      .reset,
+      .reset(head_reset[h]),
       .pixels(corrected),
       .dark_threshold(dark_threshold[h]),
       .bright_threshold(bright_threshold[h]),
@@ -186,7 +217,7 @@ module pixel_domain
   // Encoder and trigger
   encoder_trigger trigger (
     .clock,
-    .reset,
+    .reset(trigger_reset),
     .encoder_a,
     .encoder_b,
     .encoder_z,
@@ -208,7 +239,7 @@ module pixel_domain
   // Registers
   pixel_registers registers (
     .clock,
-    .reset,
+    .reset(register_leaf),
     .request,
     .response,
     .dark_threshold,

@@ -4,7 +4,10 @@ module pixel_registers
   import fg_pkg::*;
 (
   input  logic clock,
-  input  logic reset,
+
+  // Five leaves of the pixel reset, to keep each within its load limit.
+  // Leaf 4 also serves the register bus and answers.
+  input  logic [4:0] reset,
 
   input  register_request_t request,
   output register_response_t response,
@@ -64,7 +67,7 @@ module pixel_registers
   logic [3:0] item;
 
   always_ff @(posedge clock) begin
-    access <= request.valid && !reset;
+    access <= request.valid && !reset[4];
     write <= request.write;
     data <= request.data;
     head <= request.address[13:12];
@@ -96,15 +99,15 @@ module pixel_registers
     if (trigger_sent) triggers_sent <= triggers_sent + 1'b1;
     if (trigger_suppressed) triggers_suppressed <= triggers_suppressed + 1'b1;
 
-    if (reset) begin
-      for (int h = 0; h < HEADS; h++) begin
-        missed_lines[h] <= '0;
-        overflow_lines[h] <= '0;
-      end
-      for (int c = 0; c < SEAMS; c++) begin
-        windows_accepted[c] <= '0;
-        windows_held[c] <= '0;
-      end
+    if (reset[0]) begin
+      for (int h = 0; h < HEADS; h++) missed_lines[h] <= '0;
+      for (int c = 0; c < SEAMS; c++) windows_accepted[c] <= '0;
+    end
+    if (reset[1]) begin
+      for (int h = 0; h < HEADS; h++) overflow_lines[h] <= '0;
+      for (int c = 0; c < SEAMS; c++) windows_held[c] <= '0;
+    end
+    if (reset[2]) begin
       triggers_sent <= '0;
       triggers_suppressed <= '0;
     end
@@ -194,17 +197,16 @@ module pixel_registers
   logic [31:0] head_read, seam_read, line_read;
 
   always_ff @(posedge clock) begin
-    answer <= access && !reset;
+    answer <= access && !reset[4];
     answer_write <= write;
     found_in <= {head_found, seam_found, line_found};
     head_read <= head_value;
     seam_read <= seam_value;
     line_read <= line_value;
 
-    response.valid <= answer && !reset;
+    response.valid <= answer && !reset[4];
     response.status <= found_in != '0 ? STATUS_DONE : STATUS_NO_REGISTER;
     response.data <= (found_in != '0 && !answer_write) ? head_read | seam_read | line_read : '0;
-    if (reset) response <= '0;
   end
 
   // Write the settings
@@ -279,26 +281,32 @@ module pixel_registers
       endcase
     end
 
-    if (reset) begin
+    if (reset[2]) begin
       reload <= '0;
       coef_write <= '0;
       gain_write <= '0;
       target_host_write <= '0;
+      coef_index <= '0;
+      coef_low <= '0;
+      coef_high <= '0;
+      for (int c = 0; c < SEAMS; c++) min_energy[c] <= 32'h100;
+    end
+    if (reset[3]) begin
       for (int h = 0; h < HEADS; h++) begin
         dark_threshold[h] <= 12'd200;
         bright_threshold[h] <= 12'd200;
         rate_normal[h] <= 4'd5;
         rate_defect[h] <= 4'd11;
       end
-      coef_index <= '0;
-      coef_low <= '0;
-      coef_high <= '0;
+      for (int c = 0; c < SEAMS; c++) begin
+        window_lines[c] <= 13'd256;
+        gain_step[c] <= 18'd16;
+      end
+    end
+    if (reset[4]) begin
       for (int c = 0; c < SEAMS; c++) begin
         seam_mode[c] <= 2'd3;
-        window_lines[c] <= 13'd256;
-        min_energy[c] <= 32'h100;
         margin_shift[c] <= 5'd3;
-        gain_step[c] <= 18'd16;
         gain_tolerance_shift[c] <= 5'd9;
       end
       reference_head <= 2'd1;

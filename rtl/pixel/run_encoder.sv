@@ -314,6 +314,29 @@ module run_encoder
   assign run_data = out_data;
 
   always_ff @(posedge clock) begin
+    overflow_line <= 1'b0;
+    if (!hold) begin
+      out_valid <= 1'b0;
+      out_end <= 1'b0;
+      if (front_valid) begin
+        out_valid <= 1'b1;
+        half <= front[101] && !half;
+        if (!half) out_data <= {1'b0, front[100:24]};
+        else out_data <= {1'b0, !front[100], single_column, single_column,
+                          12'd0, front[23:12], 12'd0, front[11:0]};
+      end else if (load_end) begin
+        out_valid <= 1'b1;
+        out_end <= 1'b1;
+        out_data <= {2'b10, head.line, head.blank, head.overflow || dropped || drop_now,
+                     head.seam_left, head.seam_right, 14'd0};
+        overflow_line <= head.overflow || dropped || drop_now;
+        queue_read <= queue_read + 1'b1;
+      end
+    end
+
+    if (load_end) dropped <= 1'b0;
+    else if (drop_now) dropped <= 1'b1;
+
     if (reset) begin
       queue_read <= '0;
       half <= 1'b0;
@@ -321,29 +344,6 @@ module run_encoder
       out_end <= 1'b0;
       dropped <= 1'b0;
       overflow_line <= 1'b0;
-    end else begin
-      overflow_line <= 1'b0;
-      if (!hold) begin
-        out_valid <= 1'b0;
-        out_end <= 1'b0;
-        if (front_valid) begin
-          out_valid <= 1'b1;
-          half <= front[101] && !half;
-          if (!half) out_data <= {1'b0, front[100:24]};
-          else out_data <= {1'b0, !front[100], single_column, single_column,
-                            12'd0, front[23:12], 12'd0, front[11:0]};
-        end else if (load_end) begin
-          out_valid <= 1'b1;
-          out_end <= 1'b1;
-          out_data <= {2'b10, head.line, head.blank, head.overflow || dropped || drop_now,
-                       head.seam_left, head.seam_right, 14'd0};
-          overflow_line <= head.overflow || dropped || drop_now;
-          queue_read <= queue_read + 1'b1;
-        end
-      end
-
-      if (load_end) dropped <= 1'b0;
-      else if (drop_now) dropped <= 1'b1;
     end
   end
 

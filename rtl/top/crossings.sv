@@ -4,11 +4,15 @@ module crossings
   import fg_pkg::*;
 (
   input  logic pixel_clock,
-  input  logic pixel_reset,
   input  logic label_clock,
-  input  logic label_reset,
   input  logic memory_clock,
-  input  logic memory_reset,
+
+  // Leaves of the units behind each end
+  input  logic [HEADS-1:0] run_write_reset,
+  input  logic [HEADS-1:0] run_read_reset,
+  input  logic record_write_reset,
+  input  logic record_read_reset,
+  input  logic line_reset,
 
   // Run FIFOs, pixel to label
   input  logic [HEADS-1:0] run_write,
@@ -36,13 +40,13 @@ module crossings
   for (genvar head = 0; head < HEADS; head++) begin : g_run
     async_fifo #(.WIDTH(78), .DEPTH(RUN_FIFO_DEPTH)) run_fifo (
       .write_clock(pixel_clock),
-      .write_reset(pixel_reset),
+      .write_reset(run_write_reset[head]),
       .write_enable(run_write[head]),
       .write_data(run_write_data[head]),
       .write_full(run_full[head]),
       .write_level(),
       .read_clock(label_clock),
-      .read_reset(label_reset),
+      .read_reset(run_read_reset[head]),
       .read_enable(run_read[head]),
       .read_data(run_read_data[head]),
       .read_valid(run_valid[head]),
@@ -95,13 +99,13 @@ module crossings
 
   async_fifo #(.WIDTH(RECORD_STORED), .DEPTH(512)) record_fifo (
     .write_clock(label_clock),
-    .write_reset(label_reset),
+    .write_reset(record_write_reset),
     .write_enable(record_write),
     .write_data(record_stored_in),
     .write_full(record_fifo_full),
     .write_level(record_fifo_level),
     .read_clock(memory_clock),
-    .read_reset(memory_reset),
+    .read_reset(record_read_reset),
     .read_enable(record_read),
     .read_data(record_stored_out),
     .read_valid(record_valid),
@@ -117,7 +121,7 @@ module crossings
 
   sync_value #(.WIDTH(32)) line_transfer (
     .source_clock(pixel_clock),
-    .source_reset(pixel_reset),
+    .source_reset(line_reset),
     .value(line_gray),
     .destination_clock(memory_clock),
     .copy(line_now_gray)

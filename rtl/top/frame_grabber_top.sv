@@ -64,9 +64,21 @@ module frame_grabber_top
 );
 
   // Clocks and resets
-  logic [1:0] edge_clock, link_clock, link_reset, gearbox_reset;
-  logic pixel_clock, pixel_reset, label_clock, label_reset;
-  logic memory_clock, memory_reset, phy_rx_reset;
+  logic [1:0] edge_clock, link_clock, gearbox_reset;
+  logic pixel_clock, label_clock, memory_clock;
+
+  // Keep the domain roots at the top, where the reset load check and the
+  // testbenches find them. Only the clock block's branches load them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] link_reset;
+  logic pixel_reset, label_reset, memory_reset, phy_rx_reset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] link_branch;
+  logic [3:0] pixel_branch;
+  logic [2:0] label_branch;
+  logic [3:2] memory_branch;
+  logic phy_rx_branch;
+  logic status_reset;
   logic [5:0] domain_reset_request, domain_in_reset;
   logic [3:0] pll_locked;
   logic reset_event;
@@ -94,13 +106,22 @@ module frame_grabber_top
     .memory_clock(memory_clock),
     .memory_reset(memory_reset),
     .phy_rx_reset(phy_rx_reset),
+    .link_branch(link_branch),
+    .pixel_branch(pixel_branch),
+    .label_branch(label_branch),
+    .memory_branch(memory_branch),
+    .phy_rx_branch(phy_rx_branch),
     .head_reference(head_reference_p),
     .sdram_clock(sdram_clock),
+    .status_reset(status_reset),
     .domain_reset_request(domain_reset_request),
     .domain_in_reset(domain_in_reset),
     .pll_locked(pll_locked),
     .reset_event(reset_event)
   );
+
+  // Leaves of the pixel domain that serve the link FIFOs' read ends
+  logic [HEADS-1:0] pixel_head_reset;
 
   // Link receivers, heads 0 and 1 on the left side and 2 and 3 on the right
   logic [28:0] link_data [HEADS];
@@ -113,16 +134,21 @@ module frame_grabber_top
 
   for (genvar head = 0; head < HEADS; head++) begin : g_head
     localparam int SIDE = head / 2;
+    logic [1:0] receiver_reset;
+
+    for (genvar index = 0; index < 2; index++) begin : g_leaf
+      reset_copy leaf (.clock(link_clock[SIDE]), .parent(link_branch[SIDE]), .copy(receiver_reset[index]));
+    end
 
     link_receiver receiver (
       .edge_clock(edge_clock[SIDE]),
       .clock(link_clock[SIDE]),
-      .reset(link_reset[SIDE]),
+      .reset(receiver_reset),
       .gearbox_reset(gearbox_reset[SIDE]),
       .data_pad(head_data_p[4 * head +: 4]),
       .clock_pad(head_clock_p[head]),
       .pixel_clock(pixel_clock),
-      .pixel_reset(pixel_reset),
+      .pixel_reset(pixel_head_reset[head]),
       .link_read(link_read[head]),
       .link_data(link_data[head]),
       .link_valid(link_valid[head]),
@@ -138,11 +164,15 @@ module frame_grabber_top
 
   register_request_t [1:0] link_request;
   register_response_t [1:0] link_response;
+  logic [1:0] link_registers_reset;
 
+  // The registers' leaf also serves the bridge's destination side
   for (genvar side = 0; side < 2; side++) begin : g_side
+    reset_copy leaf (.clock(link_clock[side]), .parent(link_branch[side]), .copy(link_registers_reset[side]));
+
     link_registers #(.FIRST_HEAD(2 * side)) registers (
       .clock(link_clock[side]),
-      .reset(link_reset[side]),
+      .reset(link_registers_reset[side]),
       .request(link_request[side]),
       .response(link_response[side]),
       .locked(link_locked[2 * side +: 2]),
@@ -179,7 +209,7 @@ module frame_grabber_top
 
   correlators seam_correlators (
     .clock(pixel_clock),
-    .reset(pixel_reset),
+    .branch({pixel_branch[REGION_RIGHT], pixel_branch[REGION_MIDDLE], pixel_branch[REGION_LEFT]}),
     .history(history),
     .seam_mode(seam_mode),
     .window_lines(window_lines),
@@ -200,10 +230,15 @@ module frame_grabber_top
   // its metadata from the seam positions
   logic [13:0] history_x_start [HEADS], history_seam_left [HEADS], history_seam_right [HEADS];
 
+  logic pixel_line_reset, pixel_registers_reset;
+
   /* verilator lint_off PINCONNECTEMPTY */
   pixel_domain pixel (
     .clock(pixel_clock),
-    .reset(pixel_reset),
+    .branch(pixel_branch),
+    .head_reset(pixel_head_reset),
+    .line_reset(pixel_line_reset),
+    .registers_reset(pixel_registers_reset),
     .link_data(link_data),
     .link_valid(link_valid),
     .link_read(link_read),
@@ -253,12 +288,17 @@ module frame_grabber_top
   record_entry_t record_write_data;
   register_request_t label_request;
   register_response_t label_response;
+  logic [HEADS-1:0] label_run_reset;
+  logic label_record_reset, label_registers_reset;
 
   // The merged line number has no user until the stitcher exists
   /* verilator lint_off PINCONNECTEMPTY */
   label_domain label (
     .clock(label_clock),
-    .reset(label_reset),
+    .branch(label_branch),
+    .run_reset(label_run_reset),
+    .record_reset(label_record_reset),
+    .registers_reset(label_registers_reset),
     .run_data(run_read_data),
     .run_valid(run_valid),
     .run_read(run_read),
@@ -277,13 +317,17 @@ module frame_grabber_top
   record_entry_t record_read_data;
   logic [31:0] line_now_gray;
 
+  logic memory_controller_reset;
+
   crossings crossing (
     .pixel_clock(pixel_clock),
-    .pixel_reset(pixel_reset),
     .label_clock(label_clock),
-    .label_reset(label_reset),
     .memory_clock(memory_clock),
-    .memory_reset(memory_reset),
+    .run_write_reset(pixel_head_reset),
+    .run_read_reset(label_run_reset),
+    .record_write_reset(label_record_reset),
+    .record_read_reset(memory_controller_reset),
+    .line_reset(pixel_line_reset),
     .run_write(run_write),
     .run_write_data(run_write_data),
     .run_full(run_full),
@@ -310,13 +354,14 @@ module frame_grabber_top
 
   memory_domain memory (
     .pixel_clock(pixel_clock),
-    .pixel_reset(pixel_reset),
+    .pixel_branch(pixel_branch[REGION_FREE]),
     .history(history),
     .history_x_start(history_x_start),
     .history_seam_left(history_seam_left),
     .history_seam_right(history_seam_right),
     .clock(memory_clock),
-    .reset(memory_reset),
+    .branch(memory_branch),
+    .controller_reset(memory_controller_reset),
     .record_taken(record_read && record_valid),
     .record(record_read_data),
     .thumb_width(thumb_width),
@@ -348,9 +393,10 @@ module frame_grabber_top
   /* verilator lint_off PINCONNECTEMPTY */
   host_domain host (
     .memory_clock(memory_clock),
-    .memory_reset(memory_reset),
     .phy_rx_clock(phy_rx_clock),
-    .phy_rx_reset(phy_rx_reset),
+    .memory_branch(memory_branch[REGION_FREE]),
+    .phy_rx_branch(phy_rx_branch),
+    .register_reset(status_reset),
     .rgmii_rx_control(rgmii_rx_control),
     .rgmii_rx_data(rgmii_rx_data),
     .rgmii_tx_clock(rgmii_tx_clock),
@@ -381,19 +427,19 @@ module frame_grabber_top
     .board_request(board_request),
     .board_response(board_response),
     .link_left_clock(link_clock[0]),
-    .link_left_reset(link_reset[0]),
+    .link_left_reset(link_registers_reset[0]),
     .link_left_request(link_request[0]),
     .link_left_response(link_response[0]),
     .link_right_clock(link_clock[1]),
-    .link_right_reset(link_reset[1]),
+    .link_right_reset(link_registers_reset[1]),
     .link_right_request(link_request[1]),
     .link_right_response(link_response[1]),
     .pixel_clock(pixel_clock),
-    .pixel_reset(pixel_reset),
+    .pixel_reset(pixel_registers_reset),
     .pixel_request(pixel_request),
     .pixel_response(pixel_response),
     .label_clock(label_clock),
-    .label_reset(label_reset),
+    .label_reset(label_registers_reset),
     .label_request(label_request),
     .label_response(label_response)
   );
@@ -401,10 +447,15 @@ module frame_grabber_top
 
   // Head setup links, I2C and flash
   logic i2c_scl_low, i2c_sda_low;
+  logic [1:0] board_reset;
+
+  for (genvar index = 0; index < 2; index++) begin : g_board_leaf
+    reset_copy leaf (.clock(memory_clock), .parent(memory_branch[REGION_FREE]), .copy(board_reset[index]));
+  end
 
   board_registers board (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset(board_reset),
     .request(board_request),
     .response(board_response),
     .serial_out(head_serial_out_p),

@@ -7,10 +7,15 @@ out=${BUILD:-$root/build}/reset_tree
 mkdir -p "$out"
 failed=0
 
-# Synthesize the probe as the flow does, with and without keep on the copies
-for variant in keep no_keep; do
+# Synthesize the probe as the flow does, with and without keep on the copies,
+# and with loads moved off the leaves
+for variant in keep no_keep wrong_depth on_root; do
   define=""
-  [ "$variant" = no_keep ] && define="-DNO_KEEP"
+  case $variant in
+    no_keep) define="-DNO_KEEP" ;;
+    wrong_depth) define="-DWRONG_DEPTH" ;;
+    on_root) define="-DON_ROOT" ;;
+  esac
   echo "reset_tree: synthesizing the $variant probe"
   yosys -q -l "$out/$variant.log" -p "
     read_verilog -lib +/ecp5/cells_bb.v
@@ -54,5 +59,21 @@ else
   cat "$out/no_keep.err"
   failed=1
 fi
+
+# Loads on a branch or on the domain reset must fail the depth check
+for variant in wrong_depth on_root; do
+  echo "reset_tree: checking the $variant probe"
+  if python3 "$root/scripts/reset_loads.py" "$out/$variant.json" --limit 8 --depth 2 > "$out/$variant.txt" \
+      2> "$out/$variant.err"; then
+    echo "reset_tree: FAIL $variant, loads off depth 2 passed"
+    failed=1
+  elif grep -q "FAILED: .*1 reset nets with loads off depth 2" "$out/$variant.err"; then
+    echo "reset_tree: PASS $variant, $(grep "not copies" "$out/$variant.err" | sed 's/^reset_loads: //')"
+  else
+    echo "reset_tree: FAIL $variant, the check stopped for another reason"
+    cat "$out/$variant.err"
+    failed=1
+  fi
+done
 
 exit $failed

@@ -76,7 +76,10 @@ module head_model #(
         stable_periods = stable_periods + 1;
       else
         stable_periods = 0;
-      reference_period = period;
+
+      // Keep the period through a gap in the reference, as when the side's
+      // PLL stops, so that the bit times of a word never move back
+      if (reference_period == 0.0 || period < reference_period * 1.5) reference_period = period;
     end
     reference_edge = now;
   end

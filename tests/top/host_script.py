@@ -299,8 +299,15 @@ def derive_case(base, mode, lines=None):
     """Case for the run: the short case twice over, the second pass disturbed"""
     case = json.loads(json.dumps(base))
     if mode == "resets":
-        return case, [Disturbance("memory", 8, (), (), "memory domain reset in line 8 by a loss of PLL UR lock"),
-                      Disturbance("pixel", 48, (), (), "pixel domain reset during line 48, seams at +16")]
+        if "disturbances" not in base:
+            return case, [Disturbance("memory", 8, (), (), "memory domain reset in line 8 by a loss of PLL UR lock"),
+                          Disturbance("pixel", 48, (), (), "pixel domain reset during line 48, seams at +16")]
+        # A case may name its own events, and the heads of each miss its lost lines
+        disturbances = [Disturbance(item["kind"], item["line"], tuple(item.get("heads", ())),
+                                    tuple(item.get("lost", ())), item.get("note", ""))
+                        for item in base["disturbances"]]
+        add_missed(case, disturbances)
+        return case, disturbances
     if mode != "short":
         if lines:
             case["lines"] = lines
@@ -316,13 +323,18 @@ def derive_case(base, mode, lines=None):
     case["lines"] = 2 * first + 8
     case["name"] = base.get("name", "case") + "_disturbed"
     disturbances = short_disturbances(first)
+    add_missed(case, disturbances)
+    return case, disturbances
+
+
+def add_missed(case, disturbances):
+    """Mark the lines that each disturbed head does not deliver as missed in the model"""
     outages = list(case.get("outages", []))
     for event in disturbances:
         for head in event.heads:
             if event.lost:
                 outages.append({"head": head, "line": event.lost[0], "count": len(event.lost), "kind": "missed"})
     case["outages"] = outages
-    return case, disturbances
 
 
 def coefficient_windows(mode):
@@ -483,6 +495,14 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
             script.line(event.line)
             script.pause(150)
             script.command([read(LINE_NOW), read(RECORDS_SENT)], "poll after a host stall")
+        elif event.kind == "left_reference":
+            # The loss of lock resets link_left, which advances the session
+            script.line(event.line + 1)
+            stale = script.command([read(ID)], "stale request after the left reference stopped")
+            stale.expect["session_advanced"] = True
+            script.open("open after the left reference stopped")
+            script.command([read(head_register(head, LINK_STATUS)) for head in range(HEADS)]
+                           + [read(DOMAIN_STATUS), read(LINE_NOW)], "link status after the left reference stopped")
         elif event.kind == "gap_errors":
             script.line(event.line + 3)
             script.command([read(head_register(2, LINK_STATUS)), read(head_register(2, LINK_RETRAINS))],
@@ -623,6 +643,8 @@ def prepare(arguments):
         progress(f"fault planted in the host script: {fault}")
     plusargs = [f"+memory_reset_line={event.line}" for event in disturbances if event.kind == "memory"]
     plusargs += ["+heads_follow_restart"] if any(event.kind == "pixel" for event in disturbances) else []
+    plusargs += [f"+left_reference_stop_line={event.line}" for event in disturbances
+                 if event.kind == "left_reference"]
     (out / "plusargs.txt").write_text(" ".join(plusargs) + "\n")
     script = build_script(out, arguments.mode, settings, coefficients, windows, disturbances, played,
                           arguments.backdoor, faults)
@@ -1105,6 +1127,10 @@ def check_testbench(checker, out, plan):
                   f"{figures['triggers'][0]} triggers")
     checker.check(figures["head_trigger_errors"] == [0] * HEADS, f"heads saw bad trigger frames "
                   f"{figures['head_trigger_errors']}")
+    if any(event["kind"] == "left_reference" for event in plan["disturbances"]):
+        checker.check(figures.get("side_lock_falls", [0])[0] >= 1, "PLL LL never lost lock")
+        checker.check(figures.get("lock_levels_late") == [0], f"the lock level of a side outlived its PLL's lock "
+                      f"{figures.get('lock_levels_late')} times")
     played = plan["lines"]
     restarted = any(event["kind"] == "pixel" for event in plan["disturbances"])
     for event in plan["disturbances"]:
@@ -1209,8 +1235,8 @@ def check_control(checker, plan, requests, answers, sessions_sent):
                           f"expected session {session}")
             continue
 
-        # a memory reset advances the session without a request
-        if request["expect"].get("memory_reset"):
+        # a memory reset or a lost PLL lock advances the session without a request
+        if request["expect"].get("memory_reset") or request["expect"].get("session_advanced"):
             session += 1
             expected = 0
             kept = None

@@ -77,7 +77,8 @@ module tb_top;
     forever #(OSCILLATOR_PS / 2.0 / (1.0 + oscillator_ppm * 1.0e-6)) oscillator = !oscillator;
   end
 
-  assign #(0.0) reference_left = oscillator;
+  bit left_stopped;
+  assign #(0.0) reference_left = oscillator && !left_stopped;
   assign #(0.0) reference_right = oscillator;
   assign #(60.0) reference_upper_left = oscillator;
   bit upper_right_stopped;
@@ -178,6 +179,45 @@ module tb_top;
       upper_right_stopped = 1'b0;
     end
   end
+
+  // Stop PLL LL's reference for 10 us, 10 us into line
+  // +left_reference_stop_line. The side's link clocks stop with it, and
+  // heads 2 and 3 must go on without waiting for heads 0 and 1.
+  real left_stop_ps;
+
+  initial begin
+    int line;
+    left_stop_ps = -1.0;
+    if ($value$plusargs("left_reference_stop_line=%d", line)) begin
+      wait (line_tag >= line);
+      #(10_000_000.0);
+      left_stop_ps = $realtime;
+      $display("[tb] %0.0f ps: PLL LL reference stopped in line %0d for 10 us", $realtime, line_tag);
+      left_stopped = 1'b1;
+      #(10_000_000.0);
+      left_stopped = 1'b0;
+      $display("[tb] %0.0f ps: PLL LL reference running again", $realtime);
+    end
+  end
+
+`ifndef NETLIST
+  // A side's lock level must fall with its PLL's lock, at once and without
+  // a link clock edge, because a PLL that loses lock stops its outputs
+  int side_lock_falls, lock_levels_late;
+
+  for (genvar side = 0; side < 2; side++) begin : g_lock_watch
+    always @(negedge dut.clocks.side_locked[side])
+      if ($realtime > 20_000_000.0) begin
+        side_lock_falls = side_lock_falls + 1;
+        #(1000.0);
+        if (dut.link_locked[2 * side +: 2] !== 2'b00) begin
+          lock_levels_late = lock_levels_late + 1;
+          $display("[tb] %0.0f ps: FAIL lock level of side %0d still %b 1 ns after its PLL lost lock", $realtime,
+                   side, dut.link_locked[2 * side +: 2]);
+        end
+      end
+  end
+`endif
 
   // RGMII PHY and host
   bit host_done;
@@ -524,6 +564,11 @@ module tb_top;
               head2.reference_period, head3.reference_period);
     $fdisplay(file, "end_ps %0.0f", $realtime);
     $fdisplay(file, "memory_reset_ps %0.0f", memory_reset_ps);
+    $fdisplay(file, "left_stop_ps %0.0f", left_stop_ps);
+`ifndef NETLIST
+    $fdisplay(file, "side_lock_falls %0d", side_lock_falls);
+    $fdisplay(file, "lock_levels_late %0d", lock_levels_late);
+`endif
     foreach (trigger_times[index]) $fdisplay(file, "trigger %0d %0.0f", index, trigger_times[index]);
     $fclose(file);
   endtask

@@ -45,9 +45,21 @@ module copies #(
           if (branch_reset) leaf_reset <= 1'b1;
           else leaf_reset <= 1'b0;
 
-        // Toggle each load unless its leaf holds it in reset
+        // Toggle each load unless its leaf holds it in reset. The
+        // WRONG_DEPTH and ON_ROOT variants move the first pixel leaf's loads
+        // to its branch or to the domain reset, which the check must refuse.
+        logic load_reset;
+
+`ifdef WRONG_DEPTH
+        assign load_reset = domain == 2 && INDEX == 0 ? branch_reset : leaf_reset;
+`elsif ON_ROOT
+        assign load_reset = domain == 2 && INDEX == 0 ? domain_reset[domain] : leaf_reset;
+`else
+        assign load_reset = leaf_reset;
+`endif
+
         always_ff @(posedge clock) begin
-          if (leaf_reset) count[domain][INDEX] <= '0;
+          if (load_reset) count[domain][INDEX] <= '0;
           else count[domain][INDEX] <= count[domain][INDEX] ^ load[domain][INDEX];
         end
       end

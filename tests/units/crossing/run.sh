@@ -16,7 +16,8 @@ for argument in "$@"; do
 done
 
 mkdir -p "$build"
-common=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_sync.sv")
+common=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_sync.sv"
+        "$root/rtl/common/reset_copy.sv")
 benches=(tb_crossings tb_register_bridge)
 declare -A sources=(
   [tb_crossings]="$root/rtl/common/sync_value.sv $root/rtl/common/ram_sdp.sv $root/rtl/common/async_fifo.sv

@@ -33,7 +33,15 @@ module tb_crossings;
   record_entry_t record_write_data, record_read_data;
   logic [31:0] line_now, line_now_gray;
 
-  crossings dut (.*);
+  // Every end takes its domain's reset as its leaf
+  crossings dut (
+    .*,
+    .run_write_reset({HEADS{pixel_reset}}),
+    .run_read_reset({HEADS{label_reset}}),
+    .record_write_reset(label_reset),
+    .record_read_reset(memory_reset),
+    .line_reset(pixel_reset)
+  );
 
   // Receive the line number as the host does, without its reset
   logic [31:0] line_gray_seen, line_seen;

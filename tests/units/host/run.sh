@@ -27,7 +27,7 @@ for name in "${runs[@]}"; do
 done
 
 sources=("$root/sim/ecp5/IDDRX1F.sv" "$root/sim/ecp5/ODDRX1F.sv" "$root/sim/ecp5/USRMCLK.sv" "$root/sim/ecp5/DP16KD.sv"
-         "$root/rtl/common/fg_pkg.sv" "$root/rtl/host/host_pkg.sv" "$root/rtl/common/sync_bits.sv"
+         "$root/rtl/common/fg_pkg.sv" "$root/rtl/host/host_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_copy.sv"
          "$root/rtl/common/async_fifo.sv" "$root/rtl/common/ram_sdp.sv" "$root/rtl/common/ram_sdp_registered.sv")
 for file in "$root"/rtl/host/*.sv; do
   [ "$(basename "$file")" = host_pkg.sv ] || sources+=("$file")

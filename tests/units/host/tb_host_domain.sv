@@ -419,11 +419,13 @@ module tb_host_domain;
   assign destination_clock = {label_clock, pixel_clock, link_clock};
   assign destination_reset = {label_reset, pixel_reset, link_reset};
 
+  /* verilator lint_off PINCONNECTEMPTY */
   host_domain #(.PHY_RESET_CLOCKS(PHY_RESET_CLOCKS)) dut (
     .memory_clock(memory_clock),
-    .memory_reset(memory_reset),
     .phy_rx_clock(phy_rx_clock),
-    .phy_rx_reset(phy_rx_reset),
+    .memory_branch(memory_reset),
+    .phy_rx_branch(phy_rx_reset),
+    .register_reset(),
     .rgmii_rx_control(rgmii_rx_control),
     .rgmii_rx_data(rgmii_rx_data),
     .rgmii_tx_clock(rgmii_tx_clock),
@@ -472,12 +474,13 @@ module tb_host_domain;
     .label_request(destination_request[3]),
     .label_response(destination_response[3])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Board registers with idle lines at their pins
   /* verilator lint_off PINCONNECTEMPTY */
   board_registers board (
     .clock(memory_clock),
-    .reset(memory_reset),
+    .reset({2{memory_reset}}),
     .request(board_request),
     .response(board_response),
     .serial_out(),

@@ -21,7 +21,7 @@ mkdir -p "$build/cases" "$build/random" "$build/sketches" "$build/runs"
 # Build the testbench
 jobs=$(nproc)
 echo "[label] building the testbench with Verilator"
-sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/label/label_pkg.sv" "$root/rtl/common/ram_sdp.sv")
+sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/label/label_pkg.sv" "$root/rtl/common/ram_sdp.sv" "$root/rtl/common/reset_copy.sv")
 for source in "$root"/rtl/label/*.sv; do
   [ "$source" = "$root/rtl/label/label_pkg.sv" ] || sources+=("$source")
 done

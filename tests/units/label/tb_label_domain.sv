@@ -6,7 +6,12 @@ module tb_label_domain;
   localparam int REGISTER_WAIT = 64;
 
   logic clock = 1'b0;
-  logic reset = 1'b1;
+  // The testbench drives the domain's branches and sees the reset as its
+  // units do, through a leaf a clock later
+  logic branch_reset = 1'b1;
+  logic reset;
+
+  reset_copy leaf (.clock, .parent(branch_reset), .copy(reset));
 
   logic [HEADS-1:0][77:0] run_data = '0;
   logic [HEADS-1:0] run_valid = '0;
@@ -19,13 +24,16 @@ module tb_label_domain;
   logic [31:0] merged_line;
   logic merged_valid;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   label_domain dut (
-    .clock, .reset,
+    .clock, .branch({3{branch_reset}}),
+    .run_reset(), .record_reset(), .registers_reset(),
     .run_data, .run_valid, .run_read,
     .record_write, .record_data, .record_full,
     .request, .response,
     .merged_line, .merged_valid
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // 75 MHz label clock
   always #6.667 clock = ~clock;
@@ -302,8 +310,8 @@ module tb_label_domain;
       // hold or release the reset
       if (reset_left > 0) begin
         reset_left--;
+        if (reset_left == 1) branch_reset <= 1'b0;
         if (reset_left == 0) begin
-          reset <= 1'b0;
           feed_start = cycle + 1;
           last_progress = cycle;
           first_after_reset = 1'b1;
@@ -312,7 +320,7 @@ module tb_label_domain;
         end
       end else if (reset_pending && entries_seen >= reset_entries) begin
         reset_pending = 1'b0;
-        reset <= 1'b1;
+        branch_reset <= 1'b1;
         reset_left = reset_cycles;
         $display("[tb_label_domain] reset asserted at cycle %0d after %0d record entries", cycle,
                  entries_seen);

@@ -23,7 +23,7 @@ jobs=$(nproc)
 # twice as long at -O2 on the test sequence coroutine and the runs are no faster.
 echo "[link] building the testbench with Verilator"
 sources=("$root"/sim/ecp5/*.sv "$root/rtl/common/fg_pkg.sv" "$root/rtl/common/ram_sdp.sv"
-         "$root/rtl/common/async_fifo.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bits.sv"
+         "$root/rtl/common/async_fifo.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_copy.sv"
          "$root/rtl/link/lane_receiver.sv" "$root/rtl/link/link_trainer.sv" "$root/rtl/link/link_receiver.sv"
          "$root/rtl/link/link_registers.sv" "$here/tb_link_receiver.sv")
 if ! verilator --binary --timing --timescale 1ps/1fs -O2 -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \

@@ -104,7 +104,7 @@ module tb_link_receiver;
   link_receiver receiver (
     .edge_clock,
     .clock(link_clock),
-    .reset(link_reset),
+    .reset({2{link_reset}}),
     .gearbox_reset,
     .data_pad,
     .clock_pad,

@@ -35,7 +35,7 @@ echo "[memory] running the model on 5 webs"
 model_job=$!
 
 echo "[memory] building the testbench with Verilator"
-sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_sync.sv"
+sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/common/reset_copy.sv"
          "$root/rtl/common/async_fifo.sv" "$root/rtl/common/ram_sdp.sv" "$root/rtl/common/ram_sdp_registered.sv"
          "$root/sim/ecp5/DP16KD.sv" "$root"/rtl/memory/*.sv
          "$root/rtl/host/memory_registers.sv" "$root/tests/models/sdram_model.sv" "$here/tb_memory_domain.sv")

@@ -55,6 +55,11 @@ module tb_memory_domain;
   // Device under test
   logic pixel_reset = 1'b1;
   logic reset = 1'b1;
+
+  // The domain's branches fall a clock before the resets that the testbench
+  // sees, so that its leaves fall with them
+  logic pixel_branch = 1'b1;
+  logic memory_branch = 1'b1;
   pixel_word_t history [HEADS];
   logic [13:0] history_x_start [HEADS], history_seam_left [HEADS], history_seam_right [HEADS];
   logic record_taken;
@@ -79,13 +84,14 @@ module tb_memory_domain;
     .POWER_UP_CLOCKS(POWER_UP_CLOCKS)
   ) dut (
     .pixel_clock,
-    .pixel_reset,
+    .pixel_branch(pixel_branch),
     .history,
     .history_x_start,
     .history_seam_left,
     .history_seam_right,
     .clock,
-    .reset,
+    .branch({2{memory_branch}}),
+    .controller_reset(),
     .record_taken,
     .record,
     .thumb_width,
@@ -468,7 +474,9 @@ module tb_memory_domain;
         $fwrite(events, "P %0d\n", cycle);
         $display("[tb] pixel reset in line %0d at word %0d", row_number[row], word);
         pixel_reset = 1'b1;
+        pixel_branch = 1'b1;
         for (int clocks = 0; clocks < pixel_reset_clocks; clocks++) begin
+          if (clocks == pixel_reset_clocks - 1) pixel_branch = 1'b0;
           for (int head = 0; head < HEADS; head++) begin
             history[head] = '0;
 
@@ -673,8 +681,10 @@ module tb_memory_domain;
     $fwrite(events, "Q %0d\n", cycle);
     $display("[tb] memory reset at cycle %0d in line %0d", cycle, row_number[current_row]);
     reset = 1'b1;
+    memory_branch = 1'b1;
     early = break_check == "reset";
     for (reset_clocks = 0; reset_clocks < memory_reset_clocks; reset_clocks++) begin
+      if (reset_clocks == memory_reset_clocks - 1) memory_branch = 1'b0;
       next_clock();
 
       // Set the address of the first access while still in reset
@@ -750,9 +760,13 @@ module tb_memory_domain;
     thumbnail_handle = $fopen({folder, "/thumbnails.txt"}, "w");
     fill_rows();
 
-    repeat (20) next_clock();
+    repeat (19) next_clock();
+    memory_branch = 1'b0;
+    next_clock();
     reset = 1'b0;
-    repeat (2) next_pixel_clock();
+    next_pixel_clock();
+    pixel_branch = 1'b0;
+    next_pixel_clock();
     pixel_reset = 1'b0;
     $display("[tb] out of reset at cycle %0d", cycle);
 

@@ -27,7 +27,7 @@ ring_tally=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/ring.log" | tail -
 
 # Build the testbench
 echo "[pixel] building the testbench with Verilator"
-sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/ram_sdp.sv"
+sources=("$root/rtl/common/fg_pkg.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/ram_sdp.sv" "$root/rtl/common/reset_copy.sv"
          "$root"/rtl/pixel/*.sv "$here/tb_pixel_domain.sv")
 if ! verilator --binary --timing --timescale 1ns/1ps -O2 -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
      -MAKEFLAGS "OPT_FAST=-O2" --top-module tb_pixel_domain -Mdir "$build/obj" -o sim \

@@ -9,7 +9,12 @@ module tb_pixel_domain;
   localparam int LINK_FIFO_WORDS = 512;
 
   logic clock = 1'b0;
-  logic reset = 1'b1;
+  // The testbench drives the domain's branches and sees the reset as its
+  // units do, through a leaf a clock later
+  logic branch_reset = 1'b1;
+  logic reset;
+
+  reset_copy leaf (.clock, .parent(branch_reset), .copy(reset));
 
   always #5 clock = !clock;
 
@@ -39,9 +44,13 @@ module tb_pixel_domain;
   register_request_t request = '0;
   register_response_t response;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   pixel_domain pixel (
     .clock,
-    .reset,
+    .branch({4{branch_reset}}),
+    .head_reset(),
+    .line_reset(),
+    .registers_reset(),
     .link_data,
     .link_valid,
     .link_read,
@@ -79,10 +88,11 @@ module tb_pixel_domain;
     .request,
     .response
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   correlators correlate (
     .clock,
-    .reset,
+    .branch({SEAMS{branch_reset}}),
     .history,
     .seam_mode,
     .window_lines,
@@ -460,11 +470,14 @@ module tb_pixel_domain;
     wait (line_now == 32'(reset_line) && history[0].valid);
     repeat (reset_word) @(negedge clock);
     $display("[tb] reset in line %0d, %0d words in", reset_line, reset_word);
-    reset = 1'b1;
+    branch_reset = 1'b1;
+    wait (reset);
     for (int h = 0; h < HEADS; h++) fifo[h].delete();
-    repeat (12) @(negedge clock);
+    repeat (11) @(negedge clock);
 
-    reset = 1'b0;
+    // Release the branch a clock early, so that the leaves fall here
+    branch_reset = 1'b0;
+    @(negedge clock);
     access(1'b0, BASE_SEAM + 32'h004, '0, status, value);
     if (status != STATUS_DONE || value != (broken_check == "first_access" ? 257 : 256))
       error($sformatf("first access after reset: status %0d, WINDOW_LINES %0d", status, value));
@@ -508,8 +521,9 @@ module tb_pixel_domain;
     windows_file = $fopen({out_folder, "/windows.txt"}, "w");
     $display("[tb] %s: %0d lines, a line every %0d clocks", case_folder, lines, period);
 
-    repeat (4) @(negedge clock);
-    reset = 1'b0;
+    repeat (3) @(negedge clock);
+    branch_reset = 1'b0;
+    @(negedge clock);
     @(negedge clock);
 
     $display("[tb] loading %0d coefficients", HEADS * HEAD_PIXELS);

@@ -60,7 +60,7 @@ module tb_board_registers;
 
   board_registers dut (
     .clock(clock),
-    .reset(reset),
+    .reset({2{reset}}),
     .request(request),
     .response(response),
     .serial_out(serial_out),

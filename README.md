@@ -16,11 +16,11 @@ the unit design pages.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, carry map proof, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, pack for the device, planted faults, three stages at a time | about 10 to 20 minutes, by machine load |
+| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, carry map proof, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, the reset load check, pack for the device, planted faults, three stages at a time | about 10 to 20 minutes, by machine load |
 | `make model` | Murphi model check of the host control protocol (needs the `rumur` package) | about 3 minutes |
 | `make coverage` | Line coverage of the RTL by the short top-level run, against 90% | about 5 minutes |
 | `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 17 minutes |
-| `make resets` | Top-level run that resets the memory domain alone and the pixel domain alone with every seam at +16, and watches every FIFO port | about 4 minutes |
+| `make resets` | Top-level runs that reset the memory domain alone and the pixel domain alone with every seam at +16, and that stop PLL LL's reference for 10 us in mid-line, watching every FIFO port | about 10 minutes |
 | `make long` | Full-length top-level runs at 30,000 lines a second: 5,000 lines of the full web and both burst webs | two hours or more |
 | `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement map | an hour or more, see the known issues |
 | `make seeds` | Place and route on four seeds side by side | as `make pnr` |
@@ -60,7 +60,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 100, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 594 passed, 0 failed, 8 listed misses (crossing), from two runs: label at 441fd80, crossing at cbdf7cd, the rest at both | `make units` |
+| Unit testbenches against the model and the interface page | label 100, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 594 passed, 0 failed, 8 listed misses (crossing), from separate runs of the merged changes (label at 441fd80, crossing at cbdf7cd, every unit again at 0c01765 before the merge), to be run again on the merged tree | `make units` |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at 441fd80 |
 | Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,822 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2205701 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
@@ -68,7 +68,8 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
 | Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 26 checks passed and four planted faults caught; 8 listed misses, the bridges' first request after a release (known issue 7) | `tests/units/crossing/run.sh` at cbdf7cd |
 | Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
-| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset | `make xcheck` at d028ae6 |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 0c01765 |
+| Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses); the largest root net fell from 4,150 pins to 4 | `make synth reset-loads` at 0c01765, the Reset tree page |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
 | Whole-design synthesis and pack | TRELLIS_COMB 60,973 of 83,640 (73%), TRELLIS_FF 53,363, DP16KD 188 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at 441fd80 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at d028ae6 |
@@ -102,3 +103,4 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 12. **Logic size.** The design uses 73% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.5 times their estimates, and carry cells take 30% of the logic sites. Nothing was padded or cut to match an estimate.
 13. **Record FIFO depth in the full-length run.** The 5,000-line run fails one check: the record FIFO reached its depth of 512 in the double burst of line 3,042. The interface page lets it fill (records stop at two free entries and the line-end entry takes the entry they leave), and every line-end entry arrived, so the check may be stricter than the page. It stays in as a listed miss until the specification settles whether the record FIFO may fill (`runs/long_run.md`).
 14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The short top-level run keeps `i2c_received_held` as a listed miss until the page or the I2C master is changed.
+15. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
