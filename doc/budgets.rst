@@ -154,10 +154,10 @@ Record FIFO
   label clock (75 M/s), and the record stream takes one every 10 memory
   clocks (12.5 M/s) while a datagram buffer has room and otherwise waits for
   the wire (3.7 M/s). The labelers must never wait for the host, so the
-  merger must never wait for this FIFO. A record that finds it full is
-  dropped and counted in the label domain, and the count reaches
-  ``RECORDS_DROPPED`` and the next datagram's ``records_dropped`` through a
-  Gray-coded counter, like the line number. A burst of B records fills
+  merger must never wait for this FIFO. A record that finds fewer than two
+  entries free is dropped and counted in the label domain, and the count
+  reaches ``RECORDS_DROPPED`` and the next datagram's ``records_dropped`` in
+  the line's line-end entry. A burst of B records fills
   B - min(90, B x 13.3 ns / 80 ns) places, which stays within 512 up to
   B = 600.
 

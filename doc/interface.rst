@@ -697,7 +697,8 @@ History FIFO                  A word is written only with room for both halves. 
 Record FIFO (512 entries)     The merger writes a record only while two entries are free. Other
                               records are dropped and counted on the next line-end entry, which
                               adds them to ``RECORDS_DROPPED`` and leaves a gap in the blob
-                              numbers
+                              numbers. The line end may take the last entry, so the FIFO can
+                              reach its depth, and no entry written is lost
 Datagram buffers (two)        The filling buffer waits for the other to be sent, and the records
                               behind it wait in the record FIFO, where late ones are dropped
 Thumbnail request queue       The request gets a thumbnail-dropped entry with reason 3

@@ -440,6 +440,15 @@ waiting when the line being received reaches its close line plus 7 is dropped
 and counted, so every record that is sent is on the wire within eight line
 times of its close.
 
+The record FIFO between the label and memory domains may fill in a burst of
+closes, up to its 512 entries, because the merger never waits for it. While
+fewer than two entries are free, the merger drops records and keeps the last
+entry for the line end. Every entry that is written then still leaves the
+FIFO unchanged and in order, and every line has its line-end entry. That entry
+carries the number of records dropped since the previous one, which is added
+to ``RECORDS_DROPPED`` and skipped in the blob numbers, so the gaps in the
+blob numbers equal the records dropped, by the merger or as late.
+
 Encoder and trigger
 -------------------
 

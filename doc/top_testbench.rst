@@ -272,6 +272,10 @@ Thumbnails                          Every thumbnail group against the window of 
 SDRAM                               No timing or protocol error from either device model
 Crossing FIFOs                      No transfer accepted at a port from the third clock of the far
                                     side's reset on, and nothing held at a release (see below)
+Record FIFO                         Every entry that the merger writes is read unchanged and in
+                                    order, and line ends come for every line up to the last one
+                                    played. Each line end carries the records that the merger
+                                    dropped since the one before (see below)
 Seams                               No seam moves by more than one column between two line ends of
                                     its head
 Latency                             Every record on the wire before the trigger of its close line
@@ -300,8 +304,29 @@ read side is in reset, or a read given on the read side while the write side
 is in reset, fails the run. In the first clock after either side's release,
 the write side must hold no entry and the read side must be empty. Every
 monitor also counts the accesses that the units make in that first clock, and
-the checker prints them. With ``+fifo_report`` every monitor also prints its
-peak level against its depth.
+the checker prints them. With ``+fifo_report`` every monitor also prints its peak level against its depth.
+A FIFO at its depth fails the run, except the record FIFO, which the
+specification lets fill in a burst.
+
+The record FIFO is followed entry by entry instead. The testbench keeps every
+entry that the merger writes in a queue and matches each entry read against
+the oldest one. It counts the records that the merger drops because the FIFO
+is full, and those that the record stream drops as late, per line. The
+checker then requires the following:
+
+* no entry lost, altered or read twice, and every entry written read or still
+  queued at the end
+* line ends for consecutive lines, up to the last line played
+* every line end's drop count equal to the merger's drops since the one before
+* the records dropped by the merger and as late equal to ``RECORDS_DROPPED``,
+  to the sum of the datagrams' ``records_dropped``, to the blob numbers
+  skipped, and in every line to the model records that did not arrive
+
+A line's drop count reaches the host with the next datagram, so a run must go
+on until one follows its last drop, as the long runs do.
+
+``+lose_record_write=<n>`` keeps the n-th write out of the FIFO while the
+merger goes on, so that the check can be seen to fail on one lost entry.
 
 Seams
 ~~~~~
@@ -479,7 +504,8 @@ Long run
   SDRAM write and read rates, the thumbnail bytes on the wire, the slowest
   record, the label line figures and the peak of every crossing FIFO against
   its depth. It fails on a line rate more than 30 lines a second off, SDRAM
-  writes below 468 MB/s, a label line over its budget or a FIFO at its depth.
+  writes below 468 MB/s, a label line over its budget, a FIFO other than the
+  record FIFO at its depth, or a record FIFO entry or drop not accounted for.
   Thumbnails still queued when the run ends, behind the last one that
   arrived, are counted and not failed.
 
@@ -687,6 +713,7 @@ Option                                                                         E
 ``+encoder_period_ns=<ns>``, ``+encoder_start_us=<us>``                        Time per encoder step (400) and start of the turning (30)
 ``+memory_reset_line=<n>``                                                     Stop PLL UR's reference for 1 us, 10 us into line n
 ``+fifo_report``                                                               Print the peak of every crossing FIFO
+``+lose_record_write=<n>``                                                     Keep the n-th write out of the record FIFO (planted fault)
 ``+seam_log=<file>``                                                           Write the seams of every line end
 ``+heads_follow_restart``                                                      A tag far below the last line starts the web again
 ``+backdoor_coefficients=<pre>``                                               Write ``<pre><h>.hex`` into the coefficient RAMs (long runs)

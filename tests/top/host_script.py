@@ -830,7 +830,7 @@ def check(arguments):
                      f"{memory_line + 1} are left out on both sides, because the record FIFO and the datagram "
                      f"buffers drop them")
     records = [record for _, record in arrivals]
-    compare_records(checker, out, records, exclusions, plan, state.get("closes_lost"), dropped)
+    missing_lines = compare_records(checker, out, records, exclusions, plan, state.get("closes_lost"), dropped)
     check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
     # The counters are read between the request and its answer, and datagrams go on meanwhile
     answered = state.get("final_time", float("inf"))
@@ -847,6 +847,7 @@ def check(arguments):
         check_latency(checker, triggers, arrivals)
         check_rates(checker, out, plan, triggers, groups, state.get("final") or {})
     check_fifos(checker, out, plan)
+    check_record_fifo(checker, out, plan, state, skipped, missing_lines)
     return finish(checker)
 
 
@@ -1048,8 +1049,67 @@ def check_fifos(checker, out, plan):
         if line.startswith("[fifo]") and ": peak " in line:
             name, figures = line[len("[fifo] "):].split(": peak ")
             peak, depth = int(figures.split()[0]), int(figures.split()[2].rstrip(","))
-            checker.check(peak < depth, f"{name} reached its depth of {depth}")
+            # The record FIFO may fill in a burst, and check_record_fifo judges it
+            if ".record_fifo." not in name:
+                checker.check(peak < depth, f"{name} reached its depth of {depth}")
             checker.info(f"FIFO {name.replace('tb_top.dut.', '').replace('.monitor', '')}: peak {peak} of {depth}")
+
+
+def check_record_fifo(checker, out, plan, state, skipped, missing_lines):
+    """Every record FIFO entry out in order, every line end, and the drops counted exactly"""
+    path = out / "testbench.txt"
+    figures = {}
+    dropped_in_line = Counter()
+    for text in (path.read_text().splitlines() if path.exists() else []):
+        words = text.split()
+        if words[0] == "dropped_in_line":
+            dropped_in_line[int(words[1])] += int(words[2])
+        elif words[0].startswith("record_"):
+            figures[words[0]] = [int(word) for word in words[1:]]
+    if plan["mode"] == "smoke":
+        return
+    if not checker.check(all(name in figures for name in ("record_fifo", "record_line_ends", "record_drops")),
+                         "no record FIFO figures in the testbench summary"):
+        return
+    written, read, lost, wrong, queued, cleared, refused = figures["record_fifo"]
+    ends_written, ends_read, first_end, last_end, out_of_order = figures["record_line_ends"]
+    merger_drops, late_drops, count_faults, drops_before_last = figures["record_drops"]
+    checker.info(f"record FIFO: {written} entries written, {read} read, {queued} still queued, {cleared} cleared "
+                 f"and {refused} refused by resets")
+    checker.info(f"records dropped: {merger_drops} by the merger with the FIFO full, {late_drops} late by the stream")
+    if plan["mode"] == "resets":
+        checker.info("the domain resets clear the record FIFO, so its entries and drops are not judged")
+        return
+
+    # Entries and line ends through the FIFO
+    checker.check(lost == 0 and wrong == 0, f"record FIFO: {lost} entries written and never read, "
+                  f"{wrong} read that were never written")
+    checker.check(written == read + queued + cleared, f"record FIFO: {written} entries written, {read} read, "
+                  f"{queued} still queued and {cleared} cleared by resets")
+    checker.check(out_of_order == 0, f"{out_of_order} line ends not for the line after the one before")
+    checker.check(ends_written >= ends_read and last_end == plan["lines"] - 1,
+                  f"last line end read for line {last_end}, last line played {plan['lines'] - 1}")
+    checker.info(f"line ends: {ends_written} written, {ends_read} read, lines {first_end} to {last_end}")
+
+    # Drop counts, from the merger to the register and the blob numbers
+    drops = merger_drops + late_drops
+    checker.check(count_faults == 0, f"{count_faults} line ends carry a drop count other than the merger's")
+    checker.check(state.get("dropped", 0) == drops, f"{state.get('dropped', 0)} records reported dropped in the "
+                  f"datagrams, {drops} dropped")
+    final = state.get("final") or {}
+    checker.check(final.get(RECORDS_DROPPED) == drops, f"RECORDS_DROPPED {final.get(RECORDS_DROPPED)}, "
+                  f"{drops} dropped")
+    checker.check(len(skipped) == drops_before_last, f"{len(skipped)} blob numbers skipped, {drops_before_last} "
+                  f"records dropped ahead of the last record kept")
+    if drops_before_last < drops:
+        checker.info(f"{drops - drops_before_last} records dropped after the last record kept leave no gap")
+    lines = sorted(set(dropped_in_line) | {line for line, count in missing_lines.items() if count})
+    differ = [line for line in lines if dropped_in_line[line] != missing_lines.get(line, 0)]
+    checker.check(not differ, "model records missing and records dropped differ in lines " +
+                  ", ".join(f"{line} ({missing_lines.get(line, 0)} and {dropped_in_line[line]})"
+                            for line in differ[:8]))
+    checker.info(f"{drops} records dropped in {len(lines)} lines, each line's drops equal to its missing model "
+                 f"records" if not differ else f"{drops} records dropped in {len(lines)} lines")
 
 
 def check_rates(checker, out, plan, triggers, groups, final):
@@ -1057,7 +1117,7 @@ def check_rates(checker, out, plan, triggers, groups, final):
     figures = {}
     for text in (out / "testbench.txt").read_text().splitlines():
         words = text.split()
-        if words[0] != "trigger":
+        if words[0] not in ("trigger", "dropped_in_line"):
             figures[words[0]] = [float(word) for word in words[1:]]
     long_run = plan["mode"] == "long"
     times = [triggers[index] for index in sorted(triggers)]
@@ -1116,7 +1176,7 @@ def check_testbench(checker, out, plan):
         words = text.split()
         if words[0] == "trigger":
             triggers[int(words[1])] = int(words[2])
-        else:
+        elif words[0] != "dropped_in_line":
             figures[words[0]] = [int(word) for word in words[1:]]
     checker.check(figures["trigger_faults"] == [0], f"{figures['trigger_faults'][0]} malformed or unequal trigger frames")
     checker.check(figures.get("sdram_errors") == [0], f"SDRAM device models report {figures.get('sdram_errors')} "
@@ -1544,6 +1604,7 @@ def compare_records(checker, out, records, exclusions, plan, closes_lost=None, d
         checker.info(f"{lost} model records not received and {dropped} reported dropped: {lines}")
     checker.check(matched > 0, "no record matched")
     checker.info(f"{matched} records match the model, record for record")
+    return missing_lines
 
 
 def final_stream_count(streams, memory_reset):

@@ -46,7 +46,7 @@ verilator_build() {
   local directory=$1
   shift
   echo "[top] building with Verilator in $directory"
-  verilator --binary --timing -O3 -j "$(nproc)" --threads "${TOP_THREADS:-1}" --timescale 1ps/1fs \
+  verilator --binary --timing -O3 -j "${TOP_JOBS:-2}" --threads "${TOP_THREADS:-1}" --timescale 1ps/1fs \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -I"$rtl_dir/clocks" --top-module tb_top -Mdir "$directory" -o sim \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" "$@" \
@@ -75,7 +75,7 @@ run_simulation() {
                  "${timing[@]}" "$@")
   echo "[top] options: ${options[*]}"
   timeout "${TOP_TIMEOUT:-3600}" "$binary" "${options[@]}" 2>&1 | tee "$build/simulation.log" |
-    grep --line-buffered -E "^\[(tb|head|host|xcheck|pins)\]|FAIL|Error|error|Assertion"
+    grep --line-buffered -E "^\[(tb|head|host|records|xcheck|pins)\]|FAIL|Error|error|Assertion"
   return "${PIPESTATUS[0]}"
 }
 

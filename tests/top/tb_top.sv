@@ -386,6 +386,127 @@ module tb_top;
       end
   end
 
+  // Record FIFO scoreboard. Every entry that the merger writes must leave the
+  // FIFO in order and unchanged, and each line end must carry exactly the
+  // records that the merger dropped since the one before. A reset of either
+  // side empties the FIFO, so the queue is emptied where the FIFO sees it.
+  logic [227:0] record_queue [$];
+  int record_writes, record_reads, records_lost, records_wrong, records_cleared, writes_refused;
+  int line_ends_written, line_ends_read, line_ends_out_of_order;
+  longint first_line_end, last_line_end;
+  int merger_drops, late_drops, drops_since_line_end, drop_count_faults;
+  int drops_read, drops_before_last_kept;
+  int drops_in_line [65536];
+  int lose_write;
+
+  initial begin
+    first_line_end = -1;
+    last_line_end = -1;
+    if (!$value$plusargs("lose_record_write=%d", lose_write)) lose_write = 0;
+  end
+
+  task automatic empty_record_queue();
+    records_cleared = records_cleared + record_queue.size();
+    record_queue.delete();
+    last_line_end = -1;
+  endtask
+
+  // Count the records that the merger drops, and check each line end's drop count
+  always @(posedge dut.label_clock) begin
+    if (dut.label_reset) begin
+      drops_since_line_end = 0;
+    end else begin
+      if (dut.label.merger.record_emit && dut.record_full) begin
+        merger_drops = merger_drops + 1;
+        drops_since_line_end = drops_since_line_end + 1;
+        drops_in_line[dut.record_write_data.line[15:0]] += 1;
+      end
+      if (dut.crossing.record_fifo.read_reset_at_write) empty_record_queue();
+      if (dut.record_write && dut.crossing.record_fifo.write_blocked) begin
+        writes_refused = writes_refused + 1;
+      end else if (dut.record_write) begin
+        record_writes = record_writes + 1;
+        record_queue.push_back(dut.crossing.record_stored_in);
+        if (dut.record_write_data.line_end) begin
+          line_ends_written = line_ends_written + 1;
+          if (dut.record_write_data.record.blob != 32'(drops_since_line_end > 65535 ? 65535 : drops_since_line_end)) begin
+            if (drop_count_faults < 5)
+              $display("[records] %0.0f ps: FAIL line end of line %0d carries %0d drops, the merger dropped %0d",
+                       $realtime, dut.record_write_data.line, dut.record_write_data.record.blob, drops_since_line_end);
+            drop_count_faults = drop_count_faults + 1;
+          end
+          drops_since_line_end = 0;
+        end
+      end
+    end
+  end
+
+  // Drive the FIFO's write enable from here in the planted mode, and keep one
+  // write out while the merger goes on as if it had been taken. The enable is
+  // sampled on the falling edge, where it is settled, and forced as a
+  // constant, because Verilator does not restore a continuous driver on release.
+  int writes_seen;
+
+  always @(negedge dut.label_clock)
+    if (lose_write > 0) begin
+      bit losing;
+      if (dut.record_write) writes_seen = writes_seen + 1;
+      losing = dut.record_write && writes_seen == lose_write;
+      if (dut.record_write && !losing) force dut.crossing.record_fifo.write_enable = 1'b1;
+      else force dut.crossing.record_fifo.write_enable = 1'b0;
+      if (losing)
+        $display("[records] %0.0f ps: write %0d (line %0d, line end %b) kept out of the record FIFO",
+                 $realtime, writes_seen, dut.record_write_data.line, dut.record_write_data.line_end);
+    end
+
+  // Match each entry read against the oldest entry written
+  always @(posedge dut.memory_clock) begin
+    if (dut.crossing.record_fifo.write_reset_at_read) begin
+      empty_record_queue();
+    end else if (dut.record_read && dut.record_valid) begin
+      int place;
+      place = -1;
+      record_reads = record_reads + 1;
+      for (int index = 0; index < record_queue.size() && place < 0; index++)
+        if (record_queue[index] == dut.crossing.record_stored_out) place = index;
+      if (place < 0) begin
+        if (records_wrong < 5)
+          $display("[records] %0.0f ps: FAIL read %0d (line %0d) matches no entry written", $realtime,
+                   record_reads, dut.record_read_data.line);
+        records_wrong = records_wrong + 1;
+      end else begin
+        if (place > 0 && records_lost < 5)
+          $display("[records] %0.0f ps: FAIL read %0d (line %0d) passes %0d entries written before it", $realtime,
+                   record_reads, dut.record_read_data.line, place);
+        records_lost = records_lost + place;
+        for (int index = 0; index <= place; index++) void'(record_queue.pop_front());
+      end
+      // Count the drops that come ahead of the last record kept, as only those leave a gap in the blob numbers
+      if (dut.record_read_data.line_end) drops_read = drops_read + int'(dut.record_read_data.record.blob);
+      else if (dut.host.stream.read_dropped) drops_read = drops_read + 1;
+      else drops_before_last_kept = drops_read;
+
+      if (dut.record_read_data.line_end) begin
+        line_ends_read = line_ends_read + 1;
+        if (first_line_end < 0) first_line_end = longint'(dut.record_read_data.line);
+        if (last_line_end >= 0 && longint'(dut.record_read_data.line) != last_line_end + 1) begin
+          if (line_ends_out_of_order < 5)
+            $display("[records] %0.0f ps: FAIL line end of line %0d follows that of line %0d", $realtime,
+                     dut.record_read_data.line, last_line_end);
+          line_ends_out_of_order = line_ends_out_of_order + 1;
+        end
+        last_line_end = longint'(dut.record_read_data.line);
+      end
+    end
+  end
+
+  // Count the records that the stream drops as late
+  always @(posedge dut.memory_clock)
+    if (!dut.memory_reset && dut.host.stream.record_read && dut.host.stream.read_dropped) begin
+      late_drops = late_drops + 1;
+      drops_in_line[dut.host.stream.head.line[15:0]] += 1;
+    end
+
   // Log every line end's seams for the seam check
   int seam_file;
 
@@ -559,6 +680,14 @@ module tb_top;
 `ifndef NETLIST
     $fdisplay(file, "worst_label_line %0d %0d", worst_line, worst_line_clocks);
     $fdisplay(file, "worst_merge_line %0d %0d", worst_merge_line, worst_merge_clocks);
+    $fdisplay(file, "record_fifo %0d %0d %0d %0d %0d %0d %0d", record_writes, record_reads, records_lost,
+              records_wrong, record_queue.size(), records_cleared, writes_refused);
+    $fdisplay(file, "record_line_ends %0d %0d %0d %0d %0d", line_ends_written, line_ends_read, first_line_end,
+              last_line_end, line_ends_out_of_order);
+    $fdisplay(file, "record_drops %0d %0d %0d %0d", merger_drops, late_drops, drop_count_faults,
+              drops_before_last_kept);
+    for (int line = 0; line < 65536; line++)
+      if (drops_in_line[line] != 0) $fdisplay(file, "dropped_in_line %0d %0d", line, drops_in_line[line]);
 `endif
     $fdisplay(file, "head_reference_ps %0.0f %0.0f %0.0f %0.0f", head0.reference_period, head1.reference_period,
               head2.reference_period, head3.reference_period);

@@ -135,6 +135,123 @@ stands as failed on it; whether the check should allow the record FIFO its last 
 The shell printed a syntax error after the tally, because `tests/top/run.sh` was changed on disk
 while the run went; the tally above had been printed before it.
 
+## Full length with the record FIFO followed entry by entry
+
+The specification (Record stream and latency) and the interface page (Full FIFOs and buffers) now let
+the record FIFO fill in a burst, up to its 512 entries, and say what must then hold. Every entry
+written leaves the FIFO unchanged and in order, every line has its line-end entry, and the drops
+that the line ends carry equal `RECORDS_DROPPED` and the gaps in the blob numbers. The depth check,
+which failed the earlier 5,000-line run, now skips the record FIFO. In its place the testbench keeps
+a queue of every entry that the merger writes and matches each read against it, and counts the
+records that the merger and the stream drop in each line. The checker compares those counts with
+each line end, the register, the datagrams, the blob gaps and the model records that did not arrive
+(Top-level testbench, Crossing FIFOs).
+
+The same 5,000 lines of `full_web` were played again on commit e194033, which holds the new check
+and the RTL of d028ae6, from an export of that commit so that later edits in the checkout could not
+reach the run. It took 8,183 s of wall time. 19,042 checks passed and three failed, all on one lost
+entry: the line-end entry of line 3,043 was written into a full record FIFO and never read.
+
+```
+cd <export of e194033>
+TOP_BUILD=build/long5000/run TOP_TIMEOUT=14000 nice -n 10 bash tests/top/run.sh long
+
+[records] 102245541586 ps: FAIL read 7027 (line 3044) passes 1 entries written before it
+[records] 102245541586 ps: FAIL line end of line 3044 follows that of line 3042
+[check] 9424 model records not received and 9424 reported dropped: 1396 of line 2951, 1396 of line 2981, 1402 of line 3041, 1914 of line 3042, 1402 of line 3071, 1914 of line 3072
+[check] 5068 records match the model, record for record
+[check] thumbnails of 64 x 64: 948 match the model byte for byte, 2 wait for rows past the run, 1 cut off by the end of the run, 4117 dropped 3
+[check] slowest record left 6.67 line times after the start of its close line
+[check] FIFO crossing.record_fifo: peak 512 of 512
+[check] record FIFO: 10068 entries written, 10067 read, 0 still queued, 0 cleared and 0 refused by resets
+[check] records dropped: 9424 by the merger with the FIFO full, 0 late by the stream
+[check] FAIL record FIFO: 1 entries written and never read, 0 read that were never written
+[check] FAIL record FIFO: 10068 entries written, 10067 read, 0 still queued and 0 cleared by resets
+[check] FAIL 1 line ends not for the line after the one before
+[check] line ends: 5000 written, 4999 read, lines 0 to 4999
+[check] 9424 records dropped in 6 lines, each line's drops equal to its missing model records
+19042 passed, 3 failed
+```
+
+The merger writes a record only while two entries are free, so the line end that follows takes the
+last one and the FIFO holds 512. In the double burst the record stream did not read an entry before
+the merger reached the next line end. In the RTL the stream reads a line end only after it has handed
+over the datagram that holds the line's records, and that waits for the other datagram to leave the
+wire.
+The merger writes a line end whatever the level, so the line end of line 3,043 met a full FIFO and
+was lost. It carried no drops, because no record of line 3,043 closed, so `RECORDS_DROPPED` and the
+blob gaps still matched. A line end that carries drops would lose them in the same way, and then the
+count would be short. The earlier run could not see this, because it judged the line ends only by the
+sum of their drop counts. This is a design fault against the specification, and the run stands as
+failed on it until the merger is changed. One fix that keeps the merger from waiting is to write no
+line end into a full FIFO and carry its drop count on the next one. The FIFO is full at a line end
+only when no record of that line was written, so nothing else is lost, but the specification would
+then have to allow lines without a line-end entry.
+
+The records dropped in the bursts were all dropped by the merger at the full FIFO. None was dropped
+late by the stream, so the "dropped late" figures above are in fact drops at the record FIFO.
+
+| Figure | `full_web` 0 to 4,999 at 829a4ea | `full_web` 0 to 4,999 at e194033 | Limit |
+|---|---|---|---|
+| Checks | 19,035 passed, 1 failed | 19,042 passed, 3 failed | |
+| Failed on | record FIFO at its depth | one line-end entry lost in the full record FIFO | none lost |
+| Records matched | 5,068 | 5,068 | every one sent |
+| Records dropped by the merger, reported | 9,424 | 9,424, equal per line to the missing model records, the blob gaps and `RECORDS_DROPPED` | |
+| Record FIFO entries written, read | not counted | 10,068, 10,067 | all |
+| Line ends written, read | not counted | 5,000, 4,999 | 5,000 |
+| Slowest record after its close line starts | 6.67 line times | 6.67 | 8 |
+| Thumbnails matched byte for byte | 948 | 948, and 4,117 dropped with reason 3 | |
+| Labelers' `WORST_LINE_CYCLES`, worst merger line | 1,084 and 406 clocks | 1,084 and 406 clocks | 2,500 |
+| Record FIFO peak | 512 of 512 | 512 of 512 | 512 |
+| Run, history, link and receive FIFO peaks | 139, 106, 215 and 8 | 139, 106, 215 and 8 | 1,024, 512, 512 and 16 |
+| Wall time | 7,660 s | 8,183 s | |
+
+The two burst webs of `make long` passed on e194033, where the merger's drops came in single lines
+and the stream read between line ends.
+
+```
+TOP_CASE=tests/cases/webs/burst_2048_closes.json TOP_LINES=180 TOP_BUILD=build/top/long_burst_2048_closes nice -n 10 bash tests/top/run.sh long
+TOP_CASE=tests/cases/webs/burst_back_to_back.json TOP_LINES=180 TOP_BUILD=build/top/long_burst_back_to_back nice -n 10 bash tests/top/run.sh long
+```
+
+| Figure | `burst_2048_closes` | `burst_back_to_back` |
+|---|---|---|
+| Checks | 3,843 passed, 0 failed | 4,425 passed, 0 failed |
+| Record FIFO entries written and read | 1,484 | 1,740 |
+| Line ends written and read | 180, lines 0 to 179 | 180, lines 0 to 179 |
+| Records dropped by the merger, late | 2,792, 0 | 6,632, 0 |
+| Blob gaps, drops after the last record sent | 1,396, 1,396 | 4,706, 1,926 |
+| Records matched, thumbnails matched | 1,304, 93 | 1,560, 101 |
+| Slowest record | 6.22 line times | 6.49 line times |
+| Record FIFO peak | 511 of 512 | 511 of 512 |
+| Wall time | 479 s | 445 s |
+
+Drops that come after the last record sent leave no gap in the blob numbers, so the checker compares
+the gaps with the drops ahead of the last record kept.
+
+### The check seen to fail
+
+`+lose_record_write=<n>` keeps the n-th write out of the record FIFO while the merger goes on as if
+it had been taken. With the 300th write, a record of the first burst, the check failed as it must,
+and the count of missing model records no longer matched the drops. The run is kept in the
+testbench and can be repeated.
+
+```
+TOP_OPTIONS=+lose_record_write=300 TOP_CASE=tests/cases/webs/burst_2048_closes.json TOP_LINES=180 TOP_BUILD=build/top/lose_record_write nice -n 10 bash tests/top/run.sh long
+
+[records] 2364910894 ps: write 300 (line 51, line end 0) kept out of the record FIFO
+[records] 2415445586 ps: FAIL read 300 (line 51) passes 1 entries written before it
+[check] FAIL 2792 model records not received, 2791 reported dropped (1396 of line 51, 1396 of line 81)
+[check] FAIL record FIFO: 1 entries written and never read, 0 read that were never written
+[check] FAIL record FIFO: 1485 entries written, 1484 read, 0 still queued and 0 cleared by resets
+[check] FAIL model records missing and records dropped differ in lines 51 (1396 and 1395)
+3839 passed, 4 failed
+```
+
+The first attempt released the forced write enable after one clock. Verilator did not bring the
+merger's drive back until it changed, so two writes were lost. The testbench now forces the enable to
+the merger's value on every falling edge in this mode.
+
 ## Not run or not checked
 
 * Lines 5,000 to 11,399 of `full_web`: the darker roll at line 5,600 and, from line 7,000, the
@@ -145,5 +262,9 @@ while the run went; the tally above had been printed before it.
 * The 900-line run was prepared before the labelers' `WORST_LINE_CYCLES` were read and the merger was
   timed, so only its first-run-to-line-end figure (398 clocks, within 2,500) judged its label lines.
 * Thumbnails of records dropped late have no window to compare with and are only counted.
+* The record FIFO scoreboard is not judged in the resets mode, where domain resets empty the FIFO.
+  There it only reports its figures.
+* Lines 5,000 to 11,399 were not played on e194033 either, and no run was made after the line-end
+  fault was found.
 * The netlist smoke test was not run with the SDRAM devices. The coverage run with them gave 94.3% of
   4,818 RTL lines, and the four-state run passed without them.
