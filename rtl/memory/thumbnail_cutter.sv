@@ -744,7 +744,8 @@ module thumbnail_cutter
       if (group_done) begin
         group_first <= group_first + group_rows;
         group_rows <= next_group_rows;
-        cut_state <= rows_left == 0 ? FETCH : HEADER;
+        if (rows_left == 0) cut_state <= FETCH;
+        else cut_state <= HEADER;
       end
     end
   end

@@ -16,9 +16,8 @@ PLANTS = [
      "    if (memory_reset) begin",
      "    if (memory_reset && !(plant_bridge_memory_in_reset && request.valid)) begin"),
     ("rtl/host/register_bridge.sv", "bridge_destination_in_reset",
-     "      destination_request <= '0;",
-     "      destination_request <= '0;\n"
-     "      if (plant_bridge_destination_in_reset) destination_request.valid <= request_level;"),
+     "      destination_request.valid <= 1'b0;",
+     "      destination_request.valid <= plant_bridge_destination_in_reset && request_level;"),
 ]
 
 
