@@ -193,9 +193,11 @@ and its accumulator are written back, and the following steps run in order.
 
 The walks are pipelined at one root a clock, with every block RAM output
 registered before it addresses the next table. C is idle in the walks and
-forms the word that a walk writes back: a root that goes on keeps its word
-and gets the run limit mark, and a cut or flush empties the sums and keeps
-the first line, polarity and seen bit. Events leave through a
+forms the word that a walk writes back. A root that goes on keeps its word
+and gets the run limit mark, and a flush empties the sums and keeps the
+first line, polarity and seen bit. The cut is judged on the registered word
+in C, and a cut word is emptied in the same way by a clear of the register
+that takes it, so the compare stays off the adders. Events leave through a
 single output register, which takes a new event only once the merger has
 taken the one before. A walk that emits an event for every root therefore
 runs at one root every two clocks, and those waits are not counted in
@@ -359,7 +361,11 @@ from polarity and first line, except in the flush walk of its own line.
 
 The walks read the run buffer and the run sums at the root's slot in the clock
 in which they would read the accumulator, so their pipelines keep their
-length. The run buffer's read port is free outside the sweep. A root of one
+length. The run buffer's read port is free outside the sweep. M registers the
+run's columns beside the word, and its area, x_min and x_max are formed from
+them after the register, for the event only, because the block RAM output
+leaves no time for the adders. The word that C forms for such a root lacks
+the columns, which is safe because it is never written back. A root of one
 line of line n - 1 that is still of one line in the close walk of line n has
 no run on line n, so it closes: an interior one sends RECORD with its word
 (age 1, ``run_overflow`` from the mark of line n - 1), and a seam one sends

@@ -826,7 +826,7 @@ module blob_labeler
   logic free_index_push_walk, free_label_push_walk, seam_push_walk_late;
 
   // Memory stage
-  logic c_evict, c_cut;
+  logic c_evict;
   logic [SLOT_BITS-1:0] m_read_index;
   logic [11:0] next_low;
 
@@ -839,16 +839,18 @@ module blob_labeler
   // gives the line of the run. A seam root of one line was flushed on that line, so its word is
   // empty except in the flush walk of the line itself.
   accumulator_t one_line_word, m_word;
-  logic one_line_select, one_line_empty, one_line_bank, m_cut;
+  logic one_line_select, one_line_empty, one_line_bank;
   logic [11:0] one_line_start, one_line_finish;
 
   always_comb begin
+    // The run buffer's output leaves no time for the column adders in the walks, so the
+    // columns are put in after c_data is registered. Zero columns keep the word live here.
     if (walk_phase) begin
       one_line_select = s5_entry.link[LABEL_BITS-1];
       one_line_bank = s5_entry.link[SLOT_BITS-1];
       one_line_empty = s5_entry.seam && phase != PHASE_FLUSH;
-      one_line_start = buffer_data.start;
-      one_line_finish = buffer_data.finish;
+      one_line_start = '0;
+      one_line_finish = '0;
     end else begin
       one_line_select = m_op.touched_one_line;
       one_line_bank = m_read_index[SLOT_BITS-1];
@@ -867,16 +869,12 @@ module blob_labeler
     one_line_word.seen = one_line_bank;
     one_line_word.pol = sums_read_data.pol;
     m_word = one_line_select ? one_line_word : accumulator_read_data;
-
-    // Cut an interior root that has a run on this line and reaches its 4,096th line. A root
-    // of one line in the close walk has no run on this line.
-    m_cut = phase == PHASE_CLOSE && !s5_entry.seam && !one_line_select
-            && !is_empty(accumulator_read_data.x_min) && accumulator_read_data.seen == parity
-            && accumulator_read_data.first == next_low;
   end
 
   logic [COLUMN_BITS-1:0] c_span;
   logic c_identity, c_mark;
+  logic c_run_fill;
+  logic [11:0] c_run_start, c_run_finish;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -895,19 +893,27 @@ module blob_labeler
     // Hold the walk's word while the walk waits, so c_data is the word of the last stage
     if (!walk_phase || walk_advance) begin
       c_data <= m_word;
-      c_cut <= m_cut;
-      c_mark <= phase == PHASE_CLOSE && !m_cut;
+      c_mark <= phase == PHASE_CLOSE;
+      c_run_fill <= walk_phase && one_line_select && !one_line_empty;
+      c_run_start <= buffer_data.start;
+      c_run_finish <= buffer_data.finish;
     end
 
     // In the walks the combine stage forms the word that a walk writes back. A close keeps the
-    // word and marks it, while a cut or flush empties the sums and keeps first line and seen
-    // bit. The run limit mark never survives a cut.
+    // word and marks it, while a flush empties the sums and keeps first line and seen bit.
     if (walk_phase) begin
-      c_op.load <= walk_advance ? phase == PHASE_CLOSE && !m_cut : c_op.load;
-      c_op.create <= walk_advance ? phase != PHASE_CLOSE || m_cut : c_op.create;
+      c_op.load <= phase == PHASE_CLOSE;
+      c_op.create <= phase != PHASE_CLOSE;
       c_identity <= 1'b1;
     end
   end
+
+  // Cut an interior root that has a run on this line and reaches its 4,096th line. A root
+  // of one line in the close walk has no run on this line.
+  logic c_cut;
+
+  assign c_cut = phase == PHASE_CLOSE && !s6_entry.seam && !s6_entry.link[LABEL_BITS-1]
+                 && !is_empty(c_data.x_min) && c_data.seen == parity && c_data.first == next_low;
 
   // Combine stage
   accumulator_t empty_accumulator, base, other, combined;
@@ -989,6 +995,17 @@ module blob_labeler
         a_index <= c_op.new_index;
       end
       if (c_valid || walk_phase) a_value <= combined;
+
+      // Empty a cut word as it is taken, as a clear of the register, so the cut compare stays
+      // off the combine adders. The run limit mark never survives a cut.
+      if (c_cut) begin
+        a_value.area <= '0;
+        a_value.x_min <= '1;
+        a_value.x_max <= '0;
+        a_value.isum <= '0;
+        a_value.csum <= '0;
+        a_value.run_overflow <= 1'b0;
+      end
       if (phase == PHASE_EVICT) a_valid <= 1'b0;
     end
   end
@@ -1214,6 +1231,22 @@ module blob_labeler
     end
   end
 
+  // Put the run's columns into the word of a walk's root of one line. The combine stage
+  // forms that word without them, which is safe because it is never written back.
+  logic [23:0] walk_area;
+  logic [COLUMN_BITS-1:0] walk_x_min, walk_x_max;
+
+  always_comb begin
+    walk_area = c_data.area;
+    walk_x_min = c_data.x_min;
+    walk_x_max = c_data.x_max;
+    if (c_run_fill) begin
+      walk_area = 24'(c_run_finish - c_run_start) + 24'd1;
+      walk_x_min = BASE + COLUMN_BITS'(c_run_start);
+      walk_x_max = BASE + COLUMN_BITS'(c_run_finish);
+    end
+  end
+
   // Walk decisions
   logic walk_event;
   fragment_event_t walk_event_data;
@@ -1248,9 +1281,9 @@ module blob_labeler
       walk_event_data.kind = EVENT_FLUSH;
     walk_event_data.label = s6_label;
     walk_event_data.line = line_number;
-    walk_event_data.area = c_data.area;
-    walk_event_data.x_min = c_data.x_min;
-    walk_event_data.x_max = c_data.x_max;
+    walk_event_data.area = walk_area;
+    walk_event_data.x_min = walk_x_min;
+    walk_event_data.x_max = walk_x_max;
     walk_event_data.age = walk_distance;
     walk_event_data.isum = c_data.isum;
     walk_event_data.csum = c_data.csum;

@@ -60,8 +60,8 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 100, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 594 passed, 0 failed, 8 listed misses (crossing), from separate runs of the merged changes (label at 441fd80, crossing at cbdf7cd, every unit again at 0c01765 before the merge), to be run again on the merged tree | `make units` |
-| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at 441fd80 |
+| Unit testbenches against the model and the interface page | label 100, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 594 passed, 0 failed, 8 listed misses (crossing) | `make units` at e099d27 |
+| Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
 | Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,822 passed, 0 failed (2,500 with the record FIFO followed entry by entry at e194033, before the slow interface models were merged), one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2205701 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
@@ -73,7 +73,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
 | Whole-design synthesis and pack | TRELLIS_COMB 60,973 of 83,640 (73%), TRELLIS_FF 53,363, DP16KD 188 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at 441fd80 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at d028ae6 |
-| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 114.4 and 113.6 MHz, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 141.6 to 152.0 MHz | `runs/ooc_*.md` |
+| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
 | Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model; the 9,424 records dropped at the full record FIFO all reported, equal in every line to the missing model records and to the blob gaps; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea and e194033 |
 
