@@ -48,7 +48,7 @@ Build products go to `build/`, which is never committed.
 
 Every target of the requirements stands as written; where one is not met, the known issues say what
 limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
-d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
+2bb6765 with an empty HOME in 13 minutes (771 s of wall time, three stages at a time, on a host shared with place and route runs).
 
 ### Met
 
@@ -60,19 +60,19 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 100, pixel 27, link 85, host 139, memory 162, crossing 53, board 28 checks; 594 passed, 0 failed, 8 listed misses (crossing) | `make units` at e099d27 |
+| Unit testbenches against the model and the interface page | label 100, pixel 31, link 85, host 139, memory 162, crossing 53, board 28 checks; 598 passed, 0 failed, 8 listed misses (crossing, known issue 7) | `make units` at 2bb6765 |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,822 passed, 0 failed (2,500 with the record FIFO followed entry by entry at e194033, before the slow interface models were merged), one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2205701 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,832 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2bb6765 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
 | Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
 | Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 26 checks passed and four planted faults caught; 8 listed misses, the bridges' first request after a release (known issue 7) | `tests/units/crossing/run.sh` at cbdf7cd |
 | Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
-| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 0c01765 |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 2bb6765 |
 | Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses); the largest root net fell from 4,150 pins to 4 | `make synth reset-loads` at 0c01765, the Reset tree page |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
-| Whole-design synthesis and pack | TRELLIS_COMB 60,973 of 83,640 (73%), TRELLIS_FF 53,363, DP16KD 188 of 208, MULT18X18D 49 of 156, 9 global buffers, 164 I/O | `make synth pack` at 441fd80 |
-| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at d028ae6 |
+| Whole-design synthesis and pack | TRELLIS_COMB 62,127 of 83,640 (74%), TRELLIS_FF 49,449, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 2bb6765 |
+| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 2bb6765 |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
 | Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model; the 9,424 records dropped at the full record FIFO all reported, equal in every line to the missing model records and to the blob gaps; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea and e194033 |
@@ -100,7 +100,7 @@ d028ae6 with an empty HOME in 9 minutes (542 s of stages, three at a time).
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
 11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,585, 2,405 and 3,456 clocks for the worst close line).
-12. **Logic size.** The design uses 73% of the LUT sites against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.5 times their estimates, and carry cells take 30% of the logic sites. Nothing was padded or cut to match an estimate.
+12. **Logic size.** The design uses 74% of the LUT sites (62,127 TRELLIS_COMB at 2bb6765) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.5 times their estimates, and carry cells take 30% of the logic sites. Nothing was padded or cut to match an estimate.
 13. **Line end lost in a full record FIFO.** The specification lets the record FIFO fill in a burst and requires every line's line-end entry. The merger keeps one entry for the line end, but when the record stream reads nothing before the next line end, that line end meets a full FIFO and is lost with the drops it carries. The 5,000-line run lost the line end of line 3,043 in the double burst of line 3,042. It carried no drops, so the counts still matched. The merger could carry a refused line end's drops on the next line end, which the specification would then have to allow, or wait for room at a line end, which breaks the rule that it never waits (`runs/long_run.md`).
 14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The short top-level run keeps `i2c_received_held` as a listed miss until the page or the I2C master is changed.
 15. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
