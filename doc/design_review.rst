@@ -6,8 +6,10 @@ reading only and working concrete cases through it. The plan's first review
 gave twelve findings, a second reading of the plan added six cases, the
 reference model and the unit testbenches found seven more while the design
 was built, the closure work added the rows C1 to C11, the review of three
-later design changes added C12 to C15, and the review of the records across a
-domain reset and of the correlator ring in LUT RAM added C16 to C23. Each row
+later design changes added C12 to C15, the review of the records across a
+domain reset and of the correlator ring in LUT RAM added C16 to C23, and the
+review of the middle band, the static placer and the route watcher added C24
+to C30. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Rows that are still open are listed last.
 
@@ -326,7 +328,8 @@ not route. Rows C12 to C15 come from the review of the domain
 reset trees, the labeler's bound on accumulators and the form and budget of
 the second moments, and rows C16 to C23 from the review of the records across
 a domain reset, before their RTL was written. The correlator ring in LUT RAM
-gave no row. A test that is still to be written is named in plain text.
+gave no row. Rows C24 to C30 come from the review of the middle band, the
+static placer and the route watcher. A test that is still to be written is named in plain text.
 
 .. list-table::
    :header-rows: 1
@@ -651,6 +654,105 @@ gave no row. A test that is still to be written is named in plain text.
        first run.
      - No test before the RTL. The routed runs of ``scripts/pnr.sh`` must
        report the barrier paths with their slack.
+   * - C24
+     - The floorplan check judges the centroid of two heads' units together,
+       so one head can sit on the wrong half and still pass. In the static
+       placement without timing of the ninth run (the one pictured), link
+       receiver 2 is at column 120 while pixel head 2 (column 31), run FIFO
+       2 (column 7) and labeler 2 (column 19) are on the left half, and pixel
+       head 0 is at column 80 between link receiver 0 (column 8) and labeler
+       0 (column 40). Head 2's link FIFO data (29 bits at 100 MHz) crosses
+       about 90 columns and head 0's crosses 72, and head 0's 78-bit run
+       entries then return 40 columns. The check passes it with heads 2 and 3
+       at column 66.4. The timing-driven static run also puts run FIFO 2 and
+       labeler 2 at column 30 and passes at 71.4. The run record gives no
+       output of the check.
+     - major
+     - Hold each side's pipelines on their own side again, with side regions
+       of a width that the static placer legalises beside the band. The
+       check judges each unit of each head alone and fails when less than
+       90% of its cells lie on the head's own half. A run record carries the
+       check's output.
+     - To be written: check cases built from the ninth run's placements,
+       run by ``make docs``, and a run of ``scripts/pnr.sh`` whose record
+       gives every unit's figures.
+   * - C25
+     - The check matches the link receivers (``g_head``), the pixel heads and
+       the labelers, but not the run FIFOs (``crossing.g_run``), the seam 0-1
+       and 2-3 correlators or the link registers (``g_side``). The floorplan
+       page says that the outer correlators join their side, yet nothing
+       holds or checks them. In the pictured placement the seam 2-3
+       correlator is at column 51 with 78% of its cells left of column 63,
+       and in the timing-driven static run the seam 0-1 correlator is at
+       column 84. Both runs pass.
+     - major
+     - Add the run FIFO of each head, the outer correlators and the link
+       registers of each side to the side regions and to the check, each
+       judged on its own.
+     - To be written: check cases with the seam 2-3 correlator and run FIFO
+       2 on the left half, run by ``make docs``.
+   * - C26
+     - ``make pnr`` and ``make seeds`` give ``scripts/pnr.sh`` a relative
+       output folder, so nextpnr runs with ``--log build/pnr/nextpnr.log``.
+       The route watcher searches for the absolute path of the log and never
+       finds the process. It gives up after 120 s, long before the 11 minutes
+       of placement end, and on a stall it prints ``stopping process None``
+       and exits without a signal. A stand-in process with a relative
+       ``--log`` kept running through a stalled log. The script ignores the
+       watcher's exit status, so router2 runs on unwatched and nothing
+       reports it.
+     - major
+     - Make the output folder absolute in the script before any use. The
+       watcher fails when it must stop and has no process, and the script
+       fails the run on any watcher exit other than 0 or 2.
+     - To be written: a relative log path and a stall with no process in
+       ``tests/flow/test_route_watch.py``.
+   * - C27
+     - The watcher reads only the count of overused wires. A router that
+       holds 40 overused wires for 15 iterations while the total overuse
+       falls from 60 to 28 is stopped at iteration 18, although it is still
+       making progress.
+     - minor
+     - A new fewest count of overused wires or a new lowest total overuse
+       restarts the patience.
+     - To be written: a flat count with falling overuse in
+       ``tests/flow/test_route_watch.py``.
+   * - C28
+     - The static placer leaves constrained cells outside the middle band,
+       and no check sees it. In the pictured placement 58 of the 13,910
+       cells held by the region are outside columns 48 to 78, among them
+       controller read data flip-flops at columns 80 to 89, merger cells at
+       columns 40 to 47 and a merger DP16KD at column 80. The timing-driven
+       static run has 43.
+     - minor
+     - The floorplan check lists every constrained cell placed outside its
+       region and fails on any, unless the floorplan page gives the cause
+       and a bound.
+     - To be written: a check case with cells outside the band, run by
+       ``make docs``, and the next ``scripts/pnr.sh`` run.
+   * - C29
+     - The band runs over every row, but every SDRAM pin is on row 0 or on
+       column 0 above row 45. A controller with its centroid at column 63,
+       row 90 meets the region and passes the check, which judges only the
+       column, although its nearest SDRAM pin is then 90 rows away. Device
+       A's bytes 0 to 2 are at least 48 columns from the band in any case.
+     - minor
+     - Hold the controller and its leaf in the top rows of the band (rows 0
+       to 31) and make the check judge its row. The routed run reports the
+       slack of the read data and pin paths of device A's bytes 0 to 2 and
+       device B's byte 7.
+     - To be written: a check case with the controller at row 90, run by
+       ``make docs``, and the next ``scripts/pnr.sh`` run.
+   * - C30
+     - The floorplan script stops only when the whole region gets no cell.
+       A renamed record FIFO or seam correlator instance leaves the merger's
+       cells in the region, so that unit goes free without a message, and
+       the floorplan check judges neither of them.
+     - minor
+     - Count the cells of each name pattern and stop on any pattern that
+       matches none.
+     - To be written: a check of every floorplan pattern against the
+       netlist of ``make synth``.
 
 Open findings
 -------------
