@@ -24,6 +24,7 @@ docs:
 	$(PYTHON) scripts/check_docs.py
 	$(PYTHON) tests/cdc/test_cdc_check.py
 	$(PYTHON) tests/flow/test_route_watch.py
+	$(PYTHON) tests/flow/test_floorplan_check.py
 
 lint:
 	$(PYTHON) scripts/lint.py $(SIM_MODELS) $(RTL_FILES)

@@ -14,8 +14,11 @@ REGIONS = {
     "middle": (48, 0, 78, 95),
 }
 UNITS = [
-    ("middle", re.compile(r"^(label\.merger\.|label\.(merger|lists)_leaf\.|seam_correlators\.g_seam\[1\]\.|"
-                          r"crossing\.record_fifo\.|memory\.controller\.|memory\.controller_leaf\.)")),
+    ("middle", "merger", re.compile(r"^label\.merger\.")),
+    ("middle", "merger leaves", re.compile(r"^label\.(merger|lists)_leaf\.")),
+    ("middle", "seam 1-2 correlator", re.compile(r"^seam_correlators\.g_seam\[1\]\.")),
+    ("middle", "record FIFO", re.compile(r"^crossing\.record_fifo\.")),
+    ("middle", "SDRAM controller", re.compile(r"^memory\.(controller|controller_leaf)\.")),
 ]
 
 # Make the regions
@@ -25,15 +28,19 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
 # Constrain the logic cells of each unit. I/O registers of a unit are packed
 # into IOLOGIC cells at their pins, and a region must never hold those.
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
-counts = {name: 0 for name in REGIONS}
+counts = {unit: 0 for _, unit, _ in UNITS}
 for cell_name, cell in ctx.cells:
     if str(cell.type) not in LOGIC:
         continue
-    for region, pattern in UNITS:
+    for region, unit, pattern in UNITS:
         if pattern.search(cell_name):
             ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
+            counts[unit] += 1
             break
-print("floorplan: " + ", ".join(f"{count} cells in the {region} region" for region, count in counts.items()))
-if min(counts.values()) == 0:
-    raise SystemExit("floorplan: a region has no cells, the cell names have changed")
+print("floorplan: " + ", ".join(f"{count} cells of the {unit}" for unit, count in counts.items()))
+
+# Stop on a pattern that matches nothing, because then a unit was renamed and
+# would be placed without its region
+missing = [unit for unit, count in counts.items() if count == 0]
+if missing:
+    raise SystemExit("floorplan: no cell of the " + ", ".join(missing) + ", the cell names have changed")

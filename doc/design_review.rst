@@ -668,14 +668,13 @@ static placer and the route watcher. A test that is still to be written is named
        labeler 2 at column 30 and passes at 71.4. The run record gives no
        output of the check.
      - major
-     - Hold each side's pipelines on their own side again, with side regions
-       of a width that the static placer legalises beside the band. The
-       check judges each unit of each head alone and fails when less than
-       90% of its cells lie on the head's own half. A run record carries the
-       check's output.
-     - To be written: check cases built from the ninth run's placements,
-       run by ``make docs``, and a run of ``scripts/pnr.sh`` whose record
-       gives every unit's figures.
+     - The check now judges each unit of each head alone and fails when less
+       than 90% of its cells lie on the head's own half, and the run records
+       give its output. Side regions that the static placer legalises beside
+       the band are not found yet, so every placement of the tenth runs fails
+       the check (README known issue 1). Open for the regions.
+     - ``tests/flow/test_floorplan_check.py`` (labeler 2 on the left half),
+       ``runs/pnr_tenth.md``
    * - C25
      - The check matches the link receivers (``g_head``), the pixel heads and
        the labelers, but not the run FIFOs (``crossing.g_run``), the seam 0-1
@@ -686,11 +685,11 @@ static placer and the route watcher. A test that is still to be written is named
        and in the timing-driven static run the seam 0-1 correlator is at
        column 84. Both runs pass.
      - major
-     - Add the run FIFO of each head, the outer correlators and the link
-       registers of each side to the side regions and to the check, each
-       judged on its own.
-     - To be written: check cases with the seam 2-3 correlator and run FIFO
-       2 on the left half, run by ``make docs``.
+     - The check judges the run FIFO of each head and the two outer
+       correlators on their own. The link registers (``g_side``) are not yet
+       judged, and the side regions are open as in C24.
+     - ``tests/flow/test_floorplan_check.py`` (run FIFO 3 and the seam 0-1
+       correlator on the wrong half)
    * - C26
      - ``make pnr`` and ``make seeds`` give ``scripts/pnr.sh`` a relative
        output folder, so nextpnr runs with ``--log build/pnr/nextpnr.log``.
@@ -702,11 +701,11 @@ static placer and the route watcher. A test that is still to be written is named
        watcher's exit status, so router2 runs on unwatched and nothing
        reports it.
      - major
-     - Make the output folder absolute in the script before any use. The
-       watcher fails when it must stop and has no process, and the script
-       fails the run on any watcher exit other than 0 or 2.
-     - To be written: a relative log path and a stall with no process in
-       ``tests/flow/test_route_watch.py``.
+     - The script makes the output folder absolute before any use, the
+       watcher fails (exit 3) when it must stop and finds no process, and the
+       script fails the run on any watcher exit other than 0 or 2.
+     - ``tests/flow/test_route_watch.py`` (a stall with no process on the
+       log). The relative path itself is not a case of the test.
    * - C27
      - The watcher reads only the count of overused wires. A router that
        holds 40 overused wires for 15 iterations while the total overuse
@@ -715,8 +714,8 @@ static placer and the route watcher. A test that is still to be written is named
      - minor
      - A new fewest count of overused wires or a new lowest total overuse
        restarts the patience.
-     - To be written: a flat count with falling overuse in
-       ``tests/flow/test_route_watch.py``.
+     - ``tests/flow/test_route_watch.py`` (overused wires hold while the
+       total overuse falls)
    * - C28
      - The static placer leaves constrained cells outside the middle band,
        and no check sees it. In the pictured placement 58 of the 13,910
@@ -725,11 +724,11 @@ static placer and the route watcher. A test that is still to be written is named
        columns 40 to 47 and a merger DP16KD at column 80. The timing-driven
        static run has 43.
      - minor
-     - The floorplan check lists every constrained cell placed outside its
-       region and fails on any, unless the floorplan page gives the cause
-       and a bound.
-     - To be written: a check case with cells outside the band, run by
-       ``make docs``, and the next ``scripts/pnr.sh`` run.
+     - The floorplan check counts the cells of each band unit outside
+       columns 48 to 78 and fails on any. Why the static placer leaves them
+       there is not known, so every run so far fails it. Open for the cause.
+     - ``tests/flow/test_floorplan_check.py`` (one merger cell outside the
+       band)
    * - C29
      - The band runs over every row, but every SDRAM pin is on row 0 or on
        column 0 above row 45. A controller with its centroid at column 63,
@@ -737,22 +736,21 @@ static placer and the route watcher. A test that is still to be written is named
        column, although its nearest SDRAM pin is then 90 rows away. Device
        A's bytes 0 to 2 are at least 48 columns from the band in any case.
      - minor
-     - Hold the controller and its leaf in the top rows of the band (rows 0
-       to 31) and make the check judge its row. The routed run reports the
-       slack of the read data and pin paths of device A's bytes 0 to 2 and
-       device B's byte 7.
-     - To be written: a check case with the controller at row 90, run by
-       ``make docs``, and the next ``scripts/pnr.sh`` run.
+     - The check fails when the controller's centroid is below row 31. The
+       region still spans every row, and no run has routed, so the pin path
+       slack is not reported. Open for the region and the slack.
+     - ``tests/flow/test_floorplan_check.py`` (SDRAM controller at the
+       bottom of the band)
    * - C30
      - The floorplan script stops only when the whole region gets no cell.
        A renamed record FIFO or seam correlator instance leaves the merger's
        cells in the region, so that unit goes free without a message, and
        the floorplan check judges neither of them.
      - minor
-     - Count the cells of each name pattern and stop on any pattern that
-       matches none.
-     - To be written: a check of every floorplan pattern against the
-       netlist of ``make synth``.
+     - The floorplan script counts the cells of each unit's pattern and stops
+       the run, naming the unit, when one matches none.
+     - No test of its own. A dry run of the script on the netlist of
+       2bb6765 matched every pattern.
 
 Open findings
 -------------

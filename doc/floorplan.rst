@@ -28,9 +28,9 @@ middle  48-78, 0-95     0, 1, 4   Merger (``label.merger``), seam 1-2 correlator
                                   (``memory.controller``)
 ======  ==============  ========  ===================================================
 
-The side pipelines have no region. The static placer puts each side's link
-receivers next to their LVDS bank, and the floorplan check below holds each
-side's heads on their own half. Side regions of 55 columns with a middle band
+The side pipelines have no region at present, so the placer decides their
+side, and the floorplan check below fails when it splits a head across the die,
+which every run of this floorplan has done. Side regions of 55 columns with a middle band
 of 17, and the band of 17 alone, stopped the strict legalisation of both
 placers on the netlist of f7ae308, and HeAP did not legalise the band of 31
 either (``runs/pnr_ninth.md``). An earlier revision with five overlapping
@@ -73,9 +73,26 @@ Checking it
 -----------
 
 ``scripts/pnr.sh`` passes the script to nextpnr with ``--pre-place`` on every
-run, so ``make pnr`` and ``make seeds`` always apply it. After placement,
-``scripts/floorplan_check.py`` reads ``placement.csv`` and fails the run when
-the centroid of heads 0 and 1 is not on the left half, that of heads 2 and 3
-not on the right half, or that of the merger or the SDRAM controller not in
-the middle third of the columns (42 to 84). The placement map
-(``placement.png``) shows the regions in the colours of their units.
+run, so ``make pnr`` and ``make seeds`` always apply it. The script stops the
+run when the pattern of any unit matches no cell, because a renamed unit would
+otherwise be placed without its region.
+
+After placement, ``scripts/floorplan_check.py`` reads ``placement.csv`` and
+judges every unit on its own:
+
+======================================  ==========================================================
+Unit                                    Rule
+======================================  ==========================================================
+Link receiver, pixel head, run FIFO     At least 90% of its logic cells on its head's half of the
+and labeler of each head                die (left of column 63 for heads 0 and 1)
+Seam 0-1 and 2-3 correlators            The same, on the left and right half
+Merger, seam 1-2 correlator, record     No cell outside columns 48 to 78, and the merger's and
+FIFO, SDRAM controller                  controller's centroids in the middle third (42 to 84)
+SDRAM controller                        Centroid in rows 0 to 31, next to the SDRAM pins
+======================================  ==========================================================
+
+``tests/flow/test_floorplan_check.py`` runs the check on made-up placements
+that break each rule. The static placer without side regions splits heads
+across the die and leaves a few dozen of the band's cells outside it, so every
+run of this floorplan so far fails the check (``runs/pnr_tenth.md``). The
+placement map (``placement.png``) shows each unit in its own colour.

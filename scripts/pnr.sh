@@ -13,6 +13,7 @@ options_file=${PNR_OPTIONS:-$root/constraints/pnr_options}
 mapfile -t options < <(grep -v '^[[:space:]]*\(#\|$\)' "$options_file")
 options+=("$@")
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 rm -f "$out/report.json" "$out/frame_grabber.config" "$out/frame_grabber.bit" "$out/placement.csv"
 
 # Record the tool, the hold check depends on its analyser
@@ -35,9 +36,14 @@ PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed
   | sed -u 's/^/pnr: /'
 nextpnr_status=${PIPESTATUS[0]}
 echo "pnr: nextpnr exit code $nextpnr_status"
-wait "$watch_pid"
-sed 's/^/pnr: /' "$out/route_watch.log"
 failed=$nextpnr_status
+wait "$watch_pid"
+watch_status=$?
+sed 's/^/pnr: /' "$out/route_watch.log"
+if [ "$watch_status" -ne 0 ] && [ "$watch_status" -ne 2 ]; then
+  echo "pnr: route watcher failed with exit code $watch_status"
+  failed=1
+fi
 
 # Check that every clock reached a global network, which nextpnr does not
 echo "pnr: global networks"

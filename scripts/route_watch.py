@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Stop router2 once it has gone a given number of iterations without a new
-fewest count of overused wires, and write the overuse curve.
+fewest count of overused wires or of total overuse, and write the overuse curve.
 
 Usage: route_watch.py <nextpnr.log> <curve.csv> [--patience N] [--poll S]
 
@@ -37,6 +37,7 @@ def main(argv=None):
     log = os.path.abspath(args.log)
     seen = 0
     best = None
+    best_overuse = None
     best_iteration = 0
     started = time.time()
     while True:
@@ -48,9 +49,11 @@ def main(argv=None):
             for row in rows:
                 curve.write(",".join(row.groups()) + "\n")
         for row in rows[seen:]:
-            iteration, overused = int(row.group(1)), int(row.group(3))
+            iteration, overused, overuse = int(row.group(1)), int(row.group(3)), int(row.group(4))
             if best is None or overused < best:
                 best, best_iteration = overused, iteration
+            if best_overuse is None or overuse < best_overuse:
+                best_overuse, best_iteration = overuse, iteration
         seen = len(rows)
         text = "\n".join(lines[-50:])
         if "Router2 time" in text or "Routing complete" in text or "ERROR" in text:
@@ -58,10 +61,13 @@ def main(argv=None):
             return 0
         pid = find_process(log)
         if rows and int(rows[-1].group(1)) - best_iteration >= args.patience:
+            if pid is None:
+                print(f"route_watch: {args.patience} iterations without a new minimum, but no nextpnr "
+                      f"process writes {log}, FAILED")
+                return 3
             print(f"route_watch: {args.patience} iterations without a new minimum after iteration "
                   f"{best_iteration} ({best} overused wires), stopping process {pid}")
-            if pid:
-                os.kill(pid, signal.SIGTERM)
+            os.kill(pid, signal.SIGTERM)
             return 2
         if pid is None and time.time() - started > 120:
             print(f"route_watch: no nextpnr process writes {log}, fewest overused {best}")
