@@ -188,14 +188,78 @@ MISSED_LINES and other counters    Read through the register bridge, so they cro
 Register bridge resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bridge used to clear its held request in a memory reset, in the same clock as the request level
-falls. A level that rose a clock earlier could then be seen by the destination with its fields in
-flight, and the destination executed an access that was never sent. The held answer had the same
-fault at a destination reset, where the memory side could take a garbled answer with status 0. Each
-held bus was then cleared in reset only while its own level was low, so that it stayed put for the
-clock in which the level falls. With the reset tree the held buses, their synchronizers and the
-destination's copy of the request fields have no reset at all. They change only when a new
-request or answer is loaded, which the levels already guard.
+The memory side of a bridge sees the destination's reset through
+``destination_reset_sync``, a two-flop synchronizer that the memory reset sets to "in reset". Its
+view can be stale in one direction only. For two clocks after a memory release it still holds the
+reset value, and after a destination release it reads "in reset" until the release has crossed,
+which takes up to four memory clocks: the routed delay of at most one memory period, a first stage
+that resolves a clock late, and the two stages. A view that reads "out of reset" does no harm when
+it is stale, because the destination side serves only a level that it sees after it has armed.
+
+The bridge therefore takes a request whenever it is idle, so ``ready`` is simply its idle state. It
+counts the clocks since the take in ``settle`` and answers status 1 only if its view still reads
+"in reset" at the fourth edge after the take. If the request is taken at edge t, that view shows
+the destination as it was at some moment between edges t and t + 2. The request level rises as
+soon as the view reads "out of reset" and the destination side shows ``armed`` and no
+acknowledge.
+
+=====================================  ===============================================================
+Destination from edge t to t + 2       Outcome of a request taken at edge t
+=====================================  ===============================================================
+In reset throughout                    Status 1, registered at edge t + 4, so the response is valid in
+                                       the fifth clock after the take. Nothing crosses
+Out of reset throughout                The request is sent and completes with the destination's answer
+Released or reset within those clocks  Either of the two. The destination takes the request only after
+                                       it has armed out of reset
+=====================================  ===============================================================
+
+A reset that the memory side sees after the request level has risen still ends the access with
+status 1 at once, because a view that changes to "in reset" after reading "out of reset" is never
+stale.
+
+The destination side arms whenever it sees the level low and disarms when it takes a request. It
+takes the request fields with the request pulse and holds them until the access ends. A level that
+falls while an access runs there can only have been lowered by a memory reset, so that access ends
+without an acknowledge and its answer is dropped. A new level may already be up by then, and the
+destination side takes it as soon as it is idle, so a new request never collects an old answer.
+The destination must see the level low for this, and it does: the level stays low from the first
+edge of the memory reset until two clocks after the release, at least six memory clocks (48 ns),
+against a destination period of at most 13.3 ns.
+
+In both tables below the request is taken at edge 1, and the destination is out of reset and idle.
+
+=========  ======================================================================================
+Edge       First request after a memory release, presented in the first clock of the release
+=========  ======================================================================================
+1          The request is taken and its fields are held. The synchronizers' first stages sample
+           the destination's reset, ``armed`` and the acknowledge for the first time
+2          The view still holds the reset values (in reset, not armed), so the bridge waits
+3          The view is current and the request level rises, two clocks later than for a request
+           to a bridge whose view is settled. After a memory reset of fewer than about ten clocks
+           ``armed`` can take up to four more clocks to show, and the level waits for it. The
+           destination takes the request once it has ended any access that the reset cut off
+=========  ======================================================================================
+
+=========  ======================================================================================
+Edge       First request after a destination release, taken at the first memory edge after the
+           destination's reset input falls
+=========  ======================================================================================
+1          The request is taken. The view reads "in reset"
+3 to 5     The view reads "out of reset". Meanwhile the destination side arms at its first edge
+           after the release, and ``armed`` crosses in two to three memory clocks after its routed
+           delay
+3 to 6     The request level rises once ``armed`` is seen, two to five clocks later than for a
+           request to a settled bridge, at the destination clocks of this design
+=========  ======================================================================================
+
+A first request therefore waits two clocks after a memory release and two to five after a
+destination release, and a request to a domain in reset gets status 1 four clocks later than it
+would from a settled view.
+
+The held request, the held answer, their synchronizers and the destination's copy of the request
+fields have no reset. They change only when a new request or answer is loaded, which the levels
+guard, so a reset on either side cannot change them while the other side samples them. An earlier
+version cleared each held bus in reset, which let the far side take fields in flight.
 
 FIFO resets
 ~~~~~~~~~~~
@@ -267,7 +331,9 @@ Line number jump of 1,000, no reset    89 wrong samples                0
 The bridge testbench makes 40 plain accesses to a pixel-clocked destination, then 160 with a
 destination reset half a clock after the acknowledge rises, and 160 with a memory reset half a clock
 after the request rises. It checks every answer against the destination's and every request that
-reaches the destination against those sent.
+reaches the destination against those sent. A fourth case, shown after the table, makes 160
+accesses with a memory reset of four to six clocks half a clock after the request rises, each
+followed by an access in the first clock after the release.
 
 ===============================================  ==========================  =====================
 Case                                             Bridge of 182edbb           Held through reset
@@ -276,6 +342,16 @@ Plain accesses (40)                              0 wrong                     0 w
 Destination reset after the acknowledge (160)    51 wrong answers            0
 Memory reset after the request (160)             101 requests never sent     0
 ===============================================  ==========================  =====================
+
+At 0c8becf the destination side did not end an access whose level had fallen, and the access in
+the first clock after the release could take the answer of the access that the reset cut off.
+
+=========================================  ===================  ===================
+Short memory reset, then a first access    Bridge of 0c8becf    Bridge of 3ed7ece
+=========================================  ===================  ===================
+160 trials, as ``run.sh`` runs it          1 wrong answer       0
+1,600 trials, seeds 1, 2 and 3             20, 37, 31 wrong     0, 0, 0
+=========================================  ===================  ===================
 
 A third testbench makes an access at every FIFO and bridge port in the first clock after each
 domain's release, as the Crossing port testbench page describes.

@@ -59,9 +59,13 @@ at random, and every write carries its own tag. The memory side of each
 bridge makes one access after another with gaps of 0 to 12 clocks.
 
 The domains are reset one at a time in ``DOMAIN_RESET`` order, with memory
-fifth. Each reset starts at a random moment in the traffic and is held for 6
-to 18 clocks of its domain, and the traffic then runs for 120 label clocks
-before the next one. The testbench makes these accesses around each release:
+fifth. Each reset starts at a random moment in the traffic and is held for 10
+to 22 clocks of its domain, and the traffic then runs for 120 label clocks
+before the next one. The minimum leaves time for the request made four memory
+clocks into a destination reset, which a bridge answers in the fifth clock
+after it takes it, to end before the release, so that the first request after
+the release can be made. The testbench makes these accesses around each
+release:
 
 * A write in every clock of the write reset, in the first write clock after
   it and in the first write clock after each read release.
@@ -77,7 +81,10 @@ which the port's own reset input is sampled low, after an edge at which it was
 high. The accesses are triggered from the port's reset input too, so a
 registered reset tree of any depth between the synchronizer and the port
 leaves the checks valid. The cover figures count, for every release, whether
-the access was made in exactly that clock.
+the access was made in exactly that clock. For each bridge they also give the
+shortest and longest number of memory clocks from the take to the response,
+for each kind of request, where a response in the clock after the take counts
+as one.
 
 Checks
 ------
@@ -130,76 +137,67 @@ in the first clock of the memory reset.
 Results
 -------
 
-The run of ``tests/units/crossing/run.sh`` at cbdf7cd passed the 18 FIFO
-checks and the 8 bridge reset checks, caught all four planted faults and
-failed the 8 first-request checks of the bridges, which are listed misses.
-The crossing unit as a whole gave 53 passed, 0 failed and 8 listed misses in
-3.5 minutes on two cores. Each side of every port saw 41 releases (40 resets
-and the release at power-on), and the access was made in the first clock
-after every one of them.
+The run of ``tests/units/crossing/run.sh`` at 3ed7ece passed all 18 FIFO
+checks and all 16 bridge checks, with no listed miss, and caught all four
+planted faults. The crossing unit as a whole gave 62 passed and 0 failed in
+62 s on two cores. Each side of every port saw 41 releases (40
+resets and the release at power-on), and the access was made in the first
+clock after every one of them.
 
 ===================  ==========  ===================================  ==========
 FIFO                 Words read  Writes taken in the first clock      Checks
 ===================  ==========  ===================================  ==========
-``link_left_fifo``   22,541      0 of 41, and 0 of 41 after a read    3 passed
+``link_left_fifo``   22,905      0 of 41, and 0 of 41 after a read    3 passed
                                  release
-``link_right_fifo``  22,519      0 of 41, 0 of 41                     3 passed
-``run_fifo``         17,714      0 of 41, 0 of 41                     3 passed
-``history_fifo``     28,603      0 of 41, 0 of 41                     3 passed
-``record_fifo``      24,755      0 of 41, 0 of 41                     3 passed
-``frame_fifo``       28,512      0 of 41, 0 of 41                     3 passed
+``link_right_fifo``  22,840      0 of 41, 0 of 41                     3 passed
+``run_fifo``         17,853      0 of 41, 0 of 41                     3 passed
+``history_fifo``     29,257      0 of 41, 0 of 41                     3 passed
+``record_fifo``      25,193      0 of 41, 0 of 41                     3 passed
+``frame_fifo``       28,683      0 of 41, 0 of 41                     3 passed
 ===================  ==========  ===================================  ==========
 
 No write side takes a word in the first clock after either release. It shows
 full there, which the specification allows, so a word taken in that clock is
-never seen by the ``words`` check. Three more runs of 400 resets a domain at
-cbdf7cd (``tb_first_access_ports/sim +cases=400 +verilator+seed+N``, N = 1 to
-3) gave the same verdicts, with the first access made after each of the 401
-releases of every side.
+never seen by the ``words`` check.
 
-=====================  ========  ========================  ==========================
-Bridge                 Answered  First request after a     First request after a
-                                 memory release            destination release
-=====================  ========  ========================  ==========================
-``bridge_link_left``   2,271     status 1 in 40 of 40      status 1 in 41 of 41
-``bridge_link_right``  2,270     status 1 in 40 of 40      status 1 in 41 of 41
-``bridge_pixel``       2,539     status 1 in 40 of 40      status 1 in 41 of 41
-``bridge_label``       2,182     status 1 in 40 of 40      status 1 in 41 of 41
-=====================  ========  ========================  ==========================
+Every bridge answered the first request after each of the 40 memory resets
+and 41 destination releases with status 0 and the destination's value. The
+first request after the power-on release met destinations still in reset and
+got status 1 in the fifth clock, as the clock plan gives (Register bridge
+resets), and so did every request made four clocks into a destination reset.
+The table gives the clocks from the take to the response.
 
-The memory column leaves out the release at power-on, where every destination
-is still in reset and status 1 is right.
+=====================  ========  ===========  ================  ===================
+Bridge                 Answered  Any request  After a memory    After a destination
+                                              release           release
+=====================  ========  ===========  ================  ===================
+``bridge_link_left``   2,249     3 to 20      5 to 21           22 to 23
+``bridge_link_right``  2,245     4 to 20      5 to 21           22 to 23
+``bridge_pixel``       2,528     3 to 17      5 to 18           19 to 20
+``bridge_label``       2,145     3 to 21      5 to 22           23 to 24
+=====================  ========  ===========  ================  ===================
+
+The first column of clocks counts every other request, including those that a
+reset ended with status 1, which the bridge answers in the third clock after
+the take at the earliest once the level is up. The slowest first request
+after a destination release took two to three clocks longer than the slowest
+of these, and after a memory release at most one. The 5 at the low end of
+the memory release column is the status 1 at power-on.
+
+A longer run of 400 resets a domain at 3ed7ece
+(``tb_first_access_ports/sim +cases=400 +verilator+seed+1``, 181 s) passed
+all 34 checks, with the access made in the first clock after each of the 401
+releases of every side. Its clock ranges matched the table but for 19 to 21
+clocks after a pixel release.
 
 Listed misses
 ~~~~~~~~~~~~~
 
-``tests/units/crossing/listed_misses.txt`` names the checks that fail on the
-RTL, one line for each bridge. A listed check that passes fails the run, so
-the list must shrink when the bridge is fixed.
-
-=================================  ============================================================
-Listed miss                        Cause
-=================================  ============================================================
-``memory_first`` of each bridge    The bridge learns the destination's reset through a
-                                   synchronizer whose two stages are set by the memory reset.
-                                   In the first memory clock after the release the bridge is
-                                   idle and ready, takes the request, and answers status 1 in
-                                   the next clock, because the second stage still reads the
-                                   destination as in reset. The stage clears in the third
-                                   clock. The destination was never reset
-``destination_first`` of each      The destination's release reaches the memory side through
-bridge                             the same two flip-flops, so the bridge reads the destination
-                                   as in reset for two to three memory clocks after its reset
-                                   input falls. A request in that window is answered with
-                                   status 1 in the next clock, instead of waiting for the
-                                   destination to arm as the Host interface page says
-                                   (Register bus)
-=================================  ============================================================
-
-The register master cannot present a request that early at the top level,
-where the first one comes 25 to 33 clocks after a release, so the system does
-not see these answers. The bridge port still breaks the Interface page's rule
-for the first cycle after a reset (Meeting requests).
+``tests/units/crossing/listed_misses.txt`` names the checks that are known to
+fail, one line each with its cause, and a listed check that passes fails the
+run. The list is empty. The ``memory_first`` and ``destination_first`` checks
+of the four bridges were listed until the bridge waited for a current view of
+the destination's reset before it answered status 1.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -268,3 +266,7 @@ What is not checked
   takes one there.
 * The ``ready`` output of a bridge during its memory reset. It is high,
   because the idle state is the reset state, and no request is taken.
+* A memory reset of fewer than eleven clocks. Every reset here lasts longer,
+  and the bridge testbench covers resets of four to six clocks.
+* A bound on the time that a first request waits, other than the 200 clocks
+  within which every access must complete. The clocks are reported only.

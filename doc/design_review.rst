@@ -9,7 +9,8 @@ was built, the closure work added the rows C1 to C11, the review of three
 later design changes added C12 to C15, the review of the records across a
 domain reset and of the correlator ring in LUT RAM added C16 to C23, and the
 review of the middle band, the static placer and the route watcher added C24
-to C30. Each row
+to C30, and C31
+closed an open row. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Rows that are still open are listed last.
 
@@ -329,7 +330,8 @@ reset trees, the labeler's bound on accumulators and the form and budget of
 the second moments, and rows C16 to C23 from the review of the records across
 a domain reset, before their RTL was written. The correlator ring in LUT RAM
 gave no row. Rows C24 to C30 come from the review of the middle band, the
-static placer and the route watcher. A test that is still to be written is named in plain text.
+static placer and the route watcher. Row C31 was open as O7 until its fix
+landed. A test that is still to be written is named in plain text.
 
 .. list-table::
    :header-rows: 1
@@ -751,6 +753,28 @@ static placer and the route watcher. A test that is still to be written is named
        the run, naming the unit, when one matches none.
      - No test of its own. A dry run of the script on the netlist of
        2bb6765 matched every pattern.
+   * - C31
+     - A register request made in the first or second memory clock after a
+       memory reset, or in the first two or three after the destination's
+       reset ends, completed with status 1 although the destination was out
+       of reset (40 of 40 memory and 41 of 41 destination releases at each of
+       the four bridges). The bridge read the destination as in reset until
+       its synchronizer of the destination's reset had flushed. Once such a
+       request was sent, a second fault showed: after a memory reset the
+       bridge could raise a new level while the destination still served the
+       access that the reset cut off, and the new request took the old answer
+       with status 0.
+     - minor
+     - The bridge takes every request and answers status 1 only if its view
+       of the destination's reset still reads in reset four clocks after the
+       take. The destination side disarms when it takes a request, and an
+       access whose level falls while it runs ends without an acknowledge.
+       The clock plan (Register bridge resets) gives both first requests
+       clock by clock.
+     - ``memory_first`` and ``destination_first`` of ``tb_first_access`` in
+       ``tests/units/crossing/run.sh``, with no listed miss, and the short
+       memory reset case of ``tb_register_bridge``, which gave 20 to 37
+       wrong answers in 1,600 trials before the second part of the fix.
 
 Open findings
 -------------
@@ -782,18 +806,6 @@ README does, and a row is closed when its fix and its test land.
      - Open. Finding 10 needs these resets. ``tb_first_access`` of
        ``tests/units/crossing/run.sh`` covers the ports, and ``make resets``
        runs the pixel and memory resets outside CI.
-   * - O7
-     - A register request made in the first or second memory clock after a
-       memory reset, or in the first two or three after the destination's
-       reset ends, completes with status 1 although the destination is out of
-       reset (40 of 40 memory and 41 of 41 destination releases at each of
-       the four bridges). The bridge reads the destination as in reset until
-       its synchronizer of the destination's reset has flushed.
-     - minor
-     - Open. The register master cannot present a request that early at the
-       top level, so the system does not see the status.
-     - Open. ``memory_first`` and ``destination_first`` of
-       ``tb_first_access`` are listed misses.
    * - O6
      - The top-level run has no SDRAM model, so thumbnails are not compared
        with the model there. The memory and host unit testbenches check their

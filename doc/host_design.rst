@@ -167,19 +167,38 @@ destination then lowers the acknowledge. Every destination clock is slower
 than the memory clock, so the fields are settled for at least 8 ns before
 the level that qualifies them changes.
 
+The memory side takes a request whenever it is idle, even in the first
+clock after a release, and judges the destination's reset only on a view
+that is current. Its synchroniser of the destination's reset holds "in
+reset" for two clocks after a memory release and lags a destination release
+by up to four clocks, so the bridge answers status 1 only if the view still
+reads "in reset" at the fourth clock after the take. The clock plan (Register
+bridge resets) gives both first requests clock by clock.
+
 =====================================  ====================================================
 Case                                   Bridge behaviour
 =====================================  ====================================================
-Destination in reset when the request  Status 1 on the next clock. Nothing crosses.
-arrives
-Destination enters reset during an     Status 1 as soon as the memory side sees the reset.
-access                                 The request level is lowered.
-Destination out of reset               The destination arms only after it has seen the
-                                       request level low, and the memory side raises a
-                                       request only once it sees the destination armed.
-                                       A request from before a reset is never served, and
-                                       the first access after a release completes normally
-                                       after a few clocks of waiting.
+Destination out of reset               The destination arms whenever it sees the request
+                                       level low, and disarms when it takes a request.
+                                       The memory side raises a request only once it
+                                       sees the destination armed and out of reset. A
+                                       request from before a destination reset is never
+                                       served. One cut off by a memory reset may be
+                                       served once, and the destination then drops its
+                                       answer instead of raising the acknowledge.
+First request after a memory release   Taken at once. The level rises two clocks later
+                                       than usual, when the synchronisers are current,
+                                       and the access completes with status 0.
+First request after a destination      Taken at once. The level rises two to five clocks
+release                                later than usual, once the destination's arming
+                                       has crossed, and the access completes with
+                                       status 0.
+Destination in reset when the request  Status 1 in the fifth clock after the take.
+arrives                                Nothing crosses.
+Destination enters reset during an     Status 1 as soon as the memory side sees the reset,
+access                                 and the request level is lowered. A request whose
+                                       level has not yet risen gets it no earlier than the
+                                       fifth clock after the take.
 Register block does not answer         The destination answers status 3 after 24 of its
                                        clocks.
 =====================================  ====================================================

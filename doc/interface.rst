@@ -614,7 +614,11 @@ OFFSET_TARGET written by the host while the   The later write wins. The correlat
 correlator updates it                         end, in the cycle after the window is evaluated
 SEAM_GAIN written by the host while the       The later write wins, and a host write in the same clock as a
 correlator steps it                           correlator step wins over the step
-Register access to a domain in reset          Completes with status 1, no effect, within 64 memory clocks
+Register access to a domain in reset          Completes with status 1 and no effect, within 64 memory
+                                              clocks. The bridge answers at most five memory clocks after it
+                                              takes the access. An access that the domain's release meets
+                                              within two memory clocks of the take may complete either way,
+                                              and the domain takes it only after its release
 Write that meets the start of a reset of its  Status 0 means that the write was done before the reset.
 domain                                        Status 1 means that it may or may not have been done. Either
                                               way the domain's registers hold their reset values afterwards.
@@ -630,8 +634,11 @@ Domain reset during a COMMAND                 The COMMAND runs to its end and it
                                               taken and the kept response is discarded, so a repeat of that
                                               COMMAND is refused with the new session. A memory domain reset
                                               drops a COMMAND that has not been answered
-Register access in the first cycle after a    Completes normally, because the bridge accepts requests only
-domain reset ends                             once the domain's reset synchroniser has released
+Register access in the first cycle after a    Completes with status 0. The bridge takes it at once and sends
+domain reset ends                             it when its view of the domain's reset is current and the
+                                              domain's side has armed. That is two memory clocks later than
+                                              for a settled bridge after a memory reset, and two to five
+                                              later after a reset of the register's own domain
 Repeated or stale control request             As in the control datagram table
 Two hosts sending at once                     Requests are served in arrival order. The last OPEN owns the
                                               session

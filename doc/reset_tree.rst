@@ -239,13 +239,14 @@ those of the domain being reset, with its root falling after edge n.
      - Destination reset: the destination side and its registers clear ``armed``, the
        acknowledge and ``valid`` at the same edge. The memory side sees
        ``destination_in_reset`` two to three clocks later and ends the access with status 1,
-       unless the acknowledge arrived first. Memory reset: the level falls at the first edge and
-       the held fields stay put. The destination side finishes the access and drops its
-       acknowledge when it sees the level low
+       unless the acknowledge arrived first. A request whose level has not yet risen gets it no
+       earlier than the fifth clock after the take. Memory reset: the level falls at the first
+       edge and the held fields stay put. The destination side finishes the access, drops its
+       acknowledge when it sees the level low and arms again
      - Destination: ``armed`` rises at edge n + 3, and the memory side raises a level only after
        it has seen ``destination_in_reset`` low and ``armed`` high, when the registers have been
-       out of reset for two to three clocks. Memory: the bridge waits in its arming state until
-       the old acknowledge is gone
+       out of reset for two to three clocks. Memory: a request taken in the first clock waits two
+       clocks for the synchronizers, and longer if the destination side has not yet armed again
    * - Domain reset status
      - Status copy of each domain. Memory side: memory registers' leaf
      - The status copy rises with the leaves. The bit is set two to three memory clocks later,

@@ -66,6 +66,15 @@ module register_bridge #(
   // Memory side: four-phase request, aborted with status 1 when the
   // destination is seen in reset
   bridge_state_t state;
+  logic [1:0] settle;
+  logic settled;
+
+  // Trust a reset view only from the fourth clock after the take. The
+  // synchroniser holds its reset value for two clocks after a memory reset,
+  // and a release just before the take shows up to four clocks later (the
+  // routed delay, a late first stage and both stages), so an earlier view
+  // can still read a released destination as in reset.
+  assign settled = settle == 2'd3;
 
   // The held request and the answer fields have no reset. The request is
   // loaded only in the idle state, where its level has been low since the
@@ -77,26 +86,23 @@ module register_bridge #(
       BRIDGE_IDLE:
         if (request.valid) begin
           held_request <= {request.write, request.address, request.data};
-          if (destination_in_reset) begin
-            response.valid <= 1'b1;
-            response.status <= fg_pkg::STATUS_IN_RESET;
-            response.data <= '0;
-          end else begin
-            state <= BRIDGE_ARM;
-          end
+          settle <= '0;
+          state <= BRIDGE_ARM;
         end
 
       // Raise the request a clock after the fields settle
-      BRIDGE_ARM:
-        if (destination_in_reset) begin
+      BRIDGE_ARM: begin
+        if (!settled) settle <= settle + 1'b1;
+        if (!destination_in_reset && armed_seen && !acknowledge_seen) begin
+          request_level <= 1'b1;
+          state <= BRIDGE_REQUEST;
+        end else if (destination_in_reset && settled) begin
           response.valid <= 1'b1;
           response.status <= fg_pkg::STATUS_IN_RESET;
           response.data <= '0;
           state <= BRIDGE_IDLE;
-        end else if (armed_seen && !acknowledge_seen) begin
-          request_level <= 1'b1;
-          state <= BRIDGE_REQUEST;
         end
+      end
 
       BRIDGE_REQUEST:
         if (acknowledge_seen) begin
@@ -128,8 +134,12 @@ module register_bridge #(
 
   assign ready = state == BRIDGE_IDLE;
 
-  // Destination side. It arms only after it has seen the request level low
-  // out of reset, so a request raised before a reset is never served.
+  // Destination side. It arms when it sees the request level low and
+  // disarms when it takes a request, so a request raised before a
+  // destination reset is never served. A level that falls while an access
+  // runs here was dropped by a memory reset. That access then ends without
+  // an acknowledge, because a new level may already be up and would take the
+  // old answer.
   far_state_t far_state;
   logic [$clog2(DESTINATION_TIMEOUT)-1:0] far_timer;
 
@@ -139,18 +149,19 @@ module register_bridge #(
     destination_request.valid <= 1'b0;
     if (!request_seen) armed <= 1'b1;
 
-    // The fields are steady while a request is up
-    destination_request.write <= request_fields[64];
-    destination_request.address <= request_fields[63:32];
-    destination_request.data <= request_fields[31:0];
-
     case (far_state)
-      FAR_IDLE:
+      // Take the fields with the request and hold them to the end of the access
+      FAR_IDLE: begin
+        destination_request.write <= request_fields[64];
+        destination_request.address <= request_fields[63:32];
+        destination_request.data <= request_fields[31:0];
         if (armed && request_seen) begin
           destination_request.valid <= 1'b1;
+          armed <= 1'b0;
           far_timer <= '0;
           far_state <= FAR_WAIT;
         end
+      end
 
       FAR_WAIT: begin
         far_timer <= far_timer + 1'b1;
@@ -163,11 +174,15 @@ module register_bridge #(
         end
       end
 
-      // Let the answer settle a clock before the acknowledge rises
-      FAR_HOLD: begin
-        acknowledge_level <= 1'b1;
-        far_state <= FAR_ACKNOWLEDGE;
-      end
+      // Let the answer settle a clock before the acknowledge rises, and
+      // drop an access whose level has fallen
+      FAR_HOLD:
+        if (armed || !request_seen) begin
+          far_state <= FAR_IDLE;
+        end else begin
+          acknowledge_level <= 1'b1;
+          far_state <= FAR_ACKNOWLEDGE;
+        end
 
       FAR_ACKNOWLEDGE:
         if (!request_seen) begin

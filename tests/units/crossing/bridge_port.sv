@@ -38,6 +38,7 @@ module bridge_port (
   kind_t kind;
   logic [64:0] fields;
   int waited;
+  int shortest [4] = '{default: 1000}, longest [4];
   bit met_reset;
   int started_epoch;
 
@@ -170,6 +171,9 @@ module bridge_port (
               $display("[tb] %0t: FAIL %m answer %h with status %0d", $time, response.data, response.status);
             end
         endcase
+        // Count the clocks from the take to the response
+        if (waited + 1 < shortest[kind]) shortest[kind] = waited + 1;
+        if (waited + 1 > longest[kind]) longest[kind] = waited + 1;
         busy = 1'b0;
         gap = kind == PLAIN ? $urandom_range(12) : 8 + $urandom_range(12);
       end

@@ -55,12 +55,15 @@ module tb_first_access;
 
 `include "tally.svh"
 
-  // Hold one domain in reset from a random moment mid-traffic, for 6 to 18
-  // of its clocks, then let the traffic run on
+  // Hold one domain in reset from a random moment mid-traffic, for 10 to 22
+  // of its clocks, then let the traffic run on. A bridge answers the request
+  // made four memory clocks into a destination reset five clocks after it
+  // takes it, and that must end before the release for the first request
+  // after it to be made.
   task automatic reset_alone(int domain);
     #($urandom_range(40) * PERIODS[PIXEL] + $urandom_range(int'(PERIODS[PIXEL])));
     hold[domain] = 1'b1;
-    #((6 + $urandom_range(12)) * PERIODS[domain] + $urandom_range(int'(PERIODS[domain])));
+    #((10 + $urandom_range(12)) * PERIODS[domain] + $urandom_range(int'(PERIODS[domain])));
     hold[domain] = 1'b0;
     #(120 * PERIODS[LABEL]);
   endtask
@@ -89,6 +92,9 @@ module tb_first_access;
     $display("[tb] %s: %0d destination releases, %0d first-clock requests, %0d wrong, %0d accesses answered", \
              `"port`", port.destination_releases, port.destination_first_attempts, port.destination_first_errors, \
              port.answered); \
+    $display("[tb] %s: clocks from the take to the response, shortest and longest: %0d to %0d plain, %0d to %0d after a memory release, %0d to %0d after a destination release, %0d to %0d in a destination reset", \
+             `"port`", port.shortest[0], port.longest[0], port.shortest[2], port.longest[2], port.shortest[3], \
+             port.longest[3], port.shortest[1], port.longest[1]); \
     check(`"port.memory_reset`", port.memory_errors == 0 && port.memory_releases == reset_count[MEMORY] + 1); \
     check(`"port.memory_first`", port.memory_first_errors == 0 && \
           port.memory_first_attempts == port.memory_releases); \

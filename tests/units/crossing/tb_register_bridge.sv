@@ -102,6 +102,16 @@ module tb_register_bridge;
     end
   endtask
 
+  // Reset the memory side half a clock after it raises its level, for a
+  // shortest number of clocks and a random spread
+  task automatic cut_request(int shortest, int spread);
+    @(posedge dut.request_level);
+    #(MEMORY_PERIOD / 2);
+    memory_hold = 1'b1;
+    #(MEMORY_PERIOD * (shortest + $urandom_range(spread)));
+    memory_hold = 1'b0;
+  endtask
+
   // Make an access and reset one side half a clock after that side raises
   // its level, so that the level falls a clock after it rose
   task automatic reset_in_handshake(bit destination);
@@ -115,13 +125,23 @@ module tb_register_bridge;
         #(DESTINATION_PERIOD * (3 + $urandom_range(4)));
         destination_hold = 1'b0;
       end else begin
-        @(posedge dut.request_level);
-        #(MEMORY_PERIOD / 2);
-        memory_hold = 1'b1;
-        #(MEMORY_PERIOD * (3 + $urandom_range(4)));
-        memory_hold = 1'b0;
+        cut_request(3, 4);
       end
     join
+    #(DESTINATION_PERIOD * 20);
+  endtask
+
+  // Reset the memory side for four to six clocks, half a clock after it
+  // raises its level, and make the next access in the first clock after the
+  // release
+  task automatic first_access_after_cut();
+    #($urandom_range(DESTINATION_PERIOD));
+    fork
+      access();
+      cut_request(2, 2);
+    join
+    @(negedge memory_reset);
+    access();
     #(DESTINATION_PERIOD * 20);
   endtask
 
@@ -159,6 +179,17 @@ module tb_register_bridge;
     for (int trial = 0; trial < 4 * trials; trial++) reset_in_handshake(1'b0);
     $display("[tb] memory reset after the request: %0d requests never sent", unknown_requests);
     check("memory reset after the request gives no request that was never sent", unknown_requests == 0);
+
+    // Short memory reset with an access in the first clock after it
+    $display("[tb] short memory reset after the request, then a first access, %0d times", 4 * trials);
+    wrong_answers = 0;
+    unknown_requests = 0;
+    answered = 0;
+    for (int trial = 0; trial < 4 * trials; trial++) first_access_after_cut();
+    $display("[tb] short memory reset then a first access: %0d answered, %0d wrong answers, %0d requests never sent",
+             answered, wrong_answers, unknown_requests);
+    check("first access after a short memory reset is answered right",
+          answered == 4 * trials && wrong_answers == 0 && unknown_requests == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

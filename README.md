@@ -60,13 +60,13 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 100, pixel 31, link 85, host 139, memory 162, crossing 53, board 28 checks; 598 passed, 0 failed, 8 listed misses (crossing, known issue 7) | `make units` at 2bb6765 |
+| Unit testbenches against the model and the interface page | label 100, pixel 31, link 85, host 139, memory 162, crossing 62, board 28 checks; 607 passed, 0 failed, no listed miss | `make units` at a8a8992 |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
 | Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,832 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2bb6765 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
 | Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
-| Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 26 checks passed and four planted faults caught; 8 listed misses, the bridges' first request after a release (known issue 7) | `tests/units/crossing/run.sh` at cbdf7cd |
+| Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 34 checks passed, four planted faults caught and no listed miss; every bridge answered the first request after each of its 40 memory resets and 41 destination releases with status 0, at most 24 memory clocks after it took it | `tests/units/crossing/run.sh` at 3ed7ece |
 | Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 2bb6765 |
 | Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses); the largest root net fell from 4,150 pins to 4 | `make synth reset-loads` at 0c01765, the Reset tree page |
@@ -95,7 +95,7 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
 5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.
 6. **Records across a pixel reset.** A pixel domain reset keeps the seam offsets, so no seam jumps (pixel testbench `reset_offsets`, top-level resets run). Line numbers start again from 0 under the label domain's open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, so the top-level run leaves those records out on both sides.
-7. **First access after a reset.** The crossing port testbench (`tb_first_access`) makes a write, a read or a register request in the first clock after every release at every FIFO and register bridge port, and every FIFO port behaves as the specification says. Each register bridge answers a request made in the first two memory clocks after a memory reset, or in the first two or three after its destination's reset ends, with status 1 although the destination is out of reset. These eight checks stay in as listed misses (design review row O7). At the top level such an access cannot be made from the pins: the register master reaches a bridge 25 to 33 clocks after a release, and only the line aligner and the receive frame FIFO's reader use their FIFO in the first clock. The board registers' unit testbench makes a register access in the first clock (`reset_first_access`).
+7. **First access after a reset.** The crossing port testbench (`tb_first_access`) makes a write, a read or a register request in the first clock after every release at every FIFO and register bridge port, and every port behaves as the specification says, with no listed miss. A register bridge takes such a request at once and sends it when its view of the destination's reset is current, two to five memory clocks later than usual (design review row C24). At the top level such an access cannot be made from the pins, because the register master reaches a bridge 25 to 33 clocks after a release, and only the line aligner and the receive frame FIFO's reader use their FIFO in the first clock. The board registers' unit testbench makes a register access in the first clock (`reset_first_access`).
 8. **Link training on silicon.** A receiver locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (20 returning-head runs, least margin 264 ps). The step to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's model does. The testbench has no jitter, so the lock time on a lane that sits on a bit edge in silicon is not known.
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
