@@ -98,6 +98,8 @@ long:
 	  bash tests/top/run.sh long
 	TOP_CASE=tests/cases/webs/burst_back_to_back.json TOP_LINES=180 TOP_BUILD=$(BUILD)/top/long_burst_back_to_back \
 	  bash tests/top/run.sh long
+	TOP_CASE=tests/cases/webs/burst_line_ends_full.json TOP_LINES=200 TOP_BUILD=$(BUILD)/top/long_burst_line_ends_full \
+	  bash tests/top/run.sh long
 
 full: test model coverage netlist resets long seeds
 	@echo "full: every release stage passed"

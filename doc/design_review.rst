@@ -9,8 +9,7 @@ was built, the closure work added the rows C1 to C11, the review of three
 later design changes added C12 to C15, the review of the records across a
 domain reset and of the correlator ring in LUT RAM added C16 to C23, and the
 review of the middle band, the static placer and the route watcher added C24
-to C30, and C31
-closed an open row. Each row
+to C30, C31 closed an open row, and the full-length run added C32. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Rows that are still open are listed last.
 
@@ -775,6 +774,24 @@ landed. A test that is still to be written is named in plain text.
        ``tests/units/crossing/run.sh``, with no listed miss, and the short
        memory reset case of ``tb_register_bridge``, which gave 20 to 37
        wrong answers in 1,600 trials before the second part of the fix.
+   * - C32
+     - In the double burst of line 3,042 of ``webs/full_web`` the record
+       stream read nothing between two line ends. The merger wrote the line
+       end of line 3,043 into the full record FIFO (512 entries), and it was
+       lost. A lost line end that carried drops would leave
+       ``RECORDS_DROPPED`` short.
+     - major
+     - A line end that finds the FIFO full is not written, and the merger
+       keeps its drop count for the next line-end entry. The FIFO is full at
+       a line end only when nothing was read since the line end before, so
+       the skipped line wrote no record. The specification and the interface
+       page allow a line without a line-end entry.
+     - The no-room cases of ``tests/units/label/run.sh``
+       (``back_to_back_full_lines_no_room``, ``random_3000_no_room`` and
+       ``random_1000_no_room``), which fail on the merger that wrote every
+       line end, with ``checker_carried_drops_lost`` and
+       ``checker_skip_unmarked``. ``webs/burst_line_ends_full`` in
+       ``make long``, outside CI. The 5,000-line run has not been repeated.
 
 Open findings
 -------------

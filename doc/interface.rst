@@ -199,11 +199,14 @@ Record FIFO (label to memory)
   256-bit record entries in the blob record layout below without the blob
   number, plus a line-end entry after the records of each line. The host
   interface numbers the records. The merger never waits for this FIFO. It
-  writes a record only while at least two entries are free, so a line end
-  always has room, and it drops and counts any other record. A line-end
-  entry carries in its ``blob`` field the records dropped since the previous
-  line end, which the host adds to ``records_dropped`` and to the blob
-  number, so those drops show as a gap after the line's records.
+  writes a record only while at least two entries are free, and it drops and
+  counts any other record. A line-end entry holds its own line number in
+  ``line`` and, in its ``blob`` field, the records dropped since the previous
+  line-end entry was written. The host interface adds that count to
+  ``records_dropped`` and to the blob number, so those drops show as a gap
+  after the line's records. A line end that finds the FIFO full is not
+  written. That line wrote no record, and its drops are carried by the next
+  line-end entry, whose ``line`` is a later line.
 
 Thumbnail stream (memory domain to host interface)
   ``thumbnail_valid``, ``thumbnail_data`` (8 bits), ``thumbnail_last`` and
@@ -336,7 +339,7 @@ Offset   Size   Field            Meaning
 2        1      type             0x10
 3        1      version          1
 4        4      sequence         Stream datagram number, from 0 after a memory reset
-8        4      records_dropped  Late records dropped since the previous datagram
+8        4      records_dropped  Records dropped since the previous datagram
 12       2      entries          Entries that follow
 14       2      reserved         Zero
 =======  =====  ===============  ============================================
@@ -371,6 +374,17 @@ before it has been sent. A record that has not been placed in a
 datagram when the current line reaches its close line plus 7 is dropped and
 counted in ``records_dropped`` of the next datagram and in the register
 ``RECORDS_DROPPED``.
+
+Records that the merger drops at a full record FIFO are counted in the same
+two places, once the line-end entry that carries them is read. That is
+normally the line-end entry of their close line, so their blob numbers are
+skipped right after the records of that line. When a line end found the FIFO
+full, its line has no line-end entry and sent no record, and you see its
+drops as a gap after the records of the next line whose line-end entry was
+written. The rest of the stream does not depend on line-end entries: no
+datagram waits for a missing one, because its line has no record to send,
+the late rule compares each record's close line with ``LINE_NOW``, and
+thumbnails are asked for by the records themselves.
 
 Lost thumbnails
 ---------------
@@ -422,7 +436,7 @@ Offset   Name                  Acc   Reset        Function
                                                   reset, in DOMAIN_RESET order, 4 memory
 0x014    LINE_NOW              RO    0            Line being received (pixel domain copy)
 0x018    RECORDS_SENT          RO    0
-0x01C    RECORDS_DROPPED       RO    0            Late records dropped
+0x01C    RECORDS_DROPPED       RO    0            Records dropped, late or at the record FIFO
 0x020    STREAM_SEQUENCE       RO    0            Next stream datagram number
 0x024    THUMBNAILS_DROPPED    RO    0            Thumbnails asked for that will not arrive
                                                   whole, as in Lost thumbnails. Cleared only
@@ -705,7 +719,9 @@ Record FIFO (512 entries)     The merger writes a record only while two entries 
                               records are dropped and counted on the next line-end entry, which
                               adds them to ``RECORDS_DROPPED`` and leaves a gap in the blob
                               numbers. The line end may take the last entry, so the FIFO can
-                              reach its depth, and no entry written is lost
+                              reach its depth. A line end that finds it full is not written,
+                              and its drops ride on the next line-end entry. No entry written is
+                              lost
 Datagram buffers (two)        The filling buffer waits for the other to be sent, and the records
                               behind it wait in the record FIFO, where late ones are dropped
 Thumbnail request queue       The request gets a thumbnail-dropped entry with reason 3

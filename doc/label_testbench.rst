@@ -40,7 +40,12 @@ are both high, as the run FIFO in the label domain does. A shown entry stays
 shown until it is read. The testbench drives ``record_full`` as the record
 FIFO's flag for fewer than two free entries. A record written while it is
 high is an error, and a line-end entry written while it is high is taken,
-because it uses the entry that is held back for it.
+because it uses the entry that is held back for it. It also drives
+``record_none_free``, the flag for a full FIFO, which it raises only with
+``+no_room_after``. A line end that the merger reaches while this flag is high
+must not be written, and the testbench records it in the capture as skipped.
+A line end written into the full FIFO, or one held back while an entry is
+free, is an error.
 
 When the last line end has been written, the testbench waits 200 clocks for
 stray entries and reads ``PEAK_LABELS``, ``WORST_LINE_CYCLES`` and
@@ -57,6 +62,10 @@ Plusarg               Effect
 ``+full_hold=P``      ``record_full`` stays high with P % chance in each clock (75)
                       while it is high
 ``+line_period=N``    The entries of the k-th line are shown from clock k N on
+``+no_room_after=K``  After the K-th line end, both flags stay high until the merger
+                      has reached ``+no_room_lines`` more line ends, as if the stream
+                      read nothing
+``+no_room_lines=M``  Line ends that meet the full FIFO (0, never full)
 ``+reset_entries=K``  Reset is asserted after K record FIFO entries
 ``+reset_cycles=N``   Clocks that reset is held, at power-on too (16)
 ``+after=DIR``        Case that is fed after that reset
@@ -73,12 +82,15 @@ page and compares the ``Record.text()`` lines with the model's records, as a
 multiset for each close line. The label numbers and the order of records
 within one close line are free. Every record that arrives must be one of the
 model's, and the records of a line that are missing must number exactly the
-drop count in the ``blob`` field of that line's line-end entry. A case that
-is run without backpressure (no ``--drops-allowed``) fails on any drop. It
-also checks the following:
+drop count in the ``blob`` field of that line's line-end entry. A line-end
+entry that follows skipped ones must count the missing records of those lines
+as well. A case that is run without backpressure (no ``--drops-allowed``)
+fails on any drop. It also checks the following:
 
-* The line-end entries name the lines of the case, in order, and none is
-  missing.
+* The line-end entries and the skipped line ends together name the lines of
+  the case, in order, and none is missing.
+* No record comes between the line end before a skipped one and the skipped
+  one, and a skipped line whose drops no later line-end entry carries fails.
 * Every record sits between the line end of the line before its close line
   and the line end of its close line.
 * Reserved record bits are zero.
@@ -88,7 +100,8 @@ also checks the following:
   should read its figure only as a bound.
 * ``WORST_LINE_CYCLES`` is not zero.
 * The testbench saw no run FIFO read and no record write while reset was
-  held, no record written while ``record_full`` was high, and a register read
+  held, no record written while ``record_full`` was high, no line end written
+  while ``record_none_free`` was high, and a register read
   in the first clock after every reset ended with status 0 and data 0.
 
 A capture that lacks the testbench's closing line, or that has a line the
@@ -123,6 +136,11 @@ Random webs                        Seeded random webs of ``reference_cc.random_c
                                    different fragments
 ``worst_line_closes``              512 isolated runs on every head and line, so all
                                    2,048 fragments of the line before close
+No room                            ``back_to_back_full_lines`` with the FIFO full
+                                   across two line ends, the 256-line random web from
+                                   line 4,000 with stalls and three, and the random
+                                   web from line 65,520 with five that cross line
+                                   65,536
 ``reset_during_record_burst``      Reset after 1,000 records of
                                    ``back_to_back_full_lines``, then a random web
                                    from line 70,000
@@ -132,8 +150,11 @@ Checker cases                      A capture with a record removed, one with a r
                                    moved behind its line end, one with a drop count
                                    that does not match, one with a counted drop
                                    without backpressure, a WORST_LINE_CYCLES budget
-                                   of 20 and a latency of 100 clocks. The checker
-                                   must refuse all six
+                                   of 20 and a latency of 100 clocks. From the
+                                   no-room run of the random web from line 4,000, a
+                                   capture whose first line end after a skipped one
+                                   carries no drops, and one with a skipped line end
+                                   removed. The checker must refuse all eight
 =================================  =====================================================
 
 Worst lines
@@ -186,6 +207,8 @@ What is not checked
   encoder sends them.
 * Line numbers that wrap past 2^32 are not tested, because the model does
   not wrap them.
-* ``record_full`` is a random flag, not a FIFO model. The testbench does not
-  check that the one entry held back for line ends is enough, which needs
-  the reader to take an entry within every line while the flag is high.
+* ``record_full`` is a random flag, not a FIFO model, and
+  ``record_none_free`` is raised only in the no-room windows. The count of
+  free entries behind them is not modelled, so the testbench does not show
+  that a full FIFO at a line end follows from the stream reading nothing. The
+  top-level testbench sees that with the real FIFO.

@@ -443,11 +443,22 @@ times of its close.
 The record FIFO between the label and memory domains may fill in a burst of
 closes, up to its 512 entries, because the merger never waits for it. While
 fewer than two entries are free, the merger drops records and keeps the last
-entry for the line end. Every entry that is written then still leaves the
-FIFO unchanged and in order, and every line has its line-end entry. That entry
-carries the number of records dropped since the previous one, which is added
-to ``RECORDS_DROPPED`` and skipped in the blob numbers, so the gaps in the
-blob numbers equal the records dropped, by the merger or as late.
+entry for the line end. Every entry that is written leaves the FIFO unchanged
+and in order. A line-end entry carries the number of records dropped since
+the previous line-end entry was written, which is added to
+``RECORDS_DROPPED`` and skipped in the blob numbers, so the gaps in the blob
+numbers equal the records dropped, by the merger or as late.
+
+When the record stream reads nothing between two line ends, the second line
+end finds the FIFO full. The merger then writes no line-end entry for that
+line and keeps its drop count, and the next line-end entry that is written
+carries the drops of every line since the last one written. No record is
+lost with the missing entry, because the FIFO is full at a line end only when
+the previous line end filled it and nothing was read since, so none of the
+line's records was written. A line end is skipped in the same way while the
+memory domain holds the FIFO's read side in reset, and the first line-end
+entry after the release carries the drops of those lines. Line-end entries
+therefore come in line order, but a line may have none.
 
 Encoder and trigger
 -------------------

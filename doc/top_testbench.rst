@@ -274,8 +274,9 @@ Crossing FIFOs                      No transfer accepted at a port from the thir
                                     side's reset on, and nothing held at a release (see below)
 Record FIFO                         Every entry that the merger writes is read unchanged and in
                                     order, and line ends come for every line up to the last one
-                                    played. Each line end carries the records that the merger
-                                    dropped since the one before (see below)
+                                    played but those that met a full FIFO. Each line end carries
+                                    the records that the merger dropped since the one before
+                                    (see below)
 Seams                               No seam moves by more than one column between two line ends of
                                     its head
 Latency                             Every record on the wire before the trigger of its close line
@@ -316,8 +317,12 @@ checker then requires the following:
 
 * no entry lost, altered or read twice, and every entry written read or still
   queued at the end
-* line ends for consecutive lines, up to the last line played
-* every line end's drop count equal to the merger's drops since the one before
+* line ends for consecutive lines, up to the last line played, where a line
+  may be missing only if the merger reached its line end with the FIFO full
+  and wrote nothing
+* no line end held back while the FIFO had a free entry
+* every line end's drop count equal to the merger's drops since the line end
+  written before it
 * the records dropped by the merger and as late equal to ``RECORDS_DROPPED``,
   to the sum of the datagrams' ``records_dropped``, to the blob numbers
   skipped, and in every line to the model records that did not arrive

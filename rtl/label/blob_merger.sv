@@ -16,6 +16,7 @@ module blob_merger
   output logic record_write,
   output record_entry_t record_data,
   input  logic record_full,
+  input  logic record_none_free,
 
   output logic [7:0] finished_lines,
   output logic [31:0] finished_line,
@@ -306,15 +307,18 @@ module blob_merger
   assign flatten = state == STATE_SCAN_FOLLOW && find_step && link_root;
 
   // Drop records while the FIFO has fewer than two free entries, so the merger never waits. The
-  // line-end entry always goes into the entry left free and carries the line's drop count.
-  logic record_emit, line_end_emit;
+  // line end normally takes the entry left free. A line end that finds the FIFO full is skipped
+  // and its drops stay counted for the next one. The FIFO is full there only when nothing was read
+  // since the last line end went in, so the skipped line wrote no record.
+  logic record_emit, line_end_emit, line_end_write;
   logic [15:0] drop_count;
   logic from_event;
   logic [11:0] blob_age;
   logic [31:0] record_line;
 
   assign line_end_emit = state == STATE_LINE_END;
-  assign record_write = !reset[0] && (line_end_emit || (record_emit && !record_full));
+  assign line_end_write = line_end_emit && !record_none_free;
+  assign record_write = !reset[0] && (line_end_write || (record_emit && !record_full));
 
   // Take the record of an interior fragment straight from the picked event, and that of a blob
   // from its sums, counting the lines back from the current one
@@ -342,7 +346,7 @@ module blob_merger
   end
 
   always_ff @(posedge clock) begin
-    if (reset[1] || line_end_emit) drop_count <= '0;
+    if (reset[1] || line_end_write) drop_count <= '0;
     else if (record_emit && record_full && !(&drop_count)) drop_count <= drop_count + 1'b1;
   end
 

@@ -19,6 +19,7 @@ module label_domain
   output logic record_write,
   output record_entry_t record_data,
   input  logic record_full,
+  input  logic record_none_free,
 
   input  register_request_t request,
   output register_response_t response,
@@ -59,7 +60,7 @@ module label_domain
   blob_merger merger (
     .clock, .reset({lists_reset, record_reset}),
     .event_valid, .event_data, .event_ready,
-    .record_write, .record_data, .record_full,
+    .record_write, .record_data, .record_full, .record_none_free,
     .finished_lines(merger_lines), .finished_line(merged_line), .finished_valid(merged_valid)
   );
 

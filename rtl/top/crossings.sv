@@ -26,6 +26,7 @@ module crossings
   input  logic record_write,
   input  record_entry_t record_write_data,
   output logic record_full,
+  output logic record_none_free,
   input  logic record_read,
   output record_entry_t record_read_data,
   output logic record_valid,
@@ -91,18 +92,17 @@ module crossings
     end
   end
 
-  // The merger writes a record only while two entries are free, so the
-  // line end that follows always finds room
-  logic record_fifo_full;
+  // Tell the merger when fewer than two entries are free, where it stops
+  // writing records, and when none is, where it skips a line end
   logic [9:0] record_fifo_level;
-  assign record_full = record_fifo_full || record_fifo_level >= 10'd511;
+  assign record_full = record_none_free || record_fifo_level >= 10'd511;
 
   async_fifo #(.WIDTH(RECORD_STORED), .DEPTH(512)) record_fifo (
     .write_clock(label_clock),
     .write_reset(record_write_reset),
     .write_enable(record_write),
     .write_data(record_stored_in),
-    .write_full(record_fifo_full),
+    .write_full(record_none_free),
     .write_level(record_fifo_level),
     .read_clock(memory_clock),
     .read_reset(record_read_reset),

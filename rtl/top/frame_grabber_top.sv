@@ -284,7 +284,7 @@ module frame_grabber_top
   // Label domain
   logic [HEADS-1:0][77:0] run_read_data;
   logic [HEADS-1:0] run_valid, run_read;
-  logic record_write, record_full;
+  logic record_write, record_full, record_none_free;
   record_entry_t record_write_data;
   register_request_t label_request;
   register_response_t label_response;
@@ -305,6 +305,7 @@ module frame_grabber_top
     .record_write(record_write),
     .record_data(record_write_data),
     .record_full(record_full),
+    .record_none_free(record_none_free),
     .request(label_request),
     .response(label_response),
     .merged_line(),
@@ -337,6 +338,7 @@ module frame_grabber_top
     .record_write(record_write),
     .record_write_data(record_write_data),
     .record_full(record_full),
+    .record_none_free(record_none_free),
     .record_read(record_read),
     .record_read_data(record_read_data),
     .record_valid(record_valid),

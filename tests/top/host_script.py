@@ -1072,7 +1072,7 @@ def check_record_fifo(checker, out, plan, state, skipped, missing_lines):
                          "no record FIFO figures in the testbench summary"):
         return
     written, read, lost, wrong, queued, cleared, refused = figures["record_fifo"]
-    ends_written, ends_read, first_end, last_end, out_of_order = figures["record_line_ends"]
+    ends_written, ends_read, first_end, last_end, out_of_order, skipped_ends, held_back = figures["record_line_ends"]
     merger_drops, late_drops, count_faults, drops_before_last = figures["record_drops"]
     checker.info(f"record FIFO: {written} entries written, {read} read, {queued} still queued, {cleared} cleared "
                  f"and {refused} refused by resets")
@@ -1086,10 +1086,13 @@ def check_record_fifo(checker, out, plan, state, skipped, missing_lines):
                   f"{wrong} read that were never written")
     checker.check(written == read + queued + cleared, f"record FIFO: {written} entries written, {read} read, "
                   f"{queued} still queued and {cleared} cleared by resets")
-    checker.check(out_of_order == 0, f"{out_of_order} line ends not for the line after the one before")
+    checker.check(out_of_order == 0, f"{out_of_order} line ends not for the line after the one before, "
+                  f"or after lines whose line ends met a full FIFO")
+    checker.check(held_back == 0, f"{held_back} line ends not written with room in the record FIFO")
     checker.check(ends_written >= ends_read and last_end == plan["lines"] - 1,
                   f"last line end read for line {last_end}, last line played {plan['lines'] - 1}")
-    checker.info(f"line ends: {ends_written} written, {ends_read} read, lines {first_end} to {last_end}")
+    checker.info(f"line ends: {ends_written} written, {ends_read} read, lines {first_end} to {last_end}, "
+                 f"{skipped_ends} skipped at a full FIFO with their drops carried on the next")
 
     # Drop counts, from the merger to the register and the blob numbers
     drops = merger_drops + late_drops

@@ -339,7 +339,8 @@ module tb_top;
   longint worst_line;
 
   // Time the merger's part of each line, from the last labeler's line end
-  // event to the line end record
+  // event to the line end record. A line end skipped at a full FIFO ends its
+  // line too, so the merger's own line end is timed.
   real labelers_done [64];
   longint worst_merge_clocks;
   longint worst_merge_line;
@@ -347,7 +348,7 @@ module tb_top;
   always @(posedge dut.label_clock) begin
     if (dut.label_reset)
       for (int place = 0; place < 64; place++) line_open[place] = 1'b0;
-    if (dut.record_write && dut.record_write_data.line_end) begin
+    if (dut.label.merger.line_end_emit && !dut.label.merger.reset[0]) begin
       int place;
       place = int'(dut.record_write_data.line[5:0]);
       if (line_open[place]) begin
@@ -388,11 +389,15 @@ module tb_top;
 
   // Record FIFO scoreboard. Every entry that the merger writes must leave the
   // FIFO in order and unchanged, and each line end must carry exactly the
-  // records that the merger dropped since the one before. A reset of either
-  // side empties the FIFO, so the queue is emptied where the FIFO sees it.
+  // records that the merger dropped since the one before. A line end that
+  // meets a full FIFO is skipped and may be missing from the line ends read.
+  // A reset of either side empties the FIFO, so the queue is emptied where
+  // the FIFO sees it.
   logic [227:0] record_queue [$];
   int record_writes, record_reads, records_lost, records_wrong, records_cleared, writes_refused;
   int line_ends_written, line_ends_read, line_ends_out_of_order;
+  int line_ends_skipped, line_ends_held_back;
+  bit line_end_skipped [65536];
   longint first_line_end, last_line_end;
   int merger_drops, late_drops, drops_since_line_end, drop_count_faults;
   int drops_read, drops_before_last_kept;
@@ -420,6 +425,20 @@ module tb_top;
         merger_drops = merger_drops + 1;
         drops_since_line_end = drops_since_line_end + 1;
         drops_in_line[dut.record_write_data.line[15:0]] += 1;
+      end
+      if (dut.label.merger.line_end_emit && !dut.record_write && !dut.label.merger.reset[0]) begin
+        if (dut.crossing.record_fifo.write_full) begin
+          if (line_ends_skipped < 5)
+            $display("[records] %0.0f ps: line end of line %0d met a full FIFO and was skipped", $realtime,
+                     dut.label.merger.line);
+          line_ends_skipped = line_ends_skipped + 1;
+          line_end_skipped[dut.label.merger.line[15:0]] = 1'b1;
+        end else begin
+          if (line_ends_held_back < 5)
+            $display("[records] %0.0f ps: FAIL line end of line %0d not written with room in the FIFO",
+                     $realtime, dut.label.merger.line);
+          line_ends_held_back = line_ends_held_back + 1;
+        end
       end
       if (dut.crossing.record_fifo.read_reset_at_write) empty_record_queue();
       if (dut.record_write && dut.crossing.record_fifo.write_blocked) begin
@@ -489,6 +508,11 @@ module tb_top;
       if (dut.record_read_data.line_end) begin
         line_ends_read = line_ends_read + 1;
         if (first_line_end < 0) first_line_end = longint'(dut.record_read_data.line);
+        while (last_line_end >= 0 && last_line_end + 1 < longint'(dut.record_read_data.line)
+               && line_end_skipped[16'(last_line_end + 1)]) begin
+          line_end_skipped[16'(last_line_end + 1)] = 1'b0;
+          last_line_end = last_line_end + 1;
+        end
         if (last_line_end >= 0 && longint'(dut.record_read_data.line) != last_line_end + 1) begin
           if (line_ends_out_of_order < 5)
             $display("[records] %0.0f ps: FAIL line end of line %0d follows that of line %0d", $realtime,
@@ -682,8 +706,8 @@ module tb_top;
     $fdisplay(file, "worst_merge_line %0d %0d", worst_merge_line, worst_merge_clocks);
     $fdisplay(file, "record_fifo %0d %0d %0d %0d %0d %0d %0d", record_writes, record_reads, records_lost,
               records_wrong, record_queue.size(), records_cleared, writes_refused);
-    $fdisplay(file, "record_line_ends %0d %0d %0d %0d %0d", line_ends_written, line_ends_read, first_line_end,
-              last_line_end, line_ends_out_of_order);
+    $fdisplay(file, "record_line_ends %0d %0d %0d %0d %0d %0d %0d", line_ends_written, line_ends_read,
+              first_line_end, last_line_end, line_ends_out_of_order, line_ends_skipped, line_ends_held_back);
     $fdisplay(file, "record_drops %0d %0d %0d %0d", merger_drops, late_drops, drop_count_faults,
               drops_before_last_kept);
     for (int line = 0; line < 65536; line++)

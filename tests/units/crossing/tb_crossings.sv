@@ -29,7 +29,7 @@ module tb_crossings;
   logic [HEADS-1:0] run_write, run_full, run_read, run_valid;
   logic [77:0] run_write_data [HEADS];
   logic [HEADS-1:0][77:0] run_read_data;
-  logic record_write, record_full, record_read, record_valid;
+  logic record_write, record_full, record_none_free, record_read, record_valid;
   record_entry_t record_write_data, record_read_data;
   logic [31:0] line_now, line_now_gray;
 

@@ -38,6 +38,8 @@ def parse_capture(path):
                 parts[-1].append(("R", record.close_line, record.text()))
             elif kind == "E" and len(fields) == 4:
                 parts[-1].append(("E", int(fields[1]), int(fields[2]), int(fields[3])))
+            elif kind == "S" and len(fields) == 3:
+                parts[-1].append(("S", int(fields[1]), int(fields[2])))
             elif kind == "C" and len(fields) == 3:
                 parts[-1].append(("C", int(fields[1]), int(fields[2])))
             elif kind == "G" and len(fields) == 5:
@@ -69,27 +71,37 @@ def check_part(entries, folder, complete, drops_allowed):
     expected = expected_records(folder)
     problems = []
 
-    # line ends in line order, records inside their own line
+    # line ends in line order, records inside their own line. A line end skipped at a full FIFO
+    # follows no record, and its drops are carried on the next line end written.
     found = defaultdict(Counter)
     dropped = {}
+    carried_lines = {}
+    carried = []
     ended = []
     waiting = []
     for entry in entries:
         if entry[0] == "R":
             waiting.append(entry)
-        elif entry[0] == "E":
-            line = entry[1]
-            if len(ended) >= len(lines) or lines[len(ended)] != line:
-                expect = lines[len(ended)] if len(ended) < len(lines) else "none"
-                problems.append(f"line end of line {line} where line {expect} was due")
-            for _, close_line, text in waiting:
-                if close_line != line:
-                    problems.append(f"record of close line {close_line} before the line end of "
-                                    f"line {line}: {text}")
-                found[close_line][text] += 1
-            waiting = []
-            ended.append(line)
+            continue
+        if entry[0] not in "SE":
+            continue
+        line = entry[1]
+        name = "skipped line end" if entry[0] == "S" else "line end"
+        if len(ended) >= len(lines) or lines[len(ended)] != line:
+            expect = lines[len(ended)] if len(ended) < len(lines) else "none"
+            problems.append(f"{name} of line {line} where line {expect} was due")
+        for _, close_line, text in waiting:
+            if close_line != line or entry[0] == "S":
+                problems.append(f"record of close line {close_line} before the {name} of line {line}: {text}")
+            found[close_line][text] += 1
+        waiting = []
+        ended.append(line)
+        if entry[0] == "S":
+            carried.append(line)
+        else:
             dropped[line] = entry[3]
+            carried_lines[line] = carried
+            carried = []
             if entry[3] and not drops_allowed:
                 problems.append(f"line end of line {line} reports {entry[3]} dropped records "
                                 f"without backpressure")
@@ -109,25 +121,37 @@ def check_part(entries, folder, complete, drops_allowed):
                 else:
                     spare[text] -= 1
 
-    # records per close line, every missing one counted as dropped in its line end
+    # records per close line, every missing one counted as dropped in its line end or in the
+    # line end that carries it
     for line in ended:
         missing = expected.get(line, Counter()) - found.get(line, Counter())
         extra = found.get(line, Counter()) - expected.get(line, Counter())
+        problems += [f"unexpected: {text}" for text in sorted(extra.elements())]
+        if line not in dropped:
+            continue
         missing_count = sum(missing.values())
+        for earlier in carried_lines[line]:
+            missing_count += sum((expected.get(earlier, Counter()) - found.get(earlier, Counter())).values())
         if missing_count != dropped[line]:
-            problems.append(f"line {line}: {missing_count} records missing, line end reports "
+            where = f"lines {', '.join(map(str, carried_lines[line] + [line]))}" if carried_lines[line] \
+                else f"line {line}"
+            problems.append(f"{where}: {missing_count} records missing, line end reports "
                             f"{dropped[line]} dropped")
             problems += [f"missing: {text}" for text in sorted(missing.elements())]
-        problems += [f"unexpected: {text}" for text in sorted(extra.elements())]
+    if complete:
+        for line in carried:
+            if expected.get(line):
+                problems.append(f"line {line}: line end skipped and no later line end carries its drops")
     for line in set(found) - set(ended):
         problems += [f"unexpected: {text}" for text in sorted(found[line].elements())]
 
     record_count = sum(sum(counter.values()) for counter in found.values())
     expected_count = sum(sum(expected.get(line, Counter()).values()) for line in ended)
     drop_count = sum(dropped.values())
+    skipped = sum(len(earlier) for earlier in carried_lines.values()) + len(carried)
     cut_short = f", {len(waiting)} more in the line cut short" if waiting and not complete else ""
-    print(f"  {Path(folder).name}: {len(ended)} of {len(lines)} lines ended, "
-          f"{record_count} records, {drop_count} dropped, {expected_count} expected{cut_short}")
+    print(f"  {Path(folder).name}: {len(ended)} of {len(lines)} lines ended ({skipped} line ends skipped at "
+          f"a full FIFO), {record_count} records, {drop_count} dropped, {expected_count} expected{cut_short}")
     return problems
 
 

@@ -144,6 +144,15 @@ for name in back_to_back_full_lines slot_exhaustion diagonal_scratch_busy_line; 
   run_case "${name}_held" "$build/cases/$name" "+seed=11 +full=2 +full_hold=99" --drops-allowed
 done
 
+# Record FIFO full across several line ends, as if the stream read nothing, so those line ends
+# are skipped and the next one carries their drops. One window crosses line 65,536.
+run_case back_to_back_full_lines_no_room "$build/cases/back_to_back_full_lines" \
+  "+seed=13 +no_room_after=2 +no_room_lines=2" --drops-allowed
+run_case random_3000_no_room "$build/random/random_3000_4000" \
+  "+seed=13 +stall=30 +no_room_after=100 +no_room_lines=3" --drops-allowed
+run_case random_1000_no_room "$build/random/random_1000_65520" \
+  "+seed=17 +no_room_after=12 +no_room_lines=5" --drops-allowed
+
 # Random webs, stall and backpressure mix drawn from the seed
 for folder in "$build"/random/random_*/; do
   name=$(basename "$folder")
@@ -180,7 +189,8 @@ wait
 # Check that the checker fails on bad captures
 reference=u_shape_two_seams
 checks=(checker_missing_record checker_record_after_line_end checker_drop_miscounted
-        checker_drop_without_backpressure checker_over_budget checker_over_latency)
+        checker_drop_without_backpressure checker_over_budget checker_over_latency
+        checker_carried_drops_lost checker_skip_unmarked)
 awk '/^R/ && !dropped { dropped = 1; next } 1' "$build/runs/$reference.capture" \
   > "$build/runs/checker_missing_record.capture"
 awk '/^R/ && !held { held = $0; next } { print } /^E/ && held && !moved { print held; moved = 1 }' \
@@ -189,6 +199,10 @@ awk '/^E/ && !done { $4 = $4 + 1; done = 1 } 1' "$build/runs/$reference.capture"
   > "$build/runs/checker_drop_miscounted.capture"
 awk '/^R/ && !dropped { dropped = 1; next } /^E/ && dropped && !done { $4 = $4 + 1; done = 1 } 1' \
   "$build/runs/$reference.capture" > "$build/runs/checker_drop_without_backpressure.capture"
+awk '/^S/ { skipped = 1 } /^E/ && skipped && !done { $4 = 0; done = 1 } 1' \
+  "$build/runs/random_3000_no_room.capture" > "$build/runs/checker_carried_drops_lost.capture"
+awk '/^S/ && !done { done = 1; next } 1' \
+  "$build/runs/random_3000_no_room.capture" > "$build/runs/checker_skip_unmarked.capture"
 cp "$build/runs/$reference.capture" "$build/runs/checker_over_budget.capture"
 cp "$build/runs/$reference.capture" "$build/runs/checker_over_latency.capture"
 for name in "${checks[@]}"; do
@@ -196,7 +210,13 @@ for name in "${checks[@]}"; do
   [ "$name" = checker_drop_miscounted ] && options=(--drops-allowed)
   [ "$name" = checker_over_budget ] && options=(--budget 20)
   [ "$name" = checker_over_latency ] && options=(--latency 100)
-  python3 "$here/compare.py" check "$build/runs/$name.capture" "$build/cases/$reference" --name "$name" \
+  folder=$build/cases/$reference
+  case $name in
+    checker_carried_drops_lost|checker_skip_unmarked)
+      folder=$build/random/random_3000_4000
+      options=(--drops-allowed) ;;
+  esac
+  python3 "$here/compare.py" check "$build/runs/$name.capture" "$folder" --name "$name" \
     "${options[@]}" > "$build/runs/$name.compare" 2>&1
   if grep -q "^FAIL $name\$" "$build/runs/$name.compare"; then
     echo "[label] $name: the checker refused the bad capture, as it must"

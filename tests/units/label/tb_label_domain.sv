@@ -19,6 +19,7 @@ module tb_label_domain;
   logic record_write;
   record_entry_t record_data;
   logic record_full = 1'b0;
+  logic record_none_free = 1'b0;
   register_request_t request = '0;
   register_response_t response;
   logic [31:0] merged_line;
@@ -29,7 +30,7 @@ module tb_label_domain;
     .clock, .branch({3{branch_reset}}),
     .run_reset(), .record_reset(), .registers_reset(),
     .run_data, .run_valid, .run_read,
-    .record_write, .record_data, .record_full,
+    .record_write, .record_data, .record_full, .record_none_free,
     .request, .response,
     .merged_line, .merged_valid
   );
@@ -41,6 +42,7 @@ module tb_label_domain;
   // Settings
   string case_folder, after_folder, capture_path;
   int stall_percent, full_percent, full_hold, line_period, reset_entries, reset_cycles, idle_limit;
+  int no_room_after, no_room_lines;
   bit show_in_reset;
   int unsigned random_state;
 
@@ -60,6 +62,9 @@ module tb_label_domain;
   int writes_in_reset = 0;
   int writes_when_full = 0;
   int line_ends_when_full = 0;
+  int line_ends_skipped = 0;
+  int line_ends_into_full = 0;
+  int line_ends_held_back = 0;
   longint dropped_total = 0;
 
   function automatic int unsigned next_random();
@@ -214,6 +219,20 @@ module tb_label_domain;
       last_progress = cycle;
     end
 
+    // A line end that meets a full FIFO is skipped, and its drops ride on the next one
+    if (!reset && dut.merger.line_end_emit && !record_write) begin
+      if (!record_none_free) begin
+        if (line_ends_held_back++ == 0)
+          fail($sformatf("line end of line %0d not written with room in the FIFO at cycle %0d",
+                         dut.merger.line, cycle));
+      end else begin
+        $fdisplay(capture, "S %0d %0d", dut.merger.line, cycle);
+        line_ends_skipped++;
+        lines_ended++;
+        last_progress = cycle;
+      end
+    end
+
     if (!record_write) return;
     if (reset) begin
       if (writes_in_reset++ == 0)
@@ -230,6 +249,11 @@ module tb_label_domain;
     entries_seen++;
     if (record_data.line_end) begin
       longint cycles;
+      if (record_none_free) begin
+        if (line_ends_into_full++ == 0)
+          fail($sformatf("line end of line %0d written into a full record FIFO at cycle %0d",
+                         record_data.line, cycle));
+      end
       if (record_full) line_ends_when_full++;
       dropped_total += record_data.record.blob;
       $fdisplay(capture, "E %0d %0d %0d", record_data.line, cycle, record_data.record.blob);
@@ -333,8 +357,15 @@ module tb_label_domain;
 
       update_fifo_outputs();
 
-      if (record_full) record_full <= chance(full_hold);
-      else record_full <= chance(full_percent);
+      // Hold the FIFO full across the chosen line ends, as if the stream read nothing
+      if (no_room_lines > 0 && lines_ended >= no_room_after && lines_ended < no_room_after + no_room_lines) begin
+        record_full <= 1'b1;
+        record_none_free <= 1'b1;
+      end else begin
+        record_none_free <= 1'b0;
+        if (record_full) record_full <= chance(full_hold);
+        else record_full <= chance(full_percent);
+      end
       cycle++;
     end
   end
@@ -351,6 +382,8 @@ module tb_label_domain;
     if (!$value$plusargs("full=%d", full_percent)) full_percent = 0;
     if (!$value$plusargs("full_hold=%d", full_hold)) full_hold = 75;
     if (!$value$plusargs("line_period=%d", line_period)) line_period = 0;
+    if (!$value$plusargs("no_room_after=%d", no_room_after)) no_room_after = 0;
+    if (!$value$plusargs("no_room_lines=%d", no_room_lines)) no_room_lines = 0;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 16;
     if (!$value$plusargs("idle_limit=%d", idle_limit)) idle_limit = 200000;
     if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
@@ -395,6 +428,8 @@ module tb_label_domain;
              lines_ended, cycle, worst_line, worst_cycles);
     $display("[tb_label_domain] %0d records dropped, %0d line ends written into the reserved entry",
              dropped_total, line_ends_when_full);
+    $display("[tb_label_domain] %0d line ends skipped at a full FIFO, %0d written into a full one",
+             line_ends_skipped, line_ends_into_full);
     for (int head = 0; head < HEADS; head++) begin
       logic [31:0] values [3];
       for (int index = 0; index < 3; index++) begin
@@ -416,6 +451,10 @@ module tb_label_domain;
       fail($sformatf("%0d record entries written during reset in all", writes_in_reset));
     if (writes_when_full > 1)
       fail($sformatf("%0d records written while short of room in all", writes_when_full));
+    if (line_ends_into_full > 1)
+      fail($sformatf("%0d line ends written into a full record FIFO in all", line_ends_into_full));
+    if (line_ends_held_back > 1)
+      fail($sformatf("%0d line ends not written with room in all", line_ends_held_back));
 
     $fdisplay(capture, "D %0d", failures);
     $fclose(capture);

@@ -268,3 +268,96 @@ the merger's value on every falling edge in this mode.
   fault was found.
 * The netlist smoke test was not run with the SDRAM devices. The coverage run with them gave 94.3% of
   4,818 RTL lines, and the four-state run passed without them.
+
+## Line ends at a full record FIFO
+
+The merger now skips a line end that finds the record FIFO full and keeps its drop count for the
+next line-end entry (commit e4a89a4, on the specification change of 9cb16d5). The crossing gives the
+merger a second flag, `record_none_free`, for a FIFO with no free entry. The FIFO can be full at a
+line end only when the previous line end filled it and the stream has read nothing since, so no
+record of the skipped line was written and only its drop count has to move. The record stream never
+used the line number of a line-end entry, the late rule compares each record's close line with
+`LINE_NOW`, and a datagram is due at a line end only when it holds records of that line, so nothing
+on the host side waited for the missing entry.
+
+`webs/burst_line_ends_full` repeats the bursts of `full_web` lines 2,951 to 3,072 on 200 lines of
+plain web: the 2,048-close bursts on lines 51 and 81 and the 512-run pairs from line 140. It gives the
+same drops per line as the full web, and in the second pair the record stream reads nothing
+between two line ends, so one line end meets the full FIFO. It is the third web of `make long`.
+
+```
+TOP_CASE=tests/cases/webs/burst_line_ends_full.json TOP_LINES=200 TOP_BUILD=build/top/long_burst_line_ends_full nice -n 10 taskset -c 0,1 bash tests/top/run.sh long
+
+[check] 9424 model records not received and 9424 reported dropped: 1396 of line 51, 1396 of line 81, 1402 of line 141, 1914 of line 142, 1402 of line 171, 1914 of line 172
+[check] 2864 records match the model, record for record
+[check] FIFO crossing.record_fifo: peak 512 of 512
+[check] record FIFO: 3063 entries written, 3063 read, 0 still queued, 0 cleared and 0 refused by resets
+[check] line ends: 199 written, 199 read, lines 0 to 199, 1 skipped at a full FIFO with their drops carried on the next
+[check] 9424 records dropped in 6 lines, each line's drops equal to its missing model records
+7079 passed, 0 failed
+```
+
+At unit level the label testbench holds the FIFO full across two to five line ends, as if the stream
+read nothing. With the merger's old rule restored in a copy (every line end written, the new flag
+ignored), the three cases fail on the line ends written into the full FIFO. With the fix they pass,
+and the next line-end entry counts the missing records of every skipped line. The two bad captures show that the checker refuses a carried
+count of zero and a skipped line end that is not marked.
+
+```
+nice -n 10 taskset -c 0,1 bash tests/units/label/run.sh
+
+old rule:        [tb_label_domain] FAIL line end of line 65532 written into a full record FIFO at cycle 6924
+                 [tb_label_domain] 0 line ends skipped at a full FIFO, 5 written into a full one
+                 102 passed, 3 failed
+1c54f9a:         random_1000_65520: 32 of 32 lines ended (5 line ends skipped at a full FIFO), 414 records, 89 dropped, 503 expected
+                 E 65531 6315 0 / S 65532 ... S 65536 / E 65537 9527 89
+                 105 passed, 0 failed
+```
+
+The same web with `+lose_record_write=20` keeps the line end of line 19 out of the FIFO while the
+merger goes on. The checks fail on that entry and on nothing else: the line end skipped at the full
+FIFO later in the run is accepted, and the lost one is not.
+
+```
+TOP_OPTIONS=+lose_record_write=20 TOP_CASE=tests/cases/webs/burst_line_ends_full.json TOP_LINES=200 TOP_BUILD=build/top/lose_line_end nice -n 10 taskset -c 0,1 bash tests/top/run.sh long
+
+[records] 1298737561 ps: write 20 (line 19, line end 1) kept out of the record FIFO
+[records] 1332141586 ps: FAIL read 20 (line 20) passes 1 entries written before it
+[records] 1332141586 ps: FAIL line end of line 20 follows that of line 18
+[check] FAIL record FIFO: 1 entries written and never read, 0 read that were never written
+[check] FAIL 1 line ends not for the line after the one before, or after lines whose line ends met a full FIFO
+[check] line ends: 199 written, 198 read, lines 0 to 199, 1 skipped at a full FIFO with their drops carried on the next
+7076 passed, 3 failed
+```
+
+The two burst webs of `make long` pass as before, with no line end skipped, because the stream reads
+between their line ends. The `burst_line_ends_full` and `burst_2048_closes` runs were built from
+e4a89a4 with an earlier form of the record checks of 1a129b9, which lacked the skip message and timed
+the merger's line only at a written line end. The `burst_back_to_back` run used the checks of 1a129b9.
+The host's load stood near 16 on 15 cores, and every run was pinned to two cores.
+
+| Figure | `full_web` 0 to 4,999 at e194033 | `burst_line_ends_full` | `burst_2048_closes` | `burst_back_to_back` |
+|---|---|---|---|---|
+| Checks | 19,042 passed, 3 failed | 7,079 passed, 0 failed | 3,871 passed, 0 failed | 4,453 passed, 0 failed |
+| Line ends written, read, skipped | 5,000, 4,999, none | 199, 199, 1 | 180, 180, 0 | 180, 180, 0 |
+| Record FIFO entries written, read | 10,068, 10,067 | 3,063, 3,063 | 1,484, 1,484 | 1,740, 1,740 |
+| Records dropped by the merger, late | 9,424, 0 | 9,424, 0 | 2,792, 0 | 6,632, 0 |
+| Records matched, thumbnails matched | 5,068, 948 | 2,864, 99 | 1,304, 93 | 1,560, 101 |
+| Slowest record (limit 8 line times) | 6.67 | 6.67 | 6.22 | 6.49 |
+| Record FIFO peak | 512 of 512 | 512 of 512 | 511 of 512 | 511 of 512 |
+| Worst labeler and merger line (limit 2,500) | 1,084 and 406 clocks | 1,083 and 406 | 563 and 370 | 1,083 and 406 |
+| Wall time | 8,183 s | 976 s | 747 s | 892 s |
+
+### Not run or not checked
+
+* The 5,000-line run of `full_web` was not repeated with the fix; it takes over two hours. Known
+  issue 13 stays open until it passes.
+* `burst_line_ends_full` was not run on the old merger at the top level. The fault there is the
+  one that the 5,000-line run shows, and the label unit cases fail on the old rule.
+* The skipped line was not named by the run that passed, because the skip message came later. The
+  run with the planted fault skipped one line end too but was built before the message as well.
+* A line end skipped while the memory domain holds the FIFO's read side in reset carries its drops
+  into the count that starts again after that reset. The resets mode does not judge the record FIFO,
+  so this is not checked.
+* The merger's drop count stays 16 bits wide and saturates at 65,535, now across every line since
+  the last line end written.
