@@ -85,7 +85,7 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 | Timing closure on the full device | Not met. See the known issues |
 | Out-of-context timing of the memory domain | 165.2 to 173.0 MHz against 167 MHz on four seeds, met on three (`runs/ooc_memory.md`) |
 | Full-length run of 5,000 lines | 19,042 checks passed and three failed at e194033, all on one entry: the line-end entry of line 3,043 met a full record FIFO in the double burst and was lost (known issue 13, `runs/long_run.md`). The merger has since been changed to skip such a line end, and the run has not been repeated. Lines 5,000 to 11,399 of the full web were not played |
-| Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost: about 6,100 logic sites and 30 EBR against the tenth of 2,000 and 7 that the requirements allow, so it does not fit, with logic as the first limit |
+| Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost on the netlist of 441fd80: 30 EBR against the 7 that a tenth allows, which would take the device to 224 of 208 blocks, and about 6,100 logic sites against 2,150, so it does not fit, with block RAM as the first limit |
 
 ## Known issues
 
