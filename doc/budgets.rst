@@ -363,46 +363,42 @@ and the CABGA554 package bonds out 259 user I/O. nextpnr reports 365
 TRELLIS_IO sites because it counts every PIO of the die, including those that
 this package does not bond out, so 259 is the limit.
 
-The measured figures are the logic cells that nextpnr packs for each unit,
-from ``make synth`` (Yosys 0.69, ``synth_ecp5 -nowidelut``, the project's
-carry map) and a pack of the RTL of commit 829a4ea, with each cell counted by
-its hierarchical name. TRELLIS_COMB is the logic site count that the device
-limits: logic LUTs, carry cells (two sites each) and LUT RAM (four sites for
-each DPR16X4 and two for its write port). A cell at the boundary of two units
+The measured figures are the logic cells that nextpnr packs and places for
+each unit, from ``make synth`` (Yosys 0.69, ``synth_ecp5 -nowidelut``, the
+project's carry map) and the placement of the RTL of commit 2bb6765 in the
+tenth place and route run, with each cell counted by its hierarchical name.
+TRELLIS_COMB is the logic site count that the device limits: logic LUTs,
+carry cells (two sites each) and LUT RAM. A cell at the boundary of two units
 can carry the name of the one it drives, so the split is close but not exact.
 
-=====================================  ========================  =========================================
-Unit                                   Requirements (LUT, EBR,   Measured (TRELLIS_COMB, of it carry and
-                                       mult)                     LUT RAM; FF; EBR; mult)
-=====================================  ========================  =========================================
-Link receivers (4)                     3,600, 4, 0               5,566 (1,544, 0); 3,328; 4; 0
-Pixel domain: aligner, flat field,     14,000, 56, 24            11,878 (4,254, 0); 13,113; 60; 16
+=====================================  ========================  ==============================
+Unit                                   Requirements (LUT, EBR,   Measured (TRELLIS_COMB; FF;
+                                       mult)                     EBR; mult)
+=====================================  ========================  ==============================
+Link receivers (4)                     3,600, 4, 0               5,856; 3,426; 4; 0
+Pixel domain: aligner, flat field,     14,000, 56, 24            11,841; 13,210; 60; 16
 detectors, registers, seams, encoder
 and trigger
-Overlap correlators (3)                7,500, 12, 48             7,726 (4,530, 0); 12,564; 9; 33
-Run FIFOs, record FIFO, crossings      in the rows above         1,663 (310, 0); 811; 27; 0
-Blob labelers (4)                      12,000, 40, 16            15,336 (3,618, 2,088); 9,860; 72; 0
-Blob merger and label registers        5,000, 12, 4              4,750 (448, 1,536); 1,306; 10; 0
-Host interface                         4,000, 10, 0              5,309 (1,332, 180); 5,533; 5; 0
-Board registers (UARTs, flash, I2C)    not listed                741 (146, 96); 391; 0; 0
-Stitcher and history writer            2,500, 8, 0               3,772 (952, 0); 4,078; 4; 0
-SDRAM controller, thumbnail cutter     4,500, 12, 0              2,348 (1,022, 0); 1,817; 5; 0
-Clocks and top level                   not listed                380 (28, 0); 129; 0; 0
-Total                                  53,100, 154, 92           59,469 (18,184, 3,900); 52,930; 196; 49
-=====================================  ========================  =========================================
+Overlap correlators (3)                7,500, 12, 48             8,481; 7,977; 9; 33
+Run FIFOs, record FIFO, crossings      in the rows above         1,642; 823; 27; 0
+Blob labelers (4)                      12,000, 40, 16            17,053; 10,936; 64; 0
+Blob merger and label registers        5,000, 12, 4              4,768; 1,309; 10; 0
+Host interface                         4,000, 10, 0              5,361; 5,492; 5; 0
+Board registers (UARTs, flash, I2C)    not listed                734; 390; 0; 0
+Stitcher and history writer            2,500, 8, 0               3,933; 4,237; 4; 0
+SDRAM controller, thumbnail cutter     4,500, 12, 0              2,123; 1,551; 5; 0
+Clocks, reset trees and top level      not listed                335; 98; 0; 0
+Total                                  53,100, 154, 92           62,127; 49,449; 188; 49
+=====================================  ========================  ==============================
 
-The design fills 71% of the LUT sites, 63% of the flip-flops, 94% of the EBR
-and 31% of the multipliers, and uses 164 of the 259 I/O. Three changes brought
-the logic sites down from 67,057 (80%, commit 69eb8b8). The project's carry
-map removed the feed-in and feed-out cells that nextpnr added to every carry
-chain (3,412 sites, Place and route flow, Carry chains). The labelers were cut
-by a quarter without changing a record (5,285 sites,
-``runs/ooc_label_second.md``). The board's slow interfaces, the link
-trainer's margin check and the thumbnail accounting added about 1,100. Carry
-cells still take 31% of the logic sites, because the design holds about
-1,260 adders and comparators of five bits or more. The labelers are 1.3 times
-and the link receivers 1.5 times their estimates. Nothing was padded or cut to
-match an estimate.
+The design fills 74% of the LUT sites, 59% of the flip-flops, 90% of the EBR
+and 31% of the multipliers, and uses 164 of the 259 I/O. From commit 829a4ea
+(59,469 sites, 52,930 flip-flops, 196 EBR) the labelers' two-line
+accumulator bound took 8 EBR for about 1,400 sites, the correlators' window
+sums moved from 4,608 flip-flops into LUT RAM for about 1,200 sites, and the
+memory domain's pipelining and the reset trees added flip-flops. The labelers
+are 1.4 times and the link receivers 1.6 times their estimates. Nothing was
+padded or cut to match an estimate.
 
 Board slow interfaces
 ~~~~~~~~~~~~~~~~~~~~~
