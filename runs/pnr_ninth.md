@@ -52,7 +52,7 @@ The static placer leaves more room. Of the logic tiles in use, 42.7% (static, ti
 |---|---|---|---|---|---|
 | base | HeAP, none | yes | 57.2, 60.0, 46.9 | 12,998 (11) | 21, by hand, at 27,290 |
 | notmd | HeAP, none | no | 47.9, 39.8, 45.7 | 14,196 (9) | 18, by hand, at 30,949 |
-| static | static, middle band | yes, clocks at half rate | 48.2, 55.2, 54.3 | 11,950 (10) | 25 |
+| static | static, middle band | yes, clocks at half rate | 48.2, 55.2, 54.3 | 11,950 (10) | 20, by hand, at 22,140 |
 | snotmd | static, middle band | no | 42.7, 40.9, 61.7 | 170 (37) | 53 |
 
 ```
@@ -72,9 +72,10 @@ at 170 overused wires with its overuse rising, so the routed critical paths were
 
 ## What failed or went unchecked
 
-The two HeAP runs were stopped by hand 10 and 9 iterations after their fewest overuse, with the
-count rising at every iteration, to give their cores to the next runs, so they did not reach the 15
-iterations of the rule.
+The two HeAP runs and the timing-driven static run were stopped by hand 10, 9 and 10 iterations
+after their fewest overuse, with the count rising at every iteration, to give their cores to the
+next runs, so they did not reach the 15 iterations of the rule. The static run's iterations had
+grown to over 15 minutes each.
 
 No run routed, so there is no routed timing, hold, crossing or bitstream figure. The static and
 timing-off runs used the clocks at half rate (references at 20 MHz), which changes only the reported

@@ -10,7 +10,7 @@ the order they landed, so each run adds one change to the one before.
 | Ninth, static | f7ae308 | none | 59,586, 52,391, 196 | 44.2% | 48.2, 55.2, 54.3 (at half rate) | 11,950 (10) | 170 (37) |
 | Block RAM and flip-flops | 4963b4e | two-line accumulator bound, correlator ring in LUT RAM | 61,959, 48,773, 188 | 45.6% | 50.7, 51.0, 65.4 | 9,873 (11) | 4,351 (13) |
 | Long paths | 6725cd7 | memory domain pipelined to 165 to 173 MHz out of context | 62,035, 49,227, 188 | 46.1% | 48.9, 50.1, 77.2 | 6,892 (14) | not run |
-| Reset distribution | 2bb6765 | reset trees, leaves of 256 loads at most, labeler walk registered | 62,127, 49,449, 188 | 46.0% | 58.1, 63.1, 62.6 | 13,061 (11) | 10,458 (10) |
+| Reset distribution | 2bb6765 | reset trees, leaves of 256 loads at most, labeler walk registered | 62,127, 49,449, 188 | 46.0% | 58.1, 63.1, 62.6 | 13,061 (11) | 10,458 (10), stopped by hand at 18 |
 
 ```
 block RAM and flip-flops  iter=11 overused=9873    iter=19 overused=16752
@@ -47,6 +47,11 @@ floorplan check: labeler 3 23% of 7002 cells on the right half, centroid at colu
 floorplan check: seam 0-1 correlator 0% of 5522 cells on the left half, centroid at column 84.4, FAILED
 floorplan check: SDRAM controller centroid at column 74.5, row 9.2, 526 cells, 30 outside columns 48 to 78, FAILED
 ```
+
+Side regions were tried again with the static placer on the netlist of 2bb6765: columns 0 to 47 and
+79 to 126 for the pipelines beside the band of 48 to 78. The placer spread the cells and then stayed
+in `Strict legalising 549 cells...` for over 15 minutes, as it did with the side regions of the
+ninth run, and was stopped. No side regions that legalise are known yet.
 
 ## What failed or went unchecked
 
