@@ -73,7 +73,7 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
 | Whole-design synthesis and pack | TRELLIS_COMB 62,127 of 83,640 (74%), TRELLIS_FF 49,449, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 2bb6765 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 2bb6765 |
-| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlators 141 MHz, link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
+| Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlator 150.2 to 154.9 MHz with its ring in LUT RAM (`runs/ooc_correlator.md`), link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
 | Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model; the 9,424 records dropped at the full record FIFO all reported, equal in every line to the missing model records and to the blob gaps; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea and e194033 |
 
@@ -81,7 +81,7 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 
 | Item | State |
 |---|---|
-| Full place and route | Eight runs placed the design; none has routed. The best stalled at 13,107 overused wires (`runs/pnr_eighth.md`) |
+| Full place and route | Twelve runs of the present flow placed the design and none routed. The best timing-driven run stalled at 6,892 overused wires (`runs/pnr_tenth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
 | Out-of-context timing of the memory domain | 165.2 to 173.0 MHz against 167 MHz on four seeds, met on three (`runs/ooc_memory.md`) |
 | Full-length run of 5,000 lines | 19,042 checks passed and three failed at e194033, all on one entry: the line-end entry of line 3,043 met a full record FIFO in the double burst and was lost (known issue 13, `runs/long_run.md`). The merger has since been changed to skip such a line end, and the run has not been repeated. Lines 5,000 to 11,399 of the full web were not played |
@@ -89,8 +89,8 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 
 ## Known issues
 
-1. **Place and route.** No full place and route has routed, and the routing target is open. Three earlier changes each moved the fill or the floorplan: the project's carry map, which removed 2,490 feed cells from the netlist (`runs/pnr_sixth.md`, 76% of the LUT sites, best 13,182 overused wires); a floorplan that holds the merger and the SDRAM controller between the camera sides (`runs/pnr_seventh.md`, best 15,290); and a labeler cut by a quarter that brought the design to 59,469 logic sites, 71% (`runs/pnr_eighth.md`, best 13,107). None of them touched what the cause record (`runs/pnr_cause.md`) puts first: the domain resets routed from one register each across the die, the timing criticality of nets after placement, flip-flops that cannot pair with a LUT, and the fill of single tiles, and no run was routed to its end. They are therefore not counted as attempts at the measured cause. The heat map of the committed flow puts 59% of the overuse in the tiles that the placer packs full, at 4.31 per tile against 2.76 or less at any other fill, and 15% in and beside the four block RAM rows (`runs/pnr_seventh.md`). Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure for this design.
-2. **Timing.** After placement nextpnr estimates the pixel clock at 52 to 66 MHz, the label clock at 53 to 59 MHz and the memory clock at 44 to 52 MHz (`runs/pnr_sixth.md` to `runs/pnr_eighth.md`), against 100, 75 and 125 MHz, and the critical paths behind these estimates are not known until a run routes. Out of context every unit but the memory domain reaches a third above its clock. The memory domain reaches it on seeds 2 to 4 and misses it on seed 1 by 1.8 MHz (165.2 MHz), where the cutter's byte handshake drives the fetch of its read buffer, and a netlist of the same logic moves a seed by up to 13 MHz (`runs/ooc_memory.md`).
+1. **Place and route.** No full place and route has routed, so the requirements' closure on the device is not met. Router2 stalls on timing criticality: with timing-driven placement and routing off, the static placement of f7ae308 fell to 170 overused wires, while every timing-driven run stalled between 6,892 and 13,061 and climbed again (`runs/pnr_ninth.md`, `runs/pnr_tenth.md`). Three design-level changes at the measured cause were each placed with the static placer, which leaves the fewest full tiles (44 to 46% of the used tiles against 49 to 51% for HeAP, whose `--placer-heap-beta` does not bound tile fill), and routed until router2 went 15 iterations without a new fewest overuse: the block RAM and flip-flop demand (two-line accumulator bound and correlator ring in LUT RAM, 8 EBR and 3,618 flip-flops fewer, best 9,873), the long paths of the memory domain (best 6,892, the best figure of any run) and the reset distribution (reset trees of at most 256 loads a leaf, best 13,061). What limits it: after placement the pixel and label clocks are at 49 to 63 MHz against 100 and 75 MHz, so the router weighs most of their nets as critical, and the critical paths behind these figures are not known, because no run routed; every placement also splits heads across the die, because neither placer legalises side regions on the present netlist, and the per-unit floorplan check fails on every run (`runs/pnr_tenth.md`). Without a routed report there is no Fmax, hold, crossing-delay or bitstream figure.
+2. **Timing.** After placement by the static placer nextpnr estimates the pixel clock at 48.9 to 58.1 MHz, the label clock at 50.1 to 63.1 MHz and the memory clock at 62.6 to 77.2 MHz (`runs/pnr_tenth.md`), against 100, 75 and 125 MHz, and link clock 0 at 61.7 to 67.3 MHz against 80 MHz. Out of context every unit reaches a third above its clock (labeler 108.4 and 114.1 MHz, correlator 150 to 155 MHz) except the memory domain on seed 1, which misses 167 MHz by 1.8 MHz (165.2 MHz), where the cutter's byte handshake drives the fetch of its read buffer (`runs/ooc_memory.md`). The loss from out of context to the full device is not explained until a run routes.
 3. **Block RAM in the 36-bit mode.** The history FIFOs and the cutter's buffers read a DP16KD at 36 bits with its output register on, and the low half of the word leaves on DOA. nextpnr and the project's DP16KD model take the read clock for that register, as Yosys's own 36-bit mapping does for the data; it has not been checked against the device's documentation or on a board.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
 5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.
