@@ -82,6 +82,61 @@ clock after the four labelers have finished, which is why it leaves only 6%
 of the line. The first-run-to-line-end figure is a latency, and it counts in
 the record latency below, not against the line.
 
+Flush after a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time that matters is the one from the end of a pixel reset to the flush
+line's line-end entry, because the records of the flush wait behind it. At
+the budget's rates the merger finishes every line within a line time, so at
+the reset it holds at most one line. A labeler has then ended its lines up to
+R - 2 at least, because the run FIFO holds two worst lines, and so it ends at
+most lines R - 2 to R and the flush line R + 1. The line lag keeps a labeler
+within two lines of the merger, and it is the only bound on the distance
+between labelers.
+
+=========================================  ===============================  ========
+Step                                       Derivation                       Clocks
+=========================================  ===============================  ========
+Merger's line in hand                      ``worst_line_closes``, measured  2,410
+Labelers end line n(h)                     a whole line's bound, in the     (1,767)
+                                           shadow of the merger's line
+Records of the flush                       at most 1,024 fragments a head   4,096
+                                           (roots of line n(h) - 1 and of
+                                           line n(h)), one a clock
+Merger scans of lines n(h) to R + 1        four lines, about 290 each       1,160
+Total                                                                       7,666
+=========================================  ===============================  ========
+
+The labelers' other flush lines take a close walk of at most 1,030 clocks
+(512 roots at one event every two clocks) and little more after that. That
+ends well before the merger has taken the records, so the merger sets the
+pace, and the flush line's line-end entry is written at most 7,666 label
+clocks (102 us, 3.1 line times) after the end of the reset. With few open
+blobs the figure is the merger's line in hand plus four scans, under 0.5 line
+times. The label unit testbench flushes the closes case with 512 roots open
+on every head (``flush_worst_line_closes``) and measures 5,065 clocks from
+the first flush entry read to the flush line's line end
+(``tests/units/label/run.sh`` at 3071a6b), and it fails the case above the
+bound.
+
+No run of the new numbering is lost to the flush. Triggers stay off until the
+host enables them again after the reset, the first line after the reset is
+loaded as ``first`` and has no runs, and its end-of-line entry comes at least
+2,048 link clocks (25.6 us) after the first trigger. Runs reach the run FIFO
+no sooner than the end of the second line, which is 58.6 us after that
+trigger at the reset value of ``TRIGGER_MIN_PERIOD`` (33.0 us and 25.6 us),
+and the FIFO holds two worst lines behind them while the labelers finish the
+flush.
+
+The record FIFO keeps its limit of 600 records in a burst, and any further
+record of the flush is dropped and counted on the flush line's line-end
+entry, as in Record FIFO. At most 602 records (512 in the FIFO and 90 in the
+datagram buffers) are ahead of the last one taken, which therefore leaves
+within five line times of the line-end entry at the sustained 121 records a
+line. In the worst case the records of a flush are thus on the wire about 8.0
+line times after the end of the reset. The late rule does not apply to them,
+because their close lines belong to the numbering before the reset.
+
 Labels and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -114,7 +169,7 @@ FIFO                 Size                   EBR    Peak need              Margin
 ===================  =====================  =====  =====================  ===================
 Link, per head       512 x 29               1      214 words              298 words
 Run, per head        1,024 x 78             5      513 entries            one more worst line
-Record               512 x 228              7      burst of 600 records   none, limit
+Record               512 x 229              7      burst of 600 records   none, limit
 Datagram buffer      2 x 64 entries         2      2 datagrams            19 places each
 History, per head    64 x 64 (LUT RAM)      0      38 words               26 words
 section
@@ -150,7 +205,7 @@ Run FIFO
   FIFO model. The top-level run of ``back_to_back_full_lines`` must report it.
 
 Record FIFO
-  512 entries of 228 bits, seven EBR. The merger writes up to one record a
+  512 entries of 229 bits, seven EBR. The merger writes up to one record a
   label clock (75 M/s), and the record stream takes one every 10 memory
   clocks (12.5 M/s) while a datagram buffer has room and otherwise waits for
   the wire (3.7 M/s). The labelers must never wait for the host, so the
@@ -488,12 +543,12 @@ Free labels                    head         2,048 x 11       2       8
 Free accumulators              head         512 x 9          1       4
 Absorbed queue                 head         1,024 x 14       1       4
 Merger label map               merger       8,192 x 6        3       3
-Merger blob sums               merger       256 x 149        5       5
+Merger blob sums               merger       256 x 150        5       5
 Merger blob first lines        merger       256 x 12         1       1
 Merger free blobs              merger       256 x 8          1       1
 Merger edge runs               merger       512 x 35         1       1
-Merger deferred events         merger       512 x 22         1       1
-Record FIFO                    design       512 x 228        7       7
+Merger deferred events         merger       512 x 23         1       1
+Record FIFO                    design       512 x 229        7       7
 Datagram buffer                design       1,024 x 32       2       2
 Control response buffer        design       1,024 x 8        1       1
 Control request buffer         design       2,048 x 8        1       1
@@ -615,7 +670,7 @@ Change                                 Derivation                          EBR  
 =====================================  ==================================  =====  ======
 Labeler accumulators, four             512 x (139 + 210) bits: 10 blocks   24
                                        instead of 4
-Merger blob sums                       256 x (149 + 228) bits: 11 blocks   6
+Merger blob sums                       256 x (150 + 228) bits: 11 blocks   6
                                        instead of 5
 Labeler run terms, four                c², n² and a 12 x 27-bit product,          1,800
                                        two 13 x 13 LUT multipliers at
@@ -633,7 +688,7 @@ Merger column base                     B A, 2 B Σu, B² A and B Σv for the    
                                        four bases B, on FLUSH and RECORD
 Total, labelers and merger                                                 30     6,090
 Allowed                                                                    7      2,150
-Record FIFO, outside the tenth         512 x (228 + 228) bits: 13 blocks   6
+Record FIFO, outside the tenth         512 x (229 + 228) bits: 13 blocks   6
                                        instead of 7
 =====================================  ==================================  =====  ======
 

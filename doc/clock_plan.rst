@@ -98,6 +98,9 @@ Link lock status                link_left, link_right  pixel         One indepen
                                                                      leaf without a link clock edge
 Run FIFO per head               pixel                  label         Gray pointers and the far reset through
                                                                      two flip-flops each way (1,024 runs)
+Label reset to run encoders     label                  pixel         One bit through two flip-flops, shared by
+                                                                     the four encoders so that they drop the
+                                                                     same lines
 History FIFO per head section   pixel                  memory        Gray pointers and the far reset through
                                                                      two flip-flops each way
 Line number                     pixel                  memory        Toggle handshake (``sync_value``), value

@@ -36,7 +36,7 @@ Port                 Width  Depth  Out reg.  Write clock  Read clock
 ``link_right_fifo``  29     512    no        link_right   pixel
 ``run_fifo``         78     1,024  no        pixel        label
 ``history_fifo``     36     512    yes       pixel        memory
-``record_fifo``      228    512    no        label        memory
+``record_fifo``      229    512    no        label        memory
 ``frame_fifo``       10     16     no        phy_rx       memory
 ===================  =====  =====  ========  ===========  ===========
 

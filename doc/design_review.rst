@@ -523,15 +523,18 @@ landed. A test that is still to be written is named in plain text.
        reset together (PLL UL losing lock) when the pixel status falls after
        the record FIFO's reset has ended.
      - major
-     - Every flush entry that the labelers take gives exactly one line-end
-       entry with ``reset_cut`` from the merger, also when the flush makes
-       no line. The flag is set at the rise of the pixel status bit, and a
-       record FIFO reset still clears it, because a label domain reset can
-       empty the run FIFOs of their flush entries.
-     - To be written: a case of ``tests/units/host/run.sh`` that resets the
-       pixel domain with the triggers off and then needs a late record
-       dropped and a thumbnail cut, and the same after a pixel and label
-       reset together in ``make resets``.
+     - Every labeler ends the flush line R + 1 on every flush entry, also when
+       it has taken nothing, and only the merger's line-end entry of the flush
+       line carries ``reset_cut``, so each flush gives exactly one. The record
+       stream's flag is set at the rise of the pixel domain's in-reset bit, and
+       a record FIFO reset still clears it.
+     - ``test_resets.py::test_flush_with_nothing_taken_ends_the_flush_line``
+       and ``test_resets.py::test_second_flush_without_a_line_between``, the
+       labeler case ``flush_nothing_taken``, and ``make resets``, which needs
+       exactly one line-end entry with ``reset_cut`` for each flush and the
+       record stream's flag to fall at it. To be written: the host unit case
+       with the triggers off that then needs a late record dropped and a
+       thumbnail cut.
    * - C17
      - In the flush of a pixel reset, labeler 3 still walks the 512 roots of
        its line in progress on the flush line (about 1,030 clocks), while the
@@ -544,13 +547,13 @@ landed. A test that is still to be written is named in plain text.
        the merger cannot match, and labeler 3 then waits at the barrier for
        labelers that have left it.
      - major
-     - Every labeler lowers ``at_flush`` in the clock after the barrier read,
-       which all four make in the same clock, so a labeler that takes the
-       next flush entry waits until all four show it again. The labeler
-       design page states when the flag falls.
-     - To be written: a case of ``tests/units/label/run.sh`` with a second
-       pixel reset while one head still walks the roots of a line of 512
-       runs on its flush line, and a model test of two flushes in a row.
+     - The barrier and its shared flags are removed (C23). A labeler's flush
+       needs only its own line number and the R of its entry. A second pixel
+       reset before the flush entry is written leaves one entry with the first
+       R, and one after it gives a new entry whose R counts from 0.
+     - ``test_resets.py::test_second_flush_without_a_line_between``, and the
+       labeler cases ``flush_twice_closes``, in which a second flush entry
+       follows while heads still walk 512 roots, and ``flush_nothing_taken``.
    * - C18
      - A label domain reset spans the line ends of lines 100 to 102 while a
        blob runs from line 50 to line 109. The run encoders drop the runs
@@ -562,15 +565,16 @@ landed. A test that is still to be written is named in plain text.
        the four-entry line end queue also drops whole lines, and the
        specification does not say where the labelers start then.
      - major
-     - The run encoder marks in the run FIFO entry each line whose runs it
-       dropped for the label domain reset, and drops the rest of the line in
-       which the reset ends. The labeler marks every fragment that starts on
-       the line after the last marked line. The specification and the
-       model's ``after_reset`` follow that rule and state the start after a
-       gap in the line numbers.
-     - To be written: a model test with a label reset over three line ends
-       under a blob, and the label reset of ``make resets`` with a streak
-       across it.
+     - The run encoders drop every line that meets the label reset, as seen
+       through one synchronizer that the four share, and write a line-number
+       entry with the first line that they keep. The labeler marks every
+       fragment with a run on that line. The specification states the start
+       after any gap.
+     - ``test_resets.py::test_label_reset_over_three_line_ends`` and
+       ``test_resets.py::test_label_reset_marks_fragments_of_the_first_line``,
+       the labeler case ``label_reset_streak``, the pixel cases ``label_reset``
+       and ``label_then_pixel_reset``, and the label reset of ``make
+       top-short``, compared record for record.
    * - C19
      - The budgets page says that the records of a flush are on the wire
        within eight line times of the end of the reset, which leaves three
@@ -582,13 +586,14 @@ landed. A test that is still to be written is named in plain text.
        while the merger finishes every line within a line time. The line lag
        allows two, and the model and the barrier take any distance.
      - minor
-     - The budgets page derives the time from the end of the reset to the
-       flush line's line-end entry, with the merger's line still in hand at
-       the reset and the overlap of labelers and merger, and the
-       specification gives the line lag as the bound on the distance.
-     - To be written: a case of ``tests/units/label/run.sh`` that resets the
-       pixel domain while the merger works on ``worst_line_closes`` and
-       reports the clocks to the flush line's line end.
+     - The budgets page derives 7,666 label clocks (3.1 line times) from the
+       end of the reset to the flush line's line-end entry, with the merger's
+       line in hand and the labelers working in its shadow, and gives the line
+       lag as the bound on the distance between labelers. The specification
+       defers to it.
+     - ``flush_worst_line_closes`` of ``tests/units/label/run.sh``, which
+       flushes with 512 roots open on every head and fails above 7,666 clocks.
+       It measured 5,065.
    * - C20
      - A blob whose first line is F - 4095 has runs on line F, the line in
        progress at a pixel reset, and the labelers took them. Inside head 1
@@ -600,11 +605,14 @@ landed. A test that is still to be written is named in plain text.
        no record with the mark follows, and the host cannot tell that the
        reset ended the blob.
      - minor
-     - A record cut at the 4,096-line limit on a line of the flush carries
-       both ``clipped`` and ``reset_cut``, in the labeler and in the merger.
-       The specification, the labeler design page and the model say so.
-     - To be written: both blobs as model tests and as labeler cases run by
-       ``tests/units/label/run.sh``.
+     - Every FLUSH, CLOSE and RECORD event of a line that a flush entry ends
+       carries ``reset_cut``, cuts included, so a record cut on such a line
+       carries both flags, in the labeler and in the merger. The specification,
+       the labeler design page and the model say so.
+     - ``test_resets.py::test_cut_on_a_flush_line_inside_a_head`` and
+       ``test_resets.py::test_cut_on_a_flush_line_across_a_seam``, and the
+       labeler cases ``flush_cut_inside_head``, ``flush_cut_across_seam`` and
+       ``flush_cut_one_side``.
    * - C21
      - A burst of closes at line R - 40 fills the thumbnail queue with
        windows that wait for the link, as they may for up to
@@ -614,11 +622,12 @@ landed. A test that is still to be written is named in plain text.
        and expects the others whole, so the comparison fails on windows that
        the device dropped as the specification asks.
      - minor
-     - The specification leaves the outcome free for every window that
-       became due within 264 lines of the reset (256 in the queue and the
-       record's eight), and the model marks those windows ``raced``.
-     - To be written: a case of ``make resets`` with a burst of closes 40
-       lines before a pixel reset, every window checked against the model.
+     - The specification leaves the outcome free for every window that became
+       due within 264 lines of the reset (256 of link wait and the record's
+       eight), and the model marks those windows ``raced``.
+     - ``test_resets.py::test_thumbnails_before_a_reset``, and the windows of
+       ``make resets``, checked with ``cut_before_reset``. To be written: a
+       burst of closes 40 lines before the pixel reset.
    * - C22
      - A pixel reset closes 700 open specks at once. The record FIFO takes
        about 600 records and the merger counts the rest on the flush line's
@@ -632,10 +641,13 @@ landed. A test that is still to be written is named in plain text.
      - For each close line the records received and the drops counted on the
        line-end entries must add up to the model's count, and every record
        received must be a model record. At a label reset the model's records
-       count up to the merger's last line-end entry before the reset, and
-       the records of the line that it was writing may arrive or not.
-     - To be written: a speck field open at a pixel reset, and a label reset
-       during a line of 2,048 closes, both in ``make resets``.
+       count up to the merger's last line-end entry before the reset, and the
+       records of the line that it was writing may arrive or not. The top-level
+       testbench page states the rule.
+     - The label unit testbench counts records and drops per line end, and
+       ``make resets`` and the label reset of ``make top-short`` compare per
+       numbering and close line. To be written: a speck field open at a pixel
+       reset, and a label reset during a line of 2,048 closes.
    * - C23
      - Labelers 0 and 1 are placed in the left half and 2 and 3 in the right
        half, with the merger band (columns 55 to 71) between them. Each
@@ -647,14 +659,16 @@ landed. A test that is still to be written is named in plain text.
        state, within one 13.3 ns label clock. The values are static by then,
        but nextpnr times every path in one clock.
      - minor
-     - Each labeler registers the others' values and uses them two clocks
-       after it sees all four ``at_flush``. No barrier is needed at all if
-       the pixel domain numbers the entries: the flush entry carries the
-       number of the line that the reset cut off, and after a label domain
-       reset the run encoder writes the number of the next line ahead of its
-       first run.
-     - No test before the RTL. The routed runs of ``scripts/pnr.sh`` must
-       report the barrier paths with their slack.
+     - The barrier is removed. The flush entry carries R, which the run encoder
+       keeps through its reset, and a line-number entry follows a label reset,
+       so each labeler ends its own lines up to R and the flush line. No
+       register is shared between labelers.
+     - ``test_resets.py::test_each_labeler_ends_its_own_lines``,
+       ``test_resets.py::test_lines_lost_in_the_run_fifo_end_empty`` and
+       ``test_resets.py::test_labeler_without_a_line_number_ends_the_entry_lines``,
+       and the labeler cases ``flush_partial_lines``, ``flush_lost_lines`` and
+       ``flush_without_line_numbers``. No path crosses the die, so the routed
+       runs have nothing to report.
    * - C24
      - The floorplan check judges the centroid of two heads' units together,
        so one head can sit on the wrong half and still pass. In the static

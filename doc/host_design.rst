@@ -252,6 +252,23 @@ part-filled datagram sent at each line end. A burst is held by the record
 FIFO and sent over the following 7 line times, so up to about 860 records of
 one line can go out, provided the record FIFO holds them.
 
+A pixel domain reset starts the line numbers again from 0, so the close lines
+of the records that are still to come from before it, and those of the
+records that the flush of the labelers makes, cannot be compared with
+``LINE_NOW``. The stream keeps a flag (``numbering_stale``) that is set at
+the rise of the pixel domain's in-reset bit and cleared when the stream takes
+a line-end entry with ``reset_cut`` set, or while the label domain's in-reset
+bit is high, because that reset empties the record FIFO. Every flush gives
+exactly one such entry, so the flag never outlives the flush. While the flag is set, no record is judged late, and every record that
+is read asks for its thumbnail with a mark that makes the cutter drop the
+window with reason 1. The rise itself is passed to the cutter
+(``numbering_cut``), which counts line numberings in three bits and stamps
+each window with the numbering of its record, or the one before when the flag
+was set. A window whose stamp differs from the count when it reaches the head
+of the queue is dropped with reason 1, so every window that the cutter has
+not read at the rise is dropped. Eight pixel resets while one window waits
+would bring the count round to its stamp.
+
 Thumbnail groups
 ~~~~~~~~~~~~~~~~
 

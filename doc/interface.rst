@@ -131,8 +131,9 @@ Run FIFO entry (pixel to label, 78 bits, one FIFO per head, 1,024 entries)
   ==========  =====  ===================================================
   Bits        Field  Meaning
   ==========  =====  ===================================================
-  77          kind   0 = run, 1 = end of line
-  76          pol    Run: 0 dark, 1 bright
+  77          kind   0 = run, 1 = end of line or line-number entry
+  76          pol    Run: 0 dark, 1 bright. Otherwise 1 for a line-number
+                     entry
   75:62       start  Run: first stitched column
   61:48       end    Run: last stitched column
   47:24       isum   Run: sum of corrected pixels
@@ -143,17 +144,38 @@ Run FIFO entry (pixel to label, 78 bits, one FIFO per head, 1,024 entries)
   blank, bit 42 run overflow, bits 41:28 the head's left seam position
   ``seam_left`` (stitched column of the head's first owned column), bits
   27:14 the right seam position ``seam_right`` (first column owned by the
-  next head), and zeros elsewhere. For head 0, ``seam_left`` is 0, and for
-  head 3, ``seam_right`` is the frame width.
+  next head), bit 13 ``flush``, bits 12:0 ``unnumbered`` in a flush entry,
+  and zeros elsewhere. For head 0, ``seam_left`` is 0, and for head 3,
+  ``seam_right`` is the frame width.
+
+  The first entry that a run encoder writes after a pixel domain reset is a
+  flush entry: an end-of-line entry with ``flush`` set, the line number R of
+  the line that the reset cut off, ``blank`` and ``overflow`` clear, and the
+  head's seam positions for the applied offsets. ``unnumbered`` is R + 1 - S,
+  the count of lines before the flush line that a labeler without a line
+  number ends, and 0 when the encoder wrote no line since the label domain's
+  last reset. The first entry that an encoder writes ahead of the runs of a
+  line after a label domain reset is a line-number entry: bits 77:76 are 11,
+  bits 75:44 the line number N, and the rest zero. Both entries wait for room
+  like any line end and are never dropped. The specification, section
+  Records across a domain reset, states the values of R, S and N and what the
+  labelers do with these entries.
+
+  A labeler reads two entries ahead of its line, so it takes a line-number
+  entry within a few clocks of its arrival, and ``unnumbered`` is small
+  wherever it is used. The encoder saturates it at 8,191.
 
 Fragment events (label domain, one stream per labeler to the merger)
-  An event is the 187-bit ``fragment_event_t`` structure of the package
+  An event is the 188-bit ``fragment_event_t`` structure of the package
   ``fg_pkg``. The kinds share one layout, and each kind uses only some of
   its fields. A field that a kind does not use carries no meaning.
 
   =======  ==============  ====================================================
   Bits     Field           Meaning
   =======  ==============  ====================================================
+  187      reset_cut       FLUSH, CLOSE and RECORD: the fragment has a run on a
+                           line ended by a flush entry, or on the line of a
+                           line-number entry. LINE_END: the flush line
   186:184  kind            Event kind, see below
   183:173  label           Label of the fragment
   172:141  line            Line number n of the event. UNION: bits 151:141
@@ -180,10 +202,10 @@ Fragment events (label domain, one stream per labeler to the merger)
   NEW_SEAM   1     label
   EDGE_RUN   2     label, x_min, x_max, pol, side
   UNION      3     label (absorbed), surviving label in line bits 10:0
-  FLUSH      4     label, line, sums
-  CLOSE      5     label
-  RECORD     6     line, sums, clipped
-  LINE_END   7     line
+  FLUSH      4     label, line, sums, reset_cut
+  CLOSE      5     label, reset_cut
+  RECORD     6     line, sums, clipped, reset_cut
+  LINE_END   7     line, reset_cut
   =========  ====  ====================================================
 
   The sums are area, x_min, x_max, age, isum, csum, pol, run_overflow and
@@ -207,6 +229,10 @@ Record FIFO (label to memory)
   after the line's records. A line end that finds the FIFO full is not
   written. That line wrote no record, and its drops are carried by the next
   line-end entry, whose ``line`` is a later line.
+  The line-end entry of a flush line has ``reset_cut`` (bit 20) set, and the
+  record stream then sends the datagram that it is filling. When that line
+  end is not written, the mark is carried with the drops by the next
+  line-end entry.
 
 Thumbnail stream (memory domain to host interface)
   ``thumbnail_valid``, ``thumbnail_data`` (8 bits), ``thumbnail_last`` and
@@ -231,7 +257,9 @@ Bits       Field            Meaning
 17         clipped          Cut at the 4,096-line limit, the defect goes on in the next record
 18         run_overflow     A line that the blob spans hit the run limit of its head
 19         merge_overflow   A seam fragment found no seam slot and was closed as interior
-31:20      reserved         Zero
+20         reset_cut        A pixel or label domain reset cut the blob, see the specification,
+                            section Records across a domain reset
+31:21      reserved         Zero
 63:32      blob             Blob number, from 0 after a memory reset. Dropped records keep
                             their numbers, so a drop shows as a gap
 95:64      first_line       First line of the blob
@@ -348,8 +376,8 @@ Offset   Size   Field            Meaning
 Type   Entry                   Layout
 =====  ======================  =============================================================
 0x01   Blob record             As above, 32 bytes
-0x02   Thumbnail dropped       Bytes 4 to 7 blob number, byte 1 reason (1 window overwritten,
-                               2 link full, 3 queue full), the rest zero
+0x02   Thumbnail dropped       Bytes 4 to 7 blob number, byte 1 reason (1 window overwritten or
+                               cut off by a pixel reset, 2 link full, 3 queue full), the rest zero
 0x03   Thumbnail header        Bytes 4 to 7 blob number, 8 to 11 first line, 12 and 13 x0,
                                14 and 15 width, 16 and 17 height, 18 and 19 first row in
                                this datagram, 20 and 21 rows in this datagram, the rest zero

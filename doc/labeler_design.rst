@@ -314,6 +314,67 @@ finishes a line in a few hundred clocks unless the line closes many blobs,
 so the wait lasts a fraction of a line and never fills the FIFO while the
 lines of the heads carry their usual load.
 
+Entries after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The run encoder keeps R, the line after the last line that it ended, through
+its reset, and its reset loads a flush entry that carries R ahead of anything
+else in its output. The entry waits for room like any line end. The labeler
+therefore never needs to know how many clocks the pixel side's reset takes to
+reach the encoder or the FIFO: the flush entry is ordered with the runs, and
+everything that the labeler reads after it belongs to the new numbering. The
+run FIFO shows full for five write clocks after its write side's reset, until
+its read side has seen the reset and cleared its pointer, so the flush entry
+cannot be lost to the FIFO's own reset.
+
+After a label domain reset the encoders drop every line that met it and write
+a line-number entry ahead of the first line that they keep. They see the label
+reset through one synchronizer in the pixel domain that all four share, not
+through their own run FIFOs, so all four keep the same first line.
+
+The labeler reads its run FIFO through an entry sequencer in front of the
+matcher. The sequencer keeps the labeler's line number: the line after the
+last end-of-line entry that it passed, or the line of a line-number entry,
+which it takes from the FIFO without passing it on. Runs and end-of-line
+entries pass unchanged, except for two bits that the sequencer sets in the
+end-of-line word and the labeler takes with the line:
+
+=========  ================  ==================================================
+Bit        Name              Meaning
+=========  ================  ==================================================
+13         ``flush``         A line that a flush entry ends
+12         ``flush_line``    The flush line R + 1
+11         ``numbered``      The first line after a line-number entry
+=========  ================  ==================================================
+
+On a flush entry the sequencer holds the entry at the FIFO's head and passes
+one end-of-line word for each line from the labeler's line number to R + 1,
+with ``flush`` set and line R + 1 marked ``flush_line``. A labeler without a
+line number starts at R + 1 less the entry's ``unnumbered`` count. Only the
+word of the flush line removes the entry from the FIFO. The sequencer then
+sets the line number to 0. The matcher sees ordinary line ends, so the runs
+of line n(h) that it already holds are ended with the first word, and every
+further line has no runs.
+
+For a line with ``flush`` set, the labeler keeps the seam positions of the line
+before, when it has any, in place of those of the word. Every FLUSH, CLOSE and
+RECORD event of such a line carries ``reset_cut``, and the LINE_END of the
+flush line does too. For a line with ``numbered`` set, the labeler keeps the
+line's index and marks every FLUSH, CLOSE and RECORD of a root whose first
+line is that index with ``reset_cut``, for the 4,095 lines that follow. A root
+with a run on the numbered line has that first line, and one made later
+cannot, so the mark reaches exactly the fragments that can have begun before
+the reset.
+
+Nothing is shared between the labelers. Each ends its own lines, and every
+labeler ends the same lines because the four flush entries carry the same R
+and the four sequencers the same line numbers. The flush lines count as lines
+for the line lag, so a labeler may wait for the merger between them. A line
+without runs costs the drain, the seam-edge pass and the close walk of the
+roots listed on the line before, at one root a clock and one event every two
+clocks. The merger's scan then sets the pace, and empty flush lines end about
+290 clocks apart (``flush_lost_lines`` of the label unit testbench).
+
 Accumulators for fragments of two lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -457,6 +518,18 @@ cut, leaves the pipeline for a find or a cut, and the scan then restarts at
 the next number. The scan of a line therefore takes 258 clocks plus about
 four clocks per union of the line and six per cut.
 
+The mark of a blob is a bit of its sums. A FLUSH with ``reset_cut`` adds it
+with the rest of the sums, a union keeps the mark of either blob, and a blob
+emitted or cut with the mark set gives its record ``reset_cut``. The part
+after a cut starts without the mark. A CLOSE is held with its mark in the
+held closes. A marked CLOSE that empties its blob marks the record, and one
+that leaves fragments open reads the blob's sums and writes them back with
+the mark, a few clocks that only the lines of a flush spend.
+RECORD events keep their own flag. A LINE_END with ``reset_cut`` marks the
+line-end entry. The merger needs nothing else for the flush: its lines come in
+the usual order, every blob closes by the flush line, and the contacts of line
+0 after it find the flush line's seam-edge lists empty.
+
 Blobs are a union-find by rank over 256 blob numbers, kept apart from the
 nodes so that a fragment can retire while its blob stays open. A blob holds
 its sums and the count of its open fragments, and it is emitted when the
@@ -487,9 +560,10 @@ blob's link or state in the clock after the one that wrote it.
 Table                      Words x bits      Storage       Use
 =========================  ================  ============  =============================
 Label to node map          8,192 x 6         3 EBR         Node of each head's label
-Blob sums                  256 x 149         5 EBR         Sums of each blob
+Blob sums                  256 x 150         5 EBR         Sums and reset mark of each blob
 Seam-edge runs             512 x 35          1 EBR         Two lines of six lists
-Held unions and closes     512 x 22          1 EBR         Per head and line
+Held unions and closes     512 x 23          1 EBR         Per head and line, with the
+                                                           reset mark of a CLOSE
 Node flags                 256 x 2           LUT RAM       Valid, retire
 Node blob                  256 x 8           LUT RAM       Blob of each node
 Blob link                  256 x 20          LUT RAM       Parent, rank, open fragments

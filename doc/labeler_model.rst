@@ -25,7 +25,7 @@ Running it
 You run its tests from the repository root::
 
    python3 -m pytest model/tests/test_labeler.py model/tests/test_merger.py \
-       model/tests/test_records.py model/tests/test_reference.py -q
+       model/tests/test_records.py model/tests/test_reference.py model/tests/test_resets.py -q
 
 They take about 30 seconds. To get run files and expected records for a
 testbench, give the runner one or more sketches, or folders that hold
@@ -53,7 +53,7 @@ Structure           Meaning
 ``LineEnd``         Line number, blank, overflow, ``seam_left``, ``seam_right``
 ``HeadLine``        One head's runs of one line and its end-of-line entry
 ``Sums``            Area, x_min, x_max, first and last line, isum, csum,
-                    polarity, heads and the three record flags
+                    polarity, heads and the four record flags
 ``Fragment``        A labeler's connected set of runs, with its sums, seam flag,
                     slot and a no-slot mark
 ``LabelerLine``     One head's events of one line, grouped by type
@@ -96,7 +96,8 @@ Seam slots
   fragment. A root that is neither a seam fragment nor marked takes the
   lowest free slot of 64 and gets a ``NewSeam``. A slot freed on
   line n, by a close or by absorption into another seam fragment, can be
-  taken again from line n + 3. A root that finds no slot is marked, sets
+  taken again three lines later. The lines are counted as the labeler takes
+  them, because the line numbers start again after a pixel reset. A root that finds no slot is marked, sets
   ``merge_overflow`` in its sums, counts in ``SLOT_OVERFLOWS`` and never asks
   again. Edge runs are sent only for seam roots, and they name the root.
 
@@ -125,6 +126,19 @@ Flushes
   fragment gathered while it was interior. The emptied sums of a marked seam
   fragment keep ``merge_overflow``, so every flush of it carries the flag.
 
+Resets
+  ``Labeler.step(head_line, flushing=True)`` ends a line for a pixel reset's
+  flush entry (specification, section Records across a domain reset). It
+  takes the seam positions of the line before, and every fragment that it
+  flushes, closes or cuts carries ``reset_cut``. ``flush_line=True`` marks the
+  flush line, whose line statistics then carry ``reset_cut`` as the merger's
+  line-end entry does. ``BlobPipeline.flush(cut_line, ...)`` ends each
+  labeler's own lines up to R (``cut_line``) and the flush line, and merges
+  them in line order. After the flush line a labeler expects line 0.
+  ``Labeler.number(line)`` takes a line-number entry, so the labeler expects
+  that line and marks the fragments that start on it. A labeler built with
+  ``after_reset`` marks the fragments of the first line that it is given.
+
 Merger
 ------
 
@@ -145,9 +159,11 @@ every labeler has delivered line n:
 7. The labelers' interior records follow.
 
 A union adds the sums, takes the smaller x_min and first line and the larger
-x_max and last line, and ORs heads and flags. Every record sent while line n
-is handled has close line n, which the directed tests check, so the close-line
-order of the specification, section Blob merger, holds.
+x_max and last line, and ORs heads and flags. A ``Close`` with ``reset_cut``
+marks its blob. Every record sent while line n is handled has close line n,
+which the directed tests check, so the close-line order of the specification,
+section Blob merger, holds within each line numbering. The lines of a flush
+keep this too.
 
 A fragment's blob entry is kept for one line after it closes or is absorbed,
 as the specification asks. The contacts of line n + 1 still read the edge runs

@@ -310,7 +310,7 @@ Signal                      From, to           Mechanism
 Link words (4)              link, pixel        ``async_fifo`` 512 × 29 in each receiver
 Lock (4)                    link, pixel        Raw level, synchronised in the pixel domain
 Runs (4)                    pixel, label       ``async_fifo`` 1,024 × 78 in ``crossings``
-Records                     label, memory      ``async_fifo`` 512 × 228 in ``crossings``
+Records                     label, memory      ``async_fifo`` 512 × 229 in ``crossings``
 Line number                 pixel, memory      Registered in Gray code in the pixel clock,
                                                synchronised in the host domain
 Domain in reset, PLL lock   each, memory       ``sync_bits`` in ``clock_reset``

@@ -100,9 +100,25 @@ it took is kept. The host then writes the case's registers again, leaving out
 a target of 0 as ``registers.txt`` does, and the web is sent once more from
 line 0. The run dumps, ``seams.txt`` and ``correlator.txt`` hold both passes,
 with line R in ``seams.txt``. The head inputs, the history and the summary
-hold the second pass only. The records are made from the second pass only,
-because the specification does not say how the label domain treats the line
-numbers that start again from 0.
+hold the second pass only, and the rows of the first pass go to
+``history_before_reset.u8``. The records of both passes are made, with the
+flush of the reset between them, as the specification states in Records
+across a domain reset. The model takes the usual case, in which the
+labelers have finished line R - 1 and hold no run of line R, so every blob
+that is open at the reset closes on line R with ``reset_cut``. The
+detection statistics score the second pass only.
+
+The labeler and merger model takes the other cases through
+``BlobPipeline.flush(cut_line, ahead, partial, seams, first_unnumbered)``.
+``cut_line`` is the R of the flush entry, ``ahead`` holds, per head, the whole
+lines that a labeler took beyond the lines that the pipeline has stepped,
+``partial`` the runs that it took of its line in progress, ``seams`` the seam
+positions of the flush entries, and ``first_unnumbered`` the line S from
+which a labeler without a line number ends its lines.
+``BlobPipeline.number(lines)`` takes the line-number entries that follow a
+label domain reset, and ``BlobPipeline(after_reset=True)`` starts as after one,
+marking the fragments of its first line. A testbench takes all of these from
+the run FIFO entries that the labelers read.
 
 A defect entry has a ``name``, a ``pol`` (``dark`` or ``bright``), a
 ``strength`` (0.5 dark, 0.4 bright), an optional ``group`` for the
@@ -142,28 +158,30 @@ vertical line. Every speck is a truth defect of its own.
 Output files
 ------------
 
-================  ============================================================================
-File              Contents
-================  ============================================================================
-head<c>.u16       Raw pixels of head c, 4,096 little-endian 16-bit values per line for every
-                  line, zero on lines the head did not deliver
-present.txt       One line per line number: four flags, 1 where the head delivered the line
-coefficients<c>   ``.hex``, 4,096 lines of 9 hex digits, the 36-bit flat-field coefficients
-registers.txt     ``address data`` pairs in hex, the writes to make before the web starts,
-                  coefficients excluded. Only values that differ from reset are listed
-runs<c>.txt       The run FIFO of head c, one entry a line, described below
-pixels<c>.txt     Optional. ``line blank`` and then the 4,096 flat-fielded pixels in hex
-seams.txt         ``line o0 o1 o2 g0 g1 g2 g3``: applied offsets and seam gains of each line
-correlator.txt    One line per evaluated window, described below
-history.u8        Stitched rows of every line, 16,384 bytes each, as written to the ring
-records.txt       One ``Record.text()`` line per record, sorted by close line, then by text
-thumbnails.txt    One index line per record's thumbnail, described below
-thumbnails.u8     The pixels of every cut thumbnail, row after row
-truth.json        Defects, outages, true offset changes, lamp and web steps, plain spans
-stats.json        Detection statistics, described below
-summary.json      Counters (missed and overflow lines, windows accepted and held, final
-                  offsets and gains), record count and run times
-================  ============================================================================
+========================  ============================================================================
+File                      Contents
+========================  ============================================================================
+head<c>.u16               Raw pixels of head c, 4,096 little-endian 16-bit values per line for every
+                          line, zero on lines the head did not deliver
+present.txt               One line per line number: four flags, 1 where the head delivered the line
+coefficients<c>           ``.hex``, 4,096 lines of 9 hex digits, the 36-bit flat-field coefficients
+registers.txt             ``address data`` pairs in hex, the writes to make before the web starts,
+                          coefficients excluded. Only values that differ from reset are listed
+runs<c>.txt               The run FIFO of head c, one entry a line, described below
+pixels<c>.txt             Optional. ``line blank`` and then the 4,096 flat-fielded pixels in hex
+seams.txt                 ``line o0 o1 o2 g0 g1 g2 g3``: applied offsets and seam gains of each line
+correlator.txt            One line per evaluated window, described below
+history.u8                Stitched rows of every line, 16,384 bytes each, as written to the ring
+history_before_reset.u8   The rows of the lines before a pixel reset, in the same form
+records.txt               One ``Record.text()`` line per record, sorted by close line, then by text,
+                          within each line numbering, those from before a pixel reset first
+thumbnails.txt            One index line per record's thumbnail, described below
+thumbnails.u8             The pixels of every cut thumbnail, row after row
+truth.json                Defects, outages, true offset changes, lamp and web steps, plain spans
+stats.json                Detection statistics, described below
+summary.json              Counters (missed and overflow lines, windows accepted and held, final
+                          offsets and gains), record count and run times
+========================  ============================================================================
 
 Run dump
   A run is ``R pol start end isum csum`` and an end of line is
@@ -183,9 +201,11 @@ Thumbnails
   The ``height`` rows of ``width`` bytes of a ``cut`` thumbnail start at byte
   ``offset`` of ``thumbnails.u8``. A ``pending`` thumbnail has rows past the
   end of the web and is never cut, and a ``dropped`` one had its first row
-  overwritten in the ring. Both have an offset of -1. Drops for link load are
-  not modelled, so the testbench must receive each thumbnail or its
-  thumbnail-dropped entry.
+  overwritten in the ring, or, before a pixel reset, was not read in time.
+  Both have an offset of -1. A ``raced`` window became due in the 264 lines
+  before a pixel reset, so it may arrive whole or as a reason 1 drop, and its
+  pixels are given. Drops for link load are not modelled, so the testbench
+  must receive each thumbnail or its thumbnail-dropped entry.
 
 Truth
   Each defect has ``id``, ``name``, ``group``, ``polarity``, ``first_line``,

@@ -216,6 +216,12 @@ those of the domain being reset, with its root falling after edge n.
      - As the link FIFO. In a label reset the detector sees the FIFO full two to three pixel
        clocks later and drops its runs
      - As the link FIFO
+   * - Label reset to run encoders
+     - Source: merger leaf (label). Destination: none, the synchroniser in the pixel clock
+     - The flag rises with the merger's leaf and reaches the four run encoders two to three pixel
+       clocks later, so they drop the same lines
+     - The flag falls at edge n + 2 with every label leaf, and the encoders write their
+       line-number entries behind the release
    * - History FIFO per head section
      - Write end: history packer leaf (pixel). Read end: history writer leaf (memory)
      - As the link FIFO. In a memory reset the packer drops history lines

@@ -276,7 +276,9 @@ never meets a stale entry. A blob that is still open after the last line of
 a run gives no record.
 
 The order of records with the same close line is free. Records of a lower
-close line always leave before those of a higher one.
+close line always leave before those of a higher one within one line
+numbering, and the records cut by a pixel reset leave before those of the
+numbering after it.
 
 Second moments
 --------------
@@ -459,6 +461,136 @@ line's records was written. A line end is skipped in the same way while the
 memory domain holds the FIFO's read side in reset, and the first line-end
 entry after the release carries the drops of those lines. Line-end entries
 therefore come in line order, but a line may have none.
+
+Records across a domain reset
+-----------------------------
+
+A reset of one domain never joins lines from before it with lines after it
+into one blob. A blob that is open when a pixel or label domain reset cuts it
+is recorded with the flag ``reset_cut``, and the host sees every reset as a new
+session. The pixel side numbers the entries that tell the labelers where a
+reset fell, so each labeler works out its own lines from its own run FIFO and
+no labeler waits for another. A link domain reset reaches the records only
+through the blank lines of its heads, and a phy_rx domain reset does not reach
+them.
+
+Pixel domain reset
+~~~~~~~~~~~~~~~~~~
+
+A pixel domain reset loses the line in progress, and the lines after it are
+numbered again from 0. Each run encoder keeps R, the number of the line after
+the last line that it ended, through its reset, as the pixel domain keeps the
+applied offsets. Once its reset has ended, the encoder writes a flush entry
+that carries R into its run FIFO, ahead of anything else. The four encoders
+end their lines and see their reset in the same pixel clock, so every flush
+entry of one reset carries the same R. A second pixel reset that comes before
+the flush entry has been written leaves one flush entry, with the R of the
+first reset. The labelers keep every run and end-of-line entry that they took
+before the reset, and the run FIFOs drop the rest.
+
+Let n(h) be the line after the last end-of-line entry that labeler h took, or
+the line of its line-number entry if it has taken no end-of-line entry since
+then. The labeler may already have taken some runs of line n(h), and n(h) is
+at most R because the end-of-line entry of line R was never written. On the
+flush entry each labeler, on its own:
+
+1. ends its lines n(h) to R, line n(h) with the runs of it that it took and
+   the others without runs, all with the seam positions of line n(h) - 1;
+2. ends the empty flush line R + 1, so every fragment has closed by the end
+   of it;
+3. then expects line 0.
+
+Every fragment event of these lines carries ``reset_cut``, and so does every
+blob that receives one. A record cut at the 4,096-line limit on one of these
+lines carries both ``clipped`` and ``reset_cut``. The first, last and close
+lines of the records follow the usual rules in the numbering from before the
+reset, so a blob with runs on line n(h) has close line n(h) + 1. In the usual
+case the reset falls in line R before any run of it is written, and every
+labeler has finished line R - 1. Every open blob then closes on line R with
+``reset_cut``, and nothing is left to close on the flush line.
+
+A labeler that has no line number (after a label domain reset, before it took
+a line-number entry) ends the lines from S to R, all empty, and then the flush
+line. S is the line of the last line-number entry that the encoder wrote, and
+R + 1 when it wrote none since the label domain reset. The flush entry gives
+S as the count R + 1 - S. Every labeler therefore ends every line from the
+lowest n(h) to R + 1 exactly once, and the merger takes these lines in order
+like any others. The merger's line-end entry of the flush line, and no other,
+carries ``reset_cut``, so every flush entry gives exactly one such entry, also
+when no labeler had taken anything.
+
+Seam slots and labels are freed by the count of lines that a labeler has
+ended, flush lines included, so a seam slot freed on line n of a flush is free
+again three lines later in that count. One freed on the flush line is free
+from line 2 of the new numbering.
+
+The records of the flush are written by the merger like those of any line. The
+record stream keeps a flag that is set at the rise of the pixel domain's
+in-reset bit (bit 10 of ``DOMAIN_STATUS``). It is cleared when the stream takes a line-end
+entry with ``reset_cut``, or when the record FIFO is reset, because a label
+domain reset can empty the run FIFOs of their flush entries. While the flag is
+set, no record is dropped as late, because the close lines of these records
+belong to the numbering before the reset. The Budgets page derives the time
+from the end of the reset to the flush line's line-end entry and the wait of
+the records behind it. Note that the records of the flush are made only once
+the reset has ended, so a pixel domain held in reset holds them back, while no
+line is taken.
+
+A thumbnail is cut only from the ring of its own numbering. Every window that
+the cutter has not read when the pixel reset begins is dropped with reason 1,
+and so is the window of every record that the record stream reads while its
+flag is set, which includes every record with ``reset_cut``. Each drop gets its
+entry and is counted as in Thumbnails. A window can wait for the link for up
+to 256 lines after it became due, and its record leaves within eight line
+times of its close. Whether a window that became due
+within 264 lines before the reset was read in time, and so is sent rather than
+dropped, is therefore free.
+
+Label domain reset
+~~~~~~~~~~~~~~~~~~
+
+A label domain reset clears the labelers and the merger. The open fragments
+and blobs are lost without a record. The records in the record FIFO and the
+merger's count of records dropped since its last line-end entry are lost too,
+without a count.
+
+The run encoders see the label domain's reset through one synchronizer that
+all four share. Every line that is in progress at any time while they see it,
+and every line whose end is still queued in an encoder, is dropped whole, runs
+and end-of-line entry. Once the reset has ended, each encoder writes a
+line-number entry with the number N of the first line that it then writes
+whole, ahead of that line's runs. Because the synchronizer is shared, the four
+encoders resume on the same line. A reset longer than any number of lines
+therefore needs no further rule.
+
+A labeler that takes a line-number entry expects line N next. Every fragment
+that has a run on line N may have begun before the reset, so it carries
+``reset_cut``, and so does its blob. At power-on the first line is line 0,
+which has no runs, so the flag never shows there.
+
+The memory domain goes on, so the blob numbers and the stream sequence
+continue without a gap for the lost records. You learn of the loss from the
+new session. A lost record asks for no thumbnail.
+
+A pixel and a label domain reset together, as on a loss of lock of PLL UL, give
+a flush entry to labelers without a line number. They end only the flush line,
+and the first line that the encoders write after both resets has its
+line-number entry.
+
+Memory domain reset
+~~~~~~~~~~~~~~~~~~~
+
+A memory domain reset loses, without a count, the records in the record
+FIFO, those in the datagram buffers, those on the wire, and those that the
+merger writes while the record FIFO shows its far side in reset, together
+with the line-end entries that would have counted them. The labelers and the
+merger go on, so no blob is cut: a blob that is open at the reset is sent
+whole after it, without ``reset_cut``. The blob numbers, the stream sequence,
+``RECORDS_SENT`` and ``RECORDS_DROPPED`` start again from 0, and the session
+advances. Every thumbnail that was asked for and has not reached the MAC
+whole is counted in ``THUMBNAILS_DROPPED``, as in the Interface page,
+section Lost thumbnails, and a window of a line from before the reset is
+dropped with reason 1.
 
 Encoder and trigger
 -------------------

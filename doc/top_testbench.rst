@@ -123,10 +123,10 @@ with the next session and sequence 0. The host then opens a new session.
 The lines that a head does not deliver are marked missing in the case that the
 model runs, so the model's records already hold the blank lines, held
 correlation windows and split blobs that the device must produce. The label
-domain reset is the one disturbance that the model does not describe. Records
-whose lines meet the two lines before the reset to the two lines after it are
-left out on both sides, and the log names the window and the number of
-records left out.
+domain reset is the one disturbance that the model's case does not describe,
+because its records depend on the line at which the labelers start again.
+The checker takes that line from the device, as Resets, Records around each
+reset describes.
 
 Heads
 -----
@@ -546,14 +546,12 @@ Resets
   A pixel reset follows in line 48, made as the short run's domain resets are.
   The host then writes the pixel registers again and starts the trigger. Line
   numbers start again at 0, and the heads follow them with
-  ``+heads_follow_restart`` and send the web again from its first line.
-  Records that meet line 46 or later, and every record sent after the reset,
-  are left out, as are ``LINE_NOW`` and the model's counters, and each head
-  must have sent at least the lines up to the reset. The run takes three to
-  six minutes of wall time on a loaded host and ends with 2,177 checks passed,
-  0 failed and no listed miss (commit cbdf7cd), and as many at 0c01765, which has the reset trees. Earlier runs listed the seam
-  step after the pixel reset and the history FIFOs' read in the third memory
-  clock of that reset as misses, and both checks pass now.
+  ``+heads_follow_restart`` and send the web again from its first line. The
+  host plays 36 lines of the new numbering, so the defects that straddle the
+  seams close again after the reset. ``LINE_NOW`` and the model's counters are
+  not compared after the reset, and each head must have sent at least the
+  lines up to it. The run ends with 2,236 checks passed, 0 failed and no
+  listed miss (``make resets`` at 81ea2c6 and cae3b19).
 
   ``make resets`` then plays ``tests/cases/webs/left_reference_stop.json`` (44
   lines) in the same mode. The case names its own event, and the heads that
@@ -574,6 +572,65 @@ Resets
   aligner waits for those heads as long as their lock is high. At fd481ad
   with that check the run ended with 2,186 passed and 0 failed, in 510 s of
   wall time on one core.
+
+Records around each reset
+  The specification, section Records across a domain reset, defines every
+  record that a pixel or label domain reset produces or loses. The device's
+  records depend on where the reset met the labelers, which the model cannot
+  know from the web alone, so the testbench logs it in ``testbench.txt``:
+
+  ========================  ==================================================================
+  Row                       Logged when
+  ========================  ==================================================================
+  ``flush_read``            A labeler takes a flush entry: head, R, the entry's count, the
+                            last line end taken before it and the runs taken since
+  ``number_read``           A labeler takes a line-number entry: head, line
+  ``flush_line_end``        The record stream takes a line-end entry with ``reset_cut``:
+                            line, the blob number reached and the drops it counts
+  ``label_reset_line_end``  The label domain reset begins: the merger's last line-end
+                            entry and the entries that the record FIFO holds
+  ``numbering_stale``       The record stream's flag changes
+  ========================  ==================================================================
+
+  For the pixel reset of the resets run, the model runs the web with the
+  reset (``run_model_reset`` in ``host_script.py``) and keeps the head lines
+  of both passes. The checker needs exactly two flush entries on every head,
+  the power-on one and the reset's, the same R on all four, and exactly two
+  line-end entries with ``reset_cut``, the last one for line R + 1, and the
+  record stream's flag must rise once and fall within 100 ns of the stream
+  taking that entry. It steps
+  the labeler model through the first pass up to the lowest line that a head
+  had not ended, calls ``BlobPipeline.flush`` with each head's further lines
+  and runs, and then steps the second pass. The flush line's line-end entry
+  splits the stream: a record whose blob number lies below the number that
+  the stream had reached there belongs to the numbering before the reset.
+
+  For the label reset of the short run, the checker takes the line N of the
+  line-number entries after the reset, which must be the same on all four
+  heads, and starts a labeler model with ``BlobPipeline.number`` at N.
+
+  ============  ====================================================================================
+  Reset         Rule of the comparison
+  ============  ====================================================================================
+  Pixel         For each numbering and close line, every model record must arrive and every
+                record received must be a model record, with ``reset_cut``. Only records that
+                close past the lines played, or in the memory reset's lines, are left out.
+                The windows of the numbering before the reset are cut from its own ring and
+                follow ``cut_before_reset``: a window that was not read in time must come as a
+                reason 1 drop, and one due within 264 lines of the reset may come either way
+  Label         Model records that close up to the merger's last line end before the reset must
+                arrive, except at most as many as the record FIFO held. Those of the line that
+                the merger was writing may arrive or not. Every record of the model started at N
+                must arrive, ``reset_cut`` included
+  Memory        Records that close from 8 lines before to 1 line after the reset line are left
+                out on both sides, as before
+  ============  ====================================================================================
+
+  No record may arrive twice, and the blob numbers must run from 0 after a
+  memory reset and without a gap across a pixel or label reset, apart from
+  the drops reported in the datagrams. The rule of the specification for the
+  memory reset, a lost set compared with the model rather than a window of
+  lines, is not built yet.
 
 Reset checks seen to fail
   Each check that came with the reset trees was seen to fail once on a wrong
@@ -751,8 +808,12 @@ What is not checked
   frame FIFO's reader make an access in the first clock after their release,
   because every other unit is idle then. The crossing port testbench makes
   the first access at every port (see the Crossing port testbench page).
-* Records after a pixel reset, and seam fragments cut by it, because the line
-  numbers start again and the model has no rule for them yet.
+* The records lost in a memory reset are bounded by a window of lines, not
+  compared as a set with the model.
+* A pixel reset that meets the labelers in the middle of a line, a second
+  pixel reset during a flush and a label reset longer than the line-end queue
+  run only in the label and pixel unit testbenches. The top-level resets meet
+  the labelers between lines.
 * The reset rule at handshakes that are not an ``async_fifo``, such as the
   register bridge and the thumbnail stream. Only the register statuses and
   the records and thumbnails around each reset show them here. The crossing

@@ -26,6 +26,7 @@ CROSSINGS = [
      r"crossing\.g_run\[\d\]\.run_fifo\.(write_gray|write_reset)_sync"),
     ("Run FIFO per head", ("label",), ("pixel",),
      r"crossing\.g_run\[\d\]\.run_fifo\.(read_gray|read_reset)_sync"),
+    ("Label reset to run encoders", ("label",), ("pixel",), r"crossing\.label_reset_sync"),
     ("History FIFO per head section", ("pixel",), ("memory",),
      r"writer\.g_cross\[\d\]\.fifo\.(write_gray|write_reset)_sync"),
     ("History FIFO per head section", ("memory",), ("pixel",),

@@ -7,7 +7,7 @@ from pathlib import Path
 
 from .labeler import Labeler
 from .merger import Merger
-from .types import HEADS
+from .types import HEADS, HeadLine, LineEnd
 
 
 @dataclass(frozen=True)
@@ -16,6 +16,7 @@ class LineStatistics:
     labels: tuple
     slots: tuple
     blobs: int
+    reset_cut: bool = False
 
 
 @dataclass(frozen=True)
@@ -41,23 +42,85 @@ def check_seams(heads):
 
 
 class BlobPipeline:
-    def __init__(self):
-        self.labelers = [Labeler(head) for head in range(HEADS)]
+    """The four labelers and the merger.
+
+    With after_reset, the pipeline starts as after a label domain reset, so
+    fragments on the first line carry reset_cut.
+    """
+
+    def __init__(self, after_reset=False):
+        self.labelers = [Labeler(head, after_reset=after_reset) for head in range(HEADS)]
         self.merger = Merger()
         self.statistics = []
 
-    def step(self, heads):
-        check_seams(heads)
-        line = heads[0].end.line
-        results = [labeler.step(head_line) for labeler, head_line in zip(self.labelers, heads)]
+    def merge(self, line, results):
         records = self.merger.step(line, results)
         self.statistics.append(LineStatistics(
             line=line,
             labels=tuple(labeler.labels_in_use for labeler in self.labelers),
             slots=tuple(labeler.slots_in_use for labeler in self.labelers),
             blobs=self.merger.blobs_in_use,
+            reset_cut=any(result.flush_line for result in results),
         ))
         return records
+
+    def step(self, heads):
+        check_seams(heads)
+        results = [labeler.step(head_line) for labeler, head_line in zip(self.labelers, heads)]
+        return self.merge(heads[0].end.line, results)
+
+    def flush(self, cut_line, ahead=None, partial=None, seams=None, first_unnumbered=None):
+        """Records of the flush entry that follows a pixel domain reset.
+
+        cut_line is R, the line that the reset cut off, as the flush entry
+        carries it. ahead gives, per head, the whole lines that its labeler took
+        after the last line that the pipeline stepped, and partial the runs that
+        it took of its line in progress. A labeler without a line number ends
+        the lines from first_unnumbered, which the entry gives as a count and
+        which is R + 1 when the run encoder wrote no line since the label
+        domain reset. seams are the (seam_left, seam_right) pairs of the flush
+        entries, used by a labeler that has no seam positions yet.
+        """
+        ahead = ahead or [[] for _ in range(HEADS)]
+        partial = partial or [[] for _ in range(HEADS)]
+        flush_line = cut_line + 1
+        unnumbered = flush_line if first_unnumbered is None else first_unnumbered
+        results = [{} for _ in range(HEADS)]
+        for head, labeler in enumerate(self.labelers):
+            for head_line in ahead[head]:
+                results[head][head_line.end.line] = labeler.step(head_line)
+
+        # end each labeler's own lines up to R, then the empty flush line
+        for head, labeler in enumerate(self.labelers):
+            start = labeler.line_in_progress
+            if start is None:
+                if partial[head]:
+                    raise ValueError(f"head {head}: runs taken without a line number")
+                start = unnumbered
+            if not 0 <= start <= flush_line:
+                raise ValueError(f"head {head}: line {start} in progress past the flush line {flush_line}")
+            positions = labeler.previous_seams or (seams[head] if seams else None)
+            if positions is None:
+                raise ValueError(f"head {head}: the flush needs seam positions")
+            for line in range(start, flush_line + 1):
+                runs = partial[head] if line == start else []
+                end = LineEnd(line, False, False, *positions)
+                results[head][line] = labeler.step(HeadLine(end, list(runs)), flushing=True,
+                                                   flush_line=line == flush_line)
+            labeler.restart()
+
+        # merge the lines in order
+        records = []
+        for line in range(min(min(lines) for lines in results), flush_line + 1):
+            if any(line not in lines for lines in results):
+                raise ValueError(f"line {line} is missing from a labeler at the flush")
+            records.extend(self.merge(line, [lines[line] for lines in results]))
+        return records
+
+    def number(self, lines):
+        """Take the line-number entries that follow a label domain reset, one line per head"""
+        for labeler, line in zip(self.labelers, lines):
+            labeler.number(line)
 
     def run(self, lines):
         records = []
@@ -74,16 +137,34 @@ class BlobPipeline:
         )
 
 
-def label_and_merge(lines, statistics=None):
+def records_by_numbering(lines, statistics=None, pixel_resets=()):
+    """Records of a run of lines, one list for each line numbering, blob numbers left at 0.
+
+    A pixel domain reset falls before each index of pixel_resets, with the
+    labelers between lines, so it cuts off the line after the last one stepped. Its flush records end the list of the numbering
+    before it, and the line numbers start again from 0 after it.
+    """
+    pipeline = BlobPipeline()
+    numberings = []
+    previous = 0
+    for index in sorted(pixel_resets):
+        records = pipeline.run(lines[previous:index])
+        cut_line = lines[index - 1][0].end.line + 1 if index > previous else 0
+        numberings.append(records + pipeline.flush(cut_line))
+        previous = index
+    numberings.append(pipeline.run(lines[previous:]))
+    if statistics is not None:
+        statistics.extend(pipeline.statistics)
+    return numberings
+
+
+def label_and_merge(lines, statistics=None, pixel_resets=()):
     """Records of a run of consecutive lines, blob numbers left at 0.
 
     Pass a list as statistics to receive one LineStatistics per line.
     """
-    pipeline = BlobPipeline()
-    records = pipeline.run(lines)
-    if statistics is not None:
-        statistics.extend(pipeline.statistics)
-    return records
+    return [record for records in records_by_numbering(lines, statistics, pixel_resets)
+            for record in records]
 
 
 def record_key(record):

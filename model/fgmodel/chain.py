@@ -180,12 +180,14 @@ class Dumps:
             handle.close()
 
 
-def run_pixels(web, settings, coefficients, dumps=None, history=None, progress=None, reset_line=None):
+def run_pixels(web, settings, coefficients, dumps=None, history=None, progress=None, reset_line=None,
+               history_before=None):
     """Run every line through the aligner, flat field, detector, correlators and stitcher.
 
     With reset_line, the pixel domain is reset once that line has started, the
     host writes the case's registers again, and the web is sent once more from
-    line 0. The lines delivered before the reset stay in the result.
+    line 0. The lines delivered before the reset stay in the result, and their
+    history rows go to history_before.
     """
     if reset_line is not None and not 0 <= reset_line < web.lines:
         raise ValueError(f"the pixel domain reset must fall in lines 0 to {web.lines - 1}")
@@ -232,10 +234,11 @@ def run_pixels(web, settings, coefficients, dumps=None, history=None, progress=N
                 head_lines.append(HeadLine(LineEnd(overflow=overflow, **end), runs))
             lines.append(head_lines)
 
-            # correlate the overlaps and write the history row, which the pass after a reset overwrites
+            # correlate the overlaps and write the history row into the ring of this numbering
             seams.add_line(ys)
-            if history is not None and stop is None:
-                history.write(line, stitch_row(line, ys, geo))
+            ring = history if stop is None else history_before
+            if ring is not None:
+                ring.write(line, stitch_row(line, ys, geo))
             if dumps is not None:
                 dumps.line(line, ys, head_lines, offsets, gains)
             for window in seams.end_line(line):
@@ -288,12 +291,15 @@ def run_case(case_path, out, pixels=None, progress=print):
         pixels = web.lines <= SMALL_CASE_LINES
     dumps = Dumps(out, pixels)
     history = History(out / "history.u8")
+    history_before = History(out / "history_before_reset.u8") if "pixel_reset" in case else None
     try:
         result = run_pixels(web, settings, coefficients, dumps, history, progress,
-                            reset_line=case.get("pixel_reset"))
+                            reset_line=case.get("pixel_reset"), history_before=history_before)
     finally:
         dumps.close()
         history.close()
+        if history_before is not None:
+            history_before.close()
     pixel_seconds = time.monotonic() - started
     summary = {"case": web.name, "lines": web.lines, "pixel_path_seconds": round(pixel_seconds, 1),
                "missed_lines": result.missed_lines, "overflow_lines": result.overflow_lines,
@@ -304,18 +310,30 @@ def run_case(case_path, out, pixels=None, progress=print):
     progress(f"pixel path done in {pixel_seconds:.1f} s, {summary['runs']} runs")
 
     # label, merge and cut thumbnails
-    label_and_merge = load_labeler()
-    if result.after_reset:
-        progress(f"records from the {len(result.lines) - result.after_reset} lines after the reset only")
-    records = sorted(label_and_merge(result.lines[result.after_reset:]), key=record_key)
+    load_labeler()
+    from .blobs import records_by_numbering
+    resets = [result.after_reset] if result.after_reset else []
+    numberings = [sorted(records, key=record_key)
+                  for records in records_by_numbering(result.lines, pixel_resets=resets)]
+    records = [record for numbering in numberings for record in numbering]
     with open(out / "records.txt", "w") as handle:
         handle.write("".join(record.text() + "\n" for record in records))
+    if resets:
+        flushed = sum(record.reset_cut for record in numberings[0])
+        progress(f"{len(numberings[0])} records before the reset, {flushed} of them cut by it")
     progress(f"{len(records)} records")
-    cuts = thumbnails.cut(records, history, settings.thumb_width, settings.thumb_height)
+
+    # cut the thumbnails of each numbering from its own ring
+    cuts = []
+    if resets:
+        cuts = thumbnails.cut_before_reset(numberings[0], history_before, result.after_reset,
+                                           settings.thumb_width, settings.thumb_height)
+    cuts += thumbnails.cut(numberings[-1], history, settings.thumb_width, settings.thumb_height,
+                           first_record=len(cuts))
     thumbnails.write(cuts, out / "thumbnails.txt", out / "thumbnails.u8")
 
     # score against the ground truth
-    report = stats.score(truth["defects"], records, web.lines,
+    report = stats.score(truth["defects"], numberings[-1], web.lines,
                          [defect.spans for defect in web.defects])
     (out / "stats.json").write_text(json.dumps(report, indent=1) + "\n")
     summary.update(records=len(records), total_seconds=round(time.monotonic() - started, 1),

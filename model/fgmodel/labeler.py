@@ -29,6 +29,7 @@ class Sums:
     clipped: bool = False
     run_overflow: bool = False
     merge_overflow: bool = False
+    reset_cut: bool = False
 
     def add_run(self, run, line, head):
         length = run.end - run.start + 1
@@ -62,12 +63,13 @@ class Sums:
         self.clipped |= other.clipped
         self.run_overflow |= other.run_overflow
         self.merge_overflow |= other.merge_overflow
+        self.reset_cut |= other.reset_cut
 
     def after_cut(self):
         """Empty sums for the part that follows a 4,096-line cut"""
         return Sums(pol=self.pol, merge_overflow=self.merge_overflow)
 
-    def record(self, last_line=None, clipped=False):
+    def record(self, last_line=None, clipped=False, reset_cut=False):
         last = self.last_line if last_line is None else last_line
         return Record(
             heads=self.heads,
@@ -82,6 +84,7 @@ class Sums:
             area=self.area,
             intensity_sum=self.isum,
             contrast_sum=self.csum,
+            reset_cut=self.reset_cut or reset_cut,
         )
 
 
@@ -144,6 +147,7 @@ class Flush:
 @dataclass(frozen=True)
 class Close:
     fragment: Fragment
+    reset_cut: bool = False
 
 
 @dataclass(frozen=True)
@@ -162,6 +166,7 @@ class LabelerLine:
     flushes: list
     closes: list
     records: list
+    flush_line: bool = False
 
 
 def check_runs(head, head_line):
@@ -185,12 +190,21 @@ def check_runs(head, head_line):
 
 
 class Labeler:
-    def __init__(self, head, slots=SEAM_SLOTS):
+    """One head's labeler.
+
+    With after_reset, fragments that have a run on the first line taken carry
+    reset_cut, as after a label domain reset.
+    """
+
+    def __init__(self, head, slots=SEAM_SLOTS, after_reset=False):
         self.head = head
         self.numbers = count()
         self.previous = []
         self.previous_line = None
         self.previous_seams = None
+        self.first_line = None
+        self.index = 0
+        self.mark_new = after_reset
         self.slot_free_from = [0] * slots
         self.released = deque([0] * LABEL_HOLD_LINES, maxlen=LABEL_HOLD_LINES)
         self.labels_in_use = 0
@@ -199,16 +213,26 @@ class Labeler:
         self.peak_slots = 0
         self.slot_overflows = 0
 
-    def take_slot(self, line):
+    # Slots are timed in lines taken rather than line numbers, which start again after a pixel reset.
+    def take_slot(self):
         for index, free_from in enumerate(self.slot_free_from):
-            if free_from is not None and free_from <= line:
+            if free_from is not None and free_from <= self.index:
                 self.slot_free_from[index] = None
                 return index
         return None
 
-    def free_slot(self, fragment, line):
-        self.slot_free_from[fragment.slot] = line + SLOT_REUSE_LINES
+    def free_slot(self, fragment):
+        self.slot_free_from[fragment.slot] = self.index + SLOT_REUSE_LINES
         fragment.slot = None
+
+    @property
+    def taken(self):
+        """True once the labeler has taken a line end since its reset or the last flush line"""
+        return self.first_line is not None
+
+    @property
+    def line_in_progress(self):
+        return None if self.previous_line is None else self.previous_line + 1
 
     def edge_sides(self, run, seams, previous_seams):
         sides = []
@@ -222,7 +246,7 @@ class Labeler:
                 sides.append(RIGHT_SIDE)
         return sides
 
-    def unite(self, first, second, line, result):
+    def unite(self, first, second, result):
         survivor, absorbed = first, second
         if absorbed.seam and not survivor.seam:
             survivor, absorbed = absorbed, survivor
@@ -231,19 +255,33 @@ class Labeler:
         survivor.no_slot |= absorbed.no_slot
         if absorbed.seam:
             result.unions.append(Union(absorbed, survivor))
-            self.free_slot(absorbed, line)
+            self.free_slot(absorbed)
         return survivor
 
-    def step(self, head_line):
+    def number(self, line):
+        """Take a line-number entry, written after a label domain reset ahead of line's runs"""
+        if self.previous:
+            raise ValueError(f"head {self.head}: a line number with fragments open")
+        self.previous_line = line - 1
+        self.mark_new = True
+
+    def step(self, head_line, flushing=False, flush_line=False):
+        """Events of one line.
+
+        With flushing, the line is one that a pixel reset's flush entry ends,
+        and flush_line marks the last of them.
+        """
         end = head_line.end
         line = end.line
         if self.previous_line is not None and line != self.previous_line + 1:
             raise ValueError(f"head {self.head}: line {line} follows line {self.previous_line}")
-        check_runs(self.head, head_line)
-
         seams = (end.seam_left, end.seam_right)
+        if flushing and self.previous_seams is not None:
+            seams = self.previous_seams
         previous_seams = seams if self.previous_seams is None else self.previous_seams
-        result = LabelerLine(line, end.blank, [], [], [], [], [], [])
+        if not flushing:
+            check_runs(self.head, head_line)
+        result = LabelerLine(line, end.blank, [], [], [], [], [], [], flush_line)
         released = 0
 
         # connect runs to the previous line
@@ -266,10 +304,11 @@ class Labeler:
             if found:
                 fragment = found[0]
                 for other in found[1:]:
-                    fragment = self.unite(fragment, other, line, result)
+                    fragment = self.unite(fragment, other, result)
                     released += 1
             else:
                 fragment = Fragment(next(self.numbers), self.head, run.pol)
+                fragment.sums.reset_cut = self.mark_new
 
             fragment.sums.add_run(run, line, self.head)
             if end.overflow:
@@ -284,7 +323,7 @@ class Labeler:
                 continue
             root = fragment.root()
             if not root.seam and not root.no_slot:
-                slot = self.take_slot(line)
+                slot = self.take_slot()
                 if slot is None:
                     root.no_slot = True
                     root.sums.merge_overflow = True
@@ -310,10 +349,15 @@ class Labeler:
         for fragment in closing:
             released += 1
             if fragment.seam:
-                result.closes.append(Close(fragment))
-                self.free_slot(fragment, line)
+                result.closes.append(Close(fragment, reset_cut=flushing))
+                self.free_slot(fragment)
             elif fragment.sums.area:
-                result.records.append(RecordEvent(fragment.sums.record()))
+                result.records.append(RecordEvent(fragment.sums.record(reset_cut=flushing)))
+
+        # mark what a flush line ends, cuts included
+        if flushing:
+            for fragment in live:
+                fragment.sums.reset_cut = True
 
         # flush seam fragments and cut long interior ones
         for fragment in live:
@@ -328,11 +372,22 @@ class Labeler:
         self.released.append(released)
         self.labels_in_use = len(live) + sum(self.released)
         self.slots_in_use = sum(1 for free_from in self.slot_free_from
-                                if free_from is None or free_from > line)
+                                if free_from is None or free_from > self.index)
         self.peak_labels = max(self.peak_labels, self.labels_in_use)
         self.peak_slots = max(self.peak_slots, self.slots_in_use)
 
         self.previous = current
         self.previous_line = line
         self.previous_seams = seams
+        if self.first_line is None:
+            self.first_line = line
+        self.mark_new = False
+        self.index += 1
         return result
+
+    def restart(self):
+        """Expect line 0 next, as the pixel domain numbers its lines again after the flush line"""
+        if self.previous:
+            raise ValueError(f"head {self.head}: fragments open after the flush line")
+        self.previous_line = -1
+        self.first_line = None

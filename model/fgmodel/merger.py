@@ -102,6 +102,7 @@ class Merger:
             for event in result.closes:
                 blob = self.node(event.fragment).blob
                 blob.open_fragments -= 1
+                blob.sums.reset_cut |= event.reset_cut
                 if blob.open_fragments == 0:
                     del self.open_blobs[blob.number]
                     if blob.sums.area:

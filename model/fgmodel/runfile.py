@@ -307,3 +307,12 @@ def parse_sketch(text, name="sketch"):
 def read_sketch(path):
     path = Path(path)
     return parse_sketch(path.read_text(), path.stem)
+
+
+def span_lines(first, last, *spans):
+    """Head lines of lines first to last holding the single-line spans (line, pol, x0, x1)"""
+    sketch = Sketch()
+    sketch.set_lines(first, last)
+    for line, pol, x0, x1 in spans:
+        sketch.span(line, pol, x0, x1)
+    return sketch.head_lines()

@@ -4,6 +4,10 @@ from dataclasses import dataclass
 
 from .types import FRAME_MAX
 
+# A window may wait in the cutter's queue for LINK_WAIT_LINES (256) lines after its record, which
+# reaches the wire within eight line times of its close.
+RACE_LINES = 264
+
 
 @dataclass
 class Thumbnail:
@@ -43,14 +47,14 @@ def window(record, width, height):
     return x0, y0
 
 
-def cut(records, history, width, height):
+def cut(records, history, width, height, first_record=0):
     """One thumbnail per record, in record order
 
     A window whose last row lies beyond the web is never cut and is marked
     pending. Drops for link load are left to the testbench.
     """
     thumbnails = []
-    for index, record in enumerate(records):
+    for index, record in enumerate(records, first_record):
         x0, y0 = window(record, width, height)
         thumbnail = Thumbnail(index, x0, y0, width, height)
         last_row = y0 + height - 1
@@ -64,4 +68,23 @@ def cut(records, history, width, height):
             else:
                 thumbnail.pixels = rows
         thumbnails.append(thumbnail)
+    return thumbnails
+
+
+def cut_before_reset(records, history, reset_line, width, height, first_record=0):
+    """Thumbnails of the records that close before a pixel domain reset and of its flush records
+
+    A window is cut only from the ring of its own line numbering. One whose
+    last row was not written before the reset, or whose record was cut by the
+    reset, is dropped. One that became due within RACE_LINES lines of the
+    reset may be cut or dropped and is marked raced, with its pixels.
+    """
+    thumbnails = cut(records, history, width, height, first_record)
+    for thumbnail, record in zip(thumbnails, records):
+        due = max(record.close_line, thumbnail.y0 + height - 1)
+        if record.reset_cut or thumbnail.state == "pending":
+            thumbnail.state = "dropped"
+            thumbnail.pixels = None
+        elif thumbnail.state == "cut" and due > reset_line - RACE_LINES:
+            thumbnail.state = "raced"
     return thumbnails

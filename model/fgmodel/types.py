@@ -52,6 +52,7 @@ class Record:
     intensity_sum: int
     contrast_sum: int
     blob: int = 0
+    reset_cut: bool = False
 
     @property
     def close_line(self):
@@ -68,6 +69,7 @@ class Record:
         value |= int(self.clipped) << 17
         value |= int(self.run_overflow) << 18
         value |= int(self.merge_overflow) << 19
+        value |= int(self.reset_cut) << 20
         value |= (number & 0xFFFFFFFF) << 32
         value |= (self.first_line & 0xFFFFFFFF) << 64
         value |= (self.line_count & 0x1FFF) << 96
@@ -89,6 +91,7 @@ class Record:
             clipped=bool((value >> 17) & 1),
             run_overflow=bool((value >> 18) & 1),
             merge_overflow=bool((value >> 19) & 1),
+            reset_cut=bool((value >> 20) & 1),
             blob=(value >> 32) & 0xFFFFFFFF,
             first_line=(value >> 64) & 0xFFFFFFFF,
             line_count=(value >> 96) & 0x1FFF,
@@ -103,5 +106,5 @@ class Record:
         """Canonical text line, without the blob number, for record comparison"""
         return (f"{self.close_line} {self.first_line} {self.line_count} "
                 f"{self.polarity} {self.heads:x} {int(self.clipped)}{int(self.run_overflow)}"
-                f"{int(self.merge_overflow)} {self.x_min} {self.x_max} {self.area} "
+                f"{int(self.merge_overflow)}{int(self.reset_cut)} {self.x_min} {self.x_max} {self.area} "
                 f"{self.intensity_sum} {self.contrast_sum}")

@@ -88,6 +88,7 @@ package fg_pkg;
   // Labeler to merger event. The kinds share fields: an edge run has its columns in x_min and
   // x_max, and a union has its surviving label in the low bits of line.
   typedef struct packed {
+    logic reset_cut;
     event_type_t kind;
     logic [LABEL_BITS-1:0] label;
     logic [31:0] line;
@@ -119,7 +120,8 @@ package fg_pkg;
     logic [12:0] line_count;
     logic [31:0] first_line;
     logic [31:0] blob;
-    logic [11:0] reserved_20;
+    logic [10:0] reserved_21;
+    logic reset_cut;
     logic merge_overflow;
     logic run_overflow;
     logic clipped;

@@ -52,6 +52,8 @@ module host_domain #(
   output logic [8:0] thumb_width,
   output logic [8:0] thumb_height,
   output logic thumbnails_enable,
+  output logic numbering_stale,
+  output logic numbering_cut,
 
   // Board slow interfaces
   output fg_pkg::register_request_t board_request,
@@ -333,6 +335,10 @@ module host_domain #(
     .record_valid(record_valid),
     .record_read(record_read),
     .line_now(line_now),
+    .pixel_in_reset(domain_in_reset_seen[2]),
+    .label_in_reset(domain_in_reset_seen[3]),
+    .numbering_stale,
+    .numbering_cut,
     .stream_enable(stream_enable),
     .thumbnails_enable(thumbnails_setting),
     .records_sent(records_sent),

@@ -12,6 +12,10 @@ module record_stream (
   output logic record_read,
 
   input  logic [31:0] line_now,
+  input  logic pixel_in_reset,
+  input  logic label_in_reset,
+  output logic numbering_stale,
+  output logic numbering_cut,
   input  logic stream_enable,
   input  logic thumbnails_enable,
 
@@ -365,7 +369,7 @@ module record_stream (
         if (!records_held) record_read <= 1'b1;
       end else if (!stream_enable) begin
         record_read <= 1'b1;
-      end else if (late) begin
+      end else if (late && !numbering_stale) begin
         // Drop a record that can no longer make its deadline
         record_read <= 1'b1;
         read_dropped <= 1'b1;
@@ -407,6 +411,25 @@ module record_stream (
     if (reset[1]) begin
       records_sent <= '0;
       stream_sequence <= '0;
+    end
+  end
+
+  // Records of the line numbering that a pixel domain reset ended. The flag
+  // rises with the domain's reset status and falls at the flush line's
+  // line-end entry. A label domain reset empties the record FIFO, and can
+  // empty the run FIFOs of their flush entries, so it clears the flag too.
+  logic pixel_reset_before;
+
+  always_ff @(posedge clock) begin
+    pixel_reset_before <= pixel_in_reset;
+    numbering_cut <= pixel_in_reset && !pixel_reset_before;
+    if (label_in_reset) numbering_stale <= 1'b0;
+    else if (pixel_in_reset && !pixel_reset_before) numbering_stale <= 1'b1;
+    else if (record_read && head.line_end && head.record.reset_cut) numbering_stale <= 1'b0;
+
+    if (reset[0]) begin
+      numbering_cut <= 1'b0;
+      numbering_stale <= 1'b0;
     end
   end
 

@@ -61,6 +61,8 @@ module blob_labeler
   logic [9:0] list_count, previous_list_count;
   logic [6:0] flush_count;
   logic [6:0] slots_used;
+  logic line_flush, line_flush_last, mark_active;
+  logic [11:0] mark_index;
 
   assign parity = line_index[0];
   assign line_low = line_index;
@@ -102,9 +104,19 @@ module blob_labeler
 
   localparam logic [COLUMN_BITS-1:0] BASE = column_base(HEAD);
 
+  // Expand a flush entry into the lines that it ends, and take line-number entries
+  logic [77:0] entry_data;
+  logic entry_valid, entry_read;
+
+  entry_sequencer sequencer (
+    .clock, .reset,
+    .fifo_data(run_data), .fifo_valid(run_valid), .fifo_read(run_read),
+    .entry_data, .entry_valid, .entry_read
+  );
+
   run_matcher #(.HEAD(HEAD)) matcher (
     .clock, .reset,
-    .run_data, .run_valid, .run_read,
+    .run_data(entry_data), .run_valid(entry_valid), .run_read(entry_read),
     .line_allowed, .line_started, .starved,
     .previous_dark, .previous_bright, .previous_bank(!parity),
     .buffer_read, .buffer_address, .buffer_data,
@@ -1295,6 +1307,7 @@ module blob_labeler
                                    | (phase == PHASE_CLOSE ? overflow_hit | (c_cut & line_overflow)
                                                            : line_overflow);
     walk_event_data.merge_overflow = s6_entry.refused;
+    walk_event_data.reset_cut = reset_cut_mark(c_data.first);
 
     if (walk_phase && walk_advance && s6_valid && s6_act && s6_entry.root) begin
       case (phase)
@@ -1450,6 +1463,7 @@ module blob_labeler
       PHASE_CLOSE, PHASE_FLUSH: event_push = walk_event;
       PHASE_LINE_END: begin
         event_next.kind = EVENT_LINE_END;
+        event_next.reset_cut = line_flush_last;
         event_push = !event_full;
       end
       default: ;
@@ -1488,6 +1502,35 @@ module blob_labeler
   assign free_index_push = free_index_push_resolver || free_index_push_walk;
   assign free_index_push_data = free_index_push_walk ? walk_write_index
                                                      : free_index_resolver_data;
+
+  // ---------------------------------------------------------------------------
+  // Marks of a domain reset
+
+  // A line that a flush entry ends marks every fragment event. After a line-number entry the
+  // roots that start on that line are marked for the 4,095 lines that follow, when their first
+  // line would come round again.
+  function automatic logic reset_cut_mark(input logic [11:0] first);
+    return line_flush || (mark_active && first == mark_index);
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (sweep_done) begin
+      line_flush <= r_word[13];
+      line_flush_last <= r_word[12];
+    end
+    if (sweep_done && r_word[11]) begin
+      mark_active <= 1'b1;
+      mark_index <= line_index;
+    end else if (phase == PHASE_FINISH && line_index + 1'b1 == mark_index) begin
+      mark_active <= 1'b0;
+    end
+
+    if (reset) begin
+      line_flush <= 1'b0;
+      line_flush_last <= 1'b0;
+      mark_active <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Line sequencing
@@ -1545,8 +1588,8 @@ module blob_labeler
       if (sweep_done) begin
         line_number <= r_word[75:44];
         line_overflow <= r_word[42];
-        line_seam_left <= r_word[41:28];
-        line_seam_right <= r_word[27:14];
+        line_seam_left <= r_word[13] && previous_valid ? previous_seam_left : r_word[41:28];
+        line_seam_right <= r_word[13] && previous_valid ? previous_seam_right : r_word[27:14];
       end
 
       // Count this line's runs and lists

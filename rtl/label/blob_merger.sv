@@ -197,10 +197,10 @@ module blob_merger
   // Unions and closes held until the contacts are formed
   logic defer_write;
   logic [8:0] defer_write_address, defer_read_address;
-  logic [2*LABEL_BITS-1:0] defer_write_data, defer_read_data;
+  logic [2*LABEL_BITS:0] defer_write_data, defer_read_data;
   logic [1:0][HEADS-1:0][6:0] defer_count;
 
-  label_ram #(.WIDTH(2 * LABEL_BITS), .DEPTH(512)) defer_memory (
+  label_ram #(.WIDTH(2 * LABEL_BITS + 1), .DEPTH(512)) defer_memory (
     .clock, .write_enable(defer_write), .write_address(defer_write_address),
     .write_data(defer_write_data),
     .read_enable(1'b1), .read_address(defer_read_address),
@@ -306,6 +306,23 @@ module blob_merger
 
   assign flatten = state == STATE_SCAN_FOLLOW && find_step && link_root;
 
+  // Marks of a domain reset. A marked CLOSE that leaves fragments open writes the mark into the
+  // blob's sums, and a flush line's LINE_END marks the line-end entry. A skipped line end hands
+  // the mark on to the next one, as it does its drops, so that the stream's flag still falls.
+  logic close_mark, close_keep, line_reset_cut;
+
+  always_ff @(posedge clock) begin
+    if (state == STATE_CLOSE_LABEL) close_mark <= defer_read_data[2*LABEL_BITS];
+    if (state == STATE_CLOSE_FIND) close_keep <= link_held.count != 9'd1;
+
+    if (state == STATE_LINE_END && !record_none_free) line_reset_cut <= 1'b0;
+    else if (state == STATE_PICK && !(&line_done) && pick_any && picked.kind == EVENT_LINE_END
+             && picked.reset_cut)
+      line_reset_cut <= 1'b1;
+
+    if (reset[0]) line_reset_cut <= 1'b0;
+  end
+
   // Drop records while the FIFO has fewer than two free entries, so the merger never waits. The
   // line end normally takes the entry left free. A line end that finds the FIFO full is skipped
   // and its drops stay counted for the next one. The FIFO is full there only when nothing was read
@@ -328,7 +345,7 @@ module blob_merger
     record_emit = 1'b0;
     case (state)
       STATE_PICK: record_emit = pick_any && picked.kind == EVENT_RECORD;
-      STATE_CLOSE_EMIT: record_emit = !is_empty(held_sums.x_min);
+      STATE_CLOSE_EMIT: record_emit = !is_empty(held_sums.x_min) && !close_keep;
       STATE_CUT_EMIT: record_emit = 1'b1;
       default: ;
     endcase
@@ -338,10 +355,12 @@ module blob_merger
     record_data.record = make_record(from_event ? event_sums(picked, int'(pick_head)) : held_sums,
                                      record_line, from_event ? picked.age : blob_age,
                                      from_event ? picked.clipped : state == STATE_CUT_EMIT);
+    if (state == STATE_CLOSE_EMIT && close_mark) record_data.record.reset_cut = 1'b1;
     if (line_end_emit) begin
       record_data.line_end = 1'b1;
       record_data.record = '0;
       record_data.record.blob = 32'(drop_count);
+      record_data.record.reset_cut = line_reset_cut;
     end
   end
 
@@ -461,7 +480,7 @@ module blob_merger
         link_write_address = find_x;
         link_write_data = {find_x, link_held.rank, 9'(link_held.count - 1'b1)};
       end
-      STATE_CLOSE_EMIT: state_write = 1'b1;
+      STATE_CLOSE_EMIT: state_write = !close_keep;
       STATE_SCAN: begin
         flags_write = c_valid && c_node && c_retire;
         flags_write_address = c_id;
@@ -545,7 +564,7 @@ module blob_merger
     defer_read_address = {state == STATE_CLOSE_NEXT, defer_head, defer_index[5:0]};
     defer_write = state == STATE_DEFER && defer_held != 7'd64;
     defer_write_address = {current.kind == EVENT_CLOSE, current_head, defer_held[5:0]};
-    defer_write_data = {current.label, current.other};
+    defer_write_data = {current.sums.reset_cut, current.label, current.other};
 
     edge_write = state == STATE_MAP_CHECK && lookup == LOOKUP_EDGE && mapped_valid
                  && event_list_count != 6'(EDGE_LIST);
@@ -588,13 +607,18 @@ module blob_merger
         sums_write = 1'b1;
         sums_write_data = emptied;
       end
+      STATE_CLOSE_EMIT: begin
+        sums_write = close_keep;
+        sums_write_data = held_sums;
+        sums_write_data.reset_cut = 1'b1;
+      end
       default: ;
     endcase
 
     blob_free_pop = state == STATE_NEW && new_possible && fresh_blob[8];
     blob_free_push = 1'b0;
     blob_free_push_data = work_blob;
-    if (state == STATE_CLOSE_EMIT) blob_free_push = 1'b1;
+    if (state == STATE_CLOSE_EMIT && !close_keep) blob_free_push = 1'b1;
     if (state == STATE_SCAN && c_valid && c_dead) begin
       blob_free_push = 1'b1;
       blob_free_push_data = c_id;
@@ -862,7 +886,7 @@ module blob_merger
           find_x <= link_held.parent;
         end else begin
           work_blob <= find_x;
-          if (link_held.count == 9'd1) begin
+          if (link_held.count == 9'd1 || close_mark) begin
             state <= STATE_CLOSE_READ;
           end else begin
             defer_index <= defer_index + 1'b1;

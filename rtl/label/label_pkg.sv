@@ -157,6 +157,7 @@ package label_pkg;
     logic [3:0] heads;
     logic run_overflow;
     logic merge_overflow;
+    logic reset_cut;
   } blob_sums_t;
 
   // Event held by the merger while it is handled
@@ -191,6 +192,7 @@ package label_pkg;
     sums.heads = 4'(1 << head);
     sums.run_overflow = event_word.run_overflow;
     sums.merge_overflow = event_word.merge_overflow;
+    sums.reset_cut = event_word.reset_cut;
     return sums;
   endfunction
 
@@ -214,6 +216,7 @@ package label_pkg;
     sums.heads = a.heads | b.heads;
     sums.run_overflow = a.run_overflow | b.run_overflow;
     sums.merge_overflow = a.merge_overflow | b.merge_overflow;
+    sums.reset_cut = a.reset_cut | b.reset_cut;
     return sums;
   endfunction
 
@@ -230,6 +233,7 @@ package label_pkg;
     record.clipped = clipped;
     record.run_overflow = sums.run_overflow;
     record.merge_overflow = sums.merge_overflow;
+    record.reset_cut = sums.reset_cut;
     record.first_line = line - 32'(age);
     record.line_count = 13'(age) + 13'(clipped);
     record.x_min = sums.x_min;

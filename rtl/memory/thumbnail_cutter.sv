@@ -23,6 +23,8 @@ module thumbnail_cutter
   input  logic [8:0] thumb_width,
   input  logic [8:0] thumb_height,
   input  logic thumbnails_enable,
+  input  logic numbering_stale,
+  input  logic numbering_cut,
 
   // Ring state
   input  logic line_done,
@@ -80,6 +82,7 @@ module thumbnail_cutter
   logic [12:0] intake_line_count;
   logic [4:0] intake_width;
   logic [7:0] intake_height;
+  logic [2:0] numbering, intake_numbering, centred_numbering, window_numbering, item_numbering;
 
   // Clamp the settings to their legal ranges
   logic [4:0] width_setting;
@@ -147,6 +150,7 @@ module thumbnail_cutter
     centred_follows <= intake_follows;
     centred_width <= intake_width;
     centred_height <= intake_height;
+    centred_numbering <= intake_numbering;
 
     // Offsets of the corner from the centre, and the last corner
     left_offset <= 16'(intake_width) * 16'd4 + 16'd4;
@@ -160,6 +164,7 @@ module thumbnail_cutter
       window_follows <= run_takes ? centred_follows : run_match;
       window_width <= centred_width;
       window_height <= centred_height;
+      window_numbering <= centred_numbering;
       if (left_clamped) window_x_word <= '0;
       else if (right_clamped) window_x_word <= right_limit;
       else window_x_word <= left_word;
@@ -189,6 +194,7 @@ module thumbnail_cutter
         intake_line_count <= record.record.line_count == 0 ? 13'd1 : record.record.line_count;
         intake_width <= width_setting;
         intake_height <= height_setting;
+        intake_numbering <= numbering_stale ? numbering - 1'b1 : numbering;
       end
       centred_valid <= intake_valid;
       window_valid <= centred_valid;
@@ -196,6 +202,15 @@ module thumbnail_cutter
   end
 
   assign request_taken = !reset && record_taken && !record.line_end && thumbnails_enable;
+
+  // Count the line numberings that pixel domain resets begin. A window is cut
+  // only in the numbering of its record, and a record read while the stream
+  // still holds records of an ended numbering takes the one before.
+  always_ff @(posedge clock) begin
+    if (numbering_cut) numbering <= numbering + 1'b1;
+
+    if (reset) numbering <= '0;
+  end
 
   // Queue of windows and drop runs, one 108-bit item a clock. Requests that
   // find no room for a window, or arrive while a run of such drops waits,
@@ -232,7 +247,7 @@ module thumbnail_cutter
 
   always_comb begin
     queue_write = 1'b0;
-    queue_write_data = {1'b0, lines_seen, window_x_word, window_width, window_height, 3'd0,
+    queue_write_data = {1'b0, lines_seen, window_x_word, window_width, window_height, window_numbering,
                         window_y0, window_blob};
     if (run_moves) begin
       queue_write = run_pending && !window_follows && run_room;
@@ -277,7 +292,7 @@ module thumbnail_cutter
   // Parts of the record and of the settings that no window needs
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{record.line, thumb_width[2:0], centre_sum[0], queue_word[66:64]};
+  assign unused_bits = ^{record.line, thumb_width[2:0], centre_sum[0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Item at the head of the queue
@@ -340,11 +355,18 @@ module thumbnail_cutter
   // is too old or the link too late, or is cut.
   (* keep *) logic decide_open, decide_wait, decide_drop, decide_cut;
 
+  // Drop a window of a line numbering that a pixel domain reset has ended
+  logic numbering_ended;
+
+  assign numbering_ended = item_numbering != numbering;
+
   assign decide_open = cut_state == DECIDE && !settle[0] && !line_done_before;
-  assign decide_wait = decide_open && !item_run && rows_pending && !before_first && line_done;
-  assign decide_drop = decide_open && (item_run || (rows_pending && !before_first ? row_wait_over
-                                                                                  : before_first || too_old || link_late));
-  assign decide_cut = decide_open && !item_run && !rows_pending && !before_first && !too_old && !link_late;
+  assign decide_wait = decide_open && !item_run && !numbering_ended && rows_pending && !before_first && line_done;
+  assign decide_drop = decide_open && (item_run || numbering_ended
+                                       || (rows_pending && !before_first ? row_wait_over
+                                                                         : before_first || too_old || link_late));
+  assign decide_cut = decide_open && !item_run && !numbering_ended && !rows_pending && !before_first
+                      && !too_old && !link_late;
 
   // Output byte register. The last byte of a window's last group is marked,
   // so that the window is settled when the host takes that byte.
@@ -633,6 +655,7 @@ module thumbnail_cutter
             item_x_word <= queue_word[90:80];
             item_width <= queue_word[79:75];
             item_height <= queue_word[74:67];
+            item_numbering <= queue_word[66:64];
             width_words <= 6'(queue_word[79:75]) + 6'd1;
             item_rows <= 9'(queue_word[74:67]) + 9'd1;
             item_y0 <= queue_word[63:32];
@@ -658,7 +681,8 @@ module thumbnail_cutter
           group_rows <= first_group_rows;
           drop_blob <= item_blob;
           if (item_run) drop_reason <= REASON_QUEUE;
-          else if (link_late && !before_first && !too_old && !rows_pending) drop_reason <= REASON_LINK;
+          else if (link_late && !before_first && !too_old && !rows_pending && !numbering_ended)
+            drop_reason <= REASON_LINK;
           else drop_reason <= REASON_OVERWRITTEN;
 
           if (settle[0]) begin

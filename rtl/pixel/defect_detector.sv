@@ -21,6 +21,7 @@ module defect_detector
   output logic run_write,
   output logic [77:0] run_data,
   input  logic run_full,
+  input  logic label_reset,
   output logic overflow_line
 );
 
@@ -264,6 +265,7 @@ module defect_detector
     .run_write,
     .run_data,
     .run_full,
+    .label_reset,
     .overflow_line
   );
 

@@ -26,6 +26,7 @@ module pixel_domain
   output logic [HEADS-1:0] run_write,
   output logic [77:0] run_data [HEADS],
   input  logic [HEADS-1:0] run_full,
+  input  logic label_reset,
 
   // Corrected pixels for the stitcher and the correlators
   output pixel_word_t history [HEADS],
@@ -210,6 +211,7 @@ module pixel_domain
       .run_write(run_write[h]),
       .run_data(run_data[h]),
       .run_full(run_full[h]),
+      .label_reset,
       .overflow_line(overflow_line[h])
     );
   end

@@ -5,6 +5,7 @@ module run_encoder
 (
   input  logic clock,
   input  logic reset,
+  input  logic label_reset,
 
   input  logic valid,
   input  logic start,
@@ -204,6 +205,7 @@ module run_encoder
   // Queue the line ends
   typedef struct packed {
     logic [31:0] line;
+    logic numbered;
     logic blank;
     logic overflow;
     logic [13:0] seam_left;
@@ -220,11 +222,17 @@ module run_encoder
   assign queue_empty = queue_write == queue_read;
   assign head = queue[queue_read[$clog2(QUEUE_DEPTH)-1:0]];
 
-  // Commit the line, or roll it back when the line turned blank
-  logic committing, keep_line;
+  // Commit the line, or roll it back when the line turned blank or met a
+  // label domain reset
+  logic committing, keep_line, queue_line;
+  logic spoiled;
+  /* verilator lint_off PROCASSINIT */
+  logic renumber = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign committing = ending[2];
-  assign keep_line = !line_lost && !queue_full;
+  assign queue_line = !queue_full && !spoiled && !label_reset;
+  assign keep_line = !line_lost && queue_line;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -235,15 +243,15 @@ module run_encoder
       if (committing) begin
         if (keep_line) committed_pointer <= write_pointer;
         else write_pointer <= committed_pointer;
-        if (!queue_full) queue_write <= queue_write + 1'b1;
+        if (queue_line) queue_write <= queue_write + 1'b1;
       end else if (staging_write) begin
         write_pointer <= write_pointer + 1'b1;
       end
     end
 
-    if (committing && !queue_full) begin
+    if (committing && queue_line) begin
       queue[queue_write[$clog2(QUEUE_DEPTH)-1:0]]
-        <= {end_line, line_lost, line_overflow && !line_lost, end_seam_left, end_seam_right,
+        <= {end_line, renumber, line_lost, line_overflow && !line_lost, end_seam_left, end_seam_right,
             line_lost ? POINTER_BITS'(0) : POINTER_BITS'(write_pointer - committed_pointer)};
     end
   end
@@ -301,16 +309,32 @@ module run_encoder
   logic front_valid, half, out_valid, out_end, hold, drop_now, dropped;
   logic [77:0] out_data;
   logic [13:0] single_column;
+  logic out_discard, entry_send, out_flush, line_discard, number_pending;
+  logic [QUEUE_DEPTH-1:0] queue_stale;
+  logic [77:0] entry_word;
+
+  // Line numbers kept through the pixel domain's reset, from 0 at
+  // configuration only: R, the line after the last line ended, and S, the
+  // first line written since the label domain's last reset
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] next_line = '0;
+  logic [31:0] flush_last = '0;
+  logic [31:0] start_line = '0;
+  logic [12:0] flush_count = '0;
+  logic flush_pending = 1'b0;
+  logic start_known = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [31:0] number_line, unnumbered;
 
   assign front = buffer[buffer_read];
   assign front_valid = buffer_count != 0;
-  assign hold = out_valid && out_end && run_full;
-  assign pop = !hold && front_valid && (!front[101] || half);
-  assign load_end = !hold && line_active && !more && !front_valid && flight == '0;
+  assign hold = out_valid && out_end && run_full && !out_discard;
+  assign pop = !hold && !entry_send && front_valid && (!front[101] || half);
+  assign load_end = !hold && !entry_send && line_active && !more && !front_valid && flight == '0;
   assign drop_now = out_valid && !out_end && run_full;
   assign single_column = front[85:72] + 1'b1;
 
-  assign run_write = out_valid && !run_full;
+  assign run_write = out_valid && !run_full && !out_discard;
   assign run_data = out_data;
 
   always_ff @(posedge clock) begin
@@ -318,7 +342,11 @@ module run_encoder
     if (!hold) begin
       out_valid <= 1'b0;
       out_end <= 1'b0;
-      if (front_valid) begin
+      if (entry_send) begin
+        out_valid <= 1'b1;
+        out_end <= 1'b1;
+        out_data <= entry_word;
+      end else if (front_valid) begin
         out_valid <= 1'b1;
         half <= front[101] && !half;
         if (!half) out_data <= {1'b0, front[100:24]};
@@ -329,7 +357,7 @@ module run_encoder
         out_end <= 1'b1;
         out_data <= {2'b10, head.line, head.blank, head.overflow || dropped || drop_now,
                      head.seam_left, head.seam_right, 14'd0};
-        overflow_line <= head.overflow || dropped || drop_now;
+        overflow_line <= !line_discard && (head.overflow || dropped || drop_now);
         queue_read <= queue_read + 1'b1;
       end
     end
@@ -346,5 +374,88 @@ module run_encoder
       overflow_line <= 1'b0;
     end
   end
+
+  // Drop every line that meets a label domain reset, the queued ones too,
+  // and write the first line kept after it behind a line-number entry
+  always_ff @(posedge clock) begin
+    if (label_reset) spoiled <= 1'b1;
+    else if (valid && start) spoiled <= 1'b0;
+
+    if (label_reset) renumber <= 1'b1;
+    else if (committing && queue_line) renumber <= 1'b0;
+
+    if (committing && queue_line) queue_stale[queue_write[$clog2(QUEUE_DEPTH)-1:0]] <= 1'b0;
+    if (label_reset) queue_stale <= '1;
+
+    if (!line_active && !queue_empty)
+      line_discard <= queue_stale[queue_read[$clog2(QUEUE_DEPTH)-1:0]] || label_reset;
+    else if (label_reset) line_discard <= 1'b1;
+
+    if (reset) begin
+      queue_stale <= '0;
+      line_discard <= 1'b0;
+    end
+  end
+
+  // Mark the words of a dropped line so that they leave without a write.
+  // The flush entry is never dropped.
+  always_ff @(posedge clock) begin
+    if (!hold) begin
+      out_discard <= !entry_send && (line_discard || label_reset);
+      out_flush <= entry_send && flush_pending;
+    end else if (label_reset && !out_flush) begin
+      out_discard <= 1'b1;
+    end
+
+    if (reset) begin
+      out_discard <= 1'b0;
+      out_flush <= 1'b0;
+    end
+  end
+
+  // Form the flush entry's fields at the reset
+  assign unnumbered = next_line + 1'b1 - start_line;
+
+  always_ff @(posedge clock) begin
+    if (committing) next_line <= end_line + 1'b1;
+
+    if (reset) begin
+      if (!flush_pending) begin
+        flush_last <= next_line;
+        flush_count <= !start_known ? 13'd0 : unnumbered > 32'd8191 ? 13'd8191 : unnumbered[12:0];
+      end
+      flush_pending <= 1'b1;
+      next_line <= '0;
+    end else if (run_write && out_flush) begin
+      flush_pending <= 1'b0;
+    end
+    if (label_reset) flush_count <= '0;
+
+    if (label_reset) start_known <= 1'b0;
+    else if (run_write && out_flush) begin
+      start_known <= 1'b1;
+      start_line <= '0;
+    end else if (run_write && out_end && out_data[76]) begin
+      start_known <= 1'b1;
+      start_line <= out_data[75:44];
+    end
+  end
+
+  // Send the flush entry first, then a line's number ahead of its runs
+  always_ff @(posedge clock) begin
+    if (!line_active && !queue_empty) begin
+      number_pending <= head.numbered && !queue_stale[queue_read[$clog2(QUEUE_DEPTH)-1:0]] && !label_reset;
+      number_line <= head.line;
+    end else if (entry_send && !flush_pending && !hold) begin
+      number_pending <= 1'b0;
+    end
+
+    if (reset) number_pending <= 1'b0;
+  end
+
+  assign entry_send = flush_pending ? !out_flush || !out_valid : number_pending;
+  assign entry_word = flush_pending
+    ? {2'b10, flush_last, 2'b00, seam_left, seam_right, 1'b1, flush_count}
+    : {2'b11, number_line, 44'd0};
 
 endmodule

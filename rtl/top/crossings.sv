@@ -18,6 +18,7 @@ module crossings
   input  logic [HEADS-1:0] run_write,
   input  logic [77:0] run_write_data [HEADS],
   output logic [HEADS-1:0] run_full,
+  output logic label_reset_seen,
   input  logic [HEADS-1:0] run_read,
   output logic [HEADS-1:0][77:0] run_read_data,
   output logic [HEADS-1:0] run_valid,
@@ -55,11 +56,17 @@ module crossings
     );
   end
 
+  // Show the label domain's reset to the four run encoders through one
+  // synchronizer, so that they all drop the same lines. The merger's leaf
+  // stands for the domain, because every label leaf rises and falls with it.
+  sync_bits #(.WIDTH(1)) label_reset_sync (
+    .clock(pixel_clock), .reset(1'b0), .in(record_write_reset), .out(label_reset_seen));
+
   // Store a record without its reserved fields and blob number, which are
   // zero here because the host numbers the records. That keeps the FIFO at
-  // 228 bits, one EBR fewer than the full entry. A line end has no sums, and
+  // 229 bits, one EBR fewer than the full entry. A line end has no sums, and
   // its drop count travels in the contrast sum's place.
-  localparam int RECORD_STORED = 228;
+  localparam int RECORD_STORED = 229;
 
   logic [RECORD_STORED-1:0] record_stored_in, record_stored_out;
   logic [37:0] contrast_or_drops;
@@ -72,7 +79,8 @@ module crossings
       contrast_or_drops, record_write_data.record.intensity_sum,
       record_write_data.record.area, record_write_data.record.x_max,
       record_write_data.record.x_min, record_write_data.record.line_count,
-      record_write_data.record.first_line, record_write_data.record.merge_overflow,
+      record_write_data.record.first_line, record_write_data.record.reset_cut,
+      record_write_data.record.merge_overflow,
       record_write_data.record.run_overflow, record_write_data.record.clipped,
       record_write_data.record.polarity, record_write_data.record.heads,
       record_write_data.record.version, record_write_data.record.kind};
@@ -82,7 +90,8 @@ module crossings
      record_read_data.record.contrast_sum, record_read_data.record.intensity_sum,
      record_read_data.record.area, record_read_data.record.x_max,
      record_read_data.record.x_min, record_read_data.record.line_count,
-     record_read_data.record.first_line, record_read_data.record.merge_overflow,
+     record_read_data.record.first_line, record_read_data.record.reset_cut,
+     record_read_data.record.merge_overflow,
      record_read_data.record.run_overflow, record_read_data.record.clipped,
      record_read_data.record.polarity, record_read_data.record.heads,
      record_read_data.record.version, record_read_data.record.kind} = record_stored_out;

@@ -189,6 +189,7 @@ module frame_grabber_top
 
   // Pixel domain and seam correlators
   logic [HEADS-1:0] run_write, run_full;
+  logic label_reset_seen;
   logic [77:0] run_write_data [HEADS];
   logic [31:0] line_now;
   logic [HEADS-1:0] trigger_serial;
@@ -246,6 +247,7 @@ module frame_grabber_top
     .run_write(run_write),
     .run_data(run_write_data),
     .run_full(run_full),
+    .label_reset(label_reset_seen),
     .history(history),
     .history_x_start(history_x_start),
     .history_seam_left(history_seam_left),
@@ -332,6 +334,7 @@ module frame_grabber_top
     .run_write(run_write),
     .run_write_data(run_write_data),
     .run_full(run_full),
+    .label_reset_seen(label_reset_seen),
     .run_read(run_read),
     .run_read_data(run_read_data),
     .run_valid(run_valid),
@@ -352,6 +355,7 @@ module frame_grabber_top
   logic [31:0] history_line, write_overruns, thumbnails_dropped;
   logic [8:0] thumb_width, thumb_height;
   logic thumbnails_enable, thumbnail_valid, thumbnail_last, thumbnail_ready;
+  logic numbering_stale, numbering_cut;
   logic [7:0] thumbnail_data;
 
   memory_domain memory (
@@ -369,6 +373,8 @@ module frame_grabber_top
     .thumb_width(thumb_width),
     .thumb_height(thumb_height),
     .thumbnails_enable(thumbnails_enable),
+    .numbering_stale(numbering_stale),
+    .numbering_cut(numbering_cut),
     .sdram_status(sdram_status),
     .history_line(history_line),
     .write_overruns(write_overruns),
@@ -426,6 +432,8 @@ module frame_grabber_top
     .thumb_width(thumb_width),
     .thumb_height(thumb_height),
     .thumbnails_enable(thumbnails_enable),
+    .numbering_stale(numbering_stale),
+    .numbering_cut(numbering_cut),
     .board_request(board_request),
     .board_response(board_response),
     .link_left_clock(link_clock[0]),

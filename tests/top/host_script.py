@@ -15,7 +15,9 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from fgmodel import datagram, link, thumbnails  # noqa: E402
+from fgmodel.blobs import BlobPipeline  # noqa: E402
 from fgmodel.chain import Dumps, Settings, load_labeler, record_key, run_pixels  # noqa: E402
+from fgmodel.runfile import read_case, write_case  # noqa: E402
 from fgmodel.pixel import UNITY_COEFFICIENT  # noqa: E402
 from fgmodel.stitcher import ROW_BYTES, History  # noqa: E402
 from fgmodel.types import HEADS, HEAD_PIXELS, Record  # noqa: E402
@@ -345,6 +347,29 @@ def coefficient_windows(mode):
             2: [(112, 144), (3952, 3984)], 3: [(112, 144), (1472, 1504)]}
 
 
+def run_model_reset(case, out, settings, coefficients, reset_line):
+    """Both line numberings of a pixel domain reset, for the records and windows around it
+
+    The head lines of each pass go to before/ and after/ as run files, and the
+    stitched rows to history_before_reset.u8 and history_after_reset.u8. The
+    checker steps the labeler model through them from where the device's flush
+    entries met its labelers.
+    """
+    model = out / "model"
+    history = History(model / "history_after_reset.u8")
+    history_before = History(model / "history_before_reset.u8")
+    try:
+        result = run_pixels(Web(case), settings, coefficients, history=history, reset_line=reset_line,
+                            history_before=history_before)
+    finally:
+        history.close()
+        history_before.close()
+    write_case(model / "before", result.lines[:result.after_reset])
+    write_case(model / "after", result.lines[result.after_reset:])
+    progress(f"model: {result.after_reset} lines before the pixel reset in line {reset_line}, "
+             f"{len(result.lines) - result.after_reset} after it")
+
+
 def run_model(case, out, windows, pixels=False):
     """The model chain with the coefficients the device will hold"""
     model = out / "model"
@@ -372,6 +397,7 @@ def run_model(case, out, windows, pixels=False):
         dumps.close()
         history.close()
     records = sorted(load_labeler()(result.lines), key=record_key)
+    write_case(model / "lines", result.lines)
     with open(model / "records.txt", "w") as handle:
         handle.write("".join(record.text() + "\n" for record in records))
     cuts = thumbnails.cut(records, history, settings.thumb_width, settings.thumb_height)
@@ -539,9 +565,10 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
             if event.kind == "pixel":
                 restart_pixel(script, settings, trigger)
 
-    # final counters once the last line has gone through
+    # final counters once the last line has gone through, after a pixel reset once the straddling
+    # defects of the new numbering have closed
     if any(event.kind == "pixel" for event in disturbances):
-        lines = RESTARTED + 8
+        lines = RESTARTED + 36
     script.line(lines - 1)
     script.pause(200)
     final = [read(LINE_NOW), read(RECORDS_SENT), read(RECORDS_DROPPED), read(STREAM_SEQUENCE),
@@ -635,6 +662,9 @@ def prepare(arguments):
     (out / "case.json").write_text(json.dumps(case, indent=1) + "\n")
     windows = coefficient_windows(arguments.mode)
     settings, coefficients, summary = run_model(case, out, windows, arguments.pixels)
+    for event in disturbances:
+        if event.kind == "pixel":
+            run_model_reset(case, out, settings, coefficients, event.line)
     write_head_words(out, case["lines"], played)
     write_schedule(out, case, disturbances)
     (out / "flash.hex").write_text("".join(f"{value:02x}\n" for value in flash_page()))
@@ -815,13 +845,6 @@ def check(arguments):
     arrivals, groups, dropped, skipped = check_stream(checker, streams, memory_reset)
     state["dropped"] = dropped
     arrivals_sent = list(arrivals)
-    if "pixel_reset" in state:
-        number = next(item for item, request in requests.items() if request["expect"].get("domain_reset") == "pixel")
-        cut = answers[number][0][0]
-        later = sum(time >= cut for time, _ in arrivals)
-        arrivals = [(time, record) for time, record in arrivals if time < cut]
-        groups = [(time, item) for time, item in groups if time < cut]
-        checker.info(f"{later} records sent after the pixel reset are not compared")
     memory_line = next((event["line"] for event in plan["disturbances"] if event["kind"] == "memory"), None)
     if memory_line is not None:
         checker.check(memory_reset >= 0, "the memory reset did not happen")
@@ -829,9 +852,18 @@ def check(arguments):
         checker.info(f"memory reset in line {memory_line}: records that close in lines {memory_line - 8} to "
                      f"{memory_line + 1} are left out on both sides, because the record FIFO and the datagram "
                      f"buffers drop them")
-    records = [record for _, record in arrivals]
-    missing_lines = compare_records(checker, out, records, exclusions, plan, state.get("closes_lost"), dropped)
-    check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
+    boundary = None
+    missing_lines = Counter()
+    if "pixel_reset" in state:
+        boundary = check_pixel_reset(checker, out, plan, summary, state, arrivals, groups, dropped, memory_line,
+                                     memory_reset, skipped)
+    elif "label_reset" in state:
+        missing_lines = check_label_reset(checker, out, plan, arrivals, dropped)
+        check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
+    else:
+        records = [record for _, record in arrivals]
+        missing_lines = compare_records(checker, out, records, exclusions, plan, state.get("closes_lost"), dropped)
+        check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
     # The counters are read between the request and its answer, and datagrams go on meanwhile
     answered = state.get("final_time", float("inf"))
     asked = sent_at.get(state.get("final_number"), answered)
@@ -843,6 +875,14 @@ def check(arguments):
         bounds[name] = (len(records_then), final_stream_count(streams_then, memory_reset))
     check_counters(checker, plan, summary, state, bounds)
     triggers = check_testbench(checker, out, plan)
+    if triggers and boundary is not None:
+        # Time the new numbering from its own triggers, and leave the flush's records to its own bound
+        number = next(item for item, request in requests.items() if request["expect"].get("domain_reset") == "pixel")
+        cut = answers[number][0][0]
+        shift = min((index for index, time in triggers.items() if time > cut), default=0)
+        arrivals = [(time, record) for time, record in arrivals if record.blob < boundary and time < cut] + \
+                   [(time, replace(record, first_line=record.first_line + shift)) for time, record in arrivals
+                    if record.blob >= boundary]
     if triggers:
         check_latency(checker, triggers, arrivals)
         check_rates(checker, out, plan, triggers, groups, state.get("final") or {})
@@ -1391,16 +1431,13 @@ def check_reset(checker, note, request, answer, state, plan):
     checker.check(not operations[-2].data >> 8 & 0x3F, f"{note}: a domain still in reset after the release "
                   f"({operations[-2].data:#x})")
     if domain == "pixel":
-        state["exclusions"].append((line_before - 2, 1 << 40))
         state["pixel_reset"] = line_before
-        checker.info(f"pixel reset in line {line_before}: line numbers start again at 0, so records that meet "
-                     f"line {line_before - 2} or later and every record sent after the reset are left out")
+        checker.info(f"pixel reset in line {line_before}: line numbers start again at 0, and the records of "
+                     f"both numberings are compared with the model, the flush between them included")
     if domain == "label":
-        window = (line_before - 2, line_after + 2)
-        state["exclusions"].append(window)
-        checker.info(f"label reset in lines {line_before} to {line_after}: records whose lines meet "
-                     f"{window[0]} to {window[1]} are excluded on both sides, because the labelers and the "
-                     f"merger drop their state and the runs of those lines")
+        state["label_reset"] = (line_before, line_after)
+        checker.info(f"label reset in lines {line_before} to {line_after}: the records before it, and those "
+                     f"from the line-number entries after it, are compared with the model")
 
 
 def testbench_figure(out, name, default):
@@ -1480,7 +1517,7 @@ def thumbnail_parts(groups):
 
 
 def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=None, memory_reset=-1.0,
-                     skipped=()):
+                     skipped=(), history_name="history.u8", reset_line=None):
     """Every thumbnail against the model's history, cut at the window of the record it belongs to
 
     At a memory reset the ring and the staging ring are lost. A thumbnail of a
@@ -1489,7 +1526,7 @@ def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=
     """
     line_ps = 33_333_333.0
     width, height = summary["thumb_width"], summary["thumb_height"]
-    history = PlayedHistory(out / "model" / "history.u8", plan["lines"])
+    history = PlayedHistory(out / "model" / history_name, plan["lines"])
     allowed = set(plan.get("thumbnail_drops", []))
     parts = thumbnail_parts(groups)
     figures = Counter()
@@ -1497,7 +1534,10 @@ def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=
     # A long run ends with thumbnails still queued behind the last one that arrived
     last_part = max(parts, default=-1)
     for time, record in arrivals:
-        expected = thumbnails.cut([record], history, width, height)[0]
+        if reset_line is None:
+            expected = thumbnails.cut([record], history, width, height)[0]
+        else:
+            expected = thumbnails.cut_before_reset([record], history, reset_line, width, height)[0]
         got = parts.pop(record.blob, [])
         where = f"thumbnail of blob {record.blob} (close line {record.close_line}, window at " \
                 f"x {expected.x0} line {expected.y0})"
@@ -1508,6 +1548,9 @@ def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=
             continue
         if lost and not got:
             figures["lost at the memory reset"] += 1
+            continue
+        if expected.state == "raced" and [part[1] for part in got] == [datagram.DROP_WINDOW_OVERWRITTEN]:
+            figures["dropped 1 within 264 lines of the pixel reset"] += 1
             continue
         if expected.state == "pending":
             figures["pending"] += 1
@@ -1520,7 +1563,8 @@ def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=
             checker.check(len(got) == 1 and reasons[0] in wanted,
                           f"{where}: dropped with reason {reasons[0]}, the model gives {expected.state}")
             continue
-        if not checker.check(expected.state == "cut", f"{where}: cut, the model drops it as overwritten"):
+        if not checker.check(expected.state in ("cut", "raced"),
+                             f"{where}: cut, the model drops it as overwritten"):
             continue
         if not got and record.blob > last_part and plan["mode"] == "long":
             figures["still queued at the end"] += 1
@@ -1553,6 +1597,214 @@ def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=
                  ", ".join(f"{count} {name}" for name, count in sorted(figures.items())
                            if name.startswith(("dropped", "lost", "for", "still", "cut")) and count))
     checker.check(figures["matched"] > 0 or not arrivals, "no thumbnail matched")
+
+
+def read_reset_entries(out):
+    """The flush and line-number entries that the testbench saw the labelers take"""
+    entries = defaultdict(list)
+    path = out / "testbench.txt"
+    for text in (path.read_text().splitlines() if path.exists() else []):
+        words = text.split()
+        if words and words[0] in ("flush_read", "number_read", "flush_line_end", "label_reset_line_end",
+                                  "numbering_stale"):
+            entries[words[0]].append([float(word) if "." in word else int(word) for word in words[1:]])
+    return entries
+
+
+def check_pixel_reset(checker, out, plan, summary, state, arrivals, groups, dropped, memory_line, memory_reset,
+                      skipped):
+    """Every record and window of both numberings around a pixel reset
+
+    The labeler model is stepped from where each head's flush entry met its
+    labeler, as the testbench logged it. The flush line's line-end entry splits
+    the stream: records with lower blob numbers belong to the numbering before
+    the reset.
+    """
+    # The power-on flush comes first, and the pixel reset's is the last one of each head
+    entries = read_reset_entries(out)
+    ends = entries["flush_line_end"]
+    counts = Counter(flush[0] for flush in entries["flush_read"])
+    checker.check(sorted(counts.values()) == [2] * HEADS, f"flush entries taken by heads 0 to 3: "
+                  f"{[counts[head] for head in range(HEADS)]}, expected two each")
+    flushes = sorted({flush[0]: flush for flush in sorted(entries["flush_read"], key=lambda row: row[-1])}.values())
+    if not checker.check(len(ends) == 2, f"{len(ends)} line-end entries with reset_cut left the record FIFO, "
+                         f"expected exactly 2, one for each flush"):
+        return None
+    line_end, blob_count, drops, end_time = max(ends, key=lambda row: row[-1])
+    epoch = 1 if 0 <= memory_reset < end_time else 0
+    boundary = epoch * EPOCH + blob_count + drops
+    cut_lines = {flush[1] for flush in flushes}
+    if not checker.check(len(cut_lines) == 1 and len(flushes) == HEADS,
+                         f"the flush entries carry R of {sorted(cut_lines)}, expected one value"):
+        return None
+    cut_line = cut_lines.pop()
+    checker.check(line_end == cut_line + 1, f"the flush line's line-end entry has line {line_end}, "
+                  f"expected R + 1 = {cut_line + 1}")
+
+    # The record stream's flag rises with the pixel reset and falls at the flush line's line end
+    changes = entries["numbering_stale"]
+    rises = [time for value, time in changes if value == 1]
+    falls = [time for value, time in changes if value == 0]
+    checker.check(len(rises) == 1 and len(falls) == 1 and rises[0] < falls[0]
+                  and 0 <= falls[0] - end_time < 100_000,
+                  f"the record stream's flag changed {changes}, expected one rise and a fall within "
+                  f"100 ns of the flush line's line end at {end_time:.0f} ps")
+
+    # step the model from the device's flush positions
+    before = read_case(out / "model" / "before")
+    after = read_case(out / "model" / "after")
+    ends_taken = [flush[3] for flush in flushes]
+    runs_taken = [flush[4] for flush in flushes]
+    pipeline = BlobPipeline()
+    lowest = min(end + 1 for end in ends_taken)
+    old = pipeline.run(before[:lowest])
+    ahead = [before[lowest:end + 1] for end in ends_taken]
+    ahead = [[heads[head] for heads in lines] for head, lines in enumerate(ahead)]
+    if not checker.check(all(not taken or end + 1 < len(before) for end, taken in zip(ends_taken, runs_taken)),
+                         f"runs taken of a line that the model's first pass does not hold: {runs_taken}"):
+        return None
+    partial = [before[end + 1][head].runs[:taken] if taken else []
+               for head, (end, taken) in enumerate(zip(ends_taken, runs_taken))]
+    old += pipeline.flush(cut_line, ahead, partial, first_unnumbered=cut_line + 1 - flushes[0][2])
+    played_after = sum(1 for text in (out / "testbench.txt").read_text().splitlines()
+                       if text.startswith("trigger ") and float(text.split()[2]) > end_time)
+    new = pipeline.run(after[:plan["lines"]])
+    checker.info(f"flush entries with R {cut_line}: line ends taken {ends_taken}, runs taken {runs_taken}; "
+                 f"model records {len(old)} before the reset, {sum(r.reset_cut for r in old)} of them "
+                 f"reset_cut, and {len(new)} after it; blob {boundary} starts the new numbering")
+
+    # records per numbering and close line, the drops counted on the line ends
+    closes_lost = state.get("closes_lost")
+    expected = defaultdict(Counter)
+    got = defaultdict(Counter)
+    left_out = 0
+    for numbering, records in enumerate((old, new)):
+        for record in records:
+            close = record.close_line
+            if close >= (plan["lines"] if numbering == 0 else played_after) or (
+                    numbering == 0 and closes_lost and closes_lost[0] <= close <= closes_lost[1]):
+                left_out += 1
+                continue
+            expected[numbering, close][record.text()] += 1
+    for _, record in arrivals:
+        numbering = int(record.blob >= boundary)
+        close = record.close_line
+        if numbering == 0 and closes_lost and closes_lost[0] <= close <= closes_lost[1]:
+            continue
+        got[numbering, close][record.text()] += 1
+    matched = 0
+    lost = 0
+    for key in sorted(set(expected) | set(got)):
+        missing = expected[key] - got[key]
+        extra = got[key] - expected[key]
+        matched += sum((expected[key] & got[key]).values())
+        lost += sum(missing.values())
+        for text in missing.elements() if not dropped else []:
+            checker.check(False, f"numbering {key[0]} close line {key[1]}: model record not received: {text}")
+        for text in extra.elements():
+            checker.check(False, f"numbering {key[0]} close line {key[1]}: device record not in the model: {text}")
+    if dropped:
+        checker.check(lost == dropped, f"{lost} model records not received, {dropped} reported dropped")
+    flagged = sum(record.reset_cut for _, record in arrivals)
+    checker.check(matched > 0, "no record matched")
+    checker.info(f"{matched} records of both numberings match the model, {flagged} of them with reset_cut; "
+                 f"{left_out} model records close past the {played_after} lines played after the reset or in "
+                 f"the memory reset's lines")
+
+    # windows of each numbering from its own ring
+    old_arrivals = [(time, record) for time, record in arrivals if record.blob < boundary]
+    new_arrivals = [(time, record) for time, record in arrivals if record.blob >= boundary]
+    old_groups, new_groups, blob = [], [], None
+    for time, item in groups:
+        blob = getattr(item, "blob", blob)
+        (old_groups if blob < boundary else new_groups).append((time, item))
+    check_thumbnails(checker, out, plan, summary, old_arrivals, old_groups, memory_line, memory_reset, skipped,
+                     history_name="history_before_reset.u8", reset_line=state["pixel_reset"])
+    check_thumbnails(checker, out, plan, summary, new_arrivals, new_groups, skipped=skipped,
+                     history_name="history_after_reset.u8")
+    return boundary
+
+
+def check_label_reset(checker, out, plan, arrivals, dropped):
+    """Every record around a label reset
+
+    The records that close up to the merger's last line end before the reset
+    must arrive, except as many as the record FIFO held when the reset emptied
+    it. Those of the line that the merger was writing may arrive or not. From
+    the line-number entries on, the labeler model starts as the device's
+    labelers do, and every record must arrive, reset_cut included.
+    """
+    # The power-on reset is logged first
+    entries = read_reset_entries(out)
+    if not checker.check(len(entries["label_reset_line_end"]) == 2,
+                         f"{len(entries['label_reset_line_end'])} label resets logged, expected 2"):
+        return Counter()
+    last_end, held, reset_time = max(entries["label_reset_line_end"], key=lambda row: row[-1])
+    numbers = [entry for entry in entries["number_read"] if entry[2] > reset_time]
+    first = {}
+    for head, line, _ in numbers:
+        first.setdefault(head, line)
+    if not checker.check(sorted(first) == list(range(HEADS)) and len(set(first.values())) == 1,
+                         f"line-number entries after the label reset: {first}, expected one line on every head"):
+        return Counter()
+    resumed = first[0]
+    checker.check(resumed > last_end + 1, f"the labelers resumed at line {resumed}, not after the merger's "
+                  f"line {last_end + 1}")
+
+    # the model before the reset, and the model started from the line-number entries
+    lines = read_case(out / "model" / "lines")
+    model = BlobPipeline()
+    old = model.run(lines)
+    pipeline = BlobPipeline()
+    pipeline.number([resumed] * HEADS)
+    new = pipeline.run(lines[resumed:])
+
+    expected_must = defaultdict(Counter)
+    expected_free = Counter()
+    for record in old:
+        if record.close_line <= last_end:
+            expected_must[record.close_line][record.text()] += 1
+        elif record.close_line == last_end + 1:
+            expected_free[record.text()] += 1
+    for record in new:
+        if record.close_line < plan["lines"]:
+            expected_must[record.close_line][record.text()] += 1
+    got = defaultdict(Counter)
+    for _, record in arrivals:
+        got[record.close_line][record.text()] += 1
+
+    matched = lost = 0
+    missing_before = 0
+    missing_lines = Counter()
+    for close in sorted(set(expected_must) | set(got)):
+        wanted = expected_must[close]
+        have = got[close]
+        if close == last_end + 1:
+            spare = have - wanted
+            checker.check(not (spare - expected_free), f"close line {close}: device records of the line the "
+                          f"merger was writing that are not in the model: {sorted((spare - expected_free).elements())}")
+            have = have - spare
+        missing = wanted - have
+        extra = have - wanted
+        matched += sum((wanted & have).values())
+        if close <= last_end:
+            missing_before += sum(missing.values())
+        else:
+            lost += sum(missing.values())
+            missing_lines[close] = sum(missing.values())
+            for text in missing.elements() if not dropped else []:
+                checker.check(False, f"close line {close}: model record not received: {text}")
+        for text in extra.elements():
+            checker.check(False, f"close line {close}: device record not in the model: {text}")
+    checker.check(missing_before <= held, f"{missing_before} records of lines up to {last_end} missing, the record "
+                  f"FIFO held {held} at the reset")
+    if dropped:
+        checker.check(lost <= dropped, f"{lost} model records not received, {dropped} reported dropped")
+    flagged = sum(record.reset_cut for _, record in arrivals)
+    checker.info(f"label reset after the merger's line {last_end}, labelers resumed at line {resumed}: "
+                 f"{matched} records match the model, {flagged} with reset_cut, {missing_before} lost in the "
+                 f"record FIFO of {held} held")
+    return missing_lines
 
 
 def compare_records(checker, out, records, exclusions, plan, closes_lost=None, dropped=0):

@@ -377,7 +377,8 @@ module tb_top;
         labelers_done[int'(event_data.line[5:0])] = $realtime;
 
     always @(posedge dut.label_clock)
-      if (dut.run_read[head] && dut.run_valid[head] && dut.run_read_data[head][77]) begin
+      if (dut.run_read[head] && dut.run_valid[head] && dut.run_read_data[head][77]
+          && !dut.run_read_data[head][76] && !dut.run_read_data[head][13]) begin
         int place;
         place = int'(dut.run_read_data[head][49:44]);
         if (!line_open[place]) begin
@@ -387,18 +388,78 @@ module tb_top;
       end
   end
 
+  // Where each flush and line-number entry met its labeler: the line end
+  // taken last and the runs taken since, and where the flush line's line-end
+  // entry left the record FIFO, with the blob number reached there
+  string reset_entries [$];
+  int taken_end [4];
+  int taken_runs [4];
+
+  for (genvar head = 0; head < 4; head++) begin : g_reset_entries
+    always @(posedge dut.label_clock)
+      if (dut.label_reset) begin
+        taken_end[head] = -1;
+        taken_runs[head] = 0;
+      end else if (dut.run_read[head] && dut.run_valid[head]) begin
+        logic [77:0] entry;
+        entry = dut.run_read_data[head];
+        if (entry[77:76] == 2'b11) begin
+          reset_entries.push_back($sformatf("number_read %0d %0d %0.0f", head, entry[75:44], $realtime));
+          taken_end[head] = int'(entry[75:44]) - 1;
+          taken_runs[head] = 0;
+        end else if (entry[77] && entry[13]) begin
+          reset_entries.push_back($sformatf("flush_read %0d %0d %0d %0d %0d %0.0f", head, entry[75:44],
+                                            entry[12:0], taken_end[head], taken_runs[head], $realtime));
+          taken_end[head] = -1;
+          taken_runs[head] = 0;
+        end else if (entry[77]) begin
+          taken_end[head] = int'(entry[75:44]);
+          taken_runs[head] = 0;
+        end else begin
+          taken_runs[head]++;
+        end
+      end
+  end
+
+  int merger_line_end = -1;
+  bit label_reset_before, stale_before;
+
+  always @(posedge dut.memory_clock)
+    if (dut.numbering_stale != stale_before) begin
+      reset_entries.push_back($sformatf("numbering_stale %0d %0.0f", dut.numbering_stale, $realtime));
+      stale_before = dut.numbering_stale;
+    end
+
+  always @(posedge dut.label_clock) begin
+    if (dut.label_reset && !label_reset_before)
+      reset_entries.push_back($sformatf("label_reset_line_end %0d %0d %0.0f", merger_line_end,
+                                        dut.crossing.record_fifo.read_level, $realtime));
+    label_reset_before = dut.label_reset;
+    if (!dut.label_reset && dut.record_write && dut.record_write_data.line_end)
+      merger_line_end = int'(dut.record_write_data.line);
+  end
+
+  always @(posedge dut.memory_clock)
+    if (dut.record_read && dut.record_valid && dut.record_read_data.line_end
+        && dut.record_read_data.record.reset_cut)
+      reset_entries.push_back($sformatf("flush_line_end %0d %0d %0d %0.0f", dut.record_read_data.line,
+                                        dut.memory.cutter.blob_count, dut.record_read_data.record.blob,
+                                        $realtime));
+
   // Record FIFO scoreboard. Every entry that the merger writes must leave the
   // FIFO in order and unchanged, and each line end must carry exactly the
   // records that the merger dropped since the one before. A line end that
   // meets a full FIFO is skipped and may be missing from the line ends read.
   // A reset of either side empties the FIFO, so the queue is emptied where
-  // the FIFO sees it.
-  logic [227:0] record_queue [$];
+  // the FIFO sees it. The flush line's line end, the one with reset_cut,
+  // ends a numbering, and the line end after it must be for line 0.
+  logic [228:0] record_queue [$];
   int record_writes, record_reads, records_lost, records_wrong, records_cleared, writes_refused;
   int line_ends_written, line_ends_read, line_ends_out_of_order;
   int line_ends_skipped, line_ends_held_back;
   bit line_end_skipped [65536];
   longint first_line_end, last_line_end;
+  bit numbering_ended;
   int merger_drops, late_drops, drops_since_line_end, drop_count_faults;
   int drops_read, drops_before_last_kept;
   int drops_in_line [65536];
@@ -414,6 +475,7 @@ module tb_top;
     records_cleared = records_cleared + record_queue.size();
     record_queue.delete();
     last_line_end = -1;
+    numbering_ended = 1'b0;
   endtask
 
   // Count the records that the merger drops, and check each line end's drop count
@@ -508,18 +570,20 @@ module tb_top;
       if (dut.record_read_data.line_end) begin
         line_ends_read = line_ends_read + 1;
         if (first_line_end < 0) first_line_end = longint'(dut.record_read_data.line);
-        while (last_line_end >= 0 && last_line_end + 1 < longint'(dut.record_read_data.line)
+        while (!numbering_ended && last_line_end >= 0 && last_line_end + 1 < longint'(dut.record_read_data.line)
                && line_end_skipped[16'(last_line_end + 1)]) begin
           line_end_skipped[16'(last_line_end + 1)] = 1'b0;
           last_line_end = last_line_end + 1;
         end
-        if (last_line_end >= 0 && longint'(dut.record_read_data.line) != last_line_end + 1) begin
+        if (last_line_end >= 0 && longint'(dut.record_read_data.line) != (numbering_ended ? 0 : last_line_end + 1))
+        begin
           if (line_ends_out_of_order < 5)
-            $display("[records] %0.0f ps: FAIL line end of line %0d follows that of line %0d", $realtime,
-                     dut.record_read_data.line, last_line_end);
+            $display("[records] %0.0f ps: FAIL line end of line %0d follows that of line %0d%s", $realtime,
+                     dut.record_read_data.line, last_line_end, numbering_ended ? ", the flush line" : "");
           line_ends_out_of_order = line_ends_out_of_order + 1;
         end
         last_line_end = longint'(dut.record_read_data.line);
+        numbering_ended = dut.record_read_data.record.reset_cut;
       end
     end
   end
@@ -541,7 +605,8 @@ module tb_top;
 
   for (genvar head = 0; head < 4; head++) begin : g_seam
     always @(posedge dut.pixel_clock)
-      if (seam_file != 0 && dut.run_write[head] && !dut.run_full[head] && dut.run_write_data[head][77])
+      if (seam_file != 0 && dut.run_write[head] && !dut.run_full[head] && dut.run_write_data[head][77]
+          && !dut.run_write_data[head][76] && !dut.run_write_data[head][13])
         $fdisplay(seam_file, "%0d %0d %0d %0d %0d", head, dut.run_write_data[head][75:44],
                   dut.run_write_data[head][43], dut.run_write_data[head][41:28], dut.run_write_data[head][27:14]);
   end
@@ -586,7 +651,11 @@ module tb_top;
       if (run_files[head] != 0 && dut.run_write[head] && !dut.run_full[head]) begin
         logic [77:0] entry;
         entry = dut.run_write_data[head];
-        if (entry[77])
+        if (entry[77:76] == 2'b11)
+          $fdisplay(run_files[head], "N %0d", entry[75:44]);
+        else if (entry[77] && entry[13])
+          $fdisplay(run_files[head], "F %0d %0d %0d %0d", entry[75:44], entry[12:0], entry[41:28], entry[27:14]);
+        else if (entry[77])
           $fdisplay(run_files[head], "L %0d %0d %0d %0d %0d", entry[75:44], entry[43], entry[42], entry[41:28],
                     entry[27:14]);
         else
@@ -719,6 +788,7 @@ module tb_top;
     $fdisplay(file, "memory_reset_ps %0.0f", memory_reset_ps);
     $fdisplay(file, "left_stop_ps %0.0f", left_stop_ps);
 `ifndef NETLIST
+    foreach (reset_entries[index]) $fdisplay(file, "%s", reset_entries[index]);
     $fdisplay(file, "side_lock_falls %0d", side_lock_falls);
     $fdisplay(file, "lock_levels_late %0d", lock_levels_late);
 `endif

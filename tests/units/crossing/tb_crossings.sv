@@ -32,6 +32,7 @@ module tb_crossings;
   logic record_write, record_full, record_none_free, record_read, record_valid;
   record_entry_t record_write_data, record_read_data;
   logic [31:0] line_now, line_now_gray;
+  logic label_reset_seen;
 
   // Every end takes its domain's reset as its leaf
   crossings dut (

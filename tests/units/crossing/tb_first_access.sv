@@ -32,7 +32,7 @@ module tb_first_access;
   fifo_port #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1'b1)) history_fifo (
     .write_clock(clocks[PIXEL]), .write_reset(resets[PIXEL]),
     .read_clock(clocks[MEMORY]), .read_reset(resets[MEMORY]), .quiet);
-  fifo_port #(.WIDTH(228), .DEPTH(512)) record_fifo (
+  fifo_port #(.WIDTH(229), .DEPTH(512)) record_fifo (
     .write_clock(clocks[LABEL]), .write_reset(resets[LABEL]),
     .read_clock(clocks[MEMORY]), .read_reset(resets[MEMORY]), .quiet);
   fifo_port #(.WIDTH(10), .DEPTH(16)) frame_fifo (

@@ -13,7 +13,7 @@ from fgmodel.reference_cc import random_case  # noqa: E402
 from fgmodel.runfile import read_case, write_case  # noqa: E402
 from fgmodel.types import Record  # noqa: E402
 
-RESERVED_FIELDS = [(20, 12), (109, 3), (126, 2), (142, 2), (170, 6), (252, 4)]
+RESERVED_FIELDS = [(21, 11), (109, 3), (126, 2), (142, 2), (170, 6), (252, 4)]
 
 
 def parse_capture(path):
@@ -38,8 +38,10 @@ def parse_capture(path):
                 parts[-1].append(("R", record.close_line, record.text()))
             elif kind == "E" and len(fields) == 4:
                 parts[-1].append(("E", int(fields[1]), int(fields[2]), int(fields[3])))
-            elif kind == "S" and len(fields) == 3:
-                parts[-1].append(("S", int(fields[1]), int(fields[2])))
+            elif kind in ("M", "S") and len(fields) in (2, 3):
+                parts[-1].append((kind, *(int(field) for field in fields[1:])))
+            elif kind == "K" and len(fields) == 3:
+                parts[-1].append(("K", int(fields[1]), int(fields[2])))
             elif kind == "C" and len(fields) == 3:
                 parts[-1].append(("C", int(fields[1]), int(fields[2])))
             elif kind == "G" and len(fields) == 5:
@@ -65,16 +67,39 @@ def expected_records(folder):
     return by_line
 
 
+def expected_line_ends(folder):
+    """The merger's line ends in order, each with its reset_cut mark and its records
+
+    A case around a reset gives them in line_ends.txt, because its line numbers
+    start again and its flush adds lines. Other cases follow the heads' lines.
+    """
+    path = Path(folder) / "line_ends.txt"
+    if not path.exists():
+        by_line = expected_records(folder)
+        return [(heads[0].end.line, False, by_line.get(heads[0].end.line, Counter()))
+                for heads in read_case(folder)]
+    texts = [text for text in (Path(folder) / "records.txt").read_text().splitlines() if text.strip()]
+    ends, position = [], 0
+    for row in path.read_text().splitlines():
+        if row.strip():
+            line, mark, count = (int(field) for field in row.split())
+            ends.append((line, bool(mark), Counter(texts[position:position + count])))
+            position += count
+    if position != len(texts):
+        raise ValueError(f"{path}: {position} records counted, {len(texts)} in records.txt")
+    return ends
+
+
 def check_part(entries, folder, complete, drops_allowed):
     """Differences between one case's entries and the model, as text lines"""
-    lines = [heads[0].end.line for heads in read_case(folder)]
-    expected = expected_records(folder)
+    ends = expected_line_ends(folder)
     problems = []
 
-    # line ends in line order, records inside their own line. A line end skipped at a full FIFO
-    # follows no record, and its drops are carried on the next line end written.
+    # line ends in order, records inside their own line, counted per line end. A line end skipped
+    # at a full FIFO follows no record, and its drops are carried on the next line end written.
     found = defaultdict(Counter)
     dropped = {}
+    marked = set()
     carried_lines = {}
     carried = []
     ended = []
@@ -83,76 +108,102 @@ def check_part(entries, folder, complete, drops_allowed):
         if entry[0] == "R":
             waiting.append(entry)
             continue
-        if entry[0] not in "SE":
+        if entry[0] == "M":
+            if not ended or ended[-1] != entry[1]:
+                problems.append(f"reset_cut mark of line {entry[1]} apart from its line end")
+            marked.add(len(ended) - 1)
+            continue
+        if entry[0] not in ("K", "E"):
             continue
         line = entry[1]
-        name = "skipped line end" if entry[0] == "S" else "line end"
-        if len(ended) >= len(lines) or lines[len(ended)] != line:
-            expect = lines[len(ended)] if len(ended) < len(lines) else "none"
+        index = len(ended)
+        name = "skipped line end" if entry[0] == "K" else "line end"
+        if index >= len(ends) or ends[index][0] != line:
+            expect = ends[index][0] if index < len(ends) else "none"
             problems.append(f"{name} of line {line} where line {expect} was due")
         for _, close_line, text in waiting:
-            if close_line != line or entry[0] == "S":
+            if close_line != line or entry[0] == "K":
                 problems.append(f"record of close line {close_line} before the {name} of line {line}: {text}")
-            found[close_line][text] += 1
+            found[index][text] += 1
         waiting = []
         ended.append(line)
-        if entry[0] == "S":
-            carried.append(line)
+        if entry[0] == "K":
+            carried.append(index)
         else:
-            dropped[line] = entry[3]
-            carried_lines[line] = carried
+            dropped[index] = entry[3]
+            carried_lines[index] = carried
             carried = []
             if entry[3] and not drops_allowed:
                 problems.append(f"line end of line {line} reports {entry[3]} dropped records "
                                 f"without backpressure")
     if complete:
-        if len(ended) < len(lines):
-            problems.append(f"{len(ended)} of {len(lines)} line ends written")
+        if len(ended) < len(ends):
+            problems.append(f"{len(ended)} of {len(ends)} line ends written")
         for _, close_line, text in waiting:
             problems.append(f"record after the last line end: {text}")
     elif waiting:
         # records of the line that the reset cut short must be some of its own
-        if len(ended) < len(lines):
-            line = lines[len(ended)]
-            spare = Counter(expected.get(line, Counter()))
+        if len(ended) < len(ends):
+            line, _, spare = ends[len(ended)]
+            spare = Counter(spare)
             for _, close_line, text in waiting:
                 if close_line != line or not spare[text]:
                     problems.append(f"record not expected before the reset in line {line}: {text}")
                 else:
                     spare[text] -= 1
 
-    # records per close line, every missing one counted as dropped in its line end or in the
-    # line end that carries it
-    for line in ended:
-        missing = expected.get(line, Counter()) - found.get(line, Counter())
-        extra = found.get(line, Counter()) - expected.get(line, Counter())
+    # records per line end, every missing one counted as dropped in its line end or in the line
+    # end that carries it
+    def missing_at(index):
+        expected = ends[index][2] if index < len(ends) else Counter()
+        return expected - found.get(index, Counter())
+
+    for index, line in enumerate(ended):
+        expected = ends[index][2] if index < len(ends) else Counter()
+        extra = found.get(index, Counter()) - expected
         problems += [f"unexpected: {text}" for text in sorted(extra.elements())]
-        if line not in dropped:
+        if index < len(ends) and ends[index][1] != (index in marked):
+            problems.append(f"line end of line {line} {'without' if ends[index][1] else 'with'} reset_cut")
+        if index not in dropped:
             continue
+        missing = missing_at(index)
         missing_count = sum(missing.values())
-        for earlier in carried_lines[line]:
-            missing_count += sum((expected.get(earlier, Counter()) - found.get(earlier, Counter())).values())
-        if missing_count != dropped[line]:
-            where = f"lines {', '.join(map(str, carried_lines[line] + [line]))}" if carried_lines[line] \
-                else f"line {line}"
+        for earlier in carried_lines[index]:
+            missing_count += sum(missing_at(earlier).values())
+        if missing_count != dropped[index]:
+            where = f"lines {', '.join(str(ended[earlier]) for earlier in carried_lines[index] + [index])}" \
+                if carried_lines[index] else f"line {line}"
             problems.append(f"{where}: {missing_count} records missing, line end reports "
-                            f"{dropped[line]} dropped")
+                            f"{dropped[index]} dropped")
             problems += [f"missing: {text}" for text in sorted(missing.elements())]
     if complete:
-        for line in carried:
-            if expected.get(line):
-                problems.append(f"line {line}: line end skipped and no later line end carries its drops")
-    for line in set(found) - set(ended):
-        problems += [f"unexpected: {text}" for text in sorted(found[line].elements())]
+        for index in carried:
+            if index < len(ends) and ends[index][2]:
+                problems.append(f"line {ended[index]}: line end skipped and no later line end carries its drops")
 
     record_count = sum(sum(counter.values()) for counter in found.values())
-    expected_count = sum(sum(expected.get(line, Counter()).values()) for line in ended)
+    expected_count = sum(sum(ends[index][2].values()) for index in range(min(len(ended), len(ends))))
     drop_count = sum(dropped.values())
     skipped = sum(len(earlier) for earlier in carried_lines.values()) + len(carried)
     cut_short = f", {len(waiting)} more in the line cut short" if waiting and not complete else ""
-    print(f"  {Path(folder).name}: {len(ended)} of {len(lines)} lines ended ({skipped} line ends skipped at "
-          f"a full FIFO), {record_count} records, {drop_count} dropped, {expected_count} expected{cut_short}")
+    print(f"  {Path(folder).name}: {len(ended)} of {len(ends)} lines ended ({skipped} line ends skipped at "
+          f"a full FIFO), {record_count} records, {drop_count} dropped, {expected_count} expected, "
+          f"{len(marked)} line ends with reset_cut{cut_short}")
     return problems
+
+
+def flush_times(entries):
+    """Label clocks from the first flush entry read to the flush line's line end, per flush"""
+    times, first = [], None
+    for entry in entries:
+        if entry[0] == "S" and first is None:
+            first = entry[2]
+        elif entry[0] == "E":
+            last_end = entry
+        elif entry[0] == "M" and first is not None:
+            times.append((last_end[1], last_end[2] - first))
+            first = None
+    return times
 
 
 def check_registers(registers, folder):
@@ -186,7 +237,19 @@ def check(options):
         for index, (entries, folder) in enumerate(zip(parts, folders)):
             problems += check_part(entries, folder, complete=index == len(folders) - 1,
                                    drops_allowed=options.drops_allowed)
-        problems += check_registers(registers, folders[-1])
+        if (Path(folders[-1]) / "line_ends.txt").exists():
+            print("  registers: not compared, the model's counts of a case around a reset are not kept")
+        else:
+            problems += check_registers(registers, folders[-1])
+
+    # Clocks from a flush entry to the flush line's line end
+    for line, clocks in flush_times(parts[-1]):
+        print(f"  flush line {line}: {clocks} label clocks from the first flush entry read to its line end")
+        if options.flush_budget and clocks > options.flush_budget:
+            problems.append(f"flush line {line} ended {clocks} clocks after the flush entry, "
+                            f"over {options.flush_budget}")
+    if options.flush_budget and not flush_times(parts[-1]):
+        problems.append("no flush was measured")
 
     # The labeler's own loop against the line budget
     register_worst = max((values[1] for values in registers.values()), default=0)
@@ -255,6 +318,8 @@ def main():
                          help="most label clocks from a line's first run to its line end")
     checker.add_argument("--drops-allowed", action="store_true",
                          help="the record FIFO pushed back, so line ends may report dropped records")
+    checker.add_argument("--flush-budget", type=int, default=0,
+                         help="most label clocks from a flush entry to the flush line's line end")
     checker.add_argument("--name")
 
     generator = commands.add_parser("random", help="write seeded random webs as run files")

@@ -15,8 +15,8 @@ for argument in "$@"; do
   esac
 done
 
-rm -rf "$build/cases" "$build/random" "$build/sketches" "$build/runs"
-mkdir -p "$build/cases" "$build/random" "$build/sketches" "$build/runs"
+rm -rf "$build/cases" "$build/random" "$build/sketches" "$build/runs" "$build/resets"
+mkdir -p "$build/cases" "$build/random" "$build/sketches" "$build/runs" "$build/resets"
 
 # Build the testbench
 jobs=$(nproc)
@@ -78,6 +78,15 @@ echo "[label] converting ${#directed[@]} directed and 2 worst-line cases with th
 if ! (cd "$root/model" && python3 -m fgmodel.blobs "${sketches[@]}" "$build"/sketches/*.txt \
         --output "$build/cases") > "$build/model.log" 2>&1; then
   echo "[label] the model failed on the directed cases, see $build/model.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Write the cases around a domain reset, with their line ends and records from the model
+echo "[label] writing the cases around a domain reset with the model"
+if ! python3 "$here/reset_cases.py" "$build/resets" --sketches "$build/sketches" --cuts \
+     > "$build/resets.log" 2>&1; then
+  echo "[label] the model failed on the cases around a reset, see $build/resets.log"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -176,6 +185,16 @@ for name in worst_line_unions worst_line_closes; do
   run_case "${name}_throughput" "$build/cases/$name" "" --budget "$budget" --spacing "$budget"
 done
 
+# Flush and line-number entries. The flush of the closes case must end its flush line within
+# the budgets page's 7,666 clocks of the flush entry.
+for folder in "$build"/resets/*/; do
+  name=$(basename "$folder")
+  options=()
+  [ "$name" = flush_worst_line_closes ] && options=(--flush-budget 7666)
+  run_case "$name" "$folder" "+seed=3" "${options[@]}"
+done
+run_case flush_lost_lines_stalled "$build/resets/flush_lost_lines" "+seed=9 +stall=30 +full=20" --drops-allowed
+
 # Resets in mid-traffic, with entries shown while reset is held
 run_case reset_during_record_burst "$build/cases/back_to_back_full_lines" \
   "+seed=3 +full=20 +show_in_reset +reset_entries=1000 +reset_cycles=12 +after=$build/random/random_900_70000" \
@@ -190,6 +209,7 @@ wait
 reference=u_shape_two_seams
 checks=(checker_missing_record checker_record_after_line_end checker_drop_miscounted
         checker_drop_without_backpressure checker_over_budget checker_over_latency
+        checker_missing_mark checker_extra_mark checker_record_mark checker_over_flush_budget
         checker_carried_drops_lost checker_skip_unmarked)
 awk '/^R/ && !dropped { dropped = 1; next } 1' "$build/runs/$reference.capture" \
   > "$build/runs/checker_missing_record.capture"
@@ -199,9 +219,24 @@ awk '/^E/ && !done { $4 = $4 + 1; done = 1 } 1' "$build/runs/$reference.capture"
   > "$build/runs/checker_drop_miscounted.capture"
 awk '/^R/ && !dropped { dropped = 1; next } /^E/ && dropped && !done { $4 = $4 + 1; done = 1 } 1' \
   "$build/runs/$reference.capture" > "$build/runs/checker_drop_without_backpressure.capture"
-awk '/^S/ { skipped = 1 } /^E/ && skipped && !done { $4 = 0; done = 1 } 1' \
+awk '/^M/ && !done { done = 1; next } 1' "$build/runs/flush_between_lines.capture" \
+  > "$build/runs/checker_missing_mark.capture"
+awk '{ print } /^E/ && !done { print "M " $2; done = 1 }' "$build/runs/flush_between_lines.capture" \
+  > "$build/runs/checker_extra_mark.capture"
+python3 -c '
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+for index, text in enumerate(lines):
+    fields = text.split()
+    if fields[0] == "R" and int(fields[2], 16) >> 20 & 1:
+        lines[index] = f"R {fields[1]} {int(fields[2], 16) ^ 1 << 20:064x}"
+        break
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+' "$build/runs/flush_between_lines.capture" "$build/runs/checker_record_mark.capture"
+cp "$build/runs/flush_worst_line_closes.capture" "$build/runs/checker_over_flush_budget.capture"
+awk '/^K/ { skipped = 1 } /^E/ && skipped && !done { $4 = 0; done = 1 } 1' \
   "$build/runs/random_3000_no_room.capture" > "$build/runs/checker_carried_drops_lost.capture"
-awk '/^S/ && !done { done = 1; next } 1' \
+awk '/^K/ && !done { done = 1; next } 1' \
   "$build/runs/random_3000_no_room.capture" > "$build/runs/checker_skip_unmarked.capture"
 cp "$build/runs/$reference.capture" "$build/runs/checker_over_budget.capture"
 cp "$build/runs/$reference.capture" "$build/runs/checker_over_latency.capture"
@@ -210,13 +245,16 @@ for name in "${checks[@]}"; do
   [ "$name" = checker_drop_miscounted ] && options=(--drops-allowed)
   [ "$name" = checker_over_budget ] && options=(--budget 20)
   [ "$name" = checker_over_latency ] && options=(--latency 100)
-  folder=$build/cases/$reference
+  [ "$name" = checker_over_flush_budget ] && options=(--flush-budget 100)
+  case_folder=$build/cases/$reference
   case $name in
+    checker_*_mark) case_folder=$build/resets/flush_between_lines ;;
+    checker_over_flush_budget) case_folder=$build/resets/flush_worst_line_closes ;;
     checker_carried_drops_lost|checker_skip_unmarked)
-      folder=$build/random/random_3000_4000
+      case_folder=$build/random/random_3000_4000
       options=(--drops-allowed) ;;
   esac
-  python3 "$here/compare.py" check "$build/runs/$name.capture" "$folder" --name "$name" \
+  python3 "$here/compare.py" check "$build/runs/$name.capture" "$case_folder" --name "$name" \
     "${options[@]}" > "$build/runs/$name.compare" 2>&1
   if grep -q "^FAIL $name\$" "$build/runs/$name.compare"; then
     echo "[label] $name: the checker refused the bad capture, as it must"
@@ -252,6 +290,8 @@ done
 
 echo "[label] worst lines: WORST_LINE_CYCLES and line-end spacing at most $budget," \
      "first run to line end at most $latency"
+flush=$(grep -o "[0-9]* label clocks from the first flush" "$build/runs/flush_worst_line_closes.compare" | grep -o "^[0-9]*")
+echo "    flush of flush_worst_line_closes: ${flush:-not measured} clocks to the flush line's line end, at most 7666"
 for name in worst_line_unions worst_line_closes; do
   worst=$(grep -o "worst line [0-9]*: [0-9]*" "$build/runs/$name.compare" | grep -o "[0-9]*$")
   register=$(grep -o "WORST_LINE_CYCLES at most [0-9]*" "$build/runs/$name.compare" | grep -o "[0-9]*$")

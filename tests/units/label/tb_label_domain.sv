@@ -84,6 +84,25 @@ module tb_label_domain;
     $fdisplay(capture, "F %s", message);
   endtask
 
+  // Take the merger's line ends from the case where a reset makes them differ from the heads' lines
+  task automatic read_line_ends(input string path, ref longint line_list [$]);
+    int file;
+    string text;
+    longint line, mark, count;
+
+    file = $fopen(path, "r");
+    if (file == 0) return;
+    line_list.delete();
+    while ($fgets(text, file) > 0) begin
+      if (text.len() <= 1) continue;
+      if ($sscanf(text, "%d %d %d", line, mark, count) != 3) fail($sformatf("%s: unparsed: %s", path, text));
+      else line_list.push_back(line);
+    end
+    $fclose(file);
+  endtask
+
+  bit ragged;
+
   // Read one head's run file
   task automatic read_run_file(input string path, input int head,
                                ref logic [77:0] entries [HEADS][$], ref int lines [HEADS][$],
@@ -103,10 +122,15 @@ module tb_label_domain;
     line_index = 0;
     while ($fgets(text, file) > 0) begin
       if (text.len() <= 1) continue;
-      count = $sscanf(text, "%s %d %d %d %d %d", kind, values[0], values[1], values[2],
-                      values[3], values[4]);
-      if (count != 6 || (kind != "R" && kind != "L")) begin
-        fail($sformatf("%s: unparsed entry: %s", path, text));
+      // Scan each kind with its own field count, as a scan that runs out of text gives -1
+      void'($sscanf(text, "%s", kind));
+      if (kind == "F") count = $sscanf(text, "%s %d %d %d %d", kind, values[0], values[1], values[2], values[3]);
+      else if (kind == "N") count = $sscanf(text, "%s %d", kind, values[0]);
+      else count = $sscanf(text, "%s %d %d %d %d %d", kind, values[0], values[1], values[2], values[3],
+                           values[4]);
+      if (!(count == 6 && (kind == "R" || kind == "L")) && !(count == 5 && kind == "F")
+          && !(count == 2 && kind == "N")) begin
+        fail($sformatf("%s: unparsed entry (%0d fields): %s", path, count, text));
         continue;
       end
       entry = '0;
@@ -116,6 +140,16 @@ module tb_label_domain;
         entry[61:48] = values[2][13:0];
         entry[47:24] = values[3][23:0];
         entry[23:0] = values[4][23:0];
+      end else if (kind == "F") begin
+        entry[77] = 1'b1;
+        entry[75:44] = values[0][31:0];
+        entry[41:28] = values[2][13:0];
+        entry[27:14] = values[3][13:0];
+        entry[13] = 1'b1;
+        entry[12:0] = values[1][12:0];
+      end else if (kind == "N") begin
+        entry[77:76] = 2'b11;
+        entry[75:44] = values[0][31:0];
       end else begin
         entry[77] = 1'b1;
         entry[75:44] = values[0][31:0];
@@ -128,22 +162,29 @@ module tb_label_domain;
       lines[head].push_back(line_index);
       if (kind == "L") begin
         if (head == 0) line_list.push_back(values[0]);
-        else if (line_index >= line_list.size() || line_list[line_index] != values[0])
+        else if (!ragged && (line_index >= line_list.size() || line_list[line_index] != values[0]))
           fail($sformatf("%s: line %0d does not match head 0", path, values[0]));
         line_index++;
       end
     end
     $fclose(file);
-    if (head != 0 && line_index != line_list.size())
+    if (head != 0 && !ragged && line_index != line_list.size())
       fail($sformatf("%s: %0d lines, head 0 has %0d", path, line_index, line_list.size()));
   endtask
 
   task automatic read_case(input string folder,
                            ref logic [77:0] entries [HEADS][$], ref int lines [HEADS][$],
                            ref longint line_list [$]);
+    int file;
+
+    // A case around a reset may give its heads different lines, so only the line ends count
+    file = $fopen({folder, "/line_ends.txt"}, "r");
+    ragged = file != 0;
+    if (ragged) $fclose(file);
     line_list.delete();
     for (int head = 0; head < HEADS; head++)
       read_run_file($sformatf("%s/runs%0d.txt", folder, head), head, entries, lines, line_list);
+    read_line_ends({folder, "/line_ends.txt"}, line_list);
     $display("[tb_label_domain] %s: %0d lines, %0d %0d %0d %0d entries", folder, line_list.size(),
              entries[0].size(), entries[1].size(), entries[2].size(), entries[3].size());
   endtask
@@ -211,6 +252,8 @@ module tb_label_domain;
           fail($sformatf("head %0d run FIFO read during reset at cycle %0d", head, cycle));
         continue;
       end
+      if (run_data[head][77:76] == 2'b10 && run_data[head][13])
+        $fdisplay(capture, "S %0d %0d", head, cycle);
       index = fifo_line[head][position[head]];
       if (!first_read.exists(index)) first_read[index] = cycle;
       position[head]++;
@@ -226,7 +269,7 @@ module tb_label_domain;
           fail($sformatf("line end of line %0d not written with room in the FIFO at cycle %0d",
                          dut.merger.line, cycle));
       end else begin
-        $fdisplay(capture, "S %0d %0d", dut.merger.line, cycle);
+        $fdisplay(capture, "K %0d %0d", dut.merger.line, cycle);
         line_ends_skipped++;
         lines_ended++;
         last_progress = cycle;
@@ -257,6 +300,7 @@ module tb_label_domain;
       if (record_full) line_ends_when_full++;
       dropped_total += record_data.record.blob;
       $fdisplay(capture, "E %0d %0d %0d", record_data.line, cycle, record_data.record.blob);
+      if (record_data.record.reset_cut) $fdisplay(capture, "M %0d", record_data.line);
       index = lines_ended;
       if (index < case_lines.size() && case_lines[index] == longint'(record_data.line)
           && first_read.exists(index)) begin

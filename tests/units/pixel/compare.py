@@ -50,12 +50,67 @@ class Report:
             print(f"  {title}: {checked} match")
 
 
+def check_entries(head, rows, differences):
+    """Check the flush, line-number and label reset rows, and return the run rows that a labeler keeps
+
+    The first row must be a flush entry with R = 0, and every later one must
+    carry the line after the last line end before it and the count of lines
+    since the numbering began. The run FIFO drops what it holds at a label
+    reset, so the runs of an unended line before an X row are left out, no
+    entry may come between X and Y, and the first entry after Y must be a
+    line-number entry for the line after the one in which Y falls.
+    """
+    kept, gaps = [], []
+    last_end, first, held, label_reset, released = -1, 0, [], None, None
+    numbering = -1
+    if not rows or rows[0][0] != "F" or rows[0][1:3] != ["0", "0"]:
+        differences.append(f"head {head}: the first entry is not a flush entry with R 0, count 0")
+    for index, row in enumerate(rows):
+        kind = row[0]
+        if label_reset is not None and released is None and kind != "Y":
+            differences.append(f"head {head}: entry '{' '.join(row)}' written in a label reset")
+        if kind == "F":
+            if index and (int(row[1]) != last_end + 1 or int(row[2]) != last_end + 1 - first + 1):
+                differences.append(f"head {head}: flush entry '{' '.join(row)}' after line {last_end}, "
+                                   f"numbering from {first}")
+            kept.extend(held)
+            held, last_end, first = [], -1, 0
+            numbering += 1
+        elif kind == "X":
+            label_reset, released, held = int(row[1]), None, []
+        elif kind == "Y":
+            released = int(row[1])
+        elif kind == "N":
+            if released is None or int(row[1]) != released + 1:
+                differences.append(f"head {head}: line-number entry {row[1]} after the label reset "
+                                   f"released in line {released}")
+            gaps.append((numbering, last_end, int(row[1])))
+            label_reset, released, first = None, None, int(row[1])
+        else:
+            if released is not None:
+                differences.append(f"head {head}: entry '{' '.join(row)}' ahead of the line-number entry")
+                released = None
+            held.append(row)
+            if kind == "L":
+                kept.extend(held)
+                held, last_end = [], int(row[1])
+    return kept + held, gaps
+
+
 def compare_runs(capture, model, lines, restart, report):
     for head in range(HEADS):
-        expected, _ = group_runs(read_lines(model / f"runs{head}.txt"))
-        got, tail = group_runs(read_lines(capture / f"runs{head}.txt"))
-        expected = replay(expected, restart, lambda group: int(group[-1][1]))
         differences = []
+        expected, _ = group_runs(read_lines(model / f"runs{head}.txt"))
+        kept, gaps = check_entries(head, read_lines(capture / f"runs{head}.txt"), differences)
+        got, tail = group_runs(kept)
+        # leave out the lines that a label reset dropped, in the numbering where it fell
+        passes = [expected] if restart is None else [
+            [group for group in expected if int(group[-1][1]) < restart], expected]
+        for numbering, last, resumed in gaps:
+            if numbering < len(passes):
+                passes[numbering] = [group for group in passes[numbering]
+                                     if not last < int(group[-1][1]) < resumed]
+        expected = [group for groups in passes for group in groups]
         if tail:
             differences.append(f"head {head}: {len(tail)} entries after the last line end")
 
@@ -87,7 +142,9 @@ def compare_runs(capture, model, lines, restart, report):
                                        f"'{' '.join(a)}', got '{' '.join(b)}'")
                     break
         count = sum(len(group) for group in expected)
-        report.section(f"runs of head {head}", differences, f"{len(expected)} lines, {count} entries")
+        dropped = sum(resumed - last - 1 for _, last, resumed in gaps)
+        report.section(f"runs of head {head}", differences,
+                       f"{len(expected)} lines, {count} entries, {dropped} dropped in label resets")
 
 
 def compare_seams(capture, model, lines, restart, report):
@@ -219,7 +276,7 @@ def fake(args):
     for head in range(HEADS):
         text = (model / f"runs{head}.txt").read_text()
         with open(out / f"runs{head}.txt", "w") as handle:
-            handle.write(text + f"L {lines} 0 0 0 0\n")
+            handle.write(f"F 0 0 0 0\n" + text + f"L {lines} 0 0 0 0\n")
     shutil.copy(model / "seams.txt", out / "seams.txt")
     with open(out / "seams.txt", "a") as handle:
         handle.write(f"{lines} {' '.join(last[1:])}\n")

@@ -90,6 +90,8 @@ run_test head_lost_midline head_lost_midline "+loss_head=1 +loss_line=14 +loss_w
 run_test run_overflow run_overflow_short ""
 run_test reset_midline ci_short "+reset_line=20 +reset_word=1000" --restart 20
 run_test reset_offsets pixel_reset_offsets "+reset_line=24 +reset_word=1000"
+run_test label_reset ci_short "+label_reset_line=12 +label_reset_word=700 +label_reset_lines=3"
+run_test label_then_pixel_reset ci_short "+label_reset_line=6 +label_reset_word=300 +label_reset_lines=1 +reset_line=20 +reset_word=1000" --restart 20
 run_test slow_trigger head_blank_reload "+period=3333"
 run_test seam_straddlers seam_straddlers ""
 if [ $long -eq 1 ]; then
@@ -132,7 +134,8 @@ wait
 # Show that the checker passes a correct capture and fails each broken one
 python3 "$here/compare.py" fake "$build/webs/ci_short" "$build/checker/correct" > /dev/null
 checks=(checker_correct checker_run_value checker_lost_line checker_seam_gain checker_window
-        checker_register checker_testbench_error checker_unfinished checker_seam_jump)
+        checker_register checker_testbench_error checker_unfinished checker_seam_jump
+        checker_flush_entry checker_line_number)
 for name in "${checks[@]}"; do
   [ "$name" = checker_correct ] && continue
   cp -r "$build/checker/correct" "$build/checker/$name"
@@ -146,6 +149,10 @@ echo "errors 1" > "$build/checker/checker_testbench_error/status.txt"
 echo "done" >> "$build/checker/checker_testbench_error/status.txt"
 echo "errors 0" > "$build/checker/checker_unfinished/status.txt"
 sed -i '6s/^\([0-9]*\) \([-0-9]*\) /\1 2 /' "$build/checker/checker_seam_jump/seams.txt"
+sed -i '1s/^F 0 /F 1 /' "$build/checker/checker_flush_entry/runs1.txt"
+rm -rf "$build/checker/checker_line_number"
+cp -r "$build/runs/label_reset" "$build/checker/checker_line_number"
+sed -i 's/^N \([0-9]*\)$/N 1\1/' "$build/checker/checker_line_number/runs2.txt"
 for name in "${checks[@]}"; do
   folder=$build/checker/$name
   [ "$name" = checker_correct ] && folder=$build/checker/correct

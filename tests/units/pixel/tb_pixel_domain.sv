@@ -22,6 +22,7 @@ module tb_pixel_domain;
   logic [28:0] link_data [HEADS];
   logic [HEADS-1:0] link_valid, link_read, link_locked;
   logic [HEADS-1:0] run_write, run_full;
+  logic label_reset = 1'b0;
   logic [77:0] run_data [HEADS];
   pixel_word_t history [HEADS];
   logic [13:0] history_x_start [HEADS], history_seam_left [HEADS], history_seam_right [HEADS];
@@ -58,6 +59,7 @@ module tb_pixel_domain;
     .run_write,
     .run_data,
     .run_full,
+    .label_reset,
     .history,
     .history_x_start,
     .history_seam_left,
@@ -302,16 +304,27 @@ module tb_pixel_domain;
   // Capture the run FIFO writes in the model's format
   int runs_file [HEADS];
   int line_ends [HEADS];
+  int last_end [HEADS] = '{default: -1};
 
   always @(posedge clock) begin
     for (int h = 0; h < HEADS; h++) begin
       if (run_write[h] && reset) error($sformatf("head %0d writes its run FIFO in reset", h));
       if (run_write[h] && !reset) begin
-        if (run_data[h][77]) begin
+        if (run_data[h][77:76] == 2'b11) begin
+          $fdisplay(runs_file[h], "N %0d", run_data[h][75:44]);
+          line_ends[h] += int'(run_data[h][75:44]) - last_end[h] - 1;
+          if (run_data[h][43:0] != '0) error($sformatf("head %0d line-number entry with nonzero low bits", h));
+        end else if (run_data[h][77] && run_data[h][13]) begin
+          $fdisplay(runs_file[h], "F %0d %0d %0d %0d", run_data[h][75:44], run_data[h][12:0],
+                    run_data[h][41:28], run_data[h][27:14]);
+          if (run_data[h][43:42] != '0) error($sformatf("head %0d flush entry marked blank or overflow", h));
+          last_end[h] = -1;
+        end else if (run_data[h][77]) begin
           $fdisplay(runs_file[h], "L %0d %0d %0d %0d %0d", run_data[h][75:44], run_data[h][43],
                     run_data[h][42], run_data[h][41:28], run_data[h][27:14]);
           if (run_data[h][13:0] != '0) error($sformatf("head %0d line end with nonzero low bits", h));
           line_ends[h]++;
+          last_end[h] = int'(run_data[h][75:44]);
         end else begin
           $fdisplay(runs_file[h], "R %0d %0d %0d %0d %0d", run_data[h][76], run_data[h][75:62],
                     run_data[h][61:48], run_data[h][47:24], run_data[h][23:0]);
@@ -490,6 +503,23 @@ module tb_pixel_domain;
     start_trigger();
   endtask
 
+  // Hold the label domain in reset from a word of one line to the same word
+  // some lines later, and mark both moments in the captures
+  int label_reset_line = -1, label_reset_word = 0, label_reset_lines = 0;
+
+  task automatic label_reset_in_line();
+    wait (line_now == 32'(label_reset_line) && history[0].valid);
+    repeat (label_reset_word) @(negedge clock);
+    $display("[tb] label domain reset from line %0d, %0d words in, for %0d lines", label_reset_line,
+             label_reset_word, label_reset_lines);
+    for (int h = 0; h < HEADS; h++) $fdisplay(runs_file[h], "X %0d", line_now);
+    label_reset = 1'b1;
+    wait (line_now == 32'(label_reset_line + label_reset_lines) && history[0].valid);
+    repeat (label_reset_word) @(negedge clock);
+    for (int h = 0; h < HEADS; h++) $fdisplay(runs_file[h], "Y %0d", line_now);
+    label_reset = 1'b0;
+  endtask
+
   // Run the web
   initial begin
     int ends_wanted;
@@ -504,6 +534,9 @@ module tb_pixel_domain;
     void'($value$plusargs("loss_lines=%d", loss_lines));
     void'($value$plusargs("reset_line=%d", reset_line));
     void'($value$plusargs("reset_word=%d", reset_word));
+    void'($value$plusargs("label_reset_line=%d", label_reset_line));
+    void'($value$plusargs("label_reset_word=%d", label_reset_word));
+    void'($value$plusargs("label_reset_lines=%d", label_reset_lines));
 
     // Expect a wrong value in one check, to show that the check can fail
     void'($value$plusargs("break=%s", broken_check));
@@ -534,6 +567,7 @@ module tb_pixel_domain;
 
     fork
       if (reset_line >= 0) reset_in_line();
+      if (label_reset_line >= 0) label_reset_in_line();
       forever begin
         @(negedge clock);
         if (trigger_stop_due && !trigger_stopped) begin

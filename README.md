@@ -49,30 +49,33 @@ Build products go to `build/`, which is never committed.
 Every target of the requirements stands as written; where one is not met, the known issues say what
 limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
 2bb6765 with an empty HOME in 13 minutes (771 s of wall time, three stages at a time, on a host shared with place and route runs).
+The merge of the records across a reset with main (81ea2c6, then cae3b19) has had no `make test` run. Its
+stages ran one at a time as the table gives, and those that name 81ea2c6 were not repeated after cae3b19,
+which brought main's line-end carry-forward in the merger and its register bridge fix.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | Reference model on a full-width web of 11,400 lines holding every case | Pd 1.0, 33,398 records, 82 s | `runs/model_full_web.md` |
-| Model tests | 232 passed | `make model-tests` at 441fd80 |
+| Model tests | 250 passed, of them 16 on records across a reset | `make model-tests` at cae3b19 |
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
-| Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at d028ae6 |
-| Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at d028ae6 |
-| Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at d028ae6 |
-| Unit testbenches against the model and the interface page | label 100, pixel 31, link 85, host 139, memory 162, crossing 62, board 28 checks; 607 passed, 0 failed, no listed miss | `make units` at a8a8992 |
+| Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at cae3b19 |
+| Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at cae3b19 |
+| Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at cae3b19 |
+| Unit testbenches against the model and the interface page | label 116, pixel 35, link 85, host 139, memory 162, crossing 53, board 28 checks; 618 passed, 0 failed, 8 listed misses (the bridges' first request after a release, which main's bridge fix of 7665f61 clears); the label testbench again after the merge of main's line-end carry-forward, 121 passed, 0 failed, its no-room and reset cases and twelve bad captures included | `make units` at 81ea2c6, `tests/units/label/run.sh` at cae3b19 |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,832 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 14 records matched the model record for record, the lines around the label reset left out on both sides; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 2bb6765 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,829 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at cae3b19 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
-| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,177 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16) | `make resets` at 829a4ea |
+| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,236 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16); 9 records of both numberings around the pixel reset matched the model, 3 of them with `reset_cut`; then PLL LL's reference stopped for 10 us in line 20, 2,214 passed, 0 failed, 8 records matched | `make resets` at cae3b19 |
 | Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 34 checks passed, four planted faults caught and no listed miss; every bridge answered the first request after each of its 40 memory resets and 41 destination releases with status 0, at most 24 memory clocks after it took it | `tests/units/crossing/run.sh` at 3ed7ece |
 | Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
-| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 2bb6765 |
-| Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses); the largest root net fell from 4,150 pins to 4 | `make synth reset-loads` at 0c01765, the Reset tree page |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at the commit that lets Icarus compile the merger's flush mark, after 9e9de53 |
+| Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses, labeler leaves 698 to 721 pins, history writer 326); the run encoders' new resets bring each pixel head leaf to 239 pins | `make synth reset-loads` at 81ea2c6, the Reset tree page |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
-| Whole-design synthesis and pack | TRELLIS_COMB 62,127 of 83,640 (74%), TRELLIS_FF 49,449, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 2bb6765 |
-| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 2bb6765 |
+| Whole-design synthesis and pack | TRELLIS_COMB 65,030 of 83,640 (78%), TRELLIS_FF 50,437, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O (62,127 and 49,449 at 2bb6765, before the records across a reset) | `make synth pack` at 81ea2c6 |
+| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants`, begun at 81ea2c6 and ended on the tree of cae3b19 |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlator 150.2 to 154.9 MHz with its ring in LUT RAM (`runs/ooc_correlator.md`), link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
 | Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model; the 9,424 records dropped at the full record FIFO all reported, equal in every line to the missing model records and to the blob gaps; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea and e194033 |
@@ -94,7 +97,7 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 3. **Block RAM in the 36-bit mode.** The history FIFOs and the cutter's buffers read a DP16KD at 36 bits with its output register on, and the low half of the word leaves on DOA. nextpnr and the project's DP16KD model take the read clock for that register, as Yosys's own 36-bit mapping does for the data; it has not been checked against the device's documentation or on a board.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
 5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.
-6. **Records across a pixel reset.** A pixel domain reset keeps the seam offsets, so no seam jumps (pixel testbench `reset_offsets`, top-level resets run). Line numbers start again from 0 under the label domain's open fragments, which close on the first line after the reset, and a reset that meets a line while its runs are written to the run FIFO leaves the runs already read to be filed under that first line. The specification does not describe records across a pixel reset, so the top-level run leaves those records out on both sides.
+6. **Records across a domain reset.** A pixel domain reset keeps the seam offsets, so no seam jumps (pixel testbench `reset_offsets`, top-level resets run). The run encoders write a flush entry with the line R that a pixel reset cut off and a line-number entry after a label reset, and each labeler ends its own lines from them, so the records around a pixel or label reset follow the specification, section Records across a domain reset, `reset_cut` included. The label unit testbench compares eleven cases around a reset record for record, the pixel testbench checks the new entries, and `make resets` and the label reset of `make top-short` compare every record around the reset with the model. Still open: the top-level resets meet the labelers between lines, so a flush in mid-line, a second flush during a flush and a label reset over several line ends run only in the unit testbenches; the records that a memory reset loses are bounded by a window of lines, not compared as a set; the cutter's drop of the windows queued at a pixel reset and the record stream's late rule while its flag is set are not exercised by any test, although `make resets` checks when the flag rises and falls; and the host unit case of review row C16 and the burst and speck cases of C21 and C22 are not written. A flush line's line end that meets a full record FIFO hands its `reset_cut` on to the next line-end entry, with the carried drops, and no test makes that case.
 7. **First access after a reset.** The crossing port testbench (`tb_first_access`) makes a write, a read or a register request in the first clock after every release at every FIFO and register bridge port, and every port behaves as the specification says, with no listed miss. A register bridge takes such a request at once and sends it when its view of the destination's reset is current, two to five memory clocks later than usual (design review row C24). At the top level such an access cannot be made from the pins, because the register master reaches a bridge 25 to 33 clocks after a release, and only the line aligner and the receive frame FIFO's reader use their FIFO in the first clock. The board registers' unit testbench makes a register access in the first clock (`reset_first_access`).
 8. **Link training on silicon.** A receiver locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (20 returning-head runs, least margin 264 ps). The step to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's model does. The testbench has no jitter, so the lock time on a lane that sits on a bit edge in silicon is not known.
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
