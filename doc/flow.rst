@@ -64,19 +64,21 @@ report that the checks read.
 
 The placer, the router and their thread count are read from ``constraints/pnr_options``, one
 argument a line, so every run of the flow uses the same settings. You can point the variable
-``PNR_OPTIONS`` at another file for a trial run. The committed options select the HeAP placer and
-router2. The static placer finished sooner and with less wire on a 45,000-LUT netlist of this
-design, but on the full design at 88% of the LUT sites its strict legalisation did not end within an
-hour, and router1 did not converge at 94%. HeAP spent 2,761 of its 3,011 seconds in strict
-legalisation in the third full run. The likely cause is that nextpnr places a flip-flop only in a
-tile whose other flip-flops share its clock and LSR net (as read in an older version of its source),
-and the netlist has about 500 LSR nets.
+``PNR_OPTIONS`` at another file for a trial run. The committed options select the static placer and
+router2 with three threads. The static placer leaves fewer logic tiles full than HeAP (44 to 46% of
+the used tiles against 49 to 51%) and legalises the middle band, which HeAP does not on the present
+netlist, and HeAP's ``--placer-heap-beta`` does not bound the fill of a tile
+(``runs/pnr_ninth.md``).
+
+``scripts/route_watch.py`` runs beside nextpnr, writes the overuse of each router2 iteration to
+``overuse.csv`` and stops nextpnr once 15 iterations have passed without a new fewest count of
+overused wires or total overuse. The run then fails like any run that did not route. The watcher
+fails the run when it cannot find the nextpnr process that writes the log.
 
 ``constraints/floorplan.py`` is the floorplan, which nextpnr runs before placement with
-``--pre-place``. It holds each side's head pipelines in the half of the die next to their LVDS
-bank, and the Floorplan page gives its regions and the reasons for them. ``scripts/pnr.sh``
-applies it on every run, because it cut the router's overuse by two fifths, although no run with
-it has routed so far.
+``--pre-place``. It holds the merger, the middle correlator, the record FIFO and the SDRAM
+controller in a band of columns between the sides, and the Floorplan page gives the region, the
+per-unit check after placement and the reasons for them. No run with it has routed so far.
 
 The flow never passes ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Without them nextpnr
 ends with an error when a clock misses its frequency or a hold check fails, but it still writes the

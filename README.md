@@ -48,33 +48,30 @@ Build products go to `build/`, which is never committed.
 
 Every target of the requirements stands as written; where one is not met, the known issues say what
 limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
-2bb6765 with an empty HOME in 13 minutes (771 s of wall time, three stages at a time, on a host shared with place and route runs).
-The merge of the records across a reset with main (81ea2c6, then cae3b19) has had no `make test` run. Its
-stages ran one at a time as the table gives, and those that name 81ea2c6 were not repeated after cae3b19,
-which brought main's line-end carry-forward in the merger and its register bridge fix.
+1fa60d6 with an empty HOME in 11 minutes (681 s of wall time, three stages at a time, on a host shared with place and route runs).
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | Reference model on a full-width web of 11,400 lines holding every case | Pd 1.0, 33,398 records, 82 s | `runs/model_full_web.md` |
-| Model tests | 250 passed, of them 16 on records across a reset | `make model-tests` at cae3b19 |
+| Model tests | 250 passed, of them 16 on records across a reset | `make model-tests` at 1fa60d6 |
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at cae3b19 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at cae3b19 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at cae3b19 |
-| Unit testbenches against the model and the interface page | label 116, pixel 35, link 85, host 139, memory 162, crossing 53, board 28 checks; 618 passed, 0 failed, 8 listed misses (the bridges' first request after a release, which main's bridge fix of 7665f61 clears); the label testbench again after the merge of main's line-end carry-forward, 121 passed, 0 failed, its no-room and reset cases and twelve bad captures included | `make units` at 81ea2c6, `tests/units/label/run.sh` at cae3b19 |
+| Unit testbenches against the model and the interface page | label 121, pixel 35, link 85, host 139, memory 162, crossing 62, board 28 checks; 632 passed, 0 failed, no listed miss | `make units` at 1fa60d6 |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,829 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at cae3b19 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,829 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 1fa60d6 |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
 | Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
 | Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,236 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16); 9 records of both numberings around the pixel reset matched the model, 3 of them with `reset_cut`; then PLL LL's reference stopped for 10 us in line 20, 2,214 passed, 0 failed, 8 records matched | `make resets` at cae3b19 |
 | Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 34 checks passed, four planted faults caught and no listed miss; every bridge answered the first request after each of its 40 memory resets and 41 destination releases with status 0, at most 24 memory clocks after it took it | `tests/units/crossing/run.sh` at 3ed7ece |
 | Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
-| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at the commit that lets Icarus compile the merger's flush mark, after 9e9de53 |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 1fa60d6 |
 | Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses, labeler leaves 698 to 721 pins, history writer 326); the run encoders' new resets bring each pixel head leaf to 239 pins | `make synth reset-loads` at 81ea2c6, the Reset tree page |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
-| Whole-design synthesis and pack | TRELLIS_COMB 65,030 of 83,640 (78%), TRELLIS_FF 50,437, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O (62,127 and 49,449 at 2bb6765, before the records across a reset) | `make synth pack` at 81ea2c6 |
+| Whole-design synthesis and pack | TRELLIS_COMB 64,954 of 83,640 (78%), TRELLIS_FF 50,445, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 1fa60d6 |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants`, begun at 81ea2c6 and ended on the tree of cae3b19 |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlator 150.2 to 154.9 MHz with its ring in LUT RAM (`runs/ooc_correlator.md`), link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
@@ -103,7 +100,7 @@ which brought main's line-end carry-forward in the merger and its register bridg
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
 11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,585, 2,405 and 3,456 clocks for the worst close line).
-12. **Logic size.** The design uses 74% of the LUT sites (62,127 TRELLIS_COMB at 2bb6765) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
+12. **Logic size.** The design uses 78% of the LUT sites (64,954 TRELLIS_COMB at 1fa60d6) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
 13. **Line end at a full record FIFO.** The 5,000-line run at e194033 lost the line end of line 3,043, which the merger wrote into the record FIFO when it was full in the double burst of line 3,042, because the record stream had read nothing since the line end before. The merger now skips a line end that finds the FIFO full and carries its drops on the next line-end entry, and the specification and the interface page allow a line without a line-end entry. The label unit testbench holds the FIFO full across two to five line ends and fails on the old rule, and in `make long` the web `burst_line_ends_full` makes one line end meet the full FIFO at the top level, where every drop still reaches `RECORDS_DROPPED` (`runs/long_run.md`). The 5,000-line run has not been repeated with the fix, so the full-length run stays failed until it is.
 14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The short top-level run keeps `i2c_received_held` as a listed miss until the page or the I2C master is changed.
 15. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.

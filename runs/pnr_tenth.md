@@ -1,6 +1,7 @@
 # Tenth place and route: three design changes at the measured cause
 
-Each run used the flow of commit cc4c1ab: the static placer, which left the fewest full tiles in the
+Each run used the flow of commit cc4c1ab, where the floorplan check still judged the centroids of two
+heads together (it failed the long paths run on heads 2 and 3 at column 56.9): the static placer, which left the fewest full tiles in the
 ninth run, the middle band floorplan, router2, seed 1, three threads, and `scripts/route_watch.py`
 stopping router2 after 15 iterations without a new fewest overuse. The changes are cumulative, in
 the order they landed, so each run adds one change to the one before.
@@ -13,10 +14,16 @@ the order they landed, so each run adds one change to the one before.
 | Reset distribution | 2bb6765 | reset trees, leaves of 256 loads at most, labeler walk registered | 62,127, 49,449, 188 | 46.0% | 58.1, 63.1, 62.6 | 13,061 (11) | 10,458 (10), stopped by hand at 18 |
 
 ```
-block RAM and flip-flops  iter=11 overused=9873    iter=19 overused=16752
-long paths                iter=14 overused=6892    iter=21 overused=10407
-reset distribution        iter=11 overused=13061   iter=12 overused=13235
+block RAM and flip-flops  iter=11 overused=9873    iter=26 overused=30790
+route_watch: 15 iterations without a new minimum after iteration 11 (9873 overused wires), stopping process
+long paths                iter=14 overused=6892    iter=29 overused=25221
+route_watch: 15 iterations without a new minimum after iteration 14 (6892 overused wires), stopping process
+reset distribution        iter=11 overused=13061   iter=21 overused=27198
 ```
+
+The first two runs ended by the watcher's rule. The reset distribution run was stopped at the
+landing time after iteration 21, ten iterations after its fewest overuse, with the count rising at
+every iteration since; its iterations had grown to over ten minutes each.
 
 ## What each change moved
 
