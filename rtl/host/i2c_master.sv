@@ -99,6 +99,7 @@ module i2c_master (
       step <= '0;
       timer <= '0;
       shift <= '0;
+      received <= '0;
       ack_missing <= 1'b0;
       scl_low <= 1'b0;
       sda_low <= 1'b0;
@@ -132,11 +133,10 @@ module i2c_master (
         if (step_last) begin
           busy <= 1'b0;
           owned <= active != COMMAND_STOP;
+          if (read_command) received <= shift;
         end
       end
     end
   end
-
-  assign received = shift;
 
 endmodule
