@@ -55,7 +55,11 @@ def main(argv=None):
             if best_overuse is None or overuse < best_overuse:
                 best_overuse, best_iteration = overuse, iteration
         seen = len(rows)
-        text = "\n".join(lines[-50:])
+
+        # Judge the end on every line after the last iteration, because
+        # nextpnr prints its timing report after the end of routing
+        last_row = max((index for index, line in enumerate(lines) if ITER.match(line)), default=-1)
+        text = "\n".join(lines[last_row + 1:])
         if "Router2 time" in text or "Routing complete" in text or "ERROR" in text:
             print(f"route_watch: routing ended, fewest overused {best} at iteration {best_iteration}")
             return 0
