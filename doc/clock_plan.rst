@@ -384,12 +384,13 @@ link_right  PLL LR is unlocked, the right start-up sequence has not finished, po
 pixel       PLL UL is unlocked, power-on, bit 2
 label       PLL UL is unlocked, power-on, bit 3
 memory      PLL UR is unlocked, power-on
-phy_rx      Power-on, bit 5
+phy_rx      Power-on, bit 5, which clears itself 16 memory clocks after the domain's status bit rises
 ==========  ===================================================================================
 
 PLL UL feeds both pixel and label, so losing its lock resets both together, which is the union of
 their two rows below. The memory domain has no register bit, because the register bus runs in it.
-The phy_rx domain has no PLL. The edge clocks carry no logic and have no reset.
+The phy_rx domain has no PLL, and its bit clears itself, because every request that could clear it
+arrives through phy_rx. The edge clocks carry no logic and have no reset.
 
 Three rules govern what a reset of one domain alone does to the others:
 

@@ -450,7 +450,10 @@ registers take their reset values. S is kept and advances, and so is
 ``THUMBNAILS_DROPPED``, which grows by the thumbnails that were lost.
 
 A reset of phy_rx empties the receive frame FIFO, and the memory side drops
-the frame it was parsing. A frame that was cut by either reset is marked bad
+the frame it was parsing. The memory registers clear ``DOMAIN_RESET`` bit 5
+16 memory clocks after ``domain_in_reset`` bit 5 rises, so a write of that
+bit resets phy_rx once and never cuts off the path of the write that would
+clear it. The bit reads 1 only until then. A frame that was cut by either reset is marked bad
 by its end marker and is never acted on.
 
 A reset of a destination domain makes its bridge answer status 1 as

@@ -459,7 +459,8 @@ Offset   Name                  Acc   Reset        Function
 0x004    VERSION               RO    0x0001_0000  Major 31:16, minor 15:0
 0x008    SESSION               RO    1            Current session number
 0x00C    DOMAIN_RESET          RW    0            Bit set holds a domain in reset: 0 link_left,
-                                                  1 link_right, 2 pixel, 3 label, 5 phy_rx
+                                                  1 link_right, 2 pixel, 3 label. Bit 5 resets
+                                                  phy_rx once, as below
 0x010    DOMAIN_STATUS         RO    --           3:0 PLL LL, LR, UL, UR locked. 13:8 domain in
                                                   reset, in DOMAIN_RESET order, 4 memory
 0x014    LINE_NOW              RO    0            Line being received (pixel domain copy)
@@ -480,6 +481,14 @@ Offset   Name                  Acc   Reset        Function
                                                   ask for no thumbnail, and thumbnail groups
                                                   are held and sent once both are set
 =======  ====================  ====  ===========  ==================================================
+
+Every control request reaches the device through the phy_rx domain, so bit 5
+of ``DOMAIN_RESET`` does not hold that domain. Writing 1 to it resets phy_rx
+once. The bit reads 1 until 16 memory clocks after ``DOMAIN_STATUS`` bit 13
+first shows phy_rx in reset, then it clears itself and the domain leaves
+reset through its own synchroniser. Writing 0 to bit 5 has no effect.
+Datagrams that arrive meanwhile are lost, the RESPONSE to the request that
+set the bit is still sent, and S advances, so the host opens a new session.
 
 Head registers (base 0x0001_0000 + 0x1000 h, head h = 0 to 3)
 

@@ -147,6 +147,7 @@ module memory_registers (
   // read-only register completes with no effect.
   logic pending, pending_write;
   logic [31:0] pending_data;
+  logic [3:0] phy_rx_held;
 
   always_ff @(posedge clock) begin
     pending <= request.valid;
@@ -160,9 +161,17 @@ module memory_registers (
     response.status <= selected != 0 ? fg_pkg::STATUS_DONE : fg_pkg::STATUS_NO_REGISTER;
     response.data <= pending_write ? '0 : read_value;
 
+    // Clear the phy_rx bit 16 clocks after that domain shows in reset,
+    // because every request that could clear it arrives through phy_rx
+    if (domain_reset_request[5] && domain_in_reset[5]) phy_rx_held <= phy_rx_held + 1'b1;
+    if (phy_rx_held == 4'd15) domain_reset_request[5] <= 1'b0;
+    if (!domain_reset_request[5]) phy_rx_held <= '0;
+
     if (pending && pending_write) begin
-      if (selected[REGISTER_DOMAIN_RESET])
-        domain_reset_request <= {pending_data[5], 1'b0, pending_data[3:0]};
+      if (selected[REGISTER_DOMAIN_RESET]) begin
+        domain_reset_request[3:0] <= pending_data[3:0];
+        if (pending_data[5]) domain_reset_request[5] <= 1'b1;
+      end
       if (selected[REGISTER_MAC_HIGH]) device_mac[47:32] <= pending_data[15:0];
       if (selected[REGISTER_MAC_LOW]) device_mac[31:0] <= pending_data;
       if (selected[REGISTER_DEVICE_IP]) device_ip <= pending_data;
@@ -178,6 +187,7 @@ module memory_registers (
       selected <= '0;
       response.valid <= 1'b0;
       domain_reset_request <= '0;
+      phy_rx_held <= '0;
       device_mac <= 48'h0250_C2A4_4701;
       device_ip <= 32'hC0A8_0164;
       host_ip <= 32'hC0A8_0101;
