@@ -365,8 +365,11 @@ Resets
 Each domain has its own synchronous reset. It is asserted asynchronously and released through a
 synchronizer in that domain. A reset comes from power-on, from the domain's PLL losing lock, or from
 the domain's own bit in the reset register (``DOMAIN_RESET``). The power-on reset holds every domain
-for 1,024 memory clocks after configuration. The register bits are registered in the memory domain
-before they reach a reset, so no decode glitch can reset a domain.
+for 1,024 memory clocks after configuration. Every synchronizer and copy starts set at
+configuration, so each domain is in reset before its first clock edge. A register that has no reset
+but can change a value kept from configuration (the coefficient writes, the seam offset updates, the
+session count and the lost-thumbnail counts) also starts clear. The register bits are registered in
+the memory domain before they reach a reset, so no decode glitch can reset a domain.
 
 The synchronizer's output is the root of the domain's reset tree. It drives a branch copy per
 floorplan region, and each branch drives the leaf copies of its units, each leaf at most 256 loads.

@@ -6,7 +6,11 @@ module reset_sync (
   output logic reset
 );
 
-  logic [1:0] stages;
+  // Start set, as configuration leaves the flip-flops, so that a domain is
+  // in reset before its first clock edge
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] stages = 2'b11;
+  /* verilator lint_on PROCASSINIT */
 
   // Assert at once, release after two clocks
   always_ff @(posedge clock or posedge reset_in) begin

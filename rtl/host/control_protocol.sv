@@ -62,8 +62,8 @@ module control_protocol (
   logic [31:0] session_number = 32'd1;
   logic powered_up = 1'b0;
   logic reset_before = 1'b1;
+  logic session_advance = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic session_advance;
 
   always_ff @(posedge clock) begin
     reset_before <= reset;

@@ -191,7 +191,7 @@ module record_stream (
 
   // Thumbnails whose last group has been taken and not yet sent, in the
   // filling buffer and in the queued one
-  logic [5:0] build_finals, queued_finals, thumbnails_staged;
+  logic [5:0] build_finals, queued_finals;
 
   // Record write, one 32-bit word per clock. The record register follows
   // the head until a write starts.
@@ -444,8 +444,12 @@ module record_stream (
   // Count the staged thumbnails a clock late, away from the commit
   // decision. The staged ones move into the count in the clock after a
   // reset starts, once the last commit before it has been counted.
-  logic commit_late, flush;
-  logic [5:0] sent_late;
+  /* verilator lint_off PROCASSINIT */
+  logic commit_late = 1'b0;
+  logic flush = 1'b0;
+  logic [5:0] sent_late = '0;
+  logic [5:0] thumbnails_staged = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     commit_late <= !reset[0] && final_commit;

@@ -778,13 +778,14 @@ module thumbnail_cutter
   // entry as it starts, each request lost for want of an item, and at a
   // reset every request still open. The count has no reset, so that the
   // requests lost to a reset are kept.
-  logic [31:0] requests_open;
   /* verilator lint_off PROCASSINIT */
   logic [31:0] lost_count = '0;
+  logic [31:0] requests_open = '0;
+  logic [1:0] lost_step = '0;
+  logic [2:0] open_step = '0;
+  logic flush = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic entry_counted, thumbnail_settled, flush;
-  logic [1:0] lost_step;
-  logic [2:0] open_step;
+  logic entry_counted, thumbnail_settled;
 
   assign entry_counted = cut_state == DROP && entry_step && entry_first;
   assign thumbnail_settled = thumbnail_valid && thumbnail_ready && thumbnail_last && thumbnail_final;

@@ -35,7 +35,15 @@ module flat_field
   end
 
   // Store in a clock whose read is another word, decided one clock ahead
-  logic store_pending, store_bank, store_go, write_even, write_odd;
+  logic store_bank, store_go;
+
+  // Start with no write pending, because the banks' first clock edge comes
+  // before the domain reset reaches these flip-flops
+  /* verilator lint_off PROCASSINIT */
+  logic store_pending = 1'b0;
+  logic write_even = 1'b0;
+  logic write_odd = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [10:0] store_address, write_address;
   logic [29:0] store_data, write_data;
 

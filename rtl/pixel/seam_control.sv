@@ -35,8 +35,12 @@ module seam_control
   localparam logic [17:0] GAIN_LOW = 18'd8192;
   localparam logic [17:0] GAIN_HIGH = 18'd32767;
 
-  // Take the line start one clock late, close to its many loads
-  logic step_now;
+  // Take the line start one clock late, close to its many loads. This and
+  // the write flags below start clear, as configuration leaves them, because
+  // they change offsets that only configuration sets.
+  /* verilator lint_off PROCASSINIT */
+  logic step_now = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     step_now <= line_start && !reset;
@@ -51,7 +55,12 @@ module seam_control
   // Targets, limited one clock before use, the host write wins a tie
   for (genvar c = 0; c < SEAMS; c++) begin : g_seam
     logic signed [5:0] target_next, applied_next, host_value, correlator_value;
-    logic below, above, host_write, correlator_write;
+    /* verilator lint_off PROCASSINIT */
+    logic below = 1'b0;
+    logic above = 1'b0;
+    logic host_write = 1'b0;
+    logic correlator_write = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clock) begin
       host_write <= target_host_write[c] && !reset;
