@@ -108,9 +108,11 @@ and byte masks leave through output registers clocked by the memory clock.
 Both ``sdram_clock`` pins leave through an ODDRX1F clocked by PLL UR CLKOS, so
 the SDRAM clock at the pins lags the memory clock by the CLKOS phase, called
 phi below. Read data returns to input registers clocked by the memory clock.
-The controller takes read data two clocks after the CAS latency would put it
-with no delays, so the capture edge is 16 ns after the clock edge that sent
-the SDRAM clock edge which launched the data.
+A READ taken on SDRAM clock edge n drives its word from tAC after edge
+n + 2 until tOH after edge n + 3, which the data sheets give as available by
+edge n + 3. The controller captures it two memory clocks after the clock edge
+that sent edge n + 2, so the capture edge is 16 ns after that edge and 32 ns
+(``READ_LATENCY`` 4) after the memory clock edge that launched the READ.
 
 Assumed figures
 ~~~~~~~~~~~~~~~
@@ -150,8 +152,9 @@ Hold             8 - phi - 0.5 (skew) - 0.1 (flight) - 0.8 >= 0       at most 6.
 Read capture
 ~~~~~~~~~~~~
 
-Relative to memory clock edge 0, the SDRAM clock edge reaches the SDRAM at
-phi plus the clock to pad plus the clock flight. The data that it launches is
+Take memory clock edge 0 as the edge that sends SDRAM clock edge n + 2. That
+SDRAM clock edge reaches the SDRAM at phi plus the clock to pad plus the clock
+flight. The data that it launches is
 valid at the FPGA pins after tAC and the data flight, and it stays valid until
 tOH after the next SDRAM clock edge.
 

@@ -160,12 +160,12 @@ T_WR                2        Last write word to precharge (assumed)
 T_RFC               9        Auto refresh to the next command (70 ns, assumed)
 T_MRD               2        Mode register to the next command (assumed)
 CAS_LATENCY         3        Assumed for the part at 125 MHz
-READ_LATENCY        5        Launch of a READ to capture of its word
+READ_LATENCY        4        Launch of a READ to capture of its word
 ==================  =======  ==========================================
 
 Commands, address, bank, byte masks, CKE and write data leave through
 flip-flops marked ``syn_useioff``, which nextpnr packs into the I/O logic, and
-read data is captured the same way. ``READ_LATENCY`` is CAS latency plus two,
+read data is captured the same way. ``READ_LATENCY`` is CAS latency plus one,
 the capture edge that the I/O timing budgets page sets with the SDRAM clock
 phase. The tristate enable of ``sdram_dq`` comes from a fabric flip-flop,
 because nextpnr places an inverter in front of the tristate input of an

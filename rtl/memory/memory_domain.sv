@@ -5,7 +5,7 @@ module memory_domain
 #(
   // 200 us at 125 MHz. Testbenches set a few hundred clocks.
   parameter int POWER_UP_CLOCKS = 25_000,
-  parameter int READ_LATENCY = 5
+  parameter int READ_LATENCY = 4
 ) (
   // Corrected pixels, pixel domain
   input  logic pixel_clock,

@@ -20,8 +20,10 @@ module sdram_controller #(
   parameter int CAS_LATENCY = 3,
 
   // Clocks from the edge that launches a READ from its I/O register to the
-  // edge that captures the word in the DQ input register
-  parameter int READ_LATENCY = CAS_LATENCY + 2
+  // edge that captures the word in the DQ input register. The device drives
+  // the word from its clock edge CAS_LATENCY - 1 after the READ, and the
+  // capture is two memory clocks after the edge that sent that clock edge.
+  parameter int READ_LATENCY = CAS_LATENCY + 1
 ) (
   input  logic clock,
   input  logic reset,
