@@ -186,7 +186,8 @@ Results
 -------
 
 The correlator drives the result of an evaluated window in one clock, and
-waits for the first word of the next line before it does so. The seam control
+waits for the first word of the next line before it does so. ``SEAM_CONTROL``
+is read in that clock, for the target and for the gain step. The seam control
 takes a new target at once and a gain step at the next line start, so both
 take effect at the start of line L + 2, with L the last line of the window.
 The next line must therefore arrive before you can see the result. The
@@ -209,8 +210,10 @@ Held windows
 
 A window is held, and leaves the target and the gains alone, when the peak
 fails a test (``last_peak`` then shows s* with bit 8 clear), or when the
-window was not seen whole. The correlator reports the second kind as soon as
-it finds it, with ``last_peak`` 0. The window was not seen whole when:
+window was not seen whole. The correlator reports the second kind, with
+``last_peak`` 0, once the window's last line has ended, or, when that line
+never arrived, when the first line of a later window arrives. It does not wait
+for the next line. The window was not seen whole when:
 
 * either head was blank on one of its lines, which includes a line cut short
   by a lost head, whose last word carries the blank mark

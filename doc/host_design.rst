@@ -59,7 +59,7 @@ and broadcasts to UDP.
 The payload of a control datagram is written into one of two 1 KiB request
 slots of one block RAM as it arrives. A slot is committed with its length and
 the source MAC, IP address and port, and it is freed when the control
-protocol has read it. Datagrams are served in arrival order. When both slots
+protocol has decided its answer, for a COMMAND after its last operation. Datagrams are served in arrival order. When both slots
 are full, a new datagram is dropped and the host sends it again on its
 time-out.
 
@@ -113,7 +113,8 @@ must therefore hold ``memory_reset`` from configuration until the memory
 clock runs, or S starts at 2. ``reset_event`` is a one-clock pulse in the memory
 domain, made by the clock and reset unit each time another domain enters
 reset, so a second domain entering reset while the first is still held
-advances S again. A
+advances S again. Domains that enter reset within a few memory clocks of each
+other may advance S only once. A
 reset event that arrives while a request is being handled is applied after
 its answer, as if the reset had come just after the request. E is cleared and
 the kept response is discarded at the same time.

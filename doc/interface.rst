@@ -316,10 +316,11 @@ Offset   Size   Field     Meaning
 
 In a RESPONSE, a write echoes its data, a failed read returns 0, and bytes 16
 to 23 of the header are zero. An opcode other than 1 or 2 completes with
-status 2 and no access. A write to a read-only register completes with status
-0 and has no effect. An unlisted address gives status 2 even when its domain is
-in reset, because the router decides before any crossing. OPEN_ACK and REFUSED
-carry a count of 0. Once sequence 65,535 has been executed, a REFUSED carries 0
+status 2, data 0 and no access. A write to a read-only register completes with status
+0 and has no effect. An address outside the router's ranges gives status 2 in
+any state. An unlisted address inside a range that crosses to the link, pixel
+or label domain gives status 1 while that domain is in reset and status 2
+otherwise. OPEN_ACK and REFUSED carry a count of 0. Once sequence 65,535 has been executed, a REFUSED carries 0
 as the expected sequence, and the host must open a new session.
 
 The device holds a session number S, an expected sequence E and the response
@@ -337,7 +338,8 @@ COMMAND with session S and sequence E-1     Nothing is executed. The kept respon
 COMMAND with any other session or sequence  Nothing is executed. REFUSED carries the request's
                                             pair and the expected pair
 Reset of any clock domain                   S is advanced, E is set to 0 and the kept response is
-                                            discarded
+                                            discarded. Domains that enter reset within a few
+                                            memory clocks of each other may advance S only once
 ==========================================  ====================================================
 
 E is held in 17 bits. After sequence 65,535 has been executed, E stays at
@@ -378,9 +380,10 @@ Type   Entry                   Layout
 0x01   Blob record             As above, 32 bytes
 0x02   Thumbnail dropped       Bytes 4 to 7 blob number, byte 1 reason (1 window overwritten or
                                cut off by a pixel reset, 2 link full, 3 queue full), the rest zero
-0x03   Thumbnail header        Bytes 4 to 7 blob number, 8 to 11 first line, 12 and 13 x0,
-                               14 and 15 width, 16 and 17 height, 18 and 19 first row in
-                               this datagram, 20 and 21 rows in this datagram, the rest zero
+0x03   Thumbnail header        Bytes 4 to 7 blob number, 8 to 11 first row of the window (y0),
+                               12 and 13 x0, 14 and 15 width, 16 and 17 height, 18 and 19
+                               first row in this datagram, 20 and 21 rows in this datagram,
+                               the rest zero
 =====  ======================  =============================================================
 
 A thumbnail header is followed by its rows, which are raw pixel bytes with no
@@ -406,13 +409,15 @@ counted in ``records_dropped`` of the next datagram and in the register
 Records that the merger drops at a full record FIFO are counted in the same
 two places, once the line-end entry that carries them is read. That is
 normally the line-end entry of their close line, so their blob numbers are
-skipped right after the records of that line. When a line end found the FIFO
-full, its line has no line-end entry and sent no record, and you see its
-drops as a gap after the records of the next line whose line-end entry was
-written. The rest of the stream does not depend on line-end entries: no
-datagram waits for a missing one, because its line has no record to send,
-the late rule compares each record's close line with ``LINE_NOW``, and
-thumbnails are asked for by the records themselves.
+skipped right after the records of that line. Their count is in
+``records_dropped`` of the next datagram handed over after the one that the
+carrying line end sends. When a line end found the FIFO full, its line has
+no line-end entry and sent no record, and you see its drops as a gap after
+the records of the next line whose line-end entry was written. The rest of
+the stream does not depend on line-end entries: no datagram waits for a
+missing one, because its line has no record to send, the late rule compares
+each record's close line with ``LINE_NOW``, and thumbnails are asked for by
+the records themselves.
 
 Lost thumbnails
 ---------------
@@ -509,7 +514,8 @@ Offset   Name                  Acc   Reset        Domain  Function
 0x024    OVERFLOW_LINES        RO    0            pixel   Lines that hit the run limit
 0x028    HEAD_STATUS           RO    0            pixel   Status byte of the last header
 0x030    COEF_ADDRESS          RW    0            pixel   Pixel index 0 to 4,095, auto-increments
-                                                          after each COEF_DATA_HIGH write
+                                                          after each COEF_DATA_HIGH write and
+                                                          wraps from 4,095 to 0
 0x034    COEF_DATA_LOW         RW    0            pixel   Coefficient bits 31:0
 0x038    COEF_DATA_HIGH        RW    0            pixel   Coefficient bits 35:32, the write stores
                                                           the whole coefficient

@@ -227,7 +227,8 @@ LINK_STATUS      0       Locked
                  2       Lost: the head was locked and has not locked again since
                  10:8    Clock lane slip at the last centering
                  31:16   Word errors while locked since the link domain reset,
-                         saturating at 65,535
+                         the one that loses the lock included, saturating at
+                         65,535
 LINK_RETRAINS    31:0    Locks declared since the link domain reset, the first included
 LANE_DELAY       6:0     Lane 0 DELAYF tap, lanes 1 to 3 at bits 8, 16 and 24
 ===============  ======  =============================================================

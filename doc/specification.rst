@@ -440,7 +440,7 @@ Records leave in stream datagrams, records ahead of thumbnails. A datagram
 that holds a record is sent at the end of every line. A record that is still
 waiting when the line being received reaches its close line plus 7 is dropped
 and counted, so every record that is sent is on the wire within eight line
-times of its close.
+times of its close while lines are at least 33.3 us apart.
 
 The record FIFO between the label and memory domains may fill in a burst of
 closes, up to its 512 entries, because the merger never waits for it. While
