@@ -7,9 +7,9 @@ memory register block ``memory_registers``, joined as the host interface
 joins them. Two SDRAM device models sit at its pins as the two x32 devices
 of the board. The testbench feeds the corrected head streams of a reference
 model run, takes records as the record stream would, and checks the SDRAM
-contents, the thumbnail stream, the SDRAM protocol, the line rate, the
-registers and the domain resets against the specification and the interface
-page. It is a Verilator testbench (``tests/units/memory/tb_memory_domain.sv``)
+contents, the words read back, the thumbnail stream, the SDRAM protocol, the
+line rate, the registers and the domain resets against the specification and
+the interface page. It is a Verilator testbench (``tests/units/memory/tb_memory_domain.sv``)
 with a Python script (``tests/units/memory/memory.py``) that writes each
 run's inputs and checks its outputs, and ``tests/units/memory/run.sh``
 builds it once and runs everything.
@@ -121,12 +121,34 @@ CAS latency                   3 needs a clock of at least 7.0 ns, 2 one of 10 ns
 Refresh interval              One refresh owed every 7.8125 us from the mode register load,
                               and never more than 8 owed
 Bus use                       Activate of an open bank, access to a closed bank, a refresh or
-                              mode load with a bank open, a WRITE while read data is due
+                              mode load with a bank open, a WRITE while a read word without
+                              its DQM mask is available at the WRITE's edge or the next
 ============================  ===============================================================
 
-The model drives read data at the CAS latency of its mode register. Between
-tOH and tAC it shows the inverse of the coming word, so a capture in that
-window gives wrong thumbnail bytes rather than a lucky match.
+A READ registered at clock edge n with CAS latency CL (2 or 3, from the mode
+register) drives its word from tAC after edge n + CL - 1 until tOH after edge
+n + CL, so the word is available at edge n + CL. DQM registered at edge k
+masks the word available at edge k + 2. Between tOH and tAC the model shows
+the inverse of the coming word, so a capture in that window gives a wrong
+word rather than a lucky match. A WRITE ends the read data, and any word
+still to come is not driven.
+
+``tests/units/memory/tb_sdram_model.sv`` tests these rules on one model with
+a 12 ns clock, tAC 5.4 ns and tOH 2.7 ns, before the runs start. The script
+runs it a second time with ``+break=late``, which makes every case expect
+the read data a clock later, and each case must then fail.
+
+===========================  =================================================================
+Case                         Pass condition
+===========================  =================================================================
+read_cl3, read_cl2           The word is on the pins from tAC after edge n + CL - 1 until tOH
+                             after edge n + CL, and not 0.3 ns outside that window
+dqm_read_latency             DQM of one lane at edge n + 1 (CL 3) leaves that lane undriven,
+                             DQM of another lane at edges n and n + 2 does not
+write_after_read             A WRITE at edge n + 3 (CL 3) is reported
+write_after_read_ends        A WRITE at edge n + 4 is not reported
+write_after_masked_read      A WRITE at edge n + 3 with DQM high from edge n + 1 is not reported
+===========================  =================================================================
 
 What is checked
 ---------------
@@ -149,6 +171,10 @@ thumbnails     The thumbnail stream equals, group by group and in blob order, th
 order          No READ of a row while a line of that row is being written, and the READs
                at the pins are the windows' words in queue order, each window's first
                READ after its last line completed
+read_words     Every word that the controller returns with ``read_data_valid`` equals
+               the word that the devices hold at the address of its READ, in the order
+               of the READs at the pins, and every READ returns a word. The READs in
+               flight at a memory reset are not compared
 protocol       No error from either device model
 registers      Reset values and access results of the register map, and at the end
                ``SDRAM_STATUS`` 3, ``HISTORY_LINE`` the last line and
@@ -233,6 +259,8 @@ break_t_rcd and others  protocol       The device models with tRCD 30, tRP 30, t
                                        9 initial refreshes, 5 us of power-up wait, or 9 ns as
                                        the shortest clock at CAS latency 3
 break_cas_latency       thumbnails     The device models answer at CAS latency 2
+break_read_words        read_words     The same run as ``break_cas_latency``, whose words come
+                                       a clock early
 break_clock_phase       thumbnails     The SDRAM clock lags by the CLKOS phase alone (4.0 ns)
 break_registers         registers      ID expected as 0x4647_5232
 break_setup             setup          A run limit of 2,000 memory clocks
@@ -269,8 +297,16 @@ last line, and the last byte of a 32 x 16 window 560 clocks after
 (``ci_short``). A window that waits for its last line holds up the windows
 behind it, so latencies of a line time or more are normal under load.
 
+The controller's default ``READ_LATENCY`` of 5 captures each word a clock
+late, inside the window of the next word. The ``thumbnails`` and
+``read_words`` checks therefore fail in all 17 runs that read, and every
+other check passes. In ``ci_short`` the first word returned is
+``0x707571736e707470``, which belongs to the next READ, where the devices
+hold ``0x6f73716e75737573``, and the last word of each segment comes back as
+0. With ``READ_LATENCY`` 4 every check passes.
+
 The first version of the RTL failed four checks, which were kept as listed
-misses until the RTL was fixed, and every check now passes:
+misses until the RTL was fixed:
 
 * ``long_blob``, thumbnails. The window of a blob longer than about 2 x 256
   lines was dropped with reason 2 (link full) as soon as its record arrived,

@@ -182,7 +182,11 @@ device 3.5 ns after the CLKOS edge of PLL UR (3.0 ns clock to pad and 0.5 ns
 of flight), so it lags the memory clock by 7.5 ns in all, and the 0.5 ns
 flight of the read data is added to tAC and tOH. Commands and write data have
 no delay at the pins. The model's error count goes into the summary, and any
-error fails the run.
+error fails the run. The devices drive read words at the CAS latency that
+the Memory domain testbench page gives. With the controller's default
+``READ_LATENCY`` of 5 every word is captured a clock late, and all 18
+thumbnails of the short run differ from the model (blob 0 starts with 0x70
+where the model has 0x73). With ``READ_LATENCY`` 4 all 18 match.
 
 PHY and host
 ------------

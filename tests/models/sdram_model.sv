@@ -122,18 +122,19 @@ module sdram_model #(
   bit read_burst, write_burst;
   int burst_bank, burst_row, burst_column, burst_left;
 
-  // Words due at the pins, by clocks from now
+  // Words to drive, slot k from the edge k + 1 clocks on
   typedef struct {
     bit valid;
     int location;
   } slot_t;
 
   slot_t read_pipe [8];
-  logic [3:0] dqm_delay [2];
+  logic [3:0] dqm_delay;
 
   // Output drive
   logic [31:0] dq_out;
   logic [3:0] dq_lane;
+  logic [3:0] driven_lanes;
   bit driving;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -143,6 +144,7 @@ module sdram_model #(
   initial begin
     dq_lane = '0;
     dq_out = '0;
+    driven_lanes = '0;
     burst_length = 1;
     cas_latency = 3;
     for (int index = 0; index < BANKS; index++) begin
@@ -257,9 +259,15 @@ module sdram_model #(
           burst_left = command == COMMAND_WRITE && single_writes ? 1 : full_page ? COLUMNS : burst_length;
           read_burst = command == COMMAND_READ;
           write_burst = command == COMMAND_WRITE;
+
+          // A WRITE cuts off the read data. The words available at this
+          // edge and the next must have been masked by DQM two clocks
+          // ahead, because the write data share the bus with them.
           if (write_burst) begin
-            for (int slot = 0; slot < 8; slot++)
-              if (read_pipe[slot].valid) fail("write while read data is still due");
+            if (driving && driven_lanes != 4'b0000) fail("write while read data is still due");
+            if (due.valid && ~dqm_delay != 4'b0000) fail("write while read data is still due");
+            due.valid = 1'b0;
+            for (int slot = 0; slot < 8; slot++) read_pipe[slot].valid = 1'b0;
           end
         end
 
@@ -346,12 +354,13 @@ module sdram_model #(
       end
     end
 
-    // Move the burst on by one word
+    // Move the burst on by one word. A READ at edge n is driven from tAC
+    // after edge n + CL - 1, so that it is available at edge n + CL.
     if (read_burst || write_burst) begin
       column = burst_column;
       if (read_burst) begin
-        read_pipe[cas_latency - 1].valid = 1'b1;
-        read_pipe[cas_latency - 1].location = location_of(burst_bank, burst_row, column);
+        read_pipe[cas_latency - 2].valid = 1'b1;
+        read_pipe[cas_latency - 2].location = location_of(burst_bank, burst_row, column);
       end else begin
         for (int lane = 0; lane < 4; lane++)
           if (!dqm[lane]) begin
@@ -368,18 +377,21 @@ module sdram_model #(
       end
     end
 
-    // Drive a word that is due, masked by DQM two clocks back. The old word
-    // holds for tOH and the new one is valid tAC after the edge. The values
-    // are taken now, because a delayed assignment may read its right-hand
-    // side late in some simulators. Between tOH and tAC the inverse of the
-    // new word is shown, because a two-state simulator has no X to show and
-    // a capture in that window must still give a wrong word. Only a clock
-    // that starts or ends a word needs the delayed process.
+    // Drive a word that is due, masked by the DQM of the edge before, which
+    // is two clocks ahead of the edge at which the word is available. The
+    // old word holds for tOH and the new one is valid tAC after the edge.
+    // The values are taken now, because a delayed assignment may read its
+    // right-hand side late in some simulators. Between tOH and tAC the
+    // inverse of the new word is shown, because a two-state simulator has
+    // no X to show and a capture in that window must still give a wrong
+    // word. Only a clock that starts or ends a word needs the delayed
+    // process.
     if (due.valid || driving) begin
       automatic bit drive_word = due.valid;
       automatic logic [31:0] value = due.valid ? memory[due.location] : 32'd0;
-      automatic logic [3:0] lanes = ~dqm_delay[1];
+      automatic logic [3:0] lanes = ~dqm_delay;
       driving = due.valid;
+      driven_lanes = drive_word ? lanes : 4'b0000;
       if (drive_word) for (int lane = 0; lane < 4; lane++) bytes_read += longint'(lanes[lane]);
       fork
         begin
@@ -393,8 +405,7 @@ module sdram_model #(
         end
       join_none
     end
-    dqm_delay[1] = dqm_delay[0];
-    dqm_delay[0] = dqm;
+    dqm_delay = dqm;
   end
 
   // Start again from power-up, as after the controller's own restart. The

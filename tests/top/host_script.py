@@ -1585,8 +1585,11 @@ def check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line=
         if record.blob == last_part and plan["mode"] == "long" and model.startswith(data):
             figures["cut off by the end of the run"] += 1
             continue
+        differ = next((index for index, (a, b) in enumerate(zip(data, model)) if a != b), min(len(data), len(model)))
+        first = f", first at byte {differ} (0x{data[differ]:02x} for 0x{model[differ]:02x})" \
+            if differ < min(len(data), len(model)) else ""
         if checker.check(data == model, f"{where}: {len(data)} bytes, "
-                         f"{sum(a != b for a, b in zip(data, model))} differ from the model's {len(model)}"):
+                         f"{sum(a != b for a, b in zip(data, model))} differ from the model's {len(model)}{first}"):
             figures["matched"] += 1
     # A record dropped late still asked for its thumbnail, which has no window to compare with
     figures["for records dropped late"] = sum(blob in skipped for blob in parts)

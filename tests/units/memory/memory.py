@@ -745,7 +745,8 @@ def main():
     verify = commands.add_parser("check")
     verify.add_argument("folder")
     verify.add_argument("--name")
-    verify.add_argument("--checks", default="history,thumbnails,order,protocol,registers,reset,bandwidth,setup")
+    verify.add_argument("--checks",
+                        default="history,thumbnails,order,protocol,registers,reset,bandwidth,setup,read_words")
     verify.add_argument("--break", dest="break_check", default="")
     verify.add_argument("--queue-full", action="store_true", help="a request may find the queue full")
     verify.add_argument("--link-full", action="store_true", help="a window may wait too long for the link")

@@ -46,6 +46,21 @@ if ! verilator --binary --timing --timescale 1ns/1ps -O2 -j "$jobs" -Wno-fatal -
   echo "0 passed, 1 failed"
   exit 1
 fi
+
+# Test the SDRAM model's read timing on its own, then with every case expecting it a clock late
+echo "[memory] building and running the SDRAM model test"
+model_cases=(read_cl3 read_cl2 dqm_read_latency write_after_read write_after_read_ends write_after_masked_read)
+if verilator --binary --timing --timescale 1ns/1ps -O1 -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+     -Wno-ZERODLY --top-module tb_sdram_model -Mdir "$build/model_obj" -o sim "$root/tests/models/sdram_model.sv" \
+     "$here/tb_sdram_model.sv" > "$build/model_build.log" 2>&1; then
+  timeout 60 "$build/model_obj/sim" +verilator+error+limit+1000000 > "$build/model_test.log" 2>&1
+  timeout 60 "$build/model_obj/sim" +verilator+error+limit+1000000 +break=late > "$build/model_test_late.log" 2>&1
+else
+  echo "[memory] the SDRAM model test did not build, see $build/model_build.log"
+  : > "$build/model_test.log"
+  : > "$build/model_test_late.log"
+fi
+
 wait $model_job
 for web in ci_short offset_target_slew head_lost_midline offsets_plus16 offsets_minus16; do
   if [ ! -f "$build/webs/$web/history.u8" ]; then
@@ -78,7 +93,7 @@ simulate() {
 }
 
 # Each run: its name, the checks that it must pass, the options of the checker and of the testbench
-all=history,thumbnails,order,protocol,registers,reset,bandwidth,setup
+all=history,thumbnails,order,protocol,registers,reset,bandwidth,setup,read_words
 runs=()
 declare -A checks_of options_of plusargs_of
 add_run() {
@@ -226,6 +241,7 @@ for name in t_rcd t_rp t_ras t_rc t_wr t_rrd t_rfc refresh init power_up cas_clo
   check_broken break_$name break_$name protocol
 done
 check_broken break_cas_latency break_cas_latency thumbnails
+check_broken break_read_words break_cas_latency read_words
 check_broken break_clock_phase break_clock_phase thumbnails
 check_broken break_registers break_registers registers
 check_broken break_setup break_setup setup
@@ -273,6 +289,24 @@ for item in "${broken[@]}"; do
     echo "[memory] $name: $check did not fail"
     failed=$((failed + 1))
     misses+=("$name:$check (did not fail)")
+  fi
+done
+
+for name in "${model_cases[@]}"; do
+  if grep -q "^PASS $name\$" "$build/model_test.log" && grep -q '^\[tb\] finished' "$build/model_test.log"; then
+    passed=$((passed + 1))
+  else
+    grep "^FAIL $name:" "$build/model_test.log" | sed 's/^/[memory] model test: /'
+    failed=$((failed + 1))
+    misses+=("model_test:$name")
+  fi
+  if grep -q "^FAIL $name:" "$build/model_test_late.log"; then
+    echo "[memory] model test $name failed on the late timing, as it must"
+    passed=$((passed + 1))
+  else
+    echo "[memory] model test $name did not fail on the late timing"
+    failed=$((failed + 1))
+    misses+=("model_test_late:$name (did not fail)")
   fi
 done
 

@@ -637,6 +637,7 @@ module tb_memory_domain;
 
   int device_row [4];
   longint reads = 0, writes = 0, activates = 0, precharges = 0, refreshes = 0;
+  logic [63:0] read_expected [$];
   logic [3:0] command;
 
   assign command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
@@ -653,6 +654,8 @@ module tb_memory_domain;
         end
         COMMAND_READ: begin
           reads++;
+          read_expected.push_back({device_b.peek(sdram_bank, device_row[sdram_bank], int'(sdram_address[8:0])),
+                                   device_a.peek(sdram_bank, device_row[sdram_bank], int'(sdram_address[8:0]))});
           $fwrite(events, "D %0d %0d %0d %0d\n", cycle, sdram_bank, device_row[sdram_bank], sdram_address[8:0]);
           if (row_open[device_row[sdram_bank]])
             error("order", $sformatf("READ of bank %0d row %0d column %0d at cycle %0d while line %0d is still being written",
@@ -664,6 +667,28 @@ module tb_memory_domain;
         COMMAND_REFRESH: refreshes++;
         default: ;
       endcase
+    end
+  end
+
+  // Compare every word that the controller returns with the word at its
+  // READ, in order. A memory reset drops the READs in flight.
+  longint words_returned = 0;
+
+  always @(posedge clock) begin
+    logic [63:0] expected;
+    if (reset) begin
+      read_expected.delete();
+    end else if (dut.controller.read_data_valid) begin
+      words_returned++;
+      if (read_expected.size() == 0) begin
+        error("read_words", $sformatf("word 0x%016h returned at cycle %0d with no READ", dut.controller.read_data,
+                                      cycle));
+      end else begin
+        expected = read_expected.pop_front();
+        if (dut.controller.read_data != expected)
+          error("read_words", $sformatf("word 0x%016h returned at cycle %0d, the READ gave 0x%016h",
+                                        dut.controller.read_data, cycle, expected));
+      end
     end
   end
 
@@ -851,8 +876,11 @@ module tb_memory_domain;
   task automatic finish_run();
     int total;
     string names [$];
-    names = '{"protocol", "registers", "reset", "order", "bandwidth", "setup"};
+    names = '{"protocol", "registers", "reset", "order", "bandwidth", "setup", "read_words"};
     if (device_a.errors + device_b.errors > 0) errors_of["protocol"] = device_a.errors + device_b.errors;
+    if (read_expected.size() != 0)
+      error("read_words", $sformatf("%0d READs returned no word", read_expected.size()));
+    $display("[tb] %0d words returned", words_returned);
     foreach (names[index]) begin
       total = errors_of.exists(names[index]) ? errors_of[names[index]] : 0;
       $display("[tb] check %s: %0d errors", names[index], total);
