@@ -84,6 +84,10 @@ i2c_smallest_divisor       A pointer write and a one-byte read at I2C_CONTROL 15
                            high at least 2 quarters and no start or stop inside a byte
 i2c_dropped_and_release    A write command during a start sets bit 10, and a release frees
                            both lines
+i2c_received_held          At I2C_CONTROL 40, with C3h at pointer 07h, a pointer write and a
+                           read without acknowledge after a repeated start return C3h. After
+                           a start, the address written and a stop, I2C_COMMAND bits 7:0
+                           still read C3h
 reset_first_access         A memory reset during traffic on every engine, then a read of
                            SETUP_STATUS in the first clock after it, answered with 0x22
 reset_idle_outputs         After that reset the serial-out pins are high, the chip select

@@ -141,6 +141,9 @@ resets      ``reset_mid_command_<domain>``     The domain reset 3 us into a COMM
 resets      ``overlapping_resets``             label enters reset while pixel is held
 resets      ``reset_advances_session_*``       A reset of each domain from the script (phy_rx with a
                                                datagram sent during it) and through DOMAIN_RESET
+resets      ``phy_rx_reset_once``              DOMAIN_RESET written with bit 5 alone, then after 20 us an
+                                               OPEN and a read of SESSION, DOMAIN_RESET (0) and
+                                               DOMAIN_STATUS (bit 13 clear). It comes last in its run
 stream      ``stream_lines``                   18 lines of 0 to 91 records, clipped ones among them, one
                                                record already late, across the wrap of the line number
 stream      ``stream_disable``                 STREAM_CONTROL bit 0 cleared for three lines of records

@@ -88,8 +88,10 @@ of the current design.
    3,333). Lines 0 to 47 are the short case ``ci_short`` as it is. Lines 48 to
    95 repeat its defects with the disturbances of the table below, and lines
    96 to 103 are plain web.
-6. After the last line the host reads the final counters, and the run ends
-   50 us after the host's last answer.
+6. After the last line the host reads the final counters. It then resets
+   the phy_rx domain by DOMAIN_RESET bit 5 alone and opens a new session
+   (see Reset by bit 5 alone), and the run ends 50 us after the host's last
+   answer.
 
 The host finds the current line from the trigger frames that it decodes on
 head 0's trigger pair, so every disturbance lands in the line the scenario
@@ -116,9 +118,14 @@ Line           Disturbance
 Each domain reset is one request: the host reads ``LINE_NOW``, writes the
 domain's bit in ``DOMAIN_RESET``, reads ``DOMAIN_STATUS`` and a register of
 the domain (status 1), clears the bit, and reads the domain's register twelve
-times in a row. The phy_rx domain has no register, so its request only sets
-and clears the bit. The next request carries the old session and must be refused
-with the next session and sequence 0. The host then opens a new session.
+times in a row. The phy_rx domain has no register. Its request sets bit 5,
+reads ``DOMAIN_STATUS`` and writes 0, which has no effect on bit 5, because
+the bit clears itself. The reset can be over before ``DOMAIN_STATUS`` is
+read, so that read is not judged. The next request carries the old session
+and must be refused with the next session and sequence 0, which for the
+phy_rx domain is what shows that the reset took place. The host then opens a new
+session and reads ``SESSION`` and ``DOMAIN_STATUS``, and after the phy_rx
+reset also ``DOMAIN_RESET``.
 
 The lines that a head does not deliver are marked missing in the case that the
 model runs, so the model's records already hold the blank lines, held
@@ -256,8 +263,14 @@ Refusals                            A future sequence, a foreign session and the
 Dropped requests                    A request with a wrong magic gets no answer
 Reset values                        Every register with a fixed reset value, status 2 at unlisted
                                     addresses
-Domain resets                       Status 1 during the reset, then only status 0, session advanced,
-                                    stale request refused, ``DOMAIN_STATUS`` clear afterwards
+Domain resets                       ``DOMAIN_STATUS`` showing the reset, status 1 during it, then
+                                    only status 0, session advanced, stale request refused,
+                                    ``DOMAIN_STATUS`` clear afterwards. For the phy_rx reset only the
+                                    session, and ``DOMAIN_RESET`` bit 5 and ``DOMAIN_STATUS`` bit 13
+                                    read 0 in the new session (``phy_rx_reset_release``)
+Reset by bit 5 alone                The COMMAND answered with status 0 in the old session, the OPEN
+                                    and the read after it answered, ``SESSION`` advanced twice, bit 5
+                                    and bit 13 clear (``phy_rx_reset_once``)
 Counters                            ``RECORDS_SENT``, ``RECORDS_DROPPED`` (0), ``STREAM_SEQUENCE``,
                                     ``LINE_NOW``, and per head ``MISSED_LINES``, ``SEAM_GAIN``,
                                     ``OVERFLOW_LINES`` and lock, per seam ``OFFSET_APPLIED``,
@@ -296,6 +309,21 @@ Slow interfaces                     Bytes, framing and clock rates at the setup,
 The testbench also prints, for each reset, how many clocks of the domain
 passed between its reset release and the first register request that reached
 it.
+
+Reset by bit 5 alone
+~~~~~~~~~~~~~~~~~~~~
+
+Every control request reaches the device through the phy_rx domain, so the
+host cannot clear a bit that holds that domain in reset. DOMAIN_RESET bit 5
+therefore resets the domain once and clears itself (interface page, Register
+map). After the final counters the host sends one COMMAND with the single
+write DOMAIN_RESET = 20h, which must be answered with status 0 in the old
+session. About 20 us later it opens a new session and reads ``SESSION``,
+``DOMAIN_RESET`` (0) and ``DOMAIN_STATUS`` (bit 13 clear). These two
+requests wait 20 us for an answer and are sent twice at most, so a device
+that stays locked costs the run about 100 us, and every time-out and missing
+answer fails ``phy_rx_reset_once`` rather than stopping the run. The case
+comes last because nothing after it could be answered on such a device.
 
 Crossing FIFOs
 ~~~~~~~~~~~~~~
@@ -391,13 +419,14 @@ the lines go on. The run sets every divisor to its reset value.
    transfer received.
 3. It writes 55h 80h to the sensor's over-temperature limit (pointer 3), and
    after a stop and a start it sets the pointer again and reads the limit back
-   after a repeated start. Each I2C command is one COMMAND that first reads
+   after a repeated start. After the next stop it addresses the sensor once
+   more and stops without a read. Each I2C command is one COMMAND that first reads
    I2C_COMMAND, and the host waits for the command to end: 37 quarters of an
    SCL period for a byte and 6 for a start or a stop, with a tenth and 5 us to
    spare.
 4. It reads SETUP_DATA three times and SETUP_STATUS once for every head.
 
-The requests take about 1.15 ms and end in line 50, well ahead of the label
+The requests take about 1.3 ms and end in line 55, well ahead of the label
 reset in line 68. The models print every frame, chip select cycle and I2C
 event as a ``[pins]`` line, which the checker reads from the simulation log.
 
@@ -419,7 +448,7 @@ flash_clock            A period of 2 (h + 1) memory clocks (64 ns at the reset v
                        1 or more on the board
 flash_data             Bits 8 and 9 of every FLASH_DATA read are clear, and the last four
                        reads return the page's bytes from the address on
-i2c_sequence           The sensor sees ``S 90+ 03+ 55+ 80+ P S 90+ 03+ Sr 91+ 55+ 80- P``,
+i2c_sequence           The sensor sees ``S 90+ 03+ 55+ 80+ P S 90+ 03+ Sr 91+ 55+ 80- P S 90+ P``,
                        where ``+`` is an acknowledge and ``-`` none
 i2c_timing             The standard mode figures below, and no start or stop inside a byte
 i2c_status             Bits 11:8 of I2C_COMMAND read 8h (bus owned) from each start to its
@@ -428,7 +457,7 @@ i2c_status             Bits 11:8 of I2C_COMMAND read 8h (bus owned) from each st
 i2c_read_bytes         Bits 7:0 read 55h after the read with an acknowledge and 80h after the
                        read without
 i2c_received_held      Bits 7:0 hold the byte of the last read at every read, 0 before the
-                       first
+                       first, and 80h still after the address written last
 =====================  ======================================================================
 
 The I2C figures are the minima at the sensor's pins against the standard mode
@@ -454,16 +483,10 @@ Data hold, a quarter less one clock     2,488        2,496
 Note that the period meets 100 kHz only through the synchroniser's three
 clocks. Four quarters alone last 9,984 ns (100.16 kHz).
 
-I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen
-on the bus during the last write, and not the byte of the last read that the
-interface page gives, so ``i2c_received_held`` is a listed miss of the short
-run (``00 00 90 03 55 80 00 00 90 03 00 91 55 80 00`` where the page gives
-zeros up to the first read, then 55h and 80h). The bytes read right after
-each read command are correct.
-
-Every check but the listed miss was seen to fail once on a bad input,
-planted with the options below in two runs at 2205701, which together
-carried every fault of the table. The model faults are plusargs, which you give in ``TOP_OPTIONS``, and
+Every check of the table was seen to fail once on a bad input:
+``i2c_received_held`` on an I2C master that returned its shift register
+(beeab25), and the others planted with the options below in two runs at
+2205701, which together carried every fault of the table. The model faults are plusargs, which you give in ``TOP_OPTIONS``, and
 the faults of the host's requests are options of ``host_script.py prepare``,
 which you give in ``TOP_PREPARE_OPTIONS``. The plan that the checker reads
 keeps the expected values in both cases. For example:

@@ -20,6 +20,42 @@ def write_log(path, counts, ending=""):
         log.write(ending)
 
 
+def routed_ending(paths):
+    """What nextpnr prints after router2 has routed: router1's legality pass, then the
+    critical path of each clock and the slack histogram"""
+    text = ["Info: Router2 time 48.62s", "Info: Running router1 to check that route is legal...", "",
+            "Info: Routing..", "Info: Setting up routing queue.", "Info: Routing 0 arcs.",
+            "Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |",
+            "Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|",
+            "Info:          0 |        0          0 |    0     0 |         0|       0.00       0.00|",
+            "Info: Routing complete.", "Info: Router1 time 0.00s", "Info: Checksum: 0x5e1f0c27", ""]
+    for clock in ("pixel_clock", "label_clock", "memory_clock"):
+        text.append(f"Info: Critical path report for clock '$glbnet${clock}' (posedge -> posedge):")
+        text.append("Info: curr total")
+        total = 0.52
+        text.append(f"Info:  0.52  0.52  Source {clock}_stage_TRELLIS_FF_Q.Q")
+        for step in range(paths):
+            total += 0.87 + 0.01 * step
+            text.append(f"Info:  0.61  {total - 0.26:.2f}    Net {clock}_net[{step}] budget 0.41 ns "
+                        f"({20 + step},{30 + step % 7}) -> ({21 + step},{30 + step % 7})")
+            text.append(f"Info:                Sink {clock}_lut_{step}_SLICE.A0")
+            text.append(f"Info:  0.26  {total:.2f}  Source {clock}_lut_{step}_SLICE.F0")
+        text.append(f"Info: {total / 3:.1f} ns logic, {2 * total / 3:.1f} ns routing")
+        text.append("")
+    for clock, frequency, target in (("pixel_clock", 104.2, 100), ("label_clock", 81.7, 75),
+                                     ("memory_clock", 131.9, 125)):
+        text.append(f"Info: Max frequency for clock '$glbnet${clock}': {frequency:.2f} MHz "
+                    f"(PASS at {target:.2f} MHz)")
+    text += ["", "Info: Max delay <async>                       -> posedge $glbnet$memory_clock: 3.81 ns",
+             "Info: Max delay posedge $glbnet$pixel_clock -> posedge $glbnet$memory_clock: 6.02 ns", "",
+             "Info: Slack histogram:", "Info:  legend: * represents 8 endpoint(s)",
+             "Info:          + represents [1,8) endpoint(s)"]
+    for bucket in range(40):
+        low = 250 + 230 * bucket
+        text.append(f"Info: [{low:6d}, {low + 230:6d}) |{'*' * (bucket % 13)}+")
+    return "\n".join(text) + "\n"
+
+
 def run(counts, ending, patience=15, stand_in_log=None, timeout=30):
     folder = tempfile.mkdtemp()
     log = os.path.join(folder, "nextpnr.log")
@@ -79,7 +115,26 @@ def main():
     print(f"  {'pass' if ok else 'FAIL'}: exit {status}")
     failures += not ok
 
-    print(f"route_watch: {4 - failures} passed, {failures} failed")
+    # Routed, with the report after the marker and nextpnr gone. The time-out of 150 s lets a
+    # watcher that misses the marker reach its own 120 s give-up, so its exit status is shown.
+    print("route_watch: routed log with the timing report, no nextpnr process left")
+    ending = routed_ending(40)
+    status, text, killed, rows = run([900, 500, 100, 40, 0], ending, stand_in_log="build/elsewhere.log",
+                                     timeout=150)
+    ok = status == 0 and rows == 5 and "fewest overused 0" in text
+    print(f"  {'pass' if ok else 'FAIL'}: exit {status}, {ending.count(chr(10))} lines after the last iteration, "
+          f"{text.strip() or 'no output'}")
+    failures += not ok
+
+    # Routed, the report still being written and nextpnr alive
+    print("route_watch: routed log with the timing report, nextpnr still running")
+    status, text, killed, rows = run([900, 500, 100, 40, 0], ending)
+    ok = status == 0 and not killed and rows == 5
+    print(f"  {'pass' if ok else 'FAIL'}: {'still watching' if status is None else f'exit {status}'}, "
+          f"stopped {killed}")
+    failures += not ok
+
+    print(f"route_watch: {6 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

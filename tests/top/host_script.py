@@ -89,6 +89,11 @@ REPLY_TIMEOUT_NS = 200_000
 SILENCE_NS = 30_000
 TRAINING_LINES = 2
 
+# The requests after a phy_rx reset by bit 5 alone wait 20 us for an answer and are sent twice at
+# most, so a device that never answers costs the run about 100 us
+PHY_RX_ONCE_PAUSE_US = 20
+PHY_RX_ONCE_TIMEOUT_NS = 20_000
+
 
 def head_register(head, offset):
     return HEAD_BASE + 0x1000 * head + offset
@@ -139,6 +144,7 @@ class Request:
     nonce: int = 0
     session_literal: int = None
     retries: int = 3
+    timeout_ns: int = REPLY_TIMEOUT_NS
 
 
 class Script:
@@ -165,16 +171,16 @@ class Script:
     def arp(self):
         return self.add(Request(len(self.requests), "arp", arp_request(), FLAG_WAIT, "ARP request"))
 
-    def open(self, note, standby=False):
+    def open(self, note, standby=False, retries=3, timeout_ns=REPLY_TIMEOUT_NS):
         self.nonce += 0x1_0001
         payload = datagram.ControlDatagram(datagram.OPEN, 0, 0, nonce=self.nonce).pack()
         frame = udp_frame(payload, *((STANDBY_MAC, STANDBY_IP, STANDBY_PORT) if standby else ()))
         self.sequence = 0
         return self.add(Request(len(self.requests), "open", frame, FLAG_WAIT | FLAG_OPEN, note,
-                                nonce=self.nonce))
+                                nonce=self.nonce, retries=retries, timeout_ns=timeout_ns))
 
     def command(self, operations, note, sequence=None, session=None, old_session=False,
-                standby=False, magic=datagram.MAGIC, advance=True, retries=3):
+                standby=False, magic=datagram.MAGIC, advance=True, retries=3, timeout_ns=REPLY_TIMEOUT_NS):
         """COMMAND of (opcode, address, data, expected data or None, expected status or None)"""
         if sequence is None:
             sequence = self.sequence
@@ -190,7 +196,7 @@ class Script:
         if session is None:
             flags |= FLAG_OLD_SESSION if old_session else FLAG_SESSION
         request = Request(len(self.requests), "command", frame, flags, note, sequence, list(operations),
-                          session_literal=session, retries=retries)
+                          session_literal=session, retries=retries, timeout_ns=timeout_ns)
         return self.add(request)
 
     def resend(self, request, note):
@@ -206,7 +212,7 @@ class Script:
                 if isinstance(item, str):
                     handle.write(item + "\n")
                     continue
-                timeout = SILENCE_NS if item.flags & FLAG_SILENT else REPLY_TIMEOUT_NS
+                timeout = SILENCE_NS if item.flags & FLAG_SILENT else item.timeout_ns
                 retries = 0 if item.flags & FLAG_SILENT else item.retries
                 handle.write(f"frame {item.number} {item.flags} {timeout} {retries} {len(item.frame)}\n")
                 handle.write(" ".join(f"{value:02x}" for value in item.frame) + "\n")
@@ -281,12 +287,14 @@ def flash_page():
 
 
 def sensor_steps():
-    """Write the over-temperature limit, then read it back after a repeated start"""
+    """Write the over-temperature limit, read it back after a repeated start, then address the
+    sensor once more without a read"""
     write_address, read_address = SENSOR << 1, SENSOR << 1 | 1
     return [(I2C_START, 0), (I2C_WRITE, write_address), (I2C_WRITE, SENSOR_LIMIT_POINTER),
             (I2C_WRITE, SENSOR_LIMIT[0]), (I2C_WRITE, SENSOR_LIMIT[1]), (I2C_STOP, 0),
             (I2C_START, 0), (I2C_WRITE, write_address), (I2C_WRITE, SENSOR_LIMIT_POINTER),
-            (I2C_START, 0), (I2C_WRITE, read_address), (I2C_READ_ACK, 0), (I2C_READ_NACK, 0), (I2C_STOP, 0)]
+            (I2C_START, 0), (I2C_WRITE, read_address), (I2C_READ_ACK, 0), (I2C_READ_NACK, 0), (I2C_STOP, 0),
+            (I2C_START, 0), (I2C_WRITE, write_address), (I2C_STOP, 0)]
 
 
 def slow_plan():
@@ -561,7 +569,12 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
             reset.expect["domain_reset"] = event.kind
             script.command([read(ID)], f"stale request after the {event.kind} reset")
             script.open(f"open after the {event.kind} reset")
-            script.command([read(SESSION), read(DOMAIN_STATUS)], f"session after the {event.kind} reset")
+            reads = [read(SESSION), read(DOMAIN_STATUS)]
+            if event.kind == "phy_rx":
+                reads.append(read(DOMAIN_RESET, 0))
+            request = script.command(reads, f"session after the {event.kind} reset")
+            if event.kind == "phy_rx":
+                request.expect["released"] = "phy_rx_reset_release"
             if event.kind == "pixel":
                 restart_pixel(script, settings, trigger)
 
@@ -580,8 +593,24 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
         final += [read(SEAM_BASE + 0x100 * seam + offset) for offset in
                   (OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD)]
     script.command(final, "final counters")
+    if mode == "short":
+        phy_rx_reset_once(script)
     script.write(out / "frames.txt")
     return script
+
+
+def phy_rx_reset_once(script):
+    """Bit 5 of DOMAIN_RESET written alone must reset the phy_rx domain once and let the host back in"""
+    name = "phy_rx_reset_once"
+    reset = script.command([write(DOMAIN_RESET, 1 << DOMAINS["phy_rx"][0])], "phy_rx reset by bit 5 alone")
+    reset.expect.update(session_after=True, name=name)
+    script.pause(PHY_RX_ONCE_PAUSE_US)
+    request = script.open("open after bit 5 alone", retries=1, timeout_ns=PHY_RX_ONCE_TIMEOUT_NS)
+    request.expect["name"] = name
+    request = script.command([read(SESSION), read(DOMAIN_RESET, 0), read(DOMAIN_STATUS)],
+                             "session and reset state after bit 5 alone", retries=1,
+                             timeout_ns=PHY_RX_ONCE_TIMEOUT_NS)
+    request.expect.update(released=name, name=name)
 
 
 def restart_pixel(script, settings, trigger):
@@ -733,7 +762,7 @@ class Checker:
             self.passed += 1
         else:
             self.failed += 1
-            print(f"[check] FAIL {text}", flush=True)
+            print(f"[check] FAIL {name + ': ' if name else ''}{text}", flush=True)
         return ok
 
     def unseen(self):
@@ -830,7 +859,8 @@ def check(arguments):
             else:
                 bad_frames += 1
         elif event[0] == "timeout":
-            checker.check(False, f"request {event[2]} ({requests[event[2]]['note']}) timed out once")
+            name = requests[event[2]]["expect"].get("name")
+            checker.check(False, f"request {event[2]} ({requests[event[2]]['note']}) timed out once", name=name)
         elif event[0] == "unexpected":
             checker.check(False, f"request {event[2]} ({requests[event[2]]['note']}) was answered")
         elif event[0] == "bad":
@@ -1307,11 +1337,12 @@ def check_control(checker, plan, requests, answers, sessions_sent):
     for number in sorted(requests):
         request = requests[number]
         replies = answers.get(number, [])
+        name = request["expect"].get("name")
         note = f"request {number} ({request['note']})"
         if request["flags"] & FLAG_SILENT:
             checker.check(not replies, f"{note}: answered, must be dropped")
             continue
-        if not checker.check(len(replies) == 1, f"{note}: {len(replies)} answers, expected one"):
+        if not checker.check(len(replies) == 1, f"{note}: {len(replies)} answers, expected one", name=name):
             continue
         _, kind, payload, _ = replies[0]
         if request["kind"] == "arp":
@@ -1335,7 +1366,7 @@ def check_control(checker, plan, requests, answers, sessions_sent):
             checker.check(answer.kind == datagram.OPEN_ACK and answer.nonce == request["nonce"]
                           and answer.session == session and answer.sequence == 0,
                           f"{note}: OPEN_ACK session {answer.session} nonce {answer.nonce:x}, "
-                          f"expected session {session}")
+                          f"expected session {session}", name=name)
             continue
 
         # a memory reset or a lost PLL lock advances the session without a request
@@ -1369,38 +1400,52 @@ def check_control(checker, plan, requests, answers, sessions_sent):
         ok = checker.check(answer.kind == datagram.RESPONSE and answer.session == session
                            and answer.sequence == sequence and len(answer.operations) == len(request["operations"]),
                            f"{note}: expected RESPONSE ({session}, {sequence}), got type {answer.kind:#x} "
-                           f"({answer.session}, {answer.sequence})")
+                           f"({answer.session}, {answer.sequence})", name=name)
         expected = (expected + 1) & 0xFFFF
         kept = answer.pack()
         if not ok:
             continue
         check_operations(checker, note, request, answer, session, state)
+        if request["expect"].get("released"):
+            check_released(checker, note, request, answer)
         if request["note"] == "final counters":
             state["final_time"] = replies[0][0]
             state["final_number"] = number
 
         # a domain reset advances the session once the command is done
-        if request["expect"].get("domain_reset"):
+        if request["expect"].get("domain_reset") or request["expect"].get("session_after"):
             session += 1
             expected = 0
             kept = None
+        if request["expect"].get("domain_reset"):
             check_reset(checker, note, request, answer, state, plan)
     return state
 
 
+def check_released(checker, note, request, answer):
+    """DOMAIN_RESET bit 5 cleared by itself and the phy_rx domain out of reset"""
+    values = {op[1]: got.data for op, got in zip(request["operations"], answer.operations) if got.status == 0}
+    bits, status = values.get(DOMAIN_RESET), values.get(DOMAIN_STATUS)
+    checker.check(bits is not None and status is not None and not bits >> 5 & 1 and not status >> 13 & 1,
+                  f"{note}: DOMAIN_RESET {bits if bits is None else hex(bits)}, DOMAIN_STATUS "
+                  f"{status if status is None else hex(status)}, expected bit 5 and bit 13 clear",
+                  name=request["expect"]["released"])
+
+
 def check_operations(checker, note, request, answer, session, state):
+    name = request["expect"].get("name")
     for index, (op, got) in enumerate(zip(request["operations"], answer.operations)):
         opcode, address, data, want, status = op
         where = f"{note}: operation {index} at {address:#010x}"
-        checker.check(got.opcode == opcode and got.address == address, f"{where}: echoed fields differ")
+        checker.check(got.opcode == opcode and got.address == address, f"{where}: echoed fields differ", name=name)
         if status is not None:
-            checker.check(got.status == status, f"{where}: status {got.status}, expected {status}")
+            checker.check(got.status == status, f"{where}: status {got.status}, expected {status}", name=name)
         if want is not None and got.status == 0:
-            checker.check(got.data == want, f"{where}: read {got.data:#x}, expected {want:#x}")
+            checker.check(got.data == want, f"{where}: read {got.data:#x}, expected {want:#x}", name=name)
         if opcode == datagram.WRITE and got.status == 0:
-            checker.check(got.data == data, f"{where}: write echo {got.data:#x}, expected {data:#x}")
+            checker.check(got.data == data, f"{where}: write echo {got.data:#x}, expected {data:#x}", name=name)
         if address == SESSION and got.status == 0:
-            checker.check(got.data == session, f"{where}: SESSION {got.data}, expected {session}")
+            checker.check(got.data == session, f"{where}: SESSION {got.data}, expected {session}", name=name)
     if request["note"] == "final counters":
         state["final"] = {op[1]: got.data for op, got in zip(request["operations"], answer.operations)}
     if request["note"] == "word errors of head 2":
@@ -1419,7 +1464,12 @@ def check_reset(checker, note, request, answer, state, plan):
                   f"the scenario needs line {event['line']}")
     in_reset = operations[2].data
     bit = DOMAINS[domain][0]
-    checker.check(in_reset >> (8 + bit) & 1, f"{note}: DOMAIN_STATUS {in_reset:#x} does not show the domain in reset")
+
+    # Bit 5 clears by itself, possibly before DOMAIN_STATUS is read, so the phy_rx reset shows
+    # only in the session and its release is checked after the next OPEN
+    if domain != "phy_rx":
+        checker.check(in_reset >> (8 + bit) & 1, f"{note}: DOMAIN_STATUS {in_reset:#x} does not show the domain "
+                      f"in reset")
     if DOMAINS[domain][1] is not None:
         statuses = [item.status for item in operations[5:17]]
         first_done = statuses.index(0) if 0 in statuses else None
@@ -1428,8 +1478,9 @@ def check_reset(checker, note, request, answer, state, plan):
                       f"{note}: statuses after the release {statuses}, expected ones then zeros")
         checker.info(f"{domain}: {first_done} accesses answered 'in reset' after the release was written, "
                      f"then every access completed")
-    checker.check(not operations[-2].data >> 8 & 0x3F, f"{note}: a domain still in reset after the release "
-                  f"({operations[-2].data:#x})")
+    if domain != "phy_rx":
+        checker.check(not operations[-2].data >> 8 & 0x3F, f"{note}: a domain still in reset after the release "
+                      f"({operations[-2].data:#x})")
     if domain == "pixel":
         state["pixel_reset"] = line_before
         checker.info(f"pixel reset in line {line_before}: line numbers start again at 0, and the records of "

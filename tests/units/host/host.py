@@ -483,6 +483,10 @@ class Run:
                         self.event("register_hold", domain)
                     if device.in_reset() - before:
                         self.session_after = True
+
+                    # Bit 5 resets phy_rx once, which advances the session, and then clears itself
+                    if data >> PHY_RX & 1:
+                        self.session_after = True
                     for domain in sorted(before - device.in_reset()):
                         self.event("register_release", domain)
             return Expected(opcode, address, data, MEMORY, status=dg.STATUS_DONE)
@@ -506,6 +510,7 @@ class Run:
             self.device.session += 1
             self.device.expected = 0
             self.device.kept = None
+            self.device.registers[ADDRESS["DOMAIN_RESET"]] &= ~(1 << PHY_RX)
             self.wait(2000)
         return outcome
 
@@ -992,6 +997,14 @@ def scenario_resets(run):
         run.command(HOST_1, [write(ADDRESS["DOMAIN_RESET"], 0)])
         run.wait(2000)
         run.command(HOST_1, [read(register), read(ADDRESS["DOMAIN_STATUS"]), read(ADDRESS["SESSION"])])
+
+    # Bit 5 alone, then a new session once the phy_rx domain is back. Nothing follows, because a
+    # device that holds the bit can no longer be reached.
+    run.begin("phy_rx_reset_once")
+    run.command_and_settle(HOST_1, [write(ADDRESS["DOMAIN_RESET"], 1 << PHY_RX)])
+    run.wait(20000)
+    run.open(HOST_1)
+    run.command(HOST_1, [read(ADDRESS["SESSION"]), read(ADDRESS["DOMAIN_RESET"]), read(ADDRESS["DOMAIN_STATUS"])])
 
 
 def feed_lines(run, first, last, plan, pause_ns=2000, armed=None):

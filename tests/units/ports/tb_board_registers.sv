@@ -664,6 +664,24 @@ module tb_board_registers;
       repeat (8) @(posedge clock);
       check("i2c_dropped_and_release", status[10] && value[11:8] == 4'd0 && scl_line && sda_line,
             $sformatf("status %h then %h", status, value));
+
+      // Read register 7, then address the slave without a read
+      $display("[tb] I2C received byte held past a later write");
+      write_register(I2C_CONTROL, 32'd40);
+      eeprom[8'h07] = 8'hC3;
+      errors = 0;
+      i2c_address_read(8'h07, errors);
+      i2c_command(5, 8'h00, status);
+      received = status[7:0];
+      i2c_command(2, 8'h00, status);
+      i2c_command(1, 8'h00, status);
+      i2c_command(3, {EEPROM_ADDRESS, 1'b0}, status);
+      errors += status[9];
+      i2c_command(2, 8'h00, status);
+      read_register(I2C_COMMAND, value);
+      check("i2c_received_held", errors == 0 && received == 8'hC3 && value[7:0] == 8'hC3,
+            $sformatf("%0d missing ACKs, read returned %h, I2C_COMMAND bits 7:0 then %h, expected c3", errors,
+                      received, value[7:0]));
     end
 
     // Memory reset in mid-traffic, then an access in the first clock after it

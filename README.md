@@ -102,5 +102,5 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,585, 2,405 and 3,456 clocks for the worst close line).
 12. **Logic size.** The design uses 78% of the LUT sites (64,954 TRELLIS_COMB at 1fa60d6) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
 13. **Line end at a full record FIFO.** The 5,000-line run at e194033 lost the line end of line 3,043, which the merger wrote into the record FIFO when it was full in the double burst of line 3,042, because the record stream had read nothing since the line end before. The merger now skips a line end that finds the FIFO full and carries its drops on the next line-end entry, and the specification and the interface page allow a line without a line-end entry. The label unit testbench holds the FIFO full across two to five line ends and fails on the old rule, and in `make long` the web `burst_line_ends_full` makes one line end meet the full FIFO at the top level, where every drop still reaches `RECORDS_DROPPED` (`runs/long_run.md`). The 5,000-line run has not been repeated with the fix, so the full-length run stays failed until it is.
-14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The short top-level run keeps `i2c_received_held` as a listed miss until the page or the I2C master is changed.
+14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The check `i2c_received_held` of the short top-level run and of the board testbench fails until the I2C master is changed.
 15. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
