@@ -72,8 +72,10 @@ netlist, and HeAP's ``--placer-heap-beta`` does not bound the fill of a tile
 
 ``scripts/route_watch.py`` runs beside nextpnr, writes the overuse of each router2 iteration to
 ``overuse.csv`` and stops nextpnr once 15 iterations have passed without a new fewest count of
-overused wires or total overuse. The run then fails like any run that did not route. The watcher
-fails the run when it cannot find the nextpnr process that writes the log.
+overused wires or total overuse. The run then fails like any run that did not route. Routing has
+ended when any line after router2's last iteration holds ``Router2 time``, ``Routing complete`` or
+``ERROR``, because nextpnr prints its timing report after the marker. The watcher fails the run when
+it cannot find the nextpnr process that writes the log.
 
 ``constraints/floorplan.py`` is the floorplan, which nextpnr runs before placement with
 ``--pre-place``. It holds the merger, the middle correlator, the record FIFO and the SDRAM
