@@ -361,3 +361,38 @@ The host's load stood near 16 on 15 cores, and every run was pinned to two cores
   so this is not checked.
 * The merger's drop count stays 16 bits wide and saturates at 65,535, now across every line since
   the last line end written.
+
+## Full length after the line-end fix
+
+The same 5,000 lines of `full_web` were played on commit 3090de1, which holds the line-end fix, the
+SDRAM read capture at CAS latency + 1 with the corrected device model, and the start values of the
+reset synchronisers, from a detached checkout of that commit. It took 5,445 s of wall time, pinned to
+three cores, and every check passed.
+
+```
+TOP_BUILD=/var/cache/antipolo-fg/long5000/run TOP_TIMEOUT=14000 TOP_JOBS=3 nice -n 10 taskset -c 12-14 bash tests/top/run.sh long
+
+[check] 9424 model records not received and 9424 reported dropped: 1396 of line 2951, 1396 of line 2981, 1402 of line 3041, 1914 of line 3042, 1402 of line 3071, 1914 of line 3072
+[check] 5068 records match the model, record for record
+[check] thumbnails of 64 x 64: 948 match the model byte for byte, 2 wait for rows past the run, 1 cut off by the end of the run, 4117 dropped 3
+[check] slowest record left 6.67 line times after the start of its close line
+[check] SDRAM writes 81,920,000 bytes, 16,384 for each of the 5000 lines, 491.5 MB/s at the line rate
+[check] record FIFO: 10068 entries written, 10068 read, 0 still queued, 0 cleared and 0 refused by resets
+[check] line ends: 5000 written, 5000 read, lines 1 to 4999, 1 skipped at a full FIFO with their drops carried on the next
+[check] 9424 records dropped in 6 lines, each line's drops equal to its missing model records
+19073 passed, 0 failed
+```
+
+| Figure | `full_web` 0 to 4,999 at e194033 | `full_web` 0 to 4,999 at 3090de1 | Limit |
+|---|---|---|---|
+| Checks | 19,042 passed, 3 failed | 19,073 passed, 0 failed | |
+| Record FIFO entries written, read | 10,068, 10,067 | 10,068, 10,068 | all |
+| Line ends | 5,000 written, 4,999 read, one lost | 5,000 written and read, one skipped at the full FIFO with its drops carried | |
+| Records matched, dropped by the merger | 5,068, 9,424 | 5,068, 9,424 | |
+| Thumbnails matched byte for byte | 948 | 948, with the corrected SDRAM model | |
+| Slowest record | 6.67 line times | 6.67 line times | 8 |
+| Labelers' `WORST_LINE_CYCLES`, worst merger line | 1,084 and 406 clocks | 1,083 and 406 clocks | 2,500 |
+| SDRAM writes | 491.5 MB/s | 491.5 MB/s | 468 MB/s at least |
+| Wall time | 8,183 s | 5,445 s | |
+
+Not run: lines 5,000 to 11,399 of `full_web`, and the three burst webs on 3090de1.
