@@ -8,13 +8,13 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: test docs lint model-tests prims pins carry-map units top-short xcheck synth reset-loads pack mutants model resets long full flow-tools pnr seeds netlist coverage clean
+.PHONY: test docs lint model-tests prims pins carry-map units top-short powerup xcheck xnetlist synth reset-loads pack mutants model resets long full flow-tools pnr seeds netlist coverage clean
 
 # Continuous integration. The stages share no build folder, generated file or
 # Verilator object folder, so they run side by side, the longest first. A "+"
 # joins stages that must run in turn.
 CI_JOBS ?= 3
-CI_STAGES := synth+reset-loads+pack units top-short mutants prims xcheck model-tests carry-map lint docs pins
+CI_STAGES := synth+reset-loads+pack units top-short+powerup mutants prims xcheck model-tests carry-map lint docs pins
 
 test:
 	MAKE="$(MAKE)" $(PYTHON) scripts/run_stages.py --jobs $(CI_JOBS) --logs $(BUILD)/ci $(CI_STAGES)
@@ -46,6 +46,10 @@ units:
 
 top-short:
 	bash tests/top/run.sh short
+
+# Takes the short run's program, so it follows top-short in CI
+powerup:
+	bash tests/top/run.sh powerup
 
 xcheck:
 	bash tests/top/run.sh xcheck
@@ -84,6 +88,9 @@ seeds: $(BUILD)/synth/frame_grabber.json flow-tools
 netlist: $(BUILD)/synth/frame_grabber.json
 	TOP_NETLIST=$(BUILD)/synth/frame_grabber.json bash tests/top/run.sh netlist
 
+xnetlist: $(BUILD)/synth/frame_grabber.json
+	TOP_NETLIST=$(BUILD)/synth/frame_grabber.json bash tests/top/run.sh xnetlist
+
 coverage:
 	bash tests/top/run.sh coverage
 
@@ -101,7 +108,7 @@ long:
 	TOP_CASE=tests/cases/webs/burst_line_ends_full.json TOP_LINES=200 TOP_BUILD=$(BUILD)/top/long_burst_line_ends_full \
 	  bash tests/top/run.sh long
 
-full: test model coverage netlist resets long seeds
+full: test model coverage netlist xnetlist resets long seeds
 	@echo "full: every release stage passed"
 
 clean:

@@ -26,6 +26,8 @@ File                                            Contents
 ``tests/top/host_script.py``                    Case, model run, head words, host requests, and the checks
 ``tests/top/run.sh``                            Runner for every mode below
 ``tests/top/listed_misses.txt``                 Checks that are known to fail, per mode
+``tests/top/start_values.py``                   Marks the netlist flip-flops whose register has an initial value
+``tests/cases/webs/powerup.json``               Web of the power-up runs
 ``tests/cases/webs/pixel_reset_plus16.json``    Web of the resets run, seams at +16
 ``tests/cases/webs/left_reference_stop.json``   Web of the resets run that stops PLL LL's reference, with its
                                                 event and the lines that heads 0 and 1 miss
@@ -44,6 +46,8 @@ Command                                                                         
 ============================================================================================  ==================================================================
 ``tests/top/run.sh short``                                                                    CI run, ``make top-short``. The short case twice over, the
                                                                                               second pass disturbed, at the bit level
+``tests/top/run.sh powerup``                                                                  CI run after the short run, ``make powerup``. The short run's
+                                                                                              program from random register values on four seeds
 ``tests/top/run.sh long``                                                                     Release run of a full case, ``make full``. Coefficients are
                                                                                               written straight into the RAMs, triggers come from the encoder
 ``tests/top/run.sh resets``                                                                   Memory and pixel domain resets alone, mid-traffic, with the
@@ -54,6 +58,8 @@ Command                                                                         
 ``tests/top/run.sh xcheck``                                                                   CI run, ``make xcheck``. Four-state run in Icarus Verilog, no
                                                                                               unknown output after reset
 ``tests/top/run.sh netlist``                                                                  ``make netlist``. Smoke test of the synthesized netlist
+``tests/top/run.sh xnetlist``                                                                 ``make xnetlist``, outside CI. Four-state run of the synthesized
+                                                                                              netlist in Icarus Verilog from an unknown start
 ============================================================================================  ==================================================================
 
 The short run takes five to six minutes of wall time, of which about two
@@ -522,6 +528,60 @@ check passes or is never made, so the list stays true.
 Other modes
 -----------
 
+Power-up run
+  ``run.sh powerup`` checks what the device holds after configuration,
+  before the host has written anything, when every register without an
+  initial value starts from an arbitrary value, as a flip-flop without one
+  may on the device. It plays ``tests/cases/webs/powerup.json`` (12 lines and
+  four defects, two of them across a seam) once for each seed in
+  ``TOP_SEEDS``, with ``+verilator+rand+reset+2`` and
+  ``+verilator+seed+<n>``. Every variable without an initial value, in the
+  design and in the SDRAM devices, then starts from a random value of its
+  own. The default seeds 2, 3, 6 and 8 are those of 1 to 8 whose start
+  values, taken together, fail each check from ``open_session`` to
+  ``frames`` below on a design whose reset synchronisers have no initial
+  value. The run takes the short run's program, which is built with
+  ``--x-initial unique`` and starts from zero unless it is given these
+  options. It builds the program first when it is missing or older than a
+  source, so CI runs it after the short run in the same stage.
+
+  The host opens a session once the heads have locked. Its first command
+  reads SESSION, THUMBNAILS_DROPPED, and OFFSET_TARGET and OFFSET_APPLIED of
+  every seam, and the next two read every reset value. It then writes the
+  model's registers, loads no coefficient and starts the trigger, and after
+  the last line it reads the final counters and THUMBNAILS_DROPPED again. The
+  model runs the case with the unity coefficient at every pixel. The SDRAM
+  devices count their errors instead of stopping the simulation at the first
+  (``+verilator+error+limit+100000``), so every check is made on every seed.
+
+  Every check of the short run applies, and the checker gives one verdict for
+  each name of the table below. The runner then lists the failed names of
+  each seed and ends with the checks of all seeds added up.
+
+  ======================  ==================================================================
+  Name                    Pass condition
+  ======================  ==================================================================
+  open_session            The first OPEN_ACK carries session 2
+  session_register        SESSION reads 2 in the first command
+  thumbnails_dropped      THUMBNAILS_DROPPED reads 0 in the first command and at the end
+  offset_target           OFFSET_TARGET of every seam reads 0 in the first command
+  offset_applied          OFFSET_APPLIED of every seam reads 0 in the first command, and
+                          equals the model's at the end
+  unity_coefficients      The corrected pixels of every head and line (``+dump_pixels``) equal
+                          the model's
+  frames                  No frame from the device has a bad FCS, preamble or header
+  control, stream,        The checks of the same kind in What is checked, as one group each.
+  records, thumbnails,    The SDRAM devices' errors count in ``testbench``, and ``fifo``
+  counters, testbench,    holds the crossing FIFO monitors
+  latency, seam_jump,
+  fifo, crossing_fifos,
+  record_fifo
+  other                   Every other check
+  ======================  ==================================================================
+
+  Four seeds take about 100 s of wall time once the program is built, 22 to
+  25 s each for 858 us of simulated time, and a build adds about 70 s.
+
 Long run
   ``run.sh long`` plays the first ``TOP_LINES`` lines (5,000 by default) of
   ``tests/cases/webs/full_web.json`` (11,400 lines), or of the case in
@@ -785,6 +845,68 @@ Netlist smoke test
   Total                           17 to 21 min
   ==============================  ============
 
+Four-state netlist run
+  ``run.sh xnetlist`` plays the start of the power-up run on the
+  synthesized netlist in Icarus Verilog 13, from an unknown start. It reads
+  ``build/synth/frame_grabber.json``, or the file that ``TOP_NETLIST``
+  names, and writes it back to Verilog as the netlist smoke test does.
+
+  On the device a flip-flop starts at its REGSET value, and the TRELLIS_FF
+  model of the Yosys cell library does the same (``initial Q = srval``).
+  Synthesis sets REGSET from a register's initial value, but also from its
+  reset value, and to RESET where the register has neither, and the netlist
+  keeps no ``init`` attribute. The runner therefore takes the initial values
+  from the RTL. Yosys reads and flattens the RTL and lists every register
+  with an ``init`` attribute, and ``start_values.py`` marks each flip-flop
+  whose output is a bit of such a register with the parameter
+  ``KNOWN_START``. It fails when a marked flip-flop's REGSET differs from the
+  initial value. The runner copies the cell library into the build folder
+  without its empty DP16KD and gives TRELLIS_FF that parameter, so a marked
+  flip-flop starts at REGSET and every other one starts unknown. Icarus
+  takes a set or reset that is high from the start as a rising edge at time
+  0, which would set every asynchronous flip-flop at once, so the copied
+  model ignores the events of time 0. A reset synchroniser without an
+  initial value therefore stays unknown until the first edge of its clock,
+  as it would on a device without one. Note that the library's flip-flop
+  takes an unknown clock enable or synchronous reset as false, as the RTL
+  run does. LUT RAM contents start from their INITVAL,
+  unknown where synthesis left it undefined. DP16KD, MULT18X18D and the
+  clock and I/O primitives come from ``sim/ecp5``, and the block RAM output
+  registers start at zero.
+
+  The heads, the PHY and the host play the pins of the power-up run up to
+  the host's fourth request: ARP, OPEN, the read of the values kept from
+  configuration and the first read of the reset values. The SDRAM devices
+  are left out, as in the four-state run of the RTL. From 10 us on, the
+  testbench samples the pin groups of that run every 100 ns. The netlist
+  has no complement pins, so only the heads' true pins are sampled, and
+  MDIO is a group of its own. The host model marks every received byte that
+  carried an unknown bit, and ``host_script.py known`` judges the pin groups
+  and the answers.
+
+  ==========================  ================================================================
+  Name                        Pass condition
+  ==========================  ================================================================
+  pins:<group>                No unknown or floating sample in the group, and at least one
+                              sample in all (``pins:samples``)
+  answers                     Every request of the script has an answer
+  open_session_known          The session of the first OPEN_ACK is known and is 2
+  session_known               SESSION in the first command is known and reads 2
+  thumbnails_dropped_known    THUMBNAILS_DROPPED in the first command is known and reads 0
+  ==========================  ================================================================
+
+  The run fails on a failed name, on a host script that does not finish,
+  and when the netlist is missing, a tool fails or Icarus cannot compile
+  the design. Synthesis turns the released MDIO pin of the RTL (``1'bz``)
+  into an output driven with a constant ``x``, so ``pins:phy_mdio`` is a
+  listed miss of the ``xnetlist`` mode.
+
+  Icarus takes 27 to 37 minutes to compile the netlist of 115,000 cells,
+  most of it in elaboration, and ``vvp`` loads it in about two minutes and
+  then plays about 10 us of the run a minute. The run of 95 us took 36 and
+  40 minutes of wall time, so it stays outside CI and is part of
+  ``make full``.
+
 Options
 -------
 
@@ -807,7 +929,8 @@ Option                                                                         E
 ``+heads_follow_restart``                                                      A tag far below the last line starts the web again
 ``+backdoor_coefficients=<pre>``                                               Write ``<pre><h>.hex`` into the coefficient RAMs (long runs)
 ``+dump_runs=<prefix>``                                                        Write every run FIFO entry in the model's ``runs<h>.txt`` form
-``+dump_pixels=<file>``                                                        Write the corrected pixels of ``+dump_pixel_head`` per line
+``+dump_pixels=<prefix>``                                                      Write the corrected pixels of every head to ``<prefix><h>.txt``
+                                                                                in the model's ``pixels<h>.txt`` form
 ``+xcheck_us=<us>``                                                            Start the four-state check
 ``+summary=<file>``                                                            Write the testbench figures that the checker reads
 ``+flash_image=<file>``                                                        Bytes of the flash page, one hex byte a line (the runner's

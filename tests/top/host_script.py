@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import struct
 import sys
 from collections import Counter, defaultdict
@@ -38,13 +39,13 @@ BROADCAST = b"\xff" * 6
 ID, VERSION, SESSION = 0x000, 0x004, 0x008
 DOMAIN_RESET, DOMAIN_STATUS, LINE_NOW = 0x00C, 0x010, 0x014
 STREAM_CONTROL = 0x044
-RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE = 0x018, 0x01C, 0x020
+RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE, THUMBNAILS_DROPPED = 0x018, 0x01C, 0x020, 0x024
 HEAD_BASE, SEAM_BASE, PIXEL_BASE, MEMORY_BASE = 0x1_0000, 0x2_0000, 0x2_1000, 0x3_0000
 LINK_STATUS, LINK_RETRAINS, LANE_DELAY, MISSED_LINES = 0x000, 0x004, 0x008, 0x00C
 SEAM_GAIN, OVERFLOW_LINES, HEAD_STATUS = 0x010, 0x024, 0x028
 COEF_ADDRESS, COEF_DATA_LOW, COEF_DATA_HIGH = 0x030, 0x034, 0x038
 PEAK_LABELS, WORST_LINE_CYCLES = 0x040, 0x044
-OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD = 0x01C, 0x024, 0x028
+OFFSET_TARGET, OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD = 0x018, 0x01C, 0x024, 0x028
 TRIGGER_CONTROL, ENCODER_POSITION, TRIGGERS_SENT, STROBE_WIDTH = 0x010, 0x024, 0x028, 0x030
 BOARD_BASE = 0x4_0000
 SETUP_DIVISOR, FLASH_CONTROL, FLASH_DATA = BOARD_BASE + 0x040, BOARD_BASE + 0x080, BOARD_BASE + 0x084
@@ -349,6 +350,8 @@ def add_missed(case, disturbances):
 
 def coefficient_windows(mode):
     """Pixel ranges per head whose flat-field coefficients are loaded, the rest stay at unity"""
+    if mode == "powerup":
+        return {}
     if mode not in ("short", "smoke", "resets"):
         return None
     return {0: [(1984, 2016), (3952, 3984)], 1: [(112, 144), (3952, 3984)],
@@ -458,6 +461,13 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
     script.note("power-up done")
     script.arp()
     script.open("first open")
+
+    # values kept from configuration, read ahead of any write
+    if mode == "powerup":
+        kept = [read(SESSION), read(THUMBNAILS_DROPPED)]
+        for seam in range(3):
+            kept += [read(SEAM_BASE + 0x100 * seam + OFFSET_TARGET), read(SEAM_BASE + 0x100 * seam + OFFSET_APPLIED)]
+        script.command(kept, "power-up values").expect["power_up"] = True
 
     # reset values, identity and unlisted addresses
     checks = [read(address, value) for address, value in sorted(RESET_VALUES.items())]
@@ -592,6 +602,8 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
     for seam in range(3):
         final += [read(SEAM_BASE + 0x100 * seam + offset) for offset in
                   (OFFSET_APPLIED, WINDOWS_ACCEPTED, WINDOWS_HELD)]
+    if mode == "powerup":
+        final.append(read(THUMBNAILS_DROPPED))
     script.command(final, "final counters")
     if mode == "short":
         phy_rx_reset_once(script)
@@ -747,8 +759,16 @@ class Checker:
         self.missed = 0
         self.misses = listed_misses(mode) if mode else {}
         self.seen = set()
+        self.mode = mode
+        self.named = {}
+        self.unnamed_failures = 0
+        self.grouped_failures = 0
 
     def check(self, ok, text, name=None):
+        if name is None and not ok:
+            self.unnamed_failures += 1
+        elif name is not None and name not in self.misses:
+            self.named[name] = self.named.get(name, True) and bool(ok)
         if name in self.misses:
             self.seen.add(name)
             if ok:
@@ -764,6 +784,14 @@ class Checker:
             self.failed += 1
             print(f"[check] FAIL {name + ': ' if name else ''}{text}", flush=True)
         return ok
+
+    def grouped(self, name, function, *arguments):
+        """Run a group of unnamed checks and give the group one verdict under a name"""
+        failures = self.unnamed_failures
+        result = function(*arguments)
+        self.grouped_failures += self.unnamed_failures - failures
+        self.named[name] = self.named.get(name, True) and self.unnamed_failures == failures
+        return result
 
     def unseen(self):
         for name in sorted(set(self.misses) - self.seen):
@@ -865,14 +893,18 @@ def check(arguments):
             checker.check(False, f"request {event[2]} ({requests[event[2]]['note']}) was answered")
         elif event[0] == "bad":
             bad_frames += 1
-    checker.check(bad_frames == 0, f"{bad_frames} frames from the device with a bad FCS, preamble or header")
+    checker.check(bad_frames == 0, f"{bad_frames} frames from the device with a bad FCS, preamble or header",
+                  name="frames")
     if cut_frames:
         checker.info(f"{cut_frames} frames cut by the memory reset, as the transmit clock stopped")
 
-    state = check_control(checker, plan, requests, answers, sessions_sent)
+    state = checker.grouped("control", check_control, checker, plan, requests, answers, sessions_sent)
+    if plan["mode"] == "powerup":
+        check_power_up(checker, requests, answers, state, summary)
+        check_pixels(checker, out, plan)
     check_slow(checker, out, plan, requests, answers)
     exclusions = state["exclusions"]
-    arrivals, groups, dropped, skipped = check_stream(checker, streams, memory_reset)
+    arrivals, groups, dropped, skipped = checker.grouped("stream", check_stream, checker, streams, memory_reset)
     state["dropped"] = dropped
     arrivals_sent = list(arrivals)
     memory_line = next((event["line"] for event in plan["disturbances"] if event["kind"] == "memory"), None)
@@ -892,8 +924,10 @@ def check(arguments):
         check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
     else:
         records = [record for _, record in arrivals]
-        missing_lines = compare_records(checker, out, records, exclusions, plan, state.get("closes_lost"), dropped)
-        check_thumbnails(checker, out, plan, summary, arrivals, groups, memory_line, memory_reset, skipped)
+        missing_lines = checker.grouped("records", compare_records, checker, out, records, exclusions, plan,
+                                        state.get("closes_lost"), dropped)
+        checker.grouped("thumbnails", check_thumbnails, checker, out, plan, summary, arrivals, groups, memory_line,
+                        memory_reset, skipped)
     # The counters are read between the request and its answer, and datagrams go on meanwhile
     answered = state.get("final_time", float("inf"))
     asked = sent_at.get(state.get("final_number"), answered)
@@ -903,8 +937,8 @@ def check(arguments):
                         and (memory_line is None or record.blob >= EPOCH)]
         streams_then = [(time, payload) for time, payload in streams if time < moment]
         bounds[name] = (len(records_then), final_stream_count(streams_then, memory_reset))
-    check_counters(checker, plan, summary, state, bounds)
-    triggers = check_testbench(checker, out, plan)
+    checker.grouped("counters", check_counters, checker, plan, summary, state, bounds)
+    triggers = checker.grouped("testbench", check_testbench, checker, out, plan)
     if triggers and boundary is not None:
         # Time the new numbering from its own triggers, and leave the flush's records to its own bound
         number = next(item for item, request in requests.items() if request["expect"].get("domain_reset") == "pixel")
@@ -914,10 +948,10 @@ def check(arguments):
                    [(time, replace(record, first_line=record.first_line + shift)) for time, record in arrivals
                     if record.blob >= boundary]
     if triggers:
-        check_latency(checker, triggers, arrivals)
+        checker.grouped("latency", check_latency, checker, triggers, arrivals)
         check_rates(checker, out, plan, triggers, groups, state.get("final") or {})
-    check_fifos(checker, out, plan)
-    check_record_fifo(checker, out, plan, state, skipped, missing_lines)
+    checker.grouped("crossing_fifos", check_fifos, checker, out, plan)
+    checker.grouped("record_fifo", check_record_fifo, checker, out, plan, state, skipped, missing_lines)
     return finish(checker)
 
 
@@ -926,6 +960,16 @@ I2C_STANDARD = {"period": 10_000.0, "low": 4_700.0, "high": 4_000.0, "start hold
                 "start setup": 4_700.0, "stop setup": 4_000.0, "bus free": 4_700.0, "data setup": 250.0}
 I2C_FIGURES = ("period", "low", "high", "start hold", "start setup", "stop setup", "bus free", "data setup",
                "data hold")
+
+
+def answered_operations(answers, number):
+    """Operations of the RESPONSE to a request, none when it has no such answer"""
+    replies = answers.get(number, [])
+    try:
+        answer = datagram.ControlDatagram.unpack(replies[0][2]) if replies and replies[0][1] == "control" else None
+    except ValueError:
+        answer = None
+    return answer.operations if answer is not None and answer.kind == datagram.RESPONSE else []
 
 
 def check_slow(checker, out, plan, requests, answers):
@@ -944,14 +988,7 @@ def check_slow(checker, out, plan, requests, answers):
         request = requests[number]
         if not request["expect"].get("slow"):
             continue
-        operations = []
-        replies = answers.get(number, [])
-        try:
-            answer = datagram.ControlDatagram.unpack(replies[0][2]) if replies and replies[0][1] == "control" else None
-        except ValueError:
-            answer = None
-        if answer is not None and answer.kind == datagram.RESPONSE:
-            operations = answer.operations
+        operations = answered_operations(answers, number)
         for index, op in enumerate(request["operations"]):
             if op[0] == datagram.READ:
                 got = operations[index] if index < len(operations) else None
@@ -1363,10 +1400,15 @@ def check_control(checker, plan, requests, answers, sessions_sent):
             session += 1
             expected = 0
             kept = None
-            checker.check(answer.kind == datagram.OPEN_ACK and answer.nonce == request["nonce"]
-                          and answer.session == session and answer.sequence == 0,
-                          f"{note}: OPEN_ACK session {answer.session} nonce {answer.nonce:x}, "
-                          f"expected session {session}", name=name)
+            first = "opened" not in state
+            state["opened"] = True
+            ok = checker.check(answer.kind == datagram.OPEN_ACK and answer.nonce == request["nonce"]
+                               and answer.session == session and answer.sequence == 0,
+                               f"{note}: OPEN_ACK session {answer.session} nonce {answer.nonce:x}, "
+                               f"expected session {session}", name=name or ("open_session" if first else None))
+            # Follow the device's session from a wrong one, so that the fault fails this check alone
+            if not ok and answer.kind == datagram.OPEN_ACK and answer.nonce == request["nonce"]:
+                session = answer.session
             continue
 
         # a memory reset or a lost PLL lock advances the session without a request
@@ -1452,6 +1494,79 @@ def check_operations(checker, note, request, answer, session, state):
         state["gap_link_status"] = answer.operations[0].data
     if request["note"] == "link status before the trigger":
         state["before_trigger"] = {op[1]: got.data for op, got in zip(request["operations"], answer.operations)}
+
+
+def check_power_up(checker, requests, answers, state, summary):
+    """Values kept from configuration, read by the first command after the first OPEN"""
+    number = next(number for number, request in requests.items() if request["expect"].get("power_up"))
+    values = {}
+    for op, got in zip(requests[number]["operations"], answered_operations(answers, number)):
+        values[op[1]] = got.data if got.status == 0 else None
+
+    def shown(address):
+        value = values.get(address)
+        return "not read" if value is None else f"{value:#x}"
+
+    checker.check(values.get(SESSION) == 2, f"SESSION {shown(SESSION)} before any write, expected 2 after the "
+                  f"first OPEN", name="session_register")
+    checker.check(values.get(THUMBNAILS_DROPPED) == 0, f"THUMBNAILS_DROPPED {shown(THUMBNAILS_DROPPED)} before "
+                  f"any write, expected 0", name="thumbnails_dropped")
+    for seam in range(3):
+        for name, offset in (("offset_target", OFFSET_TARGET), ("offset_applied", OFFSET_APPLIED)):
+            address = SEAM_BASE + 0x100 * seam + offset
+            checker.check(values.get(address) == 0, f"seam {seam}: {name.upper()} {shown(address)} before any "
+                          f"write, expected 0", name=name)
+    # The offsets may move only with the model's, and no thumbnail of the run may be lost
+    final = state.get("final") or {}
+    for seam in range(3):
+        applied = final.get(SEAM_BASE + 0x100 * seam + OFFSET_APPLIED)
+        applied = None if applied is None else (applied & 0x3F) - (64 if applied & 0x20 else 0)
+        checker.check(applied == summary["final_offsets"][seam], f"seam {seam}: OFFSET_APPLIED {applied} at the "
+                      f"end, model {summary['final_offsets'][seam]}", name="offset_applied")
+    checker.check(final.get(THUMBNAILS_DROPPED) == 0, f"THUMBNAILS_DROPPED {final.get(THUMBNAILS_DROPPED)} "
+                  f"at the end, expected 0 with every thumbnail sent", name="thumbnails_dropped")
+
+
+def read_pixel_dump(path):
+    """Lines of a corrected pixel dump by line number, and the line numbers seen more than once"""
+    lines = {}
+    repeated = set()
+    for text in (path.read_text().splitlines() if path.exists() else []):
+        words = text.split()
+        if len(words) < 2:
+            continue
+        line = int(words[0])
+        if line in lines:
+            repeated.add(line)
+        lines[line] = words[1:]
+    return lines, repeated
+
+
+def check_pixels(checker, out, plan):
+    """Corrected pixels of every head and line against the model's, which uses only unity coefficients"""
+    for head in range(HEADS):
+        model, _ = read_pixel_dump(out / "model" / f"pixels{head}.txt")
+        device, repeated = read_pixel_dump(out / f"pixels{head}.txt")
+        wrong_lines = []
+        columns = set()
+        for line in range(plan["lines"]):
+            want, got = model.get(line), device.get(line)
+            if want is None or got is None or len(want) != len(got):
+                wrong_lines.append(line)
+                continue
+            differ = [index - 1 for index in range(1, len(want)) if want[index] != got[index]]
+            if differ or want[0] != got[0]:
+                wrong_lines.append(line)
+                columns.update(differ)
+        shown = ", ".join(f"{column} ({device[line][column + 1] if line in device else '--'} for "
+                          f"{model[line][column + 1]})" for line in wrong_lines[-1:] if line in model
+                          for column in sorted(columns)[:6] if column + 1 < len(model[line]))
+        checker.check(not wrong_lines and not repeated and model,
+                      f"head {head}: corrected pixels differ from the model's in {len(wrong_lines)} of "
+                      f"{plan['lines']} lines, at {len(columns)} pixels" + (f" ({shown})" if shown else "") +
+                      (f", lines {sorted(repeated)[:4]} came twice" if repeated else ""),
+                      name="unity_coefficients")
+    checker.info(f"corrected pixels of {HEADS} heads compared with the model over {plan['lines']} lines")
 
 
 def check_reset(checker, note, request, answer, state, plan):
@@ -1971,8 +2086,82 @@ def check_counters(checker, plan, summary, state, bounds):
         checker.check(status & 1, f"head {head}: not locked when the trigger was enabled ({status:#x})")
 
 
+PIN_GROUPS = ("head_reference", "head_trigger", "head_serial_out", "sdram_command", "rgmii_tx", "phy", "phy_mdio",
+              "bank4", "bank8", "sdram_dq")
+
+
+def check_known(arguments):
+    """Four-state netlist run: no unknown pin sample, and no unknown bit in the session and the drop count"""
+    out = Path(arguments.out)
+    plan = json.loads((out / "plan.json").read_text())
+    checker = Checker("xnetlist")
+
+    # The testbench's count of unknown samples for each pin group
+    log = out / "simulation.log"
+    text = log.read_text() if log.exists() else ""
+    totals = re.findall(r"^\[xcheck\] (?:PASS|FAIL): (\d+) unknown or floating values in (\d+) samples$", text, re.M)
+    checker.check(totals and int(totals[-1][1]) > 0, "the testbench reported no pin samples", name="pins:samples")
+    counts = dict(re.findall(r"^\[xcheck\] (\w+) unknown in (\d+ of \d+) samples$", text, re.M))
+    for group in PIN_GROUPS:
+        checker.check(group not in counts, f"{group} unknown in {counts.get(group)} samples", name=f"pins:{group}")
+    requests = {item["number"]: item for item in plan["requests"]}
+    capture = out / "capture.txt"
+    if not checker.check(capture.exists(), f"no capture file {capture}", name="answers"):
+        return finish(checker)
+
+    # The first frame after each request, with the offsets of its unknown bytes
+    answers = {}
+    current = None
+    for text in capture.read_text().splitlines():
+        words = text.split()
+        if words[:1] == ["tx"]:
+            current = int(words[2])
+        elif words[:1] == ["rx"] and current is not None and current not in answers and len(words) > 4:
+            unknown = set()
+            for word in words[5:]:
+                if word.startswith("unknown="):
+                    unknown = {int(offset) for offset in word[len("unknown="):].split(",")}
+            answers[current] = (bytes.fromhex(words[4]), unknown)
+    missing = [number for number in sorted(requests) if number not in answers]
+    checker.check(not missing, f"requests {missing} got no answer", name="answers")
+    for number in sorted(answers):
+        checker.info(f"request {number} ({requests[number]['note']}): {len(answers[number][1])} unknown bytes "
+                     f"in an answer of {len(answers[number][0])}")
+
+    # A field of the control payload, which starts after 42 bytes of headers
+    def field(number, offset, name, wanted):
+        data, unknown = answers.get(number, (b"", set()))
+        place = range(42 + offset, 42 + offset + 4)
+        if len(data) < place.stop:
+            checker.check(False, f"{name}: request {number} got no answer that holds it", name=name)
+            return
+        value = int.from_bytes(data[place.start:place.stop], "little")
+        blind = sorted(set(place) & unknown)
+        checker.check(not blind and value == wanted, f"{name}: {'unknown in bytes ' + str(blind) if blind else value}"
+                      f", expected {wanted}", name=name)
+
+    opens = [number for number, request in requests.items() if request["kind"] == "open"]
+    kept = [number for number, request in requests.items() if request["expect"].get("power_up")]
+    if not checker.check(opens and kept, "the script holds no OPEN or no power-up read", name="answers"):
+        return finish(checker)
+    field(opens[0], 4, "open_session_known", 2)
+    operations = [op[1] for op in requests[kept[0]]["operations"]]
+    field(kept[0], 24 + 12 * operations.index(SESSION) + 8, "session_known", 2)
+    field(kept[0], 24 + 12 * operations.index(THUMBNAILS_DROPPED) + 8, "thumbnails_dropped_known", 0)
+    return finish(checker)
+
+
 def finish(checker):
     checker.unseen()
+    if checker.mode in ("powerup", "xnetlist"):
+        # One verdict for each family of names, such as the FIFO monitors' fifo:<port>
+        verdicts = {}
+        for name, ok in checker.named.items():
+            family = name.split(":")[0]
+            verdicts[family] = verdicts.get(family, True) and ok
+        verdicts["other"] = checker.unnamed_failures == checker.grouped_failures
+        for name, ok in verdicts.items():
+            print(f"[check] {name}: {'passed' if ok else 'FAILED'}", flush=True)
     if checker.missed:
         print(f"[check] {checker.missed} listed misses", flush=True)
     print(f"{checker.passed} passed, {checker.failed} failed", flush=True)
@@ -1985,7 +2174,7 @@ def main():
     make = commands.add_parser("prepare")
     make.add_argument("--case", required=True)
     make.add_argument("--out", required=True)
-    make.add_argument("--mode", choices=("short", "long", "smoke", "resets"), default="short")
+    make.add_argument("--mode", choices=("short", "long", "smoke", "resets", "powerup"), default="short")
     make.add_argument("--lines", type=int, help="lines of the model run")
     make.add_argument("--play-lines", type=int, help="lines the heads deliver, the first of the model run")
     make.add_argument("--backdoor", action="store_true")
@@ -1994,8 +2183,10 @@ def main():
                       help="write a slow interface register as the checker does not expect")
     verify = commands.add_parser("check")
     verify.add_argument("--out", required=True)
+    known = commands.add_parser("known", help="check the answers of a four-state run for unknown fields")
+    known.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    return prepare(arguments) if arguments.command == "prepare" else check(arguments)
+    return {"prepare": prepare, "check": check, "known": check_known}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

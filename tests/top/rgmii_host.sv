@@ -121,10 +121,13 @@ module rgmii_host (
     repeat (12) @(negedge rx_clock);
   endtask
 
-  // Received frames, sampled after the PHY's own transmit delay
+  // Received frames, sampled after the PHY's own transmit delay. A four-state
+  // run also marks every byte that carried an unknown bit.
   bit [3:0] low_nibble;
+  bit low_unknown;
   bit rise_control;
   bit [7:0] frame_bytes [MAX_FRAME];
+  bit frame_unknown [MAX_FRAME];
   int frame_length;
   bit in_frame;
   event frame_received;
@@ -134,6 +137,7 @@ module rgmii_host (
   always @(posedge tx_clock) begin
     #(TX_SAMPLE_DELAY_PS);
     low_nibble = tx_data;
+    low_unknown = $isunknown(tx_data);
     rise_control = tx_control;
   end
 
@@ -144,7 +148,10 @@ module rgmii_host (
     value = {tx_data, low_nibble};
     error = rise_control ^ tx_control;
     if (rise_control) begin
-      if (frame_length < MAX_FRAME) frame_bytes[frame_length] = value;
+      if (frame_length < MAX_FRAME) begin
+        frame_bytes[frame_length] = value;
+        frame_unknown[frame_length] = low_unknown || $isunknown(tx_data);
+      end
       frame_length = frame_length + 1;
       if (error) $display("[host] %0.0f ps: transmit error signalled", $realtime);
       in_frame = 1'b1;
@@ -162,6 +169,7 @@ module rgmii_host (
     bit fcs_good;
     int length;
     string text;
+    string unknown;
     start = 0;
     while (start < frame_length && start < MAX_FRAME && frame_bytes[start] == 8'h55) start++;
     if (start >= frame_length || frame_bytes[start] != 8'hD5 || frame_length > MAX_FRAME) begin
@@ -175,12 +183,15 @@ module rgmii_host (
     fcs_good = crc == 32'hDEBB20E3;
     length = length - 4;
     text = "";
+    unknown = "";
     for (int index = 0; index < length; index++) begin
       last_frame[index] = frame_bytes[start + index];
       text = {text, $sformatf("%02x", frame_bytes[start + index])};
+      if (frame_unknown[start + index])
+        unknown = {unknown, (unknown == "") ? " unknown=" : ",", $sformatf("%0d", index)};
     end
     last_length = length;
-    $fdisplay(capture, "rx %0.0f %0d %0d %s", $realtime, fcs_good, length, text);
+    $fdisplay(capture, "rx %0.0f %0d %0d %s%s", $realtime, fcs_good, length, text, unknown);
 
     // Count stream datagrams and their records
     if (length >= 58 && last_frame[12] == 8'h08 && last_frame[13] == 8'h00 && last_frame[23] == 8'd17

@@ -8,8 +8,8 @@ mode=${1:-short}
 export PYTHONPATH=$root/model
 
 case $mode in
-  short|long|resets|xcheck|netlist|coverage) ;;
-  *) echo "usage: $0 short|long|resets|xcheck|netlist|coverage"; exit 2 ;;
+  short|powerup|long|resets|xcheck|xnetlist|netlist|coverage) ;;
+  *) echo "usage: $0 short|powerup|long|resets|xcheck|xnetlist|netlist|coverage"; exit 2 ;;
 esac
 
 build=${TOP_BUILD:-$root/build/top/$mode}
@@ -32,6 +32,10 @@ models=("$root"/sim/ecp5/*.sv)
 bench=("$root/tests/models/sdram_model.sv" "$root/tests/models/setup_port_model.sv" "$root/tests/models/spi_flash_model.sv"
        "$root/tests/models/i2c_sensor_model.sv" "$here/head_model.sv" "$here/rgmii_host.sv" "$here/tb_top.sv")
 monitor=$here/fifo_monitor.sv
+
+# The power-up run starts the short run's program from random values, which
+# Verilator gives only to a build with unique initial values
+short_options=(--x-initial unique "$monitor")
 
 # Head timing on a quarter-bit grid: whole-bit word phases per head, lane
 # skews of 0, 1/4 and 1/2 bit, and one common phase wander
@@ -79,6 +83,30 @@ run_simulation() {
   return "${PIPESTATUS[0]}"
 }
 
+# Start vvp from a launcher, as run_simulation puts the options after the program.
+# A crash and a host script that does not finish fail.
+four_state_run() {
+  printf '#!/bin/sh\nexec vvp -n "%s" "$@"\n' "$build/sim.vvp" > "$build/sim"
+  chmod +x "$build/sim"
+  run_simulation "$build/sim" +xcheck_us=10 +drain_us=5 "$@"
+  local simulation=$?
+  local failed=0
+  [ $simulation -eq 0 ] || { echo "[top] simulation ended with status $simulation"; failed=1; }
+  grep -q "^\[tb\] done" "$build/simulation.log" || { echo "[top] the host script did not finish"; failed=1; }
+  return $failed
+}
+
+# The netlist modes read the synthesized design
+netlist=${TOP_NETLIST:-$root/build/synth/frame_grabber.json}
+
+require_netlist() {
+  if [ ! -f "$netlist" ]; then
+    echo "[top] $netlist is missing, run make synth first"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+}
+
 verdict() {
   local failed=$1
   local seconds=$(( $(date +%s) - started ))
@@ -89,13 +117,66 @@ verdict() {
 case $mode in
   short)
     prepare --case "${TOP_CASE:-$root/tests/cases/webs/ci_short.json}" --mode short || exit 1
-    verilator_build "$build/obj" "$monitor" || { echo "0 passed, 1 failed"; exit 1; }
+    verilator_build "$build/obj" "${short_options[@]}" || { echo "0 passed, 1 failed"; exit 1; }
     run_simulation "$build/obj/sim" +timeout_us=12000 +encoder_counts=400 +phy_ppm=100
     simulation=$?
     python3 "$here/host_script.py" check --out "$build"
     checked=$?
     [ $simulation -eq 0 ] || echo "[top] simulation ended with status $simulation"
     verdict $((simulation + checked))
+    ;;
+
+  powerup)
+    prepare --case "${TOP_CASE:-$root/tests/cases/webs/powerup.json}" --mode powerup --pixels || exit 1
+
+    # Take the short run's program, and build it first when it is missing or older than a source
+    short_build=${TOP_SHORT_BUILD:-$root/build/top/short}
+    program=$short_build/obj/sim
+    if [ -x "$program" ] && [ -z "$(find "${sources[@]}" "${extra[@]}" "${models[@]}" "${bench[@]}" "$monitor" \
+                                      "$0" -newer "$program" 2>/dev/null | head -1)" ]; then
+      echo "[top] taking the short run's program $program"
+    else
+      mkdir -p "$short_build"
+      verilator_build "$short_build/obj" "${short_options[@]}" || { echo "0 passed, 1 failed"; exit 1; }
+    fi
+
+    # Play the case once per seed, every register without an initial value started at random
+    prepared=$build
+    passed=0
+    failed=0
+    results=()
+    for seed in ${TOP_SEEDS:-2 3 6 8}; do
+      build=$prepared/seed$seed
+      mkdir -p "$build"
+      rm -f "$build"/{capture.txt,testbench.txt,seams.txt,simulation.log,check.log} "$build"/pixels?.txt
+      for file in model case.json plan.json frames.txt schedule.txt flash.hex head0.words head1.words head2.words \
+                  head3.words; do
+        ln -sfn "$prepared/$file" "$build/$file"
+      done
+      # Count the SDRAM devices' errors instead of stopping at the first, so that every check runs
+      echo "[top] seed $seed: random start"
+      TOP_TIMEOUT=${TOP_TIMEOUT:-900} run_simulation "$program" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+        +verilator+error+limit+100000 +dump_pixels="$build/pixels" +timeout_us=1500 +phy_ppm=100
+      simulation=$?
+      python3 "$here/host_script.py" check --out "$build" 2>&1 | tee "$build/check.log"
+      [ $simulation -eq 0 ] || echo "[top] seed $seed: simulation ended with status $simulation"
+      counts=$(tail -1 "$build/check.log")
+      if [[ $counts =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        passed=$((passed + BASH_REMATCH[1]))
+        failed=$((failed + BASH_REMATCH[2] + (simulation != 0)))
+      else
+        echo "[top] seed $seed: the checker gave no verdict"
+        failed=$((failed + 1))
+      fi
+      names=$(sed -nE 's/^\[check\] ([a-z_]+): FAILED$/\1/p' "$build/check.log" | tr '\n' ' ')
+      results+=("seed $seed: ${names:-none}")
+    done
+    build=$prepared
+
+    # List the failed checks of every seed
+    for result in "${results[@]}"; do echo "[top] failed checks of $result"; done
+    echo "$passed passed, $failed failed"
+    verdict "$failed"
     ;;
 
   long)
@@ -196,26 +277,95 @@ EOF
       exit 1
     fi
 
-    # Start vvp from a launcher, as run_simulation puts the options after the program
-    printf '#!/bin/sh\nexec vvp -n "%s" "$@"\n' "$build/sim.vvp" > "$build/sim"
-    chmod +x "$build/sim"
-    run_simulation "$build/sim" +xcheck_us=10 +timeout_us=150 +progress_us=20 +drain_us=5
-    simulation=$?
-    failed=0
-    [ $simulation -eq 0 ] || { echo "[top] simulation ended with status $simulation"; failed=1; }
-    grep -q "^\[tb\] done" "$build/simulation.log" || { echo "[top] the host script did not finish"; failed=1; }
+    four_state_run +timeout_us=150 +progress_us=20
+    failed=$?
     grep -q "^\[xcheck\] PASS" "$build/simulation.log" || failed=1
     if [ $failed -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi
     verdict $failed
     ;;
 
-  netlist)
-    netlist=${TOP_NETLIST:-$root/build/synth/frame_grabber.json}
-    if [ ! -f "$netlist" ]; then
-      echo "[top] $netlist is missing, run make synth first"
+  xnetlist)
+    require_netlist
+
+    # Find the registers that the RTL gives an initial value, and mark their flip-flops in the netlist
+    echo "[top] reading the initial values of the RTL registers"
+    python3 "$root/scripts/carry_ends.py" --simulation "$netlist" "$build/netlist_ends.json" | sed 's/^/[top] /'
+    [ "${PIPESTATUS[0]}" -eq 0 ] || { echo "0 passed, 1 failed"; exit 1; }
+    yosys -q -l "$build/initial_values.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top frame_grabber_top \
+      ${sources[*]}; hierarchy -top frame_grabber_top; flatten; tee -q -o $build/initial_values.il dump a:init" ||
+      { echo "[top] Yosys could not read the RTL, see $build/initial_values.log"; echo "0 passed, 1 failed"; exit 1; }
+    python3 "$here/start_values.py" "$build/netlist_ends.json" "$build/initial_values.il" "$build/netlist_start.json" |
+      sed 's/^/[top] /'
+    [ "${PIPESTATUS[0]}" -eq 0 ] || { echo "0 passed, 1 failed"; exit 1; }
+
+    # Start a flip-flop unknown unless it is marked
+    library=$(yosys-config --datdir)/ecp5
+    mkdir -p "$build/cells"
+    cp "$library"/*.vh "$build/cells/"
+    python3 - "$library/cells_sim.v" "$build/cells/cells_sim.v" "$build/cells/common_sim.vh" <<'EOF' ||
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"\(\*\s*blackbox\s*\*\)\s*module\s+DP16KD\b.*?\bendmodule", "", text, flags=re.S)
+if count != 1:
+    sys.exit(f"[top] expected one DP16KD black box in {sys.argv[1]}, found {count}")
+open(sys.argv[2], "w").write(text)
+common = open(sys.argv[3]).read()
+common, count = re.subn(r"(module TRELLIS_FF\(.*?\);\n)(.*?)\tinitial Q = srval;",
+                        r"\1\tparameter KNOWN_START = 0;\n\2\tinitial Q = KNOWN_START ? srval : 1'bx;", common,
+                        flags=re.S)
+if count != 1:
+    sys.exit(f"[top] expected one TRELLIS_FF start value in {sys.argv[3]}, found {count}")
+# Icarus takes the start of a set or reset that is high from the beginning as a rising
+# edge at time 0, which the device never sees, so the asynchronous flip-flop ignores it
+common, count = re.subn(r"(always @\(posedge muxclk, posedge muxlsr\)\n)(\t+)if \(muxlsr\)",
+                        r"\1\2if ($time == 0)\n\2\t;\n\2else if (muxlsr)", common)
+if count != 1:
+    sys.exit(f"[top] expected one asynchronous TRELLIS_FF process in {sys.argv[3]}, found {count}")
+open(sys.argv[3], "w").write(common)
+print(f"[top] cell library from {sys.argv[1]}, TRELLIS_FF started unknown unless marked")
+EOF
+      { echo "0 passed, 1 failed"; exit 1; }
+    yosys -q -p "read_json $build/netlist_start.json; rename -hide; write_verilog -noattr $build/frame_grabber_netlist.v" ||
+      { echo "0 passed, 1 failed"; exit 1; }
+
+    # Play the power-up run's pins up to its reads of the kept values and of the reset values
+    prepare --case "${TOP_CASE:-$root/tests/cases/webs/powerup.json}" --mode powerup || exit 1
+    awk '/^frame / && ++requests > 4 {exit} {print} END {print "end"}' "$build/frames.txt" > "$build/frames.head"
+    mv "$build/frames.head" "$build/frames.txt"
+    python3 - "$build/plan.json" <<'EOF' || { echo "0 passed, 1 failed"; exit 1; }
+import json
+import sys
+
+plan = json.load(open(sys.argv[1]))
+plan["requests"] = plan["requests"][:4]
+json.dump(plan, open(sys.argv[1], "w"), indent=1)
+EOF
+
+    # The library's files include each other, so NO_INCLUDES keeps one copy of each cell
+    echo "[top] building with Icarus Verilog, without the SDRAM devices"
+    bench=("${bench[@]:1}")
+    if ! iverilog -g2012 -s tb_top -o "$build/sim.vvp" -I"$build/cells" -DNETLIST -DNO_SDRAM_DEVICES -DNO_INCLUDES \
+         "$build/frame_grabber_netlist.v" "$build/cells/cells_sim.v" "$(yosys-config --datdir)/simcells.v" \
+         "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
+      grep -E "error|sorry" "$build/build.log" | head -20
+      echo "[top] Icarus could not compile the netlist, see $build/build.log"
       echo "0 passed, 1 failed"
       exit 1
     fi
+    four_state_run +timeout_us=200 +progress_us=10
+    failed=$?
+
+    # Judge the pin samples and the answers
+    python3 "$here/host_script.py" known --out "$build" | tee "$build/check.log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+    if [ $failed -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi
+    verdict $failed
+    ;;
+
+  netlist)
+    require_netlist
     # Hide the internal names, which no check reads, to halve the Verilog and shorten the build
     echo "[top] writing $netlist back to Verilog"
     python3 "$root/scripts/carry_ends.py" --simulation "$netlist" "$build/frame_grabber_netlist.json" |

@@ -664,29 +664,27 @@ module tb_top;
       end
   end
 
-  // Corrected pixels of one head in the model's dump format
-  int pixel_file;
-  int pixel_head;
-  string pixel_text;
+  // Corrected pixels of every head in the model's dump format, once the pixel domain is out of reset
+  int pixel_files [4];
 
   initial begin
-    string path;
-    if ($value$plusargs("dump_pixels=%s", path)) begin
-      if (!$value$plusargs("dump_pixel_head=%d", pixel_head)) pixel_head = 0;
-      pixel_file = $fopen(path, "w");
-    end
+    string prefix;
+    if ($value$plusargs("dump_pixels=%s", prefix))
+      for (int head = 0; head < 4; head++) pixel_files[head] = $fopen($sformatf("%s%0d.txt", prefix, head), "w");
   end
 
-  always @(posedge dut.pixel_clock)
-    if (pixel_file != 0) begin
-      fg_pkg::pixel_word_t word;
-      word = dut.pixel.history[pixel_head];
-      if (word.valid) begin
-        if (word.start) pixel_text = $sformatf("%0d %0d", word.line, word.blank);
-        if (!word.blank) pixel_text = {pixel_text, $sformatf(" %03x %03x", word.pixel_even, word.pixel_odd)};
-        if (word.finish) $fdisplay(pixel_file, "%s", pixel_text);
+  for (genvar head = 0; head < 4; head++) begin : g_pixel_dump
+    always @(posedge dut.pixel_clock)
+      if (pixel_files[head] != 0 && !dut.pixel_reset) begin
+        fg_pkg::pixel_word_t word;
+        word = dut.pixel.history[head];
+        if (word.valid) begin
+          if (word.start) $fwrite(pixel_files[head], "%0d %0d", word.line, word.blank);
+          if (!word.blank) $fwrite(pixel_files[head], " %03x %03x", word.pixel_even, word.pixel_odd);
+          if (word.finish) $fwrite(pixel_files[head], "\n");
+        end
       end
-    end
+  end
 
 `endif
 
@@ -712,13 +710,26 @@ module tb_top;
       #(check_us * 1.0e6);
       $display("[xcheck] checking outputs and top-level state from %0.0f us", check_us);
       forever begin
+`ifndef NETLIST
         known(0, "head_reference", {head_reference_p, head_reference_n});
         known(1, "head_trigger", {head_trigger_p, head_trigger_n});
         known(2, "head_serial_out", {head_serial_out_p, head_serial_out_n});
+`else
+        // The netlist has no complement pins, which IO_TYPE=LVDS implies, and
+        // its MDIO pin is judged alone
+        known(0, "head_reference", head_reference_p);
+        known(1, "head_trigger", head_trigger_p);
+        known(2, "head_serial_out", head_serial_out_p);
+        known(9, "phy_mdio", phy_mdio);
+`endif
         known(3, "sdram_command", {sdram_dqm, sdram_address, sdram_bank, sdram_cs_n, sdram_ras_n, sdram_cas_n,
                                    sdram_we_n, sdram_cke, sdram_clock});
         known(4, "rgmii_tx", {rgmii_tx_clock, rgmii_tx_control, rgmii_tx_data});
+`ifndef NETLIST
         known(5, "phy", {phy_mdc, phy_mdio, phy_reset_n});
+`else
+        known(5, "phy", {phy_mdc, phy_reset_n});
+`endif
         known(6, "bank4", {strobe_out, i2c_scl, i2c_sda, status_led});
         known(7, "bank8", {flash_cs_n, flash_mosi});
         if (sdram_dq !== 'z && $isunknown(sdram_dq)) known(8, "sdram_dq", sdram_dq);

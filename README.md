@@ -16,15 +16,17 @@ the unit design pages.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, carry map proof, unit testbenches, the short top-level run, the four-state Icarus run, whole-design synthesis, the reset load check, pack for the device, planted faults, three stages at a time | about 10 to 20 minutes, by machine load |
+| `make test` | The CI test command: documentation check, lint, model tests, primitive model tests, pin check, carry map proof, unit testbenches, the short top-level run and the power-up run after it, the four-state Icarus run, whole-design synthesis, the reset load check, pack for the device, planted faults, three stages at a time | about 10 to 20 minutes, by machine load |
 | `make model` | Murphi model check of the host control protocol (needs the `rumur` package) | about 3 minutes |
+| `make powerup` | The short run's program started from random register values on four seeds, reading the values kept from configuration before any write and playing 12 lines through the unity coefficients | about 2 minutes, 3 with the build |
 | `make coverage` | Line coverage of the RTL by the short top-level run, against 90% | about 5 minutes |
 | `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 17 minutes |
+| `make xnetlist` | Four-state Icarus run of the synthesized netlist from an unknown start, with the pins of the power-up run up to the first register reads, no unknown output after reset and SESSION and THUMBNAILS_DROPPED read as known values | about 40 minutes, 27 to 37 of them the Icarus build |
 | `make resets` | Top-level runs that reset the memory domain alone and the pixel domain alone with every seam at +16, and that stop PLL LL's reference for 10 us in mid-line, watching every FIFO port | about 10 minutes |
 | `make long` | Full-length top-level runs at 30,000 lines a second: 5,000 lines of the full web and the three burst webs | two hours or more |
 | `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement map | an hour or more, see the known issues |
 | `make seeds` | Place and route on four seeds side by side | as `make pnr` |
-| `make full` | Everything of a release from a clean checkout: `test`, `model`, `coverage`, `netlist`, `resets`, `long` and `seeds` | several hours |
+| `make full` | Everything of a release from a clean checkout: `test`, `model`, `coverage`, `netlist`, `xnetlist`, `resets`, `long` and `seeds` | several hours |
 
 `.ci/run` installs what the tests import and calls `make test`. The reference
 model runs on its own as
