@@ -897,9 +897,8 @@ Four-state netlist run
 
   The run fails on a failed name, on a host script that does not finish,
   and when the netlist is missing, a tool fails or Icarus cannot compile
-  the design. Synthesis turns the released MDIO pin of the RTL (``1'bz``)
-  into an output driven with a constant ``x``, so ``pins:phy_mdio`` is a
-  listed miss of the ``xnetlist`` mode.
+  the design. The design never drives MDIO, so the netlist has it as an
+  input and the testbench's pull-up holds it high.
 
   Icarus takes 27 to 37 minutes to compile the netlist of 115,000 cells,
   most of it in elaboration, and ``vvp`` loads it in about two minutes and

@@ -70,7 +70,9 @@ module board_registers (
   // Settings
   logic [7:0] setup_divisor, flash_half_period;
   logic [9:0] i2c_quarter_period;
-  logic flash_select;
+  /* verilator lint_off PROCASSINIT */
+  logic flash_select = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     if (reset[0]) begin

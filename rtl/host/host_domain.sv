@@ -422,8 +422,6 @@ module host_domain #(
     end
   end
 
-  assign phy_mdio = 1'bz;
-
   // Hold the PHY in reset after configuration only. The count starts from
   // its bitstream value and has no reset, so a memory reset leaves the PHY up.
   localparam int PHY_RESET_BITS = $clog2(PHY_RESET_CLOCKS + 1);

@@ -44,9 +44,12 @@ module rgmii_transmit #(
 
   crc32 crc_step (.state(crc), .data(delay_data[7]), .next(crc_next));
 
-  // Byte sequencer
-  logic [7:0] tx_byte;
-  logic tx_enable;
+  // Byte sequencer. The pin registers start idle, as configuration leaves
+  // them, so that no byte leaves before the reset reaches them.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] tx_byte = '0;
+  logic tx_enable = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     case (state)

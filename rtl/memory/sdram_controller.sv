@@ -174,7 +174,13 @@ module sdram_controller #(
   logic [1:0] bank;
   logic [7:0] byte_mask;
   logic [63:0] write_word;
-  logic drive, clock_enable;
+
+  // Start with CKE low and the bus released, as configuration leaves them,
+  // so that no command reaches the devices before the reset does
+  /* verilator lint_off PROCASSINIT */
+  logic drive = 1'b0;
+  logic clock_enable = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [5:0] read_left;
   logic [8:0] column;
   logic [PIPE_LENGTH-1:0] read_pipe;
@@ -374,10 +380,12 @@ module sdram_controller #(
   (* syn_useioff *) logic [11:0] address_pin;
   (* syn_useioff *) logic [1:0] bank_pin;
   (* syn_useioff *) logic [7:0] dqm_pin;
-  (* syn_useioff *) logic cke_pin;
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic cke_pin = 1'b0;
+  logic drive_pin = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   (* syn_useioff *) logic [63:0] dq_pin;
   (* syn_useioff *) logic [63:0] dq_capture;
-  logic drive_pin;
 
   always_ff @(posedge clock) begin
     command_pin <= command;

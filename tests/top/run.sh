@@ -14,6 +14,7 @@ esac
 
 build=${TOP_BUILD:-$root/build/top/$mode}
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 started=$(date +%s)
 
 # RTL in dependency order, packages first
@@ -164,12 +165,14 @@ case $mode in
       if [[ $counts =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
         passed=$((passed + BASH_REMATCH[1]))
         failed=$((failed + BASH_REMATCH[2] + (simulation != 0)))
+        names=$(sed -nE 's/^\[check\] ([a-z_]+): FAILED$/\1/p' "$build/check.log" | tr '\n' ' ')
+        [ $simulation -eq 0 ] || names+="simulation "
+        results+=("seed $seed: ${names:-none}")
       else
         echo "[top] seed $seed: the checker gave no verdict"
         failed=$((failed + 1))
+        results+=("seed $seed: no verdict")
       fi
-      names=$(sed -nE 's/^\[check\] ([a-z_]+): FAILED$/\1/p' "$build/check.log" | tr '\n' ' ')
-      results+=("seed $seed: ${names:-none}")
     done
     build=$prepared
 

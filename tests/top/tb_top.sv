@@ -540,9 +540,10 @@ module tb_top;
                  $realtime, writes_seen, dut.record_write_data.line, dut.record_write_data.line_end);
     end
 
-  // Match each entry read against the oldest entry written
+  // Match each entry read against the oldest entry written. The FIFO takes
+  // no read while its read side is in reset, whatever the flags show.
   always @(posedge dut.memory_clock) begin
-    if (dut.crossing.record_fifo.write_reset_at_read) begin
+    if (dut.crossing.record_fifo.write_reset_at_read || dut.crossing.record_fifo.read_reset) begin
       empty_record_queue();
     end else if (dut.record_read && dut.record_valid) begin
       int place;

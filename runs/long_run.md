@@ -395,4 +395,16 @@ TOP_BUILD=/var/cache/antipolo-fg/long5000/run TOP_TIMEOUT=14000 TOP_JOBS=3 nice 
 | SDRAM writes | 491.5 MB/s | 491.5 MB/s | 468 MB/s at least |
 | Wall time | 8,183 s | 5,445 s | |
 
-Not run: lines 5,000 to 11,399 of `full_web`, and the three burst webs on 3090de1.
+The three burst webs of `make long` passed on 2fa32a9 (the same RTL), side by side, each pinned
+to two cores.
+
+| Figure | `burst_2048_closes` | `burst_back_to_back` | `burst_line_ends_full` |
+|---|---|---|---|
+| Checks | 3,871 passed, 0 failed | 4,453 passed, 0 failed | 7,079 passed, 0 failed |
+| Records matched, thumbnails matched | 1,304, 93 | 1,560, 101 | 2,864, 99 |
+| Line ends written and read, skipped | 181, 0 | 181, 0 | 200, 1 |
+| Slowest record (limit 8 line times) | 6.22 | 6.49 | 6.67 |
+| Record FIFO peak | 511 of 512 | 511 of 512 | 512 of 512 |
+| Wall time | 279 s | 279 s | 311 s |
+
+Not run: lines 5,000 to 11,399 of `full_web`.

@@ -1,0 +1,41 @@
+# Power-up state from an undefined start
+
+The reset synchronisers and copies had no initial value in the RTL. Configuration sets them on the
+device, but in simulation no domain was in reset until its first clock edge, because the reset
+source (`power_on` or an unlocked PLL) is high from the start and gives no edge. At that first edge
+every register without a reset or an initial value acted on its undefined value and could change a
+value that only configuration sets: the coefficient RAM writes, the seam offsets, the session count
+and the lost-thumbnail counts.
+
+## Fix
+
+Every reset synchroniser stage and reset copy starts set. The registers that can change a value kept
+from configuration start clear: the flat field's write flags, the seam control's write and step
+flags, the control protocol's session advance, the cutter's and the record stream's loss steps and
+flush flags. The output pin registers that acted at the first edge start as configuration leaves
+them: the SDRAM CKE and DQ enable, the RGMII transmit enable and byte, and the flash chip select.
+
+## Runs
+
+`make powerup` plays a 12-line case from random register values (`--x-initial unique`,
+`+verilator+rand+reset+2`) and reads SESSION, THUMBNAILS_DROPPED, OFFSET_TARGET and OFFSET_APPLIED
+before any write.
+
+| Seeds | Before | After the start values | After the pin registers |
+|---|---|---|---|
+| 2, 3, 6, 8 (the CI set) | every seed failed: `thumbnails_dropped` and `unity_coefficients` on all four, `open_session` and `session_register` on 6 and 8, `offset_target` (0x37, 0x1b) and `offset_applied` on 3 | seed 3 failed `frames` (a one-byte frame at 0.85 us) and `testbench` (SDRAM commands at 845 ns, before the power-up wait) | 2,180 passed, 0 failed |
+| 1, 4, 5, 7 | every seed failed `thumbnails_dropped` and `unity_coefficients` | not run | 2,180 passed, 0 failed |
+| 9 to 12 | not run | not run | 2,180 passed, 0 failed |
+
+Seeds 9 and 10 first failed `record_fifo`: the testbench's record scoreboard counted a read at the
+first memory clock edge from the FIFO flags' random start, while the FIFO's read side was in reset
+and took nothing. The scoreboard now ignores reads while that side is in reset.
+
+`make xnetlist` runs the synthesized netlist in Icarus from an unknown start, every flip-flop without
+an RTL initial value unknown. Its two full runs before the fix passed, because Icarus took the
+asynchronous set that is high from time 0 as an edge and put every domain in reset at once; the
+copied flip-flop model now ignores events at time 0. The run takes about 40 minutes.
+
+Not checked: output pins whose registers have no initial value (head triggers, strobes, setup UART
+and I2C lines) are undefined in simulation until the first edge of their clock, which the device's
+configuration does not allow.
