@@ -900,11 +900,10 @@ Four-state netlist run
   the design. The design never drives MDIO, so the netlist has it as an
   input and the testbench's pull-up holds it high.
 
-  Icarus takes 27 to 37 minutes to compile the netlist of 115,000 cells,
+  Icarus takes 27 to 45 minutes to compile the netlist of 115,000 cells,
   most of it in elaboration, and ``vvp`` loads it in about two minutes and
-  then plays about 10 us of the run a minute. The run of 95 us took 36 and
-  40 minutes of wall time, so it stays outside CI and is part of
-  ``make full``.
+  then plays about 10 us of the run a minute. A run takes 36 to 57 minutes
+  of wall time, so it stays outside CI and is part of ``make full``.
 
 Options
 -------

@@ -21,7 +21,7 @@ the unit design pages.
 | `make powerup` | The short run's program started from random register values on four seeds, reading the values kept from configuration before any write and playing 12 lines through the unity coefficients | about 2 minutes, 3 with the build |
 | `make coverage` | Line coverage of the RTL by the short top-level run, against 90% | about 5 minutes |
 | `make netlist` | Smoke test of the synthesized netlist with the project's primitive models | about 17 minutes |
-| `make xnetlist` | Four-state Icarus run of the synthesized netlist from an unknown start, with the pins of the power-up run up to the first register reads, no unknown output after reset and SESSION and THUMBNAILS_DROPPED read as known values | about 40 minutes, 27 to 37 of them the Icarus build |
+| `make xnetlist` | Four-state Icarus run of the synthesized netlist from an unknown start, with the pins of the power-up run up to the first register reads, no unknown output after reset and SESSION and THUMBNAILS_DROPPED read as known values | 40 to 60 minutes, most of it the Icarus build |
 | `make resets` | Top-level runs that reset the memory domain alone and the pixel domain alone with every seam at +16, and that stop PLL LL's reference for 10 us in mid-line, watching every FIFO port | about 10 minutes |
 | `make long` | Full-length top-level runs at 30,000 lines a second: 5,000 lines of the full web and the three burst webs | two hours or more |
 | `make pnr` | Full place and route on the committed seed, with the timing, hold and crossing checks and a placement map | an hour or more, see the known issues |
@@ -50,34 +50,35 @@ Build products go to `build/`, which is never committed.
 
 Every target of the requirements stands as written; where one is not met, the known issues say what
 limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
-1fa60d6 with an empty HOME in 11 minutes (681 s of wall time, three stages at a time, on a host shared with place and route runs).
+9a5f4ab with an empty HOME in 8 minutes (478 s of wall time, three stages at a time, beside two Icarus netlist builds).
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | Reference model on a full-width web of 11,400 lines holding every case | Pd 1.0, 33,398 records, 82 s | `runs/model_full_web.md` |
-| Model tests | 250 passed, of them 16 on records across a reset | `make model-tests` at 1fa60d6 |
+| Model tests | 251 passed, of them 16 on records across a reset | `make model-tests` at 9a5f4ab |
 | Host protocol model check, and four broken variants each giving a counterexample | 2.3 million states, no error or deadlock | `runs/model_check.md` |
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at cae3b19 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at cae3b19 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at cae3b19 |
-| Unit testbenches against the model and the interface page | label 121, pixel 35, link 85, host 139, memory 162, crossing 62, board 28 checks; 632 passed, 0 failed, no listed miss | `make units` at 1fa60d6 |
+| Unit testbenches against the model and the interface page | label 121, pixel 35, link 85, host 141, memory 192, crossing 62, board 29 checks; 665 passed, 0 failed, no listed miss. The memory testbench compares every SDRAM read word with the devices' array and runs the SDRAM model's own timing cases | `make units` at 9a5f4ab |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,829 passed, 0 failed, one listed miss (`i2c_received_held`, known issue 14); 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8) | `make top-short` at 1fa60d6 |
-| Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; every check but the listed miss seen to fail on a planted fault | `make top-short` at 2205701 |
-| Thumbnails end to end, byte for byte against the model's history | 19 of 19 in the short run; 948 in the 5,000-line run and 493, 180, 93 and 101 in the shorter long runs | `make top-short` at d028ae6, `runs/long_run.md` |
-| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,236 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16); 9 records of both numberings around the pixel reset matched the model, 3 of them with `reset_cut`; then PLL LL's reference stopped for 10 us in line 20, 2,214 passed, 0 failed, 8 records matched | `make resets` at cae3b19 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,877 passed, 0 failed, no listed miss; 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8); DOMAIN_RESET bit 5 written alone, then a new session answered | `make top-short` at 9a5f4ab |
+| Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; I2C_COMMAND bits 7:0 holding the last read's byte across a later write; every check seen to fail on a planted fault or on the design before its mend | `make top-short` at 2205701 and 9a5f4ab |
+| Thumbnails end to end, byte for byte against the model's history | 18 in the short run, with the SDRAM model driving each word as the data sheets give (`runs/sdram_read_capture.md`); 948 in the 5,000-line run and 93, 101 and 99 in the burst webs | `make top-short` at 9a5f4ab, `runs/long_run.md` at 3090de1 and 2fa32a9 |
+| Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,236 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16); 9 records of both numberings around the pixel reset matched the model, 3 of them with `reset_cut`; then PLL LL's reference stopped for 10 us in line 20, 2,214 passed, 0 failed, 8 records matched | `make resets` at 2fa32a9 |
 | Each domain's reset alone at every crossing FIFO and register bridge port, with an access in the first clock after each release | 34 checks passed, four planted faults caught and no listed miss; every bridge answered the first request after each of its 40 memory resets and 41 destination releases with status 0, at most 24 memory clocks after it took it | `tests/units/crossing/run.sh` at 3ed7ece |
-| Line coverage of the RTL by the top-level run | 94.6% of 5,124 lines (target 90%); the setup UART, SPI master and board registers fully, the I2C master 92.3% | `make coverage` at 2205701 |
-| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 1fa60d6 |
+| Line coverage of the RTL by the top-level run | 95.4% of 5,322 lines (target 90%) | `make coverage` at 2fa32a9 |
+| Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 9a5f4ab |
 | Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses, labeler leaves 698 to 721 pins, history writer 326); the run encoders' new resets bring each pixel head leaf to 239 pins | `make synth reset-loads` at 81ea2c6, the Reset tree page |
-| Smoke test on the synthesized netlist, with the project's primitive models | 2,083 checks passed, 3 records matched the model | `make netlist` on the 829a4ea netlist (test scripts of 5a3aae7) |
-| Whole-design synthesis and pack | TRELLIS_COMB 64,954 of 83,640 (78%), TRELLIS_FF 50,445, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 1fa60d6 |
-| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants`, begun at 81ea2c6 and ended on the tree of cae3b19 |
+| Smoke test on the synthesized netlist, with the project's primitive models | 2,110 checks passed, 3 records matched the model | `make netlist` at 2fa32a9 |
+| Power-up from random register values, four seeds in CI and eight more by hand | SESSION 1 and the first OPEN_ACK 2, THUMBNAILS_DROPPED 0, OFFSET_TARGET and OFFSET_APPLIED 0 and the unity coefficient at every pixel before any write, 12 lines matched the model; 2,180 passed, 0 failed on seeds 2, 3, 6 and 8, and on 1, 4, 5, 7 and 9 to 12 (`runs/power_up_state.md`) | `make powerup` at 9a5f4ab |
+| Whole-design synthesis and pack | TRELLIS_COMB 64,862 of 83,640 (78%), TRELLIS_FF 50,456, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 9a5f4ab |
+| Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 9a5f4ab |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlator 150.2 to 154.9 MHz with its ring in LUT RAM (`runs/ooc_correlator.md`), link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
 | Every clock on a global network in place and route | 9 of 9 | `scripts/global_check.py` on `runs/pnr_eighth.md` |
-| Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes; 5,068 records and 948 thumbnails matched the model; the 9,424 records dropped at the full record FIFO all reported, equal in every line to the missing model records and to the blob gaps; slowest record 6.67 line times (limit 8); labeler and merger lines 1,084 and 406 clocks (2,500); thumbnails at 114.9 MB/s in the burst webs | `runs/long_run.md` at 829a4ea and e194033 |
+| Full-length runs at the stated rates | 5,000 lines of the full web at 30,000 lines a second, 160.0 Mpx/s a head, 491.5 MB/s of SDRAM writes: 19,073 passed, 0 failed; 5,068 records and 948 thumbnails matched the model; every record FIFO entry read in order, one line end skipped at the full FIFO with its drops carried; the 9,424 records dropped at the full record FIFO all reported, equal in every line to the missing model records and to the blob gaps; slowest record 6.67 line times (limit 8); labeler and merger lines 1,083 and 406 clocks (2,500). The three burst webs passed (3,871, 4,453 and 7,079 checks) | `runs/long_run.md` at 3090de1 and 2fa32a9 |
 
 ### Open
 
@@ -86,7 +87,8 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 | Full place and route | Twelve runs of the present flow placed the design and none routed. The best timing-driven run stalled at 6,892 overused wires (`runs/pnr_tenth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
 | Out-of-context timing of the memory domain | 165.2 to 173.0 MHz against 167 MHz on four seeds, met on three (`runs/ooc_memory.md`) |
-| Full-length run of 5,000 lines | 19,042 checks passed and three failed at e194033, all on one entry: the line-end entry of line 3,043 met a full record FIFO in the double burst and was lost (known issue 13, `runs/long_run.md`). The merger has since been changed to skip such a line end, and the run has not been repeated. Lines 5,000 to 11,399 of the full web were not played |
+| Four-state Icarus run of the synthesized netlist from an unknown start (`make xnetlist`) | Failed at 9a5f4ab: no unknown or floating output in 1,900 samples from 10 us on, but the heads did not lock and the host's ARP and OPEN got no answer in 200 us, so SESSION and THUMBNAILS_DROPPED were not read (known issue 15). On the netlist of beeab25 every output group was unknown in every sample (`runs/power_up_state.md`) |
+| Lines 5,000 to 11,399 of the full web | Not played at the top level: the darker roll, and the streaks longer than the ring with their clipped records |
 | Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost on the netlist of 441fd80: 30 EBR against the 7 that a tenth allows, which would take the device to 224 of 208 blocks, and about 6,100 logic sites against 2,150, so it does not fit, with block RAM as the first limit |
 
 ## Known issues
@@ -95,14 +97,14 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 2. **Timing.** After placement by the static placer nextpnr estimates the pixel clock at 48.9 to 58.1 MHz, the label clock at 50.1 to 63.1 MHz and the memory clock at 62.6 to 77.2 MHz (`runs/pnr_tenth.md`), against 100, 75 and 125 MHz, and link clock 0 at 61.7 to 67.3 MHz against 80 MHz. Out of context every unit reaches a third above its clock (labeler 108.4 and 114.1 MHz, correlator 150 to 155 MHz) except the memory domain on seed 1, which misses 167 MHz by 1.8 MHz (165.2 MHz), where the cutter's byte handshake drives the fetch of its read buffer (`runs/ooc_memory.md`). The loss from out of context to the full device is not explained until a run routes.
 3. **Block RAM in the 36-bit mode.** The history FIFOs and the cutter's buffers read a DP16KD at 36 bits with its output register on, and the low half of the word leaves on DOA. nextpnr and the project's DP16KD model take the read clock for that register, as Yosys's own 36-bit mapping does for the data; it has not been checked against the device's documentation or on a board.
 4. **Thumbnails lost without an entry.** Every lost thumbnail is counted in THUMBNAILS_DROPPED, and no dropped entry names a blob that asked for no thumbnail (memory testbench `queue_gaps`, host testbench `stream_off_thumbnails` and the reset cases). Two losses are counted without an entry, as the interface page states: a request that meets a full cutter queue while it cannot join the waiting drop run, and a thumbnail in flight at a memory reset. Under heavy overload most losses can be of the first kind (230 of 400 in `queue_gaps`, 1,338 in the 2,000-line long run).
-5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION and the applied seam offsets keep their values through a domain reset and start from 0 only at configuration, through the flip-flops' initial values. The simulations start from those values, but no board has.
+5. **Values kept from configuration.** THUMBNAILS_DROPPED, SESSION, the applied seam offsets and the coefficient RAM keep their values through a domain reset and start from their configuration values through the flip-flops' and RAMs' initial values. Every reset synchroniser and copy starts set, so each domain is in reset before its first clock edge, and the registers that could change those values before then start clear. `make powerup` starts every other register at random on twelve seeds and reads the values before any write. No board has run. Output pins whose registers have no initial value (head triggers, strobes, setup UART and I2C lines) are undefined in simulation until the first edge of their clock, which configuration does not allow on the device, and no test judges them before that edge.
 6. **Records across a domain reset.** A pixel domain reset keeps the seam offsets, so no seam jumps (pixel testbench `reset_offsets`, top-level resets run). The run encoders write a flush entry with the line R that a pixel reset cut off and a line-number entry after a label reset, and each labeler ends its own lines from them, so the records around a pixel or label reset follow the specification, section Records across a domain reset, `reset_cut` included. The label unit testbench compares eleven cases around a reset record for record, the pixel testbench checks the new entries, and `make resets` and the label reset of `make top-short` compare every record around the reset with the model. Still open: the top-level resets meet the labelers between lines, so a flush in mid-line, a second flush during a flush and a label reset over several line ends run only in the unit testbenches; the records that a memory reset loses are bounded by a window of lines, not compared as a set; the cutter's drop of the windows queued at a pixel reset and the record stream's late rule while its flag is set are not exercised by any test, although `make resets` checks when the flag rises and falls; and the host unit case of review row C16 and the burst and speck cases of C21 and C22 are not written. A flush line's line end that meets a full record FIFO hands its `reset_cut` on to the next line-end entry, with the carried drops, and no test makes that case.
 7. **First access after a reset.** The crossing port testbench (`tb_first_access`) makes a write, a read or a register request in the first clock after every release at every FIFO and register bridge port, and every port behaves as the specification says, with no listed miss. A register bridge takes such a request at once and sends it when its view of the destination's reset is current, two to five memory clocks later than usual (design review row C24). At the top level such an access cannot be made from the pins, because the register master reaches a bridge 25 to 33 clocks after a release, and only the line aligner and the receive frame FIFO's reader use their FIFO in the first clock. The board registers' unit testbench makes a register access in the first clock (`reset_first_access`).
 8. **Link training on silicon.** A receiver locks only with at least 10 taps (250 ps) of margin on every lane, whatever mix of line and training words the head sends (20 returning-head runs, least margin 264 ps). The step to the centre assumes that DELAYF moves to less delay with DIRECTION high, as the project's model does. The testbench has no jitter, so the lock time on a lane that sits on a bit edge in silicon is not known.
 9. **Crossing check on routed delays.** `scripts/cdc_check.py` checks every crossing of the clock plan's table by cell name, but it has run only on a hand-made report excerpt and a small routed design, because the full design has not routed.
 10. **Planted faults.** M02, M03 and M05 were shown equivalent and stay listed: M02 skips the reset of a pipeline valid bit that is reloaded from a source held low in reset, M03's extra generate iteration writes past the end of an array, which simulation and synthesis drop, and M05's wrong-way count writes the same eight words twice. M02's line was rewritten for Icarus; its row now names the line that clears stage 1's valid bit, where its operator finds no constant, so it stays listed as equivalent and is not run.
 11. **Label worst-line check.** The budgets page sets the line budget on the labeler's cycles and on the spacing of line ends, and allows the label domain two line times of latency, so the check judges those three figures (1,585, 2,405 and 3,456 clocks for the worst close line).
-12. **Logic size.** The design uses 78% of the LUT sites (64,954 TRELLIS_COMB at 1fa60d6) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
-13. **Line end at a full record FIFO.** The 5,000-line run at e194033 lost the line end of line 3,043, which the merger wrote into the record FIFO when it was full in the double burst of line 3,042, because the record stream had read nothing since the line end before. The merger now skips a line end that finds the FIFO full and carries its drops on the next line-end entry, and the specification and the interface page allow a line without a line-end entry. The label unit testbench holds the FIFO full across two to five line ends and fails on the old rule, and in `make long` the web `burst_line_ends_full` makes one line end meet the full FIFO at the top level, where every drop still reaches `RECORDS_DROPPED` (`runs/long_run.md`). The 5,000-line run has not been repeated with the fix, so the full-length run stays failed until it is.
-14. **I2C received byte.** I2C_COMMAND bits 7:0 read back the data of the last command, or the bits seen on the bus during the last write, where the interface page gives the byte of the last read. A host that reads the register right after each read command gets the right byte (top-level check `i2c_read_bytes`). The check `i2c_received_held` of the short top-level run and of the board testbench fails until the I2C master is changed.
-15. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
+12. **Logic size.** The design uses 78% of the LUT sites (64,862 TRELLIS_COMB at 9a5f4ab) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
+13. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
+14. **SDRAM bus turnaround.** The SDRAM device model drives each read word from tAC after edge n + CL - 1 to tOH after edge n + CL and reports a WRITE while an unmasked read word is on the bus, but the testbenches cannot see the FPGA's DQ output enable, so a contention between the FPGA and the devices on the DQ bus is not checked. The controller drives the bus only from the last activate of a write row, which follows the last READ by a precharge, tRP and three activates.
+15. **Four-state netlist run.** `make xnetlist` on the netlist of 9a5f4ab shows no unknown output after reset, but the device neither locks a head nor answers the host within its 200 us, while the netlist of 2fa32a9, which lacks only the start values of the output pin registers and the undriven MDIO, answers in the two-state smoke test (`make netlist`) and the RTL answers in the four-state run (`make xcheck`). The run's flip-flop model starts every flip-flop without an RTL initial value unknown and takes an unknown clock enable or synchronous reset as false, so an unknown bit left inside after reset can freeze a unit at known values. The cause has not been found; one run takes about 57 minutes, 45 of them in the Icarus build.

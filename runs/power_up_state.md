@@ -32,9 +32,27 @@ first memory clock edge from the FIFO flags' random start, while the FIFO's read
 and took nothing. The scoreboard now ignores reads while that side is in reset.
 
 `make xnetlist` runs the synthesized netlist in Icarus from an unknown start, every flip-flop without
-an RTL initial value unknown. Its two full runs before the fix passed, because Icarus took the
-asynchronous set that is high from time 0 as an edge and put every domain in reset at once; the
-copied flip-flop model now ignores events at time 0. The run takes about 40 minutes.
+an RTL initial value unknown. Icarus took the asynchronous set that is high from time 0 as an edge,
+which put every domain in reset at once and hid the fault, so the copied flip-flop model ignores
+events at time 0. Both runs below used that model and the scripts of 9a5f4ab, side by side, each
+with the RTL of its netlist for the initial values.
+
+| Netlist | Unknown output samples from 10 us | Answers | Verdict | Wall time |
+|---|---|---|---|---|
+| beeab25 (no start values) | every group unknown in all 1,900 samples, MDIO included | none, heads `xxxx` | 5 passed, 12 failed | 3,445 s |
+| 9a5f4ab | none in 1,900 samples | none in 200 us, heads not locked | 13 passed, 4 failed (`answers`, `open_session_known`, `session_known`, `thumbnails_dropped_known`) | 3,413 s |
+
+```
+[xcheck] PASS: 0 unknown or floating values in 1900 samples
+[check] FAIL answers: requests [0, 1, 2, 3] got no answer
+```
+
+On 9a5f4ab the outputs stay at known values while the device does nothing: the ARP frame was sent
+between 40 and 50 us and never answered, and no head locked, where the heads lock at about 31 us in every
+other run. The netlist of 2fa32a9 answers in the two-state smoke test (`make netlist`), and the RTL in the
+four-state RTL run. The flip-flop model takes an unknown clock enable or synchronous reset as false,
+so an unknown bit left inside after reset can freeze a unit at known values. The cause was not found
+in the time left, and the run stays failed.
 
 Not checked: output pins whose registers have no initial value (head triggers, strobes, setup UART
 and I2C lines) are undefined in simulation until the first edge of their clock, which the device's
