@@ -107,4 +107,4 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 12. **Logic size.** The design uses 78% of the LUT sites (64,862 TRELLIS_COMB at 9a5f4ab) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
 13. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
 14. **SDRAM bus turnaround.** The SDRAM device model drives each read word from tAC after edge n + CL - 1 to tOH after edge n + CL and reports a WRITE while an unmasked read word is on the bus, but the testbenches cannot see the FPGA's DQ output enable, so a contention between the FPGA and the devices on the DQ bus is not checked. The controller drives the bus only from the last activate of a write row, which follows the last READ by a precharge, tRP and three activates.
-15. **Four-state netlist run.** `make xnetlist` on the netlist of 9a5f4ab shows no unknown output after reset, but the device neither locks a head nor answers the host within its 200 us, while the netlist of 2fa32a9, which lacks only the start values of the output pin registers and the undriven MDIO, answers in the two-state smoke test (`make netlist`) and the RTL answers in the four-state run (`make xcheck`). The run's flip-flop model starts every flip-flop without an RTL initial value unknown and takes an unknown clock enable or synchronous reset as false, so an unknown bit left inside after reset can freeze a unit at known values. The cause has not been found; one run takes about 57 minutes, 45 of them in the Icarus build.
+15. **Four-state netlist run.** `make xnetlist` on the netlist of 9a5f4ab shows no unknown output after reset, but the device neither locks a head nor answers the host within its 200 us, while the netlist of 2fa32a9, which lacks only the start values of the output pin registers and the undriven MDIO, answers in the two-state smoke test (`make netlist`) and the RTL answers in the four-state run (`make xcheck`). The run's flip-flop model starts every flip-flop without an RTL initial value unknown and takes an unknown clock enable or synchronous reset as false, so an unknown bit left inside after reset can freeze a unit at known values. A diagnostic run showed `power_on` falling at about 10 us with every PLL locked while the output of every reset synchroniser stayed high to the end, so the synchronisers' flip-flops do not release in this flip-flop model; the cause has not been found (`runs/power_up_state.md`). One run takes about 40 to 57 minutes, most of it in the Icarus build.

@@ -51,8 +51,21 @@ On 9a5f4ab the outputs stay at known values while the device does nothing: the A
 between 40 and 50 us and never answered, and no head locked, where the heads lock at about 31 us in every
 other run. The netlist of 2fa32a9 answers in the two-state smoke test (`make netlist`), and the RTL in the
 four-state RTL run. The flip-flop model takes an unknown clock enable or synchronous reset as false,
-so an unknown bit left inside after reset can freeze a unit at known values. The cause was not found
-in the time left, and the run stays failed.
+so an unknown bit left inside after reset can freeze a unit at known values. A diagnostic copy of
+the run kept the names of the reset roots and PLL locks in the netlist and printed them every 2.5 us
+(40 us played, then stopped):
+
+```
+[probe] 7500000000 po=1 cnt=1101000001 mr=1 ur=1 ul=1 sl=11 lr=11 pr=1 lbr=1 rx=1
+[probe] 10000000000 po=0 cnt=1111111111 mr=1 ur=1 ul=1 sl=11 lr=11 pr=1 lbr=1 rx=1
+[probe] 40000000000 po=0 cnt=1111111111 mr=1 ur=1 ul=1 sl=11 lr=11 pr=1 lbr=1 rx=1
+```
+
+The power-on count ran and `power_on` fell at about 10 us with all four PLLs locked, but the output of
+every reset synchroniser (memory, link, pixel, label and phy_rx) stayed high to the end. The
+synchronisers' flip-flops did not shift in their zeros in this model, while the same flip-flops
+release in the two-state netlist run. The cause was not found in the time left, and the run stays
+failed.
 
 Not checked: output pins whose registers have no initial value (head triggers, strobes, setup UART
 and I2C lines) are undefined in simulation until the first edge of their clock, which the device's
