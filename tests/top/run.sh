@@ -321,9 +321,10 @@ common, count = re.subn(r"(module TRELLIS_FF\(.*?\);\n)(.*?)\tinitial Q = srval;
 if count != 1:
     sys.exit(f"[top] expected one TRELLIS_FF start value in {sys.argv[3]}, found {count}")
 # Icarus takes the start of a set or reset that is high from the beginning as a rising
-# edge at time 0, which the device never sees, so the asynchronous flip-flop ignores it
+# edge at time 0, which the device never sees, so the asynchronous flip-flop ignores it.
+# The library has no timescale, so $time counts whole seconds there and $realtime is used.
 common, count = re.subn(r"(always @\(posedge muxclk, posedge muxlsr\)\n)(\t+)if \(muxlsr\)",
-                        r"\1\2if ($time == 0)\n\2\t;\n\2else if (muxlsr)", common)
+                        r"\1\2if ($realtime == 0.0)\n\2\t;\n\2else if (muxlsr)", common)
 if count != 1:
     sys.exit(f"[top] expected one asynchronous TRELLIS_FF process in {sys.argv[3]}, found {count}")
 open(sys.argv[3], "w").write(common)
