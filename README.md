@@ -87,7 +87,7 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 | Full place and route | Twelve runs of the present flow placed the design and none routed. The best timing-driven run stalled at 6,892 overused wires (`runs/pnr_tenth.md`) |
 | Timing closure on the full device | Not met. See the known issues |
 | Out-of-context timing of the memory domain | 165.2 to 173.0 MHz against 167 MHz on four seeds, met on three (`runs/ooc_memory.md`) |
-| Four-state Icarus run of the synthesized netlist from an unknown start (`make xnetlist`) | Failed at 9a5f4ab: no unknown or floating output in 1,900 samples from 10 us on, but the heads did not lock and the host's ARP and OPEN got no answer in 200 us, so SESSION and THUMBNAILS_DROPPED were not read (known issue 15). On the netlist of beeab25 every output group was unknown in every sample (`runs/power_up_state.md`) |
+| Four-state Icarus run of the synthesized netlist from an unknown start (`make xnetlist`) | Failed at 9a5f4ab: no unknown or floating output in 1,900 samples from 10 us on, but the heads did not lock and the host's ARP and OPEN got no answer in 200 us, so SESSION and THUMBNAILS_DROPPED were not read. The cause, in the run's flip-flop model, is mended and the run not repeated (known issue 15). On the netlist of beeab25 every output group was unknown in every sample (`runs/power_up_state.md`) |
 | Lines 5,000 to 11,399 of the full web | Not played at the top level: the darker roll, and the streaks longer than the ring with their clipped records |
 | Second moments | A later release. The specification settles an exact form, and the budgets page derives its cost on the netlist of 441fd80: 30 EBR against the 7 that a tenth allows, which would take the device to 224 of 208 blocks, and about 6,100 logic sites against 2,150, so it does not fit, with block RAM as the first limit |
 
@@ -107,4 +107,4 @@ limits it. Each figure names the commit or run that made it. `make test` passed 
 12. **Logic size.** The design uses 78% of the LUT sites (64,862 TRELLIS_COMB at 9a5f4ab) against the requirements' estimate of 53,100 LUTs (63%). The labelers are 1.4 times and the link receivers 1.6 times their estimates (budgets page, Device resources). Nothing was padded or cut to match an estimate.
 13. **Reset trees not finished.** The blob labelers, the history writer and the thumbnail cutter still keep every reset term and the resets on their enables, because they are being rewritten. Each labeler's leaf drives 696 to 718 pins and the history writer's memory leaf 341, against the specification's 256; the load check lists the five as misses and fails if one of them comes within the limit. The correlators' six lane-sum leaves lose their names in synthesis, so the floorplan does not place them with their correlators. No place and route has run with the trees, so their effect on the router's congestion and the timing of the copies' LSR paths are not known.
 14. **SDRAM bus turnaround.** The SDRAM device model drives each read word from tAC after edge n + CL - 1 to tOH after edge n + CL and reports a WRITE while an unmasked read word is on the bus, but the testbenches cannot see the FPGA's DQ output enable, so a contention between the FPGA and the devices on the DQ bus is not checked. The controller drives the bus only from the last activate of a write row, which follows the last READ by a precharge, tRP and three activates.
-15. **Four-state netlist run.** `make xnetlist` on the netlist of 9a5f4ab shows no unknown output after reset, but the device neither locks a head nor answers the host within its 200 us, while the netlist of 2fa32a9, which lacks only the start values of the output pin registers and the undriven MDIO, answers in the two-state smoke test (`make netlist`) and the RTL answers in the four-state run (`make xcheck`). The run's flip-flop model starts every flip-flop without an RTL initial value unknown and takes an unknown clock enable or synchronous reset as false, so an unknown bit left inside after reset can freeze a unit at known values. A diagnostic run showed `power_on` falling at about 10 us with every PLL locked while the output of every reset synchroniser stayed high to the end, so the synchronisers' flip-flops do not release in this flip-flop model; the cause has not been found (`runs/power_up_state.md`). One run takes about 40 to 57 minutes, most of it in the Icarus build.
+15. **Four-state netlist run.** `make xnetlist` on the netlist of 9a5f4ab showed no unknown output after reset, but the device neither locked a head nor answered the host within its 200 us. A diagnostic run showed every reset synchroniser held after `power_on` fell with every PLL locked. The cause was in the run's flip-flop model: it skipped the asynchronous process while `$time` was 0, and in the Yosys cell library, which has no timescale, `$time` counts whole seconds, so every asynchronous flip-flop ignored every clock edge. The model now tests `$realtime`, which releases a two-flip-flop synchroniser in a small Icarus case, but the full run, about 40 to 57 minutes, has not been repeated with it (`runs/power_up_state.md`).

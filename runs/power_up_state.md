@@ -64,8 +64,16 @@ the run kept the names of the reset roots and PLL locks in the netlist and print
 The power-on count ran and `power_on` fell at about 10 us with all four PLLs locked, but the output of
 every reset synchroniser (memory, link, pixel, label and phy_rx) stayed high to the end. The
 synchronisers' flip-flops did not shift in their zeros in this model, while the same flip-flops
-release in the two-state netlist run. The cause was not found in the time left, and the run stays
-failed.
+release in the two-state netlist run.
+
+The cause is in the run's flip-flop model, not in the design. The copied model skipped its
+asynchronous process while `$time == 0`, and the Yosys cell library has no timescale, so in Icarus its
+`$time` counts whole seconds and stayed 0 for the whole run. Every flip-flop with an asynchronous set
+or reset therefore ignored every clock edge, and the reset synchronisers and copies never released.
+The model now tests `$realtime == 0.0`. On a two-flip-flop synchroniser compiled with the library
+ahead of a 1 ps testbench, as the run compiles it, the old test kept the pair at 1 and x after the set
+fell, and the new one released both to 0 at the next clock edges. The full netlist run was not
+repeated with the new test, so it stays failed until it is.
 
 Not checked: output pins whose registers have no initial value (head triggers, strobes, setup UART
 and I2C lines) are undefined in simulation until the first edge of their clock, which the device's
