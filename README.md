@@ -50,7 +50,8 @@ Build products go to `build/`, which is never committed.
 
 Every target of the requirements stands as written; where one is not met, the known issues say what
 limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
-9a5f4ab with an empty HOME in 8 minutes (478 s of wall time, three stages at a time, beside two Icarus netlist builds).
+d59d996 with an empty HOME in 7 minutes (408 s of wall time, three stages at a time, beside an Icarus netlist build), and from
+9a5f4ab, where the figures below were taken, in 478 s.
 
 ### Met
 
