@@ -64,9 +64,11 @@ are full, a new datagram is dropped and the host sends it again on its
 time-out.
 
 The destination MAC of the stream is learnt from the Ethernet source of any
-good ARP frame or accepted IPv4 frame whose sender IP is ``HOST_IP``. Until a
-MAC is learnt, and after ``HOST_IP`` is written, the stream goes to the
-broadcast MAC.
+good ARP request or IPv4 frame with a good header whose sender IP is
+``HOST_IP``, as the interface page (Stream datagrams) gives. ``HOST_IP`` is
+compared with both senders a clock ahead of the verdict, and the address that
+the MAC was learnt for is kept, so a write of another ``HOST_IP`` sends the
+stream to the broadcast MAC until the new host is heard.
 
 Control protocol
 ----------------
