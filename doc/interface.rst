@@ -362,15 +362,17 @@ Records and thumbnails are sent from UDP port 18,024 to the host address and
 port in the registers. Every stream datagram starts with a 16-byte header
 and holds whole 32-byte entries.
 
-The Ethernet destination of the stream is the host's MAC, which the device
-learns from the source MAC of a frame with a good FCS that is either an ARP
-request (hardware type 1, protocol type 0x0800, lengths 6 and 4, operation 1)
-whose sender IP is ``HOST_IP``, or an IPv4 frame to the device's MAC with a
-20-byte header, a good header checksum and the source IP ``HOST_IP``. The
-last such frame sets the MAC. ARP requests and datagrams from any other
+The Ethernet destination of the stream is the host's MAC. The device learns
+it from a frame with a good FCS that is either an ARP request (hardware type
+1, protocol type 0x0800, lengths 6 and 4, operation 1) whose sender IP is
+``HOST_IP``, which gives its sender MAC, or an IPv4 frame to the device's MAC
+with a 20-byte header, a good header checksum and the source IP ``HOST_IP``,
+which gives its Ethernet source. The last such frame sets the MAC, whatever
+its target IP, protocol or port. ARP requests and datagrams from any other
 address leave it as it is. Until a MAC is learnt after a memory reset, and
 while ``HOST_IP`` holds another address than the one that the MAC was learnt
-for, the stream goes to the broadcast MAC.
+for, the stream goes to the broadcast MAC. Writing ``HOST_IP`` back to that
+address sends the stream to the learnt MAC again.
 
 =======  =====  ===============  ============================================
 Offset   Size   Field            Meaning
