@@ -92,8 +92,9 @@ of the current design.
    status of every head, and enables the internal trigger last.
 5. The device takes 104 lines at 30,000 lines a second (``INTERNAL_PERIOD``
    3,333). Lines 0 to 47 are the short case ``ci_short`` as it is. Lines 48 to
-   95 repeat its defects with the disturbances of the table below, and lines
-   96 to 103 are plain web.
+   95 repeat its defects with the disturbances of the table below, two of
+   which are ARP requests from other stations, and lines 96 to 103 are plain
+   web.
 6. After the last line the host reads the final counters. It then resets
    the phy_rx domain by DOMAIN_RESET bit 5 alone and opens a new session
    (see Reset by bit 5 alone), and the run ends 50 us after the host's last
@@ -113,8 +114,11 @@ Line           Disturbance
                temperature sensor (see Slow interfaces), which ends in line 50
 52             Head 1 is unplugged for lines 52 to 54, its lanes stop. It is plugged in again
                with training words for lines 55 and 56, and it must lock again by itself
+58             A third station sends an ARP request for ``DEVICE_IP`` (see Stream destination)
 60             Head 2, lane 2, gets a bit error in every fourth word from word 700 of the line until
                the link is lost, then training words for lines 61 and 62
+62             A second interface of the host sends an ARP request with ``HOST_IP`` as its sender
+               (see Stream destination)
 68             Label domain reset, in mid-traffic
 76             link_right reset, mid-line. Heads 2 and 3 send training words for lines 77 to 79
 86             link_left reset, mid-line. Heads 0 and 1 send training words for lines 87 to 89
@@ -286,6 +290,13 @@ Links                               Every head locked before the trigger and at 
 Lock level                          In a run that stops a PLL's reference, the lock level of both
                                     heads of that side is low 1 ns after the PLL's lock falls
 Frames                              FCS, IP checksum and lengths of every frame from the device
+Stream headers                      Destination MAC of every stream datagram by the learning rule at
+                                    the moment it starts, destination ``HOST_IP`` and ``HOST_PORT``,
+                                    the device's MAC and IP address and source port 18,024. Each ARP
+                                    window of lines 58 and 62 holds a datagram (``stream_header``,
+                                    see Stream destination)
+ARP replies                         Every ARP request answered by a reply from the device's MAC and IP
+                                    address, sent to the MAC and IP address of the station that asked
 Thumbnails                          Every thumbnail group against the window of its record, cut
                                     by ``fgmodel.thumbnails`` from the model's history, byte for
                                     byte, with the header fields and the row order. A window whose
@@ -315,6 +326,59 @@ Slow interfaces                     Bytes, framing and clock rates at the setup,
 The testbench also prints, for each reset, how many clocks of the domain
 passed between its reset release and the first register request that reached
 it.
+
+Stream destination
+~~~~~~~~~~~~~~~~~~
+
+The device sends its stream datagrams to the MAC that it learns from the
+host (host design page, Receive path). The checker follows the rule from the
+frames that the capture shows the host sending, each from the moment its
+last byte has left the PHY model. A good ARP request, whatever its target IP
+and destination MAC, or an IPv4 frame to the device's MAC with a good header
+and checksum, teaches its Ethernet source when its sender IP is
+``HOST_IP``. Until a MAC is learnt, after a memory reset and after a write of
+``HOST_IP``, the datagrams must go to the broadcast MAC. A memory reset also
+brings the address registers back to their reset values. A register write
+takes effect between its request and its answer. A datagram starts a
+preamble, its bytes and its FCS ahead of its capture time.
+
+A datagram that starts less than 1 us after such a change may carry the
+target from before or after it. The learnt MAC reaches the transmit path
+about 12 memory clocks after the teaching frame's last byte (the receive
+MAC's verdict, the frame FIFO's pointer crossing, the four clocks of the
+judgement and the commit), and the transmit arbiter loads the address about
+10 clocks before the preamble leaves. These 22 clocks take 176 ns, and the
+margin leaves more than five times that, so that it does not rest on the
+depth of the pipeline. Datagrams do come that close. In the short run at
+9c20ccd one starts 189 ns after a request of the slow interfaces in line 38,
+where the MAC does not change.
+
+The frames of the script carry the same address as their Ethernet source
+and ARP sender hardware address, so the run does not tell the two apart.
+Every stream datagram of the first pass goes to ``HOST_MAC``, which the
+host's UDP requests teach again and again, so the disturbed pass adds two ARP
+requests, each 16 us into its line, away from the datagrams that leave near
+every trigger.
+
+==========  ========================  ==============  ==============================================
+Line        Sender MAC                Sender IP       Stream afterwards
+==========  ========================  ==============  ==============================================
+58          ``02:00:00:00:00:03``     192.168.1.3     Stays with ``HOST_MAC``
+62          ``02:00:00:00:00:11``     ``HOST_IP``     Goes to ``02:00:00:00:00:11`` until the label
+                                                      reset request of line 68 teaches ``HOST_MAC``
+==========  ========================  ==============  ==============================================
+
+Both must be answered by an ARP reply to their sender. No host frame is sent
+between the two requests nor between the second one and the label reset, and
+each window, from 1 us after its request to the next frame of the host, must
+hold at least one stream datagram, or ``stream_header`` fails. At 9c20ccd the
+first window held 2 datagrams in 132 us and the second 5 in 185 us.
+
+The broadcast MAC is checked but not yet reached. No mode writes
+``HOST_IP``, and in ``make resets`` at 9c20ccd (``pixel_reset_plus16``) the
+first datagram after the memory reset left after the host's next request had
+taught ``HOST_MAC`` again, so all 14 datagrams of that run went to
+``HOST_MAC``.
 
 Reset by bit 5 alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -558,6 +622,16 @@ Power-up run
   each name of the table below. The runner then lists the failed names of
   each seed and ends with the checks of all seeds added up.
 
+  The run checks the header of every stream datagram, but it plays neither
+  ARP request of Stream destination. The power-on reset clears the flag
+  that marks a MAC as learnt, and the host's first ARP request is answered
+  before the trigger is enabled, so no datagram can leave with a MAC taken
+  from a start value. A datagram that did would fail ``stream_header`` all
+  the same. The two windows test the learning rule, which does not depend
+  on the start values, and the short run plays them on the same program.
+  In every seed the 12 lines of the power-up case send 6 datagrams, all to
+  ``HOST_MAC``.
+
   ======================  ==================================================================
   Name                    Pass condition
   ======================  ==================================================================
@@ -571,8 +645,9 @@ Power-up run
                           the model's
   frames                  No frame from the device has a bad FCS, preamble or header
   control, stream,        The checks of the same kind in What is checked, as one group each.
-  records, thumbnails,    The SDRAM devices' errors count in ``testbench``, and ``fifo``
-  counters, testbench,    holds the crossing FIFO monitors
+  stream_header,          The SDRAM devices' errors count in ``testbench``, and ``fifo``
+  records, thumbnails,    holds the crossing FIFO monitors
+  counters, testbench,
   latency, seam_jump,
   fifo, crossing_fifos,
   record_fifo

@@ -31,6 +31,9 @@ HOST_PORT = 50000
 STANDBY_MAC = bytes.fromhex("020000000002")
 STANDBY_IP = bytes([192, 168, 1, 2])
 STANDBY_PORT = 50001
+HOST_SECOND_MAC = bytes.fromhex("020000000011")
+STATION_MAC = bytes.fromhex("020000000003")
+STATION_IP = bytes([192, 168, 1, 3])
 DEVICE_MAC = bytes.fromhex("0250C2A44701")
 DEVICE_IP = bytes([192, 168, 1, 100])
 BROADCAST = b"\xff" * 6
@@ -38,6 +41,7 @@ BROADCAST = b"\xff" * 6
 # Registers
 ID, VERSION, SESSION = 0x000, 0x004, 0x008
 DOMAIN_RESET, DOMAIN_STATUS, LINE_NOW = 0x00C, 0x010, 0x014
+MAC_HIGH, MAC_LOW, DEVICE_IP_REGISTER, HOST_IP_REGISTER, HOST_PORT_REGISTER = 0x030, 0x034, 0x038, 0x03C, 0x040
 STREAM_CONTROL = 0x044
 RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE, THUMBNAILS_DROPPED = 0x018, 0x01C, 0x020, 0x024
 HEAD_BASE, SEAM_BASE, PIXEL_BASE, MEMORY_BASE = 0x1_0000, 0x2_0000, 0x2_1000, 0x3_0000
@@ -89,6 +93,15 @@ FLAG_WAIT, FLAG_SESSION, FLAG_SILENT, FLAG_OPEN, FLAG_OLD_SESSION = 1, 2, 4, 8, 
 REPLY_TIMEOUT_NS = 200_000
 SILENCE_NS = 30_000
 TRAINING_LINES = 2
+ARP_PAUSE_US = 16
+
+# Preamble, SFD and FCS around every frame, one byte every 8 ns. A learnt MAC
+# reaches the stream within about 25 memory clocks of the teaching frame's last
+# byte, and any datagram that starts within LEARN_MARGIN_PS of it may carry
+# either MAC.
+WIRE_OVERHEAD_BYTES = 12
+BYTE_PS = 8_000
+LEARN_MARGIN_PS = 1_000_000
 
 # The requests after a phy_rx reset by bit 5 alone wait 20 us for an answer and are sent twice at
 # most, so a device that never answers costs the run about 100 us
@@ -125,9 +138,9 @@ def udp_frame(payload, source_mac=HOST_MAC, source_ip=HOST_IP, source_port=HOST_
     return frame + bytes(max(0, 60 - len(frame)))
 
 
-def arp_request():
-    body = struct.pack("!HHBBH6s4s6s4s", 1, 0x0800, 6, 4, 1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)
-    frame = BROADCAST + HOST_MAC + b"\x08\x06" + body
+def arp_request(sender_mac=HOST_MAC, sender_ip=HOST_IP):
+    body = struct.pack("!HHBBH6s4s6s4s", 1, 0x0800, 6, 4, 1, sender_mac, sender_ip, bytes(6), DEVICE_IP)
+    frame = BROADCAST + sender_mac + b"\x08\x06" + body
     return frame + bytes(60 - len(frame))
 
 
@@ -169,8 +182,10 @@ class Script:
         self.items.append(request)
         return request
 
-    def arp(self):
-        return self.add(Request(len(self.requests), "arp", arp_request(), FLAG_WAIT, "ARP request"))
+    def arp(self, note="ARP request", sender_mac=HOST_MAC, sender_ip=HOST_IP):
+        request = self.add(Request(len(self.requests), "arp", arp_request(sender_mac, sender_ip), FLAG_WAIT, note))
+        request.expect["reply_to"] = [sender_mac.hex(), sender_ip.hex()]
+        return request
 
     def open(self, note, standby=False, retries=3, timeout_ns=REPLY_TIMEOUT_NS):
         self.nonce += 0x1_0001
@@ -254,6 +269,10 @@ def short_disturbances(first):
         Disturbance("line_errors", first + 12, (2,), tuple(range(first + 12, first + 15)),
                     "head 2 lane 2 corrupted from word 700 of line 60 until lock is lost, "
                     "training words for 61 and 62"),
+        Disturbance("arp_station", first + 10, (), (), "ARP request from a third station in line 58, the stream "
+                    "stays with the host"),
+        Disturbance("arp_second_interface", first + 14, (), (), "ARP request from a second interface of the host "
+                    "in line 62, the stream goes to it until the label reset request"),
         Disturbance("label", first + 20, (), (), "label domain reset during line 68"),
         Disturbance("link_right", first + 28, (2, 3), tuple(range(first + 28, first + 32)),
                     "link_right reset during line 76, heads 2 and 3 send training words for 77 to 79"),
@@ -565,6 +584,16 @@ def build_script(out, mode, settings, coefficients, windows, disturbances, lines
         elif event.kind == "slow":
             script.line(event.line)
             slow_interfaces(script, faults)
+        elif event.kind in ("arp_station", "arp_second_interface"):
+            # Send mid-line, away from the line-end datagrams that leave near each trigger
+            script.line(event.line)
+            script.pause(ARP_PAUSE_US)
+            if event.kind == "arp_station":
+                request = script.arp("ARP request from a third station", STATION_MAC, STATION_IP)
+                request.expect["stream_window"] = HOST_MAC.hex()
+            else:
+                request = script.arp("ARP request from a second interface of the host", HOST_SECOND_MAC, HOST_IP)
+                request.expect["stream_window"] = HOST_SECOND_MAC.hex()
         elif event.kind in DOMAINS:
             bit, register = DOMAINS[event.kind]
             script.line(event.line)
@@ -861,6 +890,7 @@ def check(arguments):
     answers = defaultdict(list)
     sessions_sent = {}
     streams = []
+    stream_frames = []
     current = None
     bad_frames = 0
     cut_frames = 0
@@ -882,6 +912,7 @@ def check(arguments):
             kind, payload = parse_frame(data)
             if kind == "stream":
                 streams.append((time, payload))
+                stream_frames.append((time, data))
             elif kind in ("control", "arp"):
                 answers[current].append((time, kind, payload, data))
             else:
@@ -906,6 +937,7 @@ def check(arguments):
     exclusions = state["exclusions"]
     arrivals, groups, dropped, skipped = checker.grouped("stream", check_stream, checker, streams, memory_reset)
     state["dropped"] = dropped
+    check_stream_header(checker, out, requests, events, answers, stream_frames, memory_reset)
     arrivals_sent = list(arrivals)
     memory_line = next((event["line"] for event in plan["disturbances"] if event["kind"] == "memory"), None)
     if memory_line is not None:
@@ -1381,12 +1413,17 @@ def check_control(checker, plan, requests, answers, sessions_sent):
             continue
         if not checker.check(len(replies) == 1, f"{note}: {len(replies)} answers, expected one", name=name):
             continue
-        _, kind, payload, _ = replies[0]
+        _, kind, payload, data = replies[0]
         if request["kind"] == "arp":
-            sender = payload[8:14]
-            checker.check(kind == "arp" and payload[6:8] == b"\x00\x02" and sender == DEVICE_MAC
-                          and payload[14:18] == DEVICE_IP and payload[18:24] == HOST_MAC,
-                          f"{note}: not an ARP reply from the device")
+            # The reply goes to the station that asked, whatever its IP address
+            mac, ip = (bytes.fromhex(value) for value in request["expect"].get("reply_to", (HOST_MAC.hex(),
+                                                                                              HOST_IP.hex())))
+            checker.check(kind == "arp" and payload[6:8] == b"\x00\x02" and payload[8:14] == DEVICE_MAC
+                          and payload[14:18] == DEVICE_IP and payload[18:24] == mac and payload[24:28] == ip
+                          and data[0:6] == mac and data[6:12] == DEVICE_MAC,
+                          f"{note}: not an ARP reply from the device to {mac.hex(':')} at {ip_text(ip)}, "
+                          f"got one to {data[0:6].hex(':')}, target {payload[18:24].hex(':')} at "
+                          f"{ip_text(payload[24:28])}")
             continue
         if not checker.check(kind == "control", f"{note}: answer is not a control datagram"):
             continue
@@ -1613,6 +1650,158 @@ def testbench_figure(out, name, default):
         if words and words[0] == name:
             return float(words[1])
     return default
+
+
+def ip_text(address):
+    return ".".join(str(value) for value in address)
+
+
+def read_script_frames(path):
+    """Frame bytes of every request of the host script, by request number"""
+    frames = {}
+    words = path.read_text().split("\n") if path.exists() else []
+    for index, text in enumerate(words):
+        fields = text.split()
+        if fields[:1] == ["frame"]:
+            frames[int(fields[1])] = bytes.fromhex(words[index + 1].replace(" ", ""))
+    return frames
+
+
+@dataclass(frozen=True)
+class StreamTarget:
+    """What the stream header follows: the learnt MAC (None before one is learnt) and the address registers"""
+    mac: bytes = None
+    host_ip: bytes = HOST_IP
+    host_port: int = RESET_VALUES[HOST_PORT_REGISTER]
+    device_mac: bytes = DEVICE_MAC
+    device_ip: bytes = DEVICE_IP
+
+    def header(self):
+        return (self.mac or BROADCAST, self.device_mac, self.device_ip, self.host_ip, datagram.STREAM_PORT,
+                self.host_port)
+
+
+def taught_mac(frame, target):
+    """The MAC that a frame teaches under the learning rule, or None
+
+    A good ARP request whatever its target and destination, or an IPv4 frame to
+    the device's MAC with a good header and checksum, teaches its Ethernet source
+    when its sender IP is HOST_IP. Every frame of the script carries the same
+    address as its Ethernet source and ARP sender hardware address.
+    """
+    if len(frame) < 42:
+        return None
+    ethertype = struct.unpack_from("!H", frame, 12)[0]
+    if ethertype == 0x0806:
+        hardware, protocol, hardware_length, protocol_length, operation = struct.unpack_from("!HHBBH", frame, 14)
+        if (hardware, protocol, hardware_length, protocol_length, operation) == (1, 0x0800, 6, 4, 1) \
+                and frame[28:32] == target.host_ip:
+            return frame[6:12]
+    elif ethertype == 0x0800:
+        if frame[0:6] == target.device_mac and frame[14] == 0x45 and checksum(frame[14:34]) == 0 \
+                and frame[26:30] == target.host_ip:
+            return frame[6:12]
+    return None
+
+
+def stream_target_changes(out, requests, events, answers, memory_reset):
+    """Moments at which the stream header may change, as (earliest, latest, step, request number)
+
+    A frame from the host teaches when its last byte has arrived. A register
+    write takes effect between the request and its answer. A memory reset puts
+    the registers back to their reset values and forgets the learnt MAC.
+    """
+    frames = read_script_frames(out / "frames.txt")
+    changes = []
+    for event in events:
+        if event[0] == "tx" and event[2] in frames:
+            frame = frames[event[2]]
+            end = event[1] + (len(frame) + WIRE_OVERHEAD_BYTES) * BYTE_PS
+
+            def learn(target, frame=frame):
+                mac = taught_mac(frame, target)
+                return target if mac is None else replace(target, mac=mac)
+            changes.append((end, end, learn, event[2]))
+    sent = {event[2]: event[1] for event in reversed(events) if event[0] == "tx"}
+    addresses = {MAC_HIGH, MAC_LOW, DEVICE_IP_REGISTER, HOST_IP_REGISTER, HOST_PORT_REGISTER}
+    for number, request in requests.items():
+        replies = answers.get(number, [])
+        for op, got in zip(request["operations"], answered_operations(answers, number)):
+            if op[0] != datagram.WRITE or op[1] not in addresses or got.status != 0 or number not in sent:
+                continue
+
+            def write(target, address=op[1], value=op[2]):
+                if address == MAC_HIGH:
+                    return replace(target, device_mac=(value & 0xFFFF).to_bytes(2, "big") + target.device_mac[2:])
+                if address == MAC_LOW:
+                    return replace(target, device_mac=target.device_mac[:2] + value.to_bytes(4, "big"))
+                if address == DEVICE_IP_REGISTER:
+                    return replace(target, device_ip=value.to_bytes(4, "big"))
+                if address == HOST_PORT_REGISTER:
+                    return replace(target, host_port=value & 0xFFFF)
+                return replace(target, host_ip=value.to_bytes(4, "big"), mac=None)
+            changes.append((sent[number], replies[0][0], write, number))
+    if memory_reset >= 0:
+        changes.append((memory_reset, memory_reset, lambda target: StreamTarget(), None))
+    return sorted(changes, key=lambda change: change[0])
+
+
+def check_stream_header(checker, out, requests, events, answers, stream_frames, memory_reset=-1.0):
+    """Destination and source of every stream datagram against the learning rule at the datagram's start
+
+    A datagram that starts within LEARN_MARGIN_PS after a change may carry the
+    target from before it or after it.
+    """
+    name = "stream_header"
+    changes = stream_target_changes(out, requests, events, answers, memory_reset)
+    targets = [StreamTarget()]
+    for change in changes:
+        targets.append(change[2](targets[-1]))
+
+    # Every datagram against the targets that its start allows
+    starts = []
+    ambiguous = 0
+    destinations = Counter()
+    for time, data in stream_frames:
+        start = time - (len(data) + WIRE_OVERHEAD_BYTES) * BYTE_PS
+        starts.append(start)
+        begun = sum(change[0] <= start for change in changes)
+        settled = next((index for index, change in enumerate(changes) if change[1] + LEARN_MARGIN_PS > start),
+                       len(changes))
+        allowed = targets[min(settled, begun):begun + 1]
+        ambiguous += len(set(allowed)) > 1
+        header = (data[0:6], data[6:12], data[26:30], data[30:34], struct.unpack_from("!H", data, 34)[0],
+                  struct.unpack_from("!H", data, 36)[0])
+        destinations[data[0:6].hex(":")] += 1
+        wanted = " or ".join(f"{target.header()[0].hex(':')} {ip_text(target.host_ip)}:{target.host_port}"
+                             for target in dict.fromkeys(allowed))
+        checker.check(any(header == target.header() for target in allowed),
+                      f"stream datagram starting at {start:.0f} ps went to {header[0].hex(':')} "
+                      f"{ip_text(header[3])}:{header[5]} from {header[1].hex(':')} {ip_text(header[2])}:{header[4]}, "
+                      f"expected {wanted} from the device's addresses and port {datagram.STREAM_PORT}", name=name)
+    checker.info(f"stream headers: {len(stream_frames)} datagrams to " +
+                 ", ".join(f"{count} {mac}" for mac, count in sorted(destinations.items())) +
+                 f", {ambiguous} of them within {LEARN_MARGIN_PS / 1e6:.0f} us after a change, where either "
+                 f"target passes")
+
+    # Each window that the script opens holds a datagram, and the rule gives the MAC it names
+    for number, request in sorted(requests.items()):
+        wanted = request["expect"].get("stream_window")
+        if wanted is None:
+            continue
+        own = [index for index, change in enumerate(changes) if change[3] == number]
+        if not checker.check(own, f"request {number} ({request['note']}) was never sent", name=name):
+            continue
+        opened = changes[own[-1]][1] + LEARN_MARGIN_PS
+        closed = next((change[0] for change in changes[own[-1] + 1:]), float("inf"))
+        mac = targets[own[-1] + 1].mac
+        inside = sum(opened <= start < closed for start in starts)
+        checker.check(mac == bytes.fromhex(wanted) and inside > 0,
+                      f"after request {number} ({request['note']}): {inside} stream datagrams from {opened:.0f} to "
+                      f"{closed:.0f} ps, while the rule gives {(mac or BROADCAST).hex(':')}, the script "
+                      f"expects {bytes.fromhex(wanted).hex(':')}", name=name)
+        checker.info(f"after request {number} ({request['note']}): {inside} stream datagrams to "
+                     f"{(mac or BROADCAST).hex(':')} in the {(closed - opened) / 1e6:.1f} us up to the next frame")
 
 
 def check_stream(checker, streams, memory_reset=-1.0):
