@@ -331,16 +331,13 @@ Stream destination
 ~~~~~~~~~~~~~~~~~~
 
 The device sends its stream datagrams to the MAC that it learns from the
-host (host design page, Receive path). The checker follows the rule from the
-frames that the capture shows the host sending, each from the moment its
-last byte has left the PHY model. A good ARP request, whatever its target IP
-and destination MAC, or an IPv4 frame to the device's MAC with a good header
-and checksum, teaches its Ethernet source when its sender IP is
-``HOST_IP``. Until a MAC is learnt, after a memory reset and after a write of
-``HOST_IP``, the datagrams must go to the broadcast MAC. A memory reset also
-brings the address registers back to their reset values. A register write
-takes effect between its request and its answer. A datagram starts a
-preamble, its bytes and its FCS ahead of its capture time.
+host, by the rule of the interface page (Stream datagrams). The checker
+applies that rule to the frames that the capture shows the host sending, each
+from the moment its last byte has left the PHY model, and follows the writes
+of the address registers, each of which takes effect between its request and
+its answer. A memory reset brings the address registers back to their reset
+values and forgets the learnt MAC. A datagram starts a preamble, its bytes
+and its FCS ahead of its capture time.
 
 A datagram that starts less than 1 us after such a change may carry the
 target from before or after it. The learnt MAC reaches the transmit path
@@ -353,12 +350,12 @@ depth of the pipeline. Datagrams do come that close. In the short run at
 9c20ccd one starts 189 ns after a request of the slow interfaces in line 38,
 where the MAC does not change.
 
-The frames of the script carry the same address as their Ethernet source
-and ARP sender hardware address, so the run does not tell the two apart.
-Every stream datagram of the first pass goes to ``HOST_MAC``, which the
-host's UDP requests teach again and again, so the disturbed pass adds two ARP
-requests, each 16 us into its line, away from the datagrams that leave near
-every trigger.
+The frames of the script carry the same address as their Ethernet source and
+ARP sender hardware address, so the run does not tell the two apart, and the
+host unit testbench does. Every stream datagram of the first pass goes to
+``HOST_MAC``, which the host's UDP requests teach again and again, so the
+disturbed pass adds two ARP requests, each 16 us into its line, away from the
+datagrams that leave near every trigger.
 
 ==========  ========================  ==============  ==============================================
 Line        Sender MAC                Sender IP       Stream afterwards

@@ -1669,25 +1669,28 @@ def read_script_frames(path):
 
 @dataclass(frozen=True)
 class StreamTarget:
-    """What the stream header follows: the learnt MAC (None before one is learnt) and the address registers"""
+    """What the stream header follows: the learnt MAC and the address it was learnt for, and the address registers"""
     mac: bytes = None
+    learnt_for: bytes = None
     host_ip: bytes = HOST_IP
     host_port: int = RESET_VALUES[HOST_PORT_REGISTER]
     device_mac: bytes = DEVICE_MAC
     device_ip: bytes = DEVICE_IP
 
+    def destination(self):
+        return self.mac if self.mac is not None and self.learnt_for == self.host_ip else BROADCAST
+
     def header(self):
-        return (self.mac or BROADCAST, self.device_mac, self.device_ip, self.host_ip, datagram.STREAM_PORT,
+        return (self.destination(), self.device_mac, self.device_ip, self.host_ip, datagram.STREAM_PORT,
                 self.host_port)
 
 
 def taught_mac(frame, target):
     """The MAC that a frame teaches under the learning rule, or None
 
-    A good ARP request whatever its target and destination, or an IPv4 frame to
-    the device's MAC with a good header and checksum, teaches its Ethernet source
-    when its sender IP is HOST_IP. Every frame of the script carries the same
-    address as its Ethernet source and ARP sender hardware address.
+    A good ARP request whatever its target and destination teaches its sender
+    MAC, and an IPv4 frame to the device's MAC with a good header and checksum
+    its Ethernet source, when its sender IP is HOST_IP.
     """
     if len(frame) < 42:
         return None
@@ -1696,7 +1699,7 @@ def taught_mac(frame, target):
         hardware, protocol, hardware_length, protocol_length, operation = struct.unpack_from("!HHBBH", frame, 14)
         if (hardware, protocol, hardware_length, protocol_length, operation) == (1, 0x0800, 6, 4, 1) \
                 and frame[28:32] == target.host_ip:
-            return frame[6:12]
+            return frame[22:28]
     elif ethertype == 0x0800:
         if frame[0:6] == target.device_mac and frame[14] == 0x45 and checksum(frame[14:34]) == 0 \
                 and frame[26:30] == target.host_ip:
@@ -1720,7 +1723,7 @@ def stream_target_changes(out, requests, events, answers, memory_reset):
 
             def learn(target, frame=frame):
                 mac = taught_mac(frame, target)
-                return target if mac is None else replace(target, mac=mac)
+                return target if mac is None else replace(target, mac=mac, learnt_for=target.host_ip)
             changes.append((end, end, learn, event[2]))
     sent = {event[2]: event[1] for event in reversed(events) if event[0] == "tx"}
     addresses = {MAC_HIGH, MAC_LOW, DEVICE_IP_REGISTER, HOST_IP_REGISTER, HOST_PORT_REGISTER}
@@ -1739,7 +1742,7 @@ def stream_target_changes(out, requests, events, answers, memory_reset):
                     return replace(target, device_ip=value.to_bytes(4, "big"))
                 if address == HOST_PORT_REGISTER:
                     return replace(target, host_port=value & 0xFFFF)
-                return replace(target, host_ip=value.to_bytes(4, "big"), mac=None)
+                return replace(target, host_ip=value.to_bytes(4, "big"))
             changes.append((sent[number], replies[0][0], write, number))
     if memory_reset >= 0:
         changes.append((memory_reset, memory_reset, lambda target: StreamTarget(), None))
@@ -1794,14 +1797,14 @@ def check_stream_header(checker, out, requests, events, answers, stream_frames, 
             continue
         opened = changes[own[-1]][1] + LEARN_MARGIN_PS
         closed = next((change[0] for change in changes[own[-1] + 1:]), float("inf"))
-        mac = targets[own[-1] + 1].mac
+        mac = targets[own[-1] + 1].destination()
         inside = sum(opened <= start < closed for start in starts)
         checker.check(mac == bytes.fromhex(wanted) and inside > 0,
                       f"after request {number} ({request['note']}): {inside} stream datagrams from {opened:.0f} to "
-                      f"{closed:.0f} ps, while the rule gives {(mac or BROADCAST).hex(':')}, the script "
+                      f"{closed:.0f} ps, while the rule gives {mac.hex(':')}, the script "
                       f"expects {bytes.fromhex(wanted).hex(':')}", name=name)
         checker.info(f"after request {number} ({request['note']}): {inside} stream datagrams to "
-                     f"{(mac or BROADCAST).hex(':')} in the {(closed - opened) / 1e6:.1f} us up to the next frame")
+                     f"{mac.hex(':')} in the {(closed - opened) / 1e6:.1f} us up to the next frame")
 
 
 def check_stream(checker, streams, memory_reset=-1.0):
