@@ -63,12 +63,12 @@ protocol has decided its answer, for a COMMAND after its last operation. Datagra
 are full, a new datagram is dropped and the host sends it again on its
 time-out.
 
-The destination MAC of the stream is learnt from the Ethernet source of any
-good ARP request or IPv4 frame with a good header whose sender IP is
-``HOST_IP``, as the interface page (Stream datagrams) gives. ``HOST_IP`` is
-compared with both senders a clock ahead of the verdict, and the address that
-the MAC was learnt for is kept, so a write of another ``HOST_IP`` sends the
-stream to the broadcast MAC until the new host is heard.
+The destination MAC of the stream is learnt from the sender MAC of a good ARP
+request, or from the Ethernet source of an IPv4 frame with a good header,
+whose sender IP is ``HOST_IP``, as the interface page (Stream datagrams)
+gives. ``HOST_IP`` is compared with both senders a clock ahead of the verdict,
+and the address that the MAC was learnt for is kept, so a write of another
+``HOST_IP`` sends the stream to the broadcast MAC until the new host is heard.
 
 Control protocol
 ----------------

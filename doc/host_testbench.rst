@@ -28,8 +28,8 @@ the four runs in parallel and checks each one. Every run prints a line per
 case and ends with ``N passed, N failed``. The runner then plants a fault in
 the captured traffic for each check, as described below, adds everything up
 and ends with its own tally. The whole run takes under a minute from a
-clean build folder, about 20 s of it the build. ``--long`` adds the ``wrap`` run, which
-takes about 2 minutes more. Build products and logs go to
+clean build folder on five cores, about 15 s of it the build. ``--long`` adds the ``wrap`` run, which
+takes about 1.5 minutes more. Build products and logs go to
 ``build/units/host``, or to the folder in ``HOST_BUILD`` if you set it, one
 folder per run with the simulator log (``sim.log``), the captured events
 (``events.txt``) and the check report (``check.log``).
@@ -131,7 +131,8 @@ control     ``murphi_*``                       The counterexamples of the host p
 control     ``destination_timeout``            A muted pixel block (status 3), then a normal access
 control     ``address_change``                 New DEVICE_IP and MAC_LOW, ARP and datagrams to the old
                                                and new addresses
-resets      ``reset_advances_session_memory``  Memory reset between two groups of records
+resets      ``reset_advances_session_memory``  Memory reset between two groups of records, the second
+                                               sent before host 1 sends again (broadcast MAC)
 resets      ``in_reset_status_<domain>``       Reads and writes while the domain is held in reset,
                                                DOMAIN_STATUS, a read back after the release
 resets      ``first_after_release_<domain>``   24 reads of the domain with the release swept across one
@@ -151,6 +152,17 @@ stream      ``stream_destination``             HOST_PORT moved for three lines
 stream      ``burst_2048``                     2,048 records closing on one line while 24 COMMANDs of 16
                                                reads are answered
 stream      ``stream_counters``                RECORDS_SENT, RECORDS_DROPPED, STREAM_SEQUENCE read
+stream      ``arp_other_host``                 Host 2's ARP request for DEVICE_IP while 3 records a line
+                                               close, then four lines without a frame from host 1
+stream      ``arp_host_moved``                 An ARP request with sender IP HOST_IP and sender MAC
+                                               02:00:00:00:00:33 from Ethernet source 02:00:00:00:00:44,
+                                               then four lines without a frame
+stream      ``host_ip_written``                HOST_IP written to host 2's address, host 2's ARP request,
+                                               HOST_IP written back and a read from host 1, three lines
+                                               apart with records streaming
+stream      ``host_ip_restored``               HOST_IP written with its own value, then written to host 2's
+                                               address and back from host 1 with no frame from HOST_IP in
+                                               between, three lines apart with records streaming
 thumbnails  ``thumbnail_sizes``                STREAM_CONTROL set to 3, then thumbnails of 8 x 1, 64 x 64,
                                                256 x 256, 8 x 256, 24 x 100, 136 x 3, 256 x 1, 248 x 9,
                                                128 x 32, 16 x 88 and 32 x 20 (split into groups of 1, 7 and
@@ -209,9 +221,10 @@ wire                Preamble of seven 0x55 and 0xD5, good FCS, 64 to 1,518 bytes
                     between frames, no TX_ER. A frame cut short by a memory reset is left out of every check
 headers             Ethernet, IPv4 and UDP fields of every answer and datagram: addresses and ports of the
                     request or of HOST_IP and HOST_PORT, device MAC and IP as set at the time, no fragment,
-                    header checksum, lengths, UDP checksum good or 0. Stream datagrams go to host 1's MAC
-                    once it is known
-arp                 Reply operation 2 with the device's MAC and IP and the requester's as target
+                    header checksum, lengths, UDP checksum good or 0. The destination MAC of stream
+                    datagrams is left to ``host_mac``
+arp                 Reply operation 2 with the device's MAC and IP and the request's sender MAC and IP as
+                    target, sent to that sender MAC
 answers             Each expected answer follows its request in order, with no other answer in between.
                     Type, session and sequence, reserved bytes, the nonce of OPEN_ACK, the expected pair
                     of REFUSED, and in a RESPONSE every opcode, address, status and read value. A resent
@@ -229,6 +242,9 @@ release             In each release step the accesses read 1 until the first 0 a
                     by one, so that one step has an access arriving just after the release
 stream_headers      Magic, type, version, length, at most 45 entries, reserved bytes, sequence from 0
                     after each memory reset and counting up by one
+host_mac            Every stream datagram goes to the MAC that the rule of the interface page gives at its
+                    first byte, with the margins below. Each watched window, from a case's frame to the
+                    next frame sent, holds at least one datagram for which one MAC alone is allowed
 stream_records      Every record is one written to the FIFO, byte for byte with its blob number, which
                     counts every record read since the last memory reset. Records are in order, none is
                     sent twice, and none is sent while the stream is off
@@ -283,6 +299,41 @@ and counted. A thumbnail counts as sent once its last group has started on
 the wire, although the unit settles it only when the datagram has been
 passed whole to the MAC, so a reset within that frame is not told apart.
 
+Destination MAC of the stream
+-----------------------------
+
+The ``host_mac`` check applies the rule of the interface page (Stream
+datagrams) to the frames that the script sent, and never to what the device
+made of them. A frame with RX_ER teaches nothing, as one with a bad FCS. The
+checker keeps the learnt MAC beside the HOST_IP value that it was learnt
+for, and a datagram goes to that MAC while HOST_IP holds that value, and to
+the broadcast MAC otherwise. A memory reset clears the learnt MAC and returns
+HOST_IP to its reset value. A phy_rx reset leaves both in place.
+
+A datagram that starts within 1 us of the end of a teaching frame may carry
+the MAC from before or after it, and so may a datagram that starts between
+the end of a HOST_IP write's request and the end of its answer. The learnt
+MAC reaches the transmit path about 13 memory clocks after the frame ends on
+the wire (receive FIFO crossing, four clocks of judgement, the commit and
+``host_mac_known``), and a datagram takes its MAC about 12 clocks before its
+first byte. These 25 clocks (200 ns) are counted from the design, and the
+margin allows five times as much.
+
+The interface page does not say what a reset does to a frame in flight, so
+a teaching frame that ends within 1 us of a memory or phy_rx reset, or
+arrives while one is held, may or may not teach. The check then allows both
+outcomes until the next frame that teaches or the next memory reset, and the
+report lists every datagram that this leaves open.
+
+The ARP request of ``arp_host_moved`` gives the stream its sender MAC
+(02:00:00:00:00:33), because the interface page takes the sender MAC of an
+ARP request and the Ethernet source of an IPv4 frame. A design that took the
+Ethernet source would send to 02:00:00:00:00:44, and one that ignored the
+request would stay at host 1. The reply goes to the sender MAC, as ARP
+replies do. In ``host_ip_restored`` the write back comes from host 1 while
+HOST_IP holds host 2's address, so it teaches nothing, and the window after
+its answer must carry host 1's MAC again.
+
 To show that every check can fail, the runner runs the checker again on each
 run's capture with one planted fault: a bad FCS, a bad IP
 header checksum, a wrong ARP sender address, a lost block access, a
@@ -292,42 +343,70 @@ record, a lost line end, a record eight lines late, a wrong drop count, a
 long FIFO wait, a changed x0 in a thumbnail header, a thumbnail datagram sent
 twice, a group taken after a record that it overtook, a loaded record eight
 lines late, a group sent while thumbnails are off, a THUMBNAILS_DROPPED read
-1,000 too high, the group offered after the reset never taken, and in every
-case with control answers a changed answer type. Each must be reported as a
-failure of its check.
+1,000 too high, the group offered after the reset never taken, a stream
+datagram sent to another MAC, the first watched window emptied of its
+datagrams, and in every case with control answers a changed answer type.
+Each must be reported as a failure of its check.
 
 Results
 -------
 
-The figures below are from a run of the default cases with ``bash tests/units/host/run.sh``.
+The figures below are from a run of the default cases with ``bash tests/units/host/run.sh``
+at commit 37942e8, and the sequence wrap run from ``--long`` at the same commit.
 
 ==============================================  =============================================================
 Figure                                          Result
 ==============================================  =============================================================
-Cases                                           66 passed, 0 failed, 4 more with ``--long``
-Planted faults                                  73 caught of 73
-Access to a domain in reset                     Answered 0 to 1 clock sooner than a read of ID
-First access after a release                    Reaches its block 70 to 80 ns after the block's reset ends
+Cases                                           71 passed, 0 failed, 4 more with ``--long``
+Planted faults                                  78 caught of 78
+Access to a domain in reset                     Answered 3 to 4 clocks later than a read of ID
+First access after a release                    Reaches its block 60 to 388 ns after the block's reset ends
 Release steps                                   The first access that completes moves from access 2 to 3
-                                                at step 12 to 14 of 42 in every domain
+                                                at step 35 or 36 of 42 in every domain
 Burst of 2,048 records                          681 sent, 1,373 dropped late (with 6 more records of a later
                                                 line), every sent one on the wire by ``close + 7``
 Longest FIFO wait for a read                    1,530 memory clocks
 Smallest gap between frames                     22 idle bytes
-Sequence wrap run                               65,544 frames in 84 ms of simulation, about 2 minutes
+Sequence wrap run                               65,544 frames in 86 ms of simulation, 1 minute 45 s for the
+                                                whole ``--long`` run
 Thumbnail groups                                234 fed, 181 taken whole and 178 of them sent once, 53 cut
                                                 by a reset and 3 lost to a reset
 Records under thumbnail load                    1,128 sent, the latest on the wire by ``close + 6``, and the
                                                 4 late ones dropped
 Records and thumbnails in one datagram          Never, and a drop is reported in the next datagram even when
                                                 it holds only thumbnails
-Groups taken with bit 1 clear                   Up to three 64 x 8 groups, sent once the bit is set
-First clock after a memory reset                The group is taken 3 clocks after the reset ends, with bit 1
+Groups taken with bit 1 clear                   Up to four 64 x 8 groups, sent once the bit is set
+First clock after a memory reset                The group is taken 4 clocks after the reset ends, with bit 1
                                                 still clear, and sent after the bit is set. The record is read
-                                                5 clocks after the reset ends
+                                                6 clocks after the reset ends
 THUMBNAILS_DROPPED                              Follows the source's count, and grows by 0 and 3 thumbnails
                                                 that the unit held at the two memory resets
+Stream destination MAC                          298 datagrams: 281 to host 1, 10 to broadcast, 4 to the second
+                                                sender MAC of HOST_IP and 3 to host 2. None started within
+                                                the margins and none was left open
+Watched windows                                 10 windows of 99 to 301 us, each with 1 to 7 datagrams for
+                                                which one MAC alone is allowed
 ==============================================  =============================================================
+
+The ``host_mac`` check was also run at 37942e8 with each of these faults
+planted by hand in ``rtl/host/ethernet_receive.sv``. The third takes the
+Ethernet source of an ARP request instead of its sender MAC. The fourth sets
+``host_mac_known`` only while it is already set or the last frame taught
+(``learned && learned_ip == host_ip && (host_mac_known || host_learned)``), so
+the stream stays broadcast after HOST_IP moves away and back until a frame
+teaches. With each of them every other check passed, and every fault planted in
+the capture was still caught.
+
+===================================================  ===========================================
+Fault                                                Cases failed by ``host_mac``
+===================================================  ===========================================
+``arp_sender_is_host <= arp_sender_ip != host_ip;``  ``arp_other_host``, ``arp_host_moved`` and
+                                                     ``host_ip_written`` (146 passed, 3 failed)
+``arp_sender_is_host <= 1'b0;``                      ``arp_host_moved`` and ``host_ip_written``
+                                                     (147 passed, 2 failed)
+``host_mac <= source_mac;``                          ``arp_host_moved`` (148 passed, 1 failed)
+``host_mac_known`` also needing ``host_learned``     ``host_ip_restored`` (148 passed, 1 failed)
+===================================================  ===========================================
 
 What is not checked
 -------------------
@@ -336,8 +415,15 @@ What is not checked
   than 1 and 2, the bytes 16 to 23 of a RESPONSE and the status of a write to
   a read-only register are not checked, because the interface page does not
   give them. A write to a read-only register must still have no effect.
-* Stream datagrams sent before the host's MAC is known are not checked for
-  their destination MAC.
+* Every frame from HOST_IP that the device does not answer comes from host
+  1's MAC, which the device has already learnt. These are the ARP request
+  for another address and the ARP reply of ``arp_reply`` and the dropped
+  datagrams of ``malformed_dropped`` and ``address_change``. A design that
+  learnt only from the frames that it answers would pass, and so would one
+  that also learnt from an ARP reply or a frame with IP options.
+* No datagram follows a phy_rx reset, and no memory reset follows a write of
+  HOST_IP or HOST_PORT. The headers check takes both registers from the
+  commands alone.
 * No unlisted address is sent to a domain held in reset, because the
   interface page does not say whether status 1 or 2 applies.
 * ``reset_event`` is driven as the one-clock pulse that the top level makes.

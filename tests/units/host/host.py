@@ -30,6 +30,12 @@ LINE_BYTE_TIMES = 4167
 LINE_PS = 33_330_000
 PORT_WAIT_LINES = 10
 
+# A learnt MAC reaches the transmit path about 13 memory clocks after the frame's end on the wire (receive
+# FIFO crossing, four clocks of judgement, commit, host_mac_known) and a datagram takes its MAC about 12
+# clocks before its first byte, so a datagram may start some 25 clocks after the frame with either MAC.
+# The margin allows five times that.
+LEARN_MARGIN_PS = 1_000_000
+
 # Device reset values and the testbench's fixed inputs
 DEVICE_MAC = 0x0250_C2A4_4701
 DEVICE_IP = 0xC0A8_0164
@@ -180,10 +186,10 @@ def udp_frame(host, device_mac, device_ip, payload, port=dg.CONTROL_PORT, fault=
     return ethernet(device_mac, host.mac, 0x0800, header + udp, bad_fcs=fault == "fcs")
 
 
-def arp_frame(host, target_ip, operation=1, destination=BROADCAST):
+def arp_frame(host, target_ip, operation=1, destination=BROADCAST, source=None):
     payload = struct.pack(">HHBBH", 1, 0x0800, 6, 4, operation) + host.mac.to_bytes(6, "big") \
         + host.ip.to_bytes(4, "big") + bytes(6) + target_ip.to_bytes(4, "big")
-    return ethernet(destination, host.mac, 0x0806, payload)
+    return ethernet(destination, host.mac if source is None else source, 0x0806, payload)
 
 
 # Thumbnail entries as the interface page lays them out
@@ -335,6 +341,9 @@ class Run:
         self.groups = []
         self.thumbnail_script = []
         self.thumbnail_bytes = bytearray()
+        self.sent_frames = []
+        self.host_ip_writes = []
+        self.mac_windows = []
 
     # Script steps
     def begin(self, case):
@@ -348,7 +357,12 @@ class Run:
         self.network.append(f"send {len(self.frames)} {len(frame)} {error_index}")
         self.frames += frame
         self.sent.append(self.case)
+        self.sent_frames.append((bytes(frame), error_index, self.device.mac))
         return index
+
+    def watch_destination(self, index, mac):
+        """Stream datagrams must leave between frame index and the next frame sent, with only mac allowed"""
+        self.mac_windows.append((self.case, index, mac))
 
     def await_answers(self, count=None, timeout_ns=200000):
         count = self.answer_count if count is None else count
@@ -395,14 +409,15 @@ class Run:
         return self.unique & 0xFFFF_FFFF
 
     # Host requests
-    def arp(self, host, target_ip=None, operation=1, answered=True):
+    def arp(self, host, target_ip=None, operation=1, answered=True, source=None):
         target_ip = self.device.ip if target_ip is None else target_ip
-        index = self.send(arp_frame(host, target_ip, operation))
+        index = self.send(arp_frame(host, target_ip, operation, source=source))
         if answered:
             self.expect(Answer(self.case, "arp", host, index, self.device.mac, self.device.ip))
             self.await_answers()
         else:
             self.wait(8000)
+        return index
 
     def open(self, host, nonce=None, session=0, sequence=0, wait=True):
         nonce = self.random.getrandbits(64) if nonce is None else nonce
@@ -478,6 +493,8 @@ class Run:
             if mask is not None:
                 before = device.in_reset()
                 device.registers[address] = data & mask
+                if name == "HOST_IP":
+                    self.host_ip_writes.append((self.answer_count, data & mask))
                 if name == "DOMAIN_RESET":
                     for domain in sorted(device.in_reset() - before):
                         self.event("register_hold", domain)
@@ -634,6 +651,8 @@ class Run:
 
 HOST_1 = Host("host 1", 0x0200_0000_0011, HOST_IP, 50001)
 HOST_2 = Host("host 2", 0x0200_0000_0022, 0xC0A8_0102, 50002)
+HOST_1_MOVED = Host("host 1 on a second MAC", 0x0200_0000_0033, HOST_IP, 50001)
+RELAY_MAC = 0x0200_0000_0044
 
 
 def read(address):
@@ -877,12 +896,14 @@ def scenario_resets(run):
     run.command(HOST_1, [write(ADDRESS["THUMB_WIDTH"], 128), read(ADDRESS["SESSION"])])
     stale = (device.session, device.expected)
 
-    # Reset the memory domain between the two groups, then use the old pair
+    # Reset the memory domain between the two groups, let the second go out before host 1 speaks again, then
+    # use the old pair
     run.wait_line(first + 3)
+    run.watch_destination(len(run.sent) - 1, BROADCAST)
     run.hold(MEMORY)
     run.wait(1000)
     run.release(MEMORY)
-    run.wait(3000)
+    run.wait_line(first + 7)
     run.arp(HOST_1)
     run.command(HOST_1, [read(ADDRESS["ID"])], session=stale[0], sequence=stale[1])
     run.open(HOST_1)
@@ -1040,7 +1061,10 @@ def scenario_stream(run):
     burst = moved + 8
     plan[burst] = [run.make_record(burst, clipped=index % 97 == 5) for index in range(2048)]
     plan[burst + 10] = [run.make_record(burst + 10) for _ in range(6)]
-    feed_lines(run, start, burst + 14, plan)
+    learn = burst + 20
+    for line in range(learn, learn + 32):
+        plan[line] = [run.make_record(line) for _ in range(3)]
+    feed_lines(run, start, learn + 31, plan)
 
     run.begin("stream_lines")
     run.arp(HOST_1)
@@ -1076,6 +1100,45 @@ def scenario_stream(run):
     run.begin("stream_counters")
     run.command(HOST_1, [read(ADDRESS["RECORDS_SENT"]), read(ADDRESS["RECORDS_DROPPED"]),
                          read(ADDRESS["STREAM_SEQUENCE"]), read(ADDRESS["THUMBNAILS_DROPPED"])])
+
+    # Host 2 asks for the device while records stream, and host 1 keeps quiet for four lines
+    run.wait_line(learn)
+    run.begin("arp_other_host")
+    run.watch_destination(run.arp(HOST_2), HOST_1.mac)
+    run.wait_line(learn + 4)
+
+    # HOST_IP asks from a second sender MAC behind a third Ethernet source, and the stream must follow the
+    # sender MAC. The reply goes to the sender MAC too, as ARP replies do.
+    run.begin("arp_host_moved")
+    run.watch_destination(run.arp(HOST_1_MOVED, source=RELAY_MAC), HOST_1_MOVED.mac)
+    run.wait_line(learn + 8)
+
+    # Point HOST_IP at host 2, let host 2 teach its MAC, then point it back
+    run.begin("host_ip_written")
+    run.command(HOST_1, [write(ADDRESS["HOST_IP"], HOST_2.ip)], tag="host_ip")
+    run.watch_destination(len(run.sent) - 1, BROADCAST)
+    run.wait_line(learn + 11)
+    run.watch_destination(run.arp(HOST_2), HOST_2.mac)
+    run.wait_line(learn + 14)
+    run.command(HOST_1, [write(ADDRESS["HOST_IP"], HOST_IP)], tag="host_ip")
+    run.watch_destination(len(run.sent) - 1, BROADCAST)
+    run.wait_line(learn + 17)
+    run.command(HOST_1, [read(ADDRESS["HOST_IP"])])
+    run.watch_destination(len(run.sent) - 1, HOST_1.mac)
+
+    # Write HOST_IP with its own value, then move it away and back with no frame from HOST_IP between. The
+    # write back comes from host 1 while HOST_IP is host 2's, so it teaches nothing.
+    run.wait_line(learn + 20)
+    run.begin("host_ip_restored")
+    run.command(HOST_1, [write(ADDRESS["HOST_IP"], HOST_IP)], tag="host_ip")
+    run.watch_destination(len(run.sent) - 1, HOST_1.mac)
+    run.wait_line(learn + 23)
+    run.command(HOST_1, [write(ADDRESS["HOST_IP"], HOST_2.ip)], tag="host_ip")
+    run.watch_destination(len(run.sent) - 1, BROADCAST)
+    run.wait_line(learn + 26)
+    run.command(HOST_1, [write(ADDRESS["HOST_IP"], HOST_IP)], tag="host_ip")
+    run.watch_destination(len(run.sent) - 1, HOST_1.mac)
+    run.wait_line(learn + 30)
 
 
 def scenario_thumbnails(run):
@@ -1400,6 +1463,29 @@ def parse_frame(frame):
     return fields
 
 
+def teaching(data, error_index, device_mac):
+    """MAC and sender IP that a frame sent to the device offers as the stream's destination, or None"""
+    frame = Frame(0, 0, 0, 0, data)
+    body = frame.body
+    if error_index >= 0 or zlib.crc32(body).to_bytes(4, "little") != data[-4:]:
+        return None
+    fields = parse_frame(frame)
+
+    # ARP request to any destination and for any target gives its sender MAC
+    if fields["ethertype"] == 0x0806:
+        arp = fields["arp"]
+        if arp[:8] != bytes.fromhex("0001080006040001"):
+            return None
+        return int.from_bytes(arp[8:14], "big"), int.from_bytes(arp[14:18], "big")
+
+    # IPv4 to our MAC with a 20-byte header and a good checksum gives its Ethernet source
+    if fields["ethertype"] != 0x0800 or fields["destination"] != device_mac or len(body) < 34:
+        return None
+    if body[14] != 0x45 or ones_sum(body[14:34]) != 0xFFFF:
+        return None
+    return fields["source"], int.from_bytes(body[26:30], "big")
+
+
 def is_stream(frame):
     fields = frame.fields
     return fields.get("source_port") == dg.STREAM_PORT and fields.get("protocol") == 17
@@ -1491,14 +1577,16 @@ class Checker:
             request["time"] = released - 1000
         elif broken == "stream_headers":
             rewrite(streams[len(streams) // 2], 42 + 4, 0x01)
+        elif broken == "host_mac":
+            rewrite(streams[len(streams) // 2], 5, 0x01)
+        elif broken == "host_mac:window":
+            # Take every datagram out of the first watched window
+            _, index, _ = self.expected["mac_windows"][0]
+            begin, end = log.sent[index][1], log.sent[index + 1][0]
+            log.frames = [frame for frame in log.frames if not (is_stream(frame) and begin <= frame.start < end)]
         elif broken == "stream_records":
             frame = next(frame for frame in streams if len(frame.fields["payload"]) >= 80)
             rewrite(frame, 42 + 16 + 20, 0x01)
-        elif broken == "stream_flush":
-            entries = self.expected["entries"]
-            line_ends = [position for position, pop in enumerate(log.pops) if position > 0
-                         and entries[pop[0]][0] == "line_end" and entries[log.pops[position - 1][0]][0] == "record"]
-            log.pops.pop(line_ends[len(line_ends) // 3])
         elif broken == "latency":
             for frame in streams:
                 frame.end_line = (frame.end_line + 8) & 0xFFFF_FFFF
@@ -1529,7 +1617,8 @@ class Checker:
         elif broken == "thumbnail_reset":
             armed = next(group.number for group in self.groups if group.armed)
             log.takes.pop(armed, None)
-        elif broken not in ("records_first", "thumbnail_latency", "thumbnails_off", "thumbnail_count"):
+        elif broken not in ("stream_flush", "records_first", "thumbnail_latency", "thumbnails_off",
+                            "thumbnail_count"):
             raise SystemExit(f"unknown planted fault {broken}")
 
     def answer_index(self, item_number):
@@ -2012,6 +2101,13 @@ class Checker:
         entries = self.expected["entries"]
         pops = log.pops
         epochs = self.stream_epochs()
+
+        # Plant a lost line end behind a record that went out in a short datagram
+        if self.broken == "stream_flush":
+            line_ends = [position for position, pop in enumerate(pops) if position > 0
+                         and entries[pop[0]][0] == "line_end" and pops[position - 1][0] in self.sent_in
+                         and len(self.sent_in[pops[position - 1][0]].indices) < dg.STREAM_ENTRIES]
+            pops.pop(line_ends[len(line_ends) // 3])
         pop_position = {index: position for position, (index, _, _) in enumerate(pops)}
         pop_of = {index: (time, line) for index, time, line in pops}
 
@@ -2025,7 +2121,7 @@ class Checker:
                     blob[index] = counter
                     counter += 1
 
-        # Headers: sequence from 0 in each epoch, destination as the registers say
+        # Headers: sequence from 0 in each epoch, IP and port as the registers say, the MAC is checked apart
         for number, start in enumerate(epochs):
             end = epochs[number + 1] if number + 1 < len(epochs) else 1 << 62
             sequence = 0
@@ -2039,10 +2135,12 @@ class Checker:
                 sequence = frame.datagram.sequence + 1
                 if not frame.datagram.entries:
                     self.fail(case, "stream_headers", "datagram without entries")
-                port = self.stream_port(frame)
-                destination = frame.fields["destination"] if self.host_mac_unknown(frame) else HOST_1.mac
-                self.check_headers(frame, case, destination, HOST_IP, port if port is not None
-                                   else frame.fields.get("destination_port"), dg.STREAM_PORT, DEVICE_MAC, DEVICE_IP)
+                port = self.stream_setting(frame, "port", HOST_PORT, 0xFFFF)
+                host_ip = self.stream_setting(frame, "host_ip", HOST_IP, 0xFFFF_FFFF)
+                self.check_headers(frame, case, frame.fields["destination"],
+                                   host_ip if host_ip is not None else frame.fields.get("ip_destination"),
+                                   port if port is not None else frame.fields.get("destination_port"),
+                                   dg.STREAM_PORT, DEVICE_MAC, DEVICE_IP)
 
         # Records: content, numbering and order
         previous = -1
@@ -2187,30 +2285,144 @@ class Checker:
         later = [other for other in self.streams if other.start > frame.start and other.datagram is not None]
         return bool(later) and bool(later[0].groups)
 
-    def stream_port(self, frame):
-        """HOST_PORT in force when the datagram left, None while it was changing"""
+    def stream_setting(self, frame, tag, value, mask):
+        """Register written by the commands with this tag, as in force when the datagram left, None while it was
+        changing"""
         items = [item for item in self.expected["items"] if isinstance(item, Answer)]
-        port = HOST_PORT
         for number, item in enumerate(items):
-            if item.tag != "port" or item.kind != "response":
+            if item.tag != tag or item.kind != "response":
                 continue
-            value = item.operations[0].data & 0xFFFF
             begin = self.log.sent[item.request][0]
             answer = self.answer_frames[number]
             end = answer.end if answer is not None else begin
             if frame.start < begin:
-                return port
+                return value
             if frame.start < end:
                 return None
-            port = value
-        return port
+            value = item.operations[0].data & mask
+        return value
 
-    def host_mac_unknown(self, frame):
-        items = [item for item in self.expected["items"] if isinstance(item, Answer) and item.kind == "arp"
-                 and item.host.ip == HOST_IP]
-        known = [self.log.sent[item.request][1] for item in items]
-        epoch = max(start for start in self.stream_epochs() if start <= frame.start)
-        return not any(epoch <= time < frame.start for time in known)
+    # Destination MAC of the stream, learnt from the frames sent
+    def learning_changes(self):
+        """Changes of the learning state as (start, settle, kind, value, reason). A datagram that starts between
+        start and settle may carry the destination from before or after."""
+        log = self.log
+        spans = []
+        for domain in (MEMORY, PHY_RX):
+            begin = None
+            for reset_domain, level, time in log.resets:
+                if reset_domain == domain and level == 1 and begin is None:
+                    begin = time
+                elif reset_domain == domain and level == 0 and begin is not None:
+                    spans.append((begin, time))
+                    begin = None
+            if begin is not None:
+                spans.append((begin, 1 << 62))
+        changes = []
+        for index, sent in enumerate(self.expected["sent_frames"][:len(log.sent)]):
+            offer = teaching(*sent)
+            if offer is None:
+                continue
+            start, end, _ = log.sent[index]
+
+            # Whether a frame next to a reset of the receive logic is learnt is left open
+            if any(begin - LEARN_MARGIN_PS <= end and start <= release + LEARN_MARGIN_PS for begin, release in spans):
+                changes.append((end, end + LEARN_MARGIN_PS, "maybe", offer,
+                                f"frame {index} next to a memory or phy_rx reset"))
+            else:
+                changes.append((end, end + LEARN_MARGIN_PS, "teach", offer, None))
+        for domain, level, time in log.resets:
+            if domain == MEMORY and level == 1:
+                changes.append((time, time, "clear", None, None))
+
+        # A HOST_IP write takes effect after its own request frame was judged, so it sorts after that frame
+        answers = [item for item in self.expected["items"] if isinstance(item, Answer)]
+        for number, value in self.expected["host_ip_writes"]:
+            request, answer = answers[number].request, self.answer_frames[number]
+            if request < len(log.sent):
+                changes.append((log.sent[request][1], answer.end if answer is not None else 1 << 62, "host_ip",
+                                value, None))
+        return sorted(changes, key=lambda change: change[0])
+
+    def prepare_destinations(self):
+        """Destinations after each change, from states of (learnt MAC, address it was learnt for, HOST_IP)"""
+        self.learning = self.learning_changes()
+        self.learning_starts = [change[0] for change in self.learning]
+
+        def destinations(states):
+            return {mac if mac is not None and learnt_for == host_ip else BROADCAST
+                    for mac, learnt_for, host_ip in states}
+
+        def learn(states, mac, sender):
+            return {(mac, sender, host_ip) if sender == host_ip else (old, learnt_for, host_ip)
+                    for old, learnt_for, host_ip in states}
+
+        states = {(None, None, HOST_IP)}
+        reasons = ()
+        self.learning_states = [(destinations(states), reasons)]
+        for _, _, kind, value, reason in self.learning:
+            if kind == "clear":
+                after = {(None, None, HOST_IP)}
+            elif kind == "host_ip":
+                after = {(mac, learnt_for, value) for mac, learnt_for, _ in states}
+            elif kind == "teach":
+                after = learn(states, *value)
+            else:
+                after = states | learn(states, *value)
+            if len(destinations(after)) == 1:
+                reasons = ()
+            elif kind == "maybe" and destinations(after) != destinations(states):
+                reasons += (reason,)
+            states = after
+            self.learning_states.append((destinations(states), reasons))
+
+    def allowed_destinations(self, time):
+        """MACs that a datagram starting at time may carry, and the frames that left the choice open"""
+        applied = bisect.bisect_right(self.learning_starts, time)
+        first = min((number for number in range(applied) if self.learning[number][1] > time), default=applied)
+        macs, reasons = set(), []
+        for state_macs, state_reasons in self.learning_states[first:applied + 1]:
+            macs |= state_macs
+            reasons += [reason for reason in state_reasons if reason not in reasons]
+        return macs, reasons
+
+    def check_host_mac(self):
+        log = self.log
+        self.prepare_destinations()
+        checked = defaultdict(int)
+        either = 0
+        free = []
+        for frame in self.streams:
+            if frame.datagram is None:
+                continue
+            macs, reasons = self.allowed_destinations(frame.start)
+            destination = frame.fields["destination"]
+            checked[destination] += 1
+            if len(macs) > 1 and reasons:
+                free.append((frame.start, destination, reasons))
+            elif len(macs) > 1:
+                either += 1
+            if destination not in macs:
+                self.fail(self.case_at(frame.start), "host_mac",
+                          f"datagram {frame.datagram.sequence} at {frame.start / 1e6:.3f} us to {destination:012x}, "
+                          f"expected {' or '.join(f'{mac:012x}' for mac in sorted(macs))}")
+        self.figures["host_mac"] = (checked, either, free)
+
+        # Every watched window must hold a datagram for which one MAC alone is allowed
+        windows = []
+        for case, index, mac in self.expected["mac_windows"]:
+            if index + 1 > len(log.sent):
+                self.fail(case, "host_mac", f"frame {index} that opens the window was never sent")
+                continue
+            begin = log.sent[index][1]
+            end = log.sent[index + 1][0] if index + 1 < len(log.sent) else log.summary.get("end", [1 << 62])[0]
+            inside = [frame for frame in self.streams if frame.datagram is not None and begin <= frame.start < end
+                      and self.allowed_destinations(frame.start)[0] == {mac}]
+            windows.append((case, mac, len(inside), (end - begin) / 1e6))
+            if not inside:
+                self.fail(case, "host_mac", f"no stream datagram with {mac:012x} alone allowed left between "
+                                            f"{begin / 1e6:.3f} and {end / 1e6:.3f} us")
+        self.figures["host_mac_windows"] = windows
 
     # Thumbnail entries
     def match_groups(self):
@@ -2568,6 +2780,7 @@ class Checker:
         self.check_reset_timing()
         self.check_release()
         self.check_stream()
+        self.check_host_mac()
         self.check_thumbnail_entries()
         self.check_thumbnail_groups()
         self.check_records_first()
@@ -2611,6 +2824,16 @@ def report(checker, name):
     for case, (sent, dropped, discarded) in getattr(checker, "record_tally", {}).items():
         print(f"[{name}] records read during {case}: {sent} sent, {dropped} dropped late, {discarded} discarded "
               "with the stream off")
+    if "host_mac" in checker.figures:
+        checked, either, free = checker.figures["host_mac"]
+        counts = ", ".join(f"{count} to {mac:012x}" for mac, count in sorted(checked.items()))
+        print(f"[{name}] stream destination MAC: {sum(checked.values())} datagrams checked"
+              + (f" ({counts})" if counts else "") + f", {either} within the learning margin, {len(free)} left free")
+        for start, destination, reasons in free[:10]:
+            print(f"[{name}]     datagram at {start / 1e6:.3f} us to {destination:012x} left free by "
+                  + "; ".join(reasons))
+    for case, mac, count, span in checker.figures.get("host_mac_windows", []):
+        print(f"[{name}] {case}: {count} datagrams with {mac:012x} alone allowed in a window of {span:.1f} us")
     if checker.figures.get("latest_line_after_close") is not None:
         print(f"[{name}] latest record on the wire: close line + {checker.figures['latest_line_after_close']}")
     if checker.groups:

@@ -123,6 +123,7 @@ done
 planted=(control:wire control:headers control:arp control:destinations control:tb control:outputs
          control:phy resets:reset_timing resets:release resets:destinations stream:stream_headers
          stream:stream_records stream:stream_flush stream:latency stream:dropped stream:drain
+         stream:host_mac stream:host_mac:window
          thumbnails:thumbnail_entries thumbnails:thumbnail_groups thumbnails:records_first
          thumbnails:thumbnail_latency thumbnails:thumbnails_off thumbnails:thumbnail_count
          thumbnails:thumbnail_reset)
