@@ -352,7 +352,7 @@ Results
 -------
 
 The figures below are from a run of the default cases with ``bash tests/units/host/run.sh``
-at commit 37942e8, and the sequence wrap run from ``--long`` at the same commit.
+at commit a5ba432, and the sequence wrap run from ``--long`` at the same commit.
 
 ==============================================  =============================================================
 Figure                                          Result
@@ -388,7 +388,7 @@ Watched windows                                 10 windows of 99 to 301 us, each
                                                 which one MAC alone is allowed
 ==============================================  =============================================================
 
-The ``host_mac`` check was also run at 37942e8 with each of these faults
+The ``host_mac`` check was also run at a5ba432 with each of these faults
 planted by hand in ``rtl/host/ethernet_receive.sv``. The third takes the
 Ethernet source of an ARP request instead of its sender MAC. The fourth sets
 ``host_mac_known`` only while it is already set or the last frame taught

@@ -279,6 +279,15 @@ Bits       Field            Meaning
 The close line of a record is ``first_line + line_count`` for a closed blob
 and ``first_line + line_count - 1`` for a clipped one.
 
+Address resolution
+------------------
+
+The device answers an ARP request (hardware type 1, protocol type 0x0800,
+lengths 6 and 4, operation 1) for ``DEVICE_IP`` that comes to its MAC or to
+the broadcast MAC. The reply (operation 2) gives the device's MAC and
+``DEVICE_IP`` as sender and the request's sender MAC and IP as target, and
+it goes to the request's sender MAC. It is padded to 60 bytes.
+
 Control datagrams
 -----------------
 

@@ -347,7 +347,7 @@ judgement and the commit), and the transmit arbiter loads the address about
 10 clocks before the preamble leaves. These 22 clocks take 176 ns, and the
 margin leaves more than five times that, so that it does not rest on the
 depth of the pipeline. Datagrams do come that close. In the short run at
-9c20ccd one starts 189 ns after a request of the slow interfaces in line 38,
+a5ba432 one starts 189 ns after a request of the slow interfaces in line 38,
 where the MAC does not change.
 
 The frames of the script carry the same address as their Ethernet source and
@@ -368,11 +368,11 @@ Line        Sender MAC                Sender IP       Stream afterwards
 Both must be answered by an ARP reply to their sender. No host frame is sent
 between the two requests nor between the second one and the label reset, and
 each window, from 1 us after its request to the next frame of the host, must
-hold at least one stream datagram, or ``stream_header`` fails. At 9c20ccd the
+hold at least one stream datagram, or ``stream_header`` fails. At a5ba432 the
 first window held 2 datagrams in 132 us and the second 5 in 185 us.
 
 The broadcast MAC is checked but not yet reached. No mode writes
-``HOST_IP``, and in ``make resets`` at 9c20ccd (``pixel_reset_plus16``) the
+``HOST_IP``, and in ``make resets`` at a5ba432 (``pixel_reset_plus16``) the
 first datagram after the memory reset left after the host's next request had
 taught ``HOST_MAC`` again, so all 14 datagrams of that run went to
 ``HOST_MAC``.
