@@ -50,8 +50,9 @@ Build products go to `build/`, which is never committed.
 
 Every target of the requirements stands as written; where one is not met, the known issues say what
 limits it. Each figure names the commit or run that made it. `make test` passed from a clean clone of
-d59d996 with an empty HOME in 7 minutes (408 s of wall time, three stages at a time, beside an Icarus netlist build), and from
-9a5f4ab, where the figures below were taken, in 478 s.
+da743bc with an empty HOME (`.ci/run`) in 7 minutes (420 s of wall time, three stages at a time): units 673, short run 2,919,
+power-up 2,204 checks, the same pack figures as 9a5f4ab and four planted faults caught. The short, power-up and unit figures
+below are from a5ba432 and da743bc, which have the same RTL and testbenches, and the rest name their own commits.
 
 ### Met
 
@@ -63,9 +64,9 @@ d59d996 with an empty HOME in 7 minutes (408 s of wall time, three stages at a t
 | Pin plan against the Trellis database, 200 ports with pin and I/O standard | 14 checks, including broken copies that must fail | `make pins` at cae3b19 |
 | Primitive models, DP16KD, MULT18X18D and DCCA included | 9 tests, each also seen to fail | `make prims` at cae3b19 |
 | Carry chain map proved equal to its source on every ALU kind, no nextpnr feed cell, a broken copy and a head that reads its carry in both caught | 3 passed | `make carry-map` at cae3b19 |
-| Unit testbenches against the model and the interface page | label 121, pixel 35, link 85, host 141, memory 192, crossing 62, board 29 checks; 665 passed, 0 failed, no listed miss. The memory testbench compares every SDRAM read word with the devices' array and runs the SDRAM model's own timing cases | `make units` at 9a5f4ab |
+| Unit testbenches against the model and the interface page | label 121, pixel 35, link 85, host 149, memory 192, crossing 62, board 29 checks; 673 passed, 0 failed, no listed miss. The memory testbench compares every SDRAM read word with the devices' array and runs the SDRAM model's own timing cases | `make units` at da743bc |
 | Labeler worst line (512 runs against 512, against 2,500 label clocks) | 1,588 clocks with the two-line accumulator bound (1,589 before) | `tests/units/label/run.sh` at e099d27 |
-| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,919 passed, 0 failed, no listed miss; 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8); DOMAIN_RESET bit 5 written alone, then a new session answered; every stream datagram's destination MAC by the interface page's learning rule, with ARP requests from a third station and from a second MAC of the host in the disturbed pass (`runs/stream_destination_mac.md`) | `make top-short` at a5ba432 |
+| Top-level run, real top at the bit level, full-width lines with stalls, bit errors, a head unplugged, a link lost, domain resets, a +100 ppm PHY clock, both SDRAM devices and the slow interface models | 2,919 passed, 0 failed, no listed miss; 18 records matched the model record for record, 2 of them with `reset_cut` after the label reset, none left out; 104 line ends in order, the flush line's included; slowest record 1.02 line times after the start of its close line (limit 8); DOMAIN_RESET bit 5 written alone, then a new session answered; every stream datagram's destination MAC by the interface page's learning rule, with ARP requests from a third station and from a second MAC of the host in the disturbed pass (`runs/stream_destination_mac.md`) | `make top-short` at a5ba432 and da743bc |
 | Board slow interfaces at the top level, one transaction each through the control port: two bytes each way on every head's setup port, a flash read data command, and a sensor register written over I2C and read back | Bytes, framing and register reads as the interface page gives; setup bits of 8,704 ns (114,890 baud) with heads answering 2% fast and slow, flash clock 15.6 MHz in mode 0, SCL period 10,008 ns within every standard mode limit; I2C_COMMAND bits 7:0 holding the last read's byte across a later write; every check seen to fail on a planted fault or on the design before its mend | `make top-short` at 2205701 and 9a5f4ab |
 | Thumbnails end to end, byte for byte against the model's history | 18 in the short run, with the SDRAM model driving each word as the data sheets give (`runs/sdram_read_capture.md`); 948 in the 5,000-line run and 93, 101 and 99 in the burst webs | `make top-short` at 9a5f4ab, `runs/long_run.md` at 3090de1 and 2fa32a9 |
 | Each domain's reset alone in mid-traffic at the top level, with every FIFO port watched for a transfer while its far side is in reset | 2,236 passed, 0 failed, no listed miss (memory reset through PLL UR, pixel reset with every seam at +16); 9 records of both numberings around the pixel reset matched the model, 3 of them with `reset_cut`; then PLL LL's reference stopped for 10 us in line 20, 2,214 passed, 0 failed, 8 records matched | `make resets` at 2fa32a9 |
@@ -74,7 +75,7 @@ d59d996 with an empty HOME in 7 minutes (408 s of wall time, three stages at a t
 | Four-state Icarus run of the real top after reset | no unknown output or top-level state after reset, 790 samples | `make xcheck` at 9a5f4ab |
 | Domain reset trees, two levels of copies below each synchroniser | 74 copies, every load at depth 2, every reset net within 256 pins but the five leaves of the units not yet converted (listed misses, labeler leaves 698 to 721 pins, history writer 326); the run encoders' new resets bring each pixel head leaf to 239 pins | `make synth reset-loads` at 81ea2c6, the Reset tree page |
 | Smoke test on the synthesized netlist, with the project's primitive models | 2,110 checks passed, 3 records matched the model | `make netlist` at 2fa32a9 |
-| Power-up from random register values, four seeds in CI and eight more by hand | SESSION 1 and the first OPEN_ACK 2, THUMBNAILS_DROPPED 0, OFFSET_TARGET and OFFSET_APPLIED 0 and the unity coefficient at every pixel before any write, 12 lines matched the model; 2,204 passed, 0 failed on seeds 2, 3, 6 and 8 at a5ba432, with the stream header checks; 2,180 passed on the same seeds, and on 1, 4, 5, 7 and 9 to 12, at 9a5f4ab (`runs/power_up_state.md`) | `make powerup` at a5ba432 and 9a5f4ab |
+| Power-up from random register values, four seeds in CI and eight more by hand | SESSION 1 and the first OPEN_ACK 2, THUMBNAILS_DROPPED 0, OFFSET_TARGET and OFFSET_APPLIED 0 and the unity coefficient at every pixel before any write, 12 lines matched the model; 2,204 passed, 0 failed on seeds 2, 3, 6 and 8 at a5ba432, with the stream header checks; 2,180 passed on the same seeds, and on 1, 4, 5, 7 and 9 to 12, at 9a5f4ab (`runs/power_up_state.md`) | `make powerup` at a5ba432, da743bc and 9a5f4ab |
 | Whole-design synthesis and pack | TRELLIS_COMB 64,862 of 83,640 (78%), TRELLIS_FF 50,456, DP16KD 188 of 208, MULT18X18D 49 of 156, TRELLIS_RAMW 758, 9 global buffers, 164 I/O | `make synth pack` at 9a5f4ab |
 | Planted faults (one in the constraints) | four caught (M01, M04, M06, M07); M02, M03 and M05 shown equivalent | `make mutants` at 9a5f4ab |
 | Out-of-context timing, a third above the clock | pixel domain 141 MHz, correlator 150.2 to 154.9 MHz with its ring in LUT RAM (`runs/ooc_correlator.md`), link receivers 118 MHz, labeler 108.4 and 114.1 MHz at e099d27, merger 103 to 112 MHz, host memory clock 169.6 to 180.7 MHz, host receive clock 198 to 211 MHz, memory domain's pixel side 140 to 155 MHz | `runs/ooc_*.md` |
